@@ -1,0 +1,337 @@
+Stromboli-PTW interface
+=======================
+
+Every input is captured in a flip-flop and every output comes from one. A transfer on a valid/ready
+port happens at a rising ``clk`` edge at which both are high. Once a valid is high it stays high, with its
+payload stable, until the transfer. Every ready output is registered. ``N`` below is a core number, 0 to 3.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.111 ns
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core-domain reset, active low
+   * - ``rst_csr_n``
+     - in
+     - 1
+     - async
+     - AXI4-Lite-domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - holds every clock gate open
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - ``clk``
+     - scan shift; chains are inserted in the layout, and the RTL ties ``scan_out`` low
+   * - ``coreN_req_valid``, ``coreN_req_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - request handshake
+   * - ``coreN_req_vmid``, ``coreN_req_asid``
+     - in
+     - 16, 16
+     - ``clk``
+     - context
+   * - ``coreN_req_va``
+     - in
+     - 48
+     - ``clk``
+     - virtual address; bits 11:0 are used only by the predictor
+   * - ``coreN_req_pc_hash``
+     - in
+     - 12
+     - ``clk``
+     - hashed PC of the access, for the predictor
+   * - ``coreN_req_id``
+     - in
+     - 4
+     - ``clk``
+     - request ID
+   * - ``coreN_rsp_valid``, ``coreN_rsp_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - response handshake
+   * - ``coreN_rsp_id``
+     - out
+     - 4
+     - ``clk``
+     - ID of the request answered
+   * - ``coreN_rsp_fault``
+     - out
+     - 1
+     - ``clk``
+     - ``rsp_data`` holds a fault syndrome
+   * - ``coreN_rsp_data``
+     - out
+     - 64
+     - ``clk``
+     - translation or fault syndrome (specification, translation result)
+   * - ``l2_req_valid``, ``l2_req_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - read request handshake
+   * - ``l2_req_pa``
+     - out
+     - 46
+     - ``clk``
+     - line address, PA(51:6)
+   * - ``l2_req_tag``
+     - out
+     - 6
+     - ``clk``
+     - read tag
+   * - ``l2_rsp_valid``, ``l2_rsp_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - response handshake
+   * - ``l2_rsp_tag``
+     - in
+     - 6
+     - ``clk``
+     - tag of the read answered
+   * - ``l2_rsp_data``
+     - in
+     - 512
+     - ``clk``
+     - the line; bits 64w+63:64w hold the doubleword at byte 8w
+   * - ``l2_rsp_error``
+     - in
+     - 1
+     - ``clk``
+     - the line could not be read
+   * - ``inv_valid``, ``inv_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - TLBI handshake
+   * - ``inv_op``
+     - in
+     - 3
+     - ``clk``
+     - operation (specification, invalidation)
+   * - ``inv_vmid``, ``inv_asid``
+     - in
+     - 16, 16
+     - ``clk``
+     - context of the TLBI
+   * - ``inv_addr``
+     - in
+     - 36
+     - ``clk``
+     - VA(47:12) or IPA(47:12)
+   * - ``csr_awvalid``, ``csr_awready``, ``csr_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``clk_csr``
+     - AXI4-Lite write address
+   * - ``csr_wvalid``, ``csr_wready``, ``csr_wdata``, ``csr_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``clk_csr``
+     - AXI4-Lite write data
+   * - ``csr_bvalid``, ``csr_bready``, ``csr_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``clk_csr``
+     - AXI4-Lite write response
+   * - ``csr_arvalid``, ``csr_arready``, ``csr_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``clk_csr``
+     - AXI4-Lite read address
+   * - ``csr_rvalid``, ``csr_rready``, ``csr_rdata``, ``csr_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``clk_csr``
+     - AXI4-Lite read data
+   * - ``csr_phase``
+     - out
+     - 1
+     - ``clk``
+     - high in the core cycle that ends with a ``clk_csr`` rising edge
+
+Core ports
+----------
+
+Each core port holds four request slots. ``req_ready`` is low while all four are in use and while the
+core domain is in reset. A slot is taken at the request's transfer and freed at its response's
+transfer. A core must not send an ID that is still outstanding on its port.
+
+Responses of one core may come back in any order, and the ID tells them apart. A port offers at most one
+response at a time, and keeps it offered, unchanged, until ``rsp_ready`` takes it.
+
+A request that hits the context table, both walk caches and the line buffer, and meets at most one other
+lookup on its way, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
+
+L2 port
+-------
+
+The block issues 64-byte reads. Each read has a tag that no other outstanding read has: the walk-table
+entry number (0 to ``WALK_ENTRIES`` - 1) for a descriptor, and 63 for a context descriptor. The L2 must
+answer every read exactly once, in any order and after any delay, and hold a response until
+``l2_rsp_ready`` takes it. ``l2_rsp_ready`` may be low in any cycle.
+
+After a core reset alone, ``l2_rsp_ready`` rises with the other readies, the responses to reads issued
+before the reset are taken and discarded, and no new read is issued until all of them have been taken.
+
+Invalidation port
+-----------------
+
+The TLBI is seen when ``inv_valid`` is first sampled high; its fields must be stable from then until its
+transfer. ``inv_ready`` is low in that first cycle and rises once no matching translation is still
+offered on a core port, at the earliest two cycles after ``inv_valid`` was first seen. After the edge at
+which a TLBI transfers, every translation that it matches and that leaves a core port was read from
+memory after ``inv_valid`` was first seen. A translation already offered when ``inv_valid`` rose may
+still transfer before the TLBI does. The TLBI's scope is given in the specification (invalidation).
+
+AXI4-Lite slave
+---------------
+
+One write and one read may be in progress at a time. The write address and data may arrive in either
+order. Every register is 32 bits wide and word aligned. ``wstrb`` is honoured byte by byte on writable
+registers. A read or write of an address outside the map gets SLVERR (2'b10) and changes nothing. A write
+to a read-only register gets OKAY and changes nothing. Every other access gets OKAY.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x505457nn
+     - bits 31:8 read 0x505457; bits 7:0 are ``WALK_ENTRIES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_002F
+     - bits 3:0 predictor enable, one bit a core; bits 5:4 ``THRESHOLD``, the confidence at which a
+       prefetch is proposed
+   * - 0x008
+     - ``CTX_BASE``
+     - RW
+     - 0
+     - bits 15:0 are PA(51:36) of the context descriptor table
+   * - 0x00C
+     - ``COUNTER_CTRL``
+     - RW
+     - 0
+     - bit 0 ``FREEZE`` stops every counter; bit 1 ``CLEAR``, written 1, clears every counter and reads 0
+   * - 0x010
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 the core domain is in reset; bit 1 no walk is in flight and no request slot is in use
+   * - 0x100 + 4n
+     - ``COUNTn``
+     - RO
+     - 0
+     - event counter n, 32 bits, wrapping
+
+.. list-table:: Event counters
+   :header-rows: 1
+
+   * - n
+     - counts
+   * - 0
+     - cycles of ``clk_core``
+   * - 1
+     - lookups: demand and prefetch lookups searched in the walk table
+   * - 2
+     - PTE reads: descriptors read from the line buffer or taken from an L2 response
+   * - 3
+     - demand lookups
+   * - 4
+     - prefetch lookups
+   * - 5
+     - joins: demand lookups that joined an in-flight walk
+   * - 6
+     - L2 reads issued
+   * - 7
+     - stage-1 walk-cache hits
+   * - 8
+     - stage-2 walk-cache hits
+   * - 9
+     - line-buffer hits
+   * - 10
+     - responses with a fault
+   * - 11
+     - TLBIs accepted
+   * - 12
+     - requests looked up again (after a TLBI, a late fault or a taken waiter slot)
+   * - 13
+     - prefetches dropped
+   * - 14
+     - responses handed over
+
+Meeting on one address or resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two lookups to one prefix, in one cycle or in any two cycles while the first walk is in flight
+     - the first allocates and the second joins; one set of descriptor reads is made
+   * - a second request from one core to a page that a walk of that core's slot already serves
+     - the request waits in its slot and is looked up once the walk has left the table
+   * - a lookup in the cycle before a walk writes its result, or in that cycle
+     - the walk is masked; the lookup allocates a new walk of its own
+   * - a prefetch that matches any in-flight walk
+     - dropped
+   * - a demand that matches a prefetch walk
+     - joins it and turns it into a demand walk
+   * - a TLBI against a walking entry
+     - matched on the specification's in-flight rule; the walk is dropped and its waiters looked up again
+   * - a TLBI against a walk that is about to write its result, in the same cycle
+     - the walk is matched and dropped; nothing it read reaches a core after the TLBI transfers
+   * - a TLBI against a translation waiting in a request slot
+     - discarded and looked up again
+   * - a TLBI against a translation already offered
+     - kept; the TLBI waits for it to transfer
+   * - a TLBI against a walk whose L2 read is outstanding
+     - dropped; its entry is reused only after that read's response has been discarded
+   * - a TLBI against a fill in flight
+     - the walk's no-fill bit is set; its line is not written to the line buffer, nor its walk-cache entries
+   * - a fault read from the L2 against a demand that joined after that read was issued
+     - the demand is looked up again; earlier waiters get the fault
+   * - a faulting descriptor found in the line buffer
+     - the line is cleared and the descriptor read from the L2
+   * - a line-buffer fill against a cycle reserved by a lookup
+     - the fill is dropped; the walk takes its descriptor from the L2 response register
+   * - a context fill against a lookup of the same context
+     - the lookup waits for the fill and uses its entry; no context is held twice
+   * - a context fill that must replace an entry
+     - only an entry that no in-flight walk uses is replaced, and the replacement clears every walk-cache
+       valid bit in that cycle
+   * - a core reset against outstanding L2 reads
+     - their responses are discarded; no read is issued until all have returned
+   * - an AXI4-Lite write of ``COUNTER_CTRL`` against a counted event in the same cycle
+     - the write takes effect from the next ``clk_core`` cycle; the event in that cycle is counted

@@ -1,0 +1,412 @@
+Stromboli-PTW specification
+===========================
+
+Stromboli-PTW is the page-table walker shared by the four cores of one cluster. It takes stage-1 TLB
+misses from four core ports, walks the guest (stage-1) and host (stage-2) tables of a 4 KB granule with
+48-bit VA, 48-bit IPA and 52-bit PA, and returns a 64-bit translation or a fault to the core that asked.
+A stride predictor for each core starts prefetch walks. A walk table of ``WALK_ENTRIES`` entries merges a
+new walk into an in-flight one when their prefixes match, and drops walks that a TLB invalidation hits.
+The block is one hardened level, ``ptw``, closed flat in ASAP7 at 900 MHz and placed 24 times on the chip.
+
+The ports, registers and every rule that a testbench needs are in the interface notes
+(``doc/interface.rst``). This note gives the behaviour, the formats, the clocking and resets, the
+microarchitecture and the derivation of the main sizes.
+
+Translation
+-----------
+
+Memory and descriptors
+~~~~~~~~~~~~~~~~~~~~~~
+
+Memory is read only through the L2 port, in 64-byte lines. A descriptor is the little-endian 64-bit word
+at an 8-byte aligned PA. Both stages use the same descriptor format and four levels of 512 entries.
+
+.. list-table:: Descriptor fields
+   :header-rows: 1
+
+   * - bits
+     - table descriptor (levels 0 to 2)
+     - block (levels 1, 2) or page (level 3) descriptor
+   * - 0
+     - valid, 1
+     - valid, 1
+   * - 1
+     - 1
+     - 0 for a block, 1 for a page
+   * - 4:2
+     - ignored
+     - stage 1: AttrIndx; stage 2: MemAttr (2:0)
+   * - 7:6
+     - ignored
+     - stage 1: AP; stage 2: S2AP
+   * - 9:8
+     - ignored
+     - SH
+   * - 10
+     - ignored
+     - AF, access flag
+   * - 11
+     - ignored
+     - nG (stage 1 only)
+   * - 51:12
+     - next-level table PA (stage 2) or IPA (stage 1, bits 47:12 used, 51:48 must be zero)
+     - output address; bits below the block size are ignored
+   * - 53
+     - ignored
+     - PXN (stage 1 only)
+   * - 54
+     - ignored
+     - XN
+
+Table descriptors carry no hierarchical attributes, so a walk-cache hit and a full walk of the same
+region give the same result. A level-0 descriptor with bit 1 clear, a level-3 descriptor with bit 1
+clear, and any descriptor with bit 0 clear give a translation fault. A leaf with AF clear gives an
+access-flag fault. A stage-1 table or output address with bits 51:48 set gives an address-size fault.
+A descriptor from a line that the L2 returned with ``l2_rsp_error`` gives an external-abort fault.
+
+The level index of an address A is A(47:39) at level 0, A(38:30) at level 1, A(29:21) at level 2 and
+A(20:12) at level 3. A descriptor's PA is the table's PA plus eight times the index.
+
+Contexts
+~~~~~~~~
+
+A context is a pair of VMID and ASID. Its descriptor is 16 bytes at
+
+``PA = {CTX_BASE(15:0), VMID(15:0), ASID(15:0), 4'b0000}``
+
+where ``CTX_BASE`` is the CSR of that name (PA bits 51:36). Word 0 holds the stage-1 root: bit 0 valid
+and bits 47:12 the IPA of the level-0 stage-1 table. Word 1 holds the stage-2 root: bit 0 valid and bits
+51:12 the PA of the level-0 stage-2 table. A context descriptor with either valid bit clear gives a
+context fault. The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
+a fill compares against every entry before it allocates, so that no context is held twice.
+
+Nested walk
+~~~~~~~~~~~
+
+A walk for (VMID, ASID, VA) runs these steps. Every stage-1 table address is an IPA and takes its own
+stage-2 walk before the stage-1 descriptor can be read.
+
+1. Find the context (context table, or a context fill).
+2. Stage-1 walk from the stage-1 root IPA, level 0 to the leaf. Before each stage-1 descriptor read, the
+   table IPA is translated by a stage-2 walk from the stage-2 root.
+3. The leaf gives the output IPA: the leaf's output address with the VA bits below the block size.
+4. Stage-2 walk of the output IPA gives the PA.
+5. The translation is composed from both leaves.
+
+The walk caches skip most of this. The stage-1 walk cache maps (context, VA(47:21)) to the PA of the
+level-3 stage-1 table. The stage-2 walk cache maps (context, IPA(47:21)) to the PA of the level-3
+stage-2 table. A walk that hits both for its VA and its output IPA reads two descriptors.
+
+Translation result
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``rsp_data`` with ``rsp_fault`` low
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - page size, the smaller of the two stages: 0 for 4 KB, 1 for 2 MB, 2 for 1 GB
+   * - 4:2
+     - AttrIndx of the stage-1 leaf
+   * - 6:5
+     - AP of the stage-1 leaf
+   * - 8:7
+     - SH of the stage-1 leaf
+   * - 10:9
+     - S2AP of the stage-2 leaf
+   * - 11
+     - nG of the stage-1 leaf
+   * - 51:12
+     - PA of the 4 KB page that holds the VA
+   * - 52
+     - XN, the OR of both leaves' XN
+   * - 53
+     - PXN of the stage-1 leaf
+   * - 63:54
+     - zero
+
+.. list-table:: ``rsp_data`` with ``rsp_fault`` high
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - stage: 1 for stage 1, 2 for stage 2, 3 for the context descriptor
+   * - 3:2
+     - level of the descriptor that faulted (0 for a context fault)
+   * - 6:4
+     - kind: 1 translation, 2 access flag, 3 address size, 4 external abort
+   * - 11:7
+     - zero
+   * - 47:12
+     - for a stage-2 fault, the IPA page that was being translated; otherwise zero
+   * - 63:48
+     - zero
+
+Only a descriptor taken from an L2 response may produce a fault. A descriptor from the line buffer that
+would fault is not trusted, because an invalid descriptor may be rewritten without a TLBI. The line is
+cleared and the descriptor read again from the L2. A fault is returned only to requests that were
+accepted before the L2 read that produced it was issued. Any other request waiting on that walk is
+looked up again, since it may already see the rewritten descriptor.
+
+Walk merging and invalidation
+-----------------------------
+
+The walk table follows the associative processor of the reference documents (*An Associative String
+Processor*, the comparand and mask registers and the match reply; *Vertical Processing Systems: A
+Survey*, the associative search). Each entry holds a key register and an activity field. A search
+broadcasts a comparand and a mask to every entry in one cycle, each entry sets its match flag, and one
+any-match line answers. Three searches run every cycle.
+
+.. list-table:: Searches
+   :header-rows: 1
+
+   * - search
+     - comparand
+     - mask
+   * - lookup
+     - guest key: VMID, ASID, VA(47:12)
+     - none
+   * - stage-2 step
+     - host key: VMID, IPA(47:12) of the entry's current stage-2 step
+     - none
+   * - TLBI
+     - VMID, ASID
+     - by ``inv_op`` (below)
+
+A lookup that matches a walking entry joins it. One that matches nothing allocates an entry in the same
+cycle, so two walks to one prefix never both issue. A stage-2 step that matches another entry's host key
+waits until that entry has finished its stage-2 step, and then looks up the stage-2 walk cache again.
+
+Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A second
+request from a core whose slot on that walk is taken is not looked up again until the walk has left the
+table. A prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a
+demand walk. Prefetch walks may hold at most half the entries.
+
+An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
+the core ports, and it is masked from the lookup search from the cycle before that. The response then
+waits in the core port's request slot until it is handed over.
+
+Invalidation
+~~~~~~~~~~~~
+
+A TLBI is registered in the cycle after ``inv_valid`` is first seen high. From the next cycle it searches
+the walk table, and it is compared every cycle against the request slots of the four core ports until it
+is accepted. In the cycle of the walk-table search:
+
+- every in-flight walk that matches is dropped. It is masked from every search, keeps its entry until
+  its outstanding L2 read has returned and been discarded, and its waiters are looked up again;
+- the key being allocated in that cycle is compared as well;
+- every entry in flight gets its no-fill bit, so a walk that straddles the TLBI finishes its own
+  translation but writes nothing into the line buffer or the walk caches;
+- the line buffer is cleared, and the walk caches are cleared as the table below gives.
+
+A translation that waits in a request slot and matches the TLBI is discarded, and the request is looked
+up again. A translation already offered on a port (``rsp_valid`` high) is never withdrawn. ``inv_ready``
+rises once no translation that matches the TLBI is still offered. From the edge at which the TLBI is
+accepted, no translation that it matches and that was read before it was registered leaves a core port.
+
+The in-flight search compares the VMID alone for most operations, because a walk may already have used
+a table IPA or a block descriptor that its present key no longer shows. Request slots hold finished
+translations with their page size, so they are compared exactly.
+
+.. list-table:: ``inv_op``
+   :header-rows: 1
+
+   * - code
+     - operation
+     - in-flight walks matched on
+     - finished translations matched on
+     - walk caches cleared
+   * - 0
+     - all
+     - everything
+     - everything
+     - both, whole
+   * - 1
+     - VMID
+     - VMID
+     - VMID
+     - both, whole
+   * - 2
+     - ASID
+     - VMID and ASID
+     - VMID and ASID, nG set
+     - both, whole
+   * - 3
+     - VA, one ASID
+     - VMID
+     - VMID, VA within the page size, and ASID unless nG is clear
+     - stage 1, set VA(27:21)
+   * - 4
+     - VA, all ASIDs
+     - VMID
+     - VMID and VA within the page size
+     - stage 1, set VA(27:21)
+   * - 5
+     - IPA
+     - VMID
+     - VMID
+     - stage 1 whole, stage 2 set IPA(27:21)
+   * - 6, 7
+     - reserved, taken as all
+     - everything
+     - everything
+     - both, whole
+
+A TLBI of any operation also clears the context-table entries of the matched VMID (every entry for
+codes 0, 6 and 7).
+
+Prefetch
+--------
+
+Each core has a stride predictor whose history is a 256 x 64 SRAM indexed by ``pc_hash(7:0)``.
+
+.. list-table:: History entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 41:0
+     - VA(47:6) of the last access
+   * - 55:42
+     - stride, in 64-byte lines, two's complement
+   * - 57:56
+     - confidence
+   * - 61:58
+     - PC tag, ``pc_hash(11:8)``
+   * - 62
+     - valid
+   * - 63
+     - even parity of bits 62:0
+
+Training runs on each request that a core port accepts, when the history port is free (a request that
+arrives while the previous one is being written back is not used). The entry is read, and then written
+back:
+
+- valid and tag match: the new stride is VA(47:6) minus the last. If it equals the stored stride the
+  confidence rises by one, saturating at 3. Otherwise the stride is replaced and the confidence set to 0;
+- otherwise the entry is written with stride 0 and confidence 0;
+- an entry with bad parity is treated as invalid.
+
+A prefetch is proposed when the entry matched, the confidence after the update is at least the
+threshold (``CTRL.THRESHOLD``), the stride is not zero, and VA(47:6) plus the stride lies in another 4
+KB page. Its guest key is the request's VMID and ASID and the page of VA(47:6) plus the stride. Each
+predictor holds one proposal, which a newer one replaces. The arbiter takes a proposal only in a cycle
+with no demand request to look up. A prefetch walk returns nothing to a core. It warms the walk caches
+and the line buffer, and a demand for its page joins it.
+
+After a core reset each predictor clears its history in 256 cycles and proposes nothing until it has
+finished. Demand requests are not delayed.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock, ``clk_core``, 1.111 ns (900 MHz), one quarter of the 3.6 GHz I/O clock. The
+AXI4-Lite clock ``clk_csr`` is ``clk`` through an integrated clock gate at the clock root whose enable
+toggles every core cycle, so it rises on every second ``clk`` edge and is synchronous to it (2.222 ns).
+``csr_phase`` is high in the core cycle that ends with a ``clk_csr`` rising edge, so that the cluster can
+align its AXI4-Lite master. It is a registered output on ``clk``.
+
+Each reset is synchronised on ``clk`` by two plain flip-flops, so both its assertion and its release are
+synchronous. No flip-flop has an asynchronous reset, because no ASAP7 scan flip-flop has one, and a
+synchronous assertion also keeps an asynchronous edge away from the L2 read count. Only control state
+(valid bits, pointers, counters, state machines) is reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_core_n``
+     - 16 ``clk`` cycles
+     - Clears every core-domain unit: core ports, predictors, walk table, context table, sequencer, walk
+       caches, line buffer and counters. CSR values are kept. Outstanding L2 reads are still counted:
+       after release the block discards that many L2 responses and issues no L2 read until the count
+       is zero.
+   * - ``rst_csr_n``
+     - 16 ``clk`` cycles
+     - Returns every CSR to its reset value and drops any AXI4-Lite transfer in progress. The core
+       domain goes on and reads the reset values from the next cycle.
+   * - both
+     - 16 ``clk`` cycles
+     - Everything above, and the L2 read count and the clock divider are cleared.
+
+The divider flip-flop is reset only while both resets are asserted, so a reset of one domain alone
+never moves ``clk_csr``. While both are asserted the divider holds the gate open, so the csr registers
+see every ``clk`` edge and take their reset. The csr domain leaves reset only in a core cycle after which
+a whole 2.222 ns ``clk_csr`` cycle follows.
+
+While a domain is in reset its ready outputs are low and its valid outputs are low. Its unit clock gates
+are held open so that the synchronous reset reaches every register. The minimum length covers the two
+synchroniser stages, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` 1.111 ns, ``clk_csr`` 2.222 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` 10 ns; every clock gate is held open, so every flip-flop shifts on ``clk``
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates sit near the root, one for each core port, each predictor, the walk table, the sequencer
+with its walk caches, the line buffer with the L2 port, and the event counters. A gate's enable comes
+from a register, never from an input pin through logic. The registers that capture port inputs stay on
+the free-running clock. ``test_mode`` holds every gate open.
+
+Registers
+---------
+
+The CSR map, the counters and the AXI4-Lite rules are in ``doc/interface.rst``. The counters run on
+``clk_core``, are cleared by the core reset and by ``COUNTER_CTRL.CLEAR``, and stop together while
+``COUNTER_CTRL.FREEZE`` is set, so that one window holds every figure.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+   * - predictor history, one per core, 256 x 64
+     - 4
+     - ``fakeram_256x64``
+   * - stage-1 walk cache, one per way, 128 x 64
+     - 4
+     - ``fakeram7_128x64``
+   * - stage-2 walk cache, one per way, 128 x 64
+     - 4
+     - ``fakeram7_128x64``
+   * - in-flight walk state, 64 x 64 two-port
+     - 2
+     - ``fakeregfile_64x64``
+   * - line buffer data, 64 x 256
+     - 2
+     - ``fakeram7_64x256``
+   * - line buffer tags, 64 x 21
+     - 2
+     - ``fakeram7_64x21``
+
+Each macro sits behind a wrapper module and has a behavioural model of our own, because several kit
+macros ship no usable model. Their Liberty is typical only, so timing derates them by 10% and every
+figure that rests on them is an estimate. Match keys, the valid bits of the walk caches and the line
+buffer, and the context table are flip-flops, because the keys are compared every cycle and the others
+are cleared in one cycle by a TLBI.
