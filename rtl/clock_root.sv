@@ -1,0 +1,66 @@
+// Clock root: reset synchronisers, the clk_csr divider gate and the csr phase.
+module clock_root (
+  input  logic clk,
+  input  logic rst_core_n,
+  input  logic rst_csr_n,
+  input  logic test_mode,
+  output logic clk_csr,
+  output logic core_reset,
+  output logic csr_reset,
+  output logic joint_reset,
+  output logic csr_phase
+);
+
+  logic core_release;
+  logic csr_release;
+  logic csr_request;
+  logic divider;         // clk_csr gate enable
+  logic csr_reset_q;
+
+  // RESET SYNCHRONISERS
+  sync_2ff u_core_sync (
+    .clk (clk),
+    .d   (rst_core_n),
+    .q   (core_release)
+  );
+
+  sync_2ff u_csr_sync (
+    .clk (clk),
+    .d   (rst_csr_n),
+    .q   (csr_release)
+  );
+
+  assign core_reset = ~core_release;
+  assign csr_request = ~csr_release;
+  assign joint_reset = core_reset & csr_request;
+
+  // DIVIDER
+  // The divider is forced to one during a joint reset, which holds the gate open so that
+  // every clk_csr register sees each clk edge and takes its reset.
+  always_ff @(posedge clk) begin
+    if (joint_reset)
+      divider <= 1'b1;
+    else
+      divider <= ~divider;
+  end
+
+  clock_gate u_divider_gate (
+    .clk       (clk),
+    .enable    (divider),
+    .test_mode (test_mode),
+    .gated_clk (clk_csr)
+  );
+
+  assign csr_phase = divider;
+
+  // CSR RESET
+  // One register after the synchroniser. At the end of a joint reset the gate is still open,
+  // so clk_csr has a short cycle at the release edge; the extra register keeps the reset over
+  // that edge, and the csr domain's first edge out of reset comes a full 2.222 ns later.
+  always_ff @(posedge clk) begin
+    csr_reset_q <= csr_request;
+  end
+
+  assign csr_reset = csr_reset_q;
+
+endmodule
