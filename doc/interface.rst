@@ -210,8 +210,8 @@ AXI4-Lite slave
 ---------------
 
 One write and one read may be in progress at a time. The write address and data may arrive in either
-order. Every register is 32 bits wide and word aligned. ``wstrb`` is honoured byte by byte on writable
-registers. A read or write of an address outside the map gets SLVERR (2'b10) and changes nothing. A write
+order. Every register is 32 bits wide and word aligned. Address bits 1:0 are ignored, and ``wstrb``
+selects the bytes written on writable registers. A read that gets SLVERR returns zero data. A read or write of an address outside the map gets SLVERR (2'b10) and changes nothing. A write
 to a read-only register gets OKAY and changes nothing. Every other access gets OKAY.
 
 .. list-table:: Registers
@@ -333,5 +333,8 @@ Meeting on one address or resource
        valid bit in that cycle
    * - a core reset against outstanding L2 reads
      - their responses are discarded; no read is issued until all have returned
-   * - an AXI4-Lite write of ``COUNTER_CTRL`` against a counted event in the same cycle
+   * - an AXI4-Lite write of ``COUNTER_CTRL.FREEZE`` against a counted event in the same cycle
      - the write takes effect from the next ``clk_core`` cycle; the event in that cycle is counted
+   * - an AXI4-Lite write of ``COUNTER_CTRL.CLEAR`` at ``clk_csr`` edge W against counted events
+     - every event up to the ``clk_core`` cycle that ends two ``clk_core`` edges after W is discarded, and
+       counting starts again in the next cycle; the cycle counter follows the same rule

@@ -288,7 +288,14 @@ back:
 - valid and tag match: the new stride is VA(47:6) minus the last. If it equals the stored stride the
   confidence rises by one, saturating at 3. Otherwise the stride is replaced and the confidence set to 0;
 - otherwise the entry is written with stride 0 and confidence 0;
+- a difference outside -8192 to 8191 lines is written as stride 0 with confidence 0, and so proposes
+  nothing;
 - an entry with bad parity is treated as invalid.
+
+A request is used for training unless it comes two cycles after a used one (that one's write-back
+cycle), while the predictor is disabled in ``CTRL``, or during the clear after reset. Used requests act
+in order, and a proposal is offered from the third cycle after its request. A disabled predictor drops
+its held proposal, and requests already read still write back.
 
 A prefetch is proposed when the entry matched, the confidence after the update is at least the
 threshold (``CTRL.THRESHOLD``), the stride is not zero, and VA(47:6) plus the stride lies in another 4
