@@ -1,0 +1,360 @@
+Walk engine microarchitecture
+=============================
+
+The walk engine takes one lookup a cycle from the four core ports, searches the walk table, and steps
+every walk through one shared step pipeline. A walk that hits the context table, both walk caches and the
+line buffer goes through that pipeline twice without stopping and is answered 9 cycles after its
+request's transfer. Every other walk keeps its state in the two walk-state register files between steps
+and is stepped again by the general scheduler. This note gives the formats, the pipeline, the reservation
+calendar, the L2 response path, the states of a walk-table entry and of a request slot, and the clock-gate
+enables.
+
+Hit pipeline
+------------
+
+Cycles are counted from the request's transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - transfer into the core port's input register
+   * - 1
+     - arbitration over the cores' oldest pending slots; lookup register loaded
+   * - 2
+     - walk-table search and allocation, context-table lookup, stage-1 walk-cache read (W stage of
+       step 1)
+   * - 3
+     - stage-1 tag compare and way select, line-buffer set, line-buffer read (L stage)
+   * - 4
+     - line-buffer tag compare, word select (R stage)
+   * - 5
+     - stage-1 leaf decode (D stage); stage-2 walk-cache read of IPA(27:21) straight from the descriptor
+       register (W stage of step 2)
+   * - 6
+     - stage-2 tag compare, line-buffer read
+   * - 7
+     - line-buffer tag compare, word select; the entry is masked from the lookup search
+   * - 8
+     - stage-2 leaf decode, translation composed, result written to the waiters' request slots and
+       straight into a free response register; the entry leaves the table
+   * - 9
+     - ``rsp_valid``
+
+A walk goes this way only when its search allocates, its context hits, and the calendar has its cycles
+free. When the cycles of the normal shape are taken, the walk tries the delayed shape, which holds the
+stage-1 walk-cache output for one more cycle and moves everything after it by one cycle. A request that
+meets one other lookup is therefore answered in at most 10 cycles. When both shapes are taken the walk
+waits in its entry for the general scheduler.
+
+Step pipeline
+-------------
+
+Every step owns exactly one line-buffer cycle, its L stage, whether or not it reads the line buffer. That
+cycle is the step's token: at most one step is in each of the L, R and D stages.
+
+.. list-table:: Step kinds
+   :header-rows: 1
+
+   * - kind
+     - W stage
+     - L stage
+     - R stage
+     - D stage
+   * - stage-1 cache
+     - read set VA(27:21)
+     - compare context and VA(47:28); on a hit read the level-3 descriptor's line
+     - line compare
+     - decode the stage-1 level-3 descriptor
+   * - stage-2 cache
+     - read set IPA(27:21)
+     - compare context and IPA(47:28); on a hit read the level-3 descriptor's line
+     - line compare; on a miss, host-key search
+     - decode, or start or wait for the stage-2 walk
+   * - table
+     - none
+     - read the descriptor's line
+     - line compare
+     - decode
+   * - response
+     - none
+     - line-buffer fill from the L2 response register; descriptor taken from it
+     - none
+     - decode
+
+A step comes from one of four sources:
+
+- the lookup in its search cycle (first step of a fast walk);
+- the D stage of a fast walk's first step (its second step, whose cycles were reserved at allocation);
+- the general scheduler (select, register-file read, issue), which picks ready walks round robin;
+- an L2 response for a walk that waits on it.
+
+Decode outcomes in the D stage:
+
+- a stage-1 table descriptor starts the stage-2 translation of the next table IPA;
+- a stage-1 leaf starts the stage-2 translation of the output IPA;
+- a stage-2 table descriptor moves to the next stage-2 level, and fills the stage-2 walk cache when the
+  next level is 3;
+- a stage-2 leaf either gives the PA of the next stage-1 table (and fills the stage-1 walk cache when that
+  table is at level 3) or completes the walk;
+- a missing line, or a faulting descriptor from the line buffer, clears that line and issues the L2 read
+  of the line, tagged with the entry number;
+- a faulting descriptor from an L2 response, or an L2 error, completes the walk with a fault.
+
+A walk that does not go on to its next step at once writes its state to the register files in the D
+stage.
+
+Walk-state register files
+-------------------------
+
+``u_state_a`` and ``u_state_b`` are read together and written together at the entry number, so a walk's
+state is one 128-bit word. The VA, VMID, ASID and context tag are read from the walk table, so they are
+not stored here. A walk that has never been written is marked fresh in a flip-flop, and starts at the
+context and stage-1 walk-cache step.
+
+.. list-table:: Walk state (``u_state_b`` holds bits 127:64)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - PA(51:12) of the table to be read
+   * - 75:40
+     - IPA(47:12) under stage-2 translation
+   * - 87:76
+     - stage-1 leaf: AttrIndx (2:0), AP (4:3), SH (6:5), nG (7), PXN (8), XN (9), level (11:10)
+   * - 89:88
+     - stage-2 level
+   * - 91:90
+     - stage-1 level
+   * - 92
+     - the stage-2 walk is that of the output IPA
+   * - 94:93
+     - phase: 0 start, 1 stage-2 walk-cache lookup, 2 stage-2 descriptor read, 3 stage-1 descriptor read
+   * - 127:95
+     - zero
+
+Walk caches
+-----------
+
+Each walk cache has four ways of 128 sets, one ``sram_128x64`` a way, and its valid bits in flip-flops.
+The set is address bits 27:21. A fill takes an invalid way of its set, or else the way named by a
+two-bit counter. A hit with a parity error counts as a miss.
+
+.. list-table:: Walk-cache entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - PA(51:12) of the level-3 table
+   * - 59:40
+     - VA(47:28) for stage 1, IPA(47:28) for stage 2
+   * - 62:60
+     - context tag
+   * - 63
+     - even parity of bits 62:0
+
+Each cache holds one pending fill, written in a cycle that no step has reserved. A newer fill replaces a
+waiting one, a TLBI or a context replacement drops it, and a walk with its no-fill bit set makes none.
+
+Line buffer
+-----------
+
+The line buffer holds 64 lines. Words 0 to 3 of a line are in ``u_data_lo``, words 4 to 7 in
+``u_data_hi``, and a read enables only the half that holds the word. The tag is PA(51:12), which is the
+PA of the table that holds the line. The set is
+
+``set = PA(11:6) xor reverse(PA(17:12) xor PA(23:18))``
+
+where ``reverse`` swaps bit 0 with bit 5, 1 with 4 and 2 with 3. The reversal puts the tables of
+neighbouring pages, which differ in their low bits, on sets far apart, so that the lines of one table do
+not evict those of the next.
+
+.. list-table:: Line-buffer tag
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - field
+   * - ``u_tag_lo``
+     - 20:0
+     - tag bits 20:0
+   * - ``u_tag_hi``
+     - 18:0
+     - tag bits 39:21
+   * - ``u_tag_hi``
+     - 19
+     - even parity of the 40-bit tag
+   * - ``u_tag_hi``
+     - 20
+     - spare, zero
+
+Reservation calendar
+--------------------
+
+The sequencer keeps, for each cycle up to five ahead, whether the line buffer, the stage-1 walk cache
+and the stage-2 walk cache are taken. Claims are made in this order of priority, each seeing those above
+it within the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - claimant
+     - decided in cycle t
+     - takes
+   * - L2 response step
+     - from registers
+     - line buffer at t+1
+   * - general step
+     - from the register-file word
+     - walk cache at t+1, line buffer at t+2
+   * - fast walk, normal shape
+     - after the search shows it allocates
+     - stage-1 cache at t, line buffer at t+1, stage-2 cache at t+3, line buffer at t+4
+   * - fast walk, delayed shape
+     - as above
+     - stage-1 cache at t and t+1, line buffer at t+2, stage-2 cache at t+4, line buffer at t+5
+   * - walk-cache fill
+     - when nothing above claims it
+     - its cache at t+1
+
+With allocations in alternate cycles the two shapes never collide, so one lookup and one descriptor
+read a cycle are sustained. When an L2 response or a general step has found its cycle taken, new fast
+walks are held back until it has gone, so that neither can be kept out for long.
+
+L2 response handling
+--------------------
+
+The response register beside the pins loads only while ``l2_rsp_ready`` is high. ``l2_rsp_ready`` is
+registered and is never high in two cycles in a row, because a response captured at an edge is drained
+in the next cycle at the earliest. It is high only while reads are outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - response
+     - action
+   * - any, while reads from before a core reset are still counted
+     - discarded
+   * - tag 63
+     - the context table takes words 2 x ASID(1:0) and the next one in the cycle it arrives
+   * - a walk that waits on it
+     - a response step: the register-file word is read in the first cycle; in the next cycle the line is
+       written to the line buffer (unless the walk has its no-fill bit or the line has an error) and the
+       descriptor is taken from the register, which is then free
+   * - a dropped walk
+     - discarded; the entry is freed
+
+The count of outstanding reads goes up one cycle after each request transfer and down at each response
+taken. Only the joint reset clears it. After a core reset alone the L2 port discards responses and
+issues no read until the count is zero.
+
+Walk-table entry
+----------------
+
+Each entry holds its guest key (VMID, ASID, VA(47:12)), its host key (IPA(47:12) and a valid bit), its
+context tag and these flags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - meaning
+   * - valid
+     - the entry is in use
+   * - demand
+     - a demand request waits on the walk; clear for a prefetch walk
+   * - dropped
+     - a TLBI matched it; masked from every search; freed once its L2 read has returned
+   * - completing
+     - masked from the lookup search; set in the L stage of a step that may end the walk
+   * - no-fill
+     - set on every entry in flight at a TLBI
+   * - issued
+     - an L2 read that the walk depends on was issued; later joins are late
+   * - outstanding
+     - the walk's own L2 read is outstanding
+   * - waiter, per core
+     - valid, request slot, late
+
+The completing flag is set one cycle ahead of the result write for a fast walk's second step that hit
+the stage-2 walk cache, for a response step, and for a step of the output IPA's stage-2 walk at levels 1
+to 3. When such a step does not end the walk (a line-buffer miss, a table descriptor) the flag is
+cleared in its D stage.
+
+The sequencer keeps, for each entry, whether the walk is ready for a step, fresh, waiting on its L2 read,
+waiting on the context fill (attached to the fill of its own context or not), waiting on another walk's
+host key (with that walk's number), and whether a context fault is pending.
+
+Request slot
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - leaves for
+   * - free
+     -
+     - pending, or lookup when granted in its transfer's next cycle
+   * - pending
+     - to be looked up
+     - lookup
+   * - lookup
+     - granted, search outcome not yet back
+     - wait, blocked, pending (TLBI in the search cycle)
+   * - wait
+     - joined or allocated a walk
+     - ready or offered with the result, pending on a replay
+   * - blocked
+     - its core's waiter slot on the matching walk was taken
+     - pending once that walk has left the table or been dropped
+   * - ready
+     - result stored with its page size and nG
+     - offered, or pending when the registered TLBI matches it
+   * - offered
+     - in the response register
+     - free at the transfer
+
+A port offers its oldest ready slot, and otherwise a result arriving in that cycle, which it loads
+straight into the response register. While a TLBI waits for its transfer, results go to the slots first
+and are compared there. ``req_ready`` counts the request in flight on the pins, so it is low exactly
+while four requests are outstanding.
+
+Clock gates
+-----------
+
+Every enable is an OR of registers, and each also holds its gate open during the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enable
+   * - ``u_gate_core0`` to ``u_gate_core3``
+     - a core port's slots and response register
+     - a request in the input register, or a slot in use
+   * - ``u_gate_predictor0`` to ``u_gate_predictor3``
+     - a stride predictor
+     - its busy flag, or a request in its core's input register
+   * - ``u_gate_walk_table``
+     - lookup arbiter, walk table, context table, TLBI register
+     - a valid entry, a pending lookup or prefetch proposal, the lookup register, a pending outcome or
+       replay, a context fill, a TLBI
+   * - ``u_gate_sequencer``
+     - sequencer, register files, both walk caches
+     - a valid entry, the lookup register, sequencer activity, a context fill, a TLBI
+   * - ``u_gate_line_buffer``
+     - line buffer, L2 port
+     - a valid entry, the lookup register, L2 port activity or outstanding reads, a context fill, a TLBI
+   * - ``u_gate_counters``
+     - event counters
+     - the counters' busy flag
+
+The input registers of the core ports, the TLBI input register and the L2 response register run on the
+free-running clock.

@@ -1,0 +1,71 @@
+# DESIGN
+export DESIGN_NAME = ptw
+export DESIGN_NICKNAME = ptw
+export PLATFORM = asap7
+
+# The RTL list is design.json's, so that the flow and sign-off read the same files.
+export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = constraints/ptw_func.sdc
+
+# The flow SDC leaves test_mode and scan_en free (see constraints/ptw_func.sdc).
+export PTW_FLOW = 1
+
+MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The register-file macro has no layout, only an abstract.
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both corners, and the macros' typical
+# Liberty stands in at each of them.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+
+# LVT gives the flip-flops and clock buffers; RVT and SLVT are there for the optimiser.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this period.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# FLOORPLAN
+# The outline comes from the synthesised area (flow/floorplan.tcl), not from CORE_UTILIZATION.
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export TAPCELL_TCL = flow/taps.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export IO_PLACER_H = M2 M4 M6
+export IO_PLACER_V = M3 M5 M7
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_connect.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The first placement's congestion estimate fell from 1.21 to 1.09 in ten inflation rounds and then
+# stayed there for thirteen more (runs/place_first.rst), so the target stops at its plateau.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.09
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+# The platform gives M8 and M9 no resistance, which stops the final drop analysis.
+export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,144 @@
+# MACRO PLACEMENT
+# Regions follow the plan's floorplan, drawn for a 230 um wide core and scaled to this one. Data enter
+# at the west and meet the line buffer and the L2 port at the east. Every macro is R0 (M4 pins west)
+# or MY (pins east), so that its pins face the logic it serves.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set scale [expr {$core_width / 230.0}]
+set middle [expr {$core_bottom + round($core_height / 2 / 0.27) * 0.27}]
+
+# Revision B puts the L2 pins on the north edge from this x to the east corner: no macro there.
+set ::revision_b_left [expr {$core_left + 140.0 * $scale}]
+
+proc macro_instance {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 920 "[llength $found] instances of $master match $pattern, expected one"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# x rounded up to the site grid; y as given, so that a macro can lie flush with the core edge
+proc put_macro {inst x y orientation} {
+    set x [expr {ceil($x / 0.054 - 1e-6) * 0.054}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend ::placed_macros $inst
+    return $inst
+}
+
+proc right_of {inst} {
+    return [ord::dbu_to_microns [[$inst getBBox] xMax]]
+}
+
+set ::placed_macros {}
+
+# PREDICTOR HISTORY
+# Cores 0 and 1 on the north edge, 2 and 3 on the south edge, each pair back to back so that the
+# outer pins face the core ports and the inner ones the arbiter.
+set x [expr {$core_left + 25.0 * $scale}]
+lassign [macro_size [macro_instance fakeram_256x64 u_predictor0.*]] width height
+set west [put_macro [macro_instance fakeram_256x64 u_predictor0.*] $x [expr {$core_top - $height}] R0]
+put_macro [macro_instance fakeram_256x64 u_predictor1.*] [right_of $west] [expr {$core_top - $height}] MY
+set west [put_macro [macro_instance fakeram_256x64 u_predictor2.*] $x $core_bottom R0]
+put_macro [macro_instance fakeram_256x64 u_predictor3.*] [right_of $west] $core_bottom MY
+
+# WALK CACHES
+# Stage 1 is a 2 x 2 block on the north edge that ends before the revision-B span; stage 2 is the
+# same block on the south edge. Ways 0 and 1 face west, ways 2 and 3 east.
+lassign [macro_size [macro_instance fakeram7_128x64 u_stage1_cache.u_way0.*]] width height
+set cache_left [expr {min($core_left + 105.0 * $scale, $::revision_b_left - 2.0 - 2 * $width)}]
+foreach stage {1 2} {
+    if {$stage == 1} {
+        set rows [list [expr {$core_top - $height}] [expr {$core_top - 2 * $height}]]
+    } else {
+        set rows [list $core_bottom [expr {$core_bottom + $height}]]
+    }
+    set west [put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way0.*] $cache_left [lindex $rows 0] R0]
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way1.*] $cache_left [lindex $rows 1] R0
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way2.*] [right_of $west] [lindex $rows 0] MY
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way3.*] [right_of $west] [lindex $rows 1] MY
+}
+set cache_centre [right_of $west]
+
+# WALK STATE
+# Both register files at mid-height in the sequencer band, under the walk caches, back to back.
+lassign [macro_size [macro_instance fakeregfile_64x64 u_walk_sequencer.u_state_a.*]] width height
+set y [expr {$middle - round($height / 2 / 0.27) * 0.27}]
+set west [put_macro [macro_instance fakeregfile_64x64 u_walk_sequencer.u_state_a.*] [expr {$cache_centre - $width - 0.054}] $y R0]
+put_macro [macro_instance fakeregfile_64x64 u_walk_sequencer.u_state_b.*] [right_of $west] $y MY
+
+# LINE BUFFER
+# The data macros are stacked at mid-height with their pins east, towards the L2 response register;
+# the tag macros sit against their west side with pins towards the sequencer.
+lassign [macro_size [macro_instance fakeram7_64x256 u_line_buffer.u_data_lo.*]] width height
+set x [expr {$core_left + 175.0 * $scale}]
+put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_lo.*] $x [expr {$middle - $height}] MY
+put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_hi.*] $x $middle MY
+lassign [macro_size [macro_instance fakeram7_64x21 u_line_buffer.u_tag_lo.*]] tag_width tag_height
+set tag_x [expr {floor(($x - $tag_width) / 0.054) * 0.054 - 0.054}]
+put_macro [macro_instance fakeram7_64x21 u_line_buffer.u_tag_lo.*] $tag_x [expr {$middle - ($height + $tag_height) / 2}] R0
+put_macro [macro_instance fakeram7_64x21 u_line_buffer.u_tag_hi.*] $tag_x [expr {$middle + ($height - $tag_height) / 2}] R0
+
+# Every macro must have been placed here; the macro placer is not used.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [lsearch -exact $::placed_macros $inst] < 0} {
+        utl::error FLW 921 "macro [$inst getName] has no place in the floorplan"
+    }
+}
+
+# HOLD BUFFER ROOM
+# The SRAM inputs need about 50 ps of hold at every corner, about five buffers a pin. In front of each
+# macro's pin edge a soft blockage keeps that room free of other logic: global placement avoids it,
+# while the repair steps can still legalise buffers into it.
+set hold_buffer [[ord::get_db] findMaster [lindex $::env(HOLD_BUF_CELL) 0]]
+set buffer_area [expr {[ord::dbu_to_microns [$hold_buffer getWidth]] * [ord::dbu_to_microns [$hold_buffer getHeight]]}]
+set gap $::env(MACRO_ROWS_HALO_X)
+foreach inst $::placed_macros {
+    set inputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+    set box [$inst getBBox]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set top [ord::dbu_to_microns [$box yMax]]
+    # room at 70% fill over the macro's height
+    set depth [expr {5 * $inputs * $buffer_area / (0.7 * ($top - $bottom))}]
+    if {[$inst getOrient] eq "R0"} {
+        set edge [expr {[ord::dbu_to_microns [$box xMin]] - $gap}]
+        set left [expr {$edge - $depth}]
+        set right $edge
+    } else {
+        set edge [expr {[ord::dbu_to_microns [$box xMax]] + $gap}]
+        set left $edge
+        set right [expr {$edge + $depth}]
+    }
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
+    $blockage setSoft
+    utl::report [format "%s %s: %d inputs, hold room %.2f um" [$inst getName] [$inst getOrient] $inputs $depth]
+}
+
+# REVISION-B BAND
+# Rows along the north edge of the revision-B span are kept for the repeaters of the moved L2 pins.
+set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $::revision_b_left] \
+    [ord::microns_to_dbu [expr {$core_top - 4.32}]] [$core xMax] [$core yMax]]
+$blockage setSoft

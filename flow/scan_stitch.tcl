@@ -1,0 +1,210 @@
+# SCAN STITCH
+# Eight chains, stitched by location once global placement has placed the scan flip-flops: chain 7
+# holds the clk_csr domain, chains 0 to 6 split the rest into vertical stripes of equal count, each
+# walked as a serpentine from the south. SDFH has only QN, so every stage inverts the shifted data.
+# A synchroniser's first stage is always followed by its own second stage, so no chain ends on it.
+set block [ord::get_db_block]
+set chain_count 8
+set csr_chain 7
+set band 5.4
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc single_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# the flip-flop whose QN reaches this flop's D through buffers and inverters only
+proc source_flop {flop} {
+    set net [[$flop findITerm D] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![is_buffer $inst]} {
+            return NULL
+        }
+        set net [[single_input $inst] getNet]
+    }
+    return NULL
+}
+
+# the net that a port's loads are on, past an input buffer from buffer_ports
+proc port_load_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set buffer [[lindex $loads 0] getInst]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    return $net
+}
+
+# Hand an output port, and its output buffer if any, from its tie cell to the given net.
+proc drive_port {name net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    set driver [driver_of $old]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set sink [single_input [$driver getInst]]
+        set old [$sink getNet]
+        $sink disconnect
+        $sink connect $net
+    } else {
+        $bterm disconnect
+        $bterm connect $net
+    }
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$old getITerms] {
+                if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# serpentine through horizontal bands, south to north
+proc serpentine {flops band} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [location $flop] x y
+        set row [expr {int($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $flop]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# DOMAINS
+set csr_gate ""
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_root.u_divider_gate.* [$inst getName]]} {
+        set csr_gate $inst
+    }
+}
+if {$csr_gate eq ""} {
+    utl::error FLW 940 "no clk_csr gate under u_clock_root.u_divider_gate"
+}
+set csr_clock [[$csr_gate findITerm GCLK] getNet]
+
+set core_flops {}
+set csr_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq $csr_clock} {
+        lappend csr_flops $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+
+# SYNCHRONISERS
+# A first stage takes a reset port; its second stage is the flop that it alone feeds.
+set first_stages {}
+foreach flop $core_flops {
+    set source [source_flop $flop]
+    if {$source ne "NULL" && [string match *dbBTerm* $source] && [regexp {^rst_} [$source getName]]} {
+        lappend first_stages $flop
+    }
+}
+set next_stage {}
+foreach flop [concat $core_flops $csr_flops] {
+    set source [source_flop $flop]
+    if {$source ne "NULL" && [lsearch -exact $first_stages $source] >= 0} {
+        dict set next_stage $source $flop
+    }
+}
+foreach flop $first_stages {
+    if {![dict exists $next_stage $flop]} {
+        utl::error FLW 941 "synchroniser stage [$flop getName] has no second stage"
+    }
+}
+
+# ORDER
+set stripes [expr {$chain_count - 1}]
+set by_x [lmap item [lsort -integer -index 0 [lmap flop $core_flops {list [lindex [location $flop] 0] $flop}]] {lindex $item 1}]
+set per_stripe [expr {int(ceil([llength $by_x] / double($stripes)))}]
+set band_dbu [ord::microns_to_dbu $band]
+set chains {}
+for {set index 0} {$index < $stripes} {incr index} {
+    set stripe [lrange $by_x [expr {$index * $per_stripe}] [expr {($index + 1) * $per_stripe - 1}]]
+    lappend chains [serpentine $stripe $band_dbu]
+}
+lappend chains [serpentine $csr_flops $band_dbu]
+
+# each first stage moves to just ahead of its second stage
+foreach flop $first_stages {
+    set chains [lmap chain $chains {lsearch -all -inline -not -exact $chain $flop}]
+    set second [dict get $next_stage $flop]
+    set chains [lmap chain $chains {
+        set at [lsearch -exact $chain $second]
+        expr {$at < 0 ? $chain : [linsert $chain $at $flop]}
+    }]
+}
+
+# CONNECT
+set enable [port_load_net scan_en]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    if {![llength $chain]} {
+        utl::error FLW 942 "scan chain $index is empty"
+    }
+    set previous [port_load_net "scan_in\[$index\]"]
+    foreach flop $chain {
+        [$flop findITerm SE] connect $enable
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "scan_q_[$flop getName]"]
+        }
+        set previous [$output getNet]
+    }
+    drive_port "scan_out\[$index\]" $previous
+    puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    utl::report "Scan chain $index: [llength $chain] flip-flops"
+}
+close $report

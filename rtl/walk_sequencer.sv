@@ -1,0 +1,1232 @@
+// Steps every nested walk through the walk caches, the line buffer and the L2 port.
+module walk_sequencer
+  import ptw_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // LOOKUP OF THE SEARCH CYCLE
+  input  logic lookup_valid,
+  input  logic lookup_next,     // a lookup is granted for the next cycle
+  input  logic [15:0] lookup_vmid,
+  input  logic [35:0] lookup_page,
+  input  logic allocate,
+  input  logic [5:0] allocate_entry,
+  input  logic lookup_context_hit,
+  input  logic [2:0] lookup_context_index,
+
+  // WALK TABLE
+  input  logic [ENTRIES-1:0] drop_now,
+  input  logic [ENTRIES-1:0] entry_nofill,
+  input  logic [ENTRIES-1:0] entry_host,
+  output logic [5:0] read_entry,
+  input  logic [15:0] read_vmid,
+  input  logic [15:0] read_asid,
+  input  logic [35:0] read_page,
+  input  logic read_has_context,
+  input  logic [2:0] read_context,
+  output logic host_search,
+  output logic [5:0] host_entry,
+  output logic [15:0] host_vmid,
+  output logic [35:0] host_ipa,
+  input  logic host_match,
+  input  logic [5:0] host_match_entry,
+  output logic host_clear,
+  output logic [5:0] host_clear_entry,
+  output logic complete,
+  output logic [5:0] complete_entry,
+  output logic complete_fault,
+  output logic [63:0] complete_data,
+  output logic completing_set,
+  output logic [5:0] completing_set_entry,
+  output logic completing_clear,
+  output logic [5:0] completing_clear_entry,
+  output logic [ENTRIES-1:0] issue_mask,
+  output logic [ENTRIES-1:0] late_mask,
+  output logic l2_issue,
+  output logic [5:0] l2_issue_entry,
+  output logic l2_return,
+  output logic [5:0] l2_return_entry,
+  output logic context_set,
+  output logic [5:0] context_set_entry,
+  output logic [2:0] context_set_index,
+  output logic [ENTRIES-1:0] context_fill_mask,
+  output logic [2:0] context_fill_index,
+
+  // CONTEXT TABLE
+  output logic retry_valid,
+  output logic [15:0] retry_vmid,
+  output logic [15:0] retry_asid,
+  input  logic retry_hit,
+  input  logic [2:0] retry_index,
+  input  logic retry_attach,
+  input  logic retry_late,
+  output logic [2:0] root_index,
+  input  logic [35:0] stage1_root,
+  input  logic [39:0] stage2_root,
+  input  logic context_done,
+  input  logic context_done_fault,
+  input  logic context_done_retry,
+  input  logic [2:0] context_done_kind,
+  input  logic [2:0] context_done_index,
+  input  logic context_issued,
+
+  // WALK CACHES
+  output logic s1_read,
+  output logic [6:0] s1_read_set,
+  output logic [2:0] s1_compare_context,
+  output logic [19:0] s1_compare_tag,
+  input  logic s1_hit,
+  input  logic [39:0] s1_hit_table,
+  output logic s1_fill,
+  output logic [6:0] s1_fill_set,
+  output logic [2:0] s1_fill_context,
+  output logic [19:0] s1_fill_tag,
+  output logic [39:0] s1_fill_table,
+  output logic s2_read,
+  output logic [6:0] s2_read_set,
+  output logic [2:0] s2_compare_context,
+  output logic [19:0] s2_compare_tag,
+  input  logic s2_hit,
+  input  logic [39:0] s2_hit_table,
+  output logic s2_fill,
+  output logic [6:0] s2_fill_set,
+  output logic [2:0] s2_fill_context,
+  output logic [19:0] s2_fill_tag,
+  output logic [39:0] s2_fill_table,
+  input  logic cache_flush,
+
+  // LINE BUFFER
+  output logic line_read,
+  output logic [5:0] line_read_set,
+  output logic line_read_half,
+  output logic [39:0] line_compare_tag,
+  output logic [1:0] line_compare_word,
+  input  logic line_hit,
+  input  logic [63:0] line_word,
+  output logic line_fill,
+  output logic [5:0] line_fill_set,
+  output logic [39:0] line_fill_tag,
+  output logic line_clear_one,
+  output logic [5:0] line_clear_set,
+
+  // L2 PORT
+  output logic push_valid,
+  output logic [45:0] push_line,
+  output logic [5:0] push_tag,
+  input  logic push_ready,
+  input  logic response_valid,
+  input  logic [5:0] response_tag,
+  input  logic [511:0] response_data,
+  input  logic response_error,
+  output logic release_now,
+  output logic release_next,
+
+  // TLBI
+  input  logic tlbi_search,
+
+  // STATUS AND EVENTS
+  output logic busy,
+  output logic event_s1_hit,
+  output logic event_s2_hit,
+  output logic event_line_hit,
+  output logic event_response_read
+);
+
+  // STEP RECORD
+  typedef struct packed {
+    logic valid;
+    logic kill;
+    logic [5:0] entry;
+    logic [1:0] kind;
+    logic fast;             // first step of a fast walk, its second step reserved
+    logic context_fault;
+    logic context_external;
+    logic [15:0] vmid;
+    logic [35:0] page;      // VA(47:12)
+    logic [2:0] context_tag;
+    walk_state_t state;
+    logic [5:0] line_set;
+    logic [8:0] index;      // descriptor index in the table
+  } step_t;
+
+  localparam int INDEX = $clog2(ENTRIES);
+
+  // PER-WALK FLAGS
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] fresh;
+  logic [ENTRIES-1:0] wait_l2;
+  logic [ENTRIES-1:0] wait_context;
+  logic [ENTRIES-1:0] attached;
+  logic [ENTRIES-1:0] wait_host;
+  logic [ENTRIES-1:0] context_fault;
+  logic [ENTRIES-1:0] context_external;
+  logic [5:0] host_wait_entry [ENTRIES];
+  logic [ENTRIES-1:0] host_wake;
+
+  // RESERVATION CALENDAR
+  // Bit k stands for the cycle k ahead of this one. Every step owns the line-buffer cycle of its
+  // L stage, which also makes it the only step in its R and D stages. Fast walks claim first: a
+  // general step still in its W stage gives way to them, and so does a response step.
+  logic [4:1] line_fast;        // line-buffer cycles held by fast walks
+  logic line_general;           // next cycle's line buffer, held by the general step in W
+  logic s1_hold;                // stage-1 cache output held for a delayed fast walk
+  logic [3:1] s2_fast;          // stage-2 cache cycles held by fast walks
+  logic response_starved;       // a response step lost its cycle; it wins the next one
+  logic general_urgent;         // a general step lost its cycle; the next one is protected
+  logic w_protected;            // the general step in W was issued while urgent
+
+  // STAGE REGISTERS
+  step_t hold_step;       // second cycle of a delayed fast first step
+  step_t w_step;          // W stage of a general step
+  step_t l_step;
+  step_t r_step;
+  step_t d_step;
+  logic r_cache_hit;
+  logic [39:0] r_table;
+  logic [63:0] r_descriptor;
+  logic r_error;
+  logic d_cache_hit;
+  logic d_line_hit;
+  logic [39:0] d_table;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] d_descriptor;    // ignored descriptor bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic d_error;
+  logic d_host_match;
+  logic [5:0] d_host_entry;
+
+  // General pipeline
+  logic select_valid;
+  logic [5:0] select_entry;
+  logic select_kill;
+  logic read_valid;
+  logic read_response;
+  logic read_kill;
+  logic [5:0] read_stage_entry;
+  logic [15:0] read_stage_vmid;
+  logic [15:0] read_stage_asid;
+  logic [35:0] read_stage_page;
+  logic read_stage_has_context;
+  logic [2:0] read_stage_context;
+  logic read_stage_fresh;
+  logic read_stage_fault;
+  logic read_stage_external;
+  logic [63:0] state_a;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] state_b;         // bits 63:31 spare
+  /* verilator lint_on UNUSEDSIGNAL */
+  walk_state_t stored_state;
+  walk_state_t park_state;   // state written back in the D stage
+  logic park_write;
+
+  assign stored_state = walk_state_t'({state_b[30:0], state_a});
+
+  // ===========================================================================================
+  // L2 RESPONSE
+  // ===========================================================================================
+  logic response_walk;
+  logic response_discard;
+  logic response_go;
+  logic response_busy;    // a response step is in its read cycle or L stage
+
+  logic response_waiting;
+  logic response_take;    // the response step keeps its line-buffer cycle
+
+  assign response_walk = response_valid & (response_tag != CONTEXT_TAG) & (response_tag < 6'(ENTRIES));
+  assign response_waiting = response_walk & wait_l2[response_tag[INDEX-1:0]];
+  assign response_discard = response_valid & (response_tag != CONTEXT_TAG) & ~response_busy & ~response_waiting;
+  assign response_go = response_waiting & ~response_busy & ~line_fast[1] & ~line_general;
+  assign response_take = response_go & (response_starved | ~(fast_go & ~fast_delay));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      response_busy <= 1'b0;
+    else
+      response_busy <= response_take;
+  end
+
+  assign release_now = response_discard | (l_step.valid & (l_step.kind == STEP_RESPONSE));
+  assign release_next = response_take;
+  assign l2_return = response_take | (response_discard & (response_tag < 6'(ENTRIES)));
+  assign l2_return_entry = response_tag;
+
+  // ===========================================================================================
+  // GENERAL PIPELINE: SELECT, READ, ISSUE
+  // ===========================================================================================
+  logic [5:0] pointer;
+  logic [ENTRIES-1:0] selectable;
+  logic any_selectable;
+  logic [5:0] next_select;
+  logic read_port_free;
+  logic select_advance;
+
+  assign read_port_free = ~response_go;
+  assign select_advance = ~select_valid | read_port_free;
+
+  // Round robin: the lowest ready walk at or above the pointer, else the lowest one
+  always_comb begin
+    logic [ENTRIES-1:0] upper;
+    logic [5:0] lowest_upper;
+    logic [5:0] lowest_any;
+    selectable = ready & ~drop_now;
+    any_selectable = |selectable;
+    for (int k = 0; k < ENTRIES; k++)
+      upper[k] = selectable[k] & (6'(k) >= pointer);
+    lowest_upper = 6'd0;
+    lowest_any = 6'd0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      if (upper[k])
+        lowest_upper = 6'(k);
+      if (selectable[k])
+        lowest_any = 6'(k);
+    end
+    next_select = (|upper) ? lowest_upper : lowest_any;
+  end
+
+  logic take_select;
+
+  assign take_select = select_advance & any_selectable & ~response_starved;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+      pointer <= 6'd0;
+    end
+    else if (select_advance) begin
+      select_valid <= take_select;
+      if (take_select)
+        pointer <= (next_select == 6'(ENTRIES - 1)) ? 6'd0 : next_select + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_advance & take_select) begin
+      select_entry <= next_select;
+      select_kill <= 1'b0;
+    end
+    else if (select_valid)
+      select_kill <= select_kill | drop_now[select_entry[INDEX-1:0]];
+  end
+
+  // Read cycle: the response step takes the port ahead of a selected walk
+  logic read_enable;
+  logic [5:0] read_address;
+
+  assign read_enable = response_go | (select_valid & read_port_free);
+  assign read_address = response_go ? response_tag : select_entry;
+  assign read_entry = read_address;
+
+  regfile_64x64 u_state_a (
+    .clk(clk), .read_enable(read_enable), .read_address(read_address), .read_data(state_a),
+    .write_enable(park_write), .write_address(d_step.entry), .write_data(park_state[63:0])
+  );
+
+  regfile_64x64 u_state_b (
+    .clk(clk), .read_enable(read_enable), .read_address(read_address), .read_data(state_b),
+    .write_enable(park_write), .write_address(d_step.entry), .write_data({33'd0, park_state[94:64]})
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    read_response <= response_go;
+    read_stage_entry <= read_address;
+    read_kill <= response_go ? drop_now[response_tag[INDEX-1:0]] : (select_kill | drop_now[select_entry[INDEX-1:0]]);
+    read_stage_vmid <= read_vmid;
+    read_stage_asid <= read_asid;
+    read_stage_page <= read_page;
+    read_stage_has_context <= read_has_context;
+    read_stage_context <= read_context;
+    read_stage_fresh <= fresh[read_address[INDEX-1:0]];
+    read_stage_fault <= context_fault[read_address[INDEX-1:0]];
+    read_stage_external <= context_external[read_address[INDEX-1:0]];
+  end
+
+  // ISSUE STAGE
+  logic issue_valid;
+  walk_state_t issue_state;
+  logic [1:0] issue_kind;
+  logic issue_needs_context;
+  logic issue_context_fault;
+  logic issue_s1;
+  logic issue_s2;
+  logic issue_go;
+  logic issue_retry;
+  logic [2:0] issue_context;
+  logic [8:0] issue_index;
+  logic [5:0] issue_line_set;
+  logic issue_blocked;
+
+  assign issue_valid = read_valid & ~read_response & ~read_kill & ~drop_now[read_stage_entry[INDEX-1:0]];
+
+  always_comb begin
+    issue_state = stored_state;
+    if (read_stage_fresh) begin
+      issue_state = '0;
+      issue_state.phase = PHASE_START;
+    end
+    issue_context_fault = read_stage_fault;
+    issue_needs_context = ~read_stage_has_context & ~issue_context_fault;
+    case (issue_state.phase)
+      PHASE_START: issue_kind = STEP_S1_CACHE;
+      PHASE_S2_CACHE: issue_kind = STEP_S2_CACHE;
+      default: issue_kind = STEP_TABLE;
+    endcase
+    if (issue_state.phase == PHASE_S1_TABLE)
+      issue_index = level_index(read_stage_page, issue_state.s1_level);
+    else
+      issue_index = level_index(issue_state.ipa, issue_state.s2_level);
+    issue_line_set = line_set(issue_state.table_pa[11:0], issue_index[8:3]);
+  end
+
+  // Context of a walk that has none yet
+  assign retry_valid = issue_valid & issue_needs_context;
+  assign retry_vmid = read_stage_vmid;
+  assign retry_asid = read_stage_asid;
+  assign issue_context = issue_needs_context ? retry_index : read_stage_context;
+
+  // Calendar for a step whose W stage is the next cycle
+  assign issue_s1 = ~issue_context_fault & (issue_kind == STEP_S1_CACHE);
+  assign issue_s2 = ~issue_context_fault & (issue_kind == STEP_S2_CACHE);
+  // A delayed fast walk of this cycle takes the line buffer two cycles ahead and the stage-1 cache
+  // unless it is urgent, when the fast walk gives way instead
+  logic issue_ok;
+
+  assign issue_ok = issue_valid & (~issue_needs_context | retry_hit) & ~line_fast[2] & ~(issue_s2 & s2_fast[1]) &
+                    ~response_starved;
+  assign issue_blocked = ~issue_ok | (~general_urgent & fast_go & fast_delay);
+  assign issue_go = issue_ok & ~(~general_urgent & fast_go & fast_delay);
+  assign issue_retry = issue_valid & (~issue_needs_context | retry_hit) & ~issue_go;
+
+  assign context_set = issue_valid & issue_needs_context & retry_hit;
+  assign context_set_entry = read_stage_entry;
+  assign context_set_index = retry_index;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      w_step.valid <= 1'b0;
+    else
+      w_step.valid <= issue_go;
+  end
+
+  always_ff @(posedge clk) begin
+    w_step.kill <= 1'b0;
+    w_step.entry <= read_stage_entry;
+    w_step.kind <= issue_kind;
+    w_step.fast <= 1'b0;
+    w_step.context_fault <= issue_context_fault;
+    w_step.context_external <= read_stage_external;
+    w_step.vmid <= read_stage_vmid;
+    w_step.page <= read_stage_page;
+    w_step.context_tag <= issue_context;
+    w_step.state <= issue_state;
+    w_step.line_set <= issue_line_set;
+    w_step.index <= issue_index;
+  end
+
+  // ===========================================================================================
+  // FAST FIRST STEP FROM THE LOOKUP
+  // ===========================================================================================
+  logic fast_shape0;
+  logic fast_shape1;
+  logic fast_go;
+  logic fast_delay;
+  logic slow_allocate;
+  logic fill_s1_go;
+  logic fill_s2_go;
+  logic w_cancel;
+
+  // Only fast walks hold cycles that a fast walk cannot take. Nothing is held five cycles ahead, or
+  // four ahead on the stage-2 cache, before this cycle.
+  logic w_holds_s1;
+
+  assign w_holds_s1 = w_step.valid & w_protected & ~w_step.context_fault & (w_step.kind == STEP_S1_CACHE);
+  assign fast_shape0 = ~s1_hold & ~w_holds_s1 & ~line_fast[1] & ~s2_fast[3] & ~line_fast[4] &
+                       ~(w_step.valid & w_protected) & ~(response_go & response_starved);
+  assign fast_shape1 = ~s1_hold & ~w_holds_s1 & ~line_fast[2] & ~(general_urgent & issue_ok);
+  // A starved response or general step stops new fast walks until it has its cycle
+  assign fast_go = allocate & lookup_context_hit & (fast_shape0 | fast_shape1) & ~response_starved &
+                   ~general_urgent;
+  assign fast_delay = ~fast_shape0;
+  assign slow_allocate = allocate & ~fast_go;
+
+  step_t fast_step;
+
+  always_comb begin
+    fast_step = '0;
+    fast_step.valid = 1'b1;
+    fast_step.entry = allocate_entry;
+    fast_step.kind = STEP_S1_CACHE;
+    fast_step.fast = 1'b1;
+    fast_step.vmid = lookup_vmid;
+    fast_step.page = lookup_page;
+    fast_step.context_tag = lookup_context_index;
+    fast_step.state.phase = PHASE_START;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      hold_step.valid <= 1'b0;
+    else
+      hold_step.valid <= fast_go & fast_delay;
+  end
+
+  always_ff @(posedge clk) begin
+    hold_step.kill <= 1'b0;
+    hold_step.entry <= fast_step.entry;
+    hold_step.kind <= fast_step.kind;
+    hold_step.fast <= 1'b1;
+    hold_step.context_fault <= 1'b0;
+    hold_step.context_external <= 1'b0;
+    hold_step.vmid <= fast_step.vmid;
+    hold_step.page <= fast_step.page;
+    hold_step.context_tag <= fast_step.context_tag;
+    hold_step.state <= fast_step.state;
+    hold_step.line_set <= fast_step.line_set;
+    hold_step.index <= fast_step.index;
+  end
+
+  // The walk's own second step, built in the D stage of its first
+  logic chain;
+  step_t chain_step;
+
+  // Calendar update; claims on the next cycle are settled within this cycle
+  logic [5:2] line_new;
+  logic [4:2] s2_new;
+
+  always_comb begin
+    line_new = 4'd0;
+    s2_new = 3'd0;
+    if (fast_go & ~fast_delay) begin
+      s2_new[3] = 1'b1;
+      line_new[4] = 1'b1;
+    end
+    if (fast_go & fast_delay) begin
+      line_new[2] = 1'b1;
+      s2_new[4] = 1'b1;
+      line_new[5] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_fast <= 4'd0;
+      line_general <= 1'b0;
+      w_protected <= 1'b0;
+      general_urgent <= 1'b0;
+      s1_hold <= 1'b0;
+      s2_fast <= 3'd0;
+      response_starved <= 1'b0;
+    end
+    else begin
+      line_fast <= line_new[5:2] | {1'b0, line_fast[4:2]};
+      line_general <= issue_go;
+      w_protected <= general_urgent;
+      if (w_cancel | issue_retry)
+        general_urgent <= 1'b1;
+      else if ((w_step.valid & ~w_cancel) | (~(|ready) & ~select_valid & ~read_valid))
+        general_urgent <= 1'b0;
+      s1_hold <= fast_go & fast_delay;
+      s2_fast <= s2_new[4:2] | {1'b0, s2_fast[3:2]};
+      if (response_take | ~response_waiting)
+        response_starved <= 1'b0;
+      else if (~response_busy)
+        response_starved <= 1'b1;
+    end
+  end
+
+  // A general step in its W stage gives way to a fast walk that takes its line-buffer cycle, and a
+  // stage-1 step to any lookup, which reads the stage-1 cache in its search cycle
+  assign w_cancel = w_step.valid & ~w_protected & ((fast_go & ~fast_delay) |
+                    (lookup_valid & ~w_step.context_fault & (w_step.kind == STEP_S1_CACHE)));
+
+  // ===========================================================================================
+  // W STAGE: WALK-CACHE READS
+  // ===========================================================================================
+  logic chain_read;
+
+  assign chain_read = d_step.valid & d_step.fast;
+
+  always_comb begin
+    s1_read = 1'b0;
+    s1_read_set = lookup_page[15:9];
+    if (lookup_valid & ~s1_hold & ~w_holds_s1)
+      s1_read = 1'b1;
+    else if (w_step.valid & ~w_step.context_fault & (w_step.kind == STEP_S1_CACHE)) begin
+      s1_read = 1'b1;
+      s1_read_set = w_step.page[15:9];
+    end
+
+    s2_read = 1'b0;
+    s2_read_set = w_step.state.ipa[15:9];
+    if (w_step.valid & ~w_step.context_fault & (w_step.kind == STEP_S2_CACHE))
+      s2_read = 1'b1;
+    else if (chain_read) begin
+      s2_read = 1'b1;
+      s2_read_set = d_descriptor[27:21];
+    end
+  end
+
+  // Next L stage
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t l_next;                // its valid bit is l_load
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic l_load;
+
+  always_comb begin
+    l_load = 1'b1;
+    l_next = '0;
+    if (fast_go & ~fast_delay)
+      l_next = fast_step;
+    else if (hold_step.valid) begin
+      l_next = hold_step;
+      l_next.kill = hold_step.kill | drop_now[hold_step.entry[INDEX-1:0]];
+    end
+    else if (w_step.valid & ~w_cancel) begin
+      l_next = w_step;
+      l_next.kill = w_step.kill | drop_now[w_step.entry[INDEX-1:0]];
+    end
+    else if (chain)
+      l_next = chain_step;
+    else if (response_take) begin
+      l_next.valid = 1'b1;
+      l_next.entry = response_tag;
+      l_next.kind = STEP_RESPONSE;
+      l_next.kill = drop_now[response_tag[INDEX-1:0]];
+    end
+    else
+      l_load = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      l_step.valid <= 1'b0;
+    else
+      l_step.valid <= l_load;
+  end
+
+  always_ff @(posedge clk) begin
+    l_step.kill <= l_next.kill;
+    l_step.entry <= l_next.entry;
+    l_step.kind <= l_next.kind;
+    l_step.fast <= l_next.fast;
+    l_step.context_fault <= l_next.context_fault;
+    l_step.context_external <= l_next.context_external;
+    l_step.vmid <= l_next.vmid;
+    l_step.page <= l_next.page;
+    l_step.context_tag <= l_next.context_tag;
+    l_step.state <= l_next.state;
+    l_step.line_set <= l_next.line_set;
+    l_step.index <= l_next.index;
+  end
+
+  // ===========================================================================================
+  // L STAGE: WALK-CACHE COMPARE, LINE-BUFFER READ OR FILL
+  // ===========================================================================================
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t l_view;          // the step with the state of a response step filled in
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic l_kill;
+  logic l_cache_hit;
+  logic [39:0] l_table;
+  logic [8:0] l_index;
+  logic [5:0] l_set;
+  logic [63:0] l_response_word;
+
+  always_comb begin
+    l_view = l_step;
+    if (l_step.kind == STEP_RESPONSE) begin
+      l_view.state = stored_state;
+      l_view.vmid = read_stage_vmid;
+      l_view.page = read_stage_page;
+      l_view.context_tag = read_stage_context;
+      if (stored_state.phase == PHASE_S1_TABLE)
+        l_view.index = level_index(read_stage_page, stored_state.s1_level);
+      else
+        l_view.index = level_index(stored_state.ipa, stored_state.s2_level);
+      l_view.line_set = line_set(stored_state.table_pa[11:0], l_view.index[8:3]);
+    end
+  end
+
+  assign l_kill = l_step.kill | drop_now[l_step.entry[INDEX-1:0]];
+  assign s1_compare_context = l_step.context_tag;
+  assign s1_compare_tag = l_step.page[35:16];
+  assign s2_compare_context = l_step.context_tag;
+  assign s2_compare_tag = l_step.state.ipa[35:16];
+
+  always_comb begin
+    l_cache_hit = 1'b0;
+    l_table = l_view.state.table_pa;
+    l_index = l_view.index;
+    case (l_step.kind)
+      STEP_S1_CACHE: begin
+        l_cache_hit = s1_hit & ~l_step.context_fault;
+        l_table = s1_hit_table;
+        l_index = l_step.page[8:0];
+      end
+      STEP_S2_CACHE: begin
+        l_cache_hit = s2_hit;
+        l_table = s2_hit_table;
+        l_index = l_step.state.ipa[8:0];
+      end
+      default: ;
+    endcase
+    l_set = line_set(l_table[11:0], l_index[8:3]);
+  end
+
+  always_comb begin
+    line_read = 1'b0;
+    line_read_set = l_set;
+    line_read_half = l_index[2];
+    if (l_step.valid & ~l_step.context_fault) begin
+      case (l_step.kind)
+        STEP_S1_CACHE: line_read = s1_hit;
+        STEP_S2_CACHE: line_read = s2_hit;
+        STEP_TABLE: line_read = 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  // Fill from the response register; the walk itself takes its word from it as well
+  assign l_response_word = response_data[64 * l_view.index[2:0] +: 64];
+  assign line_fill = l_step.valid & (l_step.kind == STEP_RESPONSE) & ~l_kill & ~response_error &
+                     ~entry_nofill[l_step.entry[INDEX-1:0]] & ~tlbi_search;
+  assign line_fill_set = l_view.line_set;
+  assign line_fill_tag = l_view.state.table_pa;
+
+  // A step that may end its walk masks it from the lookup search from this cycle on
+  always_comb begin
+    completing_set = 1'b0;
+    if (l_step.valid & ~l_kill) begin
+      if ((l_step.kind == STEP_RESPONSE) | l_step.context_fault)
+        completing_set = 1'b1;
+      if (l_step.state.output_step & (l_step.kind == STEP_S2_CACHE) & s2_hit)
+        completing_set = 1'b1;
+      if (l_step.state.output_step & (l_step.kind == STEP_TABLE) & (l_step.state.s2_level != 2'd0))
+        completing_set = 1'b1;
+    end
+  end
+
+  assign completing_set_entry = l_step.entry;
+  assign event_s1_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S1_CACHE) & l_cache_hit;
+  assign event_s2_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S2_CACHE) & l_cache_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      r_step.valid <= 1'b0;
+    else
+      r_step.valid <= l_step.valid;
+  end
+
+  always_ff @(posedge clk) begin
+    r_step.kill <= l_kill;
+    r_step.entry <= l_view.entry;
+    r_step.kind <= l_view.kind;
+    r_step.fast <= l_view.fast;
+    r_step.context_fault <= l_view.context_fault;
+    r_step.context_external <= l_view.context_external;
+    r_step.vmid <= l_view.vmid;
+    r_step.page <= l_view.page;
+    r_step.context_tag <= l_view.context_tag;
+    r_step.state <= l_view.state;
+    r_step.line_set <= l_set;
+    r_step.index <= l_index;
+    r_cache_hit <= l_cache_hit;
+    r_table <= l_table;
+    r_descriptor <= l_response_word;
+    r_error <= response_error;
+  end
+
+  // ===========================================================================================
+  // R STAGE: LINE-BUFFER COMPARE, HOST-KEY SEARCH
+  // ===========================================================================================
+  logic r_kill;
+
+  assign r_kill = r_step.kill | drop_now[r_step.entry[INDEX-1:0]];
+  assign line_compare_tag = r_table;
+  assign line_compare_word = r_step.index[1:0];
+
+  assign host_search = r_step.valid & ~r_kill & ~r_step.context_fault & (r_step.kind == STEP_S2_CACHE) &
+                       ~r_cache_hit;
+  assign host_entry = r_step.entry;
+  assign host_vmid = r_step.vmid;
+  assign host_ipa = r_step.state.ipa;
+
+  logic r_line_read;
+
+  assign r_line_read = ~r_step.context_fault & ((r_step.kind == STEP_TABLE) |
+                       (((r_step.kind == STEP_S1_CACHE) | (r_step.kind == STEP_S2_CACHE)) & r_cache_hit));
+  assign event_line_hit = r_step.valid & ~r_kill & r_line_read & line_hit;
+  assign event_response_read = r_step.valid & ~r_kill & (r_step.kind == STEP_RESPONSE);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      d_step.valid <= 1'b0;
+    else
+      d_step.valid <= r_step.valid;
+  end
+
+  always_ff @(posedge clk) begin
+    d_step.kill <= r_kill;
+    d_step.entry <= r_step.entry;
+    d_step.kind <= r_step.kind;
+    d_step.fast <= r_step.fast;
+    d_step.context_fault <= r_step.context_fault;
+    d_step.context_external <= r_step.context_external;
+    d_step.vmid <= r_step.vmid;
+    d_step.page <= r_step.page;
+    d_step.context_tag <= r_step.context_tag;
+    d_step.state <= r_step.state;
+    d_step.line_set <= r_step.line_set;
+    d_step.index <= r_step.index;
+    d_cache_hit <= r_cache_hit;
+    d_line_hit <= r_line_read & line_hit;
+    d_table <= r_table;
+    d_descriptor <= (r_step.kind == STEP_RESPONSE) ? r_descriptor : line_word;
+    d_error <= r_error & (r_step.kind == STEP_RESPONSE);
+    d_host_match <= host_match;
+    d_host_entry <= host_match_entry;
+  end
+
+  // ===========================================================================================
+  // D STAGE: DECODE AND NEXT STEP
+  // ===========================================================================================
+  logic d_live;
+  logic d_from_l2;
+  logic d_have_descriptor;
+  logic [1:0] d_stage;
+  logic [1:0] d_level;
+  logic d_is_table;
+  logic [2:0] d_fault_kind;
+  logic [39:0] d_out_page;
+  logic [39:0] d_next_page;
+  logic [35:0] d_ipa_page;
+  logic [45:0] d_line;
+  leaf_info_t d_leaf;
+  leaf_info_t d_stage1_leaf;
+
+  assign d_live = d_step.valid & ~d_step.kill & ~drop_now[d_step.entry[INDEX-1:0]];
+  assign d_from_l2 = d_step.kind == STEP_RESPONSE;
+  assign d_have_descriptor = ~d_step.context_fault & (d_from_l2 | d_line_hit);
+  assign root_index = d_step.context_tag;
+
+  always_comb begin
+    case (d_step.kind)
+      STEP_S1_CACHE: begin
+        d_stage = 2'd1;
+        d_level = 2'd3;
+      end
+      STEP_S2_CACHE: begin
+        d_stage = 2'd2;
+        d_level = 2'd3;
+      end
+      default: begin
+        d_stage = (d_step.state.phase == PHASE_S1_TABLE) ? 2'd1 : 2'd2;
+        d_level = (d_step.state.phase == PHASE_S1_TABLE) ? d_step.state.s1_level : d_step.state.s2_level;
+      end
+    endcase
+  end
+
+  // Descriptor check
+  always_comb begin
+    d_is_table = (d_level != 2'd3) & d_descriptor[1];
+    d_fault_kind = 3'd0;
+    if (d_error)
+      d_fault_kind = FAULT_EXTERNAL;
+    else if (~d_descriptor[0])
+      d_fault_kind = FAULT_TRANSLATION;
+    else if ((d_level == 2'd0) & ~d_descriptor[1])
+      d_fault_kind = FAULT_TRANSLATION;
+    else if ((d_level == 2'd3) & ~d_descriptor[1])
+      d_fault_kind = FAULT_TRANSLATION;
+    else if (d_is_table) begin
+      if ((d_stage == 2'd1) & (d_descriptor[51:48] != 4'd0))
+        d_fault_kind = FAULT_ADDRESS_SIZE;
+    end
+    else if (~d_descriptor[10])
+      d_fault_kind = FAULT_ACCESS_FLAG;
+    else if ((d_stage == 2'd1) & (d_descriptor[51:48] != 4'd0))
+      d_fault_kind = FAULT_ADDRESS_SIZE;
+  end
+
+  // Addresses
+  always_comb begin
+    d_ipa_page = leaf_page({4'd0, d_descriptor[47:12]}, d_step.page[17:0], d_level)[35:0];
+    d_out_page = leaf_page(d_descriptor[51:12], d_step.state.ipa[17:0], d_level);
+    d_next_page = d_descriptor[51:12];
+    d_line = {d_table, d_step.index[8:3]};
+    d_leaf.level = d_level;
+    d_leaf.xn = d_descriptor[54];
+    d_leaf.pxn = d_descriptor[53];
+    d_leaf.global_n = d_descriptor[11];
+    d_leaf.share = d_descriptor[9:8];
+    d_leaf.access = d_descriptor[7:6];
+    d_leaf.attribute = d_descriptor[4:2];
+    d_stage1_leaf = leaf_info_t'(d_step.state.leaf);
+  end
+
+  // Translation
+  logic [63:0] d_translation;
+
+  always_comb begin
+    logic [1:0] size1;
+    logic [1:0] size2;
+    size1 = 2'd3 - d_stage1_leaf.level;
+    size2 = 2'd3 - d_level;
+    d_translation = '0;
+    d_translation[1:0] = (size1 < size2) ? size1 : size2;
+    d_translation[4:2] = d_stage1_leaf.attribute;
+    d_translation[6:5] = d_stage1_leaf.access;
+    d_translation[8:7] = d_stage1_leaf.share;
+    d_translation[10:9] = d_descriptor[7:6];
+    d_translation[11] = d_stage1_leaf.global_n;
+    d_translation[51:12] = d_out_page;
+    d_translation[52] = d_stage1_leaf.xn | d_descriptor[54];
+    d_translation[53] = d_stage1_leaf.pxn;
+  end
+
+  // OUTCOME
+  logic park_ready;
+  logic park_l2;
+  logic park_host;
+  logic d_complete;
+  logic d_fault;
+  logic [63:0] d_result;
+  logic d_clear_line;
+  logic d_fill_s1;
+  logic d_fill_s2;
+  logic d_host_clear;
+  logic d_fill_allowed;
+
+  assign d_fill_allowed = ~entry_nofill[d_step.entry[INDEX-1:0]] & ~tlbi_search;
+
+  always_comb begin
+    park_state = d_step.state;
+    park_write = 1'b0;
+    park_ready = 1'b0;
+    park_l2 = 1'b0;
+    park_host = 1'b0;
+    d_complete = 1'b0;
+    d_fault = 1'b0;
+    d_result = '0;
+    d_clear_line = 1'b0;
+    d_fill_s1 = 1'b0;
+    d_fill_s2 = 1'b0;
+    d_host_clear = 1'b0;
+    chain = 1'b0;
+
+    // The table that was read, in the state, for a step that goes back to it
+    if (d_step.kind == STEP_S1_CACHE) begin
+      park_state.phase = PHASE_S1_TABLE;
+      park_state.s1_level = 2'd3;
+      park_state.table_pa = d_table;
+    end
+    if (d_step.kind == STEP_S2_CACHE) begin
+      park_state.phase = PHASE_S2_TABLE;
+      park_state.s2_level = 2'd3;
+      park_state.table_pa = d_table;
+    end
+
+    if (d_step.context_fault) begin
+      d_complete = 1'b1;
+      d_fault = 1'b1;
+      d_result = syndrome(2'd3, 2'd0, d_step.context_external ? FAULT_EXTERNAL : FAULT_TRANSLATION, 36'd0);
+    end
+    else if ((d_step.kind == STEP_S1_CACHE) & ~d_cache_hit) begin
+      park_state = d_step.state;
+      park_state.phase = PHASE_S2_CACHE;
+      park_state.output_step = 1'b0;
+      park_state.s1_level = 2'd0;
+      park_state.ipa = stage1_root;
+      park_write = 1'b1;
+      park_ready = 1'b1;
+    end
+    else if ((d_step.kind == STEP_S2_CACHE) & ~d_cache_hit) begin
+      park_state = d_step.state;
+      park_write = 1'b1;
+      if (d_host_match & entry_host[d_host_entry[INDEX-1:0]] & ~(host_clear & (host_clear_entry == d_host_entry)))
+        park_host = 1'b1;
+      else begin
+        park_state.phase = PHASE_S2_TABLE;
+        park_state.s2_level = 2'd0;
+        park_state.table_pa = stage2_root;
+        park_ready = 1'b1;
+      end
+    end
+    else if (~d_have_descriptor | (~d_from_l2 & (d_fault_kind != 3'd0))) begin
+      // Line missing, or a faulting descriptor from the line buffer: read it from the L2
+      d_clear_line = d_have_descriptor;
+      park_write = 1'b1;
+      if (push_ready)
+        park_l2 = 1'b1;
+      else
+        park_ready = 1'b1;
+    end
+    else if (d_fault_kind != 3'd0) begin
+      d_complete = 1'b1;
+      d_fault = 1'b1;
+      d_result = syndrome(d_stage, d_level, d_fault_kind, d_step.state.ipa);
+      d_host_clear = d_stage == 2'd2;
+    end
+    else if (d_stage == 2'd1) begin
+      park_state.phase = PHASE_S2_CACHE;
+      if (d_is_table) begin
+        park_state.ipa = d_descriptor[47:12];
+        park_state.output_step = 1'b0;
+        park_state.s1_level = d_level + 2'd1;
+      end
+      else begin
+        park_state.ipa = d_ipa_page;
+        park_state.output_step = 1'b1;
+        park_state.leaf = d_leaf;
+      end
+      if (d_step.fast)
+        chain = 1'b1;
+      else begin
+        park_write = 1'b1;
+        park_ready = 1'b1;
+      end
+    end
+    else if (d_is_table) begin
+      park_state.phase = PHASE_S2_TABLE;
+      park_state.s2_level = d_level + 2'd1;
+      park_state.table_pa = d_next_page;
+      park_write = 1'b1;
+      park_ready = 1'b1;
+      d_fill_s2 = (d_level == 2'd2) & d_fill_allowed;
+    end
+    else begin
+      d_host_clear = 1'b1;
+      if (d_step.state.output_step) begin
+        d_complete = 1'b1;
+        d_result = d_translation;
+      end
+      else begin
+        park_state.phase = PHASE_S1_TABLE;
+        park_state.table_pa = d_out_page;
+        park_write = 1'b1;
+        park_ready = 1'b1;
+        d_fill_s1 = (d_step.state.s1_level == 2'd3) & d_fill_allowed;
+      end
+    end
+
+    if (!d_live) begin
+      park_write = 1'b0;
+      park_ready = 1'b0;
+      park_l2 = 1'b0;
+      park_host = 1'b0;
+      d_complete = 1'b0;
+      d_clear_line = 1'b0;
+      d_fill_s1 = 1'b0;
+      d_fill_s2 = 1'b0;
+      d_host_clear = 1'b0;
+      chain = 1'b0;
+    end
+  end
+
+  always_comb begin
+    chain_step = d_step;
+    chain_step.kill = 1'b0;
+    chain_step.kind = STEP_S2_CACHE;
+    chain_step.fast = 1'b0;
+    chain_step.state = park_state;
+  end
+
+  assign complete = d_complete;
+  assign complete_entry = d_step.entry;
+  assign complete_fault = d_fault;
+  assign complete_data = d_result;
+  assign completing_clear = d_step.valid & ~d_complete;
+  assign completing_clear_entry = d_step.entry;
+  assign host_clear = d_host_clear;
+  assign host_clear_entry = d_step.entry;
+
+  assign push_valid = park_l2;
+  assign l2_issue = park_l2;
+  assign l2_issue_entry = d_step.entry;
+  assign push_line = d_line;
+  assign push_tag = d_step.entry;
+  assign line_clear_one = d_clear_line & d_live;
+  assign line_clear_set = d_step.line_set;
+
+  // WALK-CACHE FILLS
+  // One pending fill for each cache, written in a cycle that nobody has reserved
+  logic s1_pending;
+  logic [6:0] s1_pending_set;
+  logic [2:0] s1_pending_context;
+  logic [19:0] s1_pending_tag;
+  logic [39:0] s1_pending_table;
+  logic s2_pending;
+  logic [6:0] s2_pending_set;
+  logic [2:0] s2_pending_context;
+  logic [19:0] s2_pending_tag;
+  logic [39:0] s2_pending_table;
+  logic s1_write;
+  logic s2_write;
+  logic s1_accept;
+  logic s2_accept;
+
+  // A newer fill replaces a waiting one, and is dropped while the waiting one is being written
+  assign s1_accept = d_fill_s1 & ~s1_write & ~fill_s1_go;
+  assign s2_accept = d_fill_s2 & ~s2_write & ~fill_s2_go;
+
+  // A fill writes next cycle, so it waits for a cycle with no lookup now or next
+  assign fill_s1_go = s1_pending & ~s1_write & ~(issue_go & issue_s1) & ~lookup_valid & ~lookup_next &
+                      ~cache_flush & ~tlbi_search;
+  assign fill_s2_go = s2_pending & ~s2_write & ~s2_fast[1] & ~(issue_go & issue_s2) & ~cache_flush & ~tlbi_search;
+
+  always_ff @(posedge clk) begin
+    if (reset | cache_flush | tlbi_search) begin
+      s1_pending <= 1'b0;
+      s2_pending <= 1'b0;
+      s1_write <= 1'b0;
+      s2_write <= 1'b0;
+    end
+    else begin
+      s1_write <= fill_s1_go;
+      s2_write <= fill_s2_go;
+      if (s1_accept)
+        s1_pending <= 1'b1;
+      else if (s1_write)
+        s1_pending <= 1'b0;
+      if (s2_accept)
+        s2_pending <= 1'b1;
+      else if (s2_write)
+        s2_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_accept) begin
+      s1_pending_set <= d_step.page[15:9];
+      s1_pending_context <= d_step.context_tag;
+      s1_pending_tag <= d_step.page[35:16];
+      s1_pending_table <= d_out_page;
+    end
+    if (s2_accept) begin
+      s2_pending_set <= d_step.state.ipa[15:9];
+      s2_pending_context <= d_step.context_tag;
+      s2_pending_tag <= d_step.state.ipa[35:16];
+      s2_pending_table <= d_next_page;
+    end
+  end
+
+  assign s1_fill = s1_write;
+  assign s1_fill_set = s1_pending_set;
+  assign s1_fill_context = s1_pending_context;
+  assign s1_fill_tag = s1_pending_tag;
+  assign s1_fill_table = s1_pending_table;
+  assign s2_fill = s2_write;
+  assign s2_fill_set = s2_pending_set;
+  assign s2_fill_context = s2_pending_context;
+  assign s2_fill_tag = s2_pending_tag;
+  assign s2_fill_table = s2_pending_table;
+
+  // ===========================================================================================
+  // PER-WALK FLAGS
+  // ===========================================================================================
+  logic [ENTRIES-1:0] context_waiters;
+
+  assign context_waiters = wait_context & attached;
+  assign context_fill_mask = (context_done & ~context_done_fault & ~context_done_retry) ? context_waiters : '0;
+  assign context_fill_index = context_done_index;
+
+  always_comb begin
+    issue_mask = '0;
+    late_mask = '0;
+    if (park_l2)
+      issue_mask[d_step.entry[INDEX-1:0]] = 1'b1;
+    if (context_issued)
+      issue_mask = issue_mask | context_waiters;
+    if (issue_valid & issue_needs_context & ~retry_hit & retry_attach & retry_late)
+      late_mask[read_stage_entry[INDEX-1:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic here_d;
+      logic here_issue;
+      here_d = d_step.entry == 6'(i);
+      here_issue = read_stage_entry == 6'(i);
+      if (reset | drop_now[i]) begin
+        ready[i] <= 1'b0;
+        fresh[i] <= 1'b0;
+        wait_l2[i] <= 1'b0;
+        wait_context[i] <= 1'b0;
+        attached[i] <= 1'b0;
+        wait_host[i] <= 1'b0;
+        context_fault[i] <= 1'b0;
+      end
+      else if (allocate & (allocate_entry == 6'(i))) begin
+        ready[i] <= slow_allocate;
+        fresh[i] <= 1'b1;
+        wait_l2[i] <= 1'b0;
+        wait_context[i] <= 1'b0;
+        attached[i] <= 1'b0;
+        wait_host[i] <= 1'b0;
+        context_fault[i] <= 1'b0;
+      end
+      else begin
+        // ready
+        if ((park_ready & here_d) | (issue_retry & here_issue) | (context_done & wait_context[i]) |
+            (w_cancel & ~drop_now[i] & (w_step.entry == 6'(i))) |
+            (retry_valid & ~retry_hit & context_done & here_issue) | host_wake[i])
+          ready[i] <= 1'b1;
+        else if (take_select & (next_select == 6'(i)))
+          ready[i] <= 1'b0;
+
+        if (park_write & here_d)
+          fresh[i] <= 1'b0;
+
+        if (park_l2 & here_d)
+          wait_l2[i] <= 1'b1;
+        else if (response_take & (response_tag == 6'(i)))
+          wait_l2[i] <= 1'b0;
+
+        if (retry_valid & ~retry_hit & ~context_done & here_issue) begin
+          wait_context[i] <= 1'b1;
+          attached[i] <= retry_attach;
+        end
+        else if (context_done) begin
+          wait_context[i] <= 1'b0;
+          attached[i] <= 1'b0;
+        end
+
+        if (context_done & wait_context[i] & attached[i] & context_done_fault) begin
+          context_fault[i] <= 1'b1;
+          context_external[i] <= context_done_kind == FAULT_EXTERNAL;
+        end
+
+        if (park_host & here_d)
+          wait_host[i] <= 1'b1;
+        else if (host_wake[i])
+          wait_host[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      host_wake[i] = wait_host[i] & ((host_clear & (host_wait_entry[i] == host_clear_entry)) | (|drop_now));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++)
+      if (park_host & (d_step.entry == 6'(i)))
+        host_wait_entry[i] <= d_host_entry;
+  end
+
+  assign busy = (|ready) | (|wait_l2) | (|wait_context) | (|wait_host) | select_valid | read_valid |
+                w_step.valid | hold_step.valid | l_step.valid | r_step.valid | d_step.valid |
+                s1_pending | s2_pending | s1_write | s2_write | response_busy | response_starved | general_urgent;
+
+endmodule

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each run below went through the flow in ``make place`` (ORFS, asap7, eight threads). Slack is at the
+slow corner in ``func`` mode, with scan flip-flops, clock gates and the 5% and 10% derates in, and with
+ideal clocks, since no tree is built yet. Placement repairs slew and capacitance only, so setup slack is
+the figure that the tree step's timing repair starts from. Overflow is the final global-placement
+overflow, with the placer's routing congestion estimate (weighted top tiles) beside it. No run has been
+routed, so there is no DRC count yet. Figures that rest on the SRAM and register-file macros use their
+typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - core (um)
+   * - `place_first <place_first.rst>`_
+     - detailed placement
+     - -165.6
+     - -699.1
+     - -8.8
+     - 0.100 (1.08)
+     - not routed
+     - 12,971
+     - 258.6 x 161.7
+   * - `place_second <place_second.rst>`_
+     - detailed placement
+     - -137.8
+     - -93.9
+     - -9.5
+     - 0.099 (1.09)
+     - not routed
+     - 13,001
+     - 258.9 x 162.0

@@ -1,0 +1,41 @@
+# Prints the [power] sources for signoff/ptw.toml from the grid in ODB. The cluster's bumps land on
+# a 50 um pitch, VDD and VSS in a checkerboard, each a 16 um pad. A bump feeds the M9 straps of its
+# own net that lie under its pad, at the pad's centre.
+set pitch 50.0
+set pad 16.0
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+
+foreach name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+            lappend straps [list [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape xMax]] \
+                [ord::dbu_to_microns [$shape yMin]] [ord::dbu_to_microns [$shape yMax]]]
+        }
+    }
+    set points {}
+    for {set row 0} {($row + 0.5) * $pitch < $height} {incr row} {
+        for {set column 0} {($column + 0.5) * $pitch < $width} {incr column} {
+            # checkerboard: VDD where row and column add up even
+            if {(($row + $column) % 2 == 0) != ($name eq "VDD")} continue
+            set x [expr {($column + 0.5) * $pitch}]
+            set y [expr {($row + 0.5) * $pitch}]
+            foreach strap $straps {
+                lassign $strap left right bottom top
+                set middle [expr {($left + $right) / 2}]
+                if {abs($middle - $x) <= $pad / 2 && $y >= $bottom && $y <= $top} {
+                    lappend points [format {["M9", %.3f, %.3f]} $middle $y]
+                }
+            }
+        }
+    }
+    if {![llength $points]} {
+        utl::error FLW 950 "no M9 strap of $name under any bump"
+    }
+    puts "sources.$name = \[[join $points {, }]\]"
+}

@@ -1,0 +1,64 @@
+include = "signoff/ptw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ptw/results/asap7/ptw/base/1_2_yosys.v"
+odb = "build/ptw/results/asap7/ptw/base/6_final.odb"
+gds = "build/ptw/results/asap7/ptw/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptw_shift.sdc"]
+
+# The kit's fakeram7 and fakeregfile views ship no usable model, so each macro has one of ours.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/macros/fakeram7_64x21.sv"]
+
+# Both resets are asserted and released through two plain flip-flops on clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_csr_n"]
+modes = ["func"]
+reason = "outside reset pins, each into its own two-flop synchroniser on clk"
+
+# While shifting, the resets are held inactive and the synchroniser flops are chain stages.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_csr_n"]
+modes = ["shift"]
+reason = "scan shift holds both resets inactive; the synchronisers shift as ordinary chain stages"
+
+# The cluster's bumps land on a 50 um pitch, VDD and VSS in a checkerboard, each a 16 um pad. Each
+# bump feeds the M9 straps of its own net under its pad, so the drop is read from those points and
+# not from every strap (scripts/power_sources.tcl prints them from the placed database; rerun it when
+# the outline changes).
+[power]
+sources.VDD = [["M9", 27.280, 25.000], ["M9", 124.480, 25.000], ["M9", 232.480, 25.000], ["M9", 221.680, 25.000], ["M9", 81.280, 75.000], ["M9", 70.480, 75.000], ["M9", 178.480, 75.000], ["M9", 167.680, 75.000], ["M9", 27.280, 125.000], ["M9", 124.480, 125.000], ["M9", 232.480, 125.000], ["M9", 221.680, 125.000]]
+sources.VSS = [["M9", 78.680, 25.000], ["M9", 67.880, 25.000], ["M9", 175.880, 25.000], ["M9", 24.680, 75.000], ["M9", 132.680, 75.000], ["M9", 121.880, 75.000], ["M9", 229.880, 75.000], ["M9", 219.080, 75.000], ["M9", 78.680, 125.000], ["M9", 67.880, 125.000], ["M9", 175.880, 125.000]]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched in the layout; the RTL ties scan_out low, and test_mode only opens the clock gates"

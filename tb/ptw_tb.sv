@@ -1,0 +1,2511 @@
+`timescale 1ns/1ps
+
+module ptw_tb;
+
+  import ptw_model::*;
+  import ptw_env::*;
+
+  // PORTS
+
+  logic clk;
+  logic rst_core_n;
+  logic rst_csr_n;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  logic core_req_valid [4];
+  logic core_req_ready [4];
+  logic [15:0] core_req_vmid [4];
+  logic [15:0] core_req_asid [4];
+  logic [47:0] core_req_va [4];
+  logic [11:0] core_req_pc_hash [4];
+  logic [3:0] core_req_id [4];
+  logic core_rsp_valid [4];
+  logic core_rsp_ready [4];
+  logic [3:0] core_rsp_id [4];
+  logic core_rsp_fault [4];
+  logic [63:0] core_rsp_data [4];
+
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic [51:6] l2_req_pa;
+  logic [5:0] l2_req_tag;
+  logic l2_rsp_valid;
+  logic l2_rsp_ready;
+  logic [5:0] l2_rsp_tag;
+  logic [511:0] l2_rsp_data;
+  logic l2_rsp_error;
+
+  logic inv_valid;
+  logic inv_ready;
+  logic [2:0] inv_op;
+  logic [15:0] inv_vmid;
+  logic [15:0] inv_asid;
+  logic [47:12] inv_addr;
+
+  logic csr_awvalid;
+  logic csr_awready;
+  logic [11:0] csr_awaddr;
+  logic csr_wvalid;
+  logic csr_wready;
+  logic [31:0] csr_wdata;
+  logic [3:0] csr_wstrb;
+  logic csr_bvalid;
+  logic csr_bready;
+  logic [1:0] csr_bresp;
+  logic csr_arvalid;
+  logic csr_arready;
+  logic [11:0] csr_araddr;
+  logic csr_rvalid;
+  logic csr_rready;
+  logic [31:0] csr_rdata;
+  logic [1:0] csr_rresp;
+  logic csr_phase;
+
+  ptw dut (
+    .clk              (clk),
+    .rst_core_n       (rst_core_n),
+    .rst_csr_n        (rst_csr_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .core0_req_valid  (core_req_valid[0]),
+    .core0_req_ready  (core_req_ready[0]),
+    .core0_req_vmid   (core_req_vmid[0]),
+    .core0_req_asid   (core_req_asid[0]),
+    .core0_req_va     (core_req_va[0]),
+    .core0_req_pc_hash(core_req_pc_hash[0]),
+    .core0_req_id     (core_req_id[0]),
+    .core1_req_valid  (core_req_valid[1]),
+    .core1_req_ready  (core_req_ready[1]),
+    .core1_req_vmid   (core_req_vmid[1]),
+    .core1_req_asid   (core_req_asid[1]),
+    .core1_req_va     (core_req_va[1]),
+    .core1_req_pc_hash(core_req_pc_hash[1]),
+    .core1_req_id     (core_req_id[1]),
+    .core2_req_valid  (core_req_valid[2]),
+    .core2_req_ready  (core_req_ready[2]),
+    .core2_req_vmid   (core_req_vmid[2]),
+    .core2_req_asid   (core_req_asid[2]),
+    .core2_req_va     (core_req_va[2]),
+    .core2_req_pc_hash(core_req_pc_hash[2]),
+    .core2_req_id     (core_req_id[2]),
+    .core3_req_valid  (core_req_valid[3]),
+    .core3_req_ready  (core_req_ready[3]),
+    .core3_req_vmid   (core_req_vmid[3]),
+    .core3_req_asid   (core_req_asid[3]),
+    .core3_req_va     (core_req_va[3]),
+    .core3_req_pc_hash(core_req_pc_hash[3]),
+    .core3_req_id     (core_req_id[3]),
+    .core0_rsp_valid  (core_rsp_valid[0]),
+    .core0_rsp_ready  (core_rsp_ready[0]),
+    .core0_rsp_id     (core_rsp_id[0]),
+    .core0_rsp_fault  (core_rsp_fault[0]),
+    .core0_rsp_data   (core_rsp_data[0]),
+    .core1_rsp_valid  (core_rsp_valid[1]),
+    .core1_rsp_ready  (core_rsp_ready[1]),
+    .core1_rsp_id     (core_rsp_id[1]),
+    .core1_rsp_fault  (core_rsp_fault[1]),
+    .core1_rsp_data   (core_rsp_data[1]),
+    .core2_rsp_valid  (core_rsp_valid[2]),
+    .core2_rsp_ready  (core_rsp_ready[2]),
+    .core2_rsp_id     (core_rsp_id[2]),
+    .core2_rsp_fault  (core_rsp_fault[2]),
+    .core2_rsp_data   (core_rsp_data[2]),
+    .core3_rsp_valid  (core_rsp_valid[3]),
+    .core3_rsp_ready  (core_rsp_ready[3]),
+    .core3_rsp_id     (core_rsp_id[3]),
+    .core3_rsp_fault  (core_rsp_fault[3]),
+    .core3_rsp_data   (core_rsp_data[3]),
+    .l2_req_valid     (l2_req_valid),
+    .l2_req_ready     (l2_req_ready),
+    .l2_req_pa        (l2_req_pa),
+    .l2_req_tag       (l2_req_tag),
+    .l2_rsp_valid     (l2_rsp_valid),
+    .l2_rsp_ready     (l2_rsp_ready),
+    .l2_rsp_tag       (l2_rsp_tag),
+    .l2_rsp_data      (l2_rsp_data),
+    .l2_rsp_error     (l2_rsp_error),
+    .inv_valid        (inv_valid),
+    .inv_ready        (inv_ready),
+    .inv_op           (inv_op),
+    .inv_vmid         (inv_vmid),
+    .inv_asid         (inv_asid),
+    .inv_addr         (inv_addr),
+    .csr_awvalid      (csr_awvalid),
+    .csr_awready      (csr_awready),
+    .csr_awaddr       (csr_awaddr),
+    .csr_wvalid       (csr_wvalid),
+    .csr_wready       (csr_wready),
+    .csr_wdata        (csr_wdata),
+    .csr_wstrb        (csr_wstrb),
+    .csr_bvalid       (csr_bvalid),
+    .csr_bready       (csr_bready),
+    .csr_bresp        (csr_bresp),
+    .csr_arvalid      (csr_arvalid),
+    .csr_arready      (csr_arready),
+    .csr_araddr       (csr_araddr),
+    .csr_rvalid       (csr_rvalid),
+    .csr_rready       (csr_rready),
+    .csr_rdata        (csr_rdata),
+    .csr_rresp        (csr_rresp),
+    .csr_phase        (csr_phase)
+  );
+
+  // CLOCK
+
+  real period_ns;
+  real half_period_ns;
+  longint edge_count;
+
+  initial begin
+    clk = 0;
+    edge_count = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    half_period_ns = period_ns / 2.0;
+    forever begin
+      #(half_period_ns);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk)
+    edge_count = edge_count + 1;
+
+  // BENCH STATE
+
+  environment env;
+  string test_name;
+  int seed;
+  bit core_drive_previous;
+  bit csr_drive_previous;
+  bit joint_previous;
+  bit [47:0] csr_outputs_previous;
+
+  // feeds for the workload streams
+  bit stream_on;
+  int stream_index [4];
+  u64 stream_va [4][$];
+  int stream_vmid [4];
+  int stream_asid [4];
+  int stream_pc [4];
+
+  // CYCLE TICK
+
+  // Everything the bench sees and drives happens here, half a cycle after each rising edge:
+  // outputs are stable, and what is driven now is sampled at the next edge.
+  function automatic void reset_bookkeeping(longint n);
+    bit joint;
+    if (env.core_reset_drive && !core_drive_previous) begin
+      env.core_assert_tick = n;
+      foreach (env.cores[i]) begin
+        env.cores[i].drop_all();
+        env.cores[i].in_reset = 1;
+      end
+      env.inv.drop_all();
+      env.inv.in_reset = 1;
+      env.l2.mark_before_reset();
+    end
+    if (!env.core_reset_drive && core_drive_previous) begin
+      env.core_release_tick = n;
+      foreach (env.cores[i])
+        env.cores[i].in_reset = 0;
+      env.inv.in_reset = 0;
+    end
+    if (env.csr_reset_drive && !csr_drive_previous) begin
+      env.csr_assert_tick = n;
+      env.csr.abort_all();
+      env.csr.in_reset = 1;
+      env.csr_reset_values();
+    end
+    if (!env.csr_reset_drive && csr_drive_previous) begin
+      env.csr_release_tick = n;
+      env.csr.in_reset = 0;
+    end
+    joint = env.core_reset_drive && env.csr_reset_drive;
+    if (joint && !joint_previous)
+      env.l2.flush();
+    env.l2.in_reset = joint;
+    if (joint)
+      env.joint_last_tick = n;
+    core_drive_previous = env.core_reset_drive;
+    csr_drive_previous = env.csr_reset_drive;
+    joint_previous = joint;
+    env.exempt_core = env.core_reset_drive || n <= env.core_release_tick + 4;
+    env.exempt_csr = env.csr_reset_drive || n <= env.csr_release_tick + 8;
+    env.exempt_phase = joint || n <= env.joint_last_tick + 8;
+  endfunction
+
+  function automatic void port_checks(longint n);
+    bit core_low;
+    bit csr_low;
+    bit [47:0] csr_outputs;
+    core_low = (env.core_reset_drive && n >= env.core_assert_tick + 5) ||
+               (!env.core_reset_drive && n <= env.core_release_tick + 1 && env.core_release_tick >= env.core_assert_tick + 5);
+    if (core_low) begin
+      foreach (core_req_ready[i])
+        if (core_req_ready[i] || core_rsp_valid[i])
+          env.fail($sformatf("core %0d ready or valid high in the core reset", i));
+      if (l2_req_valid || l2_rsp_ready || inv_ready)
+        env.fail("L2 or TLBI ready or valid high in the core reset");
+    end
+    csr_low = (env.csr_reset_drive && n >= env.csr_assert_tick + 6) ||
+              (!env.csr_reset_drive && n <= env.csr_release_tick + 1 && env.csr_release_tick >= env.csr_assert_tick + 6);
+    if (csr_low && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid))
+      env.fail("AXI4-Lite ready or valid high in the csr reset");
+
+    // clk_csr rises every second edge, and csr_phase marks the cycle before it
+    csr_outputs = {csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rresp, csr_rdata, 7'd0};
+    if (!env.exempt_phase && env.phase_known) begin
+      if (csr_phase == env.last_phase)
+        env.fail($sformatf("csr_phase did not alternate (%0d twice)", csr_phase));
+      if (csr_outputs != csr_outputs_previous && !env.last_phase)
+        env.fail("AXI4-Lite outputs changed at a clk edge that is not a clk_csr edge");
+    end
+    env.phase_known = !env.exempt_phase;
+    env.last_phase = csr_phase;
+    csr_outputs_previous = csr_outputs;
+
+    if (n > env.edge_limit) begin
+      env.fail($sformatf("watchdog: run longer than %0d cycles", env.edge_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void drive_ports();
+    rst_core_n = !env.core_reset_drive;
+    rst_csr_n = !env.csr_reset_drive;
+    foreach (env.cores[i]) begin
+      core_req_valid[i] = env.cores[i].req_valid;
+      core_req_vmid[i] = env.cores[i].req_vmid[15:0];
+      core_req_asid[i] = env.cores[i].req_asid[15:0];
+      core_req_va[i] = env.cores[i].req_va[47:0];
+      core_req_pc_hash[i] = env.cores[i].req_pc_hash[11:0];
+      core_req_id[i] = env.cores[i].req_id[3:0];
+      core_rsp_ready[i] = env.cores[i].rsp_ready;
+    end
+    l2_req_ready = env.l2.req_ready;
+    l2_rsp_valid = env.l2.rsp_valid;
+    l2_rsp_tag = env.l2.rsp_tag[5:0];
+    l2_rsp_data = env.l2.rsp_data;
+    l2_rsp_error = env.l2.rsp_error;
+    inv_valid = env.inv.valid;
+    inv_op = env.inv.current.op[2:0];
+    inv_vmid = env.inv.current.vmid[15:0];
+    inv_asid = env.inv.current.asid[15:0];
+    inv_addr = env.inv.current.address[35:0];
+    csr_awvalid = env.csr.awvalid;
+    csr_awaddr = env.csr.awaddr[11:0];
+    csr_wvalid = env.csr.wvalid;
+    csr_wdata = env.csr.wdata;
+    csr_wstrb = env.csr.wstrb[3:0];
+    csr_bready = env.csr.bready;
+    csr_arvalid = env.csr.arvalid;
+    csr_araddr = env.csr.araddr[11:0];
+    csr_rready = env.csr.rready;
+  endfunction
+
+  always @(negedge clk) begin
+    if (env != null) begin
+      env.cycle = edge_count;
+      reset_bookkeeping(edge_count);
+      env.inv.step(inv_ready);
+      env.l2.step(l2_req_valid, l2_req_pa, l2_req_tag, l2_rsp_ready);
+      foreach (env.cores[i])
+        env.cores[i].step(core_req_ready[i], core_rsp_valid[i], core_rsp_id[i], core_rsp_fault[i], core_rsp_data[i]);
+      env.csr.step(csr_phase, csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata, csr_rresp);
+      port_checks(edge_count);
+      env.stall_check();
+      drive_ports();
+      env.version_previous = env.memory.version;
+    end
+  end
+
+  // WORKLOAD STREAMS
+
+  // Cores 0 and 1 walk one page sequence in step, cores 2 and 3 another
+  always @(posedge clk) begin
+    if (stream_on) begin
+      for (int pair = 0; pair < 4; pair += 2) begin
+        if (env.cores[pair].queue.size() < 2 && env.cores[pair + 1].queue.size() < 2) begin
+          for (int c = pair; c < pair + 2; c++)
+            void'(send(c, stream_vmid[c], stream_asid[c], stream_va[c][stream_index[c]], stream_pc[c]));
+          for (int c = pair; c < pair + 2; c++)
+            stream_index[c] = (stream_index[c] + 1) % stream_va[c].size();
+        end
+      end
+    end
+  end
+
+  // BASIC STEPS
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic request send(int core, int vmid, int asid, u64 va, int pc_hash = 0);
+    request r;
+    r = new(core, vmid, asid, va & 64'h0000_FFFF_FFFF_FFFF, pc_hash);
+    env.cores[core].queue.push_back(r);
+    return r;
+  endfunction
+
+  task automatic wait_request(request r, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!r.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.fail($sformatf("core %0d request for va %h not answered in %0d cycles", r.core, r.va, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(request r, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!r.sent && !r.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.fail($sformatf("core %0d request for va %h not accepted in %0d cycles", r.core, r.va, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Every request answered and every TLBI accepted
+  task automatic drain(int limit = 30000);
+    int waited;
+    bit busy;
+    waited = 0;
+    forever begin
+      busy = env.inv.pending() != 0;
+      foreach (env.cores[i])
+        if (env.cores[i].pending() != 0)
+          busy = 1;
+      if (!busy)
+        break;
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.fail($sformatf("requests still outstanding after %0d cycles", limit));
+        foreach (env.cores[i])
+          $display("  core %0d pending %0d", i, env.cores[i].pending());
+        $display("  TLBI pending %0d, L2 reads outstanding %0d", env.inv.pending(), env.l2.outstanding());
+        return;
+      end
+    end
+  endtask
+
+  // Drained, and no L2 read outstanding either
+  task automatic settle(int limit = 30000);
+    int waited;
+    drain(limit);
+    waited = 0;
+    while (env.l2.outstanding() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.fail("L2 reads still outstanding");
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic wait_read(u64 line, longint after_edge, output bit seen, input int limit = 2000);
+    int waited;
+    waited = 0;
+    seen = 0;
+    while (env.reads.count_in(line, after_edge, 64'h7FFF_FFFF_FFFF_FFFF) == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        return;
+    end
+    seen = 1;
+  endtask
+
+  function automatic void l2_mode(int latency_min, int latency_max, int ready_percent, int gap_percent, bit in_order);
+    env.l2.latency_min = latency_min;
+    env.l2.latency_max = latency_max;
+    env.l2.ready_percent = ready_percent;
+    env.l2.gap_percent = gap_percent;
+    env.l2.in_order = in_order;
+  endfunction
+
+  function automatic void core_mode(int ready_percent, int gap_percent);
+    foreach (env.cores[i]) begin
+      env.cores[i].ready_percent = ready_percent;
+      env.cores[i].gap_percent = gap_percent;
+    end
+  endfunction
+
+  // TLBI
+
+  function automatic void tlbi(int op, int vmid, int asid, u64 address);
+    tlbi_t t;
+    t.op = op;
+    t.vmid = vmid;
+    t.asid = asid;
+    t.address = address & 64'hF_FFFF_FFFF;
+    t.seen_edge = 0;
+    t.seen_version = 0;
+    t.transfer_edge = 0;
+    env.inv.queue.push_back(t);
+  endfunction
+
+  task automatic wait_tlbi(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (env.inv.pending() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.fail("TLBI not accepted");
+        return;
+      end
+    end
+  endtask
+
+  function automatic tlbi_t last_tlbi();
+    return env.tlbis[env.tlbis.size() - 1];
+  endfunction
+
+  // AXI4-LITE
+
+  task automatic wait_csr(csr_operation operation, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!operation.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.fail($sformatf("AXI4-Lite %s of %h not finished", operation.write ? "write" : "read", operation.address));
+        return;
+      end
+    end
+  endtask
+
+  function automatic csr_operation csr_write_start(int address, int data, int strobe = 15, int order = 2, int delay = 0);
+    csr_operation operation;
+    operation = new(1, address, data, strobe);
+    operation.order = order;
+    operation.response_delay = delay;
+    env.csr.write_queue.push_back(operation);
+    return operation;
+  endfunction
+
+  function automatic csr_operation csr_read_start(int address, int delay = 0);
+    csr_operation operation;
+    operation = new(0, address, 0, 0);
+    operation.response_delay = delay;
+    env.csr.read_queue.push_back(operation);
+    return operation;
+  endfunction
+
+  task automatic csr_write(int address, int data, output int response, input int strobe = 15, input int order = 2,
+                           input int delay = 0);
+    csr_operation operation;
+    operation = csr_write_start(address, data, strobe, order, delay);
+    wait_csr(operation);
+    response = operation.aborted ? -1 : operation.response;
+  endtask
+
+  task automatic csr_read(int address, output int data, output int response, input int delay = 0);
+    csr_operation operation;
+    operation = csr_read_start(address, delay);
+    wait_csr(operation);
+    data = operation.read_data;
+    response = operation.aborted ? -1 : operation.response;
+  endtask
+
+  task automatic csr_set(int address, int data);
+    int response;
+    csr_write(address, data, response);
+    if (response != 0)
+      env.fail($sformatf("write of %h to CSR %h got response %0d", data, address, response));
+  endtask
+
+  task automatic csr_expect(int address, int expected, int mask = 32'hFFFF_FFFF, string what = "");
+    int data;
+    int response;
+    csr_read(address, data, response);
+    if (response != 0)
+      env.fail($sformatf("read of CSR %h (%s) got response %0d", address, what, response));
+    else if ((data & mask) != (expected & mask))
+      env.fail($sformatf("CSR %h (%s) read %h, expected %h under mask %h", address, what, data, expected, mask));
+  endtask
+
+  task automatic read_counters(output int values [15]);
+    int response;
+    for (int n = 0; n < 15; n++) begin
+      csr_read(12'h100 + 4 * n, values[n], response);
+      if (response != 0)
+        env.fail($sformatf("read of COUNT%0d got response %0d", n, response));
+    end
+  endtask
+
+  // RESETS
+
+  task automatic core_reset(int length = 16);
+    env.core_reset_drive = 1;
+    cycles(length);
+    env.core_reset_drive = 0;
+  endtask
+
+  task automatic csr_reset(int length = 16);
+    env.csr_reset_drive = 1;
+    cycles(length);
+    env.csr_reset_drive = 0;
+  endtask
+
+  task automatic joint_reset(int length = 16);
+    env.core_reset_drive = 1;
+    env.csr_reset_drive = 1;
+    cycles(length);
+    env.core_reset_drive = 0;
+    env.csr_reset_drive = 0;
+  endtask
+
+  // ADDRESS SPACES
+
+  typedef struct {
+    int vmid;
+    int asid;
+    u64 va;
+    u64 ipa;
+    u64 leaf_address;      // stage-1 leaf descriptor
+    u64 stage2_address;    // stage-2 leaf descriptor of the output IPA
+  } page_t;
+
+  function automatic page_t make_page(int vmid, int asid, u64 va);
+    page_t page;
+    page.vmid = vmid;
+    page.asid = asid;
+    page.va = va;
+    page.ipa = env.builder.data_ipa(vmid, 3);
+    env.builder.stage2_map(vmid, page.ipa, env.builder.frame(), 3);
+    page.leaf_address = env.builder.stage1_slot(vmid, asid, va, 3);
+    env.memory.write(page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+    page.stage2_address = env.builder.stage2_slot(vmid, page.ipa, 3);
+    return page;
+  endfunction
+
+  // Point the page at a fresh IPA and PA
+  function automatic page_t remap(page_t page);
+    page.ipa = env.builder.data_ipa(page.vmid, 3);
+    env.builder.stage2_map(page.vmid, page.ipa, env.builder.frame(), 3);
+    page.stage2_address = env.builder.stage2_slot(page.vmid, page.ipa, 3);
+    env.memory.write(page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+    return page;
+  endfunction
+
+  function automatic outcome_t now(int vmid, int asid, u64 va);
+    return env.walker.at_version(vmid, asid, va, env.memory.version);
+  endfunction
+
+  function automatic u64 line_of(u64 address);
+    return address >> 6;
+  endfunction
+
+  task automatic expect_result(request r, outcome_t expected, string what);
+    if (!r.done)
+      return;
+    if (r.fault != expected.fault || r.data != expected.data)
+      env.fail($sformatf("%s: va %h got %s %h, expected %s %h", what, r.va, r.fault ? "fault" : "translation", r.data,
+                         expected.fault ? "fault" : "translation", expected.data));
+  endtask
+
+  task automatic use_context_base(int base);
+    bit known;
+    known = 0;
+    foreach (env.builder.context_bases[i])
+      if (env.builder.context_bases[i] == u64'(base))
+        known = 1;
+    if (!known)
+      env.builder.context_bases.push_back(u64'(base));
+    csr_set(12'h008, base);
+  endtask
+
+  // Both resets from time zero, then the ID register
+  task automatic start_up();
+    int data;
+    int response;
+    env.core_reset_drive = 1;
+    env.csr_reset_drive = 1;
+    cycles(24);
+    env.core_reset_drive = 0;
+    env.csr_reset_drive = 0;
+    cycles(12);
+    csr_read(12'h000, data, response);
+    if (response != 0 || data[31:8] != 24'h505457)
+      env.fail($sformatf("ID read %h response %0d", data, response));
+    if (data[7:0] < 24 || data[7:0] > 48)
+      env.fail($sformatf("ID gives WALK_ENTRIES %0d, outside 24 to 48", data[7:0]));
+    else
+      env.walk_entries = data[7:0];
+  endtask
+
+  // Requests that met at most one other lookup and read no line of their walk from the L2
+  function automatic bit walk_read_from_l2(request r);
+    outcome_t outcome;
+    outcome = env.walker.at_version(r.vmid, r.asid, r.va, r.offer_version);
+    foreach (env.walker.path[i])
+      if (env.walker.path[i] != CONTEXT_BASE_KEY &&
+          env.reads.count_in(line_of(env.walker.path[i]), r.transfer_edge - 1, r.offer_edge + 1) > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Labels R1 to R5, L1 to L5 and B2 name rows of the design review; case 1 to case 6 name the cases of
+  // its second round.
+
+  // WORKLOAD RUN
+
+  // Hit latency of single requests and of pairs, with the walk caches and line buffer warm
+  task automatic latency_phase(string label, int vmid, int asid, u64 va_base, int pages, bit background,
+                               int bg_vmid, int bg_asid, u64 bg_base);
+    int histogram [64];
+    int measured;
+    int excluded;
+    int worst;
+    int bg_index;
+    int bg_misses;
+    request r;
+    request partner;
+    request bg;
+    request bg_list [$];
+    string line;
+    for (int i = 0; i < 64; i++)
+      histogram[i] = 0;
+    measured = 0;
+    excluded = 0;
+    worst = 0;
+    bg_index = 0;
+    bg_misses = 0;
+    bg = null;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < pages; k++) begin
+        partner = null;
+        if (background) begin
+          // one background miss halfway between two hits, so each hit meets at most one lookup
+          cycles(12);
+          bg = send(3, bg_vmid, bg_asid, bg_base + u64'(bg_index % 16) * 64'h20_0000 + u64'(bg_index / 16 % 64) * 64'h8000);
+          bg_list.push_back(bg);
+          bg_index++;
+          cycles(12);
+        end
+        r = send(0, vmid, asid, va_base + u64'(k) * 64'h1000);
+        if (!background && round >= 2)
+          partner = send(1, vmid, asid, va_base + u64'((k + pages / 2) % pages) * 64'h1000);
+        wait_request(r);
+        if (partner != null)
+          wait_request(partner);
+        cycles(background ? 0 : 6);
+        for (int j = 0; j < 2; j++) begin
+          request m;
+          m = j == 0 ? r : partner;
+          if (m == null)
+            continue;
+          if (m.fault || m.latency < 0)
+            continue;
+          if (walk_read_from_l2(m)) begin
+            excluded++;
+            continue;
+          end
+          measured++;
+          histogram[m.latency < 63 ? m.latency : 63]++;
+          if (m.latency > 10) begin
+            line = "";
+            foreach (env.l2.taken_edges[e])
+              if (env.l2.taken_edges[e] >= m.transfer_edge - 2 && env.l2.taken_edges[e] <= m.offer_edge)
+                line = {line, $sformatf(" %0d", env.l2.taken_edges[e])};
+            $display("slow hit: core %0d va %h sent at %0d offered at %0d; L2 responses taken at%s", m.core, m.va,
+                     m.transfer_edge, m.offer_edge, line);
+            foreach (bg_list[b])
+              if (bg_list[b].transfer_edge > m.transfer_edge - 30 && bg_list[b].transfer_edge < m.offer_edge)
+                $display("  background request sent at %0d", bg_list[b].transfer_edge);
+          end
+          if (m.latency > worst)
+            worst = m.latency;
+        end
+      end
+    end
+    drain();
+    foreach (bg_list[i])
+      if (walk_read_from_l2(bg_list[i]))
+        bg_misses++;
+    line = "";
+    for (int i = 0; i < 64; i++)
+      if (histogram[i] != 0)
+        line = {line, $sformatf(" %0d:%0d", i, histogram[i])};
+    $display("hit latency %s (cycles:count):%s; max %0d over %0d hits, %0d requests read the L2 and are left out, %0d background misses",
+             label, line, worst, measured, excluded, bg_misses);
+    if (measured < 32)
+      env.fail($sformatf("hit latency %s: only %0d requests were hits", label, measured));
+    if (worst > 10)
+      env.fail($sformatf("hit latency %s: %0d cycles, over the bound of 10", label, worst));
+    if (background && bg_misses < 16)
+      env.fail($sformatf("hit latency %s: only %0d background requests missed", label, bg_misses));
+  endtask
+
+  task automatic test_workload();
+    int counts [15];
+    int window;
+    longint start_ns;
+    longint end_ns;
+    longint idle_start_ns;
+    u64 hit_base;
+    u64 base_a;
+    u64 base_b;
+    u64 bg_base;
+    page_t page;
+    start_up();
+    l2_mode(8, 24, 100, 0, 0);
+    core_mode(100, 0);
+    use_context_base(1);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(2, 1);
+    env.builder.new_context(1, 1);
+    env.builder.new_context(1, 2);
+    env.builder.new_context(2, 7);
+
+    // hit pages in set VA(27:21) = 0x11, workload pages in 0x21 and 0x31, background in 0x40 to 0x4F
+    hit_base = 64'h0000_0012_0220_0000;
+    base_a = 64'h0000_0031_0420_0000;
+    base_b = 64'h0000_0032_0620_0000;
+    bg_base = 64'h0000_0047_0800_0000;
+    // output IPAs in their own stage-2 walk-cache sets too: IPA(27:21) 0x22 for hits, 0x50 up for background
+    env.builder.data_ipa_next[1] = (u64'(2) << 40) | (u64'(64'h22) << 21);
+    for (int k = 0; k < 16; k++)
+      page = make_page(1, 1, hit_base + u64'(k) * 64'h1000);
+    env.builder.data_ipa_next[1] = (u64'(2) << 40) | (u64'(64'h24) << 21);
+    for (int k = 0; k < 64; k++) begin
+      page = make_page(1, 1, base_a + u64'(k) * 64'h1000);
+      page = make_page(1, 2, base_b + u64'(k) * 64'h1000);
+    end
+    env.builder.data_ipa_next[2] = (u64'(3) << 40) | (u64'(64'h50) << 21);
+    for (int region = 0; region < 16; region++)
+      for (int k = 0; k < 64; k++)
+        page = make_page(2, 7, bg_base + u64'(region) * 64'h20_0000 + u64'(k) * 64'h8000);
+    env.floor_version = env.memory.version;
+
+    // QUIET PHASE: hits alone and in pairs, then against background misses (R5)
+    csr_set(12'h004, 32'h20);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 16; k++)
+        void'(send(k % 2, 1, 1, hit_base + u64'(k) * 64'h1000));
+      drain();
+    end
+    latency_phase("alone", 1, 1, hit_base, 16, 0, 0, 0, 0);
+    latency_phase("with background misses", 1, 1, hit_base, 16, 1, 2, 7, bg_base);
+
+    // STEADY PHASE: four saturated cores, half of the lookups join (case 2)
+    csr_set(12'h004, 32'h2F);
+    for (int c = 0; c < 4; c++) begin
+      stream_va[c].delete();
+      stream_index[c] = 0;
+      stream_vmid[c] = 1;
+      stream_asid[c] = c < 2 ? 1 : 2;
+      stream_pc[c] = 12'h140 + c;
+      for (int k = 0; k < 64; k++)
+        stream_va[c].push_back((c < 2 ? base_a : base_b) + u64'(k) * 64'h1000 + u64'(c) * 64'h40);
+    end
+    stream_on = 1;
+    cycles(600);
+    window = 3000;
+    start_ns = longint'($realtime);
+    csr_set(12'h00C, 32'h2);
+    cycles(window);
+    csr_set(12'h00C, 32'h1);
+    end_ns = longint'($realtime);
+    stream_on = 0;
+    read_counters(counts);
+    drain();
+    $display("counters: cycles %0d lookups %0d pte_reads %0d demand %0d prefetch %0d joins %0d l2_reads %0d",
+             counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6]);
+    $display("counters: s1_hits %0d s2_hits %0d line_hits %0d faults %0d tlbis %0d relookups %0d dropped %0d handed %0d",
+             counts[7], counts[8], counts[9], counts[10], counts[11], counts[12], counts[13], counts[14]);
+    if (counts[0] <= 0 || longint'(counts[0]) > longint'(env.freeze_edge - env.clear_edge) + 4 ||
+        longint'(counts[0]) < longint'(env.freeze_edge - env.clear_edge) - 4)
+      env.fail($sformatf("COUNT0 %0d, but the window between CLEAR and FREEZE was %0d cycles",
+                         counts[0], env.freeze_edge - env.clear_edge));
+    if (counts[1] != counts[3] + counts[4])
+      env.fail("COUNT1 is not the sum of demand and prefetch lookups");
+    if (counts[5] == 0)
+      env.fail("no join counted in the workload");
+    if (counts[0] > 0) begin
+      $display("FIGURE lookups_per_kcycle %0d", longint'(counts[1]) * 1000 / longint'(counts[0]));
+      $display("FIGURE pte_reads_per_kcycle %0d", longint'(counts[2]) * 1000 / longint'(counts[0]));
+    end
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    $display("FIGURE workload_end_ns %0d", end_ns);
+
+    // IDLE: every port quiet, clk_csr running
+    settle();
+    csr_set(12'h00C, 32'h0);
+    idle_start_ns = longint'($realtime);
+    cycles(1500);
+    $display("FIGURE idle_start_ns %0d", idle_start_ns);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+  endtask
+
+  // RANDOM RUN
+
+  // Page fates
+  localparam int FATE_VALID = 0;
+  localparam int FATE_INVALID = 1;
+  localparam int FATE_ACCESS_FLAG = 2;
+  localparam int FATE_ADDRESS_SIZE = 3;
+  localparam int FATE_LEVEL3_BLOCK = 4;
+  localparam int FATE_STAGE2_MISSING = 5;
+  localparam int FATE_STAGE2_ACCESS_FLAG = 6;
+  localparam int FATE_BLOCK = 7;
+
+  page_t random_pages [$];
+  int random_fates [$];
+  int random_contexts [$];       // context keys
+  u64 random_slots [$];
+  u64 poisoned_lines [$];
+  int disabled_context;
+
+  function automatic void random_page(int vmid, int asid, u64 va);
+    page_t page;
+    int fate;
+    int roll;
+    u64 descriptor;
+    roll = env.rng.range(0, 99);
+    page.vmid = vmid;
+    page.asid = asid;
+    page.va = va;
+    page.ipa = env.builder.data_ipa(vmid, 3);
+    page.leaf_address = env.builder.stage1_slot(vmid, asid, va, 3);
+    page.stage2_address = 0;
+    descriptor = env.builder.leaf_descriptor(page.ipa, 3, 1);
+    fate = FATE_VALID;
+    if (roll < 70) begin
+      page.stage2_address = env.builder.stage2_slot(vmid, page.ipa, 3);
+      env.memory.write(page.stage2_address, env.builder.leaf_descriptor(env.builder.frame(), 3, 2));
+    end
+    else if (roll < 76) begin
+      fate = FATE_INVALID;
+      descriptor &= ~u64'(1);
+    end
+    else if (roll < 82) begin
+      fate = FATE_ACCESS_FLAG;
+      descriptor &= ~(u64'(1) << BIT_AF);
+    end
+    else if (roll < 86) begin
+      fate = FATE_ADDRESS_SIZE;
+      descriptor |= u64'(env.rng.range(1, 15)) << 48;
+    end
+    else if (roll < 89) begin
+      fate = FATE_LEVEL3_BLOCK;
+      descriptor &= ~u64'(2);
+    end
+    else if (roll < 92) begin
+      fate = FATE_STAGE2_MISSING;
+    end
+    else if (roll < 95) begin
+      fate = FATE_STAGE2_ACCESS_FLAG;
+      page.stage2_address = env.builder.stage2_slot(vmid, page.ipa, 3);
+      env.memory.write(page.stage2_address, env.builder.leaf_descriptor(env.builder.frame(), 3, 2) & ~(u64'(1) << BIT_AF));
+    end
+    else begin
+      // stage-2 2 MB block under a 4 KB stage-1 page
+      fate = FATE_BLOCK;
+      page.ipa = env.builder.data_ipa(vmid, 2) + u64'(env.rng.range(0, 511)) * 64'h1000;
+      descriptor = env.builder.leaf_descriptor(page.ipa, 3, 1);
+      env.builder.stage2_map(vmid, page.ipa, env.builder.frame(), 2);
+    end
+    env.memory.write(page.leaf_address, descriptor);
+    random_pages.push_back(page);
+    random_fates.push_back(fate);
+  endfunction
+
+  // Tables of one address space over the shared VA slots
+  function automatic void random_space(int vmid, int asid, u64 g1, u64 g2, u64 high);
+    u64 offsets [6];
+    u64 ipa;
+    u64 region;
+    offsets = '{0, 1, 2, 9, 100, 511};
+    for (int j = 0; j < 6; j++) begin
+      region = g1 + u64'(j) * 64'h20_0000;
+      if (env.rng.percent(20)) begin
+        ipa = env.builder.data_ipa(vmid, 2);
+        env.builder.stage1_map(vmid, asid, region, ipa, 2);
+        if (env.rng.percent(50))
+          env.builder.stage2_map(vmid, ipa, env.builder.frame(), 2);
+        else
+          foreach (offsets[o])
+            env.builder.stage2_map(vmid, ipa + offsets[o] * 64'h1000, env.builder.frame(), 3);
+      end
+      else begin
+        foreach (offsets[o])
+          random_page(vmid, asid, region + offsets[o] * 64'h1000);
+      end
+    end
+    if (env.rng.percent(30)) begin
+      ipa = env.builder.data_ipa(vmid, 1);
+      env.builder.stage1_map(vmid, asid, g2, ipa, 1);
+      if (env.rng.percent(50))
+        env.builder.stage2_map(vmid, ipa, env.builder.frame(), 1);
+      else
+        for (int o = 0; o < 4; o++)
+          env.builder.stage2_map(vmid, ipa + u64'(o) * 64'h20_5000, env.builder.frame(), 3);
+    end
+    else begin
+      for (int o = 0; o < 4; o++)
+        random_page(vmid, asid, g2 + u64'(o) * 64'h20_5000);
+    end
+    random_page(vmid, asid, high);
+    random_page(vmid, asid, high + 64'h3000);
+  endfunction
+
+  function automatic void random_event();
+    int roll;
+    int index;
+    int key;
+    page_t page;
+    u64 old_table;
+    u64 new_ipa;
+    u64 new_pa;
+    u64 slot;
+    roll = env.rng.range(0, 99);
+    index = env.rng.range(0, random_pages.size() - 1);
+    page = random_pages[index];
+    // a context made invalid at the last event is made good again, with no TLBI
+    if (disabled_context >= 0) begin
+      key = disabled_context;
+      env.builder.set_context(key >> 16, key & 16'hFFFF, env.builder.stage1_root[key],
+                              env.builder.stage2_root[key >> 16], 1, 1);
+      disabled_context = -1;
+      return;
+    end
+    if (roll < 25) begin
+      // remap a page, then TLBI by VA
+      if (random_fates[index] != FATE_VALID)
+        return;
+      page = remap(page);
+      random_pages[index] = page;
+      tlbi(env.rng.percent(50) ? 3 : 4, page.vmid, page.asid, page.va >> 12);
+    end
+    else if (roll < 35) begin
+      // unmap, then TLBI by VA
+      if (random_fates[index] != FATE_VALID)
+        return;
+      env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+      random_fates[index] = FATE_INVALID;
+      tlbi(env.rng.percent(50) ? 3 : 4, page.vmid, page.asid, page.va >> 12);
+    end
+    else if (roll < 50) begin
+      // invalid or access-flag fault made good, with no TLBI
+      if (random_fates[index] == FATE_INVALID) begin
+        env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | 1);
+        random_fates[index] = FATE_VALID;
+      end
+      else if (random_fates[index] == FATE_ACCESS_FLAG) begin
+        env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | (u64'(1) << BIT_AF));
+        random_fates[index] = FATE_VALID;
+      end
+      if (random_fates[index] == FATE_VALID && page.stage2_address == 0) begin
+        page.stage2_address = env.builder.stage2_slot(page.vmid, page.ipa, 3);
+        if (!env.memory.current(page.stage2_address)[0])
+          env.memory.write(page.stage2_address, env.builder.leaf_descriptor(env.builder.frame(), 3, 2));
+        random_pages[index] = page;
+      end
+    end
+    else if (roll < 62) begin
+      // new PA for an output IPA, then TLBI by IPA
+      if (random_fates[index] != FATE_VALID || page.stage2_address == 0)
+        return;
+      env.memory.write(page.stage2_address, env.builder.leaf_descriptor(env.builder.frame(), 3, 2));
+      tlbi(5, page.vmid, env.rng.range(0, 3), page.ipa >> 12);
+    end
+    else if (roll < 72) begin
+      // TLBI with no change
+      key = random_contexts[env.rng.range(0, random_contexts.size() - 1)];
+      case (env.rng.range(0, 4))
+        0: tlbi(0, 0, 0, 0);
+        1: tlbi(1, key >> 16, 0, 0);
+        2: tlbi(2, key >> 16, key & 16'hFFFF, 0);
+        3: tlbi(6, key >> 16, key & 16'hFFFF, env.rng.next64());
+        default: tlbi(7, 0, 0, 0);
+      endcase
+    end
+    else if (roll < 82) begin
+      // new last-level table for a region, then TLBI by VMID
+      if (random_fates[index] == FATE_BLOCK)
+        return;
+      old_table = page.leaf_address & ~u64'(64'hFFF);
+      new_ipa = env.builder.table_page(page.vmid);
+      new_pa = env.builder.table_pa(page.vmid, new_ipa);
+      for (int w = 0; w < 512; w++)
+        env.memory.write(new_pa + u64'(8 * w), env.memory.current(old_table + u64'(8 * w)));
+      slot = env.builder.stage1_slot(page.vmid, page.asid, page.va, 2);
+      env.memory.write(slot, env.builder.table_descriptor(new_ipa));
+      foreach (random_pages[i])
+        if ((random_pages[i].leaf_address & ~u64'(64'hFFF)) == old_table)
+          random_pages[i].leaf_address = new_pa + (random_pages[i].leaf_address & 64'hFFF);
+      page = random_pages[index];
+      if (random_fates[index] == FATE_VALID) begin
+        page = remap(page);
+        random_pages[index] = page;
+      end
+      tlbi(1, page.vmid, 0, 0);
+    end
+    else if (roll < 86) begin
+      // context made invalid, with a TLBI
+      key = random_contexts[env.rng.range(0, random_contexts.size() - 1)];
+      env.builder.set_context(key >> 16, key & 16'hFFFF, env.builder.stage1_root[key],
+                              env.builder.stage2_root[key >> 16], 0, 1);
+      disabled_context = key;
+      tlbi(1, key >> 16, 0, 0);
+    end
+    else begin
+      // poisoned line read again without error
+      if (poisoned_lines.size() > 0 && env.rng.percent(30)) begin
+        env.memory.set_line_error(poisoned_lines[0], 0);
+        void'(poisoned_lines.pop_front());
+      end
+    end
+  endfunction
+
+  task automatic test_random();
+    int vmids [3];
+    int asids [4];
+    int base;
+    int key;
+    int sent;
+    int total;
+    int stride;
+    int pc;
+    u64 g1;
+    u64 g2;
+    u64 high;
+    u64 va;
+    u64 root;
+    int hold_core;
+    int hold_left;
+    u64 slot_offsets [6];
+    int active [$];
+    int next_event;
+    slot_offsets = '{0, 1, 2, 9, 100, 511};
+    start_up();
+    l2_mode(1, 24, 75, 10, 0);
+    core_mode(85, 20);
+    base = 1 + seed % 3;
+    use_context_base(base);
+    vmids = '{3, 9, 12};
+    asids = '{1, 2, 3, 16'h8001};
+    g1 = 64'h0000_0010_0000_0000 + u64'(seed % 4) * 64'h4000_0000;
+    g2 = 64'h0000_0050_0000_0000;
+    high = 64'h0000_FFFF_C000_0000;
+    disabled_context = -1;
+
+    // more address spaces than context entries, all over the same VAs (R4)
+    foreach (vmids[v]) begin
+      env.builder.new_vmid(vmids[v], env.rng.range(0, 2));
+      foreach (asids[a]) begin
+        env.builder.new_context(vmids[v], asids[a]);
+        random_contexts.push_back(space_builder::key(vmids[v], asids[a]));
+        random_space(vmids[v], asids[a], g1, g2, high);
+      end
+    end
+    for (int j = 0; j < 6; j++)
+      foreach (slot_offsets[o])
+        random_slots.push_back(g1 + u64'(j) * 64'h20_0000 + slot_offsets[o] * 64'h1000);
+    for (int o = 0; o < 4; o++)
+      random_slots.push_back(g2 + u64'(o) * 64'h20_5000);
+    random_slots.push_back(high);
+    random_slots.push_back(high + 64'h3000);
+    random_slots.push_back(64'h0000_7F80_0000_0000);
+    random_slots.push_back(64'h0000_0020_0000_0000);
+
+    // context faults, a poisoned context line, an address-size table and a level-0 block
+    root = env.builder.table_page(vmids[1]);
+    env.builder.set_context(vmids[1], 77, root, env.builder.stage2_root[vmids[1]], 0, 1);
+    env.builder.set_context(vmids[2], 78, root, env.builder.stage2_root[vmids[2]], 1, 0);
+    env.builder.new_context(vmids[0], 90);
+    random_space(vmids[0], 90, g1, g2, high);
+    env.memory.set_line_error(line_of(context_address(u64'(base), vmids[0], 90)), 1);
+    env.memory.write(env.builder.stage1_slot(vmids[0], asids[0], 64'h0000_0020_0000_0000, 1),
+                     env.builder.table_descriptor(env.builder.table_page(vmids[0])) | (u64'(1) << 49));
+    env.memory.write(env.builder.stage1_slot(vmids[2], asids[2], 64'h0000_7F80_0000_0000, 0),
+                     env.builder.leaf_descriptor(64'h1000_0000, 1, 1) & ~u64'(2));
+    for (int p = 0; p < 3; p++) begin
+      poisoned_lines.push_back(line_of(random_pages[env.rng.range(0, random_pages.size() - 1)].leaf_address));
+      env.memory.set_line_error(poisoned_lines[p], 1);
+    end
+    foreach (random_pages[i])
+      if (random_pages[i].stage2_address != 0 && env.rng.percent(1))
+        env.memory.set_line_error(line_of(random_pages[i].stage2_address), 1);
+    env.floor_version = env.memory.version;
+
+    // TRAFFIC
+    sent = 0;
+    total = 1800;
+    hold_core = 0;
+    hold_left = 0;
+    next_event = 10;
+    active.delete();
+    while (sent < total) begin
+      // six of the twelve address spaces at a time, drawn again every 400 cycles
+      if (active.size() == 0 || edge_count % 400 == 0) begin
+        active.delete();
+        for (int k = 0; k < 6; k++)
+          active.push_back(random_contexts[env.rng.range(0, random_contexts.size() - 1)]);
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (env.cores[c].queue.size() >= 2)
+          continue;
+        key = active[env.rng.range(0, active.size() - 1)];
+        if (env.rng.percent(2))
+          key = env.rng.percent(50) ? space_builder::key(vmids[1], 77) : space_builder::key(vmids[2], 78);
+        else if (env.rng.percent(2))
+          key = space_builder::key(vmids[0], 90);
+        va = random_slots[env.rng.range(0, random_slots.size() - 1)] + u64'(env.rng.range(0, 4095));
+        if (env.rng.percent(6)) begin
+          // strided burst, so that the predictor proposes prefetches
+          stride = env.rng.percent(50) ? 64 : env.rng.percent(50) ? 128 : 40;
+          pc = env.rng.range(0, 4095);
+          for (int k = 0; k < 5; k++)
+            void'(send(c, key >> 16, key & 16'hFFFF, va + u64'(k * stride * 64), pc));
+          sent += 5;
+        end
+        else if (env.rng.percent(4)) begin
+          void'(send(c, key >> 16, key & 16'hFFFF, env.rng.next64(), env.rng.range(0, 4095)));
+          sent++;
+        end
+        else begin
+          void'(send(c, key >> 16, key & 16'hFFFF, va, env.rng.range(0, 4095)));
+          sent++;
+        end
+      end
+      // one memory or TLBI event for every ten responses
+      if (env.checked >= next_event) begin
+        random_event();
+        next_event = env.checked + env.rng.range(5, 15);
+      end
+      if (hold_left > 0) begin
+        hold_left--;
+        if (hold_left == 0)
+          env.cores[hold_core].hold = 0;
+      end
+      else if (env.rng.percent(1)) begin
+        hold_core = env.rng.range(0, 3);
+        hold_left = env.rng.range(5, 60);
+        env.cores[hold_core].hold = 1;
+      end
+      if (env.rng.percent(1))
+        env.l2.ready_percent = env.rng.range(20, 100);
+      cycles(1);
+    end
+    env.cores[hold_core].hold = 0;
+    drain();
+    settle();
+  endtask
+
+  // TLBI RACE RUN
+
+  function automatic u64 tlbi_address(int op, page_t page);
+    return op == 5 ? page.ipa >> 12 : page.va >> 12;
+  endfunction
+
+  // Leaf with nG set, so that a TLBI by ASID matches it
+  function automatic void make_private(page_t page);
+    env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | (u64'(1) << BIT_NG));
+  endfunction
+
+  task automatic test_tlbi_race();
+    page_t warm;
+    page_t page;
+    page_t pages [4];
+    page_t other;
+    page_t shared_page;
+    request r;
+    request r2;
+    request held [4];
+    request offered;
+    tlbi_t t;
+    bit seen;
+    int op;
+    int target;
+    u64 region;
+    u64 table_ipa;
+    u64 table_pa_old;
+    u64 table_pa_new;
+    u64 slot;
+    u64 block_ipa;
+    u64 block_ipa_new;
+    outcome_t expected;
+    start_up();
+    l2_mode(6, 6, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(2);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(2, 0);
+    env.builder.new_vmid(4, 1);
+    env.builder.new_context(1, 1);
+    env.builder.new_context(1, 2);
+    env.builder.new_context(2, 1);
+    env.builder.new_context(4, 3);
+    region = 64'h0000_0066_0020_0000;
+    warm = make_page(1, 1, region);
+    env.floor_version = env.memory.version;
+    r = send(0, 1, 1, warm.va);
+    wait_request(r);
+
+    // TLBI IN EACH CYCLE AROUND A WALK'S COMPLETION, EVERY OP (L2)
+    for (int d = 0; d < 32; d++) begin
+      page = make_page(1, 1, region + u64'(d + 1) * 64'h8000);
+      make_private(page);
+      op = d % 8;
+      r = send(0, 1, 1, page.va);
+      wait_sent(r);
+      cycles(d);
+      page = remap(page);
+      make_private(page);
+      tlbi(op, 1, 1, tlbi_address(op, page));
+      wait_request(r);
+      wait_tlbi();
+      r2 = send(1, 1, 1, page.va);
+      wait_request(r2);
+      expect_result(r2, now(1, 1, page.va), "request after the TLBI");
+    end
+
+    // TLBI AGAINST AN OFFERED TRANSLATION AND THOSE WAITING BEHIND IT (L2, case 3)
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int k = 0; k < 6; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          pages[j] = make_page(1, 1, region + u64'(40 + j) * 64'h8000 + u64'(variant * 6 + k) * 64'h1000);
+          make_private(pages[j]);
+        end
+        env.cores[0].hold = 1;
+        for (int j = 0; j < 4; j++)
+          held[j] = send(0, 1, 1, pages[j].va);
+        for (int w = 0; w < 400; w++) begin
+          if (env.cores[0].offered != null)
+            break;
+          cycles(1);
+        end
+        cycles(60);
+        offered = env.cores[0].offered;
+        if (offered == null) begin
+          env.fail("no response offered with rsp_ready held low");
+          env.cores[0].hold = 0;
+          drain();
+          continue;
+        end
+        target = -1;
+        for (int j = 0; j < 4; j++)
+          if (held[j] == offered)
+            target = j;
+        if (variant == 1)
+          target = (target + 1) % 4;
+        if (variant == 2) begin
+          for (int j = 0; j < 4; j++) begin
+            pages[j] = remap(pages[j]);
+            make_private(pages[j]);
+          end
+          tlbi(1, 1, 0, 0);
+        end
+        else begin
+          pages[target] = remap(pages[target]);
+          make_private(pages[target]);
+          tlbi(3, 1, 1, pages[target].va >> 12);
+        end
+        cycles(k + 2);
+        if (variant != 1 && env.inv.pending() == 0)
+          env.fail("TLBI accepted while a matching translation is offered");
+        env.cores[0].hold = 0;
+        for (int j = 0; j < 4; j++)
+          wait_request(held[j]);
+        wait_tlbi();
+        for (int j = 0; j < 4; j++)
+          if (held[j] != offered && (variant == 2 || j == target))
+            expect_result(held[j], now(1, 1, pages[j].va), "waiting translation after the TLBI");
+      end
+    end
+
+    // TLBI AGAINST A WALK WITH ITS L2 READ OUTSTANDING
+    for (int j = 0; j < 12; j++) begin
+      page = make_page(1, 1, region + u64'(48 + j) * 64'h8000);
+      make_private(page);
+      env.l2.hold_all = 1;
+      r = send(0, 1, 1, page.va);
+      wait_read(line_of(page.leaf_address), 0, seen);
+      if (!seen)
+        env.fail("walk issued no L2 read of its leaf line");
+      page = remap(page);
+      make_private(page);
+      op = j % 8;
+      tlbi(op, 1, 1, tlbi_address(op, page));
+      if (j < 6) begin
+        wait_tlbi();
+        cycles(j);
+      end
+      else begin
+        cycles(j - 6);
+      end
+      env.l2.hold_all = 0;
+      wait_request(r);
+      wait_tlbi();
+      expect_result(r, now(1, 1, page.va), "walk dropped by a TLBI while its read was outstanding");
+    end
+    settle();
+
+    // TLBI AGAINST A FILL IN FLIGHT, A LINE SHARED BY ANOTHER PAGE (L3)
+    // Same context: the walk is dropped; other ASID and other VMID: the walk finishes with no fill.
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int j = 0; j < 4; j++) begin
+        u64 base_va;
+        int walk_vmid;
+        int walk_asid;
+        base_va = 64'h0000_0067_0040_0000 + u64'(variant * 4 + j) * 64'h20_0000;
+        page = make_page(1, 1, base_va);
+        other = make_page(1, 1, base_va + 64'h1000);
+        make_private(other);
+        walk_vmid = 1;
+        walk_asid = 1;
+        if (variant == 1) begin
+          // context (1,2) shares the last-level table of (1,1)
+          slot = env.builder.stage1_slot(1, 2, base_va, 2);
+          env.memory.write(slot, env.memory.current(env.builder.stage1_slot(1, 1, base_va, 2)));
+          walk_asid = 2;
+        end
+        if (variant == 2) begin
+          // context (2,1) reaches the same table PA through its own stage 2
+          table_ipa = env.builder.table_page(2);
+          env.builder.stage2_map(2, table_ipa, page.leaf_address & ~u64'(64'hFFF), 3);
+          env.builder.ipa_to_pa[(u64'(2) << 48) | table_ipa] = page.leaf_address & ~u64'(64'hFFF);
+          env.memory.write(env.builder.stage1_slot(2, 1, base_va, 2), env.builder.table_descriptor(table_ipa));
+          env.builder.stage2_map(2, page.ipa, env.builder.frame(), 3);
+          walk_vmid = 2;
+        end
+        // warm the walk caches of the walking context on another line of the same table
+        shared_page = make_page(1, 1, base_va + 64'h10_0000);
+        if (variant == 2)
+          env.builder.stage2_map(2, shared_page.ipa, env.builder.frame(), 3);
+        r = send(2, walk_vmid, walk_asid, shared_page.va);
+        wait_request(r);
+        settle();
+        env.l2.hold_all = 1;
+        r = send(0, walk_vmid, walk_asid, page.va);
+        wait_read(line_of(page.leaf_address), 0, seen);
+        if (!seen)
+          env.fail("walk issued no L2 read of the shared line");
+        other = remap(other);
+        make_private(other);
+        tlbi(variant == 0 ? 3 : variant == 1 ? 2 : 4, 1, 1, other.va >> 12);
+        wait_tlbi();
+        env.l2.hold_all = 0;
+        wait_request(r);
+        r2 = send(1, 1, 1, other.va);
+        wait_request(r2);
+        expect_result(r2, now(1, 1, other.va), "page of a line whose fill straddled the TLBI");
+      end
+    end
+    settle();
+
+    // WALK THAT ALREADY USED A MAPPING THE TLBI CHANGES (case 1)
+    // a: the stage-1 table IPA gets a new PA, TLBI by IPA
+    for (int j = 0; j < 4; j++) begin
+      page = make_page(1, 1, 64'h0000_0068_0000_0000 + u64'(j) * 64'h20_0000);
+      r = send(0, 1, 1, page.va + 64'h8000);
+      wait_request(r);
+      settle();
+      table_pa_old = page.leaf_address & ~u64'(64'hFFF);
+      slot = env.builder.stage1_slot(1, 1, page.va, 2);
+      table_ipa = env.memory.current(slot) & 64'h0000_FFFF_FFFF_F000;
+      env.l2.hold_lines[line_of(page.leaf_address)] = 1;
+      r = send(0, 1, 1, page.va);
+      wait_read(line_of(page.leaf_address), 0, seen);
+      if (!seen)
+        env.fail("walk issued no L2 read of its leaf line");
+      table_pa_new = env.builder.frame();
+      for (int w = 0; w < 512; w++)
+        env.memory.write(table_pa_new + u64'(8 * w), env.memory.current(table_pa_old + u64'(8 * w)));
+      page.leaf_address = table_pa_new + (page.leaf_address & 64'hFFF);
+      page = remap(page);
+      env.memory.write(env.builder.stage2_slot(1, table_ipa, 3), env.builder.leaf_descriptor(table_pa_new, 3, 2));
+      env.builder.ipa_to_pa[(u64'(1) << 48) | table_ipa] = table_pa_new;
+      tlbi(5, 1, 0, table_ipa >> 12);
+      wait_tlbi();
+      cycles(j);
+      env.l2.release_lines();
+      wait_request(r);
+      expect_result(r, now(1, 1, page.va), "walk through a table IPA that a TLBI by IPA moved");
+    end
+    settle();
+
+    // b: a 2 MB stage-1 block gets a new output, TLBI by VA of another page in the block
+    for (int j = 0; j < 4; j++) begin
+      u64 va_block;
+      va_block = 64'h0000_0069_0000_0000 + u64'(j) * 64'h20_0000;
+      block_ipa = env.builder.data_ipa(1, 2);
+      env.builder.stage1_map(1, 1, va_block, block_ipa, 2);
+      for (int o = 0; o < 4; o++)
+        env.builder.stage2_map(1, block_ipa + u64'(o) * 64'h1000, env.builder.frame(), 3);
+      if (j % 2 == 1)
+        env.builder.stage2_map(1, block_ipa, env.builder.frame(), 2);
+      slot = env.builder.stage1_slot(1, 1, va_block, 2);
+      env.memory.write(slot, env.memory.current(slot) | (u64'(1) << BIT_NG));
+      page.leaf_address = env.builder.stage2_slot(1, block_ipa + 64'h2000, j % 2 == 0 ? 3 : 2);
+      env.l2.hold_lines[line_of(page.leaf_address)] = 1;
+      r = send(0, 1, 1, va_block + 64'h2000);
+      wait_read(line_of(page.leaf_address), 0, seen);
+      if (!seen)
+        env.fail("walk issued no L2 read of its stage-2 leaf line");
+      block_ipa_new = env.builder.data_ipa(1, 2);
+      env.builder.stage2_map(1, block_ipa_new, env.builder.frame(), 2);
+      env.memory.write(slot, env.builder.leaf_descriptor(block_ipa_new, 2, 1) | (u64'(1) << BIT_NG));
+      tlbi(3, 1, 1, (va_block + 64'h5000) >> 12);
+      wait_tlbi();
+      env.l2.release_lines();
+      wait_request(r);
+      expect_result(r, now(1, 1, va_block + 64'h2000), "walk through a 2 MB block that a TLBI by VA changed");
+    end
+    settle();
+
+    // c: the 2 MB stage-2 block over the table pages gets a new PA, TLBI by another IPA in it
+    for (int j = 0; j < 2; j++) begin
+      u64 base_new;
+      u64 table_base;
+      page = make_page(4, 3, 64'h0000_006A_0000_0000 + u64'(j) * 64'h20_0000);
+      r = send(0, 4, 3, page.va + 64'h8000);
+      wait_request(r);
+      settle();
+      env.l2.hold_lines[line_of(page.leaf_address)] = 1;
+      r = send(0, 4, 3, page.va);
+      wait_read(line_of(page.leaf_address), 0, seen);
+      if (!seen)
+        env.fail("walk issued no L2 read of its leaf line");
+      table_base = env.builder.table_pa_base[4];
+      base_new = env.builder.aligned_frames(64'h20_0000);
+      for (u64 a = 0; a < env.builder.table_ipa_next[4] - env.builder.table_ipa_base[4]; a += 8)
+        env.memory.write(base_new + a, env.memory.current(table_base + a));
+      env.builder.table_pa_base[4] = base_new;
+      foreach (env.builder.ipa_to_pa[key])
+        if ((key >> 48) == 4)
+          env.builder.ipa_to_pa[key] = base_new + ((key & 64'h0000_FFFF_FFFF_FFFF) - env.builder.table_ipa_base[4]);
+      page.leaf_address = base_new + (page.leaf_address - table_base);
+      page = remap(page);
+      env.memory.write(env.builder.stage2_slot(4, env.builder.table_ipa_base[4], 2),
+                       env.builder.leaf_descriptor(base_new, 2, 2));
+      tlbi(5, 4, 0, (env.builder.table_ipa_base[4] + 64'h1F_0000) >> 12);
+      wait_tlbi();
+      env.l2.release_lines();
+      wait_request(r);
+      expect_result(r, now(4, 3, page.va), "walk through a stage-2 block that a TLBI by IPA moved");
+    end
+    settle();
+  endtask
+
+  // RESET RUN
+
+  page_t reset_pages [$];
+
+  // Random requests over the reset pages for a number of cycles, with one reset at reset_at:
+  // kind 0 core, 1 csr, 2 both. At the release every port gets an access in its first cycle.
+  task automatic random_traffic(int length, int reset_at = -1, int kind = 0, int reset_length = 16);
+    page_t page;
+    csr_operation operation;
+    operation = null;
+    for (int t = 0; t < length; t++) begin
+      if (t == reset_at) begin
+        if (kind != 1)
+          env.core_reset_drive = 1;
+        if (kind != 0)
+          env.csr_reset_drive = 1;
+      end
+      if (t == reset_at + reset_length) begin
+        env.core_reset_drive = 0;
+        env.csr_reset_drive = 0;
+        for (int c = 0; c < 4; c++) begin
+          page = reset_pages[env.rng.range(0, reset_pages.size() - 1)];
+          void'(send(c, page.vmid, page.asid, page.va));
+        end
+        tlbi(env.rng.range(0, 7), page.vmid, page.asid, page.va >> 12);
+        operation = csr_read_start(12'h000);
+      end
+      if (t < reset_at || t >= reset_at + reset_length) begin
+        for (int c = 0; c < 4; c++) begin
+          if (env.cores[c].queue.size() == 0 && env.rng.percent(40)) begin
+            page = reset_pages[env.rng.range(0, reset_pages.size() - 1)];
+            void'(send(c, page.vmid, page.asid, page.va + u64'(env.rng.range(0, 4095))));
+          end
+        end
+      end
+      cycles(1);
+    end
+    if (operation != null) begin
+      wait_csr(operation);
+      if (operation.aborted || operation.response != 0 || operation.read_data[31:8] != 24'h505457)
+        env.fail($sformatf("ID read in the first csr cycle after a reset: %h response %0d", operation.read_data,
+                           operation.response));
+    end
+  endtask
+
+  task automatic expect_reset_values();
+    csr_expect(12'h004, 32'h2F, 32'h3F, "CTRL reset value");
+    csr_expect(12'h008, 0, 32'hFFFF, "CTX_BASE reset value");
+    csr_expect(12'h00C, 0, 32'h3, "COUNTER_CTRL reset value");
+  endtask
+
+  task automatic test_reset();
+    page_t page;
+    request r;
+    csr_operation operation;
+    csr_operation reader;
+    int data;
+    int response;
+    int value;
+    int delay;
+    longint first_read;
+    bit seen;
+    start_up();
+    l2_mode(4, 30, 90, 5, 0);
+    core_mode(90, 10);
+
+    // contexts at the reset base 0 and at base 5, so that a csr reset changes no translation
+    env.builder.context_bases.push_back(0);
+    use_context_base(5);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(2, 2);
+    env.builder.new_context(1, 1);
+    env.builder.new_context(1, 2);
+    env.builder.new_context(2, 1);
+    env.builder.new_context(2, 2);
+    for (int k = 0; k < 48; k++) begin
+      int vmid;
+      int asid;
+      vmid = 1 + k % 2;
+      asid = 1 + k / 2 % 2;
+      reset_pages.push_back(make_page(vmid, asid, 64'h0000_0044_0000_0000 + u64'(k / 4) * 64'h20_0000 + u64'(k % 4) * 64'h9000));
+    end
+    env.floor_version = env.memory.version;
+
+    // CORE RESET IN MID-TRAFFIC, L2 RESPONSES HELD PAST THE RELEASE (L1)
+    for (int variant = 0; variant < 2; variant++) begin
+      random_traffic(150);
+      env.l2.hold_all = 1;
+      random_traffic(30);
+      if (env.l2.outstanding() == 0)
+        env.fail("no L2 read outstanding at the core reset");
+      env.core_reset_drive = 1;
+      cycles(12);
+      csr_expect(12'h010, 1, 1, "STATUS core reset bit during the core reset");
+      cycles(28);
+      env.core_reset_drive = 0;
+      for (int c = 0; c < 4; c++) begin
+        page = reset_pages[env.rng.range(0, reset_pages.size() - 1)];
+        void'(send(c, page.vmid, page.asid, page.va));
+      end
+      tlbi(1, 2, 0, 0);
+      operation = csr_read_start(12'h000);
+      if (variant == 0)
+        cycles(30);
+      env.l2.hold_all = 0;
+      random_traffic(200);
+      settle();
+      csr_expect(12'h010, 2, 3, "STATUS idle after the core reset");
+    end
+
+    // CSR RESET ALONE IN MID-TRAFFIC, THEN CTX_BASE IN USE
+    random_traffic(300, 120, 1);
+    settle();
+    expect_reset_values();
+    use_context_base(9);
+    tlbi(0, 0, 0, 0);
+    wait_tlbi();
+    r = send(0, 1, 1, reset_pages[0].va);
+    wait_request(r);
+    if (!r.fault || r.data[1:0] != 3)
+      env.fail($sformatf("request with CTX_BASE at an empty table gave %h, expected a context fault", r.data));
+    use_context_base(5);
+    tlbi(0, 0, 0, 0);
+    wait_tlbi();
+
+    // MINIMUM LENGTHS ALONE AND TOGETHER, FROM A RANDOM STATE
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        random_traffic(260, env.rng.range(30, 200), kind, 16);
+        settle();
+        if (kind != 0) begin
+          expect_reset_values();
+          use_context_base(5);
+        end
+      end
+    end
+
+    // RESET IN EACH CYCLE OF AN AXI4-LITE TRANSFER
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 12; k++) begin
+        value = ((k % 4) << 4) | (k & 4'hF);
+        operation = csr_write_start(12'h004, value, 15, k % 3, k % 2);
+        reader = csr_read_start(12'h008, k % 2);
+        cycles(k);
+        if (kind != 1)
+          env.core_reset_drive = 1;
+        if (kind != 0)
+          env.csr_reset_drive = 1;
+        cycles(16);
+        env.core_reset_drive = 0;
+        env.csr_reset_drive = 0;
+        reader = csr_read_start(12'h004);
+        wait_csr(reader);
+        if (kind == 0) begin
+          wait_csr(operation);
+          if (operation.aborted || operation.response != 0)
+            env.fail("AXI4-Lite write not finished across a core reset");
+          if (reader.read_data[5:0] != value[5:0])
+            env.fail($sformatf("CTRL read %h after a write of %h across a core reset", reader.read_data, value));
+        end
+        else if (reader.read_data[5:0] != 6'h2F) begin
+          env.fail($sformatf("CTRL read %h after a csr reset in cycle %0d of a write", reader.read_data, k));
+        end
+        if (reader.aborted || reader.response != 0)
+          env.fail("AXI4-Lite read in the first csr cycle after a reset did not finish");
+        csr_set(12'h004, 32'h2F);
+        if (kind != 0)
+          use_context_base(5);
+      end
+    end
+
+    // BOTH RELEASE ORDERS AND A JOINT RELEASE (L5)
+    for (int order = 0; order < 3; order++) begin
+      random_traffic(100);
+      env.core_reset_drive = 1;
+      env.csr_reset_drive = 1;
+      cycles(16);
+      if (order == 0 || order == 2) begin
+        env.core_reset_drive = 0;
+        for (int c = 0; c < 4; c++)
+          void'(send(c, reset_pages[c].vmid, reset_pages[c].asid, reset_pages[c].va));
+        tlbi(0, 0, 0, 0);
+      end
+      if (order == 1 || order == 2) begin
+        env.csr_reset_drive = 0;
+        reader = csr_read_start(12'h000);
+        operation = csr_write_start(12'h008, 5, 15, 1);
+      end
+      cycles(order == 2 ? 1 : 10);
+      if (order == 0) begin
+        env.csr_reset_drive = 0;
+        reader = csr_read_start(12'h000);
+        operation = csr_write_start(12'h008, 5, 15, 0);
+      end
+      if (order == 1) begin
+        env.core_reset_drive = 0;
+        for (int c = 0; c < 4; c++)
+          void'(send(c, reset_pages[c].vmid, reset_pages[c].asid, reset_pages[c].va));
+        tlbi(0, 0, 0, 0);
+      end
+      wait_csr(reader);
+      wait_csr(operation);
+      if (reader.aborted || reader.response != 0 || reader.read_data[31:8] != 24'h505457)
+        env.fail($sformatf("ID read in the first csr cycle after release order %0d: %h", order, reader.read_data));
+      if (operation.aborted || operation.response != 0)
+        env.fail($sformatf("CTX_BASE write after release order %0d failed", order));
+      random_traffic(200);
+      settle();
+      csr_expect(12'h004, 32'h2F, 32'h3F, "CTRL after a joint reset");
+    end
+
+    // CORE RESET ALONE NEAR AN L2 REQUEST (case 5)
+    l2_mode(30, 30, 100, 0, 1);
+    core_reset(16);
+    cycles(300);
+    page = make_page(1, 1, 64'h0000_0045_0000_0000);
+    r = send(0, 1, 1, page.va);
+    wait_request(r);
+    first_read = -1;
+    foreach (env.reads.reads[line])
+      foreach (env.reads.reads[line][i])
+        if (env.reads.reads[line][i].issue_edge > r.transfer_edge &&
+            (first_read < 0 || env.reads.reads[line][i].issue_edge < first_read))
+          first_read = env.reads.reads[line][i].issue_edge;
+    if (first_read < 0) begin
+      env.fail("no L2 read after a core reset");
+      delay = 4;
+    end
+    else begin
+      delay = int'(first_read - r.transfer_edge);
+    end
+    settle();
+    for (int offset = -3; offset <= 3; offset++) begin
+      core_reset(16);
+      cycles(40);
+      page = make_page(1, 1, 64'h0000_0045_0000_0000 + u64'(offset + 4) * 64'h20_0000);
+      r = send(0, 1, 1, page.va);
+      wait_sent(r);
+      if (delay + offset - 1 > 0)
+        cycles(delay + offset - 1);
+      core_reset(16);
+      void'(send(1, 2, 1, reset_pages[1].va));
+      void'(send(2, 1, 2, reset_pages[2].va));
+      void'(send(3, 1, 1, page.va));
+      settle();
+    end
+    l2_mode(4, 30, 90, 5, 0);
+    random_traffic(200);
+    settle();
+  endtask
+
+  // DIRECTED RUN
+
+  // Number of L2 reads of a line issued in (after, now)
+  function automatic int reads_of(u64 line, longint after_edge);
+    return env.reads.count_in(line, after_edge, 64'h7FFF_FFFF_FFFF_FFFF);
+  endfunction
+
+  // Most reads of one line outstanding at once, counting those issued after an cycle
+  int watch_peak;
+  u64 watch_line;
+  longint watch_after;
+  bit watch_on;
+  always @(posedge clk) begin
+    if (watch_on) begin
+      int count;
+      count = 0;
+      foreach (env.l2.reads[i])
+        if (env.l2.reads[i].line == watch_line && env.l2.reads[i].issue_edge > watch_after)
+          count++;
+      if (count > watch_peak)
+        watch_peak = count;
+    end
+  end
+
+  task automatic test_directed();
+    page_t page;
+    page_t pages [$];
+    page_t alias_page;
+    request r;
+    request r1;
+    request r2;
+    request r3;
+    request requests [$];
+    bit seen;
+    longint mark;
+    int counts [15];
+    int counts_again [15];
+    int n1;
+    int n4;
+    int faults_in_window;
+    int responses_in_window;
+    int l2_in_window;
+    u64 base;
+    u64 line;
+    outcome_t expected;
+    watch_on = 0;
+    watch_peak = 0;
+    start_up();
+    l2_mode(10, 10, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(3);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(2, 1);
+    env.builder.new_context(1, 1);
+    env.builder.new_context(2, 1);
+    env.floor_version = env.memory.version;
+
+    // R1: TWO AND THREE SAME-PAGE REQUESTS FROM ONE CORE AGAINST A MISSING WALK
+    base = 64'h0000_0070_0000_0000;
+    for (int count = 2; count <= 3; count++) begin
+      page = make_page(1, 1, base + u64'(count) * 64'h8000);
+      requests.delete();
+      for (int k = 0; k < count; k++)
+        requests.push_back(send(0, 1, 1, page.va + u64'(k * 8)));
+      foreach (requests[k])
+        wait_request(requests[k]);
+      foreach (requests[k])
+        expect_result(requests[k], now(1, 1, page.va), "same-page request from one core");
+    end
+
+    // R2: JOINS IN EVERY CYCLE AROUND A WALK'S COMPLETION, GUEST KEY AND HOST KEY
+    page = make_page(1, 1, base + 64'h20_0000);
+    r = send(0, 1, 1, page.va);
+    wait_request(r);
+    for (int host = 0; host < 2; host++) begin
+      for (int d = 0; d < 28; d++) begin
+        page = make_page(1, 1, base + 64'h20_0000 + u64'(d + 1 + host * 30) * 64'h8000);
+        if (host == 1) begin
+          // another VA in a fresh line maps to the same output IPA, whose stage-2 line is cold
+          page.ipa = env.builder.data_ipa(1, 2);
+          env.builder.stage2_map(1, page.ipa, env.builder.frame(), 3);
+          env.memory.write(page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+          alias_page = make_page(1, 1, base + 64'h40_0000 + u64'(d + 1) * 64'h8000);
+          env.memory.write(alias_page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+          watch_line = line_of(env.builder.stage2_slot(1, page.ipa, 3));
+          watch_after = edge_count;
+          watch_peak = 0;
+          watch_on = 1;
+        end
+        r1 = send(0, 1, 1, page.va);
+        wait_sent(r1);
+        cycles(d);
+        r2 = send(1, 1, 1, host == 1 ? alias_page.va : page.va);
+        wait_request(r1);
+        wait_request(r2);
+        watch_on = 0;
+        if (host == 1 && watch_peak > 1)
+          env.fail($sformatf("two walks of one host key read stage-2 line %h at once", watch_line));
+      end
+    end
+    settle();
+
+    // R3: FAULT, THEN THE OS MAPS THE PAGE OR SETS THE ACCESS FLAG WITHOUT A TLBI
+    for (int variant = 0; variant < 4; variant++) begin
+      page = make_page(1, 1, base + 64'h60_0000 + u64'(variant) * 64'h8000);
+      // a neighbour in the same line puts the line in the line buffer first
+      pages.push_back(make_page(1, 1, page.va + 64'h1000));
+      if (variant == 0)
+        env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+      if (variant == 1)
+        env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~(u64'(1) << BIT_AF));
+      if (variant == 2)
+        env.memory.write(page.stage2_address, env.memory.current(page.stage2_address) & ~u64'(1));
+      if (variant == 3)
+        env.memory.write(page.stage2_address, env.memory.current(page.stage2_address) & ~(u64'(1) << BIT_AF));
+      r = send(0, 1, 1, page.va + 64'h1000);
+      wait_request(r);
+      for (int again = 0; again < 2; again++) begin
+        r = send(0, 1, 1, page.va);
+        wait_request(r);
+        if (!r.fault)
+          env.fail($sformatf("R3 variant %0d: no fault before the fix", variant));
+      end
+      if (variant == 0)
+        env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | 1);
+      if (variant == 1)
+        env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | (u64'(1) << BIT_AF));
+      if (variant == 2)
+        env.memory.write(page.stage2_address, env.memory.current(page.stage2_address) | 1);
+      if (variant == 3)
+        env.memory.write(page.stage2_address, env.memory.current(page.stage2_address) | (u64'(1) << BIT_AF));
+      r = send(1, 1, 1, page.va);
+      wait_request(r);
+      expect_result(r, now(1, 1, page.va), "R3 request after the fix");
+    end
+    // an invalid descriptor already in the line buffer, mapped before anyone asked
+    page = make_page(1, 1, base + 64'h60_0000 + 64'h4_0000);
+    env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+    alias_page = make_page(1, 1, page.va + 64'h1000);
+    r = send(0, 1, 1, alias_page.va);
+    wait_request(r);
+    env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | 1);
+    r = send(0, 1, 1, page.va);
+    wait_request(r);
+    expect_result(r, now(1, 1, page.va), "R3 descriptor made valid while its line was buffered");
+    // an error line read again without error
+    page = make_page(1, 1, base + 64'h60_0000 + 64'h5_0000);
+    env.memory.set_line_error(line_of(page.leaf_address), 1);
+    r = send(0, 1, 1, page.va);
+    wait_request(r);
+    if (!r.fault || r.data[6:4] != 4)
+      env.fail($sformatf("L2 error line gave %h, expected an external abort", r.data));
+    env.memory.set_line_error(line_of(page.leaf_address), 0);
+    r = send(0, 1, 1, page.va);
+    wait_request(r);
+    expect_result(r, now(1, 1, page.va), "line read again without error");
+    settle();
+
+    // R4: TWELVE ADDRESS SPACES OVER ONE VA, IN ROTATION AND ALL IN FLIGHT
+    for (int v = 5; v < 7; v++) begin
+      env.builder.new_vmid(v, v - 5);
+      for (int a = 1; a <= 6; a++) begin
+        env.builder.new_context(v, a);
+        pages.push_back(make_page(v, a, 64'h0000_0072_0000_0000));
+      end
+    end
+    l2_mode(2, 30, 80, 10, 0);
+    for (int round = 0; round < 3; round++)
+      for (int v = 5; v < 7; v++)
+        for (int a = 1; a <= 6; a++)
+          void'(send(env.rng.range(0, 3), v, a, 64'h0000_0072_0000_0000 + u64'(round * 64)));
+    drain();
+    env.l2.hold_all = 1;
+    for (int v = 5; v < 7; v++)
+      for (int a = 1; a <= 6; a++)
+        void'(send((v * 6 + a) % 4, v, a, 64'h0000_0072_0000_0100));
+    cycles(100);
+    env.l2.hold_all = 0;
+    drain();
+    // one context fill for two lookups of one new context
+    settle();
+    tlbi(0, 0, 0, 0);
+    wait_tlbi();
+    mark = edge_count;
+    r1 = send(0, 5, 3, 64'h0000_0072_0000_0000);
+    r2 = send(1, 5, 3, 64'h0000_0072_0000_0000);
+    wait_request(r1);
+    wait_request(r2);
+    if (reads_of(line_of(context_address(3, 5, 3)), mark) != 1)
+      env.fail($sformatf("%0d context reads for one new context looked up twice",
+                         reads_of(line_of(context_address(3, 5, 3)), mark)));
+    settle();
+
+    // A CONTEXT READ WITH AN ERROR AGAINST A LOOKUP OF THE SAME CONTEXT THAT CAME AFTER IT
+    // the second lookup comes from another core, then from the same core
+    env.builder.new_context(5, 40);
+    page = make_page(5, 40, 64'h0000_0072_0000_0000);
+    line = line_of(context_address(3, 5, 40));
+    env.memory.set_line_error(line, 1);
+    for (int same = 0; same < 2; same++) begin
+      for (int delay = 0; delay < 8; delay += 3) begin
+        tlbi(1, 5, 0, 0);
+        wait_tlbi();
+        env.l2.hold_lines[line] = 1;
+        mark = edge_count;
+        r1 = send(0, 5, 40, page.va);
+        wait_read(line, mark, seen);
+        r2 = send(same ? 0 : 1, 5, 40, page.va + 64'h1000);
+        wait_sent(r2);
+        cycles(delay);
+        env.l2.release_lines();
+        wait_request(r1);
+        wait_request(r2);
+        if (!r1.fault || r1.data != 64'h43)
+          env.fail($sformatf("context read with an error gave %h, expected external abort 43", r1.data));
+      end
+    end
+    env.memory.set_line_error(line, 0);
+    settle();
+
+    // ONE SET OF DESCRIPTOR READS FOR FOUR JOINED LOOKUPS
+    l2_mode(10, 10, 100, 0, 1);
+    page = make_page(1, 1, 64'h0000_0073_0000_0000);
+    core_reset(16);
+    cycles(300);
+    mark = edge_count;
+    r = send(0, 1, 1, page.va);
+    wait_request(r);
+    settle();
+    n1 = 0;
+    foreach (env.reads.reads[l])
+      n1 += reads_of(l, mark);
+    core_reset(16);
+    cycles(300);
+    mark = edge_count;
+    for (int c = 0; c < 4; c++)
+      requests.push_back(send(c, 1, 1, page.va + u64'(c * 16)));
+    for (int c = 0; c < 4; c++)
+      wait_request(requests[requests.size() - 1 - c]);
+    settle();
+    n4 = 0;
+    foreach (env.reads.reads[l])
+      n4 += reads_of(l, mark);
+    if (n4 != n1)
+      env.fail($sformatf("four joined lookups made %0d L2 reads, one lookup made %0d", n4, n1));
+
+    // B2: A WALK-CACHE HIT AND A FULL WALK OF ONE REGION GIVE THE SAME ATTRIBUTES
+    for (int k = 0; k < 8; k++)
+      pages.push_back(make_page(1, 1, 64'h0000_0074_0000_0000 + u64'(k) * 64'h1000));
+    core_reset(16);
+    cycles(20);
+    for (int k = 0; k < 8; k++) begin
+      r = send(k % 4, 1, 1, 64'h0000_0074_0000_0000 + u64'(k) * 64'h1000);
+      wait_request(r);
+      expect_result(r, now(1, 1, r.va), "B2 attributes");
+    end
+    settle();
+
+    // L4 AND CASE 4: A DEMAND JOINS A PREFETCH WALK
+    csr_set(12'h004, 32'h2F);
+    for (int variant = 0; variant < 2; variant++) begin
+      u64 stream;
+      page_t target;
+      stream = 64'h0000_0075_0000_0000 + u64'(variant) * 64'h20_0000;
+      for (int k = 0; k < 6; k++)
+        pages.push_back(make_page(1, 1, stream + u64'(k) * 64'h8000));
+      target = pages[pages.size() - 1];
+      if (variant == 1)
+        env.memory.write(target.leaf_address, env.memory.current(target.leaf_address) & ~u64'(1));
+      env.l2.hold_lines[line_of(target.leaf_address)] = 1;
+      mark = edge_count;
+      for (int k = 1; k < 5; k++) begin
+        r = send(0, 1, 1, stream + u64'(k) * 64'h8000, 12'h3C1 + variant);
+        wait_request(r);
+        cycles(10);
+      end
+      wait_read(line_of(target.leaf_address), mark, seen, 200);
+      if (!seen) begin
+        env.fail("predictor proposed no prefetch after four equal strides");
+      end
+      r = send(1, 1, 1, target.va);
+      wait_sent(r);
+      cycles(4);
+      if (variant == 0) begin
+        target = remap(target);
+        tlbi(3, 1, 1, target.va >> 12);
+        wait_tlbi();
+      end
+      else begin
+        env.memory.write(target.leaf_address, env.memory.current(target.leaf_address) | 1);
+      end
+      env.l2.release_lines();
+      wait_request(r);
+      expect_result(r, now(1, 1, target.va), variant == 0 ? "demand joined to a prefetch walk that a TLBI dropped"
+                                                          : "demand joined to a prefetch walk after its faulting read was issued");
+    end
+    // the same with a context read that the L2 answers with an error
+    begin
+      u64 stream;
+      page_t context_pages [6];
+      stream = 64'h0000_0075_0080_0000;
+      for (int k = 0; k < 6; k++)
+        context_pages[k] = make_page(5, 40, stream + u64'(k) * 64'h8000);
+      line = line_of(context_address(3, 5, 40));
+      env.memory.set_line_error(line, 1);
+      tlbi(1, 5, 0, 0);
+      wait_tlbi();
+      for (int k = 1; k < 5; k++) begin
+        r = send(0, 5, 40, context_pages[k].va, 12'h3C7);
+        wait_sent(r);
+        if (k == 4)
+          env.l2.hold_lines[line] = 1;
+        else
+          wait_request(r);
+        cycles(10);
+      end
+      r2 = send(1, 5, 40, context_pages[5].va);
+      wait_sent(r2);
+      cycles(4);
+      env.l2.release_lines();
+      wait_request(r);
+      wait_request(r2);
+      env.memory.set_line_error(line, 0);
+    end
+    settle();
+    csr_set(12'h004, 32'h20);
+
+    // L4: ENTRY REUSE WITH READS OUTSTANDING
+    env.l2.hold_all = 1;
+    requests.delete();
+    for (int k = 0; k < 12; k++) begin
+      page = make_page(1, 1, 64'h0000_0076_0000_0000 + u64'(k) * 64'h8000);
+      requests.push_back(send(k % 4, 1, 1, page.va));
+    end
+    cycles(60);
+    tlbi(0, 0, 0, 0);
+    wait_tlbi();
+    cycles(60);
+    env.l2.hold_all = 0;
+    foreach (requests[k])
+      wait_request(requests[k]);
+    settle();
+
+    // CASE 6: A DROPPED WALK AND A NEW REQUEST OF THE SAME PAGE FROM ANOTHER CORE
+    for (int j = 0; j < 3; j++) begin
+      page = make_page(1, 1, 64'h0000_0077_0000_0000 + u64'(j) * 64'h8000);
+      r = send(2, 1, 1, page.va + 64'h1000_0000);
+      wait_request(r);
+      line = line_of(page.leaf_address);
+      env.l2.hold_lines[line] = 1;
+      r1 = send(0, 1, 1, page.va);
+      wait_read(line, 0, seen);
+      tlbi(1, 1, 0, 0);
+      wait_tlbi();
+      watch_line = line;
+      watch_after = last_tlbi().seen_edge;
+      watch_peak = 0;
+      watch_on = 1;
+      r2 = send(1, 1, 1, page.va);
+      cycles(100);
+      watch_on = 0;
+      if (watch_peak > 1)
+        env.fail("two walks of one prefix had reads of its leaf line outstanding after a drop");
+      env.l2.release_lines();
+      wait_request(r1);
+      wait_request(r2);
+    end
+    settle();
+
+    // PREDICTOR: THRESHOLD, ENABLE, PC TAG, STRIDE WITHIN A PAGE, CLEARING AFTER A CORE RESET
+    pages.delete();
+    for (int k = 0; k < 40; k++)
+      pages.push_back(make_page(1, 1, 64'h0000_0078_0000_0000 + u64'(k) * 64'h8000));
+    r = send(0, 1, 1, pages[0].va, 12'hFFF);
+    wait_request(r);
+    begin
+      int config_value [5];
+      int pcs [5];
+      int first [5];
+      int count [5];
+      bit expect_prefetch [5];
+      config_value = '{32'h3F, 32'h3F, 32'h2E, 32'h2F, 32'h2F};
+      pcs = '{12'h3B6, 12'h3B7, 12'h4C7, 12'h155, 12'h066};
+      first = '{1, 7, 14, 20, 28};
+      count = '{4, 5, 4, 6, 6};
+      expect_prefetch = '{0, 1, 0, 0, 0};
+      for (int t = 0; t < 5; t++) begin
+        u64 predicted;
+        csr_set(12'h004, config_value[t]);
+        mark = edge_count;
+        for (int k = 0; k < count[t]; k++) begin
+          u64 va;
+          int pc;
+          pc = pcs[t];
+          va = pages[first[t] + k].va;
+          if (t == 3 && k % 2 == 1)
+            pc = pc | 12'h800;
+          if (t == 4)
+            va = pages[first[t]].va + u64'(k * 64);
+          r = send(0, 1, 1, va, pc);
+          wait_request(r);
+          cycles(10);
+        end
+        predicted = t == 4 ? pages[first[t] + 1].leaf_address : pages[first[t] + count[t]].leaf_address;
+        wait_read(line_of(predicted), mark, seen, 150);
+        if (seen != expect_prefetch[t])
+          env.fail($sformatf("predictor case %0d: prefetch %s", t, seen ? "issued, none expected" : "missing"));
+      end
+      // a stride of 8192 lines is out of range and proposes nothing
+      csr_set(12'h004, 32'h2F);
+      begin
+        page_t far [6];
+        for (int k = 0; k < 6; k++)
+          far[k] = make_page(1, 1, 64'h0000_007D_0000_0000 + u64'(k) * 64'h8_0000);
+        mark = edge_count;
+        for (int k = 0; k < 5; k++) begin
+          r = send(0, 1, 1, far[k].va, 12'h2E9);
+          wait_request(r);
+          cycles(10);
+        end
+        wait_read(line_of(far[5].leaf_address), mark, seen, 150);
+        if (seen)
+          env.fail("predictor proposed a prefetch for a stride of 8192 lines");
+      end
+      core_reset(16);
+      cycles(4);
+      mark = edge_count;
+      for (int k = 33; k < 38; k++) begin
+        r = send(0, 1, 1, pages[k].va, 12'h177);
+        wait_sent(r);
+        cycles(8);
+      end
+      wait_read(line_of(pages[38].leaf_address), mark, seen, 300);
+      if (seen)
+        env.fail($sformatf("predictor proposed a prefetch of %h within %0d cycles of a core reset, while clearing its history",
+                           pages[38].va, edge_count - mark));
+    end
+    csr_set(12'h004, 32'h20);
+    settle();
+
+    // COUNTERS OVER A QUIET WINDOW
+    pages.delete();
+    for (int k = 0; k < 6; k++)
+      pages.push_back(make_page(1, 1, 64'h0000_0079_0000_0000 + u64'(k) * 64'h8000));
+    env.memory.write(pages[4].leaf_address, env.memory.current(pages[4].leaf_address) & ~u64'(1));
+    for (int k = 0; k < 3; k++) begin
+      r = send(0, 1, 1, pages[k].va);
+      wait_request(r);
+    end
+    settle();
+    csr_set(12'h00C, 32'h2);
+    cycles(10);
+    mark = edge_count;
+    l2_in_window = env.l2.issued;
+    responses_in_window = 0;
+    faults_in_window = 0;
+    foreach (env.cores[c]) begin
+      responses_in_window -= env.cores[c].responses;
+      faults_in_window -= env.cores[c].faults;
+    end
+    requests.delete();
+    for (int k = 0; k < 5; k++)
+      requests.push_back(send(k % 4, 1, 1, pages[k].va));
+    requests.push_back(send(1, 1, 1, pages[5].va));
+    requests.push_back(send(2, 1, 1, pages[5].va + 64'h10));
+    foreach (requests[k])
+      wait_request(requests[k]);
+    settle();
+    tlbi(7, 0, 0, 0);
+    wait_tlbi();
+    cycles(10);
+    l2_in_window = env.l2.issued - l2_in_window;
+    foreach (env.cores[c]) begin
+      responses_in_window += env.cores[c].responses;
+      faults_in_window += env.cores[c].faults;
+    end
+    csr_set(12'h00C, 32'h1);
+    read_counters(counts);
+    read_counters(counts_again);
+    if (counts_again[0] != counts[0] || counts_again[14] != counts[14])
+      env.fail("counters moved while frozen");
+    if (longint'(counts[0]) > env.freeze_edge - env.clear_edge + 4 || longint'(counts[0]) < env.freeze_edge - env.clear_edge - 4)
+      env.fail($sformatf("COUNT0 %0d over a window of %0d cycles", counts[0], env.freeze_edge - env.clear_edge));
+    if (counts[14] != responses_in_window)
+      env.fail($sformatf("COUNT14 %0d, %0d responses handed over", counts[14], responses_in_window));
+    if (counts[10] != faults_in_window)
+      env.fail($sformatf("COUNT10 %0d, %0d faults", counts[10], faults_in_window));
+    if (counts[11] != 1)
+      env.fail($sformatf("COUNT11 %0d, one TLBI accepted", counts[11]));
+    if (counts[6] != l2_in_window)
+      env.fail($sformatf("COUNT6 %0d, %0d L2 reads", counts[6], l2_in_window));
+    if (counts[3] != 7 || counts[4] != 0 || counts[1] != counts[3] + counts[4])
+      env.fail($sformatf("lookups %0d demand %0d prefetch %0d, expected 7 demand lookups", counts[1], counts[3], counts[4]));
+    if (counts[5] != 1)
+      env.fail($sformatf("COUNT5 %0d joins, expected 1", counts[5]));
+    if (counts[12] != 0 || counts[13] != 0)
+      env.fail($sformatf("COUNT12 %0d relookups, COUNT13 %0d dropped prefetches, expected none", counts[12], counts[13]));
+    if (counts[9] > counts[2] || counts[2] == 0)
+      env.fail($sformatf("COUNT2 %0d PTE reads, COUNT9 %0d line-buffer hits", counts[2], counts[9]));
+    $display("window counters: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", counts[0], counts[1],
+             counts[2], counts[3], counts[4], counts[5], counts[6], counts[7], counts[8], counts[9], counts[10],
+             counts[11], counts[12], counts[13], counts[14]);
+    csr_set(12'h00C, 32'h0);
+    cycles(20);
+    read_counters(counts_again);
+    if (counts_again[0] <= counts[0])
+      env.fail("COUNT0 did not run after FREEZE was cleared");
+    csr_expect(12'h00C, 0, 32'h3, "COUNTER_CTRL after clearing FREEZE");
+    core_reset(16);
+    cycles(8);
+    read_counters(counts);
+    if (counts[0] > 200 || counts[14] != 0 || counts[6] != 0)
+      env.fail($sformatf("counters not cleared by the core reset: cycles %0d handed %0d", counts[0], counts[14]));
+    csr_reset(16);
+    cycles(8);
+    read_counters(counts_again);
+    if (counts_again[0] <= counts[0])
+      env.fail("COUNT0 cleared or stopped by a csr reset");
+    use_context_base(3);
+    csr_set(12'h004, 32'h20);
+
+    // JOIN STRESS: four cores on eight warm pages, responses taken at random
+    pages.delete();
+    for (int k = 0; k < 8; k++) begin
+      pages.push_back(make_page(1, 1, 64'h0000_007C_0000_0000 + u64'(k) * 64'h1000));
+      r = send(k % 4, 1, 1, pages[k].va);
+      wait_request(r);
+    end
+    core_mode(60, 0);
+    for (int t = 0; t < 1500; t++) begin
+      for (int c = 0; c < 4; c++)
+        if (env.cores[c].queue.size() < 2)
+          void'(send(c, 1, 1, pages[env.rng.range(0, 7)].va + u64'(c * 8), 12'h500 + c));
+      cycles(1);
+    end
+    drain();
+    core_mode(100, 0);
+
+    // A SINGLE HIT ANSWERED WITHIN TEN CYCLES
+    page = make_page(1, 1, 64'h0000_007A_0000_0000);
+    for (int k = 0; k < 3; k++) begin
+      r = send(k, 1, 1, page.va);
+      wait_request(r);
+    end
+    if (!walk_read_from_l2(r) && r.latency > 10)
+      env.fail($sformatf("single hit answered after %0d cycles", r.latency));
+    settle();
+  endtask
+
+  // CSR RUN
+
+  task automatic test_csr();
+    int data;
+    int response;
+    csr_operation writes [$];
+    csr_operation reads_started [$];
+    int bad_addresses [6];
+    page_t page;
+    request r;
+    start_up();
+    l2_mode(4, 8, 100, 0, 0);
+    core_mode(100, 0);
+
+    // reset values
+    expect_reset_values();
+    csr_expect(12'h010, 2, 3, "STATUS idle after reset");
+
+    // read-write registers and strobes
+    csr_set(12'h004, 32'h3A);
+    csr_expect(12'h004, 32'h3A, 32'h3F, "CTRL");
+    csr_set(12'h008, 32'hBEEF);
+    csr_expect(12'h008, 32'hBEEF, 32'hFFFF, "CTX_BASE");
+    csr_write(12'h008, 32'h1234, response, 4'b0001);
+    csr_expect(12'h008, 32'hBE34, 32'hFFFF, "CTX_BASE after a byte-0 write");
+    csr_write(12'h008, 32'h5600, response, 4'b0010);
+    csr_expect(12'h008, 32'h5634, 32'hFFFF, "CTX_BASE after a byte-1 write");
+    csr_write(12'h008, 32'h0000, response, 4'b0000);
+    csr_expect(12'h008, 32'h5634, 32'hFFFF, "CTX_BASE after a write with no strobe");
+    csr_write(12'h004, 32'h00, response, 4'b0010);
+    csr_expect(12'h004, 32'h3A, 32'h3F, "CTRL after a byte-1 write");
+    csr_set(12'h00C, 32'h1);
+    csr_expect(12'h00C, 32'h1, 32'h3, "COUNTER_CTRL freeze");
+    csr_set(12'h00C, 32'h3);
+    csr_expect(12'h00C, 32'h1, 32'h3, "COUNTER_CTRL clear reads 0");
+
+    // read-only registers take writes with OKAY and keep their value
+    csr_write(12'h000, 32'h0, response);
+    if (response != 0)
+      env.fail($sformatf("write to ID got response %0d", response));
+    csr_expect(12'h000, 32'h5054_5700 | env.walk_entries, 32'hFFFF_FFFF, "ID after a write");
+    csr_write(12'h010, 32'hFFFF_FFFF, response);
+    if (response != 0)
+      env.fail($sformatf("write to STATUS got response %0d", response));
+    csr_read(12'h100, data, response);
+    csr_write(12'h100, 32'h1234_5678, response);
+    if (response != 0)
+      env.fail($sformatf("write to COUNT0 got response %0d", response));
+    csr_expect(12'h100, data, 32'hFFFF_FFFF, "COUNT0 frozen after a write");
+    csr_set(12'h00C, 32'h0);
+
+    // outside the map: SLVERR, and nothing changes
+    bad_addresses = '{12'h014, 12'h0FC, 12'h13C, 12'h140, 12'h200, 12'hFFC};
+    foreach (bad_addresses[i]) begin
+      csr_read(bad_addresses[i], data, response);
+      if (response != 2)
+        env.fail($sformatf("read of %h got response %0d, expected SLVERR", bad_addresses[i], response));
+      csr_write(bad_addresses[i], 32'hFFFF_FFFF, response);
+      if (response != 2)
+        env.fail($sformatf("write of %h got response %0d, expected SLVERR", bad_addresses[i], response));
+    end
+    csr_read(12'h200, data, response);
+    if (data != 0)
+      env.fail($sformatf("read that got SLVERR returned data %h", data));
+
+    // address bits 1:0 are ignored
+    csr_expect(12'h005, 32'h3A, 32'h3F, "CTRL read at offset 5");
+    csr_write(12'h00B, 32'h0000_7788, response, 4'b0011);
+    if (response != 0)
+      env.fail($sformatf("write at offset B got response %0d", response));
+    csr_expect(12'h008, 32'h7788, 32'hFFFF, "CTX_BASE after a write at offset B");
+    csr_set(12'h008, 32'h5634);
+    csr_expect(12'h004, 32'h3A, 32'h3F, "CTRL after writes outside the map");
+    csr_expect(12'h008, 32'h5634, 32'hFFFF, "CTX_BASE after writes outside the map");
+    csr_expect(12'h00C, 32'h0, 32'h3, "COUNTER_CTRL after writes outside the map");
+
+    // address and data in either order, held responses, a read beside a write
+    for (int order = 0; order < 3; order++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        writes.push_back(csr_write_start(12'h008, 32'h100 * order + delay, 15, order, delay));
+        reads_started.push_back(csr_read_start(12'h004, delay));
+      end
+    end
+    foreach (writes[i]) begin
+      wait_csr(writes[i]);
+      if (writes[i].response != 0)
+        env.fail("write in a burst got an error response");
+    end
+    foreach (reads_started[i]) begin
+      wait_csr(reads_started[i]);
+      if (reads_started[i].response != 0 || reads_started[i].read_data[5:0] != 6'h3A)
+        env.fail($sformatf("read beside writes gave %h", reads_started[i].read_data));
+    end
+    csr_expect(12'h008, 32'h202, 32'hFFFF, "CTX_BASE after the last write of a burst");
+
+    // STATUS while a request slot is in use, then idle again
+    use_context_base(4);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_context(1, 1);
+    page = make_page(1, 1, 64'h0000_007B_0000_0000);
+    env.cores[0].hold = 1;
+    r = send(0, 1, 1, page.va);
+    cycles(60);
+    csr_expect(12'h010, 0, 3, "STATUS with a response held");
+    env.cores[0].hold = 0;
+    wait_request(r);
+    settle();
+    cycles(20);
+    csr_expect(12'h010, 2, 3, "STATUS idle again");
+  endtask
+
+
+  // MAIN
+
+  initial begin
+    rst_core_n = 0;
+    rst_csr_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    foreach (core_req_valid[i]) begin
+      core_req_valid[i] = 0;
+      core_req_vmid[i] = 0;
+      core_req_asid[i] = 0;
+      core_req_va[i] = 0;
+      core_req_pc_hash[i] = 0;
+      core_req_id[i] = 0;
+      core_rsp_ready[i] = 0;
+    end
+    l2_req_ready = 0;
+    l2_rsp_valid = 0;
+    l2_rsp_tag = 0;
+    l2_rsp_data = 0;
+    l2_rsp_error = 0;
+    inv_valid = 0;
+    inv_op = 0;
+    inv_vmid = 0;
+    inv_asid = 0;
+    inv_addr = 0;
+    csr_awvalid = 0;
+    csr_awaddr = 0;
+    csr_wvalid = 0;
+    csr_wdata = 0;
+    csr_wstrb = 0;
+    csr_bready = 0;
+    csr_arvalid = 0;
+    csr_araddr = 0;
+    csr_rready = 0;
+    core_drive_previous = 0;
+    csr_drive_previous = 0;
+    joint_previous = 0;
+    csr_outputs_previous = 0;
+    stream_on = 0;
+    watch_on = 0;
+    watch_peak = 0;
+    watch_line = 0;
+    watch_after = 0;
+    foreach (stream_index[i]) begin
+      stream_index[i] = 0;
+      stream_vmid[i] = 0;
+      stream_asid[i] = 0;
+      stream_pc[i] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    env = new(u64'(seed) + 64'h5EED_0000);
+    $display("ptw_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "tlbi_race": test_tlbi_race();
+      "reset": test_reset();
+      "directed": test_directed();
+      "csr": test_csr();
+      default: env.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    $display("checked %0d responses (%0d faults, %0d with more than one allowed outcome), %0d L2 reads, %0d TLBIs",
+             env.checked, env.checked_faults, env.multi_version, env.l2.issued, env.tlbis.size());
+    foreach (env.fault_kinds[k])
+      $display("faults of stage %0d level %0d kind %0d: %0d", k & 3, (k >> 2) & 3, k >> 4, env.fault_kinds[k]);
+    $display("FIGURE cycles %0d", edge_count);
+    if (env.checked == 0 && test_name != "csr")
+      env.fail("no response was checked");
+    if (env.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
