@@ -39,3 +39,12 @@ typical-only Liberty and are estimates.
      - not routed
      - 13,001
      - 258.9 x 162.0
+   * - third run, a clean-checkout CI run on later RTL (no record)
+     - detailed placement
+     - -162.5
+     - -340.1
+     - -9.0
+     - 0.099 (1.085)
+     - not routed
+     - 13,033
+     - 258.9 x 162.0
