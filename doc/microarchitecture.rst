@@ -195,9 +195,10 @@ not evict those of the next.
 Reservation calendar
 --------------------
 
-The sequencer keeps, for each cycle up to five ahead, whether the line buffer, the stage-1 walk cache
-and the stage-2 walk cache are taken. Claims are made in this order of priority, each seeing those above
-it within the same cycle:
+The sequencer keeps, for each cycle up to five ahead, whether the line buffer and the stage-2 walk cache
+are held by fast walks, and whether the stage-1 walk-cache output is held for a delayed fast walk. Fast
+walks claim first, because the hit bound must hold whatever the miss traffic. Every other claim is made
+one or two cycles ahead and gives way to a fast walk decided later.
 
 .. list-table::
    :header-rows: 1
@@ -205,25 +206,30 @@ it within the same cycle:
    * - claimant
      - decided in cycle t
      - takes
-   * - L2 response step
-     - from registers
-     - line buffer at t+1
-   * - general step
-     - from the register-file word
-     - walk cache at t+1, line buffer at t+2
    * - fast walk, normal shape
      - after the search shows it allocates
      - stage-1 cache at t, line buffer at t+1, stage-2 cache at t+3, line buffer at t+4
    * - fast walk, delayed shape
-     - as above
+     - as above, when the normal shape is taken
      - stage-1 cache at t and t+1, line buffer at t+2, stage-2 cache at t+4, line buffer at t+5
+   * - L2 response step
+     - from registers
+     - line buffer at t+1, unless a fast walk of cycle t takes it
+   * - general step
+     - from the register-file word
+     - walk cache at t+1, line buffer at t+2; cancelled in its W stage when a fast walk takes its
+       line-buffer cycle, or, for a stage-1 step, when a lookup reads the stage-1 cache
    * - walk-cache fill
-     - when nothing above claims it
+     - when nothing above claims it and no lookup is searched in t or t+1
      - its cache at t+1
 
-With allocations in alternate cycles the two shapes never collide, so one lookup and one descriptor
-read a cycle are sustained. When an L2 response or a general step has found its cycle taken, new fast
-walks are held back until it has gone, so that neither can be kept out for long.
+A lookup reads the stage-1 walk cache in its search cycle before it knows whether it allocates, so a
+general stage-1 step cannot share that cycle. To keep misses from waiting for ever under a steady lookup
+stream, a response step that lost its cycle takes the next free one ahead of any fast walk, and a general
+step issued after one was cancelled or refused is protected: it keeps its cycles, the lookup of its W
+cycle does not read the stage-1 cache, and the fast walk of that lookup waits in its entry instead. Fast
+walks that allocate in alternate cycles never collide, so one lookup and one descriptor read a cycle are
+sustained.
 
 L2 response handling
 --------------------
@@ -283,7 +289,8 @@ context tag and these flags:
 The completing flag is set one cycle ahead of the result write for a fast walk's second step that hit
 the stage-2 walk cache, for a response step, and for a step of the output IPA's stage-2 walk at levels 1
 to 3. When such a step does not end the walk (a line-buffer miss, a table descriptor) the flag is
-cleared in its D stage.
+cleared in its D stage. A lookup in that one cycle has then allocated a second walk of the same key. Both walks finish
+correctly, and a later lookup of that key joins the one with the lower entry number.
 
 The sequencer keeps, for each entry, whether the walk is ready for a step, fresh, waiting on its L2 read,
 waiting on the context fill (attached to the fill of its own context or not), waiting on another walk's

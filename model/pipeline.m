@@ -62,11 +62,15 @@ type
   -- COMPLETE is the cycle before the result is written, WRITE the cycle of the write
   Phase : enum { E_FREE, E_WALK, E_READ, E_COMPLETE, E_WRITE, E_DROPPED };
 
+  -- line buffer read in the allocation cycle
+  Probe : enum { P_MISS, P_VALID, P_INVALID };
+
   WalkEntry : record
     phase : Phase;
     page : Page;
     prefetch : boolean;
     no_fill : boolean;
+    probe : Probe;
     waiter : Waiters;
     captured : Waiters;
     fault : boolean;
@@ -298,6 +302,7 @@ begin
   undefine d.entry[e].page;
   undefine d.entry[e].prefetch;
   undefine d.entry[e].no_fill;
+  undefine d.entry[e].probe;
   undefine d.entry[e].waiter;
   undefine d.entry[e].captured;
   undefine d.entry[e].fault;
@@ -360,6 +365,11 @@ begin
         d.entry[e].age := into;
       endif;
     endif;
+    if d.entry[e].phase = E_WALK then
+      if d.entry[e].probe = P_VALID & d.entry[e].page = p & d.entry[e].age = from then
+        d.entry[e].age := into;
+      endif;
+    endif;
   endfor;
   for c : Core do
     for s : Slot do
@@ -415,7 +425,7 @@ begin
     free_entry(d, e);
   endfor;
   clear_buffer(d);
-  if MUTANT != 3 then
+  if MUTANT != 3 & MUTANT != 12 then
     d.discard := reads_busy();
   endif;
   d.inv_ready := false;
@@ -482,6 +492,8 @@ begin
       endif;
     elsif q.entry[t].phase = E_DROPPED then
       free_entry(d, t);
+    elsif MUTANT = 12 then
+      -- mutant: a stray response is ignored
     else
       error "L2 response that no walk expects";
     endif;
@@ -492,17 +504,17 @@ begin
   for e : Entry do
     switch q.entry[e].phase
     case E_WALK:
-      p := q.entry[e].page;
-      if q.buffer_valid & q.buffer_line[p].valid then
+      if q.entry[e].probe = P_VALID then
         d.entry[e].phase := E_COMPLETE;
         d.entry[e].fault := false;
-        d.entry[e].age := q.buffer_line[p].age;
-      elsif q.discard = 0 | MUTANT = 3 then
-        if q.buffer_valid then
+        undefine d.entry[e].probe;
+      elsif q.discard = 0 | MUTANT = 3 | MUTANT = 12 then
+        if q.entry[e].probe = P_INVALID & q.buffer_valid then
           clear_buffer(d);
         endif;
         issue_read(d, e);
         d.entry[e].phase := E_READ;
+        undefine d.entry[e].probe;
       endif;
     case E_COMPLETE:
       d.entry[e].captured := q.entry[e].waiter;
@@ -524,7 +536,7 @@ begin
           to_pending(d, k, q.entry[e].waiter[k].slot);
         endif;
       endfor;
-      if d.entry[e].phase = E_READ | (MUTANT = 5 & q.entry[e].phase = E_READ) then
+      if d.entry[e].phase = E_READ & !(MUTANT = 5 & q.entry[e].phase != E_READ) then
         d.entry[e].phase := E_DROPPED;
         undefine d.entry[e].waiter;
         undefine d.entry[e].captured;
@@ -545,7 +557,8 @@ begin
     endif;
     hit := false;
     for e : Entry do
-      if searchable(e) & q.entry[e].page = p & !(MUTANT = 1 & q.entry[e].phase = E_READ) then
+      if (searchable(e) | (MUTANT = 10 & q.entry[e].phase = E_COMPLETE))
+         & q.entry[e].page = p & !(MUTANT = 1 & q.entry[e].phase = E_READ) then
         hit := true;
         target := e;
       endif;
@@ -573,6 +586,15 @@ begin
       d.entry[ae].page := p;
       d.entry[ae].prefetch := q.lookup.prefetch;
       d.entry[ae].no_fill := false;
+      undefine d.entry[ae].age;
+      if !q.buffer_valid then
+        d.entry[ae].probe := P_MISS;
+      elsif q.buffer_line[p].valid then
+        d.entry[ae].probe := P_VALID;
+        d.entry[ae].age := q.buffer_line[p].age;
+      else
+        d.entry[ae].probe := P_INVALID;
+      endif;
       for k : Core do
         d.entry[ae].waiter[k].present := false;
         undefine d.entry[ae].waiter[k].slot;
@@ -580,7 +602,6 @@ begin
       endfor;
       undefine d.entry[ae].captured;
       undefine d.entry[ae].fault;
-      undefine d.entry[ae].age;
       if !q.lookup.prefetch then
         d.entry[ae].waiter[c].present := true;
         d.entry[ae].waiter[c].slot := s;
@@ -613,7 +634,7 @@ begin
   -- blocked requests wait for their walk to leave the table
   for k : Core do
     for j : Slot do
-      if q.slot[k][j].state = S_BLOCKED then
+      if q.slot[k][j].state = S_BLOCKED & MUTANT != 13 then
         if q.entry[q.slot[k][j].entry].phase = E_FREE then
           to_pending(d, k, j);
         endif;
@@ -695,7 +716,9 @@ begin
         d.entry[e].no_fill := true;
       endif;
     endfor;
-    clear_buffer(d);
+    if MUTANT != 11 then
+      clear_buffer(d);
+    endif;
   endif;
 
   -- TLBI port

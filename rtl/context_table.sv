@@ -113,7 +113,8 @@ module context_table
   assign start = retry_valid & ~retry_hit & (fill_state == FILL_IDLE);
   assign retry_attach = retry_valid & ~retry_hit &
                         ((fill_state == FILL_IDLE) | (fill_key_equal & ~fill_discard & ~fill_tlbi & ~hold_done));
-  assign retry_late = (fill_state == FILL_WAIT) | (fill_state == FILL_HOLD);
+  // A walk that joins the fill in the cycle of its read's issue counts as joining after it
+  assign retry_late = (fill_state == FILL_WAIT) | (fill_state == FILL_HOLD) | issued_now;
   assign busy = fill_state != FILL_IDLE;
 
   assign request_valid = fill_state == FILL_REQUEST;

@@ -72,8 +72,7 @@ module line_buffer (
 
   assign half_data = half_read ? data_hi : data_lo;
   assign word = half_data[64 * compare_word +: 64];
-  assign hit = valid[set_read] & ({tag_hi[18:0], tag_lo} == compare_tag) &
-               ~(^{tag_hi[19:0], tag_lo});
+  assign hit = valid[set_read] & ({tag_hi[18:0], tag_lo} == compare_tag) & ~(^{tag_hi[19:0], tag_lo});
 
   // VALID BITS
   always_ff @(posedge clk) begin

@@ -175,7 +175,8 @@ module walk_sequencer
   logic s1_hold;                // stage-1 cache output held for a delayed fast walk
   logic [3:1] s2_fast;          // stage-2 cache cycles held by fast walks
   logic response_starved;       // a response step lost its cycle; it wins the next one
-  logic general_urgent;         // a general step lost its cycle; the next one is protected
+  logic general_urgent;         // general steps lost their cycle three times; the next one is protected
+  logic [1:0] general_losses;
   logic w_protected;            // the general step in W was issued while urgent
 
   // STAGE REGISTERS
@@ -234,6 +235,8 @@ module walk_sequencer
 
   logic response_waiting;
   logic response_take;    // the response step keeps its line-buffer cycle
+  logic fast_go;          // the lookup's walk takes the fast path
+  logic fast_delay;       // in the delayed shape
 
   assign response_walk = response_valid & (response_tag != CONTEXT_TAG) & (response_tag < 6'(ENTRIES));
   assign response_waiting = response_walk & wait_l2[response_tag[INDEX-1:0]];
@@ -363,7 +366,6 @@ module walk_sequencer
   logic [2:0] issue_context;
   logic [8:0] issue_index;
   logic [5:0] issue_line_set;
-  logic issue_blocked;
 
   assign issue_valid = read_valid & ~read_response & ~read_kill & ~drop_now[read_stage_entry[INDEX-1:0]];
 
@@ -402,7 +404,6 @@ module walk_sequencer
 
   assign issue_ok = issue_valid & (~issue_needs_context | retry_hit) & ~line_fast[2] & ~(issue_s2 & s2_fast[1]) &
                     ~response_starved;
-  assign issue_blocked = ~issue_ok | (~general_urgent & fast_go & fast_delay);
   assign issue_go = issue_ok & ~(~general_urgent & fast_go & fast_delay);
   assign issue_retry = issue_valid & (~issue_needs_context | retry_hit) & ~issue_go;
 
@@ -437,8 +438,6 @@ module walk_sequencer
   // ===========================================================================================
   logic fast_shape0;
   logic fast_shape1;
-  logic fast_go;
-  logic fast_delay;
   logic slow_allocate;
   logic fill_s1_go;
   logic fill_s2_go;
@@ -452,9 +451,7 @@ module walk_sequencer
   assign fast_shape0 = ~s1_hold & ~w_holds_s1 & ~line_fast[1] & ~s2_fast[3] & ~line_fast[4] &
                        ~(w_step.valid & w_protected) & ~(response_go & response_starved);
   assign fast_shape1 = ~s1_hold & ~w_holds_s1 & ~line_fast[2] & ~(general_urgent & issue_ok);
-  // A starved response or general step stops new fast walks until it has its cycle
-  assign fast_go = allocate & lookup_context_hit & (fast_shape0 | fast_shape1) & ~response_starved &
-                   ~general_urgent;
+  assign fast_go = allocate & lookup_context_hit & (fast_shape0 | fast_shape1);
   assign fast_delay = ~fast_shape0;
   assign slow_allocate = allocate & ~fast_go;
 
@@ -522,6 +519,7 @@ module walk_sequencer
       line_general <= 1'b0;
       w_protected <= 1'b0;
       general_urgent <= 1'b0;
+      general_losses <= 2'd0;
       s1_hold <= 1'b0;
       s2_fast <= 3'd0;
       response_starved <= 1'b0;
@@ -530,10 +528,15 @@ module walk_sequencer
       line_fast <= line_new[5:2] | {1'b0, line_fast[4:2]};
       line_general <= issue_go;
       w_protected <= general_urgent;
-      if (w_cancel | issue_retry)
-        general_urgent <= 1'b1;
-      else if ((w_step.valid & ~w_cancel) | (~(|ready) & ~select_valid & ~read_valid))
+      if ((w_step.valid & ~w_cancel) | (~(|ready) & ~select_valid & ~read_valid)) begin
+        general_losses <= 2'd0;
         general_urgent <= 1'b0;
+      end
+      else if (w_cancel | issue_retry) begin
+        if (general_losses != 2'd3)
+          general_losses <= general_losses + 2'd1;
+        general_urgent <= general_losses >= 2'd2;
+      end
       s1_hold <= fast_go & fast_delay;
       s2_fast <= s2_new[4:2] | {1'b0, s2_fast[3:2]};
       if (response_take | ~response_waiting)
@@ -755,8 +758,7 @@ module walk_sequencer
   assign line_compare_tag = r_table;
   assign line_compare_word = r_step.index[1:0];
 
-  assign host_search = r_step.valid & ~r_kill & ~r_step.context_fault & (r_step.kind == STEP_S2_CACHE) &
-                       ~r_cache_hit;
+  assign host_search = r_step.valid & ~r_kill & ~r_step.context_fault & (r_step.kind == STEP_S2_CACHE);
   assign host_entry = r_step.entry;
   assign host_vmid = r_step.vmid;
   assign host_ipa = r_step.state.ipa;
@@ -906,6 +908,10 @@ module walk_sequencer
   logic d_fill_s2;
   logic d_host_clear;
   logic d_fill_allowed;
+  logic d_host_wait;
+
+  // The walk found holding the host key in the R stage may have finished since
+  assign d_host_wait = d_host_match & entry_host[d_host_entry[INDEX-1:0]];
 
   assign d_fill_allowed = ~entry_nofill[d_step.entry[INDEX-1:0]] & ~tlbi_search;
 
@@ -950,17 +956,19 @@ module walk_sequencer
       park_write = 1'b1;
       park_ready = 1'b1;
     end
-    else if ((d_step.kind == STEP_S2_CACHE) & ~d_cache_hit) begin
+    else if ((d_step.kind == STEP_S2_CACHE) & d_host_wait) begin
+      // another walk is on the same stage-2 step; look up the stage-2 cache again once it is done
       park_state = d_step.state;
       park_write = 1'b1;
-      if (d_host_match & entry_host[d_host_entry[INDEX-1:0]] & ~(host_clear & (host_clear_entry == d_host_entry)))
-        park_host = 1'b1;
-      else begin
-        park_state.phase = PHASE_S2_TABLE;
-        park_state.s2_level = 2'd0;
-        park_state.table_pa = stage2_root;
-        park_ready = 1'b1;
-      end
+      park_host = 1'b1;
+    end
+    else if ((d_step.kind == STEP_S2_CACHE) & ~d_cache_hit) begin
+      park_state = d_step.state;
+      park_state.phase = PHASE_S2_TABLE;
+      park_state.s2_level = 2'd0;
+      park_state.table_pa = stage2_root;
+      park_write = 1'b1;
+      park_ready = 1'b1;
     end
     else if (~d_have_descriptor | (~d_from_l2 & (d_fault_kind != 3'd0))) begin
       // Line missing, or a faulting descriptor from the line buffer: read it from the L2

@@ -132,13 +132,25 @@ module walk_table
     any_match = |lookup_match;
   end
 
-  // At most one entry matches, so the index and fields are OR-reduced
+  // Two entries can hold one key when a walk masked as completing goes on walking, and a lookup in
+  // that cycle allocated; the lowest one is used, so each lookup joins one walk only.
+  logic [ENTRIES-1:0] match_first;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      match_first[i] = lookup_match[i] & ~seen;
+      seen = seen | lookup_match[i];
+    end
+  end
+
   always_comb begin
     match_entry = 6'd0;
     match_waiters = 4'd0;
     match_issued = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (lookup_match[i]) begin
+      if (match_first[i]) begin
         match_entry = match_entry | 6'(i);
         match_waiters = match_waiters | waiter_valid[i];
         match_issued = match_issued | issued[i];
@@ -326,7 +338,7 @@ module walk_table
       logic join_here;
       logic free_here;
       allocate_here = do_allocate & (free_entry == 6'(i));
-      join_here = do_join & lookup_match[i];
+      join_here = do_join & match_first[i];
       free_here = (complete & ~complete_kill & (complete_entry == 6'(i))) |
                   (dropped[i] & ~outstanding[i]);
       if (reset) begin
@@ -425,7 +437,7 @@ module walk_table
       if (host_search & (host_entry == 6'(i)))
         host_key[i] <= host_ipa;
 
-      if ((do_allocate & (free_entry == 6'(i)) & lookup_demand) | (do_join & lookup_match[i]))
+      if ((do_allocate & (free_entry == 6'(i)) & lookup_demand) | (do_join & match_first[i]))
         waiter_slot[i][lookup_core] <= lookup_slot;
     end
   end

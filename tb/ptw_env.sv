@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package ptw_env;
 
   import ptw_model::*;
@@ -23,7 +25,6 @@ package ptw_env;
     u64 data;
     longint response_edge;
     int latency;
-    bit measured;        // counts in the hit latency histogram
 
     function new(int core_in, int vmid_in, int asid_in, u64 va_in, int pc_hash_in);
       core = core_in;
@@ -42,7 +43,6 @@ package ptw_env;
       data = 0;
       response_edge = -1;
       latency = -1;
-      measured = 0;
     endfunction
   endclass
 
@@ -273,11 +273,9 @@ package ptw_env;
     bit [45:0] last_pa;
     bit [5:0] last_tag;
     int before_reset_count;
-    longint last_before_reset_edge;
     int issued;
     int answered;
     int max_outstanding;
-    bit tag_seen[64];
     longint taken_edges[$];   // recent responses, for failure reports
 
     function new(environment env_in);
@@ -303,12 +301,9 @@ package ptw_env;
       last_pa = 0;
       last_tag = 0;
       before_reset_count = 0;
-      last_before_reset_edge = 0;
       issued = 0;
       answered = 0;
       max_outstanding = 0;
-      for (int i = 0; i < 64; i++)
-        tag_seen[i] = 0;
     endfunction
 
     function int outstanding();
@@ -358,10 +353,8 @@ package ptw_env;
 
       // commit the response that transferred at this edge
       if (response_transfer_pending) begin
-        if (reads[present_index].before_reset) begin
+        if (reads[present_index].before_reset)
           before_reset_count--;
-          last_before_reset_edge = cycle;
-        end
         taken_edges.push_back(cycle);
         if (taken_edges.size() > 256)
           void'(taken_edges.pop_front());
@@ -398,7 +391,6 @@ package ptw_env;
         issued++;
         if (reads.size() > max_outstanding)
           max_outstanding = reads.size();
-        tag_seen[o_req_tag] = 1;
         env.log_read(read);
       end
       last_valid = o_req_valid;
@@ -535,8 +527,6 @@ package ptw_env;
     bit address_done;
     bit data_done;
     bit committed;
-    longint start_tick;
-    longint done_tick;
     longint data_edge;   // edge at which the write data transferred
 
     function new(bit write_in, int address_in, int data_in, int strobe_in);
@@ -553,8 +543,6 @@ package ptw_env;
       address_done = 0;
       data_done = 0;
       committed = 0;
-      start_tick = 0;
-      done_tick = 0;
       data_edge = 0;
     endfunction
   endclass
@@ -586,7 +574,6 @@ package ptw_env;
     bit r_pending;
     int b_wait;
     int r_wait;
-    int stage_wait;
 
     // stability
     bit last_bvalid;
@@ -618,7 +605,6 @@ package ptw_env;
       r_pending = 0;
       b_wait = 0;
       r_wait = 0;
-      stage_wait = 0;
       last_bvalid = 0;
       last_bresp = 0;
       last_rvalid = 0;
@@ -628,14 +614,6 @@ package ptw_env;
       last_rready = 0;
     endfunction
 
-    function bit idle();
-      bit no_write;
-      bit no_read;
-      // the simulator mis-evaluates a handle compared with null inside a longer && chain
-      no_write = write_current == null;
-      no_read = read_current == null;
-      return no_write && no_read && write_queue.size() == 0 && read_queue.size() == 0;
-    endfunction
 
     function void abort_all();
       if (write_current != null) begin
@@ -726,13 +704,11 @@ package ptw_env;
         if (b_pending && have_write) begin
           write_current.response = o_bresp;
           write_current.done = 1;
-          write_current.done_tick = cycle;
         end
         if (r_pending && have_read) begin
           read_current.response = o_rresp;
           read_current.read_data = o_rdata;
           read_current.done = 1;
-          read_current.done_tick = cycle;
         end
         last_bvalid = o_bvalid;
         last_bresp = o_bresp;
@@ -780,12 +756,10 @@ package ptw_env;
       have_read = read_current != null;
       if (!have_write && write_queue.size() > 0) begin
         write_current = write_queue.pop_front();
-        write_current.start_tick = cycle;
         awaddr = write_current.address;
         wdata = write_current.data;
         wstrb = write_current.strobe;
         b_wait = write_current.response_delay;
-        stage_wait = 0;
         if (write_current.order == 0 || write_current.order == 2)
           awvalid = 1;
         if (write_current.order == 1 || write_current.order == 2)
@@ -807,7 +781,6 @@ package ptw_env;
       // read channel
       if (!have_read && read_queue.size() > 0) begin
         read_current = read_queue.pop_front();
-        read_current.start_tick = cycle;
         araddr = read_current.address;
         arvalid = 1;
         r_wait = read_current.response_delay;
@@ -840,6 +813,15 @@ package ptw_env;
     int table_mode[int];         // 0 4 KB pages, 1 2 MB block, 2 1 GB block
     u64 ipa_to_pa[u64];          // stage-1 table pages, by VMID key and IPA page
     u64 data_ipa_next[int];      // output IPAs, by VMID
+    bit scatter;                 // random frames and output IPAs
+    bit used_frame[u64];
+    u64 range_base[$];
+    u64 range_size[$];
+    int ipa_gigabyte[u64];       // leaf level that a 1 GB region serves, by VMID and region
+    bit ipa_megabyte[u64];
+    bit ipa_page[u64];
+    u64 ipa_pool[int];
+    int ipa_pool_count[int];
     bit junk;                    // random bits in ignored fields
 
     function new(memory_image memory_in, random_source rng_in);
@@ -848,15 +830,42 @@ package ptw_env;
       next_frame = 64'h0000_0100_0000_0000;
       next_high_frame = 64'h000A_0000_0000_0000;
       junk = 1;
+      scatter = 0;
     endfunction
 
     static function int key(int vmid, int asid);
       return (vmid << 16) | asid;
     endfunction
 
+    // Random frames in PA(51:36) 0x20 to 0x9FFF when scattering, so that every address bit moves; the
+    // bump allocator stays below and above that range. The overlap test is written out in the loop
+    // because the simulator returned zero from this function when the loop called a method.
+    function u64 random_base(u64 size);
+      u64 candidate;
+      bit clash;
+      clash = 1;
+      candidate = 0;
+      while (clash) begin
+        candidate = ((u64'(rng.range(16'h20, 16'h9FFF)) << 36) | (rng.next64() & 64'h0000_000F_FFFF_F000)) & ~(size - 1);
+        clash = used_frame.exists(candidate);
+        foreach (range_base[i])
+          if (candidate < range_base[i] + range_size[i] && range_base[i] < candidate + size)
+            clash = 1;
+        if (size != 64'h1000)
+          foreach (used_frame[f])
+            if (f >= candidate && f < candidate + size)
+              clash = 1;
+      end
+      return candidate;
+    endfunction
+
     function u64 frame();
       u64 result;
-      if (rng.percent(20)) begin
+      if (scatter) begin
+        result = random_base(64'h1000);
+        used_frame[result] = 1;
+      end
+      else if (rng.percent(20)) begin
         result = next_high_frame;
         next_high_frame += 64'h1000 * u64'(rng.range(1, 3));
       end
@@ -869,6 +878,12 @@ package ptw_env;
 
     function u64 aligned_frames(u64 size);
       u64 result;
+      if (scatter) begin
+        result = random_base(size);
+        range_base.push_back(result);
+        range_size.push_back(size);
+        return result;
+      end
       next_frame = (next_frame + size - 1) & ~(size - 1);
       result = next_frame;
       next_frame += size;
@@ -1017,11 +1032,63 @@ package ptw_env;
     function u64 data_ipa(int vmid, int level);
       u64 size;
       u64 result;
+      u64 key;
       size = u64'(1) << (12 + 9 * (3 - level));
+      if (scatter)
+        return scattered_ipa(vmid, level);
       data_ipa_next[vmid] = (data_ipa_next[vmid] + size - 1) & ~(size - 1);
       result = data_ipa_next[vmid];
       data_ipa_next[vmid] += size;
       return result;
+    endfunction
+
+    // Random output IPAs with IPA(47:40) 0x10 to 0xFF, kept apart by leaf level: a 1 GB region holds
+    // one block, or 2 MB blocks, or 2 MB pools of 4 KB pages, never two kinds.
+    function u64 random_region(int vmid, int level);
+      u64 region;
+      u64 key;
+      forever begin
+        region = (u64'(rng.range(16'h10, 16'hFF)) << 40) | (rng.next64() & 64'h0000_00FF_C000_0000);
+        if (level == 1) begin
+          key = (u64'(vmid) << 48) | region;
+          if (!ipa_gigabyte.exists(key)) begin
+            ipa_gigabyte[key] = 1;
+            return region;
+          end
+        end
+        else begin
+          key = (u64'(vmid) << 48) | region;
+          if (ipa_gigabyte.exists(key) && ipa_gigabyte[key] != level)
+            continue;
+          ipa_gigabyte[key] = level;
+          region |= rng.next64() & 64'h0000_0000_3FE0_0000;
+          key = (u64'(vmid) << 48) | region;
+          if (ipa_megabyte.exists(key))
+            continue;
+          ipa_megabyte[key] = 1;
+          return region;
+        end
+      end
+    endfunction
+
+    function u64 scattered_ipa(int vmid, int level);
+      u64 page;
+      u64 key;
+      if (level < 3)
+        return random_region(vmid, level);
+      if (!ipa_pool.exists(vmid) || ipa_pool_count[vmid] >= 48) begin
+        ipa_pool[vmid] = random_region(vmid, 3);
+        ipa_pool_count[vmid] = 0;
+      end
+      forever begin
+        page = ipa_pool[vmid] | (u64'(rng.range(0, 511)) << 12);
+        key = (u64'(vmid) << 48) | page;
+        if (!ipa_page.exists(key))
+          break;
+      end
+      ipa_page[key] = 1;
+      ipa_pool_count[vmid]++;
+      return page;
     endfunction
 
     // Data page: the VA maps to an IPA and the IPA to a PA, at the given leaf levels
@@ -1083,9 +1150,6 @@ package ptw_env;
     longint clear_edge;
     longint freeze_edge;
 
-    // hit latency histogram
-    int histogram[64];
-    int histogram_count;
 
     function new(u64 seed);
       memory = new();
@@ -1103,7 +1167,7 @@ package ptw_env;
       walk_entries = 32;
       errors = 0;
       max_errors = 20;
-      edge_limit = 400000;
+      edge_limit = 150000;
       checked = 0;
       checked_faults = 0;
       multi_version = 0;
@@ -1124,9 +1188,6 @@ package ptw_env;
       phase_known = 0;
       last_csr_outputs = 0;
       csr_outputs_known = 0;
-      for (int i = 0; i < 64; i++)
-        histogram[i] = 0;
-      histogram_count = 0;
       ctrl = 32'h2F;
       context_base = 0;
       counter_ctrl = 0;
@@ -1254,6 +1315,7 @@ package ptw_env;
     function void check_response(request r);
       outcome_t outcomes[$];
       outcome_t expected;
+      l2_read_t line_reads[$];
       int low;
       int high;
       int floor;
@@ -1303,23 +1365,20 @@ package ptw_env;
           $display("  allowed: %s %h", outcomes[i].fault ? "fault" : "translation", outcomes[i].data);
         explain(r);
         if (r.fault)
-          foreach (outcomes[i])
-            if (outcomes[i].fault && outcomes[i].data == r.data && reads.reads.exists(outcomes[i].proof_address >> 6))
-              foreach (reads.reads[outcomes[i].proof_address >> 6][k])
-                if (reads.reads[outcomes[i].proof_address >> 6][k].issue_edge > r.transfer_edge - 300 &&
-                    reads.reads[outcomes[i].proof_address >> 6][k].issue_edge <= r.offer_edge)
-                  $display("  the faulting line %h was read at %0d (tag %0d); a fault needs a read after %0d",
-                           outcomes[i].proof_address >> 6, reads.reads[outcomes[i].proof_address >> 6][k].issue_edge,
-                           reads.reads[outcomes[i].proof_address >> 6][k].tag, r.transfer_edge);
+          foreach (outcomes[i]) begin
+            if (!outcomes[i].fault || outcomes[i].data != r.data || !reads.reads.exists(outcomes[i].proof_address >> 6))
+              continue;
+            line_reads = reads.reads[outcomes[i].proof_address >> 6];
+            foreach (line_reads[k])
+              if (line_reads[k].issue_edge > r.transfer_edge - 300 && line_reads[k].issue_edge <= r.offer_edge)
+                $display("  the faulting line %h was read at %0d (tag %0d); a fault needs a read after %0d",
+                         line_reads[k].line, line_reads[k].issue_edge, line_reads[k].tag, r.transfer_edge);
+          end
       end
       last_progress = cycle;
       recent.push_back(r);
       if (recent.size() > 64)
         void'(recent.pop_front());
-      if (r.measured && r.latency >= 0) begin
-        histogram[r.latency < 63 ? r.latency : 63]++;
-        histogram_count++;
-      end
     endfunction
 
     // CSR SHADOW
@@ -1384,13 +1443,6 @@ package ptw_env;
       end
     endfunction
 
-    // Everything done before the next tick
-    function bit quiet();
-      foreach (cores[i])
-        if (cores[i].pending() != 0)
-          return 0;
-      return inv.pending() == 0 && l2.outstanding() == 0;
-    endfunction
   endclass
 
 endpackage

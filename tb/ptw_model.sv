@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package ptw_model;
 
   typedef longint unsigned u64;
@@ -176,16 +178,22 @@ package ptw_model;
     // Versions in (low, high] at which the word or its line changed
     function void change_points(u64 address, int low, int high, ref int points[$]);
       u64 line;
+      word_history word;
+      flag_history flags;
       points.delete();
       line = address >> 6;
-      if (words.exists(address))
-        foreach (words[address].versions[i])
-          if (words[address].versions[i] > low && words[address].versions[i] <= high)
-            points.push_back(words[address].versions[i]);
-      if (line_errors.exists(line))
-        foreach (line_errors[line].versions[i])
-          if (line_errors[line].versions[i] > low && line_errors[line].versions[i] <= high)
-            points.push_back(line_errors[line].versions[i]);
+      if (words.exists(address)) begin
+        word = words[address];
+        foreach (word.versions[i])
+          if (word.versions[i] > low && word.versions[i] <= high)
+            points.push_back(word.versions[i]);
+      end
+      if (line_errors.exists(line)) begin
+        flags = line_errors[line];
+        foreach (flags.versions[i])
+          if (flags.versions[i] > low && flags.versions[i] <= high)
+            points.push_back(flags.versions[i]);
+      end
     endfunction
   endclass
 
@@ -312,7 +320,6 @@ package ptw_model;
     int choice[$];
     int alternatives[$];
     int step;
-    int candidate_versions[$];
     bit overflow;
     int limit;
     u64 path[$];         // descriptors read on the last path
@@ -567,11 +574,13 @@ package ptw_model;
 
     function int count_in(u64 line, longint after_edge, longint before_edge);
       int count;
+      l2_read_t line_reads[$];
       count = 0;
       if (!reads.exists(line))
         return 0;
-      foreach (reads[line][i])
-        if (reads[line][i].issue_edge > after_edge && reads[line][i].issue_edge < before_edge)
+      line_reads = reads[line];
+      foreach (line_reads[i])
+        if (line_reads[i].issue_edge > after_edge && line_reads[i].issue_edge < before_edge)
           count++;
       return count;
     endfunction
@@ -579,12 +588,14 @@ package ptw_model;
     function bit proves(memory_image memory, outcome_t outcome, longint after_edge, longint before_edge);
       u64 line;
       l2_read_t read;
+      l2_read_t line_reads[$];
       bit error;
       line = outcome.proof_address >> 6;
       if (!reads.exists(line))
         return 0;
-      foreach (reads[line][i]) begin
-        read = reads[line][i];
+      line_reads = reads[line];
+      foreach (line_reads[i]) begin
+        read = line_reads[i];
         if (read.issue_edge <= after_edge || read.issue_edge >= before_edge)
           continue;
         error = memory.line_error(line, read.version);

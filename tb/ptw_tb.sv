@@ -932,6 +932,11 @@ module ptw_tb;
     random_fates.push_back(fate);
   endfunction
 
+  // Regions 0 to 2 share one stage-1 walk-cache set, so that its ways fill and get replaced
+  function automatic u64 random_region_va(u64 g1, int j);
+    return j < 3 ? g1 + u64'(j) * 64'h1000_0000 : g1 + 64'h3000_0000 + u64'(j) * 64'h20_0000;
+  endfunction
+
   // Tables of one address space over the shared VA slots
   function automatic void random_space(int vmid, int asid, u64 g1, u64 g2, u64 high);
     u64 offsets [6];
@@ -939,7 +944,7 @@ module ptw_tb;
     u64 region;
     offsets = '{0, 1, 2, 9, 100, 511};
     for (int j = 0; j < 6; j++) begin
-      region = g1 + u64'(j) * 64'h20_0000;
+      region = random_region_va(g1, j);
       if (env.rng.percent(20)) begin
         ipa = env.builder.data_ipa(vmid, 2);
         env.builder.stage1_map(vmid, asid, region, ipa, 2);
@@ -1105,10 +1110,15 @@ module ptw_tb;
     core_mode(85, 20);
     base = 1 + seed % 3;
     use_context_base(base);
-    vmids = '{3, 9, 12};
-    asids = '{1, 2, 3, 16'h8001};
-    g1 = 64'h0000_0010_0000_0000 + u64'(seed % 4) * 64'h4000_0000;
-    g2 = 64'h0000_0050_0000_0000;
+    // random VMIDs, ASIDs, regions, frames and output IPAs, so that every address bit moves
+    env.builder.scatter = 1;
+    vmids[0] = env.rng.range(1, 16'hFFFF);
+    vmids[1] = vmids[0] ^ env.rng.range(1, 16'h7FFF);
+    vmids[2] = vmids[0] ^ 16'h8000;
+    for (int a = 0; a < 4; a++)
+      asids[a] = env.rng.range(16'h100, 16'hFFFF) & ~3 | a;
+    g1 = u64'(env.rng.range(32'h0400, 32'h1_FDF0)) << 30;
+    g2 = u64'(env.rng.range(32'h2_0000, 32'h3_FFF0)) << 30;
     high = 64'h0000_FFFF_C000_0000;
     disabled_context = -1;
 
@@ -1123,7 +1133,7 @@ module ptw_tb;
     end
     for (int j = 0; j < 6; j++)
       foreach (slot_offsets[o])
-        random_slots.push_back(g1 + u64'(j) * 64'h20_0000 + slot_offsets[o] * 64'h1000);
+        random_slots.push_back(random_region_va(g1, j) + slot_offsets[o] * 64'h1000);
     for (int o = 0; o < 4; o++)
       random_slots.push_back(g2 + u64'(o) * 64'h20_5000);
     random_slots.push_back(high);
@@ -1160,7 +1170,7 @@ module ptw_tb;
     active.delete();
     while (sent < total) begin
       // six of the twelve address spaces at a time, drawn again every 400 cycles
-      if (active.size() == 0 || edge_count % 400 == 0) begin
+      if (active.size() == 0 || env.cycle % 400 == 0) begin
         active.delete();
         for (int k = 0; k < 6; k++)
           active.push_back(random_contexts[env.rng.range(0, random_contexts.size() - 1)]);
@@ -1236,7 +1246,6 @@ module ptw_tb;
     request r2;
     request held [4];
     request offered;
-    tlbi_t t;
     bit seen;
     int op;
     int target;
@@ -1247,7 +1256,6 @@ module ptw_tb;
     u64 slot;
     u64 block_ipa;
     u64 block_ipa_new;
-    outcome_t expected;
     start_up();
     l2_mode(6, 6, 100, 0, 1);
     core_mode(100, 0);
@@ -1568,12 +1576,9 @@ module ptw_tb;
     request r;
     csr_operation operation;
     csr_operation reader;
-    int data;
-    int response;
     int value;
     int delay;
     longint first_read;
-    bit seen;
     start_up();
     l2_mode(4, 30, 90, 5, 0);
     core_mode(90, 10);
@@ -1731,11 +1736,13 @@ module ptw_tb;
     r = send(0, 1, 1, page.va);
     wait_request(r);
     first_read = -1;
-    foreach (env.reads.reads[line])
-      foreach (env.reads.reads[line][i])
-        if (env.reads.reads[line][i].issue_edge > r.transfer_edge &&
-            (first_read < 0 || env.reads.reads[line][i].issue_edge < first_read))
-          first_read = env.reads.reads[line][i].issue_edge;
+    foreach (env.reads.reads[line]) begin
+      l2_read_t line_reads[$];
+      line_reads = env.reads.reads[line];
+      foreach (line_reads[i])
+        if (line_reads[i].issue_edge > r.transfer_edge && (first_read < 0 || line_reads[i].issue_edge < first_read))
+          first_read = line_reads[i].issue_edge;
+    end
     if (first_read < 0) begin
       env.fail("no L2 read after a core reset");
       delay = 4;
@@ -1807,7 +1814,6 @@ module ptw_tb;
     int l2_in_window;
     u64 base;
     u64 line;
-    outcome_t expected;
     watch_on = 0;
     watch_peak = 0;
     start_up();
@@ -1849,7 +1855,7 @@ module ptw_tb;
           alias_page = make_page(1, 1, base + 64'h40_0000 + u64'(d + 1) * 64'h8000);
           env.memory.write(alias_page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
           watch_line = line_of(env.builder.stage2_slot(1, page.ipa, 3));
-          watch_after = edge_count;
+          watch_after = env.cycle;
           watch_peak = 0;
           watch_on = 1;
         end
@@ -1947,7 +1953,7 @@ module ptw_tb;
     settle();
     tlbi(0, 0, 0, 0);
     wait_tlbi();
-    mark = edge_count;
+    mark = env.cycle;
     r1 = send(0, 5, 3, 64'h0000_0072_0000_0000);
     r2 = send(1, 5, 3, 64'h0000_0072_0000_0000);
     wait_request(r1);
@@ -1968,7 +1974,7 @@ module ptw_tb;
         tlbi(1, 5, 0, 0);
         wait_tlbi();
         env.l2.hold_lines[line] = 1;
-        mark = edge_count;
+        mark = env.cycle;
         r1 = send(0, 5, 40, page.va);
         wait_read(line, mark, seen);
         r2 = send(same ? 0 : 1, 5, 40, page.va + 64'h1000);
@@ -1989,7 +1995,7 @@ module ptw_tb;
     page = make_page(1, 1, 64'h0000_0073_0000_0000);
     core_reset(16);
     cycles(300);
-    mark = edge_count;
+    mark = env.cycle;
     r = send(0, 1, 1, page.va);
     wait_request(r);
     settle();
@@ -1998,7 +2004,7 @@ module ptw_tb;
       n1 += reads_of(l, mark);
     core_reset(16);
     cycles(300);
-    mark = edge_count;
+    mark = env.cycle;
     for (int c = 0; c < 4; c++)
       requests.push_back(send(c, 1, 1, page.va + u64'(c * 16)));
     for (int c = 0; c < 4; c++)
@@ -2034,7 +2040,7 @@ module ptw_tb;
       if (variant == 1)
         env.memory.write(target.leaf_address, env.memory.current(target.leaf_address) & ~u64'(1));
       env.l2.hold_lines[line_of(target.leaf_address)] = 1;
-      mark = edge_count;
+      mark = env.cycle;
       for (int k = 1; k < 5; k++) begin
         r = send(0, 1, 1, stream + u64'(k) * 64'h8000, 12'h3C1 + variant);
         wait_request(r);
@@ -2153,7 +2159,7 @@ module ptw_tb;
       for (int t = 0; t < 5; t++) begin
         u64 predicted;
         csr_set(12'h004, config_value[t]);
-        mark = edge_count;
+        mark = env.cycle;
         for (int k = 0; k < count[t]; k++) begin
           u64 va;
           int pc;
@@ -2178,7 +2184,7 @@ module ptw_tb;
         page_t far [6];
         for (int k = 0; k < 6; k++)
           far[k] = make_page(1, 1, 64'h0000_007D_0000_0000 + u64'(k) * 64'h8_0000);
-        mark = edge_count;
+        mark = env.cycle;
         for (int k = 0; k < 5; k++) begin
           r = send(0, 1, 1, far[k].va, 12'h2E9);
           wait_request(r);
@@ -2190,7 +2196,7 @@ module ptw_tb;
       end
       core_reset(16);
       cycles(4);
-      mark = edge_count;
+      mark = env.cycle;
       for (int k = 33; k < 38; k++) begin
         r = send(0, 1, 1, pages[k].va, 12'h177);
         wait_sent(r);
@@ -2199,7 +2205,7 @@ module ptw_tb;
       wait_read(line_of(pages[38].leaf_address), mark, seen, 300);
       if (seen)
         env.fail($sformatf("predictor proposed a prefetch of %h within %0d cycles of a core reset, while clearing its history",
-                           pages[38].va, edge_count - mark));
+                           pages[38].va, env.cycle - mark));
     end
     csr_set(12'h004, 32'h20);
     settle();
@@ -2216,7 +2222,7 @@ module ptw_tb;
     settle();
     csr_set(12'h00C, 32'h2);
     cycles(10);
-    mark = edge_count;
+    mark = env.cycle;
     l2_in_window = env.l2.issued;
     responses_in_window = 0;
     faults_in_window = 0;
@@ -2494,8 +2500,10 @@ module ptw_tb;
     endcase
 
     drain();
-    $display("checked %0d responses (%0d faults, %0d with more than one allowed outcome), %0d L2 reads, %0d TLBIs",
-             env.checked, env.checked_faults, env.multi_version, env.l2.issued, env.tlbis.size());
+    $display("checked %0d responses (%0d faults, %0d with more than one allowed outcome), %0d L2 reads (at most %0d outstanding), %0d TLBIs",
+             env.checked, env.checked_faults, env.multi_version, env.l2.issued, env.l2.max_outstanding, env.tlbis.size());
+    if (env.tlbis.size() > 0)
+      $display("TLBIs transferred at the earliest %0d edges after the edge that first saw them", env.inv.earliest);
     foreach (env.fault_kinds[k])
       $display("faults of stage %0d level %0d kind %0d: %0d", k & 3, (k >> 2) & 3, k >> 4, env.fault_kinds[k]);
     $display("FIGURE cycles %0d", edge_count);
