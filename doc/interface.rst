@@ -201,8 +201,8 @@ Invalidation port
 
 The TLBI is seen when ``inv_valid`` is first sampled high; its fields must be stable from then until its
 transfer. ``inv_ready`` is low in that first cycle and rises once no matching translation is still
-offered on a core port, at the earliest two cycles after ``inv_valid`` was first seen. After the edge at
-which a TLBI transfers, every translation that it matches and that leaves a core port was read from
+offered on a core port, at the earliest two cycles after ``inv_valid`` was first seen. From the edge at
+which a TLBI transfers, that edge included, every translation that it matches and that leaves a core port was read from
 memory after ``inv_valid`` was first seen. A translation already offered when ``inv_valid`` rose may
 still transfer before the TLBI does. The TLBI's scope is given in the specification (invalidation).
 
@@ -310,6 +310,11 @@ Meeting on one address or resource
      - joins it and turns it into a demand walk
    * - a TLBI against a walking entry
      - matched on the specification's in-flight rule; the walk is dropped and its waiters looked up again
+   * - a lookup that would join or allocate in the cycle of the TLBI search
+     - the lookup is compared on the in-flight rule; on a match it neither joins nor allocates, and a
+       demand is looked up again while a prefetch is dropped
+   * - a translation written to a request slot in the cycle in which the TLBI is registered
+     - compared from that cycle; on a match it is discarded before it is offered
    * - a TLBI against a walk that is about to write its result, in the same cycle
      - the walk is matched and dropped; nothing it read reaches a core after the TLBI transfers
    * - a TLBI against a translation waiting in a request slot

@@ -148,7 +148,8 @@ Only a descriptor taken from an L2 response may produce a fault. A descriptor fr
 would fault is not trusted, because an invalid descriptor may be rewritten without a TLBI. The line is
 cleared and the descriptor read again from the L2. A fault is returned only to requests that were
 accepted before the L2 read that produced it was issued. Any other request waiting on that walk is
-looked up again, since it may already see the rewritten descriptor.
+looked up again, since it may already see the rewritten descriptor. A request that joins while the
+walk's read is outstanding, or after it has returned, is taken as late.
 
 Walk merging and invalidation
 -----------------------------
@@ -181,7 +182,7 @@ waits until that entry has finished its stage-2 step, and then looks up the stag
 
 Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A second
 request from a core whose slot on that walk is taken is not looked up again until the walk has left the
-table. A prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a
+table. It is eligible again in every cycle in which that entry is free. A prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a
 demand walk. Prefetch walks may hold at most half the entries.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
@@ -191,19 +192,25 @@ waits in the core port's request slot until it is handed over.
 Invalidation
 ~~~~~~~~~~~~
 
-A TLBI is registered in the cycle after ``inv_valid`` is first seen high. From the next cycle it searches
-the walk table, and it is compared every cycle against the request slots of the four core ports until it
-is accepted. In the cycle of the walk-table search:
+A TLBI is registered in the cycle after ``inv_valid`` is first seen high. From the cycle in which it is
+registered it is compared every cycle against the request slots of the four core ports until it is
+accepted, and from the next cycle it searches the walk table. In the cycle of the walk-table search:
 
 - every in-flight walk that matches is dropped. It is masked from every search, keeps its entry until
-  its outstanding L2 read has returned and been discarded, and its waiters are looked up again;
-- the key being allocated in that cycle is compared as well;
+  its outstanding L2 read has returned and been discarded (a read that transfers in that cycle counts
+  as outstanding), and its waiters are looked up again from that cycle;
+- the lookup of that cycle is compared as well, on the in-flight rule, whether it would join or
+  allocate, because an allocated walk already reads the stage-1 walk cache in that cycle. A lookup
+  that matches neither joins nor allocates. A demand is looked up again and a prefetch is dropped;
 - every entry in flight gets its no-fill bit, so a walk that straddles the TLBI finishes its own
   translation but writes nothing into the line buffer or the walk caches;
 - the line buffer is cleared, and the walk caches are cleared as the table below gives.
 
 A translation that waits in a request slot and matches the TLBI is discarded, and the request is looked
-up again. A translation already offered on a port (``rsp_valid`` high) is never withdrawn. ``inv_ready``
+up again. Where the compare and an offer fall in the same cycle, the compare wins. A fault in a request
+slot is not a translation, so a TLBI neither discards it nor waits for it. A line-buffer fill in the
+cycle of the clear is dropped. A TLBI that is pending when a core reset alone begins is seen again
+after the release. A translation already offered on a port (``rsp_valid`` high) is never withdrawn. ``inv_ready``
 rises once no translation that matches the TLBI is still offered. From the edge at which the TLBI is
 accepted, no translation that it matches and that was read before it was registered leaves a core port.
 

@@ -1,6 +1,7 @@
 BUILD ?= ../build/model
 THREADS ?= 4
 TIME_LIMIT ?= 300
+EXPECT_TIME_LIMIT ?= 600
 RUMUR ?= rumur
 CC := cc
 CFLAGS := -std=c11 -O2 -mcx16 -pthread
@@ -44,12 +45,13 @@ endef
 $(eval $(call mutant,messages_m1,messages,MUTANT=1,one walking entry per prefix))
 $(eval $(call mutant,messages_m2,messages,MUTANT=2,$(stale)))
 $(eval $(call mutant,messages_m3,messages,MUTANT=3,$(stray)))
-$(eval $(call mutant,messages_m4,messages,MUTANT=4,every request answered and every TLBI accepted))
+$(eval $(call mutant,messages_m4,messages,MUTANT=4,every waiting request is held by its walk))
 $(eval $(call mutant,messages_m5,messages,MUTANT=5,$(stray)))
 $(eval $(call mutant,messages_m6,messages,MUTANT=6,fault reaches a request accepted after the faulting read was issued))
 $(eval $(call mutant,messages_m7,messages,MUTANT=7,$(stale)))
 $(eval $(call mutant,messages_m8,messages,MUTANT=8,$(stale)))
 $(eval $(call mutant,messages_m9,messages,MUTANT=9,L2 response taken by a walk that did not issue it))
+$(eval $(call mutant,messages_m10,messages,MUTANT=10,every request answered and every TLBI accepted))
 $(eval $(call mutant,pipeline_m1,pipeline,$(pipeline_demand.set) MUTANT=1,one walking entry per prefix))
 $(eval $(call mutant,pipeline_m2,pipeline,$(pipeline_demand.set) MUTANT=2,$(stale)))
 $(eval $(call mutant,pipeline_m3,pipeline,$(pipeline_reset.set) MUTANT=3,$(stray)))
@@ -107,10 +109,11 @@ run-%: $(BUILD)/% FORCE
 	  exit 1; \
 	fi
 
-# A deliberate fault is caught only when the verifier stops on the property named.
+# A deliberate fault is caught only when the verifier stops on the property named. A broken
+# liveness property shows only after the whole state space, hence the longer limit.
 expect-%: $(BUILD)/% FORCE
 	@start=$$(date +%s); \
-	timeout $(TIME_LIMIT) $< > $<.log 2>&1; status=$$?; \
+	timeout $(EXPECT_TIME_LIMIT) $< > $<.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qF '$($*.expect)' $<.log; then \
 	  echo "CAUGHT $* in $${seconds} s: $($*.expect)"; \

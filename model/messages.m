@@ -203,7 +203,7 @@ begin
   undefine entry[e].age;
   for c : Core do
     for s : Slot do
-      if slot[c][s].state = S_BLOCKED & slot[c][s].entry = e then
+      if slot[c][s].state = S_BLOCKED & slot[c][s].entry = e & MUTANT != 10 then
         to_pending(c, s);
       endif;
     endfor;
@@ -657,6 +657,16 @@ end;
 invariant "one walking entry per prefix"
   forall e : Entry do forall f : Entry do
     (e != f & walking(e) & walking(f)) -> entry[e].page != entry[f].page
+  endforall endforall;
+
+invariant "every waiting request is held by its walk"
+  forall c : Core do forall s : Slot do
+    slot[c][s].state = S_WAITING ->
+      ((entry[slot[c][s].entry].phase = E_WALK
+        | entry[slot[c][s].entry].phase = E_READ
+        | entry[slot[c][s].entry].phase = E_DONE)
+       & entry[slot[c][s].entry].waiter[c].present
+       & entry[slot[c][s].entry].waiter[c].slot = s)
   endforall endforall;
 
 invariant "prefetch walks within their share"

@@ -1,0 +1,306 @@
+Protocol models
+===============
+
+The walk table, the request slots, the TLBI port and the L2 tags together form a small ordering
+protocol, so we checked it in Murphi before the RTL was written. There are two models in ``model/``:
+
+- ``messages.m``, the protocol at message level. Every rule is one message or one atomic step of a
+  unit, and a message that its receiver does not expect is an error.
+- ``pipeline.m``, the allocation pipeline cycle by cycle. One rule is one clock edge, and every
+  register is computed from the values of the cycle that ends, so each stall and bypass is explicit.
+
+``make model`` (``make -C model``) translates each model with Rumur, compiles it with
+``cc -std=c11 -O2 -mcx16 -pthread`` and runs it on 4 threads with a 300 s limit. A run passes only
+when the verifier ends by itself with "No error found". It runs outside CI.
+
+Both models are at the smallest size at which requests collide, and they record only what the
+properties need. Idle fields are undefined, so that a free slot or entry has one state. Cores,
+request slots, walk entries and pages are scalarsets, so the checker merges symmetric states.
+
+Message model
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the model
+   * - cores, request slots
+     - 2 cores, 2 slots each, at most 2 requests in flight
+   * - walk entries
+     - 2, at most 1 of them a prefetch walk (half the entries)
+   * - pages
+     - A and B, whose descriptors share one 64-byte line; each in its own VMID
+   * - L2
+     - answers each read once, in any order, after any delay; tag = entry index
+   * - line buffer
+     - one line
+   * - operating system
+     - one rewrite of a valid descriptor (to valid or invalid), any number of invalid-to-valid maps
+       without a TLBI
+   * - TLBI
+     - one, a VA operation on A or on B, or all
+   * - core reset
+     - one, with L2 reads outstanding
+
+A walk is a line-buffer probe followed, on a miss or an invalid descriptor, by one L2 read of the
+line. Request slots go through pending, blocked, waiting, ready and offered. The TLBI is seen,
+then searches the walk table (drop and replay of matched walks, no-fill bit on every entry in
+flight, line buffer cleared, ready translations discarded), and is then compared against the slots
+until it transfers. It transfers only when no matching translation is offered. The core reset clears
+the core domain, leaves the L2 reads in flight, sets the discard count to their number, and leaves
+the TLBI on the port, to be seen again.
+
+Pipeline model
+--------------
+
+The pipeline model follows the hit pipeline of the architecture and the rules of the specification.
+Cycle s is the first cycle in which ``inv_valid`` is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cycle behaviour in the model
+   * - request slot
+     - pending from the transfer; the arbiter grants one pending request a cycle (a prefetch only
+       when no demand is pending) into the lookup register
+   * - lookup
+     - search and allocation in the cycle after the grant; the new entry probes the line buffer in
+       that same cycle, as the stage-1 walk-cache read does in the architecture
+   * - walk
+     - probe hit: complete; otherwise one L2 read, the response captured in the response register
+       and taken in the next cycle, with a line-buffer fill unless the no-fill bit is set
+   * - completion
+     - complete (masked, waiter list read), then write (masked, result written to the slots, entry
+       freed at the edge)
+   * - TLBI
+     - seen in s, registered in s+1, searches in s+2 and compares the key being allocated in s+2;
+       ``inv_ready`` is registered and is computed from the translations offered in the cycle before
+   * - port
+     - offers a ready response as soon as it has none offered; the core's ``rsp_ready`` is free
+
+Each cycle takes one stimulus (a request, a prefetch proposal, ``inv_valid`` rising, an OS rewrite
+or map, a core reset, or none), at most one L2 response and at most one response handshake. The model
+runs in three configurations, because all of them together did not finish in five minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - demands in flight
+     - prefetch proposals
+     - core resets
+   * - ``pipeline_demand``
+     - 2
+     - 0
+     - 0
+   * - ``pipeline_prefetch``
+     - 1
+     - 2
+     - 0
+   * - ``pipeline_reset``
+     - 1
+     - 1
+     - 1
+
+The two walk entries, the two pages in one line, the one rewrite and the one TLBI are as in the
+message model.
+
+Properties
+----------
+
+Both models check the same properties. The OS rewrite marks every copy of the old descriptor
+(in an L2 read in flight, the response register, the line buffer, a walk or a request slot) as
+outdated, a TLBI covering it marks those copies when it is seen, and its transfer condemns them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - one prefix has at most one walking entry
+     - invariant over the unmasked entries
+   * - no translation read before a TLBI was seen leaves a port after the TLBI transfers
+     - assertion at the response handshake against condemned copies (and, in the pipeline, copies
+       taken at the transfer edge itself)
+   * - every demand gets exactly one response
+     - assertion that a result goes only to a slot waiting on that walk; invariant that every
+       waiting request is in its walk's waiter list; liveness below
+   * - no L2 response is taken by a walk that did not issue it, across a core reset too
+     - a read loses its walk when the walk ends or the core domain resets; taking such a read is an
+       assertion failure, and a response that no walk expects is an error
+   * - a fault reaches only requests accepted before the faulting read was issued
+     - each slot records the reads issued while it was in use; assertion when a fault is written
+   * - no deadlock
+     - liveness: from every state, a state with every slot free and no TLBI is reachable
+
+Rumur checks liveness as "always eventually reachable". The core reset is allowed once, in any state,
+so that the reset cannot serve as the way out of a hung state.
+
+Results
+-------
+
+``make model`` on the repository as it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time (s)
+     - result
+   * - ``messages``
+     - 3,871,725
+     - 18,502,206
+     - 176
+     - no error
+   * - ``pipeline_demand``
+     - 1,375,842
+     - 3,439,302
+     - 96
+     - no error
+   * - ``pipeline_prefetch``
+     - 1,251,507
+     - 3,190,980
+     - 108
+     - no error
+   * - ``pipeline_reset``
+     - 781,238
+     - 1,977,446
+     - 53
+     - no error
+
+The times include the liveness pass, which takes about two thirds of each.
+
+Findings
+--------
+
+The message model found no error with the rules of the specification. The pipeline model found two
+counterexamples, both in the cycles around the TLBI search. Each has a testbench case in
+``tests/cases/`` with the trace and the stimulus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - counterexample
+     - rule modelled to fix it
+   * - a lookup that joins a walk in the TLBI search cycle
+     - the lookup joins walk W in s+2 while the search drops W and replays W's waiters; the joined
+       request waits on a dropped walk and is never answered (``tlbi_join_in_search_cycle.txt``)
+     - in the search cycle the lookup is compared on the in-flight rule whether it would join or
+       allocate; a matching lookup neither joins nor allocates, a demand is looked up again and a
+       prefetch is dropped
+   * - a translation offered in the TLBI registration cycle
+     - written to a request slot in s, offered at the edge after s+1 before any slot compare, while
+       ``inv_ready``, computed in s+1, rises in s+2; the old translation transfers with or after the
+       TLBI (``tlbi_offer_in_registration_cycle.txt``)
+     - the request slots are compared with the TLBI from the registration cycle s+1, so no matching
+       translation is newly offered from the edge that ends s+1
+
+The models carry both fixes (constants ``FIX_JOIN`` and ``FIX_COMPARE``) and pass with them.
+``make spec`` runs the demand configuration once without each fix and passes only when each run stops
+on its counterexample.
+
+A third result concerns the allocated key. With the line-buffer probe placed in the cycle after
+allocation, removing the comparison of the key being allocated broke no property, because such a
+walk reads nothing before the search. The comparison is needed because the allocation cycle already
+reads a cache (the stage-1 walk cache in the architecture), and the model now probes the line buffer
+in that cycle. The RTL must keep both.
+
+Decisions
+---------
+
+The specification is silent on the following, so the models decide, and the RTL should do the same
+or show that its choice is equivalent.
+
+- A walk whose L2 read transfers in the search cycle counts as having a read outstanding. It is
+  dropped and keeps its entry until the response is discarded.
+- A matched walk's waiters go back to lookup in the search cycle, not when the entry is freed.
+- The clear of the line buffer wins over a fill in the same cycle.
+- The slot compare wins over an offer in the same cycle.
+- A fault in a request slot is not a translation. The TLBI neither discards it nor waits for it.
+- A translation that transfers at the same edge as the TLBI counts as leaving after it.
+- A blocked second request goes back to lookup in any cycle in which its walk's entry is free, so a
+  missed event cannot strand it.
+- "Accepted before the faulting read was issued" is kept as a late flag per waiter: a waiter that
+  joins while the walk's read is outstanding or returned is late. A request accepted earlier but
+  joined later is therefore looked up again, which is safe.
+- The waiter list is read in the complete cycle, the cycle before the write, which is why the
+  complete state is masked from the lookup.
+- An L2 read returns memory as it was when the read was issued; an OS rewrite while the read is in
+  flight leaves it with the old descriptor.
+- The TLBI stays on the port through a core reset and is seen again after it.
+
+What the models leave out
+-------------------------
+
+- The nested walk. A walk is one descriptor read of the line that holds A and B; the line buffer
+  stands for the walk caches as well, which follow the same clear and no-fill rules.
+- The context table, context fills and tag 63, and the stage-2 step search.
+- The predictor itself; prefetch proposals are free inputs of the arbiter.
+- ``l2_req_ready`` (always high), ``l2_rsp_error`` (same path as an invalid descriptor), the
+  line-buffer reservation and the dropped fills of the hit pipeline, and the arbiter hold.
+- ``inv_op`` beyond VA and all. With each page in its own VMID, the VA operation covers the VMID
+  rule for walks in flight, and the others differ only in which walks and slots match.
+- Request IDs, the AXI4-Lite slave, the CSR reset and the joint reset.
+- The length of the core reset. It is taken as one edge, since no port transfers while the domain
+  is in reset.
+- In the pipeline model, a second stimulus, L2 response or response handshake in one cycle, and more
+  than one of each budgeted event (rewrite, TLBI, reset) in one run. Larger sizes, 3 requests in
+  flight or prefetch together with 2 demands, ran past five minutes.
+
+Deliberate faults
+-----------------
+
+Each property was shown to fail. ``make mutants`` builds each model with one fault (constant
+``MUTANT``) and passes only when every run stops on the property named; these runs have a 600 s limit,
+because a broken liveness property shows only after the whole state space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - messages
+     - pipeline
+   * - the lookup ignores walks with a read outstanding
+     - one walking entry per prefix
+     - one walking entry per prefix
+   * - no slot compare by the TLBI
+     - stale translation after the TLBI
+     - stale translation after the TLBI
+   * - no discard count after a core reset
+     - response that no walk expects
+     - response that no walk expects
+   * - the same, with stray responses ignored
+     - response taken by a walk that did not issue it
+     - response taken by a walk that did not issue it
+   * - a dropped walk does not replay its waiters
+     - waiting request not held by its walk
+     - waiting request not held by its walk
+   * - a dropped walk frees its entry with its read outstanding
+     - response that no walk expects
+     - the same, when the read transfers in the search cycle
+   * - the late flag is ignored on a fault
+     - fault to a request accepted after the read
+     - fault to a request accepted after the read
+   * - no no-fill bit
+     - stale translation after the TLBI
+     - stale translation after the TLBI
+   * - the line buffer is not cleared by the TLBI
+     - stale translation after the TLBI
+     - stale translation after the TLBI
+   * - a blocked request is never released
+     - liveness
+     - liveness
+   * - the write is not suppressed in the search cycle
+     -
+     - stale translation after the TLBI
+   * - the key being allocated is not compared
+     -
+     - stale translation after the TLBI
+   * - the complete state is not masked from the lookup
+     -
+     - waiting request not held by its walk
