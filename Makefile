@@ -43,7 +43,7 @@ endef
 all: place
 
 test:
-	signoff run signoff/ptw.toml --only lock,design,bench
+	signoff run signoff/ptw.toml --only lock,design,bench,mutants
 
 synth:
 	$(call stage,synth,design.json $(RTL) $(SDC),DESIGN CORNERS SYNTHESIS,$(RESULTS)/1_synth.odb,\

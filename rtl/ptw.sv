@@ -2,7 +2,7 @@
 module ptw
   import ptw_pkg::*;
 #(
-  parameter int WALK_ENTRIES = 32
+  parameter int WALK_ENTRIES = 24
 ) (
   input  logic clk,
   input  logic rst_core_n,
