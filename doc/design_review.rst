@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, each time from the requirements 
 first review worked concrete cases through ordinary operation, limits and mode changes, and budgets. The
 second added six cases found by reading. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are bench runs (``+test=NAME``) or
-model and flow runs.
+model and flow runs. Where a fix was settled by the protocol models, the counterexample is in the
+models note.
 
 First review
 ------------
@@ -25,27 +26,27 @@ First review
      - high
      - The second request stays in its request slot and is looked up again once the walk has left the
        table.
-     - ``review``: two and three same-page requests from one core against a walk that misses to the L2
+     - ``directed``: two and three same-page requests from one core against a walk that misses to the L2
    * - R2
      - A lookup searched in the cycle in which a walk's waiter list is read joins after the read and is
        never answered.
      - high
      - The walk is masked from the lookup search from the cycle before its result is written.
        Waiter slots are cleared at allocation.
-     - ``review``: joins in every cycle from 3 before to 3 after completion; pipeline model
+     - ``directed``: joins in every cycle from 3 before to 3 after completion; pipeline model
    * - R3
      - A walk faulted on P+1, the OS mapped P+1 without a TLBI, and every retry faulted on the buffered
        line.
      - high
      - A faulting descriptor from the line buffer is not trusted. The line is cleared and re-read.
-     - ``review``: map after fault and access flag set after fault, no TLBI
+     - ``directed``: map after fault and access flag set after fault, no TLBI
    * - R4
      - A replaced context tag was still carried by walk-cache entries of the old context, and two fills
        could hold one key twice.
      - high
      - A victim has no in-flight walk, its replacement clears the walk-cache valid bits, and one fill at a
        time compares before it allocates.
-     - ``random``: more than 8 address spaces in rotation with shared VAs
+     - ``random`` and ``directed``: more than 8 address spaces in rotation with shared VAs
    * - R5
      - Fills and re-reads took the single-ported line buffer's cycles, so hits took 11 or more cycles and
        the PTE rate halved.
@@ -59,7 +60,7 @@ First review
      - high
      - The read count is cleared only by the joint reset, responses are discarded until it is zero,
        and no read issues before then.
-     - ``resets``: core reset with responses held past the release; message model
+     - ``reset``: core reset with responses held past the release; message model
    * - L2
      - A walk retired, its translation waited behind ``rsp_ready``, the TLBI found nothing, and the core
        took the stale translation after its TLBI.
@@ -67,20 +68,20 @@ First review
      - Translations waiting in request slots are compared with the TLBI every cycle until it transfers,
        and discarded and looked up again on a match. ``inv_ready`` waits for matching translations
        already offered.
-     - ``tlbi``: TLBI in each cycle of a held response; message model
+     - ``tlbi_race``: TLBI in each cycle around a completion and against a held response; message model
    * - L3
      - A fill from a read ordered before the OS's rewrite put the old line back after the TLBI cleared the
        buffer.
      - high
      - Every TLBI sets a no-fill bit on every entry in flight.
-     - ``tlbi``: TLBI between a read's issue and its response, on a shared line
+     - ``tlbi_race``: TLBI between a read's issue and its response, on a shared line
    * - L4
      - A TLBI dropped a prefetch that a demand had joined, and the demand was never answered. A one-bit
        generation let a reused entry take an older read's response.
      - high
      - A dropped walk's waiters are looked up again, and a dropped entry keeps its index until its read
        returns, so the tag is the entry number alone.
-     - ``tlbi`` and ``review``: TLBI and fault on a prefetch with a joined demand, entry reuse with reads
+     - ``directed``: TLBI and fault on a prefetch with a joined demand, entry reuse with reads
        outstanding
    * - L5
      - With the divider gate closed during reset the csr registers never reset; with it open the first
@@ -88,7 +89,7 @@ First review
      - high
      - The divider holds the gate open during the joint reset, and the csr reset is released only ahead
        of a whole csr cycle.
-     - ``resets``: both release orders and a joint release, with an AXI4-Lite access in the first csr
+     - ``reset``: both release orders and a joint release, with an AXI4-Lite access in the first csr
        cycle after each
    * - B1
      - Line-buffer port budget.
@@ -99,7 +100,7 @@ First review
      - Hierarchical table attributes do not fit the 64-bit stage-1 walk-cache entry.
      - high
      - Table descriptors carry no hierarchical attributes (specification, descriptor fields).
-     - ``random``: walk-cache hit and miss of one region give the same attributes
+     - ``directed``: walk-cache hit and full walk of one region give the same attributes
    * - B3
      - M6 and M8 both run horizontally, so the grid had no path from M6 to M8, and the SRAM groups reach
        about 5 W/mm2.
@@ -138,7 +139,7 @@ Second review
      - high
      - The in-flight TLBI search compares the VMID alone (VMID and ASID for a TLBI by ASID). Finished
        translations are compared exactly, with their page size.
-     - ``tlbi``: TLBI by IPA on a table IPA, TLBI by VA on a block base
+     - ``tlbi_race``: TLBI by IPA on a table IPA, TLBI by VA on a block base
    * - S2
      - Reserving two line-buffer cycles at every grant caps lookups at half the goal.
      - high
@@ -150,23 +151,36 @@ Second review
      - high
      - An offered response stays offered, and ``inv_ready`` waits until matching offered responses have
        transferred. Waiting ones are discarded and looked up again.
-     - ``tlbi``: TLBI against an offered response with ``rsp_ready`` low
+     - ``tlbi_race``: TLBI against an offered response with ``rsp_ready`` low
    * - S4
      - A demand joins a walk whose L2 read of an invalid descriptor is in flight, the OS then maps the
        page, and the demand gets the old fault.
      - high
      - A fault goes only to requests accepted before the faulting read was issued. Later ones are looked
        up again.
-     - ``review``: join after the read issue, descriptor rewritten valid
+     - ``directed``: join after the read issue, descriptor rewritten valid
    * - S5
      - An asynchronous reset assertion near a clock edge can reach the L2 read count and the gate
        enables inside their setup window.
      - high
      - Both resets are asserted and released through two plain flip-flops, so every reset path is timed.
-     - ``resets``: core reset in each cycle around an L2 request; timing of the reset paths
+     - ``reset``: core reset alone near an L2 request; the reset paths are timed from the synchroniser outputs
    * - S6
      - A restarted walk runs beside a new walk of the same prefix allocated while it was masked.
      - high
      - There is no restart. A dropped walk's waiters are looked up again through the normal search, which
        joins or allocates, so one prefix has one walk.
-     - ``tlbi``: TLBI on a walk and a new request of the page from another core; both models
+     - ``directed``: a drop and a new request of the page from another core; both models
+   * - M1
+     - A lookup joins a walk in the cycle in which the TLBI search drops it, and its request is never
+       answered (pipeline model).
+     - high
+     - The lookup of the search cycle is compared on the in-flight rule and neither joins nor allocates
+       on a match.
+     - pipeline model; bench case ``tests/cases/tlbi_join_in_search_cycle.txt`` not yet in a run
+   * - M2
+     - A translation written in the TLBI's registration cycle is offered before any compare and
+       transfers with the TLBI (pipeline model).
+     - high
+     - Request slots are compared from the registration cycle.
+     - pipeline model; bench case ``tests/cases/tlbi_offer_in_registration_cycle.txt`` not yet in a run
