@@ -48,3 +48,14 @@ typical-only Liberty and are estimates.
      - not routed
      - 13,033
      - 258.9 x 162.0
+   * - `place_fourth <place_fourth.rst>`_, 24 entries, CI script on commit 03464d6
+     - detailed placement
+     - -98.7
+     - -13.9
+     - -9.6
+     - 0.099 (1.046)
+     - not routed
+     - 11,770
+     - 252.5 x 157.9
+
+Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.

@@ -8,27 +8,36 @@ TLB invalidation hits. It is one hard block, `ptw`, in ASAP7 at 900 MHz with 18 
 times on the chip. The block is closed flat as one level, so no flat-timing script across levels is
 needed.
 
-![Placed cell density](runs/place_second.png)
+![Placed cell density, 24 entries](runs/place_fourth.png)
 
 **Status: not signed off.** The design has been taken through global and detailed placement only. No
-clock tree, routing, GDS or full sign-off run exists yet, and the RTL is not frozen. The tables below
-say what was measured, and on which commit.
+clock tree, routing, GDS or full sign-off run exists yet, and the RTL is not frozen. The table below
+says what was measured, and on which commit. With `WALK_ENTRIES` at 24, the smallest accepted size,
+the design is still about 33,000 cells over the planned 50,000.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | placed WNS -162.5 ps with ideal clocks, no repair yet | `place_third`, RTL of commit 2007ce3 |
-| AXI4-Lite clock | 2.222 ns, generated at the clock root | constrained; not yet timed after a tree | |
-| lookups per 1000 cycles (bench, own counters) | at least 1000 | 822 | bench `+test=workload`, commit b6a14f3 |
-| PTE reads per 1000 cycles | at least 1000 | 812 | bench `+test=workload`, commit b6a14f3 |
-| hit latency, meeting at most one other lookup | at most 10 cycles | at most 10 in the bench's quiet phases | bench `+test=workload`, commit b6a14f3 |
-| cells | about 50,000 (limit file: 100,000 planned) | 89,249 at 32 entries, 82,656 at 24 entries | synthesis, `runs/size.rst` |
-| SLVT share | at most 25% of cells | 9.6% after placement | `place_third` |
+| core clock at SS 0.63 V 100 C | 1.111 ns | placed WNS -98.7 ps, TNS -13.9 ns, ideal clocks, no setup repair yet | `runs/place_fourth.rst`, commit 03464d6 |
+| AXI4-Lite clock | 2.222 ns, generated at the clock root | met at placement with ideal clocks | `runs/place_fourth.rst` |
+| hold, ideal clocks | 8 ps uncertainty | -9.6 ps before any hold repair | `runs/place_fourth.rst` |
+| lookups per 1000 cycles (own counters) | at least 1000 | 822 | bench `+test=workload`, commit 03464d6 |
+| PTE reads per 1000 cycles | at least 1000 | 812 | bench `+test=workload`, commit 03464d6 |
+| hit latency, meeting at most one other lookup | at most 10 cycles | at most 10 in every run | bench `+test=workload`, commit 03464d6 |
+| cells | about 50,000 (limit file plans 100,000) | 81,350 at synthesis, 82,186 placed, with `WALK_ENTRIES` = 24 | `runs/size.rst`, `runs/place_fourth.rst` |
+| SLVT share | at most 25% of cells | 10.8% after placement | `runs/place_fourth.rst` |
+| outline | 1.6:1 at 50% starting utilization | core 252.5 x 157.9 um from the synthesised area | `runs/place_fourth.rst` |
+| mutants | 85% of 30, 70% of 20 in control | 50% and 60% | CI run on commit 03464d6 |
 | insertion delay, skew | 420 ps, 80 ps | no tree built yet | |
 | idle standard-cell power | at most 15% of full load | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
-| outline | 1.6:1 at 50% starting utilization | 258.9 x 162.0 um core at 32 entries | `place_third` |
+| revision B | ECO on revision A's routed database | not started | |
+
+The bench passes all its runs on the RTL. The RTL is not frozen. What is open stands in
+`signoff/pending` with its figure: the mutant score and the two throughput goals. The next RTL step takes
+the walk-cache parity check off the path to the line-buffer address, and copies the TLBI key and the
+lookup comparand per group of entries (`runs/place_fourth.rst`).
 
 ## Layout of the repository
 
