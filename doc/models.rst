@@ -154,31 +154,32 @@ Results
    * - ``messages``
      - 3,871,725
      - 18,502,206
-     - 176
+     - 207
      - no error
    * - ``pipeline_demand``
      - 1,375,842
      - 3,439,302
-     - 96
+     - 100
      - no error
    * - ``pipeline_prefetch``
      - 1,251,507
      - 3,190,980
-     - 108
+     - 120
      - no error
    * - ``pipeline_reset``
      - 781,238
      - 1,977,446
-     - 53
+     - 55
      - no error
 
-The times include the liveness pass, which takes about two thirds of each.
+The times include the liveness pass, which takes about two thirds of each, and vary by about 15%
+between runs on a shared machine. The whole of ``make model`` takes about 10 minutes with the builds.
 
 Findings
 --------
 
-The message model found no error with the rules of the specification. The pipeline model found two
-counterexamples, both in the cycles around the TLBI search. Each has a testbench case in
+The message model found no error. The pipeline model found two counterexamples in the first issue of
+the specification, both in the cycles around the TLBI search. Each has a testbench case in
 ``tests/cases/`` with the trace and the stimulus.
 
 .. list-table::
@@ -200,21 +201,22 @@ counterexamples, both in the cycles around the TLBI search. Each has a testbench
      - the request slots are compared with the TLBI from the registration cycle s+1, so no matching
        translation is newly offered from the edge that ends s+1
 
-The models carry both fixes (constants ``FIX_JOIN`` and ``FIX_COMPARE``) and pass with them.
-``make spec`` runs the demand configuration once without each fix and passes only when each run stops
-on its counterexample.
+Both rules are now the specification's. The models carry them as constants ``FIX_JOIN`` and
+``FIX_COMPARE`` (1 by default) and pass with them. ``make spec`` runs the demand configuration once
+with each of the earlier rules and passes only when each run stops on its counterexample.
 
 A third result concerns the allocated key. With the line-buffer probe placed in the cycle after
 allocation, removing the comparison of the key being allocated broke no property, because such a
 walk reads nothing before the search. The comparison is needed because the allocation cycle already
 reads a cache (the stage-1 walk cache in the architecture), and the model now probes the line buffer
-in that cycle. The RTL must keep both.
+in that cycle. The specification now gives this reason.
 
 Decisions
 ---------
 
-The specification is silent on the following, so the models decide, and the RTL should do the same
-or show that its choice is equivalent.
+The first issue of the specification was silent on the following, so the models decide. The
+specification now states each of them except the last three, which are choices of the model that the
+RTL should follow or show to be equivalent.
 
 - A walk whose L2 read transfers in the search cycle counts as having a read outstanding. It is
   dropped and keeps its entry until the response is discarded.
@@ -223,16 +225,16 @@ or show that its choice is equivalent.
 - The slot compare wins over an offer in the same cycle.
 - A fault in a request slot is not a translation. The TLBI neither discards it nor waits for it.
 - A translation that transfers at the same edge as the TLBI counts as leaving after it.
-- A blocked second request goes back to lookup in any cycle in which its walk's entry is free, so a
-  missed event cannot strand it.
 - "Accepted before the faulting read was issued" is kept as a late flag per waiter: a waiter that
   joins while the walk's read is outstanding or returned is late. A request accepted earlier but
   joined later is therefore looked up again, which is safe.
+- The TLBI stays on the port through a core reset and is seen again after it.
+- A blocked second request goes back to lookup in any cycle in which its walk's entry is free, so a
+  missed event cannot strand it.
 - The waiter list is read in the complete cycle, the cycle before the write, which is why the
   complete state is masked from the lookup.
 - An L2 read returns memory as it was when the read was issued; an OS rewrite while the read is in
   flight leaves it with the old descriptor.
-- The TLBI stays on the port through a core reset and is seen again after it.
 
 What the models leave out
 -------------------------

@@ -19,7 +19,7 @@ pipeline_prefetch.set := REQUESTS=1 PREFETCHES=2 RESETS=0
 pipeline_reset.model := pipeline
 pipeline_reset.set := REQUESTS=1 PREFETCHES=1 RESETS=1
 
-# The rules as the specification writes them, without the two proposed fixes.
+# The earlier rules, without the lookup compare and the early slot compare of the search cycle.
 SPEC_RUNS := spec_join spec_compare
 
 spec_join.model := pipeline

@@ -1,6 +1,3 @@
--- Message-level model of the walk table, the request slots, the TLBI port and the L2 port.
--- Each rule is one message or one atomic step of a unit.
-
 const
   CORES : 2;
   SLOTS : 2;
@@ -10,6 +7,8 @@ const
   LANES : 2;
   REWRITES : 1;
   TLBIS : 1;
+
+  -- deliberate fault for make mutants, 0 for none
   MUTANT : 0;
 
 type

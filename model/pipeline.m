@@ -1,6 +1,3 @@
--- Cycle model of the walk-table allocation pipeline, the request slots and the registered TLBI.
--- Rule "clock edge" computes every register from the values of the cycle that ends.
-
 const
   CORES : 2;
   SLOTS : 2;
@@ -8,12 +5,16 @@ const
   REQUESTS : 2;
   PREFETCH_LIMIT : 1;
   LANES : 2;
-  PREFETCHES : 1;
+  PREFETCHES : 0;
   REWRITES : 1;
   TLBIS : 1;
   RESETS : 0;
+
+  -- proposed rules, 0 for the specification as written
   FIX_JOIN : 1;
   FIX_COMPARE : 1;
+
+  -- deliberate fault for make mutants, 0 for none
   MUTANT : 0;
 
 type
