@@ -71,8 +71,8 @@ cycle is the step's token: at most one step is in each of the L, R and D stages.
    * - stage-2 cache
      - read set IPA(27:21)
      - compare context and IPA(47:28); on a hit read the level-3 descriptor's line
-     - line compare; on a miss, host-key search
-     - decode, or start or wait for the stage-2 walk
+     - line compare, host-key search
+     - wait for the walk that holds the host key, or decode, or start the stage-2 walk
    * - table
      - none
      - read the descriptor's line
@@ -101,7 +101,10 @@ Decode outcomes in the D stage:
   table is at level 3) or completes the walk;
 - a missing line, or a faulting descriptor from the line buffer, clears that line and issues the L2 read
   of the line, tagged with the entry number;
-- a faulting descriptor from an L2 response, or an L2 error, completes the walk with a fault.
+- a faulting descriptor from an L2 response, or an L2 error, completes the walk with a fault;
+- a stage-2 cache step whose host key (VMID, IPA(47:12)) another walk holds waits until that walk's
+  stage-2 walk ends, and then looks up the stage-2 walk cache again; otherwise the step takes the host key,
+  and keeps it until its own stage-2 walk ends.
 
 A walk that does not go on to its next step at once writes its state to the register files in the D
 stage.
@@ -226,8 +229,9 @@ one or two cycles ahead and gives way to a fast walk decided later.
 A lookup reads the stage-1 walk cache in its search cycle before it knows whether it allocates, so a
 general stage-1 step cannot share that cycle. To keep misses from waiting for ever under a steady lookup
 stream, a response step that lost its cycle takes the next free one ahead of any fast walk, and a general
-step issued after one was cancelled or refused is protected: it keeps its cycles, the lookup of its W
-cycle does not read the stage-1 cache, and the fast walk of that lookup waits in its entry instead. Fast
+step issued after three general steps in a row were cancelled or refused is protected: it keeps its
+cycles, the lookup of its W cycle does not read the stage-1 cache, and the fast walk of that lookup waits
+in its entry instead. Three losses are counted first so that sparse miss traffic never delays a hit. Fast
 walks that allocate in alternate cycles never collide, so one lookup and one descriptor read a cycle are
 sustained.
 
