@@ -40,7 +40,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
       "+test=tlbi_race",
       "+test=reset",
       "+test=directed",

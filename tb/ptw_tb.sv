@@ -835,8 +835,9 @@ module ptw_tb;
              counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6]);
     $display("counters: s1_hits %0d s2_hits %0d line_hits %0d faults %0d tlbis %0d relookups %0d dropped %0d handed %0d",
              counts[7], counts[8], counts[9], counts[10], counts[11], counts[12], counts[13], counts[14]);
-    if (counts[0] <= 0 || longint'(counts[0]) > longint'(env.freeze_edge - env.clear_edge) + 4 ||
-        longint'(counts[0]) < longint'(env.freeze_edge - env.clear_edge) - 4)
+    // CLEAR at clk_csr edge C counts from the cycle that ends at C + 3; FREEZE at edge F counts the cycle
+    // that ends at F and no later one
+    if (longint'(counts[0]) != env.freeze_edge - env.clear_edge - 2)
       env.fail($sformatf("COUNT0 %0d, but the window between CLEAR and FREEZE was %0d cycles",
                          counts[0], env.freeze_edge - env.clear_edge));
     if (counts[1] != counts[3] + counts[4])
@@ -877,6 +878,7 @@ module ptw_tb;
   u64 random_slots [$];
   u64 poisoned_lines [$];
   int disabled_context;
+  bit context_disabled;
 
   function automatic void random_page(int vmid, int asid, u64 va);
     page_t page;
@@ -989,11 +991,11 @@ module ptw_tb;
     index = env.rng.range(0, random_pages.size() - 1);
     page = random_pages[index];
     // a context made invalid at the last event is made good again, with no TLBI
-    if (disabled_context >= 0) begin
+    if (context_disabled) begin
       key = disabled_context;
       env.builder.set_context(key >> 16, key & 16'hFFFF, env.builder.stage1_root[key],
                               env.builder.stage2_root[key >> 16], 1, 1);
-      disabled_context = -1;
+      context_disabled = 0;
       return;
     end
     if (roll < 25) begin
@@ -1074,6 +1076,7 @@ module ptw_tb;
       env.builder.set_context(key >> 16, key & 16'hFFFF, env.builder.stage1_root[key],
                               env.builder.stage2_root[key >> 16], 0, 1);
       disabled_context = key;
+      context_disabled = 1;
       tlbi(1, key >> 16, 0, 0);
     end
     else begin
@@ -1120,7 +1123,8 @@ module ptw_tb;
     g1 = u64'(env.rng.range(32'h0400, 32'h1_FDF0)) << 30;
     g2 = u64'(env.rng.range(32'h2_0000, 32'h3_FFF0)) << 30;
     high = 64'h0000_FFFF_C000_0000;
-    disabled_context = -1;
+    disabled_context = 0;
+    context_disabled = 0;
 
     // more address spaces than context entries, all over the same VAs (R4)
     foreach (vmids[v]) begin
@@ -1486,6 +1490,162 @@ module ptw_tb;
     end
     settle();
 
+    // TLBI SCOPE BY OPERATION ON WAITING TRANSLATIONS
+    // Each core holds an offered translation and three waiting ones of different contexts, page sizes
+    // and nG. COUNT12 counts the waiting translations that the TLBI discards, which must be exactly
+    // those that the operation's scope matches.
+    begin
+      u64 target;
+      u64 block_va;
+      page_t scope_pages [$];
+      request scope_requests [$];
+      int expected_relookups;
+      bit offered_matches;
+      int counts [15];
+      tlbi_t probe;
+      int scope_plan [4][3];
+      // 0 (1,1) T; 1 (1,1) T + 4 KB; 2 (1,2) T; 3 (1,3) T, global; 4 (1,1) another 2 MB;
+      // 5, 6 (1,4) in a global 2 MB block over T; 7 VMID 2
+      scope_plan = '{'{0, 1, 5}, '{2, 4, 7}, '{3, 1, 6}, '{4, 2, 7}};
+      target = 64'h0000_006C_0020_3000;
+      env.builder.new_context(1, 3);
+      env.builder.new_context(1, 4);
+      scope_pages.push_back(make_page(1, 1, target));
+      scope_pages.push_back(make_page(1, 1, target + 64'h1000));
+      scope_pages.push_back(make_page(1, 2, target));
+      scope_pages.push_back(make_page(1, 3, target));
+      scope_pages.push_back(make_page(1, 1, target + 64'h40_0000));
+      foreach (scope_pages[i])
+        env.memory.write(scope_pages[i].leaf_address, i == 3 ? env.memory.current(scope_pages[i].leaf_address) & ~(u64'(1) << BIT_NG)
+                                                              : env.memory.current(scope_pages[i].leaf_address) | (u64'(1) << BIT_NG));
+      block_va = target & ~u64'(64'h1F_FFFF);
+      block_ipa = env.builder.data_ipa(1, 2);
+      env.builder.stage1_map(1, 4, block_va, block_ipa, 2);
+      slot = env.builder.stage1_slot(1, 4, block_va, 2);
+      env.memory.write(slot, env.memory.current(slot) & ~(u64'(1) << BIT_NG));
+      env.builder.stage2_map(1, block_ipa, env.builder.frame(), 2);
+      for (int c = 0; c < 4; c++)
+        scope_pages.push_back(make_page(2, 1, target + u64'(c) * 64'h1000));
+      for (int op_index = 0; op_index < 8; op_index++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          scope_requests.delete();
+          if (pass == 1)
+            for (int c = 0; c < 4; c++)
+              env.cores[c].hold = 1;
+          for (int c = 0; c < 4; c++) begin
+            // the VMID 2 request goes first and alone, so that it is the one offered
+            scope_requests.push_back(send(c, 2, 1, scope_pages[5 + c].va));
+            if (pass == 1)
+              for (int w = 0; w < 100; w++) begin
+                if (env.cores[c].offered != null)
+                  break;
+                cycles(1);
+              end
+            // every core holds translations that ops 2, 3 and 4 match and ones that they do not
+            for (int k = 0; k < 3; k++) begin
+              case (scope_plan[c][k])
+                5: scope_requests.push_back(send(c, 1, 4, target + 64'h5000));
+                6: scope_requests.push_back(send(c, 1, 4, target + 64'h9000));
+                7: scope_requests.push_back(send(c, 2, 1, scope_pages[5 + (c + 2) % 4].va));
+                default: scope_requests.push_back(send(c, scope_pages[scope_plan[c][k]].vmid, scope_pages[scope_plan[c][k]].asid,
+                                                       scope_pages[scope_plan[c][k]].va));
+              endcase
+            end
+          end
+          if (pass == 0) begin
+            foreach (scope_requests[i])
+              wait_request(scope_requests[i]);
+            continue;
+          end
+          cycles(300);
+          probe.op = op_index;
+          probe.vmid = 1;
+          probe.asid = 1;
+          probe.address = target >> 12;
+          expected_relookups = 0;
+          offered_matches = 0;
+          foreach (scope_requests[i]) begin
+            outcome_t translation;
+            translation = now(scope_requests[i].vmid, scope_requests[i].asid, scope_requests[i].va);
+            if (!tlbi_matches_translation(probe, scope_requests[i].vmid, scope_requests[i].asid, scope_requests[i].va,
+                                          translation.data))
+              continue;
+            if (env.cores[scope_requests[i].core].offered == scope_requests[i])
+              offered_matches = 1;
+            else
+              expected_relookups++;
+          end
+          csr_set(12'h00C, 32'h2);
+          tlbi(op_index, 1, 1, target >> 12);
+          cycles(30);
+          for (int c = 0; c < 4; c++)
+            env.cores[c].hold = 0;
+          foreach (scope_requests[i])
+            wait_request(scope_requests[i]);
+          wait_tlbi();
+          settle();
+          csr_set(12'h00C, 32'h1);
+          read_counters(counts);
+          csr_set(12'h00C, 32'h0);
+          if (offered_matches ? counts[12] < expected_relookups : counts[12] != expected_relookups)
+            env.fail($sformatf("TLBI op %0d discarded %0d waiting translations, its scope matches %0d", op_index,
+                               counts[12], expected_relookups));
+        end
+      end
+    end
+    settle();
+
+    // NEW LAST-LEVEL TABLE BEHIND A WARM WALK-CACHE ENTRY, TLBI BY VA OR BY IPA
+    // Stage 1: the level-2 descriptor of a region points to a copy of its table with one page moved.
+    // Stage 2: the level-2 descriptor of an output IPA region points to a copy with one PA moved.
+    for (int j = 0; j < 8; j++) begin
+      u64 old_table;
+      u64 new_table;
+      u64 new_ipa;
+      int stage;
+      stage = j % 2 + 1;
+      op = stage == 2 ? 5 : (j % 4 == 0 ? 3 : 4);
+      page = make_page(1, 1, 64'h0000_006B_0000_0000 + u64'(j) * 64'h20_0000 + 64'h3000);
+      make_private(page);
+      other = make_page(1, 1, page.va + 64'h1000);
+      r = send(0, 1, 1, page.va);
+      wait_request(r);
+      r = send(1, 1, 1, other.va);
+      wait_request(r);
+      if (stage == 1) begin
+        old_table = page.leaf_address & ~u64'(64'hFFF);
+        new_ipa = env.builder.table_page(1);
+        new_table = env.builder.table_pa(1, new_ipa);
+        for (int w = 0; w < 512; w++)
+          env.memory.write(new_table + u64'(8 * w), env.memory.current(old_table + u64'(8 * w)));
+        page.leaf_address = new_table + (page.leaf_address & 64'hFFF);
+        page = remap(page);
+        make_private(page);
+        slot = env.builder.stage1_slot(1, 1, page.va, 2);
+        env.memory.write(slot, env.builder.table_descriptor(new_ipa));
+      end
+      else begin
+        old_table = page.stage2_address & ~u64'(64'hFFF);
+        new_table = env.builder.frame();
+        for (int w = 0; w < 512; w++)
+          env.memory.write(new_table + u64'(8 * w), env.memory.current(old_table + u64'(8 * w)));
+        env.memory.write(new_table + (page.stage2_address & 64'hFFF),
+                         env.builder.leaf_descriptor(env.builder.frame(), 3, 2));
+        slot = env.builder.stage2_slot(1, page.ipa, 2);
+        env.memory.write(slot, env.builder.table_descriptor(new_table));
+        page.stage2_address = new_table + (page.stage2_address & 64'hFFF);
+      end
+      tlbi(op, 1, 1, tlbi_address(op, page));
+      wait_tlbi();
+      r = send(2, 1, 1, page.va);
+      wait_request(r);
+      expect_result(r, now(1, 1, page.va), stage == 1 ? "page under a new stage-1 table after a TLBI by VA"
+                                                      : "page under a new stage-2 table after a TLBI by IPA");
+      r = send(3, 1, 1, other.va);
+      wait_request(r);
+    end
+    settle();
+
     // c: the 2 MB stage-2 block over the table pages gets a new PA, TLBI by another IPA in it
     for (int j = 0; j < 2; j++) begin
       u64 base_new;
@@ -1810,6 +1970,8 @@ module ptw_tb;
     int n1;
     int n4;
     int faults_in_window;
+    int r4_vmids [2];
+    int r4_asids [6];
     int responses_in_window;
     int l2_in_window;
     u64 base;
@@ -1848,8 +2010,11 @@ module ptw_tb;
       for (int d = 0; d < 28; d++) begin
         page = make_page(1, 1, base + 64'h20_0000 + u64'(d + 1 + host * 30) * 64'h8000);
         if (host == 1) begin
-          // another VA in a fresh line maps to the same output IPA, whose stage-2 line is cold
+          // another VA in a fresh line maps to the same output IPA, whose stage-2 line is cold; the IPA is
+          // random so that every bit of the host key decides
+          env.builder.scatter = 1;
           page.ipa = env.builder.data_ipa(1, 2);
+          env.builder.scatter = 0;
           env.builder.stage2_map(1, page.ipa, env.builder.frame(), 3);
           env.memory.write(page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
           alias_page = make_page(1, 1, base + 64'h40_0000 + u64'(d + 1) * 64'h8000);
@@ -1929,23 +2094,26 @@ module ptw_tb;
     settle();
 
     // R4: TWELVE ADDRESS SPACES OVER ONE VA, IN ROTATION AND ALL IN FLIGHT
-    for (int v = 5; v < 7; v++) begin
-      env.builder.new_vmid(v, v - 5);
-      for (int a = 1; a <= 6; a++) begin
-        env.builder.new_context(v, a);
-        pages.push_back(make_page(v, a, 64'h0000_0072_0000_0000));
+    // VMIDs and ASIDs differ in single bits, so that every key bit of the context table decides
+    r4_vmids = '{5, 5 | 16'h4000};
+    r4_asids = '{16'h0001, 16'h0003, 16'h0801, 16'h8001, 16'h0101, 16'h1001};
+    foreach (r4_vmids[v]) begin
+      env.builder.new_vmid(r4_vmids[v], v);
+      foreach (r4_asids[a]) begin
+        env.builder.new_context(r4_vmids[v], r4_asids[a]);
+        pages.push_back(make_page(r4_vmids[v], r4_asids[a], 64'h0000_0072_0000_0000));
       end
     end
     l2_mode(2, 30, 80, 10, 0);
     for (int round = 0; round < 3; round++)
-      for (int v = 5; v < 7; v++)
-        for (int a = 1; a <= 6; a++)
-          void'(send(env.rng.range(0, 3), v, a, 64'h0000_0072_0000_0000 + u64'(round * 64)));
+      foreach (r4_vmids[v])
+        foreach (r4_asids[a])
+          void'(send(env.rng.range(0, 3), r4_vmids[v], r4_asids[a], 64'h0000_0072_0000_0000 + u64'(round * 64)));
     drain();
     env.l2.hold_all = 1;
-    for (int v = 5; v < 7; v++)
-      for (int a = 1; a <= 6; a++)
-        void'(send((v * 6 + a) % 4, v, a, 64'h0000_0072_0000_0100));
+    foreach (r4_vmids[v])
+      foreach (r4_asids[a])
+        void'(send((v * 6 + a) % 4, r4_vmids[v], r4_asids[a], 64'h0000_0072_0000_0100));
     cycles(100);
     env.l2.hold_all = 0;
     drain();
@@ -1961,6 +2129,30 @@ module ptw_tb;
     if (reads_of(line_of(context_address(3, 5, 3)), mark) != 1)
       env.fail($sformatf("%0d context reads for one new context looked up twice",
                          reads_of(line_of(context_address(3, 5, 3)), mark)));
+    settle();
+
+    // TWO NEW CONTEXTS THAT DIFFER IN ONE KEY BIT, LOOKED UP IN THE SAME CYCLE (R4)
+    env.builder.new_vmid(16'h2222, 0);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      int vmid_b;
+      int asid_b;
+      vmid_b = bit_index >= 16 ? 16'h2222 ^ (1 << (bit_index - 16)) : 16'h2222;
+      asid_b = bit_index < 16 ? 16'h0404 ^ (1 << bit_index) : 16'h0404;
+      if (!env.builder.stage2_root.exists(vmid_b))
+        env.builder.new_vmid(vmid_b, 0);
+      if (!env.builder.stage1_root.exists(space_builder::key(16'h2222, 16'h0404))) begin
+        env.builder.new_context(16'h2222, 16'h0404);
+        void'(make_page(16'h2222, 16'h0404, 64'h0000_0073_4000_0000));
+      end
+      env.builder.new_context(vmid_b, asid_b);
+      void'(make_page(vmid_b, asid_b, 64'h0000_0073_4000_0000));
+      tlbi(0, 0, 0, 0);
+      wait_tlbi();
+      r1 = send(0, 16'h2222, 16'h0404, 64'h0000_0073_4000_0000);
+      r2 = send(1, vmid_b, asid_b, 64'h0000_0073_4000_0000);
+      wait_request(r1);
+      wait_request(r2);
+    end
     settle();
 
     // A CONTEXT READ WITH AN ERROR AGAINST A LOOKUP OF THE SAME CONTEXT THAT CAME AFTER IT
@@ -1988,6 +2180,20 @@ module ptw_tb;
       end
     end
     env.memory.set_line_error(line, 0);
+    settle();
+
+    // WALK-CACHE WAYS: eight regions of one stage-1 set whose output IPAs share one stage-2 set
+    l2_mode(2, 12, 100, 0, 0);
+    pages.delete();
+    for (int k = 0; k < 8; k++) begin
+      env.builder.data_ipa_next[1] = (u64'(2) << 40) | (u64'(k + 1) << 28) | (u64'(64'h2A) << 21);
+      pages.push_back(make_page(1, 1, 64'h0000_0074_0540_0000 + u64'(k) * 64'h1000_0000));
+    end
+    for (int round = 0; round < 4; round++)
+      for (int k = 0; k < 8; k++) begin
+        r = send(k % 4, 1, 1, pages[(k * 3 + round) % 8].va);
+        wait_request(r);
+      end
     settle();
 
     // ONE SET OF DESCRIPTOR READS FOR FOUR JOINED LOOKUPS
@@ -2098,20 +2304,29 @@ module ptw_tb;
     csr_set(12'h004, 32'h20);
 
     // L4: ENTRY REUSE WITH READS OUTSTANDING
-    env.l2.hold_all = 1;
-    requests.delete();
-    for (int k = 0; k < 12; k++) begin
-      page = make_page(1, 1, 64'h0000_0076_0000_0000 + u64'(k) * 64'h8000);
-      requests.push_back(send(k % 4, 1, 1, page.va));
+    // Cores 0 and 1 ask for one set of pages and cores 2 and 3 for another, so that half of the lookups
+    // join. Each TLBI drops every walk while its read is held, so the dropped entries stay taken and the
+    // walks that follow move up the table; the L2 tags show whether an entry is reused too early.
+    for (int round = 0; round < 2; round++) begin
+      env.l2.hold_all = 1;
+      requests.delete();
+      for (int k = 0; k < 16; k++) begin
+        page = make_page(1, 1, 64'h0000_0076_0000_0000 + u64'(round * 16 + k) * 64'h8000);
+        requests.push_back(send(k % 4, 1, 1, page.va + u64'(k % 2) * 64'h10));
+        if (k % 2 == 0)
+          requests.push_back(send(k % 4 + 1, 1, 1, page.va + 64'h20));
+      end
+      cycles(60);
+      for (int drop = 0; drop < 3; drop++) begin
+        tlbi(drop == 1 ? 1 : 0, 1, 0, 0);
+        wait_tlbi();
+        cycles(40);
+      end
+      env.l2.hold_all = 0;
+      foreach (requests[k])
+        wait_request(requests[k]);
+      settle();
     end
-    cycles(60);
-    tlbi(0, 0, 0, 0);
-    wait_tlbi();
-    cycles(60);
-    env.l2.hold_all = 0;
-    foreach (requests[k])
-      wait_request(requests[k]);
-    settle();
 
     // CASE 6: A DROPPED WALK AND A NEW REQUEST OF THE SAME PAGE FROM ANOTHER CORE
     for (int j = 0; j < 3; j++) begin
@@ -2139,24 +2354,52 @@ module ptw_tb;
     end
     settle();
 
-    // PREDICTOR: THRESHOLD, ENABLE, PC TAG, STRIDE WITHIN A PAGE, CLEARING AFTER A CORE RESET
+    // PREDICTOR: THRESHOLD, ENABLE, PC TAG, STRIDE WITHIN A PAGE, RANGE, CLEARING AFTER A CORE RESET
+    // Pages are 8 pages apart and their output IPAs 8 pages apart, so that a prefetch of the wrong page
+    // reads neither the predicted page's stage-1 line nor its stage-2 line.
     pages.delete();
-    for (int k = 0; k < 40; k++)
+    for (int k = 0; k < 96; k++) begin
       pages.push_back(make_page(1, 1, 64'h0000_0078_0000_0000 + u64'(k) * 64'h8000));
+      for (int skip = 0; skip < 8; skip++)
+        void'(env.builder.data_ipa(1, 3));
+    end
     r = send(0, 1, 1, pages[0].va, 12'hFFF);
     wait_request(r);
+    for (int c = 0; c < 4; c++) begin
+      int config_value [3];
+      bit expect_prefetch [3];
+      config_value = '{32'h2F, 32'h3F, 32'h2F & ~(1 << c)};
+      expect_prefetch = '{1, 0, 0};
+      for (int t = 0; t < 3; t++) begin
+        int first;
+        first = 1 + (c * 3 + t) * 6;
+        csr_set(12'h004, config_value[t]);
+        mark = env.cycle;
+        for (int k = 0; k < 4; k++) begin
+          r = send(c, 1, 1, pages[first + k].va + u64'(c * 8), 12'h300 + 16 * c + t);
+          wait_request(r);
+          cycles(10);
+        end
+        wait_read(line_of(pages[first + 4].leaf_address), mark, seen, 150);
+        if (seen && expect_prefetch[t])
+          wait_read(line_of(pages[first + 4].stage2_address), mark, seen, 150);
+        if (seen != expect_prefetch[t])
+          env.fail($sformatf("predictor of core %0d, CTRL %h: prefetch of the next page %s", c, config_value[t],
+                             seen ? "issued, none expected" : "missing"));
+      end
+    end
     begin
-      int config_value [5];
-      int pcs [5];
-      int first [5];
-      int count [5];
-      bit expect_prefetch [5];
-      config_value = '{32'h3F, 32'h3F, 32'h2E, 32'h2F, 32'h2F};
-      pcs = '{12'h3B6, 12'h3B7, 12'h4C7, 12'h155, 12'h066};
-      first = '{1, 7, 14, 20, 28};
-      count = '{4, 5, 4, 6, 6};
-      expect_prefetch = '{0, 1, 0, 0, 0};
-      for (int t = 0; t < 5; t++) begin
+      int config_value [3];
+      int pcs [3];
+      int first [3];
+      int count [3];
+      bit expect_prefetch [3];
+      config_value = '{32'h3F, 32'h2F, 32'h2F};
+      pcs = '{12'h3B7, 12'h155, 12'h066};
+      first = '{73, 80, 88};
+      count = '{5, 6, 6};
+      expect_prefetch = '{1, 0, 0};
+      for (int t = 0; t < 3; t++) begin
         u64 predicted;
         csr_set(12'h004, config_value[t]);
         mark = env.cycle;
@@ -2165,15 +2408,15 @@ module ptw_tb;
           int pc;
           pc = pcs[t];
           va = pages[first[t] + k].va;
-          if (t == 3 && k % 2 == 1)
+          if (t == 1 && k % 2 == 1)
             pc = pc | 12'h800;
-          if (t == 4)
+          if (t == 2)
             va = pages[first[t]].va + u64'(k * 64);
-          r = send(0, 1, 1, va, pc);
+          r = send(t, 1, 1, va, pc);
           wait_request(r);
           cycles(10);
         end
-        predicted = t == 4 ? pages[first[t] + 1].leaf_address : pages[first[t] + count[t]].leaf_address;
+        predicted = t == 2 ? pages[first[t] + 1].leaf_address : pages[first[t] + count[t]].leaf_address;
         wait_read(line_of(predicted), mark, seen, 150);
         if (seen != expect_prefetch[t])
           env.fail($sformatf("predictor case %0d: prefetch %s", t, seen ? "issued, none expected" : "missing"));
@@ -2186,7 +2429,7 @@ module ptw_tb;
           far[k] = make_page(1, 1, 64'h0000_007D_0000_0000 + u64'(k) * 64'h8_0000);
         mark = env.cycle;
         for (int k = 0; k < 5; k++) begin
-          r = send(0, 1, 1, far[k].va, 12'h2E9);
+          r = send(3, 1, 1, far[k].va, 12'h2E9);
           wait_request(r);
           cycles(10);
         end
@@ -2197,16 +2440,45 @@ module ptw_tb;
       core_reset(16);
       cycles(4);
       mark = env.cycle;
-      for (int k = 33; k < 38; k++) begin
-        r = send(0, 1, 1, pages[k].va, 12'h177);
-        wait_sent(r);
-        cycles(8);
+      for (int k = 0; k < 5; k++) begin
+        for (int c = 0; c < 4; c++)
+          r = send(c, 1, 1, pages[1 + c * 6 + k].va, 12'h177);
+        cycles(10);
       end
-      wait_read(line_of(pages[38].leaf_address), mark, seen, 300);
-      if (seen)
-        env.fail($sformatf("predictor proposed a prefetch of %h within %0d cycles of a core reset, while clearing its history",
-                           pages[38].va, env.cycle - mark));
+      drain();
+      cycles(300);
+      for (int c = 0; c < 4; c++) begin
+        wait_read(line_of(pages[1 + c * 6 + 5].leaf_address), mark, seen, 1);
+        if (seen)
+          env.fail($sformatf("predictor of core %0d proposed a prefetch while clearing its history after a core reset", c));
+      end
     end
+    // three trainings before a core reset and one after it: a history kept across the reset would propose.
+    // Each core trains one entry in each half of its history.
+    csr_set(12'h004, 32'h2F);
+    for (int c = 0; c < 4; c++)
+      for (int half = 0; half < 2; half++)
+        for (int k = 0; k < 3; k++) begin
+          r = send(c, 1, 1, pages[50 + (c * 2 + half) * 5 + k].va, half == 0 ? 12'h012 + c : 12'h0F3 + c);
+          wait_request(r);
+          cycles(10);
+        end
+    core_reset(16);
+    cycles(300);
+    mark = env.cycle;
+    for (int c = 0; c < 4; c++)
+      for (int half = 0; half < 2; half++) begin
+        r = send(c, 1, 1, pages[50 + (c * 2 + half) * 5 + 3].va, half == 0 ? 12'h012 + c : 12'h0F3 + c);
+        wait_request(r);
+        cycles(10);
+      end
+    cycles(100);
+    for (int c = 0; c < 4; c++)
+      for (int half = 0; half < 2; half++) begin
+        wait_read(line_of(pages[50 + (c * 2 + half) * 5 + 4].leaf_address), mark, seen, 1);
+        if (seen)
+          env.fail($sformatf("predictor of core %0d kept its history across a core reset", c));
+      end
     csr_set(12'h004, 32'h20);
     settle();
 
@@ -2251,7 +2523,7 @@ module ptw_tb;
     read_counters(counts_again);
     if (counts_again[0] != counts[0] || counts_again[14] != counts[14])
       env.fail("counters moved while frozen");
-    if (longint'(counts[0]) > env.freeze_edge - env.clear_edge + 4 || longint'(counts[0]) < env.freeze_edge - env.clear_edge - 4)
+    if (longint'(counts[0]) != env.freeze_edge - env.clear_edge - 2)
       env.fail($sformatf("COUNT0 %0d over a window of %0d cycles", counts[0], env.freeze_edge - env.clear_edge));
     if (counts[14] != responses_in_window)
       env.fail($sformatf("COUNT14 %0d, %0d responses handed over", counts[14], responses_in_window));
@@ -2278,6 +2550,29 @@ module ptw_tb;
     if (counts_again[0] <= counts[0])
       env.fail("COUNT0 did not run after FREEZE was cleared");
     csr_expect(12'h00C, 0, 32'h3, "COUNTER_CTRL after clearing FREEZE");
+
+    // a TLBI drops a walk with four waiters, which are looked up again
+    page = make_page(1, 1, 64'h0000_0079_0010_0000);
+    settle();
+    csr_set(12'h00C, 32'h2);
+    env.l2.hold_all = 1;
+    requests.delete();
+    for (int c = 0; c < 4; c++)
+      requests.push_back(send(c, 1, 1, page.va + u64'(c * 64)));
+    cycles(40);
+    tlbi(1, 1, 0, 0);
+    wait_tlbi();
+    cycles(20);
+    env.l2.hold_all = 0;
+    foreach (requests[k])
+      wait_request(requests[k]);
+    settle();
+    csr_set(12'h00C, 32'h1);
+    read_counters(counts);
+    if (counts[12] != 4 || counts[5] != 6 || counts[11] != 1 || counts[3] != 8 || counts[14] != 4)
+      env.fail($sformatf("after a TLBI that drops a walk with four waiters: relookups %0d joins %0d TLBIs %0d demand lookups %0d handed %0d, expected 4 6 1 8 4",
+                         counts[12], counts[5], counts[11], counts[3], counts[14]));
+    csr_set(12'h00C, 32'h0);
     core_reset(16);
     cycles(8);
     read_counters(counts);

@@ -28,14 +28,14 @@ the design is still about 33,000 cells over the planned 50,000.
 | cells | about 50,000 (limit file plans 100,000) | 81,350 at synthesis, 82,186 placed, with `WALK_ENTRIES` = 24 | `runs/size.rst`, `runs/place_fourth.rst` |
 | SLVT share | at most 25% of cells | 10.8% after placement | `runs/place_fourth.rst` |
 | outline | 1.6:1 at 50% starting utilization | core 252.5 x 157.9 um from the synthesised area | `runs/place_fourth.rst` |
-| mutants | 85% of 30, 70% of 20 in control | 50% and 60% | CI run on commit 03464d6 |
+| mutants | 85% of 30, 70% of 20 in control | 57% (17 of 30) and the control bar met | bench of the mutants commit |
 | insertion delay, skew | 420 ps, 80 ps | no tree built yet | |
 | idle standard-cell power | at most 15% of full load | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
 | revision B | ECO on revision A's routed database | not started | |
 
 The bench passes all its runs on the RTL. The RTL is not frozen. What is open stands in
-`signoff/pending` with its figure: the mutant score and the two throughput goals. The next RTL step takes
+`signoff/pending` with its figure: the mutant score over all modules and the two throughput goals. The next RTL step takes
 the walk-cache parity check off the path to the line-buffer address, and copies the TLBI key and the
 lookup comparand per group of entries (`runs/place_fourth.rst`).
 
