@@ -28,7 +28,7 @@ the design is still about 33,000 cells over the planned 50,000.
 | cells | about 50,000 (limit file plans 100,000) | 81,350 at synthesis, 82,186 placed, with `WALK_ENTRIES` = 24 | `runs/size.rst`, `runs/place_fourth.rst` |
 | SLVT share | at most 25% of cells | 10.8% after placement | `runs/place_fourth.rst` |
 | outline | 1.6:1 at 50% starting utilization | core 252.5 x 157.9 um from the synthesised area | `runs/place_fourth.rst` |
-| mutants | 85% of 30, 70% of 20 in control | 57% (17 of 30) and the control bar met | bench of the mutants commit |
+| mutants | 85% of 30, 70% of 20 in control | 57% (17 of 30) and the control bar met | commit 1a9e3bc |
 | insertion delay, skew | 420 ps, 80 ps | no tree built yet | |
 | idle standard-cell power | at most 15% of full load | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
