@@ -184,3 +184,24 @@ Second review
      - high
      - Request slots are compared from the registration cycle.
      - pipeline model; bench case ``tests/cases/tlbi_offer_in_registration_cycle.txt`` not yet in a run
+
+Found in implementation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The mask of the cycle before a result write is predicted before the line-buffer hit is known. When
+       the walk misses the line buffer after all, a lookup of that cycle has allocated a second walk of
+       the same prefix, and both read the L2.
+     - medium
+     - None: both walks return correct translations and later lookups join the lower entry; the cost is
+       the duplicate reads. The interface table states the case.
+     - ``random`` and ``workload`` check every translation; no run counts the duplicate walks

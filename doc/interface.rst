@@ -184,6 +184,8 @@ response at a time, and keeps it offered, unchanged, until ``rsp_ready`` takes i
 
 A request that hits the context table, both walk caches and the line buffer, and meets at most one other
 lookup on its way, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
+The count is of ``clk`` edges, from the edge at which the request transfers to the first edge after
+which ``rsp_valid`` is high.
 
 L2 port
 -------
@@ -195,6 +197,9 @@ answer every read exactly once, in any order and after any delay, and hold a res
 
 After a core reset alone, ``l2_rsp_ready`` rises with the other readies, the responses to reads issued
 before the reset are taken and discarded, and no new read is issued until all of them have been taken.
+While reads are held back, ``l2_req_valid`` stays low. When both resets are asserted together the
+read count is cleared, so the environment must reset its L2 side with them and forget every read issued
+before; a response to such a read after the joint reset is a protocol error.
 
 Invalidation port
 -----------------
@@ -206,6 +211,11 @@ which a TLBI transfers, that edge included, every translation that it matches an
 memory after ``inv_valid`` was first seen. A translation already offered when ``inv_valid`` rose may
 still transfer before the TLBI does. The TLBI's scope is given in the specification (invalidation).
 
+Two cycles is a lower bound: the block may raise ``inv_ready`` later, and holds it high for one cycle.
+A fault waiting in a request slot is compared with a TLBI as a translation of a 4 KB page with nG set,
+so that every TLBI whose scope covers its VMID, ASID and page discards it, and the request is looked up
+again.
+
 AXI4-Lite slave
 ---------------
 
@@ -213,6 +223,7 @@ One write and one read may be in progress at a time. The write address and data 
 order. Every register is 32 bits wide and word aligned. Address bits 1:0 are ignored, and ``wstrb``
 selects the bytes written on writable registers. A read that gets SLVERR returns zero data. A read or write of an address outside the map gets SLVERR (2'b10) and changes nothing. A write
 to a read-only register gets OKAY and changes nothing. Every other access gets OKAY.
+Bits that the map does not name read as zero, and writes to them are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -303,7 +314,9 @@ Meeting on one address or resource
    * - a second request from one core to a page that a walk of that core's slot already serves
      - the request waits in its slot and is looked up once the walk has left the table
    * - a lookup in the cycle before a walk writes its result, or in that cycle
-     - the walk is masked; the lookup allocates a new walk of its own
+     - the walk is masked; the lookup allocates a new walk of its own. The mask of the cycle before is a
+       prediction made before the line-buffer hit is known; when it fails, the walk goes on and two
+       walks of one prefix run. Both return correct translations and later lookups join the lower entry
    * - a prefetch that matches any in-flight walk
      - dropped
    * - a demand that matches a prefetch walk
@@ -333,6 +346,9 @@ Meeting on one address or resource
      - the fill is dropped; the walk takes its descriptor from the L2 response register
    * - a context fill against a lookup of the same context
      - the lookup waits for the fill and uses its entry; no context is held twice
+   * - a context fill whose line the L2 returns with ``l2_rsp_error``
+     - requests accepted before the context read was issued get the context fault (kind 4); any other
+       waiting request is looked up again
    * - a context fill that must replace an entry
      - only an entry that no in-flight walk uses is replaced, and the replacement clears every walk-cache
        valid bit in that cycle

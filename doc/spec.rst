@@ -64,6 +64,12 @@ clear, and any descriptor with bit 0 clear give a translation fault. A leaf with
 access-flag fault. A stage-1 table or output address with bits 51:48 set gives an address-size fault.
 A descriptor from a line that the L2 returned with ``l2_rsp_error`` gives an external-abort fault.
 
+When more than one rule applies, the first in this order is reported: external abort, translation,
+address size of a table descriptor, access flag of a leaf, address size of a leaf. A leaf with AF clear
+and output address bits 51:48 set therefore gives an access-flag fault. The level of a fault is the
+level of the descriptor that holds the faulting field. Descriptor bits that the table does not name
+(5, 52 and 55 to 63) are ignored, as are the ignored fields of a table descriptor.
+
 The level index of an address A is A(47:39) at level 0, A(38:30) at level 1, A(29:21) at level 2 and
 A(20:12) at level 3. A descriptor's PA is the table's PA plus eight times the index.
 
@@ -77,7 +83,11 @@ A context is a pair of VMID and ASID. Its descriptor is 16 bytes at
 where ``CTX_BASE`` is the CSR of that name (PA bits 51:36). Word 0 holds the stage-1 root: bit 0 valid
 and bits 47:12 the IPA of the level-0 stage-1 table. Word 1 holds the stage-2 root: bit 0 valid and bits
 51:12 the PA of the level-0 stage-2 table. A context descriptor with either valid bit clear gives a
-context fault. The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
+context fault: stage 3, level 0, kind 1 (translation). A context line that the L2 returns with
+``l2_rsp_error`` gives stage 3, level 0, kind 4 (external abort). Bits of the two words other than the
+valid bits and the root addresses are ignored. A context fault follows the general fault rule below:
+only requests accepted before the context read was issued get it, and the others are looked up again.
+The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
 a fill compares against every entry before it allocates, so that no context is held twice.
 
 Nested walk
