@@ -3,6 +3,7 @@
 # holds the clk_csr domain, chains 0 to 6 split the rest into vertical stripes of equal count, each
 # walked as a serpentine from the south. SDFH has only QN, so every stage inverts the shifted data.
 # A synchroniser's first stage is always followed by its own second stage, so no chain ends on it.
+# Each scan_out leaves through an AND with scan_en, so it is low outside test.
 set block [ord::get_db_block]
 set chain_count 8
 set csr_chain 7
@@ -187,6 +188,10 @@ foreach flop $first_stages {
 
 # CONNECT
 set enable [port_load_net scan_en]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master eq "NULL"} {
+    utl::error FLW 943 "no AND2x2_ASAP7_75t_R master for the scan_out gates"
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
@@ -203,7 +208,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         set previous [$output getNet]
     }
-    drive_port "scan_out\[$index\]" $previous
+    # Outside shift the last stage may hold a value that no reset clears, so scan_en gates scan_out
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    lassign [location [lindex $chain end]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    drive_port "scan_out\[$index\]" $gated
     puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     utl::report "Scan chain $index: [llength $chain] flip-flops"
 }

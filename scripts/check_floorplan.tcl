@@ -275,7 +275,8 @@ if {[lindex [dict get $spans l2] 0] < $die_height / 3 - 0.5} {
 result pins [expr {$ports > 1400 && ![llength $bad]}] "$ports ports [join [lrange $bad 0 20] {; }]"
 
 # SCAN
-# Eight chains from scan_in[i] to scan_out[i] through every scan flop once, traced through buffers;
+# Eight chains from scan_in[i] to scan_out[i] through every scan flop once, traced through buffers
+# and the scan_out gate;
 # chain 7 is the clk_csr domain alone; no plain flop is left; no chain ends on a synchroniser's first stage.
 proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -287,6 +288,10 @@ proc buffer_output {inst} {
         }
     }
     return NULL
+}
+# the data input of the AND that holds a scan_out low outside test
+proc scan_out_gate {iterm} {
+    return [expr {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}]
 }
 # scan-flop pins of one name (SI by default) and scan outputs reached from a net through buffers
 proc scan_loads {net {pin SI}} {
@@ -305,7 +310,7 @@ proc scan_loads {net {pin SI}} {
             set inst [$iterm getInst]
             if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq $pin} {
                 lappend found $iterm
-            } elseif {[is_buffer $inst]} {
+            } elseif {[is_buffer $inst] || [scan_out_gate $iterm]} {
                 lappend nets [buffer_output $inst]
             }
         }
