@@ -146,6 +146,16 @@ Each walk cache has four ways of 128 sets, one ``sram_128x64`` a way, and its va
 The set is address bits 27:21. A fill takes an invalid way of its set, or else the way named by a
 two-bit counter. A hit with a parity error counts as a miss.
 
+The compare in the L stage is kept short, because the line-buffer read of the same cycle depends on it:
+
+- the valid bits of the set being read are registered with the SRAM read, with the clears and fills of
+  that cycle applied, so the compare starts from flip-flops;
+- the parity of each way is checked beside the tag compare, not ahead of it. The line-buffer read starts
+  on the compare alone, and a parity error in the hitting way turns the hit into a miss from the R stage
+  on, where the step continues as a walk-cache miss;
+- the line-buffer set of the descriptor is computed for every way from its table PA, and the hit selects
+  one of the four, so only a way select lies between the compare and the line-buffer address.
+
 .. list-table:: Walk-cache entry
    :header-rows: 1
 
@@ -262,6 +272,15 @@ The count of outstanding reads goes up one cycle after each request transfer and
 taken. Only the joint reset clears it. After a core reset alone the L2 port discards responses and
 issues no read until the count is zero.
 
+Context table
+-------------
+
+A context fill that must replace an entry picks one that no walk uses. The walk table's users are taken
+from a register loaded in the previous cycle, together with the contexts that lookups and retries matched
+in that cycle, since a walk that attached then shows in the walk table only now. A freed entry therefore
+becomes a victim one cycle later, and the walk-cache clear of a replacement does not wait for the OR over
+every walk-table entry. The clear still happens in the cycle of the replacement.
+
 Walk-table entry
 ----------------
 
@@ -300,6 +319,17 @@ The sequencer keeps, for each entry, whether the walk is ready for a step, fresh
 waiting on the context fill (attached to the fill of its own context or not), waiting on another walk's
 host key (with that walk's number), and whether a context fault is pending.
 
+The host-key search in the R stage reports a match only when the matching walk still holds the key in the
+next cycle, that is, when it is not dropped, freed or releasing its key in that same cycle. The D stage
+then needs no lookup of the holder's state.
+
+The lookup comparand and the registered TLBI key each fan out to every entry. The lookup arbiter and the
+TLBI register therefore keep one copy of them for each group of eight entries (the search flag and the
+two compare flags of the TLBI included), and the walk table compares each entry against its group's
+copy. The copies carry a keep attribute in the RTL, because synthesis would otherwise merge equal
+registers. A waiter slot's request-slot field loads on every demand lookup of its core while the waiter
+is not valid, so it does not wait for the search result.
+
 Request slot
 ------------
 
@@ -332,7 +362,9 @@ Request slot
      - free at the transfer
 
 A port offers its oldest ready slot, and otherwise a result arriving in that cycle, which it loads
-straight into the response register. While a TLBI waits for its transfer, results go to the slots first
+straight into the response register. A slot in the lookup or wait state has no result yet, so its data
+register loads the result bus in every cycle until its own result arrives. The payload of the response
+register likewise loads whenever the register is free, and is seen only with ``rsp_valid``. While a TLBI waits for its transfer, results go to the slots first
 and are compared there. ``req_ready`` counts the request in flight on the pins, so it is low exactly
 while four requests are outstanding.
 

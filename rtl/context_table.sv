@@ -126,6 +126,7 @@ module context_table
   logic present;
   logic [2:0] present_index;
   logic [7:0] users;
+  logic [7:0] users_last;
   logic [7:0] clean;
   logic [7:0] spare;
   logic have_victim;
@@ -142,7 +143,7 @@ module context_table
         present_index = present_index | 3'(k);
 
     // Entries hit in this cycle are about to gain a user
-    users = in_use | lookup_match | (retry_match & {8{retry_valid}});
+    users = users_last | lookup_match | (retry_match & {8{retry_valid}});
     clean = ~valid & ~stale & ~users;
     spare = ~users;
     have_victim = |spare;
@@ -153,6 +154,12 @@ module context_table
     for (int k = 7; k >= 0; k--)
       if (clean[k])
         victim = 3'(k);
+  end
+
+  // The walk table's users are taken a cycle late, to keep its long OR off the walk-cache clear. A
+  // walk that attached in that cycle shows in in_use only now, so that cycle's matches are added.
+  always_ff @(posedge clk) begin
+    users_last <= in_use | lookup_match | (retry_match & {8{retry_valid}});
   end
 
   assign descriptor_fault = ~fill_valid0 | ~fill_valid1;

@@ -254,14 +254,18 @@ module core_port
     if (load_offer) begin
       out_slot <= offer_slot;
       out_id <= slot_id[offer_slot];
-      out_fault <= slot_fault[offer_slot];
-      out_data <= slot_data[offer_slot];
     end
     else if (load_bypass) begin
       out_slot <= bypass_slot;
       out_id <= slot_id[bypass_slot];
-      out_fault <= result_fault;
-      out_data <= result_data;
+    end
+  end
+
+  // Payload loads whenever the register is free; it is only seen with rsp_valid
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_fault <= any_offerable ? slot_fault[offer_slot] : result_fault;
+      out_data <= any_offerable ? slot_data[offer_slot] : result_data;
     end
   end
 
@@ -366,7 +370,9 @@ module core_port
         slot_page[i] <= in_va[47:12];
         slot_id[i] <= in_id;
       end
-      if (result_slots[i]) begin
+      // A waiting slot holds no result yet, so it loads the walk engine's result bus in every cycle
+      // until its own result arrives. This keeps the completion decision off its load enable.
+      if ((state[i] == SLOT_WAIT) | (state[i] == SLOT_LOOKUP)) begin
         slot_data[i] <= result_data;
         slot_fault[i] <= result_fault;
       end

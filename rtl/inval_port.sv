@@ -1,5 +1,7 @@
 // Registers a TLBI, gives the searches their comparand and mask, and answers inv_ready.
-module inval_port (
+module inval_port #(
+  parameter int COPIES = 3
+) (
   input  logic clk_free,
   input  logic clk,
   input  logic reset,
@@ -30,6 +32,13 @@ module inval_port (
   output logic stage2_clear_all,
   output logic stage2_clear_set,
   output logic [6:0] clear_index,
+
+  // KEY COPIES, ONE FOR EACH GROUP OF WALK-TABLE ENTRIES
+  output logic [COPIES-1:0] copy_search,
+  output logic [COPIES-1:0] copy_compare_vmid,
+  output logic [COPIES-1:0] copy_compare_asid,
+  output logic [COPIES-1:0][15:0] copy_vmid,
+  output logic [COPIES-1:0][15:0] copy_asid,
 
   output logic busy,
   output logic event_accept
@@ -66,6 +75,8 @@ module inval_port (
 
   assign seen = in_valid & ~pending & ~taken_last;
 
+  // These registers and the ones below are kept apart from the key copies
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
@@ -89,6 +100,7 @@ module inval_port (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (seen) begin
       op <= in_op;
@@ -99,6 +111,23 @@ module inval_port (
   end
 
   assign active = search | searched;
+
+  // Kept apart in synthesis like the lookup comparand's copies
+  for (genvar g = 0; g < COPIES; g++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        copy_search[g] <= 1'b0;
+      else
+        copy_search[g] <= seen;
+      if (seen) begin
+        copy_vmid[g] <= in_vmid;
+        copy_asid[g] <= in_asid;
+        copy_compare_vmid[g] <= (in_op >= 3'd1) & (in_op <= 3'd5);
+        copy_compare_asid[g] <= in_op == 3'd2;
+      end
+    end
+  end
 
   // MASKS AND CLEARS
   always_comb begin

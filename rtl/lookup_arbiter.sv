@@ -1,5 +1,7 @@
 // Picks one lookup a cycle, round robin over the cores, then over the prefetch proposals.
-module lookup_arbiter (
+module lookup_arbiter #(
+  parameter int COPIES = 3
+) (
   input  logic clk,
   input  logic reset,
 
@@ -31,7 +33,12 @@ module lookup_arbiter (
   output logic [15:0] lookup_vmid,
   output logic [15:0] lookup_asid,
   output logic [35:0] lookup_page,
-  output logic lookup_again
+  output logic lookup_again,
+
+  // COMPARAND COPIES, ONE FOR EACH GROUP OF WALK-TABLE ENTRIES
+  output logic [COPIES-1:0][15:0] copy_vmid,
+  output logic [COPIES-1:0][15:0] copy_asid,
+  output logic [COPIES-1:0][35:0] copy_page
 );
 
   logic [1:0] demand_pointer;
@@ -91,6 +98,8 @@ module lookup_arbiter (
     end
   end
 
+  // Kept apart from the copies below, which would otherwise absorb it
+  (* keep *)
   always_ff @(posedge clk) begin
     if (take_demand) begin
       lookup_demand <= 1'b1;
@@ -109,6 +118,25 @@ module lookup_arbiter (
       lookup_asid <= prefetch_asid[prefetch_core];
       lookup_page <= prefetch_page[prefetch_core];
       lookup_again <= 1'b0;
+    end
+  end
+
+  // The copies carry a keep attribute, because synthesis would merge equal registers back into
+  // one that drives every walk-table entry. Each copy has its own process, since equal bits of one
+  // register are merged even with the attribute.
+  for (genvar g = 0; g < COPIES; g++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (take_demand) begin
+        copy_vmid[g] <= candidate_vmid[demand_core];
+        copy_asid[g] <= candidate_asid[demand_core];
+        copy_page[g] <= candidate_page[demand_core];
+      end
+      else if (take_prefetch) begin
+        copy_vmid[g] <= prefetch_vmid[prefetch_core];
+        copy_asid[g] <= prefetch_asid[prefetch_core];
+        copy_page[g] <= prefetch_page[prefetch_core];
+      end
     end
   end
 

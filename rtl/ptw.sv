@@ -100,6 +100,7 @@ module ptw
 );
 
   localparam int ENTRIES = WALK_ENTRIES;
+  localparam int KEY_COPIES = (ENTRIES + KEY_GROUP - 1) / KEY_GROUP;
 
   // Scan chains are stitched in the layout
   assign scan_out = 8'd0;
@@ -165,6 +166,9 @@ module ptw
   logic [15:0] lookup_asid;
   logic [35:0] lookup_page;
   logic lookup_again;
+  logic [KEY_COPIES-1:0][15:0] lookup_copy_vmid;
+  logic [KEY_COPIES-1:0][15:0] lookup_copy_asid;
+  logic [KEY_COPIES-1:0][35:0] lookup_copy_page;
   logic room;
   logic prefetch_room;
   logic allocate;
@@ -180,7 +184,7 @@ module ptw
   logic [5:0] host_entry;
   logic [15:0] host_vmid;
   logic [35:0] host_ipa;
-  logic host_match;
+  logic host_holds;
   logic [5:0] host_match_entry;
   logic host_clear;
   logic [5:0] host_clear_entry;
@@ -213,7 +217,6 @@ module ptw
   logic [2:0] read_context;
   logic [ENTRIES-1:0] entry_live;
   logic [ENTRIES-1:0] entry_nofill;
-  logic [ENTRIES-1:0] entry_host;
   logic [7:0] context_in_use;
   logic any_valid;
   logic table_pulses;
@@ -258,6 +261,11 @@ module ptw
   logic [35:0] tlbi_page;
   logic tlbi_compare_vmid;
   logic tlbi_compare_asid;
+  logic [KEY_COPIES-1:0] tlbi_copy_search;
+  logic [KEY_COPIES-1:0] tlbi_copy_compare_vmid;
+  logic [KEY_COPIES-1:0] tlbi_copy_compare_asid;
+  logic [KEY_COPIES-1:0][15:0] tlbi_copy_vmid;
+  logic [KEY_COPIES-1:0][15:0] tlbi_copy_asid;
   logic tlbi_clear_both;
   logic stage1_clear_all;
   logic stage1_clear_set;
@@ -272,8 +280,11 @@ module ptw
   logic [6:0] s1_read_set;
   logic [2:0] s1_compare_context;
   logic [19:0] s1_compare_tag;
+  logic [5:0] s1_line_index;
   logic s1_hit;
+  logic s1_hit_error;
   logic [39:0] s1_hit_table;
+  logic [5:0] s1_hit_line_set;
   logic s1_fill;
   logic [6:0] s1_fill_set;
   logic [2:0] s1_fill_context;
@@ -283,8 +294,11 @@ module ptw
   logic [6:0] s2_read_set;
   logic [2:0] s2_compare_context;
   logic [19:0] s2_compare_tag;
+  logic [5:0] s2_line_index;
   logic s2_hit;
+  logic s2_hit_error;
   logic [39:0] s2_hit_table;
+  logic [5:0] s2_hit_line_set;
   logic s2_fill;
   logic [6:0] s2_fill_set;
   logic [2:0] s2_fill_context;
@@ -713,7 +727,9 @@ module ptw
   );
 
   // LOOKUP
-  lookup_arbiter u_lookup_arbiter (
+  lookup_arbiter #(
+    .COPIES(KEY_COPIES)
+  ) u_lookup_arbiter (
     .clk(clk_walk_table),
     .reset(core_reset),
     .candidate_valid(candidate_valid),
@@ -737,12 +753,16 @@ module ptw
     .lookup_vmid(lookup_vmid),
     .lookup_asid(lookup_asid),
     .lookup_page(lookup_page),
-    .lookup_again(lookup_again)
+    .lookup_again(lookup_again),
+    .copy_vmid(lookup_copy_vmid),
+    .copy_asid(lookup_copy_asid),
+    .copy_page(lookup_copy_page)
   );
 
   // WALK TABLE
   walk_table #(
-    .ENTRIES(ENTRIES)
+    .ENTRIES(ENTRIES),
+    .COPIES(KEY_COPIES)
   ) u_walk_table (
     .clk(clk_walk_table),
     .reset(core_reset),
@@ -752,8 +772,10 @@ module ptw
     .lookup_slot(lookup_slot),
     .lookup_vmid(lookup_vmid),
     .lookup_asid(lookup_asid),
-    .lookup_page(lookup_page),
     .lookup_again(lookup_again),
+    .lookup_copy_vmid(lookup_copy_vmid),
+    .lookup_copy_asid(lookup_copy_asid),
+    .lookup_copy_page(lookup_copy_page),
     .context_hit(lookup_context_hit),
     .context_index(lookup_context_index),
     .room(room),
@@ -769,12 +791,17 @@ module ptw
     .tlbi_compare_asid(tlbi_compare_asid),
     .tlbi_vmid(tlbi_vmid),
     .tlbi_asid(tlbi_asid),
+    .tlbi_copy_search(tlbi_copy_search),
+    .tlbi_copy_compare_vmid(tlbi_copy_compare_vmid),
+    .tlbi_copy_compare_asid(tlbi_copy_compare_asid),
+    .tlbi_copy_vmid(tlbi_copy_vmid),
+    .tlbi_copy_asid(tlbi_copy_asid),
     .drop_now(drop_now),
     .host_search(host_search),
     .host_entry(host_entry),
     .host_vmid(host_vmid),
     .host_ipa(host_ipa),
-    .host_match(host_match),
+    .host_holds(host_holds),
     .host_match_entry(host_match_entry),
     .host_clear(host_clear),
     .host_clear_entry(host_clear_entry),
@@ -806,7 +833,6 @@ module ptw
     .read_context(read_context),
     .entry_live(entry_live),
     .entry_nofill(entry_nofill),
-    .entry_host(entry_host),
     .context_in_use(context_in_use),
     .any_valid(any_valid),
     .pulses(table_pulses),
@@ -875,7 +901,6 @@ module ptw
     .lookup_context_index(lookup_context_index),
     .drop_now(drop_now),
     .entry_nofill(entry_nofill),
-    .entry_host(entry_host),
     .read_entry(read_entry),
     .read_vmid(read_vmid),
     .read_asid(read_asid),
@@ -886,7 +911,7 @@ module ptw
     .host_entry(host_entry),
     .host_vmid(host_vmid),
     .host_ipa(host_ipa),
-    .host_match(host_match),
+    .host_holds(host_holds),
     .host_match_entry(host_match_entry),
     .host_clear(host_clear),
     .host_clear_entry(host_clear_entry),
@@ -929,8 +954,11 @@ module ptw
     .s1_read_set(s1_read_set),
     .s1_compare_context(s1_compare_context),
     .s1_compare_tag(s1_compare_tag),
+    .s1_line_index(s1_line_index),
     .s1_hit(s1_hit),
+    .s1_hit_error(s1_hit_error),
     .s1_hit_table(s1_hit_table),
+    .s1_hit_line_set(s1_hit_line_set),
     .s1_fill(s1_fill),
     .s1_fill_set(s1_fill_set),
     .s1_fill_context(s1_fill_context),
@@ -940,8 +968,11 @@ module ptw
     .s2_read_set(s2_read_set),
     .s2_compare_context(s2_compare_context),
     .s2_compare_tag(s2_compare_tag),
+    .s2_line_index(s2_line_index),
     .s2_hit(s2_hit),
+    .s2_hit_error(s2_hit_error),
     .s2_hit_table(s2_hit_table),
+    .s2_hit_line_set(s2_hit_line_set),
     .s2_fill(s2_fill),
     .s2_fill_set(s2_fill_set),
     .s2_fill_context(s2_fill_context),
@@ -985,8 +1016,11 @@ module ptw
     .read_set(s1_read_set),
     .compare_context(s1_compare_context),
     .compare_tag(s1_compare_tag),
+    .line_index(s1_line_index),
     .hit(s1_hit),
+    .hit_error(s1_hit_error),
     .hit_table(s1_hit_table),
+    .hit_line_set(s1_hit_line_set),
     .fill_enable(s1_fill),
     .fill_set(s1_fill_set),
     .fill_context(s1_fill_context),
@@ -1004,8 +1038,11 @@ module ptw
     .read_set(s2_read_set),
     .compare_context(s2_compare_context),
     .compare_tag(s2_compare_tag),
+    .line_index(s2_line_index),
     .hit(s2_hit),
+    .hit_error(s2_hit_error),
     .hit_table(s2_hit_table),
+    .hit_line_set(s2_hit_line_set),
     .fill_enable(s2_fill),
     .fill_set(s2_fill_set),
     .fill_context(s2_fill_context),
@@ -1072,7 +1109,9 @@ module ptw
   );
 
   // INVALIDATION
-  inval_port u_inval_port (
+  inval_port #(
+    .COPIES(KEY_COPIES)
+  ) u_inval_port (
     .clk_free(clk),
     .clk(clk_walk_table),
     .reset(core_reset),
@@ -1097,6 +1136,11 @@ module ptw
     .stage2_clear_all(stage2_clear_all),
     .stage2_clear_set(stage2_clear_set),
     .clear_index(tlbi_clear_index),
+    .copy_search(tlbi_copy_search),
+    .copy_compare_vmid(tlbi_copy_compare_vmid),
+    .copy_compare_asid(tlbi_copy_compare_asid),
+    .copy_vmid(tlbi_copy_vmid),
+    .copy_asid(tlbi_copy_asid),
     .busy(inval_busy),
     .event_accept(event_tlbi)
   );

@@ -35,6 +35,9 @@ package ptw_pkg;
 
   localparam logic [5:0] CONTEXT_TAG = 6'd63;
 
+  // Walk-table entries served by one copy of the lookup comparand and of the TLBI key
+  localparam int KEY_GROUP = 8;
+
   // Stage-1 leaf fields kept for the final composition
   typedef struct packed {
     logic [1:0] level;

@@ -1,5 +1,7 @@
 // Four-way walk cache of 128 sets mapping a context and address(47:21) to a level-3 table PA.
-module walk_cache (
+module walk_cache
+  import ptw_pkg::*;
+(
   input  logic clk,
   input  logic reset,
 
@@ -8,8 +10,11 @@ module walk_cache (
   input  logic [6:0] read_set,
   input  logic [2:0] compare_context,
   input  logic [19:0] compare_tag,
+  input  logic [5:0] line_index,      // descriptor PA(11:6) in the hit table
   output logic hit,
+  output logic hit_error,
   output logic [39:0] hit_table,
+  output logic [5:0] hit_line_set,
 
   // FILL
   input  logic fill_enable,
@@ -79,18 +84,59 @@ module walk_cache (
       set_read <= read_set;
   end
 
-  // COMPARE
-  logic [3:0] way_hit;
+  // Valid bits of the set being read, kept in step with the array so that they always equal
+  // valid[set_read]; the compare then starts from flops instead of a 128-way mux
+  logic [3:0] valid_read;
+  logic [3:0] valid_next;
+  logic [6:0] set_next;
 
   always_comb begin
-    for (int w = 0; w < 4; w++)
-      way_hit[w] = valid[set_read][w] & ~(^way_data[w]) & (way_data[w][62:60] == compare_context) &
+    set_next = read_enable ? read_set : set_read;
+    valid_next = read_enable ? valid[read_set] : valid_read;
+    if (clear_set & (clear_index == set_next))
+      valid_next = 4'd0;
+    else if (fill_enable & (fill_set == set_next))
+      valid_next[fill_way] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | clear_all)
+      valid_read <= 4'd0;
+    else
+      valid_read <= valid_next;
+  end
+
+  // COMPARE
+  // Parity is checked beside the tag compare rather than ahead of it, so the line-buffer read starts
+  // on the compare alone. A parity error turns the hit into a miss in the next stage.
+  logic [3:0] way_hit;
+  logic [3:0] way_first;
+  logic [3:0] way_error;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_hit[w] = valid_read[w] & (way_data[w][62:60] == compare_context) &
                    (way_data[w][59:40] == compare_tag);
+      way_error[w] = ^way_data[w];
+    end
+    way_first[0] = way_hit[0];
+    way_first[1] = way_hit[1] & ~way_hit[0];
+    way_first[2] = way_hit[2] & ~(|way_hit[1:0]);
+    way_first[3] = way_hit[3] & ~(|way_hit[2:0]);
     hit = |way_hit;
-    hit_table = way_data[3][39:0];
-    for (int w = 2; w >= 0; w--)
-      if (way_hit[w])
-        hit_table = way_data[w][39:0];
+    hit_error = |(way_first & way_error);
+  end
+
+  // Line-buffer set of every way, selected by the hit
+  always_comb begin
+    hit_table = 40'd0;
+    hit_line_set = 6'd0;
+    for (int w = 0; w < 4; w++) begin
+      if (way_first[w]) begin
+        hit_table = hit_table | way_data[w][39:0];
+        hit_line_set = hit_line_set | line_set(way_data[w][11:0], line_index);
+      end
+    end
   end
 
   // VALID BITS

@@ -20,7 +20,6 @@ module walk_sequencer
   // WALK TABLE
   input  logic [ENTRIES-1:0] drop_now,
   input  logic [ENTRIES-1:0] entry_nofill,
-  input  logic [ENTRIES-1:0] entry_host,
   output logic [5:0] read_entry,
   input  logic [15:0] read_vmid,
   input  logic [15:0] read_asid,
@@ -31,7 +30,7 @@ module walk_sequencer
   output logic [5:0] host_entry,
   output logic [15:0] host_vmid,
   output logic [35:0] host_ipa,
-  input  logic host_match,
+  input  logic host_holds,
   input  logic [5:0] host_match_entry,
   output logic host_clear,
   output logic [5:0] host_clear_entry,
@@ -78,8 +77,11 @@ module walk_sequencer
   output logic [6:0] s1_read_set,
   output logic [2:0] s1_compare_context,
   output logic [19:0] s1_compare_tag,
+  output logic [5:0] s1_line_index,
   input  logic s1_hit,
+  input  logic s1_hit_error,
   input  logic [39:0] s1_hit_table,
+  input  logic [5:0] s1_hit_line_set,
   output logic s1_fill,
   output logic [6:0] s1_fill_set,
   output logic [2:0] s1_fill_context,
@@ -89,8 +91,11 @@ module walk_sequencer
   output logic [6:0] s2_read_set,
   output logic [2:0] s2_compare_context,
   output logic [19:0] s2_compare_tag,
+  output logic [5:0] s2_line_index,
   input  logic s2_hit,
+  input  logic s2_hit_error,
   input  logic [39:0] s2_hit_table,
+  input  logic [5:0] s2_hit_line_set,
   output logic s2_fill,
   output logic [6:0] s2_fill_set,
   output logic [2:0] s2_fill_context,
@@ -639,6 +644,7 @@ module walk_sequencer
   /* verilator lint_on UNUSEDSIGNAL */
   logic l_kill;
   logic l_cache_hit;
+  logic l_cache_error;    // parity error in the hit way, seen as a miss from the R stage on
   logic [39:0] l_table;
   logic [8:0] l_index;
   logic [5:0] l_set;
@@ -664,25 +670,33 @@ module walk_sequencer
   assign s1_compare_tag = l_step.page[35:16];
   assign s2_compare_context = l_step.context_tag;
   assign s2_compare_tag = l_step.state.ipa[35:16];
+  assign s1_line_index = l_step.page[8:3];
+  assign s2_line_index = l_step.state.ipa[8:3];
 
+  // The walk caches give the line-buffer set of each way, so only a way select follows the compare
   always_comb begin
     l_cache_hit = 1'b0;
+    l_cache_error = 1'b0;
     l_table = l_view.state.table_pa;
     l_index = l_view.index;
+    l_set = l_view.line_set;
     case (l_step.kind)
       STEP_S1_CACHE: begin
         l_cache_hit = s1_hit & ~l_step.context_fault;
+        l_cache_error = s1_hit_error;
         l_table = s1_hit_table;
         l_index = l_step.page[8:0];
+        l_set = s1_hit_line_set;
       end
       STEP_S2_CACHE: begin
         l_cache_hit = s2_hit;
+        l_cache_error = s2_hit_error;
         l_table = s2_hit_table;
         l_index = l_step.state.ipa[8:0];
+        l_set = s2_hit_line_set;
       end
       default: ;
     endcase
-    l_set = line_set(l_table[11:0], l_index[8:3]);
   end
 
   always_comb begin
@@ -699,10 +713,18 @@ module walk_sequencer
     end
   end
 
-  // Fill from the response register; the walk itself takes its word from it as well
+  // Fill from the response register; the walk itself takes its word from it as well.
+  // The no-fill bit is read a cycle early, with that cycle's TLBI, which sets it on every walk in
+  // flight. A drop in this cycle needs no term of its own, since it comes with a TLBI search.
+  logic l_nofill;
+
+  always_ff @(posedge clk) begin
+    l_nofill <= entry_nofill[response_tag[INDEX-1:0]] | tlbi_search;
+  end
+
   assign l_response_word = response_data[64 * l_view.index[2:0] +: 64];
-  assign line_fill = l_step.valid & (l_step.kind == STEP_RESPONSE) & ~l_kill & ~response_error &
-                     ~entry_nofill[l_step.entry[INDEX-1:0]] & ~tlbi_search;
+  assign line_fill = l_step.valid & (l_step.kind == STEP_RESPONSE) & ~l_step.kill & ~response_error &
+                     ~l_nofill & ~tlbi_search;
   assign line_fill_set = l_view.line_set;
   assign line_fill_tag = l_view.state.table_pa;
 
@@ -720,8 +742,8 @@ module walk_sequencer
   end
 
   assign completing_set_entry = l_step.entry;
-  assign event_s1_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S1_CACHE) & l_cache_hit;
-  assign event_s2_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S2_CACHE) & l_cache_hit;
+  assign event_s1_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S1_CACHE) & l_cache_hit & ~l_cache_error;
+  assign event_s2_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S2_CACHE) & l_cache_hit & ~l_cache_error;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -743,7 +765,7 @@ module walk_sequencer
     r_step.state <= l_view.state;
     r_step.line_set <= l_set;
     r_step.index <= l_index;
-    r_cache_hit <= l_cache_hit;
+    r_cache_hit <= l_cache_hit & ~l_cache_error;
     r_table <= l_table;
     r_descriptor <= l_response_word;
     r_error <= response_error;
@@ -795,7 +817,7 @@ module walk_sequencer
     d_table <= r_table;
     d_descriptor <= (r_step.kind == STEP_RESPONSE) ? r_descriptor : line_word;
     d_error <= r_error & (r_step.kind == STEP_RESPONSE);
-    d_host_match <= host_match;
+    d_host_match <= host_holds;
     d_host_entry <= host_match_entry;
   end
 
@@ -910,8 +932,8 @@ module walk_sequencer
   logic d_fill_allowed;
   logic d_host_wait;
 
-  // The walk found holding the host key in the R stage may have finished since
-  assign d_host_wait = d_host_match & entry_host[d_host_entry[INDEX-1:0]];
+  // The R-stage search already left out a holder that let its key go in that cycle
+  assign d_host_wait = d_host_match;
 
   assign d_fill_allowed = ~entry_nofill[d_step.entry[INDEX-1:0]] & ~tlbi_search;
 

@@ -2,7 +2,8 @@
 module walk_table
   import ptw_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 32,
+  parameter int COPIES = (ENTRIES + KEY_GROUP - 1) / KEY_GROUP
 ) (
   input  logic clk,
   input  logic reset,
@@ -14,8 +15,10 @@ module walk_table
   input  logic [1:0] lookup_slot,
   input  logic [15:0] lookup_vmid,
   input  logic [15:0] lookup_asid,
-  input  logic [35:0] lookup_page,
   input  logic lookup_again,
+  input  logic [COPIES-1:0][15:0] lookup_copy_vmid,   // copies of the comparand, one a group
+  input  logic [COPIES-1:0][15:0] lookup_copy_asid,
+  input  logic [COPIES-1:0][35:0] lookup_copy_page,
   input  logic context_hit,
   input  logic [2:0] context_index,
   output logic room,
@@ -35,6 +38,11 @@ module walk_table
   input  logic tlbi_compare_asid,
   input  logic [15:0] tlbi_vmid,
   input  logic [15:0] tlbi_asid,
+  input  logic [COPIES-1:0] tlbi_copy_search,         // copies of the TLBI key, one a group
+  input  logic [COPIES-1:0] tlbi_copy_compare_vmid,
+  input  logic [COPIES-1:0] tlbi_copy_compare_asid,
+  input  logic [COPIES-1:0][15:0] tlbi_copy_vmid,
+  input  logic [COPIES-1:0][15:0] tlbi_copy_asid,
   output logic [ENTRIES-1:0] drop_now,
 
   // HOST-KEY SEARCH
@@ -42,7 +50,7 @@ module walk_table
   input  logic [5:0] host_entry,
   input  logic [15:0] host_vmid,
   input  logic [35:0] host_ipa,
-  output logic host_match,
+  output logic host_holds,      // a matching walk still holds the key in the next cycle
   output logic [5:0] host_match_entry,
   input  logic host_clear,
   input  logic [5:0] host_clear_entry,
@@ -82,7 +90,6 @@ module walk_table
   output logic [2:0] read_context,
   output logic [ENTRIES-1:0] entry_live,
   output logic [ENTRIES-1:0] entry_nofill,
-  output logic [ENTRIES-1:0] entry_host,
   output logic [7:0] context_in_use,
   output logic any_valid,
   output logic pulses,
@@ -127,8 +134,10 @@ module walk_table
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      lookup_match[i] = valid[i] & ~dropped[i] & ~completing[i] & (key_vmid[i] == lookup_vmid) &
-                        (key_asid[i] == lookup_asid) & (key_page[i] == lookup_page);
+      lookup_match[i] = valid[i] & ~dropped[i] & ~completing[i] &
+                        (key_vmid[i] == lookup_copy_vmid[i / KEY_GROUP]) &
+                        (key_asid[i] == lookup_copy_asid[i / KEY_GROUP]) &
+                        (key_page[i] == lookup_copy_page[i / KEY_GROUP]);
     any_match = |lookup_match;
   end
 
@@ -265,9 +274,9 @@ module walk_table
   // TLBI SEARCH
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      drop_now[i] = tlbi_search & valid[i] & ~dropped[i] &
-                    (~tlbi_compare_vmid | (key_vmid[i] == tlbi_vmid)) &
-                    (~tlbi_compare_asid | (key_asid[i] == tlbi_asid));
+      drop_now[i] = tlbi_copy_search[i / KEY_GROUP] & valid[i] & ~dropped[i] &
+                    (~tlbi_copy_compare_vmid[i / KEY_GROUP] | (key_vmid[i] == tlbi_copy_vmid[i / KEY_GROUP])) &
+                    (~tlbi_copy_compare_asid[i / KEY_GROUP] | (key_asid[i] == tlbi_copy_asid[i / KEY_GROUP]));
   end
 
   // Waiters of dropped walks are looked up again in the next cycle
@@ -289,12 +298,16 @@ module walk_table
 
   // HOST-KEY SEARCH
   logic [ENTRIES-1:0] host_hit;
+  logic host_match;
+  logic [ENTRIES-1:0] host_release;
+  logic [ENTRIES-1:0] free_now;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
       host_hit[i] = valid[i] & ~dropped[i] & host_valid[i] & (6'(i) != host_entry) &
                     (key_vmid[i] == host_vmid) & (host_key[i] == host_ipa);
     host_match = |host_hit;
+    host_holds = |(host_hit & ~host_release);
     host_match_entry = 6'd0;
     for (int i = 0; i < ENTRIES; i++)
       if (host_hit[i])
@@ -310,6 +323,15 @@ module walk_table
   assign complete_kill = drop_now[complete_entry[INDEX-1:0]];
   assign complete_waiters = waiter_valid[complete_entry[INDEX-1:0]];
   assign complete_late = waiter_late[complete_entry[INDEX-1:0]];
+
+  // The holder of a host key lets it go at a drop, at its end, or when its stage-2 walk ends. The
+  // sequencer registers the search outcome with these applied, so it needs no entry lookup later.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_now[i] = (complete & ~complete_kill & (complete_entry == 6'(i))) | (dropped[i] & ~outstanding[i]);
+      host_release[i] = drop_now[i] | free_now[i] | (host_clear & (host_clear_entry == 6'(i)));
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++)
@@ -339,8 +361,7 @@ module walk_table
       logic free_here;
       allocate_here = do_allocate & (free_entry == 6'(i));
       join_here = do_join & match_first[i];
-      free_here = (complete & ~complete_kill & (complete_entry == 6'(i))) |
-                  (dropped[i] & ~outstanding[i]);
+      free_here = free_now[i];
       if (reset) begin
         valid[i] <= 1'b0;
         dropped[i] <= 1'b0;
@@ -364,7 +385,7 @@ module walk_table
         waiter_late[i] <= 4'd0;
         demand[i] <= lookup_demand;
         has_context[i] <= context_hit;
-        nofill[i] <= tlbi_search;
+        nofill[i] <= tlbi_copy_search[i / KEY_GROUP];
         issued[i] <= 1'b0;
       end
       else begin
@@ -386,7 +407,7 @@ module walk_table
         else if (l2_return & (l2_return_entry == 6'(i)))
           outstanding[i] <= 1'b0;
 
-        if (tlbi_search & valid[i])
+        if (tlbi_copy_search[i / KEY_GROUP] & valid[i])
           nofill[i] <= 1'b1;
 
         if (issue_mask[i] | late_mask[i])
@@ -424,9 +445,9 @@ module walk_table
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (do_allocate & (free_entry == 6'(i))) begin
-        key_vmid[i] <= lookup_vmid;
-        key_asid[i] <= lookup_asid;
-        key_page[i] <= lookup_page;
+        key_vmid[i] <= lookup_copy_vmid[i / KEY_GROUP];
+        key_asid[i] <= lookup_copy_asid[i / KEY_GROUP];
+        key_page[i] <= lookup_copy_page[i / KEY_GROUP];
         context_tag[i] <= context_index;
       end
       else if (context_set & (context_set_entry == 6'(i)))
@@ -437,8 +458,11 @@ module walk_table
       if (host_search & (host_entry == 6'(i)))
         host_key[i] <= host_ipa;
 
-      if ((do_allocate & (free_entry == 6'(i)) & lookup_demand) | (do_join & match_first[i]))
-        waiter_slot[i][lookup_core] <= lookup_slot;
+      // A free waiter slot takes every demand lookup of its core, whatever the search finds,
+      // since it is read only once its valid bit is set by this lookup's join or allocation
+      for (int c = 0; c < 4; c++)
+        if (lookup_valid & lookup_demand & (lookup_core == 2'(c)) & ~waiter_valid[i][c])
+          waiter_slot[i][c] <= lookup_slot;
     end
   end
 
@@ -450,7 +474,6 @@ module walk_table
   assign read_context = context_tag[read_entry[INDEX-1:0]];
   assign entry_live = valid & ~dropped;
   assign entry_nofill = nofill;
-  assign entry_host = valid & ~dropped & host_valid;
   assign any_valid = |valid;
 
   // Registered one-cycle outputs keep the clock gate open until they fall
