@@ -57,5 +57,14 @@ typical-only Liberty and are estimates.
      - not routed
      - 11,770
      - 252.5 x 157.9
+   * - `place_fifth <place_fifth.rst>`_, RTL timing fixes, commit 4e07a1e
+     - detailed placement
+     - -20.6
+     - -0.02
+     - -8.6
+     - 0.099 (1.042)
+     - not routed
+     - 11,845
+     - 253.5 x 158.5
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
