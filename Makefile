@@ -15,8 +15,8 @@ OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/ptw_func.sdc constraints/ptw_shift.sdc constraints/ptw_common.sdc
 
-# config.mk lines of one section, from its capital heading to the next
-section = awk -v name="$(1)" '$$0 == "\# " name {keep = 1; next} /^\# [A-Z ]+$$/ {keep = 0} keep' flow/config.mk
+# config.mk lines of one section, from its capital heading to the next (GLOBAL_ROUTE for "GLOBAL ROUTE")
+section = awk -v name="$(1)" 'BEGIN {gsub("_", " ", name)} $$0 == "\# " name {keep = 1; next} /^\# [A-Z ]+$$/ {keep = 0} keep' flow/config.mk
 
 # STAGES
 # A stage is rerun when the hash of its inputs' content differs from the one stored at its last
@@ -37,13 +37,13 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: all test synth floorplan place cts route final signoff views model
-.PHONY: check-place check-floorplan check-cases report-place
+.PHONY: all test synth floorplan place cts grt route final signoff views model
+.PHONY: check-place check-floorplan check-cases check-clock report-place
 
 all: place
 
 test:
-	signoff run signoff/ptw.toml --only lock,design,bench,mutants
+	signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants
 
 synth:
 	$(call stage,synth,design.json $(RTL) $(SDC),DESIGN CORNERS SYNTHESIS,$(RESULTS)/1_synth.odb,\
@@ -81,16 +81,148 @@ check-cases:
 	! ODB=build/cases/broken_floorplan.odb LOGS=tests/cases/logs SDC_FILE=tests/cases/broken.sdc \
 		$(OPENROAD) scripts/check_place.tcl > build/cases/check_place.log 2>&1
 	grep -c FAIL build/cases/check_place.log
+	! $(call clock_tree,build/cases/missing.odb,placement,SLOW) > build/cases/clock_missing.log 2>&1
+	grep "FAIL missing file" build/cases/clock_missing.log
+	! LIMITS=tests/cases/clock_tree_garbled.tcl $(call clock_tree,$(CLOCK_ODB),$(PARASITICS),SLOW) \
+		> build/cases/clock_garbled.log 2>&1
+	grep "FAIL limits are not numbers" build/cases/clock_garbled.log
+	! LIMITS=tests/cases/clock_tree_tight.tcl $(call clock_tree,$(CLOCK_ODB),$(PARASITICS),SLOW) \
+		> build/cases/clock_tight.log 2>&1
+	grep -E "FAIL (insertion|skew)" build/cases/clock_tight.log
+
+# CLOCK TREE
+# Insertion and skew at each corner, in a session each. PARASITICS=placement reads a database before routing.
+CLOCK_ODB = $(RESULTS)/6_final.odb
+PARASITICS = $(RESULTS)/6_final.spef
+orfs_value = $$($(ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
+clock_tree = ODB=$(1) PARASITICS=$(2) CORNER=$(3) LIBS="$(call orfs_value,$(3)_LIB_FILES)" \
+	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) SDC=constraints/ptw_func.sdc $(OPENROAD) scripts/clock_tree.tcl
+
+check-clock:
+	@mkdir -p $(REPORTS)
+	$(call clock_tree,$(CLOCK_ODB),$(PARASITICS),SLOW) > $(REPORTS)/clock_tree_slow.txt 2>&1; \
+	slow=$$?; \
+	$(call clock_tree,$(CLOCK_ODB),$(PARASITICS),FAST) > $(REPORTS)/clock_tree_fast.txt 2>&1; \
+	fast=$$?; \
+	grep -h "^FAIL\|^PASS\|^corner\|^earliest\|^latest\|^clock tree" $(REPORTS)/clock_tree_slow.txt \
+		$(REPORTS)/clock_tree_fast.txt; \
+	test $$slow = 0 -a $$fast = 0
 
 report-place:
 	ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/report_place.tcl | tee $(REPORTS)/place_summary.txt
 	ODB=$(RESULTS)/3_place.odb PNG=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_image.tcl
 
-# LATER STAGES
-cts route final signoff views:
-	@echo "$@: not built yet; the flow stops at placement for now"
-	@false
+cts: place
+	$(call stage,cts,$(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl $(SDC),CTS,$(RESULTS)/4_cts.odb,\
+		$(ORFS) clean_cts >/dev/null && $(ORFS) do-cts)
+
+# Detailed routing starts only from a global route without overflow: the router's error stops the flow.
+grt: cts
+	$(call stage,grt,$(STAMPS)/cts,GLOBAL_ROUTE,$(RESULTS)/5_1_grt.odb,\
+		$(ORFS) clean_route >/dev/null && $(ORFS) do-grt)
+	@grep -hi "overflow" $(LOGS)/5_1_grt.log | tail -3
+
+route: grt
+	$(call stage,route,$(STAMPS)/grt,DETAILED_ROUTE,$(RESULTS)/5_route.odb,\
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep -h "violations" $(LOGS)/5_2_route.log | tail -2
+
+final: route
+	$(call stage,final,$(STAMPS)/route flow/final_rc.tcl flow/final_report.tcl,FINISH REPORTS,\
+		$(RESULTS)/6_final.gds,$(ORFS) do-finish && $(ORFS) do-gds)
+
+# HAND-OFF VIEWS
+# The SDC is the functional one as the layout reads it, less set_driving_cell: a driver there would
+# go into every arc of the timing model. Each Liberty corner is written in a session of its own.
+VIEWS = build/views
+view = VIEW=$(1) CORNER=$(2) LIBS="$(3)" OUT=$(4) SDC=$(5) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) $(OPENROAD) scripts/views.tcl
+
+views: final
+	@mkdir -p $(VIEWS)
+	$(call view,sdc,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/ptw_layout.sdc,constraints/ptw_func.sdc)
+	grep -v "^set_driving_cell" $(VIEWS)/ptw_layout.sdc > $(VIEWS)/ptw.sdc
+	$(call view,liberty,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/ptw_slow.lib,$(VIEWS)/ptw.sdc)
+	$(call view,liberty,typical,$(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS),\
+		$(VIEWS)/ptw_typical.lib,$(VIEWS)/ptw.sdc)
+	$(call view,liberty,fast,$(call orfs_value,FAST_LIB_FILES),$(VIEWS)/ptw_fast.lib,$(VIEWS)/ptw.sdc)
+	$(call view,lef,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/ptw.lef,$(VIEWS)/ptw.sdc)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ptw.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/ptw.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/ptw.spef
+
+# SIGN-OFF
+# Every stage from synthesis, the views, the sign-off command and the project's own checks. Each runs
+# even when one before it failed, so that one pass lists every miss.
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/ptw.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-cases || status=1; \
+	$(MAKE) --no-print-directory check-script-cases || status=1; \
+	exit $$status
+
+# PROJECT CHECKS
+# What signoff does not measure, on the final database unless CHECK_ODB names another: scan shift
+# through every chain, no unknown control output after reset, SLVT share, utilization against the
+# outline, and idle standard-cell power against full load.
+CHECK_ODB ?= $(RESULTS)/6_final.odb
+
+.PHONY: check-scan check-x check-vt check-util check-idle-power revb-trial check-script-cases checks
+
+check-scan:
+	ODB=$(CHECK_ODB) tclsh scripts/netlist_sim.tcl scan
+
+check-x:
+	ODB=$(CHECK_ODB) tclsh scripts/netlist_sim.tcl x
+
+check-vt:
+	ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_vt.tcl
+
+check-util:
+	ODB=$(CHECK_ODB) SYNTH_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/check_util.tcl
+
+check-idle-power:
+	ODB=$(CHECK_ODB) tclsh scripts/idle_power.tcl
+
+checks:
+	status=0; \
+	for check in check-scan check-x check-vt check-util check-idle-power check-clock; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The revision-B trial works on the placed database and writes build/revb/revb_trial.odb.
+revb-trial:
+	ODB=$(RESULTS)/3_place.odb OUT=build/revb $(OPENROAD) scripts/revb_trial.tcl
+
+# Each check must fail on its broken copy of the placed database, and for the expected reason.
+# CASES picks some; CI runs the quick ones.
+CASES ?= scan_enable reset slvt outline revb_far gates_open
+check-script-cases:
+	@mkdir -p build/cases
+	for name in $(CASES); do \
+		ODB=$(RESULTS)/3_place.odb CASE=$$name $(OPENROAD) tests/cases/break_checks.tcl > build/cases/break_$$name.log 2>&1 \
+			|| { echo "could not build case $$name"; exit 1; }; \
+		case $$name in \
+		scan_enable) command="tclsh scripts/netlist_sim.tcl scan"; expect='^FAIL chain 2:';; \
+		reset) command="tclsh scripts/netlist_sim.tcl x"; expect='^FAIL inv_ready:';; \
+		slvt) command="$(OPENROAD) scripts/check_vt.tcl"; expect='^FAIL slvt_share:';; \
+		outline) command="$(OPENROAD) scripts/check_util.tcl"; expect='^FAIL aspect_ratio:';; \
+		revb_far) command="$(OPENROAD) scripts/revb_trial.tcl"; expect='^FAIL l2_timing:';; \
+		gates_open) command="tclsh scripts/idle_power.tcl"; expect='^FAIL idle_power_SS:';; \
+		*) echo "unknown case $$name"; exit 1;; \
+		esac; \
+		if ODB=build/cases/$$name.odb OUT=build/cases/$$name SYNTH_ODB=$(RESULTS)/1_synth.odb $$command \
+			> build/cases/check_$$name.log 2>&1; then \
+			echo "case $$name: the check passed a broken input"; exit 1; \
+		fi; \
+		grep -q "$$expect" build/cases/check_$$name.log || { echo "case $$name: no '$$expect'"; exit 1; }; \
+		echo "case $$name: failed as it must"; \
+	done
 
 model:
 	$(MAKE) -C model

@@ -61,9 +61,42 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # stayed there for thirteen more (runs/place_first.rst), so the target stops at its plateau.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.09
 
+# CTS
+# One strong buffer through the tree keeps insertion short on the M5-class trunks (flow/pre_cts.tcl).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = flow/pre_cts.tcl
+
+# Timing repair waits for the tree and the SDC read again with it (flow/post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export PTW_SDC = $(SDC_FILE)
+
+# Sign-off reads hold a few picoseconds worse than the flow, one corner at a time.
+export HOLD_SLACK_MARGIN = 10
+
+# Setup repair after the tree started from 3,452 failing endpoints at a second an iteration. On the
+# worst tenth it took 18 minutes to reach -28 ps, and its last pass another 17 to reach -15 ps.
+export TNS_END_PERCENT = 10
+export SKIP_LAST_GASP = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GLOBAL ROUTE
+# Repair with global-route parasitics took ten iterations in five minutes on the first pass, from a
+# worst slack of -29 ps that the tree step had closed on placement estimates; it was stopped after 35
+# minutes (runs/route_first.rst). The routed design is repaired by ECO instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing starts only without overflow: the global router stops the flow on any.
+
+# DETAILED ROUTE
+
+# FINISH
+# The platform has no metal fill rules. Filler cells close the rows after detailed routing.
+export USE_FILL = 0
+export POST_FINAL_REPORT_TCL = flow/final_report.tcl
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the final drop analysis.
