@@ -44,10 +44,17 @@ Cycles are counted from the request's transfer.
      - ``rsp_valid``
 
 A walk goes this way only when its search allocates, its context hits, and the calendar has its cycles
-free. When the cycles of the normal shape are taken, the walk tries the delayed shape, which holds the
-stage-1 walk-cache output for one more cycle and moves everything after it by one cycle. A request that
-meets one other lookup is therefore answered in at most 10 cycles. When both shapes are taken the walk
-waits in its entry for the general scheduler.
+free. When the cycles of the normal shape are taken, the walk tries the delayed shape, which keeps its
+stage-1 compare result in registers for one more cycle and moves everything after it by one cycle. A
+request that meets one other lookup is therefore answered in at most 10 cycles. When both shapes are
+taken the walk waits in its entry for the general scheduler.
+
+The delayed shape makes its compare in the cycle after the search, on a second comparator beside the
+L stage, so the stage-1 cache is free for the next lookup. A lookup that allocates without a fast shape
+is compared there too. On a hit its walk is written to the register files at its level-3 stage-1 table,
+in a cycle that the D stage does not write, and then waits for the general scheduler. It then needs no
+stage-1 cache step, which every lookup would cancel. One such walk is handled at a time; a miss, or a
+second slow walk, starts at the stage-1 cache step as before.
 
 Step pipeline
 -------------
@@ -209,7 +216,7 @@ Reservation calendar
 --------------------
 
 The sequencer keeps, for each cycle up to five ahead, whether the line buffer and the stage-2 walk cache
-are held by fast walks, and whether the stage-1 walk-cache output is held for a delayed fast walk. Fast
+are held by fast walks. Fast
 walks claim first, because the hit bound must hold whatever the miss traffic. Every other claim is made
 one or two cycles ahead and gives way to a fast walk decided later.
 
@@ -224,10 +231,11 @@ one or two cycles ahead and gives way to a fast walk decided later.
      - stage-1 cache at t, line buffer at t+1, stage-2 cache at t+3, line buffer at t+4
    * - fast walk, delayed shape
      - as above, when the normal shape is taken
-     - stage-1 cache at t and t+1, line buffer at t+2, stage-2 cache at t+4, line buffer at t+5
+     - stage-1 cache at t, second compare at t+1, line buffer at t+2, stage-2 cache at t+4, line buffer at
+       t+5
    * - L2 response step
      - from registers
-     - line buffer at t+1, unless a fast walk of cycle t takes it
+     - the register-file read port at t, line buffer at t+1, unless a fast walk of cycle t takes it
    * - general step
      - from the register-file word
      - walk cache at t+1, line buffer at t+2; cancelled in its W stage when a fast walk takes its
@@ -238,10 +246,12 @@ one or two cycles ahead and gives way to a fast walk decided later.
 
 A lookup reads the stage-1 walk cache in its search cycle before it knows whether it allocates, so a
 general stage-1 step cannot share that cycle. To keep misses from waiting for ever under a steady lookup
-stream, a response step that lost its cycle takes the next free one ahead of any fast walk, and a general
-step issued after three general steps in a row were cancelled or refused is protected: it keeps its
-cycles, the lookup of its W cycle does not read the stage-1 cache, and the fast walk of that lookup waits
-in its entry instead. Three losses are counted first so that sparse miss traffic never delays a hit. Fast
+stream, a response step that lost its cycle three times in a row takes the next free one ahead of any
+fast walk, and a general step issued after three general steps in a row were cancelled or refused is
+protected: it keeps its cycles, the lookup of its W cycle does not read the stage-1 cache, and the fast
+walk of that lookup waits in its entry instead. Three losses are counted first so that sparse miss traffic
+never delays a hit. A response claims the register-file read port without looking up whether its walk
+still waits, so a response for a dropped walk costs the general scheduler one read cycle. Fast
 walks that allocate in alternate cycles never collide, so one lookup and one descriptor read a cycle are
 sustained.
 
@@ -277,9 +287,10 @@ Context table
 
 A context fill that must replace an entry picks one that no walk uses. The walk table's users are taken
 from a register loaded in the previous cycle, together with the contexts that lookups and retries matched
-in that cycle, since a walk that attached then shows in the walk table only now. A freed entry therefore
-becomes a victim one cycle later, and the walk-cache clear of a replacement does not wait for the OR over
-every walk-table entry. The clear still happens in the cycle of the replacement.
+in that cycle, since a walk that attached then shows in the walk table only now. A retry counts even when
+a drop cancels it in that cycle. A freed entry therefore becomes a victim one cycle later, and the
+walk-cache clear of a replacement does not wait for the OR over every walk-table entry. The clear still
+happens in the cycle of the replacement.
 
 Walk-table entry
 ----------------
@@ -364,9 +375,10 @@ Request slot
 A port offers its oldest ready slot, and otherwise a result arriving in that cycle, which it loads
 straight into the response register. A slot in the lookup or wait state has no result yet, so its data
 register loads the result bus in every cycle until its own result arrives. The payload of the response
-register likewise loads whenever the register is free, and is seen only with ``rsp_valid``. While a TLBI waits for its transfer, results go to the slots first
-and are compared there. ``req_ready`` counts the request in flight on the pins, so it is low exactly
-while four requests are outstanding.
+register likewise loads whenever the register is free, and is seen only with ``rsp_valid``.
+
+While a TLBI waits for its transfer, results go to the slots first and are compared there. ``req_ready``
+counts the request in flight on the pins, so it is low exactly while four requests are outstanding.
 
 Clock gates
 -----------

@@ -14,6 +14,7 @@ module context_table
 
   // LOOKUP OF A WAITING WALK
   input  logic retry_valid,
+  input  logic retry_early,     // retry_valid or a retry about to be dropped
   input  logic [15:0] retry_vmid,
   input  logic [15:0] retry_asid,
   output logic retry_hit,
@@ -142,8 +143,9 @@ module context_table
       if (key_match[k])
         present_index = present_index | 3'(k);
 
-    // Entries hit in this cycle are about to gain a user
-    users = users_last | lookup_match | (retry_match & {8{retry_valid}});
+    // Entries hit in this cycle are about to gain a user. A retry that a drop cancels counts as well,
+    // which keeps the TLBI compare off the walk-cache clear.
+    users = users_last | lookup_match | (retry_match & {8{retry_early}});
     clean = ~valid & ~stale & ~users;
     spare = ~users;
     have_victim = |spare;
@@ -159,7 +161,7 @@ module context_table
   // The walk table's users are taken a cycle late, to keep its long OR off the walk-cache clear. A
   // walk that attached in that cycle shows in in_use only now, so that cycle's matches are added.
   always_ff @(posedge clk) begin
-    users_last <= in_use | lookup_match | (retry_match & {8{retry_valid}});
+    users_last <= in_use | lookup_match | (retry_match & {8{retry_early}});
   end
 
   assign descriptor_fault = ~fill_valid0 | ~fill_valid1;

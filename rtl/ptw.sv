@@ -181,6 +181,7 @@ module ptw
   logic [5:0] outcome_entry;
   logic [ENTRIES-1:0] drop_now;
   logic host_search;
+  logic host_write;
   logic [5:0] host_entry;
   logic [15:0] host_vmid;
   logic [35:0] host_ipa;
@@ -231,6 +232,7 @@ module ptw
   logic lookup_context_hit;
   logic [2:0] lookup_context_index;
   logic retry_valid;
+  logic retry_early;
   logic [15:0] retry_vmid;
   logic [15:0] retry_asid;
   logic retry_hit;
@@ -285,6 +287,12 @@ module ptw
   logic s1_hit_error;
   logic [39:0] s1_hit_table;
   logic [5:0] s1_hit_line_set;
+  logic [2:0] s1_side_context;
+  logic [19:0] s1_side_tag;
+  logic [5:0] s1_side_line_index;
+  logic s1_side_hit;
+  logic [39:0] s1_side_table;
+  logic [5:0] s1_side_line_set;
   logic s1_fill;
   logic [6:0] s1_fill_set;
   logic [2:0] s1_fill_context;
@@ -299,6 +307,11 @@ module ptw
   logic s2_hit_error;
   logic [39:0] s2_hit_table;
   logic [5:0] s2_hit_line_set;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic s2_side_hit;            // the stage-2 cache has no second compare in use
+  logic [39:0] s2_side_table;
+  logic [5:0] s2_side_line_set;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic s2_fill;
   logic [6:0] s2_fill_set;
   logic [2:0] s2_fill_context;
@@ -336,6 +349,7 @@ module ptw
   // SEQUENCER
   logic sequencer_busy;
   logic event_s1_hit;
+  logic event_s1_side_hit;
   logic event_s2_hit;
   logic event_line_hit;
   logic event_response_read;
@@ -798,6 +812,7 @@ module ptw
     .tlbi_copy_asid(tlbi_copy_asid),
     .drop_now(drop_now),
     .host_search(host_search),
+    .host_write(host_write),
     .host_entry(host_entry),
     .host_vmid(host_vmid),
     .host_ipa(host_ipa),
@@ -853,6 +868,7 @@ module ptw
     .lookup_hit(lookup_context_hit),
     .lookup_index(lookup_context_index),
     .retry_valid(retry_valid),
+    .retry_early(retry_early),
     .retry_vmid(retry_vmid),
     .retry_asid(retry_asid),
     .retry_hit(retry_hit),
@@ -908,6 +924,7 @@ module ptw
     .read_has_context(read_has_context),
     .read_context(read_context),
     .host_search(host_search),
+    .host_write(host_write),
     .host_entry(host_entry),
     .host_vmid(host_vmid),
     .host_ipa(host_ipa),
@@ -935,6 +952,7 @@ module ptw
     .context_fill_mask(context_fill_mask),
     .context_fill_index(context_fill_index),
     .retry_valid(retry_valid),
+    .retry_early(retry_early),
     .retry_vmid(retry_vmid),
     .retry_asid(retry_asid),
     .retry_hit(retry_hit),
@@ -955,6 +973,12 @@ module ptw
     .s1_compare_context(s1_compare_context),
     .s1_compare_tag(s1_compare_tag),
     .s1_line_index(s1_line_index),
+    .s1_side_context(s1_side_context),
+    .s1_side_tag(s1_side_tag),
+    .s1_side_line_index(s1_side_line_index),
+    .s1_side_hit(s1_side_hit),
+    .s1_side_table(s1_side_table),
+    .s1_side_line_set(s1_side_line_set),
     .s1_hit(s1_hit),
     .s1_hit_error(s1_hit_error),
     .s1_hit_table(s1_hit_table),
@@ -1004,6 +1028,7 @@ module ptw
     .tlbi_search(tlbi_search),
     .busy(sequencer_busy),
     .event_s1_hit(event_s1_hit),
+    .event_s1_side_hit(event_s1_side_hit),
     .event_s2_hit(event_s2_hit),
     .event_line_hit(event_line_hit),
     .event_response_read(event_response_read)
@@ -1021,6 +1046,12 @@ module ptw
     .hit_error(s1_hit_error),
     .hit_table(s1_hit_table),
     .hit_line_set(s1_hit_line_set),
+    .side_context(s1_side_context),
+    .side_tag(s1_side_tag),
+    .side_line_index(s1_side_line_index),
+    .side_hit(s1_side_hit),
+    .side_table(s1_side_table),
+    .side_line_set(s1_side_line_set),
     .fill_enable(s1_fill),
     .fill_set(s1_fill_set),
     .fill_context(s1_fill_context),
@@ -1043,6 +1074,12 @@ module ptw
     .hit_error(s2_hit_error),
     .hit_table(s2_hit_table),
     .hit_line_set(s2_hit_line_set),
+    .side_context(3'd0),
+    .side_tag(20'd0),
+    .side_line_index(6'd0),
+    .side_hit(s2_side_hit),
+    .side_table(s2_side_table),
+    .side_line_set(s2_side_line_set),
     .fill_enable(s2_fill),
     .fill_set(s2_fill_set),
     .fill_context(s2_fill_context),
@@ -1219,7 +1256,7 @@ module ptw
     increments[2 * 4 +: 2] = {1'b0, event_prefetch};
     increments[2 * 5 +: 2] = {1'b0, event_join};
     increments[2 * 6 +: 2] = {1'b0, event_l2_issue};
-    increments[2 * 7 +: 2] = {1'b0, event_s1_hit};
+    increments[2 * 7 +: 2] = {1'b0, event_s1_hit} + {1'b0, event_s1_side_hit};
     increments[2 * 8 +: 2] = {1'b0, event_s2_hit};
     increments[2 * 9 +: 2] = {1'b0, event_line_hit};
     increments[2 * 10 +: 2] = (fault_total > 3'd3) ? 2'd3 : fault_total[1:0];

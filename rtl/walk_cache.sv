@@ -16,6 +16,14 @@ module walk_cache
   output logic [39:0] hit_table,
   output logic [5:0] hit_line_set,
 
+  // SECOND COMPARE OF THE SAME READ
+  input  logic [2:0] side_context,
+  input  logic [19:0] side_tag,
+  input  logic [5:0] side_line_index,
+  output logic side_hit,              // parity checked
+  output logic [39:0] side_table,
+  output logic [5:0] side_line_set,
+
   // FILL
   input  logic fill_enable,
   input  logic [6:0] fill_set,
@@ -135,6 +143,23 @@ module walk_cache
       if (way_first[w]) begin
         hit_table = hit_table | way_data[w][39:0];
         hit_line_set = hit_line_set | line_set(way_data[w][11:0], line_index);
+      end
+    end
+  end
+
+  // Second compare, for a walk that read the cache but has no L stage in the next cycle
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    side_hit = 1'b0;
+    side_table = 40'd0;
+    side_line_set = 6'd0;
+    for (int w = 0; w < 4; w++) begin
+      if (!found && valid_read[w] && (way_data[w][62:60] == side_context) && (way_data[w][59:40] == side_tag)) begin
+        found = 1'b1;
+        side_hit = ~way_error[w];
+        side_table = way_data[w][39:0];
+        side_line_set = line_set(way_data[w][11:0], side_line_index);
       end
     end
   end

@@ -27,6 +27,7 @@ module walk_sequencer
   input  logic read_has_context,
   input  logic [2:0] read_context,
   output logic host_search,
+  output logic host_write,      // host_search without the kill, for the key register
   output logic [5:0] host_entry,
   output logic [15:0] host_vmid,
   output logic [35:0] host_ipa,
@@ -56,6 +57,7 @@ module walk_sequencer
 
   // CONTEXT TABLE
   output logic retry_valid,
+  output logic retry_early,     // retry_valid before the drop checks, for the victim search
   output logic [15:0] retry_vmid,
   output logic [15:0] retry_asid,
   input  logic retry_hit,
@@ -78,6 +80,12 @@ module walk_sequencer
   output logic [2:0] s1_compare_context,
   output logic [19:0] s1_compare_tag,
   output logic [5:0] s1_line_index,
+  output logic [2:0] s1_side_context,
+  output logic [19:0] s1_side_tag,
+  output logic [5:0] s1_side_line_index,
+  input  logic s1_side_hit,
+  input  logic [39:0] s1_side_table,
+  input  logic [5:0] s1_side_line_set,
   input  logic s1_hit,
   input  logic s1_hit_error,
   input  logic [39:0] s1_hit_table,
@@ -135,6 +143,7 @@ module walk_sequencer
   // STATUS AND EVENTS
   output logic busy,
   output logic event_s1_hit,
+  output logic event_s1_side_hit,     // a slow walk's hit on the second compare
   output logic event_s2_hit,
   output logic event_line_hit,
   output logic event_response_read
@@ -177,9 +186,9 @@ module walk_sequencer
   // general step still in its W stage gives way to them, and so does a response step.
   logic [4:1] line_fast;        // line-buffer cycles held by fast walks
   logic line_general;           // next cycle's line buffer, held by the general step in W
-  logic s1_hold;                // stage-1 cache output held for a delayed fast walk
   logic [3:1] s2_fast;          // stage-2 cache cycles held by fast walks
-  logic response_starved;       // a response step lost its cycle; it wins the next one
+  logic response_starved;       // a response step lost its cycle three times; it wins the next one
+  logic [1:0] response_losses;
   logic general_urgent;         // general steps lost their cycle three times; the next one is protected
   logic [1:0] general_losses;
   logic w_protected;            // the general step in W was issued while urgent
@@ -236,6 +245,7 @@ module walk_sequencer
   logic response_walk;
   logic response_discard;
   logic response_go;
+  logic response_claim;   // the read port, claimed before the entry's wait flag is looked up
   logic response_busy;    // a response step is in its read cycle or L stage
 
   logic response_waiting;
@@ -246,7 +256,8 @@ module walk_sequencer
   assign response_walk = response_valid & (response_tag != CONTEXT_TAG) & (response_tag < 6'(ENTRIES));
   assign response_waiting = response_walk & wait_l2[response_tag[INDEX-1:0]];
   assign response_discard = response_valid & (response_tag != CONTEXT_TAG) & ~response_busy & ~response_waiting;
-  assign response_go = response_waiting & ~response_busy & ~line_fast[1] & ~line_general;
+  assign response_claim = response_walk & ~response_busy & ~line_fast[1] & ~line_general;
+  assign response_go = response_claim & response_waiting;
   assign response_take = response_go & (response_starved | ~(fast_go & ~fast_delay));
 
   always_ff @(posedge clk) begin
@@ -271,7 +282,9 @@ module walk_sequencer
   logic read_port_free;
   logic select_advance;
 
-  assign read_port_free = ~response_go;
+  // A response for a walk that no longer waits costs the general pipeline a read cycle. This keeps the
+  // entry lookup of the wait flag off the register-file and walk-table read address.
+  assign read_port_free = ~response_claim;
   assign select_advance = ~select_valid | read_port_free;
 
   // Round robin: the lowest ready walk at or above the pointer, else the lowest one
@@ -323,18 +336,31 @@ module walk_sequencer
   logic read_enable;
   logic [5:0] read_address;
 
-  assign read_enable = response_go | (select_valid & read_port_free);
-  assign read_address = response_go ? response_tag : select_entry;
+  assign read_enable = response_claim | (select_valid & read_port_free);
+  assign read_address = response_claim ? response_tag : select_entry;
   assign read_entry = read_address;
+
+  // The D stage writes first; a slow allocation's stage-1 result waits for a free cycle
+  logic state_write;
+  logic [5:0] state_write_entry;
+  walk_state_t state_write_data;
+  logic side_write;
+  logic [5:0] side_entry;
+  walk_state_t side_state;
+
+  assign state_write = park_write | side_write;
+  assign state_write_entry = park_write ? d_step.entry : side_entry;
+  assign state_write_data = park_write ? park_state : side_state;
 
   regfile_64x64 u_state_a (
     .clk(clk), .read_enable(read_enable), .read_address(read_address), .read_data(state_a),
-    .write_enable(park_write), .write_address(d_step.entry), .write_data(park_state[63:0])
+    .write_enable(state_write), .write_address(state_write_entry), .write_data(state_write_data[63:0])
   );
 
   regfile_64x64 u_state_b (
     .clk(clk), .read_enable(read_enable), .read_address(read_address), .read_data(state_b),
-    .write_enable(park_write), .write_address(d_step.entry), .write_data({33'd0, park_state[94:64]})
+    .write_enable(state_write), .write_address(state_write_entry),
+    .write_data({33'd0, state_write_data[94:64]})
   );
 
   always_ff @(posedge clk) begin
@@ -345,9 +371,9 @@ module walk_sequencer
   end
 
   always_ff @(posedge clk) begin
-    read_response <= response_go;
+    read_response <= response_claim;
     read_stage_entry <= read_address;
-    read_kill <= response_go ? drop_now[response_tag[INDEX-1:0]] : (select_kill | drop_now[select_entry[INDEX-1:0]]);
+    read_kill <= response_claim ? drop_now[response_tag[INDEX-1:0]] : (select_kill | drop_now[select_entry[INDEX-1:0]]);
     read_stage_vmid <= read_vmid;
     read_stage_asid <= read_asid;
     read_stage_page <= read_page;
@@ -396,6 +422,7 @@ module walk_sequencer
 
   // Context of a walk that has none yet
   assign retry_valid = issue_valid & issue_needs_context;
+  assign retry_early = read_valid & ~read_response & issue_needs_context;
   assign retry_vmid = read_stage_vmid;
   assign retry_asid = read_stage_asid;
   assign issue_context = issue_needs_context ? retry_index : read_stage_context;
@@ -453,9 +480,9 @@ module walk_sequencer
   logic w_holds_s1;
 
   assign w_holds_s1 = w_step.valid & w_protected & ~w_step.context_fault & (w_step.kind == STEP_S1_CACHE);
-  assign fast_shape0 = ~s1_hold & ~w_holds_s1 & ~line_fast[1] & ~s2_fast[3] & ~line_fast[4] &
+  assign fast_shape0 = ~w_holds_s1 & ~line_fast[1] & ~s2_fast[3] & ~line_fast[4] &
                        ~(w_step.valid & w_protected) & ~(response_go & response_starved);
-  assign fast_shape1 = ~s1_hold & ~w_holds_s1 & ~line_fast[2] & ~(general_urgent & issue_ok);
+  assign fast_shape1 = ~w_holds_s1 & ~line_fast[2] & ~(general_urgent & issue_ok);
   assign fast_go = allocate & lookup_context_hit & (fast_shape0 | fast_shape1);
   assign fast_delay = ~fast_shape0;
   assign slow_allocate = allocate & ~fast_go;
@@ -525,9 +552,9 @@ module walk_sequencer
       w_protected <= 1'b0;
       general_urgent <= 1'b0;
       general_losses <= 2'd0;
-      s1_hold <= 1'b0;
       s2_fast <= 3'd0;
       response_starved <= 1'b0;
+      response_losses <= 2'd0;
     end
     else begin
       line_fast <= line_new[5:2] | {1'b0, line_fast[4:2]};
@@ -542,12 +569,17 @@ module walk_sequencer
           general_losses <= general_losses + 2'd1;
         general_urgent <= general_losses >= 2'd2;
       end
-      s1_hold <= fast_go & fast_delay;
       s2_fast <= s2_new[4:2] | {1'b0, s2_fast[3:2]};
-      if (response_take | ~response_waiting)
+      // Like general steps, a response counts three losses before it may delay a fast walk
+      if (response_take | ~response_waiting) begin
+        response_losses <= 2'd0;
         response_starved <= 1'b0;
-      else if (~response_busy)
-        response_starved <= 1'b1;
+      end
+      else if (~response_busy) begin
+        if (response_losses != 2'd3)
+          response_losses <= response_losses + 2'd1;
+        response_starved <= response_losses >= 2'd2;
+      end
     end
   end
 
@@ -555,6 +587,76 @@ module walk_sequencer
   // stage-1 step to any lookup, which reads the stage-1 cache in its search cycle
   assign w_cancel = w_step.valid & ~w_protected & ((fast_go & ~fast_delay) |
                     (lookup_valid & ~w_step.context_fault & (w_step.kind == STEP_S1_CACHE)));
+
+  // ===========================================================================================
+  // SECOND STAGE-1 COMPARE: DELAYED FAST WALKS AND SLOW ALLOCATIONS
+  // ===========================================================================================
+  // The lookup of the last cycle is compared again in the cycle after its search, beside the L stage.
+  // A delayed fast walk keeps that result in registers for its L stage, so the cache is free for the
+  // next lookup. A lookup that allocates without a fast shape takes it as well, and on a hit its walk
+  // starts at its level-3 stage-1 table, so it never needs the stage-1 cache port, which lookups take
+  // in nearly every cycle. One slow walk is handled at a time; another, or a miss, starts as before.
+  logic held_hit;
+  logic [39:0] held_table;
+  logic [5:0] held_line_set;
+  logic l_held;           // the L stage holds a delayed fast walk
+
+  always_ff @(posedge clk) begin
+    if (hold_step.valid) begin
+      held_hit <= s1_side_hit;
+      held_table <= s1_side_table;
+      held_line_set <= s1_side_line_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      l_held <= 1'b0;
+    else
+      l_held <= hold_step.valid;
+  end
+
+  logic lookup_read_s1;
+  logic side_start;
+  logic side_compare;
+  logic [5:0] side_compare_entry;
+  logic side_found;
+
+  assign lookup_read_s1 = lookup_valid & ~w_holds_s1;
+  assign side_start = slow_allocate & lookup_context_hit & lookup_read_s1 & ~side_compare & ~side_found;
+  assign side_write = side_found & ~park_write & ~drop_now[side_entry[INDEX-1:0]];
+  assign event_s1_side_hit = side_compare & s1_side_hit & ~drop_now[side_compare_entry[INDEX-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      side_compare <= 1'b0;
+      side_found <= 1'b0;
+    end
+    else begin
+      side_compare <= side_start;
+      if (side_compare & s1_side_hit & ~drop_now[side_compare_entry[INDEX-1:0]])
+        side_found <= 1'b1;
+      else if (side_write | drop_now[side_entry[INDEX-1:0]])
+        side_found <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_start)
+      side_compare_entry <= allocate_entry;
+    if (lookup_valid) begin
+      s1_side_context <= lookup_context_index;
+      s1_side_tag <= lookup_page[35:16];
+      s1_side_line_index <= lookup_page[8:3];
+    end
+    if (side_compare) begin
+      side_entry <= side_compare_entry;
+      side_state <= '0;
+      side_state.phase <= PHASE_S1_TABLE;
+      side_state.s1_level <= 2'd3;
+      side_state.table_pa <= s1_side_table;
+    end
+  end
 
   // ===========================================================================================
   // W STAGE: WALK-CACHE READS
@@ -566,7 +668,7 @@ module walk_sequencer
   always_comb begin
     s1_read = 1'b0;
     s1_read_set = lookup_page[15:9];
-    if (lookup_valid & ~s1_hold & ~w_holds_s1)
+    if (lookup_valid & ~w_holds_s1)
       s1_read = 1'b1;
     else if (w_step.valid & ~w_step.context_fault & (w_step.kind == STEP_S1_CACHE)) begin
       s1_read = 1'b1;
@@ -682,11 +784,11 @@ module walk_sequencer
     l_set = l_view.line_set;
     case (l_step.kind)
       STEP_S1_CACHE: begin
-        l_cache_hit = s1_hit & ~l_step.context_fault;
-        l_cache_error = s1_hit_error;
-        l_table = s1_hit_table;
+        l_cache_hit = (l_held ? held_hit : s1_hit) & ~l_step.context_fault;
+        l_cache_error = ~l_held & s1_hit_error;
+        l_table = l_held ? held_table : s1_hit_table;
         l_index = l_step.page[8:0];
-        l_set = s1_hit_line_set;
+        l_set = l_held ? held_line_set : s1_hit_line_set;
       end
       STEP_S2_CACHE: begin
         l_cache_hit = s2_hit;
@@ -705,7 +807,7 @@ module walk_sequencer
     line_read_half = l_index[2];
     if (l_step.valid & ~l_step.context_fault) begin
       case (l_step.kind)
-        STEP_S1_CACHE: line_read = s1_hit;
+        STEP_S1_CACHE: line_read = l_held ? held_hit : s1_hit;
         STEP_S2_CACHE: line_read = s2_hit;
         STEP_TABLE: line_read = 1'b1;
         default: ;
@@ -780,7 +882,8 @@ module walk_sequencer
   assign line_compare_tag = r_table;
   assign line_compare_word = r_step.index[1:0];
 
-  assign host_search = r_step.valid & ~r_kill & ~r_step.context_fault & (r_step.kind == STEP_S2_CACHE);
+  assign host_write = r_step.valid & ~r_step.context_fault & (r_step.kind == STEP_S2_CACHE);
+  assign host_search = host_write & ~r_kill;
   assign host_entry = r_step.entry;
   assign host_vmid = r_step.vmid;
   assign host_ipa = r_step.state.ipa;
@@ -1197,7 +1300,7 @@ module walk_sequencer
         context_fault[i] <= 1'b0;
       end
       else if (allocate & (allocate_entry == 6'(i))) begin
-        ready[i] <= slow_allocate;
+        ready[i] <= slow_allocate & ~side_start;
         fresh[i] <= 1'b1;
         wait_l2[i] <= 1'b0;
         wait_context[i] <= 1'b0;
@@ -1209,12 +1312,14 @@ module walk_sequencer
         // ready
         if ((park_ready & here_d) | (issue_retry & here_issue) | (context_done & wait_context[i]) |
             (w_cancel & ~drop_now[i] & (w_step.entry == 6'(i))) |
-            (retry_valid & ~retry_hit & context_done & here_issue) | host_wake[i])
+            (retry_valid & ~retry_hit & context_done & here_issue) | host_wake[i] |
+            (side_compare & ~s1_side_hit & (side_compare_entry == 6'(i))) |
+            (side_write & (side_entry == 6'(i))))
           ready[i] <= 1'b1;
         else if (take_select & (next_select == 6'(i)))
           ready[i] <= 1'b0;
 
-        if (park_write & here_d)
+        if ((park_write & here_d) | (side_write & (side_entry == 6'(i))))
           fresh[i] <= 1'b0;
 
         if (park_l2 & here_d)
@@ -1255,7 +1360,7 @@ module walk_sequencer
         host_wait_entry[i] <= d_host_entry;
   end
 
-  assign busy = (|ready) | (|wait_l2) | (|wait_context) | (|wait_host) | select_valid | read_valid |
+  assign busy = side_compare | side_found | (|ready) | (|wait_l2) | (|wait_context) | (|wait_host) | select_valid | read_valid |
                 w_step.valid | hold_step.valid | l_step.valid | r_step.valid | d_step.valid |
                 s1_pending | s2_pending | s1_write | s2_write | response_busy | response_starved | general_urgent;
 

@@ -47,6 +47,7 @@ module walk_table
 
   // HOST-KEY SEARCH
   input  logic host_search,
+  input  logic host_write,
   input  logic [5:0] host_entry,
   input  logic [15:0] host_vmid,
   input  logic [35:0] host_ipa,
@@ -455,7 +456,8 @@ module walk_table
       else if (context_fill_mask[i])
         context_tag[i] <= context_fill_index;
 
-      if (host_search & (host_entry == 6'(i)))
+      // A killed step may write the key too: its entry is dropped, so the key is not read again
+      if (host_write & (host_entry == 6'(i)))
         host_key[i] <= host_ipa;
 
       // A free waiter slot takes every demand lookup of its core, whatever the search finds,
