@@ -3,10 +3,10 @@ Runs
 
 Each run below went through the flow in ``make place`` (ORFS, asap7, eight threads). Slack is at the
 slow corner in ``func`` mode, with scan flip-flops, clock gates and the 5% and 10% derates in, and with
-ideal clocks, since no tree is built yet. Placement repairs slew and capacitance only, so setup slack is
+ideal clocks up to placement. Placement repairs slew and capacitance only, so setup slack is
 the figure that the tree step's timing repair starts from. Overflow is the final global-placement
 overflow, with the placer's routing congestion estimate (weighted top tiles) beside it. No run has been
-routed, so there is no DRC count yet. Figures that rest on the SRAM and register-file macros use their
+routed to the end, so there is no DRC count yet. Figures that rest on the SRAM and register-file macros use their
 typical-only Liberty and are estimates.
 
 .. list-table::
@@ -65,6 +65,15 @@ typical-only Liberty and are estimates.
      - 0.099 (1.042)
      - not routed
      - 11,845
+     - 253.5 x 158.5
+   * - `route_first <route_first.rst>`_, tree and global route of commit 4e07a1e, flow of 326d901
+     - global route; detailed route stopped (DRT-0255 on 35 macro pins)
+     - +0.7 after the tree (placement estimates)
+     - 0.0
+     - +2.5 after the tree, two corners in one session
+     - 0 (global route)
+     - not routed
+     - 12,904
      - 253.5 x 158.5
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
