@@ -116,11 +116,6 @@ source $::env(PTW_SDC)
 # the hold edge of clk_csr's registers by 8 ns (-start counts clk_core cycles).
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# With both corners loaded in one session, clk_csr's source latency up to the divider gate is taken
-# at the slow corner in the fast view too, and clk_csr's own paths show a hold miss of about 150 ps
-# that the fast corner alone reads as 31 ps (runs/route_first.rst). Repair here leaves those paths;
-# sign-off times them a corner at a time, and an ECO on the routed database mends what it finds.
-set_false_path -hold -from [get_clocks clk_csr] -to [get_clocks clk_csr]
 
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency

@@ -45,8 +45,9 @@ both corners. In it, ``clk_csr``'s source latency up to the divider gate is take
 the fast view as well, and hold at ``u_csr_slave.write_address_held`` (scan input) read -154.3 ps,
 where the fast corner alone reads -31 ps. The fast corner alone, before repair, had 2,669 hold misses
 (worst -55.7 ps: L2 response inputs, line-buffer write data, scan inputs). Part of the 10,169 buffers
-is therefore spent on misses that do not exist; a hold false path from ``clk_csr`` to ``clk_csr`` in
-the flow did not remove the phantom, whose paths start on ``clk_core``. Cells after the tree: 94,532.
+is therefore spent on misses that do not exist. A hold false path from ``clk_csr`` to ``clk_csr`` in
+the flow's repair did not remove the phantom, whose paths start on ``clk_core``; it is taken out of the
+flow after this run. Cells after the tree: 94,532.
 
 Global route
 ------------
