@@ -42,8 +42,10 @@
       "+test=workload",
       "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
       "+test=tlbi_race",
+      "+test=tlbi_pipeline",
       "+test=reset",
       "+test=directed",
+      "+test=tables",
       "+test=csr"
     ]
   },

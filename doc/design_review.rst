@@ -46,7 +46,8 @@ First review
      - high
      - A victim has no in-flight walk, its replacement clears the walk-cache valid bits, and one fill at a
        time compares before it allocates.
-     - ``random`` and ``directed``: more than 8 address spaces in rotation with shared VAs
+     - ``random`` and ``directed``: more than 8 address spaces in rotation with shared VAs; ``tables``:
+       every context-table entry holding a context one key bit away from the one looked up
    * - R5
      - Fills and re-reads took the single-ported line buffer's cycles, so hits took 11 or more cycles and
        the PTE rate halved.
@@ -82,7 +83,7 @@ First review
      - A dropped walk's waiters are looked up again, and a dropped entry keeps its index until its read
        returns, so the tag is the entry number alone.
      - ``directed``: TLBI and fault on a prefetch with a joined demand, entry reuse with reads
-       outstanding
+       outstanding; ``tables``: sixteen walks dropped with their reads held, then every entry in turn
    * - L5
      - With the divider gate closed during reset the csr registers never reset; with it open the first
        csr cycle after release was short.
@@ -177,13 +178,16 @@ Second review
      - high
      - The lookup of the search cycle is compared on the in-flight rule and neither joins nor allocates
        on a match.
-     - pipeline model; bench case ``tests/cases/tlbi_join_in_search_cycle.txt`` not yet in a run
+     - pipeline model; ``tlbi_pipeline``: a second request for the walk's page in each cycle from 4 before
+       to 6 after the TLBI is seen, against a demand or a prefetch walk
+       (``tests/cases/tlbi_join_in_search_cycle.txt``)
    * - M2
      - A translation written in the TLBI's registration cycle is offered before any compare and
        transfers with the TLBI (pipeline model).
      - high
      - Request slots are compared from the registration cycle.
-     - pipeline model; bench case ``tests/cases/tlbi_offer_in_registration_cycle.txt`` not yet in a run
+     - pipeline model; ``tlbi_pipeline``: the TLBI seen in each cycle from 9 before to 3 after the offer,
+       with ``rsp_ready`` held 0 to 4 cycles (``tests/cases/tlbi_offer_in_registration_cycle.txt``)
 
 Found in implementation
 -----------------------

@@ -1123,6 +1123,7 @@ package ptw_env;
     int multi_version;
     int floor_version;   // versions before it hold half-built tables that no walk can have seen
     request recent[$];   // last answered requests, for failure reports
+    longint handover_edges[$];
     int fault_kinds[int];  // by syndrome bits 6:0
     longint last_progress;
     int stall_limit;
@@ -1376,6 +1377,7 @@ package ptw_env;
           end
       end
       last_progress = cycle;
+      handover_edges.push_back(r.response_edge);
       recent.push_back(r);
       if (recent.size() > 64)
         void'(recent.pop_front());

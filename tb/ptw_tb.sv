@@ -189,6 +189,8 @@ module ptw_tb;
   // feeds for the workload streams
   bit stream_on;
   int stream_index [4];
+  int stream_passes [4];
+  request first_pass [$];    // requests of every stream's first pass
   u64 stream_va [4][$];
   int stream_vmid [4];
   int stream_asid [4];
@@ -333,10 +335,17 @@ module ptw_tb;
     if (stream_on) begin
       for (int pair = 0; pair < 4; pair += 2) begin
         if (env.cores[pair].queue.size() < 2 && env.cores[pair + 1].queue.size() < 2) begin
-          for (int c = pair; c < pair + 2; c++)
-            void'(send(c, stream_vmid[c], stream_asid[c], stream_va[c][stream_index[c]], stream_pc[c]));
-          for (int c = pair; c < pair + 2; c++)
+          for (int c = pair; c < pair + 2; c++) begin
+            request r;
+            r = send(c, stream_vmid[c], stream_asid[c], stream_va[c][stream_index[c]], stream_pc[c]);
+            if (stream_passes[c] == 0)
+              first_pass.push_back(r);
+          end
+          for (int c = pair; c < pair + 2; c++) begin
             stream_index[c] = (stream_index[c] + 1) % stream_va[c].size();
+            if (stream_index[c] == 0)
+              stream_passes[c]++;
+          end
         end
       end
     end
@@ -433,6 +442,35 @@ module ptw_tb;
     end
     seen = 1;
   endtask
+
+  // First L2 read of a line issued after an edge: its issue edge, or -1, and its tag
+  function automatic longint first_read_after(u64 line, longint after_edge, output int tag);
+    l2_read_t line_reads [$];
+    tag = -1;
+    if (!env.reads.reads.exists(line))
+      return -1;
+    line_reads = env.reads.reads[line];
+    foreach (line_reads[i])
+      if (line_reads[i].issue_edge > after_edge) begin
+        tag = line_reads[i].tag;
+        return line_reads[i].issue_edge;
+      end
+    return -1;
+  endfunction
+
+  // L2 reads issued at edges from first to last
+  function automatic int reads_between(longint first, longint last);
+    int count;
+    l2_read_t line_reads [$];
+    count = 0;
+    foreach (env.reads.reads[line]) begin
+      line_reads = env.reads.reads[line];
+      foreach (line_reads[i])
+        if (line_reads[i].issue_edge >= first && line_reads[i].issue_edge <= last)
+          count++;
+    end
+    return count;
+  endfunction
 
   function automatic void l2_mode(int latency_min, int latency_max, int ready_percent, int gap_percent, bit in_order);
     env.l2.latency_min = latency_min;
@@ -666,8 +704,8 @@ module ptw_tb;
     return 0;
   endfunction
 
-  // Labels R1 to R5, L1 to L5 and B2 name rows of the design review; case 1 to case 6 name the cases of
-  // its second round.
+  // Labels R1 to R5, L1 to L5, M1, M2 and B2 name rows of the design review; case 1 to case 6 name the
+  // cases of its second round.
 
   // WORKLOAD RUN
 
@@ -759,6 +797,7 @@ module ptw_tb;
   endtask
 
   task automatic test_workload();
+    longint stream_start;
     int counts [15];
     int window;
     longint start_ns;
@@ -814,14 +853,34 @@ module ptw_tb;
     for (int c = 0; c < 4; c++) begin
       stream_va[c].delete();
       stream_index[c] = 0;
+      stream_passes[c] = 0;
       stream_vmid[c] = 1;
       stream_asid[c] = c < 2 ? 1 : 2;
       stream_pc[c] = 12'h140 + c;
       for (int k = 0; k < 64; k++)
         stream_va[c].push_back((c < 2 ? base_a : base_b) + u64'(k) * 64'h1000 + u64'(c) * 64'h40);
     end
+    first_pass.delete();
     stream_on = 1;
-    cycles(600);
+    stream_start = env.cycle;
+    // The goal is the sustained rate, so the window opens once every stream has made its first pass and
+    // all of it is answered. That pass reads every page's lines from the L2 for the first time, and a
+    // window opened a fixed 600 cycles in still held about 350 cycles of it.
+    begin
+      bit first_done;
+      first_done = 0;
+      while (!first_done) begin
+        cycles(1);
+        first_done = 1;
+        foreach (stream_passes[c])
+          if (stream_passes[c] == 0)
+            first_done = 0;
+        foreach (first_pass[i])
+          if (!first_pass[i].done)
+            first_done = 0;
+      end
+    end
+    $display("first pass of the streams answered after %0d cycles", env.cycle - stream_start);
     window = 3000;
     start_ns = longint'($realtime);
     csr_set(12'h00C, 32'h2);
@@ -842,6 +901,32 @@ module ptw_tb;
                          counts[0], env.freeze_edge - env.clear_edge));
     if (counts[1] != counts[3] + counts[4])
       env.fail("COUNT1 is not the sum of demand and prefetch lookups");
+    // Handovers and L2 reads are seen at the ports, with events running through the CLEAR and FREEZE
+    // edges. A counter may take an event a fixed few cycles after its transfer, so each count must equal
+    // the transfers in the window moved by 0 to 3 cycles.
+    begin
+      bit handed_match;
+      bit issued_match;
+      handed_match = 0;
+      issued_match = 0;
+      for (int delay = 0; delay <= 3; delay++) begin
+        int handed;
+        int issued;
+        handed = 0;
+        issued = 0;
+        foreach (env.handover_edges[i])
+          if (env.handover_edges[i] >= env.clear_edge + 3 + delay && env.handover_edges[i] <= env.freeze_edge + delay)
+            handed++;
+        issued = reads_between(env.clear_edge + 3 + delay, env.freeze_edge + delay);
+        if (handed == counts[14])
+          handed_match = 1;
+        if (issued == counts[6])
+          issued_match = 1;
+      end
+      if (!handed_match || !issued_match)
+        env.fail($sformatf("COUNT14 %0d or COUNT6 %0d differs from the responses and L2 reads transferred in the window",
+                           counts[14], counts[6]));
+    end
     if (counts[5] == 0)
       env.fail("no join counted in the workload");
     if (counts[0] > 0) begin
@@ -1240,6 +1325,248 @@ module ptw_tb;
     env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | (u64'(1) << BIT_NG));
   endfunction
 
+  // Edge of the last L2 response taken, or 0
+  function automatic longint last_l2_response();
+    if (env.l2.taken_edges.size() == 0)
+      return 0;
+    return env.l2.taken_edges[env.l2.taken_edges.size() - 1];
+  endfunction
+
+  // Every request answered within 100 cycles of the last L2 response
+  task automatic wait_answered(request list [$], string what);
+    bit all_done;
+    longint quiet;
+    forever begin
+      all_done = 1;
+      foreach (list[i])
+        if (!list[i].done)
+          all_done = 0;
+      if (all_done)
+        return;
+      quiet = env.cycle - last_l2_response();
+      if (env.l2.outstanding() == 0 && quiet > 100) begin
+        foreach (list[i])
+          if (!list[i].done)
+            env.fail($sformatf("%s: core %0d request for va %h sent at %0d not answered %0d cycles after the last L2 response",
+                               what, list[i].core, list[i].va, list[i].transfer_edge, quiet));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // LOOKUP THAT JOINS IN THE TLBI SEARCH CYCLE (M1)
+  // A walk of page A, a demand of core 0 or a prefetch, has its leaf read in the L2 for 30 cycles when a
+  // TLBI for A arrives. A second request for A, from core 1 or again from core 0, transfers in each cycle
+  // from 4 before to 6 after the edge that first sees the TLBI, so that its lookup meets the walk-table
+  // search whatever the pipeline depth. A lookup that joined the walk being dropped would never be answered.
+  task automatic join_in_search_cycle();
+    page_t page;
+    page_t warm;
+    page_t train [4];
+    request r1;
+    request r2;
+    request list [$];
+    longint mark;
+    longint seen_edge;
+    bit seen;
+    int iteration;
+    int ops [2];
+    u64 base;
+    ops = '{3, 1};
+    iteration = 0;
+    csr_set(12'h004, 32'h2F);
+    for (int prefetch = 0; prefetch < 2; prefetch++)
+      for (int second = 0; second < 2; second++)
+        foreach (ops[o])
+          for (int offset = -4; offset <= 6; offset++) begin
+            l2_mode(2, 2, 100, 0, 1);
+            base = 64'h0000_006D_0000_0000 + u64'(iteration / 8) * 64'h20_0000 + u64'(iteration % 8) * 64'h4_0000;
+            list.delete();
+            r1 = null;
+            if (prefetch == 0) begin
+              page = make_page(1, 1, base);
+              warm = make_page(1, 1, base + 64'h8000);
+              r1 = send(0, 1, 1, warm.va);
+              wait_request(r1);
+              settle();
+              l2_mode(30, 30, 100, 0, 1);
+              mark = env.cycle;
+              r1 = send(0, 1, 1, page.va);
+              list.push_back(r1);
+            end
+            else begin
+              // four equal strides of eight pages propose a prefetch of the fifth page
+              for (int k = 0; k < 4; k++)
+                train[k] = make_page(1, 1, base + u64'(k) * 64'h8000);
+              page = make_page(1, 1, base + 64'h2_0000);
+              for (int k = 0; k < 3; k++) begin
+                r1 = send(0, 1, 1, train[k].va, 12'h400 + iteration);
+                wait_request(r1);
+                cycles(10);
+              end
+              l2_mode(30, 30, 100, 0, 1);
+              mark = env.cycle;
+              r1 = send(0, 1, 1, train[3].va, 12'h400 + iteration);
+              list.push_back(r1);
+            end
+            wait_read(line_of(page.leaf_address), mark, seen, 300);
+            if (!seen) begin
+              env.fail($sformatf("M1 %s walk of va %h issued no read of its leaf line", prefetch ? "prefetch" : "demand", page.va));
+              settle();
+              continue;
+            end
+            cycles(2);
+            if (offset < 0) begin
+              r2 = send(second == 0 ? 1 : 0, 1, 1, page.va + 64'h40);
+              cycles(-offset);
+            end
+            page = remap(page);
+            // env.cycle is the edge before the one just passed, and a push is driven at the next falling edge
+            tlbi(ops[o], 1, 1, page.va >> 12);
+            seen_edge = env.cycle + 2;
+            if (offset >= 0) begin
+              cycles(offset);
+              r2 = send(second == 0 ? 1 : 0, 1, 1, page.va + 64'h40);
+            end
+            list.push_back(r2);
+            wait_sent(r2);
+            // walks after the search need not be slow
+            cycles(4);
+            l2_mode(2, 2, 100, 0, 1);
+            if (r2.transfer_edge - seen_edge != offset)
+              env.fail($sformatf("M1: second request transferred %0d edges from the TLBI, planned %0d",
+                                 r2.transfer_edge - seen_edge, offset));
+            wait_answered(list, $sformatf("M1 %s walk, second request from core %0d, TLBI op %0d at offset %0d",
+                                          prefetch ? "prefetch" : "demand", second == 0 ? 1 : 0, ops[o], offset));
+            wait_tlbi();
+            if (last_tlbi().seen_edge != seen_edge)
+              env.fail($sformatf("M1: TLBI first seen at %0d, planned %0d", last_tlbi().seen_edge, seen_edge));
+            settle();
+            csr_expect(12'h010, 2, 2, "STATUS idle after a TLBI against a lookup in its search cycle");
+            iteration++;
+          end
+    csr_set(12'h004, 32'h20);
+  endtask
+
+  // rsp_ready of the request's core low for a number of cycles from its offer
+  task automatic release_after_offer(request r, int length);
+    fork
+      begin
+        while (r.offer_edge < 0 && !r.done)
+          cycles(1);
+        cycles(length - 1);
+        env.cores[r.core].hold = 0;
+      end
+    join_none
+  endtask
+
+  // TRANSLATION OFFERED IN THE TLBI REGISTRATION CYCLE (M2)
+  // Pages A and B have their stage-1 leaves in one line. Core 1 asks for B and core 0 for A; once B's
+  // leaf read is issued the OS gives B a new output address and sends a TLBI by VA of B. The TLBI is
+  // first seen in each cycle from 9 before to 3 after the edge at which rsp_valid rises with B's
+  // translation, and core 1 holds rsp_ready low for 0, 1, 2 or 4 cycles after rsp_valid rises. B's old
+  // translation must not transfer at or after the TLBI's transfer edge.
+  // Each pass runs twice from the same state, first with no TLBI to find the edge of the offer.
+  task automatic offer_in_registration_cycle();
+    page_t page_a;
+    page_t page_b;
+    page_t warm;
+    request ra;
+    request rb;
+    outcome_t old_b;
+    longint transfer_to_offer;
+    longint target;
+    bit seen;
+    int holds [4];
+    u64 base;
+    holds = '{0, 1, 2, 4};
+    for (int pass = 0; pass < 13 * 4; pass++) begin
+      int relative;
+      int hold;
+      relative = pass / 4 - 9;
+      hold = holds[pass % 4];
+      base = 64'h0000_006F_0000_0000 + u64'(pass / 16) * 64'h20_0000 + u64'(pass % 16) * 64'h2_0000;
+
+      // the output IPAs of the warm page and of B share one stage-2 line
+      env.builder.data_ipa_next[1] = (env.builder.data_ipa_next[1] + 64'h7FFF) & ~u64'(64'h7FFF);
+      warm = make_page(1, 1, base + 64'h8000);
+      page_b = make_page(1, 1, base);
+      page_a = make_page(1, 1, base + 64'h1000);
+      if (line_of(page_a.leaf_address) != line_of(page_b.leaf_address))
+        env.fail("M2: leaves of A and B not in one line");
+      transfer_to_offer = -1;
+
+      for (int run = 0; run < 2; run++) begin
+        // same start: no context, no stage-1 walk-cache entry of the region, empty line buffer
+        tlbi(3, 1, 1, page_b.va >> 12);
+        wait_tlbi();
+        l2_mode(2, 2, 100, 0, 1);
+        ra = send(1, 1, 1, warm.va);
+        wait_request(ra);
+        settle();
+
+        l2_mode(16, 16, 100, 0, 1);
+        env.cores[1].hold = run == 1 && hold != 0;
+        rb = send(1, 1, 1, page_b.va);
+        if (run == 1 && hold != 0)
+          release_after_offer(rb, hold);
+        cycles(2);
+        ra = send(0, 1, 1, page_a.va);
+        wait_sent(rb);
+        wait_read(line_of(page_b.leaf_address), rb.transfer_edge - 1, seen, 100);
+        if (!seen)
+          env.fail("M2: walk of B issued no read of its leaf line");
+        old_b = now(1, 1, page_b.va);
+        if (run == 1) begin
+          page_b = remap(page_b);
+          target = rb.transfer_edge + transfer_to_offer + relative;
+          if (env.cycle + 2 > target)
+            env.fail($sformatf("M2: TLBI planned at edge %0d, too late at %0d", target, env.cycle + 2));
+          while (env.cycle + 2 < target)
+            cycles(1);
+          tlbi(3, 1, 1, page_b.va >> 12);
+          // walks after the drop need not be slow
+          cycles(2);
+          l2_mode(2, 2, 100, 0, 1);
+        end
+        wait_request(rb);
+        wait_request(ra);
+        wait_tlbi();
+        if (run == 0) begin
+          if (rb.fault || rb.data != old_b.data)
+            env.fail("M2: B's translation wrong with no TLBI");
+          transfer_to_offer = rb.offer_edge - rb.transfer_edge;
+        end
+        else begin
+          if (last_tlbi().seen_edge != target)
+            env.fail($sformatf("M2: TLBI first seen at %0d, planned %0d", last_tlbi().seen_edge, target));
+          if (relative > 0 && rb.offer_edge - rb.transfer_edge != transfer_to_offer)
+            env.fail($sformatf("M2: B offered %0d edges after its transfer before a TLBI, %0d with none",
+                               rb.offer_edge - rb.transfer_edge, transfer_to_offer));
+          if (!rb.fault && rb.data == old_b.data && rb.response_edge >= last_tlbi().transfer_edge)
+            env.fail($sformatf("M2: B's old translation offered at %0d transferred at %0d, the TLBI seen at %0d transferred at %0d",
+                               rb.offer_edge, rb.response_edge, last_tlbi().seen_edge, last_tlbi().transfer_edge));
+        end
+        settle();
+      end
+    end
+  endtask
+
+  // The pipeline model's two counterexamples
+  task automatic test_tlbi_pipeline();
+    start_up();
+    l2_mode(2, 2, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(2);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_context(1, 1);
+    env.floor_version = env.memory.version;
+    join_in_search_cycle();
+    offer_in_registration_cycle();
+  endtask
+
   task automatic test_tlbi_race();
     page_t warm;
     page_t page;
@@ -1527,69 +1854,73 @@ module ptw_tb;
       for (int c = 0; c < 4; c++)
         scope_pages.push_back(make_page(2, 1, target + u64'(c) * 64'h1000));
       for (int op_index = 0; op_index < 8; op_index++) begin
-        for (int pass = 0; pass < 2; pass++) begin
-          scope_requests.delete();
-          if (pass == 1)
-            for (int c = 0; c < 4; c++)
-              env.cores[c].hold = 1;
-          for (int c = 0; c < 4; c++) begin
-            // the VMID 2 request goes first and alone, so that it is the one offered
-            scope_requests.push_back(send(c, 2, 1, scope_pages[5 + c].va));
+        // each waiting translation in each of the three slots behind the offered one
+        for (int rotation = 0; rotation < 3; rotation++) begin
+          for (int pass = 0; pass < 2; pass++) begin
+            scope_requests.delete();
             if (pass == 1)
-              for (int w = 0; w < 100; w++) begin
-                if (env.cores[c].offered != null)
-                  break;
-                cycles(1);
+              for (int c = 0; c < 4; c++)
+                env.cores[c].hold = 1;
+            for (int c = 0; c < 4; c++) begin
+              // the VMID 2 request goes first and alone, so that it is the one offered
+              scope_requests.push_back(send(c, 2, 1, scope_pages[5 + c].va));
+              if (pass == 1)
+                for (int w = 0; w < 100; w++) begin
+                  if (env.cores[c].offered != null)
+                    break;
+                  cycles(1);
+                end
+              // every core holds translations that ops 2, 3 and 4 match and ones that they do not
+              for (int k = 0; k < 3; k++) begin
+                int plan;
+                plan = scope_plan[c][(k + rotation) % 3];
+                case (plan)
+                  5: scope_requests.push_back(send(c, 1, 4, target + 64'h5000));
+                  6: scope_requests.push_back(send(c, 1, 4, target + 64'h9000));
+                  7: scope_requests.push_back(send(c, 2, 1, scope_pages[5 + (c + 2) % 4].va));
+                  default: scope_requests.push_back(send(c, scope_pages[plan].vmid, scope_pages[plan].asid, scope_pages[plan].va));
+                endcase
               end
-            // every core holds translations that ops 2, 3 and 4 match and ones that they do not
-            for (int k = 0; k < 3; k++) begin
-              case (scope_plan[c][k])
-                5: scope_requests.push_back(send(c, 1, 4, target + 64'h5000));
-                6: scope_requests.push_back(send(c, 1, 4, target + 64'h9000));
-                7: scope_requests.push_back(send(c, 2, 1, scope_pages[5 + (c + 2) % 4].va));
-                default: scope_requests.push_back(send(c, scope_pages[scope_plan[c][k]].vmid, scope_pages[scope_plan[c][k]].asid,
-                                                       scope_pages[scope_plan[c][k]].va));
-              endcase
             end
-          end
-          if (pass == 0) begin
+            if (pass == 0) begin
+              foreach (scope_requests[i])
+                wait_request(scope_requests[i]);
+              continue;
+            end
+            cycles(300);
+            probe.op = op_index;
+            probe.vmid = 1;
+            probe.asid = 1;
+            probe.address = target >> 12;
+            expected_relookups = 0;
+            offered_matches = 0;
+            foreach (scope_requests[i]) begin
+              outcome_t translation;
+              translation = now(scope_requests[i].vmid, scope_requests[i].asid, scope_requests[i].va);
+              if (!tlbi_matches_translation(probe, scope_requests[i].vmid, scope_requests[i].asid, scope_requests[i].va,
+                                            translation.data))
+                continue;
+              if (env.cores[scope_requests[i].core].offered == scope_requests[i])
+                offered_matches = 1;
+              else
+                expected_relookups++;
+            end
+            csr_set(12'h00C, 32'h2);
+            tlbi(op_index, 1, 1, target >> 12);
+            cycles(30);
+            for (int c = 0; c < 4; c++)
+              env.cores[c].hold = 0;
             foreach (scope_requests[i])
               wait_request(scope_requests[i]);
-            continue;
+            wait_tlbi();
+            settle();
+            csr_set(12'h00C, 32'h1);
+            read_counters(counts);
+            csr_set(12'h00C, 32'h0);
+            if (offered_matches ? counts[12] < expected_relookups : counts[12] != expected_relookups)
+              env.fail($sformatf("TLBI op %0d discarded %0d waiting translations, its scope matches %0d", op_index,
+                                 counts[12], expected_relookups));
           end
-          cycles(300);
-          probe.op = op_index;
-          probe.vmid = 1;
-          probe.asid = 1;
-          probe.address = target >> 12;
-          expected_relookups = 0;
-          offered_matches = 0;
-          foreach (scope_requests[i]) begin
-            outcome_t translation;
-            translation = now(scope_requests[i].vmid, scope_requests[i].asid, scope_requests[i].va);
-            if (!tlbi_matches_translation(probe, scope_requests[i].vmid, scope_requests[i].asid, scope_requests[i].va,
-                                          translation.data))
-              continue;
-            if (env.cores[scope_requests[i].core].offered == scope_requests[i])
-              offered_matches = 1;
-            else
-              expected_relookups++;
-          end
-          csr_set(12'h00C, 32'h2);
-          tlbi(op_index, 1, 1, target >> 12);
-          cycles(30);
-          for (int c = 0; c < 4; c++)
-            env.cores[c].hold = 0;
-          foreach (scope_requests[i])
-            wait_request(scope_requests[i]);
-          wait_tlbi();
-          settle();
-          csr_set(12'h00C, 32'h1);
-          read_counters(counts);
-          csr_set(12'h00C, 32'h0);
-          if (offered_matches ? counts[12] < expected_relookups : counts[12] != expected_relookups)
-            env.fail($sformatf("TLBI op %0d discarded %0d waiting translations, its scope matches %0d", op_index,
-                               counts[12], expected_relookups));
         end
       end
     end
@@ -2132,6 +2463,8 @@ module ptw_tb;
     settle();
 
     // TWO NEW CONTEXTS THAT DIFFER IN ONE KEY BIT, LOOKED UP IN THE SAME CYCLE (R4)
+    // Then the second context first, so that the context filled first has the bit set in one order and
+    // clear in the other
     env.builder.new_vmid(16'h2222, 0);
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       int vmid_b;
@@ -2146,12 +2479,21 @@ module ptw_tb;
       end
       env.builder.new_context(vmid_b, asid_b);
       void'(make_page(vmid_b, asid_b, 64'h0000_0073_4000_0000));
-      tlbi(0, 0, 0, 0);
-      wait_tlbi();
-      r1 = send(0, 16'h2222, 16'h0404, 64'h0000_0073_4000_0000);
-      r2 = send(1, vmid_b, asid_b, 64'h0000_0073_4000_0000);
-      wait_request(r1);
-      wait_request(r2);
+      for (int order = 0; order < 2; order++) begin
+        tlbi(0, 0, 0, 0);
+        wait_tlbi();
+        if (order == 0) begin
+          r1 = send(0, 16'h2222, 16'h0404, 64'h0000_0073_4000_0000);
+          r2 = send(1, vmid_b, asid_b, 64'h0000_0073_4000_0000);
+        end
+        else begin
+          r2 = send(1, vmid_b, asid_b, 64'h0000_0073_4000_0000);
+          wait_sent(r2);
+          r1 = send(0, 16'h2222, 16'h0404, 64'h0000_0073_4000_0000);
+        end
+        wait_request(r1);
+        wait_request(r2);
+      end
     end
     settle();
 
@@ -2437,6 +2779,36 @@ module ptw_tb;
         if (seen)
           env.fail("predictor proposed a prefetch for a stride of 8192 lines");
       end
+      // Requests in pairs of consecutive cycles, four cycles apart, so that every one is used and the
+      // second of each pair trains on the entry that the first is still writing back. Strides of eight
+      // pages reach confidence 2 at the fourth request, which proposes the fifth page.
+      for (int c = 0; c < 4; c++) begin
+        page_t pair_pages [6];
+        request pair [4];
+        for (int k = 0; k < 6; k++) begin
+          pair_pages[k] = make_page(1, 1, 64'h0000_007E_0000_0000 + u64'(c) * 64'h40_0000 + u64'(k) * 64'h8000);
+          for (int skip = 0; skip < 8; skip++)
+            void'(env.builder.data_ipa(1, 3));
+        end
+        mark = env.cycle;
+        pair[0] = send(c, 1, 1, pair_pages[0].va, 12'h6A0 + c);
+        pair[1] = send(c, 1, 1, pair_pages[1].va, 12'h6A0 + c);
+        cycles(4);
+        pair[2] = send(c, 1, 1, pair_pages[2].va, 12'h6A0 + c);
+        pair[3] = send(c, 1, 1, pair_pages[3].va, 12'h6A0 + c);
+        for (int k = 0; k < 4; k++)
+          wait_request(pair[k]);
+        if (pair[1].transfer_edge != pair[0].transfer_edge + 1 || pair[2].transfer_edge != pair[0].transfer_edge + 4 ||
+            pair[3].transfer_edge != pair[0].transfer_edge + 5)
+          env.fail($sformatf("core %0d pairs transferred at %0d %0d %0d %0d, planned one, four and five cycles apart", c,
+                             pair[0].transfer_edge, pair[1].transfer_edge, pair[2].transfer_edge, pair[3].transfer_edge));
+        wait_read(line_of(pair_pages[4].leaf_address), mark, seen, 150);
+        if (seen)
+          wait_read(line_of(pair_pages[4].stage2_address), mark, seen, 150);
+        if (!seen)
+          env.fail($sformatf("predictor of core %0d: no prefetch after requests in pairs of consecutive cycles", c));
+        settle();
+      end
       core_reset(16);
       cycles(4);
       mark = env.cycle;
@@ -2520,9 +2892,19 @@ module ptw_tb;
     end
     csr_set(12'h00C, 32'h1);
     read_counters(counts);
+    // traffic while frozen: lookups, L2 reads, a fault and a TLBI
+    requests.delete();
+    for (int k = 0; k < 6; k++)
+      requests.push_back(send(k % 4, 1, 1, pages[k].va + 64'h40));
+    tlbi(1, 1, 0, 0);
+    foreach (requests[k])
+      wait_request(requests[k]);
+    wait_tlbi();
+    settle();
     read_counters(counts_again);
-    if (counts_again[0] != counts[0] || counts_again[14] != counts[14])
-      env.fail("counters moved while frozen");
+    for (int n = 0; n < 15; n++)
+      if (counts_again[n] != counts[n])
+        env.fail($sformatf("COUNT%0d moved from %0d to %0d while frozen", n, counts[n], counts_again[n]));
     if (longint'(counts[0]) != env.freeze_edge - env.clear_edge - 2)
       env.fail($sformatf("COUNT0 %0d over a window of %0d cycles", counts[0], env.freeze_edge - env.clear_edge));
     if (counts[14] != responses_in_window)
@@ -2587,6 +2969,8 @@ module ptw_tb;
     csr_set(12'h004, 32'h20);
 
     // JOIN STRESS: four cores on eight warm pages, responses taken at random
+    // FREEZE is written in the middle, and every counter is read twice while frozen and busy. CLEAR is then
+    // written twice with FREEZE kept, and every counter must read zero.
     pages.delete();
     for (int k = 0; k < 8; k++) begin
       pages.push_back(make_page(1, 1, 64'h0000_007C_0000_0000 + u64'(k) * 64'h1000));
@@ -2594,13 +2978,40 @@ module ptw_tb;
       wait_request(r);
     end
     core_mode(60, 0);
-    for (int t = 0; t < 1500; t++) begin
-      for (int c = 0; c < 4; c++)
-        if (env.cores[c].queue.size() < 2)
-          void'(send(c, 1, 1, pages[env.rng.range(0, 7)].va + u64'(c * 8), 12'h500 + c));
-      cycles(1);
+    begin
+      csr_operation frozen_reads [2][15];
+      csr_operation cleared_reads [2][15];
+      csr_operation freeze;
+      for (int t = 0; t < 1500; t++) begin
+        for (int c = 0; c < 4; c++)
+          if (env.cores[c].queue.size() < 2)
+            void'(send(c, 1, 1, pages[env.rng.range(0, 7)].va + u64'(c * 8), 12'h500 + c));
+        if (t == 300)
+          freeze = csr_write_start(12'h00C, 1);
+        if (t == 450 || t == 800)
+          for (int n = 0; n < 15; n++)
+            frozen_reads[t == 800][n] = csr_read_start(12'h100 + 4 * n);
+        if (t == 1000 || t == 1250)
+          freeze = csr_write_start(12'h00C, 3);
+        if (t == 1050 || t == 1300)
+          for (int n = 0; n < 15; n++)
+            cleared_reads[t == 1300][n] = csr_read_start(12'h100 + 4 * n);
+        cycles(1);
+      end
+      drain();
+      for (int n = 0; n < 15; n++) begin
+        wait_csr(frozen_reads[1][n]);
+        if (frozen_reads[0][n].read_data != frozen_reads[1][n].read_data)
+          env.fail($sformatf("COUNT%0d moved from %0d to %0d while frozen in traffic", n, frozen_reads[0][n].read_data,
+                             frozen_reads[1][n].read_data));
+        for (int pass = 0; pass < 2; pass++) begin
+          wait_csr(cleared_reads[pass][n]);
+          if (cleared_reads[pass][n].read_data != 0)
+            env.fail($sformatf("COUNT%0d read %0d after CLEAR with FREEZE set, in traffic", n, cleared_reads[pass][n].read_data));
+        end
+      end
+      csr_set(12'h00C, 32'h0);
     end
-    drain();
     core_mode(100, 0);
 
     // A SINGLE HIT ANSWERED WITHIN TEN CYCLES
@@ -2612,6 +3023,613 @@ module ptw_tb;
     if (!walk_read_from_l2(r) && r.latency > 10)
       env.fail($sformatf("single hit answered after %0d cycles", r.latency));
     settle();
+  endtask
+
+  // TABLES RUN
+
+  task automatic read_counter(int n, output int value);
+    int response;
+    csr_read(12'h100 + 4 * n, value, response);
+    if (response != 0)
+      env.fail($sformatf("read of COUNT%0d got response %0d", n, response));
+  endtask
+
+  // Counters cleared at the start of a window
+  task automatic counters_clear();
+    settle();
+    csr_set(12'h00C, 32'h2);
+  endtask
+
+  // Frozen at its end, read, and running again
+  task automatic counters_read(output int counts [15]);
+    settle();
+    csr_set(12'h00C, 32'h1);
+    read_counters(counts);
+    csr_set(12'h00C, 32'h0);
+  endtask
+
+  // EVERY WALK-TABLE ENTRY
+  // With every L2 read held, a TLBI drops sixteen walks, which keep their entries until their reads
+  // return, so their requests are looked up again into the other entries and then into the freed ones.
+  // Before the TLBI half of the pages are made invalid and the others remapped. Each fault comes from a
+  // read issued after its request was accepted, so it is returned without a further lookup, and COUNT12
+  // counts exactly the sixteen relookups of the TLBI. Every slot of every core takes part, so the second
+  // window, with sixteen new requests and no relookup, shows that a new request clears its slot's mark.
+  task automatic every_entry();
+    page_t pages [16];
+    page_t fresh [16];
+    request requests [$];
+    int counts [15];
+    u64 base;
+    for (int round = 0; round < 3; round++) begin
+      base = 64'h0000_0081_0000_0000 + u64'(round) * 64'h20_0000;
+      for (int k = 0; k < 16; k++)
+        pages[k] = make_page(1, 1 + k % 4, base + u64'(k) * 64'h8000);
+      // contexts and walk caches warm, the four contexts in the four ways of one stage-1 set, so that each
+      // walk reads only its leaf line
+      for (int a = 1; a <= 4; a++) begin
+        request r;
+        void'(make_page(1, a, base + 64'h10_0000));
+        r = send(a - 1, 1, a, base + 64'h10_0000);
+        wait_request(r);
+      end
+      counters_clear();
+      env.l2.hold_all = 1;
+      requests.delete();
+      for (int k = 0; k < 16; k++)
+        requests.push_back(send(k / 4, 1, 1 + k % 4, pages[k].va));
+      cycles(60);
+      if (env.l2.outstanding() != 16)
+        env.fail($sformatf("entries: %0d L2 reads outstanding before the TLBI, expected 16", env.l2.outstanding()));
+      for (int k = 0; k < 16; k++) begin
+        if (k % 2 == round % 2)
+          env.memory.write(pages[k].leaf_address, env.memory.current(pages[k].leaf_address) & ~u64'(1));
+        else
+          pages[k] = remap(pages[k]);
+      end
+      tlbi(1, 1, 0, 0);
+      wait_tlbi();
+      cycles(40);
+      // In the last round the walks looked up again, now in the upper entries, have their valid pages
+      // moved once more and a second TLBI must drop them too. Their count depends on room, so only the
+      // first two rounds count relookups.
+      if (round == 2) begin
+        for (int k = 0; k < 16; k++)
+          if (k % 2 == 1)
+            pages[k] = remap(pages[k]);
+        tlbi(1, 1, 0, 0);
+        wait_tlbi();
+        cycles(40);
+      end
+      env.l2.hold_all = 0;
+      foreach (requests[k])
+        wait_request(requests[k]);
+      counters_read(counts);
+      if ((round < 2 && counts[12] != 16) || counts[10] != 8 || counts[5] != 0 || (round < 2 && counts[3] != 32) ||
+          counts[14] != 16)
+        env.fail($sformatf("entries round %0d: relookups %0d faults %0d joins %0d demand lookups %0d handed %0d, expected 16 8 0 32 16",
+                           round, counts[12], counts[10], counts[5], counts[3], counts[14]));
+    end
+
+    // sixteen new requests, three of every core's four waiting for the arbiter
+    for (int k = 0; k < 16; k++)
+      fresh[k] = make_page(1, 1 + k % 4, base + 64'h1_0000_0000 + u64'(k) * 64'h8000);
+    counters_clear();
+    requests.delete();
+    for (int k = 0; k < 16; k++)
+      requests.push_back(send(k / 4, 1, 1 + k % 4, fresh[k].va));
+    foreach (requests[k])
+      wait_request(requests[k]);
+    counters_read(counts);
+    if (counts[12] != 0 || counts[3] != 16)
+      env.fail($sformatf("entries: sixteen new requests counted %0d relookups in %0d demand lookups, expected 0 in 16",
+                         counts[12], counts[3]));
+  endtask
+
+  // DEMANDS THAT JOIN BEFORE THE FAULTING READ IS ISSUED
+  // Two to four cores ask for one invalid page at the same edge. The hit pipeline searches one of them
+  // in each cycle from cycle 2 on, and the walk's leaf read cannot be issued before its D stage, so the
+  // joins come first: every request gets the fault of that one read, and none is looked up again.
+  task automatic join_before_read();
+    page_t page;
+    page_t warm;
+    request requests [$];
+    int counts [15];
+    longint first_read;
+    int tag;
+    for (int cores = 2; cores <= 4; cores++) begin
+      for (int round = 0; round < 2; round++) begin
+        page = make_page(1, 1, 64'h0000_0082_0000_0000 + u64'(cores * 2 + round) * 64'h20_0000);
+        warm = make_page(1, 1, page.va + 64'h10_0000);
+        env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+        requests.delete();
+        requests.push_back(send(0, 1, 1, warm.va));
+        wait_request(requests[0]);
+        counters_clear();
+        requests.delete();
+        for (int c = 0; c < cores; c++)
+          requests.push_back(send((c + round) % 4, 1, 1, page.va + u64'(c * 8)));
+        foreach (requests[k])
+          wait_request(requests[k]);
+        counters_read(counts);
+        first_read = first_read_after(line_of(page.leaf_address), requests[0].transfer_edge, tag);
+        foreach (requests[k])
+          if (requests[k].transfer_edge != requests[0].transfer_edge)
+            env.fail("joins before the read: requests not accepted at one edge");
+        if (first_read < requests[0].transfer_edge + 1 + cores)
+          env.fail($sformatf("joins before the read: leaf read issued %0d edges after the requests, before the last search",
+                             first_read - requests[0].transfer_edge));
+        if (counts[12] != 0 || counts[5] != cores - 1 || counts[10] != cores)
+          env.fail($sformatf("%0d requests for one faulting page: relookups %0d joins %0d faults %0d, expected 0 %0d %0d",
+                             cores, counts[12], counts[5], counts[10], cores - 1, cores));
+      end
+    end
+  endtask
+
+  // LINES FROM BEFORE A TLBI NEVER COME BACK
+  // Sixty-four pages fill every line of one leaf table. They are remapped, a TLBI clears the line buffer,
+  // and they are asked for again one at a time, in falling then in rising order, so that each line is
+  // refilled both before and after every other one. Last, sixty-four lines of another table are walked
+  // between the TLBI and the pages.
+  task automatic stale_lines();
+    page_t pages [64];
+    page_t others [64];
+    request r;
+    for (int k = 0; k < 64; k++) begin
+      pages[k] = make_page(1, 1, 64'h0000_0083_0000_0000 + u64'(k) * 64'h8000);
+      others[k] = make_page(1, 1, 64'h0000_0083_0040_0000 + u64'(k) * 64'h8000);
+    end
+    for (int pass = 0; pass < 5; pass++) begin
+      for (int j = 0; j < 64; j++) begin
+        r = send(j % 4, 1, 1, pass == 3 ? others[j].va : pass == 1 ? pages[63 - j].va : pages[j].va);
+        wait_request(r);
+      end
+      if (pass != 3) begin
+        for (int k = 0; k < 64; k++)
+          pages[k] = remap(pages[k]);
+        tlbi(1, 1, 0, 0);
+        wait_tlbi();
+      end
+    end
+    settle();
+  endtask
+
+  // FOUR REGIONS OF ONE WALK-CACHE SET ARE HELD TOGETHER
+  // After a TLBI that clears both walk caches, one page is walked in each of four VA regions of one
+  // stage-1 set whose output IPAs lie in four regions of one stage-2 set. A second page of each region
+  // must then hit both walk caches (COUNT7 and COUNT8).
+  task automatic walk_cache_ways();
+    page_t first [4];
+    page_t second [4];
+    request r;
+    int s1_before;
+    int s1_after;
+    int s2_before;
+    int s2_after;
+    for (int k = 0; k < 4; k++) begin
+      env.builder.data_ipa_next[1] = (u64'(2) << 40) | (u64'(k + 1) << 28) | (u64'(64'h3B) << 21);
+      first[k] = make_page(1, 1, 64'h0000_0084_0760_0000 + u64'(k) * 64'h1000_0000);
+      second[k] = make_page(1, 1, first[k].va + 64'h8000);
+    end
+    tlbi(0, 0, 0, 0);
+    wait_tlbi();
+    for (int k = 0; k < 4; k++) begin
+      r = send(k, 1, 1, first[k].va);
+      wait_request(r);
+    end
+    settle();
+    for (int k = 0; k < 4; k++) begin
+      read_counter(7, s1_before);
+      read_counter(8, s2_before);
+      r = send(k, 1, 1, second[k].va);
+      wait_request(r);
+      settle();
+      read_counter(7, s1_after);
+      read_counter(8, s2_after);
+      if (s1_after == s1_before || s2_after == s2_before)
+        env.fail($sformatf("region %0d of four in one walk-cache set: stage-1 hits %0d, stage-2 hits %0d on its second page",
+                           k, s1_after - s1_before, s2_after - s2_before));
+    end
+  endtask
+
+  // EVERY TAG BIT OF BOTH WALK CACHES DECIDES
+  // Two VA regions, or two output IPA regions, that differ in one bit of 47:28 are walked one after the
+  // other. The second must not take the first one's level-3 table.
+  task automatic walk_cache_tags();
+    page_t page;
+    page_t other;
+    request r;
+    u64 va_base;
+    u64 ipa_base;
+    va_base = 64'h0000_5A5A_5A60_3000;
+    ipa_base = 64'h0000_5A5A_5A40_5000;
+    for (int b = 28; b < 48; b++) begin
+      // stage 1
+      page = make_page(1, 1, va_base);
+      other = make_page(1, 1, va_base ^ (u64'(1) << b));
+      r = send(0, 1, 1, page.va);
+      wait_request(r);
+      r = send(1, 1, 1, other.va);
+      wait_request(r);
+      // stage 2: two pages of one warm VA region, output IPAs differing in bit b
+      page = make_page(1, 1, 64'h0000_0085_0000_0000 + u64'(b) * 64'h10_0000);
+      other = make_page(1, 1, page.va + 64'h8000);
+      page.ipa = ipa_base;
+      env.builder.stage2_map(1, page.ipa, env.builder.frame(), 3);
+      env.memory.write(page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+      other.ipa = page.ipa ^ (u64'(1) << b);
+      env.builder.stage2_map(1, other.ipa, env.builder.frame(), 3);
+      env.memory.write(other.leaf_address, env.builder.leaf_descriptor(other.ipa, 3, 1));
+      r = send(2, 1, 1, page.va);
+      wait_request(r);
+      r = send(3, 1, 1, other.va);
+      wait_request(r);
+      tlbi(0, 0, 0, 0);
+      wait_tlbi();
+    end
+    settle();
+  endtask
+
+  // HOST-KEY WAIT WITH THE STAGE-2 LINES HELD
+  // Two pages in fresh lines map to one output IPA whose stage-2 lines are all held in the L2. The first
+  // walk takes the host key and waits on a stage-2 read; the second must wait for that key and read none
+  // of those lines itself. The IPAs set and clear every bit of the host key.
+  task automatic host_key_wait();
+    page_t page;
+    page_t alias_page;
+    request r1;
+    request r2;
+    u64 ipas [4];
+    u64 lines [4];
+    int peak;
+    int count;
+    bit seen;
+    ipas[0] = 64'h0000_AAAA_AAAA_A000;
+    ipas[1] = 64'h0000_5555_5555_5000;
+    ipas[2] = 64'h0000_F0F0_F0F0_F000;
+    ipas[3] = 64'h0000_0F0F_0F0F_0000;
+    for (int j = 0; j < 4; j++) begin
+      page = make_page(1, 1, 64'h0000_0086_0000_0000 + u64'(j) * 64'h20_0000);
+      alias_page = make_page(1, 1, page.va + 64'h1_0000);
+      void'(make_page(1, 1, page.va + 64'h8000));
+      r1 = send(0, 1, 1, page.va + 64'h8000);
+      page.ipa = ipas[j];
+      env.builder.stage2_map(1, page.ipa, env.builder.frame(), 3);
+      env.memory.write(page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+      env.memory.write(alias_page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+      for (int level = 0; level < 4; level++) begin
+        lines[level] = line_of(env.builder.stage2_slot(1, page.ipa, level));
+        env.l2.hold_lines[lines[level]] = 1;
+      end
+      wait_request(r1);
+      r1 = send(0, 1, 1, page.va);
+      seen = 0;
+      for (int w = 0; w < 200 && !seen; w++) begin
+        foreach (env.l2.reads[i])
+          foreach (lines[level])
+            if (env.l2.reads[i].line == lines[level])
+              seen = 1;
+        cycles(1);
+      end
+      if (!seen)
+        env.fail($sformatf("host key %h: the first walk read no stage-2 line of its output IPA", page.ipa));
+      r2 = send(1, 1, 1, alias_page.va);
+      peak = 0;
+      for (int w = 0; w < 100; w++) begin
+        foreach (lines[level]) begin
+          count = 0;
+          foreach (env.l2.reads[i])
+            if (env.l2.reads[i].line == lines[level])
+              count++;
+          if (count > peak)
+            peak = count;
+        end
+        cycles(1);
+      end
+      if (peak > 1)
+        env.fail($sformatf("host key %h: two walks of one host key read one stage-2 line at once", page.ipa));
+      env.l2.release_lines();
+      wait_request(r1);
+      wait_request(r2);
+      settle();
+    end
+  endtask
+
+  // EACH ENTRY IN TURN: JOINS BEFORE A FAULTING READ, AND THE HOST-KEY WAIT
+  // Walks of VMID 2 whose leaf lines the L2 holds take the lower entries first: k requests, or k/2 that a
+  // TLBI drops and that are looked up again into as many entries more, so that the probes of VMID 1 that
+  // follow allocate entry k and k + 1 when entries are taken lowest first. The L2 tags show where they
+  // land. The probes are those of join_before_read and host_key_wait.
+  task automatic each_entry();
+    page_t held_pages [$];
+    page_t page;
+    page_t warm;
+    page_t alias_page;
+    request held [$];
+    request probes [$];
+    request r;
+    int counts [15];
+    int holders;
+    int extra;
+    int drops;
+    int waited;
+    longint first_read;
+    longint mark;
+    int tag;
+    int holder_tag;
+    int peak;
+    int count;
+    bit seen;
+    u64 held_lines [$];
+    u64 stage2_lines [4];
+    u64 ipas [4];
+    u64 region1;
+    u64 region2;
+    string landed;
+    ipas[0] = 64'h0000_AAAA_AAAA_A000;
+    ipas[1] = 64'h0000_5555_5555_5000;
+    ipas[2] = 64'h0000_F0F0_F0F0_F000;
+    ipas[3] = 64'h0000_0F0F_0F0F_0000;
+    landed = "";
+    for (int k = 0; k < env.walk_entries; k++) begin
+      drops = k > 12 ? 1 : 0;
+      holders = drops == 1 ? k / 2 : k;
+      extra = drops == 1 ? k % 2 : 0;
+      region1 = 64'h0000_0087_0000_0000 + u64'(k) * 64'h20_0000;
+      region2 = 64'h0000_0088_0000_0000 + u64'(k) * 64'h20_0000;
+
+      // empty line buffer and walk caches, then both regions warm
+      tlbi(1, 2, 0, 0);
+      wait_tlbi();
+      held_pages.delete();
+      held_lines.delete();
+      for (int i = 0; i < holders + extra; i++) begin
+        held_pages.push_back(make_page(2, 1, region2 + u64'(i) * 64'h8000));
+        held_lines.push_back(line_of(held_pages[i].leaf_address));
+      end
+      warm = make_page(2, 1, region2 + 64'h1F_0000);
+      r = send(0, 2, 1, warm.va);
+      wait_request(r);
+      settle();
+
+      // lower entries taken
+      foreach (held_lines[i])
+        env.l2.hold_lines[held_lines[i]] = 1;
+      held.delete();
+      for (int i = 0; i < holders; i++)
+        held.push_back(send(i % 4, 2, 1, held_pages[i].va));
+      if (drops == 1) begin
+        for (waited = 0; waited < 2000 && env.l2.outstanding() < holders; waited++)
+          cycles(1);
+        tlbi(1, 2, 0, 0);
+        wait_tlbi();
+      end
+      for (int i = holders; i < holders + extra; i++)
+        held.push_back(send(i % 4, 2, 1, held_pages[i].va));
+      for (waited = 0; waited < 3000 && env.l2.outstanding() < k; waited++)
+        cycles(1);
+      cycles(20);
+      if (env.l2.outstanding() != k)
+        env.fail($sformatf("entry %0d: %0d L2 reads held, planned %0d", k, env.l2.outstanding(), k));
+
+      // probe region warm, after the TLBI that dropped the lower walks
+      page = make_page(1, 1, region1);
+      env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+      warm = make_page(1, 1, region1 + 64'h10_0000);
+      r = send(1, 1, 1, warm.va);
+      wait_request(r);
+      cycles(10);
+
+      // joins before the faulting read, on entry k, with room for the lookups of the joins
+      if (k + 3 <= env.walk_entries) begin
+        csr_set(12'h00C, 32'h2);
+        probes.delete();
+        for (int c = 3; c > 0; c--)
+          probes.push_back(send(c, 1, 1, page.va + u64'(c * 8)));
+        foreach (probes[i])
+          wait_request(probes[i]);
+        cycles(10);
+        csr_set(12'h00C, 32'h1);
+        read_counters(counts);
+        csr_set(12'h00C, 32'h0);
+        first_read = first_read_after(line_of(page.leaf_address), probes[0].transfer_edge, tag);
+        landed = {landed, $sformatf(" %0d", tag)};
+        foreach (probes[i])
+          if (probes[i].transfer_edge != probes[0].transfer_edge)
+            env.fail($sformatf("entry %0d: join probe requests not accepted at one edge", k));
+        if (first_read < probes[0].transfer_edge + 4)
+          env.fail($sformatf("entry %0d: leaf read issued %0d edges after the requests, before the last search", k,
+                             first_read - probes[0].transfer_edge));
+        if (counts[12] != 0 || counts[5] != 2 || counts[10] != 3)
+          env.fail($sformatf("entry %0d: three requests for one faulting page: relookups %0d joins %0d faults %0d, expected 0 2 3",
+                             k, counts[12], counts[5], counts[10]));
+      end
+
+      // A join after the faulting read of entry k's walk was issued. The page is made valid without a
+      // TLBI while that read is held, so the late request must be looked up again and see it.
+      page = make_page(1, 1, region1 + 64'h1_8000);
+      env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+      env.l2.hold_lines[line_of(page.leaf_address)] = 1;
+      mark = env.cycle;
+      probes.delete();
+      probes.push_back(send(3, 1, 1, page.va));
+      wait_read(line_of(page.leaf_address), mark, seen, 300);
+      if (!seen)
+        env.fail($sformatf("entry %0d: the walk of an invalid page issued no read of its leaf line", k));
+      env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | 1);
+      probes.push_back(send(2, 1, 1, page.va + 64'h10));
+      wait_sent(probes[1]);
+      cycles(10);
+      env.l2.hold_lines.delete(line_of(page.leaf_address));
+      foreach (probes[i])
+        wait_request(probes[i]);
+      if (probes[1].fault)
+        env.fail($sformatf("entry %0d: a request that joined after the faulting read was issued got its fault", k));
+
+      // the last entry alone
+      if (k + 1 == env.walk_entries) begin
+        page = make_page(1, 1, region1 + 64'h8000);
+        r = send(3, 1, 1, page.va);
+        wait_request(r);
+        env.l2.release_lines();
+        foreach (held[i])
+          wait_request(held[i]);
+        settle();
+        continue;
+      end
+
+      // host key taken on entry k, waited for on entry k + 1
+      page = make_page(1, 1, region1 + 64'h8000);
+      alias_page = make_page(1, 1, region1 + 64'h1_0000);
+      page.ipa = ipas[k % 4] ^ (u64'(k) << 12);
+      env.builder.stage2_map(1, page.ipa, env.builder.frame(), 3);
+      env.memory.write(page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+      env.memory.write(alias_page.leaf_address, env.builder.leaf_descriptor(page.ipa, 3, 1));
+      for (int level = 0; level < 4; level++) begin
+        stage2_lines[level] = line_of(env.builder.stage2_slot(1, page.ipa, level));
+        env.l2.hold_lines[stage2_lines[level]] = 1;
+      end
+      probes.delete();
+      probes.push_back(send(3, 1, 1, page.va));
+      seen = 0;
+      for (waited = 0; waited < 300 && !seen; waited++) begin
+        foreach (env.l2.reads[i])
+          foreach (stage2_lines[level])
+            if (env.l2.reads[i].line == stage2_lines[level]) begin
+              seen = 1;
+              holder_tag = env.l2.reads[i].tag;
+            end
+        cycles(1);
+      end
+      if (!seen)
+        env.fail($sformatf("entry %0d: the walk of IPA %h read none of its stage-2 lines", k, page.ipa));
+      probes.push_back(send(2, 1, 1, alias_page.va));
+      peak = 0;
+      for (waited = 0; waited < 100; waited++) begin
+        foreach (stage2_lines[level]) begin
+          count = 0;
+          foreach (env.l2.reads[i])
+            if (env.l2.reads[i].line == stage2_lines[level])
+              count++;
+          if (count > peak)
+            peak = count;
+        end
+        cycles(1);
+      end
+      if (peak > 1)
+        env.fail($sformatf("entry %0d: two walks of host key %h read one stage-2 line at once", k, page.ipa));
+
+      // A TLBI of an idle VMID sets both walks' no-fill bits and empties the line buffer, so the waiter
+      // walks stage 2 itself once the key is free. Its level-3 read is held, and a TLBI that drops the
+      // VMID 2 walks must leave it waiting on that read, not issue it again.
+      tlbi(1, 7, 0, 0);
+      wait_tlbi();
+      mark = env.cycle;
+      foreach (stage2_lines[level])
+        env.l2.hold_lines.delete(stage2_lines[level]);
+      seen = 0;
+      for (waited = 0; waited < 300 && !seen; waited++) begin
+        seen = first_read_after(stage2_lines[3], mark, tag) >= 0 && tag == holder_tag;
+        foreach (env.l2.reads[i])
+          if (env.l2.reads[i].line == stage2_lines[3] && env.l2.reads[i].tag == holder_tag)
+            seen = 0;
+        cycles(1);
+      end
+      env.l2.hold_lines[stage2_lines[3]] = 1;
+      seen = 0;
+      for (waited = 0; waited < 300 && !seen; waited++) begin
+        foreach (env.l2.reads[i])
+          if (env.l2.reads[i].line == stage2_lines[3] && env.l2.reads[i].tag != holder_tag)
+            seen = 1;
+        cycles(1);
+      end
+      if (!seen)
+        env.fail($sformatf("entry %0d: the walk that waited for host key %h read no level-3 stage-2 line of its own", k,
+                           page.ipa));
+      tlbi(1, 2, 0, 0);
+      wait_tlbi();
+      cycles(30);
+      env.l2.hold_lines.delete(stage2_lines[3]);
+      foreach (probes[i])
+        wait_request(probes[i]);
+
+      env.l2.release_lines();
+      foreach (held[i])
+        wait_request(held[i]);
+      settle();
+    end
+    $display("each entry: join probes read their leaf line with tags%s", landed);
+  endtask
+
+  // EVERY CONTEXT-TABLE ENTRY AGAINST EVERY KEY BIT
+  // The eight entries are filled with contexts that differ from a base context in one key bit each, and
+  // then the base context is asked for, so its search meets eight keys one bit away. The other contexts
+  // map nothing at the VA, so that a wrong match shows as a fault. Over 32 rounds every bit sits in
+  // every entry, once for each of two base contexts whose bits are complements.
+  task automatic context_entries();
+    int base_vmid [2];
+    int base_asid [2];
+    int vmid;
+    int asid;
+    int b;
+    u64 va;
+    request r;
+    base_vmid = '{16'h5A5A, 16'hA5A5};
+    base_asid = '{16'h3C3C, 16'hC3C3};
+    va = 64'h0000_0089_0000_0000;
+    foreach (base_vmid[n]) begin
+      env.builder.new_vmid(base_vmid[n], 0);
+      env.builder.new_context(base_vmid[n], base_asid[n]);
+      void'(make_page(base_vmid[n], base_asid[n], va));
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        vmid = bit_index >= 16 ? base_vmid[n] ^ (1 << (bit_index - 16)) : base_vmid[n];
+        asid = bit_index < 16 ? base_asid[n] ^ (1 << bit_index) : base_asid[n];
+        if (!env.builder.stage2_root.exists(vmid))
+          env.builder.new_vmid(vmid, 0);
+        env.builder.new_context(vmid, asid);
+      end
+    end
+    for (int round = 0; round < 64; round++) begin
+      int n;
+      n = round % 2;
+      tlbi(0, 0, 0, 0);
+      wait_tlbi();
+      for (int entry = 0; entry < 8; entry++) begin
+        b = (round / 16) * 8 + (entry + round / 2) % 8;
+        vmid = b >= 16 ? base_vmid[n] ^ (1 << (b - 16)) : base_vmid[n];
+        asid = b < 16 ? base_asid[n] ^ (1 << b) : base_asid[n];
+        r = send(entry % 4, vmid, asid, va);
+        wait_request(r);
+      end
+      r = send(0, base_vmid[n], base_asid[n], va);
+      wait_request(r);
+      expect_result(r, now(base_vmid[n], base_asid[n], va), "base context after eight contexts one key bit away");
+    end
+    settle();
+  endtask
+
+  task automatic test_tables();
+    // the longest run: every entry and every context-table entry in turn
+    env.edge_limit = 250000;
+    start_up();
+    l2_mode(2, 2, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(4);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(2, 0);
+    for (int a = 1; a <= 4; a++)
+      env.builder.new_context(1, a);
+    env.builder.new_context(2, 1);
+    env.floor_version = env.memory.version;
+    every_entry();
+    each_entry();
+    context_entries();
+    join_before_read();
+    stale_lines();
+    walk_cache_ways();
+    walk_cache_tags();
+    host_key_wait();
   endtask
 
   // CSR RUN
@@ -2773,6 +3791,7 @@ module ptw_tb;
     watch_after = 0;
     foreach (stream_index[i]) begin
       stream_index[i] = 0;
+      stream_passes[i] = 0;
       stream_vmid[i] = 0;
       stream_asid[i] = 0;
       stream_pc[i] = 0;
@@ -2788,6 +3807,8 @@ module ptw_tb;
       "workload": test_workload();
       "random": test_random();
       "tlbi_race": test_tlbi_race();
+      "tlbi_pipeline": test_tlbi_pipeline();
+      "tables": test_tables();
       "reset": test_reset();
       "directed": test_directed();
       "csr": test_csr();
