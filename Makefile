@@ -45,8 +45,12 @@ all: place
 test:
 	signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants
 
+# Only design.json's RTL part enters the hash, so that a change to its bench leaves the layout alone.
 synth:
-	$(call stage,synth,design.json $(RTL) $(SDC),DESIGN CORNERS SYNTHESIS,$(RESULTS)/1_synth.odb,\
+	@mkdir -p $(STAMPS)
+	@python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps([d["top"], d["files"], d["inc"]]))' \
+		> $(STAMPS)/design_rtl
+	$(call stage,synth,$(STAMPS)/design_rtl $(RTL) $(SDC),DESIGN CORNERS SYNTHESIS,$(RESULTS)/1_synth.odb,\
 		$(ORFS) clean_synth >/dev/null && $(ORFS) synth)
 
 floorplan: synth

@@ -16,6 +16,48 @@ build: with it, the tree builder found no ``clk_core`` path to the ``clk_csr`` r
 their branch by 250 ps. The SDC is read again after the tree, so the port budgets count from the
 registers' mean clock arrival.
 
+Four earlier builds of the tree, on the RTL of commit 7b6fcde, each showed one fault of the flow:
+
+- With ``clk_csr`` in place, the tree builder's latency balancing warned on each of its registers::
+
+     [WARNING CTS-0179] No paths found for pin u_csr_slave.write_word\[0\]$_DFFE_PP_/CLK.
+
+  and put 27 delay buffers (``delaybuf_4_clk_core`` to ``delaybuf_30_clk_core``) ahead of the divider
+  gate. Its registers were clocked at 660 ps against 360 to 470 ps for the rest (SS, no derates).
+  Without the generated clock the divider's branch got ten delay buffers, and its registers sat at
+  393 ps.
+- Put back on the nearest leaf net, four macro clock pins shared one leaf
+  (``clkbuf_leaf_30_clk_sequencer``: 123 fF, 147 ps of slew, macro clock at 481 ps). Hence the copy of
+  the leaf buffer for each macro pin.
+- Setup repair began at -1,051 ps with 14,295 failing endpoints, every one through ``scan_en``.
+  Placement had buffered its 12,562 SE pins as a chain of 30 BUFx16f (1.5 ns), and the flow's SDC
+  leaves ``scan_en`` free so that shift paths get hold repair. Both sign-off modes hold it constant, so
+  the flow now leaves its setup out (``set_false_path -setup``). A multicycle of 9 was tried first, but
+  it moved the hold edge of ``clk_csr``'s registers by 8 ns, since ``-hold`` counts the launch clock's
+  cycles.
+- Setup repair from -117 ps with 3,452 failing endpoints ran at about a second an iteration. The worst
+  tenth took 18 minutes to reach -28 ps and the last pass another 17 minutes to reach -15 ps, so this
+  pass repairs the worst tenth (``TNS_END_PERCENT = 10``) without the last pass (``SKIP_LAST_GASP``).
+
+.. list-table:: Tree at SS before repair, placement parasitics, RTL of commit 7b6fcde
+   :header-rows: 1
+
+   * - build
+     - ``clk_csr`` registers (ps)
+     - other sinks (ps)
+     - insertion (ps)
+     - skew (ps)
+   * - stock balancing, macros on shared leaves
+     - 660
+     - 360 to 474
+     - 660
+     - 301
+   * - generated clock off, a buffer for each macro pin
+     - 393
+     - 360 to 427
+     - 427
+     - 67
+
 ``scripts/clock_tree.tcl``, one corner a session, placement parasitics, on ``4_cts.odb``:
 
 .. list-table::
@@ -58,6 +100,40 @@ iteration a minute; it was stopped, and the route was run again without it
 (``SKIP_INCREMENTAL_REPAIR``), leaving the last setup misses to an ECO on the routed database.
 ASAP7 has no diode cell, so antenna repair can only jump layers.
 
+A trial of the global router alone on the placed database, with the platform's adjustment of 0.25
+on M2 to M7, had no overflow either, so the stock adjustment stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - placed design, trial (%)
+     - after the tree (%)
+   * - M2
+     - 38.2
+     - 40.5
+   * - M3
+     - 36.9
+     - 39.1
+   * - M4
+     - 22.7
+     - 24.9
+   * - M5
+     - 10.7
+     - 12.0
+   * - M6
+     - 13.9
+     - 14.6
+   * - M7
+     - 0.6
+     - 0.9
+
+Timed on the global routes with both corners loaded, the database that went to detailed routing had
+a setup WNS of -60.0 ps and a TNS of -6.07 ns at SS, worst at ``u_walk_sequencer.read_stage_page``,
+and a hold WNS of -4.4 ps. One path shows the cost of the phantom: the hold buffers on
+``u_csr_slave.write_address_held/SI`` add about 1.5 ns, and that scan path now misses setup on
+``clk_csr`` by 5.6 ps.
+
 .. image:: route_first.png
 
 Cell density of the globally routed database (``scripts/layout_image.tcl`` on ``5_1_grt.odb``).
@@ -84,6 +160,41 @@ halo, and it failed where that approach was taken. The platform's own macro grid
 macro and keeps the core grid a halo away from it. The fix is not proven yet. The next run makes all
 of these changes together: macro straps kept off the pin edge, a wider row halo on that edge, and a
 pin-access check on the placed database before detailed routing.
+
+Counting the M5 straps alone, across each macro's pin column, separates the macros better. The grid
+lays them 1.08 um apart from 0.3 um past each macro's west edge, so on the mirrored 16.72 um macros a
+strap pair covers the pins, while on the unmirrored ones the pins keep 0.23 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - nearest M5 strap to the pin column (um)
+     - pins named by DRT-0255
+   * - stage-1 and stage-2 ways 2 and 3, predictors 1 and 3
+     - MY
+     - 0.000
+     - 22
+   * - register files
+     - R0, MY
+     - 0.228, 0.236
+     - 8
+   * - line-buffer tags
+     - R0
+     - 0.228
+     - 4
+   * - ways 0 and 1, predictors 0 and 2
+     - R0
+     - 0.228
+     - none
+   * - line-buffer data
+     - MY
+     - 0.280
+     - none
+
+No single strap offset clears every macro in both orientations, so the macro grid needs one grid for
+each cell and orientation, or a cut of the straps near each pin column.
 
 Not checked here
 ----------------

@@ -36,8 +36,13 @@ switch $::env(VIEW) {
         read_sdc $::env(SDC)
         set_propagated_clock [all_clocks]
 
-        # The model carries the tree's insertion in its arcs, so no source latency on top
-        set_clock_latency -source 0 [all_clocks]
+        # The model carries the tree's insertion in its arcs, so no source latency on top. A generated
+        # clock keeps its own, which is the path to its gate.
+        foreach clock [all_clocks] {
+            if {![get_property $clock is_generated]} {
+                set_clock_latency -source 0 $clock
+            }
+        }
         write_timing_model -library_name ptw_$::env(CORNER) $::env(OUT)
     }
     lef {
