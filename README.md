@@ -44,6 +44,22 @@ Each figure names the commit and run that made it. "Head" means the RTL of commi
 What is open stands in `signoff/pending` with its figure. The next pass takes the head RTL through the
 flow with the macro pin access fixed; the RTL freeze and the die outline of the frozen netlist come with it.
 
+## Known weaknesses
+
+- The flow's repair after the tree holds both corners in one session, which gives `clk_csr` paths a
+  hold miss that one corner alone does not show (-154 ps against -31 ps). Part of the 10,169 hold
+  buffers serves it, and one scan path then misses setup by 5.6 ps on global-route parasitics.
+- Insertion delay at SS has 1.9 ps of margin before routing.
+- Idle power was measured on a placed netlist of 03464d6 with 0.7 points of margin at SS; the tree's
+  free-running branches come on top.
+- The workload run in sign-off uses seed 1 only. The hit-latency miss of 4e07a1e at seed 13 was found
+  by a rebuild of the bench run over seeds 1 to 30 outside sign-off, which the head passes.
+- A mispredicted result write can leave two walks of one prefix (review row I1).
+- Mutants that survive the bench of 8fff9fb: one bit of a TLBI key copy inverted (`inval_port`), one
+  line-buffer fill-set bit stuck (`line_buffer`), the issued flag of a new entry stuck at 1
+  (`walk_table`), and in control logic the context-present term of the issue check, the stage-1
+  walk-cache set clear of a TLBI by address, and the relookup pulse of a dropped waiter.
+
 ## Layout of the repository
 
 | folder | contents |
