@@ -3074,7 +3074,11 @@ module ptw_tb;
         wait_request(r);
       end
       counters_clear();
-      env.l2.hold_all = 1;
+      if (round < 2)
+        env.l2.hold_all = 1;
+      else
+        for (int k = 0; k < 16; k++)
+          env.l2.hold_lines[line_of(pages[k].leaf_address)] = 1;
       requests.delete();
       for (int k = 0; k < 16; k++)
         requests.push_back(send(k / 4, 1, 1 + k % 4, pages[k].va));
@@ -3090,10 +3094,12 @@ module ptw_tb;
       tlbi(1, 1, 0, 0);
       wait_tlbi();
       cycles(40);
-      // In the last round the walks looked up again, now in the upper entries, have their valid pages
-      // moved once more and a second TLBI must drop them too. Their count depends on room, so only the
-      // first two rounds count relookups.
+      // In the last round only the leaf lines are held, so the walks looked up again reach the upper
+      // entries with their leaf reads out. Their valid pages then move once more, and a second TLBI must
+      // drop them too. Their count depends on room, so only the first two rounds count relookups.
       if (round == 2) begin
+        for (int waited = 0; waited < 600 && env.l2.outstanding() < env.walk_entries; waited++)
+          cycles(1);
         for (int k = 0; k < 16; k++)
           if (k % 2 == 1)
             pages[k] = remap(pages[k]);
@@ -3101,7 +3107,7 @@ module ptw_tb;
         wait_tlbi();
         cycles(40);
       end
-      env.l2.hold_all = 0;
+      env.l2.release_lines();
       foreach (requests[k])
         wait_request(requests[k]);
       counters_read(counts);
@@ -3167,28 +3173,52 @@ module ptw_tb;
   endtask
 
   // LINES FROM BEFORE A TLBI NEVER COME BACK
-  // Sixty-four pages fill every line of one leaf table. They are remapped, a TLBI clears the line buffer,
-  // and they are asked for again one at a time, in falling then in rising order, so that each line is
-  // refilled both before and after every other one. Last, sixty-four lines of another table are walked
-  // between the TLBI and the pages.
+  // Sixty-four pages fill every line of one leaf table. Their output IPAs are eight in one stage-2 line,
+  // so that few other lines are filled around them. Before each later pass every page moves to the next
+  // of the eight IPAs and a TLBI clears the line buffer; the pages are then asked for one at a time in
+  // falling, rising and two shuffled orders, so that each line is refilled both before and after every
+  // other one, and last after sixty-four lines of another table.
   task automatic stale_lines();
     page_t pages [64];
     page_t others [64];
+    u64 ipas [8];
+    int order [64];
     request r;
     for (int k = 0; k < 64; k++) begin
       pages[k] = make_page(1, 1, 64'h0000_0083_0000_0000 + u64'(k) * 64'h8000);
       others[k] = make_page(1, 1, 64'h0000_0083_0040_0000 + u64'(k) * 64'h8000);
     end
-    for (int pass = 0; pass < 5; pass++) begin
-      for (int j = 0; j < 64; j++) begin
-        r = send(j % 4, 1, 1, pass == 3 ? others[j].va : pass == 1 ? pages[63 - j].va : pages[j].va);
-        wait_request(r);
-      end
-      if (pass != 3) begin
-        for (int k = 0; k < 64; k++)
-          pages[k] = remap(pages[k]);
+    env.builder.data_ipa_next[1] = (env.builder.data_ipa_next[1] + 64'h7FFF) & ~u64'(64'h7FFF);
+    for (int j = 0; j < 8; j++) begin
+      ipas[j] = env.builder.data_ipa(1, 3);
+      env.builder.stage2_map(1, ipas[j], env.builder.frame(), 3);
+    end
+    for (int pass = 0; pass < 6; pass++) begin
+      if (pass > 0) begin
         tlbi(1, 1, 0, 0);
         wait_tlbi();
+      end
+      for (int k = 0; k < 64; k++)
+        env.memory.write(pages[k].leaf_address, env.builder.leaf_descriptor(ipas[(k + pass) % 8], 3, 1));
+      if (pass == 5)
+        for (int j = 0; j < 64; j++) begin
+          r = send(j % 4, 1, 1, others[j].va);
+          wait_request(r);
+        end
+      for (int j = 0; j < 64; j++)
+        order[j] = pass == 1 ? 63 - j : j;
+      if (pass == 3 || pass == 4)
+        for (int j = 63; j > 0; j--) begin
+          int other;
+          int swap;
+          other = env.rng.range(0, j);
+          swap = order[j];
+          order[j] = order[other];
+          order[other] = swap;
+        end
+      for (int j = 0; j < 64; j++) begin
+        r = send(j % 4, 1, 1, pages[order[j]].va);
+        wait_request(r);
       end
     end
     settle();
