@@ -205,7 +205,7 @@ revb-trial:
 
 # Each check must fail on its broken copy of the placed database, and for the expected reason.
 # CASES picks some; CI runs the quick ones.
-CASES ?= scan_enable reset slvt outline revb_far gates_open
+CASES ?= scan_enable reset slvt outline revb_far gates_open macro_shift
 check-script-cases:
 	@mkdir -p build/cases
 	for name in $(CASES); do \
@@ -218,6 +218,7 @@ check-script-cases:
 		outline) command="$(OPENROAD) scripts/check_util.tcl"; expect='^FAIL aspect_ratio:';; \
 		revb_far) command="$(OPENROAD) scripts/revb_trial.tcl"; expect='^FAIL l2_timing:';; \
 		gates_open) command="tclsh scripts/idle_power.tcl"; expect='^FAIL idle_power_SS:';; \
+		macro_shift) command="$(OPENROAD) scripts/check_macro_access.tcl"; expect='^FAIL strap_clearance u_stage1_cache.u_way0';; \
 		*) echo "unknown case $$name"; exit 1;; \
 		esac; \
 		if ODB=build/cases/$$name.odb OUT=build/cases/$$name SYNTH_ODB=$(RESULTS)/1_synth.odb $$command \

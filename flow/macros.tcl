@@ -34,10 +34,52 @@ proc macro_size {inst} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# x rounded up to the site grid; y as given, so that a macro can lie flush with the core edge
-proc put_macro {inst x y orientation} {
-    set x [expr {ceil($x / 0.054 - 1e-6) * 0.054}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+# TRACK GRID
+# The SRAM and register-file pins are 24 x 24 nm M4 squares on one edge. A pin that no M4 track and no
+# M5 track crosses can only be reached by an off-track wire: on the first layout the register files'
+# pins all drew DRT-0419 and the router gave up on 35 macro pins (DRT-0255). Each macro is therefore
+# moved, by less than one pitch, until its pin centres lie on the M4 tracks (y) and its pin column on
+# an M5 track (x).
+proc track_pattern {layer direction} {
+    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    if {$direction eq "x"} {
+        set lines [$grid getGridX]
+    } else {
+        set lines [$grid getGridY]
+    }
+    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+# centre of one signal pin of the instance, in database units
+proc pin_centre {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    utl::error FLW 922 "[$inst getName] has no signal pin"
+}
+
+# distance in database units from a coordinate to the next track in the given direction (1 or -1)
+proc to_track {coordinate pattern direction} {
+    lassign $pattern origin step
+    set rest [expr {($coordinate - $origin) % $step}]
+    if {$rest == 0} {
+        return 0
+    }
+    return [expr {$direction > 0 ? $step - $rest : -$rest}]
+}
+
+# Place at (x, y) in um, then move east or west (xdir) and north or south (ydir) onto the tracks.
+proc put_macro {inst x y orientation {xdir 1} {ydir 1}} {
+    set x_dbu [ord::microns_to_dbu $x]
+    set y_dbu [ord::microns_to_dbu $y]
+    $inst setOrient $orientation
+    $inst setLocation $x_dbu $y_dbu
+    lassign [pin_centre $inst] pin_x pin_y
+    incr x_dbu [to_track $pin_x [track_pattern M5 x] $xdir]
+    incr y_dbu [to_track $pin_y [track_pattern M4 y] $ydir]
+    $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus FIRM
     lappend ::placed_macros $inst
     return $inst
@@ -54,8 +96,8 @@ set ::placed_macros {}
 # outer pins face the core ports and the inner ones the arbiter.
 set x [expr {$core_left + 25.0 * $scale}]
 lassign [macro_size [macro_instance fakeram_256x64 u_predictor0.*]] width height
-set west [put_macro [macro_instance fakeram_256x64 u_predictor0.*] $x [expr {$core_top - $height}] R0]
-put_macro [macro_instance fakeram_256x64 u_predictor1.*] [right_of $west] [expr {$core_top - $height}] MY
+set west [put_macro [macro_instance fakeram_256x64 u_predictor0.*] $x [expr {$core_top - $height}] R0 1 -1]
+put_macro [macro_instance fakeram_256x64 u_predictor1.*] [right_of $west] [expr {$core_top - $height}] MY 1 -1
 set west [put_macro [macro_instance fakeram_256x64 u_predictor2.*] $x $core_bottom R0]
 put_macro [macro_instance fakeram_256x64 u_predictor3.*] [right_of $west] $core_bottom MY
 
@@ -67,13 +109,15 @@ set cache_left [expr {min($core_left + 105.0 * $scale, $::revision_b_left - 2.0 
 foreach stage {1 2} {
     if {$stage == 1} {
         set rows [list [expr {$core_top - $height}] [expr {$core_top - 2 * $height}]]
+        set ydir -1
     } else {
         set rows [list $core_bottom [expr {$core_bottom + $height}]]
+        set ydir 1
     }
-    set west [put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way0.*] $cache_left [lindex $rows 0] R0]
-    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way1.*] $cache_left [lindex $rows 1] R0
-    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way2.*] [right_of $west] [lindex $rows 0] MY
-    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way3.*] [right_of $west] [lindex $rows 1] MY
+    set west [put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way0.*] $cache_left [lindex $rows 0] R0 1 $ydir]
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way1.*] $cache_left [lindex $rows 1] R0 1 $ydir
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way2.*] [right_of $west] [lindex $rows 0] MY 1 $ydir
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way3.*] [right_of $west] [lindex $rows 1] MY 1 $ydir
 }
 set cache_centre [right_of $west]
 
@@ -89,18 +133,38 @@ put_macro [macro_instance fakeregfile_64x64 u_walk_sequencer.u_state_b.*] [right
 # the tag macros sit against their west side with pins towards the sequencer.
 lassign [macro_size [macro_instance fakeram7_64x256 u_line_buffer.u_data_lo.*]] width height
 set x [expr {$core_left + 175.0 * $scale}]
-put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_lo.*] $x [expr {$middle - $height}] MY
-put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_hi.*] $x $middle MY
+set data_lo [put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_lo.*] $x [expr {$middle - $height}] MY]
+put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_hi.*] $x \
+    [ord::dbu_to_microns [[$data_lo getBBox] yMax]] MY
 lassign [macro_size [macro_instance fakeram7_64x21 u_line_buffer.u_tag_lo.*]] tag_width tag_height
 set tag_x [expr {floor(($x - $tag_width) / 0.054) * 0.054 - 0.054}]
-put_macro [macro_instance fakeram7_64x21 u_line_buffer.u_tag_lo.*] $tag_x [expr {$middle - ($height + $tag_height) / 2}] R0
-put_macro [macro_instance fakeram7_64x21 u_line_buffer.u_tag_hi.*] $tag_x [expr {$middle + ($height - $tag_height) / 2}] R0
+put_macro [macro_instance fakeram7_64x21 u_line_buffer.u_tag_lo.*] $tag_x [expr {$middle - ($height + $tag_height) / 2}] R0 -1
+put_macro [macro_instance fakeram7_64x21 u_line_buffer.u_tag_hi.*] $tag_x [expr {$middle + ($height - $tag_height) / 2}] R0 -1
 
 # Every macro must have been placed here; the macro placer is not used.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [lsearch -exact $::placed_macros $inst] < 0} {
         utl::error FLW 921 "macro [$inst getName] has no place in the floorplan"
     }
+}
+
+# No two macros may overlap, and each lies inside the core. Pin access is checked after the grid
+# (flow/pdn_check.tcl).
+foreach inst $::placed_macros {
+    set box [$inst getBBox]
+    foreach other $::placed_macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            utl::error FLW 924 "[$inst getName] overlaps [$other getName]"
+        }
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        utl::error FLW 925 "[$inst getName] lies outside the core"
+    }
+    utl::report [format "%s %s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
 # HOLD BUFFER ROOM

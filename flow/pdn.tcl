@@ -29,10 +29,34 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
-# The macros' supply pins are horizontal M4 bars. Dense M5 straps cross them and reach the core M6.
+# The macros' supply pins are horizontal M4 bars, and their signal pins a column of M4 squares on one
+# edge: the west edge in R0, the east edge in MY. Dense M5 straps cross the bars and reach the core M6,
+# but stay at least pin_clearance from the pin edge, so that every pin keeps its M5 track and room for
+# a via. On the first layout one strap offset for all macros put a strap pair right over the pins of
+# the mirrored macros, and the router gave up on 35 of their pins (DRT-0255). Hence one grid for each
+# cell and orientation, with the straps counted to stop short of the pin edge.
+set pin_clearance 1.0
+set strap_pitch 1.08
+set strap_width 0.12
+set strap_spacing 0.072
+set far_margin 0.3
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set macro_cells {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21}
-define_pdn_grid -name macros -macro -cells $macro_cells -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} \
-    -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+foreach cell $macro_cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        utl::error FLW 930 "no master $cell"
+    }
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set straps [expr {int(floor(($width - $pin_clearance - $far_margin - $pair_width) / $strap_pitch)) + 1}]
+    # R0: pins west, straps from pin_clearance; MY: pins east, straps from far_margin
+    foreach orient {R0 MY} offset [list $pin_clearance $far_margin] {
+        set grid macros_${cell}_$orient
+        define_pdn_grid -name $grid -macro -cells $cell -orient $orient -halo {1.08 1.08 1.08 1.08} \
+            -voltage_domains CORE
+        add_pdn_stripe -grid $grid -layer M5 -width $strap_width -spacing $strap_spacing \
+            -pitch $strap_pitch -offset $offset -number_of_straps $straps
+        add_pdn_connect -grid $grid -layers {M4 M5}
+        add_pdn_connect -grid $grid -layers {M5 M6}
+    }
+}

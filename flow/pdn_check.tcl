@@ -5,3 +5,10 @@ source flow/final_rc.tcl
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }
+
+
+# MACRO PIN ACCESS
+# Each macro's pins on the M4 and M5 tracks, and no M5 supply shape over or beside its pin column
+# (scripts/check_macro_access.tcl); any miss stops the floorplan.
+set ::macro_access_in_flow 1
+source scripts/check_macro_access.tcl

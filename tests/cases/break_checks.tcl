@@ -148,6 +148,15 @@ switch $case {
         }
         puts "case: $gates clock gates held open"
     }
+    macro_shift {
+        # one walk-cache way moved 0.744 um east: its pins leave the tracks and come within 0.2 um of
+        # the first strap of its own grid, which stays where it was drawn
+        set way [$block findInst u_stage1_cache.u_way0.u_macro]
+        lassign [$way getLocation] x y
+        $way setPlacementStatus PLACED
+        $way setLocation [expr {$x + 744}] $y
+        puts "case: [$way getName] moved 0.744 um east"
+    }
     default {
         puts "unknown case $case"
         exit 1
