@@ -434,3 +434,46 @@ macros ship no usable model. Their Liberty is typical only, so timing derates th
 figure that rests on them is an estimate. Match keys, the valid bits of the walk caches and the line
 buffer, and the context table are flip-flops, because the keys are compared every cycle and the others
 are cleared in one cycle by a TLBI.
+
+Frozen RTL and die outline
+--------------------------
+
+The RTL is frozen at the RTL of commit 00824ce: ``rtl/`` and ``design.json``'s file list have not
+changed since. Any later RTL change needs a reason from a report, a review or a failing test, and is
+named in the commit that makes it.
+
+The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it at every
+floorplan and writes it to ``reports/outline.txt``. The figures below are those of the floorplan of
+the frozen RTL (``make floorplan`` on the RTL of 00824ce, synthesis at the slow corner with
+``WALK_ENTRIES`` at 24, 83,831 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - standard-cell area
+     - 10,788.3 um2
+     - synthesis area of ``ptw`` (19,898.4 um2) less the macros' Liberty area
+   * - macro area
+     - 9,402.0 um2
+     - the 18 macros' LEF outlines
+   * - core area at 50% starting utilization
+     - 40,380.6 um2
+     - (10,788.3 + 9,402.0) / 0.50
+   * - core width
+     - 254.232 um
+     - square root of 1.6 times the area, rounded up to whole 0.054 um sites (254.183 before rounding)
+   * - core height
+     - 159.030 um
+     - area over width, rounded up to whole 0.270 um rows (158.834 before rounding)
+   * - core
+     - 254.232 x 159.030 um, 1.599:1, 49.94% starting utilization
+     - the rounding adds 0.12% of area
+   * - die
+     - 256.392 x 161.190 um (41,327.8 um2)
+     - the core with a 1.08 um margin (four rows) on every side
+
+The block's supply pins are the M9 straps of this outline (``flow/pdn.tcl``), and the bump points in
+``signoff/ptw.toml`` are those of the cluster's 50 um bump grid over it.

@@ -56,6 +56,97 @@ proc net_driver {net} {
     return NULL
 }
 
+# LONG BRANCHES SPLIT
+# On the tree of the frozen RTL, one branch buffer of the sequencer's tree drove 13 leaf buffers spread
+# over 76 um along the north edge; its leaves were clocked 40 to 60 ps after the rest of that tree and
+# set both the insertion delay and the skew (442 ps and 94 ps at SS, placement parasitics). A branch
+# buffer of the level above the leaves whose leaf buffers are spread over more than branch_span_limit
+# (half perimeter) gets a copy: the leaves are cut in two along the longer side, the half farther from
+# the buffer moves to the copy, and the copy sits halfway between the buffer and that half's centre,
+# fed from the same net. Splitting higher levels as well was tried and made the skew worse (138 ps).
+set branch_span_limit 60.0
+proc load_pins {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![is_tree_buffer $inst]} continue
+    set output NULL
+    set input NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+        if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads [load_pins $net]
+    if {[llength $loads] < 2} continue
+    # only the level above the leaves: every load is a buffer that drives sinks alone
+    set above_leaves 1
+    set points {}
+    foreach load $loads {
+        set load_inst [$load getInst]
+        if {![is_tree_buffer $load_inst]} {
+            set above_leaves 0
+            break
+        }
+        foreach load_pin [$load_inst getITerms] {
+            if {![$load_pin isOutputSignal] || [$load_pin getNet] eq "NULL"} continue
+            foreach sink [load_pins [$load_pin getNet]] {
+                if {[is_tree_buffer [$sink getInst]]} { set above_leaves 0 }
+            }
+        }
+        lappend points [concat [pin_center $load] [list $load]]
+    }
+    if {!$above_leaves} continue
+    set xs {}; set ys {}
+    foreach point $points { lappend xs [lindex $point 0]; lappend ys [lindex $point 1] }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[ord::dbu_to_microns [expr {$dx + $dy}]] <= $branch_span_limit} continue
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set own [lindex [pin_center $output] $axis]
+    set low_mid [lindex [lindex $low end] $axis]
+    set high_mid [lindex [lindex $high 0] $axis]
+    set moved [expr {abs($own - $low_mid) > abs($own - $high_mid) ? $low : $high}]
+    set sum_x 0; set sum_y 0
+    foreach point $moved { incr sum_x [lindex $point 0]; incr sum_y [lindex $point 1] }
+    set copy_name "[$inst getName]_split"
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+    $copy_net setSigType CLOCK
+    # halfway between the buffer and the centre of the loads it hands over
+    lassign [pin_center $output] own_x own_y
+    $copy setLocation [expr {($own_x + $sum_x / [llength $moved]) / 2}] [expr {($own_y + $sum_y / [llength $moved]) / 2}]
+    $copy setPlacementStatus PLACED
+    foreach copy_pin [$copy getITerms] {
+        if {[$copy_pin isInputSignal]} {
+            $copy_pin connect [$input getNet]
+        } elseif {[$copy_pin isOutputSignal]} {
+            $copy_pin connect $copy_net
+        }
+    }
+    foreach point $moved {
+        set load [lindex $point 2]
+        $load disconnect
+        $load connect $copy_net
+    }
+    incr split
+    puts [format "post_cts: %s spread over %.1f um: %d of its %d loads moved to %s" [$inst getName] \
+        [ord::dbu_to_microns [expr {$dx + $dy}]] [llength $moved] [llength $loads] $copy_name]
+}
+puts "post_cts: $split branch buffers split"
+
 # MACRO CLOCK PINS ON
 # Each macro clock pin gets a buffer of its own beside it, a copy of the nearest leaf buffer below its
 # old net, fed from that leaf buffer's input. The macro is then clocked at the registers' level. Sharing
@@ -104,6 +195,14 @@ foreach entry $::macro_clock_pins {
         [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
 detailed_placement
+
+# TREE TRIALS
+# PTW_CTS_TRIAL=1 stops here, with the tree built and the macros hung on it, so that a trial of the
+# tree's settings can be measured (scripts/clock_tree.tcl) without the repair's 20 minutes.
+if {[info exists ::env(PTW_CTS_TRIAL)] && $::env(PTW_CTS_TRIAL)} {
+    puts "post_cts: tree trial, no repair"
+    return
+}
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean clock arrival (reference pins).

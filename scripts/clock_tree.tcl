@@ -122,7 +122,8 @@ proc tree_root {pin} {
 }
 
 # ARRIVALS
-# Rising-edge arrival at each sink, late, from the clock source's edge at time zero.
+# Rising-edge arrival at each sink, late, from the clock source's edge at time zero, which is the input
+# of the SDC's driving cell.
 set earliest inf
 set latest -inf
 set unclocked 0
@@ -155,6 +156,32 @@ if {$latest == -inf} {
     exit 1
 }
 
+# CLOCK PIN
+# The SDC models the top level's last clock buffer as a driving cell on every input, clk among them, so
+# arrivals count from that buffer's input. The block's insertion delay counts from its own clock pin,
+# as the timing views give it (they are written without set_driving_cell): the arrival at the loads of
+# the clock port's net, earliest of them, is taken off. That arrival still holds the port wire, so the
+# figure is no shorter than the tree from the pin.
+set pin_arrival inf
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} continue
+        foreach load [[$bterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set arrival [get_property [get_pins [$load getName]] arrival_max_rise]
+            if {[string is double -strict $arrival] && $arrival < $pin_arrival} {
+                set pin_arrival $arrival
+            }
+        }
+    }
+}
+if {$pin_arrival == inf} {
+    puts "FAIL no clock port with a load"
+    exit 1
+}
+
 # RESULT
 puts [format "%-40s %6s %9s %9s" "tree root" sinks "earliest" "latest"]
 foreach root [lsort [dict keys $by_root]] {
@@ -166,10 +193,14 @@ set skew [expr {$latest - $earliest}]
 puts [format "corner %s: %d sinks (%d macro clock pins)" $corner [dict size $sinks] $macro_pins]
 puts [format "earliest %.1f ps at %s" $earliest $first]
 puts [format "latest %.1f ps at %s" $latest $last]
-if {$latest > $insertion_limit} {
-    fail [format "insertion %.1f ps, limit %.1f ps" $latest $insertion_limit]
+puts [format "clock pin %.1f ps after the driving cell's input" $pin_arrival]
+set insertion [expr {$latest - $pin_arrival}]
+if {$insertion > $insertion_limit} {
+    fail [format "insertion %.1f ps from the clock pin (%.1f ps with the driving cell), limit %.1f ps" \
+        $insertion $latest $insertion_limit]
 } else {
-    puts [format "PASS insertion %.1f ps, limit %.1f ps" $latest $insertion_limit]
+    puts [format "PASS insertion %.1f ps from the clock pin (%.1f ps with the driving cell), limit %.1f ps" \
+        $insertion $latest $insertion_limit]
 }
 if {$skew > $skew_limit} {
     fail [format "skew %.1f ps, limit %.1f ps" $skew $skew_limit]
