@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME = build/ptw
 RESULTS = $(WORK_HOME)/results/asap7/ptw/base
+# The ECO round and everything after it (fill, final report, GDS) are the flow variant "eco".
+ECO_RESULTS = $(WORK_HOME)/results/asap7/ptw/eco
 LOGS = $(WORK_HOME)/logs/asap7/ptw/base
 REPORTS = $(WORK_HOME)/reports/asap7/ptw/base
 STAMPS = $(WORK_HOME)/stamps
@@ -37,7 +39,7 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: all test synth floorplan place cts grt route final signoff views model
+.PHONY: all test synth floorplan place cts grt route eco final signoff views model
 .PHONY: check-place check-floorplan check-cases check-clock report-place
 
 all: place
@@ -96,8 +98,8 @@ check-cases:
 
 # CLOCK TREE
 # Insertion and skew at each corner, in a session each. PARASITICS=placement reads a database before routing.
-CLOCK_ODB = $(RESULTS)/6_final.odb
-PARASITICS = $(RESULTS)/6_final.spef
+CLOCK_ODB = $(ECO_RESULTS)/6_final.odb
+PARASITICS = $(ECO_RESULTS)/6_final.spef
 orfs_value = $$($(ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
 clock_tree = ODB=$(1) PARASITICS=$(2) CORNER=$(3) LIBS="$(call orfs_value,$(3)_LIB_FILES)" \
 	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) SDC=constraints/ptw_func.sdc $(OPENROAD) scripts/clock_tree.tcl
@@ -132,15 +134,27 @@ route: grt
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -h "violations" $(LOGS)/5_2_route.log | tail -2
 
-final: route
-	$(call stage,final,$(STAMPS)/route flow/final_rc.tcl flow/final_report.tcl,FINISH REPORTS,\
-		$(RESULTS)/6_final.gds,$(ORFS) do-finish && $(ORFS) do-gds)
+# ECO
+# A scripted round on the routed database (flow/eco.tcl) in the flow variant "eco": repair with
+# extracted parasitics, then the changed nets routed again. Fill, the final report and the GDS follow
+# in that variant, and sign-off reads its results.
+eco: route
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
+		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb \
+		&& cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route_pre_eco.odb \
+		&& cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
+		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+		&& test -f $(ECO_RESULTS)/5_route.odb)
+
+final: eco
+	$(call stage,final,$(STAMPS)/eco flow/final_rc.tcl flow/final_report.tcl,FINISH REPORTS,\
+		$(ECO_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds)
 
 # HAND-OFF VIEWS
 # The SDC is the functional one as the layout reads it, less set_driving_cell: a driver there would
 # go into every arc of the timing model. Each Liberty corner is written in a session of its own.
 VIEWS = build/views
-view = VIEW=$(1) CORNER=$(2) LIBS="$(3)" OUT=$(4) SDC=$(5) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+view = VIEW=$(1) CORNER=$(2) LIBS="$(3)" OUT=$(4) SDC=$(5) ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
 	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) $(OPENROAD) scripts/views.tcl
 
 views: final
@@ -152,9 +166,9 @@ views: final
 		$(VIEWS)/ptw_typical.lib,$(VIEWS)/ptw.sdc)
 	$(call view,liberty,fast,$(call orfs_value,FAST_LIB_FILES),$(VIEWS)/ptw_fast.lib,$(VIEWS)/ptw.sdc)
 	$(call view,lef,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/ptw.lef,$(VIEWS)/ptw.sdc)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/ptw.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/ptw.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/ptw.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/ptw.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/ptw.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/ptw.spef
 
 # SIGN-OFF
 # Every stage from synthesis, the views, the sign-off command and the project's own checks. Each runs
@@ -173,7 +187,7 @@ signoff: final
 # What signoff does not measure, on the final database unless CHECK_ODB names another: scan shift
 # through every chain, no unknown control output after reset, SLVT share, utilization against the
 # outline, and idle standard-cell power against full load.
-CHECK_ODB ?= $(RESULTS)/6_final.odb
+CHECK_ODB ?= $(ECO_RESULTS)/6_final.odb
 
 .PHONY: check-scan check-x check-vt check-util check-idle-power revb-trial check-script-cases checks
 

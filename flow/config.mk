@@ -93,6 +93,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 
+# ECO
+# The round on the routed database (flow/eco.tcl) repairs setup to 0 ps and hold to 10 ps, the
+# margin of the repair after the tree.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 10
+
 # FINISH
 # The platform has no metal fill rules. Filler cells close the rows after detailed routing.
 export USE_FILL = 0

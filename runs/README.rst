@@ -5,8 +5,7 @@ Each run below went through the flow in ``make place`` (ORFS, asap7, eight threa
 slow corner in ``func`` mode, with scan flip-flops, clock gates and the 5% and 10% derates in, and with
 ideal clocks up to placement. Placement repairs slew and capacitance only, so setup slack is
 the figure that the tree step's timing repair starts from. Overflow is the final global-placement
-overflow, with the placer's routing congestion estimate (weighted top tiles) beside it. No run has been
-routed to the end, so there is no DRC count yet. Figures that rest on the SRAM and register-file macros use their
+overflow, with the placer's routing congestion estimate (weighted top tiles) beside it. Figures that rest on the SRAM and register-file macros use their
 typical-only Liberty and are estimates.
 
 .. list-table::
@@ -75,5 +74,15 @@ typical-only Liberty and are estimates.
      - not routed
      - 12,904
      - 253.5 x 158.5
+
+   * - `route_second <route_second.rst>`_, frozen RTL 00824ce, floorplan dc5f902, tree 6864940
+     - placement, tree and global route; detailed route (see the record)
+     - +18.8 placed; +1.3 after the tree (placement estimates, two corners)
+     - 0.0
+     - -22.1 after the tree, two corners in one session
+     - 0 (global route)
+     - see the record
+     - 11,992 placed
+     - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.

@@ -168,3 +168,27 @@ The idle power check builds the testbench and the netlist with Verilator 5.046. 
 netlist's own nets and the generated code is compiled at -O0 and -O1, because a traced build at -Os
 had compiled 4 of its objects after 18 minutes. The build now takes about 12 minutes on two threads,
 each run 3 seconds and each ``report_power`` about a minute.
+
+On the frozen RTL, after the tree
+---------------------------------
+
+The same scripts on the globally routed database of the second full pass (frozen RTL of commit
+00824ce, tree of commit 6864940, 95,000 cells with 9,749 hold buffers; ``runs/route_second.rst``),
+with ``CHECK_ODB`` set to it. Parasitics for the power figures are placement estimates, with the
+tree built and propagated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_scan``
+     - PASS: every chain non-inverting; chains 0 to 5 hold 1,844 flops, chain 6 1,838, chain 7
+       (``clk_csr``) 104
+   * - ``check_x``
+     - PASS: ``csr_arready``, ``csr_rvalid``, ``csr_phase``, ``scan_out`` and the other control
+       outputs known in all 1,232 cycles
+   * - ``check_idle_power``
+     - PASS at SS: 14.6% (4.086 of 27.989 mW), limit 15%; TT 10.5% (3.483 of 33.062 mW). The tree's
+       free-running branches and the hold buffers' leakage raised the SS figure from 14.3% on the
+       placed netlist; 0.4 points of margin are left, and the ECO round's hold buffers come on top.

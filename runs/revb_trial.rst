@@ -123,3 +123,45 @@ What this does not show
 An earlier run of the same script on the 32-entry placement (91,251 instances, band from x = 158.66
 um) touched 40 instances (31 added, 8 resized, 1 moved) with 6.1 ps of setup slack left at the L2
 inputs.
+
+Trial on the frozen RTL's placement
+-----------------------------------
+
+The same script on the placement of the frozen RTL (commit 00824ce, floorplan of commit dc5f902,
+``make place`` at eight threads; 83,818 standard cells and macros, core 254.2 x 159.0 um), run as
+``make revb-trial THREADS=2``. The band now starts at x = 155.83 um, and no macro lies under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L2 port slack (ps)
+     - setup in
+     - setup out
+     - hold in
+     - hold out
+   * - revision A budgets
+     - 38.1
+     - 313.9
+     - 39.1
+     - 150.8
+   * - revision B budgets
+     - -73.0
+     - 202.8
+     - 39.1
+     - 150.8
+   * - pins moved
+     - -80.9
+     - 111.0
+     - 71.0
+     - 156.5
+   * - after repair
+     - 3.6
+     - 111.0
+     - 71.0
+     - 156.5
+
+The control ``repair_design`` changed nothing. The move added 19 cells (``BUFx2``, ``BUFx3``,
+``BUFx6f`` and one ``OA21x2``) and resized 9, moved none and touched no clock cell: 28 instances,
+0.03% of 83,818 against the 3% limit (2,515). The trial is on the placed database with ideal clocks,
+so the caveats under "What this does not show" above still hold; the floorplan needs no change
+for revision B.

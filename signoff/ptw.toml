@@ -1,10 +1,15 @@
 include = "signoff/ptw.limits.toml"
 design = "design.json"
 
+# The routed design is the flow variant "eco" (the ECO round on the routed database and all after it);
+# -D variant=base judges the route before that round.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/ptw/results/asap7/ptw/base/1_2_yosys.v"
-odb = "build/ptw/results/asap7/ptw/base/6_final.odb"
-gds = "build/ptw/results/asap7/ptw/base/6_final.gds"
+odb = "build/ptw/results/asap7/ptw/$variant/6_final.odb"
+gds = "build/ptw/results/asap7/ptw/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

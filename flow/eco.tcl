@@ -1,0 +1,106 @@
+# ECO ROUND ON THE ROUTED DESIGN
+# Repairs the setup and hold misses that extracted parasitics show on the routed design, then routes
+# the changed nets again. Run by 'make eco' in the flow variant "eco": the routed database of the base
+# variant is copied in as 5_2_route_pre_eco.odb, and this writes 5_route.odb and 5_route.sdc, from
+# which the variant's fill, final report and GDS follow.
+#
+# Parasitics: the platform's extraction rules for every net, and the repair's own estimates for the
+# nets that it adds or changes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_pre_eco.odb 5_2_route_pre_eco.sdc
+set_propagated_clock [all_clocks]
+
+# The port budgets count from the registers' clock arrival, as after the tree (flow/post_cts.tcl), and
+# scan_en's setup is left out as there.
+set ::clock_tree_built 1
+source $::env(PTW_SDC)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+proc eco_slack {label} {
+    puts "eco: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
+# EXTRACTION
+# One extraction, read for each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+eco_slack "before the round, extracted parasitics"
+
+# CHANGES
+# Every instance's master and place before the repair; afterwards the nets of every instance that is
+# new, resized or moved lose their wires, so that the router takes them again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+# Only new and resized cells may move: legalising with every cell free moved 10,450 instances by up
+# to 20 um on a trial. Unchanged cells are locked around the legaliser and freed after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_slack "after the repair: extracted parasitics, and the repair's estimates for what it changed"
+
+set changed_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed_nets [$net getName] $net
+    }
+}
+set unwired 0
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+puts "eco: $changed instances new, resized or moved; $unwired of their [dict size $changed_nets] nets lose their wires"
+
+global_route -end_incremental
+
+# ROUTING
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,124 @@
+Second full pass: the frozen RTL from floorplan to GDS
+=====================================================
+
+This pass takes the frozen RTL (commit 00824ce, 83,831 cells at synthesis) through the whole flow at
+eight threads, with the floorplan of commit dc5f902 (macro pin access) and the clock tree of commit
+6864940 (long branches split). The bench is that of commit dc6e68f. A first attempt with the tree of
+dc5f902 was stopped in its detailed route once the tree's skew was known (below), to free the memory
+for this pass; its floorplan and placement are the same as this pass's.
+
+Floorplan
+---------
+
+Core 254.232 x 159.030 um (1.599:1) from the synthesised area at 50% (``doc/spec.rst``, section
+"Frozen RTL and die outline"), die 256.392 x 161.190 um. The bump points of ``signoff/ptw.toml`` were
+printed again from this grid (``scripts/power_sources.tcl``) and did not change.
+
+The first pass's detailed route gave up on 35 SRAM and register-file pins (``runs/route_first.rst``).
+Two causes were found on its floorplan and both are fixed in ``flow/macros.tcl`` and ``flow/pdn.tcl``:
+
+- Every macro's pins lay half a pitch off the M4 tracks in y and off the M5 tracks in x, so no track
+  crossed a pin centre; the router warned DRT-0419 on all 416 register-file pins. Each macro is now
+  moved by less than one pitch until its pin centres lie on the M4 and M5 tracks.
+- The macro grid's M5 straps lay over the pin column of every mirrored macro and 0.22 um from it on
+  the others. There is now one macro grid for each cell and orientation, whose straps stop 1 um from
+  the pin edge (0.916 um to the nearest pin on the R0 macros, 1.30 to 2.10 um on the MY ones).
+
+``scripts/check_macro_access.tcl`` checks both after the grid and stops the floorplan on a miss. On
+the floorplan of commit 4e07a1e it failed every one of the 18 macros on both counts; on this one it
+passes all 18. Case ``macro_shift`` (one walk-cache way moved 0.744 um east) fails it, as it must.
+
+In detailed routing the router gave no DRT-0419 and no DRT-0255 on this floorplan.
+
+Placement
+---------
+
+``make place``: 83,800 cells placed (13,006 scan flip-flops, 6,979 buffers), 11,992 um2, SLVT 9.7%.
+Setup WNS +18.8 ps with no failing endpoint, hold -9.0 ps, at SS with ideal clocks
+(``scripts/report_place.tcl``). The worst setup endpoints are ``u_walk_table.completing`` and
+``u_walk_sequencer.wait_host``.
+
+.. image:: route_second_place.png
+
+Cell density after placement (``VIEW=density``). The congestion estimate of the same database
+(``VIEW=rudy``, 3 um bins) is ``route_second_rudy.png``: the densest bins lie between the register
+files and the walk-cache block and west of the line buffer.
+
+Clock tree
+----------
+
+The tree as built by commit dc5f902's flow measured, at SS with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion at SS (ps)
+     - skew at SS (ps)
+     - skew at FF (ps)
+   * - as built (dc5f902)
+     - 442.1 with the driving cell (404.9 from the pin)
+     - 93.9
+     - 81.1
+   * - ``CTS_BUF_DISTANCE = 40``
+     - 441.1
+     - 93.9
+     - 80.0
+   * - ``-balance_levels``
+     - 442.1
+     - 93.9
+     - 81.1
+   * - clusters of 10 sinks and 30 um
+     - 433.6
+     - 91.3
+     - 74.2
+   * - every branch over 60 um split
+     - 479.9
+     - 138.4
+     - 91.4
+   * - branches above the leaves over 60 um split (6864940)
+     - 429.1 with the driving cell (391.9 from the pin)
+     - 77.0
+     - 60.3
+
+The late sinks all hung on one branch buffer of the sequencer's tree,
+``clkbuf_4_5__f_clk_sequencer``, which drove 13 leaf buffers spread over 76 um along the north edge.
+Its leaves were clocked 40 to 60 ps after the rest of that tree. Commit 6864940 gives each branch
+buffer above the leaves whose leaves spread over 60 um a copy that takes the far half; eight buffers
+were split. Splitting every level also moved the clock gates' inputs and made the skew worse.
+
+The insertion delay now counts from the block's clock pin, as the timing views give it to the top
+level (they are written without ``set_driving_cell``). The SDC's driving cell on ``clk`` adds 37.2 ps
+at SS; ``scripts/clock_tree.tcl`` prints both figures.
+
+The trials ran the tree step alone (``PTW_CTS_TRIAL=1``, about 100 s each) on this pass's placement;
+the tree of the full run equals the last trial's. Repair after the tree then took 18 minutes and
+inserted 9,749 hold buffers; the flow's two-corner view read setup +1.3 ps and hold -22.1 ps. The
+two-corner phantom on ``clk_csr`` of the first pass is still there (the worst hold endpoint during
+repair was ``u_csr_slave.read_word[5]`` at -155 ps).
+
+Global route
+------------
+
+No overflow on M2 to M7 (usage 24.2%, wirelength 874,488 um), 13.6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage (%)
+   * - M2
+     - 41.1
+   * - M3
+     - 39.3
+   * - M4
+     - 26.4
+   * - M5
+     - 12.6
+   * - M6
+     - 16.9
+   * - M7
+     - 0.8
+
+Scan shift through all eight chains and the four-state check after reset pass on the globally routed
+database (``make check-scan``, ``make check-x`` with ``CHECK_ODB`` set to it).
