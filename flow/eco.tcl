@@ -93,8 +93,10 @@ puts "eco: $changed instances new, resized or moved; $unwired of their [dict siz
 global_route -end_incremental
 
 # ROUTING
+# The full route of the second pass was down to 5 violations after its fifth iteration and spent
+# about a minute on each of the remaining ones without clearing them, so the round stops at 20.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 20 -verbose 1
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }

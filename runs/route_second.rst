@@ -122,3 +122,24 @@ No overflow on M2 to M7 (usage 24.2%, wirelength 874,488 um), 13.6 minutes.
 
 Scan shift through all eight chains and the four-state check after reset pass on the globally routed
 database (``make check-scan``, ``make check-x`` with ``CHECK_ODB`` set to it).
+
+Detailed route
+--------------
+
+2 hours 52 minutes at eight threads, 34.2 GB peak. No DRT-0419 and no DRT-0255: every macro pin was
+reached. The violations fell from 32,461 after the first pass to 4,651, 3,471, 105, 11 and 5 after the
+sixth, and the remaining 59 passes, about a minute each, left those 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - where
+   * - M4 spacing, 5
+     - the wire to ``rd_out[0]`` (``read_data[0]``) of the upper macro of each vertically abutted pair
+       (stage-1 ways 0 and 2 over 1 and 3, stage-2 ways 1 and 3 over 0 and 2, line-buffer data high
+       over low), against the lower macro's M4 obstruction
+
+``rd_out[0]`` is the lowest pin, 48 nm above the macro's bottom edge, and the macro below covers M4
+up to that edge. The next floorplan leaves a gap between stacked macros. The antenna check after
+routing found no violation.
