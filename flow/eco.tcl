@@ -46,6 +46,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Slew first: on the routed second pass, sign-off found 49 to 59 pins over the SDC's 320 ps (worst
+# 366 ps, the walk table's clock-gate enable), on nets whose routed load exceeds placement's estimate.
+repair_design -verbose
+
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -verbose

@@ -192,6 +192,10 @@ set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 if {$gate_master eq "NULL"} {
     utl::error FLW 943 "no AND2x2_ASAP7_75t_R master for the scan_out gates"
 }
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$buffer_master eq "NULL"} {
+    utl::error FLW 944 "no BUFx2_ASAP7_75t_R master for the scan_out buffers"
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
@@ -217,7 +221,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
     [$gate findITerm B] connect $enable
     set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm Y] connect $gated
-    drive_port "scan_out\[$index\]" $gated
+    # and a buffer between the gate and the port, as on every other port. On the second pass the
+    # port's output buffer was gone by the final netlist, the gates drove the ports directly, and
+    # sign-off's port_buffers failed all eight.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$buffer findITerm Y] connect $buffered
+    drive_port "scan_out\[$index\]" $buffered
+    # the repair steps may not take it out again, as they did the port's own output buffer
+    $buffer setDoNotTouch 1
     puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     utl::report "Scan chain $index: [llength $chain] flip-flops"
 }

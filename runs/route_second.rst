@@ -143,3 +143,38 @@ sixth, and the remaining 59 passes, about a minute each, left those 5:
 ``rd_out[0]`` is the lowest pin, 48 nm above the macro's bottom edge, and the macro below covers M4
 up to that edge. The next floorplan leaves a gap between stacked macros. The antenna check after
 routing found no violation.
+
+Final report and own checks
+---------------------------
+
+Fill, the final report (one RC extraction, read for each corner) and the GDS followed the route in the
+base flow variant (``do-finish``, ``do-gds``); the ECO round was not run on this pass. The flow's
+own final report read setup -67.4 ps at SS, at ``u_context_table.entry_s2_root[2][18]``.
+
+.. image:: route_second_routed.png
+
+Every layer of the routed design (``VIEW=routed``); the cell density of the final database is
+``route_second_final.png``.
+
+Own checks on ``6_final.odb`` of the base variant, with its SPEF for the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_clock``, SS
+     - insertion 385.2 ps from the clock pin (412.9 ps with the driving cell): PASS; skew 88.1 ps:
+       FAIL against 80 ps. The earliest sink is the clock pin of ``u_line_buffer.u_data_lo`` at
+       324.8 ps, whose buffer hangs on the root net of the line buffer's tree, 45 um away; the next
+       earliest sinks are at 338.8 ps.
+   * - ``check_clock``, FF
+     - insertion 250.1 ps from the pin (261.1 ps with the driving cell), skew 72.3 ps: PASS
+   * - ``check_scan``
+     - PASS, eight chains
+   * - ``check_x``
+     - PASS
+   * - ``check_vt``
+     - PASS: 9.03% SLVT of 95,196 standard cells
+   * - ``check_util``
+     - PASS: 1.599:1, 49.94% at the start; placed standard cells 13,030 um2, 20.8% over synthesis

@@ -12,12 +12,13 @@ needed.
 
 **Status: not signed off.** The RTL is frozen at commit 00824ce (`doc/spec.rst`, section "Frozen
 RTL and die outline", which also derives the die outline, 256.392 x 161.190 um, from its area). The
-second full pass (`runs/route_second.rst`) takes it through placement, a clock tree that meets 420 ps
-and 80 ps at both corners on placement parasitics, and global routing without overflow; its detailed
-route runs without the macro-pin failures of the first pass. The full sign-off run on the routed design
-and the ECO round on it (`flow/eco.tcl`) follow; until they land, no layout, timing, deck, IR or power
-check has judged a routed database. With `WALK_ENTRIES` at 24, the smallest accepted size, the design
-is still about 33,000 cells over the planned 50,000.
+second full pass (`runs/route_second.rst`) took it to a routed database and GDS: every macro pin was
+reached, 5 M4 spacing violations remain where stacked macros meet. The full sign-off run on that
+design (base flow variant, before any ECO round) lists what is still missed in `signoff/pending`:
+setup at SS (-67.4 ps), a few hold paths from input ports, slew on about 55 pins, static IR drop (8.1%
+against 3%) and the scan_out port buffers. The ECO round (`flow/eco.tcl`) is scripted but was not run on
+this pass. With `WALK_ENTRIES` at 24, the smallest accepted size, the design is still about 33,000
+cells over the planned 50,000.
 
 ## Targets and results
 
@@ -27,22 +28,22 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | placed WNS +18.8 ps, 0 failing endpoints (ideal clocks); +1.3 ps after the tree and its repair (placement estimates, two-corner view) | `runs/route_second.rst` |
+| core clock at SS 0.63 V 100 C | 1.111 ns | routed, sign-off: WNS -67.4 ps, 1,330 of 27,609 endpoints, TNS -21.3 ns (context-table fill enable); placed +18.8 ps with ideal clocks | `signoff run -D variant=base`, `runs/route_second.rst` |
 | AXI4-Lite clock | 2.222 ns, generated at the clock root | met at placement with ideal clocks | `runs/route_second.rst` |
-| hold | 8 ps uncertainty | -22.1 ps after the tree in the flow's two-corner view, with 9,749 hold buffers, part of them for a two-corner phantom on `clk_csr` | `runs/route_second.rst` |
-| insertion delay, skew | 420 ps, 80 ps | SS 391.9 ps from the clock pin (429.1 ps with the SDC's driving cell) and 77.0 ps; FF 248.4 ps and 60.3 ps; placement parasitics | `make check-clock`, `runs/route_second.rst` |
+| hold | 8 ps uncertainty | routed, sign-off: func -9.1 ps at FF (15 endpoints, from `inv_valid`), shift -15.2 ps (CSR handshake inputs); 9,749 hold buffers after the tree | `signoff run -D variant=base`, `runs/route_second.rst` |
+| insertion delay, skew | 420 ps, 80 ps | routed SPEF: SS 385.2 ps from the clock pin (412.9 ps with the SDC's driving cell), skew 88.1 ps (miss: one line-buffer SRAM clocked early); FF 250.1 ps and 72.3 ps | `make check-clock`, `runs/route_second.rst` |
 | lookups per 1000 cycles (own counters) | at least 1000 | 952 (frozen RTL) | bench `+test=workload` |
 | PTE reads per 1000 cycles | at least 1000 | 918 (frozen RTL) | bench `+test=workload` |
 | hit latency, meeting at most one other lookup | at most 10 cycles | at most 10 in every bench run | bench |
-| cells | about 50,000 (limit file plans 100,000) | 83,831 at synthesis, 83,800 placed, about 95,000 after the tree | `runs/size.rst`, `runs/route_second.rst` |
-| SLVT share | at most 25% of cells | 9.7% placed | `scripts/report_place.tcl`, `runs/route_second.rst` |
+| cells | about 50,000 (limit file plans 100,000) | 83,831 at synthesis, 83,800 placed, 95,196 standard cells routed | `runs/size.rst`, `runs/route_second.rst` |
+| SLVT share | at most 25% of cells | 9.03% routed | `make check-vt`, `runs/route_second.rst` |
 | outline | 1.6:1 at 50% starting utilization | core 254.232 x 159.030 um, 1.599:1, 49.94% at the start | `doc/spec.rst` |
-| scan | eight chains, one for `clk_csr` | eight chains through every flop on the globally routed database, shift simulated | `make check-scan`, `runs/checks.rst` |
-| outputs after reset | no unknown control output | every control output known in every cycle after each reset, globally routed database | `make check-x`, `runs/checks.rst` |
+| scan | eight chains, one for `clk_csr` | eight chains through every flop on the routed database, shift simulated | `make check-scan`, `runs/route_second.rst` |
+| outputs after reset | no unknown control output | every control output known in every cycle after each reset, routed database | `make check-x`, `runs/route_second.rst` |
 | coverage | 90% of lines and branches | lines 99.87%, branches 99.68%, no exclusion | `make test` on dc6e68f |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 in control (85%) | `make test` on dc6e68f |
 | idle standard-cell power | at most 15% of full load | 14.6% at SS, 10.5% at TT, globally routed database (placement estimates, tree propagated) | `make check-idle-power`, `runs/checks.rst` |
-| static IR drop | 3% per rail | not measured yet | |
+| static IR drop | 3% per rail | 8.06% on VDD, 7.94% on VSS, at the stage-1 walk cache on the north edge (miss) | `signoff run -D variant=base` |
 | revision B | pin move within 3% of instances | trial on the frozen RTL's placement: 28 instances (0.03%), L2 port slack +3.6 ps after repair | `make revb-trial`, `runs/revb_trial.rst` |
 
 What is open stands in `signoff/pending` with its figure.
@@ -55,7 +56,15 @@ What is open stands in `signoff/pending` with its figure.
   better than it is, so real misses there may be left for the ECO round.
 - Insertion delay counts from the block's clock pin since commit 6864940; with the SDC's driving cell
   in, the SS figure is 37.2 ps higher (429.1 ps) and over the 420 ps target.
-- Idle power has 0.4 points of margin at SS before the ECO round's hold buffers.
+- Idle power has 0.4 points of margin at SS before the ECO round's hold buffers, and was measured on
+  the globally routed database, not the final one.
+- Vertically abutted macros leave their lowest pin 48 nm from the macro below; the router left 5 M4
+  spacing violations there. The next floorplan needs a gap between stacked macros.
+- The macro grid and the upper straps give 8.1% static drop at the north-edge walk caches against 3%.
+- The clock buffer of `u_line_buffer.u_data_lo`'s clock pin hangs on its tree's root net, so that SRAM
+  is clocked 14 ps before the next earliest sink and sets the SS skew (88.1 ps).
+- The flow repairs hold only in `func` with the test inputs free; the CSR handshake inputs miss hold
+  in `shift` by up to 15 ps.
 - The workload run in sign-off uses seed 1 only. The hit-latency miss of 4e07a1e at seed 13 was found
   by a rebuild of the bench run over seeds 1 to 30 outside sign-off, which the frozen RTL passes.
 - A mispredicted result write can leave two walks of one prefix (review row I1).
