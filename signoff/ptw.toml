@@ -47,12 +47,8 @@ from = ["rst_core_n", "rst_csr_n"]
 modes = ["func"]
 reason = "outside reset pins, each into its own two-flop synchroniser on clk"
 
-# While shifting, the resets are held inactive and the synchroniser flops are chain stages.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_csr_n"]
-modes = ["shift"]
-reason = "scan shift holds both resets inactive; the synchronisers shift as ordinary chain stages"
+# Sign-off does not search the shift mode for crossings (it only shifts the chains), so the resets
+# need no entry there; one that stood here matched nothing and failed.
 
 # The cluster's bumps land on a 50 um pitch, VDD and VSS in a checkerboard, each a 16 um pad. Each
 # bump feeds the M9 straps of its own net under its pad, so the drop is read from those points and
@@ -67,3 +63,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched in the layout; the RTL ties scan_out low, and test_mode only opens the clock gates"
+
+# Ports that the specification holds constant or leaves unread.
+[[allow]]
+what = "constant_output"
+names = ["core*_rsp_data[54]", "core*_rsp_data[55]", "core*_rsp_data[56]", "core*_rsp_data[57]", "core*_rsp_data[58]", "core*_rsp_data[59]", "core*_rsp_data[60]", "core*_rsp_data[61]", "core*_rsp_data[62]", "core*_rsp_data[63]"]
+reason = "rsp_data bits 63:54 are zero in a translation result and in a fault syndrome (specification, translation result)"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 is always zero (interface, CSR port)"
+
+[[allow]]
+what = "unread_input"
+names = ["core*_req_va[0]", "core*_req_va[1]", "core*_req_va[2]", "core*_req_va[3]", "core*_req_va[4]", "core*_req_va[5]"]
+reason = "walks use VA(47:12) and the stride predictor VA(47:6), in 64-byte lines, so bits 5:0 are never read (specification, prefetch)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "registers are word aligned and address bits 1:0 are ignored (interface, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "no register field lies above bit 15, and writes to bits the map does not name are ignored (interface, registers)"
