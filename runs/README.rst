@@ -76,13 +76,13 @@ typical-only Liberty and are estimates.
      - 253.5 x 158.5
 
    * - `route_second <route_second.rst>`_, frozen RTL 00824ce, floorplan dc5f902, tree 6864940
-     - placement, tree and global route; detailed route (see the record)
-     - +18.8 placed; +1.3 after the tree (placement estimates, two corners)
-     - 0.0
-     - -22.1 after the tree, two corners in one session
+     - GDS and a full sign-off run (base variant, no ECO round)
+     - -67.4 routed (sign-off); +18.8 placed
+     - -21.3 routed
+     - -9.1 func, -15.2 shift (routed, sign-off)
      - 0 (global route)
-     - see the record
-     - 11,992 placed
+     - 5 M4 spacing from the router; sign-off's deck passed on its windows
+     - 11,992 placed; 13,030 routed
      - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.

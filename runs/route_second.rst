@@ -178,3 +178,51 @@ Own checks on ``6_final.odb`` of the base variant, with its SPEF for the clock t
      - PASS: 9.03% SLVT of 95,196 standard cells
    * - ``check_util``
      - PASS: 1.599:1, 49.94% at the start; placed standard cells 13,030 um2, 20.8% over synthesis
+
+Sign-off
+--------
+
+``signoff run signoff/ptw.toml -D variant=base -j 10 --record`` on the routed database and GDS of the
+base variant, both modes, with the configuration of commit e0037ca. By check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, design, grid, parasitics, corners, lvs, equiv, power, gatesim, macros,
+       drc, coverage
+     - PASS. LVS traced the GDS's metal to the cells' pins (the kit has no LVS deck); the deck ran on 89
+       of 442 windows and left 39,027 markers of 16 rules that stock blocks break too unjudged; the
+       macros are black boxes with their LEF pins.
+   * - structure
+     - FAIL: 42 constant outputs (``coreN_rsp_data[63:54]``, ``csr_bresp[0]``, ``csr_rresp[0]``) and 46
+       unread inputs (``coreN_req_va[5:0]``, ``csr_araddr``/``csr_awaddr[1:0]``,
+       ``csr_wdata[31:16]``, ``csr_wstrb[3:2]``) not listed. All are what the specification and the
+       interface state; commit c45f113 lists them with those reasons, and
+       ``--only structure,crossings`` then passed (7 of 7, 3 of 3).
+   * - crossings
+     - FAIL: the reset's entry for the shift mode matched nothing, since sign-off does not search the
+       shift mode; removed in c45f113.
+   * - electrical
+     - FAIL: 59 pins over the 320 ps slew limit at SS (49 at TT, 52 at FF), worst 366 ps at
+       ``u_gate_walk_table.u_cell/ENA``; the eight ``scan_out`` ports have no buffer.
+   * - slack
+     - FAIL: setup in ``func`` at SS -67.4 ps, 1,330 of 27,609 endpoints, TNS -21.3 ns; hold in
+       ``func`` -9.1 ps at FF and -6.5 ps at TT (``inv_valid`` to ``u_inval_port.in_valid``); hold in
+       ``shift`` -15.2 ps at SS and -14.9 ps at FF (``csr_bready``, ``csr_rready`` into the CSR
+       response flops).
+   * - ir
+     - FAIL: 8.06% on VDD and 7.94% on VSS against 3%, at ``u_stage1_cache.u_way2`` (142.3, 149.3).
+
+Worst setup path at SS (``timing/func/SS/setup.rpt``): from ``u_walk_sequencer.retry_vmid[7]``
+(clocked at 396 ps) through the VMID compare (``XNOR2x2``, ``AND4``, three ``AND5``), the fill decision
+(``AOI211``, ``AO221``, ``AOI21``) and a fan-out of buffers (``place11574`` with 34 loads,
+``OR3x4`` 150 ps, ``place10660`` with 50 loads and 71 fF, ``place10659`` 147 ps) to
+``u_context_table.entry_s2_root[2][18]``: arrival 1,450.8 ps against 1,383.4 ps required. The enable
+of the context table's 512 entry flops is the critical net; its routed wires are longer than
+placement's estimate.
+
+Worst hold paths: ``inv_valid`` to ``u_inval_port.in_valid`` in ``func`` at FF (-9.1 ps), an input with
+no hold buffer; in ``shift``, the AXI4-Lite ready inputs to ``csr_bvalid`` and ``csr_rvalid``
+(-15.2 ps), which the flow's repair does not time in that mode.
