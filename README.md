@@ -63,6 +63,10 @@ What is open stands in `signoff/pending` with its figure.
 - The macro grid and the upper straps give 8.1% static drop at the north-edge walk caches against 3%.
 - The clock buffer of `u_line_buffer.u_data_lo`'s clock pin hangs on its tree's root net, so that SRAM
   is clocked 14 ps before the next earliest sink and sets the SS skew (88.1 ps).
+- `make final` runs the ECO round (`flow/eco.tcl`) before the final report. The round ran up to its
+  routing step on a trial database (globally routed, placement estimates), but not yet on a routed
+  one; the second pass's GDS and sign-off figures are of the base variant, made with `do-finish` and
+  `do-gds` straight after the route.
 - The flow repairs hold only in `func` with the test inputs free; the CSR handshake inputs miss hold
   in `shift` by up to 15 ps.
 - The workload run in sign-off uses seed 1 only. The hit-latency miss of 4e07a1e at seed 13 was found
