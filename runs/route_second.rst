@@ -214,6 +214,10 @@ base variant, both modes, with the configuration of commit e0037ca. By check:
        response flops).
    * - ir
      - FAIL: 8.06% on VDD and 7.94% on VSS against 3%, at ``u_stage1_cache.u_way2`` (142.3, 149.3).
+   * - routing
+     - FAIL: the router's 5 M4 spacing violations at the abutted macros (above).
+   * - mutants
+     - PASS: 29 of 30 and 17 of 20 in control; survivors 30, 106, 108 and 110.
 
 Worst setup path at SS (``timing/func/SS/setup.rpt``): from ``u_walk_sequencer.retry_vmid[7]``
 (clocked at 396 ps) through the VMID compare (``XNOR2x2``, ``AND4``, three ``AND5``), the fill decision
