@@ -86,7 +86,9 @@ puts [format "INFO placed utilization %.1f%% (cells, taps and macros)" [expr {10
 
 # MACROS
 # R0 or MY only. Predictors and walk caches lie flush with the north or south edge, directly or
-# stacked on one that does; register files and the line buffer straddle mid-height.
+# stacked on one that does; register files and the line buffer straddle mid-height. "Flush" allows a
+# gap of less than one M4 track pitch (48 nm), since the floorplan moves each macro onto the tracks.
+set edge_slack [ord::microns_to_dbu 0.048]
 set expected {
     u_predictor0.* north u_predictor1.* north u_predictor2.* south u_predictor3.* south
     u_stage1_cache.* north u_stage2_cache.* south
@@ -121,7 +123,10 @@ foreach inst $macros {
     set reached 0
     set current $box
     for {set step 0} {$step < 4 && !$reached} {incr step} {
-        if {($place eq "north" && [$current yMax] == [$core yMax]) || ($place eq "south" && [$current yMin] == [$core yMin])} {
+        set north_gap [expr {[$core yMax] - [$current yMax]}]
+        set south_gap [expr {[$current yMin] - [$core yMin]}]
+        if {($place eq "north" && $north_gap >= 0 && $north_gap < $edge_slack)
+            || ($place eq "south" && $south_gap >= 0 && $south_gap < $edge_slack)} {
             set reached 1
             break
         }
