@@ -1,6 +1,10 @@
 include = "signoff/ptw.limits.toml"
 design = "design.json"
 
+# The port and endpoint audit of the functional mode at SS ran past the 60-minute time-out on the
+# routed second pass (95,000 cells, extracted parasitics), so every time-out is tripled.
+patience = 3
+
 # The routed design is the flow variant "eco" (the ECO round on the routed database and all after it);
 # -D variant=base judges the route before that round.
 [vars]
