@@ -218,6 +218,11 @@ base variant, both modes, with the configuration of commit e0037ca. By check:
      - FAIL: the router's 5 M4 spacing violations at the abutted macros (above).
    * - mutants
      - PASS: 29 of 30 and 17 of 20 in control; survivors 30, 106, 108 and 110.
+   * - constrained
+     - ERROR: the port and endpoint audit of ``func`` at SS had not finished after the 60-minute
+       time-out (the ``shift`` audit took about an hour and finished). ``patience = 3`` is set for the
+       next run. No pending row stands for it, because CI's early run passes the same check on the
+       placed database and a row with nothing failing under it fails that run.
 
 Worst setup path at SS (``timing/func/SS/setup.rpt``): from ``u_walk_sequencer.retry_vmid[7]``
 (clocked at 396 ps) through the VMID compare (``XNOR2x2``, ``AND4``, three ``AND5``), the fill decision

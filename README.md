@@ -16,7 +16,8 @@ second full pass (`runs/route_second.rst`) took it to a routed database and GDS:
 reached, 5 M4 spacing violations remain where stacked macros meet. The full sign-off run on that
 design (base flow variant, before any ECO round) lists what is still missed in `signoff/pending`:
 setup at SS (-67.4 ps), a few hold paths from input ports, slew on about 55 pins, static IR drop (8.1%
-against 3%) and the scan_out port buffers. The ECO round (`flow/eco.tcl`) is scripted but was not run on
+against 3%), the scan_out port buffers and the router's 5 spacing violations. Its functional port
+audit at SS ran past the 60-minute time-out (check `constrained`, an error; `patience = 3` is now set). The ECO round (`flow/eco.tcl`) is scripted but was not run on
 this pass. With `WALK_ENTRIES` at 24, the smallest accepted size, the design is still about 33,000
 cells over the planned 50,000.
 
