@@ -190,8 +190,8 @@ base variant, both modes, with the configuration of commit e0037ca. By check:
 
    * - check
      - result
-   * - lock, size, placement, design, grid, parasitics, corners, lvs, equiv, power, gatesim, macros,
-       drc, coverage
+   * - lock, size, placement, design, bench, grid, parasitics, corners, lvs, equiv, power, gatesim,
+       macros, drc, coverage
      - PASS. LVS traced the GDS's metal to the cells' pins (the kit has no LVS deck); the deck ran on 89
        of 442 windows and left 39,027 markers of 16 rules that stock blocks break too unjudged; the
        macros are black boxes with their LEF pins.
@@ -218,11 +218,31 @@ base variant, both modes, with the configuration of commit e0037ca. By check:
      - FAIL: the router's 5 M4 spacing violations at the abutted macros (above).
    * - mutants
      - PASS: 29 of 30 and 17 of 20 in control; survivors 30, 106, 108 and 110.
-   * - constrained
-     - ERROR: the port and endpoint audit of ``func`` at SS had not finished after the 60-minute
-       time-out (the ``shift`` audit took about an hour and finished). ``patience = 3`` is set for the
-       next run. No pending row stands for it, because CI's early run passes the same check on the
-       placed database and a row with nothing failing under it fails that run.
+   * - rtl
+     - FAIL: 4,095 of 13,053 registers' next states and 24 of 1,770 macro inputs differ from the RTL;
+       816 RTL registers and 356 netlist registers (yosys names such as ``_152292_``) found no
+       partner. Not investigated yet. ``equiv`` proves the final netlist equal to the synthesised one
+       and ``gatesim`` passes the bench on both, so the pairing of renamed or merged registers is
+       the first suspect.
+   * - goals
+     - OPEN: 952 lookups and 918 PTE reads per 1000 cycles against 1000, as pending states.
+   * - clocks, sdc, exceptions, constrained
+     - ERROR: all four read the port and endpoint audit of ``func`` at SS, which had not finished
+       after the 60-minute time-out (the ``shift`` audit took about an hour and finished). ``patience
+       = 3`` is set for the next run. No pending row stands for them, because CI's early run passes
+       the same checks on the placed database and a row with nothing failing under it fails that run.
+   * - levels, faults, rebuilt, frozen, antenna
+     - N/A: no hardened sub-block, no fault or rebuilt view listed, nothing frozen, no antenna rules
+       in the kit.
+
+The verdict was ``SIGNOFF FAIL``: 16 checks passed; rtl, structure, crossings, routing, ir, slack,
+clocks, electrical, sdc, constrained and exceptions failed; goals open. ``--record`` wrote the run's
+16 figures to ``runs/signoff.csv`` (setup slack -0.0674 ns, hold slack -0.0152 ns, power 93.8 mW,
+wire length 707,330 um, cell area 13,030 um2). The run took 1 hour 46 minutes at ``-j 10``.
+
+A later partial run with the configuration of commit c45f113,
+``--only structure,crossings``, passed both.
+
 
 Worst setup path at SS (``timing/func/SS/setup.rpt``): from ``u_walk_sequencer.retry_vmid[7]``
 (clocked at 396 ps) through the VMID compare (``XNOR2x2``, ``AND4``, three ``AND5``), the fill decision

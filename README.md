@@ -17,7 +17,11 @@ reached, 5 M4 spacing violations remain where stacked macros meet. The full sign
 design (base flow variant, before any ECO round) lists what is still missed in `signoff/pending`:
 setup at SS (-67.4 ps), a few hold paths from input ports, slew on about 55 pins, static IR drop (8.1%
 against 3%), the scan_out port buffers and the router's 5 spacing violations. Its functional port
-audit at SS ran past the 60-minute time-out (check `constrained`, an error; `patience = 3` is now set). The ECO round (`flow/eco.tcl`) is scripted but was not run on
+audit at SS ran past the 60-minute time-out, so `clocks`, `sdc`, `exceptions` and `constrained` ended
+in an error (`patience = 3` is now set), and `rtl` found 4,095 registers whose next state it could not
+match to the RTL, not yet investigated (the netlist is proved equal to the synthesised one, and the
+bench passes on both). The run's verdict was SIGNOFF FAIL, with 16 checks passed; its figures are in
+`runs/signoff.csv`. The ECO round (`flow/eco.tcl`) is scripted but was not run on
 this pass. With `WALK_ENTRIES` at 24, the smallest accepted size, the design is still about 33,000
 cells over the planned 50,000.
 
