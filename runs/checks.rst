@@ -192,3 +192,5 @@ tree built and propagated.
      - PASS at SS: 14.6% (4.086 of 27.989 mW), limit 15%; TT 10.5% (3.483 of 33.062 mW). The tree's
        free-running branches and the hold buffers' leakage raised the SS figure from 14.3% on the
        placed netlist; 0.4 points of margin are left, and the ECO round's hold buffers come on top.
+       The routed database (``6_final.odb`` of the base variant) gave the same figures to the last
+       digit: routing changed no cell, and the script estimates parasitics from placement.

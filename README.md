@@ -47,7 +47,7 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 | outputs after reset | no unknown control output | every control output known in every cycle after each reset, routed database | `make check-x`, `runs/route_second.rst` |
 | coverage | 90% of lines and branches | lines 99.87%, branches 99.68%, no exclusion | `make test` on dc6e68f |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 in control (85%) | `make test` on dc6e68f |
-| idle standard-cell power | at most 15% of full load | 14.6% at SS, 10.5% at TT, globally routed database (placement estimates, tree propagated) | `make check-idle-power`, `runs/checks.rst` |
+| idle standard-cell power | at most 15% of full load | 14.6% at SS, 10.5% at TT on the routed database (the same on the globally routed one: the script estimates parasitics from placement, with the tree propagated) | `make check-idle-power`, `runs/checks.rst` |
 | static IR drop | 3% per rail | 8.06% on VDD, 7.94% on VSS, at the stage-1 walk cache on the north edge (miss) | `signoff run -D variant=base` |
 | revision B | pin move within 3% of instances | trial on the frozen RTL's placement: 28 instances (0.03%), L2 port slack +3.6 ps after repair | `make revb-trial`, `runs/revb_trial.rst` |
 
@@ -61,8 +61,8 @@ What is open stands in `signoff/pending` with its figure.
   better than it is, so real misses there may be left for the ECO round.
 - Insertion delay counts from the block's clock pin since commit 6864940; with the SDC's driving cell
   in, the SS figure is 37.2 ps higher (429.1 ps) and over the 420 ps target.
-- Idle power has 0.4 points of margin at SS before the ECO round's hold buffers, and was measured on
-  the globally routed database, not the final one.
+- Idle power has 0.4 points of margin at SS before the ECO round's hold buffers, and its parasitics
+  are placement estimates, not the extracted ones.
 - Vertically abutted macros leave their lowest pin 48 nm from the macro below; the router left 5 M4
   spacing violations there. The next floorplan needs a gap between stacked macros.
 - The macro grid and the upper straps give 8.1% static drop at the north-edge walk caches against 3%.
