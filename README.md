@@ -59,8 +59,9 @@ What is open stands in `signoff/pending` with its figure.
   hold miss that one corner alone does not show (-154 ps against -31 ps on the first pass). Part of
   the 9,749 hold buffers serves it. The same session makes hold from `clk_csr` into `clk_core` look
   better than it is, so real misses there may be left for the ECO round.
-- Insertion delay counts from the block's clock pin since commit 6864940; with the SDC's driving cell
-  in, the SS figure is 37.2 ps higher (429.1 ps) and over the 420 ps target.
+- Insertion delay counts from the block's clock pin since commit 6864940. With the SDC's driving cell
+  in, the SS figure is 27.7 ps higher on the routed SPEF (412.9 ps, under 420 ps) and was 37.2 ps
+  higher on placement parasitics (429.1 ps, over).
 - Idle power has 0.4 points of margin at SS before the ECO round's hold buffers, and its parasitics
   are placement estimates, not the extracted ones.
 - Vertically abutted macros leave their lowest pin 48 nm from the macro below; the router left 5 M4
