@@ -196,6 +196,7 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 if {$buffer_master eq "NULL"} {
     utl::error FLW 944 "no BUFx2_ASAP7_75t_R master for the scan_out buffers"
 }
+set port_buffers {}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
@@ -231,9 +232,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
     [$buffer findITerm Y] connect $buffered
     drive_port "scan_out\[$index\]" $buffered
-    # the repair steps may not take it out again, as they did the port's own output buffer
-    $buffer setDoNotTouch 1
+    lappend port_buffers $buffer
     puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     utl::report "Scan chain $index: [llength $chain] flip-flops"
 }
 close $report
+
+# The repair steps may not take the port buffers out again, as they did the ports' own output buffers.
+# A dont_touch instance takes no new connection, so the supplies are connected first.
+global_connect
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
