@@ -92,6 +92,8 @@ switch $case {
         foreach inst [$block getInsts] {
             set name [[$inst getMaster] getName]
             if {![regexp {^((INV|NAND2|NOR2|BUF)[^_]*)_ASAP7_75t_(L|R)$} $name -> base kind]} continue
+            # the scan_out port buffers are dont_touch and keep their master
+            if {[$inst isDoNotTouch]} continue
             if {$kind ne "BUF" && [incr index] % 2} continue
             set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
             if {$master ne "NULL" && [$inst swapMaster $master]} {
