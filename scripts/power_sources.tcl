@@ -1,8 +1,11 @@
 # Prints the [power] sources for signoff/ptw.toml from the grid in ODB. The cluster's bumps land on
 # a 50 um pitch, VDD and VSS in a checkerboard, each a 16 um pad. A bump feeds the M9 straps of its
-# own net that lie under its pad, at the pad's centre.
+# own net that lie under its pad, along the whole length that the pad covers: one point every 2 um
+# from the pad's lower edge to its upper edge, clipped to the strap. A single point at the pad's centre
+# left up to 8 um of thin M9 (about 2 ohm) between the pad's edge and the source.
 set pitch 50.0
 set pad 16.0
+set step 2.0
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -28,8 +31,11 @@ foreach name {VDD VSS} {
             foreach strap $straps {
                 lassign $strap left right bottom top
                 set middle [expr {($left + $right) / 2}]
-                if {abs($middle - $x) <= $pad / 2 && $y >= $bottom && $y <= $top} {
-                    lappend points [format {["M9", %.3f, %.3f]} $middle $y]
+                if {abs($middle - $x) > $pad / 2} continue
+                for {set n 0} {$n * $step <= $pad} {incr n} {
+                    set along [expr {$y - $pad / 2 + $n * $step}]
+                    if {$along < $bottom || $along > $top} continue
+                    lappend points [format {["M9", %.3f, %.3f]} $middle $along]
                 }
             }
         }
