@@ -16,6 +16,14 @@ set ::clock_tree_built 1
 source $::env(PTW_SDC)
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
+# SHIFT-MODE HOLD AT THE CSR INPUTS
+# The shift mode times every input against clk_core's mean arrival, which comes earlier than the clock
+# of the CSR registers behind the divider's gate; the functional SDC times the CSR inputs against
+# clk_csr. Sign-off found csr_bready and csr_rready 15 ps short of hold in shift on the routed second
+# pass, so the repair also sees the CSR inputs launched at clk_core's mean arrival, for hold only.
+set shift_launch [at_mean_arrival clk_core]
+set_input_delay {*}$shift_launch -min 0 -add_delay [get_ports -filter "direction == input" csr_*]
+
 proc eco_slack {label} {
     puts "eco: $label"
     report_worst_slack -max

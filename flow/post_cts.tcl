@@ -9,29 +9,43 @@ proc is_tree_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# leaf nets of the tree below a net, with the driver of each
+# The tree builder balances its levels with dummy loads, inverters whose output is left open. A level
+# net that carries one beside its buffers is not a leaf. Taken for one, it put the clock buffer of the
+# line buffer's low data SRAM a level up, 45 ps ahead of its registers at SS.
+proc is_dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# leaf nets below a net, with register sinks and no tree buffer
 proc tree_leaves {net} {
     set leaves {}
     set pending [list $net]
     while {[llength $pending]} {
         set current [lindex $pending 0]
         set pending [lrange $pending 1 end]
+        set has_buffer 0
         set has_sink 0
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[is_tree_buffer $inst]} {
+                set has_buffer 1
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
                     }
                 }
-            } else {
+            } elseif {![[$inst getMaster] isBlock] && ![is_dummy_load $inst]} {
                 set has_sink 1
             }
         }
-        if {$has_sink} {
+        if {$has_sink && !$has_buffer} {
             lappend leaves $current
         }
     }
@@ -215,6 +229,13 @@ source $::env(PTW_SDC)
 # the hold edge of clk_csr's registers by 8 ns (-start counts clk_core cycles).
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
+# SHIFT-MODE HOLD AT THE CSR INPUTS
+# The shift mode times every input against clk_core's mean arrival, which comes earlier than the clock
+# of the CSR registers behind the divider's gate; the functional SDC times the CSR inputs against
+# clk_csr. Sign-off found csr_bready and csr_rready 15 ps short of hold in shift on the routed second
+# pass, so the repair also sees the CSR inputs launched at clk_core's mean arrival, for hold only.
+set shift_launch [at_mean_arrival clk_core]
+set_input_delay {*}$shift_launch -min 0 -add_delay [get_ports -filter "direction == input" csr_*]
 
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
