@@ -52,7 +52,7 @@ synth:
 	@mkdir -p $(STAMPS)
 	@python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps([d["top"], d["files"], d["inc"]]))' \
 		> $(STAMPS)/design_rtl
-	$(call stage,synth,$(STAMPS)/design_rtl $(RTL) $(SDC),DESIGN CORNERS SYNTHESIS,$(RESULTS)/1_synth.odb,\
+	$(call stage,synth,$(STAMPS)/design_rtl $(RTL) $(SDC) flow/synth_arrays.tcl,DESIGN CORNERS SYNTHESIS,$(RESULTS)/1_synth.odb,\
 		$(ORFS) clean_synth >/dev/null && $(ORFS) synth)
 
 floorplan: synth

@@ -442,8 +442,11 @@ The RTL is frozen at the RTL of commit 00824ce: ``rtl/`` and ``design.json``'s f
 changed since. Any later RTL change needs a reason from a report, a review or a failing test, and is
 named in the commit that makes it.
 
-The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it at every
-floorplan and writes it to ``reports/outline.txt``. The figures below are those of the floorplan of
+The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
+then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,
+which fails if the starting utilization that it gives leaves 49% to 51%. A synthesis that keeps
+the RTL's register names (``flow/synth_arrays.tcl``) gives 23.4 um2 more area, which alone would have
+widened the core by two sites. The figures below are those of the floorplan of
 the frozen RTL (``make floorplan`` on the RTL of 00824ce, synthesis at the slow corner with
 ``WALK_ENTRIES`` at 24, 83,831 cells):
 

@@ -36,8 +36,17 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
+# Registers keep their RTL names, so that sign-off can pair them with the RTL's: on the second pass
+# it found 816 RTL registers without a partner, nearly all in arrays that synthesis had taken for
+# memories and widened. State machines keep their RTL encoding, and arrays become flip-flops a word
+# at a time before synthesis (flow/synth_arrays.tcl).
+export SYNTH_ARGS += -nofsm
+export SYNTH_CANONICALIZE_TCL = flow/synth_arrays.tcl
+
 # FLOORPLAN
-# The outline comes from the synthesised area (flow/floorplan.tcl), not from CORE_UTILIZATION.
+# The outline comes from the synthesised area (flow/floorplan.tcl), not from CORE_UTILIZATION. Since
+# the RTL freeze the core keeps the size derived from the frozen netlist (doc/spec.rst).
+export PTW_CORE_SIZE = 254.232 159.030
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

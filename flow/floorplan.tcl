@@ -45,6 +45,20 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
 
+# FROZEN OUTLINE
+# Since the RTL freeze the core keeps the size derived from the frozen netlist (doc/spec.rst, "Frozen
+# RTL and die outline"), so that pins, macros and the top's bumps stay put when synthesis changes a
+# little. The starting utilization that it gives must stay within a point of the target.
+if {[info exists ::env(PTW_CORE_SIZE)] && $::env(PTW_CORE_SIZE) ne ""} {
+    lassign $::env(PTW_CORE_SIZE) width height
+    set start [expr {($cell_area + $macro_area) / ($width * $height)}]
+    if {abs($start - $utilization) > 0.01} {
+        utl::error FLW 902 [format "the frozen core %s x %s um starts at %.2f%%, more than a point from %.0f%%" \
+            $width $height [expr {100 * $start}] [expr {100 * $utilization}]]
+    }
+    utl::report [format "Outline: frozen core, starting utilization %.2f%%" [expr {100 * $start}]]
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 
