@@ -89,6 +89,22 @@ proc right_of {inst} {
     return [ord::dbu_to_microns [[$inst getBBox] xMax]]
 }
 
+proc top_of {inst} {
+    return [ord::dbu_to_microns [[$inst getBBox] yMax]]
+}
+
+proc bottom_of {inst} {
+    return [ord::dbu_to_microns [[$inst getBBox] yMin]]
+}
+
+# STACKS
+# Macros stacked in one column stand one M4 pitch apart. The lowest pin of the upper macro is 48 nm
+# above its edge, and the M4 obstruction of the macro below is wide metal, which needs 72 nm to any
+# shape beside it. Abutted, the wire on that pin kept a spacing violation through every detailed-route
+# pass. One pitch gives 96 nm and keeps the pins on their tracks, since the macro heights are whole
+# pitches. The halo already cuts the rows across the gap.
+set stack_gap [ord::dbu_to_microns [lindex [track_pattern M4 y] 1]]
+
 set ::placed_macros {}
 
 # PREDICTOR HISTORY
@@ -106,18 +122,25 @@ put_macro [macro_instance fakeram_256x64 u_predictor3.*] [right_of $west] $core_
 # same block on the south edge. Ways 0 and 1 face west, ways 2 and 3 east.
 lassign [macro_size [macro_instance fakeram7_128x64 u_stage1_cache.u_way0.*]] width height
 set cache_left [expr {min($core_left + 105.0 * $scale, $::revision_b_left - 2.0 - 2 * $width)}]
+# The inner row is placed one gap from the edge row, then moved away from it onto the tracks, so
+# that the gap can only grow.
 foreach stage {1 2} {
     if {$stage == 1} {
-        set rows [list [expr {$core_top - $height}] [expr {$core_top - 2 * $height}]]
+        set edge_row [expr {$core_top - $height}]
         set ydir -1
     } else {
-        set rows [list $core_bottom [expr {$core_bottom + $height}]]
+        set edge_row $core_bottom
         set ydir 1
     }
-    set west [put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way0.*] $cache_left [lindex $rows 0] R0 1 $ydir]
-    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way1.*] $cache_left [lindex $rows 1] R0 1 $ydir
-    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way2.*] [right_of $west] [lindex $rows 0] MY 1 $ydir
-    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way3.*] [right_of $west] [lindex $rows 1] MY 1 $ydir
+    set west [put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way0.*] $cache_left $edge_row R0 1 $ydir]
+    if {$stage == 1} {
+        set inner_row [expr {[bottom_of $west] - $stack_gap - $height}]
+    } else {
+        set inner_row [expr {[top_of $west] + $stack_gap}]
+    }
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way1.*] $cache_left $inner_row R0 1 $ydir
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way2.*] [right_of $west] $edge_row MY 1 $ydir
+    put_macro [macro_instance fakeram7_128x64 u_stage${stage}_cache.u_way3.*] [right_of $west] $inner_row MY 1 $ydir
 }
 set cache_centre [right_of $west]
 
@@ -134,8 +157,7 @@ put_macro [macro_instance fakeregfile_64x64 u_walk_sequencer.u_state_b.*] [right
 lassign [macro_size [macro_instance fakeram7_64x256 u_line_buffer.u_data_lo.*]] width height
 set x [expr {$core_left + 175.0 * $scale}]
 set data_lo [put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_lo.*] $x [expr {$middle - $height}] MY]
-put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_hi.*] $x \
-    [ord::dbu_to_microns [[$data_lo getBBox] yMax]] MY
+put_macro [macro_instance fakeram7_64x256 u_line_buffer.u_data_hi.*] $x [expr {[top_of $data_lo] + $stack_gap}] MY
 lassign [macro_size [macro_instance fakeram7_64x21 u_line_buffer.u_tag_lo.*]] tag_width tag_height
 set tag_x [expr {floor(($x - $tag_width) / 0.054) * 0.054 - 0.054}]
 put_macro [macro_instance fakeram7_64x21 u_line_buffer.u_tag_lo.*] $tag_x [expr {$middle - ($height + $tag_height) / 2}] R0 -1

@@ -88,6 +88,8 @@ puts [format "INFO placed utilization %.1f%% (cells, taps and macros)" [expr {10
 # R0 or MY only. Predictors and walk caches lie flush with the north or south edge, directly or
 # stacked on one that does; register files and the line buffer straddle mid-height. "Flush" allows a
 # gap of less than one M4 track pitch (48 nm), since the floorplan moves each macro onto the tracks.
+# Macros in a stack stand up to one pitch apart, to keep the upper one's lowest pin clear of the M4
+# obstruction below.
 set edge_slack [ord::microns_to_dbu 0.048]
 set expected {
     u_predictor0.* north u_predictor1.* north u_predictor2.* south u_predictor3.* south
@@ -134,7 +136,12 @@ foreach inst $macros {
         foreach other $macros {
             set other_box [$other getBBox]
             if {[$other_box xMin] != [$current xMin] || [$other_box xMax] != [$current xMax]} continue
-            if {($place eq "north" && [$other_box yMin] == [$current yMax]) || ($place eq "south" && [$other_box yMax] == [$current yMin])} {
+            if {$place eq "north"} {
+                set gap [expr {[$other_box yMin] - [$current yMax]}]
+            } else {
+                set gap [expr {[$current yMin] - [$other_box yMax]}]
+            }
+            if {$gap >= 0 && $gap <= $edge_slack} {
                 set next $other_box
             }
         }

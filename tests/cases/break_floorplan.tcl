@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
 # a macro supply pin left open
 [[$block findInst u_stage1_cache.u_way0.u_macro] findITerm VDD] disconnect
 
+# a stacked walk-cache way lifted one more M4 pitch off the way below
+set macro [$block findInst u_stage2_cache.u_way1.u_macro]
+$macro setPlacementStatus PLACED
+lassign [$macro getLocation] x y
+$macro setLocation $x [expr {$y + 48}]
+$macro setPlacementStatus FIRM
+
 # the hold room of one walk-cache macro removed
 set macro [$block findInst u_stage2_cache.u_way0.u_macro]
 foreach blockage [$block getBlockages] {
