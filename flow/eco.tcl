@@ -104,6 +104,21 @@ puts "eco: $changed instances new, resized or moved; $unwired of their [dict siz
 
 global_route -end_incremental
 
+# The detailed router takes every net again from its guide. With the old wires kept, the round's route
+# on the second pass ran its first pass over the whole design (33 minutes, 43 GB at eight threads) and
+# then crashed on 3,291 nets whose kept wiring it found broken. Without them it is a full route on the
+# guides of the incremental global route.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: the wires of $cleared more nets cleared for the router"
+
 # ROUTING
 # The full route of the second pass was down to 5 violations after its fifth iteration and spent
 # about a minute on each of the remaining ones without clearing them, so the round stops at 20.
