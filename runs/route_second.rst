@@ -255,3 +255,64 @@ placement's estimate.
 Worst hold paths: ``inv_valid`` to ``u_inval_port.in_valid`` in ``func`` at FF (-9.1 ps), an input with
 no hold buffer; in ``shift``, the AXI4-Lite ready inputs to ``csr_bvalid`` and ``csr_rvalid``
 (-15.2 ps), which the flow's repair does not time in that mode.
+
+Second full sign-off run
+------------------------
+
+``signoff run signoff/ptw.toml -D variant=base -j 10 --record`` on the same routed database and GDS
+(base variant), both modes, with the configuration of commit b86cd35 (``patience = 3``, the pad
+sources of ac239cc). It took 1 hour 37 minutes. The verdict was ``SIGNOFF OPEN``: 22 checks passed
+and every failure stands in ``signoff/pending``. By class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - result
+   * - setup
+     - open: ``func`` at SS -67.4 ps, 1,330 of 27,609 endpoints, TNS -21.3 ns (as in the first run)
+   * - hold
+     - open: ``func`` -9.1 ps at FF (15 endpoints) and -6.5 ps at TT; ``shift`` -15.2 ps at SS (26
+       endpoints), -14.1 ps at TT (42), -14.9 ps at FF (55), from the AXI4-Lite ready inputs
+   * - slew, port buffers
+     - open: 59 pins over 320 ps at SS (49 TT, 52 FF) in both modes; the eight ``scan_out`` ports
+       without a buffer
+   * - DRC
+     - pass (the deck on its windows); the router's 5 M4 spacing violations open under routing
+   * - antenna
+     - N/A: the kit has no antenna rules
+   * - IR
+     - open: 5.17% on VDD at ``u_line_buffer.u_tag_hi``, 4.85% on VSS at ``u_stage1_cache.u_way2``,
+       with the bumps' pads as lines of sources
+   * - LVS, equivalence, gate-level simulation
+     - pass
+   * - crossings, structure
+     - pass
+   * - clocks, sdc, exceptions, constrained
+     - pass: the functional port audit at SS finished inside the tripled time-out (the four checks
+       report at 4,850 s)
+   * - rtl
+     - open: 4,133 of 13,038 registers' next states and 51 of 1,770 macro inputs differ from the RTL;
+       836 RTL and 376 netlist registers without a partner. The first run on the same database
+       gave 4,095 of 13,053, 24, 816 and 356; why the two runs differ was not looked into. The cause
+       of the misses is in ``signoff/pending``: synthesis took register arrays for memories and
+       widened them, so RTL names landed on other entries' contents.
+   * - coverage, mutants
+     - pass: lines 99.87%, branches 99.68%; mutants 29 of 30 and 17 of 20 in control
+   * - goals
+     - open: 952 lookups and 918 PTE reads per 1000 cycles against 1000
+
+``--record`` added the audit's figures (55,904 timed endpoints, 8 exceptions) to
+``runs/signoff.csv``; the other figures are unchanged.
+
+ECO round on this database
+--------------------------
+
+``flow/eco.tcl`` of commit 664a965 on the routed base database (eight threads): extraction read the
+same -67.4 ps setup as sign-off and -153.4 ps of hold (the two-corner session's ``clk_csr`` figure).
+``repair_design`` added 5 buffers; setup repair resized 89 cells (82 Vt swaps, 7 up) and swapped pins
+on 7, to +0.04 ps with the repair's estimates on the changed nets; hold repair added 689 buffers and
+left -14.6 ps at a CSR scan input (RSZ-0064). 780 instances changed and 969 nets lost their wires.
+The detailed route then ran a full first pass over the whole design (33 minutes, 43 GB), reported
+3,291 nets with broken connectivity and crashed (segmentation fault). Commit b86cd35 clears every
+signal wire before the route, which then starts from the incremental global route's guides.
