@@ -12,18 +12,22 @@ needed.
 
 **Status: not signed off.** The RTL is frozen at commit 00824ce (`doc/spec.rst`, section "Frozen
 RTL and die outline", which also derives the die outline, 256.392 x 161.190 um, from its area). The
-second full pass (`runs/route_second.rst`) took it to a routed database and GDS: every macro pin was
-reached, 5 M4 spacing violations remain where stacked macros meet. The full sign-off run on that
-design (base flow variant, before any ECO round) lists what is still missed in `signoff/pending`:
-setup at SS (-67.4 ps), a few hold paths from input ports, slew on about 55 pins, static IR drop (8.1%
-against 3%), the scan_out port buffers and the router's 5 spacing violations. Its functional port
-audit at SS ran past the 60-minute time-out, so `clocks`, `sdc`, `exceptions` and `constrained` ended
-in an error (`patience = 3` is now set), and `rtl` found 4,095 registers whose next state it could not
-match to the RTL, not yet investigated (the netlist is proved equal to the synthesised one, and the
-bench passes on both). The run's verdict was SIGNOFF FAIL, with 16 checks passed; its figures are in
-`runs/signoff.csv`. The ECO round (`flow/eco.tcl`) is scripted but was not run on
-this pass. With `WALK_ENTRIES` at 24, the smallest accepted size, the design is still about 33,000
-cells over the planned 50,000.
+second full pass (`runs/route_second.rst`) took it to a routed database and GDS. The full sign-off
+run on that design in both modes (base flow variant, before any ECO round; commit b86cd35's
+configuration) ended in SIGNOFF OPEN: 22 checks passed, and every failure stands in
+`signoff/pending` with its figure and cause: setup at SS (-67.4 ps), hold from a few input ports
+(-9.1 ps in `func`, -15.2 ps in `shift`), slew on 59 pins, the `scan_out` port buffers, static IR
+drop (5.17% against 3%), the router's 5 M4 spacing violations at stacked macros, the `rtl` check's
+register pairing (synthesis took register arrays for memories and renamed their words) and the two
+throughput goals. Its figures are in `runs/signoff.csv`. With `WALK_ENTRIES` at 24, the smallest
+accepted size, the design is still about 33,000 cells over the planned 50,000.
+
+The flow at the head of `main` carries fixes found by those runs that have not yet been through a
+layout pass: synthesis that keeps every register's RTL name, the outline held at its frozen size,
+a gap between stacked macros, every SRAM clocked from a leaf of the tree, hold repair that sees the
+shift mode's timing of the CSR inputs, and an ECO round that routes again from the guides. Each was
+judged on its own trial (`runs/macro_gap_trial.rst`, `runs/tree_leaf_trial.rst`, the synthesis
+trial in `flow/config.mk`'s comment); the figures of the table below are those of the second pass.
 
 ## Targets and results
 
@@ -36,7 +40,7 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 | core clock at SS 0.63 V 100 C | 1.111 ns | routed, sign-off: WNS -67.4 ps, 1,330 of 27,609 endpoints, TNS -21.3 ns (context-table fill enable); placed +18.8 ps with ideal clocks | `signoff run -D variant=base`, `runs/route_second.rst` |
 | AXI4-Lite clock | 2.222 ns, generated at the clock root | met at placement with ideal clocks | `runs/route_second.rst` |
 | hold | 8 ps uncertainty | routed, sign-off: func -9.1 ps at FF (15 endpoints, from `inv_valid`), shift -15.2 ps (CSR handshake inputs); 9,749 hold buffers after the tree | `signoff run -D variant=base`, `runs/route_second.rst` |
-| insertion delay, skew | 420 ps, 80 ps | routed SPEF: SS 385.2 ps from the clock pin (412.9 ps with the SDC's driving cell), skew 88.1 ps (miss: one line-buffer SRAM clocked early); FF 250.1 ps and 72.3 ps | `make check-clock`, `runs/route_second.rst` |
+| insertion delay, skew | 420 ps, 80 ps | routed SPEF: SS 385.2 ps from the clock pin (412.9 ps with the SDC's driving cell), skew 88.1 ps (miss: one line-buffer SRAM clocked early); FF 250.1 ps and 72.3 ps. Tree trial of the head's flow on placement parasitics: SS skew 64.2 ps, FF 50.8 ps | `make check-clock`, `runs/route_second.rst`, `runs/tree_leaf_trial.rst` |
 | lookups per 1000 cycles (own counters) | at least 1000 | 952 (frozen RTL) | bench `+test=workload` |
 | PTE reads per 1000 cycles | at least 1000 | 918 (frozen RTL) | bench `+test=workload` |
 | hit latency, meeting at most one other lookup | at most 10 cycles | at most 10 in every bench run | bench |
@@ -48,7 +52,7 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 | coverage | 90% of lines and branches | lines 99.87%, branches 99.68%, no exclusion | `make test` on dc6e68f |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 in control (85%) | `make test` on dc6e68f |
 | idle standard-cell power | at most 15% of full load | 14.6% at SS, 10.5% at TT on the routed database (the same on the globally routed one: the script estimates parasitics from placement, with the tree propagated) | `make check-idle-power`, `runs/checks.rst` |
-| static IR drop | 3% per rail | 8.06% on VDD, 7.94% on VSS, at the stage-1 walk cache on the north edge (miss) | `signoff run -D variant=base` |
+| static IR drop | 3% per rail | 5.17% on VDD at the line buffer's tag SRAM, 4.85% on VSS at the stage-1 walk cache, each bump pad feeding its straps along 16 um (miss; 8.06% and 7.94% with one point a strap in the first run) | `signoff run -D variant=base`, `runs/route_second.rst` |
 | revision B | pin move within 3% of instances | trial on the frozen RTL's placement: 28 instances (0.03%), L2 port slack +3.6 ps after repair | `make revb-trial`, `runs/revb_trial.rst` |
 
 What is open stands in `signoff/pending` with its figure.
@@ -64,17 +68,31 @@ What is open stands in `signoff/pending` with its figure.
   higher on placement parasitics (429.1 ps, over).
 - Idle power has 0.4 points of margin at SS before the ECO round's hold buffers, and its parasitics
   are placement estimates, not the extracted ones.
-- Vertically abutted macros leave their lowest pin 48 nm from the macro below; the router left 5 M4
-  spacing violations there. The next floorplan needs a gap between stacked macros.
-- The macro grid and the upper straps give 8.1% static drop at the north-edge walk caches against 3%.
-- The clock buffer of `u_line_buffer.u_data_lo`'s clock pin hangs on its tree's root net, so that SRAM
-  is clocked 14 ps before the next earliest sink and sets the SS skew (88.1 ps).
-- `make final` runs the ECO round (`flow/eco.tcl`) before the final report. The round ran up to its
-  routing step on a trial database (globally routed, placement estimates), but not yet on a routed
-  one; the second pass's GDS and sign-off figures are of the base variant, made with `do-finish` and
-  `do-gds` straight after the route.
-- The flow repairs hold only in `func` with the test inputs free; the CSR handshake inputs miss hold
-  in `shift` by up to 15 ps.
+- On the second pass, vertically abutted macros left their lowest pin 48 nm from the macro below, and
+  the router left 5 M4 spacing violations there. The head's floorplan puts one M4 pitch between them;
+  a window route cleared all five, a full route has not run (`runs/macro_gap_trial.rst`).
+- Static drop is 5.17% against 3%. Standard cells alone reach about 3.8%, so both the core grid and
+  the macro grids need more metal; the grid is unchanged at the head.
+- On the second pass the clock buffers of two SRAMs hung a level above the leaves, because the
+  tree's dummy loads made a level net pass for a leaf; `u_line_buffer.u_data_lo` set the SS skew
+  (88.1 ps). Fixed in the head's `flow/post_cts.tcl` and measured on a tree trial only. The branch
+  splitter's own test still counts dummy loads as sinks, so some long branches are never split.
+- The ECO round (`make eco`) has not yet finished on a routed database. Its first run on the second
+  pass crashed in detailed routing with the old wires kept (`runs/route_second.rst`); the head's
+  round clears every signal wire first, which makes its route a full one (about two hours and 34 GB
+  or more at eight threads on this design). The sign-off figures are of the base variant.
+- The flow's repair now sees the CSR inputs launched at `clk_core`'s mean arrival for hold, as the
+  `shift` mode times them; on the second pass (before that) they missed hold in `shift` by up to 15 ps.
+- Synthesis at the head keeps every array word under its RTL name (`flow/synth_arrays.tcl`), which
+  should let the `rtl` check pair the registers; not yet shown by a sign-off run. Registers that
+  synthesis still merges because they are equal in the RTL (`line_fast[2..4]`, `line_general`, one
+  `hold_step` bit) or removes because they only ever hold a constant (four `side_state` bits) are not
+  kept, and may still show in that check.
+- The walk table's entry index is 5 bits for 24 entries; the RTL reads an undefined value for indexes
+  24 to 31, which synthesis treats as a don't-care. Whether the design can form such an index was not
+  checked, and the specification does not say.
+- The two full sign-off runs on the same routed database gave different `rtl` counts (4,095 and 4,133
+  registers, 24 and 51 macro inputs); the difference was not looked into.
 - The workload run in sign-off uses seed 1 only. The hit-latency miss of 4e07a1e at seed 13 was found
   by a rebuild of the bench run over seeds 1 to 30 outside sign-off, which the frozen RTL passes.
 - A mispredicted result write can leave two walks of one prefix (review row I1).
@@ -127,9 +145,9 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 CI (`.ci/run`) runs `make test`, `make place` with its checks, `signoff run --early` on the placed
 database, the floorplan and scan check, the quick own checks on the placed database and four of their
 broken inputs. The tree, routing, the ECO round and the full sign-off run are `make signoff`, outside
-CI. A dry run of `.ci/run` on a clean clone of 00824ce, with an empty build folder and an empty HOME,
-gave "9 passed, 0 failed" in 41 minutes; the later commits were checked by
-`signoff run --only lock,design,bench,coverage,mutants` on a worktree and by the flow runs of
-`runs/route_second.rst`.
+CI. A dry run of `.ci/run` on a clean clone of b86cd35, with an empty build folder, an empty HOME and
+no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 48 minutes (the head's
+synthesis, 83,775 cells, and its floorplan: the frozen core at 50.00% starting utilization, the
+stacked macros one pitch apart). The commits after it change records and documents only.
 
 `build/` is where every stage writes. A stage is redone when its inputs' content changes.
