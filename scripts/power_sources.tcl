@@ -21,13 +21,14 @@ foreach name {VDD VSS} {
                 [ord::dbu_to_microns [$shape yMin]] [ord::dbu_to_microns [$shape yMax]]]
         }
     }
-    set points {}
+    set bumps {}
     for {set row 0} {($row + 0.5) * $pitch < $height} {incr row} {
         for {set column 0} {($column + 0.5) * $pitch < $width} {incr column} {
             # checkerboard: VDD where row and column add up even
             if {(($row + $column) % 2 == 0) != ($name eq "VDD")} continue
             set x [expr {($column + 0.5) * $pitch}]
             set y [expr {($row + 0.5) * $pitch}]
+            set points {}
             foreach strap $straps {
                 lassign $strap left right bottom top
                 set middle [expr {($left + $right) / 2}]
@@ -38,10 +39,19 @@ foreach name {VDD VSS} {
                     lappend points [format {["M9", %.3f, %.3f]} $middle $along]
                 }
             }
+            if {[llength $points]} {
+                lappend bumps [join $points {, }]
+            }
         }
     }
-    if {![llength $points]} {
+    if {![llength $bumps]} {
         utl::error FLW 950 "no M9 strap of $name under any bump"
     }
-    puts "sources.$name = \[[join $points {, }]\]"
+
+    # One line per bump: OpenROAD garbles a printed line longer than about 4 kB.
+    puts "sources.$name = \["
+    foreach bump $bumps {
+        puts "    $bump,"
+    }
+    puts "\]"
 }
