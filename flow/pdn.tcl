@@ -7,16 +7,42 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 as in the platform's grid, then wide M8 and M9 straps whose
 # M9 shapes are the block's supply pins. M6 and M8 both run horizontally, so sparse M7 straps join
-# them. M9 straps stand 10.8 um apart for each net, so every 16 um bump of the cluster grid lands on
-# at least one of its net.
+# them. M8 and M9 carry no signals, so their straps are as dense as the wide-metal rules allow (1.6 um
+# wide, 1.0 um apart, 5.4 um pitch for each net), and every 16 um bump of the cluster grid lands on two
+# or three M9 straps of its net. At 21.6 and 10.8 um pitch they held about 40% of the 5.2% static drop
+# of the first routed layout, spreading each bump's current sideways.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+
+# M7 PAIRS OVER THE MACRO COLUMNS
+# A walk cache or line-buffer tag draws about 4 mW through the few M6 straps that cross it, and the
+# 21.6 um M7 pitch left up to 11 um of 0.288 um M6 (1.3 ohm/um) between it and the nearest M7 pair.
+# That M6 run held over half of the drop left at a tag once M8 and M9 were dense. One more pair runs
+# over the middle of each column of these macros (stage-1 and stage-2 caches share columns, as do the
+# two tags). The offset places the first strap's centre line.
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set column_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeram7_128x64 fakeram7_64x21}} continue
+    set box [$inst getBBox]
+    lappend column_centres [format %.3f [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+}
+# one pair for each column, even where its macros sit a track apart
+set last_centre -100.0
+foreach centre [lsort -real -unique $column_centres] {
+    if {$centre - $last_centre < 5.4} continue
+    set last_centre $centre
+    set offset [expr {round(($centre - $core_left - (0.544 + 0.5) / 2) / 0.004) * 0.004}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 200.0 -offset $offset \
+        -number_of_straps 1
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
