@@ -316,3 +316,41 @@ left -14.6 ps at a CSR scan input (RSZ-0064). 780 instances changed and 969 nets
 The detailed route then ran a full first pass over the whole design (33 minutes, 43 GB), reported
 3,291 nets with broken connectivity and crashed (segmentation fault). Commit b86cd35 clears every
 signal wire before the route, which then starts from the incremental global route's guides.
+
+The round again with commit b86cd35's ``flow/eco.tcl`` (every signal wire cleared before the route),
+eight threads, 2 hours 33 minutes, 37.4 GB at its peak: the same repair as above (5 slew buffers, 89
+resized cells, 689 hold buffers), then a full detailed route on the incremental global route's
+guides. Its passes went from 32,456 violations to 5 after the sixth and stayed at the same 5 M4
+spacing violations at the abutted macros through the twentieth (``5_route_drc_eco.rpt``); 709,500 um
+of wire. ``do-finish`` of the variant ``eco`` wrote ``6_final.odb``; its GDS was not written.
+
+``signoff run signoff/ptw.toml --only slack,electrical -j 8`` on that database (variant ``eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base variant (full run)
+     - after the ECO round
+   * - setup, ``func`` at SS
+     - -67.4 ps, 1,330 endpoints, TNS -21.3 ns
+     - -124.7 ps, 101 endpoints, TNS -1.12 ns
+   * - hold, ``func``
+     - -9.1 ps at FF, -6.5 ps at TT
+     - met at every corner
+   * - hold, ``shift``
+     - -15.2 ps at SS, -14.1 ps at TT, -14.9 ps at FF
+     - met at every corner (worst hold +7.9 ps)
+   * - slew over 320 ps
+     - 59 pins at SS, 49 at TT, 52 at FF
+     - 49 at SS, none at TT, 20 at FF
+   * - ``scan_out`` port buffers
+     - missing
+     - missing (the stitch that adds them is not in this pass)
+
+The new worst setup path is the walk table's clock-gate enable, from the core reset synchroniser
+through two ``HB1xp67`` wire buffers (118 and 164 ps, slews of 170 and 240 ps) that the round's
+repair inserted. The flow's ``DONT_USE_CELLS`` lists ``*xp*`` cells, yet the round placed three
+``HB1xp67``; why was not looked into. The repair judged the nets that it made on wire-load
+estimates (EST-0027). The context table's fill enable, the worst path before the round, now misses
+by 31.7 ps.
