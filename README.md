@@ -19,15 +19,20 @@ configuration) ended in SIGNOFF OPEN: 22 checks passed, and every failure stands
 (-9.1 ps in `func`, -15.2 ps in `shift`), slew on 59 pins, the `scan_out` port buffers, static IR
 drop (5.17% against 3%), the router's 5 M4 spacing violations at stacked macros, the `rtl` check's
 register pairing (synthesis took register arrays for memories and renamed their words) and the two
-throughput goals. Its figures are in `runs/signoff.csv`. With `WALK_ENTRIES` at 24, the smallest
-accepted size, the design is still about 33,000 cells over the planned 50,000.
+throughput goals. Its figures are in `runs/signoff.csv`. The ECO round then ran on that routed
+design (flow variant `eco`, which the configuration judges by default); sign-off's `slack` and
+`electrical` on its result found hold met in both modes, setup at -124.7 ps on 101 endpoints and
+slew over on 49 pins, and `signoff/pending` now follows that variant. No full sign-off run has
+judged the `eco` variant yet. With `WALK_ENTRIES` at 24, the smallest accepted size, the design is
+still about 33,000 cells over the planned 50,000.
 
 The flow at the head of `main` carries fixes found by those runs that have not yet been through a
 layout pass: synthesis that keeps every register's RTL name, the outline held at its frozen size,
-a gap between stacked macros, every SRAM clocked from a leaf of the tree, hold repair that sees the
-shift mode's timing of the CSR inputs, and an ECO round that routes again from the guides. Each was
-judged on its own trial (`runs/macro_gap_trial.rst`, `runs/tree_leaf_trial.rst`, the synthesis
-trial in `flow/config.mk`'s comment); the figures of the table below are those of the second pass.
+a gap between stacked macros, a denser power grid, every SRAM clocked from a leaf of the tree, hold
+repair that sees the shift mode's timing of the CSR inputs, and an ECO round that routes again from
+the guides. Each was judged on its own trial (`runs/macro_gap_trial.rst`, `runs/ir_grid_trial.rst`,
+`runs/tree_leaf_trial.rst`, the synthesis trial in `flow/config.mk`'s comment); the figures of the
+table below are those of the second pass.
 
 ## Targets and results
 
@@ -37,9 +42,9 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | routed, sign-off: WNS -67.4 ps, 1,330 of 27,609 endpoints, TNS -21.3 ns (context-table fill enable); placed +18.8 ps with ideal clocks | `signoff run -D variant=base`, `runs/route_second.rst` |
+| core clock at SS 0.63 V 100 C | 1.111 ns | routed, sign-off: WNS -67.4 ps, 1,330 of 27,609 endpoints, TNS -21.3 ns (context-table fill enable); after the ECO round -124.7 ps, 101 endpoints, TNS -1.12 ns (walk-table clock-gate enable); placed +18.8 ps with ideal clocks | `signoff run -D variant=base`, `signoff run --only slack,electrical` (eco), `runs/route_second.rst` |
 | AXI4-Lite clock | 2.222 ns, generated at the clock root | met at placement with ideal clocks | `runs/route_second.rst` |
-| hold | 8 ps uncertainty | routed, sign-off: func -9.1 ps at FF (15 endpoints, from `inv_valid`), shift -15.2 ps (CSR handshake inputs); 9,749 hold buffers after the tree | `signoff run -D variant=base`, `runs/route_second.rst` |
+| hold | 8 ps uncertainty | routed, sign-off: func -9.1 ps at FF (15 endpoints, from `inv_valid`), shift -15.2 ps (CSR handshake inputs); after the ECO round (689 more hold buffers) met in both modes at every corner, worst +7.9 ps; 9,749 hold buffers after the tree | `signoff run -D variant=base`, `signoff run --only slack,electrical` (eco), `runs/route_second.rst` |
 | insertion delay, skew | 420 ps, 80 ps | routed SPEF: SS 385.2 ps from the clock pin (412.9 ps with the SDC's driving cell), skew 88.1 ps (miss: one line-buffer SRAM clocked early); FF 250.1 ps and 72.3 ps. Tree trial of the head's flow on placement parasitics: SS skew 64.2 ps, FF 50.8 ps | `make check-clock`, `runs/route_second.rst`, `runs/tree_leaf_trial.rst` |
 | lookups per 1000 cycles (own counters) | at least 1000 | 952 (frozen RTL) | bench `+test=workload` |
 | PTE reads per 1000 cycles | at least 1000 | 918 (frozen RTL) | bench `+test=workload` |
@@ -52,7 +57,7 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 | coverage | 90% of lines and branches | lines 99.87%, branches 99.68%, no exclusion | `make test` on dc6e68f |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 in control (85%) | `make test` on dc6e68f |
 | idle standard-cell power | at most 15% of full load | 14.6% at SS, 10.5% at TT on the routed database (the same on the globally routed one: the script estimates parasitics from placement, with the tree propagated) | `make check-idle-power`, `runs/checks.rst` |
-| static IR drop | 3% per rail | 5.17% on VDD at the line buffer's tag SRAM, 4.85% on VSS at the stage-1 walk cache, each bump pad feeding its straps along 16 um (miss; 8.06% and 7.94% with one point a strap in the first run) | `signoff run -D variant=base`, `runs/route_second.rst` |
+| static IR drop | 3% per rail | 5.17% on VDD at the line buffer's tag SRAM, 4.85% on VSS at the stage-1 walk cache, each bump pad feeding its straps along 16 um (miss; 8.06% and 7.94% with one point a strap in the first run). The head's grid rebuilt on the same wiring: 2.00% and 1.66% | `signoff run -D variant=base`, `runs/route_second.rst`, `runs/ir_grid_trial.rst` |
 | revision B | pin move within 3% of instances | trial on the frozen RTL's placement: 28 instances (0.03%), L2 port slack +3.6 ps after repair | `make revb-trial`, `runs/revb_trial.rst` |
 
 What is open stands in `signoff/pending` with its figure.
@@ -71,16 +76,23 @@ What is open stands in `signoff/pending` with its figure.
 - On the second pass, vertically abutted macros left their lowest pin 48 nm from the macro below, and
   the router left 5 M4 spacing violations there. The head's floorplan puts one M4 pitch between them;
   a window route cleared all five, a full route has not run (`runs/macro_gap_trial.rst`).
-- Static drop is 5.17% against 3%. Standard cells alone reach about 3.8%, so both the core grid and
-  the macro grids need more metal; the grid is unchanged at the head.
+- Static drop was 5.17% against 3% on the second pass. The head's grid (M8 and M9 straps at 5.4 um
+  and one M7 pair over each column of walk caches and tags) reads 2.00% on the second pass's wiring
+  with only the grid rebuilt (`runs/ir_grid_trial.rst`); its three M7 pairs have not been routed
+  around, and `signoff/ptw.toml` still holds the bump points of the old grid, to be written again
+  from the next pass's database.
 - On the second pass the clock buffers of two SRAMs hung a level above the leaves, because the
   tree's dummy loads made a level net pass for a leaf; `u_line_buffer.u_data_lo` set the SS skew
   (88.1 ps). Fixed in the head's `flow/post_cts.tcl` and measured on a tree trial only. The branch
   splitter's own test still counts dummy loads as sinks, so some long branches are never split.
-- The ECO round (`make eco`) has not yet finished on a routed database. Its first run on the second
-  pass crashed in detailed routing with the old wires kept (`runs/route_second.rst`); the head's
-  round clears every signal wire first, which makes its route a full one (about two hours and 34 GB
-  or more at eight threads on this design). The sign-off figures are of the base variant.
+- The ECO round's first run on the second pass crashed in detailed routing with the old wires kept;
+  with every wire cleared it routes the whole design again (2 hours 33 minutes, 37.4 GB at eight
+  threads), and nothing else heavy can run beside it on this 47 GB machine. It was run by the
+  commands of `make eco` and `do-finish`, not through the Makefile's stage stamps, and its GDS was
+  not written (`runs/route_second.rst`).
+- The ECO round's repair estimated the nets it made with wire-load models and put three `HB1xp67`
+  wire buffers, a cell that `DONT_USE_CELLS` lists, on the walk table's clock-gate enable, which
+  now sets the worst setup path (-124.7 ps). Why the list did not hold there was not looked into.
 - The flow's repair now sees the CSR inputs launched at `clk_core`'s mean arrival for hold, as the
   `shift` mode times them; on the second pass (before that) they missed hold in `shift` by up to 15 ps.
 - Synthesis at the head keeps every array word under its RTL name (`flow/synth_arrays.tcl`), which
@@ -145,9 +157,10 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 CI (`.ci/run`) runs `make test`, `make place` with its checks, `signoff run --early` on the placed
 database, the floorplan and scan check, the quick own checks on the placed database and four of their
 broken inputs. The tree, routing, the ECO round and the full sign-off run are `make signoff`, outside
-CI. A dry run of `.ci/run` on a clean clone of b86cd35, with an empty build folder, an empty HOME and
-no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 48 minutes (the head's
+CI. A dry run of `.ci/run` on a clean clone of e6315f6, with an empty build folder, an empty HOME and
+no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 52 minutes (the head's
 synthesis, 83,775 cells, and its floorplan: the frozen core at 50.00% starting utilization, the
-stacked macros one pitch apart). The commits after it change records and documents only.
+stacked macros one pitch apart, the denser grid). The commits after it change the records, the
+documents and the slack and electrical rows of `signoff/pending`, which CI's runs do not read.
 
 `build/` is where every stage writes. A stage is redone when its inputs' content changes.
