@@ -2285,6 +2285,177 @@ module ptw_tb;
     end
   end
 
+  // L2 reads with the context tag issued after an edge
+  function automatic int context_reads_after(longint after_edge);
+    int count;
+    l2_read_t line_reads [$];
+    count = 0;
+    foreach (env.reads.reads[line]) begin
+      line_reads = env.reads.reads[line];
+      foreach (line_reads[i])
+        if (line_reads[i].tag == CONTEXT_TAG && line_reads[i].issue_edge > after_edge)
+          count++;
+    end
+    return count;
+  endfunction
+
+  // Two pages of VMID 1, ASID 1 in one stage-1 leaf line, whose output IPAs share a 2 MB stage-2 region
+  // but lie in different stage-2 leaf lines
+  task automatic window_pages(u64 va, output page_t neighbour, output page_t page);
+    u64 ipa;
+    forever begin
+      neighbour = make_page(1, 1, va);
+      do
+        ipa = env.builder.data_ipa(1, 3);
+      while ((ipa >> 15) == (neighbour.ipa >> 15));
+      if ((ipa >> 21) == (neighbour.ipa >> 21))
+        break;
+    end
+    page.vmid = 1;
+    page.asid = 1;
+    page.va = va + 64'h1000;
+    page.ipa = ipa;
+    env.builder.stage2_map(1, ipa, env.builder.frame(), 3);
+    page.leaf_address = env.builder.stage1_slot(1, 1, page.va, 3);
+    env.memory.write(page.leaf_address, env.builder.leaf_descriptor(ipa, 3, 1));
+    page.stage2_address = env.builder.stage2_slot(1, ipa, 3);
+  endtask
+
+  // I1: A LOOKUP IN THE CYCLE BEFORE A RESULT WRITE WHOSE LINE-BUFFER READ MISSES
+  // The neighbour's walk leaves the shared stage-1 leaf line in the line buffer and warms both walk
+  // caches, so the page's walk takes the fast path, hits the stage-2 walk cache and is masked as
+  // completing before it finds its stage-2 leaf line missing. A second core asks for the page in each
+  // of 12 cycles around that point. The walk then waits about 10 cycles for that line, so its result
+  // write is at least two cycles after every second lookup, which must join it (COUNT5). One walk of
+  // the prefix reads that line once. The host-key wait keeps a second walk from reading the line
+  // again, so the join count is what shows the second walk at the ports.
+  task automatic merge_window();
+    page_t neighbour;
+    page_t page;
+    request first;
+    request second;
+    longint mark;
+    l2_read_t line_reads [$];
+    u64 line;
+    int count;
+    int joins;
+    int tags [$];
+    settle();
+    l2_mode(10, 10, 100, 0, 1);
+    for (int d = 0; d < 12; d++) begin
+      window_pages(64'h0000_0090_0000_0000 + u64'(d) * 64'h20_0000, neighbour, page);
+      first = send(0, 1, 1, neighbour.va);
+      wait_request(first);
+      counters_clear();
+      mark = env.cycle;
+      first = send(0, 1, 1, page.va);
+      wait_sent(first);
+      cycles(d);
+      second = send(1, 1, 1, page.va);
+      wait_request(first);
+      wait_request(second);
+      expect_result(first, now(1, 1, page.va), "I1 first request");
+      expect_result(second, now(1, 1, page.va), "I1 second request");
+      line = line_of(page.stage2_address);
+      count = 0;
+      tags.delete();
+      if (env.reads.reads.exists(line)) begin
+        line_reads = env.reads.reads[line];
+        foreach (line_reads[i])
+          if (line_reads[i].issue_edge > mark) begin
+            count++;
+            tags.push_back(line_reads[i].tag);
+          end
+      end
+      if (count == 0)
+        env.fail($sformatf("I1 offset %0d: the stage-2 leaf line %h was not read, so the window was not reached", d, line));
+      if (count > 1)
+        env.fail($sformatf("I1 offset %0d: %0d walks of one prefix read stage-2 leaf line %h (tags %0d and %0d)", d,
+                           count, line, tags[0], tags[1]));
+      settle();
+      read_counter(5, joins);
+      if (joins != 1)
+        env.fail($sformatf("I1 offset %0d: the second request for va %h did not join the walk in flight (COUNT5 %0d)",
+                           d, page.va, joins));
+    end
+  endtask
+
+  // A WALK THAT A TLBI BY ASID PASSES OVER KEEPS ITS CONTEXT
+  // A TLBI by ASID clears every context of its VMID from the context table but drops only walks of its
+  // ASID. A walk of another ASID, held at its stage-1 leaf read, goes on with the context that it found
+  // and reads no context descriptor again.
+  task automatic context_kept();
+    page_t page;
+    request r;
+    longint mark;
+    bit seen;
+    settle();
+    page = make_page(1, 1, 64'h0000_0091_4000_0000);
+    env.l2.hold_lines[line_of(page.leaf_address)] = 1;
+    mark = env.cycle;
+    r = send(0, 1, 1, page.va);
+    wait_read(line_of(page.leaf_address), mark, seen);
+    if (!seen)
+      env.fail("context kept: the walk did not read its stage-1 leaf line");
+    tlbi(2, 1, 9, 0);
+    wait_tlbi();
+    mark = env.cycle;
+    env.l2.release_lines();
+    wait_request(r);
+    expect_result(r, now(1, 1, page.va), "walk across a TLBI of another ASID");
+    if (context_reads_after(mark) != 0)
+      env.fail($sformatf("a walk that a TLBI by ASID did not match read a context descriptor again (%0d reads)",
+                         context_reads_after(mark)));
+    settle();
+  endtask
+
+  // A TLBI BY VA CLEARS ITS STAGE-1 WALK-CACHE SET FOR EVERY CONTEXT
+  // Context (2, 1) has a level-3 stage-1 table cached in the set of VA(27:21). A TLBI by VA of VMID 1 in
+  // that set leaves (2, 1) in the context table, but its next walk in that region misses the stage-1
+  // walk cache (COUNT7). A first walk in the region shows that the set was warm before.
+  task automatic stage1_set_clear();
+    page_t pages [3];
+    request r;
+    int hits;
+    u64 base;
+    base = 64'h0000_0092_0060_0000;
+    foreach (pages[k])
+      pages[k] = make_page(2, 1, base + u64'(k) * 64'h8000);
+    r = send(0, 2, 1, pages[0].va);
+    wait_request(r);
+    counters_clear();
+    r = send(0, 2, 1, pages[1].va);
+    wait_request(r);
+    expect_result(r, now(2, 1, pages[1].va), "walk in a cached stage-1 region");
+    settle();
+    read_counter(7, hits);
+    if (hits == 0)
+      env.fail("no stage-1 walk-cache hit in a warm region");
+    tlbi(3, 1, 1, (base ^ 64'h0000_0100_0000_0000) >> 12);
+    wait_tlbi();
+    counters_clear();
+    r = send(0, 2, 1, pages[2].va);
+    wait_request(r);
+    expect_result(r, now(2, 1, pages[2].va), "walk after a TLBI by VA of another VMID");
+    settle();
+    read_counter(7, hits);
+    if (hits != 0)
+      env.fail($sformatf("stage-1 walk-cache hits %0d in a set that a TLBI by VA cleared, expected 0", hits));
+  endtask
+
+  // I1 ALONE
+  task automatic test_merge();
+    start_up();
+    l2_mode(10, 10, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(3);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_context(1, 1);
+    env.floor_version = env.memory.version;
+    merge_window();
+  endtask
+
   task automatic test_directed();
     page_t page;
     page_t pages [$];
@@ -3023,6 +3194,10 @@ module ptw_tb;
     if (!walk_read_from_l2(r) && r.latency > 10)
       env.fail($sformatf("single hit answered after %0d cycles", r.latency));
     settle();
+
+    merge_window();
+    context_kept();
+    stage1_set_clear();
   endtask
 
   // TABLES RUN
@@ -3841,6 +4016,7 @@ module ptw_tb;
       "tables": test_tables();
       "reset": test_reset();
       "directed": test_directed();
+      "merge": test_merge();
       "csr": test_csr();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
