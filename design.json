@@ -34,7 +34,7 @@
   ],
   "bench": {
     "top": "ptw_tb",
-    "files": ["tb/ptw_model.sv", "tb/ptw_env.sv", "tb/ptw_checks.sv", "tb/ptw_tb.sv"],
+    "files": ["tb/ptw_model.sv", "tb/ptw_env.sv", "tb/ptw_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -381,6 +381,12 @@ module core_port
     end
   end
 
+  // Blocked slots wait on an entry in range
+  for (genvar i = 0; i < 4; i++) begin : blocked_check
+    blocked_entry_range: assert property (@(posedge clk) disable iff (reset)
+      (state[i] != SLOT_BLOCKED) | (slot_entry[i] < 6'(ENTRIES)));
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (reset)

@@ -272,6 +272,10 @@ module walk_sequencer
   assign l2_return = response_take | (response_discard & (response_tag < 6'(ENTRIES)));
   assign l2_return_entry = response_tag;
 
+  // Response tag in range
+  response_tag_range: assert property (@(posedge clk) disable iff (reset)
+    ~response_valid | (response_tag == CONTEXT_TAG) | (response_tag < 6'(ENTRIES)));
+
   // ===========================================================================================
   // GENERAL PIPELINE: SELECT, READ, ISSUE
   // ===========================================================================================
@@ -332,6 +336,12 @@ module walk_sequencer
       select_kill <= select_kill | drop_now[select_entry[INDEX-1:0]];
   end
 
+  // Selection in range
+  pointer_range: assert property (@(posedge clk) disable iff (reset) pointer < 6'(ENTRIES));
+  next_select_range: assert property (@(posedge clk) disable iff (reset) next_select < 6'(ENTRIES));
+  select_entry_range: assert property (@(posedge clk) disable iff (reset)
+    ~select_valid | (select_entry < 6'(ENTRIES)));
+
   // Read cycle: the response step takes the port ahead of a selected walk
   logic read_enable;
   logic [5:0] read_address;
@@ -351,6 +361,12 @@ module walk_sequencer
   assign state_write = park_write | side_write;
   assign state_write_entry = park_write ? d_step.entry : side_entry;
   assign state_write_data = park_write ? park_state : side_state;
+
+  // Register-file addresses in range
+  read_address_range: assert property (@(posedge clk) disable iff (reset)
+    ~read_enable | (read_address < 6'(ENTRIES)));
+  write_address_range: assert property (@(posedge clk) disable iff (reset)
+    ~state_write | (state_write_entry < 6'(ENTRIES)));
 
   regfile_64x64 u_state_a (
     .clk(clk), .read_enable(read_enable), .read_address(read_address), .read_data(state_a),
@@ -383,6 +399,10 @@ module walk_sequencer
     read_stage_fault <= context_fault[read_address[INDEX-1:0]];
     read_stage_external <= context_external[read_address[INDEX-1:0]];
   end
+
+  // Issue-stage entry in range
+  read_stage_range: assert property (@(posedge clk) disable iff (reset)
+    ~read_valid | (read_stage_entry < 6'(ENTRIES)));
 
   // ISSUE STAGE
   logic issue_valid;
@@ -465,6 +485,10 @@ module walk_sequencer
     w_step.index <= issue_index;
   end
 
+  // W-stage entry in range
+  w_step_range: assert property (@(posedge clk) disable iff (reset)
+    ~w_step.valid | (w_step.entry < 6'(ENTRIES)));
+
   // ===========================================================================================
   // FAST FIRST STEP FROM THE LOOKUP
   // ===========================================================================================
@@ -522,6 +546,12 @@ module walk_sequencer
     hold_step.line_set <= fast_step.line_set;
     hold_step.index <= fast_step.index;
   end
+
+  // Fast step entries in range
+  allocate_range: assert property (@(posedge clk) disable iff (reset)
+    ~allocate | (allocate_entry < 6'(ENTRIES)));
+  hold_step_range: assert property (@(posedge clk) disable iff (reset)
+    ~hold_step.valid | (hold_step.entry < 6'(ENTRIES)));
 
   // The walk's own second step, built in the D stage of its first
   logic chain;
@@ -658,6 +688,12 @@ module walk_sequencer
     end
   end
 
+  // Second-compare entries in range
+  side_compare_range: assert property (@(posedge clk) disable iff (reset)
+    ~side_compare | (side_compare_entry < 6'(ENTRIES)));
+  side_entry_range: assert property (@(posedge clk) disable iff (reset)
+    ~side_found | (side_entry < 6'(ENTRIES)));
+
   // ===========================================================================================
   // W STAGE: WALK-CACHE READS
   // ===========================================================================================
@@ -737,6 +773,10 @@ module walk_sequencer
     l_step.line_set <= l_next.line_set;
     l_step.index <= l_next.index;
   end
+
+  // L-stage entry in range
+  l_step_range: assert property (@(posedge clk) disable iff (reset)
+    ~l_step.valid | (l_step.entry < 6'(ENTRIES)));
 
   // ===========================================================================================
   // L STAGE: WALK-CACHE COMPARE, LINE-BUFFER READ OR FILL
@@ -873,6 +913,10 @@ module walk_sequencer
     r_error <= response_error;
   end
 
+  // R-stage entry in range
+  r_step_range: assert property (@(posedge clk) disable iff (reset)
+    ~r_step.valid | (r_step.entry < 6'(ENTRIES)));
+
   // ===========================================================================================
   // R STAGE: LINE-BUFFER COMPARE, HOST-KEY SEARCH
   // ===========================================================================================
@@ -923,6 +967,12 @@ module walk_sequencer
     d_host_match <= host_holds;
     d_host_entry <= host_match_entry;
   end
+
+  // D-stage entries in range
+  d_step_range: assert property (@(posedge clk) disable iff (reset)
+    ~d_step.valid | (d_step.entry < 6'(ENTRIES)));
+  d_host_range: assert property (@(posedge clk) disable iff (reset)
+    ~(d_step.valid & d_host_match) | (d_host_entry < 6'(ENTRIES)));
 
   // ===========================================================================================
   // D STAGE: DECODE AND NEXT STEP
@@ -1358,6 +1408,12 @@ module walk_sequencer
     for (int i = 0; i < ENTRIES; i++)
       if (park_host & (d_step.entry == 6'(i)))
         host_wait_entry[i] <= d_host_entry;
+  end
+
+  // Stage-2 wait pointers in range
+  for (genvar i = 0; i < ENTRIES; i++) begin : host_wait_check
+    host_wait_range: assert property (@(posedge clk) disable iff (reset)
+      ~wait_host[i] | (host_wait_entry[i] < 6'(ENTRIES)));
   end
 
   assign busy = side_compare | side_found | (|ready) | (|wait_l2) | (|wait_context) | (|wait_host) | select_valid | read_valid |

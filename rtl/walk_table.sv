@@ -238,6 +238,10 @@ module walk_table
     end
   end
 
+  // Free entry in range
+  free_entry_range: assert property (@(posedge clk) disable iff (reset) free_entry < 6'(ENTRIES));
+  free_next_range: assert property (@(posedge clk) disable iff (reset) free_next < 6'(ENTRIES));
+
   // Room for a lookup granted now, after the two searches ahead of it
   always_comb begin
     logic [1:0] ahead;
@@ -271,6 +275,11 @@ module walk_table
     else
       outcome_kind <= OUTCOME_WAIT;
   end
+
+  // Join and outcome entries in range
+  match_entry_range: assert property (@(posedge clk) disable iff (reset) match_entry < 6'(ENTRIES));
+  outcome_entry_range: assert property (@(posedge clk) disable iff (reset)
+    ~(|outcome_valid) | (outcome_entry < 6'(ENTRIES)));
 
   // TLBI SEARCH
   always_comb begin
@@ -314,6 +323,9 @@ module walk_table
       if (host_hit[i])
         host_match_entry = host_match_entry | 6'(i);
   end
+
+  // Host-key holder in range
+  host_match_range: assert property (@(posedge clk) disable iff (reset) host_match_entry < 6'(ENTRIES));
 
   // COMPLETION
   logic complete_kill;
@@ -442,6 +454,24 @@ module walk_table
     end
   end
 
+  // Sequencer command entries in range
+  host_entry_range: assert property (@(posedge clk) disable iff (reset)
+    ~host_write | (host_entry < 6'(ENTRIES)));
+  host_clear_range: assert property (@(posedge clk) disable iff (reset)
+    ~host_clear | (host_clear_entry < 6'(ENTRIES)));
+  complete_range: assert property (@(posedge clk) disable iff (reset)
+    ~complete | (complete_entry < 6'(ENTRIES)));
+  completing_set_range: assert property (@(posedge clk) disable iff (reset)
+    ~completing_set | (completing_set_entry < 6'(ENTRIES)));
+  completing_clear_range: assert property (@(posedge clk) disable iff (reset)
+    ~completing_clear | (completing_clear_entry < 6'(ENTRIES)));
+  l2_issue_range: assert property (@(posedge clk) disable iff (reset)
+    ~l2_issue | (l2_issue_entry < 6'(ENTRIES)));
+  l2_return_range: assert property (@(posedge clk) disable iff (reset)
+    ~l2_return | (l2_return_entry < 6'(ENTRIES)));
+  context_set_range: assert property (@(posedge clk) disable iff (reset)
+    ~context_set | (context_set_entry < 6'(ENTRIES)));
+
   // Entry payload
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -465,6 +495,17 @@ module walk_table
       for (int c = 0; c < 4; c++)
         if (lookup_valid & lookup_demand & (lookup_core == 2'(c)) & ~waiter_valid[i][c])
           waiter_slot[i][c] <= lookup_slot;
+    end
+  end
+
+  // No duplicate walks
+  // Two live entries never walk one guest key. An entry marked completing is left out, since a lookup
+  // may allocate its key in the last cycle before that walk leaves the table.
+  for (genvar i = 0; i < ENTRIES; i++) begin : duplicate_check
+    for (genvar j = i + 1; j < ENTRIES; j++) begin : pair
+      single_walk: assert property (@(posedge clk) disable iff (reset)
+        ~(valid[i] & ~dropped[i] & ~completing[i] & valid[j] & ~dropped[j] & ~completing[j] &
+          (key_vmid[i] == key_vmid[j]) & (key_asid[i] == key_asid[j]) & (key_page[i] == key_page[j])));
     end
   end
 

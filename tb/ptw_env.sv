@@ -6,12 +6,6 @@ package ptw_env;
 
   typedef class environment;
 
-  // BOUND CHECKS
-  // Kept by the checkers bound into the walk table, the sequencer and the core ports
-  int walk_checks_bound = 0;
-  int duplicate_walks = 0;
-  int index_errors = 0;
-
   // REQUESTS
 
   class request;
