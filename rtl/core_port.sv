@@ -383,8 +383,9 @@ module core_port
 
   // Blocked slots wait on an entry in range
   for (genvar i = 0; i < 4; i++) begin : blocked_check
-    blocked_entry_range: assert property (@(posedge clk) disable iff (reset)
-      (state[i] != SLOT_BLOCKED) | (slot_entry[i] < 6'(ENTRIES)));
+    always_ff @(posedge clk)
+      if (!reset)
+        assert ((state[i] != SLOT_BLOCKED) | (slot_entry[i] < 6'(ENTRIES)));
   end
 
   always_ff @(posedge clk) begin

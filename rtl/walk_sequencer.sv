@@ -1412,8 +1412,9 @@ module walk_sequencer
 
   // Stage-2 wait pointers in range
   for (genvar i = 0; i < ENTRIES; i++) begin : host_wait_check
-    host_wait_range: assert property (@(posedge clk) disable iff (reset)
-      ~wait_host[i] | (host_wait_entry[i] < 6'(ENTRIES)));
+    always_ff @(posedge clk)
+      if (!reset)
+        assert (~wait_host[i] | (host_wait_entry[i] < 6'(ENTRIES)));
   end
 
   assign busy = side_compare | side_found | (|ready) | (|wait_l2) | (|wait_context) | (|wait_host) | select_valid | read_valid |

@@ -500,12 +500,14 @@ module walk_table
 
   // No duplicate walks
   // Two live entries never walk one guest key. An entry marked completing is left out, since a lookup
-  // may allocate its key in the last cycle before that walk leaves the table.
+  // may allocate its key in the last cycle before that walk leaves the table. The check is an immediate
+  // assertion because Yosys does not read an unpacked array inside a concurrent one.
   for (genvar i = 0; i < ENTRIES; i++) begin : duplicate_check
     for (genvar j = i + 1; j < ENTRIES; j++) begin : pair
-      single_walk: assert property (@(posedge clk) disable iff (reset)
-        ~(valid[i] & ~dropped[i] & ~completing[i] & valid[j] & ~dropped[j] & ~completing[j] &
-          (key_vmid[i] == key_vmid[j]) & (key_asid[i] == key_asid[j]) & (key_page[i] == key_page[j])));
+      always_ff @(posedge clk)
+        if (!reset)
+          assert (~(valid[i] & ~dropped[i] & ~completing[i] & valid[j] & ~dropped[j] & ~completing[j] &
+                    (key_vmid[i] == key_vmid[j]) & (key_asid[i] == key_asid[j]) & (key_page[i] == key_page[j])));
     end
   end
 
