@@ -442,6 +442,12 @@ The RTL is frozen at the RTL of commit 00824ce: ``rtl/`` and ``design.json``'s f
 changed since. Any later RTL change needs a reason from a report, a review or a failing test, and is
 named in the commit that makes it.
 
+The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
+``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells
+(``runs/size.rst``), and that is the planned size of the block. The specification's limit of 100,000
+cells is a ceiling above it. Most of the cells are the walk table's three searches, the request slots
+of the core ports and the sequencer's pipeline registers.
+
 The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
 then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,
 which fails if the starting utilization that it gives leaves 49% to 51%. A synthesis that keeps

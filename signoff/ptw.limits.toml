@@ -94,3 +94,7 @@ min = 1000
 [[goal]]
 figure = "bench_pte_reads_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 41330
