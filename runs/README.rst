@@ -84,5 +84,14 @@ typical-only Liberty and are estimates.
      - 5 M4 spacing from the router; sign-off's deck passed on its windows
      - 11,992 placed; 13,030 routed
      - 254.2 x 159.0
+   * - `grt_third <grt_third.rst>`_, flow of cd9968e, stopped at detailed routing
+     - global route
+     - -31.4 at global route (+4.6 after the tree, placement estimates)
+     - -2.78
+     - -27.5 at global route, two corners in one session
+     - 0 (global route)
+     - not routed
+     - 13,031
+     - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
