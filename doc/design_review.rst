@@ -208,7 +208,7 @@ Found in implementation
      - medium
      - None: both walks return correct translations and later lookups join the lower entry; the cost is
        the duplicate reads. The interface table states the case.
-     - every bench run counts walk-table entries that walk one guest key at once and fails on one;
+     - an assertion in the walk table fails any run in which two live entries walk one guest key;
        ``directed``: a second core asks for a page in each of 12 cycles around its fast walk's stage-2
        walk-cache hit whose leaf line is missing, and the line must be read once (``+test=merge`` runs
        this case alone). Both fail on the present RTL
