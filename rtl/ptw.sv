@@ -197,6 +197,7 @@ module ptw
   logic [5:0] completing_set_entry;
   logic completing_clear;
   logic [5:0] completing_clear_entry;
+  logic completing_ends;
   logic [ENTRIES-1:0] issue_mask;
   logic [ENTRIES-1:0] late_mask;
   logic l2_issue;
@@ -827,6 +828,7 @@ module ptw
     .completing_set_entry(completing_set_entry),
     .completing_clear(completing_clear),
     .completing_clear_entry(completing_clear_entry),
+    .completing_ends(completing_ends),
     .issue_mask(issue_mask),
     .late_mask(late_mask),
     .l2_issue(l2_issue),
@@ -940,6 +942,7 @@ module ptw
     .completing_set_entry(completing_set_entry),
     .completing_clear(completing_clear),
     .completing_clear_entry(completing_clear_entry),
+    .completing_ends(completing_ends),
     .issue_mask(issue_mask),
     .late_mask(late_mask),
     .l2_issue(l2_issue),

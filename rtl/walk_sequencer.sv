@@ -43,6 +43,7 @@ module walk_sequencer
   output logic [5:0] completing_set_entry,
   output logic completing_clear,
   output logic [5:0] completing_clear_entry,
+  output logic completing_ends,   // the D-stage step ends its walk, before the drop check
   output logic [ENTRIES-1:0] issue_mask,
   output logic [ENTRIES-1:0] late_mask,
   output logic l2_issue,
@@ -830,20 +831,6 @@ module walk_sequencer
   assign line_fill_set = l_view.line_set;
   assign line_fill_tag = l_view.state.table_pa;
 
-  // A step that may end its walk masks it from the lookup search from this cycle on
-  always_comb begin
-    completing_set = 1'b0;
-    if (l_step.valid & ~l_kill) begin
-      if ((l_step.kind == STEP_RESPONSE) | l_step.context_fault)
-        completing_set = 1'b1;
-      if (l_step.state.output_step & (l_step.kind == STEP_S2_CACHE) & s2_hit)
-        completing_set = 1'b1;
-      if (l_step.state.output_step & (l_step.kind == STEP_TABLE) & (l_step.state.s2_level != 2'd0))
-        completing_set = 1'b1;
-    end
-  end
-
-  assign completing_set_entry = l_step.entry;
   assign event_s1_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S1_CACHE) & l_cache_hit & ~l_cache_error;
   assign event_s2_hit = l_step.valid & ~l_kill & (l_step.kind == STEP_S2_CACHE) & l_cache_hit & ~l_cache_error;
 
@@ -889,6 +876,21 @@ module walk_sequencer
   assign host_ipa = r_step.state.ipa;
 
   logic r_line_read;
+
+  // A step that may end its walk marks its entry for the D stage, where the mask waits for the outcome
+  always_comb begin
+    completing_set = 1'b0;
+    if (r_step.valid & ~r_kill) begin
+      if ((r_step.kind == STEP_RESPONSE) | r_step.context_fault)
+        completing_set = 1'b1;
+      if (r_step.state.output_step & (r_step.kind == STEP_S2_CACHE) & r_cache_hit)
+        completing_set = 1'b1;
+      if (r_step.state.output_step & (r_step.kind == STEP_TABLE) & (r_step.state.s2_level != 2'd0))
+        completing_set = 1'b1;
+    end
+  end
+
+  assign completing_set_entry = r_step.entry;
 
   assign r_line_read = ~r_step.context_fault & ((r_step.kind == STEP_TABLE) |
                        (((r_step.kind == STEP_S1_CACHE) | (r_step.kind == STEP_S2_CACHE)) & r_cache_hit));
@@ -1034,6 +1036,7 @@ module walk_sequencer
   logic d_host_clear;
   logic d_fill_allowed;
   logic d_host_wait;
+  logic d_ends;
 
   // The R-stage search already left out a holder that let its key go in that cycle
   assign d_host_wait = d_host_match;
@@ -1152,6 +1155,8 @@ module walk_sequencer
       end
     end
 
+    d_ends = d_complete;
+
     if (!d_live) begin
       park_write = 1'b0;
       park_ready = 1'b0;
@@ -1180,6 +1185,10 @@ module walk_sequencer
   assign complete_data = d_result;
   assign completing_clear = d_step.valid & ~d_complete;
   assign completing_clear_entry = d_step.entry;
+
+  // The lookup search takes this from D-stage registers alone. A drop in this cycle needs no term,
+  // because a lookup of the same key then matches the TLBI and neither joins nor allocates.
+  assign completing_ends = d_step.valid & ~d_step.kill & d_ends;
   assign host_clear = d_host_clear;
   assign host_clear_entry = d_step.entry;
 

@@ -64,6 +64,7 @@ module walk_table
   input  logic [5:0] completing_set_entry,
   input  logic completing_clear,
   input  logic [5:0] completing_clear_entry,
+  input  logic completing_ends,
   input  logic [ENTRIES-1:0] issue_mask,      // a read that the walk waits on is issued now
   input  logic l2_issue,                       // the walk's own read, tagged with its entry
   input  logic [5:0] l2_issue_entry,
@@ -135,7 +136,7 @@ module walk_table
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      lookup_match[i] = valid[i] & ~dropped[i] & ~completing[i] &
+      lookup_match[i] = valid[i] & ~dropped[i] & ~(completing[i] & completing_ends) &
                         (key_vmid[i] == lookup_copy_vmid[i / KEY_GROUP]) &
                         (key_asid[i] == lookup_copy_asid[i / KEY_GROUP]) &
                         (key_page[i] == lookup_copy_page[i / KEY_GROUP]);
