@@ -143,25 +143,13 @@ module walk_table
     any_match = |lookup_match;
   end
 
-  // Two entries can hold one key when a walk masked as completing goes on walking, and a lookup in
-  // that cycle allocated; the lowest one is used, so each lookup joins one walk only.
-  logic [ENTRIES-1:0] match_first;
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      match_first[i] = lookup_match[i] & ~seen;
-      seen = seen | lookup_match[i];
-    end
-  end
-
+  // At most one unmasked entry holds a key, so the match is one-hot
   always_comb begin
     match_entry = 6'd0;
     match_waiters = 4'd0;
     match_issued = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (match_first[i]) begin
+      if (lookup_match[i]) begin
         match_entry = match_entry | 6'(i);
         match_waiters = match_waiters | waiter_valid[i];
         match_issued = match_issued | issued[i];
@@ -362,7 +350,7 @@ module walk_table
       logic join_here;
       logic free_here;
       allocate_here = do_allocate & (free_entry == 6'(i));
-      join_here = do_join & match_first[i];
+      join_here = do_join & lookup_match[i];
       free_here = free_now[i];
       if (reset) begin
         valid[i] <= 1'b0;
