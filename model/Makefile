@@ -8,7 +8,7 @@ CFLAGS := -std=c11 -O2 -mcx16 -pthread
 
 # RUNS AND THEIR CONSTANTS
 
-PASS_RUNS := messages pipeline_demand pipeline_prefetch pipeline_reset
+PASS_RUNS := messages pipeline_demand pipeline_prefetch pipeline_reset pipeline_go_on pipeline_go_on_tlbi
 
 messages.model := messages
 messages.set :=
@@ -18,9 +18,15 @@ pipeline_prefetch.model := pipeline
 pipeline_prefetch.set := REQUESTS=1 PREFETCHES=2 RESETS=0
 pipeline_reset.model := pipeline
 pipeline_reset.set := REQUESTS=1 PREFETCHES=1 RESETS=1
+# A last step that goes on, with the rewrite or with the TLBI; both together ran past the limit.
+pipeline_go_on.model := pipeline
+pipeline_go_on.set := REQUESTS=2 PREFETCHES=0 RESETS=0 GO_ON=1 TLBIS=0
+pipeline_go_on_tlbi.model := pipeline
+pipeline_go_on_tlbi.set := REQUESTS=2 PREFETCHES=0 RESETS=0 GO_ON=1 REWRITES=0
 
-# The earlier rules, without the lookup compare and the early slot compare of the search cycle.
-SPEC_RUNS := spec_join spec_compare
+# The earlier rules: no lookup compare and no early slot compare in the search cycle, and a walk
+# masked from the lookup in the cycle before its write.
+SPEC_RUNS := spec_join spec_compare spec_mask
 
 spec_join.model := pipeline
 spec_join.set := $(pipeline_demand.set) FIX_JOIN=0
@@ -28,6 +34,9 @@ spec_join.expect := every waiting request is held by its walk
 spec_compare.model := pipeline
 spec_compare.set := $(pipeline_demand.set) FIX_COMPARE=0
 spec_compare.expect := translation read before a TLBI leaves a port after the TLBI
+spec_mask.model := pipeline
+spec_mask.set := $(pipeline_demand.set) FIX_MASK=0
+spec_mask.expect := no two walks of one prefix in flight
 
 # Deliberate faults, each expected to break the property named.
 stale := translation read before a TLBI leaves a port after the TLBI
@@ -52,7 +61,7 @@ $(eval $(call mutant,messages_m7,messages,MUTANT=7,$(stale)))
 $(eval $(call mutant,messages_m8,messages,MUTANT=8,$(stale)))
 $(eval $(call mutant,messages_m9,messages,MUTANT=9,L2 response taken by a walk that did not issue it))
 $(eval $(call mutant,messages_m10,messages,MUTANT=10,every request answered and every TLBI accepted))
-$(eval $(call mutant,pipeline_m1,pipeline,$(pipeline_demand.set) MUTANT=1,one walking entry per prefix))
+$(eval $(call mutant,pipeline_m1,pipeline,$(pipeline_demand.set) MUTANT=1,no two walks of one prefix in flight))
 $(eval $(call mutant,pipeline_m2,pipeline,$(pipeline_demand.set) MUTANT=2,$(stale)))
 $(eval $(call mutant,pipeline_m3,pipeline,$(pipeline_reset.set) MUTANT=3,$(stray)))
 $(eval $(call mutant,pipeline_m4,pipeline,$(pipeline_demand.set) MUTANT=4,every waiting request is held by its walk))

@@ -9,10 +9,13 @@ const
   REWRITES : 1;
   TLBIS : 1;
   RESETS : 0;
+  -- last steps that turn out not to end their walk
+  GO_ON : 0;
 
   -- proposed rules, 0 for the specification as written
   FIX_JOIN : 1;
   FIX_COMPARE : 1;
+  FIX_MASK : 1;
 
   -- deliberate fault for make mutants, 0 for none
   MUTANT : 0;
@@ -60,7 +63,8 @@ type
 
   Waiters : array [Core] of Waiter;
 
-  -- COMPLETE is the cycle before the result is written, WRITE the cycle of the write
+  -- COMPLETE is the cycle of a step that may end the walk, WRITE the cycle in which the waiter
+  -- list is read and the result written
   Phase : enum { E_FREE, E_WALK, E_READ, E_COMPLETE, E_WRITE, E_DROPPED };
 
   -- line buffer read in the allocation cycle
@@ -73,7 +77,6 @@ type
     no_fill : boolean;
     probe : Probe;
     waiter : Waiters;
-    captured : Waiters;
     fault : boolean;
     age : Age;
   end;
@@ -99,11 +102,12 @@ type
     page : Page;
   end;
 
-  Stimulus : enum { X_NONE, X_REQUEST, X_PREFETCH, X_TLBI, X_REWRITE, X_MAP, X_RESET };
+  Stimulus : enum { X_NONE, X_REQUEST, X_PREFETCH, X_TLBI, X_REWRITE, X_MAP, X_RESET, X_GO_ON };
 
   Inputs : record
     step : 0..2;
     stimulus : Stimulus;
+    entry : Entry;
     core : Core;
     slot : Slot;
     page : Page;
@@ -132,6 +136,7 @@ type
     prefetches_left : 0..PREFETCHES;
     rewrites_left : 0..REWRITES;
     tlbis_left : 0..TLBIS;
+    go_on_left : 0..GO_ON;
   end;
 
 var
@@ -145,9 +150,17 @@ begin
   return op.all | op.page = p;
 end;
 
+-- The earlier rule masked the cycle before the write as well, on a prediction of the outcome
 function searchable(e : Entry) : boolean;
 begin
-  return q.entry[e].phase = E_WALK | q.entry[e].phase = E_READ;
+  return q.entry[e].phase = E_WALK | q.entry[e].phase = E_READ
+         | (FIX_MASK = 1 & q.entry[e].phase = E_COMPLETE);
+end;
+
+function walking(e : Entry) : boolean;
+begin
+  return q.entry[e].phase = E_WALK | q.entry[e].phase = E_READ
+         | q.entry[e].phase = E_COMPLETE | q.entry[e].phase = E_WRITE;
 end;
 
 function in_flight(e : Entry) : boolean;
@@ -268,6 +281,7 @@ procedure clear_inputs();
 begin
   input.step := 0;
   undefine input.stimulus;
+  undefine input.entry;
   undefine input.core;
   undefine input.slot;
   undefine input.page;
@@ -305,7 +319,6 @@ begin
   undefine d.entry[e].no_fill;
   undefine d.entry[e].probe;
   undefine d.entry[e].waiter;
-  undefine d.entry[e].captured;
   undefine d.entry[e].fault;
   undefine d.entry[e].age;
 end;
@@ -327,6 +340,12 @@ begin
   for p : Page do
     d.channel[e][l].line[p].valid := q.memory[p];
     d.channel[e][l].line[p].age := FRESH;
+  endfor;
+
+  for c : Core do
+    if d.entry[e].waiter[c].present then
+      d.entry[e].waiter[c].late := false;
+    endif;
   endfor;
 
   -- ghost: requests accepted before this read
@@ -387,10 +406,10 @@ procedure write_result(var d : Regs; e : Entry);
 var s : Slot;
 begin
   for c : Core do
-    if q.entry[e].captured[c].present then
-      s := q.entry[e].captured[c].slot;
+    if q.entry[e].waiter[c].present then
+      s := q.entry[e].waiter[c].slot;
       assert q.slot[c][s].state = S_WAITING & q.slot[c][s].entry = e "result for a slot that does not expect it";
-      if q.entry[e].fault & q.entry[e].captured[c].late & MUTANT != 6 then
+      if q.entry[e].fault & q.entry[e].waiter[c].late & MUTANT != 6 then
         to_pending(d, c, s);
       else
         if q.entry[e].fault then
@@ -518,8 +537,15 @@ begin
         undefine d.entry[e].probe;
       endif;
     case E_COMPLETE:
-      d.entry[e].captured := q.entry[e].waiter;
-      d.entry[e].phase := E_WRITE;
+      if input.stimulus = X_GO_ON & input.entry = e then
+        d.go_on_left := q.go_on_left - 1;
+        d.entry[e].phase := E_WALK;
+        d.entry[e].probe := P_MISS;
+        undefine d.entry[e].fault;
+        undefine d.entry[e].age;
+      else
+        d.entry[e].phase := E_WRITE;
+      endif;
     case E_WRITE:
       if !drop[e] then
         write_result(d, e);
@@ -540,7 +566,6 @@ begin
       if d.entry[e].phase = E_READ & !(MUTANT = 5 & q.entry[e].phase != E_READ) then
         d.entry[e].phase := E_DROPPED;
         undefine d.entry[e].waiter;
-        undefine d.entry[e].captured;
         undefine d.entry[e].fault;
         undefine d.entry[e].age;
       elsif d.entry[e].phase != E_FREE then
@@ -558,7 +583,7 @@ begin
     endif;
     hit := false;
     for e : Entry do
-      if (searchable(e) | (MUTANT = 10 & q.entry[e].phase = E_COMPLETE))
+      if (searchable(e) | (MUTANT = 10 & q.entry[e].phase = E_WRITE))
          & q.entry[e].page = p & !(MUTANT = 1 & q.entry[e].phase = E_READ) then
         hit := true;
         target := e;
@@ -575,7 +600,8 @@ begin
       else
         d.entry[target].waiter[c].present := true;
         d.entry[target].waiter[c].slot := s;
-        d.entry[target].waiter[c].late := q.entry[target].phase = E_READ;
+        d.entry[target].waiter[c].late := q.entry[target].phase = E_READ
+                                          | q.entry[target].phase = E_COMPLETE;
         d.entry[target].prefetch := false;
         d.slot[c][s].state := S_WAITING;
         d.slot[c][s].entry := target;
@@ -601,7 +627,6 @@ begin
         undefine d.entry[ae].waiter[k].slot;
         undefine d.entry[ae].waiter[k].late;
       endfor;
-      undefine d.entry[ae].captured;
       undefine d.entry[ae].fault;
       if !q.lookup.prefetch then
         d.entry[ae].waiter[c].present := true;
@@ -799,6 +824,7 @@ begin
   q.prefetches_left := PREFETCHES;
   q.rewrites_left := REWRITES;
   q.tlbis_left := TLBIS;
+  q.go_on_left := GO_ON;
   clear_inputs();
 end;
 
@@ -866,6 +892,16 @@ ruleset p : Page; all : boolean do
     stimulus(X_TLBI);
     input.page := p;
     input.flag := all;
+  end;
+end;
+
+ruleset e : Entry do
+  rule "a step that may end the walk goes on"
+    input.step = 0 & q.entry[e].phase = E_COMPLETE & q.go_on_left > 0
+  ==>
+  begin
+    stimulus(X_GO_ON);
+    input.entry := e;
   end;
 end;
 
@@ -966,9 +1002,9 @@ end;
 
 -- PROPERTIES
 
-invariant "one walking entry per prefix"
+invariant "no two walks of one prefix in flight"
   forall e : Entry do forall f : Entry do
-    (e != f & searchable(e) & searchable(f)) -> q.entry[e].page != q.entry[f].page
+    (e != f & walking(e) & walking(f)) -> q.entry[e].page != q.entry[f].page
   endforall endforall;
 
 invariant "every waiting request is held by its walk"
