@@ -31,8 +31,8 @@ First review
      - A lookup searched in the cycle in which a walk's waiter list is read joins after the read and is
        never answered.
      - high
-     - The walk is masked from the lookup search from the cycle before its result is written.
-       Waiter slots are cleared at allocation.
+     - The walk is masked from the lookup search in the cycle in which its waiter list is read and its
+       result written (changed by I1). Waiter slots are cleared at allocation.
      - ``directed``: joins in every cycle from 3 before to 3 after completion; pipeline model
    * - R3
      - A walk faulted on P+1, the OS mapped P+1 without a TLBI, and every retry faulted on the buffered
@@ -206,6 +206,10 @@ Found in implementation
        the walk misses the line buffer after all, a lookup of that cycle has allocated a second walk of
        the same prefix, and both read the L2.
      - medium
-     - None: both walks return correct translations and later lookups join the lower entry; the cost is
-       the duplicate reads. The interface table states the case.
-     - ``random`` and ``workload`` check every translation; no run counts the duplicate walks
+     - The mask is no longer predicted. A step that may end the walk marks its entry in the R stage, and
+       the entry is masked only in its D stage and only when the D-stage registers show that the step
+       ends the walk. A lookup of the R stage joins, since the waiter list is read in D. No two walks of
+       one prefix are in flight, and the lookup match needs no lowest-entry priority.
+     - pipeline model: invariant that no two walks of one prefix are in flight, with a last step that
+       may go on (``pipeline_go_on``, ``pipeline_go_on_tlbi``); ``make spec`` stops on it with the
+       earlier mask. No bench run counts duplicate walks yet.

@@ -313,10 +313,14 @@ Meeting on one address or resource
      - the first allocates and the second joins; one set of descriptor reads is made
    * - a second request from one core to a page that a walk of that core's slot already serves
      - the request waits in its slot and is looked up once the walk has left the table
-   * - a lookup in the cycle before a walk writes its result, or in that cycle
-     - the walk is masked; the lookup allocates a new walk of its own. The mask of the cycle before is a
-       prediction made before the line-buffer hit is known; when it fails, the walk goes on and two
-       walks of one prefix run. Both return correct translations and later lookups join the lower entry
+   * - a lookup in the cycle before a walk writes its result
+     - the lookup joins the walk and gets its result with the other waiters
+   * - a lookup in the cycle in which a walk writes its result
+     - the walk is masked; the lookup allocates a new walk of its own, which is in flight from the edge
+       at which the old walk leaves the table
+   * - a lookup in the cycle of a step that could have ended the walk but does not (line-buffer miss,
+       table descriptor, faulting descriptor from the line buffer)
+     - the walk is not masked and the lookup joins it; no second walk of the prefix is started
    * - a prefetch that matches any in-flight walk
      - dropped
    * - a demand that matches a prefetch walk

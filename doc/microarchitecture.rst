@@ -36,10 +36,11 @@ Cycles are counted from the request's transfer.
    * - 6
      - stage-2 tag compare, line-buffer read
    * - 7
-     - line-buffer tag compare, word select; the entry is masked from the lookup search
+     - line-buffer tag compare, word select; the entry is marked as completing
    * - 8
      - stage-2 leaf decode, translation composed, result written to the waiters' request slots and
-       straight into a free response register; the entry leaves the table
+       straight into a free response register; the entry is masked from the lookup search and leaves
+       the table
    * - 9
      - ``rsp_valid``
 
@@ -310,7 +311,8 @@ context tag and these flags:
    * - dropped
      - a TLBI matched it; masked from every search; freed once its L2 read has returned
    * - completing
-     - masked from the lookup search; set in the L stage of a step that may end the walk
+     - set in the R stage of a step that may end the walk; masks the entry from the lookup search in
+       its D stage if that step ends the walk
    * - no-fill
      - set on every entry in flight at a TLBI
    * - issued
@@ -320,11 +322,19 @@ context tag and these flags:
    * - waiter, per core
      - valid, request slot, late
 
-The completing flag is set one cycle ahead of the result write for a fast walk's second step that hit
-the stage-2 walk cache, for a response step, and for a step of the output IPA's stage-2 walk at levels 1
-to 3. When such a step does not end the walk (a line-buffer miss, a table descriptor) the flag is
-cleared in its D stage. A lookup in that one cycle has then allocated a second walk of the same key. Both walks finish
-correctly, and a later lookup of that key joins the one with the lower entry number.
+The completing flag is set in the R stage of a fast walk's second step that hit the stage-2 walk cache,
+of a response step, and of a step of the output IPA's stage-2 walk at levels 1 to 3. It marks the entry
+for the D stage of that step, where the flag is cleared or the entry freed. The mask applies only when
+the D stage ends the walk. The sequencer gives that outcome (``completing_ends``) from the D-stage
+registers alone, without the drop check, so it meets each entry's key compare beside it and not after
+the OR of all matches. A drop needs no term, because a lookup of a dropped walk's key matches the TLBI
+of that cycle and neither joins nor allocates.
+
+A lookup in the R stage of such a step joins the walk. This is safe because the waiter list is read in
+the D stage, and a slot that gets its search outcome and its result in the same cycle takes the
+result. A step that does not end the walk (a line-buffer miss, a table descriptor, a faulting
+descriptor from the line buffer) leaves the walk open to joins, so no key is ever held by two unmasked
+entries. The lookup match is therefore one-hot and needs no priority between entries.
 
 The sequencer keeps, for each entry, whether the walk is ready for a step, fresh, waiting on its L2 read,
 waiting on the context fill (attached to the fill of its own context or not), waiting on another walk's

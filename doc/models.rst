@@ -72,8 +72,9 @@ Cycle s is the first cycle in which ``inv_valid`` is captured.
      - probe hit: complete; otherwise one L2 read, the response captured in the response register
        and taken in the next cycle, with a line-buffer fill unless the no-fill bit is set
    * - completion
-     - complete (masked, waiter list read), then write (masked, result written to the slots, entry
-       freed at the edge)
+     - complete (a step that may end the walk, open to joins), then write (masked, waiter list read,
+       result written to the slots, entry freed at the edge); with ``GO_ON`` set, one complete step in
+       the run may go on to another L2 read instead
    * - TLBI
      - seen in s, registered in s+1, searches in s+2 and compares the key being allocated in s+2;
        ``inv_ready`` is registered and is computed from the translations offered in the cycle before
@@ -81,8 +82,9 @@ Cycle s is the first cycle in which ``inv_valid`` is captured.
      - offers a ready response as soon as it has none offered; the core's ``rsp_ready`` is free
 
 Each cycle takes one stimulus (a request, a prefetch proposal, ``inv_valid`` rising, an OS rewrite
-or map, a core reset, or none), at most one L2 response and at most one response handshake. The model
-runs in three configurations, because all of them together did not finish in five minutes:
+or map, a core reset, a complete step that goes on, or none), at most one L2 response and at most one
+response handshake. The model runs in five configurations, because all of them together did not
+finish in five minutes:
 
 .. list-table::
    :header-rows: 1
@@ -91,21 +93,35 @@ runs in three configurations, because all of them together did not finish in fiv
      - demands in flight
      - prefetch proposals
      - core resets
+     - other limits
    * - ``pipeline_demand``
      - 2
      - 0
      - 0
+     -
    * - ``pipeline_prefetch``
      - 1
      - 2
      - 0
+     -
    * - ``pipeline_reset``
      - 1
      - 1
      - 1
+     -
+   * - ``pipeline_go_on``
+     - 2
+     - 0
+     - 0
+     - one step goes on; no TLBI
+   * - ``pipeline_go_on_tlbi``
+     - 2
+     - 0
+     - 0
+     - one step goes on; no rewrite
 
 The two walk entries, the two pages in one line, the one rewrite and the one TLBI are as in the
-message model.
+message model, except where the last column says otherwise.
 
 Properties
 ----------
@@ -120,7 +136,9 @@ outdated, a TLBI covering it marks those copies when it is seen, and its transfe
    * - property
      - how it is checked
    * - one prefix has at most one walking entry
-     - invariant over the unmasked entries
+     - message model: invariant over the unmasked entries. Pipeline model: no two walks of one prefix
+       in flight, an invariant over every entry from its allocation to its write, dropped entries left
+       out
    * - no translation read before a TLBI was seen leaves a port after the TLBI transfers
      - assertion at the response handshake against condemned copies (and, in the pipeline, copies
        taken at the transfer edge itself)
@@ -141,7 +159,7 @@ so that the reset cannot serve as the way out of a hung state.
 Results
 -------
 
-``make model`` on the repository as it stands:
+``make model`` on the repository as it stands, run with 3 threads:
 
 .. list-table::
    :header-rows: 1
@@ -154,26 +172,38 @@ Results
    * - ``messages``
      - 3,871,725
      - 18,502,206
-     - 207
+     - 226
      - no error
    * - ``pipeline_demand``
-     - 1,375,842
-     - 3,439,302
-     - 100
+     - 1,370,770
+     - 3,428,731
+     - 122
      - no error
    * - ``pipeline_prefetch``
-     - 1,251,507
-     - 3,190,980
-     - 120
+     - 1,235,701
+     - 3,150,020
+     - 137
      - no error
    * - ``pipeline_reset``
-     - 781,238
-     - 1,977,446
-     - 55
+     - 774,452
+     - 1,959,136
+     - 59
+     - no error
+   * - ``pipeline_go_on``
+     - 98,568
+     - 224,003
+     - 6
+     - no error
+   * - ``pipeline_go_on_tlbi``
+     - 131,762
+     - 305,917
+     - 10
      - no error
 
 The times include the liveness pass, which takes about two thirds of each, and vary by about 15%
-between runs on a shared machine. The whole of ``make model`` takes about 10 minutes with the builds.
+between runs on a shared machine. The whole of ``make model`` takes about 12 minutes with the builds.
+A step that goes on, with the rewrite and the TLBI together, gave 3.6 million states in the demand
+configuration and ran past five minutes in the prefetch one, so it is split into the two small runs.
 
 Findings
 --------
@@ -205,6 +235,12 @@ Both rules are now the specification's. The models carry them as constants ``FIX
 ``FIX_COMPARE`` (1 by default) and pass with them. ``make spec`` runs the demand configuration once
 with each of the earlier rules and passes only when each run stops on its counterexample.
 
+A later change of the RTL's completion mask was checked the same way. With ``FIX_MASK`` at 0 a walk is
+masked in its complete cycle as well, as the RTL once did on a prediction made before the line-buffer
+hit was known. A lookup in that cycle then allocates a second walk of the prefix while the first has
+still to write, and the invariant that no two walks of one prefix are in flight fails
+(``spec_mask``). The specification now masks a walk only in its write cycle.
+
 A third result concerns the allocated key. With the line-buffer probe placed in the cycle after
 allocation, removing the comparison of the key being allocated broke no property, because such a
 walk reads nothing before the search. The comparison is needed because the allocation cycle already
@@ -231,8 +267,9 @@ RTL should follow or show to be equivalent.
 - The TLBI stays on the port through a core reset and is seen again after it.
 - A blocked second request goes back to lookup in any cycle in which its walk's entry is free, so a
   missed event cannot strand it.
-- The waiter list is read in the complete cycle, the cycle before the write, which is why the
-  complete state is masked from the lookup.
+- The waiter list is read in the write cycle, as in the D stage of the RTL, so only the write state
+  is masked from the lookup. A complete step that goes on stays open to joins, and a request that
+  joins a complete step is taken as late.
 - An L2 read returns memory as it was when the read was issued; an OS rewrite while the read is in
   flight leaves it with the old descriptor.
 
@@ -240,7 +277,9 @@ What the models leave out
 -------------------------
 
 - The nested walk. A walk is one descriptor read of the line that holds A and B; the line buffer
-  stands for the walk caches as well, which follow the same clear and no-fill rules.
+  stands for the walk caches as well, which follow the same clear and no-fill rules. A step that could
+  end the walk and does not (a line-buffer miss or a table descriptor in the RTL) is one more L2 read,
+  at most once a run, and only in the two ``go_on`` runs.
 - The context table, context fills and tag 63, and the stage-2 step search.
 - The predictor itself; prefetch proposals are free inputs of the arbiter.
 - ``l2_req_ready`` (always high), ``l2_rsp_error`` (same path as an invalid descriptor), the
@@ -269,7 +308,7 @@ because a broken liveness property shows only after the whole state space.
      - pipeline
    * - the lookup ignores walks with a read outstanding
      - one walking entry per prefix
-     - one walking entry per prefix
+     - no two walks of one prefix in flight
    * - no slot compare by the TLBI
      - stale translation after the TLBI
      - stale translation after the TLBI
@@ -303,6 +342,6 @@ because a broken liveness property shows only after the whole state space.
    * - the key being allocated is not compared
      -
      - stale translation after the TLBI
-   * - the complete state is not masked from the lookup
+   * - the write state is not masked from the lookup
      -
      - waiting request not held by its walk

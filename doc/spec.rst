@@ -186,9 +186,13 @@ any-match line answers. Three searches run every cycle.
      - VMID, ASID
      - by ``inv_op`` (below)
 
-A lookup that matches a walking entry joins it. One that matches nothing allocates an entry in the same
-cycle, so two walks to one prefix never both issue. A stage-2 step that matches another entry's host key
-waits until that entry has finished its stage-2 step, and then looks up the stage-2 walk cache again.
+No two walks of one prefix (VMID, ASID, VA(47:12)) are ever in flight together. A walk is in flight
+from the edge that ends its allocation cycle until the edge at which its result is written to the
+request slots, or until the edge that ends the TLBI search that drops it. After every clock edge, the
+walks in flight therefore hold distinct prefixes. A lookup that matches a walk in flight joins it, and
+one that matches nothing allocates an entry in the same cycle. A stage-2 step that matches another
+entry's host key waits until that entry has finished its stage-2 step, and then looks up the stage-2
+walk cache again.
 
 Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A second
 request from a core whose slot on that walk is taken is not looked up again until the walk has left the
@@ -196,8 +200,12 @@ table. It is eligible again in every cycle in which that entry is free. A prefet
 demand walk. Prefetch walks may hold at most half the entries.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
-the core ports, and it is masked from the lookup search from the cycle before that. The response then
-waits in the core port's request slot until it is handed over.
+the core ports. Its waiter list is read in that cycle, so the entry is masked from the lookup search in
+that cycle alone, and a lookup of its prefix then allocates a new walk, which is in flight only from
+the edge at which the old one leaves. A walk is masked only once it is known to end in that cycle. A
+step that could have ended the walk and does not (a line-buffer miss, a table descriptor, a faulting
+descriptor from the line buffer) leaves the walk open to joins. The response waits in the core port's
+request slot until it is handed over.
 
 Invalidation
 ~~~~~~~~~~~~
