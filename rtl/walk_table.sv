@@ -64,6 +64,7 @@ module walk_table
   input  logic [5:0] completing_set_entry,
   input  logic completing_clear,
   input  logic [5:0] completing_clear_entry,
+  input  logic completing_ends,
   input  logic [ENTRIES-1:0] issue_mask,      // a read that the walk waits on is issued now
   input  logic l2_issue,                       // the walk's own read, tagged with its entry
   input  logic [5:0] l2_issue_entry,
@@ -135,32 +136,20 @@ module walk_table
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      lookup_match[i] = valid[i] & ~dropped[i] & ~completing[i] &
+      lookup_match[i] = valid[i] & ~dropped[i] & ~(completing[i] & completing_ends) &
                         (key_vmid[i] == lookup_copy_vmid[i / KEY_GROUP]) &
                         (key_asid[i] == lookup_copy_asid[i / KEY_GROUP]) &
                         (key_page[i] == lookup_copy_page[i / KEY_GROUP]);
     any_match = |lookup_match;
   end
 
-  // Two entries can hold one key when a walk masked as completing goes on walking, and a lookup in
-  // that cycle allocated; the lowest one is used, so each lookup joins one walk only.
-  logic [ENTRIES-1:0] match_first;
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      match_first[i] = lookup_match[i] & ~seen;
-      seen = seen | lookup_match[i];
-    end
-  end
-
+  // At most one unmasked entry holds a key, so the match is one-hot
   always_comb begin
     match_entry = 6'd0;
     match_waiters = 4'd0;
     match_issued = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (match_first[i]) begin
+      if (lookup_match[i]) begin
         match_entry = match_entry | 6'(i);
         match_waiters = match_waiters | waiter_valid[i];
         match_issued = match_issued | issued[i];
@@ -361,7 +350,7 @@ module walk_table
       logic join_here;
       logic free_here;
       allocate_here = do_allocate & (free_entry == 6'(i));
-      join_here = do_join & match_first[i];
+      join_here = do_join & lookup_match[i];
       free_here = free_now[i];
       if (reset) begin
         valid[i] <= 1'b0;
