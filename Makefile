@@ -40,7 +40,7 @@ define stage
 endef
 
 .PHONY: all test synth floorplan place cts grt route eco final signoff views model
-.PHONY: check-place check-floorplan check-cases check-clock report-place
+.PHONY: check-place check-floorplan check-cases check-clock report-place check-copies
 
 all: place
 
@@ -54,6 +54,7 @@ synth:
 		> $(STAMPS)/design_rtl
 	$(call stage,synth,$(STAMPS)/design_rtl $(RTL) $(SDC) flow/synth_arrays.tcl,DESIGN CORNERS SYNTHESIS,$(RESULTS)/1_synth.odb,\
 		$(ORFS) clean_synth >/dev/null && $(ORFS) synth)
+	$(MAKE) --no-print-directory check-copies
 
 floorplan: synth
 	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
@@ -66,6 +67,10 @@ place: floorplan
 	$(MAKE) --no-print-directory check-place
 
 # FLOW CHECKS
+# Register copies made for fanout, each a flip-flop of its own in the synthesised netlist.
+check-copies:
+	NETLIST=$(RESULTS)/1_2_yosys.v tclsh scripts/check_copies.tcl
+
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies.
 check-place:
 	ODB=$(RESULTS)/3_place.odb LOGS=$(LOGS) SDC_FILE=constraints/ptw_func.sdc \
@@ -79,6 +84,11 @@ check-floorplan:
 
 # Each check must fail on its broken input.
 check-cases:
+	@mkdir -p build/cases
+	tclsh tests/cases/break_copies.tcl $(RESULTS)/1_2_yosys.v build/cases/merged_copies.v
+	! NETLIST=build/cases/merged_copies.v tclsh scripts/check_copies.tcl > build/cases/check_copies.log 2>&1
+	grep "FAIL missing u_walk_sequencer.line_general" build/cases/check_copies.log
+	grep -F "FAIL missing u_lookup_arbiter.copy_page: 1 of 108" build/cases/check_copies.log
 	$(OPENROAD) tests/cases/break_floorplan.tcl
 	! ODB=build/cases/broken_floorplan.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 		MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M8 $(OPENROAD) scripts/check_floorplan.tcl \

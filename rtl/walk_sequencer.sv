@@ -443,6 +443,7 @@ module walk_sequencer
   assign context_set_entry = read_stage_entry;
   assign context_set_index = retry_index;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset)
       w_step.valid <= 1'b0;
@@ -501,6 +502,7 @@ module walk_sequencer
     fast_step.state.phase = PHASE_START;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset)
       hold_step.valid <= 1'b0;
@@ -545,6 +547,7 @@ module walk_sequencer
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       line_fast <= 4'd0;
