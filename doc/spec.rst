@@ -364,8 +364,10 @@ see every ``clk`` edge and take their reset. The csr domain leaves reset only in
 a whole 2.222 ns ``clk_csr`` cycle follows.
 
 While a domain is in reset its ready outputs are low and its valid outputs are low. Its unit clock gates
-are held open so that the synchronous reset reaches every register. The minimum length covers the two
-synchroniser stages, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
+are held open so that the synchronous reset reaches every register. Each gate takes the reset through a
+register of its own after the synchroniser, so the gates open one cycle after the synchronised reset
+rises and close one cycle after it falls. The minimum length covers the two synchroniser stages, that
+register, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
 
 Modes
 ~~~~~

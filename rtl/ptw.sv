@@ -360,7 +360,7 @@ module ptw
   logic counters_busy;
 
   // UNIT CLOCK GATES
-  // Enables are registers of the units they serve, and every gate is open during the core reset.
+  // Enables are registers of the units they serve, and every gate is held open through the core reset.
   logic [3:0] clk_core_port;
   logic [3:0] clk_predictor;
   logic clk_walk_table;
@@ -371,66 +371,79 @@ module ptw
   logic sequencer_enable;
   logic line_buffer_enable;
 
+  // Each gate takes the core reset from its own register after the synchroniser, since the
+  // synchroniser's output fans out to every unit and was the slowest enable path. A gate therefore
+  // opens in the second cycle of a reset and closes one cycle after it, which the reset's minimum
+  // length covers. The copies carry a keep attribute so that synthesis leaves them apart.
+  logic [11:0] gate_reset;      // core ports 0-3, predictors 4-7, walk table, sequencer, line buffer, counters
+
+  for (genvar g = 0; g < 12; g++) begin : g_gate_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      gate_reset[g] <= core_reset;
+    end
+  end
+
   clock_gate u_gate_core0 (
     .clk(clk),
-    .enable(core_busy[0] | core_reset),
+    .enable(core_busy[0] | gate_reset[0]),
     .test_mode(test_mode),
     .gated_clk(clk_core_port[0])
   );
 
   clock_gate u_gate_predictor0 (
     .clk(clk),
-    .enable(predictor_busy[0] | train_valid[0] | core_reset),
+    .enable(predictor_busy[0] | train_valid[0] | gate_reset[4]),
     .test_mode(test_mode),
     .gated_clk(clk_predictor[0])
   );
 
   clock_gate u_gate_core1 (
     .clk(clk),
-    .enable(core_busy[1] | core_reset),
+    .enable(core_busy[1] | gate_reset[1]),
     .test_mode(test_mode),
     .gated_clk(clk_core_port[1])
   );
 
   clock_gate u_gate_predictor1 (
     .clk(clk),
-    .enable(predictor_busy[1] | train_valid[1] | core_reset),
+    .enable(predictor_busy[1] | train_valid[1] | gate_reset[5]),
     .test_mode(test_mode),
     .gated_clk(clk_predictor[1])
   );
 
   clock_gate u_gate_core2 (
     .clk(clk),
-    .enable(core_busy[2] | core_reset),
+    .enable(core_busy[2] | gate_reset[2]),
     .test_mode(test_mode),
     .gated_clk(clk_core_port[2])
   );
 
   clock_gate u_gate_predictor2 (
     .clk(clk),
-    .enable(predictor_busy[2] | train_valid[2] | core_reset),
+    .enable(predictor_busy[2] | train_valid[2] | gate_reset[6]),
     .test_mode(test_mode),
     .gated_clk(clk_predictor[2])
   );
 
   clock_gate u_gate_core3 (
     .clk(clk),
-    .enable(core_busy[3] | core_reset),
+    .enable(core_busy[3] | gate_reset[3]),
     .test_mode(test_mode),
     .gated_clk(clk_core_port[3])
   );
 
   clock_gate u_gate_predictor3 (
     .clk(clk),
-    .enable(predictor_busy[3] | train_valid[3] | core_reset),
+    .enable(predictor_busy[3] | train_valid[3] | gate_reset[7]),
     .test_mode(test_mode),
     .gated_clk(clk_predictor[3])
   );
 
   assign walk_table_enable = any_valid | (|lookup_wanted) | (|prefetch_valid) | lookup_valid | table_pulses |
-                             context_busy | inval_busy | core_reset;
-  assign sequencer_enable = any_valid | lookup_valid | sequencer_busy | context_busy | inval_busy | core_reset;
-  assign line_buffer_enable = any_valid | lookup_valid | l2_busy | context_busy | inval_busy | core_reset;
+                             context_busy | inval_busy | gate_reset[8];
+  assign sequencer_enable = any_valid | lookup_valid | sequencer_busy | context_busy | inval_busy | gate_reset[9];
+  assign line_buffer_enable = any_valid | lookup_valid | l2_busy | context_busy | inval_busy | gate_reset[10];
 
   clock_gate u_gate_walk_table (
     .clk(clk),
@@ -455,7 +468,7 @@ module ptw
 
   clock_gate u_gate_counters (
     .clk(clk),
-    .enable(counters_busy | core_reset),
+    .enable(counters_busy | gate_reset[11]),
     .test_mode(test_mode),
     .gated_clk(clk_counters)
   );

@@ -21,6 +21,7 @@ set copies {
   {u_walk_sequencer.line_general}
   {u_walk_sequencer.w_step 177 177}
   {u_walk_sequencer.hold_step 177 177}
+  {gate_reset 0 11}
 }
 
 # REGISTERS OF THE NETLIST
