@@ -292,6 +292,16 @@ a drop cancels it in that cycle. A freed entry therefore becomes a victim one cy
 walk-cache clear of a replacement does not wait for the OR over every walk-table entry. The clear still
 happens in the cycle of the replacement.
 
+A fill writes only an entry that is invalid and has no users (a free entry). The first free entry that
+the walk caches cannot name is taken, and otherwise the first free one. When no entry is free, the first
+valid entry without users is invalidated and marked stale, and the fill writes it in the next cycle, so
+such a replacement takes one cycle longer. Every free entry loads the fill registers in every cycle.
+Only the valid bit then depends on the victim choice, and the 108 flip-flops of an entry are loaded by
+three registers of their own (``load_key``, ``load_stage1``, ``load_stage2``) that hold exactly whether
+the entry is free. The fill enable of the second pass fanned out to every flip-flop of an entry from the
+victim choice, which followed the lookup compare, and missed setup at SS. An entry that is written while
+a TLBI of its VMID is searched stays invalid.
+
 Walk-table entry
 ----------------
 

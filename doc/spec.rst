@@ -88,7 +88,8 @@ context fault: stage 3, level 0, kind 1 (translation). A context line that the L
 valid bits and the root addresses are ignored. A context fault follows the general fault rule below:
 only requests accepted before the context read was issued get it, and the others are looked up again.
 The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
-a fill compares against every entry before it allocates, so that no context is held twice.
+a fill compares against every entry before it allocates, so that no context is held twice. A fill that
+must replace a valid context invalidates it first and writes the entry one cycle later.
 
 Nested walk
 ~~~~~~~~~~~

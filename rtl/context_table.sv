@@ -107,6 +107,7 @@ module context_table
   logic start;
   logic hold_done;
   logic hold_write;
+  logic hold_evict;
 
   assign fill_key_equal = (fill_vmid == retry_vmid) & (fill_asid == retry_asid);
   assign fill_tlbi = tlbi_search & (~tlbi_compare_vmid | (fill_vmid == tlbi_vmid)) &
@@ -127,11 +128,15 @@ module context_table
   logic present;
   logic [2:0] present_index;
   logic [7:0] users;
+  logic [7:0] users_next;
   logic [7:0] users_last;
+  logic [7:0] free;              // invalid and unused, so its contents may be overwritten
   logic [7:0] clean;
   logic [7:0] spare;
   logic have_victim;
   logic [2:0] victim;
+  logic have_spare;
+  logic [2:0] spare_index;
   logic descriptor_fault;
 
   always_comb begin
@@ -145,23 +150,33 @@ module context_table
 
     // Entries hit in this cycle are about to gain a user. A retry that a drop cancels counts as well,
     // which keeps the TLBI compare off the walk-cache clear.
+    users_next = in_use | lookup_match | (retry_match & {8{retry_early}});
     users = users_last | lookup_match | (retry_match & {8{retry_early}});
-    clean = ~valid & ~stale & ~users;
-    spare = ~users;
-    have_victim = |spare;
+
+    // A fill writes only an invalid entry, chosen from registers alone. A valid entry without users
+    // is first invalidated (spare), and written in the next cycle.
+    free = ~valid & ~users_last;
+    clean = free & ~stale;
+    spare = valid & ~users;
+    have_victim = |free;
     victim = 3'd0;
     for (int k = 7; k >= 0; k--)
-      if (spare[k])
+      if (free[k])
         victim = 3'(k);
     for (int k = 7; k >= 0; k--)
       if (clean[k])
         victim = 3'(k);
+    have_spare = |spare;
+    spare_index = 3'd0;
+    for (int k = 7; k >= 0; k--)
+      if (spare[k])
+        spare_index = 3'(k);
   end
 
   // The walk table's users are taken a cycle late, to keep its long OR off the walk-cache clear. A
   // walk that attached in that cycle shows in in_use only now, so that cycle's matches are added.
   always_ff @(posedge clk) begin
-    users_last <= in_use | lookup_match | (retry_match & {8{retry_early}});
+    users_last <= users_next;
   end
 
   assign descriptor_fault = ~fill_valid0 | ~fill_valid1;
@@ -169,6 +184,7 @@ module context_table
   always_comb begin
     hold_done = 1'b0;
     hold_write = 1'b0;
+    hold_evict = 1'b0;
     done_fault = 1'b0;
     done_retry = 1'b0;
     done_kind = FAULT_TRANSLATION;
@@ -194,13 +210,15 @@ module context_table
         hold_write = 1'b1;
         done_index = victim;
       end
+      else
+        hold_evict = have_spare;
     end
   end
 
   assign done = hold_done;
 
   // Replacing an entry that walk caches may still name clears them
-  assign cache_clear = hold_write & (valid[victim] | stale[victim]);
+  assign cache_clear = hold_write & stale[victim];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -246,40 +264,72 @@ module context_table
 
   // ENTRY UPDATE
   logic [7:0] tlbi_clear;
+  logic fill_clear;              // the TLBI of this cycle would clear the context being written
+  logic [7:0] valid_next;
 
   always_comb begin
     for (int k = 0; k < 8; k++)
       tlbi_clear[k] = tlbi_search & (~tlbi_compare_vmid | (entry_vmid[k] == tlbi_vmid));
+    fill_clear = tlbi_search & (~tlbi_compare_vmid | (fill_vmid == tlbi_vmid));
+    for (int k = 0; k < 8; k++) begin
+      valid_next[k] = valid[k];
+      if (reset)
+        valid_next[k] = 1'b0;
+      else if (hold_write & (victim == 3'(k)))
+        valid_next[k] = ~fill_clear;
+      else if (tlbi_clear[k] | (hold_evict & (spare_index == 3'(k))))
+        valid_next[k] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
+    valid <= valid_next;
     for (int k = 0; k < 8; k++) begin
-      if (reset) begin
-        valid[k] <= 1'b0;
+      if (reset)
         stale[k] <= 1'b0;
-      end
-      else begin
-        if (tlbi_clear[k])
-          valid[k] <= 1'b0;
-        else if (hold_write & ~fill_tlbi & (victim == 3'(k)))
-          valid[k] <= 1'b1;
+      else if ((tlbi_search & tlbi_clear_all) | cache_clear)
+        stale[k] <= 1'b0;
+      else if (valid[k] & ~valid_next[k])
+        stale[k] <= 1'b1;
+    end
+  end
 
-        if ((tlbi_search & tlbi_clear_all) | cache_clear)
-          stale[k] <= 1'b0;
-        else if (tlbi_clear[k] & valid[k])
-          stale[k] <= 1'b1;
-      end
+  // FILL DATA
+  // Every free entry loads the fill registers in each cycle, so that the write enables come straight
+  // from registers beside their flip-flops (one for the key and one for each root of an entry) and
+  // not from the victim choice. The copies carry a keep attribute, because synthesis would merge the
+  // equal registers back into one for all 108 flip-flops of an entry.
+  logic [7:0] load_key;
+  logic [7:0] load_stage1;
+  logic [7:0] load_stage2;
+
+  for (genvar k = 0; k < 8; k++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_key[k] <= ~valid_next[k] & ~users_next[k];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_stage1[k] <= ~valid_next[k] & ~users_next[k];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_stage2[k] <= ~valid_next[k] & ~users_next[k];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (hold_write & (victim == 3'(k))) begin
+      if (load_key[k]) begin
         entry_vmid[k] <= fill_vmid;
         entry_asid[k] <= fill_asid;
-        entry_s1_root[k] <= fill_s1_root;
-        entry_s2_root[k] <= fill_s2_root;
       end
+      if (load_stage1[k])
+        entry_s1_root[k] <= fill_s1_root;
+      if (load_stage2[k])
+        entry_s2_root[k] <= fill_s2_root;
     end
   end
 

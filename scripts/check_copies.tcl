@@ -22,6 +22,9 @@ set copies {
   {u_walk_sequencer.w_step 177 177}
   {u_walk_sequencer.hold_step 177 177}
   {gate_reset 0 11}
+  {u_context_table.load_key 0 7}
+  {u_context_table.load_stage1 0 7}
+  {u_context_table.load_stage2 0 7}
 }
 
 # REGISTERS OF THE NETLIST
