@@ -86,3 +86,4 @@ typical-only Liberty and are estimates.
      - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
+The trial synthesis of the register copies and the two enable fixes is in `copies_trial <copies_trial.rst>`_.

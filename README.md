@@ -97,16 +97,20 @@ What is open stands in `signoff/pending` with its figure.
   `shift` mode times them; on the second pass (before that) they missed hold in `shift` by up to 15 ps.
 - Synthesis at the head keeps every array word under its RTL name (`flow/synth_arrays.tcl`), which
   should let the `rtl` check pair the registers; not yet shown by a sign-off run. Registers that
-  synthesis still merges because they are equal in the RTL (`line_fast[2..4]`, `line_general`, one
-  `hold_step` bit) or removes because they only ever hold a constant (four `side_state` bits) are not
-  kept, and may still show in that check.
+  synthesis removes because they only ever hold a constant (four `side_state` bits) may still show in
+  that check. The copies that it merged because they are equal in the RTL (`line_fast[2..4]`,
+  `line_general`, one `hold_step` bit) are kept since f995455, with every other copy, and
+  `make check-copies` fails on a missing one (`runs/copies_trial.rst`).
 - The walk table's entry index is 5 bits for 24 entries; the RTL reads an undefined value for indexes
   24 to 31, which synthesis treats as a don't-care. Whether the design can form such an index was not
   checked, and the specification does not say.
 - The two full sign-off runs on the same routed database gave different `rtl` counts (4,095 and 4,133
   registers, 24 and 51 macro inputs); the difference was not looked into.
 - The workload run in sign-off uses seed 1 only. The hit-latency miss of 4e07a1e at seed 13 was found
-  by a rebuild of the bench run over seeds 1 to 30 outside sign-off, which the frozen RTL passes.
+  by a rebuild of the bench run over seeds 1 to 30 outside sign-off, which the frozen RTL passes. Over
+  seeds 1 to 100 the hit bound still fails: at seeds 61, 78, 92 and 100 on cd9968e (18 to 22 cycles),
+  and at seeds 9, 27, 71 and 100 on f995455 (18 cycles), whose gate copies shift the first lookup after
+  reset by a cycle. Seeds 80 and 82 give no hits in the latency phases. The cause was not looked into.
 - A mispredicted result write can leave two walks of one prefix (review row I1).
 - Mutants that survive the bench of dc6e68f: the issued flag of a new walk-table entry stuck at 1
   (`walk_table`), and in control logic the context-present term of the issue check, the stage-1
