@@ -91,4 +91,10 @@ What failed or was not checked
   give no hits in the latency phases on both. design.json runs seed 1 only, which passes.
 - The bench never writes an entry while a TLBI of its VMID but another ASID is searched, so the rule
   that keeps such an entry invalid is not exercised.
-- No layout of f995455 has been run, so the routed slack of both paths is not known.
+- No layout of f995455 has been run, so the routed slack of both paths is not known. On the third
+  pass's placement of cd9968e (ideal clocks, placement parasitics, ``scan_en`` and ``test_mode`` at 0)
+  both paths meet, with 338.1 ps at the walk-table gate and 119.0 ps at the context-table data, and the
+  worst endpoint has 11.4 ps, so placement alone cannot show them. On the routed second pass the
+  synchroniser's clock arrived 259 ps after the gate's, which the tree adds.
+- Mutants and gate-level simulation were not run on f995455. Sign-off's ``design``, ``bench`` and
+  ``coverage`` pass (lines 99.87%, branches 99.68%, the same two uncovered places as before).
