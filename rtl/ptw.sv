@@ -375,7 +375,7 @@ module ptw
   // synchroniser's output fans out to every unit and was the slowest enable path. A gate therefore
   // opens in the second cycle of a reset and closes one cycle after it, which the reset's minimum
   // length covers. The copies carry a keep attribute so that synthesis leaves them apart.
-  logic [11:0] gate_reset;      // core ports 0-3, predictors 4-7, walk table, sequencer, line buffer, counters
+  logic [11:0] gate_reset;      // core ports, predictors, walk table, sequencer, line buffer, counters
 
   for (genvar g = 0; g < 12; g++) begin : g_gate_reset
     (* keep *)
@@ -442,7 +442,8 @@ module ptw
 
   assign walk_table_enable = any_valid | (|lookup_wanted) | (|prefetch_valid) | lookup_valid | table_pulses |
                              context_busy | inval_busy | gate_reset[8];
-  assign sequencer_enable = any_valid | lookup_valid | sequencer_busy | context_busy | inval_busy | gate_reset[9];
+  assign sequencer_enable = any_valid | lookup_valid | sequencer_busy | context_busy | inval_busy |
+                            gate_reset[9];
   assign line_buffer_enable = any_valid | lookup_valid | l2_busy | context_busy | inval_busy | gate_reset[10];
 
   clock_gate u_gate_walk_table (
