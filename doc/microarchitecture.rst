@@ -293,6 +293,16 @@ a drop cancels it in that cycle. A freed entry therefore becomes a victim one cy
 walk-cache clear of a replacement does not wait for the OR over every walk-table entry. The clear still
 happens in the cycle of the replacement.
 
+A fill writes only an entry that is invalid and has no users (a free entry). The first free entry that
+the walk caches cannot name is taken, and otherwise the first free one. When no entry is free, the first
+valid entry without users is invalidated and marked stale, and the fill writes it in the next cycle, so
+such a replacement takes one cycle longer. Every free entry loads the fill registers in every cycle.
+Only the valid bit then depends on the victim choice, and the 108 flip-flops of an entry are loaded by
+three registers of their own (``load_key``, ``load_stage1``, ``load_stage2``) that hold exactly whether
+the entry is free. The fill enable of the second pass fanned out to every flip-flop of an entry from the
+victim choice, which followed the lookup compare, and missed setup at SS. An entry that is written while
+a TLBI of its VMID is searched stays invalid.
+
 Walk-table entry
 ----------------
 
@@ -393,7 +403,12 @@ counts the request in flight on the pins, so it is low exactly while four reques
 Clock gates
 -----------
 
-Every enable is an OR of registers, and each also holds its gate open during the core reset.
+Every enable is an OR of registers, and each also holds its gate open during the core reset. The reset
+term is a register of each gate's own (``gate_reset``), loaded from the core reset synchroniser's output.
+We added it because that output fans out to every unit, and its path to the walk table's gate enable was
+the slowest setup path of the routed second pass. A gate therefore opens in the second cycle of a core
+reset and closes one cycle after the release. A unit whose gate is closed in the first cycle keeps its
+state for that cycle and takes the reset from the second.
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,8 @@ context fault: stage 3, level 0, kind 1 (translation). A context line that the L
 valid bits and the root addresses are ignored. A context fault follows the general fault rule below:
 only requests accepted before the context read was issued get it, and the others are looked up again.
 The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
-a fill compares against every entry before it allocates, so that no context is held twice.
+a fill compares against every entry before it allocates, so that no context is held twice. A fill that
+must replace a valid context invalidates it first and writes the entry one cycle later.
 
 Nested walk
 ~~~~~~~~~~~
@@ -372,8 +373,10 @@ see every ``clk`` edge and take their reset. The csr domain leaves reset only in
 a whole 2.222 ns ``clk_csr`` cycle follows.
 
 While a domain is in reset its ready outputs are low and its valid outputs are low. Its unit clock gates
-are held open so that the synchronous reset reaches every register. The minimum length covers the two
-synchroniser stages, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
+are held open so that the synchronous reset reaches every register. Each gate takes the reset through a
+register of its own after the synchroniser, so the gates open one cycle after the synchronised reset
+rises and close one cycle after it falls. The minimum length covers the two synchroniser stages, that
+register, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
 
 Modes
 ~~~~~
