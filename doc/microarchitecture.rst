@@ -36,10 +36,11 @@ Cycles are counted from the request's transfer.
    * - 6
      - stage-2 tag compare, line-buffer read
    * - 7
-     - line-buffer tag compare, word select; the entry is masked from the lookup search
+     - line-buffer tag compare, word select; the entry is marked as completing
    * - 8
      - stage-2 leaf decode, translation composed, result written to the waiters' request slots and
-       straight into a free response register; the entry leaves the table
+       straight into a free response register; the entry is masked from the lookup search and leaves
+       the table
    * - 9
      - ``rsp_valid``
 
@@ -292,6 +293,16 @@ a drop cancels it in that cycle. A freed entry therefore becomes a victim one cy
 walk-cache clear of a replacement does not wait for the OR over every walk-table entry. The clear still
 happens in the cycle of the replacement.
 
+A fill writes only an entry that is invalid and has no users (a free entry). The first free entry that
+the walk caches cannot name is taken, and otherwise the first free one. When no entry is free, the first
+valid entry without users is invalidated and marked stale, and the fill writes it in the next cycle, so
+such a replacement takes one cycle longer. Every free entry loads the fill registers in every cycle.
+Only the valid bit then depends on the victim choice, and the 108 flip-flops of an entry are loaded by
+three registers of their own (``load_key``, ``load_stage1``, ``load_stage2``) that hold exactly whether
+the entry is free. The fill enable of the second pass fanned out to every flip-flop of an entry from the
+victim choice, which followed the lookup compare, and missed setup at SS. An entry that is written while
+a TLBI of its VMID is searched stays invalid.
+
 Walk-table entry
 ----------------
 
@@ -310,7 +321,8 @@ context tag and these flags:
    * - dropped
      - a TLBI matched it; masked from every search; freed once its L2 read has returned
    * - completing
-     - masked from the lookup search; set in the L stage of a step that may end the walk
+     - set in the R stage of a step that may end the walk; masks the entry from the lookup search in
+       its D stage if that step ends the walk
    * - no-fill
      - set on every entry in flight at a TLBI
    * - issued
@@ -320,11 +332,19 @@ context tag and these flags:
    * - waiter, per core
      - valid, request slot, late
 
-The completing flag is set one cycle ahead of the result write for a fast walk's second step that hit
-the stage-2 walk cache, for a response step, and for a step of the output IPA's stage-2 walk at levels 1
-to 3. When such a step does not end the walk (a line-buffer miss, a table descriptor) the flag is
-cleared in its D stage. A lookup in that one cycle has then allocated a second walk of the same key. Both walks finish
-correctly, and a later lookup of that key joins the one with the lower entry number.
+The completing flag is set in the R stage of a fast walk's second step that hit the stage-2 walk cache,
+of a response step, and of a step of the output IPA's stage-2 walk at levels 1 to 3. It marks the entry
+for the D stage of that step, where the flag is cleared or the entry freed. The mask applies only when
+the D stage ends the walk. The sequencer gives that outcome (``completing_ends``) from the D-stage
+registers alone, without the drop check, so it meets each entry's key compare beside it and not after
+the OR of all matches. A drop needs no term, because a lookup of a dropped walk's key matches the TLBI
+of that cycle and neither joins nor allocates.
+
+A lookup in the R stage of such a step joins the walk. This is safe because the waiter list is read in
+the D stage, and a slot that gets its search outcome and its result in the same cycle takes the
+result. A step that does not end the walk (a line-buffer miss, a table descriptor, a faulting
+descriptor from the line buffer) leaves the walk open to joins, so no key is ever held by two unmasked
+entries. The lookup match is therefore one-hot and needs no priority between entries.
 
 The sequencer keeps, for each entry, whether the walk is ready for a step, fresh, waiting on its L2 read,
 waiting on the context fill (attached to the fill of its own context or not), waiting on another walk's
@@ -383,7 +403,12 @@ counts the request in flight on the pins, so it is low exactly while four reques
 Clock gates
 -----------
 
-Every enable is an OR of registers, and each also holds its gate open during the core reset.
+Every enable is an OR of registers, and each also holds its gate open during the core reset. The reset
+term is a register of each gate's own (``gate_reset``), loaded from the core reset synchroniser's output.
+We added it because that output fans out to every unit, and its path to the walk table's gate enable was
+the slowest setup path of the routed second pass. A gate therefore opens in the second cycle of a core
+reset and closes one cycle after the release. A unit whose gate is closed in the first cycle keeps its
+state for that cycle and takes the reset from the second.
 
 .. list-table::
    :header-rows: 1
