@@ -208,6 +208,59 @@ foreach entry $::macro_clock_pins {
     puts [format "post_cts: %s/%s on %s, fed from %s (%.1f um away)" $inst_name $pin_name $name \
         [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# DIVIDER AT THE ROOT
+# The tree builder balanced the divider's branch with delay buffers ahead of the divider's clock gate,
+# so clk_csr's source latency ran through them (349 ps at SS). With both corners loaded, a generated
+# clock's source latency at the fast corner is the slow one's, and the repair then fixed hold misses on
+# clk_csr's paths that sign-off, one corner at a time, does not see (up to 140 ps). The chain moves
+# behind the gate: the same latency for clk_csr's registers, and a source latency of the root alone.
+set divider [$block findInst u_clock_root.u_divider_gate.u_cell]
+set gate_clock [$divider findITerm CLK]
+set chain {}
+set net [$gate_clock getNet]
+while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    if {[llength [load_pins $net]] != 1} break
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 $inst]
+    set net [input_net $inst]
+}
+if {[llength $chain]} {
+    set root_net $net
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set last_net [$gate_clock getNet]
+    set gated [$divider findITerm GCLK]
+    set csr_net [$gated getNet]
+    # gate straight from the root, in the first delay buffer's place
+    $divider setLocation {*}[$first getLocation]
+    $gate_clock disconnect
+    $gate_clock connect $root_net
+    # first delay buffer from the gate's output on a net of its own
+    set first_input NULL
+    foreach iterm [$first getITerms] {
+        if {[$iterm isInputSignal]} { set first_input $iterm }
+    }
+    set gate_net [odb::dbNet_create $block "clk_csr_gate"]
+    $gate_net setSigType CLOCK
+    $gated disconnect
+    $gated connect $gate_net
+    $first_input disconnect
+    $first_input connect $gate_net
+    # last delay buffer onto clk_csr's tree
+    foreach iterm [$last getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $csr_net
+        }
+    }
+    odb::dbNet_destroy $last_net
+    puts "post_cts: [llength $chain] delay buffers moved from ahead of the divider's gate to behind it"
+} else {
+    puts "post_cts: no delay buffers ahead of the divider's gate"
+}
 detailed_placement
 
 # TREE TRIALS

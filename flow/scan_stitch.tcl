@@ -1,7 +1,7 @@
 # SCAN STITCH
 # Eight chains, stitched by location once global placement has placed the scan flip-flops: chain 7
-# holds the clk_csr domain, chains 0 to 6 split the rest into vertical stripes of equal count, each
-# walked as a serpentine from the south. SDFH has only QN, so every stage inverts the shifted data.
+# holds the clk_csr domain, chains 0 to 6 split the rest into equal parts of one order that walks
+# each clock gate's flops in turn. SDFH has only QN, so every stage inverts the shifted data.
 # A synchroniser's first stage is always followed by its own second stage, so no chain ends on it.
 # Each scan_out leaves through an AND with scan_en, so it is low outside test.
 set block [ord::get_db_block]
@@ -165,14 +165,36 @@ foreach flop $first_stages {
 }
 
 # ORDER
-set stripes [expr {$chain_count - 1}]
-set by_x [lmap item [lsort -integer -index 0 [lmap flop $core_flops {list [lindex [location $flop] 0] $flop}]] {lindex $item 1}]
-set per_stripe [expr {int(ceil([llength $by_x] / double($stripes)))}]
+# Consecutive stages share a clock gate wherever they can: each gate's flops are walked as one
+# serpentine, the gates in order of their centre from west to east, and the whole cut into equal
+# chains. Stitched across gates by location alone, the tree after placement left shift paths
+# between gated branches 30 to 50 ps short of hold at FF, the largest class of hold misses
+# (runs/hold_classes.rst).
 set band_dbu [ord::microns_to_dbu $band]
+set domains [dict create]
+foreach flop $core_flops {
+    dict lappend domains [[[$flop findITerm CLK] getNet] getName] $flop
+}
+set keyed {}
+dict for {name flops} $domains {
+    set sum 0
+    foreach flop $flops {
+        incr sum [lindex [location $flop] 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $flops]}] $name]
+}
+set order {}
+foreach item [lsort -integer -index 0 $keyed] {
+    set name [lindex $item 1]
+    set flops [dict get $domains $name]
+    utl::report "Scan order: [llength $flops] flip-flops on $name"
+    lappend order {*}[serpentine $flops $band_dbu]
+}
+set stripes [expr {$chain_count - 1}]
+set per_chain [expr {int(ceil([llength $order] / double($stripes)))}]
 set chains {}
 for {set index 0} {$index < $stripes} {incr index} {
-    set stripe [lrange $by_x [expr {$index * $per_stripe}] [expr {($index + 1) * $per_stripe - 1}]]
-    lappend chains [serpentine $stripe $band_dbu]
+    lappend chains [lrange $order [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
 }
 lappend chains [serpentine $csr_flops $band_dbu]
 
