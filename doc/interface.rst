@@ -183,9 +183,18 @@ Responses of one core may come back in any order, and the ID tells them apart. A
 response at a time, and keeps it offered, unchanged, until ``rsp_ready`` takes it.
 
 A request that hits the context table, both walk caches and the line buffer, and meets at most one other
-lookup on its way, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
+lookup, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
 The count is of ``clk`` edges, from the edge at which the request transfers to the first edge after
 which ``rsp_valid`` is high.
+
+Another lookup (a demand, a prefetch, or a request looked up again) meets the request when it is
+searched in the walk table in one of the eight cycles before the request's own search. Lookups searched
+before the request transfers count as well. A fast walk holds line-buffer cycles up to five cycles after
+its search, and a general step that lost its cycle to lookups three times in a row is protected and can
+take the cycles of the next search (*Walk engine microarchitecture*, reservation calendar). Two lookups
+searched three and two cycles before a hit's search take the cycles of both its shapes, and the hit then
+waits for the general scheduler and is answered after about 18 cycles. The line buffer is direct-mapped,
+so a request whose stage-1 and stage-2 leaf descriptors lie in two lines of one set never hits both.
 
 L2 port
 -------

@@ -47,8 +47,9 @@ Cycles are counted from the request's transfer.
 A walk goes this way only when its search allocates, its context hits, and the calendar has its cycles
 free. When the cycles of the normal shape are taken, the walk tries the delayed shape, which keeps its
 stage-1 compare result in registers for one more cycle and moves everything after it by one cycle. A
-request that meets one other lookup is therefore answered in at most 10 cycles. When both shapes are
-taken the walk waits in its entry for the general scheduler.
+request that meets one other lookup is therefore answered in at most 10 cycles. Two lookups can take
+both shapes. Normal shapes decided three and two cycles before the search hold the line buffer in the
+first and second cycles after it. When both shapes are taken the walk waits in its entry for the general scheduler.
 
 The delayed shape makes its compare in the cycle after the search, on a second comparator beside the
 L stage, so the stage-1 cache is free for the next lookup. A lookup that allocates without a fast shape

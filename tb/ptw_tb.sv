@@ -709,12 +709,27 @@ module ptw_tb;
 
   // WORKLOAD RUN
 
+  // Other requests whose lookups can fall in the eight cycles before this one's search. In the quiet
+  // phase every lookup is a request's first, searched one or two cycles after its transfer edge, so
+  // every request transferred from nine edges before this one's transfer up to that edge is counted.
+  function automatic int lookups_met(request r, request others [$]);
+    int count;
+    count = 0;
+    foreach (others[i])
+      if (others[i] != r && others[i].sent && others[i].transfer_edge >= r.transfer_edge - 9 &&
+          others[i].transfer_edge <= r.transfer_edge)
+        count++;
+    return count;
+  endfunction
+
   // Hit latency of single requests and of pairs, with the walk caches and line buffer warm
   task automatic latency_phase(string label, int vmid, int asid, u64 va_base, int pages, bit background,
                                int bg_vmid, int bg_asid, u64 bg_base);
     int histogram [64];
     int measured;
     int excluded;
+    int crowded;
+    int crowded_worst;
     int worst;
     int bg_index;
     int bg_misses;
@@ -722,11 +737,14 @@ module ptw_tb;
     request partner;
     request bg;
     request bg_list [$];
+    request sent_list [$];
     string line;
     for (int i = 0; i < 64; i++)
       histogram[i] = 0;
     measured = 0;
     excluded = 0;
+    crowded = 0;
+    crowded_worst = 0;
     worst = 0;
     bg_index = 0;
     bg_misses = 0;
@@ -735,16 +753,21 @@ module ptw_tb;
       for (int k = 0; k < pages; k++) begin
         partner = null;
         if (background) begin
-          // one background miss halfway between two hits, so each hit meets at most one lookup
+          // One background miss halfway between two hits. Background walks can fill core 3's four slots,
+          // and the queued misses then transfer back to back, some of them just before a hit.
           cycles(12);
           bg = send(3, bg_vmid, bg_asid, bg_base + u64'(bg_index % 16) * 64'h20_0000 + u64'(bg_index / 16 % 64) * 64'h8000);
           bg_list.push_back(bg);
+          sent_list.push_back(bg);
           bg_index++;
           cycles(12);
         end
         r = send(0, vmid, asid, va_base + u64'(k) * 64'h1000);
-        if (!background && round >= 2)
+        sent_list.push_back(r);
+        if (!background && round >= 2) begin
           partner = send(1, vmid, asid, va_base + u64'((k + pages / 2) % pages) * 64'h1000);
+          sent_list.push_back(partner);
+        end
         wait_request(r);
         if (partner != null)
           wait_request(partner);
@@ -758,6 +781,12 @@ module ptw_tb;
             continue;
           if (walk_read_from_l2(m)) begin
             excluded++;
+            continue;
+          end
+          if (lookups_met(m, sent_list) > 1) begin
+            crowded++;
+            if (m.latency > crowded_worst)
+              crowded_worst = m.latency;
             continue;
           end
           measured++;
@@ -786,8 +815,8 @@ module ptw_tb;
     for (int i = 0; i < 64; i++)
       if (histogram[i] != 0)
         line = {line, $sformatf(" %0d:%0d", i, histogram[i])};
-    $display("hit latency %s (cycles:count):%s; max %0d over %0d hits, %0d requests read the L2 and are left out, %0d background misses",
-             label, line, worst, measured, excluded, bg_misses);
+    $display("hit latency %s (cycles:count):%s; max %0d over %0d hits, left out: %0d that read the L2 and %0d that met more than one lookup (max %0d); %0d background misses",
+             label, line, worst, measured, excluded, crowded, crowded_worst, bg_misses);
     if (measured < 32)
       env.fail($sformatf("hit latency %s: only %0d requests were hits", label, measured));
     if (worst > 10)
