@@ -833,6 +833,9 @@ module ptw_tb;
     longint end_ns;
     longint idle_start_ns;
     u64 hit_base;
+    u64 hit_bases [2];
+    request warm [$];
+    int warm_missed;
     u64 base_a;
     u64 base_b;
     u64 bg_base;
@@ -868,11 +871,37 @@ module ptw_tb;
     env.floor_version = env.memory.version;
 
     // QUIET PHASE: hits alone and in pairs, then against background misses (R5)
+    // The line buffer is direct-mapped. Where the stage-1 and stage-2 leaf lines of the hit pages share
+    // a set they evict each other and no request can hit, so a second layout is built then, with leaf
+    // tables of its own in VA set 0x11 and IPA set 0x23.
+    hit_bases[0] = hit_base;
+    hit_bases[1] = 64'h0000_0013_0220_0000;
     csr_set(12'h004, 32'h20);
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int k = 0; k < 16; k++)
-        void'(send(k % 2, 1, 1, hit_base + u64'(k) * 64'h1000));
-      drain();
+    foreach (hit_bases[layout]) begin
+      hit_base = hit_bases[layout];
+      if (layout > 0) begin
+        env.builder.data_ipa_next[1] = (u64'(2) << 40) | (u64'(64'h23) << 21);
+        for (int k = 0; k < 16; k++)
+          page = make_page(1, 1, hit_base + u64'(k) * 64'h1000);
+        env.floor_version = env.memory.version;
+      end
+      warm.delete();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 16; k++) begin
+          request r;
+          r = send(k % 2, 1, 1, hit_base + u64'(k) * 64'h1000);
+          if (pass == 1)
+            warm.push_back(r);
+        end
+        drain();
+      end
+      warm_missed = 0;
+      foreach (warm[i])
+        if (walk_read_from_l2(warm[i]))
+          warm_missed++;
+      $display("hit layout %0d: %0d of 16 requests of the second warm-up pass read the L2", layout, warm_missed);
+      if (warm_missed <= 8)
+        break;
     end
     latency_phase("alone", 1, 1, hit_base, 16, 0, 0, 0, 0);
     latency_phase("with background misses", 1, 1, hit_base, 16, 1, 2, 7, bg_base);
