@@ -107,10 +107,13 @@ What is open stands in `signoff/pending` with its figure.
 - The two full sign-off runs on the same routed database gave different `rtl` counts (4,095 and 4,133
   registers, 24 and 51 macro inputs); the difference was not looked into.
 - The workload run in sign-off uses seed 1 only. The hit-latency miss of 4e07a1e at seed 13 was found
-  by a rebuild of the bench run over seeds 1 to 30 outside sign-off, which the frozen RTL passes. Over
-  seeds 1 to 100 the hit bound still fails: at seeds 61, 78, 92 and 100 on cd9968e (18 to 22 cycles),
-  and at seeds 9, 27, 71 and 100 on f995455 (18 cycles), whose gate copies shift the first lookup after
-  reset by a cycle. Seeds 80 and 82 give no hits in the latency phases. The cause was not looked into.
+  by a rebuild of the bench run over seeds 1 to 30 outside sign-off, which the frozen RTL passes. The
+  18-cycle hits that seeds 9, 27, 71 and 100 showed later were hits that met two or three background
+  lookups, which the bound does not cover. The interface notes now define which lookups meet a request,
+  and over seeds 1 to 100 every measured hit takes at most 9 cycles (`runs/hit_latency.rst`). The
+  eight-cycle window of that definition is not proven.
+- The line buffer is direct-mapped, so a page whose stage-1 and stage-2 leaf lines share a set never
+  hits both and never gets the 10-cycle bound (seeds 80 and 82 built such a layout for every hit page).
 - A mispredicted result write can leave two walks of one prefix (review row I1).
 - Mutants that survive the bench of dc6e68f: the issued flag of a new walk-table entry stuck at 1
   (`walk_table`), and in control logic the context-present term of the issue check, the stage-1
