@@ -209,3 +209,14 @@ Found in implementation
      - None: both walks return correct translations and later lookups join the lower entry; the cost is
        the duplicate reads. The interface table states the case.
      - ``random`` and ``workload`` check every translation; no run counts the duplicate walks
+   * - I2
+     - With half of the lookups joining, an allocating fast walk's two line-buffer reads fill every
+       line-buffer cycle at one lookup a cycle. Fills, general steps and line-buffer misses then cost
+       lookups, 22% of allocations miss both fast shapes, and the workload gives 952 lookups and 918 PTE
+       reads per 1000 cycles.
+     - high
+     - Two leaf registers beside the line buffer hold recently read stage-1 level-3 half lines, and a
+       walk whose stage-1 leaf is held takes the register shape, with one line-buffer cycle. Not yet
+       reviewed as an architecture change.
+     - ``workload``: both throughput figures; leaf-register loading, use and clearing cases still to be
+       written

@@ -275,7 +275,8 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 1
      - lookups: demand and prefetch lookups searched in the walk table
    * - 2
-     - PTE reads: descriptors read from the line buffer or taken from an L2 response
+     - PTE reads: descriptors read from the line-buffer SRAM, taken from a leaf register by a
+       register-shape walk, or taken from an L2 response; up to two in one cycle
    * - 3
      - demand lookups
    * - 4
@@ -289,7 +290,7 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 8
      - stage-2 walk-cache hits
    * - 9
-     - line-buffer hits
+     - line-buffer hits, those on a leaf register included
    * - 10
      - responses with a fault
    * - 11
@@ -344,6 +345,17 @@ Meeting on one address or resource
      - the line is cleared and the descriptor read from the L2
    * - a line-buffer fill against a cycle reserved by a lookup
      - the fill is dropped; the walk takes its descriptor from the L2 response register
+   * - a lookup against a leaf register in the cycle of a TLBI search
+     - the lookup sees the register before the clear; it uses it only when the TLBI does not match the
+       lookup. Every later lookup finds both registers empty
+   * - a lookup against a leaf register that holds its page's leaf not usable (invalid, AF clear,
+       address-size bits set)
+     - taken as a register miss; the descriptor is read from the line buffer and, when it would fault,
+       from the L2
+   * - a line clear or a line-buffer fill against a leaf register of the same set
+     - the register is cleared in that cycle; a lookup in that cycle still sees it
+   * - a context-table replacement against the leaf registers
+     - both are cleared in that cycle, with the walk-cache valid bits
    * - a context fill against a lookup of the same context
      - the lookup waits for the fill and uses its entry; no context is held twice
    * - a context fill whose line the L2 returns with ``l2_rsp_error``

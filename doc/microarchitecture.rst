@@ -4,7 +4,8 @@ Walk engine microarchitecture
 The walk engine takes one lookup a cycle from the four core ports, searches the walk table, and steps
 every walk through one shared step pipeline. A walk that hits the context table, both walk caches and the
 line buffer goes through that pipeline twice without stopping and is answered 9 cycles after its
-request's transfer. Every other walk keeps its state in the two walk-state register files between steps
+request's transfer. When its stage-1 leaf is in a leaf register it goes through once and is answered
+after 7 cycles. Every other walk keeps its state in the two walk-state register files between steps
 and is stepped again by the general scheduler. This note gives the formats, the pipeline, the reservation
 calendar, the L2 response path, the states of a walk-table entry and of a request slot, and the clock-gate
 enables.
@@ -43,8 +44,31 @@ Cycles are counted from the request's transfer.
    * - 9
      - ``rsp_valid``
 
+The register shape serves a walk whose stage-1 leaf is held, usable, in a leaf register. It needs no
+stage-1 walk-cache compare and no first line-buffer read, so it has one step in the step pipeline.
+
+.. list-table:: Register shape
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 2
+     - walk-table search and allocation, context-table lookup, leaf-register compare; the stage-1 walk
+       cache is read as for every lookup, and its result is not used
+   * - 3
+     - leaf selected by VA(13:12) from the hitting register, PTE read counted; stage-2 walk-cache read of
+       IPA(27:21) from the selected leaf (W stage of step 2)
+   * - 4
+     - stage-2 tag compare, line-buffer read
+   * - 5
+     - line-buffer tag compare, word select; the entry is masked from the lookup search
+   * - 6
+     - stage-2 leaf decode, translation composed, result written; the entry leaves the table
+   * - 7
+     - ``rsp_valid``
+
 A walk goes this way only when its search allocates, its context hits, and the calendar has its cycles
-free. When the cycles of the normal shape are taken, the walk tries the delayed shape, which keeps its
+free. The register shape is tried first, then the normal shape, then the delayed one. When the cycles of the normal shape are taken, the walk tries the delayed shape, which keeps its
 stage-1 compare result in registers for one more cycle and moves everything after it by one cycle. A
 request that meets one other lookup is therefore answered in at most 10 cycles. When both shapes are
 taken the walk waits in its entry for the general scheduler.
@@ -91,10 +115,12 @@ cycle is the step's token: at most one step is in each of the L, R and D stages.
      - none
      - decode
 
-A step comes from one of four sources:
+A step comes from one of five sources:
 
 - the lookup in its search cycle (first step of a fast walk);
 - the D stage of a fast walk's first step (its second step, whose cycles were reserved at allocation);
+- the leaf register that a register-shape walk hit (its only step, a stage-2 cache step whose W stage is
+  the cycle after the search);
 - the general scheduler (select, register-file read, issue), which picks ready walks round robin;
 - an L2 response for a walk that waits on it.
 
@@ -212,6 +238,22 @@ not evict those of the next.
      - 20
      - spare, zero
 
+Leaf registers
+~~~~~~~~~~~~~~
+
+The two leaf registers sit in ``line_buffer`` beside the SRAMs, on its clock gate. The specification
+gives their fields and their rules for loading, use and clearing. They are loaded at the end of the R
+stage of a stage-1 level-3 step, from the half that the SRAM gave (a hit), or at the end of the L stage of
+a response step, from the half of the response register that holds the descriptor. Each of the four
+descriptors is checked and packed on the way in, so the search cycle compares 37 bits a register and the
+next cycle only selects a word. A register-shape walk that has its translation in hand never writes its
+stage-1 leaf back; when its stage-2 step does not complete the walk, the leaf is written to the register
+files with the rest of the state, as for a fast walk.
+
+The compare uses the context-table index of the search cycle, which the fast-walk decision already
+waits for. Each register keeps its own equality term, and the two are ORed with the allocation and the
+calendar terms in the same gate level as the shape selection.
+
 Reservation calendar
 --------------------
 
@@ -226,6 +268,9 @@ one or two cycles ahead and gives way to a fast walk decided later.
    * - claimant
      - decided in cycle t
      - takes
+   * - fast walk, register shape
+     - after the search shows it allocates and a leaf register holds its usable leaf
+     - stage-2 cache at t+1, line buffer at t+2
    * - fast walk, normal shape
      - after the search shows it allocates
      - stage-1 cache at t, line buffer at t+1, stage-2 cache at t+3, line buffer at t+4
@@ -239,9 +284,11 @@ one or two cycles ahead and gives way to a fast walk decided later.
    * - general step
      - from the register-file word
      - walk cache at t+1, line buffer at t+2; cancelled in its W stage when a fast walk takes its
-       line-buffer cycle, or, for a stage-1 step, when a lookup reads the stage-1 cache
+       line-buffer cycle or, for a stage-2 step, its stage-2 cache cycle, or, for a stage-1 step, when a
+       lookup reads the stage-1 cache
    * - walk-cache fill
-     - when nothing above claims it and no lookup is searched in t or t+1
+     - when nothing above claims it and no lookup is searched in t or t+1 (stage-1 cache); for the
+       stage-2 cache, when no fast walk holds t+1 and no lookup is searched in t
      - its cache at t+1
 
 A lookup reads the stage-1 walk cache in its search cycle before it knows whether it allocates, so a
@@ -252,8 +299,15 @@ protected: it keeps its cycles, the lookup of its W cycle does not read the stag
 walk of that lookup waits in its entry instead. Three losses are counted first so that sparse miss traffic
 never delays a hit. A response claims the register-file read port without looking up whether its walk
 still waits, so a response for a dropped walk costs the general scheduler one read cycle. Fast
-walks that allocate in alternate cycles never collide, so one lookup and one descriptor read a cycle are
-sustained.
+walks that allocate in alternate cycles never collide. Without leaf registers that pattern fills every
+line-buffer cycle at one lookup a cycle when half of the lookups join, so each fill, general step or
+line-buffer miss costs a lookup. A register-shape walk needs one line-buffer cycle instead of two, and
+the cycles that it leaves free carry the general steps and fills.
+
+A register-shape walk of cycle t never leaves a lookup of t+1 without a shape. Its line-buffer cycle t+2
+takes the normal shape of t+1, and the delayed shape of t+1 (line buffer at t+3 and t+6, stage-2 cache
+at t+5) is free of it. The hit bound for a request that meets at most one other lookup therefore still
+holds.
 
 L2 response handling
 --------------------
@@ -405,7 +459,7 @@ Every enable is an OR of registers, and each also holds its gate open during the
      - sequencer, register files, both walk caches
      - a valid entry, the lookup register, sequencer activity, a context fill, a TLBI
    * - ``u_gate_line_buffer``
-     - line buffer, L2 port
+     - line buffer with its leaf registers, L2 port
      - a valid entry, the lookup register, L2 port activity or outstanding reads, a context fill, a TLBI
    * - ``u_gate_counters``
      - event counters

@@ -156,10 +156,69 @@ Translation result
 
 Only a descriptor taken from an L2 response may produce a fault. A descriptor from the line buffer that
 would fault is not trusted, because an invalid descriptor may be rewritten without a TLBI. The line is
-cleared and the descriptor read again from the L2. A fault is returned only to requests that were
+cleared and the descriptor read again from the L2. A leaf register never gives a descriptor that would
+fault (section "Leaf registers" below). A fault is returned only to requests that were
 accepted before the L2 read that produced it was issued. Any other request waiting on that walk is
 looked up again, since it may already see the rewritten descriptor. A request that joins while the
 walk's read is outstanding, or after it has returned, is taken as late.
+
+Leaf registers
+~~~~~~~~~~~~~~
+
+Beside its 64 lines, the line buffer keeps two leaf registers in flip-flops. Each holds one half line
+(four descriptors) of a stage-1 level-3 table, so that a walk to a page next to a recently walked one
+takes its stage-1 leaf without the stage-1 walk cache or the line-buffer SRAM. A leaf register is a copy
+of line-buffer or L2 data and never changes a translation.
+
+.. list-table:: Leaf register
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - valid
+     - 1
+     - the register holds a half line
+   * - context tag
+     - 3
+     - context-table entry of the walk that loaded it
+   * - VA(47:14)
+     - 34
+     - the four pages whose stage-1 leaves it holds
+   * - set
+     - 6
+     - line-buffer set of the line that the half came from
+   * - leaf n, n = 0 to 3
+     - 4 x 47
+     - the descriptor of page VA(13:12) = n: a usable bit, then IPA(47:12), AttrIndx, AP, SH, nG, PXN and XN
+
+A descriptor is usable when bits 1:0 are 3, AF is set and bits 51:48 are zero, that is, when it is a
+level-3 page descriptor that gives no fault. The other descriptor bits are not kept.
+
+Loading:
+
+- a step that reads a stage-1 level-3 descriptor and takes it from the line-buffer SRAM (a hit) or from an
+  L2 response loads the half that holds it, with the walk's context tag and VA(47:14);
+- a register with the same context tag and VA(47:14) is loaded again; otherwise the register that was
+  neither loaded nor hit last is replaced;
+- nothing is loaded by a walk with its no-fill bit, in the cycle of a TLBI search, in the cycle of a
+  context-table replacement, or by a step whose walk is dropped.
+
+Use. In its search cycle every lookup compares its context tag and VA(47:14) with both registers. A
+lookup that allocates, whose context hits, and that finds a register with its page's leaf usable, may
+take the register shape (microarchitecture notes, hit pipeline). Its stage-1 leaf is then the register's
+copy, and the walk goes on with the stage-2 walk of the output IPA. A hit whose leaf is not usable is
+treated as a miss, and the walk reads the line buffer and the L2 as before.
+
+Clearing:
+
+- every TLBI clears both registers in the cycle of its walk-table search, with the line buffer;
+- a context-table replacement clears both, with the walk caches;
+- a line clear (a faulting descriptor found in the line buffer) and a line-buffer fill clear every
+  register whose set is that of the line.
+
+A lookup in the cycle of a TLBI search sees the registers as they were before the clear. It uses them
+only when the TLBI does not match it, because a lookup that matches neither joins nor allocates.
 
 Walk merging and invalidation
 -----------------------------
@@ -214,7 +273,8 @@ accepted, and from the next cycle it searches the walk table. In the cycle of th
   that matches neither joins nor allocates. A demand is looked up again and a prefetch is dropped;
 - every entry in flight gets its no-fill bit, so a walk that straddles the TLBI finishes its own
   translation but writes nothing into the line buffer or the walk caches;
-- the line buffer is cleared, and the walk caches are cleared as the table below gives.
+- the line buffer and its leaf registers are cleared, and the walk caches are cleared as the table below
+  gives.
 
 A translation that waits in a request slot and matches the TLBI is discarded, and the request is looked
 up again. Where the compare and an offer fall in the same cycle, the compare wins. A fault in a request
@@ -432,8 +492,8 @@ Memories
 Each macro sits behind a wrapper module and has a behavioural model of our own, because several kit
 macros ship no usable model. Their Liberty is typical only, so timing derates them by 10% and every
 figure that rests on them is an estimate. Match keys, the valid bits of the walk caches and the line
-buffer, and the context table are flip-flops, because the keys are compared every cycle and the others
-are cleared in one cycle by a TLBI.
+buffer, the leaf registers and the context table are flip-flops, because the keys are compared every
+cycle and the others are cleared in one cycle by a TLBI.
 
 Frozen RTL and die outline
 --------------------------
@@ -441,6 +501,13 @@ Frozen RTL and die outline
 The RTL is frozen at the RTL of commit 00824ce: ``rtl/`` and ``design.json``'s file list have not
 changed since. Any later RTL change needs a reason from a report, a review or a failing test, and is
 named in the commit that makes it.
+
+The leaf registers are such a change. The frozen RTL gives 952 lookups and 918 PTE reads per 1000 cycles
+in the workload run against the goal of 1000 each, because an allocating fast walk reads the line buffer
+twice and the single-ported line buffer is then full at one lookup a cycle. The change adds flip-flops
+only, about 470 for the two registers and an estimated 230 to 280 um2 of standard cells in all. That
+moves the starting utilization of the frozen core from 50.00% to about 50.6%, inside the 49% to 51% that
+the floorplan accepts, with about 0.4 points (160 um2) left for other changes.
 
 The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
 then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,
