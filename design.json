@@ -17,6 +17,7 @@
     "rtl/context_table.sv",
     "rtl/walk_cache.sv",
     "rtl/walk_sequencer.sv",
+    "rtl/leaf_registers.sv",
     "rtl/line_buffer.sv",
     "rtl/l2_port.sv",
     "rtl/inval_port.sv",

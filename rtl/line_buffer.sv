@@ -1,5 +1,7 @@
 // Direct-mapped buffer of 64 descriptor lines with a hashed set index and a PA(51:12) tag.
-module line_buffer (
+module line_buffer
+  import ptw_pkg::*;
+(
   input  logic clk,
   input  logic reset,
 
@@ -21,7 +23,24 @@ module line_buffer (
   // CLEARS
   input  logic clear_all,
   input  logic clear_one,
-  input  logic [5:0] clear_set
+  input  logic [5:0] clear_set,
+
+  // LEAF REGISTERS
+  input  logic leaf_clear,
+  input  logic [2:0] leaf_lookup_context,
+  input  logic [35:0] leaf_lookup_page,
+  output logic leaf_hit,
+  output logic leaf_hit_register,
+  output leaf_t leaf_hit_leaf,
+  input  logic leaf_use,
+  input  logic leaf_use_register,
+  input  logic leaf_read_load,
+  input  logic [2:0] leaf_read_context,
+  input  logic [33:0] leaf_read_key,
+  input  logic leaf_response_load,
+  input  logic [2:0] leaf_response_context,
+  input  logic [33:0] leaf_response_key,
+  input  logic leaf_response_half
 );
 
   logic [63:0] valid;
@@ -73,6 +92,29 @@ module line_buffer (
   assign half_data = half_read ? data_hi : data_lo;
   assign word = half_data[64 * compare_word +: 64];
   assign hit = valid[set_read] & ({tag_hi[18:0], tag_lo} == compare_tag) & ~(^{tag_hi[19:0], tag_lo});
+
+  leaf_registers u_leaf_registers (
+    .clk(clk),
+    .reset(reset),
+    .clear(leaf_clear),
+    .lookup_context(leaf_lookup_context),
+    .lookup_page(leaf_lookup_page),
+    .hit(leaf_hit),
+    .hit_register(leaf_hit_register),
+    .hit_leaf(leaf_hit_leaf),
+    .use_valid(leaf_use),
+    .use_register(leaf_use_register),
+    .read_load(leaf_read_load),
+    .read_context(leaf_read_context),
+    .read_key(leaf_read_key),
+    .read_half(half_data),
+    .read_hit(hit),
+    .response_load(leaf_response_load),
+    .response_context(leaf_response_context),
+    .response_key(leaf_response_key),
+    .response_half_select(leaf_response_half),
+    .response_data(fill_data)
+  );
 
   // VALID BITS
   always_ff @(posedge clk) begin

@@ -353,6 +353,21 @@ module ptw
   logic event_s2_hit;
   logic event_line_hit;
   logic event_response_read;
+  logic event_leaf_take;
+
+  // LEAF REGISTERS
+  logic leaf_hit;
+  logic leaf_hit_register;
+  leaf_t leaf_hit_leaf;
+  logic leaf_use;
+  logic leaf_use_register;
+  logic leaf_read_load;
+  logic [2:0] leaf_read_context;
+  logic [33:0] leaf_read_key;
+  logic leaf_response_load;
+  logic [2:0] leaf_response_context;
+  logic [33:0] leaf_response_key;
+  logic leaf_response_half;
 
   // COUNTERS
   logic [15*32-1:0] counts;
@@ -1015,6 +1030,18 @@ module ptw
     .line_fill_tag(line_fill_tag),
     .line_clear_one(line_clear_one),
     .line_clear_set(line_clear_set),
+    .leaf_hit(leaf_hit),
+    .leaf_hit_register(leaf_hit_register),
+    .leaf_hit_leaf(leaf_hit_leaf),
+    .leaf_use(leaf_use),
+    .leaf_use_register(leaf_use_register),
+    .leaf_read_load(leaf_read_load),
+    .leaf_read_context(leaf_read_context),
+    .leaf_read_key(leaf_read_key),
+    .leaf_response_load(leaf_response_load),
+    .leaf_response_context(leaf_response_context),
+    .leaf_response_key(leaf_response_key),
+    .leaf_response_half(leaf_response_half),
     .push_valid(push_valid),
     .push_line(push_line),
     .push_tag(push_tag),
@@ -1031,7 +1058,8 @@ module ptw
     .event_s1_side_hit(event_s1_side_hit),
     .event_s2_hit(event_s2_hit),
     .event_line_hit(event_line_hit),
-    .event_response_read(event_response_read)
+    .event_response_read(event_response_read),
+    .event_leaf_take(event_leaf_take)
   );
 
   walk_cache u_stage1_cache (
@@ -1107,7 +1135,22 @@ module ptw
     .fill_data(response_data),
     .clear_all(tlbi_search),
     .clear_one(line_clear_one),
-    .clear_set(line_clear_set)
+    .clear_set(line_clear_set),
+    .leaf_clear(tlbi_search | context_cache_clear),
+    .leaf_lookup_context(lookup_context_index),
+    .leaf_lookup_page(lookup_page),
+    .leaf_hit(leaf_hit),
+    .leaf_hit_register(leaf_hit_register),
+    .leaf_hit_leaf(leaf_hit_leaf),
+    .leaf_use(leaf_use),
+    .leaf_use_register(leaf_use_register),
+    .leaf_read_load(leaf_read_load),
+    .leaf_read_context(leaf_read_context),
+    .leaf_read_key(leaf_read_key),
+    .leaf_response_load(leaf_response_load),
+    .leaf_response_context(leaf_response_context),
+    .leaf_response_key(leaf_response_key),
+    .leaf_response_half(leaf_response_half)
   );
 
   // The context table takes its response in the cycle it arrives
@@ -1251,14 +1294,14 @@ module ptw
   always_comb begin
     increments = '0;
     increments[2 * 1 +: 2] = {1'b0, event_lookup};
-    increments[2 * 2 +: 2] = {1'b0, event_line_hit} + {1'b0, event_response_read};
+    increments[2 * 2 +: 2] = {1'b0, event_line_hit} + {1'b0, event_response_read} + {1'b0, event_leaf_take};
     increments[2 * 3 +: 2] = {1'b0, event_demand};
     increments[2 * 4 +: 2] = {1'b0, event_prefetch};
     increments[2 * 5 +: 2] = {1'b0, event_join};
     increments[2 * 6 +: 2] = {1'b0, event_l2_issue};
     increments[2 * 7 +: 2] = {1'b0, event_s1_hit} + {1'b0, event_s1_side_hit};
     increments[2 * 8 +: 2] = {1'b0, event_s2_hit};
-    increments[2 * 9 +: 2] = {1'b0, event_line_hit};
+    increments[2 * 9 +: 2] = {1'b0, event_line_hit} + {1'b0, event_leaf_take};
     increments[2 * 10 +: 2] = (fault_total > 3'd3) ? 2'd3 : fault_total[1:0];
     increments[2 * 11 +: 2] = {1'b0, event_tlbi};
     increments[2 * 12 +: 2] = {1'b0, event_again};

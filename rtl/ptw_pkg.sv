@@ -49,6 +49,18 @@ package ptw_pkg;
     logic [2:0] attribute;
   } leaf_info_t;
 
+  // Stage-1 level-3 descriptor as a leaf register keeps it
+  typedef struct packed {
+    logic usable;           // a stage-1 page descriptor that gives no fault
+    logic [35:0] ipa;       // IPA(47:12)
+    logic xn;
+    logic pxn;
+    logic global_n;
+    logic [1:0] share;
+    logic [1:0] access;
+    logic [2:0] attribute;
+  } leaf_t;
+
   // Walk state held in the two register files (95 of 128 bits)
   typedef struct packed {
     logic [1:0] phase;
@@ -95,6 +107,22 @@ package ptw_pkg;
       data[47:12] = ipa;
     return data;
   endfunction
+
+  // Packed leaf; usable repeats the D stage's checks for a stage-1 level-3 descriptor
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic leaf_t pack_leaf(input logic [63:0] descriptor);
+    leaf_t leaf;
+    leaf.usable = descriptor[0] & descriptor[1] & descriptor[10] & (descriptor[51:48] == 4'd0);
+    leaf.ipa = descriptor[47:12];
+    leaf.xn = descriptor[54];
+    leaf.pxn = descriptor[53];
+    leaf.global_n = descriptor[11];
+    leaf.share = descriptor[9:8];
+    leaf.access = descriptor[7:6];
+    leaf.attribute = descriptor[4:2];
+    return leaf;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Output page of a leaf at a level, with the input bits below the block size
   function automatic logic [39:0] leaf_page(input logic [39:0] output_page, input logic [17:0] input_page,

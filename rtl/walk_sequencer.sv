@@ -125,6 +125,20 @@ module walk_sequencer
   output logic line_clear_one,
   output logic [5:0] line_clear_set,
 
+  // LEAF REGISTERS
+  input  logic leaf_hit,
+  input  logic leaf_hit_register,
+  input  leaf_t leaf_hit_leaf,
+  output logic leaf_use,
+  output logic leaf_use_register,
+  output logic leaf_read_load,
+  output logic [2:0] leaf_read_context,
+  output logic [33:0] leaf_read_key,
+  output logic leaf_response_load,
+  output logic [2:0] leaf_response_context,
+  output logic [33:0] leaf_response_key,
+  output logic leaf_response_half,
+
   // L2 PORT
   output logic push_valid,
   output logic [45:0] push_line,
@@ -146,7 +160,8 @@ module walk_sequencer
   output logic event_s1_side_hit,     // a slow walk's hit on the second compare
   output logic event_s2_hit,
   output logic event_line_hit,
-  output logic event_response_read
+  output logic event_response_read,
+  output logic event_leaf_take
 );
 
   // STEP RECORD
@@ -250,15 +265,18 @@ module walk_sequencer
 
   logic response_waiting;
   logic response_take;    // the response step keeps its line-buffer cycle
-  logic fast_go;          // the lookup's walk takes the fast path
-  logic fast_delay;       // in the delayed shape
+  logic fast_go;          // the lookup's walk takes one of the four fast shapes
+  logic go_normal;
+  logic go_delayed;
+  logic go_early;         // register shape, stage-2 cache at t+1
+  logic go_late;          // register shape, stage-2 cache at t+2
 
   assign response_walk = response_valid & (response_tag != CONTEXT_TAG) & (response_tag < 6'(ENTRIES));
   assign response_waiting = response_walk & wait_l2[response_tag[INDEX-1:0]];
   assign response_discard = response_valid & (response_tag != CONTEXT_TAG) & ~response_busy & ~response_waiting;
   assign response_claim = response_walk & ~response_busy & ~line_fast[1] & ~line_general;
   assign response_go = response_claim & response_waiting;
-  assign response_take = response_go & (response_starved | ~(fast_go & ~fast_delay));
+  assign response_take = response_go & (response_starved | ~go_normal);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -430,13 +448,13 @@ module walk_sequencer
   // Calendar for a step whose W stage is the next cycle
   assign issue_s1 = ~issue_context_fault & (issue_kind == STEP_S1_CACHE);
   assign issue_s2 = ~issue_context_fault & (issue_kind == STEP_S2_CACHE);
-  // A delayed fast walk of this cycle takes the line buffer two cycles ahead and the stage-1 cache
-  // unless it is urgent, when the fast walk gives way instead
+  // A delayed or early register-shape walk of this cycle takes the line buffer two cycles ahead, and
+  // the walk caches of the next cycle, unless the step is urgent, when the fast walk gives way instead
   logic issue_ok;
 
   assign issue_ok = issue_valid & (~issue_needs_context | retry_hit) & ~line_fast[2] & ~(issue_s2 & s2_fast[1]) &
                     ~response_starved;
-  assign issue_go = issue_ok & ~(~general_urgent & fast_go & fast_delay);
+  assign issue_go = issue_ok & ~(~general_urgent & (go_delayed | go_early));
   assign issue_retry = issue_valid & (~issue_needs_context | retry_hit) & ~issue_go;
 
   assign context_set = issue_valid & issue_needs_context & retry_hit;
@@ -483,8 +501,32 @@ module walk_sequencer
   assign fast_shape0 = ~w_holds_s1 & ~line_fast[1] & ~s2_fast[3] & ~line_fast[4] &
                        ~(w_step.valid & w_protected) & ~(response_go & response_starved);
   assign fast_shape1 = ~w_holds_s1 & ~line_fast[2] & ~(general_urgent & issue_ok);
-  assign fast_go = allocate & lookup_context_hit & (fast_shape0 | fast_shape1);
-  assign fast_delay = ~fast_shape0;
+
+  // A leaf held in a leaf register tries the late register shape first, so that the normal shape of
+  // the next cycle's lookup stays free, and the early one when the late cycles are taken. The shape
+  // is chosen without the search result, which only enables it.
+  logic s2_fill_wanted;
+  logic leaf_late_free;
+  logic leaf_early_free;
+  logic shape_late;
+  logic shape_early;
+  logic shape_normal;
+  logic shape_delayed;
+  logic fast_allocate;
+
+  assign leaf_late_free = ~s2_fast[2] & ~line_fast[3];
+  assign leaf_early_free = ~s2_fast[1] & ~line_fast[2] & ~s2_fill_wanted & ~(general_urgent & issue_ok);
+  assign shape_late = leaf_hit & leaf_late_free;
+  assign shape_early = leaf_hit & ~leaf_late_free & leaf_early_free;
+  assign shape_normal = ~shape_late & ~shape_early & fast_shape0;
+  assign shape_delayed = ~shape_late & ~shape_early & ~fast_shape0 & fast_shape1;
+
+  assign fast_allocate = allocate & lookup_context_hit;
+  assign go_late = fast_allocate & shape_late;
+  assign go_early = fast_allocate & shape_early;
+  assign go_normal = fast_allocate & shape_normal;
+  assign go_delayed = fast_allocate & shape_delayed;
+  assign fast_go = go_late | go_early | go_normal | go_delayed;
   assign slow_allocate = allocate & ~fast_go;
 
   step_t fast_step;
@@ -505,7 +547,7 @@ module walk_sequencer
     if (reset)
       hold_step.valid <= 1'b0;
     else
-      hold_step.valid <= fast_go & fast_delay;
+      hold_step.valid <= go_delayed;
   end
 
   always_ff @(posedge clk) begin
@@ -534,14 +576,21 @@ module walk_sequencer
   always_comb begin
     line_new = 4'd0;
     s2_new = 3'd0;
-    if (fast_go & ~fast_delay) begin
+    if (go_normal) begin
       s2_new[3] = 1'b1;
       line_new[4] = 1'b1;
     end
-    if (fast_go & fast_delay) begin
+    if (go_delayed) begin
       line_new[2] = 1'b1;
       s2_new[4] = 1'b1;
       line_new[5] = 1'b1;
+    end
+    // The early shape's stage-2 cycle is the next one, which the issue stage and the fill give up now
+    if (go_early)
+      line_new[2] = 1'b1;
+    if (go_late) begin
+      s2_new[2] = 1'b1;
+      line_new[3] = 1'b1;
     end
   end
 
@@ -585,8 +634,84 @@ module walk_sequencer
 
   // A general step in its W stage gives way to a fast walk that takes its line-buffer cycle, and a
   // stage-1 step to any lookup, which reads the stage-1 cache in its search cycle
-  assign w_cancel = w_step.valid & ~w_protected & ((fast_go & ~fast_delay) |
+  assign w_cancel = w_step.valid & ~w_protected & (go_normal |
                     (lookup_valid & ~w_step.context_fault & (w_step.kind == STEP_S1_CACHE)));
+
+  // ===========================================================================================
+  // REGISTER-SHAPE STEP
+  // ===========================================================================================
+  // The leaf is taken in the search cycle, so a load of its register at the end of that cycle cannot
+  // change it. The step waits one cycle in the late shape and then reads the stage-2 cache.
+  typedef struct packed {
+    logic kill;
+    logic [5:0] entry;
+    logic [15:0] vmid;
+    logic [2:0] context_tag;
+    leaf_t leaf;
+  } leaf_step_t;
+
+  logic leaf_wait_valid;        // the cycle after the search
+  logic leaf_wait_late;
+  logic leaf_wait_register;
+  leaf_step_t leaf_wait;
+  logic leaf_held_valid;        // the second cycle after the search, late shape only
+  leaf_step_t leaf_held;
+  logic leaf_w_valid;           // W stage of the step
+  leaf_step_t leaf_w;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leaf_wait_valid <= 1'b0;
+      leaf_held_valid <= 1'b0;
+    end
+    else begin
+      leaf_wait_valid <= go_early | go_late;
+      leaf_held_valid <= leaf_wait_valid & leaf_wait_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leaf_wait_late <= shape_late;
+    leaf_wait_register <= leaf_hit_register;
+    leaf_wait.kill <= 1'b0;
+    leaf_wait.entry <= allocate_entry;
+    leaf_wait.vmid <= lookup_vmid;
+    leaf_wait.context_tag <= lookup_context_index;
+    leaf_wait.leaf <= leaf_hit_leaf;
+    leaf_held <= leaf_wait;
+    leaf_held.kill <= drop_now[leaf_wait.entry[INDEX-1:0]];
+  end
+
+  assign leaf_w_valid = (leaf_wait_valid & ~leaf_wait_late) | leaf_held_valid;
+  assign leaf_w = leaf_held_valid ? leaf_held : leaf_wait;
+  assign leaf_use = leaf_wait_valid;
+  assign leaf_use_register = leaf_wait_register;
+  assign event_leaf_take = leaf_w_valid & ~leaf_w.kill & ~drop_now[leaf_w.entry[INDEX-1:0]];
+
+  step_t leaf_step;
+
+  always_comb begin
+    leaf_info_t info;
+    info.level = 2'd3;
+    info.xn = leaf_w.leaf.xn;
+    info.pxn = leaf_w.leaf.pxn;
+    info.global_n = leaf_w.leaf.global_n;
+    info.share = leaf_w.leaf.share;
+    info.access = leaf_w.leaf.access;
+    info.attribute = leaf_w.leaf.attribute;
+    leaf_step = '0;
+    leaf_step.valid = 1'b1;
+    leaf_step.kill = leaf_w.kill | drop_now[leaf_w.entry[INDEX-1:0]];
+    leaf_step.entry = leaf_w.entry;
+    leaf_step.kind = STEP_S2_CACHE;
+    leaf_step.vmid = leaf_w.vmid;
+    leaf_step.context_tag = leaf_w.context_tag;
+    leaf_step.state.phase = PHASE_S2_CACHE;
+    leaf_step.state.output_step = 1'b1;
+    leaf_step.state.s1_level = 2'd3;
+    leaf_step.state.ipa = leaf_w.leaf.ipa;
+    leaf_step.state.leaf = info;
+  end
 
   // ===========================================================================================
   // SECOND STAGE-1 COMPARE: DELAYED FAST WALKS AND SLOW ALLOCATIONS
@@ -683,6 +808,10 @@ module walk_sequencer
       s2_read = 1'b1;
       s2_read_set = d_descriptor[27:21];
     end
+    else if (leaf_w_valid) begin
+      s2_read = 1'b1;
+      s2_read_set = leaf_w.leaf.ipa[15:9];
+    end
   end
 
   // Next L stage
@@ -694,12 +823,14 @@ module walk_sequencer
   always_comb begin
     l_load = 1'b1;
     l_next = '0;
-    if (fast_go & ~fast_delay)
+    if (go_normal)
       l_next = fast_step;
     else if (hold_step.valid) begin
       l_next = hold_step;
       l_next.kill = hold_step.kill | drop_now[hold_step.entry[INDEX-1:0]];
     end
+    else if (leaf_w_valid)
+      l_next = leaf_step;
     else if (w_step.valid & ~w_cancel) begin
       l_next = w_step;
       l_next.kill = w_step.kill | drop_now[w_step.entry[INDEX-1:0]];
@@ -830,6 +961,12 @@ module walk_sequencer
   assign line_fill_set = l_view.line_set;
   assign line_fill_tag = l_view.state.table_pa;
 
+  // A stage-1 level-3 line filled from the L2 also loads the half that holds the descriptor
+  assign leaf_response_load = line_fill & (l_view.state.phase == PHASE_S1_TABLE) & (l_view.state.s1_level == 2'd3);
+  assign leaf_response_context = l_view.context_tag;
+  assign leaf_response_key = l_view.page[35:2];
+  assign leaf_response_half = l_view.index[2];
+
   // A step that may end its walk masks it from the lookup search from this cycle on
   always_comb begin
     completing_set = 1'b0;
@@ -893,6 +1030,17 @@ module walk_sequencer
   assign r_line_read = ~r_step.context_fault & ((r_step.kind == STEP_TABLE) |
                        (((r_step.kind == STEP_S1_CACHE) | (r_step.kind == STEP_S2_CACHE)) & r_cache_hit));
   assign event_line_hit = r_step.valid & ~r_kill & r_line_read & line_hit;
+
+  // A stage-1 level-3 read loads its half at once, and the leaf registers take the line hit a cycle
+  // later, so the hit does not reach the load enables. A drop comes with a TLBI search, whose clear wins.
+  logic r_stage1_leaf;
+
+  assign r_stage1_leaf = (r_step.kind == STEP_S1_CACHE) |
+                         ((r_step.kind == STEP_TABLE) & (r_step.state.phase == PHASE_S1_TABLE) & (r_step.state.s1_level == 2'd3));
+  assign leaf_read_load = r_step.valid & ~r_step.kill & r_stage1_leaf & r_line_read &
+                          ~entry_nofill[r_step.entry[INDEX-1:0]];
+  assign leaf_read_context = r_step.context_tag;
+  assign leaf_read_key = r_step.page[35:2];
   assign event_response_read = r_step.valid & ~r_kill & (r_step.kind == STEP_RESPONSE);
 
   always_ff @(posedge clk) begin
@@ -1215,7 +1363,8 @@ module walk_sequencer
   // A fill writes next cycle, so it waits for a cycle with no lookup now or next
   assign fill_s1_go = s1_pending & ~s1_write & ~(issue_go & issue_s1) & ~lookup_valid & ~lookup_next &
                       ~cache_flush & ~tlbi_search;
-  assign fill_s2_go = s2_pending & ~s2_write & ~s2_fast[1] & ~(issue_go & issue_s2) & ~cache_flush & ~tlbi_search;
+  assign s2_fill_wanted = s2_pending & ~s2_write & ~s2_fast[1] & ~cache_flush & ~tlbi_search;
+  assign fill_s2_go = s2_fill_wanted & ~(issue_go & issue_s2);
 
   always_ff @(posedge clk) begin
     if (reset | cache_flush | tlbi_search) begin
@@ -1361,7 +1510,7 @@ module walk_sequencer
   end
 
   assign busy = side_compare | side_found | (|ready) | (|wait_l2) | (|wait_context) | (|wait_host) | select_valid | read_valid |
-                w_step.valid | hold_step.valid | l_step.valid | r_step.valid | d_step.valid |
+                w_step.valid | hold_step.valid | leaf_wait_valid | leaf_held_valid | l_step.valid | r_step.valid | d_step.valid |
                 s1_pending | s2_pending | s1_write | s2_write | response_busy | response_starved | general_urgent;
 
 endmodule
