@@ -216,7 +216,151 @@ Found in implementation
        reads per 1000 cycles.
      - high
      - Two leaf registers beside the line buffer hold recently read stage-1 level-3 half lines, and a
-       walk whose stage-1 leaf is held takes the register shape, with one line-buffer cycle. Not yet
-       reviewed as an architecture change.
+       walk whose stage-1 leaf is held takes a register shape, with one line-buffer cycle. Reviewed as
+       an architecture change (below).
      - ``workload``: both throughput figures; leaf-register loading, use and clearing cases still to be
        written
+
+Review of the leaf-register change
+----------------------------------
+
+The leaf registers (row I2) change the architecture, so the changed sections of the specification and
+the microarchitecture and interface notes were reviewed against the requirements alone, before the
+RTL was written. The rows are the review's findings R1 to R19 in its order, numbered LR1 to LR19 here to
+keep them apart from the first review's rows. Cases marked "to be written" are directed testbench cases
+that the specification now gives but the bench does not have yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LR1
+     - A lookup hits register 1 in cycle t and takes the register shape. In the same cycle an R-stage
+       load replaces register 1 with another half, and the leaf selected in t+1 belongs to another page.
+     - high
+     - The leaf is selected in the search cycle and registered with the step, so a load or clear at
+       the end of that cycle cannot change it.
+     - to be written: hit and load of one register in one cycle; ``random`` and ``workload`` check
+       every translation
+   * - LR2
+     - Two requests transfer together and both hit. A wins arbitration and takes the register shape
+       (line buffer at t+2). B, searched one cycle late, finds its normal shape taken and is answered
+       after 11 cycles.
+     - medium, a requirement miss
+     - A late register shape (stage-2 cache at t+2, line buffer at t+3, answered after 8 cycles) is
+       tried first, and the early one (t+1, t+2, 7 cycles) only when the late cycles are taken. "Meets
+       one other lookup" is defined in the microarchitecture notes.
+     - pipeline model, every ordered pair of shapes with arbitration delay; ``workload`` latency phase;
+       to be written: the two-request case above
+   * - LR3
+     - A response with ``l2_rsp_error`` carries data in which a leaf looks usable, and it is loaded
+       into a register.
+     - high
+     - A response loads a register only with its line-buffer fill, which an erroneous response never
+       makes.
+     - to be written: erroneous L2 response of a stage-1 level-3 line, then a lookup of a neighbouring
+       page
+   * - LR4
+     - A TLBI by ASID searches while a lookup of another ASID of that VMID allocates. The context entry
+       is cleared, the new walk has no no-fill bit, and its response loads a register under a context
+       tag that a fill then gives to another VMID.
+     - high
+     - None in the design: the walk allocated in the search cycle already takes its no-fill bit, and a
+       fill never replaces an entry that a walk in flight uses. The specification now states both.
+     - ``tlbi_pipeline``; to be written: a TLBI in the search cycle of a register-shape candidate
+   * - LR5
+     - If a context-table entry stood for a VMID alone, two ASIDs would share register contents.
+     - high, conditional
+     - None: an entry holds one VMID and ASID pair. The register table says so.
+     - ``directed``: twelve address spaces over one VA (row R4)
+   * - LR6
+     - A context fill replaces the entry that the lookup of the same cycle hits, and the register-shape
+       walk runs on under a reassigned tag.
+     - high, conditional
+     - None in the design: the victim search counts the lookup of the same cycle as a user. The
+       specification now states it.
+     - ``tables`` and ``random``: more than 8 address spaces in rotation; to be written: a context
+       replacement in the search cycle of a register-shape candidate
+   * - LR7
+     - An R-stage load and a response load fall in one cycle, pick the same register or put one key in
+       both.
+     - medium
+     - The response load wins and the other is dropped. A load goes to the register that holds its key,
+       so a key is never held twice.
+     - to be written: both loads in one cycle
+   * - LR8
+     - A response fills set s and loads a half of that line, while the fill clears every register of
+       set s.
+     - medium
+     - Line clears and fills no longer clear the registers, and the set field is gone. A register holds
+       only usable leaves for use, and a usable descriptor changes only with a TLBI.
+     - ``directed``: map after fault and access flag set after fault, no TLBI (row R3)
+   * - LR9
+     - Reset of the valid bits and of the replacement state is not given.
+     - medium
+     - A core reset clears both registers and sets the replacement bit to register 0. An AXI4-Lite reset
+       alone leaves them.
+     - ``reset``: core reset in mid-traffic and an access in the first cycle after it
+   * - LR10
+     - "The register that was neither loaded nor hit last" reads two ways, and prefers no empty register.
+     - medium
+     - The key's own register, then an empty one (register 0 first), then the one that the replacement
+       bit does not name. A pending register is never replaced, and a use wins over a load in one cycle.
+     - to be written: load order against use order
+   * - LR11
+     - "Usable" was not tied to the D stage's decode, so a context with a smaller IPA could fault on
+       one path and not the other.
+     - medium
+     - Usable is defined by the D stage's checks of a stage-1 level-3 descriptor. The IPA is 48 bits in
+       every context.
+     - ``directed``: access flag set after an access-flag fault, no TLBI (row R3)
+   * - LR12
+     - The register shape in a protected general-step cycle was undefined.
+     - medium
+     - A register shape needs no stage-1 cache, so it may be taken in that cycle when its own cycles
+       are free. The early form gives way to an urgent general step issued in the search cycle.
+     - ``workload`` with background misses
+   * - LR13
+     - Counters 2, 7 and 9 were ambiguous for register-shape walks.
+     - medium
+     - Each event is defined by its stage (interface notes, event counters).
+     - ``csr`` quiet window; to be written: counter deltas of one register-shape walk
+   * - LR14
+     - No figure showed that two registers reach 1000 per 1000 cycles, and four interleaved streams
+       would defeat them.
+     - medium
+     - Measured on the RTL (specification, frozen RTL and die outline). Four independent streams are
+       not measured and remain a weakness.
+     - ``workload``, seeds 1 to 30
+   * - LR15
+     - "Every later lookup finds both registers empty" after a TLBI is false once new walks load them.
+     - medium
+     - The lookup of the next cycle finds both empty, and only walks allocated after the search cycle
+       load them again.
+     - to be written: TLBI in the search cycle
+   * - LR16
+     - The utilization start point was given as 50.00% instead of 49.94%, and the change was called
+       flip-flops only.
+     - low
+     - The size paragraph is derived again from trial synthesis and lists the logic.
+     - trial synthesis (specification, frozen RTL and die outline)
+   * - LR17
+     - The FREEZE rule did not say in which ``clk_core`` cycle the write falls.
+     - low
+     - FREEZE is stated by edges, as CLEAR is.
+     - ``csr`` and ``workload``: COUNT0 against the window
+   * - LR18
+     - The predictor history macro ``fakeram_256x64`` looks out of pattern.
+     - low
+     - None: it is the kit's name for that size, which has no ``fakeram7_`` version.
+     - floorplan check script
+   * - LR19
+     - The no-fill sentence of the invalidation section omitted the leaf registers.
+     - low
+     - Added.
+     - as LR4

@@ -275,8 +275,9 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 1
      - lookups: demand and prefetch lookups searched in the walk table
    * - 2
-     - PTE reads: descriptors read from the line-buffer SRAM, taken from a leaf register by a
-       register-shape walk, or taken from an L2 response; up to two in one cycle
+     - PTE reads: line-buffer SRAM reads that hit their line (R stage), response steps (R stage), and
+       leaves taken by register-shape walks (W stage of the step, unless the walk is dropped); up to
+       two in one cycle
    * - 3
      - demand lookups
    * - 4
@@ -286,11 +287,13 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 6
      - L2 reads issued
    * - 7
-     - stage-1 walk-cache hits
+     - stage-1 walk-cache hits of stage-1 cache steps (L stage) and of the second compare; a lookup that
+       joins or takes a register shape counts none
    * - 8
      - stage-2 walk-cache hits
    * - 9
-     - line-buffer hits, those on a leaf register included
+     - line-buffer hits (R stage), and leaves taken by register-shape walks as in counter 2; a
+       leaf-register match that does not take a register shape counts none
    * - 10
      - responses with a fault
    * - 11
@@ -347,15 +350,29 @@ Meeting on one address or resource
      - the fill is dropped; the walk takes its descriptor from the L2 response register
    * - a lookup against a leaf register in the cycle of a TLBI search
      - the lookup sees the register before the clear; it uses it only when the TLBI does not match the
-       lookup. Every later lookup finds both registers empty
+       lookup. The lookup of the next cycle finds both registers empty, and only walks allocated after
+       the search cycle load them again
    * - a lookup against a leaf register that holds its page's leaf not usable (invalid, AF clear,
        address-size bits set)
      - taken as a register miss; the descriptor is read from the line buffer and, when it would fault,
        from the L2
-   * - a line clear or a line-buffer fill against a leaf register of the same set
-     - the register is cleared in that cycle; a lookup in that cycle still sees it
+   * - a lookup that takes a register shape against a load of the same register at the end of its
+       search cycle
+     - the lookup's leaf was selected and registered in the search cycle; the walk uses it and the
+       load is made
+   * - an R-stage load and a response load of the leaf registers in one cycle
+     - the response load is made and the R-stage load is dropped
+   * - a leaf-register load from an L2 response with ``l2_rsp_error``, or from a walk with its no-fill
+       bit
+     - nothing is loaded
+   * - a line clear or a line-buffer fill against a leaf register that holds a half of that set
+     - the register is kept
    * - a context-table replacement against the leaf registers
-     - both are cleared in that cycle, with the walk-cache valid bits
+     - both are cleared in that cycle, with the walk-cache valid bits; a lookup in that cycle still sees
+       them, and the replaced entry is never the one that lookup hits
+   * - two lookups transferred in one cycle that both hit, the first with its leaf in a leaf register
+     - the first takes the late register shape and is answered after 8 cycles; the second, searched
+       one cycle later, takes its normal shape and is answered after 10 cycles
    * - a context fill against a lookup of the same context
      - the lookup waits for the fill and uses its entry; no context is held twice
    * - a context fill whose line the L2 returns with ``l2_rsp_error``
@@ -366,8 +383,9 @@ Meeting on one address or resource
        valid bit in that cycle
    * - a core reset against outstanding L2 reads
      - their responses are discarded; no read is issued until all have returned
-   * - an AXI4-Lite write of ``COUNTER_CTRL.FREEZE`` against a counted event in the same cycle
-     - the write takes effect from the next ``clk_core`` cycle; the event in that cycle is counted
+   * - an AXI4-Lite write of ``COUNTER_CTRL.FREEZE`` at ``clk_csr`` edge F against counted events
+     - events in the ``clk_core`` cycle that ends at F and in every earlier one are counted, and none
+       after it; the cycle counter follows the same rule
    * - an AXI4-Lite write of ``COUNTER_CTRL.CLEAR`` at ``clk_csr`` edge W against counted events
      - every event up to the ``clk_core`` cycle that ends two ``clk_core`` edges after W is discarded, and
        counting starts again in the next cycle; the cycle counter follows the same rule

@@ -5,7 +5,7 @@ The walk engine takes one lookup a cycle from the four core ports, searches the 
 every walk through one shared step pipeline. A walk that hits the context table, both walk caches and the
 line buffer goes through that pipeline twice without stopping and is answered 9 cycles after its
 request's transfer. When its stage-1 leaf is in a leaf register it goes through once and is answered
-after 7 cycles. Every other walk keeps its state in the two walk-state register files between steps
+after 8 cycles, or 7 when it takes the early form. Every other walk keeps its state in the two walk-state register files between steps
 and is stepped again by the general scheduler. This note gives the formats, the pipeline, the reservation
 calendar, the L2 response path, the states of a walk-table entry and of a request slot, and the clock-gate
 enables.
@@ -45,33 +45,41 @@ Cycles are counted from the request's transfer.
      - ``rsp_valid``
 
 The register shape serves a walk whose stage-1 leaf is held, usable, in a leaf register. It needs no
-stage-1 walk-cache compare and no first line-buffer read, so it has one step in the step pipeline.
+stage-1 walk-cache compare and no first line-buffer read, so it has one step in the step pipeline. The
+late form waits one cycle after the search, so that it stays clear of the normal shape of the next
+cycle's lookup. The early form starts one cycle sooner.
 
-.. list-table:: Register shape
+.. list-table:: Register shape, late form
    :header-rows: 1
 
    * - cycle
      - work
    * - 2
-     - walk-table search and allocation, context-table lookup, leaf-register compare; the stage-1 walk
-       cache is read as for every lookup, and its result is not used
+     - walk-table search and allocation, context-table lookup, leaf-register compare, leaf selected by
+       VA(13:12) and registered; the stage-1 walk cache is read as for every lookup, and its result is
+       not used
    * - 3
-     - leaf selected by VA(13:12) from the hitting register, PTE read counted; stage-2 walk-cache read of
-       IPA(27:21) from the selected leaf (W stage of step 2)
+     - the step waits with its leaf
    * - 4
-     - stage-2 tag compare, line-buffer read
+     - stage-2 walk-cache read of IPA(27:21) from the registered leaf (W stage), PTE read counted
    * - 5
-     - line-buffer tag compare, word select; the entry is masked from the lookup search
+     - stage-2 tag compare, line-buffer read
    * - 6
-     - stage-2 leaf decode, translation composed, result written; the entry leaves the table
+     - line-buffer tag compare, word select; the entry is masked from the lookup search
    * - 7
+     - stage-2 leaf decode, translation composed, result written; the entry leaves the table
+   * - 8
      - ``rsp_valid``
 
-A walk goes this way only when its search allocates, its context hits, and the calendar has its cycles
-free. The register shape is tried first, then the normal shape, then the delayed one. When the cycles of the normal shape are taken, the walk tries the delayed shape, which keeps its
-stage-1 compare result in registers for one more cycle and moves everything after it by one cycle. A
-request that meets one other lookup is therefore answered in at most 10 cycles. When both shapes are
-taken the walk waits in its entry for the general scheduler.
+The early form does the work of cycles 4 to 8 in cycles 3 to 7.
+
+A walk goes a fast way only when its search allocates, its context hits, and the calendar has its
+cycles free. A walk with a usable leaf in a register tries the late register shape, then the early one,
+then the normal shape and then the delayed one. Any other walk tries the normal shape and then the
+delayed one. The delayed shape keeps its stage-1 compare result in registers for one more cycle and
+moves everything after it by one cycle. When no shape is free the walk waits in its entry for the
+general scheduler. The shape is chosen from the leaf-register compare and the calendar before the
+walk-table search ends, and the search result only enables it.
 
 The delayed shape makes its compare in the cycle after the search, on a second comparator beside the
 L stage, so the stage-1 cache is free for the next lookup. A lookup that allocates without a fast shape
@@ -119,8 +127,8 @@ A step comes from one of five sources:
 
 - the lookup in its search cycle (first step of a fast walk);
 - the D stage of a fast walk's first step (its second step, whose cycles were reserved at allocation);
-- the leaf register that a register-shape walk hit (its only step, a stage-2 cache step whose W stage is
-  the cycle after the search);
+- the leaf that a register-shape walk took in its search cycle (its only step, a stage-2 cache step
+  whose W stage is two cycles after the search, or one in the early form);
 - the general scheduler (select, register-file read, issue), which picks ready walks round robin;
 - an L2 response for a walk that waits on it.
 
@@ -241,18 +249,20 @@ not evict those of the next.
 Leaf registers
 ~~~~~~~~~~~~~~
 
-The two leaf registers sit in ``line_buffer`` beside the SRAMs, on its clock gate. The specification
-gives their fields and their rules for loading, use and clearing. They are loaded at the end of the R
-stage of a stage-1 level-3 step, from the half that the SRAM gave (a hit), or at the end of the L stage of
-a response step, from the half of the response register that holds the descriptor. Each of the four
-descriptors is checked and packed on the way in, so the search cycle compares 37 bits a register and the
-next cycle only selects a word. A register-shape walk that has its translation in hand never writes its
-stage-1 leaf back; when its stage-2 step does not complete the walk, the leaf is written to the register
-files with the rest of the state, as for a fast walk.
+The two leaf registers sit in ``leaf_registers`` inside ``line_buffer``, beside the SRAMs and on their
+clock gate. The specification gives their fields and their rules for loading, use and clearing. Each of
+the four descriptors is checked and packed on the way in, so the search cycle compares 37 bits a
+register and selects a 47-bit leaf, which the sequencer registers with the step. The compare uses the
+context-table index of the search cycle, which the fast-walk decision already waits for, and the VA
+bits of the lookup register itself, not the comparand copies of the walk-table groups.
 
-The compare uses the context-table index of the search cycle, which the fast-walk decision already
-waits for. Each register keeps its own equality term, and the two are ORed with the allocation and the
-calendar terms in the same gate level as the shape selection.
+A load from the SRAM is made at the end of the R stage on terms that come from flip-flops, and the line
+hit of that read is registered and sets the valid bit a cycle later. The tag compare and parity of the
+line hit therefore drive one flip-flop instead of the enables of about 230 register bits. A register
+that is loaded again with a key that it already holds is empty in that one cycle.
+
+A register-shape walk never writes its stage-1 leaf back. When its stage-2 step does not complete the
+walk, the leaf is written to the register files with the rest of the state, as for a fast walk.
 
 Reservation calendar
 --------------------
@@ -268,9 +278,13 @@ one or two cycles ahead and gives way to a fast walk decided later.
    * - claimant
      - decided in cycle t
      - takes
-   * - fast walk, register shape
+   * - fast walk, register shape, late form
      - after the search shows it allocates and a leaf register holds its usable leaf
-     - stage-2 cache at t+1, line buffer at t+2
+     - stage-2 cache at t+2, line buffer at t+3
+   * - fast walk, register shape, early form
+     - as above, when the late cycles are taken
+     - stage-2 cache at t+1, line buffer at t+2; not taken when a stage-2 fill is due in t or an urgent
+       general step is issued in t
    * - fast walk, normal shape
      - after the search shows it allocates
      - stage-1 cache at t, line buffer at t+1, stage-2 cache at t+3, line buffer at t+4
@@ -288,7 +302,7 @@ one or two cycles ahead and gives way to a fast walk decided later.
        lookup reads the stage-1 cache
    * - walk-cache fill
      - when nothing above claims it and no lookup is searched in t or t+1 (stage-1 cache); for the
-       stage-2 cache, when no fast walk holds t+1 and no lookup is searched in t
+       stage-2 cache, when no fast walk holds t+1 and no general stage-2 step is issued in t
      - its cache at t+1
 
 A lookup reads the stage-1 walk cache in its search cycle before it knows whether it allocates, so a
@@ -304,10 +318,22 @@ line-buffer cycle at one lookup a cycle when half of the lookups join, so each f
 line-buffer miss costs a lookup. A register-shape walk needs one line-buffer cycle instead of two, and
 the cycles that it leaves free carry the general steps and fills.
 
-A register-shape walk of cycle t never leaves a lookup of t+1 without a shape. Its line-buffer cycle t+2
-takes the normal shape of t+1, and the delayed shape of t+1 (line buffer at t+3 and t+6, stage-2 cache
-at t+5) is free of it. The hit bound for a request that meets at most one other lookup therefore still
-holds.
+A request meets another lookup when that lookup is granted while the request waits for arbitration, or
+is searched in one of the five cycles before the request's own search. The hit bound holds for a request
+that meets at most one other lookup, while no protected general step or starved response step claims a
+cycle in that window. Either needs three losses in a row first, so sparse miss traffic never delays a
+hit. The bound follows from the shapes of two lookups A and B, with A searched k cycles before B:
+
+- for k = 1, B may have lost arbitration to A and is then searched one cycle late, so it must finish in
+  its normal shape or a register shape. A's late register shape (line buffer at t+3) leaves B's normal shape
+  and B's late register shape free, and so does A's normal shape. A takes its early form
+  or its delayed shape only when another lookup holds cycles, and that lookup would be a third one in
+  B's window;
+- for k = 2 to 5, B was not delayed by A and has its delayed shape as well, which is free of every shape
+  of A that collides with B's normal shape.
+
+The pipeline model checks every ordered pair, with each lookup allowed to hold a register leaf or not
+(models note).
 
 L2 response handling
 --------------------
@@ -461,6 +487,9 @@ Every enable is an OR of registers, and each also holds its gate open during the
    * - ``u_gate_line_buffer``
      - line buffer with its leaf registers, L2 port
      - a valid entry, the lookup register, L2 port activity or outstanding reads, a context fill, a TLBI
+
+Loads and the pending cycle of the leaf registers come from walks, so a valid entry covers them, and
+their clears come with a TLBI or a context fill.
    * - ``u_gate_counters``
      - event counters
      - the counters' busy flag

@@ -88,7 +88,10 @@ context fault: stage 3, level 0, kind 1 (translation). A context line that the L
 valid bits and the root addresses are ignored. A context fault follows the general fault rule below:
 only requests accepted before the context read was issued get it, and the others are looked up again.
 The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
-a fill compares against every entry before it allocates, so that no context is held twice.
+a fill compares against every entry before it allocates, so that no context is held twice. A fill that
+must replace an entry never takes one that a walk in flight or the lookup of the same cycle uses, so a
+context tag is not given to another context while a walk still carries it, even after a TLBI has
+cleared the entry.
 
 Nested walk
 ~~~~~~~~~~~
@@ -178,47 +181,66 @@ of line-buffer or L2 data and never changes a translation.
      - meaning
    * - valid
      - 1
-     - the register holds a half line
+     - the register holds a half line that lookups may use
+   * - pending
+     - 1
+     - loaded from the line-buffer SRAM in the last cycle, waiting for that read's line hit
    * - context tag
      - 3
-     - context-table entry of the walk that loaded it
+     - context-table entry of the walk that loaded it; an entry holds one context, a VMID and ASID pair
    * - VA(47:14)
      - 34
      - the four pages whose stage-1 leaves it holds
-   * - set
-     - 6
-     - line-buffer set of the line that the half came from
    * - leaf n, n = 0 to 3
      - 4 x 47
      - the descriptor of page VA(13:12) = n: a usable bit, then IPA(47:12), AttrIndx, AP, SH, nG, PXN and XN
 
-A descriptor is usable when bits 1:0 are 3, AF is set and bits 51:48 are zero, that is, when it is a
-level-3 page descriptor that gives no fault. The other descriptor bits are not kept.
+One replacement bit serves both registers. A descriptor is usable when the D stage, decoding it as a
+stage-1 level-3 descriptor, finds no fault: bits 1:0 are 3, AF is set and bits 51:48 are zero. The IPA
+is 48 bits in every context, so no context narrows this check. The other descriptor bits are not kept.
 
 Loading:
 
-- a step that reads a stage-1 level-3 descriptor and takes it from the line-buffer SRAM (a hit) or from an
-  L2 response loads the half that holds it, with the walk's context tag and VA(47:14);
-- a register with the same context tag and VA(47:14) is loaded again; otherwise the register that was
-  neither loaded nor hit last is replaced;
-- nothing is loaded by a walk with its no-fill bit, in the cycle of a TLBI search, in the cycle of a
-  context-table replacement, or by a step whose walk is dropped.
+- a step that reads a stage-1 level-3 descriptor from the line-buffer SRAM loads the half that it read
+  at the end of its R stage, with the walk's context tag and VA(47:14). The register is pending in the
+  next cycle and becomes valid at the end of it only if the read hit its line, otherwise it is left
+  empty;
+- a response step that writes a stage-1 level-3 line into the line buffer loads the half that holds its
+  descriptor at the end of its L stage, and the register is valid at once. A response that is not
+  written to the line buffer loads nothing, so neither does a response with ``l2_rsp_error``;
+- nothing is loaded by a step whose walk has its no-fill bit or is dropped;
+- the register that holds the same context tag and VA(47:14), valid or pending, is loaded again.
+  Otherwise an empty register is loaded, register 0 first, and otherwise the register that the
+  replacement bit does not name. A pending register is never replaced;
+- when an R-stage load and a response load fall in one cycle, the response load is made and the other
+  is dropped. A context tag and VA(47:14) is therefore never held by both registers;
+- the replacement bit names the register loaded last or used last. A use sets it at the end of the cycle
+  after the search and wins over a load in that cycle.
 
-Use. In its search cycle every lookup compares its context tag and VA(47:14) with both registers. A
-lookup that allocates, whose context hits, and that finds a register with its page's leaf usable, may
-take the register shape (microarchitecture notes, hit pipeline). Its stage-1 leaf is then the register's
-copy, and the walk goes on with the stage-2 walk of the output IPA. A hit whose leaf is not usable is
-treated as a miss, and the walk reads the line buffer and the L2 as before.
+Use. In its search cycle every lookup compares its context tag and VA(47:14) with both valid registers
+and selects the leaf of page VA(13:12) from the one that matches. A lookup that allocates, whose context
+hits, and whose selected leaf is usable may take a register shape (microarchitecture notes, hit
+pipeline). The selected leaf is registered in the search cycle, so a load or a clear at the end of that
+cycle does not change the leaf that the walk uses. The walk goes on with the stage-2 walk of the output
+IPA. A match whose leaf is not usable is taken as a miss, and the walk reads the line buffer and the L2
+as before.
 
 Clearing:
 
-- every TLBI clears both registers in the cycle of its walk-table search, with the line buffer;
-- a context-table replacement clears both, with the walk caches;
-- a line clear (a faulting descriptor found in the line buffer) and a line-buffer fill clear every
-  register whose set is that of the line.
+- every TLBI clears both registers, valid and pending bits, at the end of its walk-table search cycle,
+  with the line buffer;
+- a context-table replacement clears both at the end of its cycle, with the walk caches;
+- a core reset clears both and sets the replacement bit to register 0. A reset of the AXI4-Lite domain
+  alone leaves them.
+
+A clear wins over a load in the same cycle and over the line hit of a pending register. A line clear or
+a line-buffer fill does not clear the registers. A register holds only usable leaves for use, and a
+usable descriptor changes only with a TLBI, which clears both.
 
 A lookup in the cycle of a TLBI search sees the registers as they were before the clear. It uses them
-only when the TLBI does not match it, because a lookup that matches neither joins nor allocates.
+only when the TLBI does not match it, because a lookup that matches neither joins nor allocates. The
+walk allocated in that cycle has its no-fill bit, so the lookup of the next cycle finds both registers
+empty, and only walks allocated after the search cycle load them again.
 
 Walk merging and invalidation
 -----------------------------
@@ -271,8 +293,9 @@ accepted, and from the next cycle it searches the walk table. In the cycle of th
 - the lookup of that cycle is compared as well, on the in-flight rule, whether it would join or
   allocate, because an allocated walk already reads the stage-1 walk cache in that cycle. A lookup
   that matches neither joins nor allocates. A demand is looked up again and a prefetch is dropped;
-- every entry in flight gets its no-fill bit, so a walk that straddles the TLBI finishes its own
-  translation but writes nothing into the line buffer or the walk caches;
+- every entry in flight, and the entry that the lookup of that cycle allocates, gets its no-fill bit,
+  so a walk that straddles the TLBI finishes its own translation but writes nothing into the line
+  buffer, the leaf registers or the walk caches;
 - the line buffer and its leaf registers are cleared, and the walk caches are cleared as the table below
   gives.
 
