@@ -22,14 +22,7 @@ module leaf_registers
   input  logic [2:0] read_context,
   input  logic [33:0] read_key,         // VA(47:14)
   input  logic [255:0] read_half,
-  input  logic read_hit,
-
-  // LOAD FROM A RESPONSE STEP
-  input  logic response_load,
-  input  logic [2:0] response_context,
-  input  logic [33:0] response_key,
-  input  logic response_half_select,
-  input  logic [511:0] response_data
+  input  logic read_hit
 );
 
   logic [1:0] valid;
@@ -56,24 +49,14 @@ module leaf_registers
   assign hit_leaf = match[1] ? candidate[1] : candidate[0];
 
   // LOAD TARGET
-  // A response load wins over an R-stage load of the same cycle. The register that holds the key is
-  // loaded again, so a key is never held twice; a pending register is never replaced.
-  logic load;
-  logic [2:0] load_context;
-  logic [33:0] load_key;
-  logic [255:0] load_half;
+  // The register that holds the key is loaded again, so a key is never held twice; a pending register
+  // is never replaced.
   logic [1:0] same;
   logic target;
 
-  assign load = response_load | read_load;
-  assign load_context = response_load ? response_context : read_context;
-  assign load_key = response_load ? response_key : read_key;
-  assign load_half = ~response_load ? read_half :
-                     response_half_select ? response_data[511:256] : response_data[255:0];
-
   always_comb begin
     for (int r = 0; r < 2; r++)
-      same[r] = (valid[r] | pending[r]) & (context_tag[r] == load_context) & (key[r] == load_key);
+      same[r] = (valid[r] | pending[r]) & (context_tag[r] == read_context) & (key[r] == read_key);
     if (same[0])
       target = 1'b0;
     else if (same[1])
@@ -98,9 +81,9 @@ module leaf_registers
     end
     else begin
       for (int r = 0; r < 2; r++) begin
-        if (load & (target == 1'(r))) begin
-          valid[r] <= response_load;
-          pending[r] <= ~response_load;
+        if (read_load & (target == 1'(r))) begin
+          valid[r] <= 1'b0;
+          pending[r] <= 1'b1;
         end
         else begin
           valid[r] <= valid[r] | (pending[r] & confirm);
@@ -115,7 +98,7 @@ module leaf_registers
       recent <= 1'b0;
     else if (use_valid)
       recent <= use_register;
-    else if (load)
+    else if (read_load)
       recent <= target;
   end
 
@@ -126,11 +109,11 @@ module leaf_registers
   // CONTENTS
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      if (load & (target == 1'(r))) begin
-        context_tag[r] <= load_context;
-        key[r] <= load_key;
+      if (read_load & (target == 1'(r))) begin
+        context_tag[r] <= read_context;
+        key[r] <= read_key;
         for (int w = 0; w < 4; w++)
-          leaf[r][w] <= pack_leaf(load_half[64 * w +: 64]);
+          leaf[r][w] <= pack_leaf(read_half[64 * w +: 64]);
       end
     end
   end

@@ -36,11 +36,7 @@ module line_buffer
   input  logic leaf_use_register,
   input  logic leaf_read_load,
   input  logic [2:0] leaf_read_context,
-  input  logic [33:0] leaf_read_key,
-  input  logic leaf_response_load,
-  input  logic [2:0] leaf_response_context,
-  input  logic [33:0] leaf_response_key,
-  input  logic leaf_response_half
+  input  logic [33:0] leaf_read_key
 );
 
   logic [63:0] valid;
@@ -108,12 +104,7 @@ module line_buffer
     .read_context(leaf_read_context),
     .read_key(leaf_read_key),
     .read_half(half_data),
-    .read_hit(hit),
-    .response_load(leaf_response_load),
-    .response_context(leaf_response_context),
-    .response_key(leaf_response_key),
-    .response_half_select(leaf_response_half),
-    .response_data(fill_data)
+    .read_hit(hit)
   );
 
   // VALID BITS

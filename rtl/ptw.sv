@@ -364,10 +364,6 @@ module ptw
   logic leaf_read_load;
   logic [2:0] leaf_read_context;
   logic [33:0] leaf_read_key;
-  logic leaf_response_load;
-  logic [2:0] leaf_response_context;
-  logic [33:0] leaf_response_key;
-  logic leaf_response_half;
 
   // COUNTERS
   logic [15*32-1:0] counts;
@@ -1038,10 +1034,6 @@ module ptw
     .leaf_read_load(leaf_read_load),
     .leaf_read_context(leaf_read_context),
     .leaf_read_key(leaf_read_key),
-    .leaf_response_load(leaf_response_load),
-    .leaf_response_context(leaf_response_context),
-    .leaf_response_key(leaf_response_key),
-    .leaf_response_half(leaf_response_half),
     .push_valid(push_valid),
     .push_line(push_line),
     .push_tag(push_tag),
@@ -1146,11 +1138,7 @@ module ptw
     .leaf_use_register(leaf_use_register),
     .leaf_read_load(leaf_read_load),
     .leaf_read_context(leaf_read_context),
-    .leaf_read_key(leaf_read_key),
-    .leaf_response_load(leaf_response_load),
-    .leaf_response_context(leaf_response_context),
-    .leaf_response_key(leaf_response_key),
-    .leaf_response_half(leaf_response_half)
+    .leaf_read_key(leaf_read_key)
   );
 
   // The context table takes its response in the cycle it arrives

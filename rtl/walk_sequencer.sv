@@ -134,10 +134,6 @@ module walk_sequencer
   output logic leaf_read_load,
   output logic [2:0] leaf_read_context,
   output logic [33:0] leaf_read_key,
-  output logic leaf_response_load,
-  output logic [2:0] leaf_response_context,
-  output logic [33:0] leaf_response_key,
-  output logic leaf_response_half,
 
   // L2 PORT
   output logic push_valid,
@@ -506,6 +502,7 @@ module walk_sequencer
   // the next cycle's lookup stays free, and the early one when the late cycles are taken. The shape
   // is chosen without the search result, which only enables it.
   logic s2_fill_wanted;
+  logic leaf_waiting;           // a late register-shape step waits for its W stage
   logic leaf_late_free;
   logic leaf_early_free;
   logic shape_late;
@@ -514,7 +511,7 @@ module walk_sequencer
   logic shape_delayed;
   logic fast_allocate;
 
-  assign leaf_late_free = ~s2_fast[2] & ~line_fast[3];
+  assign leaf_late_free = ~s2_fast[2] & ~line_fast[3] & ~leaf_waiting;
   assign leaf_early_free = ~s2_fast[1] & ~line_fast[2] & ~s2_fill_wanted & ~(general_urgent & issue_ok);
   assign shape_late = leaf_hit & leaf_late_free;
   assign shape_early = leaf_hit & ~leaf_late_free & leaf_early_free;
@@ -641,7 +638,8 @@ module walk_sequencer
   // REGISTER-SHAPE STEP
   // ===========================================================================================
   // The leaf is taken in the search cycle, so a load of its register at the end of that cycle cannot
-  // change it. The step waits one cycle in the late shape and then reads the stage-2 cache.
+  // change it. In the late shape the step waits one cycle with its record, and no register shape is
+  // taken in that cycle, so one record serves both forms.
   typedef struct packed {
     logic kill;
     logic [5:0] entry;
@@ -655,9 +653,10 @@ module walk_sequencer
   logic leaf_wait_register;
   leaf_step_t leaf_wait;
   logic leaf_held_valid;        // the second cycle after the search, late shape only
-  leaf_step_t leaf_held;
   logic leaf_w_valid;           // W stage of the step
   leaf_step_t leaf_w;
+
+  assign leaf_waiting = leaf_wait_valid & leaf_wait_late;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -666,24 +665,26 @@ module walk_sequencer
     end
     else begin
       leaf_wait_valid <= go_early | go_late;
-      leaf_held_valid <= leaf_wait_valid & leaf_wait_late;
+      leaf_held_valid <= leaf_waiting;
     end
   end
 
   always_ff @(posedge clk) begin
-    leaf_wait_late <= shape_late;
-    leaf_wait_register <= leaf_hit_register;
-    leaf_wait.kill <= 1'b0;
-    leaf_wait.entry <= allocate_entry;
-    leaf_wait.vmid <= lookup_vmid;
-    leaf_wait.context_tag <= lookup_context_index;
-    leaf_wait.leaf <= leaf_hit_leaf;
-    leaf_held <= leaf_wait;
-    leaf_held.kill <= drop_now[leaf_wait.entry[INDEX-1:0]];
+    if (leaf_waiting)
+      leaf_wait.kill <= leaf_wait.kill | drop_now[leaf_wait.entry[INDEX-1:0]];
+    else begin
+      leaf_wait_late <= shape_late;
+      leaf_wait_register <= leaf_hit_register;
+      leaf_wait.kill <= 1'b0;
+      leaf_wait.entry <= allocate_entry;
+      leaf_wait.vmid <= lookup_vmid;
+      leaf_wait.context_tag <= lookup_context_index;
+      leaf_wait.leaf <= leaf_hit_leaf;
+    end
   end
 
   assign leaf_w_valid = (leaf_wait_valid & ~leaf_wait_late) | leaf_held_valid;
-  assign leaf_w = leaf_held_valid ? leaf_held : leaf_wait;
+  assign leaf_w = leaf_wait;
   assign leaf_use = leaf_wait_valid;
   assign leaf_use_register = leaf_wait_register;
   assign event_leaf_take = leaf_w_valid & ~leaf_w.kill & ~drop_now[leaf_w.entry[INDEX-1:0]];
@@ -960,12 +961,6 @@ module walk_sequencer
                      ~l_nofill & ~tlbi_search;
   assign line_fill_set = l_view.line_set;
   assign line_fill_tag = l_view.state.table_pa;
-
-  // A stage-1 level-3 line filled from the L2 also loads the half that holds the descriptor
-  assign leaf_response_load = line_fill & (l_view.state.phase == PHASE_S1_TABLE) & (l_view.state.s1_level == 2'd3);
-  assign leaf_response_context = l_view.context_tag;
-  assign leaf_response_key = l_view.page[35:2];
-  assign leaf_response_half = l_view.index[2];
 
   // A step that may end its walk masks it from the lookup search from this cycle on
   always_comb begin
