@@ -261,8 +261,8 @@ that the specification now gives but the bench does not have yet.
      - A response with ``l2_rsp_error`` carries data in which a leaf looks usable, and it is loaded
        into a register.
      - high
-     - A response loads a register only with its line-buffer fill, which an erroneous response never
-       makes.
+     - No L2 response loads a register. Its line is loaded when a later walk reads it from the line
+       buffer, which an erroneous response never fills.
      - to be written: erroneous L2 response of a stage-1 level-3 line, then a lookup of a neighbouring
        page
    * - LR4
@@ -290,9 +290,9 @@ that the specification now gives but the bench does not have yet.
      - An R-stage load and a response load fall in one cycle, pick the same register or put one key in
        both.
      - medium
-     - The response load wins and the other is dropped. A load goes to the register that holds its key,
-       so a key is never held twice.
-     - to be written: both loads in one cycle
+     - Only R-stage steps load, one a cycle, since response loads were taken out to save area. A load
+       goes to the register that holds its key, so a key is never held twice.
+     - to be written: a load of a key that a register already holds
    * - LR8
      - A response fills set s and loads a half of that line, while the fill clears every register of
        set s.

@@ -360,11 +360,9 @@ Meeting on one address or resource
        search cycle
      - the lookup's leaf was selected and registered in the search cycle; the walk uses it and the
        load is made
-   * - an R-stage load and a response load of the leaf registers in one cycle
-     - the response load is made and the R-stage load is dropped
-   * - a leaf-register load from an L2 response with ``l2_rsp_error``, or from a walk with its no-fill
-       bit
-     - nothing is loaded
+   * - an L2 response of a stage-1 level-3 line, with or without ``l2_rsp_error``, against the leaf
+       registers
+     - nothing is loaded; a walk with its no-fill bit loads nothing either
    * - a line clear or a line-buffer fill against a leaf register that holds a half of that set
      - the register is kept
    * - a context-table replacement against the leaf registers
@@ -372,7 +370,8 @@ Meeting on one address or resource
        them, and the replaced entry is never the one that lookup hits
    * - two lookups transferred in one cycle that both hit, the first with its leaf in a leaf register
      - the first takes the late register shape and is answered after 8 cycles; the second, searched
-       one cycle later, takes its normal shape and is answered after 10 cycles
+       one cycle later, takes its normal shape even when its own leaf is held, and is answered after 10
+       cycles
    * - a context fill against a lookup of the same context
      - the lookup waits for the fill and uses its entry; no context is held twice
    * - a context fill whose line the L2 returns with ``l2_rsp_error``

@@ -47,7 +47,8 @@ Cycles are counted from the request's transfer.
 The register shape serves a walk whose stage-1 leaf is held, usable, in a leaf register. It needs no
 stage-1 walk-cache compare and no first line-buffer read, so it has one step in the step pipeline. The
 late form waits one cycle after the search, so that it stays clear of the normal shape of the next
-cycle's lookup. The early form starts one cycle sooner.
+cycle's lookup. The early form starts one cycle sooner. The step keeps its leaf in one record while
+it waits, so no register shape is taken in the cycle after a late one.
 
 .. list-table:: Register shape, late form
    :header-rows: 1
@@ -75,7 +76,8 @@ The early form does the work of cycles 4 to 8 in cycles 3 to 7.
 
 A walk goes a fast way only when its search allocates, its context hits, and the calendar has its
 cycles free. A walk with a usable leaf in a register tries the late register shape, then the early one,
-then the normal shape and then the delayed one. Any other walk tries the normal shape and then the
+then the normal shape and then the delayed one, and skips both register shapes in the cycle after a
+late one. Any other walk tries the normal shape and then the
 delayed one. The delayed shape keeps its stage-1 compare result in registers for one more cycle and
 moves everything after it by one cycle. When no shape is free the walk waits in its entry for the
 general scheduler. The shape is chosen from the leaf-register compare and the calendar before the
@@ -326,7 +328,8 @@ hit. The bound follows from the shapes of two lookups A and B, with A searched k
 
 - for k = 1, B may have lost arbitration to A and is then searched one cycle late, so it must finish in
   its normal shape or a register shape. A's late register shape (line buffer at t+3) leaves B's normal shape
-  and B's late register shape free, and so does A's normal shape. A takes its early form
+  free, and B skips the register shapes in that cycle. A's normal shape leaves B's normal shape
+  and B's late register shape free. A takes its early form
   or its delayed shape only when another lookup holds cycles, and that lookup would be a third one in
   B's window;
 - for k = 2 to 5, B was not delayed by A and has its delayed shape as well, which is free of every shape

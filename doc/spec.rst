@@ -171,7 +171,7 @@ Leaf registers
 Beside its 64 lines, the line buffer keeps two leaf registers in flip-flops. Each holds one half line
 (four descriptors) of a stage-1 level-3 table, so that a walk to a page next to a recently walked one
 takes its stage-1 leaf without the stage-1 walk cache or the line-buffer SRAM. A leaf register is a copy
-of line-buffer or L2 data and never changes a translation.
+of line-buffer data and never changes a translation.
 
 .. list-table:: Leaf register
    :header-rows: 1
@@ -205,15 +205,14 @@ Loading:
   at the end of its R stage, with the walk's context tag and VA(47:14). The register is pending in the
   next cycle and becomes valid at the end of it only if the read hit its line, otherwise it is left
   empty;
-- a response step that writes a stage-1 level-3 line into the line buffer loads the half that holds its
-  descriptor at the end of its L stage, and the register is valid at once. A response that is not
-  written to the line buffer loads nothing, so neither does a response with ``l2_rsp_error``;
+- nothing else loads a register. An L2 response loads none, with or without ``l2_rsp_error``; its
+  line is loaded when a later walk reads it from the line buffer;
 - nothing is loaded by a step whose walk has its no-fill bit or is dropped;
 - the register that holds the same context tag and VA(47:14), valid or pending, is loaded again.
   Otherwise an empty register is loaded, register 0 first, and otherwise the register that the
   replacement bit does not name. A pending register is never replaced;
-- when an R-stage load and a response load fall in one cycle, the response load is made and the other
-  is dropped. A context tag and VA(47:14) is therefore never held by both registers;
+- a step has one R stage, so at most one load falls in a cycle, and a context tag and VA(47:14) is never
+  held by both registers;
 - the replacement bit names the register loaded last or used last. A use sets it at the end of the cycle
   after the search and wins over a load in that cycle.
 
