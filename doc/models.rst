@@ -71,6 +71,17 @@ Cycle s is the first cycle in which ``inv_valid`` is captured.
    * - walk
      - probe hit: complete; otherwise one L2 read, the response captured in the response register
        and taken in the next cycle, with a line-buffer fill unless the no-fill bit is set
+   * - leaf register
+     - a copy of the line; a usable descriptor in it is taken ahead of the line buffer. It is loaded
+       by a walk whose probe hits the line buffer, in its allocation cycle, never in a TLBI search
+       cycle. It is cleared by the TLBI search and the core reset, not by a line clear
+   * - reservation calendar (``SHAPES`` only)
+     - a hit walk takes the first free shape in the order of the specification (late and early
+       register shapes when the lookup may use a leaf register and no late register-shape walk was
+       searched in the cycle before, then normal and delayed) against the
+       line-buffer and stage-2 cycles that the other hit walks hold, and stays in the walk phase until
+       its result write falls 6 cycles after the search in the normal shape (5 late, 4 early, 7
+       delayed); a walk with no free shape counts as answered 8 cycles after its search
    * - completion
      - complete (masked, waiter list read), then write (masked, result written to the slots, entry
        freed at the edge)
@@ -81,8 +92,11 @@ Cycle s is the first cycle in which ``inv_valid`` is captured.
      - offers a ready response as soon as it has none offered; the core's ``rsp_ready`` is free
 
 Each cycle takes one stimulus (a request, a prefetch proposal, ``inv_valid`` rising, an OS rewrite
-or map, a core reset, or none), at most one L2 response and at most one response handshake. The model
-runs in three configurations, because all of them together did not finish in five minutes:
+or map, a core reset, or none), at most one L2 response and at most one response handshake. With
+``SHAPES`` a stimulus may also be two requests from two cores, so that one loses arbitration, and
+whether a hit lookup finds its leaf in a leaf register is left free, so that every pair of shapes is
+reached. The model runs in four configurations, because all of them together did not finish in five
+minutes:
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +117,10 @@ runs in three configurations, because all of them together did not finish in fiv
      - 1
      - 1
      - 1
+   * - ``pipeline_shapes``
+     - 2, without TLBI or rewrite, with the calendar
+     - 0
+     - 0
 
 The two walk entries, the two pages in one line, the one rewrite and the one TLBI are as in the
 message model.
@@ -134,6 +152,10 @@ outdated, a TLBI covering it marks those copies when it is seen, and its transfe
      - each slot records the reads issued while it was in use; assertion when a fault is written
    * - no deadlock
      - liveness: from every state, a state with every slot free and no TLBI is reachable
+   * - a hit answered within ten cycles (``SHAPES`` only)
+     - a request whose own lookup allocated a walk that hit has its result written no later than 9
+       cycles after its transfer, so ``rsp_valid`` is high by cycle 10; a request looked up again is
+       left out
 
 Rumur checks liveness as "always eventually reachable". The core reset is allowed once, in any state,
 so that the reset cannot serve as the way out of a hung state.
@@ -141,7 +163,8 @@ so that the reset cannot serve as the way out of a hung state.
 Results
 -------
 
-``make model`` on the repository as it stands:
+``make model`` on the repository as it stands, run on 2 threads beside a layout run (``messages`` is
+unchanged by the leaf registers, and its figures are those of the 4-thread run before them):
 
 .. list-table::
    :header-rows: 1
@@ -157,23 +180,30 @@ Results
      - 207
      - no error
    * - ``pipeline_demand``
-     - 1,375,842
-     - 3,439,302
-     - 100
+     - 1,842,927
+     - 4,475,529
+     - 234
      - no error
    * - ``pipeline_prefetch``
-     - 1,251,507
-     - 3,190,980
-     - 120
+     - 1,745,072
+     - 4,353,810
+     - 281
      - no error
    * - ``pipeline_reset``
-     - 781,238
-     - 1,977,446
-     - 55
+     - 1,069,289
+     - 2,672,231
+     - 146
+     - no error
+   * - ``pipeline_shapes``
+     - 10,615
+     - 34,228
+     - 2
      - no error
 
 The times include the liveness pass, which takes about two thirds of each, and vary by about 15%
-between runs on a shared machine. The whole of ``make model`` takes about 10 minutes with the builds.
+between runs on a shared machine. ``pipeline_prefetch`` came within 20 s of the five-minute limit on 2
+threads, so the leaf register leaves little room for a larger configuration. The whole of ``make
+model`` takes about 15 minutes with the builds.
 
 Findings
 --------
@@ -201,9 +231,26 @@ the specification, both in the cycles around the TLBI search. Each has a testben
      - the request slots are compared with the TLBI from the registration cycle s+1, so no matching
        translation is newly offered from the edge that ends s+1
 
-Both rules are now the specification's. The models carry them as constants ``FIX_JOIN`` and
-``FIX_COMPARE`` (1 by default) and pass with them. ``make spec`` runs the demand configuration once
-with each of the earlier rules and passes only when each run stops on its counterexample.
+The leaf-register change brought a third counterexample, in the shapes configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - counterexample
+     - rule modelled to fix it
+   * - the register shape taken early ahead of a lookup that lost arbitration
+     - two requests transfer in one cycle and both hit; the first takes the register shape with the
+       line buffer two cycles after its search, the second, searched one cycle later, finds its normal
+       shape taken, takes the delayed one and has its result written after 10 cycles
+       (``register_shape_pair.txt``)
+     - the late register shape (stage-2 cache at t+2, line buffer at t+3) is tried first, and the
+       early one only when the late cycles are taken
+
+All three rules are now the specification's. The models carry them as constants ``FIX_JOIN``,
+``FIX_COMPARE`` and ``FIX_LATE`` (1 by default) and pass with them. ``make spec`` runs the demand
+configuration once with each of the first two earlier rules, and the shapes configuration with the
+early register shape first, and passes only when each run stops on its counterexample.
 
 A third result concerns the allocated key. With the line-buffer probe placed in the cycle after
 allocation, removing the comparison of the key being allocated broke no property, because such a
@@ -250,8 +297,18 @@ What the models leave out
 - Request IDs, the AXI4-Lite slave, the CSR reset and the joint reset.
 - The length of the core reset. It is taken as one edge, since no port transfers while the domain
   is in reset.
-- In the pipeline model, a second stimulus, L2 response or response handshake in one cycle, and more
-  than one of each budgeted event (rewrite, TLBI, reset) in one run. Larger sizes, 3 requests in
+- In the pipeline model, a second stimulus, L2 response or response handshake in one cycle (except
+  the pair of requests of the shapes configuration), and more than one of each budgeted event
+  (rewrite, TLBI, reset) in one run.
+- Of the leaf registers, the second register and the replacement bit: one copy of the line stands for
+  both. Loads are made in the allocation cycle rather than in the R stage a cycle or two later, and
+  the pending cycle of an SRAM load is left out, so a load that the RTL would drop for a TLBI search
+  in between is made and then cleared by that search.
+- In the calendar, the general steps, response steps and walk-cache fills, which the bound leaves out
+  (a protected general step or a starved response step is outside it), and the early form's give-way
+  to a stage-2 fill or an urgent general step. Misses take no calendar cycles. The calendar is checked
+  only without TLBI and rewrite, since the protocol runs already cover those with hit walks that
+  complete in the cycle after their allocation. Larger sizes, 3 requests in
   flight or prefetch together with 2 demands, ran past five minutes.
 
 Deliberate faults
@@ -306,3 +363,6 @@ because a broken liveness property shows only after the whole state space.
    * - the complete state is not masked from the lookup
      -
      - waiting request not held by its walk
+   * - the leaf register is not cleared by the TLBI
+     -
+     - stale translation after the TLBI

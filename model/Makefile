@@ -8,7 +8,7 @@ CFLAGS := -std=c11 -O2 -mcx16 -pthread
 
 # RUNS AND THEIR CONSTANTS
 
-PASS_RUNS := messages pipeline_demand pipeline_prefetch pipeline_reset
+PASS_RUNS := messages pipeline_demand pipeline_prefetch pipeline_reset pipeline_shapes
 
 messages.model := messages
 messages.set :=
@@ -18,9 +18,12 @@ pipeline_prefetch.model := pipeline
 pipeline_prefetch.set := REQUESTS=1 PREFETCHES=2 RESETS=0
 pipeline_reset.model := pipeline
 pipeline_reset.set := REQUESTS=1 PREFETCHES=1 RESETS=1
+pipeline_shapes.model := pipeline
+pipeline_shapes.set := REQUESTS=2 PREFETCHES=0 RESETS=0 REWRITES=0 TLBIS=0 SHAPES=1
 
-# The earlier rules, without the lookup compare and the early slot compare of the search cycle.
-SPEC_RUNS := spec_join spec_compare
+# The earlier rules, without the lookup compare and the early slot compare of the search cycle, and
+# with the early register shape tried first.
+SPEC_RUNS := spec_join spec_compare spec_late
 
 spec_join.model := pipeline
 spec_join.set := $(pipeline_demand.set) FIX_JOIN=0
@@ -28,6 +31,9 @@ spec_join.expect := every waiting request is held by its walk
 spec_compare.model := pipeline
 spec_compare.set := $(pipeline_demand.set) FIX_COMPARE=0
 spec_compare.expect := translation read before a TLBI leaves a port after the TLBI
+spec_late.model := pipeline
+spec_late.set := $(pipeline_shapes.set) FIX_LATE=0
+spec_late.expect := hit answered within ten cycles
 
 # Deliberate faults, each expected to break the property named.
 stale := translation read before a TLBI leaves a port after the TLBI
@@ -65,6 +71,7 @@ $(eval $(call mutant,pipeline_m10,pipeline,$(pipeline_demand.set) MUTANT=10,ever
 $(eval $(call mutant,pipeline_m11,pipeline,$(pipeline_demand.set) MUTANT=11,$(stale)))
 $(eval $(call mutant,pipeline_m12,pipeline,$(pipeline_reset.set) MUTANT=12,L2 response taken by a walk that did not issue it))
 $(eval $(call mutant,pipeline_m13,pipeline,$(pipeline_demand.set) MUTANT=13,every request answered and every TLBI accepted))
+$(eval $(call mutant,pipeline_m14,pipeline,$(pipeline_demand.set) MUTANT=14,$(stale)))
 
 .PHONY: all spec mutants clean FORCE
 

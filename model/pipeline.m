@@ -10,9 +10,13 @@ const
   TLBIS : 1;
   RESETS : 0;
 
+  -- fast shapes of hit walks on the reservation calendar, with the hit bound checked
+  SHAPES : 0;
+
   -- proposed rules, 0 for the specification as written
   FIX_JOIN : 1;
   FIX_COMPARE : 1;
+  FIX_LATE : 1;
 
   -- deliberate fault for make mutants, 0 for none
   MUTANT : 0;
@@ -42,6 +46,8 @@ type
     fault : boolean;
     age : Age;
     before_read : array [Entry] of boolean;
+    cycles : 0..10;             -- cycles since the transfer, with SHAPES
+    hit : boolean;              -- its own lookup allocated a hit walk, with SHAPES
   end;
 
   Lookup : record
@@ -66,12 +72,17 @@ type
   -- line buffer read in the allocation cycle
   Probe : enum { P_MISS, P_VALID, P_INVALID };
 
+  -- fast shapes of a hit walk; H_SLOW waits for the general scheduler
+  Shape : enum { H_LATE, H_EARLY, H_NORMAL, H_DELAYED, H_SLOW };
+
   WalkEntry : record
     phase : Phase;
     page : Page;
     prefetch : boolean;
     no_fill : boolean;
     probe : Probe;
+    shape : Shape;
+    wait : 0..5;                -- cycles left in E_WALK before the complete cycle
     waiter : Waiters;
     captured : Waiters;
     fault : boolean;
@@ -99,7 +110,7 @@ type
     page : Page;
   end;
 
-  Stimulus : enum { X_NONE, X_REQUEST, X_PREFETCH, X_TLBI, X_REWRITE, X_MAP, X_RESET };
+  Stimulus : enum { X_NONE, X_REQUEST, X_PAIR, X_PREFETCH, X_TLBI, X_REWRITE, X_MAP, X_RESET };
 
   Inputs : record
     step : 0..2;
@@ -113,6 +124,9 @@ type
     lane : Lane;
     take : boolean;
     taker : Core;
+    core2 : Core;               -- second request of a pair
+    slot2 : Slot;
+    page2 : Page;
   end;
 
   Regs : record
@@ -124,6 +138,8 @@ type
     discard : 0..ENTRIES*LANES;
     buffer_valid : boolean;
     buffer_line : Line;
+    leaf_valid : boolean;       -- leaf register
+    leaf_line : Line;
     memory : array [Page] of boolean;
     tlbi : TlbiState;
     tlbi_op : Operation;
@@ -224,6 +240,8 @@ begin
   undefine d.slot[c][s].fault;
   undefine d.slot[c][s].age;
   undefine d.slot[c][s].before_read;
+  undefine d.slot[c][s].cycles;
+  undefine d.slot[c][s].hit;
 end;
 
 procedure to_pending(var d : Regs; c : Core; s : Slot);
@@ -232,6 +250,11 @@ begin
   undefine d.slot[c][s].entry;
   undefine d.slot[c][s].fault;
   undefine d.slot[c][s].age;
+  -- a request looked up again is out of the hit bound
+  if SHAPES = 1 then
+    d.slot[c][s].hit := false;
+    undefine d.slot[c][s].cycles;
+  endif;
 end;
 
 procedure clear_read(var d : Regs; t : Entry; l : Lane);
@@ -264,6 +287,12 @@ begin
   undefine d.buffer_line;
 end;
 
+procedure clear_leaf(var d : Regs);
+begin
+  d.leaf_valid := false;
+  undefine d.leaf_line;
+end;
+
 procedure clear_inputs();
 begin
   input.step := 0;
@@ -277,6 +306,9 @@ begin
   undefine input.lane;
   undefine input.take;
   undefine input.taker;
+  undefine input.core2;
+  undefine input.slot2;
+  undefine input.page2;
 end;
 
 -- a read still in the channel loses its walk
@@ -304,6 +336,8 @@ begin
   undefine d.entry[e].prefetch;
   undefine d.entry[e].no_fill;
   undefine d.entry[e].probe;
+  undefine d.entry[e].shape;
+  undefine d.entry[e].wait;
   undefine d.entry[e].waiter;
   undefine d.entry[e].captured;
   undefine d.entry[e].fault;
@@ -360,6 +394,11 @@ begin
       d.buffer_line[p].age := into;
     endif;
   endif;
+  if d.leaf_valid then
+    if d.leaf_line[p].valid & d.leaf_line[p].age = from then
+      d.leaf_line[p].age := into;
+    endif;
+  endif;
   for e : Entry do
     if d.entry[e].phase = E_COMPLETE | d.entry[e].phase = E_WRITE then
       if d.entry[e].page = p & !d.entry[e].fault & d.entry[e].age = from then
@@ -396,6 +435,13 @@ begin
         if q.entry[e].fault then
           assert q.slot[c][s].before_read[e] "fault reaches a request accepted after the faulting read was issued";
         endif;
+        if SHAPES = 1 then
+          if !isundefined(q.slot[c][s].cycles) then
+            assert !(q.slot[c][s].hit & q.slot[c][s].cycles > 9) "hit answered within ten cycles";
+          endif;
+          undefine d.slot[c][s].cycles;
+          undefine d.slot[c][s].hit;
+        endif;
         d.slot[c][s].state := S_READY;
         d.slot[c][s].fault := q.entry[e].fault;
         if q.entry[e].fault then
@@ -426,6 +472,7 @@ begin
     free_entry(d, e);
   endfor;
   clear_buffer(d);
+  clear_leaf(d);
   if MUTANT != 3 & MUTANT != 12 then
     d.discard := reads_busy();
   endif;
@@ -435,9 +482,91 @@ begin
   endif;
 end;
 
+-- RESERVATION CALENDAR
+
+-- Cycles of the E_WALK phase before the complete cycle, so that the result is written 6 cycles after
+-- the search in the normal shape, as in the hit pipeline
+function walk_cycles(h : Shape) : 1..6;
+begin
+  switch h
+  case H_LATE: return 3;
+  case H_EARLY: return 2;
+  case H_NORMAL: return 4;
+  case H_DELAYED: return 5;
+  else return 6;
+  endswitch;
+end;
+
+-- Does shape h hold the line buffer (or the stage-2 cache) x cycles after its search?
+function holds(h : Shape; x : 0..11; line : boolean) : boolean;
+begin
+  switch h
+  case H_LATE: return line & x = 3 | !line & x = 2;
+  case H_EARLY: return line & x = 2 | !line & x = 1;
+  case H_NORMAL: return line & (x = 1 | x = 4) | !line & x = 3;
+  case H_DELAYED: return line & (x = 2 | x = 5) | !line & x = 4;
+  else return false;
+  endswitch;
+end;
+
+-- Is shape h free for a lookup searched now, against the hit walks in flight?
+function shape_free(h : Shape) : boolean;
+var since : 0..6;
+begin
+  for e : Entry do
+    if q.entry[e].phase = E_WALK then
+      if q.entry[e].probe = P_VALID then
+        since := walk_cycles(q.entry[e].shape) - q.entry[e].wait;
+        for x : 1..5 do
+          if holds(h, x, true) & holds(q.entry[e].shape, x + since, true) |
+             holds(h, x, false) & holds(q.entry[e].shape, x + since, false) then
+            return false;
+          endif;
+        endfor;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- A late register-shape walk searched in the last cycle keeps the step record, so no register shape
+-- is taken now
+function late_waiting() : boolean;
+begin
+  for e : Entry do
+    if q.entry[e].phase = E_WALK then
+      if q.entry[e].probe = P_VALID then
+        if q.entry[e].shape = H_LATE & q.entry[e].wait = walk_cycles(H_LATE) - 1 then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function choose_shape(leaf : boolean) : Shape;
+begin
+  if leaf & !late_waiting() then
+    if FIX_LATE = 1 & shape_free(H_LATE) then
+      return H_LATE;
+    endif;
+    if shape_free(H_EARLY) then
+      return H_EARLY;
+    endif;
+  endif;
+  if shape_free(H_NORMAL) then
+    return H_NORMAL;
+  endif;
+  if shape_free(H_DELAYED) then
+    return H_DELAYED;
+  endif;
+  return H_SLOW;
+end;
+
 -- CLOCK EDGE
 
-procedure clock(prefer : Slot; pick : boolean; pc : Core; ps : Slot; ae : Entry);
+procedure clock(prefer : Slot; pick : boolean; pc : Core; ps : Slot; ae : Entry; leaf : boolean);
 var d : Regs;
 var drop : array [Entry] of boolean;
 var searching : boolean;
@@ -447,6 +576,7 @@ var p : Page;
 var c : Core;
 var s : Slot;
 var hit : boolean;
+var leaf_hit : boolean;
 var target : Entry;
 var busy : boolean;
 var chosen : boolean;
@@ -505,10 +635,14 @@ begin
   for e : Entry do
     switch q.entry[e].phase
     case E_WALK:
-      if q.entry[e].probe = P_VALID then
+      if q.entry[e].probe = P_VALID & SHAPES = 1 & q.entry[e].wait > 0 then
+        d.entry[e].wait := q.entry[e].wait - 1;
+      elsif q.entry[e].probe = P_VALID then
         d.entry[e].phase := E_COMPLETE;
         d.entry[e].fault := false;
         undefine d.entry[e].probe;
+        undefine d.entry[e].shape;
+        undefine d.entry[e].wait;
       elsif q.discard = 0 | MUTANT = 3 | MUTANT = 12 then
         if q.entry[e].probe = P_INVALID & q.buffer_valid then
           clear_buffer(d);
@@ -588,13 +722,32 @@ begin
       d.entry[ae].prefetch := q.lookup.prefetch;
       d.entry[ae].no_fill := false;
       undefine d.entry[ae].age;
-      if !q.buffer_valid then
+      -- A usable leaf in the register is taken first. The walk that reads the line loads the register,
+      -- here in its allocation cycle, unless the TLBI search of that cycle clears it.
+      leaf_hit := false;
+      if q.leaf_valid then
+        if q.leaf_line[p].valid then
+          leaf_hit := true;
+        endif;
+      endif;
+      if leaf_hit then
+        d.entry[ae].probe := P_VALID;
+        d.entry[ae].age := q.leaf_line[p].age;
+      elsif !q.buffer_valid then
         d.entry[ae].probe := P_MISS;
       elsif q.buffer_line[p].valid then
         d.entry[ae].probe := P_VALID;
         d.entry[ae].age := q.buffer_line[p].age;
+        if !searching then
+          d.leaf_valid := true;
+          d.leaf_line := q.buffer_line;
+        endif;
       else
         d.entry[ae].probe := P_INVALID;
+      endif;
+      if SHAPES = 1 & d.entry[ae].probe = P_VALID then
+        d.entry[ae].shape := choose_shape(leaf);
+        d.entry[ae].wait := walk_cycles(d.entry[ae].shape) - 1;
       endif;
       for k : Core do
         d.entry[ae].waiter[k].present := false;
@@ -609,6 +762,9 @@ begin
         d.entry[ae].waiter[c].late := false;
         d.slot[c][s].state := S_WAITING;
         d.slot[c][s].entry := ae;
+        if SHAPES = 1 then
+          d.slot[c][s].hit := d.entry[ae].probe = P_VALID;
+        endif;
       endif;
     elsif !q.lookup.prefetch then
       -- no entry, or the allocated key matched the TLBI: replay
@@ -692,13 +848,41 @@ begin
     endif;
   endfor;
 
-  -- core request
-  if input.stimulus = X_REQUEST then
+  -- cycles since the transfer
+  if SHAPES = 1 then
+    for k : Core do
+      for j : Slot do
+        if d.slot[k][j].state = S_PENDING | d.slot[k][j].state = S_LOOKUP | d.slot[k][j].state = S_WAITING then
+          if !isundefined(d.slot[k][j].cycles) then
+            if d.slot[k][j].cycles < 10 then
+              d.slot[k][j].cycles := d.slot[k][j].cycles + 1;
+            endif;
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endif;
+
+  -- core requests
+  if input.stimulus = X_REQUEST | input.stimulus = X_PAIR then
     d.slot[input.core][input.slot].state := S_PENDING;
     d.slot[input.core][input.slot].page := input.page;
     for e : Entry do
       d.slot[input.core][input.slot].before_read[e] := false;
     endfor;
+    if SHAPES = 1 then
+      d.slot[input.core][input.slot].cycles := 1;
+      d.slot[input.core][input.slot].hit := false;
+    endif;
+  endif;
+  if input.stimulus = X_PAIR then
+    d.slot[input.core2][input.slot2].state := S_PENDING;
+    d.slot[input.core2][input.slot2].page := input.page2;
+    for e : Entry do
+      d.slot[input.core2][input.slot2].before_read[e] := false;
+    endfor;
+    d.slot[input.core2][input.slot2].cycles := 1;
+    d.slot[input.core2][input.slot2].hit := false;
   endif;
 
   -- L2 response captured
@@ -719,6 +903,9 @@ begin
     endfor;
     if MUTANT != 11 then
       clear_buffer(d);
+    endif;
+    if MUTANT != 14 then
+      clear_leaf(d);
     endif;
   endif;
 
@@ -789,6 +976,7 @@ begin
   endfor;
   q.discard := 0;
   clear_buffer(q);
+  clear_leaf(q);
   for p : Page do
     q.memory[p] := true;
   endfor;
@@ -826,6 +1014,23 @@ ruleset c : Core; s : Slot; p : Page do
     input.core := c;
     input.slot := s;
     input.page := p;
+  end;
+end;
+
+-- Two cores transfer in one cycle, so that one of them loses arbitration; with SHAPES only
+ruleset c : Core; s : Slot; p : Page; c2 : Core; s2 : Slot; p2 : Page do
+  rule "two cores send requests"
+    SHAPES = 1 & input.step = 0 & c != c2 & q.slot[c][s].state = S_FREE & q.slot[c2][s2].state = S_FREE
+    & requests() + 2 <= REQUESTS
+  ==>
+  begin
+    stimulus(X_PAIR);
+    input.core := c;
+    input.slot := s;
+    input.page := p;
+    input.core2 := c2;
+    input.slot2 := s2;
+    input.page2 := p2;
   end;
 end;
 
@@ -940,26 +1145,28 @@ begin
   return (exists f : Entry do q.entry[f].phase = E_FREE endexists) -> q.entry[ae].phase = E_FREE;
 end;
 
-ruleset prefer : Slot; ae : Entry do
+-- With SHAPES, whether a hit lookup finds its leaf in the register is left free, so that every pair of
+-- shapes is reached.
+ruleset prefer : Slot; ae : Entry; leaf : boolean do
   rule "clock edge"
-    input.step = 2 & free_choice(ae)
+    input.step = 2 & free_choice(ae) & (SHAPES = 1 | !leaf)
     & (input.stimulus = X_RESET | !demand_pending())
   ==>
   var c : Core;
   var s : Slot;
   begin
-    clock(prefer, false, c, s, ae);
+    clock(prefer, false, c, s, ae, leaf);
     clear_inputs();
   end;
 end;
 
-ruleset prefer : Slot; ae : Entry; pc : Core; ps : Slot do
+ruleset prefer : Slot; ae : Entry; pc : Core; ps : Slot; leaf : boolean do
   rule "clock edge, arbiter grants a request"
-    input.step = 2 & free_choice(ae)
+    input.step = 2 & free_choice(ae) & (SHAPES = 1 | !leaf)
     & input.stimulus != X_RESET & q.slot[pc][ps].state = S_PENDING
   ==>
   begin
-    clock(prefer, true, pc, ps, ae);
+    clock(prefer, true, pc, ps, ae, leaf);
     clear_inputs();
   end;
 end;
