@@ -532,10 +532,38 @@ of the core ports and the sequencer's pipeline registers.
 
 The leaf registers are such a change. The frozen RTL gives 952 lookups and 918 PTE reads per 1000 cycles
 in the workload run against the goal of 1000 each, because an allocating fast walk reads the line buffer
-twice and the single-ported line buffer is then full at one lookup a cycle. The change adds flip-flops
-only, about 470 for the two registers and an estimated 230 to 280 um2 of standard cells in all. That
-moves the starting utilization of the frozen core from 50.00% to about 50.6%, inside the 49% to 51% that
-the floorplan accepts, with about 0.4 points (160 um2) left for other changes.
+twice and the single-ported line buffer is then full at one lookup a cycle. With the leaf registers the
+same run gives 999 and 995, and over seeds 1 to 30 the medians move from 909 and 917.5 to 993.5 and
+995. Fourteen of the 30 seeds stay between 565 and 847 lookups, held down by line-buffer conflict
+misses, which the registers do not address.
+
+.. list-table:: Size of the leaf-register change (trial synthesis at the slow corner, ``WALK_ENTRIES`` 24)
+   :header-rows: 1
+
+   * - quantity
+     - frozen RTL
+     - with leaf registers
+   * - cells
+     - 83,775
+     - 86,990
+   * - synthesis area of ``ptw``
+     - 19,921.8 um2
+     - 20,319.9 um2
+   * - standard-cell area (less 9,110.1 um2 of macro Liberty area)
+     - 10,811.7 um2
+     - 11,209.8 um2
+   * - starting utilization of the frozen core (40,430.5 um2, with 9,402.0 um2 of macro outlines)
+     - 50.00%
+     - 50.98%
+
+Both columns keep the RTL's register names, which is why the frozen column reads 50.00% and not the
+49.94% of the table below. The change adds two leaf registers of 227 bits (valid, pending, context tag,
+VA(47:14) and four leaves of 47 bits), a step record of 77 bits, two 37-bit compares and the 8-to-1
+leaf select of the search cycle, the load-target compare, the check of four descriptors on the way in,
+and the calendar and step-source terms. A first version that also loaded the registers from L2
+responses and kept a second step record gave 87,292 cells and 20,358.3 um2 (51.08%), so those two
+features were taken out. The change leaves 7.8 um2 below the 51% at which the floorplan fails, which
+is not enough for any further RTL change.
 
 The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
 then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,
