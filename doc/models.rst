@@ -163,8 +163,7 @@ so that the reset cannot serve as the way out of a hung state.
 Results
 -------
 
-``make model`` on the repository as it stands, run on 2 threads beside a layout run (``messages`` is
-unchanged by the leaf registers, and its figures are those of the 4-thread run before them):
+``make model`` on the repository as it stands, run on 2 threads beside a layout run:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +176,7 @@ unchanged by the leaf registers, and its figures are those of the 4-thread run b
    * - ``messages``
      - 3,871,725
      - 18,502,206
-     - 207
+     - 271
      - no error
    * - ``pipeline_demand``
      - 1,842,927
