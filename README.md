@@ -46,8 +46,8 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 | AXI4-Lite clock | 2.222 ns, generated at the clock root | met at placement with ideal clocks | `runs/route_second.rst` |
 | hold | 8 ps uncertainty | routed, sign-off: func -9.1 ps at FF (15 endpoints, from `inv_valid`), shift -15.2 ps (CSR handshake inputs); after the ECO round (689 more hold buffers) met in both modes at every corner, worst +7.9 ps; 9,749 hold buffers after the tree | `signoff run -D variant=base`, `signoff run --only slack,electrical` (eco), `runs/route_second.rst` |
 | insertion delay, skew | 420 ps, 80 ps | routed SPEF: SS 385.2 ps from the clock pin (412.9 ps with the SDC's driving cell), skew 88.1 ps (miss: one line-buffer SRAM clocked early); FF 250.1 ps and 72.3 ps. Tree trial of the head's flow on placement parasitics: SS skew 64.2 ps, FF 50.8 ps | `make check-clock`, `runs/route_second.rst`, `runs/tree_leaf_trial.rst` |
-| lookups per 1000 cycles (own counters) | at least 1000 | 952 (frozen RTL) | bench `+test=workload` |
-| PTE reads per 1000 cycles | at least 1000 | 918 (frozen RTL) | bench `+test=workload` |
+| lookups per 1000 cycles (own counters) | at least 1000 | 999 (952 frozen RTL) | bench `+test=workload` |
+| PTE reads per 1000 cycles | at least 1000 | 995 (918 frozen RTL) | bench `+test=workload` |
 | hit latency, meeting at most one other lookup | at most 10 cycles | at most 10 in every bench run | bench |
 | cells | about 50,000 (limit file plans 100,000) | 83,831 at synthesis, 83,800 placed, 95,196 standard cells routed | `runs/size.rst`, `runs/route_second.rst` |
 | SLVT share | at most 25% of cells | 9.03% routed | `make check-vt`, `runs/route_second.rst` |
