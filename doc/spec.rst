@@ -89,9 +89,9 @@ valid bits and the root addresses are ignored. A context fault follows the gener
 only requests accepted before the context read was issued get it, and the others are looked up again.
 The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
 a fill compares against every entry before it allocates, so that no context is held twice. A fill that
-must replace an entry never takes one that a walk in flight or the lookup of the same cycle uses, so a
-context tag is not given to another context while a walk still carries it, even after a TLBI has
-cleared the entry.
+must replace a valid context invalidates it first and writes the entry one cycle later. A fill never
+takes an entry that a walk in flight or the lookup of the same cycle uses, so a context tag is not
+given to another context while a walk still carries it, even after a TLBI has cleared the entry.
 
 Nested walk
 ~~~~~~~~~~~
@@ -266,9 +266,13 @@ any-match line answers. Three searches run every cycle.
      - VMID, ASID
      - by ``inv_op`` (below)
 
-A lookup that matches a walking entry joins it. One that matches nothing allocates an entry in the same
-cycle, so two walks to one prefix never both issue. A stage-2 step that matches another entry's host key
-waits until that entry has finished its stage-2 step, and then looks up the stage-2 walk cache again.
+No two walks of one prefix (VMID, ASID, VA(47:12)) are ever in flight together. A walk is in flight
+from the edge that ends its allocation cycle until the edge at which its result is written to the
+request slots, or until the edge that ends the TLBI search that drops it. After every clock edge, the
+walks in flight therefore hold distinct prefixes. A lookup that matches a walk in flight joins it, and
+one that matches nothing allocates an entry in the same cycle. A stage-2 step that matches another
+entry's host key waits until that entry has finished its stage-2 step, and then looks up the stage-2
+walk cache again.
 
 Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A second
 request from a core whose slot on that walk is taken is not looked up again until the walk has left the
@@ -276,8 +280,12 @@ table. It is eligible again in every cycle in which that entry is free. A prefet
 demand walk. Prefetch walks may hold at most half the entries.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
-the core ports, and it is masked from the lookup search from the cycle before that. The response then
-waits in the core port's request slot until it is handed over.
+the core ports. Its waiter list is read in that cycle, so the entry is masked from the lookup search in
+that cycle alone, and a lookup of its prefix then allocates a new walk, which is in flight only from
+the edge at which the old one leaves. A walk is masked only once it is known to end in that cycle. A
+step that could have ended the walk and does not (a line-buffer miss, a table descriptor, a faulting
+descriptor from the line buffer) leaves the walk open to joins. The response waits in the core port's
+request slot until it is handed over.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -446,8 +454,10 @@ see every ``clk`` edge and take their reset. The csr domain leaves reset only in
 a whole 2.222 ns ``clk_csr`` cycle follows.
 
 While a domain is in reset its ready outputs are low and its valid outputs are low. Its unit clock gates
-are held open so that the synchronous reset reaches every register. The minimum length covers the two
-synchroniser stages, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
+are held open so that the synchronous reset reaches every register. Each gate takes the reset through a
+register of its own after the synchroniser, so the gates open one cycle after the synchronised reset
+rises and close one cycle after it falls. The minimum length covers the two synchroniser stages, that
+register, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
 
 Modes
 ~~~~~
@@ -535,7 +545,8 @@ in the workload run against the goal of 1000 each, because an allocating fast wa
 twice and the single-ported line buffer is then full at one lookup a cycle. With the leaf registers the
 same run gives 999 and 995, and over seeds 1 to 30 the medians move from 909 and 917.5 to 993.5 and
 995. Fourteen of the 30 seeds stay between 565 and 847 lookups, held down by line-buffer conflict
-misses, which the registers do not address.
+misses, which the registers do not address. Merged with the changes named below, seed 1 gives 1000
+and 1000, the medians are 998 and 996, and fourteen seeds stay between 578 and 856.
 
 .. list-table:: Size of the leaf-register change (trial synthesis at the slow corner, ``WALK_ENTRIES`` 24)
    :header-rows: 1
@@ -562,8 +573,11 @@ VA(47:14) and four leaves of 47 bits), a step record of 77 bits, two 37-bit comp
 leaf select of the search cycle, the load-target compare, the check of four descriptors on the way in,
 and the calendar and step-source terms. A first version that also loaded the registers from L2
 responses and kept a second step record gave 87,292 cells and 20,358.3 um2 (51.08%), so those two
-features were taken out. The change leaves 7.8 um2 below the 51% at which the floorplan fails, which
-is not enough for any further RTL change.
+features were taken out. The change alone leaves 7.8 um2 below the 51% at which the floorplan fails.
+Together with the kept register copies, the gate-enable reset registers, the context-table fill change
+and the completion-mask change, trial synthesis gives 87,243 cells and 20,340.6 um2, a starting
+utilization of 51.03%, 12.9 um2 over that limit. The floorplan of this RTL therefore fails until the
+standard-cell area comes down or the core is widened, which the frozen outline does not allow.
 
 The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
 then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,
