@@ -71,6 +71,17 @@ Cycle s is the first cycle in which ``inv_valid`` is captured.
    * - walk
      - probe hit: complete; otherwise one L2 read, the response captured in the response register
        and taken in the next cycle, with a line-buffer fill unless the no-fill bit is set
+   * - leaf register
+     - a copy of the line; a usable descriptor in it is taken ahead of the line buffer. It is loaded
+       by a walk whose probe hits the line buffer, in its allocation cycle, never in a TLBI search
+       cycle. It is cleared by the TLBI search and the core reset, not by a line clear
+   * - reservation calendar (``SHAPES`` only)
+     - a hit walk takes the first free shape in the order of the specification (late and early
+       register shapes when the lookup may use a leaf register and no late register-shape walk was
+       searched in the cycle before, then normal and delayed) against the
+       line-buffer and stage-2 cycles that the other hit walks hold, and stays in the walk phase until
+       its result write falls 6 cycles after the search in the normal shape (5 late, 4 early, 7
+       delayed); a walk with no free shape counts as answered 8 cycles after its search
    * - completion
      - complete (a step that may end the walk, open to joins), then write (masked, waiter list read,
        result written to the slots, entry freed at the edge); with ``GO_ON`` set, one complete step in
@@ -83,8 +94,10 @@ Cycle s is the first cycle in which ``inv_valid`` is captured.
 
 Each cycle takes one stimulus (a request, a prefetch proposal, ``inv_valid`` rising, an OS rewrite
 or map, a core reset, a complete step that goes on, or none), at most one L2 response and at most one
-response handshake. The model runs in five configurations, because all of them together did not
-finish in five minutes:
+response handshake. With ``SHAPES`` a stimulus may also be two requests from two cores, so that one
+loses arbitration, and whether a hit lookup finds its leaf in a leaf register is left free, so that
+every pair of shapes is reached. The model runs in six configurations, because all of them together
+did not finish in five minutes:
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +132,11 @@ finish in five minutes:
      - 0
      - 0
      - one step goes on; no rewrite
+   * - ``pipeline_shapes``
+     - 2
+     - 0
+     - 0
+     - calendar and hit bound; no TLBI, no rewrite
 
 The two walk entries, the two pages in one line, the one rewrite and the one TLBI are as in the
 message model, except where the last column says otherwise.
@@ -152,6 +170,10 @@ outdated, a TLBI covering it marks those copies when it is seen, and its transfe
      - each slot records the reads issued while it was in use; assertion when a fault is written
    * - no deadlock
      - liveness: from every state, a state with every slot free and no TLBI is reachable
+   * - a hit answered within ten cycles (``SHAPES`` only)
+     - a request whose own lookup allocated a walk that hit has its result written no later than 9
+       cycles after its transfer, so ``rsp_valid`` is high by cycle 10; a request looked up again is
+       left out
 
 Rumur checks liveness as "always eventually reachable". The core reset is allowed once, in any state,
 so that the reset cannot serve as the way out of a hung state.
@@ -159,7 +181,7 @@ so that the reset cannot serve as the way out of a hung state.
 Results
 -------
 
-``make model`` on the repository as it stands, run with 3 threads:
+``make model`` on the repository as it stands, run with 2 threads beside a layout run:
 
 .. list-table::
    :header-rows: 1
@@ -172,38 +194,45 @@ Results
    * - ``messages``
      - 3,871,725
      - 18,502,206
-     - 226
+     - 256
      - no error
    * - ``pipeline_demand``
-     - 1,370,770
-     - 3,428,731
-     - 122
+     - 1,884,538
+     - 4,576,631
+     - 239
      - no error
    * - ``pipeline_prefetch``
-     - 1,235,701
-     - 3,150,020
-     - 137
+     - 1,709,727
+     - 4,261,341
+     - 298
      - no error
    * - ``pipeline_reset``
-     - 774,452
-     - 1,959,136
-     - 59
+     - 1,053,166
+     - 2,628,320
+     - 115
      - no error
    * - ``pipeline_go_on``
-     - 98,568
-     - 224,003
-     - 6
+     - 184,191
+     - 404,061
+     - 18
      - no error
    * - ``pipeline_go_on_tlbi``
-     - 131,762
-     - 305,917
-     - 10
+     - 162,106
+     - 371,480
+     - 20
+     - no error
+   * - ``pipeline_shapes``
+     - 10,947
+     - 35,366
+     - 2
      - no error
 
 The times include the liveness pass, which takes about two thirds of each, and vary by about 15%
-between runs on a shared machine. The whole of ``make model`` takes about 12 minutes with the builds.
-A step that goes on, with the rewrite and the TLBI together, gave 3.6 million states in the demand
-configuration and ran past five minutes in the prefetch one, so it is split into the two small runs.
+between runs on a shared machine. ``pipeline_prefetch`` ended 2 s inside the five-minute limit on 2
+threads, so with the leaf register it needs the default 4 threads to keep a margin. The whole of
+``make model`` takes about 20 minutes with the builds on 2 threads. A step that goes on, with the
+rewrite and the TLBI together, gave 3.6 million states in the demand configuration and ran past five
+minutes in the prefetch one, so it is split into the two small runs.
 
 Findings
 --------
@@ -231,9 +260,26 @@ the specification, both in the cycles around the TLBI search. Each has a testben
      - the request slots are compared with the TLBI from the registration cycle s+1, so no matching
        translation is newly offered from the edge that ends s+1
 
-Both rules are now the specification's. The models carry them as constants ``FIX_JOIN`` and
-``FIX_COMPARE`` (1 by default) and pass with them. ``make spec`` runs the demand configuration once
-with each of the earlier rules and passes only when each run stops on its counterexample.
+The leaf-register change brought a third counterexample, in the shapes configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - counterexample
+     - rule modelled to fix it
+   * - the register shape taken early ahead of a lookup that lost arbitration
+     - two requests transfer in one cycle and both hit; the first takes the register shape with the
+       line buffer two cycles after its search, the second, searched one cycle later, finds its normal
+       shape taken, takes the delayed one and has its result written after 10 cycles
+       (``register_shape_pair.txt``)
+     - the late register shape (stage-2 cache at t+2, line buffer at t+3) is tried first, and the
+       early one only when the late cycles are taken
+
+All three rules are now the specification's. The models carry them as constants ``FIX_JOIN``,
+``FIX_COMPARE`` and ``FIX_LATE`` (1 by default) and pass with them. ``make spec`` runs the demand
+configuration once with each of the first two earlier rules, and the shapes configuration with the
+early register shape first, and passes only when each run stops on its counterexample.
 
 A later change of the RTL's completion mask was checked the same way. With ``FIX_MASK`` at 0 a walk is
 masked in its complete cycle as well, as the RTL once did on a prediction made before the line-buffer
@@ -241,7 +287,7 @@ hit was known. A lookup in that cycle then allocates a second walk of the prefix
 still to write, and the invariant that no two walks of one prefix are in flight fails
 (``spec_mask``). The specification now masks a walk only in its write cycle.
 
-A third result concerns the allocated key. With the line-buffer probe placed in the cycle after
+Another result concerns the allocated key. With the line-buffer probe placed in the cycle after
 allocation, removing the comparison of the key being allocated broke no property, because such a
 walk reads nothing before the search. The comparison is needed because the allocation cycle already
 reads a cache (the stage-1 walk cache in the architecture), and the model now probes the line buffer
@@ -289,8 +335,18 @@ What the models leave out
 - Request IDs, the AXI4-Lite slave, the CSR reset and the joint reset.
 - The length of the core reset. It is taken as one edge, since no port transfers while the domain
   is in reset.
-- In the pipeline model, a second stimulus, L2 response or response handshake in one cycle, and more
-  than one of each budgeted event (rewrite, TLBI, reset) in one run. Larger sizes, 3 requests in
+- In the pipeline model, a second stimulus, L2 response or response handshake in one cycle (except
+  the pair of requests of the shapes configuration), and more than one of each budgeted event
+  (rewrite, TLBI, reset) in one run.
+- Of the leaf registers, the second register and the replacement bit: one copy of the line stands for
+  both. Loads are made in the allocation cycle rather than in the R stage a cycle or two later, and
+  the pending cycle of an SRAM load is left out, so a load that the RTL would drop for a TLBI search
+  in between is made and then cleared by that search.
+- In the calendar, the general steps, response steps and walk-cache fills, which the bound leaves out
+  (a protected general step or a starved response step is outside it), and the early form's give-way
+  to a stage-2 fill or an urgent general step. Misses take no calendar cycles. The calendar is checked
+  only without TLBI and rewrite, since the protocol runs already cover those with hit walks that
+  complete in the cycle after their allocation. Larger sizes, 3 requests in
   flight or prefetch together with 2 demands, ran past five minutes.
 
 Deliberate faults
@@ -345,3 +401,6 @@ because a broken liveness property shows only after the whole state space.
    * - the write state is not masked from the lookup
      -
      - waiting request not held by its walk
+   * - the leaf register is not cleared by the TLBI
+     -
+     - stale translation after the TLBI

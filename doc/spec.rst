@@ -89,7 +89,9 @@ valid bits and the root addresses are ignored. A context fault follows the gener
 only requests accepted before the context read was issued get it, and the others are looked up again.
 The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
 a fill compares against every entry before it allocates, so that no context is held twice. A fill that
-must replace a valid context invalidates it first and writes the entry one cycle later.
+must replace a valid context invalidates it first and writes the entry one cycle later. A fill never
+takes an entry that a walk in flight or the lookup of the same cycle uses, so a context tag is not
+given to another context while a walk still carries it, even after a TLBI has cleared the entry.
 
 Nested walk
 ~~~~~~~~~~~
@@ -157,10 +159,87 @@ Translation result
 
 Only a descriptor taken from an L2 response may produce a fault. A descriptor from the line buffer that
 would fault is not trusted, because an invalid descriptor may be rewritten without a TLBI. The line is
-cleared and the descriptor read again from the L2. A fault is returned only to requests that were
+cleared and the descriptor read again from the L2. A leaf register never gives a descriptor that would
+fault (section "Leaf registers" below). A fault is returned only to requests that were
 accepted before the L2 read that produced it was issued. Any other request waiting on that walk is
 looked up again, since it may already see the rewritten descriptor. A request that joins while the
 walk's read is outstanding, or after it has returned, is taken as late.
+
+Leaf registers
+~~~~~~~~~~~~~~
+
+Beside its 64 lines, the line buffer keeps two leaf registers in flip-flops. Each holds one half line
+(four descriptors) of a stage-1 level-3 table, so that a walk to a page next to a recently walked one
+takes its stage-1 leaf without the stage-1 walk cache or the line-buffer SRAM. A leaf register is a copy
+of line-buffer data and never changes a translation.
+
+.. list-table:: Leaf register
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - valid
+     - 1
+     - the register holds a half line that lookups may use
+   * - pending
+     - 1
+     - loaded from the line-buffer SRAM in the last cycle, waiting for that read's line hit
+   * - context tag
+     - 3
+     - context-table entry of the walk that loaded it; an entry holds one context, a VMID and ASID pair
+   * - VA(47:14)
+     - 34
+     - the four pages whose stage-1 leaves it holds
+   * - leaf n, n = 0 to 3
+     - 4 x 47
+     - the descriptor of page VA(13:12) = n: a usable bit, then IPA(47:12), AttrIndx, AP, SH, nG, PXN and XN
+
+One replacement bit serves both registers. A descriptor is usable when the D stage, decoding it as a
+stage-1 level-3 descriptor, finds no fault: bits 1:0 are 3, AF is set and bits 51:48 are zero. The IPA
+is 48 bits in every context, so no context narrows this check. The other descriptor bits are not kept.
+
+Loading:
+
+- a step that reads a stage-1 level-3 descriptor from the line-buffer SRAM loads the half that it read
+  at the end of its R stage, with the walk's context tag and VA(47:14). The register is pending in the
+  next cycle and becomes valid at the end of it only if the read hit its line, otherwise it is left
+  empty;
+- nothing else loads a register. An L2 response loads none, with or without ``l2_rsp_error``; its
+  line is loaded when a later walk reads it from the line buffer;
+- nothing is loaded by a step whose walk has its no-fill bit or is dropped;
+- the register that holds the same context tag and VA(47:14), valid or pending, is loaded again.
+  Otherwise an empty register is loaded, register 0 first, and otherwise the register that the
+  replacement bit does not name. A pending register is never replaced;
+- a step has one R stage, so at most one load falls in a cycle, and a context tag and VA(47:14) is never
+  held by both registers;
+- the replacement bit names the register loaded last or used last. A use sets it at the end of the cycle
+  after the search and wins over a load in that cycle.
+
+Use. In its search cycle every lookup compares its context tag and VA(47:14) with both valid registers
+and selects the leaf of page VA(13:12) from the one that matches. A lookup that allocates, whose context
+hits, and whose selected leaf is usable may take a register shape (microarchitecture notes, hit
+pipeline). The selected leaf is registered in the search cycle, so a load or a clear at the end of that
+cycle does not change the leaf that the walk uses. The walk goes on with the stage-2 walk of the output
+IPA. A match whose leaf is not usable is taken as a miss, and the walk reads the line buffer and the L2
+as before.
+
+Clearing:
+
+- every TLBI clears both registers, valid and pending bits, at the end of its walk-table search cycle,
+  with the line buffer;
+- a context-table replacement clears both at the end of its cycle, with the walk caches;
+- a core reset clears both and sets the replacement bit to register 0. A reset of the AXI4-Lite domain
+  alone leaves them.
+
+A clear wins over a load in the same cycle and over the line hit of a pending register. A line clear or
+a line-buffer fill does not clear the registers. A register holds only usable leaves for use, and a
+usable descriptor changes only with a TLBI, which clears both.
+
+A lookup in the cycle of a TLBI search sees the registers as they were before the clear. It uses them
+only when the TLBI does not match it, because a lookup that matches neither joins nor allocates. The
+walk allocated in that cycle has its no-fill bit, so the lookup of the next cycle finds both registers
+empty, and only walks allocated after the search cycle load them again.
 
 Walk merging and invalidation
 -----------------------------
@@ -221,9 +300,11 @@ accepted, and from the next cycle it searches the walk table. In the cycle of th
 - the lookup of that cycle is compared as well, on the in-flight rule, whether it would join or
   allocate, because an allocated walk already reads the stage-1 walk cache in that cycle. A lookup
   that matches neither joins nor allocates. A demand is looked up again and a prefetch is dropped;
-- every entry in flight gets its no-fill bit, so a walk that straddles the TLBI finishes its own
-  translation but writes nothing into the line buffer or the walk caches;
-- the line buffer is cleared, and the walk caches are cleared as the table below gives.
+- every entry in flight, and the entry that the lookup of that cycle allocates, gets its no-fill bit,
+  so a walk that straddles the TLBI finishes its own translation but writes nothing into the line
+  buffer, the leaf registers or the walk caches;
+- the line buffer and its leaf registers are cleared, and the walk caches are cleared as the table below
+  gives.
 
 A translation that waits in a request slot and matches the TLBI is discarded, and the request is looked
 up again. Where the compare and an offer fall in the same cycle, the compare wins. A fault in a request
@@ -443,8 +524,8 @@ Memories
 Each macro sits behind a wrapper module and has a behavioural model of our own, because several kit
 macros ship no usable model. Their Liberty is typical only, so timing derates them by 10% and every
 figure that rests on them is an estimate. Match keys, the valid bits of the walk caches and the line
-buffer, and the context table are flip-flops, because the keys are compared every cycle and the others
-are cleared in one cycle by a TLBI.
+buffer, the leaf registers and the context table are flip-flops, because the keys are compared every
+cycle and the others are cleared in one cycle by a TLBI.
 
 Frozen RTL and die outline
 --------------------------
@@ -458,6 +539,45 @@ The requirements' 50,000 cells is an estimate made before the design existed. Tr
 (``runs/size.rst``), and that is the planned size of the block. The specification's limit of 100,000
 cells is a ceiling above it. Most of the cells are the walk table's three searches, the request slots
 of the core ports and the sequencer's pipeline registers.
+
+The leaf registers are such a change. The frozen RTL gives 952 lookups and 918 PTE reads per 1000 cycles
+in the workload run against the goal of 1000 each, because an allocating fast walk reads the line buffer
+twice and the single-ported line buffer is then full at one lookup a cycle. With the leaf registers the
+same run gives 999 and 995, and over seeds 1 to 30 the medians move from 909 and 917.5 to 993.5 and
+995. Fourteen of the 30 seeds stay between 565 and 847 lookups, held down by line-buffer conflict
+misses, which the registers do not address. Merged with the changes named below, seed 1 gives 1000
+and 1000, the medians are 998 and 996, and fourteen seeds stay between 578 and 856.
+
+.. list-table:: Size of the leaf-register change (trial synthesis at the slow corner, ``WALK_ENTRIES`` 24)
+   :header-rows: 1
+
+   * - quantity
+     - frozen RTL
+     - with leaf registers
+   * - cells
+     - 83,775
+     - 86,990
+   * - synthesis area of ``ptw``
+     - 19,921.8 um2
+     - 20,319.9 um2
+   * - standard-cell area (less 9,110.1 um2 of macro Liberty area)
+     - 10,811.7 um2
+     - 11,209.8 um2
+   * - starting utilization of the frozen core (40,430.5 um2, with 9,402.0 um2 of macro outlines)
+     - 50.00%
+     - 50.98%
+
+Both columns keep the RTL's register names, which is why the frozen column reads 50.00% and not the
+49.94% of the table below. The change adds two leaf registers of 227 bits (valid, pending, context tag,
+VA(47:14) and four leaves of 47 bits), a step record of 77 bits, two 37-bit compares and the 8-to-1
+leaf select of the search cycle, the load-target compare, the check of four descriptors on the way in,
+and the calendar and step-source terms. A first version that also loaded the registers from L2
+responses and kept a second step record gave 87,292 cells and 20,358.3 um2 (51.08%), so those two
+features were taken out. The change alone leaves 7.8 um2 below the 51% at which the floorplan fails.
+Together with the kept register copies, the gate-enable reset registers, the context-table fill change
+and the completion-mask change, trial synthesis gives 87,243 cells and 20,340.6 um2, a starting
+utilization of 51.03%, 12.9 um2 over that limit. The floorplan of this RTL therefore fails until the
+standard-cell area comes down or the core is widened, which the frozen outline does not allow.
 
 The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
 then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,

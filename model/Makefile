@@ -8,7 +8,7 @@ CFLAGS := -std=c11 -O2 -mcx16 -pthread
 
 # RUNS AND THEIR CONSTANTS
 
-PASS_RUNS := messages pipeline_demand pipeline_prefetch pipeline_reset pipeline_go_on pipeline_go_on_tlbi
+PASS_RUNS := messages pipeline_demand pipeline_prefetch pipeline_reset pipeline_go_on pipeline_go_on_tlbi pipeline_shapes
 
 messages.model := messages
 messages.set :=
@@ -18,15 +18,17 @@ pipeline_prefetch.model := pipeline
 pipeline_prefetch.set := REQUESTS=1 PREFETCHES=2 RESETS=0
 pipeline_reset.model := pipeline
 pipeline_reset.set := REQUESTS=1 PREFETCHES=1 RESETS=1
+pipeline_shapes.model := pipeline
+pipeline_shapes.set := REQUESTS=2 PREFETCHES=0 RESETS=0 REWRITES=0 TLBIS=0 SHAPES=1
 # A last step that goes on, with the rewrite or with the TLBI; both together ran past the limit.
 pipeline_go_on.model := pipeline
 pipeline_go_on.set := REQUESTS=2 PREFETCHES=0 RESETS=0 GO_ON=1 TLBIS=0
 pipeline_go_on_tlbi.model := pipeline
 pipeline_go_on_tlbi.set := REQUESTS=2 PREFETCHES=0 RESETS=0 GO_ON=1 REWRITES=0
 
-# The earlier rules: no lookup compare and no early slot compare in the search cycle, and a walk
-# masked from the lookup in the cycle before its write.
-SPEC_RUNS := spec_join spec_compare spec_mask
+# The earlier rules: no lookup compare and no early slot compare in the search cycle, a walk masked
+# from the lookup in the cycle before its write, and the early register shape tried first.
+SPEC_RUNS := spec_join spec_compare spec_mask spec_late
 
 spec_join.model := pipeline
 spec_join.set := $(pipeline_demand.set) FIX_JOIN=0
@@ -37,6 +39,9 @@ spec_compare.expect := translation read before a TLBI leaves a port after the TL
 spec_mask.model := pipeline
 spec_mask.set := $(pipeline_demand.set) FIX_MASK=0
 spec_mask.expect := no two walks of one prefix in flight
+spec_late.model := pipeline
+spec_late.set := $(pipeline_shapes.set) FIX_LATE=0
+spec_late.expect := hit answered within ten cycles
 
 # Deliberate faults, each expected to break the property named.
 stale := translation read before a TLBI leaves a port after the TLBI
@@ -74,6 +79,7 @@ $(eval $(call mutant,pipeline_m10,pipeline,$(pipeline_demand.set) MUTANT=10,ever
 $(eval $(call mutant,pipeline_m11,pipeline,$(pipeline_demand.set) MUTANT=11,$(stale)))
 $(eval $(call mutant,pipeline_m12,pipeline,$(pipeline_reset.set) MUTANT=12,L2 response taken by a walk that did not issue it))
 $(eval $(call mutant,pipeline_m13,pipeline,$(pipeline_demand.set) MUTANT=13,every request answered and every TLBI accepted))
+$(eval $(call mutant,pipeline_m14,pipeline,$(pipeline_demand.set) MUTANT=14,$(stale)))
 
 .PHONY: all spec mutants clean FORCE
 
