@@ -48,12 +48,14 @@ set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
 # FROZEN OUTLINE
 # Since the RTL freeze the core keeps the size derived from the frozen netlist (doc/spec.rst, "Frozen
 # RTL and die outline"), so that pins, macros and the top's bumps stay put when synthesis changes a
-# little. The starting utilization that it gives must stay within a point of the target.
+# little. A starting utilization more than a point from the target is reported here and fails
+# scripts/check_util.tcl, while the layout goes on: the die area is held as a limit, so the core cannot
+# grow (the RTL of the last change window starts at 51.03%).
 if {[info exists ::env(PTW_CORE_SIZE)] && $::env(PTW_CORE_SIZE) ne ""} {
     lassign $::env(PTW_CORE_SIZE) width height
     set start [expr {($cell_area + $macro_area) / ($width * $height)}]
     if {abs($start - $utilization) > 0.01} {
-        utl::error FLW 902 [format "the frozen core %s x %s um starts at %.2f%%, more than a point from %.0f%%" \
+        utl::warn FLW 902 [format "the frozen core %s x %s um starts at %.2f%%, more than a point from %.0f%%" \
             $width $height [expr {100 * $start}] [expr {100 * $utilization}]]
     }
     utl::report [format "Outline: frozen core, starting utilization %.2f%%" [expr {100 * $start}]]
