@@ -573,15 +573,17 @@ VA(47:14) and four leaves of 47 bits), a step record of 77 bits, two 37-bit comp
 leaf select of the search cycle, the load-target compare, the check of four descriptors on the way in,
 and the calendar and step-source terms. A first version that also loaded the registers from L2
 responses and kept a second step record gave 87,292 cells and 20,358.3 um2 (51.08%), so those two
-features were taken out. The change alone leaves 7.8 um2 below the 51% at which the floorplan fails.
+features were taken out. The change alone leaves 7.8 um2 below 51%.
 Together with the kept register copies, the gate-enable reset registers, the context-table fill change
 and the completion-mask change, trial synthesis gives 87,243 cells and 20,340.6 um2, a starting
-utilization of 51.03%, 12.9 um2 over that limit. The floorplan of this RTL therefore fails until the
-standard-cell area comes down or the core is widened, which the frozen outline does not allow.
+utilization of 51.03%, 12.9 um2 over that limit. The die area is held as a limit, so the core is not
+widened: the floorplan warns and goes on, and the utilization check (``scripts/check_util.tcl``) fails
+until the standard-cell area comes down.
 
 The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
 then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,
-which fails if the starting utilization that it gives leaves 49% to 51%. A synthesis that keeps
+which warns, and the utilization check fails, if the starting utilization that it gives leaves 49% to
+51%. A synthesis that keeps
 the RTL's register names (``flow/synth_arrays.tcl``) gives 23.4 um2 more area, which alone would have
 widened the core by two sites. The figures below are those of the floorplan of
 the frozen RTL (``make floorplan`` on the RTL of 00824ce, synthesis at the slow corner with
