@@ -105,6 +105,10 @@ check-cases:
 	! LIMITS=tests/cases/clock_tree_tight.tcl $(call clock_tree,$(CLOCK_ODB),$(PARASITICS),SLOW) \
 		> build/cases/clock_tight.log 2>&1
 	grep -E "FAIL (insertion|skew)" build/cases/clock_tight.log
+	ODB=$(RESULTS)/5_route.odb OUT=build/cases/clock_wire_broken.odb $(OPENROAD) tests/cases/break_clock_wire.tcl
+	! BEFORE=$(RESULTS)/5_route.odb AFTER=build/cases/clock_wire_broken.odb $(OPENROAD) scripts/compare_clock_wires.tcl \
+		> build/cases/clock_wire.log 2>&1
+	grep "FAIL .*: its wire differs" build/cases/clock_wire.log
 
 # CLOCK TREE
 # Insertion and skew at each corner, in a session each. PARASITICS=placement reads a database before routing.
@@ -199,7 +203,7 @@ signoff: final
 # outline, and idle standard-cell power against full load.
 CHECK_ODB ?= $(ECO_RESULTS)/6_final.odb
 
-.PHONY: check-scan check-x check-vt check-util check-idle-power revb-trial check-script-cases checks
+.PHONY: check-scan check-x check-vt check-util check-idle-power check-eco-clock revb-trial check-script-cases checks
 
 check-scan:
 	ODB=$(CHECK_ODB) tclsh scripts/netlist_sim.tcl scan
@@ -216,9 +220,13 @@ check-util:
 check-idle-power:
 	ODB=$(CHECK_ODB) tclsh scripts/idle_power.tcl
 
+# The ECO round keeps the clock nets' wires: each must match the routed database it started from.
+check-eco-clock:
+	BEFORE=$(RESULTS)/5_route.odb AFTER=$(ECO_RESULTS)/5_route.odb $(OPENROAD) scripts/compare_clock_wires.tcl
+
 checks:
 	status=0; \
-	for check in check-scan check-x check-vt check-util check-idle-power check-clock; do \
+	for check in check-scan check-x check-vt check-util check-idle-power check-clock check-eco-clock; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

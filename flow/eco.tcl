@@ -4,11 +4,16 @@
 # variant is copied in as 5_2_route_pre_eco.odb, and this writes 5_route.odb and 5_route.sdc, from
 # which the variant's fill, final report and GDS follow.
 #
-# Parasitics: the platform's extraction rules for every net, and the repair's own estimates for the
-# nets that it adds or changes.
+# Parasitics: the platform's extraction rules for every net, and placement estimates for the nets that
+# the repair adds or changes. Only changed nets are routed again: every other net, the clock nets above
+# all, keeps its wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_2_route_pre_eco.sdc
 set_propagated_clock [all_clocks]
+
+# load_design leaves the platform's dont-use list unapplied. Without it, the round's repair on the
+# second pass put three HB1xp67 on the walk table's clock-gate enable.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # The port budgets count from the registers' clock arrival, as after the tree (flow/post_cts.tcl), and
 # scan_en's setup is left out as there.
@@ -37,6 +42,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 write_spef $spef
+# The repair estimates the nets that it adds or changes from placement, so the estimate is made first
+# and the extracted parasitics read over it. Without an estimate it judged new nets by wire-load
+# models (EST-0027), that is with no wire at all.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
@@ -49,6 +58,23 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# A net's pins, so that one whose pins the repair swapped, moved to another net or removed is found too
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -92,36 +118,38 @@ foreach inst [$block getInsts] {
         dict set changed_nets [$net getName] $net
     }
 }
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $changed_nets $name]} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed_nets $name $net
+        incr rewired
+    }
+}
 set unwired 0
+set clock_nets 0
 dict for {name net} $changed_nets {
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr unwired
     }
 }
-puts "eco: $changed instances new, resized or moved; $unwired of their [dict size $changed_nets] nets lose their wires"
+puts "eco: $changed instances new, resized or moved; $rewired more nets with other pins"
+puts "eco: $unwired of the [dict size $changed_nets] changed nets lose their wires, $clock_nets of them clock nets"
 
 global_route -end_incremental
 
-# The detailed router takes every net again from its guide. With the old wires kept, the round's route
-# on the second pass ran its first pass over the whole design (33 minutes, 43 GB at eight threads) and
-# then crashed on 3,291 nets whose kept wiring it found broken. Without them it is a full route on the
-# guides of the incremental global route.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-puts "eco: the wires of $cleared more nets cleared for the router"
-
 # ROUTING
-# The full route of the second pass was down to 5 violations after its fifth iteration and spent
-# about a minute on each of the remaining ones without clearing them, so the round stops at 20.
+# The router takes the changed nets from the incremental global route and keeps every other wire
+# where it can. scripts/compare_clock_wires.tcl (make check-eco-clock) compares the clock nets'
+# wires with those of the routed database that the round started from.
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route.odb
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 20 -verbose 1
 if {![design_is_routed]} {
