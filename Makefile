@@ -39,7 +39,7 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: all test synth floorplan place cts grt route eco final signoff views model
+.PHONY: all test synth floorplan place cts grt route eco final revb revb-final signoff views model
 .PHONY: check-place check-floorplan check-cases check-clock report-place
 
 all: place
@@ -77,7 +77,7 @@ check-floorplan:
 		MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | cut -d' ' -f2) \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-# Each check must fail on its broken input.
+# Each check must fail on its broken input. The revision-B cases need revision B's final database.
 check-cases:
 	$(OPENROAD) tests/cases/break_floorplan.tcl
 	! ODB=build/cases/broken_floorplan.odb SYNTH_STAT=$(REPORTS)/synth_stat.txt \
@@ -95,6 +95,21 @@ check-cases:
 	! LIMITS=tests/cases/clock_tree_tight.tcl $(call clock_tree,$(CLOCK_ODB),$(PARASITICS),SLOW) \
 		> build/cases/clock_tight.log 2>&1
 	grep -E "FAIL (insertion|skew)" build/cases/clock_tight.log
+	@mkdir -p build/cases/revb_arrivals
+	ODB=$(REVB_RESULTS)/6_final.odb OUT=build/cases/revb_clock_resized.odb CASE=clock_resized \
+		$(OPENROAD) tests/cases/break_revb.tcl
+	$(call arrivals,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,constraints/ptw_func.sdc,SLOW,\
+		build/cases/revb_arrivals/reva_SLOW.txt)
+	$(call arrivals,build/cases/revb_clock_resized.odb,$(REVB_RESULTS)/6_final.spef,$(REVB_SDC),SLOW,\
+		build/cases/revb_arrivals/revb_SLOW.txt)
+	! STEP=compare REVA_ODB=$(ECO_RESULTS)/6_final.odb REVB_ODB=build/cases/revb_clock_resized.odb ARRIVALS=SLOW \
+		ARRIVAL_DIR=build/cases/revb_arrivals $(OPENROAD) scripts/compare_revb.tcl > build/cases/compare_revb.log 2>&1
+	grep "^FAIL clock cell .*: resized" build/cases/compare_revb.log
+	grep "^FAIL SLOW .*: insertion" build/cases/compare_revb.log
+	ODB=$(REVB_RESULTS)/6_final.odb OUT=build/cases/revb_touched.odb CASE=touched $(OPENROAD) tests/cases/break_revb.tcl
+	! REVA_ODB=$(ECO_RESULTS)/6_final.odb REVB_ODB=build/cases/revb_touched.odb $(OPENROAD) scripts/count_touched.tcl \
+		> build/cases/count_touched.log 2>&1
+	grep "^FAIL touched" build/cases/count_touched.log
 
 # CLOCK TREE
 # Insertion and skew at each corner, in a session each. PARASITICS=placement reads a database before routing.
@@ -150,25 +165,57 @@ final: eco
 	$(call stage,final,$(STAMPS)/eco flow/final_rc.tcl flow/final_report.tcl,FINISH REPORTS,\
 		$(ECO_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds)
 
+# REVISION B
+# An ECO on revision A's final database (flow/revb_eco.tcl) in the flow variant "revb": the L2 port
+# moves to the north edge, its paths are repaired, and only the changed nets are routed again. Fill,
+# the final report and the GDS follow in that variant. Revision A's stages and results stay as they are.
+REVB_RESULTS = $(WORK_HOME)/results/asap7/ptw/revb
+REVB_SDC = constraints/ptw_revb_func.sdc
+
+revb: final
+	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
+		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb \
+		&& cp $(ECO_RESULTS)/6_final.odb $(REVB_RESULTS)/5_2_route_reva.odb \
+		&& cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/5_2_route_reva.sdc \
+		&& cp $(ECO_RESULTS)/6_final.spef $(REVB_RESULTS)/5_2_route_reva.spef \
+		&& $(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=flow/revb_eco.tcl RUN_LOG_NAME_STEM=5_5_revb PTW_REVB_SDC=$(REVB_SDC) run \
+		&& test -f $(REVB_RESULTS)/5_route.odb)
+
+revb-final: revb
+	$(call stage,revb-final,$(STAMPS)/revb flow/final_rc.tcl flow/final_report.tcl,FINISH REPORTS,\
+		$(REVB_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=revb do-finish && $(ORFS) FLOW_VARIANT=revb do-gds)
+
 # HAND-OFF VIEWS
-# The SDC is the functional one as the layout reads it, less set_driving_cell: a driver there would
-# go into every arc of the timing model. Each Liberty corner is written in a session of its own.
+# For each revision, in build/views/REVISION. The SDC is the functional one as the layout reads it, less
+# set_driving_cell: a driver there would go into every arc of the timing model. Each Liberty corner is
+# written in a session of its own. The pin order is also written to doc/pins_REVISION.csv, which is
+# committed.
 VIEWS = build/views
-view = VIEW=$(1) CORNER=$(2) LIBS="$(3)" OUT=$(4) SDC=$(5) ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
+# Arguments are stripped, since one continued onto a new line starts with a space.
+view = VIEW=$(1) CORNER=$(2) LIBS="$(3)" OUT=$(strip $(4)) SDC=$(strip $(5)) ODB=$(strip $(6))/6_final.odb \
+	SPEF=$(strip $(6))/6_final.spef \
 	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) $(OPENROAD) scripts/views.tcl
 
-views: final
-	@mkdir -p $(VIEWS)
-	$(call view,sdc,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/ptw_layout.sdc,constraints/ptw_func.sdc)
-	grep -v "^set_driving_cell" $(VIEWS)/ptw_layout.sdc > $(VIEWS)/ptw.sdc
-	$(call view,liberty,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/ptw_slow.lib,$(VIEWS)/ptw.sdc)
+# $(call revision_views,REVISION,RESULTS,SDC)
+define revision_views
+	@mkdir -p $(VIEWS)/$(1)
+	$(call view,sdc,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/$(1)/ptw_layout.sdc,$(3),$(2))
+	grep -v "^set_driving_cell" $(VIEWS)/$(1)/ptw_layout.sdc > $(VIEWS)/$(1)/ptw.sdc
+	$(call view,liberty,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/$(1)/ptw_slow.lib,$(VIEWS)/$(1)/ptw.sdc,$(2))
 	$(call view,liberty,typical,$(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS),\
-		$(VIEWS)/ptw_typical.lib,$(VIEWS)/ptw.sdc)
-	$(call view,liberty,fast,$(call orfs_value,FAST_LIB_FILES),$(VIEWS)/ptw_fast.lib,$(VIEWS)/ptw.sdc)
-	$(call view,lef,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/ptw.lef,$(VIEWS)/ptw.sdc)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/ptw.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/ptw.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/ptw.spef
+		$(VIEWS)/$(1)/ptw_typical.lib,$(VIEWS)/$(1)/ptw.sdc,$(2))
+	$(call view,liberty,fast,$(call orfs_value,FAST_LIB_FILES),$(VIEWS)/$(1)/ptw_fast.lib,$(VIEWS)/$(1)/ptw.sdc,$(2))
+	$(call view,lef,slow,$(call orfs_value,SLOW_LIB_FILES),$(VIEWS)/$(1)/ptw.lef,$(VIEWS)/$(1)/ptw.sdc,$(2))
+	cp $(2)/6_final.gds $(VIEWS)/$(1)/ptw.gds
+	cp $(2)/6_final.v $(VIEWS)/$(1)/ptw.v
+	cp $(2)/6_final.spef $(VIEWS)/$(1)/ptw.spef
+	ODB=$(2)/6_final.odb OUT=doc/pins_$(1).csv $(OPENROAD) scripts/pin_order.tcl
+	cp doc/pins_$(1).csv $(VIEWS)/$(1)/ptw_pins.csv
+endef
+
+views: final revb-final
+	$(call revision_views,reva,$(ECO_RESULTS),constraints/ptw_func.sdc)
+	$(call revision_views,revb,$(REVB_RESULTS),$(REVB_SDC))
 
 # SIGN-OFF
 # Every stage from synthesis, the views, the sign-off command and the project's own checks. Each runs
@@ -177,7 +224,10 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/ptw.toml || status=1; \
+	signoff run signoff/ptw_revb.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-revb || status=1; \
+	$(MAKE) --no-print-directory check-touched || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
 	$(MAKE) --no-print-directory check-script-cases || status=1; \
@@ -212,6 +262,29 @@ checks:
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# REVISION-B CHECKS
+# Revision B's clock cells against revision A's, and the insertion delay at every register and macro
+# clock pin within 5 ps of revision A's at SS and FF on extracted parasitics, each database and corner
+# in a session of its own. Then the instances that the ECO added, resized, moved or removed, against 3%
+# of revision A's.
+REVB_CHECKS = build/revb_checks
+arrivals = STEP=arrivals ODB=$(1) SPEF=$(2) SDC=$(3) CORNER=$(4) OUT=$(strip $(5)) LIBS="$(call orfs_value,$(4)_LIB_FILES)" \
+	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) $(OPENROAD) scripts/compare_revb.tcl
+compare_revb = STEP=compare REVA_ODB=$(ECO_RESULTS)/6_final.odb REVB_ODB=$(1) ARRIVALS="SLOW FAST" ARRIVAL_DIR=$(2) \
+	$(OPENROAD) scripts/compare_revb.tcl
+
+.PHONY: check-revb check-touched
+check-revb:
+	@mkdir -p $(REVB_CHECKS)
+	$(call arrivals,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,constraints/ptw_func.sdc,SLOW,$(REVB_CHECKS)/reva_SLOW.txt)
+	$(call arrivals,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,constraints/ptw_func.sdc,FAST,$(REVB_CHECKS)/reva_FAST.txt)
+	$(call arrivals,$(REVB_RESULTS)/6_final.odb,$(REVB_RESULTS)/6_final.spef,$(REVB_SDC),SLOW,$(REVB_CHECKS)/revb_SLOW.txt)
+	$(call arrivals,$(REVB_RESULTS)/6_final.odb,$(REVB_RESULTS)/6_final.spef,$(REVB_SDC),FAST,$(REVB_CHECKS)/revb_FAST.txt)
+	$(call compare_revb,$(REVB_RESULTS)/6_final.odb,$(REVB_CHECKS))
+
+check-touched:
+	REVA_ODB=$(ECO_RESULTS)/6_final.odb REVB_ODB=$(REVB_RESULTS)/6_final.odb $(OPENROAD) scripts/count_touched.tcl
 
 # The revision-B trial works on the placed database and writes build/revb/revb_trial.odb.
 revb-trial:
