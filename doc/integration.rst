@@ -1,0 +1,295 @@
+Stromboli-PTW integration notes (draft)
+=======================================
+
+``ptw`` is one hard block, placed 24 times on the chip, with the same RTL and function in both of its
+revisions. Revision A is the layout that the flow builds. Revision B is an ECO on revision A's routed
+database that moves the L2 port from the east edge to the east half of the north edge and meets
+tighter port budgets. Its clock tree is revision A's, cell for cell, so that the cluster clock that
+the top level has balanced to revision A also serves revision B.
+
+The top level has not yet accepted revision B's pins. Until it has, revision B's pin order below is
+an offer.
+
+.. note::
+
+   The figures in this draft come from the routed second pass and its ECO round, which stand in for
+   revision A's final database, and from a trial of revision B's ECO on that database that stopped
+   before the detailed route. Each figure says where it comes from. Figures marked *not yet
+   measured* are written by ``make views`` and ``make check-clock`` on the final databases.
+
+Hand-off views
+--------------
+
+``make views`` writes one set for each revision, in ``build/views/reva`` and ``build/views/revb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written from
+   * - layout
+     - ``ptw.gds``
+     - the revision's final GDS
+   * - abstract
+     - ``ptw.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing models
+     - ``ptw_slow.lib``, ``ptw_typical.lib``, ``ptw_fast.lib``
+     - ``write_timing_model`` with one corner loaded per session and clocks propagated, so the
+       clock arcs carry the measured insertion
+   * - netlist
+     - ``ptw.v``
+     - the final netlist
+   * - parasitics
+     - ``ptw.spef``
+     - the final extraction
+   * - constraints
+     - ``ptw.sdc``
+     - the revision's functional SDC as the layout reads it, without ``set_driving_cell``
+   * - pin order
+     - ``ptw_pins.csv``
+     - ``scripts/pin_order.tcl``, also committed as ``doc/pins_reva.csv`` and ``doc/pins_revb.csv``
+
+The Liberty models are written from an SDC without ``set_driving_cell``, because a driving cell on
+``clk`` would add its own delay (about 25 ps) to every arc. The top level's own clock buffer must be
+timed at the top.
+
+Pins
+----
+
+Every signal pin sits on the die edge on its layer's routing track. West and east pins use M2, M4 and
+M6, south and north pins M3, M5 and M7. The supply pins are the M9 straps over the whole block.
+
+Revision A
+~~~~~~~~~~
+
+.. list-table:: Revision A pins by edge (stand-in database)
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - layers
+     - span (um along the edge)
+   * - west
+     - core ports 0 to 3, core 0 at the north end, each request above its response
+     - 676
+     - M2, M4, M6
+     - y = 5.0 to 156.2
+   * - east
+     - L2 request
+     - 54
+     - M4
+     - y = 143.9 to 149.0
+   * - east
+     - L2 response
+     - 521
+     - M2, M4, M6
+     - y = 53.7 to 112.9
+   * - south
+     - invalidation
+     - 73
+     - M3, M5, M7
+     - x = 65.2 to 114.1
+   * - south
+     - ``clk``, resets, ``test_mode``, scan
+     - 21
+     - M3, M5
+     - x = 152.7 to 160.5
+   * - south
+     - AXI4-Lite and ``csr_phase``
+     - 107
+     - M3
+     - x = 166.7 to 174.3
+
+Revision B
+~~~~~~~~~~
+
+Every ``l2_req_*`` and ``l2_rsp_*`` pin moves to the north edge. The pins keep the order that they had
+on the east edge: walking the north edge from the east corner westwards meets them in the order in
+which the east edge is walked from north to south, so the L2 request lies at the east end. They take
+M3, M5 and M7 in turn, each on its own layer's track, evenly over the span from the west end of the
+row band that the floorplan keeps free along the north edge (x = 155.830 um) to 2 um short of the east
+corner (x = 254.392 um). A pin that would touch a supply strap of its layer moves west by whole tracks; on the trial 106 such
+steps put 9 pins out of order with a neighbour on another layer. Every other pin stays where revision
+A has it.
+
+.. list-table:: Revision B pins that move (trial on the stand-in database)
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - layers
+     - span (um along the edge)
+   * - north
+     - L2 request
+     - 54
+     - M3, M5, M7
+     - x = 245.3 to 254.4
+   * - north
+     - L2 response
+     - 521
+     - M3, M5, M7
+     - x = 156.0 to 245.1
+
+``doc/pins_reva.csv`` and ``doc/pins_revb.csv`` give each pin's name, direction, edge, layer and
+position. Both were written by ``scripts/pin_order.tcl`` from the stand-in databases, revision B's
+from the trial, and ``make views`` writes them again from the final ones.
+
+Clock
+-----
+
+``clk`` is the only clock pin, on the south edge (M3, x = 152.72 um in revision A, unchanged in
+revision B). It carries ``clk_core`` at 1.111 ns. ``clk_csr``, the AXI4-Lite clock at 2.222 ns, is made
+inside the block by a clock gate at the clock root that passes every second rising edge of ``clk``.
+Every AXI4-Lite port is timed against ``clk_csr``. The top level's AXI4-Lite master must therefore run
+on ``clk`` divided by two, in phase with the block. ``csr_phase`` gives that phase: it is a register on
+``clk`` that is high in the core cycle that ends with a ``clk_csr`` rising edge. Both clocks come from
+the same edge of ``clk``, so the crossing between them is synchronous.
+
+Insertion delay counts from the ``clk`` pin to every register and macro clock pin, on extracted
+parasitics without OCV derates. The timing models carry it in their arcs.
+
+.. list-table:: Insertion delay and skew, revision A stand-in (``scripts/clock_tree.tcl``, one corner a session)
+   :header-rows: 1
+
+   * - corner
+     - insertion, latest sink
+     - earliest sink
+     - skew
+   * - SS
+     - 385.9 ps
+     - 296.3 ps
+     - 89.6 ps
+   * - TT
+     - 298.2 ps
+     - 219.8 ps
+     - 78.4 ps
+   * - FF
+     - 251.6 ps
+     - 177.2 ps
+     - 74.4 ps
+
+The earliest sink at every corner is the clock pin of the line buffer's ``u_data_lo`` SRAM. The
+specification's limits are 420 ps of insertion and 80 ps of skew at SS, so the stand-in misses skew
+there by 9.6 ps. With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 414.0,
+314.9 and 262.7 ps. The final figures are written by ``make check-clock`` (not yet measured on the
+final databases).
+
+Frozen tree
+~~~~~~~~~~~
+
+Revision B adds, removes, moves or resizes no clock buffer, clock gate, delay buffer or dummy load,
+and changes no clock net's pins. Its ECO holds every clock net and clock cell dont_touch during the
+repair and keeps the clock nets' wires as fixed shapes during its detailed route. ``make check-revb``
+compares every clock cell's master, location and orientation, and the insertion at every register and
+macro clock pin at SS and FF, each corner in a session of its own. Every sink must lie within 5 ps of
+revision A's. On the stand-in trial, with revision B's parasitics extracted from its database before
+the detailed route, every clock cell matched and the largest change was -1.48 ps at SS and -1.17 ps at
+FF, both at L2 response registers. That extraction lacks the wires of the 867 nets still to be
+routed, so the figure on the routed revision B is not yet measured.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each enters its own two-flop synchroniser on
+``clk``, so both assertion and release act on ``clk`` edges inside the block, and ``clk`` must run while a
+reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum length
+     - clears
+   * - ``rst_core_n``
+     - 16 ``clk`` cycles
+     - every core-domain unit; the CSR values are kept
+   * - ``rst_csr_n``
+     - 16 ``clk`` cycles
+     - every CSR, and any AXI4-Lite transfer in progress
+   * - both together
+     - 16 ``clk`` cycles
+     - all of the above, the L2 read count and the ``clk_csr`` divider
+
+The SDC bounds each reset's path from its pin to its first synchroniser stage to one core cycle,
+with no hold check. Behaviour during and after each reset is in the specification's section on
+clocks, resets and modes.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, VDD and VSS. Its static IR figure assumes the cluster's
+bumps on a 50 um pitch over the block, VDD and VSS in a checkerboard, each bump a 16 um pad that feeds
+the M9 straps of its own net along the 16 um that it covers. The sign-off configuration
+(``signoff/ptw.toml``, ``[power]``) lists those feed points, every 2 um along the straps under each
+pad, and both revisions use the same points.
+
+The block's share of the drop is the specification's 3% of the supply per rail, from the bumps to the
+cells, with every SRAM at 2 mW while accessed. The drop in the package and in the top level's grid
+down to the bumps comes on top and must be budgeted at the top. The routed second pass read 5.17% on
+VDD and 4.85% on VSS (a miss). The denser grid of the current flow read 2.00% and 1.66% on the same
+wiring (``runs/ir_grid_trial.rst``); it has not been through a layout pass.
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - Liberty
+     - use at the top
+   * - SS, 0.63 V, 100 C
+     - ``ptw_slow.lib``
+     - setup, and hold where the top checks it
+   * - TT
+     - ``ptw_typical.lib``
+     - power and typical timing
+   * - FF
+     - ``ptw_fast.lib``
+     - hold
+
+Inside the block, timing uses 5% OCV derates early and late on cells and nets, and 10% on the SRAM
+macros, whose Liberty is typical only, so every figure that rests on them is an estimate. The SDC
+sets 33 ps of setup and 8 ps of hold uncertainty. Port budgets count from the mean clock arrival at
+the block's registers, as a share of the period of the port's clock.
+
+.. list-table:: Port budgets, external delay as a share of the period
+   :header-rows: 1
+
+   * - interface
+     - revision A in / out
+     - revision B in / out
+   * - core request
+     - 40% / 40%
+     - 40% / 40%
+   * - core response
+     - 40% / 40%
+     - 50% / 50%
+   * - L2 request
+     - 40% / 40%
+     - 50% / 50%
+   * - L2 response
+     - 45% / 45%
+     - 55% / 55%
+   * - invalidation
+     - 45% / 45%
+     - 45% / 45%
+   * - AXI4-Lite (``clk_csr``)
+     - 40% / 40%
+     - 40% / 40%
+
+Revision B's functional SDC is ``constraints/ptw_revb_func.sdc``, and its sign-off configuration is
+``signoff/ptw_revb.toml``. The shift mode is the same in both revisions.
+
+Open items
+----------
+
+- The top level's acceptance of revision B's pins is outstanding.
+- Every figure above comes from the stand-in databases. The final figures follow from ``make views``,
+  ``make check-clock`` and ``make check-revb`` on the final databases of both revisions.
+- Revision B's detailed route has not run yet, so its timing, its clock comparison on its own
+  extraction and its instance count are those of the trial.
