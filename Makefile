@@ -177,7 +177,6 @@ revb: final
 		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb \
 		&& cp $(ECO_RESULTS)/6_final.odb $(REVB_RESULTS)/5_2_route_reva.odb \
 		&& cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/5_2_route_reva.sdc \
-		&& cp $(ECO_RESULTS)/6_final.spef $(REVB_RESULTS)/5_2_route_reva.spef \
 		&& $(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=flow/revb_eco.tcl RUN_LOG_NAME_STEM=5_5_revb PTW_REVB_SDC=$(REVB_SDC) run \
 		&& test -f $(REVB_RESULTS)/5_route.odb)
 

@@ -1,7 +1,7 @@
 # REVISION-B ECO ON REVISION A'S ROUTED DESIGN
 # Moves the L2 port to the east half of the north edge, repairs the port paths that the move and the
 # tighter budgets need, and routes only the nets that it changed. Run by 'make revb' in the flow
-# variant "revb": revision A's final database, SDC and SPEF are copied in as 5_2_route_reva.*, and this
+# variant "revb": revision A's final database and SDC are copied in as 5_2_route_reva.*, and this
 # writes 5_route.odb and 5_route.sdc, from which the variant's fill, final report and GDS follow.
 # With REVB_SKIP_ROUTE set it stops before the detailed route and writes 5_2_route_revb_unrouted.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -58,6 +58,22 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set pins_before [$net getName] [net_pins $net]
 }
+
+# port slack with revision A's pins, on placement estimates
+estimate_parasitics -placement
+set eco_ports [get_ports {l2_* core*_rsp_*}]
+proc port_slack {label} {
+    foreach {group pattern} {"L2" l2_* "core response" core*_rsp_*} {
+        set figures {}
+        foreach {side direction} {max from max to min from min to} {
+            set paths [find_timing_paths -path_delay $side -$direction [get_ports $pattern] -group_path_count 1]
+            lappend figures [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+        }
+        puts [format "revb: %-32s %-13s setup in %7s  setup out %7s  hold in %7s  hold out %7s" \
+            $label $group {*}$figures]
+    }
+}
+port_slack "revision A pins, B budgets"
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -135,63 +151,17 @@ puts [format "revb: %d L2 pins on the north edge from x = %.3f to %.3f um, %d tr
     [llength $l2_pins] [ord::dbu_to_microns $band_left] [ord::dbu_to_microns $span_right] $shifted]
 
 # PARASITICS
-# Revision A's extracted SPEF at each corner, over a placement estimate that covers the nets that the
-# ECO adds. The nets of the moved pins are left out of the SPEF, so that they keep the estimate, which
-# follows the pins to the north edge.
-proc spef_without {source target names} {
-    set ids [dict create]
-    set skip 0
-    set in [open $source]
-    set out [open $target w]
-    while {[gets $in line] >= 0} {
-        if {$skip} {
-            if {$line eq "*END"} {
-                set skip 0
-            }
-            continue
-        }
-        if {[string index $line 0] eq "*"} {
-            if {[regexp {^\*D_NET (\*[0-9]+) } $line -> id] && [dict exists $ids $id]} {
-                set skip 1
-                continue
-            }
-            if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name] && [dict exists $names $name]} {
-                dict set ids $id 1
-            }
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-    return [dict size $ids]
-}
+# Placement estimates, as far as the repair is concerned. With revision A's SPEF read over the estimate,
+# every net that the SPEF leaves out, the nets of the moved pins among them, lost its wire: a trial
+# timed the moved L2 pins as if they had not moved. Sign-off extracts the routed result itself.
+estimate_parasitics -placement
 set moved_nets [dict create]
 foreach bterm [$block getBTerms] {
     if {[string match l2_* [$bterm getName]]} {
         dict set moved_nets [[$bterm getNet] getName] [$bterm getNet]
     }
 }
-set spef $::env(RESULTS_DIR)/5_2_route_reva_kept.spef
-set left_out [spef_without $::env(RESULTS_DIR)/5_2_route_reva.spef $spef $moved_nets]
-puts "revb: [dict size $moved_nets] nets of the L2 port, $left_out of them left out of the SPEF"
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
 
-# worst setup and hold slack at the L2 port and at the core response ports
-set eco_ports [get_ports {l2_* core*_rsp_*}]
-proc port_slack {label} {
-    foreach {group pattern} {"L2" l2_* "core response" core*_rsp_*} {
-        set figures {}
-        foreach {side direction} {max from max to min from min to} {
-            set paths [find_timing_paths -path_delay $side -$direction [get_ports $pattern] -group_path_count 1]
-            lappend figures [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
-        }
-        puts [format "revb: %-32s %-13s setup in %7s  setup out %7s  hold in %7s  hold out %7s" \
-            $label $group {*}$figures]
-    }
-}
 port_slack "pins moved"
 
 # REPAIR
