@@ -187,8 +187,8 @@ repair and keeps the clock nets' wires as fixed shapes during its detailed route
 compares every clock cell's master, location and orientation, and the insertion at every register and
 macro clock pin at SS and FF, each corner in a session of its own. Every sink must lie within 5 ps of
 revision A's. On the stand-in trial, with revision B's parasitics extracted from its database before
-the detailed route, every clock cell matched and the largest change was -1.48 ps at SS and -1.17 ps at
-FF, both at L2 response registers. That extraction lacks the wires of the 867 nets still to be
+the detailed route, every clock cell matched and the largest change was -1.49 ps at SS and -1.18 ps at
+FF, both at L2 response registers. That extraction lacks the wires of the 835 nets still to be
 routed, so the figure on the routed revision B is not yet measured.
 
 Resets

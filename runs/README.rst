@@ -93,5 +93,14 @@ typical-only Liberty and are estimates.
      - not routed
      - 13,031
      - 254.2 x 159.0
+   * - `revb_eco_trial <revb_eco_trial.rst>`_, revision B's ECO on the second pass's ECO round
+     - ECO repair and incremental global route; stopped before the detailed route
+     - +0.4 at the L2 and core-response ports (placement estimates)
+     - 0.0 at those ports
+     - +10.2 at those ports
+     - not run
+     - not routed
+     - not measured; 180 instances touched (0.19%)
+     - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.

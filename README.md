@@ -58,7 +58,7 @@ bench is that of commit dc6e68f. The layout figures are from the second full pas
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 in control (85%) | `make test` on dc6e68f |
 | idle standard-cell power | at most 15% of full load | 14.6% at SS, 10.5% at TT on the routed database (the same on the globally routed one: the script estimates parasitics from placement, with the tree propagated) | `make check-idle-power`, `runs/checks.rst` |
 | static IR drop | 3% per rail | 5.17% on VDD at the line buffer's tag SRAM, 4.85% on VSS at the stage-1 walk cache, each bump pad feeding its straps along 16 um (miss; 8.06% and 7.94% with one point a strap in the first run). The head's grid rebuilt on the same wiring: 2.00% and 1.66% | `signoff run -D variant=base`, `runs/route_second.rst`, `runs/ir_grid_trial.rst` |
-| revision B | pin move within 3% of instances | trial on the frozen RTL's placement: 28 instances (0.03%), L2 port slack +3.6 ps after repair | `make revb-trial`, `runs/revb_trial.rst` |
+| revision B | pin move within 3% of instances, clock cells unchanged, insertion within 5 ps | ECO trial on the second pass's routed ECO round, stopped before the detailed route: 180 instances touched (0.19%), L2 and core-response ports +0.4 ps setup and +10.2 ps hold after repair on placement estimates, 835 nets to route again; every clock cell unchanged, insertion within 1.49 ps at SS and 1.18 ps at FF (before routing). Trial on the frozen RTL's placement: 28 instances (0.03%) | `make revb`, `make check-revb`, `make check-touched`, `runs/revb_eco_trial.rst`, `runs/revb_trial.rst` |
 
 What is open stands in `signoff/pending` with its figure.
 
@@ -145,11 +145,14 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 | `make place` | synthesis, floorplan and placement, with the flow checks |
 | `make cts`, `grt`, `route` | clock tree, global route, detailed route with fill cells |
 | `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: repair with extracted parasitics, the changed nets routed again), then the final report and GDS, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
-| `make views` | the hand-off views: GDS, LEF, Liberty for each corner written a session each, netlist, SPEF, SDC |
+| `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again), then its final report and GDS, in the flow variant `revb` |
+| `make views` | the hand-off views of both revisions in `build/views/reva` and `build/views/revb`: GDS, LEF, Liberty for each corner written a session each, netlist, SPEF, SDC and pin order (`doc/pins_reva.csv`, `doc/pins_revb.csv`) |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run`, and the project's own checks |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-clock` | insertion delay and skew at every register and macro clock pin, each corner in a session |
 | `make checks` | scan shift, outputs after reset, SLVT share, utilization, idle power and the clock tree, on `CHECK_ODB` (default the final database) |
+| `make check-revb` | revision B's clock cells against revision A's, and the insertion at every register and macro clock pin within 5 ps of revision A's at SS and FF |
+| `make check-touched` | the instances that revision B's ECO added, resized, moved or removed, against 3% of revision A's |
 | `make revb-trial` | the revision-B pin move on the placed database, counted against 3% of instances |
 | `make check-cases`, `make check-script-cases` | the project's checks on their broken inputs |
 | `make model` | both Murphi models |
