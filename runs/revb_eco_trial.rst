@@ -148,6 +148,21 @@ Faults found on the way
 - ``unset_path_exceptions -from`` a list of ports also lifted the SDC's own exceptions on the reset
   inputs, and hold read -49.4 ps afterwards. The scope's exceptions now stay in the session.
 
+Sign-off's early run
+--------------------
+
+``signoff run signoff/ptw_revb.toml --early`` on the trial's database (``-j 3``) passed lock,
+placement (taps), sdc, constrained and exceptions (SIGNOFF PARTIAL), with revision B's SDC read in
+both modes at three corners.
+
+It does not show that revision B's budgets bind. The same early run with revision A's functional SDC
+in place of revision B's (a scratch copy of the configuration, outside the repository) also passed
+``sdc``, although its audit read ``set_output_delay 444.4 -max`` on ``l2_req_valid``, under the 50%
+(555.5 ps) of ``signoff/ptw_revb.budgets.toml``. A second scratch copy with the budget entries in the
+configuration itself, after the locked file, passed too. Whether the early run holds a port delay to
+a percentage budget, or which entry binds, is open; a whole run of ``signoff/ptw_revb.toml`` on
+revision B's routed database must settle it.
+
 What was not run
 ----------------
 
