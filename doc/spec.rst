@@ -575,10 +575,11 @@ and the calendar and step-source terms. A first version that also loaded the reg
 responses and kept a second step record gave 87,292 cells and 20,358.3 um2 (51.08%), so those two
 features were taken out. The change alone leaves 7.8 um2 below 51%.
 Together with the kept register copies, the gate-enable reset registers, the context-table fill change
-and the completion-mask change, trial synthesis gives 87,243 cells and 20,340.6 um2, a starting
-utilization of 51.03%, 12.9 um2 over that limit. The die area is held as a limit, so the core is not
-widened: the floorplan warns and goes on, and the utilization check (``scripts/check_util.tcl``) fails
-until the standard-cell area comes down.
+and the completion-mask change, a trial synthesis gave 87,243 cells and 20,340.6 um2 (51.03%), and the
+flow's own synthesis of the merged RTL (commit 7ea8cc1, fourth pass) gives 86,974 cells and
+20,313.1 um2, a starting utilization of 50.96%, 17 um2 below 51%. The die area is held as a limit, so
+the core is not widened: outside the band the floorplan warns and goes on, and the utilization check
+(``scripts/check_util.tcl``) fails.
 
 The outline follows from the frozen netlist's area, as ``flow/floorplan.tcl`` computes it, and is
 then held: ``PTW_CORE_SIZE`` in ``flow/config.mk`` gives the frozen core to every later floorplan,
