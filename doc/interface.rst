@@ -185,16 +185,31 @@ response at a time, and keeps it offered, unchanged, until ``rsp_ready`` takes i
 A request that hits the context table, both walk caches and the line buffer, and meets at most one other
 lookup, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
 The count is of ``clk`` edges, from the edge at which the request transfers to the first edge after
-which ``rsp_valid`` is high.
+which ``rsp_valid`` is high. The bound assumes that ``rsp_ready`` is high from the transfer on, that no
+earlier response of the port is waiting, and that no TLBI is pending. A result that arrives while a TLBI
+is pending goes to its request slot and is offered one cycle later.
 
 Another lookup (a demand, a prefetch, or a request looked up again) meets the request when it is
 searched in the walk table in one of the eight cycles before the request's own search. Lookups searched
-before the request transfers count as well. A fast walk holds line-buffer cycles up to five cycles after
-its search, and a general step that lost its cycle to lookups three times in a row is protected and can
-take the cycles of the next search (*Walk engine microarchitecture*, reservation calendar). Two lookups
+before the request transfers count as well. This is the only definition of meeting, and a request that
+waits for arbitration behind other lookups meets each of them. A request is not granted while the walk
+table has no free entry beyond those that the lookups granted in the two cycles before may take, so
+while the table is full a hit waits without meeting any lookup. The bound does not hold then.
+
+A fast walk holds line-buffer cycles up to five cycles after its search, and a general step or an L2
+response step that lost its cycle to lookups three times in a row is protected and can take the cycles
+of a later search (*Walk engine microarchitecture*, reservation calendar). The bound does not hold for
+a hit whose shapes such a step takes. At the ports this needs walks that read the L2, with their steps
+refused by lookups, so it cannot happen while no walk that reads the L2 is in flight. Two lookups
 searched three and two cycles before a hit's search take the cycles of both its shapes, and the hit then
 waits for the general scheduler and is answered after about 18 cycles. The line buffer is direct-mapped,
 so a request whose stage-1 and stage-2 leaf descriptors lie in two lines of one set never hits both.
+
+The requirements ask for a hit to return within 10 cycles without conditions. The block meets that
+only for a hit that meets at most one other lookup, because a fast walk that allocates reads the
+single-ported line buffer up to twice and two more lookups can hold every cycle that the hit could use.
+This narrowing is a deviation from the requirements, and no bound is given for a crowded hit. The
+workload run measures 18 cycles at most for the crowded hits of seeds 1 to 100.
 
 L2 port
 -------
@@ -213,8 +228,9 @@ before; a response to such a read after the joint reset is a protocol error.
 Invalidation port
 -----------------
 
-The TLBI is seen when ``inv_valid`` is first sampled high; its fields must be stable from then until its
-transfer. ``inv_ready`` is low in that first cycle and rises once no matching translation is still
+The TLBI is seen when ``inv_valid`` is first sampled high while no TLBI is registered; its fields must be
+stable from then until its transfer. ``inv_valid`` is taken as a level, so a TLBI that stays on the pins
+through a core reset alone is seen again after the release and then accepted. ``inv_ready`` is low in that first cycle and rises once no matching translation is still
 offered on a core port, at the earliest two cycles after ``inv_valid`` was first seen. From the edge at
 which a TLBI transfers, that edge included, every translation that it matches and that leaves a core port was read from
 memory after ``inv_valid`` was first seen. A translation already offered when ``inv_valid`` rose may
@@ -257,7 +273,9 @@ Bits that the map does not name read as zero, and writes to them are ignored.
      - ``CTX_BASE``
      - RW
      - 0
-     - bits 15:0 are PA(51:36) of the context descriptor table
+     - bits 15:0 are PA(51:36) of the context descriptor table; contexts already in the context table
+       keep their roots, so a change, by a write or by ``rst_csr_n``, must be followed by a TLBI of
+       every context (operation 0)
    * - 0x00C
      - ``COUNTER_CTRL``
      - RW
@@ -272,7 +290,8 @@ Bits that the map does not name read as zero, and writes to them are ignored.
      - ``COUNTn``
      - RO
      - 0
-     - event counter n, 32 bits, wrapping
+     - event counter n, 32 bits, wrapping; cleared by the core reset and by ``CLEAR``, not by
+       ``rst_csr_n``
 
 .. list-table:: Event counters
    :header-rows: 1
@@ -314,6 +333,10 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 14
      - responses handed over
 
+Every search of a lookup counts once in counter 1, and in counter 3 or 4, whatever its outcome. A
+request that is looked up again therefore counts in counters 1, 3 and 12 each time, and a lookup that
+the TLBI of its search cycle turns away counts as a lookup.
+
 Meeting on one address or resource
 ----------------------------------
 
@@ -345,6 +368,11 @@ Meeting on one address or resource
        demand is looked up again while a prefetch is dropped
    * - a translation written to a request slot in the cycle in which the TLBI is registered
      - compared from that cycle; on a match it is discarded before it is offered
+   * - a result that a walk writes in the cycle of the TLBI's walk-table search, or later while the
+       TLBI is pending
+     - a walk that the TLBI matches is dropped in that cycle and writes nothing; the result of any other
+       walk goes to its request slot and not straight into the response register, and is compared
+       there before it is offered
    * - a TLBI against a walk that is about to write its result, in the same cycle
      - the walk is matched and dropped; nothing it read reaches a core after the TLBI transfers
    * - a TLBI against a translation waiting in a request slot
@@ -387,6 +415,15 @@ Meeting on one address or resource
        cycles
    * - a context fill against a lookup of the same context
      - the lookup waits for the fill and uses its entry; no context is held twice
+   * - a TLBI against a context read in flight, on the in-flight rule for the fill's VMID and ASID
+     - the fill is discarded and writes nothing; its walks that the TLBI did not drop read the context
+       again
+   * - a context fill written in the cycle of a TLBI search of its VMID that does not match the fill's
+       context (a TLBI by ASID of another ASID)
+     - the entry stays invalid; the walks attached to the fill take its tag and finish with its roots
+   * - a context fill into a free entry whose tag the walk caches may still hold (an entry invalidated
+       by a TLBI or an eviction since the walk caches were last cleared whole)
+     - both walk caches and the leaf registers are cleared in the write cycle, as for a replacement
    * - a context fill whose line the L2 returns with ``l2_rsp_error``
      - requests accepted before the context read was issued get the context fault (kind 4); any other
        waiting request is looked up again

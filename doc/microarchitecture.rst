@@ -67,7 +67,7 @@ it waits, so no register shape is taken in the cycle after a late one.
    * - 5
      - stage-2 tag compare, line-buffer read
    * - 6
-     - line-buffer tag compare, word select
+     - line-buffer tag compare, word select; the entry is marked as completing
    * - 7
      - stage-2 leaf decode, translation composed, result written; the entry is masked from the lookup
        search and leaves the table
@@ -217,8 +217,10 @@ The compare in the L stage is kept short, because the line-buffer read of the sa
    * - 63
      - even parity of bits 62:0
 
-Each cache holds one pending fill, written in a cycle that no step has reserved. A newer fill replaces a
-waiting one, a TLBI or a context replacement drops it, and a walk with its no-fill bit set makes none.
+Each cache holds one pending fill, written in a cycle that no step has reserved. The fill belongs to the
+cache and not to the walk, so it can wait after its walk has left the table. A newer fill replaces a
+waiting one, and every TLBI search and every walk-cache clear of the context table drops it. A fill
+written in the cycle of a clear loses to it. A walk with its no-fill bit set makes none.
 
 Line buffer
 -----------
@@ -324,16 +326,19 @@ line-buffer cycle at one lookup a cycle when half of the lookups join, so each f
 line-buffer miss costs a lookup. A register-shape walk needs one line-buffer cycle instead of two, and
 the cycles that it leaves free carry the general steps and fills.
 
-A request meets another lookup when that lookup is granted while the request waits for arbitration, or
-is searched in one of the five cycles before the request's own search. The hit bound holds for a request
-that meets at most one other lookup, while no protected general step or starved response step claims a
-cycle in that window. Either needs three losses in a row first, so sparse miss traffic never delays a
-hit. The bound follows from the shapes of two lookups A and B, with A searched k cycles before B:
+Which lookups meet a request is defined once, in the interface notes (core ports): those searched in
+the eight cycles before the request's own search. Only the five cycles before the search matter to the
+shapes below, because a fast walk holds cycles up to five ahead. A request that waits for arbitration
+behind other lookups meets them, since each is searched in one of the cycles that the request waits.
+The hit bound holds for a request that meets at most one other lookup, while no protected general step
+or starved response step claims a cycle of its shapes. Either needs three losses in a row first, so
+sparse miss traffic never delays a hit. The bound follows from the shapes of two lookups A and B, with A
+searched k cycles before B:
 
 - for k = 1, B may have lost arbitration to A and is then searched one cycle late, so it must finish in
   its normal shape or a register shape. A's late register shape (line buffer at t+3) leaves B's normal shape
-  free, and B skips the register shapes in that cycle. A's normal shape leaves B's normal shape
-  and B's late register shape free. A takes its early form
+  free, and B skips the register shapes in that cycle. A's normal shape takes B's late register shape (stage-2 cache at t+3,
+  line buffer at t+4) and leaves B's early register form and B's normal shape free. A takes its early form
   or its delayed shape only when another lookup holds cycles, and that lookup would be a third one in
   B's window;
 - for k = 2 to 5, B was not delayed by A and has its delayed shape as well, which is free of every shape
@@ -373,21 +378,33 @@ Context table
 -------------
 
 A context fill that must replace an entry picks one that no walk uses. The walk table's users are taken
-from a register loaded in the previous cycle, together with the contexts that lookups and retries matched
-in that cycle, since a walk that attached then shows in the walk table only now. A retry counts even when
-a drop cancels it in that cycle. A freed entry therefore becomes a victim one cycle later, and the
-walk-cache clear of a replacement does not wait for the OR over every walk-table entry. The clear still
-happens in the cycle of the replacement.
+from a register loaded in the previous cycle, together with the contexts that lookups and retries match
+in the previous cycle and in the cycle of the victim choice, since a walk that attached in the previous
+cycle shows in the walk table only now. A retry counts even when a drop cancels it in that cycle. A
+freed entry therefore becomes a victim one cycle later, and the walk-cache clear does not wait for the
+OR over every walk-table entry.
 
-A fill writes only an entry that is invalid and has no users (a free entry). The first free entry that
-the walk caches cannot name is taken, and otherwise the first free one. When no entry is free, the first
-valid entry without users is invalidated and marked stale, and the fill writes it in the next cycle, so
-such a replacement takes one cycle longer. Every free entry loads the fill registers in every cycle.
+An entry is stale from the cycle after its valid bit falls, by a TLBI or by an eviction, until both walk
+caches are cleared whole. Walk-cache entries may still carry its tag while it is stale. A fill writes
+only an entry that is invalid and has no users (a free entry). The first free entry that is not stale
+is taken, and otherwise the first free one. A fill that writes a stale entry clears every valid bit of
+both walk caches, their pending fills and both leaf registers in its write cycle, so a new context never
+finds walk-cache entries of the old one under its tag. When no entry is free, the first valid entry
+without users is invalidated, which makes it stale, and the fill chooses again in the next cycle, so
+such a replacement takes one cycle longer. That choice may take another free entry that has appeared
+in the meantime. Every free entry loads the fill registers in every cycle.
 Only the valid bit then depends on the victim choice, and the 108 flip-flops of an entry are loaded by
 three registers of their own (``load_key``, ``load_stage1``, ``load_stage2``) that hold exactly whether
 the entry is free. The fill enable of the second pass fanned out to every flip-flop of an entry from the
 victim choice, which followed the lookup compare, and missed setup at SS. An entry that is written while
-a TLBI of its VMID is searched stays invalid.
+a TLBI of its VMID is searched stays invalid. When that TLBI does not match the fill's context itself
+(a TLBI by ASID of another ASID), the walks attached to the fill still take the entry's tag and go on
+with the roots that it holds. The entry keeps its contents while they use it, because an entry with
+users is never free.
+
+A context read that is in flight when a TLBI search matches its context (on the walk-table rule for the
+operation) is discarded: its fill writes nothing and ends as a retry. Every walk that waited on it looks
+up the context table again and starts a new read.
 
 Walk-table entry
 ----------------
@@ -418,13 +435,23 @@ context tag and these flags:
    * - waiter, per core
      - valid, request slot, late
 
-The completing flag is set in the R stage of a fast walk's second step that hit the stage-2 walk cache,
-of a response step, and of a step of the output IPA's stage-2 walk at levels 1 to 3. It marks the entry
+The completing flag is set in the R stage of every stage-2 cache step of the output IPA that hit the
+stage-2 walk cache (a fast walk's second step, a register-shape step and a general step), of a response
+step, of a step of the output IPA's stage-2 walk at levels 1 to 3, and of the step that delivers a
+context fault. A context fault is delivered as a general step of its own: the walks attached to the
+failed fill are marked, and each is scheduled once for a step that only ends the walk in its D stage. It marks the entry
 for the D stage of that step, where the flag is cleared or the entry freed. The mask applies only when
 the D stage ends the walk. The sequencer gives that outcome (``completing_ends``) from the D-stage
 registers alone, without the drop check, so it meets each entry's key compare beside it and not after
 the OR of all matches. A drop needs no term, because a lookup of a dropped walk's key matches the TLBI
 of that cycle and neither joins nor allocates.
+
+A dropped walk's entry is freed in the cycle after the drop at the earliest, once no read of its own
+is outstanding. The free-entry choice is registered from the valid bits, so the entry is allocated again
+two cycles after it is freed at the earliest. Every step of a walk in the step pipeline, and a step
+waiting to enter it, carries the drop as a kill bit from the cycle of the TLBI search, and a killed step
+writes no state, result, fill, line clear or L2 read. Such a step is in its D stage before the new walk
+of the entry reaches an R stage, so it never marks or frees the new walk.
 
 A lookup in the R stage of such a step joins the walk. This is safe because the waiter list is read in
 the D stage, and a slot that gets its search outcome and its result in the same cycle takes the
@@ -518,12 +545,12 @@ state for that cycle and takes the reset from the second.
    * - ``u_gate_line_buffer``
      - line buffer with its leaf registers, L2 port
      - a valid entry, the lookup register, L2 port activity or outstanding reads, a context fill, a TLBI
-
-Loads and the pending cycle of the leaf registers come from walks, so a valid entry covers them, and
-their clears come with a TLBI or a context fill.
    * - ``u_gate_counters``
      - event counters
      - the counters' busy flag
+
+Loads and the pending cycle of the leaf registers come from walks, so a valid entry covers them, and
+their clears come with a TLBI or a context fill.
 
 The input registers of the core ports, the TLBI input register and the L2 response register run on the
 free-running clock.

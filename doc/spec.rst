@@ -91,7 +91,11 @@ The context table keeps 8 contexts in flip-flops. It is filled by one read at a 
 a fill compares against every entry before it allocates, so that no context is held twice. A fill that
 must replace a valid context invalidates it first and writes the entry one cycle later. A fill never
 takes an entry that a walk in flight or the lookup of the same cycle uses, so a context tag is not
-given to another context while a walk still carries it, even after a TLBI has cleared the entry.
+given to another context while a walk still carries it, even after a TLBI has cleared the entry. A fill
+that writes an entry whose tag the walk caches may still hold, because a TLBI or an eviction
+invalidated it since the walk caches were last cleared whole, clears both walk caches and the leaf
+registers in its write cycle. A context read in flight when a TLBI search matches its VMID and ASID
+(on the in-flight rule of the operation) writes nothing, and its walks read the context again.
 
 Nested walk
 ~~~~~~~~~~~
@@ -276,7 +280,9 @@ walk cache again.
 
 Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A second
 request from a core whose slot on that walk is taken is not looked up again until the walk has left the
-table. It is eligible again in every cycle in which that entry is free. A prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a
+table. It becomes eligible in the first cycle in which that walk is no longer in flight, and stays
+eligible until it is looked up, whatever happens to the entry. Blocked requests are not pending, so they
+never hold back a later request of their core at arbitration. A prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a
 demand walk. Prefetch walks may hold at most half the entries.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
@@ -290,9 +296,11 @@ request slot until it is handed over.
 Invalidation
 ~~~~~~~~~~~~
 
-A TLBI is registered in the cycle after ``inv_valid`` is first seen high. From the cycle in which it is
-registered it is compared every cycle against the request slots of the four core ports until it is
-accepted, and from the next cycle it searches the walk table. In the cycle of the walk-table search:
+``inv_valid`` is taken into an input register. In the first cycle in which that register is high while
+no TLBI is registered (the TLBI is then seen), the TLBI register is loaded. In the next cycle, the
+search cycle, the TLBI searches the walk table once, and from the search cycle on it is compared in every
+cycle with the request slots of the four core ports until it is accepted. From the search cycle until
+the acceptance no result goes straight into a response register. In the cycle of the walk-table search:
 
 - every in-flight walk that matches is dropped. It is masked from every search, keeps its entry until
   its outstanding L2 read has returned and been discarded (a read that transfers in that cycle counts
@@ -442,8 +450,9 @@ synchronous assertion also keeps an asynchronous edge away from the L2 read coun
        is zero.
    * - ``rst_csr_n``
      - 16 ``clk`` cycles
-     - Returns every CSR to its reset value and drops any AXI4-Lite transfer in progress. The core
-       domain goes on and reads the reset values from the next cycle.
+     - Returns every CSR to its reset value and drops any AXI4-Lite transfer in progress. The event
+       counters are core-domain state and keep counting. The core domain goes on and reads the reset
+       values from the next cycle.
    * - both
      - 16 ``clk`` cycles
      - Everything above, and the L2 read count and the clock divider are cleared.
@@ -457,7 +466,15 @@ While a domain is in reset its ready outputs are low and its valid outputs are l
 are held open so that the synchronous reset reaches every register. Each gate takes the reset through a
 register of its own after the synchroniser, so the gates open one cycle after the synchronised reset
 rises and close one cycle after it falls. The minimum length covers the two synchroniser stages, that
-register, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle.
+register, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle, after the cycle in which
+the asynchronous input is first sampled: 1 + 2 + 1 + 10 + 2 = 16 cycles.
+
+Power-up needs both resets, asserted together for at least the minimum length. The read count and the
+divider are cleared in every cycle in which both synchronised resets are asserted, so two resets that
+overlap at the pins by at least two ``clk`` cycles also clear them. A reset of one domain alone assumes
+a state that the block can reach after such a power-up: the read count must equal the L2 reads that are
+actually unanswered, because the block waits for that many responses. A random start state for a single
+reset is therefore one reached by random traffic after a joint reset, not random register contents.
 
 Modes
 ~~~~~
