@@ -438,6 +438,7 @@ package ptw_env;
     tlbi_t current;
     longint first_tick;
     bit transfer_pending;
+    bit keep_over_reset;    // a pending TLBI stays on the pins through a core reset
     bit valid;
     int earliest;
     bit in_reset;
@@ -451,6 +452,7 @@ package ptw_env;
       valid = 0;
       earliest = 1000;
       in_reset = 0;
+      keep_over_reset = 0;
       accepted = 0;
       current.op = 0;
       current.vmid = 0;
@@ -480,7 +482,7 @@ package ptw_env;
         transfer_pending = 0;
       end
       if (in_reset) begin
-        valid = 0;
+        valid = keep_over_reset && driving;
         return;
       end
       if (!driving && queue.size() > 0) begin

@@ -208,7 +208,8 @@ module ptw_tb;
         env.cores[i].drop_all();
         env.cores[i].in_reset = 1;
       end
-      env.inv.drop_all();
+      if (!env.inv.keep_over_reset)
+        env.inv.drop_all();
       env.inv.in_reset = 1;
       env.l2.mark_before_reset();
     end
@@ -2501,6 +2502,409 @@ module ptw_tb;
       env.fail($sformatf("stage-1 walk-cache hits %0d in a set that a TLBI by VA cleared, expected 0", hits));
   endtask
 
+  // REVIEW OF THE LAST CHANGE WINDOW
+  // Labels RW1 to RW13 name rows of the design review's last section. Each case builds the review's
+  // scenario, or the nearest one that the ports allow, and checks the outcome that the interface notes
+  // give.
+
+  // RW1: A FILL INTO A FREE ENTRY THAT THE WALK CACHES CAN STILL NAME
+  // After a core reset the first context takes entry 0 and seven others take entries 1 to 7. A TLBI by
+  // VA (op 3) or by IPA (op 5) of the first context's VMID invalidates entry 0 but clears neither the
+  // stage-1 set of its region nor the stage-2 sets of its tables. A new context of another VMID can then
+  // only be written to entry 0. Its tables sit at the same IPAs and its page at the same VA, so a walk
+  // that found the old walk-cache entries would give the first VMID's translation.
+  task automatic stale_context_tag();
+    page_t first;
+    page_t second;
+    page_t filler;
+    page_t later;
+    request r;
+    int hits;
+    int op;
+    int vmid_first;
+    int vmid_later;
+    int vmid_filler;
+    u64 va;
+    va = 64'h0000_00A0_0000_0000;
+    for (int pass = 0; pass < 2; pass++) begin
+      op = pass == 0 ? 3 : 5;
+      vmid_first = 41 + 2 * pass;
+      vmid_later = vmid_first + 8;
+      settle();
+      core_reset();
+      cycles(8);
+      env.builder.new_vmid(vmid_first, 0);
+      env.builder.new_context(vmid_first, 1);
+      first = make_page(vmid_first, 1, va);
+      second = make_page(vmid_first, 1, va + 64'h8000);
+      r = send(0, vmid_first, 1, first.va);
+      wait_request(r);
+      counters_clear();
+      r = send(0, vmid_first, 1, second.va);
+      wait_request(r);
+      settle();
+      read_counter(7, hits);
+      if (hits == 0)
+        env.fail($sformatf("RW1 op %0d: the first context's region was not in the stage-1 walk cache", op));
+
+      for (int k = 1; k < 8; k++) begin
+        vmid_filler = 60 + 10 * pass + k;
+        env.builder.new_vmid(vmid_filler, 0);
+        env.builder.new_context(vmid_filler, 1);
+        filler = make_page(vmid_filler, 1, va + 64'h4000_0000);
+        r = send(k % 4, vmid_filler, 1, filler.va);
+        wait_request(r);
+      end
+      settle();
+
+      if (op == 3)
+        tlbi(3, vmid_first, 1, (va + 64'h00A0_0000) >> 12);
+      else
+        tlbi(5, vmid_first, 0, ((u64'(vmid_first % 8 + 1) << 40) + 64'h0A00_0000) >> 12);
+      wait_tlbi();
+
+      env.builder.new_vmid(vmid_later, 0);
+      env.builder.new_context(vmid_later, 1);
+      later = make_page(vmid_later, 1, va);
+      counters_clear();
+      r = send(0, vmid_later, 1, later.va);
+      wait_request(r);
+      expect_result(r, now(vmid_later, 1, later.va), $sformatf("RW1 op %0d: walk of a context written to a reused entry", op));
+      settle();
+      read_counter(7, hits);
+      if (op == 3 && hits != 0)
+        env.fail($sformatf("RW1 op 3: %0d stage-1 walk-cache hits for a context in an entry that was reused", hits));
+    end
+  endtask
+
+  // RW2: A CONTEXT READ ISSUED BEFORE A TLBI AND ANSWERED AFTER IT
+  // The context line is held, the descriptor is then made invalid and a TLBI by VMID is accepted. The
+  // held line still carries the valid descriptor. The request must end with the context fault that a
+  // read after the TLBI gives, and not with a translation from the old roots.
+  task automatic context_read_across_tlbi();
+    page_t page;
+    request r;
+    longint mark;
+    bit seen;
+    u64 line;
+    int key;
+    settle();
+    env.builder.new_vmid(44, 0);
+    env.builder.new_context(44, 1);
+    key = env.builder.key(44, 1);
+    page = make_page(44, 1, 64'h0000_00A1_0000_0000);
+    line = line_of(context_address(u64'(env.context_base), 44, 1));
+    env.l2.hold_lines[line] = 1;
+    mark = env.cycle;
+    r = send(0, 44, 1, page.va);
+    wait_read(line, mark, seen);
+    if (!seen)
+      env.fail("RW2: the context descriptor was not read");
+    cycles(4);
+    env.builder.set_context(44, 1, env.builder.stage1_root[key], env.builder.stage2_root[44], 0, 1);
+    tlbi(1, 44, 0, 0);
+    wait_tlbi();
+    mark = env.cycle;
+    env.l2.release_lines();
+    wait_request(r);
+    if (!r.fault || r.data[1:0] != 2'd3)
+      env.fail($sformatf("RW2: request gave %s %h after a TLBI, expected the context fault of the rewritten descriptor",
+                         r.fault ? "fault" : "translation", r.data));
+    if (context_reads_after(mark) == 0)
+      env.fail("RW2: the context descriptor was not read again after the TLBI");
+    expect_result(r, now(44, 1, page.va), "RW2 request across a TLBI");
+    env.builder.set_context(44, 1, env.builder.stage1_root[key], env.builder.stage2_root[44], 1, 1);
+    settle();
+  endtask
+
+  // RW3: A DROPPED FAST WALK WHOSE ENTRY IS TAKEN AGAIN AT ONCE
+  // A TLBI by VMID falls in each cycle of a fast walk, from before its search to after its result.
+  // Cores 1 to 3 send six requests of another VMID from the cycle of the TLBI on, so that the lowest
+  // free entry, the dropped walk's, is allocated as soon as it is free.
+  task automatic drop_and_reuse();
+    page_t walk_page;
+    page_t others [6];
+    request r;
+    request list [$];
+    u64 base;
+    base = 64'h0000_00A2_0000_0000;
+    foreach (others[k])
+      others[k] = make_page(2, 1, base + 64'h4000_0000 + u64'(k) * 64'h8000);
+    for (int d = 0; d < 13; d++) begin
+      settle();
+      walk_page = make_page(1, 1, base + u64'(d) * 64'h8000);
+      r = send(0, 1, 1, walk_page.va);
+      wait_request(r);
+      list.delete();
+      r = send(0, 1, 1, walk_page.va);
+      list.push_back(r);
+      wait_sent(r);
+      cycles(d);
+      tlbi(1, 1, 0, 0);
+      for (int k = 0; k < 6; k++) begin
+        list.push_back(send(1 + k % 3, 2, 1, others[k].va));
+        if (k % 3 == 2)
+          cycles(1);
+      end
+      wait_answered(list, $sformatf("RW3 TLBI %0d cycles after the transfer", d));
+      wait_tlbi();
+    end
+    settle();
+  endtask
+
+  // RW4: LOOKUPS AROUND A CONTEXT-FAULT COMPLETION
+  // The context descriptor is invalid. A second core asks for the same page in each of 24 cycles after
+  // the first, which covers the cycle in which the first walk ends with the context fault. Both must
+  // be answered with a context fault.
+  task automatic context_fault_joins();
+    request first;
+    request second;
+    int key;
+    u64 va;
+    settle();
+    env.builder.new_vmid(45, 0);
+    env.builder.new_context(45, 1);
+    key = env.builder.key(45, 1);
+    env.builder.set_context(45, 1, env.builder.stage1_root[key], env.builder.stage2_root[45], 0, 1);
+    va = 64'h0000_00A3_0000_0000;
+    for (int d = 0; d < 24; d++) begin
+      first = send(0, 45, 1, va);
+      wait_sent(first);
+      cycles(d);
+      second = send(1, 45, 1, va);
+      wait_request(first);
+      wait_request(second);
+      if (!first.fault || first.data[1:0] != 2'd3 || !second.fault || second.data[1:0] != 2'd3)
+        env.fail($sformatf("RW4 offset %0d: expected two context faults, got %h and %h", d, first.data, second.data));
+    end
+    settle();
+  endtask
+
+  // RW5: LOOKUPS AROUND A REGISTER-SHAPE WALK'S COMPLETION
+  // The second walk of a page reads its stage-1 leaf from the line buffer and loads its half line into a
+  // leaf register. The third takes a register shape, and a second core asks for the page in each of 12
+  // cycles after it.
+  task automatic register_shape_joins();
+    page_t neighbour;
+    page_t page;
+    request first;
+    request second;
+    int reached;
+    u64 va;
+    reached = 0;
+    for (int d = 0; d < 12; d++) begin
+      settle();
+      va = 64'h0000_00A4_0000_0000 + u64'(d) * 64'h20_0000;
+      neighbour = make_page(1, 1, va);
+      page = make_page(1, 1, va + 64'h2000);
+      first = send(0, 1, 1, neighbour.va);
+      wait_request(first);
+      first = send(0, 1, 1, page.va);
+      wait_request(first);
+      cycles(4);
+      first = send(0, 1, 1, page.va);
+      wait_sent(first);
+      cycles(d);
+      second = send(1, 1, 1, page.va);
+      wait_request(first);
+      wait_request(second);
+      expect_result(first, now(1, 1, page.va), "RW5 register-shape walk");
+      expect_result(second, now(1, 1, page.va), "RW5 lookup around a register-shape walk");
+      if (first.latency >= 0 && first.latency <= 8)
+        reached++;
+    end
+    $display("RW5: %0d of 12 walks took a register shape", reached);
+    if (reached == 0)
+      env.fail("RW5: no walk took a register shape, so the case was not reached");
+    settle();
+  endtask
+
+  // RW6: A TLBI BY ANOTHER ASID IN THE CYCLE OF A CONTEXT FILL
+  // The context line is held and then released, and a TLBI by ASID of the same VMID and another ASID
+  // follows 0 to 9 cycles later, so that its search falls on each cycle of the fill. The walk attached
+  // to the fill is not matched and must be answered.
+  task automatic fill_against_asid_tlbi();
+    page_t page;
+    request r;
+    u64 line;
+    longint mark;
+    bit seen;
+    env.builder.new_vmid(46, 0);
+    env.builder.new_context(46, 1);
+    line = line_of(context_address(u64'(env.context_base), 46, 1));
+    for (int d = 0; d < 10; d++) begin
+      settle();
+      tlbi(1, 46, 0, 0);
+      wait_tlbi();
+      page = make_page(46, 1, 64'h0000_00A5_0000_0000 + u64'(d) * 64'h8000);
+      env.l2.hold_lines[line] = 1;
+      mark = env.cycle;
+      r = send(0, 46, 1, page.va);
+      wait_read(line, mark, seen);
+      if (!seen)
+        env.fail($sformatf("RW6 offset %0d: the context descriptor was not read", d));
+      cycles(12);
+      env.l2.release_lines();
+      cycles(d);
+      tlbi(2, 46, 9, 0);
+      wait_request(r);
+      expect_result(r, now(46, 1, page.va), $sformatf("RW6 offset %0d: walk attached to the fill", d));
+      wait_tlbi();
+    end
+    settle();
+  endtask
+
+  // Requests transferred in the eight cycles before this one, or with it: in a quiet bench every
+  // lookup is searched two cycles after its transfer, so these are the lookups that it meets
+  function automatic int lookups_met_exactly(request r, request others [$]);
+    int count;
+    count = 0;
+    foreach (others[i])
+      if (others[i] != r && others[i].sent && others[i].transfer_edge >= r.transfer_edge - 8 &&
+          others[i].transfer_edge <= r.transfer_edge)
+        count++;
+    return count;
+  endfunction
+
+  // RW9: A HIT THAT JOINS A WALK WAITING FOR THE GENERAL SCHEDULER
+  // Five warm pages. Two requests searched three and two cycles before a third take the line-buffer
+  // cycles of both its fast shapes, so its walk waits for the general scheduler. A request for the third
+  // page from core 0 transfers 7 to 12 cycles after the third, meets at most that walk's lookup, and
+  // joins it. Pages 3 and 4 are walked before each pass so that the leaf registers hold neither of
+  // the three pages.
+  task automatic join_slow_walk();
+    page_t pages [5];
+    request r;
+    request others [$];
+    request walk_request;
+    request joiner;
+    int joins;
+    int reached;
+    int met;
+    u64 base;
+    base = 64'h0000_00A6_0000_0000;
+    settle();
+    foreach (pages[k])
+      pages[k] = make_page(1, 1, base + u64'(k) * 64'h8000);
+    for (int pass = 0; pass < 2; pass++)
+      foreach (pages[k]) begin
+        r = send(0, 1, 1, pages[k].va);
+        wait_request(r);
+      end
+    reached = 0;
+    for (int s = 7; s < 13; s++) begin
+      counters_clear();
+      for (int k = 3; k < 5; k++) begin
+        r = send(0, 1, 1, pages[k].va);
+        wait_request(r);
+      end
+      cycles(4);
+      others.delete();
+      others.push_back(send(1, 1, 1, pages[0].va));
+      cycles(1);
+      others.push_back(send(3, 1, 1, pages[1].va));
+      cycles(2);
+      walk_request = send(2, 1, 1, pages[2].va);
+      others.push_back(walk_request);
+      cycles(s);
+      joiner = send(0, 1, 1, pages[2].va);
+      foreach (others[i])
+        wait_request(others[i]);
+      wait_request(joiner);
+      expect_result(joiner, now(1, 1, pages[2].va), "RW9 request that joins a waiting walk");
+      settle();
+      read_counter(5, joins);
+      met = lookups_met_exactly(joiner, others);
+      $display("RW9 offset %0d: crowded walk answered after %0d cycles, request joining it after %0d (%0d joins, %0d lookups met)",
+               s, walk_request.latency, joiner.latency, joins, met);
+      if (walk_request.latency <= 10 || joins == 0)
+        continue;
+      reached++;
+      if (met <= 1 && joiner.latency > 10)
+        env.fail($sformatf("RW9 offset %0d: a hit that met %0d other lookups and joined a waiting walk was answered after %0d cycles, over the bound of 10",
+                           s, met, joiner.latency));
+    end
+    if (reached == 0)
+      env.fail("RW9: no request joined a walk that waited for the general scheduler, so the case was not reached");
+  endtask
+
+  // RW10: TWO REQUESTS OF ONE CORE FOR ONE WARM PAGE
+  // They transfer in consecutive cycles. The second meets only the first, so both must be answered
+  // within 10 cycles.
+  task automatic same_core_pair();
+    page_t page;
+    request first;
+    request second;
+    request r;
+    int again;
+    settle();
+    page = make_page(1, 1, 64'h0000_00A7_0000_0000);
+    for (int k = 0; k < 2; k++) begin
+      r = send(1, 1, 1, page.va);
+      wait_request(r);
+    end
+    counters_clear();
+    first = send(0, 1, 1, page.va);
+    second = send(0, 1, 1, page.va + 64'h10);
+    wait_request(first);
+    wait_request(second);
+    expect_result(first, now(1, 1, page.va), "RW10 first request");
+    expect_result(second, now(1, 1, page.va), "RW10 second request");
+    settle();
+    read_counter(12, again);
+    $display("RW10: requests transferred at %0d and %0d answered after %0d and %0d cycles, %0d looked up again",
+             first.transfer_edge, second.transfer_edge, first.latency, second.latency, again);
+    if (first.latency > 10)
+      env.fail($sformatf("RW10: the first request was not answered as a hit (%0d cycles)", first.latency));
+    if (lookups_met_exactly(second, '{first}) <= 1 && second.latency > 10)
+      env.fail($sformatf("RW10: the second request for one page from one core, meeting one other lookup, was answered after %0d cycles, over the bound of 10",
+                         second.latency));
+    settle();
+  endtask
+
+  // RW13: A TLBI HELD ON THE PINS THROUGH A CORE RESET
+  // A translation is offered with rsp_ready low, so a matching TLBI stays pending. A core reset alone
+  // then runs with inv_valid kept high. The TLBI must be registered again after the release and
+  // accepted.
+  task automatic tlbi_over_core_reset();
+    page_t page;
+    request r;
+    int waited;
+    settle();
+    page = make_page(1, 1, 64'h0000_00A8_0000_0000);
+    r = send(0, 1, 1, page.va);
+    wait_request(r);
+    env.cores[0].hold = 1;
+    r = send(0, 1, 1, page.va);
+    waited = 0;
+    while (r.offer_edge < 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    tlbi(1, 1, 0, 0);
+    cycles(8);
+    if (env.inv.pending() == 0)
+      env.fail("RW13: the TLBI was accepted while a matching translation was offered");
+    env.inv.keep_over_reset = 1;
+    core_reset();
+    env.cores[0].hold = 0;
+    wait_tlbi(200);
+    env.inv.keep_over_reset = 0;
+    settle();
+  endtask
+
+  task automatic review_window();
+    stale_context_tag();
+    context_read_across_tlbi();
+    drop_and_reuse();
+    context_fault_joins();
+    register_shape_joins();
+    fill_against_asid_tlbi();
+    tlbi_over_core_reset();
+    join_slow_walk();
+    same_core_pair();
+  endtask
+
   // I1 ALONE
   task automatic test_merge();
     start_up();
@@ -3256,6 +3660,7 @@ module ptw_tb;
     merge_window();
     context_kept();
     stage1_set_clear();
+    review_window();
   endtask
 
   // TABLES RUN
