@@ -371,3 +371,212 @@ that the specification now gives but the bench does not have yet.
      - low
      - Added.
      - as LR4
+
+Review of the last change window
+--------------------------------
+
+The changes of the last change window (the walk-table completion mask, the context table's fill, the
+gate-enable reset registers, the definition of the lookups that meet a request, and the leaf registers
+where they touch these) were reviewed from the requirements and the changed sections alone. The review
+could not see the unchanged sections or the RTL, so each finding was then checked against the whole
+specification and the RTL, and where the outcome shows at the ports, against a directed testbench case
+written from the interface notes. The cases are sections of ``directed`` labelled with the row. Rows RW1
+to RW25 are the findings in the review's order. "Open" marks a fault in the RTL that is not yet fixed,
+with the proposed fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RW1
+     - A TLBI by VA invalidates a context entry but clears one stage-1 set only. A new context of another
+       VMID is written to that free entry, and its walk of the same VA hits the old context's walk-cache
+       entry under the reused tag.
+     - high
+     - None in the RTL: an entry invalidated since the walk caches were last cleared whole is stale, and a
+       fill that writes a stale entry clears both walk caches, their pending fills and the leaf registers.
+       The text said this only of a replacement and now says it of every such fill.
+     - ``directed`` RW1: all eight entries in use, a TLBI by VA (op 3) and by IPA (op 5) of entry 0's
+       VMID, a new VMID over tables at the same IPAs and the same VA; passes
+   * - RW2
+     - A context read issued before a TLBI returns after it and writes the old roots valid.
+     - high
+     - None in the RTL: a TLBI search that matches the fill's context marks the read discarded, and the
+       fill writes nothing and ends as a retry. The text now states it, with a row in the meeting table.
+     - ``directed`` RW2: context line held, descriptor made invalid, TLBI by VMID accepted, line released;
+       the request gets the context fault from a second read; passes
+   * - RW3
+     - A walk dropped while its last step is in R or D has its entry allocated again, and the old step's
+       D stage frees or marks the new walk.
+     - high, conditional
+     - None in the RTL: the entry is freed a cycle after the drop at the earliest and allocated two cycles
+       after that, and every step of the walk carries the drop as a kill bit and writes nothing. The rule
+       is now in the walk-table entry notes.
+     - ``directed`` RW3: a TLBI by VMID in each of 13 cycles across a fast walk, with six requests of
+       another VMID that take the freed entry at once; passes
+   * - RW4
+     - A walk that ends with a context fault has no completion mask, so a lookup joins it as it leaves
+       and is never answered.
+     - high
+     - None in the RTL: a context fault is delivered as a general step whose R stage marks the entry as
+       completing. The completing list now names it.
+     - ``directed`` RW4: a second core asks for the page in each of 24 cycles after the first, with an
+       invalid context descriptor; passes
+   * - RW5
+     - The completing list omits the register-shape step, so a lookup could join a register-shape walk
+       in the cycle in which it leaves.
+     - medium
+     - None in the RTL: the register-shape step is a stage-2 cache step of the output IPA and marks its
+       entry on a hit. The list and the register-shape table now say so.
+     - ``directed`` RW5: a second core asks for the page in each of 12 cycles after a register-shape
+       walk's request; passes
+   * - RW6
+     - A context fill is written in the cycle of a TLBI by ASID of another ASID of its VMID. The entry
+       stays invalid, and the attached walks have no defined outcome.
+     - medium
+     - None in the RTL: the attached walks take the invalid entry's tag and finish with its roots, which
+       are kept while they use it. The text and the meeting table now say so.
+     - ``directed`` RW6: the TLBI's search in each of 10 cycles around the fill's write; passes
+   * - RW7
+     - The hit bound is narrower than the requirement, which states 10 cycles without conditions.
+     - medium, a requirement miss
+     - Recorded as a deviation in the interface notes (core ports), with its cause. No bound is given for
+       a crowded hit, and the measured figure (18 cycles over workload seeds 1 to 100) is stated.
+     - ``workload`` latency phases
+   * - RW8
+     - Two definitions of the lookups that meet a request, and an exclusion (protected general steps,
+       starved response steps) that a testbench cannot see.
+     - medium
+     - One definition, in the interface notes; the reservation calendar refers to it. The exclusion is
+       stated at the ports: it needs walks that read the L2. It cannot be told apart at the ports from
+       other slow hits while such walks are in flight, which stays a weakness.
+     - ``workload`` latency phase with background misses (requires the bound there, and passes)
+   * - RW9
+     - Two hits searched three and two cycles before a third take both its fast shapes, so its walk waits
+       for the general scheduler and is answered after 18 cycles. A request for that page from another
+       core transfers 7 cycles after it, meets only that walk's lookup, joins the walk and is answered
+       after 11 cycles.
+     - medium
+     - Open. Proposed: a demand that joins a walk waiting in its entry for the general scheduler, whose
+       context hits and whose fast cycles are free, restarts the walk on a fast shape in its own search
+       cycle. The other way out, leaving joins of a waiting walk out of the bound in the interface notes,
+       would widen the deviation of RW7.
+     - ``directed`` RW9: joins 7 to 12 cycles after the crowded walk's transfer; fails on the RTL at
+       offset 7 (11 cycles), and offsets 8 to 12 give 10 to 6 cycles
+   * - RW10
+     - Core 0 sends two requests for one warm page in consecutive cycles. The second finds core 0's
+       waiter slot on the first's walk taken, is looked up again after the walk has left, and is answered
+       after 14 cycles, meeting only the first.
+     - medium
+     - Open. Proposed: a waiter holds a mask of its core's four request slots instead of one slot number,
+       so a second request of the core joins and gets the result with the first. Leaving the case out of
+       the bound instead would widen the deviation of RW7 for a common case, two loads to one page.
+     - ``directed`` RW10; fails on the RTL (7 and 14 cycles, one request looked up again)
+   * - RW11
+     - A request blocked on a taken waiter slot is eligible only while the old entry is free, so it can
+       starve when the entry is taken again at once.
+     - medium
+     - None in the RTL: a blocked slot becomes pending in the first cycle after the walk is no longer in
+       flight and stays pending until it is granted. The text now says so.
+     - ``directed`` R1 (two and three same-page requests of one core); ``random``
+   * - RW12
+     - A search can be delayed without any lookup: by head-of-line blocking behind a blocked slot, or by a
+       full walk table, whose outcome was not given.
+     - medium
+     - None in the RTL for the first: blocked slots are not pending and do not take part in arbitration.
+       A request is not granted while the table has no room. The interface notes now give that rule and
+       leave a full table out of the bound.
+     - ``tables``: sixteen walks dropped with their reads held (row L4); the wait at a full table is not
+       checked on its own
+   * - RW13
+     - "First seen high" reads as an edge, so a TLBI held through a core reset would never be registered.
+     - medium
+     - None in the RTL: ``inv_valid`` is sampled as a level. The text now says so.
+     - ``directed`` RW13: a TLBI kept on the pins through a core reset alone, pending behind an offered
+       translation, is accepted after the release; passes
+   * - RW14
+     - A core reset alone from random register contents leaves a random L2 read count and hangs. The
+       overlap that a joint reset needs was not given.
+     - medium
+     - None in the RTL; the behaviour is inherent, because the count is the only record of reads the L2
+       still owes. The specification now says that a single reset starts from a state reached after a
+       joint reset, and that two cycles of overlap at the pins clear the count and the divider.
+     - ``reset``: minimum lengths alone and together after random traffic
+   * - RW15
+     - ``rst_csr_n`` alone "returns every CSR to its reset value", which reads as clearing the counters.
+       ``CTX_BASE`` reset in traffic leaves old contexts in the context table.
+     - medium
+     - None in the RTL: the counters are cleared only by the core reset and ``CLEAR``. The reset table and
+       the register map now say so, and a change of ``CTX_BASE`` must be followed by a TLBI of every
+       context, as the ``reset`` run already does.
+     - ``reset``: csr reset alone in traffic, then ``CTX_BASE`` in use
+   * - RW16
+     - A result written straight into a response register in the TLBI's search cycle leaves after the
+       TLBI is accepted.
+     - medium
+     - None in the RTL: a walk that the TLBI matches is dropped in the search cycle and writes nothing,
+       and no result goes straight into a response register while a TLBI is pending. The invalidation
+       section now names the cycles, and the meeting table has a row.
+     - ``tlbi_pipeline`` (row M2); ``tlbi_race``
+   * - RW17
+     - The bound ignores a response register that is busy and ``rsp_ready`` held low.
+     - medium
+     - The bound is now stated with ``rsp_ready`` high from the transfer, no earlier response waiting and
+       no TLBI pending, and the extra cycle under a pending TLBI is given.
+     - ``workload`` latency phases (``rsp_ready`` high)
+   * - RW18
+     - A walk-cache fill that waits after its walk has left can outlive a TLBI or a context replacement.
+     - high, conditional
+     - None in the RTL: the pending fill belongs to the cache and is dropped by every TLBI search and
+       every walk-cache clear of the context table, and a clear wins over a fill in one cycle. The walk
+       caches section now says so.
+     - ``tlbi_race`` (TLBI between a read's issue and its response); ``random``
+   * - RW19
+     - The merged changes give a starting utilization of 51.03% in the frozen core, over the floorplan's
+       51%.
+     - medium
+     - Open: recover at least 13 um2 of standard-cell area, for example with a narrower step record or
+       the hit register held until the step's W stage in place of a copy of the leaf. Listed in
+       ``signoff/pending`` (``starting_utilization``).
+     - ``scripts/check_util.tcl`` (fails)
+   * - RW20
+     - The k = 1 argument says that A's normal shape leaves B's late register shape free. Both take the
+       stage-2 cache at t+3 and the line buffer at t+4.
+     - low
+     - Corrected: B's early register form and normal shape are free, so the bound still holds.
+     - pipeline model (every ordered pair of shapes)
+   * - RW21
+     - The cycle of the clear in a two-cycle replacement, the meaning of "stale", the entry chosen in the
+       write cycle and the cycle of the matches counted as users were loosely defined.
+     - low
+     - Defined in the context-table notes: the clear is in the write cycle, "stale" means that the walk
+       caches may still hold the tag, the write cycle chooses again, and the matches are those of the
+       previous cycle and of the cycle of the victim choice.
+     - as RW1
+   * - RW22
+     - The parts of the minimum reset length add up to 15, not 16.
+     - low
+     - The sixteenth cycle is the first sampling of the asynchronous input, now named in the sum.
+     - ``reset``: minimum lengths
+   * - RW23
+     - The ``u_gate_counters`` row falls outside the clock-gate table.
+     - low
+     - Moved into the table.
+     - none needed
+   * - RW24
+     - Whether a request looked up again counts in counters 1 and 3, and whether a lookup that a TLBI
+       turns away counts, was not stated.
+     - low
+     - Stated under the event counters: every search counts in 1 and in 3 or 4, whatever its outcome.
+     - not checked by a case of its own
+   * - RW25
+     - A prefetch in a walk's result cycle sees the walk masked and allocates a new walk of a page just
+       translated.
+     - low
+     - None: no rule is broken, and the cost is one prefetch entry for a few cycles.
+     - none

@@ -191,8 +191,8 @@ is pending goes to its request slot and is offered one cycle later.
 
 Another lookup (a demand, a prefetch, or a request looked up again) meets the request when it is
 searched in the walk table in one of the eight cycles before the request's own search. Lookups searched
-before the request transfers count as well. This is the only definition of meeting, and a request that
-waits for arbitration behind other lookups meets each of them. A request is not granted while the walk
+before the request transfers count as well. This is the only definition of meeting. A request that
+waits for arbitration behind other lookups meets those searched in that window. A request is not granted while the walk
 table has no free entry beyond those that the lookups granted in the two cycles before may take, so
 while the table is full a hit waits without meeting any lookup. The bound does not hold then.
 

@@ -329,7 +329,8 @@ the cycles that it leaves free carry the general steps and fills.
 Which lookups meet a request is defined once, in the interface notes (core ports): those searched in
 the eight cycles before the request's own search. Only the five cycles before the search matter to the
 shapes below, because a fast walk holds cycles up to five ahead. A request that waits for arbitration
-behind other lookups meets them, since each is searched in one of the cycles that the request waits.
+meets the lookups granted ahead of it that are searched in that window, so a request delayed by more
+than one lookup is left out of the bound.
 The hit bound holds for a request that meets at most one other lookup, while no protected general step
 or starved response step claims a cycle of its shapes. Either needs three losses in a row first, so
 sparse miss traffic never delays a hit. The bound follows from the shapes of two lookups A and B, with A
@@ -449,8 +450,9 @@ of that cycle and neither joins nor allocates.
 A dropped walk's entry is freed in the cycle after the drop at the earliest, once no read of its own
 is outstanding. The free-entry choice is registered from the valid bits, so the entry is allocated again
 two cycles after it is freed at the earliest. Every step of a walk in the step pipeline, and a step
-waiting to enter it, carries the drop as a kill bit from the cycle of the TLBI search, and a killed step
-writes no state, result, fill, line clear or L2 read. Such a step is in its D stage before the new walk
+waiting to enter it, carries the drop as a kill bit from the cycle of the TLBI search. A killed step writes no walk state,
+result, walk-cache or line-buffer fill, line clear or L2 read, and of the entry's flags it only clears
+the completing flag, which a new walk has not set yet. Such a step is in its D stage before the new walk
 of the entry reaches an R stage, so it never marks or frees the new walk.
 
 A lookup in the R stage of such a step joins the walk. This is safe because the waiter list is read in

@@ -115,6 +115,12 @@ What is open stands in `signoff/pending` with its figure.
 - The line buffer is direct-mapped, so a page whose stage-1 and stage-2 leaf lines share a set never
   hits both and never gets the 10-cycle bound (seeds 80 and 82 built such a layout for every hit page).
 - A mispredicted result write can leave two walks of one prefix (review row I1).
+- The directed run fails two cases of the review of the last change window, both open faults of the
+  RTL against the 10-cycle bound: a hit that joins a walk waiting for the general scheduler is answered
+  after 11 cycles (row RW9), and a second request of one core for a warm page after 14 cycles (row
+  RW10). Each meets one other lookup.
+- A hit slowed by a protected general step or a starved response step cannot be told apart at the
+  ports from other slow hits while walks that read the L2 are in flight (row RW8).
 - Mutants that survive the bench of dc6e68f: the issued flag of a new walk-table entry stuck at 1
   (`walk_table`), and in control logic the context-present term of the issue check, the stage-1
   walk-cache set clear of a TLBI by address, and the relookup pulse of a dropped waiter.
