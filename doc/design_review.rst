@@ -540,10 +540,10 @@ with the proposed fix.
      - The merged changes give a starting utilization of 51.03% in the frozen core, over the floorplan's
        51%.
      - medium
-     - Open: recover at least 13 um2 of standard-cell area, for example with a narrower step record or
-       the hit register held until the step's W stage in place of a copy of the leaf. Listed in
-       ``signoff/pending`` (``starting_utilization``).
-     - ``scripts/check_util.tcl`` (fails)
+     - That figure came from a trial synthesis in another work folder. The flow's synthesis of the
+       merged RTL gives 20,313.1 um2, 50.96%, 17 um2 below 51% (``doc/spec.rst``, "Frozen RTL and die
+       outline"), so no cut is needed; the margin is small.
+     - ``scripts/check_util.tcl``
    * - RW20
      - The k = 1 argument says that A's normal shape leaves B's late register shape free. Both take the
        stage-2 cache at t+3 and the line buffer at t+4.
