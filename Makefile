@@ -299,6 +299,7 @@ check-revb:
 	$(call arrivals,$(REVB_RESULTS)/6_final.odb,$(REVB_RESULTS)/6_final.spef,$(REVB_SDC),SLOW,$(REVB_CHECKS)/revb_SLOW.txt)
 	$(call arrivals,$(REVB_RESULTS)/6_final.odb,$(REVB_RESULTS)/6_final.spef,$(REVB_SDC),FAST,$(REVB_CHECKS)/revb_FAST.txt)
 	$(call compare_revb,$(REVB_RESULTS)/6_final.odb,$(REVB_CHECKS))
+	BEFORE=$(ECO_RESULTS)/6_final.odb AFTER=$(REVB_RESULTS)/6_final.odb $(OPENROAD) scripts/compare_clock_wires.tcl
 
 check-touched:
 	REVA_ODB=$(ECO_RESULTS)/6_final.odb REVB_ODB=$(REVB_RESULTS)/6_final.odb $(OPENROAD) scripts/count_touched.tcl

@@ -364,16 +364,12 @@ if {[info exists ::env(REVB_SKIP_ROUTE)] && $::env(REVB_SKIP_ROUTE)} {
 }
 
 # ROUTING
-# The detailed router also moves wires of nets that it was not asked to route, clock trunks among
-# them. The clock nets are special for the route, which makes their wires fixed shapes for it, and
-# regular again after it.
-foreach net $clock_nets {
-    $net setSpecial
-}
+# The router takes the changed nets and keeps every other wire where it can. Holding the clock nets
+# special for the route crashed the router as it wrote its access points back (runs/
+# eco_incremental_trial.rst), so the clock nets stay regular, and make check-revb compares the clock
+# cells and insertion with revision A's.
+write_db $::env(RESULTS_DIR)/5_3_revb_pre_route.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_revb.rpt -droute_end_iter 20 -verbose 1
-foreach net $clock_nets {
-    $net clearSpecial
-}
 if {![design_is_routed]} {
     error "revb: the design has unrouted nets"
 }
