@@ -62,5 +62,5 @@ a copy with one clock net unwired (``make check-cases``). Revision B's ECO (``fl
 the same way, and ``make check-revb`` runs the same comparison against revision A.
 
 Not shown yet: a whole incremental round through detailed routing, its run time, and whether the
-router leaves the clock wires alone. `signoff help closing` says that it moves clock trunks
+router leaves the clock wires alone. ``signoff help closing`` says that it moves clock trunks
 near changed nets; if it does here, the clock comparison fails and says which nets.
