@@ -547,9 +547,37 @@ cycle and the others are cleared in one cycle by a TLBI.
 Frozen RTL and die outline
 --------------------------
 
-The RTL is frozen at the RTL of commit 00824ce: ``rtl/`` and ``design.json``'s file list have not
-changed since. Any later RTL change needs a reason from a report, a review or a failing test, and is
-named in the commit that makes it.
+The RTL was frozen at commit 00824ce and has been opened once since, for one change window. It is
+frozen again at the RTL of commit 6ff726a: ``rtl/`` and ``design.json``'s file list have not changed
+since. Any later RTL change needs a reason from a report, a review or a failing test, and is named in
+the commit that makes it. The window made these changes, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commits
+   * - a walk is masked from the lookup search only in the cycle in which it writes its result, and
+       only when that step ends it
+     - two walks of one prefix after a mispredicted result write (review row I1)
+     - f66a7e3, d123e6f
+   * - register copies for fan-out kept through synthesis
+     - synthesis merged equal copies, which undid them
+     - ee7904b
+   * - each unit clock gate takes the core reset from a register of its own
+     - the worst setup path of the routed second pass, from the reset synchroniser to the walk-table
+       gate enable
+     - 397a2e5
+   * - the context table fills only a free entry, through registered load enables
+     - the fill enable to 512 flip-flops, the second worst path
+     - f995455
+   * - two leaf registers beside the line buffer and the register shape
+     - the throughput goals, 952 lookups and 918 PTE reads per 1000 cycles (review row I2)
+     - fbcba12, 09cbbe3
+   * - assertions: no two live walks of one prefix, no entry number of 24 or more
+     - the bench may not reach inside the design
+     - f94fceb, 5813a7e
 
 The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
 ``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells
