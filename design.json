@@ -47,7 +47,8 @@
       "+test=reset",
       "+test=directed",
       "+test=tables",
-      "+test=csr"
+      "+test=csr",
+      "+test=leaf"
     ]
   },
   "spec": "doc/spec.rst",

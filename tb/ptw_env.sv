@@ -256,6 +256,7 @@ package ptw_env;
     bit in_order;
     bit hold_all;
     bit hold_lines[u64];
+    bit error_plausible;     // an erroneous line carries usable-looking leaves
     bit in_reset;
 
     // port drives
@@ -287,6 +288,7 @@ package ptw_env;
       gap_percent = 0;
       in_order = 0;
       hold_all = 0;
+      error_plausible = 0;
       in_reset = 0;
       req_ready = 0;
       rsp_valid = 0;
@@ -414,7 +416,13 @@ package ptw_env;
           read = reads[present_index];
           rsp_tag = read.tag;
           rsp_error = env.memory.line_error(read.line, read.version);
-          if (rsp_error) begin
+          if (rsp_error && error_plausible) begin
+            // the line itself with its output addresses moved, so that every valid leaf still looks usable
+            rsp_data = env.memory.read_line(read.line, read.version);
+            for (int w = 0; w < 8; w++)
+              rsp_data[64 * w + 12 +: 9] = ~rsp_data[64 * w + 12 +: 9];
+          end
+          else if (rsp_error) begin
             for (int w = 0; w < 8; w++)
               rsp_data[64 * w +: 64] = env.rng.next64();
           end

@@ -704,8 +704,8 @@ module ptw_tb;
     return 0;
   endfunction
 
-  // Labels R1 to R5, L1 to L5, M1, M2 and B2 name rows of the design review; case 1 to case 6 name the
-  // cases of its second round.
+  // Labels R1 to R5, L1 to L5, M1, M2, B2 and LR1 to LR15 name rows of the design review; case 1 to case 6
+  // name the cases of its second round.
 
   // WORKLOAD RUN
 
@@ -4007,6 +4007,570 @@ module ptw_tb;
   endtask
 
 
+  // LEAF REGISTERS RUN
+
+  // Rows LR1 to LR15 of the leaf-register review. Every case takes a 2 MB stage-1 region of its own,
+  // whose page (half, word) has VA(47:14) of its half and VA(13:12) equal to the word, so that the four
+  // pages of a half share a leaf register and halves 2k and 2k + 1 share line k. The output IPAs of a
+  // case lie in one stage-2 leaf line, and a region is taken only when its leaf lines fall in different
+  // line-buffer sets. A first walk at half 6 warms the walk caches, so later walks read no table lines
+  // after their stage-1 leaf.
+  // Latencies tell the shapes apart on a hit: 9 cycles for the normal shape, 8 for the late register
+  // shape, 7 for the early one and 10 for the delayed shape. These counts include both the transfer
+  // edge and the first edge with rsp_valid high, so each is one more than a request's latency field.
+
+  u64 leaf_base;
+
+  // Next unused region, with the output IPAs aligned to a stage-2 line
+  function automatic u64 next_region(int vmid);
+    leaf_base += 64'h20_0000;
+    env.builder.data_ipa_next[vmid] = (env.builder.data_ipa_next[vmid] + 64'h7FFF) & ~u64'(64'h7FFF);
+    return leaf_base;
+  endfunction
+
+  function automatic page_t half_page(u64 base, int half, int word, int vmid = 1, int asid = 1);
+    return make_page(vmid, asid, base + u64'(half) * 64'h4000 + u64'(word) * 64'h1000);
+  endfunction
+
+  // Line-buffer set of a PA (microarchitecture notes, line buffer)
+  function automatic int line_set(u64 pa);
+    bit [5:0] mixed;
+    bit [5:0] reversed;
+    mixed = pa[17:12] ^ pa[23:18];
+    for (int i = 0; i < 6; i++)
+      reversed[i] = mixed[5 - i];
+    return int'(pa[11:6] ^ reversed);
+  endfunction
+
+  function automatic bit sets_apart(page_t pages [$]);
+    u64 owner [int];
+    u64 lines [$];
+    foreach (pages[i]) begin
+      lines.push_back(line_of(pages[i].leaf_address));
+      lines.push_back(line_of(pages[i].stage2_address));
+    end
+    foreach (lines[i]) begin
+      int set;
+      set = line_set(lines[i] << 6);
+      if (owner.exists(set) && owner[set] != lines[i])
+        return 0;
+      owner[set] = lines[i];
+    end
+    return 1;
+  endfunction
+
+  task automatic walk_page(int core, page_t page, output request r);
+    r = send(core, page.vmid, page.asid, page.va);
+    wait_request(r);
+    expect_result(r, now(page.vmid, page.asid, page.va), "leaf-register case");
+  endtask
+
+  function automatic int answered(request r);
+    return r.latency + 1;
+  endfunction
+
+  task automatic expect_latency(request r, int low, int high, string what);
+    if (r.done && r.fault)
+      env.fail($sformatf("%s: va %h answered with a fault", what, r.va));
+    else if (r.done && (answered(r) < low || answered(r) > high))
+      env.fail($sformatf("%s: va %h answered after %0d cycles, expected %0d to %0d", what, r.va, answered(r), low, high));
+  endtask
+
+  // Core reset: no context, empty walk caches, line buffer and leaf registers, replacement bit at 0
+  task automatic fresh_start();
+    settle();
+    core_reset(16);
+    cycles(20);
+  endtask
+
+  // LR1: A HIT AND A LOAD OF ONE REGISTER IN ONE CYCLE
+  // Walk B is searched two cycles before A, so its R stage reads the half of its own stage-1 leaf from
+  // the line buffer in A's search cycle. B's half is held by neither register, and the other one was
+  // loaded or used after A's, so B's load replaces A's half. A takes the late register shape and must
+  // still get its own leaf. Probes then show that the load went to A's register: a page of A's half
+  // takes the normal shape, while the other half is still held. After a core reset, variant 0 loads
+  // A's half into register 0 and variant 1 into register 1, with a use of register 0 after it.
+  task automatic leaf_load_in_search();
+    page_t warm;
+    page_t a;
+    page_t a_next;
+    page_t a_probe;
+    page_t other;
+    page_t other_next;
+    page_t other_probe;
+    page_t b;
+    page_t check [$];
+    request ra;
+    request rb;
+    request r;
+    u64 base;
+    for (int variant = 0; variant < 2; variant++) begin
+      fresh_start();
+      do begin
+        base = next_region(1);
+        warm = half_page(base, 6, 0);
+        a = half_page(base, 0, 0);
+        a_next = half_page(base, 0, 1);
+        a_probe = half_page(base, 0, 2);
+        other = half_page(base, 1, 0);
+        other_next = half_page(base, 1, 1);
+        other_probe = half_page(base, 1, 2);
+        b = half_page(base, 2, 0);
+        check = {warm, a, b};
+      end while (!sets_apart(check));
+      walk_page(0, warm, r);
+      walk_page(0, a, r);
+      walk_page(0, b, r);
+      if (variant == 0) begin
+        walk_page(0, a_next, r);
+        walk_page(0, other, r);
+      end
+      else begin
+        walk_page(0, other, r);
+        walk_page(0, a_next, r);
+        walk_page(0, other_next, r);
+        expect_latency(r, 8, 8, "LR1 use of register 0");
+      end
+      settle();
+      rb = send(1, 1, 1, b.va);
+      cycles(2);
+      ra = send(0, 1, 1, a.va);
+      wait_request(rb);
+      wait_request(ra);
+      if (ra.transfer_edge != rb.transfer_edge + 2)
+        env.fail($sformatf("LR1: A transferred at %0d, B at %0d, planned two cycles apart", ra.transfer_edge, rb.transfer_edge));
+      expect_result(ra, now(1, 1, a.va), "LR1 register hit against a load of that register");
+      expect_latency(rb, 9, 9, "LR1 walk B, normal shape");
+      expect_latency(ra, 8, 8, "LR1 walk A, late register shape");
+      settle();
+      walk_page(0, other_probe, r);
+      expect_latency(r, 8, 8, "LR1 probe of the half in the other register");
+      walk_page(0, a_probe, r);
+      expect_latency(r, 9, 9, "LR1 probe of A's half after B's load");
+    end
+  endtask
+
+  // LR2: TWO HITS TRANSFERRED TOGETHER, THE FIRST WITH ITS LEAF HELD
+  // The case of tests/cases/register_shape_pair.txt. A's half is held, and B's leaf lies in the other
+  // half of the line (even passes) or in A's half (odd passes). A and B transfer in one cycle, A from
+  // core 0 and then from core 1. With B's leaf not held, A is answered after 8 cycles in either
+  // arbitration order, and B after 9 or, when it loses arbitration, 10. With both held, the lookup
+  // searched first takes the late register shape (8) and the other its normal shape (10).
+  task automatic leaf_pair();
+    page_t warm;
+    page_t a;
+    page_t a_next;
+    page_t b;
+    page_t check [$];
+    request ra;
+    request rb;
+    request r;
+    u64 base;
+    bit loser_seen [2];
+    loser_seen = '{0, 0};
+    for (int pass = 0; pass < 8; pass++) begin
+      int held;
+      int core_a;
+      held = pass % 2;
+      core_a = pass / 2 % 2;
+      settle();
+      do begin
+        base = next_region(1);
+        warm = half_page(base, 6, 0);
+        a = half_page(base, 0, 0);
+        a_next = half_page(base, 0, 1);
+        b = held ? half_page(base, 0, 2) : half_page(base, 1, 0);
+        check = {warm, a};
+      end while (!sets_apart(check));
+      walk_page(0, warm, r);
+      walk_page(0, a, r);
+      walk_page(0, a_next, r);
+      settle();
+      ra = send(core_a, 1, 1, a.va);
+      rb = send(1 - core_a, 1, 1, b.va);
+      wait_request(ra);
+      wait_request(rb);
+      if (ra.transfer_edge != rb.transfer_edge)
+        env.fail($sformatf("LR2: A transferred at %0d and B at %0d, planned together", ra.transfer_edge, rb.transfer_edge));
+      if (!held) begin
+        expect_latency(ra, 8, 8, $sformatf("LR2 pass %0d request A, leaf held", pass));
+        expect_latency(rb, 9, 10, $sformatf("LR2 pass %0d request B, leaf not held", pass));
+        if (answered(rb) == 10)
+          loser_seen[1] = 1;
+        else
+          loser_seen[0] = 1;
+      end
+      else if (!(answered(ra) == 8 && answered(rb) == 10) && !(answered(ra) == 10 && answered(rb) == 8)) begin
+        env.fail($sformatf("LR2 pass %0d, both leaves held: A answered after %0d cycles and B after %0d, expected 8 and 10",
+                           pass, answered(ra), answered(rb)));
+      end
+    end
+    if (!loser_seen[0] || !loser_seen[1])
+      env.fail("LR2: the passes did not give both arbitration orders");
+  endtask
+
+  // LR13: COUNTER DELTAS OF ONE REGISTER-SHAPE WALK
+  // A register-shape walk that hits the stage-2 walk cache and finds its stage-2 leaf line counts one
+  // lookup, two PTE reads and two line-buffer hits (its leaf and that line), one stage-2 hit and no
+  // stage-1 hit. A normal hit in the other half of the line counts the stage-1 hit as well.
+  task automatic leaf_counters();
+    page_t warm;
+    page_t a;
+    page_t a_next;
+    page_t a_probe;
+    page_t b;
+    page_t check [$];
+    request r;
+    int counts [15];
+    int expected [15];
+    u64 base;
+    settle();
+    do begin
+      base = next_region(1);
+      warm = half_page(base, 6, 0);
+      a = half_page(base, 0, 0);
+      a_next = half_page(base, 0, 1);
+      a_probe = half_page(base, 0, 2);
+      b = half_page(base, 1, 0);
+      check = {warm, a};
+    end while (!sets_apart(check));
+    walk_page(0, warm, r);
+    walk_page(0, a, r);
+    walk_page(0, a_next, r);
+    for (int shape = 0; shape < 2; shape++) begin
+      counters_clear();
+      walk_page(0, shape == 0 ? a_probe : b, r);
+      counters_read(counts);
+      expect_latency(r, 8 + shape, 8 + shape, shape == 0 ? "LR13 register shape" : "LR13 normal shape");
+      // 1 lookups, 2 PTE reads, 3 demand, 6 L2 reads, 7 stage-1 hits, 8 stage-2 hits, 9 line-buffer hits,
+      // 14 handed over
+      expected = '{0, 1, 2, 1, 0, 0, 0, shape, 1, 2, 0, 0, 0, 0, 1};
+      for (int n = 1; n < 15; n++)
+        if (counts[n] != expected[n])
+          env.fail($sformatf("LR13 %s walk: COUNT%0d %0d, expected %0d", shape == 0 ? "register-shape" : "normal-shape",
+                             n, counts[n], expected[n]));
+    end
+  endtask
+
+  // A LEAF THAT WOULD FAULT IS NEVER USED FROM A REGISTER
+  // Page P's stage-1 leaf would fault (valid bit clear, bit 1 clear, AF clear, or address bits 51:48
+  // set) when its half is loaded into a register. It is then rewritten valid, to another output
+  // address and without a TLBI, as the specification allows for a descriptor that would fault. The
+  // register match is a miss: P's walk takes the normal shape, finds the old descriptor in the line
+  // buffer and reads the line again from the L2. Counted, that is one stage-1 walk-cache hit, two
+  // line-buffer hits (the stale line and the stage-2 leaf) and three PTE reads (those and the response)
+  // for one L2 read.
+  task automatic leaf_unusable();
+    page_t warm;
+    page_t q;
+    page_t q_next;
+    page_t p;
+    page_t spare;
+    page_t check [$];
+    request r;
+    longint mark;
+    int counts [15];
+    u64 bad [4];
+    u64 base;
+    bad = '{64'h1, 64'h2, u64'(1) << BIT_AF, 64'h0001_0000_0000_0000};
+    for (int variant = 0; variant < 4; variant++) begin
+      settle();
+      do begin
+        base = next_region(1);
+        warm = half_page(base, 6, 0);
+        q = half_page(base, 0, 0);
+        q_next = half_page(base, 0, 1);
+        p = half_page(base, 0, 2);
+        spare = half_page(base, 1, 3);
+        check = {warm, q};
+      end while (!sets_apart(check));
+      if (variant == 3)
+        env.memory.write(p.leaf_address, env.memory.current(p.leaf_address) | bad[variant]);
+      else
+        env.memory.write(p.leaf_address, env.memory.current(p.leaf_address) & ~bad[variant]);
+      walk_page(0, warm, r);
+      walk_page(0, q, r);
+      walk_page(0, spare, r);
+      walk_page(0, q_next, r);
+      env.memory.write(p.leaf_address, env.builder.leaf_descriptor(spare.ipa, 3, 1));
+      counters_clear();
+      mark = env.cycle;
+      walk_page(1, p, r);
+      counters_read(counts);
+      if (reads_of(line_of(p.leaf_address), mark) != 1)
+        env.fail($sformatf("leaf variant %0d rewritten valid: %0d L2 reads of its line, expected 1", variant,
+                           reads_of(line_of(p.leaf_address), mark)));
+      if (counts[7] != 1 || counts[9] != 2 || counts[2] != 3 || counts[6] != 1)
+        env.fail($sformatf("leaf variant %0d rewritten valid: COUNT7 %0d COUNT9 %0d COUNT2 %0d COUNT6 %0d, expected 1 2 3 1",
+                           variant, counts[7], counts[9], counts[2], counts[6]));
+    end
+  endtask
+
+  // LR3: AN ERRONEOUS L2 RESPONSE WHOSE LEAVES LOOK USABLE
+  // P's stage-1 leaf line comes back with l2_rsp_error and data in which every leaf is usable but
+  // points elsewhere, and P gets an external abort. The line is then readable again. P's neighbour in
+  // the same half must read it from the L2 and get its own translation. The next page of the half
+  // finds the line in the line buffer and loads it (normal shape), and the last one takes the late
+  // register shape. Without the error, a line that arrives from the L2 loads no register either, so
+  // the neighbour of a cold walk takes the normal shape.
+  task automatic leaf_error();
+    page_t warm;
+    page_t p;
+    page_t p_next;
+    page_t p_probe;
+    page_t p_last;
+    page_t check [$];
+    request r;
+    longint mark;
+    u64 base;
+    for (int error = 0; error < 2; error++) begin
+      settle();
+      do begin
+        base = next_region(1);
+        warm = half_page(base, 6, 0);
+        p = half_page(base, 0, 0);
+        p_next = half_page(base, 0, 1);
+        p_probe = half_page(base, 0, 2);
+        p_last = half_page(base, 0, 3);
+        check = {warm, p};
+      end while (!sets_apart(check));
+      walk_page(0, warm, r);
+      env.l2.error_plausible = 1;
+      env.memory.set_line_error(line_of(p.leaf_address), error);
+      walk_page(0, p, r);
+      if (error && (!r.fault || r.data[6:4] != 4 || r.data[1:0] != 1 || r.data[3:2] != 3))
+        env.fail($sformatf("LR3: erroneous leaf line gave %s %h, expected a stage-1 level-3 external abort",
+                           r.fault ? "fault" : "translation", r.data));
+      env.memory.set_line_error(line_of(p.leaf_address), 0);
+      env.l2.error_plausible = 0;
+      settle();
+      mark = env.cycle;
+      walk_page(1, p_next, r);
+      if (error && reads_of(line_of(p.leaf_address), mark) != 1)
+        env.fail($sformatf("LR3: neighbour after an erroneous response read its leaf line %0d times from the L2, expected 1",
+                           reads_of(line_of(p.leaf_address), mark)));
+      if (!error)
+        expect_latency(r, 9, 9, "LR3 neighbour of a page whose line came from the L2");
+      walk_page(2, p_probe, r);
+      expect_latency(r, 8 + error, 8 + error, "LR3 next page of the half");
+      if (error) begin
+        walk_page(2, p_last, r);
+        expect_latency(r, 8, 8, "LR3 page of a half loaded from the line buffer");
+      end
+    end
+  endtask
+
+  // LR4 AND LR15: A TLBI IN THE SEARCH CYCLE OF A LOOKUP WHOSE LEAF IS HELD
+  // A's half is held. A TLBI is first seen at edge E, and A transfers at each edge from E - 4 to E + 3.
+  // The TLBI clears the line buffer and both leaf registers at the end of its walk-table search, which
+  // is in the search cycle of a request transferred at E. A lookup searched in or before that cycle
+  // sees the registers and, when the TLBI does not match it, takes its leaf from a register, so it
+  // reads no stage-1 leaf line. A lookup searched later finds both registers empty and reads its leaf
+  // line from the L2. Kinds: 0 a TLBI by VMID of another VMID; 1 a TLBI by ASID of another ASID of A's
+  // VMID, which clears A's context as well; 2 a TLBI by VA of A itself after A is remapped, which
+  // matches A's walk, so A never uses the register at or after the search. After kind 1, VMID 3 walks
+  // the same VAs under contexts that may take A's old context tag.
+  task automatic leaf_tlbi();
+    page_t warm;
+    page_t a;
+    page_t a_next;
+    page_t a_probe;
+    page_t a_check;
+    page_t alias_page;
+    page_t check [$];
+    request r;
+    request list [$];
+    longint mark;
+    longint seen_edge;
+    bit used [3][8];
+    u64 base;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -4; offset <= 3; offset++) begin
+        fresh_start();
+        l2_mode(4, 4, 100, 0, 1);
+        do begin
+          base = next_region(1);
+          warm = half_page(base, 6, 0);
+          a = half_page(base, 0, 0);
+          a_next = half_page(base, 0, 1);
+          a_probe = half_page(base, 0, 2);
+          a_check = half_page(base, 0, 3);
+          check = {warm, a};
+        end while (!sets_apart(check));
+        walk_page(0, warm, r);
+        walk_page(0, a_next, r);
+        walk_page(0, a_probe, r);
+        walk_page(0, a_check, r);
+        expect_latency(r, 8, 8, "LR15 half of A held before the TLBI");
+        settle();
+        l2_mode(20, 20, 100, 0, 1);
+        list.delete();
+        mark = env.cycle;
+        if (offset < 0) begin
+          r = send(0, 1, 1, a.va);
+          cycles(-offset);
+        end
+        if (kind == 2)
+          a = remap(a);
+        case (kind)
+          0: tlbi(1, 2, 0, 0);
+          1: tlbi(2, 1, 2, 0);
+          default: tlbi(3, 1, 1, a.va >> 12);
+        endcase
+        // env.cycle is the edge before the one just passed, and a push is driven at the next falling edge
+        seen_edge = env.cycle + 2;
+        if (offset >= 0) begin
+          cycles(offset);
+          r = send(0, 1, 1, a.va);
+        end
+        list.push_back(r);
+        wait_sent(r);
+        if (r.transfer_edge - seen_edge != offset)
+          env.fail($sformatf("LR15: A transferred %0d edges from the TLBI, planned %0d", r.transfer_edge - seen_edge, offset));
+        wait_answered(list, $sformatf("LR15 TLBI kind %0d offset %0d", kind, offset));
+        wait_tlbi();
+        if (last_tlbi().seen_edge != seen_edge)
+          env.fail($sformatf("LR15: TLBI first seen at %0d, planned %0d", last_tlbi().seen_edge, seen_edge));
+        l2_mode(4, 4, 100, 0, 1);
+        used[kind][offset + 4] = reads_of(line_of(a.leaf_address), mark) == 0;
+        if (kind < 2 && used[kind][offset + 4] != (offset <= 0))
+          env.fail($sformatf("LR15 TLBI kind %0d, A transferred %0d edges after the TLBI was seen: %s its leaf line",
+                             kind, offset, used[kind][offset + 4] ? "did not read" : "read"));
+        if (kind == 2 && offset >= 0 && used[kind][offset + 4])
+          env.fail($sformatf("LR4: A matched by the TLBI at offset %0d took its leaf from a register", offset));
+        settle();
+        // the same pages again, one of them remapped
+        walk_page(1, a, r);
+        walk_page(1, a_next, r);
+        if (kind == 1) begin
+          for (int asid = 1; asid < 3; asid++) begin
+            alias_page = make_page(3, asid, a.va);
+            walk_page(2, alias_page, r);
+            alias_page = make_page(3, asid, a_next.va);
+            walk_page(2, alias_page, r);
+          end
+        end
+      end
+    for (int kind = 0; kind < 3; kind++)
+      $display("LR15 TLBI kind %0d: leaf taken from a register at offsets -4 to 3: %0d %0d %0d %0d %0d %0d %0d %0d", kind,
+               used[kind][0], used[kind][1], used[kind][2], used[kind][3], used[kind][4], used[kind][5], used[kind][6],
+               used[kind][7]);
+  endtask
+
+  // LR6: A CONTEXT REPLACEMENT IN THE CYCLE OF A LOOKUP THAT HITS THE REPLACED ENTRY
+  // Eight contexts of VMID 1 (ASIDs 16 to 23) fill the context table in order, so the first is the
+  // first candidate for replacement, and a half of its pages is held in a leaf register. A request of
+  // VMID 4 then needs a ninth context. Its read is held and released so that A, a request of the first
+  // context whose half is held, transfers at every edge from 6 before to 2 after the edge at which the
+  // context response transfers. The L2 port takes a response at most every second cycle, so the
+  // release is moved by one cycle as well. A fill that took A's entry would give A's walk the stage-2
+  // root of VMID 4.
+  task automatic leaf_context();
+    page_t a;
+    page_t a_next;
+    page_t a_probe;
+    page_t ninth;
+    page_t filler;
+    page_t check [$];
+    request r;
+    request ra;
+    request rn;
+    longint mark;
+    longint release_edge;
+    longint taken;
+    bit seen;
+    bit covered [16];
+    u64 base;
+    u64 line;
+    for (int k = 0; k < 16; k++)
+      covered[k] = 0;
+    for (int asid = 16; asid < 24; asid++)
+      env.builder.new_context(1, asid);
+    env.builder.new_vmid(4, 0);
+    env.builder.new_context(4, 16);
+    line = line_of(context_address(3, 4, 16));
+    for (int pass = 0; pass < 24; pass++) begin
+      int offset;
+      offset = pass / 2 - 8;
+      fresh_start();
+      l2_mode(2, 2, 100, 0, 1);
+      do begin
+        base = next_region(1);
+        a = half_page(base, 0, 0, 1, 16);
+        a_next = half_page(base, 0, 1, 1, 16);
+        a_probe = half_page(base, 0, 2, 1, 16);
+        check = {a};
+      end while (!sets_apart(check));
+      ninth = make_page(4, 16, base);
+      walk_page(0, a, r);
+      for (int asid = 17; asid < 24; asid++) begin
+        filler = make_page(1, asid, base + 64'h10_0000);
+        walk_page(0, filler, r);
+      end
+      walk_page(0, a_next, r);
+      walk_page(0, a_probe, r);
+      walk_page(0, a_next, r);
+      expect_latency(r, 8, 8, "LR6 half of the first context held");
+      settle();
+      env.l2.hold_lines[line] = 1;
+      mark = env.cycle;
+      rn = send(2, 4, 16, ninth.va);
+      wait_read(line, mark, seen, 200);
+      if (!seen)
+        env.fail("LR6: no context read for the ninth context");
+      cycles(4 + pass % 2);
+      if (offset < 0) begin
+        ra = send(0, 1, 16, a.va);
+        cycles(-offset);
+      end
+      env.l2.release_lines();
+      release_edge = env.cycle;
+      if (offset >= 0) begin
+        cycles(offset);
+        ra = send(0, 1, 16, a.va);
+      end
+      wait_request(ra);
+      wait_request(rn);
+      taken = -1;
+      foreach (env.l2.taken_edges[e])
+        if (taken < 0 && env.l2.taken_edges[e] > release_edge)
+          taken = env.l2.taken_edges[e];
+      if (ra.transfer_edge - taken >= -8 && ra.transfer_edge - taken <= 7)
+        covered[ra.transfer_edge - taken + 8] = 1;
+      expect_result(ra, now(1, 16, a.va), "LR6 request of the first context");
+      expect_result(rn, now(4, 16, ninth.va), "LR6 request of the ninth context");
+      settle();
+      walk_page(1, a_probe, r);
+      walk_page(1, ninth, r);
+    end
+    for (int k = -6; k <= 2; k++)
+      if (!covered[k + 8])
+        env.fail($sformatf("LR6: no request transferred %0d edges from the context response", k));
+  endtask
+
+  task automatic test_leaf();
+    start_up();
+    l2_mode(10, 10, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(3);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(3, 0);
+    env.builder.new_context(1, 1);
+    env.builder.new_context(3, 1);
+    env.builder.new_context(3, 2);
+    env.floor_version = env.memory.version;
+    leaf_base = 64'h0000_00A0_0000_0000;
+    leaf_load_in_search();
+    leaf_pair();
+    leaf_counters();
+    leaf_unusable();
+    leaf_error();
+    leaf_tlbi();
+    leaf_context();
+  endtask
+
+
   // MAIN
 
   initial begin
@@ -4076,6 +4640,7 @@ module ptw_tb;
       "directed": test_directed();
       "merge": test_merge();
       "csr": test_csr();
+      "leaf": test_leaf();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 
