@@ -252,8 +252,8 @@ that the specification now gives but the bench does not have yet.
      - high
      - The leaf is selected in the search cycle and registered with the step, so a load or clear at
        the end of that cycle cannot change it.
-     - to be written: hit and load of one register in one cycle; ``random`` and ``workload`` check
-       every translation
+     - ``leaf``: B's R-stage load replaces the register that A hits in A's search cycle, with A's half
+       in register 0 and in register 1; ``random`` and ``workload`` check every translation
    * - LR2
      - Two requests transfer together and both hit. A wins arbitration and takes the register shape
        (line buffer at t+2). B, searched one cycle late, finds its normal shape taken and is answered
@@ -263,15 +263,16 @@ that the specification now gives but the bench does not have yet.
        tried first, and the early one (t+1, t+2, 7 cycles) only when the late cycles are taken. "Meets
        one other lookup" is defined in the microarchitecture notes.
      - pipeline model, every ordered pair of shapes with arbitration delay; ``workload`` latency phase;
-       to be written: the two-request case above
+       ``leaf``: the two-request case above in both arbitration orders, with B's leaf held and not held
+       (``tests/cases/register_shape_pair.txt``)
    * - LR3
      - A response with ``l2_rsp_error`` carries data in which a leaf looks usable, and it is loaded
        into a register.
      - high
      - No L2 response loads a register. Its line is loaded when a later walk reads it from the line
        buffer, which an erroneous response never fills.
-     - to be written: erroneous L2 response of a stage-1 level-3 line, then a lookup of a neighbouring
-       page
+     - ``leaf``: erroneous L2 response of a stage-1 level-3 line whose leaves look usable, then a lookup
+       of a neighbouring page, which must read the line again
    * - LR4
      - A TLBI by ASID searches while a lookup of another ASID of that VMID allocates. The context entry
        is cleared, the new walk has no no-fill bit, and its response loads a register under a context
@@ -279,7 +280,8 @@ that the specification now gives but the bench does not have yet.
      - high
      - None in the design: the walk allocated in the search cycle already takes its no-fill bit, and a
        fill never replaces an entry that a walk in flight uses. The specification now states both.
-     - ``tlbi_pipeline``; to be written: a TLBI in the search cycle of a register-shape candidate
+     - ``tlbi_pipeline``; ``leaf``: a TLBI by VMID, by ASID or by VA searched from 3 cycles before to 4
+       after the search of a lookup whose leaf is held, then walks of another VMID over the same VAs
    * - LR5
      - If a context-table entry stood for a VMID alone, two ASIDs would share register contents.
      - high, conditional
@@ -291,8 +293,9 @@ that the specification now gives but the bench does not have yet.
      - high, conditional
      - None in the design: the victim search counts the lookup of the same cycle as a user. The
        specification now states it.
-     - ``tables`` and ``random``: more than 8 address spaces in rotation; to be written: a context
-       replacement in the search cycle of a register-shape candidate
+     - ``tables`` and ``random``: more than 8 address spaces in rotation; ``leaf``: a request of the
+       entry to be replaced, with its leaf held, transferred at every edge from 6 before to 2 after the
+       ninth context's response
    * - LR7
      - An R-stage load and a response load fall in one cycle, pick the same register or put one key in
        both.
@@ -306,7 +309,8 @@ that the specification now gives but the bench does not have yet.
      - medium
      - Line clears and fills no longer clear the registers, and the set field is gone. A register holds
        only usable leaves for use, and a usable descriptor changes only with a TLBI.
-     - ``directed``: map after fault and access flag set after fault, no TLBI (row R3)
+     - ``directed``: map after fault and access flag set after fault, no TLBI (row R3); ``leaf``: a
+       register that holds a leaf that would fault, rewritten valid without a TLBI
    * - LR9
      - Reset of the valid bits and of the replacement state is not given.
      - medium
@@ -318,14 +322,16 @@ that the specification now gives but the bench does not have yet.
      - medium
      - The key's own register, then an empty one (register 0 first), then the one that the replacement
        bit does not name. A pending register is never replaced, and a use wins over a load in one cycle.
-     - to be written: load order against use order
+     - ``leaf``: the register replaced after two loads and after a use (row LR1 case); still to be
+       written: a use and a load in one cycle, and a load against a pending register
    * - LR11
      - "Usable" was not tied to the D stage's decode, so a context with a smaller IPA could fault on
        one path and not the other.
      - medium
      - Usable is defined by the D stage's checks of a stage-1 level-3 descriptor. The IPA is 48 bits in
        every context.
-     - ``directed``: access flag set after an access-flag fault, no TLBI (row R3)
+     - ``directed``: access flag set after an access-flag fault, no TLBI (row R3); ``leaf``: leaves with
+       bit 0 clear, bit 1 clear, AF clear or bits 51:48 set are not taken from a register
    * - LR12
      - The register shape in a protected general-step cycle was undefined.
      - medium
@@ -336,7 +342,7 @@ that the specification now gives but the bench does not have yet.
      - Counters 2, 7 and 9 were ambiguous for register-shape walks.
      - medium
      - Each event is defined by its stage (interface notes, event counters).
-     - ``csr`` quiet window; to be written: counter deltas of one register-shape walk
+     - ``csr`` quiet window; ``leaf``: counters 1 to 14 over one register-shape walk and one normal hit
    * - LR14
      - No figure showed that two registers reach 1000 per 1000 cycles, and four interleaved streams
        would defeat them.
@@ -349,7 +355,8 @@ that the specification now gives but the bench does not have yet.
      - medium
      - The lookup of the next cycle finds both empty, and only walks allocated after the search cycle
        load them again.
-     - to be written: TLBI in the search cycle
+     - ``leaf``: TLBI in the search cycle (row LR4 case); lookups searched up to the search cycle take
+       the register, and those after it read their leaf line
    * - LR16
      - The utilization start point was given as 50.00% instead of 49.94%, and the change was called
        flip-flops only.
