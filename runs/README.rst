@@ -102,6 +102,15 @@ typical-only Liberty and are estimates.
      - not routed
      - not measured; 180 instances touched (0.19%)
      - 254.2 x 159.0
+   * - `grt_fourth <grt_fourth.rst>`_, RTL 6ff726a, flow 7ea8cc1
+     - global route (detailed route running)
+     - -95.7 at global route (+0.4 after the tree, placement estimates)
+     - -23.1
+     - +2.2 at global route
+     - 0 (global route)
+     - not routed
+     - 13,400
+     - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
 The trial synthesis of the register copies and the two enable fixes is in `copies_trial <copies_trial.rst>`_.
