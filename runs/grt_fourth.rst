@@ -24,6 +24,9 @@ Figures
    * - tree and repair (14 min 7 s, two corners in one session)
      - 2,863 endpoints with hold misses before repair; 8,664 hold buffers; setup +0.4 ps and hold
        +10.0 ps after repair in the flow's view
+   * - clock tree on placement parasitics (``scripts/clock_tree.tcl``, each corner alone)
+     - SS: insertion 374.9 ps from the clock pin (412.4 with the SDC's driving cell), skew 67.1 ps;
+       FF: 243.2 ps (259.6), skew 57.9 ps; both pass
    * - global route (13 min 2 s)
      - no overflow, 904 mm of wire, 25.1% of the resources used
    * - timing at global route (``func``, global-route parasitics)
