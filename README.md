@@ -125,7 +125,9 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 | `make test` | the bench on the RTL, coverage and mutants |
 | `make place` | synthesis, floorplan and placement, with the flow checks |
 | `make cts`, `grt`, `route` | clock tree, global route, detailed route with fill cells |
-| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: repair with extracted parasitics, the changed nets routed again), then the final report and GDS, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
+| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: repair with extracted parasitics and the dont-use list, only the changed nets' wires removed and routed again), then the final report and GDS, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
+| `make check-eco-clock` | every clock net's pins and wire after the ECO round against the routed database it started from |
+| `make check-copies` | every register copy for fan-out is a flip-flop of its own in the synthesised netlist |
 | `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again), then its final report and GDS, in the flow variant `revb` |
 | `make views` | the hand-off views of both revisions in `build/views/reva` and `build/views/revb`: GDS, LEF, Liberty for each corner written a session each, netlist, SPEF, SDC and pin order (`doc/pins_reva.csv`, `doc/pins_revb.csv`) |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run`, and the project's own checks |
