@@ -89,31 +89,40 @@ Hold buffers
 
    * - class
      - third pass (flow of cd9968e)
-     - both fixes
+     - both fixes, third pass's synthesis
+     - fourth pass (RTL of the window, both fixes)
    * - input ports
      - 5,534
      - 5,003
-   * - scan shift
-     - 2,763
-     - 577
+     - 4,850
    * - SRAM inputs
      - 955
      - 875
+     - 2,329
+   * - scan shift
+     - 2,763
+     - 577
+     - 783
    * - ``clk_core`` to ``clk_csr``
      - 443
      - 155
+     - 314
    * - functional inside ``clk_csr``
      - 396
      - 151
+     - 307
    * - functional inside ``clk_core``
      - 17
      - 29
+     - 77
    * - ``clk_csr`` to ``clk_core``
      - 8
      - 3
+     - 4
    * - total
      - 10,116
      - 6,793
+     - 8,664
 
 The tree step's repair with both fixes (a tree step of its own on the placement above, four threads)
 found 2,420 endpoints with hold misses instead of 3,705, and ended at +3.0 ps of setup and +9.8 ps of
@@ -127,6 +136,11 @@ registers, and the registers that take the ports sit up to 66 ps later than that
 ungated branch carries nine delay buffers that balance it against the gated ones). The misses are
 real at both corners, -77 ps at SS alone, so the cure is a tree with less spread or port registers
 clocked early, not a different repair. Neither has been tried yet.
+
+On the fourth pass the SRAM inputs took 2,329 buffers, against 875 on the trial. Its tree clocks the
+SRAMs among the latest sinks (the line buffer's low data SRAM last at FF, 259.6 ps against 201.7 ps
+for the earliest register), so every SRAM input that a register near the tree's early end drives needs
+more delay. Not looked into further yet.
 
 Not checked: the classes after routing, and the counts of the sign-off modes. The buffer classes
 rest on connectivity and, past logic, on one timing query per chain end.
