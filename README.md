@@ -143,10 +143,10 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 CI (`.ci/run`) runs `make test`, `make place` with its checks, `signoff run --early` on the placed
 database, the floorplan and scan check, the quick own checks on the placed database and four of their
 broken inputs. The tree, routing, the ECO round and the full sign-off run are `make signoff`, outside
-CI. A dry run of `.ci/run` on a clean clone of e6315f6, with an empty build folder, an empty HOME and
-no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 52 minutes (the head's
-synthesis, 83,775 cells, and its floorplan: the frozen core at 50.00% starting utilization, the
-stacked macros one pitch apart, the denser grid). The commits after it change the records, the
-documents and the slack and electrical rows of `signoff/pending`, which CI's runs do not read.
+CI. A dry run of `.ci/run` on a clean clone of 93f7e7f, with an empty build folder, an empty HOME and
+no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 49 minutes: `make test`
+ended SIGNOFF PARTIAL with bench, coverage and mutants open on the pending rows of the `directed`
+run's two hit-bound misses, and the utilization check read 50.96%. The commits after it change the
+records and the documents only.
 
 `build/` is where every stage writes. A stage is redone when its inputs' content changes.
