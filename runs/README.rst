@@ -111,6 +111,24 @@ typical-only Liberty and are estimates.
      - not routed
      - 13,400
      - 254.2 x 159.0
+   * - `eco_incremental_trial <eco_incremental_trial.rst>`_, incremental ECO round on the second pass's route
+     - repair and incremental global route; detailed route stopped (DRT-0218) or crashed on write-back
+     - +0.04 after the repair (extracted, estimates for new nets)
+     - 0.0
+     - -14.6 after the repair, two corners in one session
+     - not run
+     - 5 in route test 1 before its crash
+     - not measured
+     - 254.2 x 159.0
+   * - `hold_classes <hold_classes.rst>`_, tree step with the scan order by gate and the divider at the root
+     - tree and its repair, on the third pass's synthesis
+     - +3.0 after the tree (placement estimates)
+     - 0.0
+     - +9.8 after the tree, two corners in one session; 6,793 hold buffers
+     - not run
+     - not routed
+     - not measured
+     - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
 The trial synthesis of the register copies and the two enable fixes is in `copies_trial <copies_trial.rst>`_.
