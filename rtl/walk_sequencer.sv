@@ -1360,12 +1360,21 @@ module walk_sequencer
       park_host = 1'b0;
       d_complete = 1'b0;
       d_clear_line = 1'b0;
-      d_fill_s1 = 1'b0;
-      d_fill_s2 = 1'b0;
       d_host_clear = 1'b0;
       chain = 1'b0;
     end
+
+    // The fills leave out the drop of this cycle. A drop comes only with the TLBI search, which
+    // d_fill_allowed refuses already, and the TLBI key compare would otherwise drive the load enables
+    // of the pending fill registers.
+    if (!d_step.valid | d_step.kill) begin
+      d_fill_s1 = 1'b0;
+      d_fill_s2 = 1'b0;
+    end
   end
+
+  // A drop needs the TLBI search
+  drop_with_search: assert property (@(posedge clk) disable iff (reset) ~(|drop_now) | tlbi_search);
 
   always_comb begin
     chain_step = d_step;
