@@ -428,12 +428,15 @@ module walk_sequencer
   logic issue_s1;
   logic issue_s2;
   logic issue_go;
+  logic issue_live;     // issue_valid without the drop of this cycle
+  logic issue_claim;    // issue_go without the drop of this cycle
   logic issue_retry;
   logic [2:0] issue_context;
   logic [8:0] issue_index;
   logic [5:0] issue_line_set;
 
-  assign issue_valid = read_valid & ~read_response & ~read_kill & ~drop_now[read_stage_entry[INDEX-1:0]];
+  assign issue_live = read_valid & ~read_response & ~read_kill;
+  assign issue_valid = issue_live & ~drop_now[read_stage_entry[INDEX-1:0]];
 
   always_comb begin
     issue_state = stored_state;
@@ -472,6 +475,11 @@ module walk_sequencer
   assign issue_ok = issue_valid & (~issue_needs_context | retry_hit) & ~line_fast[2] & ~(issue_s2 & s2_fast[1]) &
                     ~response_starved;
   assign issue_go = issue_ok & ~(~general_urgent & (go_delayed | go_early));
+
+  // The walk-cache fills give way to the issue stage's claim before its drop check. A drop comes only
+  // with the TLBI search, in which no fill is written, so the TLBI key compare stays off the fills.
+  assign issue_claim = issue_live & (~issue_needs_context | retry_hit) & ~line_fast[2] & ~(issue_s2 & s2_fast[1]) &
+                       ~response_starved & ~(~general_urgent & (go_delayed | go_early));
   assign issue_retry = issue_valid & (~issue_needs_context | retry_hit) & ~issue_go;
 
   assign context_set = issue_valid & issue_needs_context & retry_hit;
@@ -1427,10 +1435,10 @@ module walk_sequencer
   assign s2_accept = d_fill_s2 & ~s2_write & ~fill_s2_go;
 
   // A fill writes next cycle, so it waits for a cycle with no lookup now or next
-  assign fill_s1_go = s1_pending & ~s1_write & ~(issue_go & issue_s1) & ~lookup_valid & ~lookup_next &
+  assign fill_s1_go = s1_pending & ~s1_write & ~(issue_claim & issue_s1) & ~lookup_valid & ~lookup_next &
                       ~cache_flush & ~tlbi_search;
   assign s2_fill_wanted = s2_pending & ~s2_write & ~s2_fast[1] & ~cache_flush & ~tlbi_search;
-  assign fill_s2_go = s2_fill_wanted & ~(issue_go & issue_s2);
+  assign fill_s2_go = s2_fill_wanted & ~(issue_claim & issue_s2);
 
   always_ff @(posedge clk) begin
     if (reset | cache_flush | tlbi_search) begin
