@@ -202,7 +202,10 @@ of a later search (*Walk engine microarchitecture*, reservation calendar). The b
 a hit whose shapes such a step takes. At the ports this needs walks that read the L2, with their steps
 refused by lookups, so it cannot happen while no walk that reads the L2 is in flight. Two lookups
 searched three and two cycles before a hit's search take the cycles of both its shapes, and the hit then
-waits for the general scheduler and is answered after about 18 cycles. The line buffer is direct-mapped,
+waits for the general scheduler and is answered after about 18 cycles. A later demand for that page that
+meets only the waiting walk's lookup restarts the walk on a fast shape (*Stromboli-PTW specification*,
+walk merging and invalidation), so it is answered within the bound, and so is a second request of one
+core for a page, which follows the first. The line buffer is direct-mapped,
 so a request whose stage-1 and stage-2 leaf descriptors lie in two lines of one set never hits both.
 
 The requirements ask for a hit to return within 10 cycles without conditions. The block meets that
@@ -311,7 +314,7 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 4
      - prefetch lookups
    * - 5
-     - joins: demand lookups that joined an in-flight walk
+     - joins: demand lookups that joined an in-flight walk, followers included
    * - 6
      - L2 reads issued
    * - 7
@@ -327,7 +330,7 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 11
      - TLBIs accepted
    * - 12
-     - requests looked up again (after a TLBI, a late fault or a taken waiter slot)
+     - requests looked up again (after a TLBI or a late fault, or with the request that they follow)
    * - 13
      - prefetches dropped
    * - 14
@@ -348,7 +351,16 @@ Meeting on one address or resource
    * - two lookups to one prefix, in one cycle or in any two cycles while the first walk is in flight
      - the first allocates and the second joins; one set of descriptor reads is made
    * - a second request from one core to a page that a walk of that core's slot already serves
-     - the request waits in its slot and is looked up once the walk has left the table
+     - the request follows the request that holds the slot: it takes the walk's result in the same
+       cycle, and is looked up again with it. On a fault it is looked up again as well when the walk's
+       L2 read had been issued at its search
+   * - a demand that joins a walk waiting for the general scheduler after it allocated with its
+       context and found no free fast shape
+     - when the demand's context hits and a fast shape's cycles are free, the walk restarts on that
+       shape in the demand's search cycle, and its steps in the general pipeline are discarded. It is
+       not restarted while a step of it is in its D stage, while its R-stage step may end it, while its
+       second stage-1 compare is pending, once it has issued an L2 read, or while it holds or waits on
+       a host key
    * - a lookup in the cycle before a walk writes its result
      - the lookup joins the walk and gets its result with the other waiters
    * - a lookup in the cycle in which a walk writes its result

@@ -76,8 +76,8 @@ it waits, so no register shape is taken in the cycle after a late one.
 
 The early form does the work of cycles 4 to 8 in cycles 3 to 7.
 
-A walk goes a fast way only when its search allocates, its context hits, and the calendar has its
-cycles free. A walk with a usable leaf in a register tries the late register shape, then the early one,
+A walk goes a fast way only when its search allocates, or a demand's search restarts it (below), and
+only when the lookup's context hits and the calendar has its cycles free. A walk with a usable leaf in a register tries the late register shape, then the early one,
 then the normal shape and then the delayed one, and skips both register shapes in the cycle after a
 late one. Any other walk tries the normal shape and then the
 delayed one. The delayed shape keeps its stage-1 compare result in registers for one more cycle and
@@ -93,6 +93,27 @@ is compared there too. On a hit its walk is written to the register files at its
 in a cycle that the D stage does not write, and then waits for the general scheduler. It then needs no
 stage-1 cache step, which every lookup would cancel. One such walk is handled at a time; a miss, or a
 second slow walk, starts at the stage-1 cache step as before.
+
+Restart of a slow walk
+~~~~~~~~~~~~~~~~~~~~~~
+
+A walk that allocates with its context but finds no fast shape is marked slow. The mark stays until a D
+stage of the walk issues an L2 read or parks it on another walk's host key, and a drop or the walk's end
+clears it. A demand that matches a slow walk restarts it when the lookup's context hits and a shape is
+free. The shape is chosen as for an allocation, the first step carries the walk's entry number, and the
+entry's context tag is replaced by the lookup's.
+
+The sequencer offers the slow walks to the search from flip-flops (``restartable``). It leaves out the
+entry of the D-stage step, the entry of an R-stage step that may end its walk, and an entry whose second
+stage-1 compare or its write is pending. The walk table leaves out an entry that holds a host key. A D
+stage can issue an L2 read in its own cycle, and an ending R-stage step completes the walk in the next
+cycle anyway, so neither is taken back.
+
+The restart and its entry are registered, and in the next cycle every older step of that entry is
+killed: a selection, the issue stage, and the W, L, R and D stages. In the L stage the walk's new first
+step is told apart by its fast bit. Killed steps write nothing, as for a drop, and the walk's ready flag
+is cleared in the restart cycle, so the general scheduler does not select it again. The joining request
+is then answered as an allocating one would be, after 7 to 10 cycles.
 
 Step pipeline
 -------------
@@ -463,7 +484,7 @@ entries. The lookup match is therefore one-hot and needs no priority between ent
 
 The sequencer keeps, for each entry, whether the walk is ready for a step, fresh, waiting on its L2 read,
 waiting on the context fill (attached to the fill of its own context or not), waiting on another walk's
-host key (with that walk's number), and whether a context fault is pending.
+host key (with that walk's number), whether a context fault is pending, and whether the walk is slow.
 
 The host-key search in the R stage reports a match only when the matching walk still holds the key in the
 next cycle, that is, when it is not dropped, freed or releasing its key in that same cycle. The D stage
@@ -493,13 +514,14 @@ Request slot
      - lookup
    * - lookup
      - granted, search outcome not yet back
-     - wait, blocked, pending (TLBI in the search cycle)
+     - wait, follow, pending (TLBI in the search cycle)
    * - wait
      - joined or allocated a walk
      - ready or offered with the result, pending on a replay
-   * - blocked
-     - its core's waiter slot on the matching walk was taken
-     - pending once that walk has left the table or been dropped
+   * - follow
+     - its core's waiter slot on the matching walk was taken, so it follows the slot that holds it
+     - ready with that slot's result in the same cycle; pending when that slot is looked up again, or
+       on a fault when the walk's read had been issued at its search
    * - ready
      - result stored with its page size and nG
      - offered, or pending when the registered TLBI matches it

@@ -278,12 +278,24 @@ one that matches nothing allocates an entry in the same cycle. A stage-2 step th
 entry's host key waits until that entry has finished its stage-2 step, and then looks up the stage-2
 walk cache again.
 
-Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A second
-request from a core whose slot on that walk is taken is not looked up again until the walk has left the
-table. It becomes eligible in the first cycle in which that walk is no longer in flight, and stays
-eligible until it is looked up, whatever happens to the entry. Blocked requests are not pending, so they
-never hold back a later request of their core at arbitration. A prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a
-demand walk. Prefetch walks may hold at most half the entries.
+Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A
+second request from a core whose slot on that walk is taken joins as a follower of the request that
+holds the slot. The walk table does not record it. Its core port takes the walk's result for it in the
+cycle in which that request takes it, and looks it up again whenever that request is looked up again
+(after a drop or a late fault). A follower whose search found an L2 read of the walk already issued is
+late itself, so on a fault it is looked up again even when the request that it follows takes the fault.
+Followers are not pending, so they never hold back a later request of their core at arbitration. A
+prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a demand
+walk. Prefetch walks may hold at most half the entries.
+
+A walk that allocated with its context but found no free fast shape waits in its entry for the general
+scheduler and is slow until it issues an L2 read or waits on another walk's host key. A demand that joins
+a slow walk restarts it on a fast shape in its own search cycle when its context hits and the
+reservation calendar has the shape's cycles free, exactly as an allocating lookup would. The walk's steps
+in the general pipeline are discarded. A walk is not restarted while a step of it is in its D stage,
+while its R-stage step may end it, while its second stage-1 compare is pending, or while it holds a host
+key. A restart changes the cycles at which the walk reads, never what it reads, since a slow walk has
+read only the walk caches and the line buffer.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
 the core ports. Its waiter list is read in that cycle, so the entry is masked from the lookup search in
