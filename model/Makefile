@@ -65,7 +65,7 @@ $(eval $(call mutant,messages_m6,messages,MUTANT=6,fault reaches a request accep
 $(eval $(call mutant,messages_m7,messages,MUTANT=7,$(stale)))
 $(eval $(call mutant,messages_m8,messages,MUTANT=8,$(stale)))
 $(eval $(call mutant,messages_m9,messages,MUTANT=9,L2 response taken by a walk that did not issue it))
-$(eval $(call mutant,messages_m10,messages,MUTANT=10,every request answered and every TLBI accepted))
+$(eval $(call mutant,messages_m10,messages,MUTANT=10,a follower and its leader wait on one walk))
 $(eval $(call mutant,pipeline_m1,pipeline,$(pipeline_demand.set) MUTANT=1,no two walks of one prefix in flight))
 $(eval $(call mutant,pipeline_m2,pipeline,$(pipeline_demand.set) MUTANT=2,$(stale)))
 $(eval $(call mutant,pipeline_m3,pipeline,$(pipeline_reset.set) MUTANT=3,$(stray)))
@@ -78,7 +78,7 @@ $(eval $(call mutant,pipeline_m9,pipeline,$(pipeline_demand.set) MUTANT=9,$(stal
 $(eval $(call mutant,pipeline_m10,pipeline,$(pipeline_demand.set) MUTANT=10,every waiting request is held by its walk))
 $(eval $(call mutant,pipeline_m11,pipeline,$(pipeline_demand.set) MUTANT=11,$(stale)))
 $(eval $(call mutant,pipeline_m12,pipeline,$(pipeline_reset.set) MUTANT=12,L2 response taken by a walk that did not issue it))
-$(eval $(call mutant,pipeline_m13,pipeline,$(pipeline_demand.set) MUTANT=13,every request answered and every TLBI accepted))
+$(eval $(call mutant,pipeline_m13,pipeline,$(pipeline_demand.set) MUTANT=13,a follower and its leader wait on one walk))
 $(eval $(call mutant,pipeline_m14,pipeline,$(pipeline_demand.set) MUTANT=14,$(stale)))
 
 .PHONY: all spec mutants clean FORCE

@@ -28,12 +28,14 @@ type
 
   Line : array [Page] of Pte;
 
-  SlotState : enum { S_FREE, S_PENDING, S_BLOCKED, S_WAITING, S_READY, S_OFFERED };
+  SlotState : enum { S_FREE, S_PENDING, S_FOLLOWING, S_WAITING, S_READY, S_OFFERED };
 
   RequestSlot : record
     state : SlotState;
     page : Page;
     entry : Entry;
+    leader : Slot;      -- a follower's slot that holds its core's waiter
+    late : boolean;     -- a follower that joined while the walk's read was outstanding
     fault : boolean;
     age : Age;
     before_read : array [Entry] of boolean;
@@ -146,6 +148,8 @@ begin
   slot[c][s].state := S_FREE;
   undefine slot[c][s].page;
   undefine slot[c][s].entry;
+  undefine slot[c][s].leader;
+  undefine slot[c][s].late;
   undefine slot[c][s].fault;
   undefine slot[c][s].age;
   undefine slot[c][s].before_read;
@@ -155,6 +159,8 @@ procedure to_pending(c : Core; s : Slot);
 begin
   slot[c][s].state := S_PENDING;
   undefine slot[c][s].entry;
+  undefine slot[c][s].leader;
+  undefine slot[c][s].late;
   undefine slot[c][s].fault;
   undefine slot[c][s].age;
 end;
@@ -184,7 +190,7 @@ begin
   endfor;
 end;
 
--- the walk leaves the table; slots blocked on it are looked up again
+-- the walk leaves the table
 procedure free_entry(e : Entry);
 begin
   for l : Lane do
@@ -200,12 +206,17 @@ begin
   undefine entry[e].waiter;
   undefine entry[e].fault;
   undefine entry[e].age;
-  for c : Core do
-    for s : Slot do
-      if slot[c][s].state = S_BLOCKED & slot[c][s].entry = e & MUTANT != 10 then
-        to_pending(c, s);
+end;
+
+-- a follower is looked up again with the request that it follows
+procedure release_followers(c : Core; s : Slot; e : Entry);
+begin
+  for f : Slot do
+    if slot[c][f].state = S_FOLLOWING & MUTANT != 10 then
+      if slot[c][f].entry = e & slot[c][f].leader = s then
+        to_pending(c, f);
       endif;
-    endfor;
+    endif;
   endfor;
 end;
 
@@ -310,6 +321,7 @@ procedure drop_entry(e : Entry);
 begin
   for c : Core do
     if entry[e].waiter[c].present then
+      release_followers(c, entry[e].waiter[c].slot, e);
       if MUTANT != 4 then
         to_pending(c, entry[e].waiter[c].slot);
       endif;
@@ -390,8 +402,10 @@ ruleset c : Core; s : Slot; e : Entry do
   ==>
   begin
     if entry[e].waiter[c].present then
-      slot[c][s].state := S_BLOCKED;
+      slot[c][s].state := S_FOLLOWING;
       slot[c][s].entry := e;
+      slot[c][s].leader := entry[e].waiter[c].slot;
+      slot[c][s].late := entry[e].phase = E_READ;
     else
       join(e, c, s);
     endif;
@@ -460,6 +474,30 @@ ruleset e : Entry do
       if entry[e].waiter[c].present then
         s := entry[e].waiter[c].slot;
         assert slot[c][s].state = S_WAITING & slot[c][s].entry = e "result for a slot that does not expect it";
+        -- followers take the result with the slot that they follow
+        for f : Slot do
+          if slot[c][f].state = S_FOLLOWING & MUTANT != 10 then
+            if slot[c][f].entry = e & slot[c][f].leader = s then
+              if entry[e].fault & (entry[e].waiter[c].late | slot[c][f].late) then
+                to_pending(c, f);
+              else
+                if entry[e].fault then
+                  assert slot[c][f].before_read[e] "fault reaches a request accepted after the faulting read was issued";
+                endif;
+                slot[c][f].state := S_READY;
+                slot[c][f].fault := entry[e].fault;
+                if entry[e].fault then
+                  undefine slot[c][f].age;
+                else
+                  slot[c][f].age := entry[e].age;
+                endif;
+                undefine slot[c][f].entry;
+                undefine slot[c][f].leader;
+                undefine slot[c][f].late;
+              endif;
+            endif;
+          endif;
+        endfor;
         if entry[e].fault & entry[e].waiter[c].late & MUTANT != 6 then
           to_pending(c, s);
         else
@@ -666,6 +704,13 @@ invariant "every waiting request is held by its walk"
         | entry[slot[c][s].entry].phase = E_DONE)
        & entry[slot[c][s].entry].waiter[c].present
        & entry[slot[c][s].entry].waiter[c].slot = s)
+  endforall endforall;
+
+invariant "a follower and its leader wait on one walk"
+  forall c : Core do forall s : Slot do
+    slot[c][s].state = S_FOLLOWING ->
+      (slot[c][slot[c][s].leader].state = S_WAITING
+       & slot[c][slot[c][s].leader].entry = slot[c][s].entry)
   endforall endforall;
 
 invariant "prefetch walks within their share"

@@ -40,12 +40,14 @@ type
 
   Line : array [Page] of Pte;
 
-  SlotState : enum { S_FREE, S_PENDING, S_LOOKUP, S_BLOCKED, S_WAITING, S_READY, S_OFFERED };
+  SlotState : enum { S_FREE, S_PENDING, S_LOOKUP, S_FOLLOWING, S_WAITING, S_READY, S_OFFERED };
 
   RequestSlot : record
     state : SlotState;
     page : Page;
     entry : Entry;
+    leader : Slot;              -- a follower's slot that holds its core's waiter
+    late : boolean;             -- a follower that joined after the walk's read was issued
     fault : boolean;
     age : Age;
     before_read : array [Entry] of boolean;
@@ -250,6 +252,8 @@ begin
   d.slot[c][s].state := S_FREE;
   undefine d.slot[c][s].page;
   undefine d.slot[c][s].entry;
+  undefine d.slot[c][s].leader;
+  undefine d.slot[c][s].late;
   undefine d.slot[c][s].fault;
   undefine d.slot[c][s].age;
   undefine d.slot[c][s].before_read;
@@ -261,6 +265,8 @@ procedure to_pending(var d : Regs; c : Core; s : Slot);
 begin
   d.slot[c][s].state := S_PENDING;
   undefine d.slot[c][s].entry;
+  undefine d.slot[c][s].leader;
+  undefine d.slot[c][s].late;
   undefine d.slot[c][s].fault;
   undefine d.slot[c][s].age;
   -- a request looked up again is out of the hit bound
@@ -441,6 +447,18 @@ begin
   endfor;
 end;
 
+-- followers are looked up again with the slot that they follow
+procedure release_followers(var d : Regs; c : Core; s : Slot; e : Entry);
+begin
+  for f : Slot do
+    if q.slot[c][f].state = S_FOLLOWING & MUTANT != 13 then
+      if q.slot[c][f].entry = e & q.slot[c][f].leader = s then
+        to_pending(d, c, f);
+      endif;
+    endif;
+  endfor;
+end;
+
 procedure write_result(var d : Regs; e : Entry);
 var s : Slot;
 begin
@@ -448,6 +466,34 @@ begin
     if q.entry[e].waiter[c].present then
       s := q.entry[e].waiter[c].slot;
       assert q.slot[c][s].state = S_WAITING & q.slot[c][s].entry = e "result for a slot that does not expect it";
+      -- followers take the result with the slot that they follow
+      for f : Slot do
+        if q.slot[c][f].state = S_FOLLOWING & MUTANT != 13 then
+          if q.slot[c][f].entry = e & q.slot[c][f].leader = s then
+            if q.entry[e].fault & (q.entry[e].waiter[c].late | q.slot[c][f].late) then
+              to_pending(d, c, f);
+            else
+              if q.entry[e].fault then
+                assert q.slot[c][f].before_read[e] "fault reaches a request accepted after the faulting read was issued";
+              endif;
+              if SHAPES = 1 then
+                undefine d.slot[c][f].cycles;
+                undefine d.slot[c][f].hit;
+              endif;
+              d.slot[c][f].state := S_READY;
+              d.slot[c][f].fault := q.entry[e].fault;
+              if q.entry[e].fault then
+                undefine d.slot[c][f].age;
+              else
+                d.slot[c][f].age := q.entry[e].age;
+              endif;
+              undefine d.slot[c][f].entry;
+              undefine d.slot[c][f].leader;
+              undefine d.slot[c][f].late;
+            endif;
+          endif;
+        endif;
+      endfor;
       if q.entry[e].fault & q.entry[e].waiter[c].late & MUTANT != 6 then
         to_pending(d, c, s);
       else
@@ -693,8 +739,11 @@ begin
   for e : Entry do
     if drop[e] then
       for k : Core do
-        if q.entry[e].waiter[k].present & MUTANT != 4 then
-          to_pending(d, k, q.entry[e].waiter[k].slot);
+        if q.entry[e].waiter[k].present then
+          release_followers(d, k, q.entry[e].waiter[k].slot, e);
+          if MUTANT != 4 then
+            to_pending(d, k, q.entry[e].waiter[k].slot);
+          endif;
         endif;
       endfor;
       if d.entry[e].phase = E_READ & !(MUTANT = 5 & q.entry[e].phase != E_READ) then
@@ -729,8 +778,10 @@ begin
       elsif FIX_JOIN = 1 & searching & covers(q.tlbi_op, p) then
         to_pending(d, c, s);
       elsif q.entry[target].waiter[c].present then
-        d.slot[c][s].state := S_BLOCKED;
+        d.slot[c][s].state := S_FOLLOWING;
         d.slot[c][s].entry := target;
+        d.slot[c][s].leader := q.entry[target].waiter[c].slot;
+        d.slot[c][s].late := q.entry[target].phase = E_READ | q.entry[target].phase = E_COMPLETE;
       else
         d.entry[target].waiter[c].present := true;
         d.entry[target].waiter[c].slot := s;
@@ -812,17 +863,6 @@ begin
     d.lookup.page := input.page;
     d.prefetches_left := q.prefetches_left - 1;
   endif;
-
-  -- blocked requests wait for their walk to leave the table
-  for k : Core do
-    for j : Slot do
-      if q.slot[k][j].state = S_BLOCKED & MUTANT != 13 then
-        if q.entry[q.slot[k][j].entry].phase = E_FREE then
-          to_pending(d, k, j);
-        endif;
-      endif;
-    endfor;
-  endfor;
 
   -- slot compare of the TLBI
   for k : Core do
@@ -1212,6 +1252,13 @@ end;
 invariant "no two walks of one prefix in flight"
   forall e : Entry do forall f : Entry do
     (e != f & walking(e) & walking(f)) -> q.entry[e].page != q.entry[f].page
+  endforall endforall;
+
+invariant "a follower and its leader wait on one walk"
+  forall c : Core do forall s : Slot do
+    q.slot[c][s].state = S_FOLLOWING ->
+      (q.slot[c][q.slot[c][s].leader].state = S_WAITING
+       & q.slot[c][q.slot[c][s].leader].entry = q.slot[c][s].entry)
   endforall endforall;
 
 invariant "every waiting request is held by its walk"

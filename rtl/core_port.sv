@@ -1,9 +1,7 @@
 // One core's request slots, from the request transfer to the response transfer.
 module core_port
   import ptw_pkg::*;
-#(
-  parameter int ENTRIES = 32
-) (
+(
   input  logic clk_free,
   input  logic clk,
   input  logic reset,
@@ -42,12 +40,12 @@ module core_port
   input  logic outcome_valid,
   input  logic [1:0] outcome_slot,
   input  logic [1:0] outcome_kind,
-  input  logic [5:0] outcome_entry,
+  input  logic [1:0] outcome_leader,
+  input  logic outcome_late,
   input  logic [3:0] result_slots,
   input  logic [63:0] result_data,
   input  logic result_fault,
   input  logic [3:0] replay_slots,
-  input  logic [ENTRIES-1:0] entry_live,
 
   // TLBI
   input  logic tlbi_active,
@@ -63,8 +61,6 @@ module core_port
   output logic handover,
   output logic handover_fault
 );
-
-  localparam int INDEX = $clog2(ENTRIES);
 
   // INPUT REGISTER
   logic in_valid;
@@ -104,7 +100,8 @@ module core_port
   logic [63:0] slot_data [4];
   logic slot_fault [4];
   logic slot_again [4];
-  logic [5:0] slot_entry [4];
+  logic [1:0] slot_leader [4];   // the slot that holds the core's waiter on the walk it follows
+  logic slot_late [4];           // it found the walk's read issued
   logic [3:0] older [4];   // older[i][j]: slot i arrived before slot j
 
   logic [3:0] free;
@@ -275,6 +272,30 @@ module core_port
   assign rsp_data = out_data;
   assign offered_match = out_valid & tlbi_match[out_slot];
 
+  // FOLLOWERS
+  // A follower takes the result of its leader in the same cycle, and is looked up again with it. It is
+  // looked up again too when the walk's read had been issued at its search and the result is a fault.
+  // The outcome is used directly in its own cycle, because the leader's result may arrive with it.
+  logic [3:0] follow_take;
+  logic [3:0] follow_again;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic following;
+      logic [1:0] leader;
+      logic late;
+      logic leader_result;
+      following = (state[i] == SLOT_FOLLOW) |
+                  (outcome_valid & (outcome_slot == 2'(i)) & (state[i] == SLOT_LOOKUP) &
+                   (outcome_kind == OUTCOME_FOLLOW));
+      leader = (state[i] == SLOT_FOLLOW) ? slot_leader[i] : outcome_leader;
+      late = (state[i] == SLOT_FOLLOW) ? slot_late[i] : outcome_late;
+      leader_result = result_slots[leader];
+      follow_take[i] = following & leader_result & ~(result_fault & late);
+      follow_again[i] = following & (replay_slots[leader] | (leader_result & result_fault & late));
+    end
+  end
+
   // SLOT STATE
   logic [2:0] state_next [4];
   logic [3:0] again_set;
@@ -298,7 +319,7 @@ module core_port
       if (outcome_valid & (outcome_slot == 2'(i)) & (state[i] == SLOT_LOOKUP)) begin
         case (outcome_kind)
           OUTCOME_WAIT: state_next[i] = SLOT_WAIT;
-          OUTCOME_BLOCKED: state_next[i] = SLOT_BLOCKED;
+          OUTCOME_FOLLOW: state_next[i] = SLOT_FOLLOW;
           default: begin
             state_next[i] = SLOT_PENDING;
             again_set[i] = 1'b1;
@@ -314,8 +335,10 @@ module core_port
         again_set[i] = 1'b1;
       end
 
-      // blocked on a walk that has left
-      if ((state[i] == SLOT_BLOCKED) & ~entry_live[slot_entry[i][INDEX-1:0]]) begin
+      // result or replay of the leader
+      if (follow_take[i])
+        state_next[i] = SLOT_READY;
+      if (follow_again[i]) begin
         state_next[i] = SLOT_PENDING;
         again_set[i] = 1'b1;
       end
@@ -372,20 +395,22 @@ module core_port
       end
       // A waiting slot holds no result yet, so it loads the walk engine's result bus in every cycle
       // until its own result arrives. This keeps the completion decision off its load enable.
-      if ((state[i] == SLOT_WAIT) | (state[i] == SLOT_LOOKUP)) begin
+      if ((state[i] == SLOT_WAIT) | (state[i] == SLOT_LOOKUP) | (state[i] == SLOT_FOLLOW)) begin
         slot_data[i] <= result_data;
         slot_fault[i] <= result_fault;
       end
-      if (outcome_valid & (outcome_slot == 2'(i)))
-        slot_entry[i] <= outcome_entry;
+      if (outcome_valid & (outcome_slot == 2'(i))) begin
+        slot_leader[i] <= outcome_leader;
+        slot_late[i] <= outcome_late;
+      end
     end
   end
 
-  // Blocked slots wait on an entry in range
-  for (genvar i = 0; i < 4; i++) begin : blocked_check
+  // A follower's leader waits on the walk
+  for (genvar i = 0; i < 4; i++) begin : follow_check
     always_ff @(posedge clk)
       if (!reset)
-        assert ((state[i] != SLOT_BLOCKED) | (slot_entry[i] < 6'(ENTRIES)));
+        assert ((state[i] != SLOT_FOLLOW) | (state[slot_leader[i]] == SLOT_WAIT));
   end
 
   always_ff @(posedge clk) begin

@@ -178,7 +178,8 @@ module ptw
   logic [3:0] outcome_valid;
   logic [1:0] outcome_slot;
   logic [1:0] outcome_kind;
-  logic [5:0] outcome_entry;
+  logic [1:0] outcome_leader;
+  logic outcome_late;
   logic [ENTRIES-1:0] drop_now;
   logic host_search;
   logic host_write;
@@ -217,7 +218,6 @@ module ptw
   logic [35:0] read_page;
   logic read_has_context;
   logic [2:0] read_context;
-  logic [ENTRIES-1:0] entry_live;
   logic [ENTRIES-1:0] entry_nofill;
   logic [7:0] context_in_use;
   logic any_valid;
@@ -487,9 +487,7 @@ module ptw
   );
 
   // CORE 0
-  core_port #(
-    .ENTRIES(ENTRIES)
-  ) u_core_port0 (
+  core_port u_core_port0 (
     .clk_free(clk),
     .clk(clk_core_port[0]),
     .reset(core_reset),
@@ -520,12 +518,12 @@ module ptw
     .outcome_valid(outcome_valid[0]),
     .outcome_slot(outcome_slot),
     .outcome_kind(outcome_kind),
-    .outcome_entry(outcome_entry),
+    .outcome_leader(outcome_leader),
+    .outcome_late(outcome_late),
     .result_slots(result_slots[0]),
     .result_data(complete_data),
     .result_fault(complete_fault),
     .replay_slots(replay_slots[0]),
-    .entry_live(entry_live),
     .tlbi_active(tlbi_active),
     .tlbi_op(tlbi_op),
     .tlbi_vmid(tlbi_vmid),
@@ -557,9 +555,7 @@ module ptw
   );
 
   // CORE 1
-  core_port #(
-    .ENTRIES(ENTRIES)
-  ) u_core_port1 (
+  core_port u_core_port1 (
     .clk_free(clk),
     .clk(clk_core_port[1]),
     .reset(core_reset),
@@ -590,12 +586,12 @@ module ptw
     .outcome_valid(outcome_valid[1]),
     .outcome_slot(outcome_slot),
     .outcome_kind(outcome_kind),
-    .outcome_entry(outcome_entry),
+    .outcome_leader(outcome_leader),
+    .outcome_late(outcome_late),
     .result_slots(result_slots[1]),
     .result_data(complete_data),
     .result_fault(complete_fault),
     .replay_slots(replay_slots[1]),
-    .entry_live(entry_live),
     .tlbi_active(tlbi_active),
     .tlbi_op(tlbi_op),
     .tlbi_vmid(tlbi_vmid),
@@ -627,9 +623,7 @@ module ptw
   );
 
   // CORE 2
-  core_port #(
-    .ENTRIES(ENTRIES)
-  ) u_core_port2 (
+  core_port u_core_port2 (
     .clk_free(clk),
     .clk(clk_core_port[2]),
     .reset(core_reset),
@@ -660,12 +654,12 @@ module ptw
     .outcome_valid(outcome_valid[2]),
     .outcome_slot(outcome_slot),
     .outcome_kind(outcome_kind),
-    .outcome_entry(outcome_entry),
+    .outcome_leader(outcome_leader),
+    .outcome_late(outcome_late),
     .result_slots(result_slots[2]),
     .result_data(complete_data),
     .result_fault(complete_fault),
     .replay_slots(replay_slots[2]),
-    .entry_live(entry_live),
     .tlbi_active(tlbi_active),
     .tlbi_op(tlbi_op),
     .tlbi_vmid(tlbi_vmid),
@@ -697,9 +691,7 @@ module ptw
   );
 
   // CORE 3
-  core_port #(
-    .ENTRIES(ENTRIES)
-  ) u_core_port3 (
+  core_port u_core_port3 (
     .clk_free(clk),
     .clk(clk_core_port[3]),
     .reset(core_reset),
@@ -730,12 +722,12 @@ module ptw
     .outcome_valid(outcome_valid[3]),
     .outcome_slot(outcome_slot),
     .outcome_kind(outcome_kind),
-    .outcome_entry(outcome_entry),
+    .outcome_leader(outcome_leader),
+    .outcome_late(outcome_late),
     .result_slots(result_slots[3]),
     .result_data(complete_data),
     .result_fault(complete_fault),
     .replay_slots(replay_slots[3]),
-    .entry_live(entry_live),
     .tlbi_active(tlbi_active),
     .tlbi_op(tlbi_op),
     .tlbi_vmid(tlbi_vmid),
@@ -825,7 +817,8 @@ module ptw
     .outcome_valid(outcome_valid),
     .outcome_slot(outcome_slot),
     .outcome_kind(outcome_kind),
-    .outcome_entry(outcome_entry),
+    .outcome_leader(outcome_leader),
+    .outcome_late(outcome_late),
     .tlbi_search(tlbi_search),
     .tlbi_compare_vmid(tlbi_compare_vmid),
     .tlbi_compare_asid(tlbi_compare_asid),
@@ -873,7 +866,6 @@ module ptw
     .read_page(read_page),
     .read_has_context(read_has_context),
     .read_context(read_context),
-    .entry_live(entry_live),
     .entry_nofill(entry_nofill),
     .context_in_use(context_in_use),
     .any_valid(any_valid),

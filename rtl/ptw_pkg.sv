@@ -6,13 +6,13 @@ package ptw_pkg;
   localparam logic [2:0] SLOT_PENDING = 3'd1;
   localparam logic [2:0] SLOT_LOOKUP = 3'd2;
   localparam logic [2:0] SLOT_WAIT = 3'd3;
-  localparam logic [2:0] SLOT_BLOCKED = 3'd4;
+  localparam logic [2:0] SLOT_FOLLOW = 3'd4;
   localparam logic [2:0] SLOT_READY = 3'd5;
   localparam logic [2:0] SLOT_OFFERED = 3'd6;
 
   // SEARCH OUTCOMES
   localparam logic [1:0] OUTCOME_WAIT = 2'd0;
-  localparam logic [1:0] OUTCOME_BLOCKED = 2'd1;
+  localparam logic [1:0] OUTCOME_FOLLOW = 2'd1;
   localparam logic [1:0] OUTCOME_PENDING = 2'd2;
 
   // WALK PHASES

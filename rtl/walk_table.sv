@@ -30,7 +30,8 @@ module walk_table
   output logic [3:0] outcome_valid,
   output logic [1:0] outcome_slot,
   output logic [1:0] outcome_kind,
-  output logic [5:0] outcome_entry,
+  output logic [1:0] outcome_leader,          // request slot of the core's waiter, for a follower
+  output logic outcome_late,
 
   // TLBI SEARCH
   input  logic tlbi_search,
@@ -90,7 +91,6 @@ module walk_table
   output logic [35:0] read_page,
   output logic read_has_context,
   output logic [2:0] read_context,
-  output logic [ENTRIES-1:0] entry_live,
   output logic [ENTRIES-1:0] entry_nofill,
   output logic [7:0] context_in_use,
   output logic any_valid,
@@ -131,6 +131,7 @@ module walk_table
   logic any_match;
   logic [5:0] match_entry;
   logic [3:0] match_waiters;
+  logic [1:0] match_leader;
   logic match_issued;
   logic lookup_tlbi;
 
@@ -147,11 +148,13 @@ module walk_table
   always_comb begin
     match_entry = 6'd0;
     match_waiters = 4'd0;
+    match_leader = 2'd0;
     match_issued = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (lookup_match[i]) begin
         match_entry = match_entry | 6'(i);
         match_waiters = match_waiters | waiter_valid[i];
+        match_leader = match_leader | waiter_slot[i][lookup_core];
         match_issued = match_issued | issued[i];
       end
     end
@@ -163,14 +166,14 @@ module walk_table
 
   logic slot_taken;
   logic do_join;
-  logic do_block;
+  logic do_follow;
   logic do_allocate;
   logic reject;
 
   assign slot_taken = match_waiters[lookup_core];
   assign reject = lookup_valid & lookup_tlbi;
   assign do_join = lookup_valid & ~lookup_tlbi & any_match & lookup_demand & ~slot_taken;
-  assign do_block = lookup_valid & ~lookup_tlbi & any_match & lookup_demand & slot_taken;
+  assign do_follow = lookup_valid & ~lookup_tlbi & any_match & lookup_demand & slot_taken;
   assign do_allocate = lookup_valid & ~lookup_tlbi & ~any_match;
 
   // FREE ENTRY
@@ -256,19 +259,18 @@ module walk_table
 
   always_ff @(posedge clk) begin
     outcome_slot <= lookup_slot;
-    outcome_entry <= do_allocate ? free_entry : match_entry;
+    outcome_leader <= match_leader;
+    outcome_late <= match_issued;
     if (reject)
       outcome_kind <= OUTCOME_PENDING;
-    else if (do_block)
-      outcome_kind <= OUTCOME_BLOCKED;
+    else if (do_follow)
+      outcome_kind <= OUTCOME_FOLLOW;
     else
       outcome_kind <= OUTCOME_WAIT;
   end
 
-  // Join and outcome entries in range
+  // Join entry in range
   match_entry_range: assert property (@(posedge clk) disable iff (reset) match_entry < 6'(ENTRIES));
-  outcome_entry_range: assert property (@(posedge clk) disable iff (reset)
-    ~(|outcome_valid) | (outcome_entry < 6'(ENTRIES)));
 
   // TLBI SEARCH
   always_comb begin
@@ -506,7 +508,6 @@ module walk_table
   assign read_page = key_page[read_entry[INDEX-1:0]];
   assign read_has_context = has_context[read_entry[INDEX-1:0]];
   assign read_context = context_tag[read_entry[INDEX-1:0]];
-  assign entry_live = valid & ~dropped;
   assign entry_nofill = nofill;
   assign any_valid = |valid;
 
@@ -528,7 +529,7 @@ module walk_table
   assign event_lookup = lookup_valid;
   assign event_demand = lookup_valid & lookup_demand;
   assign event_prefetch = lookup_valid & ~lookup_demand;
-  assign event_join = do_join;
+  assign event_join = do_join | do_follow;
   assign event_again = lookup_valid & lookup_again;
   assign event_prefetch_drop = lookup_valid & ~lookup_demand & (lookup_tlbi | any_match);
 
