@@ -178,6 +178,10 @@ module ptw
   logic [3:0] outcome_valid;
   logic [1:0] outcome_slot;
   logic [1:0] outcome_kind;
+  logic [ENTRIES-1:0] restartable;
+  logic restart_wanted;
+  logic [5:0] join_entry;
+  logic restart;
   logic [1:0] outcome_leader;
   logic outcome_late;
   logic [ENTRIES-1:0] drop_now;
@@ -814,6 +818,10 @@ module ptw
     .prefetch_room(prefetch_room),
     .allocate(allocate),
     .allocate_entry(allocate_entry),
+    .restartable(restartable),
+    .restart_wanted(restart_wanted),
+    .join_entry(join_entry),
+    .restart(restart),
     .outcome_valid(outcome_valid),
     .outcome_slot(outcome_slot),
     .outcome_kind(outcome_kind),
@@ -932,6 +940,10 @@ module ptw
     .lookup_page(lookup_page),
     .allocate(allocate),
     .allocate_entry(allocate_entry),
+    .restartable(restartable),
+    .restart_wanted(restart_wanted),
+    .join_entry(join_entry),
+    .restart(restart),
     .lookup_context_hit(lookup_context_hit),
     .lookup_context_index(lookup_context_index),
     .drop_now(drop_now),

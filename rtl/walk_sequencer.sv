@@ -14,6 +14,10 @@ module walk_sequencer
   input  logic [35:0] lookup_page,
   input  logic allocate,
   input  logic [5:0] allocate_entry,
+  input  logic restart_wanted,  // a demand joins a walk that may restart on a fast shape
+  input  logic [5:0] join_entry,
+  output logic restart,
+  output logic [ENTRIES-1:0] restartable,
   input  logic lookup_context_hit,
   input  logic [2:0] lookup_context_index,
 
@@ -189,6 +193,7 @@ module walk_sequencer
   logic [ENTRIES-1:0] wait_host;
   logic [ENTRIES-1:0] context_fault;
   logic [ENTRIES-1:0] context_external;
+  logic [ENTRIES-1:0] slow;     // allocated with its context but no fast shape, and no L2 read or wait since
   logic [5:0] host_wait_entry [ENTRIES];
   logic [ENTRIES-1:0] host_wake;
 
@@ -342,13 +347,31 @@ module walk_sequencer
     end
   end
 
+  // Steps of a walk restarted in the last cycle are killed wherever they are
+  logic restart_last;
+  logic [5:0] restart_last_entry;
+  logic select_restarted;
+
+  assign select_restarted = restart_last & (restart_last_entry == select_entry);
+
+  // The walk's new first step is the only fast step of its entry in the L stage in that cycle
+  logic w_restarted;
+  logic l_restarted;
+  logic r_restarted;
+  logic d_restarted;
+
+  assign w_restarted = restart_last & (restart_last_entry == w_step.entry);
+  assign l_restarted = restart_last & (restart_last_entry == l_step.entry) & ~l_step.fast;
+  assign r_restarted = restart_last & (restart_last_entry == r_step.entry);
+  assign d_restarted = restart_last & (restart_last_entry == d_step.entry);
+
   always_ff @(posedge clk) begin
     if (select_advance & take_select) begin
       select_entry <= next_select;
       select_kill <= 1'b0;
     end
     else if (select_valid)
-      select_kill <= select_kill | drop_now[select_entry[INDEX-1:0]];
+      select_kill <= select_kill | select_restarted | drop_now[select_entry[INDEX-1:0]];
   end
 
   // Selection in range
@@ -404,7 +427,8 @@ module walk_sequencer
   always_ff @(posedge clk) begin
     read_response <= response_claim;
     read_stage_entry <= read_address;
-    read_kill <= response_claim ? drop_now[response_tag[INDEX-1:0]] : (select_kill | drop_now[select_entry[INDEX-1:0]]);
+    read_kill <= response_claim ? drop_now[response_tag[INDEX-1:0]] :
+                 (select_kill | select_restarted | drop_now[select_entry[INDEX-1:0]]);
     read_stage_vmid <= read_vmid;
     read_stage_asid <= read_asid;
     read_stage_page <= read_page;
@@ -435,7 +459,7 @@ module walk_sequencer
   logic [8:0] issue_index;
   logic [5:0] issue_line_set;
 
-  assign issue_live = read_valid & ~read_response & ~read_kill;
+  assign issue_live = read_valid & ~read_response & ~read_kill & ~(restart_last & (restart_last_entry == read_stage_entry));
   assign issue_valid = issue_live & ~drop_now[read_stage_entry[INDEX-1:0]];
 
   always_comb begin
@@ -552,20 +576,36 @@ module walk_sequencer
   assign shape_normal = ~shape_late & ~shape_early & fast_shape0;
   assign shape_delayed = ~shape_late & ~shape_early & ~fast_shape0 & fast_shape1;
 
-  assign fast_allocate = allocate & lookup_context_hit;
+  assign fast_allocate = (allocate | restart_wanted) & lookup_context_hit;
   assign go_late = fast_allocate & shape_late;
   assign go_early = fast_allocate & shape_early;
   assign go_normal = fast_allocate & shape_normal;
   assign go_delayed = fast_allocate & shape_delayed;
   assign fast_go = go_late | go_early | go_normal | go_delayed;
   assign slow_allocate = allocate & ~fast_go;
+  assign restart = restart_wanted & fast_go;
+
+  logic [5:0] fast_entry;
+
+  assign fast_entry = allocate ? allocate_entry : join_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      restart_last <= 1'b0;
+    else
+      restart_last <= restart;
+  end
+
+  always_ff @(posedge clk) begin
+    restart_last_entry <= join_entry;
+  end
 
   step_t fast_step;
 
   always_comb begin
     fast_step = '0;
     fast_step.valid = 1'b1;
-    fast_step.entry = allocate_entry;
+    fast_step.entry = fast_entry;
     fast_step.kind = STEP_S1_CACHE;
     fast_step.fast = 1'b1;
     fast_step.vmid = lookup_vmid;
@@ -718,7 +758,7 @@ module walk_sequencer
       leaf_wait_late <= shape_late;
       leaf_wait_register <= leaf_hit_register;
       leaf_wait.kill <= 1'b0;
-      leaf_wait.entry <= allocate_entry;
+      leaf_wait.entry <= fast_entry;
       leaf_wait.vmid <= lookup_vmid;
       leaf_wait.context_tag <= lookup_context_index;
       leaf_wait.leaf <= leaf_hit_leaf;
@@ -882,7 +922,7 @@ module walk_sequencer
       l_next = leaf_step;
     else if (w_step.valid & ~w_cancel) begin
       l_next = w_step;
-      l_next.kill = w_step.kill | drop_now[w_step.entry[INDEX-1:0]];
+      l_next.kill = w_step.kill | w_restarted | drop_now[w_step.entry[INDEX-1:0]];
     end
     else if (chain)
       l_next = chain_step;
@@ -951,7 +991,7 @@ module walk_sequencer
     end
   end
 
-  assign l_kill = l_step.kill | drop_now[l_step.entry[INDEX-1:0]];
+  assign l_kill = l_step.kill | l_restarted | drop_now[l_step.entry[INDEX-1:0]];
   assign s1_compare_context = l_step.context_tag;
   assign s1_compare_tag = l_step.page[35:16];
   assign s2_compare_context = l_step.context_tag;
@@ -1052,7 +1092,7 @@ module walk_sequencer
   // ===========================================================================================
   logic r_kill;
 
-  assign r_kill = r_step.kill | drop_now[r_step.entry[INDEX-1:0]];
+  assign r_kill = r_step.kill | r_restarted | drop_now[r_step.entry[INDEX-1:0]];
   assign line_compare_tag = r_table;
   assign line_compare_word = r_step.index[1:0];
 
@@ -1147,7 +1187,7 @@ module walk_sequencer
   leaf_info_t d_leaf;
   leaf_info_t d_stage1_leaf;
 
-  assign d_live = d_step.valid & ~d_step.kill & ~drop_now[d_step.entry[INDEX-1:0]];
+  assign d_live = d_step.valid & ~d_step.kill & ~d_restarted & ~drop_now[d_step.entry[INDEX-1:0]];
   assign d_from_l2 = d_step.kind == STEP_RESPONSE;
   assign d_have_descriptor = ~d_step.context_fault & (d_from_l2 | d_line_hit);
   assign root_index = d_step.context_tag;
@@ -1375,7 +1415,7 @@ module walk_sequencer
     // The fills leave out the drop of this cycle. A drop comes only with the TLBI search, which
     // d_fill_allowed refuses already, and the TLBI key compare would otherwise drive the load enables
     // of the pending fill registers.
-    if (!d_step.valid | d_step.kill) begin
+    if (!d_step.valid | d_step.kill | d_restarted) begin
       d_fill_s1 = 1'b0;
       d_fill_s2 = 1'b0;
     end
@@ -1401,7 +1441,7 @@ module walk_sequencer
 
   // The lookup search takes this from D-stage registers alone. A drop in this cycle needs no term,
   // because a lookup of the same key then matches the TLBI and neither joins nor allocates.
-  assign completing_ends = d_step.valid & ~d_step.kill & d_ends;
+  assign completing_ends = d_step.valid & ~d_step.kill & ~d_restarted & d_ends;
   assign host_clear = d_host_clear;
   assign host_clear_entry = d_step.entry;
 
@@ -1521,8 +1561,9 @@ module walk_sequencer
         attached[i] <= 1'b0;
         wait_host[i] <= 1'b0;
         context_fault[i] <= 1'b0;
+        slow[i] <= 1'b0;
       end
-      else if (allocate & (allocate_entry == 6'(i))) begin
+      else if ((allocate & (allocate_entry == 6'(i))) | (restart & (join_entry == 6'(i)))) begin
         ready[i] <= slow_allocate & ~side_start;
         fresh[i] <= 1'b1;
         wait_l2[i] <= 1'b0;
@@ -1530,11 +1571,16 @@ module walk_sequencer
         attached[i] <= 1'b0;
         wait_host[i] <= 1'b0;
         context_fault[i] <= 1'b0;
+        slow[i] <= slow_allocate & lookup_context_hit;
       end
       else begin
+        // A walk stays slow until its first L2 read or wait
+        if ((park_l2 | park_host) & here_d)
+          slow[i] <= 1'b0;
+
         // ready
         if ((park_ready & here_d) | (issue_retry & here_issue) | (context_done & wait_context[i]) |
-            (w_cancel & ~drop_now[i] & (w_step.entry == 6'(i))) |
+            (w_cancel & ~w_restarted & ~drop_now[i] & (w_step.entry == 6'(i))) |
             (retry_valid & ~retry_hit & context_done & here_issue) | host_wake[i] |
             (side_compare & ~s1_side_hit & (side_compare_entry == 6'(i))) |
             (side_write & (side_entry == 6'(i))))
@@ -1570,6 +1616,20 @@ module walk_sequencer
           wait_host[i] <= 1'b0;
       end
     end
+  end
+
+  // A slow walk may restart unless it is in its side compare, a step of it is in the D stage, or its
+  // R-stage step may end it
+  logic r_ends;
+
+  assign r_ends = r_step.valid & ((r_step.kind == STEP_RESPONSE) | r_step.context_fault |
+                  (r_step.state.output_step & (r_step.kind == STEP_S2_CACHE) & r_cache_hit) |
+                  (r_step.state.output_step & (r_step.kind == STEP_TABLE) & (r_step.state.s2_level != 2'd0)));
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      restartable[i] = slow[i] & ~(d_step.valid & (d_step.entry == 6'(i))) & ~(r_ends & (r_step.entry == 6'(i))) &
+                       ~(side_compare & (side_compare_entry == 6'(i))) & ~(side_found & (side_entry == 6'(i)));
   end
 
   always_comb begin

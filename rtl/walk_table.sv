@@ -25,6 +25,10 @@ module walk_table
   output logic prefetch_room,
   output logic allocate,
   output logic [5:0] allocate_entry,
+  input  logic [ENTRIES-1:0] restartable,
+  output logic restart_wanted,
+  output logic [5:0] join_entry,
+  input  logic restart,
 
   // SEARCH OUTCOME TO THE CORE PORTS
   output logic [3:0] outcome_valid,
@@ -133,6 +137,7 @@ module walk_table
   logic [3:0] match_waiters;
   logic [1:0] match_leader;
   logic match_issued;
+  logic match_restartable;
   logic lookup_tlbi;
 
   always_comb begin
@@ -150,12 +155,14 @@ module walk_table
     match_waiters = 4'd0;
     match_leader = 2'd0;
     match_issued = 1'b0;
+    match_restartable = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (lookup_match[i]) begin
         match_entry = match_entry | 6'(i);
         match_waiters = match_waiters | waiter_valid[i];
         match_leader = match_leader | waiter_slot[i][lookup_core];
         match_issued = match_issued | issued[i];
+        match_restartable = match_restartable | (restartable[i] & ~host_valid[i]);
       end
     end
   end
@@ -175,6 +182,10 @@ module walk_table
   assign do_join = lookup_valid & ~lookup_tlbi & any_match & lookup_demand & ~slot_taken;
   assign do_follow = lookup_valid & ~lookup_tlbi & any_match & lookup_demand & slot_taken;
   assign do_allocate = lookup_valid & ~lookup_tlbi & ~any_match;
+
+  // A demand that joins a slow walk may restart it on a fast shape; the sequencer decides
+  assign restart_wanted = lookup_valid & ~lookup_tlbi & lookup_demand & match_restartable;
+  assign join_entry = match_entry;
 
   // FREE ENTRY
   // Chosen a cycle ahead from the valid bits, leaving out the entry that this cycle may take
@@ -472,6 +483,8 @@ module walk_table
         key_page[i] <= lookup_copy_page[i / KEY_GROUP];
         context_tag[i] <= context_index;
       end
+      else if (restart & lookup_match[i])
+        context_tag[i] <= context_index;
       else if (context_set & (context_set_entry == 6'(i)))
         context_tag[i] <= context_set_index;
       else if (context_fill_mask[i])
