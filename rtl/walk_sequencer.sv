@@ -453,8 +453,7 @@ module walk_sequencer
   logic issue_s2;
   logic issue_go;
   logic issue_live;     // issue_valid without the drop of this cycle
-  logic issue_claim;    // issue_go without the drop of this cycle, for the stage-1 fill
-  logic issue_claim_s2; // the same for the stage-2 fill
+  logic issue_claim;    // issue_go without the drop of this cycle
   logic issue_retry;
   logic [2:0] issue_context;
   logic [8:0] issue_index;
@@ -504,7 +503,7 @@ module walk_sequencer
   // The walk-cache fills give way to the issue stage's claim before its drop check. A drop comes only
   // with the TLBI search, in which no fill is written, so the TLBI key compare stays off the fills.
   assign issue_claim = issue_live & (~issue_needs_context | retry_hit) & ~line_fast[2] & ~(issue_s2 & s2_fast[1]) &
-                       ~response_starved;
+                       ~response_starved & ~(~general_urgent & (go_delayed | go_early));
   assign issue_retry = issue_valid & (~issue_needs_context | retry_hit) & ~issue_go;
 
   assign context_set = issue_valid & issue_needs_context & retry_hit;
@@ -585,13 +584,6 @@ module walk_sequencer
   assign fast_go = go_late | go_early | go_normal | go_delayed;
   assign slow_allocate = allocate & ~fast_go;
   assign restart = restart_wanted & fast_go;
-
-  // The fast shapes that hold the issue stage back reach the drop through the urgent general step, so
-  // the fills leave them out where they cannot matter. A delayed or early shape means a lookup, which
-  // stops the stage-1 fill, and an early shape is refused while a stage-2 fill waits. The term below is
-  // go_delayed for an issue stage that is not urgent.
-  assign issue_claim_s2 = issue_claim & ~(~general_urgent & fast_allocate & ~shape_late & ~fast_shape0 &
-                                          ~w_holds_s1 & ~line_fast[2]);
 
   logic [5:0] fast_entry;
 
@@ -1486,7 +1478,7 @@ module walk_sequencer
   assign fill_s1_go = s1_pending & ~s1_write & ~(issue_claim & issue_s1) & ~lookup_valid & ~lookup_next &
                       ~cache_flush & ~tlbi_search;
   assign s2_fill_wanted = s2_pending & ~s2_write & ~s2_fast[1] & ~cache_flush & ~tlbi_search;
-  assign fill_s2_go = s2_fill_wanted & ~(issue_claim_s2 & issue_s2);
+  assign fill_s2_go = s2_fill_wanted & ~(issue_claim & issue_s2);
 
   always_ff @(posedge clk) begin
     if (reset | cache_flush | tlbi_search) begin
