@@ -469,34 +469,45 @@ with the proposed fix.
        core transfers 7 cycles after it, meets only that walk's lookup, joins the walk and is answered
        after 11 cycles.
      - medium
-     - Open. Proposed: a demand that joins a walk waiting in its entry for the general scheduler, whose
-       context hits and whose fast cycles are free, restarts the walk on a fast shape in its own search
-       cycle. The other way out, leaving joins of a waiting walk out of the bound in the interface notes,
-       would widen the deviation of RW7.
-     - ``directed`` RW9: joins 7 to 12 cycles after the crowded walk's transfer; fails on the RTL at
-       offset 7 (11 cycles), and offsets 8 to 12 give 10 to 6 cycles
+     - A demand that joins a slow walk (allocated with its context, no fast shape, no L2 read or host-key
+       wait since) restarts it on a fast shape in its own search cycle when its context hits and the
+       shape's cycles are free. The walk's older steps are killed in the next cycle. A walk with a step in
+       its D stage, an R-stage step that may end it, a pending second compare or a host key is not
+       restarted, because those steps act before the kill or end the walk anyway. The other way out,
+       leaving joins of a waiting walk out of the bound, would have widened the deviation of RW7. The new
+       rule has not had a fresh review yet.
+     - ``directed`` RW9: joins 7 to 12 cycles after the crowded walk's transfer; 11 cycles at offset 7
+       before the fix, 8, 8, 9, 7, 7 and 7 cycles at offsets 7 to 12 after it
    * - RW10
      - Core 0 sends two requests for one warm page in consecutive cycles. The second finds core 0's
        waiter slot on the first's walk taken, is looked up again after the walk has left, and is answered
        after 14 cycles, meeting only the first.
      - medium
-     - Open. Proposed: a waiter holds a mask of its core's four request slots instead of one slot number,
-       so a second request of the core joins and gets the result with the first. Leaving the case out of
-       the bound instead would widen the deviation of RW7 for a common case, two loads to one page.
-     - ``directed`` RW10; fails on the RTL (7 and 14 cycles, one request looked up again)
+     - The second request follows the request that holds its core's waiter slot. Its core port keeps
+       that slot's number and a late bit, and gives it the walk's result, or a replay, in the cycle in
+       which that slot gets it. A follower that found the walk's read issued is looked up again on a
+       fault. This is the proposed mask of request slots kept in the core ports. It needs 3 flip-flops a
+       request slot in place of the 6-bit entry number that a blocked slot kept, where a mask in the walk
+       table would have added 8 flip-flops to each of 24 entries. The new rule has not had a fresh review
+       yet.
+     - ``directed`` RW10: 7 and 14 cycles, one request looked up again, before the fix; 7 and 7 cycles,
+       none looked up again, after it. The Murphi models hold that a follower and its leader wait on one
+       walk
    * - RW11
      - A request blocked on a taken waiter slot is eligible only while the old entry is free, so it can
        starve when the entry is taken again at once.
      - medium
      - None in the RTL: a blocked slot becomes pending in the first cycle after the walk is no longer in
-       flight and stays pending until it is granted. The text now says so.
+       flight and stays pending until it is granted. The text now says so. Since the fix of RW10 no slot
+       is blocked: a second request follows the slot that holds the waiter and goes back to pending with
+       it.
      - ``directed`` R1 (two and three same-page requests of one core); ``random``
    * - RW12
      - A search can be delayed without any lookup: by head-of-line blocking behind a blocked slot, or by a
        full walk table, whose outcome was not given.
      - medium
-     - None in the RTL for the first: blocked slots are not pending and do not take part in arbitration.
-       A request is not granted while the table has no room. The interface notes now give that rule and
+     - None in the RTL for the first: blocked slots, and followers since RW10, are not pending and do
+       not take part in arbitration. A request is not granted while the table has no room. The interface notes now give that rule and
        leave a full table out of the bound.
      - ``tables``: sixteen walks dropped with their reads held (row L4); the wait at a full table is not
        checked on its own

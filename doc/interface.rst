@@ -338,7 +338,9 @@ Bits that the map does not name read as zero, and writes to them are ignored.
 
 Every search of a lookup counts once in counter 1, and in counter 3 or 4, whatever its outcome. A
 request that is looked up again therefore counts in counters 1, 3 and 12 each time, and a lookup that
-the TLBI of its search cycle turns away counts as a lookup.
+the TLBI of its search cycle turns away counts as a lookup. A walk that a joining demand restarts on a
+fast shape counts the walk-cache hits and PTE reads of its discarded steps as well as those of its new
+ones.
 
 Meeting on one address or resource
 ----------------------------------

@@ -243,6 +243,11 @@ cache and not to the walk, so it can wait after its walk has left the table. A n
 waiting one, and every TLBI search and every walk-cache clear of the context table drops it. A fill
 written in the cycle of a clear loses to it. A walk with its no-fill bit set makes none.
 
+The fill's accept and its write cycle are decided without the drop check of that cycle. A drop comes
+only with the TLBI search, which refuses every fill, so the TLBI key compare does not reach the load
+enables of the 70 pending-fill registers of each cache. On the fourth pass it did, and that was the
+worst setup path at global route.
+
 Line buffer
 -----------
 

@@ -44,7 +44,10 @@ Message model
      - one, with L2 reads outstanding
 
 A walk is a line-buffer probe followed, on a miss or an invalid descriptor, by one L2 read of the
-line. Request slots go through pending, blocked, waiting, ready and offered. The TLBI is seen,
+line. Request slots go through pending, following, waiting, ready and offered. A second request of a
+core for a walk whose waiter slot of that core is taken follows the slot that holds it: it takes the
+walk's result with that slot, is looked up again with it, and is looked up again on a fault when it
+joined while the read was outstanding. The TLBI is seen,
 then searches the walk table (drop and replay of matched walks, no-fill bit on every entry in
 flight, line buffer cleared, ready translations discarded), and is then compared against the slots
 until it transfers. It transfers only when no matching translation is offered. The core reset clears
@@ -311,8 +314,8 @@ RTL should follow or show to be equivalent.
   joins while the walk's read is outstanding or returned is late. A request accepted earlier but
   joined later is therefore looked up again, which is safe.
 - The TLBI stays on the port through a core reset and is seen again after it.
-- A blocked second request goes back to lookup in any cycle in which its walk's entry is free, so a
-  missed event cannot strand it.
+- A follower is released only with the slot that it follows, in the same step, and an invariant holds
+  that a follower and its leader wait on one walk.
 - The waiter list is read in the write cycle, as in the D stage of the RTL, so only the write state
   is masked from the lookup. A complete step that goes on stays open to joins, and a request that
   joins a complete step is taken as late.
@@ -348,6 +351,11 @@ What the models leave out
   only without TLBI and rewrite, since the protocol runs already cover those with hit walks that
   complete in the cycle after their allocation. Larger sizes, 3 requests in
   flight or prefetch together with 2 demands, ran past five minutes.
+- The restart of a slow walk by a joining demand. A walk of the slow shape waits for the general
+  scheduler whatever joins it, so the hit bound of such a join is checked only by the bench
+  (``directed`` RW9), and the killing of the walk's older steps only by the bench runs.
+- The follower's own latency: a follower takes its leader's result but is not held to the bound in
+  the shapes configuration.
 
 Deliberate faults
 -----------------
@@ -389,9 +397,9 @@ because a broken liveness property shows only after the whole state space.
    * - the line buffer is not cleared by the TLBI
      - stale translation after the TLBI
      - stale translation after the TLBI
-   * - a blocked request is never released
-     - liveness
-     - liveness
+   * - a follower is not released with its leader
+     - a follower and its leader wait on one walk
+     - a follower and its leader wait on one walk
    * - the write is not suppressed in the search cycle
      -
      - stale translation after the TLBI

@@ -559,10 +559,10 @@ cycle and the others are cleared in one cycle by a TLBI.
 Frozen RTL and die outline
 --------------------------
 
-The RTL was frozen at commit 00824ce and has been opened once since, for one change window. It is
-frozen again at the RTL of commit 6ff726a: ``rtl/`` and ``design.json``'s file list have not changed
-since. Any later RTL change needs a reason from a report, a review or a failing test, and is named in
-the commit that makes it. The window made these changes, each with its reason:
+The RTL was frozen at commit 00824ce and has been opened since for one change window, after which it
+was frozen again at the RTL of commit 6ff726a, and for a second window, listed below. Any later RTL
+change needs a reason from a report, a review or a failing test, and is named in the commit that makes
+it. The first window made these changes, each with its reason:
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +590,37 @@ the commit that makes it. The window made these changes, each with its reason:
    * - assertions: no two live walks of one prefix, no entry number of 24 or more
      - the bench may not reach inside the design
      - f94fceb, 5813a7e
+
+A second change window opens the RTL of 6ff726a again for three changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commits
+   * - the pending walk-cache fills no longer wait on the drop check of the D stage or of the issue
+       stage, which changed no outcome, because a drop comes only with the TLBI search, in which no
+       fill is written
+     - the worst setup path of the fourth pass at global route, -95.7 ps at SS, from the TLBI key
+       copies through the drop compare into the pending stage-1 fill
+     - 7fc0327, fc87be1
+   * - a second request of a core follows the request that holds its core's waiter slot on the walk
+     - a second request of one core for a warm page was answered after 14 cycles (review row RW10)
+     - c063701, ef269a6
+   * - a demand that joins a slow walk restarts it on a fast shape
+     - a hit that joined a walk waiting for the general scheduler was answered after 11 cycles (review
+       row RW9)
+     - c063701, ac96292
+
+The flow's synthesis gives 20,313.1 um2 for the RTL of 6ff726a, 20,223.1 um2 with the two fill
+changes, and 20,306.6 um2 (86,641 cells) with all three, a starting utilization of 50.95% in the frozen
+core, 21.0 um2 below 51%. Its netlist has no timing path from the TLBI key copies to the pending fills.
+One route, through the fast shapes that an urgent general step holds back, is still in the RTL, and
+synthesis removes it as redundant. Leaving it out in the RTL as well (6f0eb6d) gave 20,341.2 um2,
+51.03%, so that change was reverted (36034a1). A follower needs 3 flip-flops a request slot in place of the 6-bit entry
+number that a blocked slot kept. The restart adds a slow flag to each entry, the registered restart,
+and its entry compare in six pipeline stages.
 
 The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
 ``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells

@@ -11,13 +11,14 @@ flat-timing script across levels is needed.
 ![Cell density at global route, fourth pass](runs/grt_fourth_density.png)
 
 **Status: not signed off.** The RTL was opened once after its freeze at 00824ce, for one change window,
-and is frozen again at the RTL of commit 6ff726a (`doc/spec.rst`, "Frozen RTL and die outline", which
+and frozen again at the RTL of commit 6ff726a (`doc/spec.rst`, "Frozen RTL and die outline", which
 lists each change with its reason). The window fixed duplicate walks of one prefix, kept the register
 copies for fan-out through synthesis, registered the reset into the clock-gate enables and the
 context table's fill enables, and added two leaf registers that meet the throughput goals. Two new
-architecture reviews (`doc/design_review.rst`) found faults that the bench now shows: two cases of
-the 10-cycle hit bound fail in the `directed` run (rows RW9 and RW10), so sign-off's bench check fails
-and its coverage and mutant checks cannot run on this RTL.
+architecture reviews (`doc/design_review.rst`) found faults that the bench showed: two cases of the
+10-cycle hit bound failed in the `directed` run (rows RW9 and RW10). A second change window fixes both
+and takes the TLBI key compare off the pending walk-cache fills, the worst setup path of the fourth
+pass. No layout pass has built that RTL yet.
 
 The fourth layout pass builds that RTL with the head's flow (`runs/grt_fourth.rst`): 50.96% starting
 utilization of the frozen core, 8,664 hold buffers after the tree (10,116 on the third pass with the
@@ -34,20 +35,20 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | fourth pass at global route: WNS -95.7 ps, TNS -23.1 ns (TLBI key copy into the pending stage-1 fill, 84 ps of clock skew against it); after the tree +0.4 ps on placement estimates. Second pass routed: -67.4 ps (sign-off), -124.7 ps after its ECO round | `runs/grt_fourth.rst`, `runs/route_second.rst` |
+| core clock at SS 0.63 V 100 C | 1.111 ns | fourth pass at global route: WNS -95.7 ps, TNS -23.1 ns (TLBI key copy into the pending stage-1 fill, 84 ps of clock skew against it; the second change window takes the TLBI key copies off the fills, not yet through layout); after the tree +0.4 ps on placement estimates. Second pass routed: -67.4 ps (sign-off), -124.7 ps after its ECO round | `runs/grt_fourth.rst`, `runs/route_second.rst` |
 | AXI4-Lite clock | 2.222 ns, generated at the clock root | fourth pass at global route: -8.2 ps on one scan input of the CSR chain, the rest met with 238 ps or more | `runs/grt_fourth.rst` |
 | hold | 8 ps uncertainty | fourth pass at global route: +2.2 ps at FF. Second pass after its ECO round: met in both modes at every corner (sign-off) | `runs/grt_fourth.rst`, `runs/route_second.rst` |
 | hold buffers | (none) | 8,664 after the tree on the fourth pass; 10,116 on the third; 6,793 on a trial of the tree step with the two hold fixes on the third pass's synthesis | `runs/hold_classes.rst` |
 | insertion delay, skew | 420 ps, 80 ps | second pass routed SPEF: SS 385.2 ps from the clock pin, skew 88.1 ps (miss); FF 250.1 ps and 72.3 ps. Not measured on the fourth pass | `make check-clock`, `runs/route_second.rst` |
 | lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1 with the RTL of the window (952 frozen RTL); over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10, the same RTL) | bench `+test=workload`, sign-off's bench check on 3a3844f |
 | PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1 (918 frozen RTL); over seeds 1 to 30 lowest 475, median 996 | the same |
-| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | miss: 11 cycles for a hit that joins a walk waiting for the general scheduler (RW9), 14 for a second request of one core for a warm page (RW10); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | bench `+test=directed`, `runs/hit_latency.rst` |
+| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | second change window: 7 to 9 cycles for a hit that joins a walk waiting for the general scheduler (RW9, 11 before), 7 for a second request of one core for a warm page (RW10, 14 before); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | bench `+test=directed`, `runs/hit_latency.rst` |
 | cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,974 at synthesis, fourth pass; 97,175 standard cells at its global route, besides 5,500 taps | `runs/grt_fourth.rst`, `runs/size.rst` |
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
-| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.96% with the RTL of the window | `runs/grt_fourth.rst` |
+| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.96% with the RTL of the window, 50.95% from the synthesis of the second window's RTL (ac96292, 36034a1) | `runs/grt_fourth.rst` |
 | SLVT share | at most 25% of cells | 9.03% on the routed second pass; not measured on the fourth | `make check-vt` |
 | scan | eight chains, one for `clk_csr` | eight chains, each clock gate's flops in turn; shift simulated on the routed second pass only | `make check-scan` |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.70% of branches on 809a8c9 (the RTL of the window, before the failing review cases); on 3a3844f the check cannot run, since the `directed` run fails | `make test` |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.70% of branches on 809a8c9 (the RTL of the window, before the failing review cases); not run on the RTL of the second window (36034a1, the RTL of ac96292), whose bench runs all pass | `make test` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 on dc6e68f; two of its four survivors now have a test that kills them. Not measured on the RTL of the window | `make test` |
 | idle standard-cell power | at most 15% of full load | 14.6% at SS on the routed second pass; not measured on the fourth | `make check-idle-power` |
 | static IR drop | 3% per rail | 5.17% on the routed second pass (miss); the denser grid read 2.00% and 1.66% on that pass's wiring; not yet routed | `runs/route_second.rst`, `runs/ir_grid_trial.rst` |
@@ -55,9 +56,10 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
 
 ## Known weaknesses
 
-- Two cases of the 10-cycle hit bound fail on the RTL of the window (rows RW9, RW10). The fixes
-  proposed there (a demand that joins a waiting walk restarts it on a fast path; a waiter mask of a
-  core's request slots) change the architecture and add area, and are not made.
+- The fixes of rows RW9 and RW10 in the second change window (a demand that joins a slow walk
+  restarts it on a fast shape; a second request of a core follows the request that holds its waiter
+  slot) change the architecture, and their sections have not yet had the fresh review that such a
+  change needs. The pipeline Murphi model covers the followers but not the restart.
 - The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
   the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
   do. The eight-cycle window of "meeting" another lookup is fitted to the traces of
