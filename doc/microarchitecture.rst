@@ -244,9 +244,11 @@ waiting one, and every TLBI search and every walk-cache clear of the context tab
 written in the cycle of a clear loses to it. A walk with its no-fill bit set makes none.
 
 The fill's accept and its write cycle are decided without the drop check of that cycle. A drop comes
-only with the TLBI search, which refuses every fill, so the TLBI key compare does not reach the load
-enables of the 70 pending-fill registers of each cache. On the fourth pass it did, and that was the
-worst setup path at global route.
+only with the TLBI search, which refuses every fill, so the check changed nothing there. On the fourth
+pass the TLBI key compare reached the load enables of the 70 pending-fill registers of each cache
+through it, and that was the worst setup path at global route. One route remains in the RTL, through
+the fast shape that an urgent general step in the issue stage holds back. It is just as redundant, and
+synthesis removes it, so the netlist has no path from the TLBI key copies to the fills.
 
 Line buffer
 -----------
