@@ -184,7 +184,8 @@ so that the reset cannot serve as the way out of a hung state.
 Results
 -------
 
-``make model`` on the repository as it stands, run with 2 threads beside a layout run:
+``make model`` on the repository as it stands (the followers of the second change window included),
+run with 2 threads beside a layout run:
 
 .. list-table::
    :header-rows: 1
@@ -195,44 +196,46 @@ Results
      - time (s)
      - result
    * - ``messages``
-     - 3,871,725
-     - 18,502,206
-     - 256
+     - 3,840,147
+     - 18,359,469
+     - 276
      - no error
    * - ``pipeline_demand``
-     - 1,884,538
-     - 4,576,631
-     - 239
+     - 1,825,707
+     - 4,443,975
+     - 217
      - no error
    * - ``pipeline_prefetch``
      - 1,709,727
      - 4,261,341
-     - 298
+     - 263
      - no error
    * - ``pipeline_reset``
      - 1,053,166
      - 2,628,320
-     - 115
+     - 139
      - no error
    * - ``pipeline_go_on``
-     - 184,191
-     - 404,061
+     - 185,695
+     - 406,704
      - 18
      - no error
    * - ``pipeline_go_on_tlbi``
-     - 162,106
-     - 371,480
+     - 158,395
+     - 363,394
      - 20
      - no error
    * - ``pipeline_shapes``
-     - 10,947
-     - 35,366
+     - 10,242
+     - 33,462
      - 2
      - no error
 
 The times include the liveness pass, which takes about two thirds of each, and vary by about 15%
-between runs on a shared machine. ``pipeline_prefetch`` ended 2 s inside the five-minute limit on 2
-threads, so with the leaf register it needs the default 4 threads to keep a margin. The whole of
+between runs on a shared machine. ``pipeline_prefetch`` ended 37 s and ``messages`` 24 s inside the
+five-minute limit on 2 threads, so they need the default 4 threads to keep a margin. With the
+followers, mutants ``messages_m10`` and ``pipeline_m13`` stop at once on the invariant that a follower
+and its leader wait on one walk. The whole of
 ``make model`` takes about 20 minutes with the builds on 2 threads. A step that goes on, with the
 rewrite and the TLBI together, gave 3.6 million states in the demand configuration and ran past five
 minutes in the prefetch one, so it is split into the two small runs.
