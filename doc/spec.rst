@@ -278,12 +278,24 @@ one that matches nothing allocates an entry in the same cycle. A stage-2 step th
 entry's host key waits until that entry has finished its stage-2 step, and then looks up the stage-2
 walk cache again.
 
-Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A second
-request from a core whose slot on that walk is taken is not looked up again until the walk has left the
-table. It becomes eligible in the first cycle in which that walk is no longer in flight, and stays
-eligible until it is looked up, whatever happens to the entry. Blocked requests are not pending, so they
-never hold back a later request of their core at arbitration. A prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a
-demand walk. Prefetch walks may hold at most half the entries.
+Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A
+second request from a core whose slot on that walk is taken joins as a follower of the request that
+holds the slot. The walk table does not record it. Its core port takes the walk's result for it in the
+cycle in which that request takes it, and looks it up again whenever that request is looked up again
+(after a drop or a late fault). A follower whose search found an L2 read of the walk already issued is
+late itself, so on a fault it is looked up again even when the request that it follows takes the fault.
+Followers are not pending, so they never hold back a later request of their core at arbitration. A
+prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a demand
+walk. Prefetch walks may hold at most half the entries.
+
+A walk that allocated with its context but found no free fast shape waits in its entry for the general
+scheduler and is slow until it issues an L2 read or waits on another walk's host key. A demand that joins
+a slow walk restarts it on a fast shape in its own search cycle when its context hits and the
+reservation calendar has the shape's cycles free, exactly as an allocating lookup would. The walk's steps
+in the general pipeline are discarded. A walk is not restarted while a step of it is in its D stage,
+while its R-stage step may end it, while its second stage-1 compare is pending, or while it holds a host
+key. A restart changes the cycles at which the walk reads, never what it reads, since a slow walk has
+read only the walk caches and the line buffer.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
 the core ports. Its waiter list is read in that cycle, so the entry is masked from the lookup search in
@@ -547,10 +559,10 @@ cycle and the others are cleared in one cycle by a TLBI.
 Frozen RTL and die outline
 --------------------------
 
-The RTL was frozen at commit 00824ce and has been opened once since, for one change window. It is
-frozen again at the RTL of commit 6ff726a: ``rtl/`` and ``design.json``'s file list have not changed
-since. Any later RTL change needs a reason from a report, a review or a failing test, and is named in
-the commit that makes it. The window made these changes, each with its reason:
+The RTL was frozen at commit 00824ce and has been opened since for one change window, after which it
+was frozen again at the RTL of commit 6ff726a, and for a second window, listed below. Any later RTL
+change needs a reason from a report, a review or a failing test, and is named in the commit that makes
+it. The first window made these changes, each with its reason:
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +590,37 @@ the commit that makes it. The window made these changes, each with its reason:
    * - assertions: no two live walks of one prefix, no entry number of 24 or more
      - the bench may not reach inside the design
      - f94fceb, 5813a7e
+
+A second change window opens the RTL of 6ff726a again for three changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commits
+   * - the pending walk-cache fills no longer wait on the drop check of the D stage or of the issue
+       stage, which changed no outcome, because a drop comes only with the TLBI search, in which no
+       fill is written
+     - the worst setup path of the fourth pass at global route, -95.7 ps at SS, from the TLBI key
+       copies through the drop compare into the pending stage-1 fill
+     - 7fc0327, fc87be1
+   * - a second request of a core follows the request that holds its core's waiter slot on the walk
+     - a second request of one core for a warm page was answered after 14 cycles (review row RW10)
+     - c063701, ef269a6
+   * - a demand that joins a slow walk restarts it on a fast shape
+     - a hit that joined a walk waiting for the general scheduler was answered after 11 cycles (review
+       row RW9)
+     - c063701, ac96292
+
+The flow's synthesis gives 20,313.1 um2 for the RTL of 6ff726a, 20,223.1 um2 with the two fill
+changes, and 20,306.6 um2 (86,641 cells) with all three, a starting utilization of 50.95% in the frozen
+core, 21.0 um2 below 51%. Its netlist has no timing path from the TLBI key copies to the pending fills.
+One route, through the fast shapes that an urgent general step holds back, is still in the RTL, and
+synthesis removes it as redundant. Leaving it out in the RTL as well (6f0eb6d) gave 20,341.2 um2,
+51.03%, so that change was reverted (36034a1). A follower needs 3 flip-flops a request slot in place of the 6-bit entry
+number that a blocked slot kept. The restart adds a slow flag to each entry, the registered restart,
+and its entry compare in six pipeline stages.
 
 The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
 ``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells
