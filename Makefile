@@ -163,15 +163,20 @@ route: grt
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -h "violations" $(LOGS)/5_2_route.log | tail -2
 
+# The SDC that the flow writes names the port budgets' reference pins, and OpenROAD stops with
+# ORD-2018 in the arrival search when it reads such a name back from the routed database. The ECO
+# rounds load the design without them and source the project's SDC again, which chooses the pins anew.
+strip_reference_pins = sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//'
+
 # ECO
 # A scripted round on the routed database (flow/eco.tcl) in the flow variant "eco": repair with
 # extracted parasitics, then the changed nets routed again. Fill, the final report and the GDS follow
 # in that variant, and sign-off reads its results.
 eco: route
-	$(call stage,eco,$(STAMPS)/route flow/eco.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
 		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb \
 		&& cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route_pre_eco.odb \
-		&& cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
+		&& $(strip_reference_pins) $(RESULTS)/5_route.sdc > $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
 		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
 		&& test -f $(ECO_RESULTS)/5_route.odb)
 
@@ -187,16 +192,17 @@ REVB_RESULTS = $(WORK_HOME)/results/asap7/ptw/revb
 REVB_SDC = constraints/ptw_revb_func.sdc
 
 revb: final
-	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
+	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/sdc_out.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
 		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb \
 		&& cp $(ECO_RESULTS)/6_final.odb $(REVB_RESULTS)/5_2_route_reva.odb \
-		&& cp $(ECO_RESULTS)/6_final.sdc $(REVB_RESULTS)/5_2_route_reva.sdc \
+		&& $(strip_reference_pins) $(ECO_RESULTS)/6_final.sdc > $(REVB_RESULTS)/5_2_route_reva.sdc \
 		&& $(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=flow/revb_eco.tcl RUN_LOG_NAME_STEM=5_5_revb PTW_REVB_SDC=$(REVB_SDC) run \
 		&& test -f $(REVB_RESULTS)/5_route.odb)
 
 revb-final: revb
-	$(call stage,revb-final,$(STAMPS)/revb flow/final_rc.tcl flow/final_report.tcl,FINISH REPORTS,\
-		$(REVB_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=revb do-finish && $(ORFS) FLOW_VARIANT=revb do-gds)
+	$(call stage,revb-final,$(STAMPS)/revb flow/final_rc.tcl flow/final_report.tcl $(REVB_SDC),FINISH REPORTS,\
+		$(REVB_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=revb PTW_REVB_SDC=$(REVB_SDC) do-finish \
+		&& $(ORFS) FLOW_VARIANT=revb do-gds)
 
 # HAND-OFF VIEWS
 # For each revision, in build/views/REVISION. The SDC is the functional one as the layout reads it, less

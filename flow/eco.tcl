@@ -159,5 +159,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+source flow/sdc_out.tcl
+write_sdc_unreferenced $::env(RESULTS_DIR)/5_route.sdc
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -19,7 +19,8 @@ set ::clock_tree_built 1
 source $::env(PTW_REVB_SDC)
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+source flow/sdc_out.tcl
+write_sdc_unreferenced $::env(RESULTS_DIR)/5_route.sdc
 
 # FROZEN CLOCK TREE
 # Every clock net, and every cell on one that is not a sink: buffers, gates, delay cells and dummy loads.
