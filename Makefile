@@ -173,7 +173,7 @@ strip_reference_pins = sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//'
 # extracted parasitics, then the changed nets routed again. Fill, the final report and the GDS follow
 # in that variant, and sign-off reads its results.
 eco: route
-	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/eco_route.tcl flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
 		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb \
 		&& cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route_pre_eco.odb \
 		&& $(strip_reference_pins) $(RESULTS)/5_route.sdc > $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
@@ -192,7 +192,7 @@ REVB_RESULTS = $(WORK_HOME)/results/asap7/ptw/revb
 REVB_SDC = constraints/ptw_revb_func.sdc
 
 revb: final
-	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/sdc_out.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
+	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/eco_route.tcl flow/sdc_out.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
 		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb \
 		&& cp $(ECO_RESULTS)/6_final.odb $(REVB_RESULTS)/5_2_route_reva.odb \
 		&& $(strip_reference_pins) $(ECO_RESULTS)/6_final.sdc > $(REVB_RESULTS)/5_2_route_reva.sdc \

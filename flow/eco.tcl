@@ -151,46 +151,8 @@ global_route -end_incremental
 # wires with those of the routed database that the round started from.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route.odb
 set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 20 -verbose 1]
-
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not
-# touch. The nets named in those messages lose their wires too, and the route is run once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: detailed_route stopped: $message"
-    set log [open $::env(LOG_DIR)/5_4_eco.log]
-    set lines [split [read $log] "\n"]
-    close $log
-    set again 0
-    foreach line $lines {
-        if {![string match "*DRT-1231*" $line]} continue
-        foreach token [regexp -all -inline {[^\s(),:]+} $line] {
-            set net NULL
-            if {[regexp {^(.+)/([^/]+)$} $token -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm $pin_name]
-                    if {$iterm ne "NULL"} {
-                        set net [$iterm getNet]
-                    }
-                }
-            }
-            if {$net eq "NULL"} {
-                set net [$block findNet $token]
-            }
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr again
-                puts "eco: [$net getName] loses its wires (DRT-1231)"
-            }
-        }
-    }
-    if {!$again} {
-        error "eco: detailed_route stopped, and no DRT-1231 net was found to route again"
-    }
-    detailed_route {*}$route_args
-}
+source flow/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco.rpt $::env(LOG_DIR)/5_4_eco.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }

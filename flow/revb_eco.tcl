@@ -370,7 +370,8 @@ if {[info exists ::env(REVB_SKIP_ROUTE)] && $::env(REVB_SKIP_ROUTE)} {
 # eco_incremental_trial.rst), so the clock nets stay regular, and make check-revb compares the clock
 # cells and insertion with revision A's.
 write_db $::env(RESULTS_DIR)/5_3_revb_pre_route.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_revb.rpt -droute_end_iter 20 -verbose 1
+source flow/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt $::env(LOG_DIR)/5_5_revb.log
 if {![design_is_routed]} {
     error "revb: the design has unrouted nets"
 }
