@@ -48,7 +48,10 @@
       "+test=directed",
       "+test=tables",
       "+test=csr",
-      "+test=leaf"
+      "+test=leaf",
+      "+test=follow",
+      "+test=restart",
+      "+test=restart_bound"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2905,6 +2905,308 @@ module ptw_tb;
     same_core_pair();
   endtask
 
+  // SECOND CHANGE WINDOW: FOLLOWERS AND RESTARTS
+
+  page_t crowd_pages [9];
+
+  task automatic window_start();
+    start_up();
+    l2_mode(10, 10, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(3);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(2, 1);
+    env.builder.new_context(1, 1);
+    env.builder.new_context(2, 1);
+    env.floor_version = env.memory.version;
+  endtask
+
+  // Nine pages of one stage-1 table whose leaf lines take sets of their own, walked twice so that every
+  // later walk of them hits
+  task automatic crowd_warm(u64 base);
+    request r;
+    page_t list [$];
+    settle();
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      list.delete();
+      foreach (crowd_pages[k]) begin
+        crowd_pages[k] = make_page(1, 1, base + u64'(attempt) * 64'h20_0000 + u64'(k) * 64'h8000);
+        list.push_back(crowd_pages[k]);
+      end
+      if (sets_apart(list))
+        break;
+    end
+    if (!sets_apart(list))
+      env.fail("no nine pages found whose leaf lines take sets of their own");
+    for (int pass = 0; pass < 2; pass++)
+      foreach (crowd_pages[k]) begin
+        r = send(0, 1, 1, crowd_pages[k].va);
+        wait_request(r);
+      end
+  endtask
+
+  // Pages 0 and 1 are searched three and two cycles before page 2 and hold the line-buffer cycles of
+  // both its fast shapes, so the walk of page 2 waits for the general scheduler. Pages 3 and 4 are
+  // walked first so that the leaf registers hold none of the three.
+  task automatic crowd(int walk_core, output request walk_request, ref request others [$]);
+    request r;
+    for (int k = 3; k < 5; k++) begin
+      r = send(0, 1, 1, crowd_pages[k].va);
+      wait_request(r);
+    end
+    cycles(4);
+    others.delete();
+    others.push_back(send(1, 1, 1, crowd_pages[0].va));
+    cycles(1);
+    others.push_back(send(3, 1, 1, crowd_pages[1].va));
+    cycles(2);
+    walk_request = send(walk_core, 1, 1, crowd_pages[2].va);
+    others.push_back(walk_request);
+  endtask
+
+  task automatic wait_all(request list [$], int limit = 3000);
+    foreach (list[i])
+      wait_request(list[i], limit);
+  endtask
+
+  // RV1, RV2: A FOLLOWER SEARCHED AROUND ITS LEADER'S RESULT
+  // Core 0 asks for a page, and again for the same page 0 to 13 cycles later, so that the second
+  // search falls in every cycle of the walk, its last R stage and its result write included. As soon as
+  // the first is answered, core 0 asks for a cold page, which takes the freed slot. The walk hits, or
+  // reads its lines from the L2, or ends with a translation fault read from the L2.
+  task automatic follower_race();
+    page_t page;
+    page_t reuse;
+    request first;
+    request second;
+    request third;
+    int span;
+    int follows;
+    int total;
+    u64 base;
+    total = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      span = kind == 0 ? 14 : 60;
+      follows = 0;
+      for (int d = 0; d < span; d++) begin
+        settle();
+        base = 64'h0000_00B1_0000_0000 + u64'(kind) * 64'h1_0000_0000 + u64'(d) * 64'h20_0000;
+        page = make_page(1, 1, base);
+        reuse = make_page(1, 1, base + 64'h8000);
+        if (kind == 0) begin
+          first = send(1, 1, 1, page.va);
+          wait_request(first);
+          first = send(2, 1, 1, page.va);
+          wait_request(first);
+        end
+        if (kind == 2)
+          env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+        counters_clear();
+        first = send(0, 1, 1, page.va);
+        wait_sent(first);
+        cycles(d);
+        second = send(0, 1, 1, page.va + 64'h18);
+        wait_request(first, 3000);
+        third = send(0, 1, 1, reuse.va);
+        wait_request(second, 3000);
+        wait_request(third, 3000);
+        expect_result(first, now(1, 1, page.va), $sformatf("RV1 kind %0d offset %0d: leader", kind, d));
+        expect_result(second, now(1, 1, page.va), $sformatf("RV1 kind %0d offset %0d: follower", kind, d));
+        expect_result(third, now(1, 1, reuse.va), $sformatf("RV1 kind %0d offset %0d: request in the freed slot", kind, d));
+        if (second.done && first.done && second.offer_edge > first.offer_edge && second.transfer_edge < first.offer_edge)
+          follows++;
+      end
+      $display("RV1 kind %0d: %0d of %0d second requests answered after the first while it waited", kind, follows, span);
+      total += follows;
+    end
+    if (total == 0)
+      env.fail("RV1: no second request waited on the first one's walk, so the case was not reached");
+    settle();
+  endtask
+
+  // RV8: A FOLLOWER OF A CROWDED HIT
+  // The crowded walk is core 0's own. A second request of core 0 for the page, 7 to 12 cycles later,
+  // meets only that walk's lookup and follows it. It must restart the walk and be answered within 10
+  // cycles, one cycle after the first request.
+  task automatic follower_restart();
+    request walk_request;
+    request follower;
+    request others [$];
+    int met;
+    int reached;
+    crowd_warm(64'h0000_00B5_0000_0000);
+    reached = 0;
+    for (int s = 7; s < 13; s++) begin
+      settle();
+      crowd(0, walk_request, others);
+      cycles(s);
+      follower = send(0, 1, 1, crowd_pages[2].va + 64'h20);
+      wait_all(others);
+      wait_request(follower, 3000);
+      expect_result(follower, now(1, 1, crowd_pages[2].va), "RV8 follower of a crowded walk");
+      met = lookups_met_exactly(follower, others);
+      $display("RV8 offset %0d: crowded walk answered after %0d cycles, its follower after %0d (%0d lookups met)",
+               s, walk_request.latency, follower.latency, met);
+      if (!follower.done || follower.transfer_edge >= walk_request.offer_edge)
+        continue;
+      reached++;
+      if (met <= 1 && follower.latency > 10)
+        env.fail($sformatf("RV8 offset %0d: a follower that met %0d other lookups was answered after %0d cycles, over the bound of 10",
+                           s, met, follower.latency));
+    end
+    if (reached == 0)
+      env.fail("RV8: no request followed a crowded walk, so the case was not reached");
+    settle();
+  endtask
+
+  // RV3, RV4: TWO DEMANDS JOIN ONE SLOW WALK
+  // Core 0 joins the crowded walk 7 to 9 cycles after it and restarts it. Core 1 joins it 1 to 6 cycles
+  // after core 0. The walk must end once, answer both, and still answer core 0 within the bound.
+  task automatic restart_pair();
+    request walk_request;
+    request first;
+    request second;
+    request others [$];
+    int met;
+    int reached;
+    crowd_warm(64'h0000_00B6_0000_0000);
+    reached = 0;
+    for (int s = 7; s < 10; s++)
+      for (int g = 1; g < 7; g++) begin
+        settle();
+        crowd(2, walk_request, others);
+        cycles(s);
+        first = send(0, 1, 1, crowd_pages[2].va);
+        cycles(g);
+        second = send(1, 1, 1, crowd_pages[2].va + 64'h30);
+        wait_all(others);
+        wait_request(first, 3000);
+        wait_request(second, 3000);
+        expect_result(first, now(1, 1, crowd_pages[2].va), "RV3 first demand");
+        expect_result(second, now(1, 1, crowd_pages[2].va), "RV3 second demand");
+        met = lookups_met_exactly(first, others);
+        $display("RV3 offsets %0d and %0d: walk %0d cycles, demands %0d and %0d (%0d lookups met by the first)",
+                 s, s + g, walk_request.latency, first.latency, second.latency, met);
+        if (walk_request.latency > 10 && first.latency <= 10)
+          reached++;
+        if (met <= 1 && first.latency > 10)
+          env.fail($sformatf("RV4 offsets %0d and %0d: the first demand, meeting %0d other lookups, was answered after %0d cycles, over the bound of 10",
+                             s, s + g, met, first.latency));
+      end
+    if (reached == 0)
+      env.fail("RV3: no demand restarted a crowded walk, so the case was not reached");
+    settle();
+  endtask
+
+  // RV5, RV6: A RESTART IN EVERY CYCLE OF A SLOW WALK
+  // Core 0 joins the crowded walk 1 to 20 cycles after it, and core 3 joins 2 to 8 cycles after core 0,
+  // which puts its search on the restarted walk's result write. In the second variant every TLBI
+  // clears the line buffer first, so the slow walk reads its stage-1 leaf from the L2 and core 0's search
+  // meets the D stage that issues that read. Every request must be answered with its translation,
+  // and the L2 port must never see a tag that is still outstanding.
+  task automatic restart_sweep();
+    request walk_request;
+    request first;
+    request third;
+    request others [$];
+    int long_walks;
+    crowd_warm(64'h0000_00B7_0000_0000);
+    for (int variant = 0; variant < 2; variant++) begin
+      long_walks = 0;
+      for (int s = 1; s < 21; s++)
+        for (int e = 2; e < 9; e++) begin
+          settle();
+          if (variant == 1) begin
+            tlbi(4, 2, 1, 64'h0000_00B7_0060_0000 >> 12);
+            wait_tlbi();
+            settle();
+          end
+          crowd(2, walk_request, others);
+          cycles(s);
+          first = send(0, 1, 1, crowd_pages[2].va);
+          cycles(e);
+          third = send(3, 1, 1, crowd_pages[2].va + 64'h40);
+          wait_all(others);
+          wait_request(first, 3000);
+          wait_request(third, 3000);
+          expect_result(first, now(1, 1, crowd_pages[2].va), $sformatf("RV5 variant %0d offsets %0d, %0d: joining demand", variant, s, e));
+          expect_result(third, now(1, 1, crowd_pages[2].va), $sformatf("RV6 variant %0d offsets %0d, %0d: late join", variant, s, e));
+          if (walk_request.latency > 10)
+            long_walks++;
+        end
+      $display("RV5 variant %0d: %0d of 140 crowded walks answered after more than 10 cycles", variant, long_walks);
+      if (long_walks == 0)
+        env.fail($sformatf("RV5 variant %0d: no crowded walk waited, so the case was not reached", variant));
+    end
+    settle();
+  endtask
+
+  // RV9: A DEMAND THAT JOINS A SLOW WALK IT CANNOT RESTART
+  // Core 0 joins the crowded walk 7 to 14 cycles after it. In the cycle in which a step of the walk is in
+  // its D stage the walk cannot be restarted, so core 0 only joins. Cores 1 and 3 then send four hits of
+  // other pages, searched after core 0's, which do not meet it and which take the line-buffer cycles that
+  // the walk's general steps need. Core 0 meets only the crowded walk's lookup, so it must be answered
+  // within 10 cycles.
+  task automatic restart_bound();
+    request walk_request;
+    request joiner;
+    request others [$];
+    request later [$];
+    int met;
+    int reached;
+    int joins;
+    crowd_warm(64'h0000_00B8_0000_0000);
+    reached = 0;
+    for (int s = 7; s < 15; s++) begin
+      counters_clear();
+      crowd(2, walk_request, others);
+      cycles(s);
+      joiner = send(0, 1, 1, crowd_pages[2].va);
+      wait_sent(joiner);
+      later.delete();
+      later.push_back(send(1, 1, 1, crowd_pages[5].va));
+      later.push_back(send(3, 1, 1, crowd_pages[6].va));
+      later.push_back(send(1, 1, 1, crowd_pages[7].va));
+      later.push_back(send(3, 1, 1, crowd_pages[8].va));
+      wait_all(others);
+      wait_all(later);
+      wait_request(joiner, 3000);
+      expect_result(joiner, now(1, 1, crowd_pages[2].va), "RV9 demand that joins a slow walk");
+      settle();
+      read_counter(5, joins);
+      met = lookups_met_exactly(joiner, others);
+      $display("RV9 offset %0d: crowded walk answered after %0d cycles, request joining it after %0d (%0d joins, %0d lookups met)",
+               s, walk_request.latency, joiner.latency, joins, met);
+      if (walk_request.latency <= 10 || joins == 0)
+        continue;
+      reached++;
+      if (met <= 1 && joiner.latency > 10)
+        env.fail($sformatf("RV9 offset %0d: a hit that met %0d other lookups and joined a slow walk was answered after %0d cycles, over the bound of 10",
+                           s, met, joiner.latency));
+    end
+    if (reached == 0)
+      env.fail("RV9: no request joined a walk that waited for the general scheduler, so the case was not reached");
+    settle();
+  endtask
+
+  task automatic test_follow();
+    window_start();
+    follower_race();
+    follower_restart();
+  endtask
+
+  task automatic test_restart();
+    window_start();
+    restart_sweep();
+  endtask
+
+  task automatic test_restart_bound();
+    window_start();
+    restart_pair();
+    restart_bound();
+  endtask
+
   // I1 ALONE
   task automatic test_merge();
     start_up();
@@ -5046,6 +5348,9 @@ module ptw_tb;
       "merge": test_merge();
       "csr": test_csr();
       "leaf": test_leaf();
+      "follow": test_follow();
+      "restart": test_restart();
+      "restart_bound": test_restart_bound();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -58,8 +58,11 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
 
 - The fixes of rows RW9 and RW10 in the second change window (a demand that joins a slow walk
   restarts it on a fast shape; a second request of a core follows the request that holds its waiter
-  slot) change the architecture, and their sections have not yet had the fresh review that such a
-  change needs. The pipeline Murphi model covers the followers but not the restart.
+  slot) change the architecture. The review of their sections (rows RV1 to RV14) found one RTL fault:
+  a demand searched while a step of the slow walk is in its D stage only joins, so the hit bound fails
+  (12 cycles in the `restart_bound` run, and 11 and 12 cycles when a later demand restarts the walk).
+  The run fails and is listed in `signoff/pending`. The pipeline Murphi model covers the followers but
+  not the restart.
 - The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
   the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
   do. The eight-cycle window of "meeting" another lookup is fitted to the traces of
