@@ -184,8 +184,9 @@ response at a time, and keeps it offered, unchanged, until ``rsp_ready`` takes i
 
 A request that hits the context table, both walk caches and the line buffer, and meets at most one other
 lookup, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
-The count is of ``clk`` edges, from the edge at which the request transfers to the first edge after
-which ``rsp_valid`` is high. The bound assumes that ``rsp_ready`` is high from the transfer on, that no
+The figure is the number of ``clk`` cycles from the edge at which the request transfers to the first
+edge after which ``rsp_valid`` is high, which is the cycle number of ``rsp_valid`` in the hit pipeline
+tables of the microarchitecture notes. The bound assumes that ``rsp_ready`` is high from the transfer on, that no
 earlier response of the port is waiting, and that no TLBI is pending. A result that arrives while a TLBI
 is pending goes to its request slot and is offered one cycle later.
 
@@ -202,17 +203,20 @@ of a later search (*Walk engine microarchitecture*, reservation calendar). The b
 a hit whose shapes such a step takes. At the ports this needs walks that read the L2, with their steps
 refused by lookups, so it cannot happen while no walk that reads the L2 is in flight. Two lookups
 searched three and two cycles before a hit's search take the cycles of both its shapes, and the hit then
-waits for the general scheduler and is answered after about 18 cycles. A later demand for that page that
-meets only the waiting walk's lookup restarts the walk on a fast shape (*Stromboli-PTW specification*,
-walk merging and invalidation), so it is answered within the bound, and so is a second request of one
-core for a page, which follows the first. The line buffer is direct-mapped,
+waits for the general scheduler. A later demand for that page that meets only the waiting walk's lookup
+restarts the walk on a fast shape (*Stromboli-PTW specification*, walk merging and invalidation), so it
+is answered within the bound. A second request of the crowded hit's own core follows the first request
+and restarts the walk in the same way. It takes the result in the cycle in which the first request does,
+and is offered one cycle after it, within 10 cycles of its own transfer. This is the one case in which
+the bound holds with an earlier response of the port waiting, and it needs ``rsp_ready`` high when the
+first response is offered. The line buffer is direct-mapped,
 so a request whose stage-1 and stage-2 leaf descriptors lie in two lines of one set never hits both.
 
 The requirements ask for a hit to return within 10 cycles without conditions. The block meets that
 only for a hit that meets at most one other lookup, because a fast walk that allocates reads the
 single-ported line buffer up to twice and two more lookups can hold every cycle that the hit could use.
-This narrowing is a deviation from the requirements, and no bound is given for a crowded hit. The
-workload run measures 18 cycles at most for the crowded hits of seeds 1 to 100.
+This narrowing is a deviation from the requirements, and no bound is given for a crowded hit. Measured
+figures for crowded hits are kept in the run records.
 
 L2 port
 -------
@@ -337,10 +341,16 @@ Bits that the map does not name read as zero, and writes to them are ignored.
      - responses handed over
 
 Every search of a lookup counts once in counter 1, and in counter 3 or 4, whatever its outcome. A
-request that is looked up again therefore counts in counters 1, 3 and 12 each time, and a lookup that
-the TLBI of its search cycle turns away counts as a lookup. A walk that a joining demand restarts on a
-fast shape counts the walk-cache hits and PTE reads of its discarded steps as well as those of its new
-ones.
+request that is looked up again therefore counts in counters 1, 3 and 12 at each of its later searches,
+once a search however many causes sent it back, and a lookup that the TLBI of its search cycle turns
+away counts as a lookup. Counter 5 counts every search that joins or follows, so a request that is looked
+up again and joins again counts again.
+
+Counters 2, 7, 8 and 9 count an event in the stage and cycle given above. A step that is killed counts
+the events of the cycles before it is killed and none after. A drop kills the steps of its walk from the
+TLBI search cycle on, that cycle included. A restart kills the older steps of its walk from the cycle
+after the demand's search, so they count in the search cycle and before, and the new steps count as
+well.
 
 Meeting on one address or resource
 ----------------------------------
@@ -354,15 +364,17 @@ Meeting on one address or resource
      - the first allocates and the second joins; one set of descriptor reads is made
    * - a second request from one core to a page that a walk of that core's slot already serves
      - the request follows the request that holds the slot: it takes the walk's result in the same
-       cycle, and is looked up again with it. On a fault it is looked up again as well when the walk's
-       L2 read had been issued at its search
+       cycle, and is looked up again with it, also when its own search outcome arrives in that cycle.
+       On a fault it is looked up again as well when it is late (its search found the walk's issued
+       flag set)
    * - a demand that joins a walk waiting for the general scheduler after it allocated with its
        context and found no free fast shape
      - when the demand's context hits and a fast shape's cycles are free, the walk restarts on that
-       shape in the demand's search cycle, and its steps in the general pipeline are discarded. It is
-       not restarted while a step of it is in its D stage, while its R-stage step may end it, while its
-       second stage-1 compare is pending, once it has issued an L2 read, or while it holds or waits on
-       a host key
+       shape in the demand's search cycle, and its steps in the general pipeline are discarded. A
+       follower restarts it as well. It is not restarted when a step of it is in its D stage in the
+       search cycle, or its R-stage step of that cycle may end it, while its second stage-1 compare or
+       that compare's write is pending, once it has issued an L2 read, while it holds or waits on a host
+       key, or a second time
    * - a lookup in the cycle before a walk writes its result
      - the lookup joins the walk and gets its result with the other waiters
    * - a lookup in the cycle in which a walk writes its result
@@ -439,8 +451,8 @@ Meeting on one address or resource
        by a TLBI or an eviction since the walk caches were last cleared whole)
      - both walk caches and the leaf registers are cleared in the write cycle, as for a replacement
    * - a context fill whose line the L2 returns with ``l2_rsp_error``
-     - requests accepted before the context read was issued get the context fault (kind 4); any other
-       waiting request is looked up again
+     - requests searched before the context read was issued get the context fault (kind 4); any other
+       waiting request, a late follower included, is looked up again
    * - a context fill that must replace an entry
      - only an entry that no in-flight walk uses is replaced, and the replacement clears every walk-cache
        valid bit in that cycle

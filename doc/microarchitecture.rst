@@ -98,22 +98,33 @@ Restart of a slow walk
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A walk that allocates with its context but finds no fast shape is marked slow. The mark stays until a D
-stage of the walk issues an L2 read or parks it on another walk's host key, and a drop or the walk's end
-clears it. A demand that matches a slow walk restarts it when the lookup's context hits and a shape is
-free. The shape is chosen as for an allocation, the first step carries the walk's entry number, and the
-entry's context tag is replaced by the lookup's.
+stage of the walk issues an L2 read or parks it on another walk's host key, and a drop, the walk's end or
+a restart clears it. A demand that matches a slow walk, whether it takes a waiter slot or follows,
+restarts it when the lookup's context hits and a shape is free. The shape is chosen as for an
+allocation, and the first step carries the walk's entry number. The entry's context tag is replaced by
+the lookup's. The two differ only when a TLBI of the walk's VMID that did not match the walk (by ASID, of
+another ASID) cleared its context entry, and a later fill placed the context in another entry. Both
+entries then hold the same roots.
 
-The sequencer offers the slow walks to the search from flip-flops (``restartable``). It leaves out the
-entry of the D-stage step, the entry of an R-stage step that may end its walk, and an entry whose second
-stage-1 compare or its write is pending. The walk table leaves out an entry that holds a host key. A D
-stage can issue an L2 read in its own cycle, and an ending R-stage step completes the walk in the next
-cycle anyway, so neither is taken back.
+The sequencer offers the slow walks to the search as ``restartable``, from the flip-flops of the search
+cycle itself. It leaves out the entry of the step that is in the D stage in that cycle, the entry of the
+R-stage step of that cycle if it may end its walk, and an entry whose second stage-1 compare or its write
+is pending. The walk table leaves out an entry that holds a host key. A D stage can issue an L2 read in
+its own cycle, and an ending R-stage step completes the walk in the next cycle anyway, so neither is
+taken back. A step that is in its L or R stage in the search cycle and does not end the walk is killed
+before its D stage, so it issues nothing. Because the restart clears the slow mark at the end of its
+cycle, a second demand one cycle later only joins.
 
 The restart and its entry are registered, and in the next cycle every older step of that entry is
 killed: a selection, the issue stage, and the W, L, R and D stages. In the L stage the walk's new first
-step is told apart by its fast bit. Killed steps write nothing, as for a drop, and the walk's ready flag
-is cleared in the restart cycle, so the general scheduler does not select it again. The joining request
-is then answered as an allocating one would be, after 7 to 10 cycles.
+step is told apart by its fast bit. A killed selection or issue-stage step goes no further. The other
+killed steps go on to the D stage with their kill bit, which they reach by the fourth cycle after the
+search, and write nothing there except a clear of the completing flag. The new walk sets that flag in an
+R stage no earlier than the third cycle after the search (early register form), and a set wins over a
+clear in the same cycle, so a killed step never unmasks it. The completion mask (``completing_ends``)
+leaves out a killed D-stage step. The walk's ready flag is cleared in the restart cycle, so the general
+scheduler does not select it again. The joining request is then answered as an allocating one would be,
+after 7 to 10 cycles.
 
 Step pipeline
 -------------
@@ -458,7 +469,9 @@ context tag and these flags:
    * - no-fill
      - set on every entry in flight at a TLBI
    * - issued
-     - an L2 read that the walk depends on was issued; later joins are late
+     - the walk's own descriptor read, or the context read that it waits on, was issued; a request whose
+       search finds it set is late, and the waiters' late bits are cleared when the walk issues a read
+       of its own
    * - outstanding
      - the walk's own L2 read is outstanding
    * - waiter, per core
@@ -468,7 +481,7 @@ The completing flag is set in the R stage of every stage-2 cache step of the out
 stage-2 walk cache (a fast walk's second step, a register-shape step and a general step), of a response
 step, of a step of the output IPA's stage-2 walk at levels 1 to 3, and of the step that delivers a
 context fault. A context fault is delivered as a general step of its own: the walks attached to the
-failed fill are marked, and each is scheduled once for a step that only ends the walk in its D stage. It marks the entry
+failed fill are marked, and each is scheduled once for a step that only ends the walk in its D stage. The flag marks the entry
 for the D stage of that step, where the flag is cleared or the entry freed. The mask applies only when
 the D stage ends the walk. The sequencer gives that outcome (``completing_ends``) from the D-stage
 registers alone, without the drop check, so it meets each entry's key compare beside it and not after
@@ -477,13 +490,26 @@ of that cycle and neither joins nor allocates.
 
 A dropped walk's entry is freed in the cycle after the drop at the earliest, once no read of its own
 is outstanding. The free-entry choice is registered from the valid bits, so the entry is allocated again
-two cycles after it is freed at the earliest. Every step of a walk in the step pipeline, and a step
-waiting to enter it, carries the drop as a kill bit from the cycle of the TLBI search. A killed step writes no walk state,
-result, walk-cache or line-buffer fill, line clear or L2 read, and of the entry's flags it only clears
-the completing flag, which a new walk has not set yet. Such a step is in its D stage before the new walk
-of the entry reaches an R stage, so it never marks or frees the new walk.
+two cycles after it is freed at the earliest, the third cycle after the TLBI search. A step of a dropped
+walk is killed from the TLBI search cycle on: in that cycle by the search result, and later by a kill bit
+that it carries. A killed selection or issue-stage step goes no further, a fast walk's killed first step
+makes no second step, and an L2 response for a dropped walk is discarded without a step. Every other
+killed step reaches its D stage by the fourth cycle after the search (a late register-shape step in its
+waiting cycle is the last), and writes no walk state, result, walk-cache or line-buffer fill, line clear
+or L2 read. Of the entry's flags it only clears the completing flag. The new walk of the entry reaches
+its first R stage in the fifth cycle after the search at the earliest, so a killed step never marks or
+frees it.
 
-A lookup in the R stage of such a step joins the walk. This is safe because the waiter list is read in
+Every fill is refused in a TLBI search cycle, whatever the kill bits: the D stage accepts no walk-cache
+fill, the pending fills are dropped and no write of them is started, a response step's line-buffer fill
+is dropped, and the clear of the leaf registers at the end of that cycle wins over a load. A pending
+fill whose write, started in the cycle before, falls in the search cycle loses to the TLBI's clear of its
+set, and a set that the TLBI does not clear holds nothing in its scope. The fills therefore need no drop
+term. A step killed by a restart fills no walk cache, because its kill bit gates those fills. In the R
+stage of the cycle after the restart it may still load a leaf register, which copies the line that it
+read and so changes no translation.
+
+A lookup in the R stage of a step that may end the walk joins the walk. This is safe because the waiter list is read in
 the D stage, and a slot that gets its search outcome and its result in the same cycle takes the
 result. A step that does not end the walk (a line-buffer miss, a table descriptor, a faulting
 descriptor from the line buffer) leaves the walk open to joins, so no key is ever held by two unmasked
@@ -521,7 +547,8 @@ Request slot
      - lookup
    * - lookup
      - granted, search outcome not yet back
-     - wait, follow, pending (TLBI in the search cycle)
+     - wait, follow, pending (TLBI in the search cycle); with a follow outcome, ready or pending when
+       the leader takes its result or is looked up again in that cycle
    * - wait
      - joined or allocated a walk
      - ready or offered with the result, pending on a replay
@@ -537,8 +564,10 @@ Request slot
      - free at the transfer
 
 A port offers its oldest ready slot, and otherwise a result arriving in that cycle, which it loads
-straight into the response register. A slot in the lookup or wait state has no result yet, so its data
-register loads the result bus in every cycle until its own result arrives. The payload of the response
+straight into the response register. A slot in the lookup, wait or follow state has no result yet, so
+its data register loads the result bus in every cycle until its own result, or its leader's, arrives.
+A follower leaves for ready, never straight for the response register, so it is offered after its
+leader. The core port asserts that a follower's leader is in the wait state. The payload of the response
 register likewise loads whenever the register is free, and is seen only with ``rsp_valid``.
 
 While a TLBI waits for its transfer, results go to the slots first and are compared there. ``req_ready``

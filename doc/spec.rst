@@ -86,7 +86,7 @@ and bits 47:12 the IPA of the level-0 stage-1 table. Word 1 holds the stage-2 ro
 context fault: stage 3, level 0, kind 1 (translation). A context line that the L2 returns with
 ``l2_rsp_error`` gives stage 3, level 0, kind 4 (external abort). Bits of the two words other than the
 valid bits and the root addresses are ignored. A context fault follows the general fault rule below:
-only requests accepted before the context read was issued get it, and the others are looked up again.
+only requests searched before the context read was issued get it, and the others are looked up again.
 The context table keeps 8 contexts in flip-flops. It is filled by one read at a time, and
 a fill compares against every entry before it allocates, so that no context is held twice. A fill that
 must replace a valid context invalidates it first and writes the entry one cycle later. A fill never
@@ -164,10 +164,13 @@ Translation result
 Only a descriptor taken from an L2 response may produce a fault. A descriptor from the line buffer that
 would fault is not trusted, because an invalid descriptor may be rewritten without a TLBI. The line is
 cleared and the descriptor read again from the L2. A leaf register never gives a descriptor that would
-fault (section "Leaf registers" below). A fault is returned only to requests that were
-accepted before the L2 read that produced it was issued. Any other request waiting on that walk is
-looked up again, since it may already see the rewritten descriptor. A request that joins while the
-walk's read is outstanding, or after it has returned, is taken as late.
+fault (section "Leaf registers" below). A fault is returned only to requests whose
+walk-table search came before the L2 read that produced it was issued. Any other request waiting on that
+walk is looked up again, since it may already see the rewritten descriptor. Such a request is late. A
+request is late exactly when its search finds the walk's issued flag set (microarchitecture notes,
+walk-table entry): the walk's own descriptor read, or the context read that it waits on, was issued
+before the search. Waiting on another walk's host key, or on a context read not yet issued, does not
+set the flag, so a request that joins such a walk is late only if the walk issued a read before.
 
 Leaf registers
 ~~~~~~~~~~~~~~
@@ -280,22 +283,27 @@ walk cache again.
 
 Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A
 second request from a core whose slot on that walk is taken joins as a follower of the request that
-holds the slot. The walk table does not record it. Its core port takes the walk's result for it in the
-cycle in which that request takes it, and looks it up again whenever that request is looked up again
-(after a drop or a late fault). A follower whose search found an L2 read of the walk already issued is
-late itself, so on a fault it is looked up again even when the request that it follows takes the fault.
+holds the slot. The walk table does not record it. The search outcome names the leader, which is the
+request slot held in the matching entry's waiter slot of that core, and the leader is then always in
+the wait state on that walk. Its core port takes the walk's result for the follower in the cycle in
+which the leader takes it, and looks the follower up again whenever the leader is looked up again (after
+a drop or a late fault). The outcome reaches the port one cycle after the search, which can be the cycle
+in which the leader takes its result or is looked up again; the follower then does the same in that
+cycle. A follower that is late itself is looked up again on a fault even when its leader takes the
+fault.
 Followers are not pending, so they never hold back a later request of their core at arbitration. A
 prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a demand
 walk. Prefetch walks may hold at most half the entries.
 
 A walk that allocated with its context but found no free fast shape waits in its entry for the general
-scheduler and is slow until it issues an L2 read or waits on another walk's host key. A demand that joins
-a slow walk restarts it on a fast shape in its own search cycle when its context hits and the
-reservation calendar has the shape's cycles free, exactly as an allocating lookup would. The walk's steps
-in the general pipeline are discarded. A walk is not restarted while a step of it is in its D stage,
-while its R-stage step may end it, while its second stage-1 compare is pending, or while it holds a host
-key. A restart changes the cycles at which the walk reads, never what it reads, since a slow walk has
-read only the walk caches and the line buffer.
+scheduler and is slow until it issues an L2 read or waits on another walk's host key. A demand that
+matches a slow walk, as a waiter or as a follower, restarts it on a fast shape in its own search cycle
+when its context hits and the reservation calendar has the shape's cycles free, exactly as an allocating
+lookup would. The walk's steps in the general pipeline are discarded, and the walk is no longer slow,
+so it is restarted at most once. A walk is not restarted in a search cycle in which a step of it is in
+its D stage or its R-stage step may end it, while its second stage-1 compare, or the register-file
+write of that compare's result, is pending, or while it holds a host key. A slow walk has read only the walk caches and the line buffer,
+which every TLBI covers, so a restart does not change the translation, only the cycles of the reads.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
 the core ports. Its waiter list is read in that cycle, so the entry is masked from the lookup search in
