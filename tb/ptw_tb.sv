@@ -3047,13 +3047,13 @@ module ptw_tb;
       expect_result(follower, now(1, 1, crowd_pages[2].va), "RV8 follower of a crowded walk");
       met = lookups_met_exactly(follower, others);
       $display("RV8 offset %0d: crowded walk answered after %0d cycles, its follower after %0d (%0d lookups met)",
-               s, walk_request.latency, follower.latency, met);
+               s, answered(walk_request), answered(follower), met);
       if (!follower.done || follower.transfer_edge >= walk_request.offer_edge)
         continue;
       reached++;
-      if (met <= 1 && follower.latency > 10)
+      if (met <= 1 && answered(follower) > 10)
         env.fail($sformatf("RV8 offset %0d: a follower that met %0d other lookups was answered after %0d cycles, over the bound of 10",
-                           s, met, follower.latency));
+                           s, met, answered(follower)));
     end
     if (reached == 0)
       env.fail("RV8: no request followed a crowded walk, so the case was not reached");
@@ -3087,12 +3087,12 @@ module ptw_tb;
         expect_result(second, now(1, 1, crowd_pages[2].va), "RV3 second demand");
         met = lookups_met_exactly(first, others);
         $display("RV3 offsets %0d and %0d: walk %0d cycles, demands %0d and %0d (%0d lookups met by the first)",
-                 s, s + g, walk_request.latency, first.latency, second.latency, met);
-        if (walk_request.latency > 10 && first.latency <= 10)
+                 s, s + g, answered(walk_request), answered(first), answered(second), met);
+        if (answered(walk_request) > 10 && answered(first) <= 10)
           reached++;
-        if (met <= 1 && first.latency > 10)
+        if (met <= 1 && answered(first) > 10)
           env.fail($sformatf("RV4 offsets %0d and %0d: the first demand, meeting %0d other lookups, was answered after %0d cycles, over the bound of 10",
-                             s, s + g, met, first.latency));
+                             s, s + g, met, answered(first)));
       end
     if (reached == 0)
       env.fail("RV3: no demand restarted a crowded walk, so the case was not reached");
@@ -3132,7 +3132,7 @@ module ptw_tb;
           wait_request(third, 3000);
           expect_result(first, now(1, 1, crowd_pages[2].va), $sformatf("RV5 variant %0d offsets %0d, %0d: joining demand", variant, s, e));
           expect_result(third, now(1, 1, crowd_pages[2].va), $sformatf("RV6 variant %0d offsets %0d, %0d: late join", variant, s, e));
-          if (walk_request.latency > 10)
+          if (answered(walk_request) > 10)
             long_walks++;
         end
       $display("RV5 variant %0d: %0d of 140 crowded walks answered after more than 10 cycles", variant, long_walks);
@@ -3177,13 +3177,13 @@ module ptw_tb;
       read_counter(5, joins);
       met = lookups_met_exactly(joiner, others);
       $display("RV9 offset %0d: crowded walk answered after %0d cycles, request joining it after %0d (%0d joins, %0d lookups met)",
-               s, walk_request.latency, joiner.latency, joins, met);
-      if (walk_request.latency <= 10 || joins == 0)
+               s, answered(walk_request), answered(joiner), joins, met);
+      if (answered(walk_request) <= 10 || joins == 0)
         continue;
       reached++;
-      if (met <= 1 && joiner.latency > 10)
+      if (met <= 1 && answered(joiner) > 10)
         env.fail($sformatf("RV9 offset %0d: a hit that met %0d other lookups and joined a slow walk was answered after %0d cycles, over the bound of 10",
-                           s, met, joiner.latency));
+                           s, met, answered(joiner)));
     end
     if (reached == 0)
       env.fail("RV9: no request joined a walk that waited for the general scheduler, so the case was not reached");

@@ -60,8 +60,9 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
   restarts it on a fast shape; a second request of a core follows the request that holds its waiter
   slot) change the architecture. The review of their sections (rows RV1 to RV14) found one RTL fault:
   a demand searched while a step of the slow walk is in its D stage only joins, so the hit bound fails
-  (12 cycles in the `restart_bound` run, and 11 and 12 cycles when a later demand restarts the walk).
-  The run fails and is listed in `signoff/pending`. The pipeline Murphi model covers the followers but
+  (13 cycles in the `restart_bound` run, 11 to 13 cycles when a later demand restarts the walk, and 11
+  cycles for a follower in the `follow` run). Both runs fail and are listed in `signoff/pending`. The
+  new cases count latency as the documents do, one cycle more than the older bench checks named below. The pipeline Murphi model covers the followers but
   not the restart.
 - The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
   the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
