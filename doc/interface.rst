@@ -184,9 +184,9 @@ response at a time, and keeps it offered, unchanged, until ``rsp_ready`` takes i
 
 A request that hits the context table, both walk caches and the line buffer, and meets at most one other
 lookup, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
-The figure is the number of ``clk`` cycles from the edge at which the request transfers to the first
-edge after which ``rsp_valid`` is high, which is the cycle number of ``rsp_valid`` in the hit pipeline
-tables of the microarchitecture notes. The bound assumes that ``rsp_ready`` is high from the transfer on, that no
+The figure counts the ``clk`` edges from the edge at which the request transfers to the first edge
+after which ``rsp_valid`` is high, both included, so it equals the cycle number of ``rsp_valid`` in the
+hit pipeline tables of the microarchitecture notes (9 for the normal shape). The bound assumes that ``rsp_ready`` is high from the transfer on, that no
 earlier response of the port is waiting, and that no TLBI is pending. A result that arrives while a TLBI
 is pending goes to its request slot and is offered one cycle later.
 
