@@ -598,3 +598,143 @@ with the proposed fix.
      - low
      - None: no rule is broken, and the cost is one prefetch entry for a few cycles.
      - none
+
+Review of the second change window
+----------------------------------
+
+The second change window added followers in the core ports (row RW10) and the restart of a slow walk
+on a fast shape (row RW9). Their changed sections were reviewed from the requirements and those sections
+alone, and each finding was then checked against the RTL of the window (e8c8031). Where the race could
+exist, a directed case drives it at the ports and checks the results against the reference model, the
+L2 port rules, the bound (counted as these notes count it) and the design's assertions. The cases are in
+three runs: ``follow``, ``restart`` and ``restart_bound``. Each new case was also run on a scratch copy
+of the RTL, outside the repository, with a mutation that matches its finding, and failed there.
+
+We found one fault in the RTL. A demand searched in the cycle in which a step of the slow walk is in
+its D stage only joins, because ``restartable`` leaves out every D-stage step, so the walk goes on
+through the general scheduler and the hit bound fails. A later demand can then restart the walk and
+discard its progress, which is how the case of row RV4 shows up in the RTL, although the restart does
+clear the slow mark. The other findings are faults of the text, which is now corrected. The restart and
+the followers are not yet in the pipeline Murphi model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 17 24 20
+
+   * - id
+     - finding
+     - severity
+     - verdict against e8c8031
+     - case and result
+     - fix
+   * - RV1
+     - A follower's search outcome arrives in the cycle in which its leader takes the result or is
+       looked up again, and the follower misses it.
+     - high
+     - text only: the core port uses the outcome in its own cycle, and asserts that a leader waits
+     - ``follow``, follower race: second request 0 to 13 cycles after a hit, 0 to 59 after an L2 walk
+       and a late fault, freed slot reused at once; passes. Fails when the port ignores the outcome of
+       the cycle (the leader assertion fires)
+     - rule, leader and the lookup edges in the text (c6e1952)
+   * - RV2
+     - A slot in the follow state does not load its data register, so it returns a stale translation.
+     - high
+     - text only: the follow state loads the result bus
+     - ``follow``, follower race; passes. Fails with zero translations when the follow state does not
+       load
+     - text (c6e1952)
+   * - RV3
+     - Two demands restart one slow walk in back-to-back cycles, so every step is killed or the walk
+       ends twice.
+     - high
+     - text only: the restart clears the slow mark, so the second demand only joins
+     - ``restart_bound``, restart pair: second demand 1 to 6 cycles after the first; every walk ends
+       once with both answered. Keeping the mark gives 12 cycles at offsets 7 and 8
+     - text (c6e1952)
+   * - RV4
+     - A later restart discards the progress of a walk that an earlier demand waits on, which then
+       takes 11 to 13 cycles.
+     - medium
+     - fault in RTL, by another route: the first demand, searched in a D cycle, did not restart
+     - ``restart_bound``, restart pair: 11, 12 and 13 cycles at offset 9 with the second demand 3 to 5
+       cycles later; fails, listed in pending
+     - rvfix 03e2298: 9 cycles. The restart of a walk that missed its stage-1 compare still discards
+       its steps; it changes no hit
+   * - RV5
+     - Which cycle's D and R stages ``restartable`` leaves out is undefined, and a restart could race an
+       L2 read or an ending step.
+     - high
+     - text only: the registers of the search cycle, and the completion mask leaves out killed steps
+     - ``restart``: joins 1 to 20 cycles after a crowded walk, with the leaf line in the line buffer or
+       read from the L2; passes. Without the D-stage exclusion the L2 tag of a walk is reused
+     - text (c6e1952)
+   * - RV6
+     - A step killed by a restart clears the completing flag after the new step sets it, so a lookup
+       joins a walk as it leaves.
+     - high
+     - no fault: killed selections stop, the other killed steps reach D by the fourth cycle, and a set
+       wins over a clear
+     - ``restart``: a third request 2 to 8 cycles after the restarting one, on each result cycle;
+       passes. With the clear winning, that request is never answered
+     - text (c6e1952)
+   * - RV7
+     - A step killed by a drop is in its D stage after the reused entry's new walk marks it, and a
+       waiting step has no bound.
+     - high
+     - no fault: a killed first step makes no second step, killed steps reach D by the fourth cycle,
+       the new walk's first R stage is in the fifth, and a response for a dropped walk is discarded
+     - ``directed`` RW3 (a TLBI in each cycle of a walk, entry taken again at once); passes. No case of
+       its own
+     - text with the cycles (c6e1952)
+   * - RV8
+     - Whether a follower restarts a slow walk is not stated, and its latency lies outside the bound's
+       precondition.
+     - medium
+     - text only: a follower restarts like any demand
+     - ``follow``, follower of a crowded walk: 9 and 10 cycles at offsets 7 to 12 except 11 cycles at
+       offset 9, the fault of RV9; fails, listed in pending. Without the follower's restart 13 cycles
+     - text and the follower's bound (c6e1952); rvfix 03e2298: 10 cycles at offset 9
+   * - RV9
+     - A demand that joins a slow walk in a cycle in which it cannot be restarted waits for the general
+       scheduler and misses the bound.
+     - medium
+     - fault in RTL
+     - ``restart_bound``: four later hits take the walk's line-buffer cycles; 13 cycles at offset 9;
+       fails, listed in pending
+     - rvfix 03e2298: only a D-stage step that reads the L2 or waits on a host key blocks the restart;
+       9 cycles. Open: a walk whose second compare's write is pending, not reached by a case
+   * - RV10
+     - The rule that a TLBI search cycle refuses every fill is missing, and the kill-bit text implies a
+       fill gate of the same cycle.
+     - medium
+     - text only: the D stage, the pending fills, the line fill and the leaf loads all refuse in that
+       cycle
+     - ``tlbi_race``, ``tlbi_pipeline``, ``random``; pass. No case of its own
+     - text (c6e1952)
+   * - RV11
+     - A context fault is given by acceptance time while lateness is decided at the search, and a
+       follower's outcome is undefined.
+     - medium
+     - text only: the issued flag at the search decides, followers through their own late bit
+     - ``directed`` RW4; ``follow`` late faults with followers; pass
+     - text (c6e1952)
+   * - RV12
+     - Three definitions of a late join.
+     - medium
+     - text only: the issued flag, set by the walk's own read or the context read it waits on
+     - as RV11
+     - one definition (c6e1952)
+   * - RV13
+     - Which events of killed steps count, and how a relookup with two causes counts, is undefined.
+     - medium
+     - text only: events count until the kill, one count in 12 for each later search
+     - not checked by a case of its own
+     - text (c6e1952)
+   * - RV14
+     - Wording: the context-tag replacement, "never what it reads", "such a step", "it marks", a
+       measured figure, the edge count.
+     - low
+     - text only: the tags differ after a TLBI by another ASID of the VMID, and the count includes both
+       end edges
+     - none needed
+     - text (c6e1952, 7b6a398)
