@@ -738,3 +738,14 @@ the followers are not yet in the pipeline Murphi model.
        end edges
      - none needed
      - text (c6e1952, 7b6a398)
+
+One hazard outside the rows was found while checking them, and it is open. A stage-2 cache step takes
+its host key in its R stage, and the walk table sets the key's valid bit at the end of that cycle. A
+demand searched in that same cycle sees the bit still clear and may restart the walk. The step is then
+killed, but the entry keeps the key until its new walk searches a host key of its own, ends its
+stage-2 walk or is freed. Two outcomes follow only in narrow cases. When the new walk's stage-2 step
+finds another walk holding its key, it parks with its valid bit still set, so two entries hold that key
+and a third walk's search reads an OR of two entry numbers. When the new walk ends with a stage-1 fault
+before any stage-2 search, a walk parked on the old key is woken only by a TLBI. The proposed fix
+clears the entry's host-key valid bit on a restart, ahead of the R stage's set. No case reaches either
+outcome yet.
