@@ -186,7 +186,8 @@ A request that hits the context table, both walk caches and the line buffer, and
 lookup, is answered with ``rsp_valid`` high at most 10 cycles after the cycle of its transfer.
 The figure counts the ``clk`` edges from the edge at which the request transfers to the first edge
 after which ``rsp_valid`` is high, both included, so it equals the cycle number of ``rsp_valid`` in the
-hit pipeline tables of the microarchitecture notes (9 for the normal shape). The bound assumes that ``rsp_ready`` is high from the transfer on, that no
+hit pipeline tables of the microarchitecture notes (9 for the normal shape). The bound assumes that
+``rsp_ready`` is high from the transfer on, that no
 earlier response of the port is waiting, and that no TLBI is pending. A result that arrives while a TLBI
 is pending goes to its request slot and is offered one cycle later.
 

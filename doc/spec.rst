@@ -169,7 +169,7 @@ walk-table search came before the L2 read that produced it was issued. Any other
 walk is looked up again, since it may already see the rewritten descriptor. Such a request is late. A
 request is late exactly when its search finds the walk's issued flag set (microarchitecture notes,
 walk-table entry): the walk's own descriptor read, or the context read that it waits on, was issued
-before the search. Waiting on another walk's host key, or on a context read not yet issued, does not
+before the search. A search in the cycle in which the read is issued is not late. Waiting on another walk's host key, or on a context read not yet issued, does not
 set the flag, so a request that joins such a walk is late only if the walk issued a read before.
 
 Leaf registers
@@ -302,8 +302,9 @@ when its context hits and the reservation calendar has the shape's cycles free, 
 lookup would. The walk's steps in the general pipeline are discarded, and the walk is no longer slow,
 so it is restarted at most once. A walk is not restarted in a search cycle in which a step of it is in
 its D stage or its R-stage step may end it, while its second stage-1 compare, or the register-file
-write of that compare's result, is pending, or while it holds a host key. A slow walk has read only the walk caches and the line buffer,
-which every TLBI covers, so a restart does not change the translation, only the cycles of the reads.
+write of that compare's result, is pending, or while it holds a host key. A slow walk has read only the
+walk caches and the line buffer, which every TLBI covers, so a restart does not change the translation,
+only the cycles of the reads.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
 the core ports. Its waiter list is read in that cycle, so the entry is masked from the lookup search in
