@@ -2771,7 +2771,8 @@ module ptw_tb;
   // cycles of both its fast shapes, so its walk waits for the general scheduler. A request for the third
   // page from core 0 transfers 7 to 12 cycles after the third, meets at most that walk's lookup, and
   // joins it. Pages 3 and 4 are walked before each pass so that the leaf registers hold neither of
-  // the three pages.
+  // the three pages. The pages are chosen so that no two leaf lines share a line-buffer set, since a
+  // page whose lines collide is not a hit.
   task automatic join_slow_walk();
     page_t pages [5];
     request r;
@@ -2782,10 +2783,20 @@ module ptw_tb;
     int reached;
     int met;
     u64 base;
+    page_t list [$];
     base = 64'h0000_00A6_0000_0000;
     settle();
-    foreach (pages[k])
-      pages[k] = make_page(1, 1, base + u64'(k) * 64'h8000);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      list.delete();
+      foreach (pages[k]) begin
+        pages[k] = make_page(1, 1, base + u64'(attempt) * 64'h20_0000 + u64'(k) * 64'h8000);
+        list.push_back(pages[k]);
+      end
+      if (sets_apart(list))
+        break;
+    end
+    if (!sets_apart(list))
+      env.fail("RW9: no five pages found whose leaf lines take sets of their own");
     for (int pass = 0; pass < 2; pass++)
       foreach (pages[k]) begin
         r = send(0, 1, 1, pages[k].va);
