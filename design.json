@@ -49,9 +49,7 @@
       "+test=tables",
       "+test=csr",
       "+test=leaf",
-      "+test=follow",
-      "+test=restart",
-      "+test=restart_bound"
+      "+test=joins"
     ]
   },
   "spec": "doc/spec.rst",

@@ -607,7 +607,7 @@ on a fast shape (row RW9). Their changed sections were reviewed from the require
 alone, and each finding was then checked against the RTL of the window (e8c8031). Where the race could
 exist, a directed case drives it at the ports and checks the results against the reference model, the
 L2 port rules, the bound (counted as these notes count it) and the design's assertions. The cases are in
-three runs: ``follow``, ``restart`` and ``restart_bound``. Each new case was also run on a scratch copy
+the bench run ``joins``, whose sections are named below (``follow``, ``restart`` and ``restart_bound``; the sign-off command takes at most 12 runs, so they share one run). Each new case was also run on a scratch copy
 of the RTL, outside the repository, with a mutation that matches its finding, and failed there.
 
 We found one fault in the RTL. A demand searched in the cycle in which a step of the slow walk is in

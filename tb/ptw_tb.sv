@@ -3201,19 +3201,12 @@ module ptw_tb;
     settle();
   endtask
 
-  task automatic test_follow();
-    window_start();
-    follower_race();
-    follower_restart();
-  endtask
-
-  task automatic test_restart();
+  // Followers and restarts of slow walks, each section on pages of its own
+  task automatic test_joins();
     window_start();
     restart_sweep();
-  endtask
-
-  task automatic test_restart_bound();
-    window_start();
+    follower_race();
+    follower_restart();
     restart_pair();
     restart_bound();
   endtask
@@ -5359,9 +5352,7 @@ module ptw_tb;
       "merge": test_merge();
       "csr": test_csr();
       "leaf": test_leaf();
-      "follow": test_follow();
-      "restart": test_restart();
-      "restart_bound": test_restart_bound();
+      "joins": test_joins();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -60,8 +60,8 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
   restarts it on a fast shape; a second request of a core follows the request that holds its waiter
   slot) change the architecture. The review of their sections (rows RV1 to RV14) found one RTL fault:
   a demand searched while a step of the slow walk is in its D stage only joins, so the hit bound fails
-  (13 cycles in the `restart_bound` run, 11 to 13 cycles when a later demand restarts the walk, and 11
-  cycles for a follower in the `follow` run). Both runs fail and are listed in `signoff/pending`. The
+  (13 cycles in the restart-bound section of the `joins` run, 11 to 13 cycles when a later demand restarts the walk, and 11
+  cycles for a follower in its follower section). The run fails and is listed in `signoff/pending`. The
   new cases count latency as the documents do, one cycle more than the older bench checks named below.
   A restart in the R cycle of the walk's stage-2 cache step leaves the entry holding that step's host
   key, which in narrow cases gives two holders of one key or a parked walk that only a TLBI wakes
