@@ -48,7 +48,8 @@
       "+test=directed",
       "+test=tables",
       "+test=csr",
-      "+test=leaf"
+      "+test=leaf",
+      "+test=survivors"
     ]
   },
   "spec": "doc/spec.rst",

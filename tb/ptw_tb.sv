@@ -4976,6 +4976,349 @@ module ptw_tb;
   endtask
 
 
+  // SURVIVORS RUN
+  // Cases for logic that the other runs left unchecked: the issued flag that a follower's search
+  // reads, the restart of a slow walk in each entry, and the load target of the leaf registers.
+
+  // Entries 0 to count - 1 taken by walks of VMID 2 whose leaf lines the L2 holds. From twelve on, a
+  // TLBI drops half of them, which keep their entries while their requests are looked up again into as
+  // many more. Core 3 keeps two free slots and the others one, for the probes.
+  task automatic hold_entries(int count, u64 region, output request held [$]);
+    page_t held_pages [$];
+    page_t warm;
+    request r;
+    int holders;
+    int extra;
+    int waited;
+    holders = count >= 12 ? count / 2 : count;
+    extra = count >= 12 ? count % 2 : 0;
+    held.delete();
+    tlbi(1, 2, 0, 0);
+    wait_tlbi();
+    for (int i = 0; i < holders + extra; i++)
+      held_pages.push_back(make_page(2, 1, region + u64'(i) * 64'h8000));
+    warm = make_page(2, 1, region + 64'h1F_0000);
+    r = send(0, 2, 1, warm.va);
+    wait_request(r);
+    settle();
+
+    foreach (held_pages[i])
+      env.l2.hold_lines[line_of(held_pages[i].leaf_address)] = 1;
+    for (int i = 0; i < holders; i++)
+      held.push_back(send(i % 4, 2, 1, held_pages[i].va));
+    if (count >= 12) begin
+      for (waited = 0; waited < 2000 && env.l2.outstanding() < holders; waited++)
+        cycles(1);
+      tlbi(1, 2, 0, 0);
+      wait_tlbi();
+    end
+    for (int i = holders; i < holders + extra; i++)
+      held.push_back(send(i % 4, 2, 1, held_pages[i].va));
+    for (waited = 0; waited < 3000 && env.l2.outstanding() < count; waited++)
+      cycles(1);
+    cycles(20);
+    if (env.l2.outstanding() != count)
+      env.fail($sformatf("survivors: %0d L2 reads held, planned %0d", env.l2.outstanding(), count));
+  endtask
+
+  // S1: FOLLOWERS OF A FAULTING WALK
+  // Two requests of core 3 for one invalid page. When the second is searched before the walk's leaf
+  // read is issued, both take the fault and nothing is looked up again. When it is searched after the
+  // read was issued, and the page is made valid while that read is held, the follower alone is looked
+  // up again and gets the translation. The read tags, which are the walks' entries, are logged.
+  task automatic follower_probes(int entry, u64 region, ref string landed);
+    page_t page;
+    page_t warm;
+    request leader;
+    request follower;
+    request r;
+    int counts [15];
+    longint first_read;
+    longint mark;
+    int tag;
+    bit seen;
+    warm = make_page(1, 1, region + 64'h10_0000);
+    r = send(1, 1, 1, warm.va);
+    wait_request(r);
+    cycles(10);
+
+    // follower searched before the read
+    page = make_page(1, 1, region);
+    env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+    csr_set(12'h00C, 32'h2);
+    leader = send(3, 1, 1, page.va);
+    follower = send(3, 1, 1, page.va + 64'h10);
+    wait_request(leader);
+    wait_request(follower);
+    cycles(10);
+    csr_set(12'h00C, 32'h1);
+    read_counters(counts);
+    csr_set(12'h00C, 32'h0);
+    first_read = first_read_after(line_of(page.leaf_address), leader.transfer_edge, tag);
+    landed = {landed, $sformatf(" %0d", tag)};
+    if (first_read < follower.transfer_edge + 3)
+      env.fail($sformatf("S1 entry %0d: leaf read issued %0d edges after the follower's transfer, before its search", entry,
+                         first_read - follower.transfer_edge));
+    if (!leader.fault || !follower.fault)
+      env.fail($sformatf("S1 entry %0d: leader and early follower of a faulting walk gave %s and %s, expected two faults",
+                         entry, leader.fault ? "a fault" : "a translation", follower.fault ? "a fault" : "a translation"));
+    if (counts[12] != 0 || counts[5] != 1 || counts[10] != 2)
+      env.fail($sformatf("S1 entry %0d: follower searched before the faulting read: relookups %0d joins %0d faults %0d, expected 0 1 2",
+                         entry, counts[12], counts[5], counts[10]));
+
+    // follower searched after the read
+    page = make_page(1, 1, region + 64'h1_8000);
+    env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) & ~u64'(1));
+    env.l2.hold_lines[line_of(page.leaf_address)] = 1;
+    csr_set(12'h00C, 32'h2);
+    mark = env.cycle;
+    leader = send(3, 1, 1, page.va);
+    wait_read(line_of(page.leaf_address), mark, seen, 300);
+    if (!seen)
+      env.fail($sformatf("S1 entry %0d: the walk of an invalid page issued no read of its leaf line", entry));
+    env.memory.write(page.leaf_address, env.memory.current(page.leaf_address) | 1);
+    follower = send(3, 1, 1, page.va + 64'h10);
+    wait_sent(follower);
+    cycles(10);
+    env.l2.hold_lines.delete(line_of(page.leaf_address));
+    wait_request(leader);
+    wait_request(follower);
+    cycles(10);
+    csr_set(12'h00C, 32'h1);
+    read_counters(counts);
+    csr_set(12'h00C, 32'h0);
+    void'(first_read_after(line_of(page.leaf_address), mark, tag));
+    landed = {landed, $sformatf("/%0d", tag)};
+    if (!leader.fault)
+      env.fail($sformatf("S1 entry %0d: the leader of a walk whose leaf read was invalid got a translation", entry));
+    if (follower.fault)
+      env.fail($sformatf("S1 entry %0d: a follower searched after the faulting read was issued got its fault", entry));
+    expect_result(follower, now(1, 1, page.va), "S1 follower looked up again");
+    if (counts[12] != 1)
+      env.fail($sformatf("S1 entry %0d: follower searched after the faulting read: %0d relookups, expected 1", entry,
+                         counts[12]));
+  endtask
+
+  // S2: A SLOW WALK RESTARTED IN EACH ENTRY
+  // As in RW9: two lookups searched three and two cycles before a warm hit take both its fast shapes,
+  // so its walk waits for the general scheduler in the entry above theirs. A request for that page,
+  // transferred 7 or 8 cycles later, meets only the waiting walk's lookup and must be answered within
+  // the bound. With early_walk set, one more warm walk is searched eight cycles before the crowded hit
+  // and ends just before its search, so the hit takes that walk's entry, below the crowding lookups.
+  // The held VMID 2 walks make no step while their reads are held, so no protected step can take a
+  // cycle of the shapes.
+  task automatic restart_probe(int entry, page_t pages [5], bit early_walk);
+    request r;
+    request others [$];
+    request crowded;
+    request joiner;
+    int met;
+    int reached;
+    reached = 0;
+    for (int pass = 0; pass < 2; pass++)
+      foreach (pages[k]) begin
+        r = send(0, 1, 1, pages[k].va);
+        wait_request(r);
+      end
+    for (int s = 7; s < 9; s++) begin
+      for (int k = 3; k < 5; k++) begin
+        r = send(0, 1, 1, pages[k].va);
+        wait_request(r);
+      end
+      cycles(4);
+      others.delete();
+      if (early_walk) begin
+        others.push_back(send(0, 1, 1, pages[3].va));
+        cycles(5);
+      end
+      others.push_back(send(1, 1, 1, pages[0].va));
+      cycles(1);
+      others.push_back(send(3, 1, 1, pages[1].va));
+      cycles(2);
+      crowded = send(2, 1, 1, pages[2].va);
+      others.push_back(crowded);
+      cycles(s);
+      joiner = send(0, 1, 1, pages[2].va);
+      foreach (others[i])
+        wait_request(others[i]);
+      wait_request(joiner);
+      expect_result(joiner, now(1, 1, pages[2].va), "S2 request that joins a waiting walk");
+      met = lookups_met_exactly(joiner, others);
+      if (crowded.latency <= 10)
+        continue;
+      reached++;
+      if (met <= 1 && joiner.latency > 10)
+        env.fail($sformatf("S2 entry %0d offset %0d: a hit that met %0d other lookups and joined a waiting walk was answered after %0d cycles, over the bound of 10",
+                           entry, s, met, joiner.latency));
+    end
+    if (reached == 0)
+      env.fail($sformatf("S2 entry %0d: no crowded hit waited for the general scheduler, so the case was not reached", entry));
+  endtask
+
+  task automatic survivor_entries();
+    request held [$];
+    page_t pages [5];
+    string landed;
+    u64 region;
+    landed = "";
+    for (int k = 0; k < 5; k++)
+      pages[k] = make_page(1, 1, 64'h0000_00B1_0000_0000 + u64'(k) * 64'h8000);
+
+    // crowded hit in entries 0 and 1, below the crowding lookups
+    for (int count = 0; count < 2; count++) begin
+      hold_entries(count, 64'h0000_00B2_0000_0000 + u64'(count) * 64'h20_0000, held);
+      restart_probe(count, pages, 1);
+      env.l2.release_lines();
+      foreach (held[i])
+        wait_request(held[i]);
+      settle();
+    end
+
+    for (int count = 0; count + 3 <= env.walk_entries; count++) begin
+      region = 64'h0000_00B3_0000_0000 + u64'(count) * 64'h20_0000;
+      hold_entries(count, 64'h0000_00B4_0000_0000 + u64'(count) * 64'h20_0000, held);
+      follower_probes(count, region, landed);
+      restart_probe(count + 2, pages, 0);
+      env.l2.release_lines();
+      foreach (held[i])
+        wait_request(held[i]);
+      settle();
+    end
+    $display("S1: follower probes read their leaf lines with tags%s", landed);
+  endtask
+
+  // S3: A LOAD WHILE REGISTER 0 IS EMPTY AND REGISTER 1 HOLDS A HALF
+  // After a core reset, halves A and B are loaded into registers 0 and 1, a use of A names register 0,
+  // and a walk whose leaf line is not in the line buffer loads register 1 and leaves it empty. The
+  // next load, of half C, must take the empty register and keep A: a page of A then takes the late
+  // register shape (8 cycles), as does a page of C, while a page of B takes the normal shape (9).
+  task automatic leaf_empty_register();
+    page_t warm;
+    page_t a [4];
+    page_t b [3];
+    page_t c [3];
+    page_t miss;
+    page_t check [$];
+    request r;
+    u64 base;
+    fresh_start();
+    do begin
+      base = next_region(1);
+      warm = half_page(base, 6, 0);
+      a[0] = half_page(base, 0, 0);
+      b[0] = half_page(base, 2, 0);
+      c[0] = half_page(base, 4, 0);
+      miss = half_page(base, 8, 0);
+      a[1] = half_page(base, 0, 1);
+      b[1] = half_page(base, 2, 1);
+      a[2] = half_page(base, 0, 2);
+      c[1] = half_page(base, 4, 1);
+      a[3] = half_page(base, 0, 3);
+      b[2] = half_page(base, 2, 2);
+      c[2] = half_page(base, 4, 2);
+      check = {warm, a[0], b[0], c[0], miss, a[1], b[1], a[2], c[1], a[3], b[2], c[2]};
+    end while (!sets_apart(check));
+
+    // leaf lines of A, B and C into the line buffer; every load so far ends empty
+    walk_page(0, warm, r);
+    walk_page(0, a[0], r);
+    walk_page(0, b[0], r);
+    walk_page(0, c[0], r);
+
+    walk_page(0, a[1], r);
+    expect_latency(r, 9, 9, "S3 first load of A");
+    walk_page(0, b[1], r);
+    expect_latency(r, 9, 9, "S3 first load of B");
+    walk_page(0, a[2], r);
+    expect_latency(r, 8, 8, "S3 use of A");
+    walk_page(0, miss, r);
+    walk_page(0, c[1], r);
+    walk_page(0, a[3], r);
+    expect_latency(r, 8, 8, "S3 page of A after a load into the empty register");
+    walk_page(0, c[2], r);
+    expect_latency(r, 8, 8, "S3 page of C");
+    walk_page(0, b[2], r);
+    expect_latency(r, 9, 9, "S3 page of B, whose register the missing line emptied");
+  endtask
+
+  // S4: A REGISTER LOADED AGAIN WITH THE KEY THAT IT HOLDS
+  // After a core reset the context takes context-table entry 0. Halves Y and K are loaded, K into
+  // register 1 and then into register 0. Two requests for K's half transfer together: the one
+  // searched first takes the late register shape, and the other its normal shape, whose line-buffer
+  // read loads K's half again. That load must go to K's register and keep Y: a page of Y then takes
+  // the late register shape.
+  task automatic leaf_same_key();
+    page_t warm;
+    page_t y [3];
+    page_t k [4];
+    page_t check [$];
+    request r;
+    request first;
+    request second;
+    u64 base;
+    for (int variant = 0; variant < 2; variant++) begin
+      fresh_start();
+      do begin
+        base = next_region(1);
+        warm = half_page(base, 6, 0);
+        y[0] = half_page(base, 0, 0);
+        k[0] = half_page(base, 2, 0);
+        y[1] = half_page(base, 0, 1);
+        k[1] = half_page(base, 2, 1);
+        k[2] = half_page(base, 2, 2);
+        k[3] = half_page(base, 2, 3);
+        y[2] = half_page(base, 0, 2);
+        check = {warm, y[0], k[0], y[1], k[1], k[2], k[3], y[2]};
+      end while (!sets_apart(check));
+      walk_page(0, warm, r);
+      walk_page(0, y[0], r);
+      walk_page(0, k[0], r);
+      if (variant == 0) begin
+        walk_page(0, y[1], r);
+        walk_page(0, k[1], r);
+      end
+      else begin
+        walk_page(0, k[1], r);
+        walk_page(0, y[1], r);
+      end
+      expect_latency(r, 9, 9, "S4 second load");
+      settle();
+      first = send(0, 1, 1, k[2].va);
+      second = send(1, 1, 1, k[3].va);
+      wait_request(first);
+      wait_request(second);
+      if (first.transfer_edge != second.transfer_edge)
+        env.fail("S4: the two requests for K's half were not accepted at one edge");
+      if (!(answered(first) == 8 && answered(second) == 10) && !(answered(first) == 10 && answered(second) == 8))
+        env.fail($sformatf("S4 variant %0d: two requests for a held half answered after %0d and %0d cycles, expected 8 and 10",
+                           variant, answered(first), answered(second)));
+      settle();
+      walk_page(0, y[2], r);
+      expect_latency(r, 8, 8, $sformatf("S4 variant %0d: page of Y after K was loaded again", variant));
+      walk_page(0, k[1], r);
+      expect_latency(r, 8, 8, $sformatf("S4 variant %0d: page of K after it was loaded again", variant));
+    end
+  endtask
+
+  task automatic test_survivors();
+    env.edge_limit = 250000;
+    start_up();
+    l2_mode(2, 2, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(4);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(1, 0);
+    env.builder.new_vmid(2, 0);
+    env.builder.new_context(1, 1);
+    env.builder.new_context(2, 1);
+    env.floor_version = env.memory.version;
+    leaf_base = 64'h0000_00B8_0000_0000;
+    survivor_entries();
+    leaf_empty_register();
+    leaf_same_key();
+  endtask
+
+
   // MAIN
 
   initial begin
@@ -5046,6 +5389,7 @@ module ptw_tb;
       "merge": test_merge();
       "csr": test_csr();
       "leaf": test_leaf();
+      "survivors": test_survivors();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 
