@@ -1,0 +1,156 @@
+Surviving mutants of e8c8031
+============================
+
+Sign-off's mutant check on the RTL of e8c8031 left six survivors, three in the draw over all modules
+and three in control logic. Four older survivors were checked again on the same bench. We added a
+bench run of its own, ``+test=survivors``, with four cases (S1 to S4) written from the specification
+and the interface notes. The RTL was not changed.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it checks at the ports and counters
+     - mutants
+   * - S1, followers of a faulting walk
+     - With entries 0 to k - 1 held by walks whose leaf reads the L2 holds (k = 0 to 21), two requests
+       of one core ask for an invalid page. A follower searched before the walk's leaf read takes the
+       fault with its leader, and ``COUNT12`` stays 0. A follower searched after that read was issued,
+       with the page made valid meanwhile, is looked up again (``COUNT12`` 1) and gets the translation.
+       The L2 tags show that the walks land in entry k.
+     - 30, 98, 105
+   * - S2, restart of a slow walk
+     - The RW9 pattern with the crowded hit in every entry, 0 to 23: two lookups three and two cycles
+       ahead take both fast shapes, and a request for the page 7 or 8 cycles later meets only the
+       waiting walk's lookup, so it must be answered within 10 cycles. For entries 0 and 1 a warm walk
+       searched eight cycles ahead ends just before the hit's search and leaves its entry to it.
+     - 31
+   * - S3, load into the empty register
+     - After a core reset, halves A and B are loaded, A is used, and a walk whose leaf line is missing
+       empties register 1. The next load must take that empty register, so a page of A still takes the
+       late register shape (8 cycles), a page of C too, and a page of B the normal shape (9).
+     - 103
+   * - S4, a key loaded again
+     - With the context in context-table entry 0, K's half is held in register 1, then in register 0.
+       Two requests for K's half transfer together (8 and 10 cycles), and the normal-shape one loads K
+       again. That load must go to K's register, so a page of Y still takes the late register shape.
+     - 6
+
+Method
+------
+
+Every mutation was written into one scratch copy of the RTL outside the repository, each behind its
+own value of a package variable that a ``+mutant=N`` plusarg sets at time zero, so that one Verilator
+build (``-O0``, about two minutes) served all of them and ``+mutant=0`` is the frozen RTL. Mutant 31
+names no entry, so it was written for every entry at once and for each entry alone (3100 + entry).
+Mutant 6 names no register, so it was written for the read of register 0 (61) and of register 1 (62).
+Each mutant then ran the bench runs in the order of ``design.json`` until one failed:
+
+.. code-block:: text
+
+   obj/sim +test=survivors +mutant=N +period_ns=1.111
+
+Each of the six survivors and mutant 30 was then also written alone into a copy of its own, without
+the plusarg, with mutant 6 once for each register and mutant 31 once for every entry and once for
+entry 5 alone. The bench was built against each copy as in the quick build of the bench (Verilator
+``--binary --timing``, ``-O0``), and the ``survivors`` run failed on every one of the nine, with the
+same first failure as in the table below.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - before: runs of e8c8031
+     - after: first failure
+   * - 6 (61, 62)
+     - bit 1 of a leaf register's context tag stuck at 1 in the same-key compare
+     - survived
+     - S4 variant 1 (61) and 0 (62): page of Y answered after 9 cycles, expected 8
+   * - 31
+     - a walk's slow mark cleared one cycle after it is set
+     - survived in sign-off; our copy with every entry mutated fails RW9 at offset 7
+     - S2 entry 0 offset 7 (all entries); each of 3100 to 3123 fails at its own entry, 11 cycles
+   * - 93
+     - allocation or restart no longer holds ``context_external``
+     - survived
+     - survived, equivalent (below)
+   * - 98
+     - entry 20's issued flag left out of the search's issued result
+     - survived
+     - S1 entry 20: the late follower got the fault, model gives the translation
+   * - 103
+     - an empty register 0 not taken first
+     - survived
+     - S3: page of A answered after 9 cycles, expected 8
+   * - 105
+     - entry 12's issued flag always in the search's issued result
+     - survived
+     - S1 entry 13: early follower looked up again (relookups 1, expected 0)
+   * - 30 (older)
+     - the issued flag of a new entry set at allocation
+     - survived
+     - S1 entry 0: early follower looked up again (relookups 1, expected 0)
+   * - 106 (older)
+     - context-present term of the issue check stuck
+     - caught by ``directed`` (context kept across a TLBI by ASID)
+     - unchanged
+   * - 108 (older)
+     - stage-1 set clear of a TLBI by VA stuck at 0
+     - caught by ``directed`` (stage-1 hits after the clear)
+     - unchanged
+   * - 110 (older)
+     - the relookup pulses left out of the walk-table gate enable
+     - survived
+     - survived, equivalent (below)
+
+In our copy the ``directed`` run catches mutant 31 through RW9 when every entry is mutated, and of the
+single entries 0 to 5 only for entries 2 and 5. Sign-off's mutant must sit on an entry that RW9 does not
+crowd, which is why S2 moves the crowded hit through every entry. The issued flag of a new entry (30) was taken as equivalent before the followers
+came in. A follower reads the search's issued result, so the flag is now seen at the ports.
+
+Equivalent mutants
+------------------
+
+Mutant 93. ``context_external`` of an entry is read only with its ``context_fault`` flag, at the same
+address and in the same cycle, and the D stage uses it only for a step that carries the context
+fault. The flag rises only in the statement that also writes ``context_external``. The mutant adds a
+write only in a cycle that allocates or restarts the entry, and that cycle clears ``context_fault``
+in both designs. So while the flag is set, both designs hold the value written when it rose. The
+added write also needs the entry's ``wait_context`` and ``attached`` bits in its allocation cycle,
+and a drop clears them while no walk that waits for a context can end.
+
+Mutant 110. The relookup pulses of core c are registered from the drops of the previous cycle. A
+dropped entry stays valid at least into the cycle after its drop, since it is freed no earlier than
+that cycle and a completion in the drop cycle is killed. The gate enable therefore has ``any_valid``
+high in every cycle in which a pulse is high, and the pulse term never changes the enable.
+
+Sign-off's proof leaves both undecided, so they stay survivors in its count.
+
+Bench on the frozen RTL
+-----------------------
+
+Sign-off's bench check on 4c6b1ad (``signoff run signoff/ptw.toml --only bench -j 3``) passes 15 of 15
+items, with the workload at 1000 lookups and 1000 PTE reads per 1000 cycles. The new run takes 1.1 s
+of the 23.7 s that the twelve runs take together, and its log ends:
+
+.. code-block:: text
+
+   S1: follower probes read their leaf lines with tags 0/0 1/1 2/2 3/3 4/4 5/5 6/6 7/7 8/8 9/9 10/10 11/11 12/12 13/13 14/14 15/15 16/16 17/17 18/18 19/19 20/20 21/21
+   BENCH PASS
+
+Open
+----
+
+- S1 reaches entries 0 to 21 only. With 22 or more entries taken, the follower is not granted while
+  the table has no free entry beyond the leader's, and then allocates a walk of its own.
+- Sign-off's description of mutant 31 names no entry. Our copy covers every entry, but which one
+  sign-off drew was not seen.
+- Mutants 93 and 110 are argued equivalent here and not proved. They count as survivors until
+  sign-off's proof decides them.

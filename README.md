@@ -91,9 +91,11 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
   `signoff/ptw_revb.toml` holds its own copy of the bump points.
 - The two `rtl` counts of the second pass's two runs differ because the points that the proof leaves
   undecided rest on random runs (`signoff help logic`); not rerun to confirm.
-- Mutants that survive the bench of dc6e68f and still have no killing test: the issued flag of a new
-  walk-table entry stuck at 1, and the relookup pulse of a dropped waiter; both are argued to change
-  no output, which the mutant check's proof did not decide.
+- Two mutants of e8c8031 have no killing test: the context-fault kind written in an entry's allocation
+  cycle (`walk_sequencer`), and the relookup pulses left out of the walk-table gate enable
+  (`walk_table`). Both are argued equivalent in `runs/survivors.rst`, which the mutant check's proof
+  did not decide. The issued flag of a new entry is seen by followers now, and the `survivors` run
+  kills it.
 
 ## Layout of the repository
 
