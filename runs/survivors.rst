@@ -21,7 +21,7 @@ Cases
        fault with its leader, and ``COUNT12`` stays 0. A follower searched after that read was issued,
        with the page made valid meanwhile, is looked up again (``COUNT12`` 1) and gets the translation.
        The L2 tags show that the walks land in entry k.
-     - 30, 98, 105
+     - 98, 105, issued flag
    * - S2, restart of a slow walk
      - The RW9 pattern with the crowded hit in every entry, 0 to 23: two lookups three and two cycles
        ahead take both fast shapes, and a request for the page 7 or 8 cycles later meets only the
@@ -42,20 +42,21 @@ Cases
 Method
 ------
 
-Every mutation was written into one scratch copy of the RTL outside the repository, each behind its
+We wrote every mutation into one scratch copy of the RTL outside the repository, each behind its
 own value of a package variable that a ``+mutant=N`` plusarg sets at time zero, so that one Verilator
 build (``-O0``, about two minutes) served all of them and ``+mutant=0`` is the frozen RTL. Mutant 31
 names no entry, so it was written for every entry at once and for each entry alone (3100 + entry).
 Mutant 6 names no register, so it was written for the read of register 0 (61) and of register 1 (62).
-Each mutant then ran the bench runs in the order of ``design.json`` until one failed:
+Every mutant ran the new run, and mutants 31, 93 and the four older ones also ran the eleven runs
+of e8c8031 in that copy, each stopping at the first failure:
 
 .. code-block:: text
 
    obj/sim +test=survivors +mutant=N +period_ns=1.111
 
-Each of the six survivors and mutant 30 was then also written alone into a copy of its own, without
-the plusarg, with mutant 6 once for each register and mutant 31 once for every entry and once for
-entry 5 alone. The bench was built against each copy as in the quick build of the bench (Verilator
+For the other survivors the "before" column is sign-off's verdict. Each of the six survivors and the
+issued flag was then also written alone into a copy of its own, without the plusarg, with mutant 6
+once for each register and mutant 31 once for every entry and once for entry 5 alone. The bench was built against each copy as in the quick build of the bench (Verilator
 ``--binary --timing``, ``-O0``), and the ``survivors`` run failed on every one of the nine, with the
 same first failure as in the table below.
 
@@ -93,27 +94,28 @@ Results
      - entry 12's issued flag always in the search's issued result
      - survived
      - S1 entry 13: early follower looked up again (relookups 1, expected 0)
-   * - 30 (older)
+   * - issued flag (30 of dc6e68f)
      - the issued flag of a new entry set at allocation
      - survived
      - S1 entry 0: early follower looked up again (relookups 1, expected 0)
-   * - 106 (older)
+   * - context term (106 of dc6e68f)
      - context-present term of the issue check stuck
      - caught by ``directed`` (context kept across a TLBI by ASID)
      - unchanged
-   * - 108 (older)
+   * - set clear (108 of dc6e68f)
      - stage-1 set clear of a TLBI by VA stuck at 0
      - caught by ``directed`` (stage-1 hits after the clear)
      - unchanged
-   * - 110 (older)
+   * - relookup pulse (110 of dc6e68f)
      - the relookup pulses left out of the walk-table gate enable
      - survived
      - survived, equivalent (below)
 
 In our copy the ``directed`` run catches mutant 31 through RW9 when every entry is mutated, and of the
-single entries 0 to 5 only for entries 2 and 5. Sign-off's mutant must sit on an entry that RW9 does not
-crowd, which is why S2 moves the crowded hit through every entry. The issued flag of a new entry (30) was taken as equivalent before the followers
-came in. A follower reads the search's issued result, so the flag is now seen at the ports.
+single entries 0 to 5 only for entries 2 and 5. Sign-off's mutant must sit on an entry that RW9 does
+not crowd, which is why S2 moves the crowded hit through every entry. The issued flag of a new entry
+was taken as equivalent before the followers came in. A follower reads the search's issued result, so
+the flag is now seen at the ports.
 
 Equivalent mutants
 ------------------
@@ -126,12 +128,12 @@ in both designs. So while the flag is set, both designs hold the value written w
 added write also needs the entry's ``wait_context`` and ``attached`` bits in its allocation cycle,
 and a drop clears them while no walk that waits for a context can end.
 
-Mutant 110. The relookup pulses of core c are registered from the drops of the previous cycle. A
+The relookup pulse. The relookup pulses of core c are registered from the drops of the previous cycle. A
 dropped entry stays valid at least into the cycle after its drop, since it is freed no earlier than
 that cycle and a completion in the drop cycle is killed. The gate enable therefore has ``any_valid``
 high in every cycle in which a pulse is high, and the pulse term never changes the enable.
 
-Sign-off's proof leaves both undecided, so they stay survivors in its count.
+Sign-off's proof left both undecided when they were drawn, so they count as survivors.
 
 Bench on the frozen RTL
 -----------------------
@@ -152,5 +154,5 @@ Open
   the table has no free entry beyond the leader's, and then allocates a walk of its own.
 - Sign-off's description of mutant 31 names no entry. Our copy covers every entry, but which one
   sign-off drew was not seen.
-- Mutants 93 and 110 are argued equivalent here and not proved. They count as survivors until
-  sign-off's proof decides them.
+- Mutant 93 and the relookup pulse are argued equivalent here and not proved. They count as survivors
+  whenever sign-off draws them.
