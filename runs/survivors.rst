@@ -147,12 +147,23 @@ of the 23.7 s that the twelve runs take together, and its log ends:
    S1: follower probes read their leaf lines with tags 0/0 1/1 2/2 3/3 4/4 5/5 6/6 7/7 8/8 9/9 10/10 11/11 12/12 13/13 14/14 15/15 16/16 17/17 18/18 19/19 20/20 21/21
    BENCH PASS
 
+Sign-off's mutant check on the same commit (``signoff run signoff/ptw.toml --only mutants -j 3``,
+1414 s) then catches 30 of 30 mutants in the draw over all modules and 19 of 20 in control logic,
+against 28 and 16 before. Mutant 93 is the one survivor. Mutants 6, 31, 98, 103 and 105 now fail the
+``survivors`` run. Sign-off's mutant 6 fails S4 variant 1, so it is the read of register 0, and its
+mutant 31 fails S2 at entry 8:
+
+.. code-block:: text
+
+   6,all,caught,test=survivors,"rtl/leaf_registers.sv:59: bit 1 of 'context_tag[r]' stuck at 1, ..."
+   31,all,caught,test=survivors,"rtl/walk_sequencer.sv:1579: the value after 'slow[i] <= 1'b0;' stuck at 0, ..."
+   93,control,survived,,"rtl/walk_sequencer.sv:1566: ... in the logic of u_walk_sequencer.context_external"
+   BENCH FAIL at cycle 10470: S2 entry 8 offset 7: a hit that met 1 other lookups and joined a waiting walk was answered after 11 cycles, over the bound of 10
+
 Open
 ----
 
 - S1 reaches entries 0 to 21 only. With 22 or more entries taken, the follower is not granted while
   the table has no free entry beyond the leader's, and then allocates a walk of its own.
-- Sign-off's description of mutant 31 names no entry. Our copy covers every entry, but which one
-  sign-off drew was not seen.
 - Mutant 93 and the relookup pulse are argued equivalent here and not proved. They count as survivors
   whenever sign-off draws them.
