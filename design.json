@@ -47,9 +47,9 @@
       "+test=reset",
       "+test=directed",
       "+test=tables",
-      "+test=csr",
       "+test=leaf",
-      "+test=joins"
+      "+test=joins",
+      "+test=survivors"
     ]
   },
   "spec": "doc/spec.rst",
