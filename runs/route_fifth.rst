@@ -1,0 +1,112 @@
+Fifth pass: the RTL of the second change window from synthesis to GDS
+=====================================================================
+
+This pass builds the RTL of commit e8c8031 (the second change window: the walk-cache fills off the TLBI
+drop compare, the followers of row RW10 and the restart of row RW9) with the flow of that commit, which
+is the flow of the fourth pass (``runs/grt_fourth.rst``). ``make route`` ran at eight threads in its own
+work folder. The ECO round, the final report and the GDS follow from later commits, which change only
+the ECO round, the final report and the bench (4ba0b32, eb21b42, b392ede and after).
+
+Synthesis to global route
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis (8 min 5 s)
+     - 20,306.6 um2 with the macros
+   * - floorplan
+     - frozen core, 50.95% starting utilization
+   * - placement (global placement 6 min 22 s)
+     - 563,690 um of HPWL after legalisation
+   * - tree and repair (11 min 11 s, two corners in one session)
+     - 2,937 endpoints with hold misses before repair; 7,057 hold buffers (8,664 on the fourth pass);
+       setup +1.6 ps and hold +9.7 ps after repair in the flow's view
+   * - global route (10 min 31 s)
+     - no overflow, 892.7 mm of wire, 24.8% of the resources used
+   * - timing at global route (``func``, placement estimates on the routed tree)
+     - setup +1.6 ps at SS, TNS 0; hold +15.4 ps at SS
+
+.. list-table:: Cells at global route (``scripts/cell_kinds.tcl``)
+   :header-rows: 1
+
+   * - kind
+     - fifth pass
+     - fourth pass
+   * - logic
+     - 60,375
+     - 60,184
+   * - flip-flops
+     - 13,559
+     - 13,563
+   * - hold buffers
+     - 7,057
+     - 8,664
+   * - other buffers
+     - 7,175
+     - 6,887
+   * - inverters
+     - 5,498
+     - 5,961
+   * - clock tree (buffers, delay buffers, dummy loads)
+     - 1,712
+     - 1,696
+   * - clock gates
+     - 13
+     - 13
+   * - tie cells
+     - 207
+     - 207
+   * - taps
+     - 5,500
+     - 5,500
+   * - macros
+     - 18
+     - 18
+
+The worst setup path at global route no longer comes from the TLBI key copies. It runs from a core
+port's slot state through the issue check into the pending stage-1 fill's registers, with 82 ps of
+clock skew against it (launch 435.3 ps, capture 353.2 ps)::
+
+    Startpoint: u_core_port3.state[2][1]$_SDFF_PN0_
+    Endpoint: u_walk_sequencer.s1_fill_table[39]$_DFFE_PP_
+                          435.3  435.3   clock network delay (propagated)
+      62   64.9   54.5   41.9 1250.1 v place11012/Y (BUFx10_ASAP7_75t_L)
+                          353.2 1464.2   clock network delay (propagated)
+                                   1.6   slack (MET)
+
+Pictures at global route: ``route_fifth_grt_density.png`` and ``route_fifth_grt_rudy.png``.
+
+Clock tree
+----------
+
+``scripts/clock_tree.tcl`` on the globally routed database with placement parasitics, each corner in
+a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion from the clock pin (ps)
+     - skew (ps)
+   * - SS
+     - 409.0 (447.2 with the driving cell)
+     - 96.2 (miss)
+   * - FF
+     - 266.1 (282.6)
+     - 80.1 (miss)
+
+At SS the sinks spread from 351.0 ps (the line buffer's leaf registers) to 429.6 ps (core port 2),
+79 ps, with two outliers above: one SRAM at 433.4 ps and ``gate_reset[9]`` at 447.2 ps. That register
+is placed 112 um west of the leaf buffer that the tree builder gave it
+(``clkbuf_leaf_25_clk_regs``, among the L2 port's response registers), so its clock wire alone adds
+about 17 ps. Moving such a sink to a near leaf of its own tree is a clock change, which the ECO round
+does not make, so it is left for the next pass's tree step.
+
+Detailed route
+--------------
+
+2 hours 9 minutes at eight threads, 35.9 GB peak. The violations fell from 32,499 after the first
+pass to 4,615 after the second, then to 5 and to none. No macro pin was left without access.
