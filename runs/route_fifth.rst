@@ -109,4 +109,4 @@ Detailed route
 --------------
 
 2 hours 9 minutes at eight threads, 35.9 GB peak. The violations fell from 32,499 after the first
-pass to 4,615 after the second, then to 5 and to none. No macro pin was left without access.
+pass to 4,615, 3,381, 54, 5, 5 and none after the seventh. No macro pin was left without access.
