@@ -110,3 +110,32 @@ Detailed route
 
 2 hours 9 minutes at eight threads, 35.9 GB peak. The violations fell from 32,499 after the first
 pass to 4,615, 3,381, 54, 5, 5 and none after the seventh. No macro pin was left without access.
+
+ECO round
+---------
+
+With extracted parasitics the routed database read setup -117.3 ps at SS (TNS -64.1 ns, 2,198
+endpoints) and hold -5.2 ps, against +1.6 ps on placement estimates at global route. The worst paths
+load the walk table's keys of one entry from the sequencer's D stage through a buffer that drives 75
+enables (162 ps on its last gate), with 67 ps of clock skew against them: the walk table's registers
+are among the earliest sinks of the tree (359 to 401 ps at SS on placement parasitics, the
+sequencer's 375 to 419)::
+
+    Startpoint: u_walk_sequencer.d_step[108]$_DFF_P_
+    Endpoint: u_walk_table.key_vmid[11][7]$_DFFE_PP_
+                          398.2  398.2   clock network delay (propagated)
+      75   89.2   22.0   47.3 1334.1 v place11243/Y (BUFx24_ASAP7_75t_SL)
+       1    0.8   89.5  162.2 1496.3 ^ _137942_/Y (NAND2x1_ASAP7_75t_SL)
+                          331.5 1442.5   clock network delay (propagated)
+                                -117.3   slack (VIOLATED)
+
+The round's repair (``flow/eco.tcl``, eight threads) ended at +0.01 ps setup and +10.0 ps hold in its
+own view, with 74 buffers, 39 resized cells and 212 hold buffers: 609 instances new, resized or moved,
+1,203 changed nets, 632 of which lost their wires, none of them a clock net.
+
+Its first detailed route did not converge. The database keeps the global route's guides of every net,
+and the router routes every net that has guides, so it routed all 97,000 nets a second time over their
+own wires: 1,482,298 violations and 45 GB a third of the way into the first pass, when it was stopped.
+``flow/eco_route.tcl`` now clears the guides of every net that keeps its wires, so that only the
+changed nets are routed. On the round's repaired database (``5_3_eco_pre_route.odb``) that took pin
+access in 7 minutes at 2 GB, and the first pass had no violation at a fifth of the way, at 33 GB.
