@@ -8,101 +8,85 @@ core, and drops walks that a TLB invalidation hits. It is one hard block, `ptw`,
 with 18 SRAM macros, placed 24 times on the chip. The block is closed flat as one level, so no
 flat-timing script across levels is needed.
 
-![Cell density at global route, fourth pass](runs/grt_fourth_density.png)
+![Cell density at global route, fifth pass](runs/route_fifth_grt_density.png)
 
-**Status: not signed off.** The RTL was opened once after its freeze at 00824ce, for one change window,
-and frozen again at the RTL of commit 6ff726a (`doc/spec.rst`, "Frozen RTL and die outline", which
-lists each change with its reason). The window fixed duplicate walks of one prefix, kept the register
-copies for fan-out through synthesis, registered the reset into the clock-gate enables and the
-context table's fill enables, and added two leaf registers that meet the throughput goals. Two new
-architecture reviews (`doc/design_review.rst`) found faults that the bench showed: two cases of the
-10-cycle hit bound failed in the `directed` run (rows RW9 and RW10). A second change window fixes both
-and takes the TLBI key compare off the pending walk-cache fills, the worst setup path of the fourth
-pass. No layout pass has built that RTL yet.
+**Status: not signed off.** The layout is the fifth pass (`runs/route_fifth.rst`), which builds the RTL
+of the second change window, frozen at e8c8031 (`doc/spec.rst`, "Frozen RTL and die outline", lists
+each change with its reason). That window took the TLBI key compare off the pending walk-cache fills,
+the worst setup path of the fourth pass, and fixed review rows RW9 and RW10 (a hit that joins a slow
+walk, a second request of one core). Its own review (rows RV1 to RV15) found one RTL fault against the
+10-cycle hit bound, which the `joins` run shows and `signoff/pending` lists; its fix is on branch
+`rvfix`, outside this layout.
 
-The fourth layout pass builds that RTL with the head's flow (`runs/grt_fourth.rst`): 50.96% starting
-utilization of the frozen core, 8,664 hold buffers after the tree (10,116 on the third pass with the
-flow of cd9968e, `runs/hold_classes.rst`), no overflow at global route, and setup at -95.7 ps there.
-Its detailed route had not finished when this was written, so no layout figure below is from a
-routed fourth pass. The last full sign-off run is the second pass's (base variant, configuration of
-b86cd35): SIGNOFF OPEN with 22 checks passed (`runs/route_second.rst`, `runs/signoff.csv`). What is
-open stands in `signoff/pending` with its figure.
+The fifth pass routed with no violation (2 h 9 min at eight threads). On extracted parasitics it read
+-117.3 ps of setup at SS and -5.2 ps of hold. The ECO round's repair ended at +0.01 ps and +10.0 ps in
+its own view, and its first detailed route routed every net again over its own wires; the round now
+clears the kept nets' guides first (`flow/eco_route.tcl`). The last full sign-off run is still the
+second pass's (base variant, configuration of b86cd35): SIGNOFF OPEN with 22 checks passed
+(`runs/route_second.rst`, `runs/signoff.csv`). What is open stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL of the window" is
-6ff726a.
+Figures of revision A come from the fifth pass (RTL e8c8031, layout `runs/route_fifth.rst`) unless the
+row names another run. Revision B has not been built on it yet.
 
-| target | limit | measured | run |
+| target | limit | revision A | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | fourth pass at global route: WNS -95.7 ps, TNS -23.1 ns (TLBI key copy into the pending stage-1 fill, 84 ps of clock skew against it; the second change window takes the TLBI key copies off the fills, not yet through layout); after the tree +0.4 ps on placement estimates. Second pass routed: -67.4 ps (sign-off), -124.7 ps after its ECO round | `runs/grt_fourth.rst`, `runs/route_second.rst` |
-| AXI4-Lite clock | 2.222 ns, generated at the clock root | fourth pass at global route: -8.2 ps on one scan input of the CSR chain, the rest met with 238 ps or more | `runs/grt_fourth.rst` |
-| hold | 8 ps uncertainty | fourth pass at global route: +2.2 ps at FF. Second pass after its ECO round: met in both modes at every corner (sign-off) | `runs/grt_fourth.rst`, `runs/route_second.rst` |
-| hold buffers | (none) | 8,664 after the tree on the fourth pass; 10,116 on the third; 6,793 on a trial of the tree step with the two hold fixes on the third pass's synthesis | `runs/hold_classes.rst` |
-| insertion delay, skew | 420 ps, 80 ps | second pass routed SPEF: SS 385.2 ps from the clock pin, skew 88.1 ps (miss); FF 250.1 ps and 72.3 ps. Not measured on the fourth pass | `make check-clock`, `runs/route_second.rst` |
-| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1 with the RTL of the window (952 frozen RTL); over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10, the same RTL) | bench `+test=workload`, sign-off's bench check on 3a3844f |
-| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1 (918 frozen RTL); over seeds 1 to 30 lowest 475, median 996 | the same |
-| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | second change window: 7 to 9 cycles for a hit that joins a walk waiting for the general scheduler (RW9, 11 before), 7 for a second request of one core for a warm page (RW10, 14 before); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | bench `+test=directed`, `runs/hit_latency.rst` |
-| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,974 at synthesis, fourth pass; 97,175 standard cells at its global route, besides 5,500 taps | `runs/grt_fourth.rst`, `runs/size.rst` |
+| core clock at SS 0.63 V 100 C | 1.111 ns | routed, extracted: -117.3 ps, TNS -64.1 ns before the ECO round; +0.01 ps after its repair in the round's own view, its route running | `runs/route_fifth.rst` |
+| hold | 8 ps uncertainty | routed, extracted: -5.2 ps at SS before the round; +10.0 ps after its repair (both corners in one session) | `runs/route_fifth.rst` |
+| hold buffers | (none) | 7,057 after the tree (8,664 on the fourth pass, 10,116 on the third) and 212 in the ECO round | `runs/route_fifth.rst`, `runs/hold_classes.rst` |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | placement parasitics: SS 409.0 ps, skew 96.2 ps (miss); FF 266.1 ps, 80.1 ps (miss) | `make check-clock`, `runs/route_fifth.rst` |
+| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1; over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10) | sign-off's bench check on 8477c51 |
+| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 | the same |
+| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | 11 to 13 cycles for a demand that joins a slow walk in a D-stage cycle (`joins`, miss, fixed on `rvfix`); 7 to 9 otherwise; up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | bench `+test=joins`, `runs/hit_latency.rst` |
+| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,641 at synthesis; 95,596 standard cells at global route, besides 5,500 taps | `runs/route_fifth.rst`, `runs/size.rst` |
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
-| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.96% with the RTL of the window, 50.95% from the synthesis of the second window's RTL (ac96292, 36034a1) | `runs/grt_fourth.rst` |
-| SLVT share | at most 25% of cells | 9.03% on the routed second pass; not measured on the fourth | `make check-vt` |
-| scan | eight chains, one for `clk_csr` | eight chains, each clock gate's flops in turn; shift simulated on the routed second pass only | `make check-scan` |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.70% of branches on 809a8c9 (the RTL of the window, before the failing review cases); not run on the RTL of the second window (36034a1, the RTL of ac96292), whose bench runs all pass | `make test` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control on the RTL of e8c8031 with the bench of 05aef14; the survivor is argued equivalent in `runs/survivors.rst` | `make test` |
-| idle standard-cell power | at most 15% of full load | 14.6% at SS on the routed second pass; not measured on the fourth | `make check-idle-power` |
-| static IR drop | 3% per rail | 5.17% on the routed second pass (miss); the denser grid read 2.00% and 1.66% on that pass's wiring; not yet routed | `runs/route_second.rst`, `runs/ir_grid_trial.rst` |
-| revision B | pin move within 3% of instances, clock cells unchanged, insertion within 5 ps | ECO trial on the second pass's routed ECO round, stopped before the detailed route: 180 instances touched (0.19%), L2 and core-response ports +0.4 ps setup and +10.2 ps hold after repair on placement estimates; every clock cell unchanged, insertion within 1.49 ps at SS and 1.18 ps at FF (before routing) | `make revb`, `make check-revb`, `make check-touched`, `runs/revb_eco_trial.rst` |
+| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | `make check-util` |
+| coverage | 90% of lines and branches | open while `joins` fails; on e8c8031 with the 11 runs before it, passed with two uncovered branches | `make test` |
+| mutants | 85% of 30, 70% of 20 in control | open while `joins` fails; on e8c8031 before it, 30 of 30 and 19 of 20 with the `survivors` cases | `make test`, `runs/survivors.rst` |
+| SLVT share, idle power, IR drop, DRC, scan | 25%, 15%, 3%, clean, eight chains | not yet measured on the fifth pass; second pass: 9.03%, 14.6%, 5.17% (miss), 5 M4 spacing, shift simulated | `runs/route_second.rst` |
 
 ## Known weaknesses
 
-- The fixes of rows RW9 and RW10 in the second change window (a demand that joins a slow walk
-  restarts it on a fast shape; a second request of a core follows the request that holds its waiter
-  slot) change the architecture. The review of their sections (rows RV1 to RV14) found one RTL fault:
-  a demand searched while a step of the slow walk is in its D stage only joins, so the hit bound fails
-  (13 cycles in the restart-bound section of the `joins` run, 11 to 13 cycles when a later demand restarts the walk, and 11
-  cycles for a follower in its follower section). The run fails and is listed in `signoff/pending`. The
-  new cases count latency as the documents do, one cycle more than the older bench checks named below.
-  A restart in the R cycle of the walk's stage-2 cache step leaves the entry holding that step's host
-  key, which in narrow cases gives two holders of one key or a parked walk that only a TLBI wakes
-  (design review, second change window); no case reaches it and it is not fixed. The pipeline Murphi
-  model covers the followers but not the restart.
-- The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
-  the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
-  do. The eight-cycle window of "meeting" another lookup is fitted to the traces of
-  `runs/hit_latency.rst`, not proven.
+- The review of the second change window (rows RV1 to RV15 in `doc/design_review.rst`) found one RTL
+  fault in the layout's RTL (e8c8031): a demand searched while a step of a slow walk is in its D stage
+  only joins, so the walk goes on through the general scheduler and the hit bound fails (11 to 13
+  cycles in the `joins` run). The run fails and stands in `signoff/pending`, and while it fails
+  sign-off cannot judge coverage and mutants. A second fault (RV15: a restart in the R cycle of the
+  walk's stage-2 cache step leaves the entry holding that step's host key) is reached by a case on the
+  fix branch. Both are fixed on branch `rvfix` (03e2298, f495d22), which passes all bench runs,
+  coverage and mutants and synthesises to 50.95% of the frozen core, but is not in this layout.
+- The bench's older latency figure counts one cycle fewer than the documents do, so the `workload` run
+  and the single-hit check of `directed` would pass an 11-cycle hit. The `leaf`, `joins` and
+  `survivors` runs count as the documents do. The eight-cycle window of "meeting" another lookup is
+  fitted to the traces of `runs/hit_latency.rst`, not proven.
 - The requirements bound every hit that hits both walk caches and the line buffer; the specification
   bounds only a hit that meets at most one other lookup (row RW7), because one line-buffer port cannot
   serve a burst of hits. Hits that met two or three lookups took 18 cycles.
 - The line buffer is direct-mapped, so a page whose stage-1 and stage-2 leaf lines share a set never
   hits both and never gets the bound. Fourteen of 30 workload seeds stay between 565 and 856 lookups
   per 1000 cycles because of such conflicts; sign-off's run uses seed 1.
-- The worst setup path at global route (-95.7 ps) is the TLBI key copy's compare against the pending
-  stage-1 walk-cache fill, 20 cells in one cycle with 84 ps of clock skew against it; it needs an RTL
-  register, and the RTL is frozen.
-- Starting utilization is 50.96% of the frozen core, 17 um2 under the band's edge. Synthesis areas of
-  RTL versions a few gates apart spread over about 150 um2, so a small RTL change can cross 51%.
-- The incremental ECO round has not been through a detailed route on a whole database: holding the
-  clock nets special stopped or crashed the router (`runs/eco_incremental_trial.rst`), so it routes with
-  every net regular and `make check-eco-clock` compares the clock wires afterwards. Whether the router
-  leaves them alone is not known yet. Revision B's ECO routes the same way.
-- The input ports are the largest class of hold buffers (5,534 of 10,116 on the third pass, 5,003 of
-  6,793 with both fixes): the port registers sit up to 66 ps after the mean clock arrival from which
-  the inputs are launched. A tree with less spread or port registers clocked early is not tried.
+- Starting utilization is 50.95% of the frozen core, 20 um2 under the band's edge, about the spread of
+  one synthesis to the next.
+- The tree builder clocks the walk table and the line buffer 40 to 60 ps before the sequencer, which
+  is the skew against the worst setup paths, and left one register (`gate_reset[9]`) 112 um from its
+  leaf buffer. The ECO round does not touch the clock, so both stay for the next pass's tree step.
+- Global-route timing on placement estimates (+1.6 ps) was 119 ps better than the routed database on
+  extracted parasitics (-117.3 ps): the estimates do not see the routed load of the high-fanout enable
+  nets.
+- The input ports are the largest class of hold buffers: the port registers sit up to 66 ps after the
+  mean clock arrival from which the inputs are launched. A tree with less spread or port registers
+  clocked early is not tried.
 - With both corners in one session, `clk_csr`'s source latency still mixes the root's delay of the
   two corners (about 60 ps at FF), so the flow repairs some `clk_csr` hold misses that sign-off does
   not see.
-- The denser grid's bump points were written from the third pass's placed database; IR drop on a
-  routed denser grid is not measured.
-- Revision B's budgets were not shown to bind in an early sign-off run (`runs/revb_eco_trial.rst`), and
-  `signoff/ptw_revb.toml` holds its own copy of the bump points.
-- The two `rtl` counts of the second pass's two runs differ because the points that the proof leaves
-  undecided rest on random runs (`signoff help logic`); not rerun to confirm.
-- Two mutants of e8c8031 have no killing test: the context-fault kind written in an entry's allocation
-  cycle (`walk_sequencer`), and the relookup pulses left out of the walk-table gate enable
-  (`walk_table`). Both are argued equivalent in `runs/survivors.rst`, which the mutant check's proof
-  did not decide. The issued flag of a new entry is seen by followers now, and the `survivors` run
-  kills it.
+- The SDC written by the flow names the port budgets' reference pins, and OpenROAD stops with ORD-2018
+  when it reads such a name back on the routed database. The ECO rounds and the final report strip
+  them and source the project's SDC again; the base variant's own final report still stops there.
+- Two mutants have no killing test: the context-fault kind written in an entry's allocation cycle, and
+  the relookup pulses left out of the walk-table gate enable. Both are argued equivalent in
+  `runs/survivors.rst`, which the mutant check's proof did not decide.
 
 ## Layout of the repository
 
