@@ -19,6 +19,10 @@ proc clear_kept_guides {} {
 proc eco_detailed_route {drc_report log_file} {
     set block [ord::get_db_block]
     set route_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
+
+    # The repair's new cells have no supply connection until global_connect: on the fifth pass's
+    # round, 571 cells (1,142 supply pins) went into the router unconnected.
+    global_connect
     clear_kept_guides
     if {![catch {detailed_route {*}$route_args} message]} {
         return
