@@ -137,5 +137,13 @@ Its first detailed route did not converge. The database keeps the global route's
 and the router routes every net that has guides, so it routed all 97,000 nets a second time over their
 own wires: 1,482,298 violations and 45 GB a third of the way into the first pass, when it was stopped.
 ``flow/eco_route.tcl`` now clears the guides of every net that keeps its wires, so that only the
-changed nets are routed. On the round's repaired database (``5_3_eco_pre_route.odb``) that took pin
-access in 7 minutes at 2 GB, and the first pass had no violation at a fifth of the way, at 33 GB.
+changed nets are routed. On the round's repaired database (``5_3_eco_pre_route.odb``) track assignment
+then took only the changed nets' wires (6,647 vertical, 4,925 horizontal against 438,840 and 315,285),
+and pin access took 7 minutes at 2 GB. The second run of the round (``make eco`` on 4dbea9f) repeated
+the repair exactly (+0.01 ps, 609 instances) and met the same wall in its first pass: no violation at
+a fifth of the way, then 1,482,283 violations and 43 GB at three tenths, when it was stopped. So the
+guides were not the cause, or not the only one.
+
+The repaired database also went into the router with 571 new cells (1,142 supply pins) unconnected
+to VDD and VSS, since ``global_connect`` ran only after the route. The round now connects them first
+(9bff94a).
