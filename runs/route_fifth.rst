@@ -147,3 +147,34 @@ guides were not the cause, or not the only one.
 The repaired database also went into the router with 571 new cells (1,142 supply pins) unconnected
 to VDD and VSS, since ``global_connect`` ran only after the route. The round now connects them first
 (9bff94a).
+
+Final database and sign-off
+---------------------------
+
+With the ECO round unrouted, revision A's final database is the routed base variant: ``do-finish``
+and ``do-gds`` of the base variant, and ``signoff run signoff/ptw.toml -D variant=base -j 8 --record``
+on commit 9bff94a. The base variant's final report itself stops with ORD-2018 (the flow's SDC names
+the port budgets' reference pins, see ``flow/sdc_out.tcl``); its database, SPEF and GDS were written
+before that.
+
+.. list-table:: The project's own checks on the base variant's 6_final.odb (``make checks``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, eight chains
+     - pass (1,923 to 104 flops a chain)
+   * - outputs known after reset
+     - pass, every control output in all 1,232 cycles
+   * - SLVT share
+     - 8.95% of 95,596 standard cells (limit 25%)
+   * - starting utilization
+     - 50.95% (band 49% to 51%), aspect 1.599:1
+   * - idle standard-cell power
+     - 14.0% of full load at SS (4.05 of 29.00 mW), 9.9% at TT (limit 15%)
+   * - clock tree, extracted parasitics
+     - SS: insertion 391.9 ps from the pin, skew 88.3 ps (miss, latest ``gate_reset[9]`` at 421.9 ps
+       with the driving cell, earliest the line buffer's tag_hi SRAM at 333.6 ps); FF: 253.1 ps and
+       69.7 ps (pass)
+   * - clock wires kept by the ECO round
+     - fails: there is no routed ECO database to compare
