@@ -129,6 +129,15 @@ typical-only Liberty and are estimates.
      - not routed
      - not measured
      - 254.2 x 159.0
+   * - `route_fifth <route_fifth.rst>`_, RTL e8c8031, flow of e8c8031 to the route, 9bff94a after it
+     - detailed route and final (base variant); the ECO round's route did not converge
+     - -117.3 (sign-off, extracted); +1.6 at global route on placement estimates
+     - -64.1
+     - -7.7 at SS, -2.4 at FF (sign-off)
+     - 0 (global route)
+     - 0 after the detailed route
+     - 13,305 at global route
+     - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
 The trial synthesis of the register copies and the two enable fixes is in `copies_trial <copies_trial.rst>`_.

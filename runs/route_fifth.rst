@@ -28,6 +28,8 @@ Synthesis to global route
      - no overflow, 892.7 mm of wire, 24.8% of the resources used
    * - timing at global route (``func``, placement estimates on the routed tree)
      - setup +1.6 ps at SS, TNS 0; hold +15.4 ps at SS
+   * - standard-cell area at global route
+     - 13,305 um2, without taps and fill
 
 .. list-table:: Cells at global route (``scripts/cell_kinds.tcl``)
    :header-rows: 1
