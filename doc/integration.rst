@@ -17,6 +17,12 @@ an offer.
    before the detailed route. Each figure says where it comes from. Figures marked *not yet
    measured* are written by ``make views`` and ``make check-clock`` on the final databases.
 
+   The fifth pass (``runs/route_fifth.rst``) has since routed the RTL of e8c8031, but its ECO round
+   does not route, so neither revision's final ECO database exists and ``make views`` has not run on
+   it. On that pass's routed base variant with extracted parasitics, ``scripts/clock_tree.tcl`` reads
+   an insertion of 391.9 ps from the clock pin and 88.3 ps of skew at SS, and 253.1 ps and 69.7 ps at
+   FF.
+
 Hand-off views
 --------------
 
