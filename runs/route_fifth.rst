@@ -180,3 +180,26 @@ before that.
        69.7 ps (pass)
    * - clock wires kept by the ECO round
      - fails: there is no routed ECO database to compare
+
+.. list-table:: Sign-off run of the base variant (9bff94a, eight cores), as far as it had reported
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, placement, size, structure, grid, crossings, equiv, parasitics, corners, lvs,
+       power, macros, drc
+     - pass (the deck drew 89 of the die's 442 windows)
+   * - ir
+     - pass: VDD 2.02%, VSS 1.67% (limit 3%), every SRAM at 2 mW, 216 and 189 bump points
+   * - routing
+     - pass; the second pass's five M4 spacing violations at stacked macros are gone
+   * - slack
+     - setup -117.3 ps at SS in ``func`` (2,219 endpoints); hold -7.7 ps at SS (one shift path from
+       ``scan_in[3]``), -2.4 ps at FF (16 write-data inputs of the line buffer's data_hi SRAM)
+   * - electrical
+     - slew over 320 ps at 109 pins at SS, 86 at TT, 142 at FF (worst 371 ps at SS); ``scan_in[3]``
+       and ``scan_in[4]`` drive a scan input with no buffer
+   * - bench, coverage, mutants, gatesim
+     - open on the ``joins`` run, which fails on the RTL and on both netlists
+   * - rtl, clocks, sdc, constrained, exceptions, levels, goals, faults
+     - not reported: the port and endpoint audits at SS were still running after 56 and 43 minutes
