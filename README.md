@@ -22,8 +22,8 @@ had not ended when this was written, so it gave no verdict; what it had failed s
 `signoff/pending` with its figure and cause, and the rows of `rtl` are still the second pass's.
 
 The second change window's own review (rows RV1 to RV14, `doc/design_review.rst`) found an RTL fault
-against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22),
-outside this layout; it passes every bench run, coverage and mutants there and synthesises to 50.95%
+against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22) and in
+`doc/next_window/` as patches, outside this layout; it passes every bench run, coverage and mutants there and synthesises to 50.95%
 of the frozen core.
 
 ## Targets and results
