@@ -80,6 +80,23 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# SCAN INPUT BUFFERS
+# The chains are stitched to the scan_in ports after the flow has buffered its ports
+# (flow/scan_stitch.tcl), so a scan input whose first flip-flop the hold repair left alone drives
+# that flip-flop's scan input straight from the port: scan_in[3] and scan_in[4] on the fifth pass.
+# Each such port gets its buffer here.
+foreach port [get_ports scan_in*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name "[regsub -all {[][]} [get_full_name $port] _]buffer"
+    puts "eco: [get_full_name $port] gets its port buffer"
+}
+
 # Slew first: on the routed second pass, sign-off found 49 to 59 pins over the SDC's 320 ps (worst
 # 366 ps, the walk table's clock-gate enable), on nets whose routed load exceeds placement's estimate.
 repair_design -verbose
@@ -107,11 +124,13 @@ eco_slack "after the repair: extracted parasitics, and the repair's estimates fo
 
 set changed_nets [dict create]
 set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -142,16 +161,17 @@ dict for {name net} $changed_nets {
 }
 puts "eco: $changed instances new, resized or moved; $rewired more nets with other pins"
 puts "eco: $unwired of the [dict size $changed_nets] changed nets lose their wires, $clock_nets of them clock nets"
+source flow/eco_route.tcl
+unwire_over_cells $changed_insts
 
 global_route -end_incremental
 
 # ROUTING
-# The router takes the changed nets from the incremental global route and keeps every other wire
-# where it can. scripts/compare_clock_wires.tcl (make check-eco-clock) compares the clock nets'
+# The router takes the changed nets from the incremental global route; every other net is held with
+# its wires (flow/eco_route.tcl). scripts/compare_clock_wires.tcl (make check-eco-clock) compares the clock nets'
 # wires with those of the routed database that the round started from.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route.odb
 set_propagated_clock [all_clocks]
-source flow/eco_route.tcl
 eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco.rpt $::env(LOG_DIR)/5_4_eco.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"

@@ -1,21 +1,170 @@
 # DETAILED ROUTE OF AN ECO ROUND
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not
-# touch. The nets named in those messages lose their wires too, and the route is run once more.
+# Used by both ECO rounds (flow/eco.tcl, flow/revb_eco.tcl).
 #
-# The database keeps the global route's guides of every net. The router routes every net that has
-# guides, so a net that kept its wires was routed a second time over them: the fifth pass's round
-# reached 1.48 million violations and 45 GB a third of the way into its first pass. Nets that keep
-# their wires lose their guides first, so only the changed nets are routed.
-proc clear_kept_guides {} {
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        $net clearGuides
-        incr cleared
+# The router routes again whatever it finds in a region, kept wires too: its first pass rips up
+# every net in each region that it visits. With the kept nets' guides in place, the fifth pass's round
+# routed every net a second time and reached 1.48 million violations and 45 GB a third of the way into
+# that pass; with their guides cleared it took the same nets without guides and grew to 32 GB by a
+# fifth of the pass. So every net that keeps its wires is held: its wire is detached from the net, its
+# shapes are copied to special wires of the net, and the net is marked special, which the router
+# treats as fixed shapes and never routes. After the route the special wires go, and each held net
+# gets its own wire object back, unchanged. Only nets without wires and with guides, that is the nets
+# that the round changed, are routed.
+
+# Shapes of a net's wire, as {layer-or-via x1 y1 x2 y2 via-x via-y is-via}
+proc eco_wire_shapes {wire} {
+    set shapes {}
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $itr $wire
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                    [$point getX] [$point getY] 1]
+            } else {
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] 0 0 0]
+            }
+        }
     }
-    puts "eco: $cleared nets keep their wires and lose their guides"
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $itr
+    return $shapes
 }
 
+# NETS OVER CHANGED CELLS
+# A new or moved cell can sit under a kept wire on M1 or M2 that the original route laid over an
+# empty site, where the cell's pins need their access vias. Held, such a wire could not give way, so
+# every net with a shape on M1, V1 or M2 over a changed cell (its outline grown by one M2 pitch) loses
+# its wires too. Call inside global_route -start_incremental and -end_incremental, so that those nets
+# get guides. Returns the number of nets unwired.
+proc unwire_over_cells {insts} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layers [list [$tech findLayer M1] [$tech findLayer V1] [$tech findLayer M2]]
+    set margin [[$tech findLayer M2] getPitch]
+    set bucket [ord::microns_to_dbu 2.0]
+    set boxes [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $margin}]
+        set y1 [expr {[$box yMin] - $margin}]
+        set x2 [expr {[$box xMax] + $margin}]
+        set y2 [expr {[$box yMax] + $margin}]
+        for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+            for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+                dict lappend boxes "$bx,$by" [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set hit 0
+        foreach shape [eco_wire_shapes $wire] {
+            lassign $shape object x1 y1 x2 y2 vx vy is_via
+            if {$is_via} {
+                set bottom [$object getBottomLayer]
+                if {[lsearch -exact $layers $bottom] < 0} continue
+            } elseif {[lsearch -exact $layers $object] < 0} {
+                continue
+            }
+            for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket && !$hit} {incr bx} {
+                for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket && !$hit} {incr by} {
+                    if {![dict exists $boxes "$bx,$by"]} continue
+                    foreach box [dict get $boxes "$bx,$by"] {
+                        lassign $box cx1 cy1 cx2 cy2
+                        if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "eco: $unwired more nets lose their wires, having M1, V1 or M2 shapes over the [llength $insts] changed cells"
+    return $unwired
+}
+
+# HOLDING THE KEPT NETS
+proc hold_kept_nets {} {
+    set held {}
+    set shapes 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape [eco_wire_shapes $wire] {
+            lassign $shape object x1 y1 x2 y2 vx vy is_via
+            if {$is_via} {
+                odb::dbSBox_create $swire $object $vx $vy NONE
+            } else {
+                odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
+            }
+            incr shapes
+        }
+        $net clearGuides
+        odb::dbWire_detach $wire
+        $net setSpecial
+        lappend held $net $wire
+    }
+    puts "eco: [expr {[llength $held] / 2}] nets keep their wires, held as special nets with $shapes shapes"
+    return $held
+}
+
+proc release_kept_nets {held} {
+    foreach {net wire} $held {
+        $net destroySWires
+        $net clearSpecial
+        odb::dbWire_attach $wire $net
+    }
+    puts "eco: [expr {[llength $held] / 2}] held nets released with their own wires"
+}
+
+# The database keeps the access points that the first route chose for every pin. A route from it
+# with nets held special crashed as the router wrote its access points back (Signal 11 in
+# dbITerm::setAccessPoint, runs/eco_incremental_trial.rst), where one from a DEF, which has none, is
+# the documented way; so they are cleared first and the router computes every pin's access afresh.
+proc clear_access_points {} {
+    set count 0
+    foreach ap [[ord::get_db_block] getAccessPoints] {
+        odb::dbAccessPoint_destroy $ap
+        incr count
+    }
+    puts "eco: $count access points of the earlier route cleared"
+}
+
+proc eco_routed_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not
+# touch. The nets named in those messages lose their wires too, get guides from an incremental global
+# route, and the route is run once more.
 proc eco_detailed_route {drc_report log_file} {
     set block [ord::get_db_block]
     set route_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
@@ -23,8 +172,12 @@ proc eco_detailed_route {drc_report log_file} {
     # The repair's new cells have no supply connection until global_connect: on the fifth pass's
     # round, 571 cells (1,142 supply pins) went into the router unconnected.
     global_connect
-    clear_kept_guides
-    if {![catch {detailed_route {*}$route_args} message]} {
+    clear_access_points
+    set held [hold_kept_nets]
+    puts "eco: [eco_routed_nets] nets to route"
+    set failed [catch {detailed_route {*}$route_args} message]
+    release_kept_nets $held
+    if {!$failed} {
         return
     }
     puts "eco: detailed_route stopped: $message"
@@ -62,6 +215,12 @@ proc eco_detailed_route {drc_report log_file} {
         error "eco: detailed_route stopped, and no DRT-1231 net was found to route again"
     }
     global_route -end_incremental
-    clear_kept_guides
-    detailed_route {*}$route_args
+    clear_access_points
+    set held [hold_kept_nets]
+    puts "eco: [eco_routed_nets] nets to route"
+    set failed [catch {detailed_route {*}$route_args} message]
+    release_kept_nets $held
+    if {$failed} {
+        error $message
+    }
 }
