@@ -1,4 +1,4 @@
-# Clock nets of AFTER against BEFORE: the same pins and, word for word, the same wire.
+# Clock nets of AFTER against BEFORE: the same pins and the same wire geometry.
 foreach name {BEFORE AFTER} {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
         puts "FAIL missing database $name"
@@ -23,16 +23,65 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-proc wire_words {net} {
+# A wire's geometry: its vias by name and place, and its wire shapes per layer, each run of collinear
+# shapes of one width merged into one interval. The encoding itself is not compared: extraction orders
+# a net's wire (it adds pin and junction records and splits paths) without moving any shape, and
+# the ECO rounds extract before they route.
+proc merge_intervals {intervals} {
+    set merged {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+            lappend merged [list $low $high]
+        }
+    }
+    return $merged
+}
+
+proc wire_geometry {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return {}
     }
-    set words {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        lappend words [$wire getOpcode $index] [$wire getData $index]
+    set vias {}
+    set runs [dict create]
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $itr $wire
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set x1 [$shape xMin]
+            set y1 [$shape yMin]
+            set x2 [$shape xMax]
+            set y2 [$shape yMax]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend vias "[$via getName] $x1 $y1 $x2 $y2"
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {$x2 - $x1 >= $y2 - $y1} {
+                dict lappend runs "$layer h $y1 $y2" [list $x1 $x2]
+            } else {
+                dict lappend runs "$layer v $x1 $x2" [list $y1 $y2]
+            }
+        }
     }
-    return $words
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $itr
+    set geometry [lsort $vias]
+    foreach key [lsort [dict keys $runs]] {
+        lappend geometry "$key [merge_intervals [dict get $runs $key]]"
+    }
+    return $geometry
 }
 
 set failures 0
@@ -51,11 +100,11 @@ foreach net [$before getNets] {
         puts "FAIL $name: its pins differ"
         incr failures
     }
-    set words [wire_words $net]
+    set words [wire_geometry $net]
     if {![llength $words]} {
         puts "FAIL $name: no wire before"
         incr failures
-    } elseif {$words ne [wire_words $other]} {
+    } elseif {$words ne [wire_geometry $other]} {
         puts "FAIL $name: its wire differs"
         incr failures
     }
