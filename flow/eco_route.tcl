@@ -45,8 +45,10 @@ proc eco_wire_shapes {wire} {
 # A new or moved cell can sit under a kept wire on M1 or M2 that the original route laid over an
 # empty site, where the cell's pins need their access vias. Held, such a wire could not give way, so
 # every net with a shape on M1, V1 or M2 over a changed cell (its outline grown by one M2 pitch) loses
-# its wires too. Call inside global_route -start_incremental and -end_incremental, so that those nets
-# get guides. Returns the number of nets unwired.
+# its wires too. Clock nets keep theirs whatever lies under them: an ECO round does not reroute the
+# tree (the fifth pass's first held round unwired 79 leaf clock nets here, and make check-eco-clock
+# failed on them). Call inside global_route -start_incremental and -end_incremental, so that those
+# nets get guides. Returns the number of nets unwired.
 proc unwire_over_cells {insts} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -67,6 +69,7 @@ proc unwire_over_cells {insts} {
         }
     }
     set unwired 0
+    set clock_hits 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
@@ -94,12 +97,15 @@ proc unwire_over_cells {insts} {
             }
             if {$hit} break
         }
-        if {$hit} {
+        if {$hit && [$net getSigType] eq "CLOCK"} {
+            incr clock_hits
+        } elseif {$hit} {
             odb::dbWire_destroy $wire
             incr unwired
         }
     }
     puts "eco: $unwired more nets lose their wires, having M1, V1 or M2 shapes over the [llength $insts] changed cells"
+    puts "eco: $clock_hits clock nets with such shapes keep their wires"
     return $unwired
 }
 
