@@ -312,6 +312,7 @@ report_checks -path_delay max -to [get_ports {l2_req_* l2_rsp_ready}] -format fu
 # moved pin lose their wires. Every other net keeps its wires.
 set changed_nets $moved_nets
 set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     set name [$inst getName]
@@ -320,6 +321,7 @@ foreach inst [$block getInsts] {
         error "revb: clock cell $name changed"
     }
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -349,6 +351,8 @@ dict for {name net} $changed_nets {
 }
 puts "revb: $changed instances new, resized or moved, $rewired more nets with other pins"
 puts "revb: [dict size $changed_nets] changed nets to route, $unwired of them lose their wires"
+source flow/eco_route.tcl
+unwire_over_cells $changed_insts
 
 global_route -end_incremental
 
@@ -365,12 +369,10 @@ if {[info exists ::env(REVB_SKIP_ROUTE)] && $::env(REVB_SKIP_ROUTE)} {
 }
 
 # ROUTING
-# The router takes the changed nets and keeps every other wire where it can. Holding the clock nets
-# special for the route crashed the router as it wrote its access points back (runs/
-# eco_incremental_trial.rst), so the clock nets stay regular, and make check-revb compares the clock
-# cells and insertion with revision A's.
+# The router takes the changed nets; every other net, each clock net among them, is held with its
+# wires (flow/eco_route.tcl). make check-revb compares the clock cells, wires and insertion with
+# revision A's.
 write_db $::env(RESULTS_DIR)/5_3_revb_pre_route.odb
-source flow/eco_route.tcl
 eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt $::env(LOG_DIR)/5_5_revb.log
 if {![design_is_routed]} {
     error "revb: the design has unrouted nets"
