@@ -122,6 +122,7 @@ foreach inst $locked {
 check_placement -verbose
 eco_slack "after the repair: extracted parasitics, and the repair's estimates for what it changed"
 
+source flow/eco_route.tcl
 set changed_nets [dict create]
 set changed 0
 set changed_insts {}
@@ -153,15 +154,13 @@ dict for {name net} $changed_nets {
     if {[$net getSigType] eq "CLOCK"} {
         incr clock_nets
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
         incr unwired
     }
+    eco_unwire $net
 }
 puts "eco: $changed instances new, resized or moved; $rewired more nets with other pins"
 puts "eco: $unwired of the [dict size $changed_nets] changed nets lose their wires, $clock_nets of them clock nets"
-source flow/eco_route.tcl
 unwire_over_cells $changed_insts
 
 global_route -end_incremental

@@ -41,6 +41,24 @@ proc eco_wire_shapes {wire} {
     return $shapes
 }
 
+# UNWIRING A NET
+# The net loses its wires, and one of its pins is disconnected and connected again, which marks it for
+# the incremental global route, so that it gets fresh guides at global_route -end_incremental. A net
+# whose wires are only destroyed keeps whatever guides it had: on revision A's final database the
+# held nets have none (hold_kept_nets clears them), and revision B's first round gave guides to only
+# 106 of its 954 unwired nets.
+proc eco_unwire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # NETS OVER CHANGED CELLS
 # A new or moved cell can sit under a kept wire on M1 or M2 that the original route laid over an
 # empty site, where the cell's pins need their access vias. Held, such a wire could not give way, so
@@ -100,7 +118,7 @@ proc unwire_over_cells {insts} {
         if {$hit && [$net getSigType] eq "CLOCK"} {
             incr clock_hits
         } elseif {$hit} {
-            odb::dbWire_destroy $wire
+            eco_unwire $net
             incr unwired
         }
     }
@@ -158,12 +176,24 @@ proc clear_access_points {} {
     puts "eco: $count access points of the earlier route cleared"
 }
 
+# Nets to route: those with guides. A net with two or more pins, no wire and no guides would be
+# left unrouted, so the round stops before the route rather than after it.
 proc eco_routed_nets {} {
     set count 0
+    set lost 0
     foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+        if {[$net isSpecial]} continue
+        if {[llength [$net getGuides]] > 0} {
             incr count
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr lost
+            if {$lost <= 5} {
+                puts "eco: [$net getName] has neither wires nor guides"
+            }
         }
+    }
+    if {$lost} {
+        error "eco: $lost nets have neither wires nor guides"
     }
     return $count
 }
@@ -209,9 +239,8 @@ proc eco_detailed_route {drc_report log_file} {
                 set net [$block findNet $token]
             }
             if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+            if {[$net getWire] ne "NULL"} {
+                eco_unwire $net
                 incr again
                 puts "eco: [$net getName] loses its wires (DRT-1231)"
             }

@@ -310,6 +310,7 @@ report_checks -path_delay max -to [get_ports {l2_req_* l2_rsp_ready}] -format fu
 # CHANGED NETS
 # The nets of every new, resized or moved instance, every net whose pins changed and every net of a
 # moved pin lose their wires. Every other net keeps its wires.
+source flow/eco_route.tcl
 set changed_nets $moved_nets
 set changed 0
 set changed_insts {}
@@ -343,15 +344,13 @@ dict for {name net} $changed_nets {
     if {[$net getSigType] eq "CLOCK"} {
         error "revb: clock net $name changed"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
         incr unwired
     }
+    eco_unwire $net
 }
 puts "revb: $changed instances new, resized or moved, $rewired more nets with other pins"
 puts "revb: [dict size $changed_nets] changed nets to route, $unwired of them lose their wires"
-source flow/eco_route.tcl
 unwire_over_cells $changed_insts
 
 global_route -end_incremental
