@@ -37,11 +37,11 @@ proc eco_slack {label} {
 }
 
 # EXTRACTION
-# One extraction, read for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# One extraction, in a session of its own (flow/eco_extract.tcl), so that the wires of this database
+# stay as the router wrote them; read for each corner.
 set spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
-write_spef $spef
+exec env ODB=$::env(RESULTS_DIR)/5_2_route_pre_eco.odb SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+    openroad -no_splash -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 # The repair estimates the nets that it adds or changes from placement, so the estimate is made first
 # and the extracted parasitics read over it. Without an estimate it judged new nets by wire-load
 # models (EST-0027), that is with no wire at all.
