@@ -85,6 +85,10 @@ check-floorplan:
 # Each check must fail on its broken input. The revision-B cases need revision B's final database.
 check-cases:
 	@mkdir -p build/cases
+	python3 scripts/def_split_tails.py tests/cases/split_tails.def build/cases/split_tails.def
+	test $$(grep -c "NEW M2 ( 180690 8595 ) ( 180693 \* 0 )\|NEW M2 ( 37050 61605 ) ( 36189 \* )" build/cases/split_tails.def) = 2
+	printf 'VERSION 5.8 ;\nEND DESIGN\n' > build/cases/no_nets.def
+	! python3 scripts/def_split_tails.py build/cases/no_nets.def build/cases/no_nets_split.def
 	tclsh tests/cases/break_copies.tcl $(RESULTS)/1_2_yosys.v build/cases/merged_copies.v
 	! NETLIST=build/cases/merged_copies.v tclsh scripts/check_copies.tcl > build/cases/check_copies.log 2>&1
 	grep "FAIL missing u_walk_sequencer.line_general" build/cases/check_copies.log
@@ -180,9 +184,15 @@ eco: route
 		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
 		&& test -f $(ECO_RESULTS)/5_route.odb)
 
+# The DEF from which the GDS is streamed has its paths split at points with an explicit extension
+# (scripts/def_split_tails.py), so that KLayout draws every wire end as the database has it.
+split_tails = python3 scripts/def_split_tails.py $(1)/6_final.def $(1)/6_final_split.def \
+	&& mv $(1)/6_final_split.def $(1)/6_final.def
+
 final: eco
-	$(call stage,final,$(STAMPS)/eco flow/final_rc.tcl flow/final_report.tcl,FINISH REPORTS,\
-		$(ECO_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds)
+	$(call stage,final,$(STAMPS)/eco flow/final_rc.tcl flow/final_report.tcl scripts/def_split_tails.py,FINISH REPORTS,\
+		$(ECO_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=eco do-finish && $(call split_tails,$(ECO_RESULTS)) \
+		&& $(ORFS) FLOW_VARIANT=eco do-gds)
 
 # REVISION B
 # An ECO on revision A's final database (flow/revb_eco.tcl) in the flow variant "revb": the L2 port
@@ -200,9 +210,9 @@ revb: final
 		&& test -f $(REVB_RESULTS)/5_route.odb)
 
 revb-final: revb
-	$(call stage,revb-final,$(STAMPS)/revb flow/final_rc.tcl flow/final_report.tcl $(REVB_SDC),FINISH REPORTS,\
-		$(REVB_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=revb PTW_REVB_SDC=$(REVB_SDC) do-finish \
-		&& $(ORFS) FLOW_VARIANT=revb do-gds)
+	$(call stage,revb-final,$(STAMPS)/revb flow/final_rc.tcl flow/final_report.tcl scripts/def_split_tails.py $(REVB_SDC),\
+		FINISH REPORTS,$(REVB_RESULTS)/6_final.gds,$(ORFS) FLOW_VARIANT=revb PTW_REVB_SDC=$(REVB_SDC) do-finish \
+		&& $(call split_tails,$(REVB_RESULTS)) && $(ORFS) FLOW_VARIANT=revb do-gds)
 
 # HAND-OFF VIEWS
 # For each revision, in build/views/REVISION. The SDC is the functional one as the layout reads it, less
