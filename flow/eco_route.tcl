@@ -176,6 +176,34 @@ proc clear_access_points {} {
     puts "eco: $count access points of the earlier route cleared"
 }
 
+# GUIDES FOR EVERY UNWIRED NET
+# The incremental global route gives guides to the nets that it finds changed; on revision B's second
+# round 315 unwired nets still had none (the held nets of revision A's round lost theirs). Where any
+# net with two or more pins has neither wires nor guides, the whole design is routed globally again,
+# which gives every net guides; nets that keep their wires are held during the detailed route, so
+# their guides are not used.
+proc eco_unguided_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc eco_guide_unwired {} {
+    set missing [eco_unguided_nets]
+    if {!$missing} {
+        return
+    }
+    puts "eco: $missing unwired nets have no guides; the whole design is routed globally again"
+    source $::env(FASTROUTE_TCL)
+    global_route
+    puts "eco: [eco_unguided_nets] unwired nets without guides after it"
+}
+
 # Nets to route: those with guides. A net with two or more pins, no wire and no guides would be
 # left unrouted, so the round stops before the route rather than after it.
 proc eco_routed_nets {} {
@@ -208,6 +236,7 @@ proc eco_detailed_route {drc_report log_file} {
     # The repair's new cells have no supply connection until global_connect: on the fifth pass's
     # round, 571 cells (1,142 supply pins) went into the router unconnected.
     global_connect
+    eco_guide_unwired
     clear_access_points
     set held [hold_kept_nets]
     puts "eco: [eco_routed_nets] nets to route"
@@ -250,6 +279,7 @@ proc eco_detailed_route {drc_report log_file} {
         error "eco: detailed_route stopped, and no DRT-1231 net was found to route again"
     }
     global_route -end_incremental
+    eco_guide_unwired
     clear_access_points
     set held [hold_kept_nets]
     puts "eco: [eco_routed_nets] nets to route"
