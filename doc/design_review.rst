@@ -610,7 +610,7 @@ L2 port rules, the bound (counted as these notes count it) and the design's asse
 the bench run ``joins``, whose sections are named below (``follow``, ``restart`` and ``restart_bound``; the sign-off command takes at most 12 runs, so they share one run). Each new case was also run on a scratch copy
 of the RTL, outside the repository, with a mutation that matches its finding, and failed there.
 
-We found one fault in the RTL. A demand searched in the cycle in which a step of the slow walk is in
+The triage found one fault in the RTL. A demand searched in the cycle in which a step of the slow walk is in
 its D stage only joins, because ``restartable`` leaves out every D-stage step, so the walk goes on
 through the general scheduler and the hit bound fails. A later demand can then restart the walk and
 discard its progress, which is how the case of row RV4 shows up in the RTL, although the restart does

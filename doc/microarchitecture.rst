@@ -578,7 +578,7 @@ Clock gates
 
 Every enable is an OR of registers, and each also holds its gate open during the core reset. The reset
 term is a register of each gate's own (``gate_reset``), loaded from the core reset synchroniser's output.
-We added it because that output fans out to every unit, and its path to the walk table's gate enable was
+It was added because that output fans out to every unit, and its path to the walk table's gate enable was
 the slowest setup path of the routed second pass. A gate therefore opens in the second cycle of a core
 reset and closes one cycle after the release. A unit whose gate is closed in the first cycle keeps its
 state for that cycle and takes the reset from the second.

@@ -2,7 +2,7 @@ Protocol models
 ===============
 
 The walk table, the request slots, the TLBI port and the L2 tags together form a small ordering
-protocol, so we checked it in Murphi before the RTL was written. There are two models in ``model/``:
+protocol, so it was checked in Murphi before the RTL was written. There are two models in ``model/``:
 
 - ``messages.m``, the protocol at message level. Every rule is one message or one atomic step of a
   unit, and a message that its receiver does not expect is an error.

@@ -559,7 +559,7 @@ Memories
      - 2
      - ``fakeram7_64x21``
 
-Each macro sits behind a wrapper module and has a behavioural model of our own, because several kit
+Each macro sits behind a wrapper module and has a behavioural model in the project, because several kit
 macros ship no usable model. Their Liberty is typical only, so timing derates them by 10% and every
 figure that rests on them is an estimate. Match keys, the valid bits of the walk caches and the line
 buffer, the leaf registers and the context table are flip-flops, because the keys are compared every

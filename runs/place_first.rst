@@ -38,7 +38,7 @@ Faults found
 - ABC mapped without a clock target. ORFS reads the period from the SDC by a pattern that wants
   ``set clk_period`` or a number after ``-period``, and ours was a variable, so ``clock_period.txt``
   was empty. The SDC now sets ``clk_period``; the second run's log shows the 1111 ps target.
-- Both reset synchronisers' first stages were unconstrained endpoints in our own check::
+- Both reset synchronisers' first stages were unconstrained endpoints in the project's own check::
 
      FAIL endpoints_constrained: Warning: There are 2 unconstrained endpoints.;
        u_clock_root.u_core_sync.stage1$_DFF_P_/D; u_clock_root.u_csr_sync.stage1$_DFF_P_/D

@@ -1,7 +1,7 @@
 Revision-B ECO: trial on the stand-in routed database
 =====================================================
 
-We ran ``flow/revb_eco.tcl`` on the final database of the second pass's ECO round (flow variant
+``flow/revb_eco.tcl`` ran on the final database of the second pass's ECO round (flow variant
 ``eco``, 95,908 standard cells and macros with signal pins), which stands in for revision A's final
 database until a pass of the current flow has routed one. The trial stopped before the detailed
 route (``REVB_SKIP_ROUTE=1``), since a detailed route of this block takes 20 to 40 GB. The command,

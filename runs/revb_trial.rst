@@ -1,7 +1,7 @@
 Revision-B pin move: trial on the placed database
 =================================================
 
-We moved the 575 L2 pins of the placed database to the north edge, tightened the budgets to
+The trial moved the 575 L2 pins of the placed database to the north edge, tightened the budgets to
 revision B's, repaired only the L2 port's paths and counted the instances that the move added,
 resized or moved. The trial is ``scripts/revb_trial.tcl``. It works on a copy in memory and writes
 the result to ``build/revb/revb_trial.odb``, so the placed database is left as it was.
@@ -36,7 +36,7 @@ Where the span starts
 The plan puts the revision-B pins from x = 140 um to the east corner on a 230 um core. The outline
 has since grown to 252.5 um, and the floorplan scales the free band with it, so the band now starts
 at x = 154.78 um. At x = 140 um the span runs over the stage-1 walk-cache macro ``u_way2``, which is
-flush with the north edge up to x = 152.7 um. We ran both.
+flush with the north edge up to x = 152.7 um. Both ran.
 
 Results
 -------

@@ -2,8 +2,8 @@ Surviving mutants of e8c8031
 ============================
 
 Sign-off's mutant check on the RTL of e8c8031 left six survivors, three in the draw over all modules
-and three in control logic. Four older survivors were checked again on the same bench. We added four
-cases (S1 to S4), written from the specification and the interface notes, in the bench run
+and three in control logic. Four older survivors were checked again on the same bench. Four
+cases (S1 to S4) were added, written from the specification and the interface notes, in the bench run
 ``+test=survivors``, which runs the CSR cases first (the sign-off command takes at most 12 runs, so the
 short CSR run shares this one). The RTL was not changed. With the CSR cases ahead of them, the run still
 fails on the scratch copy of mutant 98 (S1 at entry 20).
@@ -44,7 +44,7 @@ Cases
 Method
 ------
 
-We wrote every mutation into one scratch copy of the RTL outside the repository, each behind its
+Every mutation was written into one scratch copy of the RTL outside the repository, each behind its
 own value of a package variable that a ``+mutant=N`` plusarg sets at time zero, so that one Verilator
 build (``-O0``, about two minutes) served all of them and ``+mutant=0`` is the frozen RTL. Mutant 31
 names no entry, so it was written for every entry at once and for each entry alone (3100 + entry).
@@ -78,7 +78,7 @@ Results
      - S4 variant 1 (61) and 0 (62): page of Y answered after 9 cycles, expected 8
    * - 31
      - a walk's slow mark cleared one cycle after it is set
-     - survived in sign-off; our copy with every entry mutated fails RW9 at offset 7
+     - survived in sign-off; the scratch copy with every entry mutated fails RW9 at offset 7
      - S2 entry 0 offset 7 (all entries); each of 3100 to 3123 fails at its own entry, 11 cycles
    * - 93
      - allocation or restart no longer holds ``context_external``
@@ -113,7 +113,7 @@ Results
      - survived
      - survived, equivalent (below)
 
-In our copy the ``directed`` run catches mutant 31 through RW9 when every entry is mutated, and of the
+In the scratch copy the ``directed`` run catches mutant 31 through RW9 when every entry is mutated, and of the
 single entries 0 to 5 only for entries 2 and 5. Sign-off's mutant must sit on an entry that RW9 does
 not crowd, which is why S2 moves the crowded hit through every entry. The issued flag of a new entry
 was taken as equivalent before the followers came in. A follower reads the search's issued result, so
