@@ -12,16 +12,12 @@ an offer.
 
 .. note::
 
-   The figures in this draft come from the routed second pass and its ECO round, which stand in for
-   revision A's final database, and from a trial of revision B's ECO on that database that stopped
-   before the detailed route. Each figure says where it comes from. Figures marked *not yet
-   measured* are written by ``make views`` and ``make check-clock`` on the final databases.
-
-   The fifth pass (``runs/route_fifth.rst``) has since routed the RTL of e8c8031, but its ECO round
-   does not route, so neither revision's final ECO database exists and ``make views`` has not run on
-   it. On that pass's routed base variant with extracted parasitics, ``scripts/clock_tree.tcl`` reads
-   an insertion of 391.9 ps from the clock pin and 88.3 ps of skew at SS, and 253.1 ps and 69.7 ps at
-   FF.
+   The figures here come from the fifth pass (``runs/route_fifth.rst``, RTL e8c8031): revision A is
+   its ECO variant's final database (ECO round of 2efc770), revision B the ECO of f4847dd on that
+   database (``runs/revb_fifth.rst``). Neither is signed off: revision A misses setup by 87.6 ps at SS
+   and the clock skew limit at SS, and both miss the slew limit at a few pins (``README.md``). The
+   views below are written by ``make views`` from these databases. Figures that still come from the
+   stand-in (the routed second pass) say so.
 
 Hand-off views
 --------------
@@ -70,7 +66,7 @@ M6, south and north pins M3, M5 and M7. The supply pins are the M9 straps over t
 Revision A
 ~~~~~~~~~~
 
-.. list-table:: Revision A pins by edge (stand-in database)
+.. list-table:: Revision A pins by edge (fifth pass, ``doc/pins_reva.csv``)
    :header-rows: 1
 
    * - edge
@@ -92,17 +88,17 @@ Revision A
      - L2 response
      - 521
      - M2, M4, M6
-     - y = 53.7 to 112.9
+     - y = 56.3 to 113.8
    * - south
      - invalidation
      - 73
      - M3, M5, M7
-     - x = 65.2 to 114.1
+     - x = 65.2 to 85.8
    * - south
      - ``clk``, resets, ``test_mode``, scan
      - 21
      - M3, M5
-     - x = 152.7 to 160.5
+     - x = 152.7 to 164.6
    * - south
      - AXI4-Lite and ``csr_phase``
      - 107
@@ -117,11 +113,12 @@ on the east edge: walking the north edge from the east corner westwards meets th
 which the east edge is walked from north to south, so the L2 request lies at the east end. They take
 M3, M5 and M7 in turn, each on its own layer's track, evenly over the span from the west end of the
 row band that the floorplan keeps free along the north edge (x = 155.830 um) to 2 um short of the east
-corner (x = 254.392 um). A pin that would touch a supply strap of its layer moves west by whole tracks; on the trial 106 such
-steps put 9 pins out of order with a neighbour on another layer. Every other pin stays where revision
-A has it.
+corner (x = 254.392 um). A pin that would touch a supply strap of its layer moves west by whole
+tracks: 140 such steps on the fifth pass (106 on the stand-in trial, where they put 9 pins out of
+order with a neighbour on another layer; the order on the fifth pass is not counted). Every other pin
+stays where revision A has it.
 
-.. list-table:: Revision B pins that move (trial on the stand-in database)
+.. list-table:: Revision B pins that move (fifth pass, ``doc/pins_revb.csv``)
    :header-rows: 1
 
    * - edge
@@ -141,8 +138,8 @@ A has it.
      - x = 156.0 to 245.1
 
 ``doc/pins_reva.csv`` and ``doc/pins_revb.csv`` give each pin's name, direction, edge, layer and
-position. Both were written by ``scripts/pin_order.tcl`` from the stand-in databases, revision B's
-from the trial, and ``make views`` writes them again from the final ones.
+position. ``make views`` wrote both with ``scripts/pin_order.tcl`` from the fifth pass's final
+databases; they are generated files, committed with their generator.
 
 Clock
 -----
@@ -158,7 +155,7 @@ the same edge of ``clk``, so the crossing between them is synchronous.
 Insertion delay counts from the ``clk`` pin to every register and macro clock pin, on extracted
 parasitics without OCV derates. The timing models carry it in their arcs.
 
-.. list-table:: Insertion delay and skew, revision A stand-in (``scripts/clock_tree.tcl``, one corner a session)
+.. list-table:: Insertion delay and skew, revision A (fifth pass, ECO variant; ``make check-clock``, one corner a session)
    :header-rows: 1
 
    * - corner
@@ -166,36 +163,32 @@ parasitics without OCV derates. The timing models carry it in their arcs.
      - earliest sink
      - skew
    * - SS
-     - 385.9 ps
-     - 296.3 ps
-     - 89.6 ps
-   * - TT
-     - 298.2 ps
-     - 219.8 ps
-     - 78.4 ps
+     - 397.1 ps (``gate_reset[9]``)
+     - 337.1 ps (line buffer ``u_tag_hi`` SRAM)
+     - 90.9 ps
    * - FF
-     - 251.6 ps
-     - 177.2 ps
-     - 74.4 ps
+     - 255.9 ps (``gate_reset[9]``)
+     - 197.9 ps (line buffer ``u_tag_hi`` SRAM)
+     - 70.5 ps
 
-The earliest sink at every corner is the clock pin of the line buffer's ``u_data_lo`` SRAM. The
-specification's limits are 420 ps of insertion and 80 ps of skew at SS, so the stand-in misses skew
-there by 9.6 ps. With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 414.0,
-314.9 and 262.7 ps. The final figures are written by ``make check-clock`` (not yet measured on the
-final databases).
+With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 428.0 ps at SS and
+268.4 ps at FF. The specification's limits are 420 ps of insertion and 80 ps of skew: the skew at SS
+is 10.9 ps over, and the latest sink, ``gate_reset[9]``, sits 112 um from the leaf buffer that the
+tree builder gave it. TT is not measured by ``make check-clock``; the TT timing view carries the
+insertion that STA computes at TT.
 
 Frozen tree
 ~~~~~~~~~~~
 
 Revision B adds, removes, moves or resizes no clock buffer, clock gate, delay buffer or dummy load,
 and changes no clock net's pins. Its ECO holds every clock net and clock cell dont_touch during the
-repair and keeps the clock nets' wires as fixed shapes during its detailed route. ``make check-revb``
-compares every clock cell's master, location and orientation, and the insertion at every register and
-macro clock pin at SS and FF, each corner in a session of its own. Every sink must lie within 5 ps of
-revision A's. On the stand-in trial, with revision B's parasitics extracted from its database before
-the detailed route, every clock cell matched and the largest change was -1.49 ps at SS and -1.18 ps at
-FF, both at L2 response registers. That extraction lacks the wires of the 835 nets still to be
-routed, so the figure on the routed revision B is not yet measured.
+repair and holds every net that it does not change, each clock net among them, as fixed shapes during
+its detailed route. ``make check-revb`` compares every clock cell's master, location and orientation,
+every clock net's wire geometry, and the insertion at every register and macro clock pin at SS and FF,
+each corner in a session of its own; every sink must lie within 5 ps of revision A's. On the fifth
+pass every clock cell and all 1,007 clock nets' wires match, and the largest change of insertion is
+-3.35 ps at SS (``u_context_table.fill_s2_root[11]``) and +2.39 ps at FF (the line buffer's
+``u_data_hi`` SRAM), over 13,579 sinks. So the insertion and skew above hold for revision B as well.
 
 Resets
 ------
@@ -236,8 +229,9 @@ pad, and both revisions use the same points.
 The block's share of the drop is the specification's 3% of the supply per rail, from the bumps to the
 cells, with every SRAM at 2 mW while accessed. The drop in the package and in the top level's grid
 down to the bumps comes on top and must be budgeted at the top. The routed second pass read 5.17% on
-VDD and 4.85% on VSS (a miss). The denser grid of the current flow read 2.00% and 1.66% on the same
-wiring (``runs/ir_grid_trial.rst``); it has not been through a layout pass.
+VDD and 4.85% on VSS (a miss). The fifth pass, routed on the denser grid, reads 2.02% on VDD and
+1.67% on VSS (sign-off's ``ir`` on revision A's ECO variant, at 216 and 189 feed points); revision B,
+whose grid is revision A's, was not run through ``ir``.
 
 Timing views
 ------------
@@ -295,7 +289,6 @@ Open items
 ----------
 
 - The top level's acceptance of revision B's pins is outstanding.
-- Every figure above comes from the stand-in databases. The final figures follow from ``make views``,
-  ``make check-clock`` and ``make check-revb`` on the final databases of both revisions.
-- Revision B's detailed route has not run yet, so its timing, its clock comparison on its own
-  extraction and its instance count are those of the trial.
+- Neither revision is signed off: setup at SS, the slew limit at a few pins and the clock skew at SS
+  are missed (``README.md``, ``signoff/pending``). The timing views carry those misses as they are.
+- Revision A's clock-pin figures at TT are not measured by ``make check-clock``.

@@ -138,6 +138,24 @@ typical-only Liberty and are estimates.
      - 0 after the detailed route
      - 13,305 at global route
      - 254.2 x 159.0
+   * - `route_fifth <route_fifth.rst>`_, ECO variant: round of 2efc770, sign-off on a0fe36b
+     - ECO round (held route) and final
+     - -87.6 (sign-off, extracted)
+     - -7.69
+     - pass at SS, TT and FF (sign-off)
+     - 0 (global route)
+     - 0 after the ECO route
+     - 13,305 at global route, before the round's 612 changes
+     - 254.2 x 159.0
+   * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant
+     - revision B's ECO (held route) and final
+     - -88.0 (sign-off, extracted)
+     - -7.47
+     - pass (sign-off)
+     - not reported (the full global route of the round printed no overflow summary)
+     - 0 after the ECO route
+     - 82 instances changed
+     - 254.2 x 159.0
 
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
 The trial synthesis of the register copies and the two enable fixes is in `copies_trial <copies_trial.rst>`_.
