@@ -65,4 +65,40 @@ Checks against revision A
 Sign-off
 --------
 
-REVB-SIGNOFF
+``signoff run signoff/ptw_revb.toml -j 6 --only lock,frozen,equiv,placement,grid,structure,size,macros,routing,lvs,corners,parasitics,slack,electrical,crossings,drc``
+on 4c89d5c, with revision B's budgets ahead of the locked limits. The run is no sign-off (``--only``):
+bench, coverage, mutants and gate-level simulation (the RTL is revision A's), power, IR drop and the
+timing audits were left out to fit the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, structure, grid, equiv, frozen, crossings, lvs, parasitics, corners, macros
+     - pass; ``frozen`` finds the logic, clock tree, ports and outline as revision A left them, and
+       ``lvs`` passes on the GDS from the split DEF
+   * - slack
+     - setup -88.0 ps at SS in ``func`` (443 of 28,716 endpoints, TNS -7.47 ns): the failing
+       endpoints lie in the walk table (266), the sequencer (117), the line buffer (29), the L2 port's
+       registers (25) and the core ports (6), as on revision A (262, 116, 31, 27, 5); none starts or
+       ends at a port, so the moved L2 port and the tighter budgets are met; hold passes
+   * - electrical
+     - slew over 320 ps at 13 pins at SS (worst ``hold22665/A``, 360.2 ps), 7 at TT and 17 at FF:
+       revision A's pins and one more
+   * - routing
+     - fails: 45,054 markers of the technology LEF's rules, 29,900 of them M2 min area, 2,390 M3,
+       1,519 M4 and 638 M5 min area, and 7,727 M3, 1,545 M4 and 1,187 M2 corner spacing, across the
+       whole die
+   * - drc (89 of 442 windows)
+     - fails: 22,652 V1 enclosure by M2 (V1.M2.EN.2), 2,272 M3 and 401 M2 corner spacing, 16 V1
+       corner spacing, 2 M5 spacing
+
+The routing and DRC markers lie all over the die, far from the nets that this round changed, and
+sample nets among them have the same wire geometry as in the routed base variant, whose routing and
+DRC passed. What they have lost is the router's patches: ten such nets had 69 RECT records in the
+routed base variant and none in revision A's ECO round after its extraction (``5_3_eco_pre_route.odb``)
+or in revision A's final database, from which revision B starts. Revision A's ECO round extracted in
+the session of its repair and route, which orders every wire of the database and drops the patches;
+every net that it kept went into both final databases so. ``flow/eco.tcl`` extracts in a session of its own since a91c0c0, which has not run; until both
+rounds run again, neither final database is clean.

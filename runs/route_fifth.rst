@@ -150,16 +150,106 @@ The repaired database also went into the router with 571 new cells (1,142 supply
 to VDD and VSS, since ``global_connect`` ran only after the route. The round now connects them first
 (9bff94a).
 
+Neither was the cause. The router's first pass rips up every net in each region that it visits, with
+or without guides, so every kept net was routed again. ``flow/eco_route.tcl`` (2efc770) now holds each
+kept net for the route: its wire is detached, its shapes are copied to special wires, and the net is
+marked special, which the router treats as fixed shapes; after the route the special wires go and each
+net gets its own wire object back. A probe on the repaired database of 4dbea9f (no other change,
+eight threads) routed its 1,204 changed nets from 1,432 violations after the first pass (10 min 37 s)
+to 323, 247, 106, 94, 90 and 89, at 24 GB; it was then stopped, when a later pass grew to 37 GB beside
+another run. The 89 stood beside new cells under kept M2 wires, which could not give way.
+
+So the round now also unwires, before its incremental global route, every net with an M1, V1 or M2
+shape over a new, resized or moved cell (grown by one M2 pitch), clears the access points that the
+first route stored (a route from a database that keeps them crashed on the second pass's trial,
+``runs/eco_incremental_trial.rst``), and gives ``scan_in[3]`` and ``scan_in[4]`` the port buffers that
+the stitch order left out.
+
+.. list-table:: The ECO round of 2efc770 (``make eco``, eight threads, 78 minutes in all)
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - repair (extracted parasitics, placement estimates for changed nets)
+     - setup -117.25 to +0.01 ps, hold -5.15 to +10.0 ps in the round's own view; 612 instances new,
+       resized or moved (among them two scan-input buffers, 12 slew buffers, 74 setup buffers, 39
+       resized cells and 212 hold buffers), 1,207 changed nets, 633 of them with wires
+   * - pre-pass
+     - 1,712 more nets unwired over the changed cells, 79 of them leaf clock nets (see below)
+   * - held route
+     - 94,876 nets held with 1,829,041 shapes; 2,920 nets routed. Pin access 7 minutes; violations
+       7,569, 1,230, 850, 127, 28, 8, 5, 5 and none after the ninth pass; 42 min 38 s, 34.7 GB peak;
+       no crash writing back, every held net released with its own wire
+   * - clock wires (``scripts/compare_clock_wires.tcl`` by geometry)
+     - 928 of 1,007 clock nets unchanged; the 79 leaf nets that the pre-pass unwired were routed
+       again, so ``make check-eco-clock`` fails on this database. The pre-pass keeps clock nets since
+       6202a32, which this database predates
+   * - final report of the variant (``flow/final_report.tcl``, extracted, one corner at a time)
+     - setup -87.6 ps at SS (``u_walk_table.key_page[11][8]``, the D-stage key loads as before),
+       hold +11.9 ps at SS and +5.7 ps at FF; slew over 320 ps at 19 pins in its FF report, worst 335.7 ps
+
+The round's repair judged the nets that it changed on placement estimates, which read the worst paths
+about 88 ps better than their routed wires do (+0.01 ps against -87.6 ps), as global route did before
+the round (+1.6 ps against -117.3 ps). The round took setup from -117.3 ps at 2,219 endpoints to
+-87.6 ps at 441 and cleared hold, but the paths that it changed most are the ones that placement
+estimates misjudge. A second round on this database, whose changed nets now carry extracted
+parasitics, is the next step; it has not run.
+
 Final database and sign-off
 ---------------------------
 
-With the ECO round unrouted, revision A's final database is the routed base variant: ``do-finish``
-and ``do-gds`` of the base variant, and ``signoff run signoff/ptw.toml -D variant=base -j 8 --record``
-on commit 9bff94a. The base variant's final report itself stops with ORD-2018 (the flow's SDC names
-the port budgets' reference pins, see ``flow/sdc_out.tcl``); its database, SPEF and GDS were written
-before that.
+Revision A's final database is the ECO variant: the ECO round above, then ``do-finish`` and
+``do-gds`` of that variant, run with the ``final`` stage's own commands (the stage's stamp no longer
+matched, since ``flow/eco_route.tcl`` changed after the round started). Its sign-off run is
+``signoff run signoff/ptw.toml -j 7 --record`` on commit a0fe36b (flow of 2efc770 for the round).
 
-.. list-table:: The project's own checks on the base variant's 6_final.odb (``make checks``)
+.. list-table:: Sign-off run of the ECO variant (a0fe36b, seven cores), as far as it had reported
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, placement, size, structure, grid, equiv, parasitics, corners, crossings, power, ir
+     - pass; IR drop VDD 2.02%, VSS 1.67% (limit 3%)
+   * - slack
+     - setup -87.6 ps at SS in ``func`` (441 of 28,716 endpoints, TNS -7.69 ns), the walk table's key
+       loads of one entry through a 75-sink BUFx24 net (``wire23873``) whose routed wire adds 0.15 ns
+       at its last gate; hold passes at every corner in both modes
+   * - electrical
+     - slew over 320 ps at 12 pins at SS (worst ``_136897_/C``, 327.9 ps), 6 at TT, 17 at FF; the
+       scan-input port buffers pass
+   * - lvs
+     - 6 of 7 items: ``gds/wires`` fails (below)
+   * - bench, coverage, mutants, gatesim
+     - open on the ``joins`` run, which fails on the RTL and on both netlists
+   * - routing, drc, macros
+     - not reported by this run when this record was written. A run of ``--only drc,routing,macros``
+       on the same database (flow variant ``ecosplit``, GDS from the split DEF): macros pass; routing
+       fails with 45,264 markers (29,934 M2 min area, 7,832 M3 corner spacing and more), the patches
+       lost to the round's extraction (above); its DRC had not reported
+   * - rtl, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+     - not reported when this record was written: the port and endpoint audits at SS were still
+       running
+
+Every net that the ECO round kept lost the router's patches to the round's in-session extraction (ten
+sample nets: 69 RECT records in the routed base variant, none after the extraction or in the final
+database). Revision B, which keeps these wires, failed sign-off's routing and DRC checks on it
+(``runs/revb_fifth.rst``); ``flow/eco.tcl`` extracts in a session of its own since a91c0c0, which
+has not run.
+
+LVS failed on one item, ``gds/wires``: nine wire ends on M2 were 6 nm shorter in the GDS than in
+the database. The round's wires are ordered (pin and junction records, paths merged), and KLayout's
+DEF reader joins a first or last segment shorter than half the wire's width into its neighbour
+("Joining path ... because of short-edged begin or end segments", twelve times in this variant's
+merge log, never in the base variant's), dropping the extension at the point between them, which
+OpenDB keeps. ``scripts/def_split_tails.py`` (4c89d5c) splits each path there; on this database it
+split 519 paths, the merge then reported no join, and ``signoff run signoff/ptw.toml --only lvs`` on
+the same database with that GDS passed (flow variant ``ecosplit``, a folder of links to the ECO
+variant's results with the new GDS). Both final stages now stream the GDS that way.
+
+Pictures of the ECO variant's final database (``scripts/layout_image.tcl``):
+``route_fifth_eco_density.png`` (cell density) and ``route_fifth_eco_final.png`` (every routing layer).
+
+.. list-table:: The project's own checks on the ECO variant's 6_final.odb
    :header-rows: 1
 
    * - check
@@ -169,37 +259,26 @@ before that.
    * - outputs known after reset
      - pass, every control output in all 1,232 cycles
    * - SLVT share
-     - 8.95% of 95,596 standard cells (limit 25%)
+     - 8.91% of 96,170 standard cells (limit 25%)
    * - starting utilization
      - 50.95% (band 49% to 51%), aspect 1.599:1
-   * - idle standard-cell power
-     - 14.0% of full load at SS (4.05 of 29.00 mW), 9.9% at TT (limit 15%)
    * - clock tree, extracted parasitics
-     - SS: insertion 391.9 ps from the pin, skew 88.3 ps (miss, latest ``gate_reset[9]`` at 421.9 ps
-       with the driving cell, earliest the line buffer's tag_hi SRAM at 333.6 ps); FF: 253.1 ps and
-       69.7 ps (pass)
+     - SS: insertion 397.1 ps from the pin, skew 90.9 ps (miss, latest ``gate_reset[9]`` at 428.0 ps
+       with the driving cell, earliest the line buffer's tag_hi SRAM at 337.1 ps); FF: 255.9 ps and
+       70.5 ps (pass)
    * - clock wires kept by the ECO round
-     - fails: there is no routed ECO database to compare
+     - fails: 79 of 1,007 clock nets differ, the leaf nets that the pre-pass unwired
+   * - idle standard-cell power
+     - 14.0% of full load at SS (4.05 of 29.02 mW), 9.9% at TT (limit 15%)
 
-.. list-table:: Sign-off run of the base variant (9bff94a, eight cores), as far as it had reported
-   :header-rows: 1
+Sign-off run of the base variant (previous record)
+--------------------------------------------------
 
-   * - check
-     - result
-   * - lock, design, placement, size, structure, grid, crossings, equiv, parasitics, corners, lvs,
-       power, macros, drc
-     - pass (the deck drew 89 of the die's 442 windows)
-   * - ir
-     - pass: VDD 2.02%, VSS 1.67% (limit 3%), every SRAM at 2 mW, 216 and 189 bump points
-   * - routing
-     - pass; the second pass's five M4 spacing violations at stacked macros are gone
-   * - slack
-     - setup -117.3 ps at SS in ``func`` (2,219 endpoints); hold -7.7 ps at SS (one shift path from
-       ``scan_in[3]``), -2.4 ps at FF (16 write-data inputs of the line buffer's data_hi SRAM)
-   * - electrical
-     - slew over 320 ps at 109 pins at SS, 86 at TT, 142 at FF (worst 371 ps at SS); ``scan_in[3]``
-       and ``scan_in[4]`` drive a scan input with no buffer
-   * - bench, coverage, mutants, gatesim
-     - open on the ``joins`` run, which fails on the RTL and on both netlists
-   * - rtl, clocks, sdc, constrained, exceptions, levels, goals, faults
-     - not reported: the port and endpoint audits at SS were still running after 56 and 43 minutes
+Before the ECO round routed, ``signoff run signoff/ptw.toml -D variant=base -j 8 --record`` on
+9bff94a judged the routed base variant: setup -117.3 ps at SS (2,219 endpoints, TNS -64.1 ns), hold
+-7.7 ps at SS and -2.4 ps at FF, slew over 320 ps at 109 pins at SS (worst 371 ps), ``scan_in[3]``
+and ``scan_in[4]`` without port buffers; IR drop VDD 2.02% and VSS 1.67%; DRC (89 of 442 windows
+drawn), routing, LVS, equivalence, parasitics, corners, power and macros passed; its timing audits
+had not reported when that session ended. On the same database the project's checks gave scan and
+reset pass, SLVT 8.95%, idle power 14.0% at SS, and insertion 391.9 ps and skew 88.3 ps at SS (miss,
+``gate_reset[9]``), 253.1 ps and 69.7 ps at FF.

@@ -8,53 +8,65 @@ core, and drops walks that a TLB invalidation hits. It is one hard block, `ptw`,
 with 18 SRAM macros, placed 24 times on the chip. The block is closed flat as one level, so no
 flat-timing script across levels is needed.
 
-![Cell density of revision A's final database](runs/route_fifth_final_density.png)
+![Cell density of revision A's final database](runs/route_fifth_eco_density.png)
 
 **Status: not signed off, and release 1.0 is not made.** Revision A's layout is the fifth pass
 (`runs/route_fifth.rst`): the RTL of the second change window, frozen at e8c8031 (`doc/spec.rst`,
-"Frozen RTL and die outline", lists each change with its reason), routed with no violation. Its ECO
-round repairs setup and hold on extracted parasitics (+0.01 ps and +10.0 ps in its own view), but the
-round's detailed route does not converge: twice it reached 1.48 million violations a third of the way
-into its first pass and was stopped. So revision A's final database is the routed base variant, and
-revision B, an ECO on revision A's final ECO database with the same route, has not been built. The
-sign-off run of the base variant is `signoff run signoff/ptw.toml -D variant=base -j 8` on 9bff94a. It
-had not ended when this was written, so it gave no verdict; what it had failed stands in
-`signoff/pending` with its figure and cause, and the rows of `rtl` are still the second pass's.
+"Frozen RTL and die outline", lists each change with its reason), routed with no violation, then the
+scripted ECO round on extracted parasitics. The round now routes only what it changed: every other
+net is held as a special net during the detailed route (`flow/eco_route.tcl`), and its route took
+43 minutes with no violation left. Revision A's sign-off run is
+`signoff run signoff/ptw.toml -j 7 --record` on a0fe36b (ECO flow of 2efc770); revision B was built by
+its ECO on that database (`runs/revb_fifth.rst`) and judged by `signoff run signoff/ptw_revb.toml --only`
+on the checks listed below. Revision A's run had not ended when this was written (its timing audits at
+SS were still running); by then it had failed setup, slew and one LVS item and passed hold, IR drop,
+power, equivalence and the rest in the table. Revision B's checks ended SIGNOFF FAIL: routing, DRC,
+setup and slew. Both final databases lack the router's min-area patches on every net that revision A's
+ECO round kept, because that round extracted in the session of its repair and route, and extraction re-encodes the wires;
+the round now extracts in a session of its own (a91c0c0), but it has not run again, so neither final
+database is clean (`runs/revb_fifth.rst`).
 
 The second change window's own review (rows RV1 to RV14, `doc/design_review.rst`) found an RTL fault
-against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22) and in
-`doc/next_window/` as patches, outside this layout; it passes every bench run, coverage and mutants there and synthesises to 50.95%
-of the frozen core.
+against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22) and
+in `doc/next_window/` as patches, outside this layout; it passes every bench run, coverage and
+mutants there and synthesises to 50.95% of the frozen core.
 
 ## Targets and results
 
-Revision A's figures come from the fifth pass, base variant (RTL e8c8031, commit 9bff94a's flow for
-the final steps), unless the row names another run. Revision B has not been built (see above).
+Revision A's figures come from the fifth pass's ECO variant (RTL e8c8031; ECO round of 2efc770) and its
+sign-off run on a0fe36b, revision B's from its ECO (f4847dd) and the sign-off checks run on it, unless
+the row names another run. The RTL, and so every function figure, is the same in both.
 
-| target | limit | revision A | run |
-|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | -117.3 ps, 2,219 endpoints, TNS -64.1 ns (sign-off, miss); the unrouted ECO round's repair reads +0.01 ps in its own view | sign-off `slack`, `runs/route_fifth.rst` |
-| hold | 8 ps uncertainty | -7.7 ps at SS on one shift path, -2.4 ps at FF on 16 SRAM inputs (sign-off, miss) | sign-off `slack` |
-| slew | SDC 320 ps | 109 pins over at SS, 142 at FF, worst 371 ps (miss) | sign-off `electrical` |
-| hold buffers | (none) | 7,057 after the tree (8,664 on the fourth pass, 10,116 on the third) | `runs/route_fifth.rst`, `runs/hold_classes.rst` |
-| insertion delay, skew | 420 ps, 80 ps at SS and FF | extracted: SS 391.9 ps, skew 88.3 ps (miss); FF 253.1 ps, 69.7 ps | `make check-clock` |
-| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1; over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10) | sign-off's bench check on 8477c51 |
-| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10) | the same |
-| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | 11 to 13 cycles for a demand that joins a slow walk in a D-stage cycle (`joins`, miss, fixed on `rvfix`); 7 to 9 otherwise; up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | bench `+test=joins`, `runs/hit_latency.rst` |
-| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,641 at synthesis; 95,596 standard cells at global route, besides 5,500 taps | `runs/route_fifth.rst`, `runs/size.rst` |
-| die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
-| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | `make check-util` |
-| SLVT share | at most 25% of cells | 8.95% | `make check-vt` |
-| idle standard-cell power | at most 15% of full load | 14.0% at SS, 9.9% at TT | `make check-idle-power` |
-| scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist | `make check-scan` |
-| coverage | 90% of lines and branches | open while `joins` fails; on e8c8031 with the runs before it, passed with two uncovered branches | `make test` |
-| mutants | 85% of 30, 70% of 20 in control | open while `joins` fails; on e8c8031 before it, 30 of 30 and 19 of 20 with the `survivors` cases | `make test`, `runs/survivors.rst` |
-| static IR drop | 3% per rail, every SRAM at 2 mW | VDD 2.02%, VSS 1.67% on the routed denser grid | sign-off `ir` |
-| equivalence, LVS, parasitics, corners, power | sign-off's bars | pass | sign-off run of the base variant |
-| DRC, routing, macros | sign-off's deck and bars | pass: no router violation, the deck clean on the 89 of 442 windows that it drew, macro pins paired | sign-off run of the base variant |
-| gate-level simulation | every bench run on both netlists | every run passes but `joins`, which fails as on the RTL | sign-off `gatesim` |
-| `rtl`, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported: the run's port and endpoint audits at SS had run 56 and 43 minutes when this was written, and these checks wait on them | sign-off run of the base variant |
-| revision B | pins moved within 3% of instances, clock cells unchanged, insertion within 5 ps | not built: its ECO routes as revision A's round does | `runs/revb_eco_trial.rst` (trial on the second pass) |
+| target | limit | revision A | revision B | run |
+|---|---|---|---|---|
+| core clock at SS 0.63 V 100 C | 1.111 ns | -87.6 ps, 441 of 28,716 endpoints, TNS -7.69 ns (miss; -117.3 ps and 2,219 endpoints before the ECO round) | -88.0 ps, 443 endpoints, TNS -7.47 ns (miss, the same internal paths); the moved L2 ports meet their budgets | sign-off `slack` |
+| hold | 8 ps uncertainty | pass at SS, TT and FF in both modes | pass | sign-off `slack` |
+| slew | SDC 320 ps | 12 pins over at SS (worst 327.9 ps), 6 at TT, 17 at FF (miss; 109, 86 and 142 before the round) | 13 pins over at SS (worst 360.2 ps at `hold22665/A`), 7 at TT, 17 at FF (miss) | sign-off `electrical` |
+| port buffers | every digital port | pass (the ECO round buffered `scan_in[3]` and `scan_in[4]`) | pass | sign-off `electrical` |
+| hold buffers | (none) | 7,057 after the tree, 212 more in the ECO round (8,664 on the fourth pass) | 24 buffers added in all by its ECO | `runs/route_fifth.rst`, `runs/revb_fifth.rst` |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 397.1 ps, skew 90.9 ps (miss, `gate_reset[9]`); FF 255.9 ps, 70.5 ps | every sink within 5 ps of revision A (largest -3.35 ps at SS, +2.39 ps at FF) | `make check-clock`, `make check-revb` |
+| frozen clock tree (revision B) | no clock cell changed, clock wires kept | (reference) | pass: every clock cell and 1,007 of 1,007 clock nets' wires unchanged; sign-off `frozen` passes | `make check-revb`, sign-off `frozen` |
+| instances touched by revision B | at most 3% | (reference) | 82 of 96,188 (0.09%): 24 added, 58 resized | `make check-touched` |
+| clock wires kept by the ECO round | every clock net | 928 of 1,007 (miss: 79 leaf nets unwired by the pre-pass, kept since 6202a32) | 1,007 of 1,007 | `make check-eco-clock`, `make check-revb` |
+| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1; over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10) | same RTL | sign-off's bench check on 8477c51 |
+| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10) | same RTL | the same |
+| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | 11 to 13 cycles for a demand that joins a slow walk in a D-stage cycle (`joins`, miss, fixed on `rvfix`); 7 to 9 otherwise; up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | same RTL | bench `+test=joins`, `runs/hit_latency.rst` |
+| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,641 at synthesis; 96,170 standard cells in the final database, besides 5,500 taps | 24 more | `runs/size.rst`, `make check-vt`, `make check-touched` |
+| die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | the same | `doc/spec.rst` |
+| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | the same | `make check-util` |
+| SLVT share | at most 25% of cells | 8.91% | not measured (58 cells resized) | `make check-vt` |
+| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.05 of 29.02 mW), 9.9% at TT | not measured | `make check-idle-power` |
+| scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist; every control output known after reset | not run | `make check-scan`, `make check-x` |
+| coverage | 90% of lines and branches | open while `joins` fails; on e8c8031 with the runs before it, passed with two uncovered branches | same RTL | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | open while `joins` fails; on e8c8031 before it, 30 of 30 and 19 of 20 with the `survivors` cases | same RTL | sign-off `mutants`, `runs/survivors.rst` |
+| static IR drop | 3% per rail, every SRAM at 2 mW | VDD 2.02%, VSS 1.67% | not run | sign-off `ir` |
+| equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
+| LVS | sign-off's bar | 6 of 7 items: `gds/wires` fails on nine wire ends 6 nm short in the flow's GDS; the GDS from the split DEF passes on the same database | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
+| DRC, routing | sign-off's deck and bars | routing: 45,264 LEF-rule markers (29,934 M2 min area), the same cause (fail); DRC not reported when this was written | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
+| macros | sign-off's bars | pass (run of `--only drc,routing,macros` on the same database) | pass | sign-off `macros` |
+| gate-level simulation | every bench run on both netlists | every run passes but `joins`, which fails as on the RTL | not run | sign-off `gatesim` |
+| placement, grid, structure, size, crossings | sign-off's bars | pass | pass | sign-off |
+| `rtl`, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when this was written (the timing audits at SS were still running); the `rtl` rows in `signoff/pending` are still the second pass's | not run | sign-off |
 
 ## Known weaknesses
 
@@ -66,16 +78,29 @@ the final steps), unless the row names another run. Revision B has not been buil
   the walk's stage-2 cache step leaves the entry holding that step's host key), is reached by a case on
   the fix branch, where it is row RV15. Both are fixed on branch `rvfix` (03e2298, f495d22), which passes all bench runs,
   coverage and mutants and synthesises to 50.95% of the frozen core, but is not in this layout.
-- The ECO round's detailed route does not converge on the fifth pass: both runs reached 1.48 million
-  violations and 43 to 45 GB a third of the way into the first pass, with and without the kept nets'
-  guides. The repaired database also went into the router with 571 new cells unconnected to the
-  supplies, which the round now connects first (9bff94a); whether that was the cause is not shown. So
-  the setup, hold and slew misses of the routed base variant stand, `make check-eco-clock` has nothing
-  to compare, and revision B, whose ECO routes the same way, is not built.
+- Revision A's ECO round extracted parasitics in the session of its repair and route. Extraction
+  re-encodes every wire of the database and drops the router's patches (ten sample nets: 69 RECT
+  records before, none after), so every net that the round kept lost its min-area patches, in both
+  final databases: revision B's routing check found 45,054 markers (29,900 of them M2 min area) and its
+  DRC deck failed. Since a91c0c0 the extraction runs in a session of its own; neither round has run
+  again.
+- The ECO round's repair judges the nets that it adds or changes on placement estimates. On the fifth
+  pass it read +0.01 ps of setup, and the routed result read -87.6 ps at SS on the same walk-table key
+  loads (a 75-sink BUFx24 net whose routed wire adds 0.15 ns), so revision A still misses setup, and
+  a few pins still miss the slew limit. A second round on the routed ECO database, whose changed nets
+  carry extracted parasitics, is the next step; it has not run.
+- The ECO round that made revision A's final database unwired 79 leaf clock nets in its pre-pass
+  (their M2 wires lay over changed cells) and routed them again, so `make check-eco-clock` fails on
+  it (928 of 1,007 clock nets unchanged). The pre-pass keeps clock nets since 6202a32, which has not
+  run on revision A; revision B's round, which ran with it, left all 1,007 clock nets unchanged.
+- The stamps of the `eco`, `final`, `revb` and `revb-final` stages do not match the committed flow:
+  the scripts changed while the fifth pass's rounds ran, so those stages ran with their own commands
+  and `make` would run them again. Revision A's GDS judged by sign-off was streamed before the DEF
+  split of 4c89d5c (`ptw:lvs:gds/wires`); the split GDS passed `--only lvs` on the same database.
 - The tree clocks the walk table and the line buffer 40 to 60 ps before the sequencer, which is the
   skew against the worst setup paths, and left `gate_reset[9]` 112 um from its leaf buffer, the latest
-  sink (skew 88.3 ps at SS). The ECO round does not touch the clock, so both wait for the next pass's
-  tree step.
+  sink (skew 90.9 ps at SS on revision A's final database). The ECO rounds do not touch the clock, so
+  both wait for the next pass's tree step.
 - The bench's older latency figure counts one cycle fewer than the documents do, so the `workload` run
   and the single-hit check of `directed` would pass an 11-cycle hit. The `leaf`, `joins` and
   `survivors` runs count as the documents do. The eight-cycle window of "meeting" another lookup is
@@ -100,6 +125,10 @@ the final steps), unless the row names another run. Revision B has not been buil
 - The SDC written by the flow names the port budgets' reference pins, and OpenROAD stops with ORD-2018
   when it reads such a name back on the routed database. The ECO rounds and the final report strip
   them and source the project's SDC again; the base variant's own final report still stops there.
+- Revision B's sign-off run covered only the checks listed in its column; its bench, coverage,
+  mutants, gate-level simulation, power, IR drop and the timing audits (`clocks`, `sdc`,
+  `constrained`, `exceptions`) have not run on it. Its RTL is revision A's, so the function results
+  carry over, but the layout-dependent ones do not.
 - Two mutants have no killing test: the context-fault kind written in an entry's allocation cycle, and
   the relookup pulses left out of the walk-table gate enable. Both are argued equivalent in
   `runs/survivors.rst`, which the mutant check's proof did not decide.
@@ -136,8 +165,8 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 | `make test` | the bench on the RTL, coverage and mutants |
 | `make place` | synthesis, floorplan and placement, with the flow checks |
 | `make cts`, `grt`, `route` | clock tree, global route, detailed route with fill cells |
-| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: repair with extracted parasitics and the dont-use list, only the changed nets' wires removed and routed again), then the final report and GDS, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
-| `make check-eco-clock` | every clock net's pins and wire after the ECO round against the routed database it started from |
+| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: extraction in a session of its own, repair with the dont-use list, the changed nets and the signal nets over changed cells unwired; every other net held as a special net while the router takes the rest, `flow/eco_route.tcl`), then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
+| `make check-eco-clock` | every clock net's pins and wire geometry after the ECO round against the routed database it started from |
 | `make check-copies` | every register copy for fan-out is a flip-flop of its own in the synthesised netlist |
 | `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again), then its final report and GDS, in the flow variant `revb` |
 | `make views` | the hand-off views of both revisions in `build/views/reva` and `build/views/revb`: GDS, LEF, Liberty for each corner written a session each, netlist, SPEF, SDC and pin order (`doc/pins_reva.csv`, `doc/pins_revb.csv`) |
@@ -145,7 +174,7 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-clock` | insertion delay and skew at every register and macro clock pin, each corner in a session |
 | `make checks` | scan shift, outputs after reset, SLVT share, utilization, idle power and the clock tree, on `CHECK_ODB` (default the final database) |
-| `make check-revb` | revision B's clock cells against revision A's, and the insertion at every register and macro clock pin within 5 ps of revision A's at SS and FF |
+| `make check-revb` | revision B's clock cells and clock wires against revision A's, and the insertion at every register and macro clock pin within 5 ps of revision A's at SS and FF |
 | `make check-touched` | the instances that revision B's ECO added, resized, moved or removed, against 3% of revision A's |
 | `make revb-trial` | the revision-B pin move on the placed database, counted against 3% of instances |
 | `make check-cases`, `make check-script-cases` | the project's checks on their broken inputs |
