@@ -24,7 +24,9 @@ power, equivalence and the rest in the table. Revision B's checks ended SIGNOFF 
 setup and slew. Both final databases lack the router's min-area patches on every net that revision A's
 ECO round kept, because that round extracted in the session of its repair and route, and extraction re-encodes the wires;
 the round now extracts in a session of its own (a91c0c0), but it has not run again, so neither final
-database is clean (`runs/revb_fifth.rst`).
+database is clean (`runs/revb_fifth.rst`). Not done: `make signoff` from a clean checkout,
+`signoff run --release` on either configuration, the full sign-off run of revision B, and a CI dry
+run on the head.
 
 The second change window's own review (rows RV1 to RV14, `doc/design_review.rst`) found an RTL fault
 against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22) and
