@@ -15,8 +15,11 @@ an offer.
    The figures here come from the fifth pass (``runs/route_fifth.rst``, RTL e8c8031): revision A is
    its ECO variant's final database (ECO round of 2efc770), revision B the ECO of f4847dd on that
    database (``runs/revb_fifth.rst``). Neither is signed off: revision A misses setup by 87.6 ps at SS
-   and the clock skew limit at SS, and both miss the slew limit at a few pins (``README.md``). The
-   views below are written by ``make views`` from these databases. Figures that still come from the
+   and the clock skew limit at SS, and both miss the slew limit at a few pins (``README.md``). Both
+   final databases also fail the routing rules and the DRC deck, because revision A's ECO round lost
+   the router's patches of every net that it kept (``runs/revb_fifth.rst``): their GDS views are not
+   for use until both rounds run again. The views below are written by ``make views`` from these
+   databases. Figures that still come from the
    stand-in (the routed second pass) say so.
 
 Hand-off views
