@@ -1,14 +1,35 @@
 # ECO ROUND ON THE ROUTED DESIGN
 # Repairs the setup and hold misses that extracted parasitics show on the routed design, then routes
-# the changed nets again. Run by 'make eco' in the flow variant "eco": the routed database of the base
-# variant is copied in as 5_2_route_pre_eco.odb, and this writes 5_route.odb and 5_route.sdc, from
-# which the variant's fill, final report and GDS follow.
+# the changed nets again. Run by 'make eco' in the flow variant "eco", twice: the first round starts
+# from the routed database of the base variant, copied in as 5_2_route_pre_eco.odb, and the second
+# from the first's result. ECO_IN names the database and SDC that a round reads (without their
+# suffixes), ECO_OUT those that it writes, and ECO_ROUND its number, which picks its setup margin from
+# ECO_SETUP_MARGINS. The second round writes 5_route.odb and 5_route.sdc, from which the variant's
+# fill, final report and GDS follow.
+#
+# Why two rounds: the repair judges the nets that it adds or changes on placement estimates. The
+# fifth pass's single round read +0.01 ps of setup slack in its own view and -87.6 ps once routed and
+# extracted, on a 75-sink net of the walk table's key load whose routed wire added 0.15 ns. The
+# second round reads the first round's changed nets extracted from their wires, and its margin covers
+# the same optimism on the fewer nets that it changes itself.
 #
 # Parasitics: the platform's extraction rules for every net, and placement estimates for the nets that
 # the repair adds or changes. Only changed nets are routed again: every other net, the clock nets above
 # all, keeps its wires.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_2_route_pre_eco.sdc
+foreach name {ECO_IN ECO_OUT ECO_ROUND ECO_SETUP_MARGINS ECO_HOLD_MARGIN RUN_LOG_NAME_STEM} {
+    if {![info exists ::env($name)]} {
+        error "eco: $name is not set"
+    }
+}
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+set eco_round $::env(ECO_ROUND)
+if {$eco_round < 1 || $eco_round > [llength $::env(ECO_SETUP_MARGINS)]} {
+    error "eco: ECO_SETUP_MARGINS ($::env(ECO_SETUP_MARGINS)) has no margin for round $eco_round"
+}
+puts "eco: round $eco_round, from $eco_in to $eco_out"
+load_design $eco_in.odb $eco_in.sdc
 set_propagated_clock [all_clocks]
 
 # load_design leaves the platform's dont-use list unapplied. Without it, the round's repair on the
@@ -39,8 +60,8 @@ proc eco_slack {label} {
 # EXTRACTION
 # One extraction, in a session of its own (flow/eco_extract.tcl), so that the wires of this database
 # stay as the router wrote them; read for each corner.
-set spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
-exec env ODB=$::env(RESULTS_DIR)/5_2_route_pre_eco.odb SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+set spef $::env(RESULTS_DIR)/$eco_in.spef
+exec env ODB=$::env(RESULTS_DIR)/$eco_in.odb SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
     openroad -no_splash -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 # The repair estimates the nets that it adds or changes from placement, so the estimate is made first
 # and the extracted parasitics read over it. Without an estimate it judged new nets by wire-load
@@ -101,7 +122,8 @@ foreach port [get_ports scan_in*] {
 # 366 ps, the walk table's clock-gate enable), on nets whose routed load exceeds placement's estimate.
 repair_design -verbose
 
-set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_margin [lindex $::env(ECO_SETUP_MARGINS) [expr {$eco_round - 1}]]
+puts "eco: setup margin $setup_margin ps, hold margin $::env(ECO_HOLD_MARGIN) ps"
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -169,9 +191,9 @@ global_route -end_incremental
 # The router takes the changed nets from the incremental global route; every other net is held with
 # its wires (flow/eco_route.tcl). scripts/compare_clock_wires.tcl (make check-eco-clock) compares the clock nets'
 # wires with those of the routed database that the round started from.
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route_$eco_round.odb
 set_propagated_clock [all_clocks]
-eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco.rpt $::env(LOG_DIR)/5_4_eco.log
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
@@ -180,5 +202,5 @@ global_connect
 check_placement
 
 source flow/sdc_out.tcl
-write_sdc_unreferenced $::env(RESULTS_DIR)/5_route.sdc
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc_unreferenced $::env(RESULTS_DIR)/$eco_out.sdc
+orfs_write_db $::env(RESULTS_DIR)/$eco_out.odb
