@@ -184,10 +184,10 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 
 CI (`.ci/run`) runs `make test`, `make place` with its checks, `signoff run --early` on the placed
 database, the floorplan and scan check, the quick own checks on the placed database and four of their
-broken inputs. The tree, routing, the ECO round and the full sign-off run are `make signoff`, outside
-CI. A dry run of `.ci/run` on a clean clone of 93f7e7f, with an empty build folder, an empty HOME and
-no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 49 minutes. It was not
-repeated on the head. Its first step, `make test`, ended SIGNOFF PARTIAL on 8477c51, with bench,
-coverage and mutants open on the pending rows of the `joins` run.
+broken inputs. The tree, routing, the ECO rounds and the full sign-off run are `make signoff`, outside
+CI. A dry run of `.ci/run` on a clean clone of 207a187, with an empty build folder, an empty HOME and
+no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 60 minutes; its first
+step, `make test`, ends SIGNOFF PARTIAL, with bench, coverage and mutants open on the pending rows of
+the `joins` run.
 
 `build/` is where every stage writes. A stage is redone when its inputs' content changes.
