@@ -120,7 +120,21 @@ foreach port [get_ports scan_in*] {
 
 # Slew first: on the routed second pass, sign-off found 49 to 59 pins over the SDC's 320 ps (worst
 # 366 ps, the walk table's clock-gate enable), on nets whose routed load exceeds placement's estimate.
-repair_design -verbose
+# On a database that an earlier round wrote, repair_design stopped at once with EST-0104
+# ("inconsistent parasitics state") after the incremental global route had started; with the
+# placement estimate made and the extracted parasitics read again it ran (a probe on the first
+# round's result of 207a187). The first round, whose scan-input buffers go in first, never met it.
+if {[catch {repair_design -verbose} message]} {
+    if {![string match "*EST-0104*" $message]} {
+        error $message
+    }
+    puts "eco: repair_design stopped with EST-0104; placement estimates and extracted parasitics read again"
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    repair_design -verbose
+}
 
 set setup_margin [lindex $::env(ECO_SETUP_MARGINS) [expr {$eco_round - 1}]]
 puts "eco: setup margin $setup_margin ps, hold margin $::env(ECO_HOLD_MARGIN) ps"
