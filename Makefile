@@ -173,8 +173,8 @@ route: grt
 strip_reference_pins = sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//'
 
 # ECO
-# Two scripted rounds on the routed database (flow/eco.tcl) in the flow variant "eco", the second on
-# the first's result: repair with extracted parasitics, then the changed nets routed again. Fill, the final report and the GDS follow
+# A scripted round on the routed database (flow/eco.tcl) in the flow variant "eco": repair with
+# extracted parasitics, then the changed nets routed again. Fill, the final report and the GDS follow
 # in that variant, and sign-off reads its results.
 eco: route
 	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/eco_route.tcl flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
@@ -182,11 +182,7 @@ eco: route
 		&& cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route_pre_eco.odb \
 		&& $(strip_reference_pins) $(RESULTS)/5_route.sdc > $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
 		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			ECO_ROUND=1 ECO_IN=5_2_route_pre_eco ECO_OUT=5_2_route_eco1 run \
-		&& $(strip_reference_pins) $(ECO_RESULTS)/5_2_route_eco1.sdc > $(ECO_RESULTS)/5_2_route_eco1_in.sdc \
-		&& mv $(ECO_RESULTS)/5_2_route_eco1_in.sdc $(ECO_RESULTS)/5_2_route_eco1.sdc \
-		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
-			ECO_ROUND=2 ECO_IN=5_2_route_eco1 ECO_OUT=5_route run \
+			ECO_ROUND=1 ECO_IN=5_2_route_pre_eco ECO_OUT=5_route run \
 		&& test -f $(ECO_RESULTS)/5_route.odb)
 
 # The DEF from which the GDS is streamed has its paths split at points with an explicit extension

@@ -103,11 +103,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DETAILED ROUTE
 
 # ECO
-# Two rounds on the routed database (flow/eco.tcl). Both repair hold to 10 ps, the margin of the
-# repair after the tree. The first repairs setup to 0 ps; the second to 30 ps, because the nets that a
-# round changes are judged on placement estimates, which the fifth pass's single round found up to
-# 88 ps optimistic once routed (runs/route_fifth.rst), and the second round's changes are far fewer.
-export ECO_SETUP_MARGINS = 0 30
+# One round on the routed database (flow/eco.tcl) repairs setup to 0 ps and hold to 10 ps, the
+# margin of the repair after the tree. ECO_SETUP_MARGINS holds a setup margin for each round.
+export ECO_SETUP_MARGINS = 0
 export ECO_HOLD_MARGIN = 10
 # Revision B's round (flow/revb_eco.tcl) repairs setup to 0 ps.
 export ECO_SETUP_MARGIN = 0

@@ -1,17 +1,15 @@
 # ECO ROUND ON THE ROUTED DESIGN
 # Repairs the setup and hold misses that extracted parasitics show on the routed design, then routes
-# the changed nets again. Run by 'make eco' in the flow variant "eco", twice: the first round starts
-# from the routed database of the base variant, copied in as 5_2_route_pre_eco.odb, and the second
-# from the first's result. ECO_IN names the database and SDC that a round reads (without their
-# suffixes), ECO_OUT those that it writes, and ECO_ROUND its number, which picks its setup margin from
-# ECO_SETUP_MARGINS. The second round writes 5_route.odb and 5_route.sdc, from which the variant's
-# fill, final report and GDS follow.
+# the changed nets again. Run by 'make eco' in the flow variant "eco": the routed database of the base
+# variant is copied in as 5_2_route_pre_eco.odb, and the round writes 5_route.odb and 5_route.sdc,
+# from which the variant's fill, final report and GDS follow. ECO_IN names the database and SDC that
+# a round reads (without their suffixes), ECO_OUT those that it writes, and ECO_ROUND its number,
+# which picks its setup margin from ECO_SETUP_MARGINS, so that a further round can start from a
+# round's result.
 #
-# Why two rounds: the repair judges the nets that it adds or changes on placement estimates. The
-# fifth pass's single round read +0.01 ps of setup slack in its own view and -87.6 ps once routed and
-# extracted, on a 75-sink net of the walk table's key load whose routed wire added 0.15 ns. The
-# second round reads the first round's changed nets extracted from their wires, and its margin covers
-# the same optimism on the fewer nets that it changes itself.
+# A second round on the first's result (setup margin 30 ps) was tried at 03c6cea: its repair met
+# EST-0104 (below) and then took about 30 s a move, against about 1 s in the first round, and was
+# stopped after 240 moves (runs/route_fifth.rst). The stage runs one round.
 #
 # Parasitics: the platform's extraction rules for every net, and placement estimates for the nets that
 # the repair adds or changes. Only changed nets are routed again: every other net, the clock nets above
