@@ -195,10 +195,10 @@ the round (+1.6 ps against -117.3 ps). The round took setup from -117.3 ps at 2,
 estimates misjudge. A second round on this database, whose changed nets now carry extracted
 parasitics, is the next step; it has not run.
 
-Final database and sign-off
----------------------------
+First ECO variant and its sign-off (a0fe36b)
+--------------------------------------------
 
-Revision A's final database is the ECO variant: the ECO round above, then ``do-finish`` and
+The first final database of the ECO variant was the ECO round above, then ``do-finish`` and
 ``do-gds`` of that variant, run with the ``final`` stage's own commands (the stage's stamp no longer
 matched, since ``flow/eco_route.tcl`` changed after the round started). Its sign-off run is
 ``signoff run signoff/ptw.toml -j 7 --record`` on commit a0fe36b (flow of 2efc770 for the round).
@@ -270,6 +270,55 @@ Pictures of the ECO variant's final database (``scripts/layout_image.tcl``):
      - fails: 79 of 1,007 clock nets differ, the leaf nets that the pre-pass unwired
    * - idle standard-cell power
      - 14.0% of full load at SS (4.05 of 29.02 mW), 9.9% at TT (limit 15%)
+
+The ECO round from the committed flow, and revision A's final database
+----------------------------------------------------------------------
+
+``make eco`` on 207a187 ran the round again from the routed base variant, with the flow as
+committed: extraction in a session of its own (a91c0c0), the pre-pass that keeps clock nets
+(6202a32), and guides for every unwired net (4fac1c3, f4847dd). ``make final`` followed on f269195,
+whose ``flow/eco.tcl`` differs from 207a187's by the EST-0104 retry below, which this round never
+reached (its ``repair_design`` ran without it), so the stage's stamp was written for f269195 and
+``make final`` took the database as built. Revision A's final database is this one.
+
+.. list-table:: The ECO round of 207a187 (``make eco``, eight threads, 89 minutes from 22:59 to 00:28)
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - repair (extracted parasitics, placement estimates for changed nets)
+     - the same as in the first run: setup -117.25 to +0.01 ps, hold -5.15 to +10.0 ps in the round's
+       own view, 612 instances new, resized or moved, 1,207 changed nets, 633 of them with wires
+   * - pre-pass
+     - 1,633 more nets unwired over the changed cells; 79 clock nets with such shapes keep their wires
+   * - held route
+     - 94,955 nets held with 1,800,737 shapes, 19,006 access points cleared, 2,841 nets routed;
+       violations 6,927, 1,150, 864, 81, 45, 35, 35, 2, 2 and none after the tenth pass; 55 min 45 s,
+       34.1 GB peak
+   * - router patches kept
+     - 162,460 RECT records on the 97,222 wired nets of the routed base variant, 163,733 on 97,796
+       after the round (``openroad`` count over every net's wire)
+   * - clock wires (``make check-eco-clock``)
+     - pass: 1,007 of 1,007 clock nets unchanged in pins and geometry
+   * - final report (``make final``, extracted, one corner at a time)
+     - setup -89.72 ps at SS (``u_walk_table.key_page[11][8]``, the same key loads as before), hold
+       +12.29 ps at SS and +5.83 ps at FF; 18 pins over the SDC's 320 ps slew in its FF report
+       (worst ``_136897_/C``, 336.5 ps); the DEF split (``scripts/def_split_tails.py``) split no path
+       and the GDS merge joined none, since the wires are no longer ordered by an extraction
+
+A second round was tried on this round's result, with a setup margin of 30 ps so as to cover the
+estimates' optimism on the nets that it would change: first as the second half of 207a187's stage,
+then by hand with 03c6cea's flow. It read -89.72 ps setup and +7.35 ps hold on its own extraction,
+and its ``repair_design`` stopped at once with EST-0104 ("inconsistent parasitics state"), which the
+first round never met. With the placement estimate made and the extracted parasitics read again
+(03c6cea) it went on, and setup repair started on 1,841 endpoints
+below the margin. Its first moves took the worst endpoint from -89.7 ps to -2.6 ps in the repair's
+own view, but each move then took about 30 seconds, against about one second in the first round
+(1,200 moves in some 20 minutes). After 240 moves (58 resized cells, 100 buffers, the worst endpoint
+still at -2.6 ps) it was stopped, since the remaining moves would have run
+for hours; nothing of it was routed. The cause of the slow moves was not found. The stage runs one
+round again (f269195), and ``flow/eco.tcl`` keeps ``ECO_IN``, ``ECO_OUT`` and ``ECO_ROUND`` for a
+later round. The stopped round's log is kept in the build folder as ``5_4_eco_2_stopped.log``.
 
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
