@@ -38,7 +38,56 @@ proc eco_wire_shapes {wire} {
     odb::delete_dbWirePathShape $path_shape
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathItr $itr
-    return $shapes
+    return [concat $shapes [eco_wire_patches $wire]]
+}
+
+# The router's patches (RECT records: a rectangle given by four offsets from the wire's last point)
+# are no part of any path, so the path iterator above never yields them. The decoder gives each
+# patch's point and layer; Tcl cannot read its offsets from the decoder, so they are read from the
+# wire's raw records, in the same order: opcode 14 with the first offset, then three operands
+# (opcode 11). Held without them, the kept nets showed the router no patch, and new wires were
+# routed against them: sign-off found a short, end-of-line and corner-spacing markers beside
+# patches on revision A's final database of 207a187.
+proc eco_wire_patches {wire} {
+    set bases {}
+    set decoder [odb::new_dbWireDecoder]
+    odb::dbWireDecoder_begin $decoder $wire
+    while 1 {
+        set op [odb::dbWireDecoder_next $decoder]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_RECT} {
+            lappend bases [list [odb::dbWireDecoder_getLayer $decoder] {*}[odb::dbWireDecoder_getPoint $decoder]]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    if {![llength $bases]} {
+        return {}
+    }
+    set offsets {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        if {([$wire getOpcode $i] & 0x1F) != 14} continue
+        set rect [list [$wire getData $i]]
+        for {set k 1} {$k <= 3} {incr k} {
+            if {([$wire getOpcode [expr {$i + $k}]] & 0x1F) != 11} {
+                error "eco: [[$wire getNet] getName]: a RECT record at $i lacks its operands"
+            }
+            lappend rect [$wire getData [expr {$i + $k}]]
+        }
+        lappend offsets $rect
+        incr i 3
+    }
+    if {[llength $offsets] != [llength $bases]} {
+        error "eco: [[$wire getNet] getName]: [llength $bases] RECT records decoded, [llength $offsets] read"
+    }
+    set patches {}
+    foreach base $bases rect $offsets {
+        lassign $base layer x y
+        lassign $rect dx1 dy1 dx2 dy2
+        lappend patches [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] \
+            [expr {$y + $dy2}] 0 0 0]
+    }
+    return $patches
 }
 
 # UNWIRING A NET
