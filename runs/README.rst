@@ -147,6 +147,15 @@ typical-only Liberty and are estimates.
      - 0 after the ECO route
      - 13,305 at global route, before the round's 612 changes
      - 254.2 x 159.0
+   * - `route_fifth <route_fifth.rst>`_, ECO variant: round of 207a187 (committed flow), sign-off on f269195 (stopped)
+     - ECO round (held route, patches kept but not held) and final
+     - -89.7 (sign-off, extracted)
+     - -8.22
+     - pass at SS, TT and FF (sign-off)
+     - 0 (global route)
+     - 0 after the ECO route; sign-off: 1 short and spacing markers beside patches
+     - 13,305 at global route, before the round's 612 changes
+     - 254.2 x 159.0
    * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant
      - revision B's ECO (held route) and final
      - -88.0 (sign-off, extracted)

@@ -320,6 +320,63 @@ for hours; nothing of it was routed. The cause of the slow moves was not found. 
 round again (f269195), and ``flow/eco.tcl`` keeps ``ECO_IN``, ``ECO_OUT`` and ``ECO_ROUND`` for a
 later round. The stopped round's log is kept in the build folder as ``5_4_eco_2_stopped.log``.
 
+Sign-off of that database (f269195), and the patches that the held route did not see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ptw.toml -j 7 --record`` on f269195 judged that database from 02:09. It was
+stopped at 03:09, with the route's own detailed route running beside it and memory at 44 of 47 GB,
+so it has no verdict; what it had reported:
+
+.. list-table:: Sign-off run of f269195 on the final database of 207a187's round, as far as it reported
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, structure, design, grid, crossings, equiv, parasitics, corners, power
+     - pass
+   * - slack
+     - setup -89.7 ps at SS in ``func`` (460 of 28,716 endpoints, TNS -8.22 ns), the same key loads;
+       the other 35 items, hold among them, pass
+   * - electrical
+     - slew over 320 ps at 12 pins at SS, 4 at TT and 16 at FF in each mode (worst ``_136897_/C``,
+       327.9 ps at SS, 336.5 ps at FF); the other 7 items pass
+   * - lvs
+     - 6 of 8 items: ``gds/wires`` passes now (the row for it was still pending), and ``shorts``
+       fails: ``_033054_`` to ``net13746`` on M4 at (96.42, 93.98) um
+   * - routing
+     - not ended: 581 markers in the one strip judged (438 corner spacing, 106 end-of-line keep-out,
+       19 metal spacing, 14 end-of-line spacing, 3 min width, 1 short)
+   * - drc
+     - not ended: 17,823 markers in 19 of 89 windows (7,150 V7.M8.AUX.2, 2,806 V4.M5.AUX.2, 2,182
+       V5.M6.AUX.2, 1,397 V2.M3.AUX.2, 1,120 LIG.S.4-5, 906 M4.S.5, 211 V1.S.4, 114 M3.S.6 and more);
+       which classes the deck counts beyond a stock block's was not reported
+   * - bench
+     - open on ``joins`` as before
+   * - the rest (rtl, gatesim, coverage, mutants, ir, macros, the timing audits)
+     - not reported
+
+The short lies where ``_033054_``, a kept net, has a patch (a RECT record, M4, 81 x 24 nm beyond its
+via) and ``net13746``, a net that the round routed, starts a wire. The held route copied each kept
+net's shapes to special wires through OpenDB's path iterator, which yields path segments and vias but
+no patches, so the router saw none of the kept nets' patches and routed new wires against them. The
+markers of the judged strip are of the same kinds. ``flow/eco_route.tcl`` now reads each patch (its
+point and layer from the wire decoder, its offsets from the wire's raw records) and holds it with the
+rest (1175afa): over revision A's final database it read 163,733 patches, the RECT count above, in 15
+seconds. The pre-pass, which unwires nets with M1, V1 or M2 shapes over changed cells, reads the same
+shapes, so it now also unwires a net whose only such shape is a patch.
+
+A route again from the round's own pre-route database (``5_3_eco_pre_route_1.odb``, written before
+the fix, so without the pre-pass's new unwiring) held 94,955 nets with 1,951,965 shapes (151,228 more
+than before) and routed 2,841 nets: 7,009, 1,223, 840 and then 49, 49, 39, 39, 38 and 38 violations
+(M2 shorts, end-of-line and spacing) after nine passes, at patches that the router could not move.
+It was stopped, and ``make eco`` runs the whole round again on 1175afa.
+
+The second round's slow moves were probed on the first round's result at four threads: without the
+incremental global route, ``repair_design`` still stopped with EST-0104, and after the retry the
+setup repair made about 20 moves in four minutes. So EST-0104 and the slow moves come with
+re-estimating and re-reading the parasitics, not with the incremental global route. The first round,
+whose ``insert_buffer`` on the scan inputs runs before ``repair_design``, never met it.
+
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
 

@@ -13,20 +13,19 @@ flat-timing script across levels is needed.
 **Status: not signed off, and release 1.0 is not made.** Revision A's layout is the fifth pass
 (`runs/route_fifth.rst`): the RTL of the second change window, frozen at e8c8031 (`doc/spec.rst`,
 "Frozen RTL and die outline", lists each change with its reason), routed with no violation, then the
-scripted ECO round on extracted parasitics. The round now routes only what it changed: every other
-net is held as a special net during the detailed route (`flow/eco_route.tcl`), and its route took
-43 minutes with no violation left. Revision A's sign-off run is
-`signoff run signoff/ptw.toml -j 7 --record` on a0fe36b (ECO flow of 2efc770); revision B was built by
-its ECO on that database (`runs/revb_fifth.rst`) and judged by `signoff run signoff/ptw_revb.toml --only`
-on the checks listed below. Revision A's run had not ended when this was written (its timing audits at
-SS were still running); by then it had failed setup, slew and one LVS item and passed hold, IR drop,
-power, equivalence and the rest in the table. Revision B's checks ended SIGNOFF FAIL: routing, DRC,
-setup and slew. Both final databases lack the router's min-area patches on every net that revision A's
-ECO round kept, because that round extracted in the session of its repair and route, and extraction re-encodes the wires;
-the round now extracts in a session of its own (a91c0c0), but it has not run again, so neither final
-database is clean (`runs/revb_fifth.rst`). Not done: `make signoff` from a clean checkout,
-`signoff run --release` on either configuration, the full sign-off run of revision B, and a CI dry
-run on the head.
+scripted ECO round on extracted parasitics, which routes only what it changed and holds every other
+net as a special net during the detailed route (`flow/eco_route.tcl`). `make eco` on 207a187 ran that
+round with the committed flow: the router's patches were kept this time (163,733 RECT records after
+the round, 162,460 before), all 1,007 clock nets kept their wires (`make check-eco-clock` passes), and
+its route ended with no violation. Its sign-off run (f269195, stopped after an hour for memory, no
+verdict) then found setup -89.7 ps and slew at 12 pins as before, LVS `gds/wires` passing, but one
+short and spacing markers beside patches: the held route had copied the kept nets' wires without
+their patches, so the router could not see them. `flow/eco_route.tcl` holds the patches too since
+1175afa, and `make eco` runs the whole round again with it; no database built with that fix has been
+judged yet. A second ECO round for setup was tried and stopped (its repair took about 30 s a move).
+Revision B (`runs/revb_fifth.rst`) was built on the ECO database before these changes and must be
+built again on the new one. Not done: `make signoff` from a clean checkout, `signoff run --release`
+on either configuration, and the full sign-off runs of both revisions.
 
 The second change window's own review (rows RV1 to RV14, `doc/design_review.rst`) found an RTL fault
 against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22) and
@@ -35,38 +34,40 @@ mutants there and synthesises to 50.95% of the frozen core.
 
 ## Targets and results
 
-Revision A's figures come from the fifth pass's ECO variant (RTL e8c8031; ECO round of 2efc770) and its
-sign-off run on a0fe36b, revision B's from its ECO (f4847dd) and the sign-off checks run on it, unless
-the row names another run. The RTL, and so every function figure, is the same in both.
+Revision A's figures come from the fifth pass's ECO variant as `make eco` on 207a187 built it (RTL
+e8c8031) and the sign-off run of f269195 on it, which was stopped before its verdict; where that run
+had not reported, from the earlier ECO database (round of 2efc770, sign-off run on a0fe36b), as the
+row says. Revision B's come from its ECO (f4847dd) on that earlier database and the sign-off checks run
+on it, unless the row names another run. The RTL, and so every function figure, is the same in both.
 
 | target | limit | revision A | revision B | run |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | -87.6 ps, 441 of 28,716 endpoints, TNS -7.69 ns (miss; -117.3 ps and 2,219 endpoints before the ECO round) | -88.0 ps, 443 endpoints, TNS -7.47 ns (miss, the same internal paths); the moved L2 ports meet their budgets | sign-off `slack` |
+| core clock at SS 0.63 V 100 C | 1.111 ns | -89.7 ps, 460 of 28,716 endpoints, TNS -8.22 ns (miss; -117.3 ps and 2,219 endpoints before the ECO round) | -88.0 ps, 443 endpoints, TNS -7.47 ns (miss, the same internal paths); the moved L2 ports meet their budgets | sign-off `slack` |
 | hold | 8 ps uncertainty | pass at SS, TT and FF in both modes | pass | sign-off `slack` |
-| slew | SDC 320 ps | 12 pins over at SS (worst 327.9 ps), 6 at TT, 17 at FF (miss; 109, 86 and 142 before the round) | 13 pins over at SS (worst 360.2 ps at `hold22665/A`), 7 at TT, 17 at FF (miss) | sign-off `electrical` |
+| slew | SDC 320 ps | 12 pins over at SS (worst 327.9 ps), 4 at TT, 16 at FF (miss; 109, 86 and 142 before the round) | 13 pins over at SS (worst 360.2 ps at `hold22665/A`), 7 at TT, 17 at FF (miss) | sign-off `electrical` |
 | port buffers | every digital port | pass (the ECO round buffered `scan_in[3]` and `scan_in[4]`) | pass | sign-off `electrical` |
 | hold buffers | (none) | 7,057 after the tree, 212 more in the ECO round (8,664 on the fourth pass) | 24 buffers added in all by its ECO | `runs/route_fifth.rst`, `runs/revb_fifth.rst` |
-| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 397.1 ps, skew 90.9 ps (miss, `gate_reset[9]`); FF 255.9 ps, 70.5 ps | every sink within 5 ps of revision A (largest -3.35 ps at SS, +2.39 ps at FF) | `make check-clock`, `make check-revb` |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 397.1 ps, skew 90.9 ps (miss, `gate_reset[9]`); FF 255.9 ps, 70.5 ps (earlier database) | every sink within 5 ps of revision A (largest -3.35 ps at SS, +2.39 ps at FF) | `make check-clock`, `make check-revb` |
 | frozen clock tree (revision B) | no clock cell changed, clock wires kept | (reference) | pass: every clock cell and 1,007 of 1,007 clock nets' wires unchanged; sign-off `frozen` passes | `make check-revb`, sign-off `frozen` |
 | instances touched by revision B | at most 3% | (reference) | 82 of 96,188 (0.09%): 24 added, 58 resized | `make check-touched` |
-| clock wires kept by the ECO round | every clock net | 928 of 1,007 (miss: 79 leaf nets unwired by the pre-pass, kept since 6202a32) | 1,007 of 1,007 | `make check-eco-clock`, `make check-revb` |
+| clock wires kept by the ECO round | every clock net | 1,007 of 1,007 (pass, round of 207a187; 928 in the earlier round) | 1,007 of 1,007 | `make check-eco-clock`, `make check-revb` |
 | lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1; over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10) | same RTL | sign-off's bench check on 8477c51 |
 | PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10) | same RTL | the same |
 | hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | 11 to 13 cycles for a demand that joins a slow walk in a D-stage cycle (`joins`, miss, fixed on `rvfix`); 7 to 9 otherwise; up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | same RTL | bench `+test=joins`, `runs/hit_latency.rst` |
 | cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,641 at synthesis; 96,170 standard cells in the final database, besides 5,500 taps | 24 more | `runs/size.rst`, `make check-vt`, `make check-touched` |
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | the same | `doc/spec.rst` |
 | outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | the same | `make check-util` |
-| SLVT share | at most 25% of cells | 8.91% | not measured (58 cells resized) | `make check-vt` |
-| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.05 of 29.02 mW), 9.9% at TT | not measured | `make check-idle-power` |
-| scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist; every control output known after reset | not run | `make check-scan`, `make check-x` |
+| SLVT share | at most 25% of cells | 8.91% (earlier database; the round of 207a187 made the same 612 changes) | not measured (58 cells resized) | `make check-vt` |
+| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.05 of 29.02 mW), 9.9% at TT (earlier database) | not measured | `make check-idle-power` |
+| scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist; every control output known after reset (earlier database) | not run | `make check-scan`, `make check-x` |
 | coverage | 90% of lines and branches | open while `joins` fails; on e8c8031 with the runs before it, passed with two uncovered branches | same RTL | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | open while `joins` fails; on e8c8031 before it, 30 of 30 and 19 of 20 with the `survivors` cases | same RTL | sign-off `mutants`, `runs/survivors.rst` |
-| static IR drop | 3% per rail, every SRAM at 2 mW | VDD 2.02%, VSS 1.67% | not run | sign-off `ir` |
+| static IR drop | 3% per rail, every SRAM at 2 mW | VDD 2.02%, VSS 1.67% (earlier database) | not run | sign-off `ir` |
 | equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
-| LVS | sign-off's bar | 6 of 7 items: `gds/wires` fails on nine wire ends 6 nm short in the flow's GDS; the GDS from the split DEF passes on the same database | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
-| DRC, routing | sign-off's deck and bars | routing: 45,264 LEF-rule markers (29,934 M2 min area), the same cause (fail); DRC not reported when this was written | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
-| macros | sign-off's bars | pass (run of `--only drc,routing,macros` on the same database) | pass | sign-off `macros` |
-| gate-level simulation | every bench run on both netlists | every run passes but `joins`, which fails as on the RTL | not run | sign-off `gatesim` |
+| LVS | sign-off's bar | 6 of 8 items: `gds/wires` passes (GDS from the split DEF); `shorts` fails on one short beside a patch that the held route did not see (fixed in 1175afa, not rebuilt yet) | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
+| DRC, routing | sign-off's deck and bars | not ended when the run was stopped: routing 581 markers in the one strip judged, DRC 17,823 markers in 19 of 89 windows, beside patches that the held route did not see (fail; fixed in 1175afa, not rebuilt yet); 45,264 routing markers on the earlier database, whose patches were lost | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
+| macros | sign-off's bars | pass on the earlier database (run of `--only drc,routing,macros`); not reported on the new one | pass | sign-off `macros` |
+| gate-level simulation | every bench run on both netlists | every run passes but `joins`, which fails as on the RTL (earlier database) | not run | sign-off `gatesim` |
 | placement, grid, structure, size, crossings | sign-off's bars | pass | pass | sign-off |
 | `rtl`, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when this was written (the timing audits at SS were still running); the `rtl` rows in `signoff/pending` are still the second pass's | not run | sign-off |
 
@@ -80,25 +81,18 @@ the row names another run. The RTL, and so every function figure, is the same in
   the walk's stage-2 cache step leaves the entry holding that step's host key), is reached by a case on
   the fix branch, where it is row RV15. Both are fixed on branch `rvfix` (03e2298, f495d22), which passes all bench runs,
   coverage and mutants and synthesises to 50.95% of the frozen core, but is not in this layout.
-- Revision A's ECO round extracted parasitics in the session of its repair and route. Extraction
-  re-encodes every wire of the database and drops the router's patches (ten sample nets: 69 RECT
-  records before, none after), so every net that the round kept lost its min-area patches, in both
-  final databases: revision B's routing check found 45,054 markers (29,900 of them M2 min area) and its
-  DRC deck failed. Since a91c0c0 the extraction runs in a session of its own; neither round has run
-  again.
-- The ECO round's repair judges the nets that it adds or changes on placement estimates. On the fifth
-  pass it read +0.01 ps of setup, and the routed result read -87.6 ps at SS on the same walk-table key
-  loads (a 75-sink BUFx24 net whose routed wire adds 0.15 ns), so revision A still misses setup, and
-  a few pins still miss the slew limit. A second round on the routed ECO database, whose changed nets
-  carry extracted parasitics, is the next step; it has not run.
-- The ECO round that made revision A's final database unwired 79 leaf clock nets in its pre-pass
-  (their M2 wires lay over changed cells) and routed them again, so `make check-eco-clock` fails on
-  it (928 of 1,007 clock nets unchanged). The pre-pass keeps clock nets since 6202a32, which has not
-  run on revision A; revision B's round, which ran with it, left all 1,007 clock nets unchanged.
-- The stamps of the `eco`, `final`, `revb` and `revb-final` stages do not match the committed flow:
-  the scripts changed while the fifth pass's rounds ran, so those stages ran with their own commands
-  and `make` would run them again. Revision A's GDS judged by sign-off was streamed before the DEF
-  split of 4c89d5c (`ptw:lvs:gds/wires`); the split GDS passed `--only lvs` on the same database.
+- The ECO round's held route copied the kept nets' wires to special wires without the router's
+  patches, so on the round of 207a187 the router routed new wires against them: sign-off found one
+  short and spacing markers beside patches. The held nets keep their patches since 1175afa; the
+  round has not yet been judged with that fix. (The earlier round lost the patches altogether to an
+  in-session extraction; that was fixed in a91c0c0 and is no longer seen: 163,733 RECT records kept.)
+- The ECO round's repair judges the nets that it adds or changes on placement estimates: it read
+  +0.01 ps of setup, and the routed result reads -89.7 ps at SS on the walk-table key loads (a 75-sink
+  BUFx24 net whose routed wire adds 0.15 ns). A second round on the routed result, which would read
+  those nets extracted, stopped with EST-0104 and, past it, took about 30 s a move; it was stopped.
+- The `eco` stage's stamp was written by hand for f269195 after the round of 207a187 (the two differ
+  only by an EST-0104 retry that round never reached). Revision B's stages and the views were built
+  on the earlier ECO database and are out of date.
 - The tree clocks the walk table and the line buffer 40 to 60 ps before the sequencer, which is the
   skew against the worst setup paths, and left `gate_reset[9]` 112 um from its leaf buffer, the latest
   sink (skew 90.9 ps at SS on revision A's final database). The ECO rounds do not touch the clock, so
