@@ -374,8 +374,11 @@ It was stopped, and ``make eco`` runs the whole round again on 1175afa.
 The second round's slow moves were probed on the first round's result at four threads: without the
 incremental global route, ``repair_design`` still stopped with EST-0104, and after the retry the
 setup repair made about 20 moves in four minutes. So EST-0104 and the slow moves come with
-re-estimating and re-reading the parasitics, not with the incremental global route. The first round,
-whose ``insert_buffer`` on the scan inputs runs before ``repair_design``, never met it.
+re-estimating and re-reading the parasitics, not with the incremental global route. ``repair_timing``
+called first, without ``repair_design``, stopped with EST-0104 too. The first round's result keeps
+global-route guides on only the 2,841 nets that it routed; with those cleared as well, EST-0104 and
+the slow moves (20 in five minutes) stayed. The first round, whose ``insert_buffer`` on the scan
+inputs runs before ``repair_design``, never met it; the cause is not known.
 
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
