@@ -275,6 +275,67 @@ proc eco_routed_nets {} {
     return $count
 }
 
+# VIOLATIONS LEFT BY THE HELD ROUTE
+# A held net is a fixed shape to the router, so a violation between it and a routed net can stay:
+# with the patches held, the fifth pass's round stayed at 38 violations (M2 shorts, end-of-line and
+# spacing) from its eighth pass on. Every signal net named in the router's violation report then loses
+# its wires, kept or routed, gets guides from an incremental global route, and the held route runs
+# again; at most twice. Clock nets keep their wires; a violation between two clock nets stays, and
+# the round reports it.
+proc eco_report_nets {drc_report} {
+    set file [open $drc_report]
+    set text [read $file]
+    close $file
+    set violations [regexp -all {violation type:} $text]
+    set names [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
+    return [list $violations [lmap name $names {string range $name 4 end}]]
+}
+
+proc eco_route_violations {drc_report route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
+        lassign [eco_report_nets $drc_report] violations names
+        if {$violations == 0} {
+            return
+        }
+        set nets {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                puts "eco: the router's report names $name, which is no net of the database; it keeps its wires"
+                continue
+            }
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            lappend nets $net
+        }
+        puts "eco: $violations violations left; [llength $nets] of the [llength $names] nets in them lose their wires (attempt $attempt)"
+        if {![llength $nets]} {
+            break
+        }
+        global_route -start_incremental
+        foreach net $nets {
+            eco_unwire $net
+        }
+        global_route -end_incremental
+        eco_guide_unwired
+        clear_access_points
+        set held [hold_kept_nets]
+        puts "eco: [eco_routed_nets] nets to route"
+        set failed [catch {detailed_route {*}$route_args} message]
+        release_kept_nets $held
+        if {$failed} {
+            error $message
+        }
+    }
+    lassign [eco_report_nets $drc_report] violations names
+    if {$violations} {
+        puts "eco: $violations violations left after the held route's retries"
+    }
+}
+
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not
 # touch. The nets named in those messages lose their wires too, get guides from an incremental global
 # route, and the route is run once more.
@@ -292,6 +353,7 @@ proc eco_detailed_route {drc_report log_file} {
     set failed [catch {detailed_route {*}$route_args} message]
     release_kept_nets $held
     if {!$failed} {
+        eco_route_violations $drc_report $route_args
         return
     }
     puts "eco: detailed_route stopped: $message"
