@@ -20,8 +20,8 @@ an offer.
    the router's patches of every net that it kept (``runs/revb_fifth.rst``): their GDS views are not
    for use until both rounds run again. The round has since run again (207a187): it keeps the
    patches and every clock wire and reads setup -89.7 ps at SS, but its held route did not see the
-   kept nets' patches and routed new wires against them (one short), which 1175afa fixes; no views
-   have been written from either newer database (``runs/route_fifth.rst``). The views below are
+   kept nets' patches and routed new wires against them (one short), which 1175afa and 5ca89f0
+   address; neither has produced a database yet, and no views have been written from a newer database (``runs/route_fifth.rst``). The views below are
    written by ``make views`` from the databases of 2efc770 and f4847dd. Figures that still come from the
    stand-in (the routed second pass) say so.
 

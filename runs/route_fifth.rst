@@ -369,7 +369,13 @@ A route again from the round's own pre-route database (``5_3_eco_pre_route_1.odb
 the fix, so without the pre-pass's new unwiring) held 94,955 nets with 1,951,965 shapes (151,228 more
 than before) and routed 2,841 nets: 7,009, 1,223, 840 and then 49, 49, 39, 39, 38 and 38 violations
 (M2 shorts, end-of-line and spacing) after nine passes, at patches that the router could not move.
-It was stopped, and ``make eco`` runs the whole round again on 1175afa.
+It was stopped, and ``make eco`` ran the whole round again on 1175afa. Its pre-pass unwired the same
+1,633 nets and it held the same 94,955 nets with 1,951,965 shapes, so the stuck violations are not at
+nets that only a patch put over a changed cell, as first thought: a held net is a fixed shape, and
+where a changed cell's pin access needs room beside one, the router cannot make it. The round now
+takes every signal net named in the router's remaining violations, kept or routed, off its wires and
+runs the held route again, at most twice (5ca89f0). That run of ``make eco`` was in its detailed route
+when this session ended, and the retry has not run; no database with either fix exists yet.
 
 The second round's slow moves were probed on the first round's result at four threads: without the
 incremental global route, ``repair_design`` still stopped with EST-0104, and after the retry the

@@ -21,8 +21,9 @@ its route ended with no violation. Its sign-off run (f269195, stopped after an h
 verdict) then found setup -89.7 ps and slew at 12 pins as before, LVS `gds/wires` passing, but one
 short and spacing markers beside patches: the held route had copied the kept nets' wires without
 their patches, so the router could not see them. `flow/eco_route.tcl` holds the patches too since
-1175afa, and `make eco` runs the whole round again with it; no database built with that fix has been
-judged yet. A second ECO round for setup was tried and stopped (its repair took about 30 s a move).
+1175afa; a route with them stayed at 38 violations where new pins need room beside held (fixed)
+wires, so since 5ca89f0 the round routes the nets of such violations again. Neither fix has yet
+produced a database: the round's rerun was in its detailed route when this session ended. A second ECO round for setup was tried and stopped (its repair took about 30 s a move).
 Revision B (`runs/revb_fifth.rst`) was built on the ECO database before these changes and must be
 built again on the new one. Not done: `make signoff` from a clean checkout, `signoff run --release`
 on either configuration, and the full sign-off runs of both revisions.
@@ -83,8 +84,9 @@ on it, unless the row names another run. The RTL, and so every function figure, 
   coverage and mutants and synthesises to 50.95% of the frozen core, but is not in this layout.
 - The ECO round's held route copied the kept nets' wires to special wires without the router's
   patches, so on the round of 207a187 the router routed new wires against them: sign-off found one
-  short and spacing markers beside patches. The held nets keep their patches since 1175afa; the
-  round has not yet been judged with that fix. (The earlier round lost the patches altogether to an
+  short and spacing markers beside patches. The held nets keep their patches since 1175afa, and the
+  nets of violations that the held route leaves are routed again since 5ca89f0; no database has been
+  built with either fix. (The earlier round lost the patches altogether to an
   in-session extraction; that was fixed in a91c0c0 and is no longer seen: 163,733 RECT records kept.)
 - The ECO round's repair judges the nets that it adds or changes on placement estimates: it read
   +0.01 ps of setup, and the routed result reads -89.7 ps at SS on the walk-table key loads (a 75-sink
