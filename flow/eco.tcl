@@ -118,11 +118,18 @@ foreach port [get_ports scan_in*] {
 
 # Slew first: on the routed second pass, sign-off found 49 to 59 pins over the SDC's 320 ps (worst
 # 366 ps, the walk table's clock-gate enable), on nets whose routed load exceeds placement's estimate.
+# The repair works with a slew margin of 15%, that is to 272 ps. With none, the round of 207a187 fixed
+# the 10 nets over 320 ps in its own view, and sign-off then found 12 pins over at SS and 16 at FF on
+# the round's result, all on net13156 (45 loads), which the round had not changed: its slew was 310 ps
+# in the round's view and 328 ps (SS) and 336 ps (FF) on the routed result, where the nets around it
+# and its driver's input had changed. A probe on the same input with a margin of 15% left no pin over 320 ps in the
+# round's view (24 nets buffered or resized); runs/route_fifth.rst.
 # On a database that an earlier round wrote, repair_design stopped at once with EST-0104
 # ("inconsistent parasitics state") after the incremental global route had started; with the
 # placement estimate made and the extracted parasitics read again it ran (a probe on the first
 # round's result of 207a187). The first round, whose scan-input buffers go in first, never met it.
-if {[catch {repair_design -verbose} message]} {
+set slew_margin 15
+if {[catch {repair_design -verbose -slew_margin $slew_margin} message]} {
     if {![string match "*EST-0104*" $message]} {
         error $message
     }
@@ -131,7 +138,7 @@ if {[catch {repair_design -verbose} message]} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
-    repair_design -verbose
+    repair_design -verbose -slew_margin $slew_margin
 }
 
 set setup_margin [lindex $::env(ECO_SETUP_MARGINS) [expr {$eco_round - 1}]]
