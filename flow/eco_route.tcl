@@ -93,9 +93,10 @@ proc eco_wire_patches {wire} {
 # UNWIRING A NET
 # The net loses its wires, and one of its pins is disconnected and connected again, which marks it for
 # the incremental global route, so that it gets fresh guides at global_route -end_incremental. A net
-# whose wires are only destroyed keeps whatever guides it had: on revision A's final database the
-# held nets have none (hold_kept_nets clears them), and revision B's first round gave guides to only
-# 106 of its 954 unwired nets.
+# whose wires are only destroyed keeps whatever guides it had. Held nets get their guides back when
+# they are released (below); while hold_kept_nets cleared them for good, revision A's final database
+# had none on its held nets, and revision B's first round gave guides to only 106 of its 954 unwired
+# nets.
 proc eco_unwire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -177,6 +178,34 @@ proc unwire_over_cells {insts} {
 }
 
 # HOLDING THE KEPT NETS
+# A held net's guides are taken off while it is held and put back when it is released, so that a net
+# that the retry below unwires still has the guides of the route that laid its wires. Without them,
+# the fifth pass's round of a82ebfc left 11 of the 22 nets of its retry without guides; the whole
+# design was then routed globally again, and the router stopped on guides of that global route that
+# did not reach their pins (DRT-0218, macro outputs among them).
+proc eco_net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+
+proc eco_restore_guides {net guides} {
+    foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        if {$jumper} {
+            $created setIsJumper 1
+        }
+        if {$to_term} {
+            $created setIsConnectedToTerm 1
+        }
+    }
+}
+
 proc hold_kept_nets {} {
     set held {}
     set shapes 0
@@ -194,22 +223,26 @@ proc hold_kept_nets {} {
             }
             incr shapes
         }
+        set guides [eco_net_guides $net]
         $net clearGuides
         odb::dbWire_detach $wire
         $net setSpecial
-        lappend held $net $wire
+        lappend held $net $wire $guides
     }
-    puts "eco: [expr {[llength $held] / 2}] nets keep their wires, held as special nets with $shapes shapes"
+    puts "eco: [expr {[llength $held] / 3}] nets keep their wires, held as special nets with $shapes shapes"
     return $held
 }
 
 proc release_kept_nets {held} {
-    foreach {net wire} $held {
+    set guides 0
+    foreach {net wire net_guides} $held {
         $net destroySWires
         $net clearSpecial
         odb::dbWire_attach $wire $net
+        eco_restore_guides $net $net_guides
+        incr guides [llength $net_guides]
     }
-    puts "eco: [expr {[llength $held] / 2}] held nets released with their own wires"
+    puts "eco: [expr {[llength $held] / 3}] held nets released with their own wires and $guides guides"
 }
 
 # The database keeps the access points that the first route chose for every pin. A route from it
@@ -353,6 +386,8 @@ proc eco_detailed_route {drc_report log_file} {
     set failed [catch {detailed_route {*}$route_args} message]
     release_kept_nets $held
     if {!$failed} {
+        # The first route's result, so that a retry that stops loses no more than the retry
+        orfs_write_db $::env(RESULTS_DIR)/5_3_eco_first_route.odb
         eco_route_violations $drc_report $route_args
         return
     }

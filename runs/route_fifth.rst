@@ -386,6 +386,40 @@ global-route guides on only the 2,841 nets that it routed; with those cleared as
 the slow moves (20 in five minutes) stayed. The first round, whose ``insert_buffer`` on the scan
 inputs runs before ``repair_design``, never met it; the cause is not known.
 
+Slew margin, and the estimates' optimism
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Probes at two to four threads, on the round's input (``5_2_route_pre_eco.odb`` with its extraction)
+and on 207a187's final database, with the round's own settings:
+
+.. list-table:: Slew in the round's view, and setup on estimates against extraction
+   :header-rows: 1
+
+   * - probe
+     - figure
+   * - round's input, placement estimates only
+     - ``_136897_/C`` at 138.8 ps
+   * - round's input, extracted parasitics read over the estimates (the round's view)
+     - ``_136897_/C`` at 310.1 ps; 212 pins over 320 ps (worst ``clone16809/A``, 395.0 ps)
+   * - the same, after ``repair_design`` without a margin
+     - 9 nets found, 10 buffers; one pin over 320 ps left (``scan_out_buffer_3/Y``, 351.1 ps, into
+       the port's load); ``net13156`` (45 loads, ``_136897_/C`` among them) not changed
+   * - the same, then ``repair_design -slew_margin 15``
+     - 24 nets found, 28 buffers in 23 nets and one cell resized; no pin over 320 ps
+   * - 207a187's final database, extracted
+     - setup -89.72 ps, TNS -8.22 ns; on the worst path ``wire23873`` (BUFx24, 88.3 fF) reaches
+       ``_141041_/B`` after 96.0 ps of wire, at a slew of 288.9 ps
+   * - the same netlist, placement estimates
+     - setup -17.18 ps, TNS -0.02 ns; the path through ``wire23873`` +33.7 ps (86.6 fF)
+
+All 16 pins over 320 ps at FF in the sign-off run of f269195 are loads of ``net13156``, which the
+round had not changed: 310 ps in its view became 328 ps at SS and 336 ps at FF once routed. The
+round's ``repair_design`` now runs with a 15% slew margin (a82ebfc). The second pair of rows shows
+what limits setup in a one-round ECO: on the same netlist the placement estimate reads 72.5 ps
+better than extraction, and the round judges every net that it changes on that estimate, so a path
+that its repair reaches through a changed net (``wire23873`` is a buffer that the round's
+``repair_design`` put on a long wire) reads met in the round and misses once routed.
+
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
 
