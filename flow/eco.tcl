@@ -27,7 +27,16 @@ if {$eco_round < 1 || $eco_round > [llength $::env(ECO_SETUP_MARGINS)]} {
     error "eco: ECO_SETUP_MARGINS ($::env(ECO_SETUP_MARGINS)) has no margin for round $eco_round"
 }
 puts "eco: round $eco_round, from $eco_in to $eco_out"
-load_design $eco_in.odb $eco_in.sdc
+# With ECO_RESUME=1 the round starts from the result of its first held route, which it writes as
+# 5_3_eco_first_route.odb before retrying the router's violations (flow/eco_route.tcl), and runs only
+# that retry and the end of the round; the SDC is set up as in a full round.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+if {$resume} {
+    puts "eco: resumed from the first held route's result"
+    load_design 5_3_eco_first_route.odb $eco_in.sdc
+} else {
+    load_design $eco_in.odb $eco_in.sdc
+}
 set_propagated_clock [all_clocks]
 
 # load_design leaves the platform's dont-use list unapplied. Without it, the round's repair on the
@@ -47,6 +56,28 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # pass, so the repair also sees the CSR inputs launched at clk_core's mean arrival, for hold only.
 set shift_launch [at_mean_arrival clk_core]
 set_input_delay {*}$shift_launch -min 0 -add_delay [get_ports -filter "direction == input" csr_*]
+
+# END OF THE ROUND: fill, supplies, the SDC and the database
+proc eco_finish {} {
+    if {![design_is_routed]} {
+        error "eco: the design has unrouted nets"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    source flow/sdc_out.tcl
+    write_sdc_unreferenced $::env(RESULTS_DIR)/$::eco_out.sdc
+    orfs_write_db $::env(RESULTS_DIR)/$::eco_out.odb
+}
+
+if {$resume} {
+    source flow/eco_route.tcl
+    set drc_report $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt
+    set_propagated_clock [all_clocks]
+    eco_route_violations $drc_report [eco_route_args $drc_report]
+    eco_finish
+    exit
+}
 
 proc eco_slack {label} {
     puts "eco: $label"
@@ -213,13 +244,4 @@ global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route_$eco_round.odb
 set_propagated_clock [all_clocks]
 eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-source flow/sdc_out.tcl
-write_sdc_unreferenced $::env(RESULTS_DIR)/$eco_out.sdc
-orfs_write_db $::env(RESULTS_DIR)/$eco_out.odb
+eco_finish

@@ -312,7 +312,7 @@ proc eco_routed_nets {} {
 # A held net is a fixed shape to the router, so a violation between it and a routed net can stay:
 # with the patches held, the fifth pass's round stayed at 38 violations (M2 shorts, end-of-line and
 # spacing) from its eighth pass on. Every signal net named in the router's violation report then loses
-# its wires, kept or routed, gets guides from an incremental global route, and the held route runs
+# its wires, kept or routed, gets guides from those wires (eco_wire_guides), and the held route runs
 # again; at most twice. Clock nets keep their wires; a violation between two clock nets stays, and
 # the round reports it.
 proc eco_report_nets {drc_report} {
@@ -322,6 +322,54 @@ proc eco_report_nets {drc_report} {
     set violations [regexp -all {violation type:} $text]
     set names [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
     return [list $violations [lmap name $names {string range $name 4 end}]]
+}
+
+# The retry's nets get guides from their own wires, not from a global route: each shape of the wire
+# (each via on both its layers) covers its global-route cells and one more on every side. The route
+# that laid those wires reached every pin, so these guides are connected and cover the pins. Guides
+# from an incremental global route were not: the round of 024ecda stopped on seven of its 22 retry
+# nets with DRT-0218 ("guide is not connected to design", SRAM outputs among the pins).
+proc eco_wire_guides {net} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set die [$block getDieArea]
+    set guides [dict create]
+    foreach shape [eco_wire_shapes [$net getWire]] {
+        lassign $shape object x1 y1 x2 y2 vx vy is_via
+        if {$is_via} {
+            set layers [list [$object getBottomLayer] [$object getTopLayer]]
+            set x1 $vx
+            set x2 $vx
+            set y1 $vy
+            set y2 $vy
+        } else {
+            set layers [list $object]
+        }
+        set gx1 [expr {max([$die xMin], (int(floor(double($x1) / $step_x)) - 1) * $step_x)}]
+        set gy1 [expr {max([$die yMin], (int(floor(double($y1) / $step_y)) - 1) * $step_y)}]
+        set gx2 [expr {min([$die xMax], (int(floor(double($x2) / $step_x)) + 2) * $step_x)}]
+        set gy2 [expr {min([$die yMax], (int(floor(double($y2) / $step_y)) + 2) * $step_y)}]
+        foreach layer $layers {
+            dict set guides "[$layer getName] $gx1 $gy1 $gx2 $gy2" [list $layer $gx1 $gy1 $gx2 $gy2]
+        }
+    }
+    return [dict values $guides]
+}
+
+proc eco_set_guides {net guides} {
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer x1 y1 x2 y2
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+}
+
+proc eco_route_args {drc_report} {
+    return [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
 }
 
 proc eco_route_violations {drc_report route_args} {
@@ -348,12 +396,14 @@ proc eco_route_violations {drc_report route_args} {
         if {![llength $nets]} {
             break
         }
-        global_route -start_incremental
+        set guides 0
         foreach net $nets {
+            set net_guides [eco_wire_guides $net]
             eco_unwire $net
+            eco_set_guides $net $net_guides
+            incr guides [llength $net_guides]
         }
-        global_route -end_incremental
-        eco_guide_unwired
+        puts "eco: $guides guides from the nets' own wires"
         clear_access_points
         set held [hold_kept_nets]
         puts "eco: [eco_routed_nets] nets to route"
@@ -374,7 +424,7 @@ proc eco_route_violations {drc_report route_args} {
 # route, and the route is run once more.
 proc eco_detailed_route {drc_report log_file} {
     set block [ord::get_db_block]
-    set route_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
+    set route_args [eco_route_args $drc_report]
 
     # The repair's new cells have no supply connection until global_connect: on the fifth pass's
     # round, 571 cells (1,142 supply pins) went into the router unconnected.

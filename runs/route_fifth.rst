@@ -420,6 +420,24 @@ better than extraction, and the round judges every net that it changes on that e
 that its repair reaches through a changed net (``wire23873`` is a buffer that the round's
 ``repair_design`` put on a long wire) reads met in the round and misses once routed.
 
+The round of a82ebfc, stopped in its retry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` on a82ebfc (eight threads, from 06:21): the repair with the slew margin found 33 slew
+violations (42 buffers in 32 nets, one cell resized), then repaired setup and hold as before; 602
+instances new, resized or moved, 635 of 1,197 changed nets unwired, 1,623 more over changed cells,
+77 clock nets kept with such shapes. The held route (94,963 nets, 1,946,609 shapes, 2,821 nets to
+route) went 7,543, 1,304, 908, 141, 62, 57, 52, 52, 44 (six passes), 49, 49, 47 and 47 violations in
+1 h 2 min 54 s (peak 39.7 GB): 31 end-of-line keep-out, 9 metal spacing, 5 end-of-line spacing and
+2 shorts, mostly on M2 between a held and a routed net. The retry unwired the 22 nets named in them;
+11 of them had been held and had lost their guides with it, so the whole design was routed globally
+again, and the router stopped at once on that global route's guides (DRT-0218, "guide is not
+connected to design", at SRAM outputs and other pins). Nothing of the round was written.
+
+Since 024ecda a held net gets its guides back when it is released (97,222 nets, 953,153 guides held
+and put back in 51 seconds on the round's input), and the first held route's result is written
+before any retry (``5_3_eco_first_route.odb``).
+
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
 
