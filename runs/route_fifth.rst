@@ -438,6 +438,54 @@ Since 024ecda a held net gets its guides back when it is released (97,222 nets, 
 and put back in 51 seconds on the round's input), and the first held route's result is written
 before any retry (``5_3_eco_first_route.odb``).
 
+The round of 024ecda, its retry on b115ed2, and revision A's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -o route eco`` on 024ecda (eight threads, from 08:15) made the same repair and the same first
+held route as the round above (the same 47 violations after the twentieth pass, 1 h 8 min, peak
+41.1 GB), wrote that result as ``5_3_eco_first_route.odb``, and its retry, with the held nets'
+guides now put back, needed no global route of the whole design. It stopped all the same: the
+incremental global route gave seven of the 22 retry nets guides that did not reach their pins
+(DRT-0218 for ``_051774_``, ``_041433_``, ``u_walk_sequencer.state_a[43]`` and ``[61]``,
+``u_stage1_cache.u_way1.read_data[59]``, ``_037979_`` and ``net13737``). Since b115ed2 the retry
+gives its nets guides from their own wires (each shape's global-route cells and one more around,
+2,263 guides for the 22 nets), and ``ECO_RESUME=1`` runs only the retry and the end of the round
+from the saved first route. That resumed run (b115ed2, eight threads, from 10:06) held 97,762 nets
+with 2,134,823 shapes, routed the 22 nets with 132, 24, 27, 4, 4 and then no violation (7 min 40 s,
+peak 13.2 GB), placed the fill and wrote ``5_route.odb``.
+
+The ``eco`` stage's stamp was then written by hand for b115ed2: the database is the first route of
+``make eco`` on 024ecda, whose repair and first route b115ed2 leaves as they were, and the retry of
+b115ed2. A full ``make eco`` on b115ed2 has not run.
+
+.. list-table:: Revision A's final database (round of 024ecda with the retry of b115ed2)
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - repair, in the round's view
+     - slew: 33 nets found with the 15% margin, 42 buffers in 32 nets, one cell resized; setup
+       -117.25 to +0.01 ps (32 buffers, 40 cells resized, 2 pin swaps); hold -5.15 to +10.00 ps
+       (212 buffers); 602 instances new, resized or moved
+   * - unwired
+     - 635 of 1,197 changed nets, none a clock net; 1,623 more over changed cells; 77 clock nets with
+       such shapes keep their wires
+   * - first held route
+     - 94,963 nets held with 1,946,609 shapes, 2,821 routed; 7,543, 1,304, 908, 141, 62, 57, 52, 52,
+       44 (six passes), 49, 49, 47, 47 violations (31 end-of-line keep-out, 9 metal spacing, 5
+       end-of-line spacing, 2 shorts)
+   * - retry
+     - 22 nets from their own wires' guides: no violation after six passes
+   * - router patches kept
+     - 163,905 RECT records on 97,784 wired nets (162,460 on the routed base variant)
+   * - final report (``make final``, extracted, one corner at a time)
+     - setup -77.68 ps at SS (``u_walk_table.key_page[11][8]``), hold +12.77 ps at SS and +5.21 ps
+       at FF; ``report_check_types -violators`` lists no slew, capacitance or fanout violator at
+       either corner (the round of 207a187 listed slew pins over 320 ps there); the DEF split split no path
+
+Pictures of this database (``scripts/layout_image.tcl``): ``route_fifth_eco_density.png`` (cell
+density) and ``route_fifth_eco_final.png`` (every routing layer).
+
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
 

@@ -14,19 +14,18 @@ flat-timing script across levels is needed.
 (`runs/route_fifth.rst`): the RTL of the second change window, frozen at e8c8031 (`doc/spec.rst`,
 "Frozen RTL and die outline", lists each change with its reason), routed with no violation, then the
 scripted ECO round on extracted parasitics, which routes only what it changed and holds every other
-net as a special net during the detailed route (`flow/eco_route.tcl`). `make eco` on 207a187 ran that
-round with the committed flow: the router's patches were kept this time (163,733 RECT records after
-the round, 162,460 before), all 1,007 clock nets kept their wires (`make check-eco-clock` passes), and
-its route ended with no violation. Its sign-off run (f269195, stopped after an hour for memory, no
-verdict) then found setup -89.7 ps and slew at 12 pins as before, LVS `gds/wires` passing, but one
-short and spacing markers beside patches: the held route had copied the kept nets' wires without
-their patches, so the router could not see them. `flow/eco_route.tcl` holds the patches too since
-1175afa; a route with them stayed at 38 violations where new pins need room beside held (fixed)
-wires, so since 5ca89f0 the round routes the nets of such violations again. Neither fix has yet
-produced a database: the round's rerun was in its detailed route when this session ended. A second ECO round for setup was tried and stopped (its repair took about 30 s a move).
-Revision B (`runs/revb_fifth.rst`) was built on the ECO database before these changes and must be
-built again on the new one. Not done: `make signoff` from a clean checkout, `signoff run --release`
-on either configuration, and the full sign-off runs of both revisions.
+net, with its patches, as a special net during the detailed route (`flow/eco_route.tcl`). Revision A's
+final database is now the round of 024ecda with the retry of b115ed2: its repair ran with a 15% slew
+margin (a82ebfc), its first held route left 47 router violations between held and routed nets, and
+the retry routed the 22 nets named in them again, with guides from their own wires, to no violation;
+the router's patches are kept (163,905 RECT records). The `eco` stage's stamp for b115ed2 was written
+by hand, since the retry was run from the first route's saved result (`ECO_RESUME=1`); a full
+`make eco` on b115ed2 has not run. The sign-off run of b115ed2 on that database (`signoff run
+signoff/ptw.toml -j 11 --record`, from 10:32) passed LVS and slew for the first time on an ECO
+database; setup at SS stays open at -77.7 ps. Revision B (`runs/revb_fifth.rst`) and the views were
+built on an earlier ECO database and must be built again on this one. Not done: `make signoff` from
+a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
+run.
 
 The second change window's own review (rows RV1 to RV14, `doc/design_review.rst`) found an RTL fault
 against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22) and
@@ -35,17 +34,17 @@ mutants there and synthesises to 50.95% of the frozen core.
 
 ## Targets and results
 
-Revision A's figures come from the fifth pass's ECO variant as `make eco` on 207a187 built it (RTL
-e8c8031) and the sign-off run of f269195 on it, which was stopped before its verdict; where that run
-had not reported, from the earlier ECO database (round of 2efc770, sign-off run on a0fe36b), as the
-row says. Revision B's come from its ECO (f4847dd) on that earlier database and the sign-off checks run
-on it, unless the row names another run. The RTL, and so every function figure, is the same in both.
+Revision A's figures come from its final database (the round of 024ecda with the retry of b115ed2,
+RTL e8c8031), the sign-off run of b115ed2 on it (`signoff run signoff/ptw.toml -j 11 --record`) and
+`make checks` on it, unless the row names another run. Revision B's come from its ECO (f4847dd) on an
+earlier revision-A database and the sign-off checks run on it, unless the row names another run. The
+RTL, and so every function figure, is the same in both.
 
 | target | limit | revision A | revision B | run |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | -89.7 ps, 460 of 28,716 endpoints, TNS -8.22 ns (miss; -117.3 ps and 2,219 endpoints before the ECO round) | -88.0 ps, 443 endpoints, TNS -7.47 ns (miss, the same internal paths); the moved L2 ports meet their budgets | sign-off `slack` |
-| hold | 8 ps uncertainty | pass at SS, TT and FF in both modes | pass | sign-off `slack` |
-| slew | SDC 320 ps | 12 pins over at SS (worst 327.9 ps), 4 at TT, 16 at FF (miss; 109, 86 and 142 before the round) | 13 pins over at SS (worst 360.2 ps at `hold22665/A`), 7 at TT, 17 at FF (miss) | sign-off `electrical` |
+| core clock at SS 0.63 V 100 C | 1.111 ns | -77.7 ps, 969 of 28,716 endpoints, TNS -17.06 ns, 662 of them walk-table key registers (miss; -117.3 ps and 2,219 endpoints before the ECO round) | -88.0 ps, 443 endpoints, TNS -7.47 ns (miss, the same internal paths); the moved L2 ports meet their budgets | sign-off `slack` |
+| hold | 8 ps uncertainty | pass at SS, TT and FF in both modes (flow report: +12.77 ps at SS, +5.21 ps at FF) | pass | sign-off `slack` |
+| slew | SDC 320 ps | pass at SS, TT and FF in both modes (the round's repair with a 15% slew margin; 109, 86 and 142 pins over before the round) | 13 pins over at SS (worst 360.2 ps at `hold22665/A`), 7 at TT, 17 at FF (miss) | sign-off `electrical` |
 | port buffers | every digital port | pass (the ECO round buffered `scan_in[3]` and `scan_in[4]`) | pass | sign-off `electrical` |
 | hold buffers | (none) | 7,057 after the tree, 212 more in the ECO round (8,664 on the fourth pass) | 24 buffers added in all by its ECO | `runs/route_fifth.rst`, `runs/revb_fifth.rst` |
 | insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 397.1 ps, skew 90.9 ps (miss, `gate_reset[9]`); FF 255.9 ps, 70.5 ps (earlier database) | every sink within 5 ps of revision A (largest -3.35 ps at SS, +2.39 ps at FF) | `make check-clock`, `make check-revb` |
@@ -58,14 +57,14 @@ on it, unless the row names another run. The RTL, and so every function figure, 
 | cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,641 at synthesis; 96,170 standard cells in the final database, besides 5,500 taps | 24 more | `runs/size.rst`, `make check-vt`, `make check-touched` |
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | the same | `doc/spec.rst` |
 | outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | the same | `make check-util` |
-| SLVT share | at most 25% of cells | 8.91% (earlier database; the round of 207a187 made the same 612 changes) | not measured (58 cells resized) | `make check-vt` |
+| SLVT share | at most 25% of cells | 8.92% of 96,158 standard cells | not measured (58 cells resized) | `make check-vt` |
 | idle standard-cell power | at most 15% of full load | 14.0% at SS (4.05 of 29.02 mW), 9.9% at TT (earlier database) | not measured | `make check-idle-power` |
 | scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist; every control output known after reset (earlier database) | not run | `make check-scan`, `make check-x` |
 | coverage | 90% of lines and branches | open while `joins` fails; on e8c8031 with the runs before it, passed with two uncovered branches | same RTL | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | open while `joins` fails; on e8c8031 before it, 30 of 30 and 19 of 20 with the `survivors` cases | same RTL | sign-off `mutants`, `runs/survivors.rst` |
 | static IR drop | 3% per rail, every SRAM at 2 mW | VDD 2.02%, VSS 1.67% (earlier database) | not run | sign-off `ir` |
-| equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
-| LVS | sign-off's bar | 6 of 8 items: `gds/wires` passes (GDS from the split DEF); `shorts` fails on one short beside a patch that the held route did not see (fixed in 1175afa, not rebuilt yet) | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
+| equivalence, parasitics, corners, power | sign-off's bars | equivalence, parasitics and corners pass; power as the row below says | equivalence, parasitics and corners pass; power not run | sign-off |
+| LVS | sign-off's bar | pass: no short, no open, every port labelled, `gds/wires` and `gds/cells` pass | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
 | DRC, routing | sign-off's deck and bars | not ended when the run was stopped: routing 581 markers in the one strip judged, DRC 17,823 markers in 19 of 89 windows, beside patches that the held route did not see (fail; fixed in 1175afa, not rebuilt yet); 45,264 routing markers on the earlier database, whose patches were lost | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
 | macros | sign-off's bars | pass on the earlier database (run of `--only drc,routing,macros`); not reported on the new one | pass | sign-off `macros` |
 | gate-level simulation | every bench run on both netlists | every run passes but `joins`, which fails as on the RTL (earlier database) | not run | sign-off `gatesim` |
@@ -82,19 +81,22 @@ on it, unless the row names another run. The RTL, and so every function figure, 
   the walk's stage-2 cache step leaves the entry holding that step's host key), is reached by a case on
   the fix branch, where it is row RV15. Both are fixed on branch `rvfix` (03e2298, f495d22), which passes all bench runs,
   coverage and mutants and synthesises to 50.95% of the frozen core, but is not in this layout.
-- The ECO round's held route copied the kept nets' wires to special wires without the router's
-  patches, so on the round of 207a187 the router routed new wires against them: sign-off found one
-  short and spacing markers beside patches. The held nets keep their patches since 1175afa, and the
-  nets of violations that the held route leaves are routed again since 5ca89f0; no database has been
-  built with either fix. (The earlier round lost the patches altogether to an
-  in-session extraction; that was fixed in a91c0c0 and is no longer seen: 163,733 RECT records kept.)
-- The ECO round's repair judges the nets that it adds or changes on placement estimates: it read
-  +0.01 ps of setup, and the routed result reads -89.7 ps at SS on the walk-table key loads (a 75-sink
-  BUFx24 net whose routed wire adds 0.15 ns). A second round on the routed result, which would read
-  those nets extracted, stopped with EST-0104 and, past it, took about 30 s a move; it was stopped.
-- The `eco` stage's stamp was written by hand for f269195 after the round of 207a187 (the two differ
-  only by an EST-0104 retry that round never reached). Revision B's stages and the views were built
-  on the earlier ECO database and are out of date.
+- The ECO round's held route holds every kept net as fixed shapes, so where a changed cell's pins
+  need room beside one the router cannot make it: on revision A the first held route stopped at 47
+  violations. The round then routes every signal net named in them again, kept or routed, from
+  guides built from its own wires, at most twice; on revision A one retry ended with no violation.
+  That it converges in general is not shown, and a violation between two clock nets would stay (clock
+  nets keep their wires).
+- The ECO round's repair judges the nets that it adds or changes on placement estimates. On one
+  netlist (207a187's final database) the estimate read -17.2 ps of setup where extraction read
+  -89.7 ps; the round's repair reads +0.01 ps and the routed result -77.7 ps at SS on the walk-table
+  key loads (a 75-sink BUFx24 net that the round's own `repair_design` buffered, whose last gate
+  takes 0.115 ns with its wire). A second round on the routed result, which would read those nets
+  extracted, stopped with EST-0104 and, past it, took about 30 s a move; it was stopped.
+- The `eco` stage's stamp was written by hand for b115ed2: its database is the first held route of
+  `make eco` on 024ecda (whose repair and first route b115ed2 does not change) with the retry run by
+  `ECO_RESUME=1` on b115ed2. Revision B's stages and the views were built on an earlier ECO database
+  and are out of date.
 - The tree clocks the walk table and the line buffer 40 to 60 ps before the sequencer, which is the
   skew against the worst setup paths, and left `gate_reset[9]` 112 um from its leaf buffer, the latest
   sink (skew 90.9 ps at SS on revision A's final database). The ECO rounds do not touch the clock, so
