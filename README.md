@@ -21,8 +21,12 @@ the retry routed the 22 nets named in them again, with guides from their own wir
 the router's patches are kept (163,905 RECT records). The `eco` stage's stamp for b115ed2 was written
 by hand, since the retry was run from the first route's saved result (`ECO_RESUME=1`); a full
 `make eco` on b115ed2 has not run. The sign-off run of b115ed2 on that database (`signoff run
-signoff/ptw.toml -j 11 --record`, from 10:32) passed LVS and slew for the first time on an ECO
-database; setup at SS stays open at -77.7 ps. Revision B (`runs/revb_fifth.rst`) and the views were
+signoff/ptw.toml -j 11 --record`, from 10:32) was stopped at the end of the session, before its
+timing audits, `rtl` and routing had reported, so it has no verdict. LVS, slew, hold, IR drop,
+power, macros and equivalence pass; setup at SS stays open at -77.7 ps; the DRC deck finds corner
+spacing on M2 and M3 (308 markers) and the routing check corner spacing and end-of-line markers,
+which the routed base variant did not have: the held route does not appear to apply those rules
+against held wires. Revision B (`runs/revb_fifth.rst`) and the views were
 built on an earlier ECO database and must be built again on this one. Not done: `make signoff` from
 a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
 run.
@@ -47,10 +51,10 @@ RTL, and so every function figure, is the same in both.
 | slew | SDC 320 ps | pass at SS, TT and FF in both modes (the round's repair with a 15% slew margin; 109, 86 and 142 pins over before the round) | 13 pins over at SS (worst 360.2 ps at `hold22665/A`), 7 at TT, 17 at FF (miss) | sign-off `electrical` |
 | port buffers | every digital port | pass (the ECO round buffered `scan_in[3]` and `scan_in[4]`) | pass | sign-off `electrical` |
 | hold buffers | (none) | 7,057 after the tree, 212 more in the ECO round (8,664 on the fourth pass) | 24 buffers added in all by its ECO | `runs/route_fifth.rst`, `runs/revb_fifth.rst` |
-| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 397.1 ps, skew 90.9 ps (miss, `gate_reset[9]`); FF 255.9 ps, 70.5 ps (earlier database) | every sink within 5 ps of revision A (largest -3.35 ps at SS, +2.39 ps at FF) | `make check-clock`, `make check-revb` |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 397.3 ps, skew 90.0 ps (miss, latest sink `gate_reset[9]`); FF 256.3 ps, 69.9 ps | every sink within 5 ps of revision A (largest -3.35 ps at SS, +2.39 ps at FF) | `make check-clock`, `make check-revb` |
 | frozen clock tree (revision B) | no clock cell changed, clock wires kept | (reference) | pass: every clock cell and 1,007 of 1,007 clock nets' wires unchanged; sign-off `frozen` passes | `make check-revb`, sign-off `frozen` |
 | instances touched by revision B | at most 3% | (reference) | 82 of 96,188 (0.09%): 24 added, 58 resized | `make check-touched` |
-| clock wires kept by the ECO round | every clock net | 1,007 of 1,007 (pass, round of 207a187; 928 in the earlier round) | 1,007 of 1,007 | `make check-eco-clock`, `make check-revb` |
+| clock wires kept by the ECO round | every clock net | 1,007 of 1,007 (pass; 928 in an earlier round) | 1,007 of 1,007 | `make check-eco-clock`, `make check-revb` |
 | lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1; over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10) | same RTL | sign-off's bench check on 8477c51 |
 | PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10) | same RTL | the same |
 | hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | 11 to 13 cycles for a demand that joins a slow walk in a D-stage cycle (`joins`, miss, fixed on `rvfix`); 7 to 9 otherwise; up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | same RTL | bench `+test=joins`, `runs/hit_latency.rst` |
@@ -58,18 +62,18 @@ RTL, and so every function figure, is the same in both.
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | the same | `doc/spec.rst` |
 | outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | the same | `make check-util` |
 | SLVT share | at most 25% of cells | 8.92% of 96,158 standard cells | not measured (58 cells resized) | `make check-vt` |
-| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.05 of 29.02 mW), 9.9% at TT (earlier database) | not measured | `make check-idle-power` |
-| scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist; every control output known after reset (earlier database) | not run | `make check-scan`, `make check-x` |
+| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.053 of 29.017 mW), 9.9% at TT (3.409 of 34.278 mW) | not measured | `make check-idle-power` |
+| scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist (seven of 1,917 to 1,923 flops, one of 104 on `clk_csr`); every control output known in all 1,232 cycles after reset | not run | `make check-scan`, `make check-x` |
 | coverage | 90% of lines and branches | open while `joins` fails; on e8c8031 with the runs before it, passed with two uncovered branches | same RTL | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | open while `joins` fails; on e8c8031 before it, 30 of 30 and 19 of 20 with the `survivors` cases | same RTL | sign-off `mutants`, `runs/survivors.rst` |
-| static IR drop | 3% per rail, every SRAM at 2 mW | VDD 2.02%, VSS 1.67% (earlier database) | not run | sign-off `ir` |
-| equivalence, parasitics, corners, power | sign-off's bars | equivalence, parasitics and corners pass; power as the row below says | equivalence, parasitics and corners pass; power not run | sign-off |
+| static IR drop | 3% per rail, every SRAM at 2 mW | pass (sign-off `ir`, static, with the 216 VDD and 189 VSS points of `power.sources`); 2.02% and 1.67% on the earlier database | not run | sign-off `ir` |
+| equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
 | LVS | sign-off's bar | pass: no short, no open, every port labelled, `gds/wires` and `gds/cells` pass | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
-| DRC, routing | sign-off's deck and bars | not ended when the run was stopped: routing 581 markers in the one strip judged, DRC 17,823 markers in 19 of 89 windows, beside patches that the held route did not see (fail; fixed in 1175afa, not rebuilt yet); 45,264 routing markers on the earlier database, whose patches were lost | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
-| macros | sign-off's bars | pass on the earlier database (run of `--only drc,routing,macros`); not reported on the new one | pass | sign-off `macros` |
-| gate-level simulation | every bench run on both netlists | every run passes but `joins`, which fails as on the RTL (earlier database) | not run | sign-off `gatesim` |
+| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing had judged 9 tiles when the session ended (2,090 corner spacing, 177 end-of-line keep-out, 40 metal spacing, 17 min width, 16 end-of-line spacing; no verdict). The routed base variant passed both; likely cause, not confirmed: the held route does not apply these rules against the held wires (`signoff/pending`) | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
+| macros | sign-off's bars | pass | pass | sign-off `macros` |
+| gate-level simulation | every bench run on both netlists | 22 of 24 items pass; `joins` fails on the synthesised and the final netlist as on the RTL | not run | sign-off `gatesim` |
 | placement, grid, structure, size, crossings | sign-off's bars | pass | pass | sign-off |
-| `rtl`, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when this was written (the timing audits at SS were still running); the `rtl` rows in `signoff/pending` are still the second pass's | not run | sign-off |
+| `rtl`, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when the session ended (the run was stopped after about 70 minutes); the `rtl` rows in `signoff/pending` are still the second pass's | not run | sign-off |
 
 ## Known weaknesses
 
