@@ -156,6 +156,15 @@ typical-only Liberty and are estimates.
      - 0 after the ECO route; sign-off: 1 short and spacing markers beside patches
      - 13,305 at global route, before the round's 612 changes
      - 254.2 x 159.0
+   * - `route_fifth <route_fifth.rst>`_, ECO variant: round of 024ecda with the retry of b115ed2, sign-off on b115ed2 (stopped)
+     - ECO round (held route with patches and guides, 15% slew margin, one retry) and final
+     - -77.7 (sign-off, extracted)
+     - -17.06
+     - pass at SS, TT and FF (sign-off)
+     - 0 (global route)
+     - 0 after the retry; sign-off: DRC M2/M3 corner spacing (308 markers), routing markers in the tiles judged
+     - 13,305 at global route, before the round's 602 changes
+     - 254.2 x 159.0
    * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant
      - revision B's ECO (held route) and final
      - -88.0 (sign-off, extracted)

@@ -486,6 +486,60 @@ b115ed2. A full ``make eco`` on b115ed2 has not run.
 Pictures of this database (``scripts/layout_image.tcl``): ``route_fifth_eco_density.png`` (cell
 density) and ``route_fifth_eco_final.png`` (every routing layer).
 
+Sign-off run of b115ed2 on that database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ptw.toml -j 11 --record`` from 10:32, beside ``make checks THREADS=4``; it
+was stopped at about 11:45, when the session ended, before the timing audits, ``rtl`` and the
+routing check had reported, so it has no verdict and wrote no record line.
+
+.. list-table:: Sign-off run of b115ed2, as far as it reported
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, design, structure, grid, crossings, equiv, parasitics, corners,
+       power, ir, macros
+     - pass
+   * - lvs
+     - every item passes; the pending row ``shorts`` is removed
+   * - electrical
+     - every item passes (no pin over 320 ps at any corner); the pending row ``slew`` is removed
+   * - slack
+     - setup -77.7 ps at SS in ``func``, 969 of 28,716 endpoints, TNS -17.06 ns (273 ``key_page``,
+       213 ``key_vmid``, 176 ``key_asid`` among them); hold and the other 34 items pass
+   * - drc
+     - 89 of 442 windows: M3.S.6 212 markers and M2.S.6 96 (corner-to-corner spacing), spread over
+       the die; 58,104 markers in rules that stock blocks break too
+   * - routing
+     - 9 tiles judged when stopped: 2,090 corner spacing, 177 end-of-line keep-out, 40 metal
+       spacing, 17 min width, 16 end-of-line spacing
+   * - bench, coverage, gatesim
+     - open on ``joins`` as before (RTL fault, fixed on ``rvfix``)
+
+The routed base variant passed both DRC and routing, and the held route ended with no router
+violation, so these markers come with the held route. The likely cause, not confirmed, is that the
+router does not apply corner spacing and end-of-line rules between its new wires and the held nets'
+special wires. The next round should check its released result with every net as a signal net and
+route again the nets of whatever that check finds.
+
+.. list-table:: The project's own checks on this database (``make checks``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan, outputs after reset
+     - pass: eight chains shift through; every control output known in all 1,232 cycles
+   * - SLVT, utilization
+     - pass: 8.92% of 96,158 standard cells; 1.599:1, 50.95%
+   * - idle power
+     - pass: 14.0% at SS (4.053 of 29.017 mW), 9.9% at TT
+   * - clock tree
+     - SS insertion 397.3 ps (pass), skew 90.0 ps (fail, latest sink ``gate_reset[9]`` at 428.7 ps
+       with the driving cell); FF 256.3 ps and 69.9 ps (pass)
+   * - clock wires (``make check-eco-clock``)
+     - pass: 1,007 of 1,007 clock nets unchanged against the routed base variant
+
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
 
