@@ -162,7 +162,7 @@ typical-only Liberty and are estimates.
      - -17.06
      - pass at SS, TT and FF (sign-off)
      - 0 (global route)
-     - 0 after the retry; sign-off: DRC M2/M3 corner spacing (308 markers), routing markers in the tiles judged
+     - 0 after the retry; sign-off: DRC M2/M3 corner spacing (308 markers), routing corner spacing (956)
      - 13,305 at global route, before the round's 602 changes
      - 254.2 x 159.0
    * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant

@@ -490,8 +490,8 @@ Sign-off run of b115ed2 on that database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/ptw.toml -j 11 --record`` from 10:32, beside ``make checks THREADS=4``; it
-was stopped at about 11:45, when the session ended, before the timing audits, ``rtl`` and the
-routing check had reported, so it has no verdict and wrote no record line.
+was stopped at about 11:45, when the session ended, before the timing audits, mutants and ``rtl``
+had reported, so it has no verdict and wrote no record line.
 
 .. list-table:: Sign-off run of b115ed2, as far as it reported
    :header-rows: 1
@@ -512,14 +512,13 @@ routing check had reported, so it has no verdict and wrote no record line.
      - 89 of 442 windows: M3.S.6 212 markers and M2.S.6 96 (corner-to-corner spacing), spread over
        the die; 58,104 markers in rules that stock blocks break too
    * - routing
-     - 9 tiles judged when stopped: 2,090 corner spacing, 177 end-of-line keep-out, 40 metal
-       spacing, 17 min width, 16 end-of-line spacing
+     - corner spacing fails: 276 markers on M2, 670 on M3, 8 on M4, 2 on M5; the other 5 items pass
    * - bench, coverage, gatesim
      - open on ``joins`` as before (RTL fault, fixed on ``rvfix``)
 
 The routed base variant passed both DRC and routing, and the held route ended with no router
 violation, so these markers come with the held route. The likely cause, not confirmed, is that the
-router does not apply corner spacing and end-of-line rules between its new wires and the held nets'
+router does not apply the corner-spacing rule between its new wires and the held nets'
 special wires. The next round should check its released result with every net as a signal net and
 route again the nets of whatever that check finds.
 

@@ -22,9 +22,9 @@ the router's patches are kept (163,905 RECT records). The `eco` stage's stamp fo
 by hand, since the retry was run from the first route's saved result (`ECO_RESUME=1`); a full
 `make eco` on b115ed2 has not run. The sign-off run of b115ed2 on that database (`signoff run
 signoff/ptw.toml -j 11 --record`, from 10:32) was stopped at the end of the session, before its
-timing audits, `rtl` and routing had reported, so it has no verdict. LVS, slew, hold, IR drop,
+timing audits, mutants and `rtl` had reported, so it has no verdict. LVS, slew, hold, IR drop,
 power, macros and equivalence pass; setup at SS stays open at -77.7 ps; the DRC deck finds corner
-spacing on M2 and M3 (308 markers) and the routing check corner spacing and end-of-line markers,
+spacing on M2 and M3 (308 markers) and the routing check 956 corner-spacing markers on M2 to M5,
 which the routed base variant did not have: the held route does not appear to apply those rules
 against held wires. Revision B (`runs/revb_fifth.rst`) and the views were
 built on an earlier ECO database and must be built again on this one. Not done: `make signoff` from
@@ -69,7 +69,7 @@ RTL, and so every function figure, is the same in both.
 | static IR drop | 3% per rail, every SRAM at 2 mW | pass (sign-off `ir`, static, with the 216 VDD and 189 VSS points of `power.sources`); 2.02% and 1.67% on the earlier database | not run | sign-off `ir` |
 | equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
 | LVS | sign-off's bar | pass: no short, no open, every port labelled, `gds/wires` and `gds/cells` pass | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
-| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing had judged 9 tiles when the session ended (2,090 corner spacing, 177 end-of-line keep-out, 40 metal spacing, 17 min width, 16 end-of-line spacing; no verdict). The routed base variant passed both; likely cause, not confirmed: the held route does not apply these rules against the held wires (`signoff/pending`) | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
+| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing fails corner spacing only (276 markers on M2, 670 on M3, 8 on M4, 2 on M5; its other 5 items pass). The routed base variant passed both; likely cause, not confirmed: the held route does not apply these rules against the held wires (`signoff/pending`) | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
 | macros | sign-off's bars | pass | pass | sign-off `macros` |
 | gate-level simulation | every bench run on both netlists | 22 of 24 items pass; `joins` fails on the synthesised and the final netlist as on the RTL | not run | sign-off `gatesim` |
 | placement, grid, structure, size, crossings | sign-off's bars | pass | pass | sign-off |
