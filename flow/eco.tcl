@@ -28,8 +28,9 @@ if {$eco_round < 1 || $eco_round > [llength $::env(ECO_SETUP_MARGINS)]} {
 }
 puts "eco: round $eco_round, from $eco_in to $eco_out"
 # With ECO_RESUME=1 the round starts from the result of its first held route, which it writes as
-# 5_3_eco_first_route.odb before retrying the router's violations (flow/eco_route.tcl), and runs only
-# that retry and the end of the round; the SDC is set up as in a full round.
+# 5_3_eco_first_route.odb before it checks and routes again what that route left (flow/eco_route.tcl),
+# and runs only that check and its routes and the end of the round; the SDC is set up as in a full
+# round. The router's check of the round's input, which a full round writes first, must exist.
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
 if {$resume} {
     puts "eco: resumed from the first held route's result"
@@ -74,7 +75,11 @@ if {$resume} {
     source flow/eco_route.tcl
     set drc_report $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt
     set_propagated_clock [all_clocks]
-    eco_route_violations $drc_report [eco_route_args $drc_report]
+    set input_report $::env(REPORTS_DIR)/5_route_drc_eco_${eco_round}_input.rpt
+    if {![file exists $input_report]} {
+        error "eco: $input_report, the router's check of the round's input, is missing"
+    }
+    eco_check_violations $drc_report.check $input_report [eco_route_args $drc_report]
     eco_finish
     exit
 }
@@ -128,6 +133,10 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+# The router's check of the input, whose markers the round leaves as they are (flow/eco_route.tcl)
+source flow/eco_route.tcl
+set input_markers [eco_check_markers $::env(REPORTS_DIR)/5_route_drc_eco_${eco_round}_input.rpt]
+puts "eco: the router's check finds [llength $input_markers] markers on the round's input"
 global_route -start_incremental
 
 # SCAN INPUT BUFFERS
@@ -243,5 +252,6 @@ global_route -end_incremental
 # wires with those of the routed database that the round started from.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route_$eco_round.odb
 set_propagated_clock [all_clocks]
-eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log \
+    $::env(REPORTS_DIR)/5_route_drc_eco_${eco_round}_input.rpt
 eco_finish

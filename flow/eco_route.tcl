@@ -311,18 +311,10 @@ proc eco_routed_nets {} {
 # VIOLATIONS LEFT BY THE HELD ROUTE
 # A held net is a fixed shape to the router, so a violation between it and a routed net can stay:
 # with the patches held, the fifth pass's round stayed at 38 violations (M2 shorts, end-of-line and
-# spacing) from its eighth pass on. Every signal net named in the router's violation report then loses
-# its wires, kept or routed, gets guides from those wires (eco_wire_guides), and the held route runs
-# again; at most twice. Clock nets keep their wires; a violation between two clock nets stays, and
-# the round reports it.
-proc eco_report_nets {drc_report} {
-    set file [open $drc_report]
-    set text [read $file]
-    close $file
-    set violations [regexp -all {violation type:} $text]
-    set names [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
-    return [list $violations [lmap name $names {string range $name 4 end}]]
-}
+# spacing) from its eighth pass on, and the round of 024ecda ended its first held route with 47. Up to
+# b115ed2 the nets named in the router's own report were routed again; the router's check of the
+# released route (eco_check_violations, below) finds those violations and the ones that the held
+# route cannot see, so it alone decides what is routed again.
 
 # The retry's nets get guides from their own wires, not from a global route: each shape of the wire
 # (each via on both its layers) covers its global-route cells and one more on every side. The route
@@ -372,57 +364,10 @@ proc eco_route_args {drc_report} {
     return [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
 }
 
-proc eco_route_violations {drc_report route_args} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 2} {incr attempt} {
-        lassign [eco_report_nets $drc_report] violations names
-        if {$violations == 0} {
-            return
-        }
-        set nets {}
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net eq "NULL"} {
-                puts "eco: the router's report names $name, which is no net of the database; it keeps its wires"
-                continue
-            }
-            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            lappend nets $net
-        }
-        puts "eco: $violations violations left; [llength $nets] of the [llength $names] nets in them lose their wires (attempt $attempt)"
-        if {![llength $nets]} {
-            break
-        }
-        set guides 0
-        foreach net $nets {
-            set net_guides [eco_wire_guides $net]
-            eco_unwire $net
-            eco_set_guides $net $net_guides
-            incr guides [llength $net_guides]
-        }
-        puts "eco: $guides guides from the nets' own wires"
-        clear_access_points
-        set held [hold_kept_nets]
-        puts "eco: [eco_routed_nets] nets to route"
-        set failed [catch {detailed_route {*}$route_args} message]
-        release_kept_nets $held
-        if {$failed} {
-            error $message
-        }
-    }
-    lassign [eco_report_nets $drc_report] violations names
-    if {$violations} {
-        puts "eco: $violations violations left after the held route's retries"
-    }
-}
-
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not
 # touch. The nets named in those messages lose their wires too, get guides from an incremental global
 # route, and the route is run once more.
-proc eco_detailed_route {drc_report log_file} {
+proc eco_detailed_route {drc_report log_file input_report} {
     set block [ord::get_db_block]
     set route_args [eco_route_args $drc_report]
 
@@ -438,7 +383,7 @@ proc eco_detailed_route {drc_report log_file} {
     if {!$failed} {
         # The first route's result, so that a retry that stops loses no more than the retry
         orfs_write_db $::env(RESULTS_DIR)/5_3_eco_first_route.odb
-        eco_route_violations $drc_report $route_args
+        eco_check_violations $drc_report.check $input_report $route_args
         return
     }
     puts "eco: detailed_route stopped: $message"
@@ -483,5 +428,207 @@ proc eco_detailed_route {drc_report log_file} {
     release_kept_nets $held
     if {$failed} {
         error $message
+    }
+    eco_check_violations $drc_report.check $input_report $route_args
+}
+
+# THE ROUTER'S CHECK OF THE RELEASED ROUTE
+# While a net is held as special wires, the router's checker does not see most corner-spacing
+# violations between it and a routed net. Measured on revision A's final database of b115ed2, in one
+# 20 x 20 um window: the checker (drt::check_drc) finds 20 corner-spacing markers with every net a
+# signal net, among them all 16 of sign-off's routing markers there; with four of their nets held as
+# special wires, the corner-spacing markers of those four fall from 11 to two, and with every other
+# net held and those four free, the checker finds no marker at all there. So the held route ended
+# with no violation in the router's report, and sign-off found 956 corner-spacing markers (276 on M2,
+# 670 on M3).
+# After each held route the nets are released and the checker runs on the block, all nets signal nets,
+# in windows of about 86 x 54 um (the whole block at once took more than the machine's 47 GB; a
+# 64 x 40 um window took 14 GB and about 30 s, most of it in reading the design). A marker is written
+# as {type nets box}. With boxes given (in DBU), only the windows that meet one are checked, and the
+# markers of a previous check outside those windows are kept.
+proc eco_check_windows {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [expr {[$die xMax] - [$die xMin]}]
+    set height [expr {[$die yMax] - [$die yMin]}]
+    set nx [expr {int(ceil(double($width) / (86 * $dbu)))}]
+    set ny [expr {int(ceil(double($height) / (54 * $dbu)))}]
+    set windows {}
+    for {set i 0} {$i < $nx} {incr i} {
+        for {set j 0} {$j < $ny} {incr j} {
+            lappend windows [list [expr {[$die xMin] + $i * $width / $nx}] [expr {[$die yMin] + $j * $height / $ny}] \
+                [expr {[$die xMin] + ($i + 1) * $width / $nx}] [expr {[$die yMin] + ($j + 1) * $height / $ny}]]
+        }
+    }
+    return $windows
+}
+
+proc eco_boxes_meet {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# A marker's box in DBU, from the checker's "(x1, y1) - (x2, y2) on Layer L" in um
+proc eco_marker_box {marker} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2]} {
+        error "eco: unparsed marker box: [lindex $marker 2]"
+    }
+    return [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+}
+
+proc eco_check_markers {report {boxes {}} {previous {}}} {
+    set block [ord::get_db_block]
+    set checked {}
+    foreach window [eco_check_windows] {
+        if {[llength $boxes]} {
+            set meets 0
+            foreach box $boxes {
+                if {[eco_boxes_meet $window $box]} {
+                    set meets 1
+                    break
+                }
+            }
+            if {!$meets} continue
+        }
+        lappend checked $window
+    }
+    set markers [dict create]
+    foreach marker $previous {
+        set box [eco_marker_box $marker]
+        set inside 0
+        foreach window $checked {
+            if {[eco_boxes_meet $window $box]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            dict set markers $marker 1
+        }
+    }
+    puts "eco: the router's check runs in [llength $checked] windows; [dict size $markers] markers kept from outside them"
+    # The checker reads every net's guides again for each window (959,182 on revision A's final
+    # database), which took most of its time; it needs none, so they are taken off for the check.
+    set saved {}
+    foreach net [$block getNets] {
+        set guides [eco_net_guides $net]
+        if {[llength $guides]} {
+            lappend saved $net $guides
+            $net clearGuides
+        }
+    }
+    set window_report $report.window
+    foreach window $checked {
+        file delete $window_report
+        drt::check_drc -output_file $window_report -box $window
+        if {![file exists $window_report]} {
+            error "eco: the router's check wrote no report for the window $window"
+        }
+        set file [open $window_report]
+        set lines [split [string trimright [read $file] "\n"] "\n"]
+        close $file
+        if {[llength $lines] % 3} {
+            error "eco: the router's check wrote [llength $lines] lines, not three a marker"
+        }
+        foreach {type_line srcs_line box_line} $lines {
+            if {![regexp {^violation type: (.+)$} $type_line -> type]
+                || ![regexp {^\s*srcs:(.*)$} $srcs_line -> srcs]
+                || ![regexp {^\s*bbox = (.+)$} $box_line -> box]} {
+                error "eco: unparsed marker in the router's check:\n$type_line\n$srcs_line\n$box_line"
+            }
+            set nets [lsort -unique [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]]
+            dict set markers [list [string trim $type] $nets [string trim $box]] 1
+        }
+    }
+    file delete $window_report
+    foreach {net guides} $saved {
+        eco_restore_guides $net $guides
+    }
+    set markers [dict keys $markers]
+    set file [open $report w]
+    foreach marker $markers {
+        puts $file $marker
+    }
+    close $file
+    return $markers
+}
+
+proc eco_read_markers {report} {
+    set file [open $report]
+    set markers [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    return $markers
+}
+
+# Markers of the router's check that the round's input did not have are the round's: every signal net
+# in them loses its wires, gets guides from its own wires, and the held route runs again, until the
+# check finds none or after five attempts. A net held in one attempt can be routed in the next, so each
+# attempt routes both nets of a marker unless one is a clock net, which keeps its wires. The markers of
+# the input (input_report, written by eco_check_markers on the round's input database) are the route's
+# that the round started from, which sign-off passed; they are left as they are.
+proc eco_check_violations {check_report input_report route_args} {
+    set block [ord::get_db_block]
+    set input [dict create]
+    foreach marker [eco_read_markers $input_report] {
+        dict set input $marker 1
+    }
+    puts "eco: the round's input has [dict size $input] markers in the router's check"
+    set boxes {}
+    set markers {}
+    for {set attempt 1} {1} {incr attempt} {
+        set markers [eco_check_markers $check_report $boxes $markers]
+        set new {}
+        set types [dict create]
+        foreach marker $markers {
+            if {[dict exists $input $marker]} continue
+            lappend new $marker
+            dict incr types [lindex $marker 0]
+        }
+        puts "eco: the router's check finds [llength $markers] markers, [llength $new] of them not in the input: $types"
+        if {![llength $new] || $attempt > 5} {
+            return [llength $new]
+        }
+        set nets [dict create]
+        foreach marker $new {
+            foreach name [lindex $marker 1] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL"} {
+                    puts "eco: the router's check names $name, which is no net of the database"
+                    continue
+                }
+                if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+                dict set nets $name $net
+            }
+        }
+        puts "eco: [dict size $nets] nets of those markers lose their wires (check attempt $attempt)"
+        if {![dict size $nets]} {
+            return [llength $new]
+        }
+        set guides 0
+        set boxes {}
+        dict for {name net} $nets {
+            set net_guides [eco_wire_guides $net]
+            foreach guide $net_guides {
+                lappend boxes [lrange $guide 1 4]
+            }
+            eco_unwire $net
+            eco_set_guides $net $net_guides
+            incr guides [llength $net_guides]
+        }
+        puts "eco: $guides guides from the nets' own wires"
+        clear_access_points
+        set held [hold_kept_nets]
+        puts "eco: [eco_routed_nets] nets to route"
+        set failed [catch {detailed_route {*}$route_args} message]
+        release_kept_nets $held
+        if {$failed} {
+            error $message
+        }
     }
 }

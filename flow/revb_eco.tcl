@@ -77,6 +77,11 @@ proc port_slack {label} {
 port_slack "revision A pins, B budgets"
 
 remove_fillers
+# The router's check of revision A's database, whose markers the ECO leaves as they are
+# (flow/eco_route.tcl)
+source flow/eco_route.tcl
+set input_markers [eco_check_markers $::env(REPORTS_DIR)/5_route_drc_revb_input.rpt]
+puts "revb: the router's check finds [llength $input_markers] markers on revision A's database"
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -372,7 +377,8 @@ if {[info exists ::env(REVB_SKIP_ROUTE)] && $::env(REVB_SKIP_ROUTE)} {
 # wires (flow/eco_route.tcl). make check-revb compares the clock cells, wires and insertion with
 # revision A's.
 write_db $::env(RESULTS_DIR)/5_3_revb_pre_route.odb
-eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt $::env(LOG_DIR)/5_5_revb.log
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt $::env(LOG_DIR)/5_5_revb.log \
+    $::env(REPORTS_DIR)/5_route_drc_revb_input.rpt
 if {![design_is_routed]} {
     error "revb: the design has unrouted nets"
 }
