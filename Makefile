@@ -177,13 +177,18 @@ strip_reference_pins = sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//'
 # extracted parasitics, then the changed nets routed again. Fill, the final report and the GDS follow
 # in that variant, and sign-off reads its results.
 eco: route
-	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/eco_route.tcl flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
-		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb \
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/eco_route.tcl flow/eco_step.tcl scripts/eco_route_loop.sh \
+		flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
+		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_eco_route_*.odb \
 		&& cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route_pre_eco.odb \
 		&& $(strip_reference_pins) $(RESULTS)/5_route.sdc > $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
 		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			ECO_ROUND=1 ECO_IN=5_2_route_pre_eco ECO_OUT=5_route run \
+		&& $(eco_route_loop) eco eco 5_2_route_pre_eco \
 		&& test -f $(ECO_RESULTS)/5_route.odb)
+
+# The router's check and the routes of what it finds, each in a session of its own, then fill
+eco_route_loop = ORFS="$(ORFS)" WORK_HOME=$(WORK_HOME) sh scripts/eco_route_loop.sh
 
 # The DEF from which the GDS is streamed has its paths split at points with an explicit extension
 # (scripts/def_split_tails.py), so that KLayout draws every wire end as the database has it.
@@ -203,11 +208,13 @@ REVB_RESULTS = $(WORK_HOME)/results/asap7/ptw/revb
 REVB_SDC = constraints/ptw_revb_func.sdc
 
 revb: final
-	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/eco_route.tcl flow/sdc_out.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
-		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb \
+	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/eco_route.tcl flow/eco_step.tcl scripts/eco_route_loop.sh \
+		flow/sdc_out.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
+		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb $(REVB_RESULTS)/5_3_revb_route_*.odb \
 		&& cp $(ECO_RESULTS)/6_final.odb $(REVB_RESULTS)/5_2_route_reva.odb \
 		&& $(strip_reference_pins) $(ECO_RESULTS)/6_final.sdc > $(REVB_RESULTS)/5_2_route_reva.sdc \
 		&& $(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=flow/revb_eco.tcl RUN_LOG_NAME_STEM=5_5_revb PTW_REVB_SDC=$(REVB_SDC) run \
+		&& $(eco_route_loop) revb revb 5_2_route_reva \
 		&& test -f $(REVB_RESULTS)/5_route.odb)
 
 revb-final: revb

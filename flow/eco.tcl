@@ -14,6 +14,11 @@
 # Parasitics: the platform's extraction rules for every net, and placement estimates for the nets that
 # the repair adds or changes. Only changed nets are routed again: every other net, the clock nets above
 # all, keeps its wires.
+#
+# This session ends with the first held route, written as 5_3_eco_route_0.odb; the router's check and
+# the routes of what it finds, and the end of the round, follow in sessions of their own
+# (flow/eco_step.tcl, the Makefile's eco_route_loop), since the router reads the design only once in a
+# session. The SDC that the round's database carries is written here, before the route.
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {ECO_IN ECO_OUT ECO_ROUND ECO_SETUP_MARGINS ECO_HOLD_MARGIN RUN_LOG_NAME_STEM} {
     if {![info exists ::env($name)]} {
@@ -27,17 +32,7 @@ if {$eco_round < 1 || $eco_round > [llength $::env(ECO_SETUP_MARGINS)]} {
     error "eco: ECO_SETUP_MARGINS ($::env(ECO_SETUP_MARGINS)) has no margin for round $eco_round"
 }
 puts "eco: round $eco_round, from $eco_in to $eco_out"
-# With ECO_RESUME=1 the round starts from the result of its first held route, which it writes as
-# 5_3_eco_first_route.odb before it checks and routes again what that route left (flow/eco_route.tcl),
-# and runs only that check and its routes and the end of the round; the SDC is set up as in a full
-# round. The router's check of the round's input, which a full round writes first, must exist.
-set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
-if {$resume} {
-    puts "eco: resumed from the first held route's result"
-    load_design 5_3_eco_first_route.odb $eco_in.sdc
-} else {
-    load_design $eco_in.odb $eco_in.sdc
-}
+load_design $eco_in.odb $eco_in.sdc
 set_propagated_clock [all_clocks]
 
 # load_design leaves the platform's dont-use list unapplied. Without it, the round's repair on the
@@ -57,32 +52,6 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # pass, so the repair also sees the CSR inputs launched at clk_core's mean arrival, for hold only.
 set shift_launch [at_mean_arrival clk_core]
 set_input_delay {*}$shift_launch -min 0 -add_delay [get_ports -filter "direction == input" csr_*]
-
-# END OF THE ROUND: fill, supplies, the SDC and the database
-proc eco_finish {} {
-    if {![design_is_routed]} {
-        error "eco: the design has unrouted nets"
-    }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    source flow/sdc_out.tcl
-    write_sdc_unreferenced $::env(RESULTS_DIR)/$::eco_out.sdc
-    orfs_write_db $::env(RESULTS_DIR)/$::eco_out.odb
-}
-
-if {$resume} {
-    source flow/eco_route.tcl
-    set drc_report $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt
-    set_propagated_clock [all_clocks]
-    set input_report $::env(REPORTS_DIR)/5_route_drc_eco_${eco_round}_input.rpt
-    if {![file exists $input_report]} {
-        error "eco: $input_report, the router's check of the round's input, is missing"
-    }
-    eco_check_violations $drc_report.check $input_report [eco_route_args $drc_report]
-    eco_finish
-    exit
-}
 
 proc eco_slack {label} {
     puts "eco: $label"
@@ -133,10 +102,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-# The router's check of the input, whose markers the round leaves as they are (flow/eco_route.tcl)
-source flow/eco_route.tcl
-set input_markers [eco_check_markers $::env(REPORTS_DIR)/5_route_drc_eco_${eco_round}_input.rpt]
-puts "eco: the router's check finds [llength $input_markers] markers on the round's input"
 global_route -start_incremental
 
 # SCAN INPUT BUFFERS
@@ -252,6 +217,6 @@ global_route -end_incremental
 # wires with those of the routed database that the round started from.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route_$eco_round.odb
 set_propagated_clock [all_clocks]
-eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log \
-    $::env(REPORTS_DIR)/5_route_drc_eco_${eco_round}_input.rpt
-eco_finish
+source flow/sdc_out.tcl
+write_sdc_unreferenced $::env(RESULTS_DIR)/$eco_out.sdc
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco_$eco_round.rpt 5_3_eco_route_0

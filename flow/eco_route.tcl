@@ -1,15 +1,15 @@
 # DETAILED ROUTE OF AN ECO ROUND
-# Used by both ECO rounds (flow/eco.tcl, flow/revb_eco.tcl).
+# Used by both ECO rounds (flow/eco.tcl, flow/revb_eco.tcl) and their later steps (flow/eco_step.tcl).
 #
 # The router routes again whatever it finds in a region, kept wires too: its first pass rips up
 # every net in each region that it visits. With the kept nets' guides in place, the fifth pass's round
 # routed every net a second time and reached 1.48 million violations and 45 GB a third of the way into
 # that pass; with their guides cleared it took the same nets without guides and grew to 32 GB by a
 # fifth of the pass. So every net that keeps its wires is held: its wire is detached from the net, its
-# shapes are copied to special wires of the net, and the net is marked special, which the router
-# treats as fixed shapes and never routes. After the route the special wires go, and each held net
-# gets its own wire object back, unchanged. Only nets without wires and with guides, that is the nets
-# that the round changed, are routed.
+# shapes become obstructions of the block, and the net is marked special, which the router never
+# routes. After the route the obstructions go, and each held net gets its own wire object back,
+# unchanged. Only nets without wires and with guides, that is the nets that the round changed, are
+# routed.
 
 # Shapes of a net's wire, as {layer-or-via x1 y1 x2 y2 via-x via-y is-via}
 proc eco_wire_shapes {wire} {
@@ -206,22 +206,40 @@ proc eco_restore_guides {net guides} {
     }
 }
 
+# A held net's shapes are given to the router as obstructions of the block on their layers (each via
+# as its boxes on its three layers), and the net, with no wire of its own, is marked special so that
+# the router leaves it alone. Held as special wires (up to b08ec41) they hid the corner-spacing rule
+# from the router: in the window of the measurement below (THE ROUTER'S CHECK), with every other net
+# held, the checker found no marker as special wires of type ROUTED, FIXED or COVER, and 17 (13 of
+# them corner spacing) with the same shapes as obstructions.
+proc eco_via_boxes {via x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+}
+
 proc hold_kept_nets {} {
+    set block [ord::get_db_block]
     set held {}
-    set shapes 0
-    foreach net [[ord::get_db_block] getNets] {
+    set obstructions {}
+    foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
         foreach shape [eco_wire_shapes $wire] {
             lassign $shape object x1 y1 x2 y2 vx vy is_via
             if {$is_via} {
-                odb::dbSBox_create $swire $object $vx $vy NONE
+                set boxes [eco_via_boxes $object $vx $vy]
             } else {
-                odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
+                set boxes [list [list $object $x1 $y1 $x2 $y2]]
             }
-            incr shapes
+            foreach box $boxes {
+                lassign $box layer bx1 by1 bx2 by2
+                lappend obstructions [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
+            }
         }
         set guides [eco_net_guides $net]
         $net clearGuides
@@ -229,14 +247,17 @@ proc hold_kept_nets {} {
         $net setSpecial
         lappend held $net $wire $guides
     }
-    puts "eco: [expr {[llength $held] / 3}] nets keep their wires, held as special nets with $shapes shapes"
-    return $held
+    puts "eco: [expr {[llength $held] / 3}] nets keep their wires, held as special nets with [llength $obstructions] obstructions"
+    return [list $held $obstructions]
 }
 
-proc release_kept_nets {held} {
+proc release_kept_nets {hold} {
+    lassign $hold held obstructions
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
     set guides 0
     foreach {net wire net_guides} $held {
-        $net destroySWires
         $net clearSpecial
         odb::dbWire_attach $wire $net
         eco_restore_guides $net $net_guides
@@ -364,13 +385,16 @@ proc eco_route_args {drc_report} {
     return [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
 }
 
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the round did not
-# touch. The nets named in those messages lose their wires too, get guides from an incremental global
-# route, and the route is run once more.
-proc eco_detailed_route {drc_report log_file input_report} {
-    set block [ord::get_db_block]
+# THE HELD ROUTE
+# The router reads the design once in a session, at its first command, and works on that copy in
+# every later command of the session: a route after a check saw the nets as the check had read them,
+# and a retry after a route saw the first route's nets (in the round of 024ecda, the retry's seven
+# nets without connected guides). So a session runs at most one router command, and a round is a
+# chain of sessions (flow/eco_step.tcl, the Makefile's eco_route_loop): this route, then in turn the
+# router's check and a route of the nets in its markers. A route that stops ends the round: up to
+# b08ec41, a route that stopped on DRT-1231 was run once more in the same session, on the stale copy.
+proc eco_detailed_route {drc_report out} {
     set route_args [eco_route_args $drc_report]
-
     # The repair's new cells have no supply connection until global_connect: on the fifth pass's
     # round, 571 cells (1,142 supply pins) went into the router unconnected.
     global_connect
@@ -380,56 +404,10 @@ proc eco_detailed_route {drc_report log_file input_report} {
     puts "eco: [eco_routed_nets] nets to route"
     set failed [catch {detailed_route {*}$route_args} message]
     release_kept_nets $held
-    if {!$failed} {
-        # The first route's result, so that a retry that stops loses no more than the retry
-        orfs_write_db $::env(RESULTS_DIR)/5_3_eco_first_route.odb
-        eco_check_violations $drc_report.check $input_report $route_args
-        return
-    }
-    puts "eco: detailed_route stopped: $message"
-    set log [open $log_file]
-    set lines [split [read $log] "\n"]
-    close $log
-    set again 0
-    global_route -start_incremental
-    foreach line $lines {
-        if {![string match "*DRT-1231*" $line]} continue
-        foreach token [regexp -all -inline {[^\s(),:]+} $line] {
-            set net NULL
-            if {[regexp {^(.+)/([^/]+)$} $token -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm $pin_name]
-                    if {$iterm ne "NULL"} {
-                        set net [$iterm getNet]
-                    }
-                }
-            }
-            if {$net eq "NULL"} {
-                set net [$block findNet $token]
-            }
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                eco_unwire $net
-                incr again
-                puts "eco: [$net getName] loses its wires (DRT-1231)"
-            }
-        }
-    }
-    if {!$again} {
-        error "eco: detailed_route stopped, and no DRT-1231 net was found to route again"
-    }
-    global_route -end_incremental
-    eco_guide_unwired
-    clear_access_points
-    set held [hold_kept_nets]
-    puts "eco: [eco_routed_nets] nets to route"
-    set failed [catch {detailed_route {*}$route_args} message]
-    release_kept_nets $held
     if {$failed} {
         error $message
     }
-    eco_check_violations $drc_report.check $input_report $route_args
+    orfs_write_db $::env(RESULTS_DIR)/$out.odb
 }
 
 # THE ROUTER'S CHECK OF THE RELEASED ROUTE
@@ -443,9 +421,7 @@ proc eco_detailed_route {drc_report log_file input_report} {
 # 670 on M3).
 # After each held route the nets are released and the checker runs on the block, all nets signal nets,
 # in windows of about 86 x 54 um (the whole block at once took more than the machine's 47 GB; a
-# 64 x 40 um window took 14 GB and about 30 s, most of it in reading the design). A marker is written
-# as {type nets box}. With boxes given (in DBU), only the windows that meet one are checked, and the
-# markers of a previous check outside those windows are kept.
+# 64 x 40 um window took 14 GB and about 30 s). A marker is written as {type nets box}.
 proc eco_check_windows {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -464,52 +440,11 @@ proc eco_check_windows {} {
     return $windows
 }
 
-proc eco_boxes_meet {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
-}
-
-# A marker's box in DBU, from the checker's "(x1, y1) - (x2, y2) on Layer L" in um
-proc eco_marker_box {marker} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2]} {
-        error "eco: unparsed marker box: [lindex $marker 2]"
-    }
-    return [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-}
-
-proc eco_check_markers {report {boxes {}} {previous {}}} {
+proc eco_check_markers {report} {
     set block [ord::get_db_block]
-    set checked {}
-    foreach window [eco_check_windows] {
-        if {[llength $boxes]} {
-            set meets 0
-            foreach box $boxes {
-                if {[eco_boxes_meet $window $box]} {
-                    set meets 1
-                    break
-                }
-            }
-            if {!$meets} continue
-        }
-        lappend checked $window
-    }
+    set checked [eco_check_windows]
     set markers [dict create]
-    foreach marker $previous {
-        set box [eco_marker_box $marker]
-        set inside 0
-        foreach window $checked {
-            if {[eco_boxes_meet $window $box]} {
-                set inside 1
-                break
-            }
-        }
-        if {!$inside} {
-            dict set markers $marker 1
-        }
-    }
-    puts "eco: the router's check runs in [llength $checked] windows; [dict size $markers] markers kept from outside them"
+    puts "eco: the router's check runs in [llength $checked] windows"
     # The checker reads every net's guides again for each window (959,182 on revision A's final
     # database), which took most of its time; it needs none, so they are taken off for the check.
     set saved {}
@@ -563,72 +498,65 @@ proc eco_read_markers {report} {
     return $markers
 }
 
-# Markers of the router's check that the round's input did not have are the round's: every signal net
-# in them loses its wires, gets guides from its own wires, and the held route runs again, until the
-# check finds none or after five attempts. A net held in one attempt can be routed in the next, so each
-# attempt routes both nets of a marker unless one is a clock net, which keeps its wires. The markers of
-# the input (input_report, written by eco_check_markers on the round's input database) are the route's
-# that the round started from, which sign-off passed; they are left as they are.
-proc eco_check_violations {check_report input_report route_args} {
-    set block [ord::get_db_block]
+# Markers of the router's check that the round's input did not have are the round's. The markers of
+# the input (eco_check_markers on the round's input database) are the route's that the round started
+# from, which sign-off passed; they are left as they are.
+proc eco_new_markers {markers input_report} {
     set input [dict create]
     foreach marker [eco_read_markers $input_report] {
         dict set input $marker 1
     }
-    puts "eco: the round's input has [dict size $input] markers in the router's check"
-    set boxes {}
-    set markers {}
-    for {set attempt 1} {1} {incr attempt} {
-        set markers [eco_check_markers $check_report $boxes $markers]
-        set new {}
-        set types [dict create]
-        foreach marker $markers {
-            if {[dict exists $input $marker]} continue
-            lappend new $marker
-            dict incr types [lindex $marker 0]
-        }
-        puts "eco: the router's check finds [llength $markers] markers, [llength $new] of them not in the input: $types"
-        if {![llength $new] || $attempt > 5} {
-            return [llength $new]
-        }
-        set nets [dict create]
-        foreach marker $new {
-            foreach name [lindex $marker 1] {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} {
-                    set net [$block findNet [string map {\\ {}} $name]]
-                }
-                if {$net eq "NULL"} {
-                    puts "eco: the router's check names $name, which is no net of the database"
-                    continue
-                }
-                if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-                dict set nets $name $net
+    set new {}
+    set types [dict create]
+    foreach marker $markers {
+        if {[dict exists $input $marker]} continue
+        lappend new $marker
+        dict incr types [lindex $marker 0]
+    }
+    puts "eco: [llength $markers] markers, [llength $new] of them not in the round's input ([dict size $input] markers): $types"
+    return $new
+}
+
+# Every signal net of the round's markers loses its wires, gets guides from its own wires, and the held
+# route runs again. A net held in one route can be routed in the next, so both nets of a marker are
+# routed unless one is a clock net, which keeps its wires.
+proc eco_reroute_markers {new drc_report out} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach marker $new {
+        foreach name [lindex $marker 1] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
             }
-        }
-        puts "eco: [dict size $nets] nets of those markers lose their wires (check attempt $attempt)"
-        if {![dict size $nets]} {
-            return [llength $new]
-        }
-        set guides 0
-        set boxes {}
-        dict for {name net} $nets {
-            set net_guides [eco_wire_guides $net]
-            foreach guide $net_guides {
-                lappend boxes [lrange $guide 1 4]
+            if {$net eq "NULL"} {
+                puts "eco: the router's check names $name, which is no net of the database"
+                continue
             }
-            eco_unwire $net
-            eco_set_guides $net $net_guides
-            incr guides [llength $net_guides]
-        }
-        puts "eco: $guides guides from the nets' own wires"
-        clear_access_points
-        set held [hold_kept_nets]
-        puts "eco: [eco_routed_nets] nets to route"
-        set failed [catch {detailed_route {*}$route_args} message]
-        release_kept_nets $held
-        if {$failed} {
-            error $message
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+            dict set nets $name $net
         }
     }
+    puts "eco: [dict size $nets] nets of the round's markers lose their wires"
+    if {![dict size $nets]} {
+        error "eco: the round's markers name no signal net that could be routed again"
+    }
+    set guides 0
+    dict for {name net} $nets {
+        set net_guides [eco_wire_guides $net]
+        eco_unwire $net
+        eco_set_guides $net $net_guides
+        incr guides [llength $net_guides]
+    }
+    puts "eco: $guides guides from the nets' own wires"
+    set route_args [eco_route_args $drc_report]
+    clear_access_points
+    set held [hold_kept_nets]
+    puts "eco: [eco_routed_nets] nets to route"
+    set failed [catch {detailed_route {*}$route_args} message]
+    release_kept_nets $held
+    if {$failed} {
+        error $message
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$out.odb
 }

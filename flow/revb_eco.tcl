@@ -2,7 +2,8 @@
 # Moves the L2 port to the east half of the north edge, repairs the port paths that the move and the
 # tighter budgets need, and routes only the nets that it changed. Run by 'make revb' in the flow
 # variant "revb": revision A's final database and SDC are copied in as 5_2_route_reva.*, and this
-# writes 5_route.odb and 5_route.sdc, from which the variant's fill, final report and GDS follow.
+# writes 5_route.sdc and the first held route, 5_3_revb_route_0.odb; the steps of flow/eco_step.tcl
+# then write 5_route.odb, from which the variant's final report and GDS follow.
 # With REVB_SKIP_ROUTE set it stops before the detailed route and writes 5_2_route_revb_unrouted.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -77,11 +78,6 @@ proc port_slack {label} {
 port_slack "revision A pins, B budgets"
 
 remove_fillers
-# The router's check of revision A's database, whose markers the ECO leaves as they are
-# (flow/eco_route.tcl)
-source flow/eco_route.tcl
-set input_markers [eco_check_markers $::env(REPORTS_DIR)/5_route_drc_revb_input.rpt]
-puts "revb: the router's check finds [llength $input_markers] markers on revision A's database"
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -377,13 +373,7 @@ if {[info exists ::env(REVB_SKIP_ROUTE)] && $::env(REVB_SKIP_ROUTE)} {
 # wires (flow/eco_route.tcl). make check-revb compares the clock cells, wires and insertion with
 # revision A's.
 write_db $::env(RESULTS_DIR)/5_3_revb_pre_route.odb
-eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt $::env(LOG_DIR)/5_5_revb.log \
-    $::env(REPORTS_DIR)/5_route_drc_revb_input.rpt
-if {![design_is_routed]} {
-    error "revb: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_route.odb
+# The router's check and the routes of what it finds, and fill, follow in sessions of their own
+# (flow/eco_step.tcl, the Makefile's eco_route_loop), since the router reads the design only once in a
+# session.
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt 5_3_revb_route_0

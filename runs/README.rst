@@ -165,6 +165,16 @@ typical-only Liberty and are estimates.
      - 0 after the retry; sign-off: DRC M2/M3 corner spacing (308 markers), routing corner spacing (956)
      - 13,305 at global route, before the round's 602 changes
      - 254.2 x 159.0
+   * - `route_fifth <route_fifth.rst>`_, ECO variant: the router's check of b08ec41 on the first route of 024ecda (stopped)
+     - check of the released first route, then 1,447 nets routed again in the same session
+     - not reported
+     - not reported
+     - not reported
+     - not run (guides from the nets' own wires)
+     - check: 1,063 markers not in the round's input, 954 of them corner spacing; the route ran on the
+       check's copy of the design and ended at 557 violations, not used
+     - no cell changed
+     - 254.2 x 159.0
    * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant
      - revision B's ECO (held route) and final
      - -88.0 (sign-off, extracted)

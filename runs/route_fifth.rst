@@ -539,6 +539,72 @@ route again the nets of whatever that check finds.
    * - clock wires (``make check-eco-clock``)
      - pass: 1,007 of 1,007 clock nets unchanged against the routed base variant
 
+The corner-spacing markers: cause, and the router's check after the held route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Probes on revision A's final database of b115ed2 with the router's own checker
+(``drt::check_drc -box``, eight threads), in the window x 160 to 180 um, y 35 to 55 um:
+
+.. list-table:: The router's checker in one window, by how the other nets are held
+   :header-rows: 1
+
+   * - probe
+     - markers
+   * - every net a signal net, as routed
+     - 35, 20 of them corner spacing; all 16 of sign-off's routing markers in the window are among them
+   * - four nets (``net11475``, ``net12695``, ``net11055``, ``net13546``) held as special wires, the
+       rest free
+     - corner-spacing markers of those four: 2, against 11 as routed
+   * - those four free, every other net held as special wires of type ROUTED, FIXED or COVER
+     - none at all (three probes)
+   * - those four free, every other net's wire shapes as obstructions of the block (vias left out)
+     - 17, 13 of them corner spacing
+   * - the same with each via as its boxes on its three layers (``hold_kept_nets`` since this change)
+     - 40, 36 of them corner spacing: each obstruction's own corners count, so it asks more than the
+       routed wires need
+   * - the routed base variant (the round's input), as routed
+     - markers too, in rules that sign-off's routing check passed there; over the whole block the
+       checker finds 1,273 markers on the input (196 metal spacing, 111 corner spacing, 31 minimum
+       width, the rest end-of-line keep-out on single nets), so only markers that the input did not
+       have are the round's
+
+So the held route could not see corner spacing against the held nets' special wires, and ended with
+no violation in its report while sign-off found 956 corner-spacing markers. On the first held route
+of 024ecda (``5_3_eco_first_route.odb``), with every net released, the checker over the whole block
+(nine windows of about 86 x 54 um; one window of the whole block stopped when it passed the
+machine's 47 GB) found 2,235 markers, 1,063 of them not in the input: 954 corner spacing, 72
+end-of-line keep-out, 17 end-of-line spacing, 15 metal spacing, 3 minimum width and 2 shorts. Its
+954 agree with sign-off's 956.
+
+Two attempts followed in this session:
+
+1. A repair-only route: ``detailed_route -single_step_dr`` with only the clock nets held, then
+   ``drt::step_dr`` in the modes that rip up only nets near markers. The router starts with no
+   markers, so both steps did nothing (``detailed_route_num_drvs`` 0) and the result was the input's;
+   with every guide cleared it stopped (DRT-0626). Dropped.
+2. The round's check of b08ec41: the checker after each held route, in the same session, and the
+   signal nets of every marker that the input did not have routed again from their own wires'
+   guides, up to five times. Run from the first route of 024ecda (``ECO_RESUME``, eight threads, from
+   13:40): 1,447 nets, 139,948 guides, 96,337 nets held with 1,962,564 shapes; the route went from
+   15,142 violations after its first pass to 150 after its fifth, stayed at 150 for twelve passes
+   and ended at 665 and 557 (3 h, peak 42.5 GB). Its log showed why: the router reads the design
+   once in a session, at its first command (one "Reading design" in the log), and the route had
+   worked on the copy that the check had read, with every net routed and none held. It was stopped
+   in its second check and its result is not used. A probe showed the same: in one session, a check
+   after the held nets had been released found 51 markers in the window above, most of them against
+   the hold's obstructions, where a fresh session finds 35.
+
+The same holds for every second router command in one session: the retry of 024ecda's ``make eco``
+ran on the first route's copy, where its 22 nets still had their wires, which fits its DRT-0218 stop.
+The retry of b115ed2 ran in a session of its own (``ECO_RESUME=1``), so revision A's final database
+is sound and stays that of b115ed2. Since this change a round is a chain of sessions with one router
+command each (``flow/eco_step.tcl``, ``scripts/eco_route_loop.sh``): the repair and first held route,
+the check of the input, then in turn the check of the last route and a route of its markers' nets,
+and fill at the end; a held net's shapes are obstructions, which the router checks corner spacing
+against. The DRT-1231 retry, a second route in one session, is gone: a route that stops ends the
+round. The chain was started at 17:02 on the saved first route of 024ecda; it had not ended when
+these records were written, and neither a full ``make eco`` nor sign-off has run on it.
+
 Sign-off run of the base variant (previous record)
 --------------------------------------------------
 

@@ -25,9 +25,15 @@ signoff/ptw.toml -j 11 --record`, from 10:32) was stopped at the end of the sess
 timing audits, mutants and `rtl` had reported, so it has no verdict. LVS, slew, hold, IR drop,
 power, macros and equivalence pass; setup at SS stays open at -77.7 ps; the DRC deck finds corner
 spacing on M2 and M3 (308 markers) and the routing check 956 corner-spacing markers on M2 to M5,
-which the routed base variant did not have: the held route does not appear to apply those rules
-against held wires. Revision B (`runs/revb_fifth.rst`) and the views were
-built on an earlier ECO database and must be built again on this one. Not done: `make signoff` from
+which the routed base variant did not have. Their cause is now measured (`runs/route_fifth.rst`):
+the router's checker does not see corner spacing against nets held as special wires, so the held
+route ended clean. The router also reads the design only once in a session, so the ECO round is now
+a chain of sessions with one router command each (`flow/eco_step.tcl`, `scripts/eco_route_loop.sh`):
+the first held route, the router's check of the released result, the routes of the nets in markers
+that the round's input did not have, and fill; held nets are now obstructions, against which the
+checker sees corner spacing. That chain has not yet finished a round, and no database built by it
+has been signed off. Revision B (`runs/revb_fifth.rst`) and the views were
+built on an earlier ECO database and must be built again. Not done: `make signoff` from
 a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
 run.
 
@@ -69,7 +75,7 @@ RTL, and so every function figure, is the same in both.
 | static IR drop | 3% per rail, every SRAM at 2 mW | pass (sign-off `ir`, static, with the 216 VDD and 189 VSS points of `power.sources`); 2.02% and 1.67% on the earlier database | not run | sign-off `ir` |
 | equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
 | LVS | sign-off's bar | pass: no short, no open, every port labelled, `gds/wires` and `gds/cells` pass | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
-| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing fails corner spacing only (276 markers on M2, 670 on M3, 8 on M4, 2 on M5; its other 5 items pass). The routed base variant passed both; likely cause, not confirmed: the held route does not apply these rules against the held wires (`signoff/pending`) | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
+| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing fails corner spacing only (276 markers on M2, 670 on M3, 8 on M4, 2 on M5; its other 5 items pass). The routed base variant passed both. Cause measured: the held route cannot see corner spacing against held special wires (`runs/route_fifth.rst`, `signoff/pending`); the chain of sessions that checks and routes again what the held route left has not finished | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
 | macros | sign-off's bars | pass | pass | sign-off `macros` |
 | gate-level simulation | every bench run on both netlists | 22 of 24 items pass; `joins` fails on the synthesised and the final netlist as on the RTL | not run | sign-off `gatesim` |
 | placement, grid, structure, size, crossings | sign-off's bars | pass | pass | sign-off |
@@ -86,11 +92,13 @@ RTL, and so every function figure, is the same in both.
   the fix branch, where it is row RV15. Both are fixed on branch `rvfix` (03e2298, f495d22), which passes all bench runs,
   coverage and mutants and synthesises to 50.95% of the frozen core, but is not in this layout.
 - The ECO round's held route holds every kept net as fixed shapes, so where a changed cell's pins
-  need room beside one the router cannot make it: on revision A the first held route stopped at 47
-  violations. The round then routes every signal net named in them again, kept or routed, from
-  guides built from its own wires, at most twice; on revision A one retry ended with no violation.
-  That it converges in general is not shown, and a violation between two clock nets would stay (clock
-  nets keep their wires).
+  need room beside one the router cannot make it, and held as special wires the router did not see
+  corner spacing against them at all. The round now checks the released result with the router's
+  checker and routes the nets of new markers again, up to five times, with held nets as
+  obstructions; each obstruction's own corners count, so the router sees more corner-spacing
+  conflicts than the wires have (36 against 11 in one probe window). That the chain converges is not
+  shown: it has not finished a round. A marker between two clock nets would stay, since clock nets
+  keep their wires.
 - The ECO round's repair judges the nets that it adds or changes on placement estimates. On one
   netlist (207a187's final database) the estimate read -17.2 ps of setup where extraction read
   -89.7 ps; the round's repair reads +0.01 ps and the routed result -77.7 ps at SS on the walk-table
@@ -99,8 +107,9 @@ RTL, and so every function figure, is the same in both.
   extracted, stopped with EST-0104 and, past it, took about 30 s a move; it was stopped.
 - The `eco` stage's stamp was written by hand for b115ed2: its database is the first held route of
   `make eco` on 024ecda (whose repair and first route b115ed2 does not change) with the retry run by
-  `ECO_RESUME=1` on b115ed2. Revision B's stages and the views were built on an earlier ECO database
-  and are out of date.
+  `ECO_RESUME=1` on b115ed2, in a session of its own. The ECO stage has changed since (the chain of
+  sessions), so `make` builds that stage again; no stamp was written for the new stage. Revision B's
+  stages and the views were built on an earlier ECO database and are out of date.
 - The tree clocks the walk table and the line buffer 40 to 60 ps before the sequencer, which is the
   skew against the worst setup paths, and left `gate_reset[9]` 112 um from its leaf buffer, the latest
   sink (skew 90.9 ps at SS on revision A's final database). The ECO rounds do not touch the clock, so
@@ -169,10 +178,10 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 | `make test` | the bench on the RTL, coverage and mutants |
 | `make place` | synthesis, floorplan and placement, with the flow checks |
 | `make cts`, `grt`, `route` | clock tree, global route, detailed route with fill cells |
-| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: extraction in a session of its own, repair with the dont-use list, the changed nets and the signal nets over changed cells unwired; every other net held as a special net while the router takes the rest, `flow/eco_route.tcl`), then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
+| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: extraction in a session of its own, repair with the dont-use list, the changed nets and the signal nets over changed cells unwired; every other net held, as obstructions, while the router takes the rest, `flow/eco_route.tcl`; then, each in a session of its own, the router's check of the released result and the routes of the nets in markers that the input did not have, up to five, and fill, `flow/eco_step.tcl` and `scripts/eco_route_loop.sh`), then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
 | `make check-eco-clock` | every clock net's pins and wire geometry after the ECO round against the routed database it started from |
 | `make check-copies` | every register copy for fan-out is a flip-flop of its own in the synthesised netlist |
-| `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again), then its final report and GDS, in the flow variant `revb` |
+| `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again, with the same check and routes), then its final report and GDS, in the flow variant `revb` |
 | `make views` | the hand-off views of both revisions in `build/views/reva` and `build/views/revb`: GDS, LEF, Liberty for each corner written a session each, netlist, SPEF, SDC and pin order (`doc/pins_reva.csv`, `doc/pins_revb.csv`) |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run`, and the project's own checks |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
