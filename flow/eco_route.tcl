@@ -206,12 +206,16 @@ proc eco_restore_guides {net guides} {
     }
 }
 
-# A held net's shapes are given to the router as obstructions of the block on their layers (each via
-# as its boxes on its three layers), and the net, with no wire of its own, is marked special so that
-# the router leaves it alone. Held as special wires (up to b08ec41) they hid the corner-spacing rule
-# from the router: in the window of the measurement below (THE ROUTER'S CHECK), with every other net
-# held, the checker found no marker as special wires of type ROUTED, FIXED or COVER, and 17 (13 of
-# them corner spacing) with the same shapes as obstructions.
+# A held net's shapes near a net to be routed are given to the router as obstructions of the block on
+# their layers (each via as its boxes on its three layers); its other shapes stay special wires of the
+# net, and the net, with no wire of its own, is marked special so that the router leaves it alone.
+# Held as special wires only (up to b08ec41) they hid the corner-spacing rule from the router: in the
+# window of the measurement below (THE ROUTER'S CHECK), with every other net held, the checker found
+# no marker as special wires of type ROUTED, FIXED or COVER, and 17 (13 of them corner spacing) with
+# the same shapes as obstructions. Held as obstructions only (3,978,528 of them for 96,337 nets) the
+# route of d442569 passed the machine's 47 GB in its first pass and was stopped by the kernel. A shape
+# is near when it comes within 40 nm (twice the corner spacing) of a global-route cell of its layer
+# that a net to be routed has a guide in; the routed net's wires stay inside its guides.
 proc eco_via_boxes {via x y} {
     set boxes {}
     foreach box [$via getBoxes] {
@@ -221,14 +225,59 @@ proc eco_via_boxes {via x y} {
     return $boxes
 }
 
+# The global-route cells, by layer, in which the nets to be routed (no wire, guides) have guides
+proc eco_routed_cells {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set ::eco_step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set ::eco_step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set cells [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        foreach guide [$net getGuides] {
+            set layer [[$guide getLayer] getName]
+            set box [$guide getBox]
+            set gx2 [expr {([$box xMax] - 1) / $::eco_step_x}]
+            set gy2 [expr {([$box yMax] - 1) / $::eco_step_y}]
+            for {set gx [expr {[$box xMin] / $::eco_step_x}]} {$gx <= $gx2} {incr gx} {
+                for {set gy [expr {[$box yMin] / $::eco_step_y}]} {$gy <= $gy2} {incr gy} {
+                    dict set cells "$layer $gx $gy" 1
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+proc eco_near {cells layer x1 y1 x2 y2} {
+    set name [$layer getName]
+    set gx1 [expr {max(0, $x1 - 40) / $::eco_step_x}]
+    set gx2 [expr {($x2 + 40) / $::eco_step_x}]
+    set gy1 [expr {max(0, $y1 - 40) / $::eco_step_y}]
+    set gy2 [expr {($y2 + 40) / $::eco_step_y}]
+    for {set gx $gx1} {$gx <= $gx2} {incr gx} {
+        for {set gy $gy1} {$gy <= $gy2} {incr gy} {
+            if {[dict exists $cells "$name $gx $gy"]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc hold_kept_nets {} {
     set block [ord::get_db_block]
+    set cells [eco_routed_cells]
     set held {}
     set obstructions {}
+    set special 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
+        set swire NULL
         foreach shape [eco_wire_shapes $wire] {
             lassign $shape object x1 y1 x2 y2 vx vy is_via
             if {$is_via} {
@@ -236,10 +285,30 @@ proc hold_kept_nets {} {
             } else {
                 set boxes [list [list $object $x1 $y1 $x2 $y2]]
             }
+            set near 0
             foreach box $boxes {
                 lassign $box layer bx1 by1 bx2 by2
-                lappend obstructions [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
+                if {[$layer getType] eq "ROUTING" && [eco_near $cells $layer $bx1 $by1 $bx2 $by2]} {
+                    set near 1
+                    break
+                }
             }
+            if {$near} {
+                foreach box $boxes {
+                    lassign $box layer bx1 by1 bx2 by2
+                    lappend obstructions [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
+                }
+                continue
+            }
+            if {$swire eq "NULL"} {
+                set swire [odb::dbSWire_create $net ROUTED]
+            }
+            if {$is_via} {
+                odb::dbSBox_create $swire $object $vx $vy NONE
+            } else {
+                odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
+            }
+            incr special
         }
         set guides [eco_net_guides $net]
         $net clearGuides
@@ -247,7 +316,7 @@ proc hold_kept_nets {} {
         $net setSpecial
         lappend held $net $wire $guides
     }
-    puts "eco: [expr {[llength $held] / 3}] nets keep their wires, held as special nets with [llength $obstructions] obstructions"
+    puts "eco: [expr {[llength $held] / 3}] nets keep their wires, held as special nets: [llength $obstructions] obstructions near the [dict size $cells] layer cells of the nets to route, $special shapes as special wires"
     return [list $held $obstructions]
 }
 
@@ -258,6 +327,7 @@ proc release_kept_nets {hold} {
     }
     set guides 0
     foreach {net wire net_guides} $held {
+        $net destroySWires
         $net clearSpecial
         odb::dbWire_attach $wire $net
         eco_restore_guides $net $net_guides
@@ -334,7 +404,7 @@ proc eco_routed_nets {} {
 # with the patches held, the fifth pass's round stayed at 38 violations (M2 shorts, end-of-line and
 # spacing) from its eighth pass on, and the round of 024ecda ended its first held route with 47. Up to
 # b115ed2 the nets named in the router's own report were routed again; the router's check of the
-# released route (eco_check_violations, below) finds those violations and the ones that the held
+# released route (flow/eco_step.tcl, with the procedures below) finds those violations and the ones that the held
 # route cannot see, so it alone decides what is routed again.
 
 # The retry's nets get guides from their own wires, not from a global route: each shape of the wire
@@ -385,6 +455,15 @@ proc eco_route_args {drc_report} {
     return [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
 }
 
+# The held routes run on six threads: on eight, with the held nets as obstructions, the route of
+# d442569 passed the machine's 47 GB (the special-wire routes peaked at 41.1 and 42.5 GB).
+proc eco_held_route {route_args} {
+    set_thread_count 6
+    set failed [catch {detailed_route {*}$route_args} message]
+    set_thread_count $::env(NUM_CORES)
+    return [list $failed $message]
+}
+
 # THE HELD ROUTE
 # The router reads the design once in a session, at its first command, and works on that copy in
 # every later command of the session: a route after a check saw the nets as the check had read them,
@@ -402,7 +481,7 @@ proc eco_detailed_route {drc_report out} {
     clear_access_points
     set held [hold_kept_nets]
     puts "eco: [eco_routed_nets] nets to route"
-    set failed [catch {detailed_route {*}$route_args} message]
+    lassign [eco_held_route $route_args] failed message
     release_kept_nets $held
     if {$failed} {
         error $message
@@ -553,7 +632,7 @@ proc eco_reroute_markers {new drc_report out} {
     clear_access_points
     set held [hold_kept_nets]
     puts "eco: [eco_routed_nets] nets to route"
-    set failed [catch {detailed_route {*}$route_args} message]
+    lassign [eco_held_route $route_args] failed message
     release_kept_nets $held
     if {$failed} {
         error $message
