@@ -6,9 +6,9 @@
 # routed every net a second time and reached 1.48 million violations and 45 GB a third of the way into
 # that pass; with their guides cleared it took the same nets without guides and grew to 32 GB by a
 # fifth of the pass. So every net that keeps its wires is held: its wire is detached from the net, its
-# shapes become obstructions of the block, and the net is marked special, which the router never
-# routes. After the route the obstructions go, and each held net gets its own wire object back,
-# unchanged. Only nets without wires and with guides, that is the nets that the round changed, are
+# shapes become special wires of the net (or obstructions of the block, below), and the net is marked
+# special, which the router never routes. After the route they go, and each held net gets its own wire
+# object back, unchanged. Only nets without wires and with guides, that is the nets that the round changed, are
 # routed.
 
 # Shapes of a net's wire, as {layer-or-via x1 y1 x2 y2 via-x via-y is-via}
@@ -206,16 +206,21 @@ proc eco_restore_guides {net guides} {
     }
 }
 
-# A held net's shapes near a net to be routed are given to the router as obstructions of the block on
-# their layers (each via as its boxes on its three layers); its other shapes stay special wires of the
-# net, and the net, with no wire of its own, is marked special so that the router leaves it alone.
+# With ECO_HOLD_OBSTRUCTIONS=1, a held net's shapes near a net to be routed are given to the router as
+# obstructions of the block on their layers (each via as its boxes on its three layers); its other
+# shapes stay special wires of the net, and the net, with no wire of its own, is marked special so
+# that the router leaves it alone.
 # Held as special wires only (up to b08ec41) they hid the corner-spacing rule from the router: in the
 # window of the measurement below (THE ROUTER'S CHECK), with every other net held, the checker found
 # no marker as special wires of type ROUTED, FIXED or COVER, and 17 (13 of them corner spacing) with
-# the same shapes as obstructions. Held as obstructions only (3,978,528 of them for 96,337 nets) the
-# route of d442569 passed the machine's 47 GB in its first pass and was stopped by the kernel. A shape
-# is near when it comes within 40 nm (twice the corner spacing) of a global-route cell of its layer
-# that a net to be routed has a guide in; the routed net's wires stay inside its guides.
+# the same shapes as obstructions. But the router cannot carry that many obstructions: held as
+# obstructions only (3,978,528 of them for 96,337 nets) the route of d442569 passed the machine's
+# 47 GB in its first pass on eight threads and was stopped by the kernel, and with only the near
+# shapes as obstructions (3,054,465, and 459,797 special-wire shapes) the route of 801a7e1 did the
+# same on six. So obstructions are used only with ECO_HOLD_OBSTRUCTIONS=1, and by default every held
+# shape is a special wire, which the router can carry but whose corners it does not check. A shape is
+# near when it comes within 40 nm (twice the corner spacing) of a global-route cell of its layer that
+# a net to be routed has a guide in; the routed net's wires stay inside its guides.
 proc eco_via_boxes {via x y} {
     set boxes {}
     foreach box [$via getBoxes] {
@@ -269,7 +274,8 @@ proc eco_near {cells layer x1 y1 x2 y2} {
 
 proc hold_kept_nets {} {
     set block [ord::get_db_block]
-    set cells [eco_routed_cells]
+    set obstruct [expr {[info exists ::env(ECO_HOLD_OBSTRUCTIONS)] && $::env(ECO_HOLD_OBSTRUCTIONS)}]
+    set cells [expr {$obstruct ? [eco_routed_cells] : [dict create]}]
     set held {}
     set obstructions {}
     set special 0
@@ -288,7 +294,7 @@ proc hold_kept_nets {} {
             set near 0
             foreach box $boxes {
                 lassign $box layer bx1 by1 bx2 by2
-                if {[$layer getType] eq "ROUTING" && [eco_near $cells $layer $bx1 $by1 $bx2 $by2]} {
+                if {$obstruct && [$layer getType] eq "ROUTING" && [eco_near $cells $layer $bx1 $by1 $bx2 $by2]} {
                     set near 1
                     break
                 }
@@ -455,8 +461,8 @@ proc eco_route_args {drc_report} {
     return [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
 }
 
-# The held routes run on six threads: on eight, with the held nets as obstructions, the route of
-# d442569 passed the machine's 47 GB (the special-wire routes peaked at 41.1 and 42.5 GB).
+# The held routes run on six threads, for memory: the special-wire routes peaked at 41.1 and 42.5 GB
+# on eight, of the machine's 47 GB.
 proc eco_held_route {route_args} {
     set_thread_count 6
     set failed [catch {detailed_route {*}$route_args} message]
