@@ -559,7 +559,7 @@ Probes on revision A's final database of b115ed2 with the router's own checker
      - none at all (three probes)
    * - those four free, every other net's wire shapes as obstructions of the block (vias left out)
      - 17, 13 of them corner spacing
-   * - the same with each via as its boxes on its three layers (``hold_kept_nets`` since this change)
+   * - the same with each via as its boxes on its three layers (the hold of ``ECO_HOLD_OBSTRUCTIONS=1``)
      - 40, 36 of them corner spacing: each obstruction's own corners count, so it asks more than the
        routed wires need
    * - the routed base variant (the round's input), as routed
@@ -597,13 +597,35 @@ Two attempts followed in this session:
 The same holds for every second router command in one session: the retry of 024ecda's ``make eco``
 ran on the first route's copy, where its 22 nets still had their wires, which fits its DRT-0218 stop.
 The retry of b115ed2 ran in a session of its own (``ECO_RESUME=1``), so revision A's final database
-is sound and stays that of b115ed2. Since this change a round is a chain of sessions with one router
-command each (``flow/eco_step.tcl``, ``scripts/eco_route_loop.sh``): the repair and first held route,
-the check of the input, then in turn the check of the last route and a route of its markers' nets,
-and fill at the end; a held net's shapes are obstructions, which the router checks corner spacing
-against. The DRT-1231 retry, a second route in one session, is gone: a route that stops ends the
-round. The chain was started at 17:02 on the saved first route of 024ecda; it had not ended when
-these records were written, and neither a full ``make eco`` nor sign-off has run on it.
+is sound and stays that of b115ed2. Since d442569 a round is a chain of sessions with one router command each (``flow/eco_step.tcl``,
+``scripts/eco_route_loop.sh``): the repair and first held route, the check of the input, then in
+turn the check of the last route and a route of its markers' nets (up to five), and fill at the end.
+The DRT-1231 retry, a second route in one session, is gone: a route that stops ends the round. The
+chain was run from the saved first route of 024ecda:
+
+.. list-table:: The chain of sessions on the first route of 024ecda
+   :header-rows: 1
+
+   * - step (commit, start)
+     - figure
+   * - check of the input (d442569, 17:02)
+     - 1,273 markers, as in the probe before it
+   * - check of the first route (d442569)
+     - 2,235 markers, 1,063 not in the input (954 corner spacing), as before: 1,447 nets to route
+   * - route 1, every held shape an obstruction (d442569, eight threads)
+     - 3,978,528 obstructions; passed 47 GB at a tenth of the first pass and was stopped by the kernel
+   * - route 1, only shapes within 40 nm of a guide cell of the nets to route as obstructions
+       (801a7e1, six threads)
+     - 3,054,465 obstructions and 459,797 special-wire shapes (the 1,447 nets' guides cover 234,200
+       layer cells); stopped by the kernel at 49 GB in its first pass
+   * - route 1, every held shape a special wire again (5294340, six threads, from 17:59)
+     - had not ended when these records were written
+
+So the router cannot carry the held nets as obstructions on this machine, and as special wires it
+does not check their corners. ``ECO_HOLD_OBSTRUCTIONS=1`` keeps the obstruction hold for a smaller
+round; by default held shapes are special wires, and the chain of checks and routes stands in for
+the rule that the held route cannot see. Whether that converges is not yet known. Neither a full
+``make eco`` nor sign-off has run on the chain.
 
 Sign-off run of the base variant (previous record)
 --------------------------------------------------

@@ -30,9 +30,10 @@ the router's checker does not see corner spacing against nets held as special wi
 route ended clean. The router also reads the design only once in a session, so the ECO round is now
 a chain of sessions with one router command each (`flow/eco_step.tcl`, `scripts/eco_route_loop.sh`):
 the first held route, the router's check of the released result, the routes of the nets in markers
-that the round's input did not have, and fill; held nets are now obstructions, against which the
-checker sees corner spacing. That chain has not yet finished a round, and no database built by it
-has been signed off. Revision B (`runs/revb_fifth.rst`) and the views were
+that the round's input did not have, and fill. Held as obstructions, which the checker does see,
+the nets passed the machine's 47 GB in the router twice, so they stay special wires by default and
+the chain of checks and routes stands in for the rule. That chain has not yet finished a round, and
+no database built by it has been signed off. Revision B (`runs/revb_fifth.rst`) and the views were
 built on an earlier ECO database and must be built again. Not done: `make signoff` from
 a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
 run.
@@ -94,11 +95,12 @@ RTL, and so every function figure, is the same in both.
 - The ECO round's held route holds every kept net as fixed shapes, so where a changed cell's pins
   need room beside one the router cannot make it, and held as special wires the router did not see
   corner spacing against them at all. The round now checks the released result with the router's
-  checker and routes the nets of new markers again, up to five times, with held nets as
-  obstructions; each obstruction's own corners count, so the router sees more corner-spacing
-  conflicts than the wires have (36 against 11 in one probe window). That the chain converges is not
-  shown: it has not finished a round. A marker between two clock nets would stay, since clock nets
-  keep their wires.
+  checker and routes the nets of new markers again, up to five times; each of those routes is blind
+  in the same way, so that the chain converges is not shown (it has not finished a round). Held as
+  obstructions the router sees the rule, but on this machine it ran out of memory twice (3.98 and
+  3.05 million obstructions), and each obstruction's own corners count (36 corner-spacing conflicts
+  against 11 real ones in one probe window). A marker between two clock nets would stay, since clock
+  nets keep their wires.
 - The ECO round's repair judges the nets that it adds or changes on placement estimates. On one
   netlist (207a187's final database) the estimate read -17.2 ps of setup where extraction read
   -89.7 ps; the round's repair reads +0.01 ps and the routed result -77.7 ps at SS on the walk-table
@@ -178,7 +180,7 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 | `make test` | the bench on the RTL, coverage and mutants |
 | `make place` | synthesis, floorplan and placement, with the flow checks |
 | `make cts`, `grt`, `route` | clock tree, global route, detailed route with fill cells |
-| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: extraction in a session of its own, repair with the dont-use list, the changed nets and the signal nets over changed cells unwired; every other net held, as obstructions, while the router takes the rest, `flow/eco_route.tcl`; then, each in a session of its own, the router's check of the released result and the routes of the nets in markers that the input did not have, up to five, and fill, `flow/eco_step.tcl` and `scripts/eco_route_loop.sh`), then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
+| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: extraction in a session of its own, repair with the dont-use list, the changed nets and the signal nets over changed cells unwired; every other net held as a special net while the router takes the rest, `flow/eco_route.tcl`; then, each in a session of its own, the router's check of the released result and the routes of the nets in markers that the input did not have, up to five, and fill, `flow/eco_step.tcl` and `scripts/eco_route_loop.sh`), then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
 | `make check-eco-clock` | every clock net's pins and wire geometry after the ECO round against the routed database it started from |
 | `make check-copies` | every register copy for fan-out is a flip-flop of its own in the synthesised netlist |
 | `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again, with the same check and routes), then its final report and GDS, in the flow variant `revb` |
