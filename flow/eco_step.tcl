@@ -4,7 +4,8 @@
 # Makefile's eco_route_loop:
 #   ECO_STEP=check    the router's check of ECO_STEP_IN, all nets signal nets, written to ECO_MARKERS;
 #                     with ECO_INPUT_MARKERS, the markers that the round's input did not have go to
-#                     ECO_MARKERS.new (empty when there are none). ECO_REMOVE_FILLERS=1 takes the fill
+#                     ECO_MARKERS.new (empty when there are none), corner spacing aside, which goes to
+#                     ECO_MARKERS.corner. ECO_REMOVE_FILLERS=1 takes the fill
 #                     off first, as the round does before it routes.
 #   ECO_STEP=reroute  every signal net of the markers in ECO_MARKERS.new loses its wires and is routed
 #                     again, held as in the first route, from guides of its own wires; writes ECO_STEP_OUT.
@@ -38,11 +39,26 @@ switch -- $::env(ECO_STEP) {
         puts "eco: the router's check finds [llength $markers] markers"
         if {[info exists ::env(ECO_INPUT_MARKERS)]} {
             set new [eco_new_markers $markers $::env(ECO_INPUT_MARKERS)]
-            set file [open $report.new w]
+            # Corner spacing against held nets is a rule that the held route cannot see: on revision
+            # A's first route, routing the nets of 954 such markers again left 950 (runs/route_fifth.rst).
+            # Those markers are reported in ECO_MARKERS.corner and left; the others are routed again.
+            set routed {}
+            set corner {}
             foreach marker $new {
-                puts $file $marker
+                if {[lindex $marker 0] eq "Corner Spacing"} {
+                    lappend corner $marker
+                } else {
+                    lappend routed $marker
+                }
             }
-            close $file
+            puts "eco: [llength $corner] new corner-spacing markers are left, which the held route cannot see; [llength $routed] other new markers"
+            foreach {suffix list} [list new $routed corner $corner] {
+                set file [open $report.$suffix w]
+                foreach marker $list {
+                    puts $file $marker
+                }
+                close $file
+            }
         }
     }
     reroute {

@@ -619,13 +619,25 @@ chain was run from the saved first route of 024ecda:
      - 3,054,465 obstructions and 459,797 special-wire shapes (the 1,447 nets' guides cover 234,200
        layer cells); stopped by the kernel at 49 GB in its first pass
    * - route 1, every held shape a special wire again (5294340, six threads, from 17:59)
-     - had not ended when these records were written
+     - 96,337 nets held with 1,962,564 special-wire shapes, 1,447 routed; 7,758, 1,003, 553, 98, 31,
+       23, 23, 17 (seven passes), 32, 22, 22, 21 violations; 1 h 20 min in the router, peak 30.8 GB
+   * - check 2, of route 1 (5294340)
+     - 2,138 markers, 1,025 not in the input: 950 corner spacing, 55 end-of-line keep-out, 8
+       end-of-line spacing, 8 metal spacing, 3 shorts, 1 minimum width; the chain was stopped there
 
-So the router cannot carry the held nets as obstructions on this machine, and as special wires it
-does not check their corners. ``ECO_HOLD_OBSTRUCTIONS=1`` keeps the obstruction hold for a smaller
-round; by default held shapes are special wires, and the chain of checks and routes stands in for
-the rule that the held route cannot see. Whether that converges is not yet known. Neither a full
-``make eco`` nor sign-off has run on the chain.
+Routed in a session of its own, the retry now converged in the router's own report (to 21 against
+557 on the stale copy of b08ec41), but the corner-spacing markers against held nets came back in
+the same number (950 against 954): routing the markers' nets again with the other nets held as
+special wires only moves them. So the chain of checks cannot stand in for the rule, and the router
+cannot carry the held nets as obstructions on this machine. ``ECO_HOLD_OBSTRUCTIONS=1`` keeps the
+obstruction hold for a smaller round; by default held shapes are special wires. What is left is a
+route in which the nets around the round's changes are signal nets: either every signal net routed
+again with only the clock nets held (the base variant's detailed route took 2 h 0 min and 35.0 GB on
+eight threads; the corner-spacing markers beside clock nets would stay), or a held region small
+enough for the obstruction hold. Neither a full ``make eco`` nor sign-off has run on the chain.
+Since then the chain's check leaves the new corner-spacing markers, which it lists apart, and routes
+again only the nets of the other new markers (shorts, spacing, end-of-line, width), which the held
+route can see; five futile routes of about 1 h 20 min each would otherwise follow.
 
 Sign-off run of the base variant (previous record)
 --------------------------------------------------

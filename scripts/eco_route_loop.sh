@@ -4,8 +4,8 @@
 # in a session. After the round's first held route (5_3_NAME_route_0.odb, written by flow/eco.tcl or
 # flow/revb_eco.tcl):
 #   1. the router's check of the round's input INPUT (its database and SDC, fill taken off);
-#   2. the check of the last route; the markers that the input did not have are the round's. None:
-#      go to 4. Otherwise, up to five times, the signal nets of those markers are routed again
+#   2. the check of the last route; the markers that the input did not have are the round's, but
+#      for corner spacing, which the held route cannot see and which is left. None: go to 4. Otherwise, up to five times, the signal nets of those markers are routed again
 #      (5_3_NAME_route_N.odb), and 2 follows again;
 #   3. after a fifth route, its check reports what is left;
 #   4. fill and supplies on the last route, written as 5_route.odb.
@@ -34,7 +34,7 @@ while :; do
         ECO_STEP_SDC=5_route ECO_MARKERS=$markers ECO_INPUT_MARKERS=$input_markers
     test -f "$markers.new"
     count=$(grep -c . "$markers.new" || true)
-    echo "eco_route_loop: check $n of 5_3_${name}_route_$last: $count markers that the input did not have"
+    echo "eco_route_loop: check $n of 5_3_${name}_route_$last: $count markers that the input did not have, besides $(grep -c . "$markers.corner" || true) corner-spacing markers, which are left"
     if [ "$count" -eq 0 ]; then
         break
     fi

@@ -31,9 +31,11 @@ route ended clean. The router also reads the design only once in a session, so t
 a chain of sessions with one router command each (`flow/eco_step.tcl`, `scripts/eco_route_loop.sh`):
 the first held route, the router's check of the released result, the routes of the nets in markers
 that the round's input did not have, and fill. Held as obstructions, which the checker does see,
-the nets passed the machine's 47 GB in the router twice, so they stay special wires by default and
-the chain of checks and routes stands in for the rule. That chain has not yet finished a round, and
-no database built by it has been signed off. Revision B (`runs/revb_fifth.rst`) and the views were
+the nets passed the machine's 47 GB in the router twice, so they stay special wires by default; the
+chain's route of the markers' 1,447 nets then converged in the router's own report, but its check
+found 950 corner-spacing markers again (954 before), so rerouting against blind holds only moves
+them. The DRC and routing misses stay open; what is left is a route with the nets around the
+changes as signal nets (`runs/route_fifth.rst`). Revision B (`runs/revb_fifth.rst`) and the views were
 built on an earlier ECO database and must be built again. Not done: `make signoff` from
 a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
 run.
@@ -76,7 +78,7 @@ RTL, and so every function figure, is the same in both.
 | static IR drop | 3% per rail, every SRAM at 2 mW | pass (sign-off `ir`, static, with the 216 VDD and 189 VSS points of `power.sources`); 2.02% and 1.67% on the earlier database | not run | sign-off `ir` |
 | equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
 | LVS | sign-off's bar | pass: no short, no open, every port labelled, `gds/wires` and `gds/cells` pass | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
-| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing fails corner spacing only (276 markers on M2, 670 on M3, 8 on M4, 2 on M5; its other 5 items pass). The routed base variant passed both. Cause measured: the held route cannot see corner spacing against held special wires (`runs/route_fifth.rst`, `signoff/pending`); the chain of sessions that checks and routes again what the held route left has not finished | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
+| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing fails corner spacing only (276 markers on M2, 670 on M3, 8 on M4, 2 on M5; its other 5 items pass). The routed base variant passed both. Cause measured: the held route cannot see corner spacing against held special wires (`runs/route_fifth.rst`, `signoff/pending`); the chain of sessions that checks and routes again what the held route left did not converge (950 corner-spacing markers after its first route, 954 before) | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
 | macros | sign-off's bars | pass | pass | sign-off `macros` |
 | gate-level simulation | every bench run on both netlists | 22 of 24 items pass; `joins` fails on the synthesised and the final netlist as on the RTL | not run | sign-off `gatesim` |
 | placement, grid, structure, size, crossings | sign-off's bars | pass | pass | sign-off |
@@ -96,7 +98,8 @@ RTL, and so every function figure, is the same in both.
   need room beside one the router cannot make it, and held as special wires the router did not see
   corner spacing against them at all. The round now checks the released result with the router's
   checker and routes the nets of new markers again, up to five times; each of those routes is blind
-  in the same way, so that the chain converges is not shown (it has not finished a round). Held as
+  in the same way, and on revision A's first route the second check found 950 corner-spacing markers
+  against 954 in the first, so the chain does not converge. Held as
   obstructions the router sees the rule, but on this machine it ran out of memory twice (3.98 and
   3.05 million obstructions), and each obstruction's own corners count (36 corner-spacing conflicts
   against 11 real ones in one probe window). A marker between two clock nets would stay, since clock
