@@ -175,6 +175,16 @@ typical-only Liberty and are estimates.
        check's copy of the design and ended at 557 violations, not used
      - no cell changed
      - 254.2 x 159.0
+   * - `route_fifth <route_fifth.rst>`_, ECO variant: the chain of sessions of 5294340 on the first route of 024ecda (stopped)
+     - check, then 1,447 nets routed again in a session of their own, then check
+     - not reported
+     - not reported
+     - not reported
+     - not run (guides from the nets' own wires)
+     - route: 21 violations after 20 passes; check: 1,025 markers not in the input, 950 of them corner
+       spacing (954 before); not used
+     - no cell changed
+     - 254.2 x 159.0
    * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant
      - revision B's ECO (held route) and final
      - -88.0 (sign-off, extracted)
