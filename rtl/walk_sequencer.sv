@@ -1281,6 +1281,7 @@ module walk_sequencer
   logic d_fill_allowed;
   logic d_host_wait;
   logic d_ends;
+  logic d_waits;         // the step reads the L2 or waits on a host key, before the drop check
 
   // The R-stage search already left out a holder that let its key go in that cycle
   assign d_host_wait = d_host_match;
@@ -1300,6 +1301,7 @@ module walk_sequencer
     d_fill_s1 = 1'b0;
     d_fill_s2 = 1'b0;
     d_host_clear = 1'b0;
+    d_waits = 1'b0;
     chain = 1'b0;
 
     // The table that was read, in the state, for a step that goes back to it
@@ -1333,6 +1335,7 @@ module walk_sequencer
       park_state = d_step.state;
       park_write = 1'b1;
       park_host = 1'b1;
+      d_waits = 1'b1;
     end
     else if ((d_step.kind == STEP_S2_CACHE) & ~d_cache_hit) begin
       park_state = d_step.state;
@@ -1346,6 +1349,7 @@ module walk_sequencer
       // Line missing, or a faulting descriptor from the line buffer: read it from the L2
       d_clear_line = d_have_descriptor;
       park_write = 1'b1;
+      d_waits = 1'b1;
       if (push_ready)
         park_l2 = 1'b1;
       else
@@ -1618,8 +1622,9 @@ module walk_sequencer
     end
   end
 
-  // A slow walk may restart unless it is in its side compare, a step of it is in the D stage, or its
-  // R-stage step may end it
+  // A slow walk may restart unless it is in its side compare, its D-stage step reads the L2 or waits on a
+  // host key, or its R-stage step may end it. Any other D-stage step of the walk only parks it, and the
+  // restart overrides that, so a demand searched in that cycle is not left to the general scheduler.
   logic r_ends;
 
   assign r_ends = r_step.valid & ((r_step.kind == STEP_RESPONSE) | r_step.context_fault |
@@ -1628,7 +1633,7 @@ module walk_sequencer
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      restartable[i] = slow[i] & ~(d_step.valid & (d_step.entry == 6'(i))) & ~(r_ends & (r_step.entry == 6'(i))) &
+      restartable[i] = slow[i] & ~(d_step.valid & d_waits & (d_step.entry == 6'(i))) & ~(r_ends & (r_step.entry == 6'(i))) &
                        ~(side_compare & (side_compare_entry == 6'(i))) & ~(side_found & (side_entry == 6'(i)));
   end
 

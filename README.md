@@ -59,9 +59,10 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
 - The fixes of rows RW9 and RW10 in the second change window (a demand that joins a slow walk
   restarts it on a fast shape; a second request of a core follows the request that holds its waiter
   slot) change the architecture. The review of their sections (rows RV1 to RV14) found one RTL fault:
-  a demand searched while a step of the slow walk is in its D stage only joins, so the hit bound fails
-  (12 cycles in the `restart_bound` run, and 11 and 12 cycles when a later demand restarts the walk).
-  The run fails and is listed in `signoff/pending`. The pipeline Murphi model covers the followers but
+  a demand searched while a step of the slow walk was in its D stage only joined, so the hit bound
+  failed (12 cycles in the `restart_bound` run). Such a walk is now restarted unless its D-stage step
+  reads the L2 or waits on a host key. A slow walk whose second stage-1 compare or its register-file
+  write is pending still cannot be restarted. The pipeline Murphi model covers the followers but
   not the restart.
 - The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
   the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
