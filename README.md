@@ -60,7 +60,8 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
   restarts it on a fast shape; a second request of a core follows the request that holds its waiter
   slot) change the architecture. The review of their sections (rows RV1 to RV14) found one RTL fault:
   a demand searched while a step of the slow walk was in its D stage only joined, so the hit bound
-  failed (12 cycles in the `restart_bound` run). Such a walk is now restarted unless its D-stage step
+  failed (13 cycles in the `restart_bound` run, 11 for a follower in the `follow` run, counted as the
+  documents count). Such a walk is now restarted unless its D-stage step
   reads the L2 or waits on a host key. A slow walk whose second stage-1 compare or its register-file
   write is pending still cannot be restarted. The pipeline Murphi model covers the followers but
   not the restart.
