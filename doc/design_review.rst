@@ -701,8 +701,9 @@ the followers are not yet in the pipeline Murphi model.
      - fault in RTL
      - ``restart_bound``: four later hits take the walk's line-buffer cycles; 13 cycles at offset 9;
        fails, listed in pending
-     - rvfix 03e2298: only a D-stage step that reads the L2 or waits on a host key blocks the restart;
-       9 cycles. Open: a walk whose second compare's write is pending, not reached by a case
+     - 03e2298: only a D-stage step that reads the L2 or waits on a host key blocks the restart;
+       9 cycles. Open: a walk whose second compare's write is pending, not reached by a case, is left
+       out of the bound
    * - RV10
      - The rule that a TLBI search cycle refuses every fill is missing, and the kill-bit text implies a
        fill gate of the same cycle.

@@ -205,7 +205,9 @@ refused by lookups, so it cannot happen while no walk that reads the L2 is in fl
 searched three and two cycles before a hit's search take the cycles of both its shapes, and the hit then
 waits for the general scheduler. A later demand for that page that meets only the waiting walk's lookup
 restarts the walk on a fast shape (*Stromboli-PTW specification*, walk merging and invalidation), so it
-is answered within the bound. A second request of the crowded hit's own core follows the first request
+is answered within the bound, unless the walk's second stage-1 compare, or that compare's write to
+the register files, is still pending at the demand's search (the restart is refused then, and the bound
+does not hold). A second request of the crowded hit's own core follows the first request
 and restarts the walk in the same way. It takes the result in the cycle in which the first request does,
 and is offered one cycle after it, within 10 cycles of its own transfer. This is the one case in which
 the bound holds with an earlier response of the port waiting, and it needs ``rsp_ready`` high when the
@@ -371,8 +373,8 @@ Meeting on one address or resource
        context and found no free fast shape
      - when the demand's context hits and a fast shape's cycles are free, the walk restarts on that
        shape in the demand's search cycle, and its steps in the general pipeline are discarded. A
-       follower restarts it as well. It is not restarted when a step of it is in its D stage in the
-       search cycle, or its R-stage step of that cycle may end it, while its second stage-1 compare or
+       follower restarts it as well. It is not restarted when its D-stage step of the search cycle
+       reads the L2 or waits on a host key, or its R-stage step of that cycle may end it, while its second stage-1 compare or
        that compare's write is pending, once it has issued an L2 read, while it holds or waits on a host
        key, or a second time
    * - a lookup in the cycle before a walk writes its result

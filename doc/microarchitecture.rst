@@ -107,11 +107,16 @@ another ASID) cleared its context entry, and a later fill placed the context in 
 entries then hold the same roots.
 
 The sequencer offers the slow walks to the search as ``restartable``, from the flip-flops of the search
-cycle itself. It leaves out the entry of the step that is in the D stage in that cycle, the entry of the
-R-stage step of that cycle if it may end its walk, and an entry whose second stage-1 compare or its write
-is pending. The walk table leaves out an entry that holds a host key. A D stage can issue an L2 read in
-its own cycle, and an ending R-stage step completes the walk in the next cycle anyway, so neither is
-taken back. A step that is in its L or R stage in the search cycle and does not end the walk is killed
+cycle itself. It leaves out the entry of a D-stage step of that cycle that reads the L2 or waits on a
+host key (``d_waits``, decided before the drop check), the entry of the R-stage step of that cycle if it
+may end its walk, and an entry whose second stage-1 compare or its write is pending. The walk table
+leaves out an entry that holds a host key. A D stage can issue an L2 read in its own cycle, and an
+ending R-stage step completes the walk in the next cycle anyway, so neither is taken back. Any other
+D-stage step of the walk only writes its state and sets the ready flag, and the restart overrides both:
+the walk is marked fresh and not ready, and its fills change no translation. We allowed the restart
+there because a demand searched in that cycle otherwise waited for the general scheduler (review row
+RV9). The decode of the D stage now reaches the restart decision beside the lookup's key compare, and
+its timing is not yet measured. A step that is in its L or R stage in the search cycle and does not end the walk is killed
 before its D stage, so it issues nothing. Because the restart clears the slow mark at the end of its
 cycle, a second demand one cycle later only joins.
 

@@ -300,9 +300,10 @@ scheduler and is slow until it issues an L2 read or waits on another walk's host
 matches a slow walk, as a waiter or as a follower, restarts it on a fast shape in its own search cycle
 when its context hits and the reservation calendar has the shape's cycles free, exactly as an allocating
 lookup would. The walk's steps in the general pipeline are discarded, and the walk is no longer slow,
-so it is restarted at most once. A walk is not restarted in a search cycle in which a step of it is in
-its D stage or its R-stage step may end it, while its second stage-1 compare, or the register-file
-write of that compare's result, is pending, or while it holds a host key. A slow walk has read only the walk caches and the line buffer,
+so it is restarted at most once. A walk is not restarted in a search cycle in which its D-stage step
+reads the L2 or waits on another walk's host key, or its R-stage step may end it, while its second
+stage-1 compare, or the register-file write of that compare's result, is pending, or while it holds a
+host key. A slow walk has read only the walk caches and the line buffer,
 which every TLBI covers, so a restart does not change the translation, only the cycles of the reads.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
@@ -599,7 +600,7 @@ it. The first window made these changes, each with its reason:
      - the bench may not reach inside the design
      - f94fceb, 5813a7e
 
-A second change window opens the RTL of 6ff726a again for three changes:
+A second change window opens the RTL of 6ff726a again for three changes, and its review for a fourth:
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +621,9 @@ A second change window opens the RTL of 6ff726a again for three changes:
      - a hit that joined a walk waiting for the general scheduler was answered after 11 cycles (review
        row RW9)
      - c063701, ac96292
+   * - a slow walk may also restart in a cycle in which its D-stage step only parks it
+     - a demand searched in that cycle only joined and was answered after 13 cycles (review row RV9)
+     - 03e2298
 
 The flow's synthesis gives 20,313.1 um2 for the RTL of 6ff726a, 20,223.1 um2 with the two fill
 changes, and 20,306.6 um2 (86,641 cells) with all three, a starting utilization of 50.95% in the frozen
