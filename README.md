@@ -61,9 +61,12 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
   slot) change the architecture. The review of their sections (rows RV1 to RV14) found one RTL fault:
   a demand searched while a step of the slow walk was in its D stage only joined, so the hit bound
   failed (13 cycles in the `restart_bound` run, 11 for a follower in the `follow` run, counted as the
-  documents count). Such a walk is now restarted unless its D-stage step
-  reads the L2 or waits on a host key. A slow walk whose second stage-1 compare or its register-file
-  write is pending still cannot be restarted. The pipeline Murphi model covers the followers but
+  documents count). Such a walk is now restarted unless its D-stage step reads the L2 or waits on a
+  host key. A slow walk whose second stage-1 compare or its register-file write is pending still
+  cannot be restarted. A restart in the R cycle of the walk's stage-2 cache step leaves the entry
+  holding that step's host key, which in narrow cases gives two holders of one key or a parked walk
+  that only a TLBI wakes (design review, second change window); no case reaches it and it is not
+  fixed. The pipeline Murphi model covers the followers but
   not the restart.
 - The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
   the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
