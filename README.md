@@ -66,8 +66,7 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
   cannot be restarted. A restart in the R cycle of the walk's stage-2 cache step leaves the entry
   holding that step's host key, which in narrow cases gives two holders of one key or a parked walk
   that only a TLBI wakes (design review, second change window); no case reaches it and it is not
-  fixed. The pipeline Murphi model covers the followers but
-  not the restart.
+  fixed. The pipeline Murphi model covers the followers but not the restart.
 - The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
   the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
   do. The eight-cycle window of "meeting" another lookup is fitted to the traces of
