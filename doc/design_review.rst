@@ -614,7 +614,9 @@ We found one fault in the RTL. A demand searched in the cycle in which a step of
 its D stage only joins, because ``restartable`` leaves out every D-stage step, so the walk goes on
 through the general scheduler and the hit bound fails. A later demand can then restart the walk and
 discard its progress, which is how the case of row RV4 shows up in the RTL, although the restart does
-clear the slow mark. The other findings are faults of the text, which is now corrected. The restart and
+clear the slow mark. The fix (03e2298) lets the walk restart unless its D-stage step reads the L2 or
+waits on a host key, and with it sign-off's bench check passes all 17 runs (bbc8031). The other findings
+are faults of the text, which is now corrected. The restart and
 the followers are not yet in the pipeline Murphi model.
 
 .. list-table::
