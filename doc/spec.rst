@@ -634,6 +634,9 @@ synthesis removes it as redundant. Leaving it out in the RTL as well (6f0eb6d) g
 number that a blocked slot kept. The restart adds a slow flag to each entry, the registered restart,
 and its entry compare in six pipeline stages.
 
+The fourth change was not yet taken through the flow's synthesis, so its area, against the 21.0 um2
+left below 51%, and its timing are not measured.
+
 The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
 ``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells
 (``runs/size.rst``), and that is the planned size of the block. The specification's limit of 100,000
