@@ -151,7 +151,8 @@ global_route -end_incremental
 # wires with those of the routed database that the round started from.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_pre_route.odb
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 20 -verbose 1
+source flow/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_eco.rpt $::env(LOG_DIR)/5_4_eco.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
@@ -159,5 +160,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+source flow/sdc_out.tcl
+write_sdc_unreferenced $::env(RESULTS_DIR)/5_route.sdc
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -19,7 +19,8 @@ set ::clock_tree_built 1
 source $::env(PTW_REVB_SDC)
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+source flow/sdc_out.tcl
+write_sdc_unreferenced $::env(RESULTS_DIR)/5_route.sdc
 
 # FROZEN CLOCK TREE
 # Every clock net, and every cell on one that is not a sink: buffers, gates, delay cells and dummy loads.
@@ -369,7 +370,8 @@ if {[info exists ::env(REVB_SKIP_ROUTE)] && $::env(REVB_SKIP_ROUTE)} {
 # eco_incremental_trial.rst), so the clock nets stay regular, and make check-revb compares the clock
 # cells and insertion with revision A's.
 write_db $::env(RESULTS_DIR)/5_3_revb_pre_route.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_revb.rpt -droute_end_iter 20 -verbose 1
+source flow/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt $::env(LOG_DIR)/5_5_revb.log
 if {![design_is_routed]} {
     error "revb: the design has unrouted nets"
 }
