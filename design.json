@@ -51,7 +51,8 @@
       "+test=leaf",
       "+test=follow",
       "+test=restart",
-      "+test=restart_bound"
+      "+test=restart_bound",
+      "+test=host_restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3201,6 +3201,72 @@ module ptw_tb;
     settle();
   endtask
 
+  // HOST KEY OF A RESTARTED STEP
+  // A TLBI of VMID 5, which has no walks, clears the walk caches and the line buffer while the crowded
+  // walk is between its stage-1 leaf and the stage-2 cache step of its output IPA. That step misses, so
+  // it may not end the walk, and core 0's demand is searched in or near its R cycle. A restarted walk
+  // misses the stage-1 cache and searches the host key of the stage-1 root, which core 1's walk of
+  // another region has taken just before. Core 3's walk of a third region searches that key after both.
+  // A walk of VMID 2 takes the lowest free entry first, so that the entry numbers of the two walks that
+  // may hold the key OR to the number of neither. Every request must be answered with its translation.
+  task automatic host_key_restart();
+    request walk_request;
+    request joiner;
+    request filler;
+    request holder;
+    request third;
+    request others [$];
+    page_t filler_page;
+    page_t holder_page;
+    page_t third_page;
+    crowd_warm(64'h0000_00B9_0000_0000);
+    filler_page = make_page(2, 1, 64'h0000_00C9_0000_0000);
+    holder_page = make_page(1, 1, 64'h0000_00BA_0000_0000);
+    third_page = make_page(1, 1, 64'h0000_00BB_0000_0000);
+    for (int t = 10; t < 14; t++)
+      for (int s = 14; s < 17; s++)
+        for (int h = 1; h < 4; h++) begin
+          settle();
+          for (int pass = 0; pass < 2; pass++)
+            foreach (crowd_pages[k]) begin
+              walk_request = send(0, 1, 1, crowd_pages[k].va);
+              wait_request(walk_request);
+            end
+          crowd(2, walk_request, others);
+          fork
+            begin
+              cycles(t);
+              tlbi(1, 5, 0, 0);
+            end
+            begin
+              cycles(s - h - 1);
+              filler = send(3, 2, 1, filler_page.va);
+              cycles(1);
+              holder = send(1, 1, 1, holder_page.va);
+              cycles(h);
+              joiner = send(0, 1, 1, crowd_pages[2].va);
+              cycles(4);
+              third = send(3, 1, 1, third_page.va);
+            end
+          join
+          wait_tlbi();
+          others.push_back(filler);
+          others.push_back(holder);
+          others.push_back(joiner);
+          others.push_back(third);
+          wait_all(others, 2000);
+          expect_result(filler, now(2, 1, filler_page.va), "host key restart: VMID 2 walk");
+          expect_result(holder, now(1, 1, holder_page.va), "host key restart: walk that takes the root's host key");
+          expect_result(joiner, now(1, 1, crowd_pages[2].va), "host key restart: demand of the crowded walk's page");
+          expect_result(third, now(1, 1, third_page.va), "host key restart: later walk of the root's host key");
+          $display("host key restart offsets %0d, %0d, %0d: crowded walk %0d cycles, restarting demand %0d, key holder %0d, later walk %0d",
+                   t, s, h, answered(walk_request), answered(joiner), answered(holder), answered(third));
+          if (!third.done || !joiner.done)
+            return;
+        end
+    settle();
+  endtask
+
   task automatic test_follow();
     window_start();
     follower_race();
@@ -3216,6 +3282,11 @@ module ptw_tb;
     window_start();
     restart_pair();
     restart_bound();
+  endtask
+
+  task automatic test_host_restart();
+    window_start();
+    host_key_restart();
   endtask
 
   // I1 ALONE
@@ -5362,6 +5433,7 @@ module ptw_tb;
       "follow": test_follow();
       "restart": test_restart();
       "restart_bound": test_restart_bound();
+      "host_restart": test_host_restart();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 
