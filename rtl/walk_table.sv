@@ -515,6 +515,17 @@ module walk_table
     end
   end
 
+  // One holder of a host key
+  // The host-key search ORs the entry numbers of its matches, so it is only meaningful with one holder.
+  for (genvar i = 0; i < ENTRIES; i++) begin : holder_check
+    for (genvar j = i + 1; j < ENTRIES; j++) begin : pair
+      always_ff @(posedge clk)
+        if (!reset)
+          assert (~(valid[i] & ~dropped[i] & host_valid[i] & valid[j] & ~dropped[j] & host_valid[j] &
+                    (key_vmid[i] == key_vmid[j]) & (host_key[i] == host_key[j])));
+    end
+  end
+
   // STATUS
   assign read_vmid = key_vmid[read_entry[INDEX-1:0]];
   assign read_asid = key_asid[read_entry[INDEX-1:0]];
