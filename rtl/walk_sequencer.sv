@@ -1623,17 +1623,23 @@ module walk_sequencer
   end
 
   // A slow walk may restart unless it is in its side compare, its D-stage step reads the L2 or waits on a
-  // host key, or its R-stage step may end it. Any other D-stage step of the walk only parks it, and the
-  // restart overrides that, so a demand searched in that cycle is not left to the general scheduler.
+  // host key, or its R-stage step may end it or takes a host key. Any other D-stage step of the walk only
+  // parks it, and the restart overrides that, so a demand searched in that cycle is not left to the
+  // general scheduler.
   logic r_ends;
+  logic r_blocks;
 
   assign r_ends = r_step.valid & ((r_step.kind == STEP_RESPONSE) | r_step.context_fault |
                   (r_step.state.output_step & (r_step.kind == STEP_S2_CACHE) & r_cache_hit) |
                   (r_step.state.output_step & (r_step.kind == STEP_TABLE) & (r_step.state.s2_level != 2'd0)));
 
+  // The walk table sets a host key's valid bit at the end of the R cycle, after its own holder check, so
+  // a restart in that cycle would leave the new walk holding the killed step's key
+  assign r_blocks = r_ends | host_write;
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      restartable[i] = slow[i] & ~(d_step.valid & d_waits & (d_step.entry == 6'(i))) & ~(r_ends & (r_step.entry == 6'(i))) &
+      restartable[i] = slow[i] & ~(d_step.valid & d_waits & (d_step.entry == 6'(i))) & ~(r_blocks & (r_step.entry == 6'(i))) &
                        ~(side_compare & (side_compare_entry == 6'(i))) & ~(side_found & (side_entry == 6'(i)));
   end
 
