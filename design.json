@@ -51,8 +51,7 @@
       "+test=leaf",
       "+test=follow",
       "+test=restart",
-      "+test=restart_bound",
-      "+test=host_restart"
+      "+test=restart_bound"
     ]
   },
   "spec": "doc/spec.rst",

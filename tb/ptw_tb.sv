@@ -3276,17 +3276,13 @@ module ptw_tb;
   task automatic test_restart();
     window_start();
     restart_sweep();
+    host_key_restart();
   endtask
 
   task automatic test_restart_bound();
     window_start();
     restart_pair();
     restart_bound();
-  endtask
-
-  task automatic test_host_restart();
-    window_start();
-    host_key_restart();
   endtask
 
   // I1 ALONE
@@ -5433,7 +5429,6 @@ module ptw_tb;
       "follow": test_follow();
       "restart": test_restart();
       "restart_bound": test_restart_bound();
-      "host_restart": test_host_restart();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
 
