@@ -375,9 +375,9 @@ Meeting on one address or resource
      - when the demand's context hits and a fast shape's cycles are free, the walk restarts on that
        shape in the demand's search cycle, and its steps in the general pipeline are discarded. A
        follower restarts it as well. It is not restarted when its D-stage step of the search cycle
-       reads the L2 or waits on a host key, or its R-stage step of that cycle may end it, while its second stage-1 compare or
-       that compare's write is pending, once it has issued an L2 read, while it holds or waits on a host
-       key, or a second time
+       reads the L2 or waits on a host key, or its R-stage step of that cycle may end it or is a
+       stage-2 cache step, while its second stage-1 compare or that compare's write is pending, once
+       it has issued an L2 read, while it holds or waits on a host key, or a second time
    * - a lookup in the cycle before a walk writes its result
      - the lookup joins the walk and gets its result with the other waiters
    * - a lookup in the cycle in which a walk writes its result

@@ -109,14 +109,19 @@ entries then hold the same roots.
 The sequencer offers the slow walks to the search as ``restartable``, from the flip-flops of the search
 cycle itself. It leaves out the entry of a D-stage step of that cycle that reads the L2 or waits on a
 host key (``d_waits``, decided before the drop check), the entry of the R-stage step of that cycle if it
-may end its walk, and an entry whose second stage-1 compare or its write is pending. The walk table
-leaves out an entry that holds a host key. A D stage can issue an L2 read in its own cycle, and an
+may end its walk or is a stage-2 cache step, and an entry whose second stage-1 compare or its write is
+pending. The walk table leaves out an entry that holds a host key. A stage-2 cache step takes its key in
+its R stage, but the valid bit is set only at the end of that cycle, so the table's own check would
+miss it. A restart there left the entry holding the killed step's key, and a later walk of that key
+could wait on the OR of two holders' numbers and never be woken, so the sequencer leaves that cycle
+out. A hit's only stage-2 cache step ends its walk, so the hit bound does not change. A D stage can issue an L2 read in its own cycle, and an
 ending R-stage step completes the walk in the next cycle anyway, so neither is taken back. Any other
 D-stage step of the walk only writes its state and sets the ready flag, and the restart overrides both:
 the walk is marked fresh and not ready, and its fills change no translation. We allowed the restart
 there because a demand searched in that cycle otherwise waited for the general scheduler (review row
-RV9). The decode of the D stage now reaches the restart decision beside the lookup's key compare, and
-its timing is not yet measured. A step that is in its L or R stage in the search cycle and does not end the walk is killed
+RV9). The decode of the D stage now reaches the restart decision beside the lookup's key compare. In
+the synthesised netlist of f495d22, before placement (SS Liberty, ideal clocks), the registered restart
+arrives at 548 ps of the 1,078 ps that the period less the setup uncertainty leaves. A step that is in its L or R stage in the search cycle and does not end the walk is killed
 before its D stage, so it issues nothing. Because the restart clears the slow mark at the end of its
 cycle, a second demand one cycle later only joins.
 

@@ -301,9 +301,9 @@ matches a slow walk, as a waiter or as a follower, restarts it on a fast shape i
 when its context hits and the reservation calendar has the shape's cycles free, exactly as an allocating
 lookup would. The walk's steps in the general pipeline are discarded, and the walk is no longer slow,
 so it is restarted at most once. A walk is not restarted in a search cycle in which its D-stage step
-reads the L2 or waits on another walk's host key, or its R-stage step may end it, while its second
-stage-1 compare, or the register-file write of that compare's result, is pending, or while it holds a
-host key. A slow walk has read only the walk caches and the line buffer, which every TLBI covers, so a
+reads the L2 or waits on another walk's host key, or its R-stage step may end it or is a stage-2 cache
+step, while its second stage-1 compare, or the register-file write of that compare's result, is
+pending, or while it holds a host key. A slow walk has read only the walk caches and the line buffer, which every TLBI covers, so a
 restart does not change the translation, only the cycles of the reads.
 
 An entry leaves the table in the cycle in which its result is written to its waiters' request slots in
@@ -600,7 +600,7 @@ it. The first window made these changes, each with its reason:
      - the bench may not reach inside the design
      - f94fceb, 5813a7e
 
-A second change window opens the RTL of 6ff726a again for three changes, and its review for a fourth:
+A second change window opens the RTL of 6ff726a again for three changes:
 
 .. list-table::
    :header-rows: 1
@@ -621,9 +621,6 @@ A second change window opens the RTL of 6ff726a again for three changes, and its
      - a hit that joined a walk waiting for the general scheduler was answered after 11 cycles (review
        row RW9)
      - c063701, ac96292
-   * - a slow walk may also restart in a cycle in which its D-stage step only parks it
-     - a demand searched in that cycle only joined and was answered after 13 cycles (review row RV9)
-     - 03e2298
 
 The flow's synthesis gives 20,313.1 um2 for the RTL of 6ff726a, 20,223.1 um2 with the two fill
 changes, and 20,306.6 um2 (86,641 cells) with all three, a starting utilization of 50.95% in the frozen
@@ -634,8 +631,31 @@ synthesis removes it as redundant. Leaving it out in the RTL as well (6f0eb6d) g
 number that a blocked slot kept. The restart adds a slow flag to each entry, the registered restart,
 and its entry compare in six pipeline stages.
 
-The fourth change was not yet taken through the flow's synthesis, so its area, against the 21.0 um2
-left below 51%, and its timing are not measured.
+The review of the second window gives three changes for the next window. They are not in the current
+layout, whose RTL is that of e8c8031:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commits
+   * - a slow walk may also restart in a cycle in which its D-stage step only parks it
+     - a demand searched in that cycle only joined and was answered after 13 cycles (review row RV9)
+     - 03e2298
+   * - assertion: no two live entries hold one host key
+     - the host-key search ORs the numbers of its matches
+     - d6922ae
+   * - a slow walk is not restarted in the R cycle of a stage-2 cache step
+     - a restart in that cycle left the entry holding the killed step's host key, and a later walk of
+       that key was never answered (``restart`` run)
+     - f495d22
+
+The flow's synthesis gives 20,326.3 um2 (87,218 cells) for the first change, a starting utilization of
+50.997%, 1.4 um2 below the limit, and 20,306.2 um2 (86,990 cells) with all three, 50.947%. The last
+change adds a few gates to the restart decision, so most of the 20.1 um2 between the two runs is the
+synthesis's own variation, which is as large as the margin. Before placement (SS Liberty, ideal
+clocks) the registered restart arrives at 651 ps with the first change and at 548 ps with all three.
 
 The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
 ``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells

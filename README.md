@@ -63,10 +63,11 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
   failed (13 cycles in the `restart_bound` run, 11 for a follower in the `follow` run, counted as the
   documents count). Such a walk is now restarted unless its D-stage step reads the L2 or waits on a
   host key. A slow walk whose second stage-1 compare or its register-file write is pending still
-  cannot be restarted. A restart in the R cycle of the walk's stage-2 cache step leaves the entry
-  holding that step's host key, which in narrow cases gives two holders of one key or a parked walk
-  that only a TLBI wakes (design review, second change window); no case reaches it and it is not
-  fixed. The pipeline Murphi model covers the followers but not the restart.
+  cannot be restarted. A restart in the R cycle of the walk's stage-2 cache step left the entry
+  holding that step's host key, and in the `restart` run a later walk of that key was never
+  answered. The walk is no longer restarted in that cycle (f495d22). These two restart changes are the
+  next window's RTL and are not in the current layout. The pipeline Murphi model covers the followers
+  but not the restart.
 - The bench's latency figure counts one cycle fewer than the documents do, so the `workload` run and
   the single-hit check of `directed` would pass an 11-cycle hit. The `leaf` run counts as the documents
   do. The eight-cycle window of "meeting" another lookup is fitted to the traces of
