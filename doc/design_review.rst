@@ -610,14 +610,14 @@ L2 port rules, the bound (counted as these notes count it) and the design's asse
 three runs: ``follow``, ``restart`` and ``restart_bound``. Each new case was also run on a scratch copy
 of the RTL, outside the repository, with a mutation that matches its finding, and failed there.
 
-We found one fault in the RTL. A demand searched in the cycle in which a step of the slow walk is in
-its D stage only joins, because ``restartable`` leaves out every D-stage step, so the walk goes on
-through the general scheduler and the hit bound fails. A later demand can then restart the walk and
-discard its progress, which is how the case of row RV4 shows up in the RTL, although the restart does
-clear the slow mark. The fix (03e2298) lets the walk restart unless its D-stage step reads the L2 or
-waits on a host key, and with it sign-off's bench check passes all 17 runs (bbc8031). The other findings
-are faults of the text, which is now corrected. The restart and
-the followers are not yet in the pipeline Murphi model.
+We found one fault in the RTL. A demand searched in the cycle in which a step of the slow walk is in its
+D stage only joins, because ``restartable`` leaves out every D-stage step, so the walk goes on through
+the general scheduler and the hit bound fails. A later demand can then restart the walk and discard its
+progress, which is how the case of row RV4 shows up in the RTL, although the restart does clear the slow
+mark. The fix (03e2298) lets the walk restart unless its D-stage step reads the L2 or waits on a host
+key, and with it sign-off's bench check passes all 17 runs (bbc8031). The other findings are faults of
+the text, which is now corrected. A second RTL fault, row RV15, was found while checking the rows and is
+described after the table. The restart and the followers are not yet in the pipeline Murphi model.
 
 .. list-table::
    :header-rows: 1
@@ -741,42 +741,36 @@ the followers are not yet in the pipeline Murphi model.
        end edges
      - none needed
      - text (c6e1952, 7b6a398)
+   * - RV15
+     - A restart in the R cycle of a stage-2 cache step leaves the entry holding that step's host key
+       (found while checking the rows).
+     - high
+     - fault in RTL
+     - ``restart``, host-key case: a third walk of the key is never answered on 0ef874d (then a run
+       of its own), and the holder assertion fires on d6922ae
+     - f495d22 (next window): no restart in that cycle. The case passes, and sign-off's bench check
+       passes 17 of 17 items (15abacf, the RTL of f495d22)
 
-One hazard outside the rows was found while checking them. A stage-2 cache step takes its host key in
-its R stage, and the walk table sets the key's valid bit at the end of that cycle. A demand searched in
-that same cycle sees the bit still clear and may restart the walk. The step is then killed, but the
-entry keeps the key until its new walk searches a host key of its own, ends its stage-2 walk or is
-freed. Two outcomes follow only in narrow cases. When the new walk's stage-2 step finds another walk
+One hazard was found while checking the rows, and is kept as row RV15. A stage-2 cache step takes its
+host key in its R stage, and the walk table sets the key's valid bit at the end of that cycle. A demand
+searched in that same cycle sees the bit still clear and may restart the walk. The step is then killed,
+but the entry keeps the key until its new walk searches a host key of its own, ends its stage-2 walk or
+is freed. Two outcomes follow only in narrow cases. When the new walk's stage-2 step finds another walk
 holding its key, it parks with its valid bit still set, so two entries hold that key and a third walk's
-search reads an OR of two entry numbers. When the new walk ends with a stage-1 fault before any
-stage-2 search, a walk parked on the old key is woken only by a TLBI.
+search reads an OR of two entry numbers. When the new walk ends with a stage-1 fault before any stage-2
+search, a walk parked on the old key is woken only by a TLBI.
 
-The host-key case of the ``restart`` run reaches the first outcome. A TLBI of a VMID without walks clears the caches,
-so the slow walk's stage-2 cache step of its output IPA misses and may not end the walk. The demand
-restarts the walk in that step's R cycle, and the restarted walk, which now misses the stage-1 cache,
-parks on another walk that holds the stage-1 root's key. On the RTL before the fix, a third walk of
-that key waits on the OR of the two entry numbers and is never answered, and the new assertion that no
-two live entries hold one host key (d6922ae) fires. No case reaches the second outcome.
+The host-key case of the ``restart`` run reaches the first outcome (row RV15). A TLBI of a VMID without
+walks clears the caches, so the slow walk's stage-2 cache step of its output IPA misses and may not end
+the walk. The demand restarts the walk in that step's R cycle, and the restarted walk, which now misses
+the stage-1 cache, parks on another walk that holds the stage-1 root's key. On the RTL before the fix, a
+third walk of that key waits on the OR of the two entry numbers and is never answered, and the new
+assertion that no two live entries hold one host key (d6922ae) fires. No case reaches the second
+outcome.
 
 The fix (f495d22) leaves the R cycle of a stage-2 cache step out of ``restartable``, so a restarted
-entry never holds a key and both outcomes lose their cause. We chose it over clearing the valid bit on
-a restart, as first proposed, because it adds one term to the sequencer's R-stage flops in place of
-the late restart signal in every entry's valid bit, with 1.4 um2 left below 51% before it. A hit's
-only stage-2 cache step ends its walk and was already left out, so the hit bound does not change.
-This is a change for the next window, not in the current layout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - case
-     - severity
-     - fix
-     - test or run
-   * - a restart in the R cycle of a stage-2 cache step leaves the entry holding the killed step's
-       host key; a third walk of the key waits on the OR of two holders and is never answered
-     - high
-     - f495d22: no restart in that cycle (next window)
-     - ``restart``, host-key case: fails on 0ef874d, as a run of its own (core 3's request not
-       answered), and on d6922ae (holder assertion); passes on f495d22 with sign-off's bench check,
-       RESULT
+entry never holds a key and both outcomes lose their cause. We chose it over clearing the valid bit on a
+restart, as first proposed, because it adds one term to the sequencer's R-stage flops in place of the
+late restart signal in every entry's valid bit, with 1.4 um2 left below 51% before it. A hit's only
+stage-2 cache step ends its walk and was already left out, so the hit bound does not change. This is a
+change for the next window, not in the current layout.

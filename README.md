@@ -45,10 +45,10 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
 | hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | second change window: 7 to 9 cycles for a hit that joins a walk waiting for the general scheduler (RW9, 11 before), 7 for a second request of one core for a warm page (RW10, 14 before); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | bench `+test=directed`, `runs/hit_latency.rst` |
 | cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,974 at synthesis, fourth pass; 97,175 standard cells at its global route, besides 5,500 taps | `runs/grt_fourth.rst`, `runs/size.rst` |
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
-| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.96% with the RTL of the window, 50.95% from the synthesis of the second window's RTL (ac96292, 36034a1) | `runs/grt_fourth.rst` |
+| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.96% with the RTL of the window, 50.95% from the synthesis of the second window's RTL (ac96292, 36034a1); 50.947% for the next window's RTL (f495d22, not in the layout) | `runs/grt_fourth.rst` |
 | SLVT share | at most 25% of cells | 9.03% on the routed second pass; not measured on the fourth | `make check-vt` |
 | scan | eight chains, one for `clk_csr` | eight chains, each clock gate's flops in turn; shift simulated on the routed second pass only | `make check-scan` |
-| coverage | 90% of lines and branches | 99.88% of lines, 99.70% of branches on 809a8c9 (the RTL of the window, before the failing review cases); not run on the RTL of the second window (36034a1, the RTL of ac96292), whose bench runs all pass | `make test` |
+| coverage | 90% of lines and branches | 99.88% of lines, 99.70% of branches on 809a8c9 (the RTL of the window, before the failing review cases). Next window's RTL (f495d22, run on 15abacf): sign-off's coverage check passes with two uncovered branches (`context_table.sv:206`, `walk_sequencer.sv:706`) | `make test` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 on dc6e68f; two of its four survivors now have a test that kills them. Not measured on the RTL of the window | `make test` |
 | idle standard-cell power | at most 15% of full load | 14.6% at SS on the routed second pass; not measured on the fourth | `make check-idle-power` |
 | static IR drop | 3% per rail | 5.17% on the routed second pass (miss); the denser grid read 2.00% and 1.66% on that pass's wiring; not yet routed | `runs/route_second.rst`, `runs/ir_grid_trial.rst` |
