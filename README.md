@@ -49,7 +49,7 @@ Each figure names its commit and run. "Frozen RTL" is the RTL of 00824ce; "RTL o
 | SLVT share | at most 25% of cells | 9.03% on the routed second pass; not measured on the fourth | `make check-vt` |
 | scan | eight chains, one for `clk_csr` | eight chains, each clock gate's flops in turn; shift simulated on the routed second pass only | `make check-scan` |
 | coverage | 90% of lines and branches | 99.88% of lines, 99.70% of branches on 809a8c9 (the RTL of the window, before the failing review cases). Next window's RTL (f495d22, run on 15abacf): sign-off's coverage check passes with two uncovered branches (`context_table.sv:206`, `walk_sequencer.sv:706`) | `make test` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 on dc6e68f; two of its four survivors now have a test that kills them. Not measured on the RTL of the window | `make test` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 on dc6e68f; two of its four survivors now have a test that kills them. Not measured on the RTL of the window. Next window's RTL (f495d22, run on 15abacf): 28 of 30 and 16 of 20 in control, six survivors (leaf-register context tag and load target, the slow mark's clear, the allocation branch of the per-walk flags as seen by `context_external`, a walk's issued flag and a match term of the late-join OR), none yet answered by a better test | `make test` |
 | idle standard-cell power | at most 15% of full load | 14.6% at SS on the routed second pass; not measured on the fourth | `make check-idle-power` |
 | static IR drop | 3% per rail | 5.17% on the routed second pass (miss); the denser grid read 2.00% and 1.66% on that pass's wiring; not yet routed | `runs/route_second.rst`, `runs/ir_grid_trial.rst` |
 | revision B | pin move within 3% of instances, clock cells unchanged, insertion within 5 ps | ECO trial on the second pass's routed ECO round, stopped before the detailed route: 180 instances touched (0.19%), L2 and core-response ports +0.4 ps setup and +10.2 ps hold after repair on placement estimates; every clock cell unchanged, insertion within 1.49 ps at SS and 1.18 ps at FF (before routing) | `make revb`, `make check-revb`, `make check-touched`, `runs/revb_eco_trial.rst` |
