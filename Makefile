@@ -184,7 +184,7 @@ eco: route
 		&& $(strip_reference_pins) $(RESULTS)/5_route.sdc > $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
 		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			ECO_ROUND=1 ECO_IN=5_2_route_pre_eco ECO_OUT=5_route run \
-		&& $(eco_route_loop) eco eco 5_2_route_pre_eco \
+		&& $(eco_route_loop) eco eco 5_2_route_pre_eco $(call orfs_value,ECO_ROUTE_SIGNALS) \
 		&& test -f $(ECO_RESULTS)/5_route.odb)
 
 # The router's check and the routes of what it finds, each in a session of its own, then fill

@@ -103,10 +103,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DETAILED ROUTE
 
 # ECO
-# One round on the routed database (flow/eco.tcl) repairs setup to 0 ps and hold to 10 ps, the
-# margin of the repair after the tree. ECO_SETUP_MARGINS holds a setup margin for each round.
-export ECO_SETUP_MARGINS = 0
+# One round on the routed database (flow/eco.tcl) repairs setup and hold to 10 ps of hold, the margin
+# of the repair after the tree. ECO_SETUP_MARGINS holds a setup margin for each round. The repair
+# judges the nets that it changes on placement estimates: on the fifth pass it read +0.01 ps and the
+# routed result -77.7 ps, and on one netlist the estimate read -17.2 ps where extraction read
+# -89.7 ps (runs/route_fifth.rst). So it repairs to a margin of 60 ps, under that gap.
+export ECO_SETUP_MARGINS = 60
 export ECO_HOLD_MARGIN = 10
+# The round routes every signal net again, with only the clock nets held (flow/eco.tcl, SIGNAL NETS
+# ROUTED AGAIN): held as special wires, kept nets hid corner spacing from the router.
+export ECO_ROUTE_SIGNALS = 1
 # Revision B's round (flow/revb_eco.tcl) repairs setup to 0 ps.
 export ECO_SETUP_MARGIN = 0
 

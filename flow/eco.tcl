@@ -211,6 +211,30 @@ unwire_over_cells $changed_insts
 
 global_route -end_incremental
 
+# SIGNAL NETS ROUTED AGAIN
+# Held as special wires, kept nets hide corner spacing from the router, so a held route leaves
+# corner-spacing violations against them that only a check with every net a signal net finds: the
+# fifth pass's round left 954 (sign-off: 956), and routing their nets again against the same holds
+# left 950 (runs/route_fifth.rst). Held as obstructions, which the router sees, they took the router
+# past the machine's 47 GB. With ECO_ROUTE_SIGNALS=1 every signal net other than the clock nets
+# loses its wires too and keeps its guides from the route that laid them (the changed nets have new
+# ones from the incremental global route above), so the router routes every signal net against every
+# other, as in the routed base variant, which sign-off passed. Only the clock nets are held, so the
+# tree keeps its wires (make check-eco-clock); corner spacing between a signal net and a clock wire
+# stays out of the router's view.
+set ::eco_route_signals [expr {[info exists ::env(ECO_ROUTE_SIGNALS)] && $::env(ECO_ROUTE_SIGNALS)}]
+if {$::eco_route_signals} {
+    set released 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr released
+    }
+    puts "eco: $released more signal nets lose their wires and keep their guides; only clock nets keep their wires"
+}
+
 # ROUTING
 # The router takes the changed nets from the incremental global route; every other net is held with
 # its wires (flow/eco_route.tcl). scripts/compare_clock_wires.tcl (make check-eco-clock) compares the clock nets'

@@ -463,8 +463,15 @@ proc eco_route_args {drc_report} {
 
 # The held routes run on six threads, for memory: the special-wire routes peaked at 41.1 and 42.5 GB
 # on eight, of the machine's 47 GB.
+# Where revision A's round routes every signal net (ECO_ROUTE_SIGNALS=1, flow/eco.tcl), only the clock
+# nets are held, and the route runs on NUM_CORES threads, as the base variant's route did (35.0 GB on
+# eight).
 proc eco_held_route {route_args} {
-    set_thread_count 6
+    if {[info exists ::eco_route_signals] && $::eco_route_signals} {
+        set_thread_count $::env(NUM_CORES)
+    } else {
+        set_thread_count 6
+    }
     set failed [catch {detailed_route {*}$route_args} message]
     set_thread_count $::env(NUM_CORES)
     return [list $failed $message]

@@ -209,6 +209,95 @@ foreach entry $::macro_clock_pins {
         [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# FAR SINKS MOVED
+# The tree builder left gate_reset[9] 112 um west of its leaf buffer (clkbuf_leaf_25_clk_regs, among
+# the L2 port's response registers), so its clock wire alone added about 17 ps and it was the latest
+# sink at SS on the fifth pass (skew 90.0 ps against 80 ps; runs/route_fifth.rst). A register clock
+# pin farther than far_sink_limit from its leaf buffer moves to the nearest leaf net of the same
+# branch (below the same clock gate or root) and at the same depth of tree buffers, if that leaf's
+# buffer is at most half as far away. Leaves of other depths are left out: without that rule, a
+# trial on the fifth pass's tree moved gate_reset[5] from a leaf of clk_regs to a leaf of clk.
+set far_sink_limit 50.0
+# the net above the tree buffers over a net, and the number of tree buffers between them
+proc branch_depth {net} {
+    set depth 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            return $depth
+        }
+        incr depth
+        set net [input_net [$driver getInst]]
+        if {$net eq "NULL"} {
+            return $depth
+        }
+    }
+}
+proc branch_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [input_net [$driver getInst]]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+    }
+}
+set far_moved 0
+set far_checked 0
+set branch_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set driver NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL"} continue
+    set leaf [$driver getNet]
+    lassign [pin_center $driver] driver_x driver_y
+    foreach sink [load_pins $leaf] {
+        set sink_inst [$sink getInst]
+        if {[is_tree_buffer $sink_inst] || [[$sink_inst getMaster] isBlock]} continue
+        if {[[$sink getMTerm] getSigType] ne "CLOCK"} continue
+        incr far_checked
+        lassign [pin_center $sink] x y
+        set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        if {$distance <= $far_sink_limit} continue
+        set root [branch_root $leaf]
+        if {$root eq "NULL"} continue
+        if {![dict exists $branch_leaves [$root getName]]} {
+            dict set branch_leaves [$root getName] [tree_leaves $root]
+        }
+        set best NULL
+        set best_distance inf
+        set depth [branch_depth $leaf]
+        foreach other [dict get $branch_leaves [$root getName]] {
+            if {$other eq $leaf || [branch_depth $other] != $depth} continue
+            set other_driver [net_driver $other]
+            if {$other_driver eq "NULL"} continue
+            lassign [pin_center $other_driver] other_x other_y
+            set other_distance [ord::dbu_to_microns [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+            if {$other_distance < $best_distance} {
+                set best $other
+                set best_distance $other_distance
+            }
+        }
+        if {$best eq "NULL" || $best_distance > $distance / 2} {
+            puts [format "post_cts: %s/%s is %.1f um from its leaf buffer; no leaf of its branch is within half" \
+                [$sink_inst getName] [[$sink getMTerm] getName] $distance]
+            continue
+        }
+        $sink disconnect
+        $sink connect $best
+        incr far_moved
+        puts [format "post_cts: %s/%s moved from %s (%.1f um) to %s (%.1f um)" [$sink_inst getName] \
+            [[$sink getMTerm] getName] [$leaf getName] $distance [$best getName] $best_distance]
+    }
+}
+puts "post_cts: $far_moved of $far_checked register clock pins moved to a nearer leaf of their branch"
+
 # DIVIDER AT THE ROOT
 # The tree builder balanced the divider's branch with delay buffers ahead of the divider's clock gate,
 # so clk_csr's source latency ran through them (349 ps at SS). With both corners loaded, a generated

@@ -9,17 +9,36 @@
 #      (5_3_NAME_route_N.odb), and 2 follows again;
 #   3. after a fifth route, its check reports what is left;
 #   4. fill and supplies on the last route, written as 5_route.odb.
-# Usage: ORFS='make command of the flow' WORK_HOME=... scripts/eco_route_loop.sh VARIANT NAME INPUT
+# With SIGNALS=1 (revision A's round with ECO_ROUTE_SIGNALS=1) the first route took every signal net
+# against every other, as the base variant's route did, and only the clock nets were held. Then the
+# router's check is not run: on the routed base variant, which sign-off passed, it found 1,273
+# markers (Metal Spacing 196, Corner Spacing 111, end-of-line keep-out and more), so the markers of a
+# fresh route would differ from the input's wherever both have such markers, and the held routes of
+# step 2 would chase them; the route's own report is shown, sign-off judges the result, and step 4
+# follows.
+# Usage: ORFS='make command of the flow' WORK_HOME=... scripts/eco_route_loop.sh VARIANT NAME INPUT [SIGNALS]
 set -eu
 variant=$1
 name=$2
 input=$3
+signals=${4:-0}
 results=$WORK_HOME/results/asap7/ptw/$variant
 reports=$WORK_HOME/reports/asap7/ptw/$variant
 step() {
     eval "$ORFS FLOW_VARIANT=$variant RUN_SCRIPT=flow/eco_step.tcl $* run"
 }
 test -f "$results/5_3_${name}_route_0.odb"
+if [ "$signals" = 1 ]; then
+    route_report=$reports/5_route_drc_${name}_1.rpt
+    if [ -f "$route_report" ]; then
+        echo "eco_route_loop: every signal net was routed; the route's own report lists $(grep -c '^violation type' "$route_report" || true) violations"
+    else
+        echo "eco_route_loop: every signal net was routed; the route wrote no violation report ($route_report)"
+    fi
+    step RUN_LOG_NAME_STEM=5_8_${name}_finish ECO_STEP=finish ECO_STEP_IN=5_3_${name}_route_0 \
+        ECO_STEP_SDC=5_route ECO_STEP_OUT=5_route
+    exit 0
+fi
 input_markers=$reports/5_route_drc_${name}_input.rpt
 rm -f "$input_markers" "$reports"/5_route_drc_${name}_check_*
 step RUN_LOG_NAME_STEM=5_6_${name}_input ECO_STEP=check ECO_STEP_IN=$input ECO_STEP_SDC=$input \
