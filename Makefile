@@ -39,7 +39,7 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: all test synth floorplan place cts grt route eco final revb revb-final signoff views model
+.PHONY: all test synth floorplan place cts grt route base-final eco final revb revb-final signoff views model
 .PHONY: check-place check-floorplan check-cases check-clock report-place check-copies
 
 all: place
@@ -158,13 +158,14 @@ cts: place
 
 # Detailed routing starts only from a global route without overflow: the router's error stops the flow.
 grt: cts
-	$(call stage,grt,$(STAMPS)/cts,GLOBAL_ROUTE,$(RESULTS)/5_1_grt.odb,\
+	$(call stage,grt,$(STAMPS)/cts flow/pre_grt.tcl,GLOBAL_ROUTE,$(RESULTS)/5_1_grt.odb,\
 		$(ORFS) clean_route >/dev/null && $(ORFS) do-grt)
 	@grep -hi "overflow" $(LOGS)/5_1_grt.log | tail -3
 
 route: grt
 	$(call stage,route,$(STAMPS)/grt,DETAILED_ROUTE,$(RESULTS)/5_route.odb,\
-		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		&& $(strip_reference_pins) -i $(RESULTS)/5_route.sdc)
 	@grep -h "violations" $(LOGS)/5_2_route.log | tail -2
 
 # The SDC that the flow writes names the port budgets' reference pins, and OpenROAD stops with
@@ -194,6 +195,12 @@ eco_route_loop = ORFS="$(ORFS)" WORK_HOME=$(WORK_HOME) sh scripts/eco_route_loop
 # (scripts/def_split_tails.py), so that KLayout draws every wire end as the database has it.
 split_tails = python3 scripts/def_split_tails.py $(1)/6_final.def $(1)/6_final_split.def \
 	&& mv $(1)/6_final_split.def $(1)/6_final.def
+
+# The routed base variant's final report and GDS, for sign-off with -D variant=base (its fill is the
+# route stage's). Its SDC has no reference pins (the route stage strips them, as above).
+base-final: route
+	$(call stage,base_final,$(STAMPS)/route flow/final_rc.tcl flow/final_report.tcl scripts/def_split_tails.py,FINISH REPORTS,\
+		$(RESULTS)/6_final.gds,$(ORFS) do-finish && $(call split_tails,$(RESULTS)) && $(ORFS) do-gds)
 
 final: eco
 	$(call stage,final,$(STAMPS)/eco flow/final_rc.tcl flow/final_report.tcl scripts/def_split_tails.py,FINISH REPORTS,\

@@ -95,8 +95,14 @@ export MAX_ROUTING_LAYER = M7
 # GLOBAL ROUTE
 # Repair with global-route parasitics took ten iterations in five minutes on the first pass, from a
 # worst slack of -29 ps that the tree step had closed on placement estimates; it was stopped after 35
-# minutes (runs/route_first.rst). The routed design is repaired by ECO instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# minutes (runs/route_first.rst), and the routed design was repaired by ECO instead. On the fifth pass
+# that left the routed design at -117.3 ps on extracted parasitics against +1.6 ps on placement
+# estimates, and the ECO round's repair, on estimates for what it changed, at -77.7 ps. From the sixth
+# pass the design is repaired on global-route parasitics before the detailed route, with the margins
+# of flow/pre_grt.tcl, since the tree step's repair has since been sped up (TNS_END_PERCENT,
+# SKIP_LAST_GASP).
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 
 # Detailed routing starts only without overflow: the global router stops the flow on any.
 
