@@ -178,14 +178,19 @@ strip_reference_pins = sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//'
 # extracted parasitics, then the changed nets routed again. Fill, the final report and the GDS follow
 # in that variant, and sign-off reads its results.
 eco: route
-	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/eco_route.tcl flow/eco_step.tcl scripts/eco_route_loop.sh \
-		flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/eco_vt.tcl flow/eco_route.tcl flow/eco_step.tcl \
+		scripts/eco_route_loop.sh flow/sdc_out.tcl $(SDC),ECO,$(ECO_RESULTS)/5_route.odb,\
 		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_eco_route_*.odb \
 		&& cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route_pre_eco.odb \
 		&& $(strip_reference_pins) $(RESULTS)/5_route.sdc > $(ECO_RESULTS)/5_2_route_pre_eco.sdc \
-		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			ECO_ROUND=1 ECO_IN=5_2_route_pre_eco ECO_OUT=5_route run \
-		&& $(eco_route_loop) eco eco 5_2_route_pre_eco $(call orfs_value,ECO_ROUTE_SIGNALS) \
+		&& if [ "$(call orfs_value,ECO_VT_ONLY)" = 1 ]; then \
+			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+				ECO_IN=5_2_route_pre_eco ECO_OUT=5_route run; \
+		else \
+			$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+				ECO_ROUND=1 ECO_IN=5_2_route_pre_eco ECO_OUT=5_route run \
+			&& $(eco_route_loop) eco eco 5_2_route_pre_eco $(call orfs_value,ECO_ROUTE_SIGNALS); \
+		fi \
 		&& test -f $(ECO_RESULTS)/5_route.odb)
 
 # The router's check and the routes of what it finds, each in a session of its own, then fill

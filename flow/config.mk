@@ -119,6 +119,13 @@ export ECO_HOLD_MARGIN = 10
 # The round routes every signal net again, with only the clock nets held (flow/eco.tcl, SIGNAL NETS
 # ROUTED AGAIN): held as special wires, kept nets hid corner spacing from the router.
 export ECO_ROUTE_SIGNALS = 1
+# With ECO_VT_ONLY = 1 the round is flow/eco_vt.tcl instead: only threshold-voltage variants change,
+# whose pins and metal are the same, so no net is routed again. On the sixth pass, repaired on
+# global-route parasitics, the routed base variant missed setup by 4.4 ps at SS and hold by 2.1 ps at
+# FF (runs/route_sixth.rst). Margins in ps.
+export ECO_VT_ONLY = 1
+export ECO_VT_SETUP_MARGIN = 5
+export ECO_VT_HOLD_MARGIN = 3
 # Revision B's round (flow/revb_eco.tcl) repairs setup to 0 ps.
 export ECO_SETUP_MARGIN = 0
 

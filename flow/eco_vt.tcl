@@ -1,0 +1,200 @@
+# THRESHOLD-VOLTAGE ECO ON THE ROUTED DESIGN
+# Run by 'make eco' in the flow variant "eco" when ECO_VT_ONLY is 1: the routed database of the base
+# variant is copied in as ECO_IN, and the round writes ECO_OUT (5_route.odb) and its SDC, from which
+# the variant's final report and GDS follow.
+#
+# In the kit a cell's LVT, RVT and SLVT variants have one LEF but for the implant layer of their
+# obstructions (LVTN and LVTP against RVTN and RVTP, for instance), so their pins and metal are the
+# same. A change of variant in place therefore leaves every wire valid, clock nets and the router's
+# patches included, and needs no route: this round changes nothing else, and stops if it finds any
+# other change. On the sixth pass the routed base variant, repaired on global-route parasitics,
+# missed setup by 4.4 ps at SS on five endpoints and hold by 2.1 ps at FF on three SRAM address pins
+# (runs/route_sixth.rst), both within reach of such swaps.
+#
+# Setup: the repair's VT-swap move alone (repair_timing -sequence vt_swap), to ECO_VT_SETUP_MARGIN.
+# Hold: for each endpoint under ECO_VT_HOLD_MARGIN, the cells of its worst path, from the endpoint
+# back to the launching register, each in turn to its next slower variant (SLVT to LVT to RVT); a
+# swap stays only if the endpoint's hold slack rises and the worst setup slack stays at or above the
+# lower of its value before the swap and ECO_VT_SETUP_MARGIN.
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach name {ECO_IN ECO_OUT ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN} {
+    if {![info exists ::env($name)]} {
+        error "eco_vt: $name is not set"
+    }
+}
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+load_design $eco_in.odb $eco_in.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Constraints as in the ECO round (flow/eco.tcl): port budgets from the registers' clock arrival,
+# scan_en's setup left out, and the CSR inputs' shift-mode hold.
+set ::clock_tree_built 1
+source $::env(PTW_SDC)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set shift_launch [at_mean_arrival clk_core]
+set_input_delay {*}$shift_launch -min 0 -add_delay [get_ports -filter "direction == input" csr_*]
+set_propagated_clock [all_clocks]
+
+# Extraction in a session of its own, read for each corner (flow/eco_extract.tcl)
+set spef $::env(RESULTS_DIR)/$eco_in.spef
+exec env ODB=$::env(RESULTS_DIR)/$eco_in.odb SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+    openroad -no_splash -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
+proc eco_vt_slack {label} {
+    puts "eco_vt: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+eco_vt_slack "before the round, extracted parasitics"
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# A swap marks the instance's nets for the global router, whose callback crashed (Signal 11 in
+# GlobalRouter::addDirtyNet) with no incremental global route open; the round opens one, as the ECO
+# round does, and closes it at the end, which gives the marked nets new guides and leaves wires alone.
+global_route -start_incremental
+
+# SETUP
+set setup_margin $::env(ECO_VT_SETUP_MARGIN)
+set hold_margin $::env(ECO_VT_HOLD_MARGIN)
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
+eco_vt_slack "after the setup swaps"
+
+# HOLD
+# A master's next slower variant, or "" for RVT and for cells without variants
+proc eco_vt_slower {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base vt]} {
+        return ""
+    }
+    set next [dict get {SL L L R R ""} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set slower [[ord::get_db] findMaster "${base}_ASAP7_75t_$next"]
+    return [expr {$slower eq "NULL" ? "" : $slower}]
+}
+
+proc eco_vt_worst_setup {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+proc eco_vt_hold_slack {endpoint} {
+    set path [find_timing_paths -to $endpoint -path_delay min -group_path_count 1]
+    if {![llength $path]} {
+        return inf
+    }
+    # the path's slack is in the user's unit (ps in this kit); worst_slack_cmd gives seconds
+    return [get_property [lindex $path 0] slack]
+}
+
+# Instances of the data path of an endpoint's worst hold path, the endpoint's own cell left out,
+# nearest to the endpoint first
+proc eco_vt_path_insts {endpoint} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] 0]
+    set end_cell [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+    set names {}
+    set insts {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set name [get_full_name $cell]
+        if {$name eq $end_cell || [lsearch -exact $names $name] >= 0} continue
+        lappend names $name
+        lappend insts [sta::sta_to_db_inst $cell]
+    }
+    return [lreverse $insts]
+}
+
+set hold_swaps 0
+set hold_paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+set endpoints {}
+foreach path $hold_paths {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+puts "eco_vt: [llength $endpoints] endpoints under the hold margin of $hold_margin ps"
+foreach endpoint $endpoints {
+    set slack [eco_vt_hold_slack $endpoint]
+    set start $slack
+    foreach inst [eco_vt_path_insts $endpoint] {
+        if {$slack >= $hold_margin} break
+        if {$inst eq "NULL" || $inst eq ""} {
+            error "eco_vt: a cell on the hold path to $endpoint has no instance in the database"
+        }
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} continue
+        while {$slack < $hold_margin} {
+            set master [$inst getMaster]
+            set slower [eco_vt_slower $master]
+            if {$slower eq ""} break
+            set setup_before [eco_vt_worst_setup]
+            $inst swapMaster $slower
+            set new_slack [eco_vt_hold_slack $endpoint]
+            set setup_after [eco_vt_worst_setup]
+            if {$new_slack > $slack && $setup_after >= min($setup_before, $setup_margin)} {
+                puts [format "eco_vt: %s %s -> %s: hold at %s %.2f -> %.2f ps, worst setup %.2f ps" $name \
+                    [$master getName] [$slower getName] $endpoint $slack $new_slack $setup_after]
+                set slack $new_slack
+                incr hold_swaps
+            } else {
+                puts [format "eco_vt: %s %s -> %s not kept: hold at %s %.2f -> %.2f ps, worst setup %.2f ps" $name \
+                    [$master getName] [$slower getName] $endpoint $slack $new_slack $setup_after]
+                $inst swapMaster $master
+                break
+            }
+        }
+    }
+    puts [format "eco_vt: %s hold %.2f -> %.2f ps" $endpoint $start $slack]
+}
+puts "eco_vt: $hold_swaps hold swaps"
+global_route -end_incremental
+eco_vt_slack "after the hold swaps"
+
+# Nothing but variants may have changed: no instance new, removed or moved, and each changed master
+# the same cell in another threshold voltage.
+set swapped 0
+set other 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+        puts "eco_vt: FAIL new instance $name ([lindex $now 0])"
+        incr other
+        continue
+    }
+    set was [dict get $before $name]
+    dict unset before $name
+    if {$was eq $now} continue
+    if {[lrange $was 1 end] ne [lrange $now 1 end]
+        || ![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} [lindex $was 0] -> base_was]
+        || ![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} [lindex $now 0] -> base_now] || $base_was ne $base_now} {
+        puts "eco_vt: FAIL $name changed from $was to $now"
+        incr other
+        continue
+    }
+    incr swapped
+}
+foreach name [dict keys $before] {
+    puts "eco_vt: FAIL instance $name removed"
+    incr other
+}
+if {$other} {
+    error "eco_vt: $other changes other than a threshold-voltage variant"
+}
+puts "eco_vt: $swapped instances changed to another threshold-voltage variant, nothing else changed"
+
+orfs_write_db $::env(RESULTS_DIR)/$eco_out.odb
+source flow/sdc_out.tcl
+write_sdc_unreferenced $::env(RESULTS_DIR)/$eco_out.sdc
