@@ -60,9 +60,31 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Every signal net's wire, by its number of records, so that the round can show that no wire changed
+set wires_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    dict set wires_before [$net getName] [expr {$wire eq "NULL" ? -1 : [$wire length]}]
+}
+
+# WIRES OFF DURING THE SWAPS
 # A swap marks the instance's nets for the global router, whose callback crashed (Signal 11 in
-# GlobalRouter::addDirtyNet) with no incremental global route open; the round opens one, as the ECO
-# round does, and closes it at the end, which gives the marked nets new guides and leaves wires alone.
+# GlobalRouter::addDirtyNet) with no incremental global route open. With one open, the marked nets
+# lost their wires: the first final database of this round had the swapped cells' nets unrouted (a
+# register's output at 2.54 fF of pins alone, against 10.25 fF routed), and a trial that never closed
+# the incremental route still lost four nets' wires (the check at the end of this script). So every
+# signal net's wire is detached from its net while the round swaps, and attached again after it; the
+# timing reads the extracted parasitics, not the wires.
+set detached {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_detach $wire
+    lappend detached $net $wire
+}
+puts "eco_vt: [expr {[llength $detached] / 2}] wires detached for the swaps"
 global_route -start_incremental
 
 # SETUP
@@ -159,7 +181,13 @@ foreach endpoint $endpoints {
     puts [format "eco_vt: %s hold %.2f -> %.2f ps" $endpoint $start $slack]
 }
 puts "eco_vt: $hold_swaps hold swaps"
-global_route -end_incremental
+foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+        error "eco_vt: [$net getName] got a wire of its own during the swaps"
+    }
+    odb::dbWire_attach $wire $net
+}
+puts "eco_vt: [expr {[llength $detached] / 2}] wires attached again"
 eco_vt_slack "after the hold swaps"
 
 # Nothing but variants may have changed: no instance new, removed or moved, and each changed master
@@ -190,10 +218,33 @@ foreach name [dict keys $before] {
     puts "eco_vt: FAIL instance $name removed"
     incr other
 }
+set nets_checked 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set wire [$net getWire]
+    set now [expr {$wire eq "NULL" ? -1 : [$wire length]}]
+    if {![dict exists $wires_before $name]} {
+        puts "eco_vt: FAIL new net $name"
+        incr other
+        continue
+    }
+    if {[dict get $wires_before $name] != $now} {
+        puts "eco_vt: FAIL $name: its wire had [dict get $wires_before $name] records and has $now"
+        incr other
+    }
+    dict unset wires_before $name
+    incr nets_checked
+}
+foreach name [dict keys $wires_before] {
+    puts "eco_vt: FAIL net $name removed"
+    incr other
+}
+puts "eco_vt: $nets_checked signal nets' wires compared"
 if {$other} {
     error "eco_vt: $other changes other than a threshold-voltage variant"
 }
-puts "eco_vt: $swapped instances changed to another threshold-voltage variant, nothing else changed"
+puts "eco_vt: $swapped instances changed to another threshold-voltage variant, no other instance and no wire changed"
 
 orfs_write_db $::env(RESULTS_DIR)/$eco_out.odb
 source flow/sdc_out.tcl

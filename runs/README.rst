@@ -185,6 +185,16 @@ typical-only Liberty and are estimates.
        spacing (954 before); not used
      - no cell changed
      - 254.2 x 159.0
+   * - `route_sixth <route_sixth.rst>`_, RTL 0ff3930, flow of 2227d42, base variant, sign-off A11 on 12b2160
+     - detailed route and final (base variant), repair at global route on its parasitics
+     - -4.4 (sign-off, extracted, 5 endpoints); +18.5 after the global route's setup repair on its
+       parasitics, -76.1 before it
+     - -0.010
+     - -2.1 at FF on three SRAM address pins (sign-off)
+     - 0 (global route)
+     - 0 after the detailed route; sign-off's routing and DRC pass
+     - 13,392 at global route
+     - 254.2 x 159.0
    * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant
      - revision B's ECO (held route) and final
      - -88.0 (sign-off, extracted)

@@ -127,3 +127,76 @@ Pictures at global route: ``route_sixth_grt_density.png`` and ``route_sixth_grt_
 
 The moved sinks took the fifth pass's outlier away; the latest sink at SS is now an SRAM clock pin on
 its own buffer, and the spread of the register leaves themselves sets the skew.
+
+Standard-cell area at global route: 13,392 um2, without taps and fill (13,305 on the fifth pass).
+
+Detailed route
+--------------
+
+``make route``: 2 h 12 min 48 s at eight threads, 36.0 GB peak. The violations fell from 32,035 after
+the first pass to 4,234, 2,679, 61, 13, 13 and none after the seventh; no antenna violation. The route
+stage now strips the port budgets' reference pins from ``5_route.sdc``, so that the base variant's own
+final report (``make base-final``) runs: with them, a session that sources the project's SDC over
+the written one crashed in the arrival search (a probe on the fifth pass's tree database).
+
+Final report of the base variant (``flow/final_report.tcl``, extracted, both corners in one
+session): setup -4.43 ps at SS (``u_walk_table.host_valid[15]``), hold +22.8 ps at SS and -2.11 ps at
+FF (``u_predictor1.u_history`` SRAM ``addr_in[1]``), and -2.15 ps at FF on ``u_csr_slave.csr_rdata[1]``
+in ``clk_csr``, which sign-off, one corner at a time, does not report.
+
+Sign-off of the routed base variant (A11)
+-----------------------------------------
+
+``signoff run signoff/ptw.toml -D variant=base -j 13 --record --out ...`` on 12b2160, from 01:35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, placement, size, structure, grid, equiv, parasitics, corners, crossings
+     - pass
+   * - electrical
+     - pass, 13 of 13 items: no pin over the SDC's slew limit at any corner, every port buffered
+   * - slack
+     - 33 of 36 items: setup -4.43 ps at SS in ``func`` (5 of 28,716 endpoints, 10.2 ps in all),
+       ``u_walk_sequencer.completing_set_entry[1]`` to ``u_walk_table.host_valid[15]`` through eleven
+       RVT gates; hold -2.11 ps at FF in ``func`` and ``shift`` (3 endpoints),
+       ``u_core_port1.train_pc_hash[1]`` to ``u_predictor1.u_history`` SRAM ``addr_in[1]``, the SRAM's
+       clock on its own buffer 2.6 ps after the register's at FF
+   * - lvs
+     - pass, 7 of 7 items
+   * - bench, coverage, gatesim
+     - pass: 15 of 15, 3 of 3 (lines 99.88%, branches 99.71%), 24 of 24 (both netlists)
+   * - routing, drc
+     - every rule passes; each fails only on its pending row of the fifth pass, under which nothing
+       fails now (the rows are removed)
+   * - macros
+     - pass, 23 of 23 items
+
+ECO round by threshold-voltage swaps
+------------------------------------
+
+The kit's LVT, RVT and SLVT variants of a cell share one LEF but for the implant layer of their
+obstructions (``OR3x1``: ``LVTN``/``LVTP`` against ``RVTN``/``RVTP``, nothing else), so a swap in
+place leaves every wire valid. ``flow/eco_vt.tcl`` extracts the routed base variant in a session of
+its own, swaps with the repair's VT-swap move for setup and with slower variants along each failing
+hold path, and stops if anything but a variant changed. Its trials on the base variant (a scratch
+flow variant, four runs while the script was fixed):
+
+- a swap made the global router's callback crash (``GlobalRouter::addDirtyNet``) with no incremental
+  global route open; the round now opens one around its swaps, as the ECO round does;
+- the hold step read a path's slack in the wrong unit and, on the database's names, missed the
+  launching register ``u_core_port1.train_pc_hash[1]``, whose name carries brackets; both fixed;
+- the fourth trial: setup -4.43 to +8.35 ps after one swap to SLVT; hold -2.15 to +3.26 ps after seven
+  swaps (five ``BUFx2`` and two registers from LVT to RVT, one of them, ``train_pc_hash[1]``, raising the SRAM
+  address pin's hold from -2.11 to +9.48 ps); eight instances changed, nothing else.
+
+That trial closed the incremental global route at its end. ``make eco`` and ``make final`` on 21cde82
+then gave a final database whose report read hold -23.80 ps at FF on the same SRAM pin: the swapped
+register's output net had 2.54 fF of pins and no wire, against 10.25 fF routed. Closing the
+incremental route had routed the swapped cells' nets globally again and taken their wires away. The
+round now compares every signal net's wire (its number of records) before and after and stops on any
+difference. Seen to fail on two trials: with the incremental route closed, 23 nets had lost their
+wires; with it left open, still four. So the round now detaches every signal wire from its net for
+the swaps and attaches it again after them.

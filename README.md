@@ -8,117 +8,77 @@ core, and drops walks that a TLB invalidation hits. It is one hard block, `ptw`,
 with 18 SRAM macros, placed 24 times on the chip. The block is closed flat as one level, so no
 flat-timing script across levels is needed.
 
-![Cell density of revision A's final database](runs/route_fifth_eco_density.png)
+![Cell density of revision A's sixth pass at global route](runs/route_sixth_grt_density.png)
 
-**Status: not signed off, and release 1.0 is not made.** Revision A's layout is the fifth pass
-(`runs/route_fifth.rst`): the RTL of the second change window, frozen at e8c8031 (`doc/spec.rst`,
-"Frozen RTL and die outline", lists each change with its reason), routed with no violation, then the
-scripted ECO round on extracted parasitics, which routes only what it changed and holds every other
-net, with its patches, as a special net during the detailed route (`flow/eco_route.tcl`). Revision A's
-final database is now the round of 024ecda with the retry of b115ed2: its repair ran with a 15% slew
-margin (a82ebfc), its first held route left 47 router violations between held and routed nets, and
-the retry routed the 22 nets named in them again, with guides from their own wires, to no violation;
-the router's patches are kept (163,905 RECT records). The `eco` stage's stamp for b115ed2 was written
-by hand, since the retry was run from the first route's saved result (`ECO_RESUME=1`); a full
-`make eco` on b115ed2 has not run. The sign-off run of b115ed2 on that database (`signoff run
-signoff/ptw.toml -j 11 --record`, from 10:32) was stopped at the end of the session, before its
-timing audits, mutants and `rtl` had reported, so it has no verdict. LVS, slew, hold, IR drop,
-power, macros and equivalence pass; setup at SS stays open at -77.7 ps; the DRC deck finds corner
-spacing on M2 and M3 (308 markers) and the routing check 956 corner-spacing markers on M2 to M5,
-which the routed base variant did not have. Their cause is now measured (`runs/route_fifth.rst`):
-the router's checker does not see corner spacing against nets held as special wires, so the held
-route ended clean. The router also reads the design only once in a session, so the ECO round is now
-a chain of sessions with one router command each (`flow/eco_step.tcl`, `scripts/eco_route_loop.sh`):
-the first held route, the router's check of the released result, the routes of the nets in markers
-that the round's input did not have, and fill. Held as obstructions, which the checker does see,
-the nets passed the machine's 47 GB in the router twice, so they stay special wires by default; the
-chain's route of the markers' 1,447 nets then converged in the router's own report, but its check
-found 950 corner-spacing markers again (954 before), so rerouting against blind holds only moves
-them. The DRC and routing misses stay open; what is left is a route with the nets around the
-changes as signal nets (`runs/route_fifth.rst`). Revision B (`runs/revb_fifth.rst`) and the views were
-built on an earlier ECO database and must be built again. Not done: `make signoff` from
-a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
-run.
-
-The second change window's own review (rows RV1 to RV14, `doc/design_review.rst`) found an RTL fault
-against the 10-cycle hit bound, which the `joins` run shows. Its fix is on branch `rvfix` (f495d22) and
-in `doc/next_window/` as patches, outside this layout; it passes every bench run, coverage and
-mutants there and synthesises to 50.95% of the frozen core.
+**Status: not signed off, and release 1.0 is not made.** Revision A's layout is now the sixth pass
+(`runs/route_sixth.rst`): the RTL of 0ff3930, which is the frozen RTL of the second change window
+(e8c8031) with the restart fix of the design review's rows RV9 and RV15 (the `joins` fault, which the
+fifth pass's layout still had), built from synthesis to GDS with the flow of 21cde82. Two flow changes
+closed most of the timing: the global route step repairs again on global-route parasitics before the
+detailed route (`flow/pre_grt.tcl`; the design read -76.1 ps there where placement estimates had read
++0.63 ps), and the ECO round changes only threshold-voltage variants, whose pins and metal are the
+same, so no net is routed again and every wire of the routed base variant, clock nets included,
+stays as the router laid it (`flow/eco_vt.tcl`). The routed base variant (detailed route with no
+violation, 2 h 13 min) missed setup by 4.4 ps at SS on five endpoints and hold by 2.1 ps at FF on
+three SRAM address pins in sign-off; the round's trial on it swapped eight cells and read +8.35 ps
+setup and +3.26 ps hold in the flow's view. The held-route ECO rounds of the fifth pass, with their
+corner-spacing DRC misses, are no longer used. The figures below name their run; a sign-off run of the
+ECO variant had not reported when this README was written. Revision B (`runs/revb_fifth.rst`) and
+the views were built on the fifth pass's database and must be built again. Not done: `make signoff`
+from a clean checkout, `signoff run --release` on either configuration, and revision B's full
+sign-off run.
 
 ## Targets and results
 
-Revision A's figures come from its final database (the round of 024ecda with the retry of b115ed2,
-RTL e8c8031), the sign-off run of b115ed2 on it (`signoff run signoff/ptw.toml -j 11 --record`) and
-`make checks` on it, unless the row names another run. Revision B's come from its ECO (f4847dd) on an
-earlier revision-A database and the sign-off checks run on it, unless the row names another run. The
-RTL, and so every function figure, is the same in both.
+Revision A's figures are the sixth pass's (RTL 0ff3930, flow 21cde82). Those marked "base" come from
+the routed base variant before the ECO round: its sign-off run `signoff run signoff/ptw.toml -D
+variant=base -j 13 --record` on 12b2160 (run A11) and the project's own checks on its final database
+(`make check-vt check-util check-clock check-idle-power check-scan check-x` with `CHECK_ODB`,
+`CLOCK_ODB` and `PARASITICS` on the base variant). The ECO variant, which is revision A's final
+database, differs from it only in the threshold-voltage variants of the round's cells. Revision B has
+not been built on the sixth pass; its last figures, on the fifth pass's database, are in
+`runs/revb_fifth.rst`. Function figures are on the RTL of 0ff3930 unless the row names another.
 
-| target | limit | revision A | revision B | run |
-|---|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | -77.7 ps, 969 of 28,716 endpoints, TNS -17.06 ns, 662 of them walk-table key registers (miss; -117.3 ps and 2,219 endpoints before the ECO round) | -88.0 ps, 443 endpoints, TNS -7.47 ns (miss, the same internal paths); the moved L2 ports meet their budgets | sign-off `slack` |
-| hold | 8 ps uncertainty | pass at SS, TT and FF in both modes (flow report: +12.77 ps at SS, +5.21 ps at FF) | pass | sign-off `slack` |
-| slew | SDC 320 ps | pass at SS, TT and FF in both modes (the round's repair with a 15% slew margin; 109, 86 and 142 pins over before the round) | 13 pins over at SS (worst 360.2 ps at `hold22665/A`), 7 at TT, 17 at FF (miss) | sign-off `electrical` |
-| port buffers | every digital port | pass (the ECO round buffered `scan_in[3]` and `scan_in[4]`) | pass | sign-off `electrical` |
-| hold buffers | (none) | 7,057 after the tree, 212 more in the ECO round (8,664 on the fourth pass) | 24 buffers added in all by its ECO | `runs/route_fifth.rst`, `runs/revb_fifth.rst` |
-| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 397.3 ps, skew 90.0 ps (miss, latest sink `gate_reset[9]`); FF 256.3 ps, 69.9 ps | every sink within 5 ps of revision A (largest -3.35 ps at SS, +2.39 ps at FF) | `make check-clock`, `make check-revb` |
-| frozen clock tree (revision B) | no clock cell changed, clock wires kept | (reference) | pass: every clock cell and 1,007 of 1,007 clock nets' wires unchanged; sign-off `frozen` passes | `make check-revb`, sign-off `frozen` |
-| instances touched by revision B | at most 3% | (reference) | 82 of 96,188 (0.09%): 24 added, 58 resized | `make check-touched` |
-| clock wires kept by the ECO round | every clock net | 1,007 of 1,007 (pass; 928 in an earlier round) | 1,007 of 1,007 | `make check-eco-clock`, `make check-revb` |
-| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1; over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10) | same RTL | sign-off's bench check on 8477c51 |
-| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10) | same RTL | the same |
-| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | 11 to 13 cycles for a demand that joins a slow walk in a D-stage cycle (`joins`, miss, fixed on `rvfix`); 7 to 9 otherwise; up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | same RTL | bench `+test=joins`, `runs/hit_latency.rst` |
-| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,641 at synthesis; 96,170 standard cells in the final database, besides 5,500 taps | 24 more | `runs/size.rst`, `make check-vt`, `make check-touched` |
-| die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | the same | `doc/spec.rst` |
-| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | the same | `make check-util` |
-| SLVT share | at most 25% of cells | 8.92% of 96,158 standard cells | not measured (58 cells resized) | `make check-vt` |
-| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.053 of 29.017 mW), 9.9% at TT (3.409 of 34.278 mW) | not measured | `make check-idle-power` |
-| scan | eight chains, one for `clk_csr` | eight chains shift through on the final netlist (seven of 1,917 to 1,923 flops, one of 104 on `clk_csr`); every control output known in all 1,232 cycles after reset | not run | `make check-scan`, `make check-x` |
-| coverage | 90% of lines and branches | open while `joins` fails; on e8c8031 with the runs before it, passed with two uncovered branches | same RTL | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | open while `joins` fails; on e8c8031 before it, 30 of 30 and 19 of 20 with the `survivors` cases | same RTL | sign-off `mutants`, `runs/survivors.rst` |
-| static IR drop | 3% per rail, every SRAM at 2 mW | pass (sign-off `ir`, static, with the 216 VDD and 189 VSS points of `power.sources`); 2.02% and 1.67% on the earlier database | not run | sign-off `ir` |
-| equivalence, parasitics, corners, power | sign-off's bars | pass | equivalence, parasitics and corners pass; power not run | sign-off |
-| LVS | sign-off's bar | pass: no short, no open, every port labelled, `gds/wires` and `gds/cells` pass | pass (GDS from the split DEF) | sign-off `lvs`, `--only lvs` |
-| DRC, routing | sign-off's deck and bars | DRC fails two rules beyond a stock block's in 89 of 442 windows: M3.S.6 212 markers, M2.S.6 96 (corner-to-corner spacing); routing fails corner spacing only (276 markers on M2, 670 on M3, 8 on M4, 2 on M5; its other 5 items pass). The routed base variant passed both. Cause measured: the held route cannot see corner spacing against held special wires (`runs/route_fifth.rst`, `signoff/pending`); the chain of sessions that checks and routes again what the held route left did not converge (950 corner-spacing markers after its first route, 954 before) | routing: 45,054 LEF-rule markers (29,900 M2 min area); DRC: 22,652 V1 enclosure, 2,673 corner spacing (fail: patches lost in revision A's ECO extraction) | sign-off `routing`, `drc` |
-| macros | sign-off's bars | pass | pass | sign-off `macros` |
-| gate-level simulation | every bench run on both netlists | 22 of 24 items pass; `joins` fails on the synthesised and the final netlist as on the RTL | not run | sign-off `gatesim` |
-| placement, grid, structure, size, crossings | sign-off's bars | pass | pass | sign-off |
-| `rtl`, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when the session ended (the run was stopped after about 70 minutes); the `rtl` rows in `signoff/pending` are still the second pass's | not run | sign-off |
+| target | limit | revision A | run |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C | 1.111 ns | base: -4.4 ps on 5 of 28,716 endpoints (TNS -10.2 ps), `completing_set_entry` to `u_walk_table.host_valid` (miss); the ECO round's trial read +8.35 ps after one swap to SLVT | sign-off `slack` (A11); `flow/eco_vt.tcl` |
+| hold | 8 ps uncertainty | base: -2.1 ps at FF in `func` and `shift` on three address pins of `u_predictor1`'s SRAM (miss); pass at SS and TT; the ECO round's trial read +3.26 ps after seven swaps to slower variants | sign-off `slack` (A11); `flow/eco_vt.tcl` |
+| slew, port buffers | SDC 320 ps, every digital port | base: pass at SS, TT and FF in both modes (repair at global route with a 15% slew margin) | sign-off `electrical` (A11) |
+| hold buffers | (none) | 7,478 after the tree, 209 more at global route (7,057 and 212 on the fifth pass) | `runs/route_sixth.rst` |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | base: SS 377.3 ps, skew 86.4 ps (miss; earliest `u_line_buffer.u_leaf_registers.key[0][23]` at 321.2 ps, latest `u_predictor1`'s SRAM at 407.6 ps); FF 240.3 ps, 66.3 ps | `make check-clock` on the base variant |
+| clock wires kept by the ECO round | every clock net | the round changes no wire (threshold-voltage variants only, checked by the round itself) | `flow/eco_vt.tcl` |
+| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1 (sign-off's bench); over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10, not measured again on 0ff3930) | sign-off `bench` (A11) |
+| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10, not measured again) | the same |
+| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | the `joins` run passes (its restart-bound and follower sections check the bound); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | sign-off `bench` (A11), `runs/hit_latency.rst` |
+| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,990 at synthesis; 97,082 standard cells in the base variant's final database, besides 5,500 taps | `make check-vt` |
+| die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
+| outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | `make check-util` |
+| SLVT share | at most 25% of cells | base: 7.06% of 97,082 standard cells | `make check-vt` |
+| idle standard-cell power | at most 15% of full load | base: 13.5% at SS (3.846 of 28.591 mW) | `make check-idle-power` |
+| scan | eight chains, one for `clk_csr` | not yet measured on the sixth pass | `make check-scan`, `make check-x` |
+| coverage | 90% of lines and branches | pass: lines 99.88%, branches 99.71% (two uncovered) | sign-off `coverage` (A11) |
+| mutants | 85% of 30, 70% of 20 in control | pass: 30 of 30, 19 of 20 in control; the survivor, mutant 93, is argued equivalent in `runs/survivors.rst` | sign-off `mutants` (`--only` run on 0ff3930, `runs/route_sixth.rst`) |
+| equivalence, parasitics, corners, crossings | sign-off's bars | base: pass | sign-off (A11) |
+| LVS | sign-off's bar | base: pass, 7 of 7 items | sign-off `lvs` (A11) |
+| placement, grid, structure, size, design | sign-off's bars | base: pass | sign-off (A11) |
+| DRC, routing, macros, gate-level simulation, `rtl`, power, IR drop, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported yet on the sixth pass | sign-off |
 
 ## Known weaknesses
 
-- The review of the second change window (rows RV1 to RV14 in `doc/design_review.rst`) found one RTL
-  fault in the layout's RTL (e8c8031): a demand searched while a step of a slow walk is in its D stage
-  only joins, so the walk goes on through the general scheduler and the hit bound fails (11 to 13
-  cycles in the `joins` run). The run fails and stands in `signoff/pending`, and while it fails
-  sign-off cannot judge coverage and mutants. A second fault, recorded there as open (a restart in the R cycle of
-  the walk's stage-2 cache step leaves the entry holding that step's host key), is reached by a case on
-  the fix branch, where it is row RV15. Both are fixed on branch `rvfix` (03e2298, f495d22), which passes all bench runs,
-  coverage and mutants and synthesises to 50.95% of the frozen core, but is not in this layout.
-- The ECO round's held route holds every kept net as fixed shapes, so where a changed cell's pins
-  need room beside one the router cannot make it, and held as special wires the router did not see
-  corner spacing against them at all. The round now checks the released result with the router's
-  checker and routes the nets of new markers again, up to five times; each of those routes is blind
-  in the same way, and on revision A's first route the second check found 950 corner-spacing markers
-  against 954 in the first, so the chain does not converge. Held as
-  obstructions the router sees the rule, but on this machine it ran out of memory twice (3.98 and
-  3.05 million obstructions), and each obstruction's own corners count (36 corner-spacing conflicts
-  against 11 real ones in one probe window). A marker between two clock nets would stay, since clock
-  nets keep their wires.
-- The ECO round's repair judges the nets that it adds or changes on placement estimates. On one
-  netlist (207a187's final database) the estimate read -17.2 ps of setup where extraction read
-  -89.7 ps; the round's repair reads +0.01 ps and the routed result -77.7 ps at SS on the walk-table
-  key loads (a 75-sink BUFx24 net that the round's own `repair_design` buffered, whose last gate
-  takes 0.115 ns with its wire). A second round on the routed result, which would read those nets
-  extracted, stopped with EST-0104 and, past it, took about 30 s a move; it was stopped.
-- The `eco` stage's stamp was written by hand for b115ed2: its database is the first held route of
-  `make eco` on 024ecda (whose repair and first route b115ed2 does not change) with the retry run by
-  `ECO_RESUME=1` on b115ed2, in a session of its own. The ECO stage has changed since (the chain of
-  sessions), so `make` builds that stage again; no stamp was written for the new stage. Revision B's
-  stages and the views were built on an earlier ECO database and are out of date.
-- The tree clocks the walk table and the line buffer 40 to 60 ps before the sequencer, which is the
-  skew against the worst setup paths, and left `gate_reset[9]` 112 um from its leaf buffer, the latest
-  sink (skew 90.9 ps at SS on revision A's final database). The ECO rounds do not touch the clock, so
-  both wait for the next pass's tree step.
+- The tree leaves a skew of 86.4 ps at SS on the routed base variant (limit 80 ps): the latest sink is
+  `u_predictor1`'s SRAM on its own clock buffer (407.6 ps), the earliest the line buffer's leaf
+  registers (321.2 ps), and the register leaves alone spread over about 75 ps. The tree step now
+  moves register clock pins far from their leaf buffer (six on this pass), which took the fifth
+  pass's outlier `gate_reset[9]` away, but the leaves' own spread is not worked. The tree also clocks
+  the walk table before the sequencer, which is skew against the walk-table key loads.
+- The ECO round fixes only what threshold-voltage swaps can reach (`flow/eco_vt.tcl`). A larger miss
+  would need the held-route round of `flow/eco.tcl`, whose route cannot see corner spacing against
+  held special wires (the fifth pass's 954 corner-spacing markers, `runs/route_fifth.rst`), or that
+  round with every signal net routed again (`ECO_ROUTE_SIGNALS`, written but never run).
+- The ECO round's own check that nothing but threshold-voltage variants changed has not been seen to
+  fail on a broken input, and the round's swaps are judged with both corners loaded in one session.
+- The global route step's repair took 43 minutes, most of it at about 30 s a move once the worst
+  slack was past -12 ps on global-route parasitics.
 - The bench's older latency figure counts one cycle fewer than the documents do, so the `workload` run
   and the single-hit check of `directed` would pass an 11-cycle hit. The `leaf`, `joins` and
   `survivors` runs count as the documents do. The eight-cycle window of "meeting" another lookup is
@@ -128,28 +88,25 @@ RTL, and so every function figure, is the same in both.
   serve a burst of hits. Hits that met two or three lookups took 18 cycles.
 - The line buffer is direct-mapped, so a page whose stage-1 and stage-2 leaf lines share a set never
   hits both and never gets the bound. Fourteen of 30 workload seeds stay between 565 and 856 lookups
-  per 1000 cycles because of such conflicts; sign-off's run uses seed 1.
+  per 1000 cycles because of such conflicts (measured on 793fd10, not again on 0ff3930); sign-off's
+  run uses seed 1.
 - Starting utilization is 50.95% of the frozen core, 20 um2 under the band's edge, about the spread of
   one synthesis to the next.
-- Global-route timing on placement estimates (+1.6 ps) was 119 ps better than the routed database on
-  extracted parasitics (-117.3 ps): the estimates do not see the routed load of the high-fanout enable
-  nets.
 - The input ports are the largest class of hold buffers: the port registers sit up to 66 ps after the
   mean clock arrival from which the inputs are launched. A tree with less spread or port registers
   clocked early is not tried.
 - With both corners in one session, `clk_csr`'s source latency still mixes the root's delay of the
   two corners (about 60 ps at FF), so the flow repairs some `clk_csr` hold misses that sign-off does
-  not see.
+  not see (the ECO round's trial swapped one register for such a miss, `csr_rdata[1]` at -2.15 ps in
+  the flow's view, which sign-off did not report).
 - The SDC written by the flow names the port budgets' reference pins, and OpenROAD stops with ORD-2018
-  when it reads such a name back on the routed database. The ECO rounds and the final report strip
-  them and source the project's SDC again; the base variant's own final report still stops there.
-- Revision B's sign-off run covered only the checks listed in its column; its bench, coverage,
-  mutants, gate-level simulation, power, IR drop and the timing audits (`clocks`, `sdc`,
-  `constrained`, `exceptions`) have not run on it. Its RTL is revision A's, so the function results
-  carry over, but the layout-dependent ones do not.
-- Two mutants have no killing test: the context-fault kind written in an entry's allocation cycle, and
-  the relookup pulses left out of the walk-table gate enable. Both are argued equivalent in
-  `runs/survivors.rst`, which the mutant check's proof did not decide.
+  (or a crash in the arrival search) when a session sources the project's SDC over it. The route stage
+  strips them from `5_route.sdc`, and the stages that time the ports source the project's SDC again.
+- Revision B and the hand-off views are still those of the fifth pass's database and must be built
+  again on the sixth pass's revision A.
+- One mutant of sign-off's draw on 0ff3930 survives: mutant 93, the context-fault kind written in an
+  entry's allocation or restart cycle. It is argued equivalent in `runs/survivors.rst` (so is the
+  relookup-pulse mutant of earlier draws), which the mutant check's proof did not decide.
 
 ## Layout of the repository
 
