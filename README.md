@@ -57,11 +57,16 @@ not been built on the sixth pass; its last figures, on the fifth pass's database
 | idle standard-cell power | at most 15% of full load | base: 13.5% at SS (3.846 of 28.591 mW) | `make check-idle-power` |
 | scan | eight chains, one for `clk_csr` | not yet measured on the sixth pass | `make check-scan`, `make check-x` |
 | coverage | 90% of lines and branches | pass: lines 99.88%, branches 99.71% (two uncovered) | sign-off `coverage` (A11) |
-| mutants | 85% of 30, 70% of 20 in control | pass: 30 of 30, 19 of 20 in control; the survivor, mutant 93, is argued equivalent in `runs/survivors.rst` | sign-off `mutants` (`--only` run on 0ff3930, `runs/route_sixth.rst`) |
+| mutants | 85% of 30, 70% of 20 in control | pass: 30 of 30, 19 of 20 in control; the survivor, mutant 93, is argued equivalent in `runs/survivors.rst` | sign-off `mutants` (A11, and an `--only` run on 0ff3930, `runs/route_sixth.rst`) |
 | equivalence, parasitics, corners, crossings | sign-off's bars | base: pass | sign-off (A11) |
 | LVS | sign-off's bar | base: pass, 7 of 7 items | sign-off `lvs` (A11) |
 | placement, grid, structure, size, design | sign-off's bars | base: pass | sign-off (A11) |
-| DRC, routing, macros, gate-level simulation, `rtl`, power, IR drop, clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported yet on the sixth pass | sign-off |
+| DRC, routing | sign-off's deck and bars | base: pass (every rule; each check failed only on the fifth pass's pending row, under which nothing fails now, and the rows are removed) | sign-off `drc`, `routing` (A11) |
+| macros, power | sign-off's bars | base: pass | sign-off (A11) |
+| static IR drop | 3% per rail, every SRAM at 2 mW | base: pass, VDD 2.01% (14.1 mV), VSS 1.67% (11.7 mV) | sign-off `ir` (A11) |
+| gate-level simulation | every bench run on both netlists | base: pass, 24 of 24 items | sign-off `gatesim` (A11) |
+| `rtl` | sign-off's bar | base: open, 4 of 6 items: 103 of 13,972 registers undecided with differences elsewhere, 4 of 1,770 macro inputs differ; four constant fields of `u_walk_sequencer.side_state`, which synthesis made constants, have no partner (`signoff/pending`) | sign-off `rtl` (A11) |
+| clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when this README was written (A11 still running) | sign-off |
 
 ## Known weaknesses
 
@@ -139,8 +144,9 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 |---|---|
 | `make test` | the bench on the RTL, coverage and mutants |
 | `make place` | synthesis, floorplan and placement, with the flow checks |
-| `make cts`, `grt`, `route` | clock tree, global route, detailed route with fill cells |
-| `make eco`, `final` | the scripted ECO round on the routed database (`flow/eco.tcl`: extraction in a session of its own, repair with the dont-use list, the changed nets and the signal nets over changed cells unwired; every other net held as a special net while the router takes the rest, `flow/eco_route.tcl`; then, each in a session of its own, the router's check of the released result and the routes of the nets in markers that the input did not have, up to five, and fill, `flow/eco_step.tcl` and `scripts/eco_route_loop.sh`), then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads (`-D variant=base` judges the route before the round) |
+| `make cts`, `grt`, `route` | clock tree, global route with a repair on its parasitics (`flow/pre_grt.tcl`), detailed route with fill cells |
+| `make base-final` | the routed base variant's final report and GDS, for sign-off with `-D variant=base` |
+| `make eco`, `final` | the scripted ECO round on the routed database, then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads. With `ECO_VT_ONLY = 1` (the configuration's choice) the round is `flow/eco_vt.tcl`: extraction in a session of its own, setup and hold repaired by threshold-voltage swaps only, every wire kept and compared. Otherwise it is `flow/eco.tcl`: repair with the dont-use list, the changed nets unwired and routed again, the other nets held as special nets (`flow/eco_route.tcl`) or, with `ECO_ROUTE_SIGNALS = 1`, every signal net routed again with the clock nets held; then the router's check and routes of what it finds, each in a session of its own (`flow/eco_step.tcl`, `scripts/eco_route_loop.sh`) |
 | `make check-eco-clock` | every clock net's pins and wire geometry after the ECO round against the routed database it started from |
 | `make check-copies` | every register copy for fan-out is a flip-flop of its own in the synthesised netlist |
 | `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again, with the same check and routes), then its final report and GDS, in the flow variant `revb` |
