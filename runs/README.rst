@@ -195,6 +195,15 @@ typical-only Liberty and are estimates.
      - 0 after the detailed route; sign-off's routing and DRC pass
      - 13,392 at global route
      - 254.2 x 159.0
+   * - `route_sixth <route_sixth.rst>`_, ECO variant (threshold-voltage swaps of 3b225e4), sign-off A12 (layout checks) on c8a459f
+     - ECO round (eight swaps, no wire changed) and final
+     - +8.3 (sign-off, extracted)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0 (global route)
+     - 0; sign-off's routing and DRC pass
+     - 13,392 at global route; eight cells swapped
+     - 254.2 x 159.0
    * - `revb_fifth <revb_fifth.rst>`_, ECO of f4847dd on the ECO variant
      - revision B's ECO (held route) and final
      - -88.0 (sign-off, extracted)

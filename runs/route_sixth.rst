@@ -200,3 +200,51 @@ round now compares every signal net's wire (its number of records) before and af
 difference. Seen to fail on two trials: with the incremental route closed, 23 nets had lost their
 wires; with it left open, still four. So the round now detaches every signal wire from its net for
 the swaps and attaches it again after them.
+
+ECO variant: revision A's final database
+----------------------------------------
+
+``make final`` on 3b225e4: the round (``5_4_eco_vt.log``) read the routed base variant at -4.43 ps
+setup and -2.15 ps hold in its view (both corners in one session), made one setup swap (an RVT gate
+to SLVT, +8.35 ps) and seven hold swaps (five ``BUFx2`` on ``u_predictor1``'s SRAM address pins and
+two registers, ``u_core_port1.train_pc_hash[1]`` and ``idle``, from LVT to RVT), detached and
+attached again 98,744 wires, and found all 98,912 signal nets' wires as before. Its final report
+(extracted, both corners in one session): setup +8.35 ps at SS, hold +3.26 ps at FF.
+
+.. list-table:: Sign-off of the ECO variant's layout (run A12: ``signoff run signoff/ptw.toml --only
+   lock,design,placement,size,structure,grid,equiv,parasitics,electrical,slack,corners,lvs,drc,routing,macros,power,ir,gatesim
+   -j 12`` on c8a459f)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, 36 of 36 items: worst ``clk_core`` setup +8.3 ps at SS in ``func``; worst hold +3.3 ps at
+       FF in both modes (``u_predictor1``'s SRAM address pins), +13.1 ps at TT, +22.1 ps at SS
+   * - electrical, lvs, drc, routing, macros, power, ir, gatesim, equiv, parasitics, corners
+     - pass (DRC 3 of 3 items, routing 6 of 6, gatesim 24 of 24 on both netlists)
+   * - lock, design, placement, size, structure, grid
+     - pass
+   * - verdict
+     - SIGNOFF PARTIAL: 18 passed; not run in A12: bench, coverage, mutants, rtl, crossings and the
+       timing audits (bench, coverage, mutants and crossings passed in A11 on the same RTL; rtl is
+       open there)
+
+.. list-table:: The project's own checks on the ECO variant (``make checks``, two threads)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, outputs after reset
+     - pass: eight chains (seven of 1,917 to 1,923 flops, one of 104 on ``clk_csr``); every control
+       output known in all 1,232 cycles
+   * - SLVT share, utilization
+     - pass: 7.06% of 97,082 standard cells; 1.599:1, 50.95%
+   * - idle power
+     - pass: 13.5% of full load at SS (3.846 of 28.591 mW)
+   * - clock tree
+     - SS insertion 377.3 ps (pass), skew 86.4 ps (fail); FF 240.3 ps, 66.3 ps (pass)
+   * - clock wires against the routed base variant
+     - pass: 975 clock nets compared, none differs
+
+Picture of the ECO variant's final database: ``route_sixth_eco_final.png`` (every routing layer).

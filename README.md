@@ -13,58 +13,62 @@ flat-timing script across levels is needed.
 **Status: not signed off, and release 1.0 is not made.** Revision A's layout is now the sixth pass
 (`runs/route_sixth.rst`): the RTL of 0ff3930, which is the frozen RTL of the second change window
 (e8c8031) with the restart fix of the design review's rows RV9 and RV15 (the `joins` fault, which the
-fifth pass's layout still had), built from synthesis to GDS with the flow of 21cde82. Two flow changes
-closed most of the timing: the global route step repairs again on global-route parasitics before the
+fifth pass's layout still had), built from synthesis to GDS with the flow of 3b225e4. Two flow changes
+closed the timing: the global route step repairs again on global-route parasitics before the
 detailed route (`flow/pre_grt.tcl`; the design read -76.1 ps there where placement estimates had read
 +0.63 ps), and the ECO round changes only threshold-voltage variants, whose pins and metal are the
 same, so no net is routed again and every wire of the routed base variant, clock nets included,
-stays as the router laid it (`flow/eco_vt.tcl`). The routed base variant (detailed route with no
-violation, 2 h 13 min) missed setup by 4.4 ps at SS on five endpoints and hold by 2.1 ps at FF on
-three SRAM address pins in sign-off; the round's trial on it swapped eight cells and read +8.35 ps
-setup and +3.26 ps hold in the flow's view. The held-route ECO rounds of the fifth pass, with their
-corner-spacing DRC misses, are no longer used. The figures below name their run; a sign-off run of the
-ECO variant had not reported when this README was written. Revision B (`runs/revb_fifth.rst`) and
-the views were built on the fifth pass's database and must be built again. Not done: `make signoff`
-from a clean checkout, `signoff run --release` on either configuration, and revision B's full
-sign-off run.
+stays as the router laid it (`flow/eco_vt.tcl`: eight cells swapped, every wire compared). On the
+ECO variant, revision A's final database, a sign-off run of every layout check (run A12, `--only`
+with 18 checks) passes all 18: setup +8.3 ps at SS, hold +3.3 ps at FF, slew, LVS, DRC, routing,
+IR drop, power, macros, equivalence and gate-level simulation. The base variant's full run (A11)
+passed bench, coverage, mutants and crossings on the same RTL, and leaves `rtl` open on four
+register bits that synthesis made constants (`signoff/pending`); its timing audits (clocks, SDC,
+constrained, exceptions, levels, goals, faults) had not reported when this README was written. No
+single full sign-off run of the final database has run yet, so nothing is signed off. The project's
+own clock check misses skew at SS (86.4 ps against 80 ps). Revision B (`runs/revb_fifth.rst`) and the
+views were built on the fifth pass's database and must be built again. Not done: `make signoff` from
+a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
+run.
 
 ## Targets and results
 
-Revision A's figures are the sixth pass's (RTL 0ff3930, flow 21cde82). Those marked "base" come from
-the routed base variant before the ECO round: its sign-off run `signoff run signoff/ptw.toml -D
-variant=base -j 13 --record` on 12b2160 (run A11) and the project's own checks on its final database
-(`make check-vt check-util check-clock check-idle-power check-scan check-x` with `CHECK_ODB`,
-`CLOCK_ODB` and `PARASITICS` on the base variant). The ECO variant, which is revision A's final
-database, differs from it only in the threshold-voltage variants of the round's cells. Revision B has
-not been built on the sixth pass; its last figures, on the fifth pass's database, are in
-`runs/revb_fifth.rst`. Function figures are on the RTL of 0ff3930 unless the row names another.
+Revision A's figures are the sixth pass's (RTL 0ff3930, flow 3b225e4), on the ECO variant, which is
+revision A's final database: its sign-off run of the layout checks (`signoff run signoff/ptw.toml
+--only lock,design,placement,size,structure,grid,equiv,parasitics,electrical,slack,corners,lvs,drc,routing,macros,power,ir,gatesim
+-j 12` on c8a459f, run A12) and `make checks` on it. Rows marked A11 come from the routed base
+variant's full run (`signoff run signoff/ptw.toml -D variant=base -j 13 --record` on 12b2160), whose
+netlist differs from the ECO variant's only in eight cells' threshold-voltage variants; rows marked
+"base" were measured on the base variant only. Revision B has not been built on the sixth pass; its
+last figures, on the fifth pass's database, are in `runs/revb_fifth.rst`. Function figures are on the
+RTL of 0ff3930.
 
 | target | limit | revision A | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.111 ns | base: -4.4 ps on 5 of 28,716 endpoints (TNS -10.2 ps), `completing_set_entry` to `u_walk_table.host_valid` (miss); the ECO round's trial read +8.35 ps after one swap to SLVT | sign-off `slack` (A11); `flow/eco_vt.tcl` |
-| hold | 8 ps uncertainty | base: -2.1 ps at FF in `func` and `shift` on three address pins of `u_predictor1`'s SRAM (miss); pass at SS and TT; the ECO round's trial read +3.26 ps after seven swaps to slower variants | sign-off `slack` (A11); `flow/eco_vt.tcl` |
-| slew, port buffers | SDC 320 ps, every digital port | base: pass at SS, TT and FF in both modes (repair at global route with a 15% slew margin) | sign-off `electrical` (A11) |
+| core clock at SS 0.63 V 100 C | 1.111 ns | pass: +8.3 ps at SS in `func` (`u_walk_sequencer.read_stage_fresh`); the base variant missed by 4.4 ps on 5 endpoints before the ECO round's one swap to SLVT | sign-off `slack` (A12; base: A11) |
+| hold | 8 ps uncertainty | pass at SS, TT and FF in both modes: worst +3.3 ps at FF (`u_predictor1`'s SRAM address pins); the base variant missed by 2.1 ps there before the round's seven swaps to slower variants | sign-off `slack` (A12; base: A11) |
+| slew, port buffers | SDC 320 ps, every digital port | pass at SS, TT and FF in both modes (repair at global route with a 15% slew margin) | sign-off `electrical` (A12, A11) |
 | hold buffers | (none) | 7,478 after the tree, 209 more at global route (7,057 and 212 on the fifth pass) | `runs/route_sixth.rst` |
-| insertion delay, skew | 420 ps, 80 ps at SS and FF | base: SS 377.3 ps, skew 86.4 ps (miss; earliest `u_line_buffer.u_leaf_registers.key[0][23]` at 321.2 ps, latest `u_predictor1`'s SRAM at 407.6 ps); FF 240.3 ps, 66.3 ps | `make check-clock` on the base variant |
-| clock wires kept by the ECO round | every clock net | the round changes no wire (threshold-voltage variants only, checked by the round itself) | `flow/eco_vt.tcl` |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 377.3 ps, skew 86.4 ps (miss; earliest `u_line_buffer.u_leaf_registers.key[0][23]` at 321.2 ps, latest `u_predictor1`'s SRAM at 407.6 ps); FF 240.3 ps, 66.3 ps | `make check-clock` |
+| clock wires kept by the ECO round | every clock net | 975 of 975 clock nets unchanged; the round compares every signal net's wire (98,912) and changed none | `make check-eco-clock`, `flow/eco_vt.tcl` |
 | lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1 (sign-off's bench); over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10, not measured again on 0ff3930) | sign-off `bench` (A11) |
 | PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10, not measured again) | the same |
 | hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | the `joins` run passes (its restart-bound and follower sections check the bound); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | sign-off `bench` (A11), `runs/hit_latency.rst` |
-| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,990 at synthesis; 97,082 standard cells in the base variant's final database, besides 5,500 taps | `make check-vt` |
+| cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,990 at synthesis; 97,082 standard cells in the final database, besides 5,500 taps | `make check-vt` |
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
 | outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | `make check-util` |
-| SLVT share | at most 25% of cells | base: 7.06% of 97,082 standard cells | `make check-vt` |
-| idle standard-cell power | at most 15% of full load | base: 13.5% at SS (3.846 of 28.591 mW) | `make check-idle-power` |
-| scan | eight chains, one for `clk_csr` | not yet measured on the sixth pass | `make check-scan`, `make check-x` |
+| SLVT share | at most 25% of cells | 7.06% of 97,082 standard cells | `make check-vt` |
+| idle standard-cell power | at most 15% of full load | 13.5% at SS (3.846 of 28.591 mW) | `make check-idle-power` |
+| scan | eight chains, one for `clk_csr` | eight chains shift through on the ECO variant's final netlist (seven of 1,917 to 1,923 flops, one of 104 on `clk_csr`); every control output known in all 1,232 cycles after reset | `make check-scan`, `make check-x` |
 | coverage | 90% of lines and branches | pass: lines 99.88%, branches 99.71% (two uncovered) | sign-off `coverage` (A11) |
 | mutants | 85% of 30, 70% of 20 in control | pass: 30 of 30, 19 of 20 in control; the survivor, mutant 93, is argued equivalent in `runs/survivors.rst` | sign-off `mutants` (A11, and an `--only` run on 0ff3930, `runs/route_sixth.rst`) |
-| equivalence, parasitics, corners, crossings | sign-off's bars | base: pass | sign-off (A11) |
-| LVS | sign-off's bar | base: pass, 7 of 7 items | sign-off `lvs` (A11) |
-| placement, grid, structure, size, design | sign-off's bars | base: pass | sign-off (A11) |
-| DRC, routing | sign-off's deck and bars | base: pass (every rule; each check failed only on the fifth pass's pending row, under which nothing fails now, and the rows are removed) | sign-off `drc`, `routing` (A11) |
-| macros, power | sign-off's bars | base: pass | sign-off (A11) |
-| static IR drop | 3% per rail, every SRAM at 2 mW | base: pass, VDD 2.01% (14.1 mV), VSS 1.67% (11.7 mV) | sign-off `ir` (A11) |
-| gate-level simulation | every bench run on both netlists | base: pass, 24 of 24 items | sign-off `gatesim` (A11) |
+| equivalence, parasitics, corners, crossings | sign-off's bars | pass (crossings on the base variant) | sign-off (A12; crossings A11) |
+| LVS | sign-off's bar | pass, 7 of 7 items | sign-off `lvs` (A12, A11) |
+| placement, grid, structure, size, design | sign-off's bars | pass | sign-off (A12, A11) |
+| DRC, routing | sign-off's deck and bars | pass, 3 of 3 and 6 of 6 items | sign-off `drc`, `routing` (A12; A11 on the base variant) |
+| macros, power | sign-off's bars | pass | sign-off (A12, A11) |
+| static IR drop | 3% per rail, every SRAM at 2 mW | pass (base: VDD 2.01%, 14.1 mV; VSS 1.67%, 11.7 mV) | sign-off `ir` (A12; figures A11) |
+| gate-level simulation | every bench run on both netlists | pass, 24 of 24 items | sign-off `gatesim` (A12, A11) |
 | `rtl` | sign-off's bar | base: open, 4 of 6 items: 103 of 13,972 registers undecided with differences elsewhere, 4 of 1,770 macro inputs differ; four constant fields of `u_walk_sequencer.side_state`, which synthesis made constants, have no partner (`signoff/pending`) | sign-off `rtl` (A11) |
 | clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when this README was written (A11 still running) | sign-off |
 
@@ -80,8 +84,10 @@ not been built on the sixth pass; its last figures, on the fifth pass's database
   would need the held-route round of `flow/eco.tcl`, whose route cannot see corner spacing against
   held special wires (the fifth pass's 954 corner-spacing markers, `runs/route_fifth.rst`), or that
   round with every signal net routed again (`ECO_ROUTE_SIGNALS`, written but never run).
-- The ECO round's own check that nothing but threshold-voltage variants changed has not been seen to
-  fail on a broken input, and the round's swaps are judged with both corners loaded in one session.
+- The ECO round's wire comparison was seen to fail on two trials that lost wires
+  (`runs/route_sixth.rst`); its check that no instance changed but for a threshold-voltage variant
+  has not been seen to fail on a broken input. The round's swaps are judged with both corners loaded
+  in one session, and its margins (5 ps setup, 3 ps hold) are small.
 - The global route step's repair took 43 minutes, most of it at about 30 s a move once the worst
   slack was past -12 ps on global-route parasitics.
 - The bench's older latency figure counts one cycle fewer than the documents do, so the `workload` run
