@@ -631,8 +631,8 @@ synthesis removes it as redundant. Leaving it out in the RTL as well (6f0eb6d) g
 number that a blocked slot kept. The restart adds a slow flag to each entry, the registered restart,
 and its entry compare in six pipeline stages.
 
-The review of the second window gives three changes for the next window. They are not in the current
-layout, whose RTL is that of e8c8031:
+The review of the second window gives three changes, merged at 0ff3930. The RTL is frozen again at
+0ff3930, which the sixth layout pass builds (``runs/route_sixth.rst``):
 
 .. list-table::
    :header-rows: 1
