@@ -248,3 +248,12 @@ attached again 98,744 wires, and found all 98,912 signal nets' wires as before. 
      - pass: 975 clock nets compared, none differs
 
 Picture of the ECO variant's final database: ``route_sixth_eco_final.png`` (every routing layer).
+
+The round's instance check was seen to fail on a scratch trial that, after the swaps, resized one
+buffer (``place16072``) to ``BUFx4_ASAP7_75t_R``, another footprint: "FAIL place16072 changed from
+BUFx2_ASAP7_75t_L ... to BUFx4_ASAP7_75t_R ...", and the round stopped.
+
+Verdict of the base variant's full run (A11): SIGNOFF FAIL, 24 passed; failed: slack (the misses
+above), routing and DRC (each only on the fifth pass's pending row, under which nothing failed); open:
+``rtl``. Its timing audits pass: exceptions 3 of 3, constrained 19 of 19, clocks 13 of 13, SDC 20 of
+20, goals 3 of 3; levels and faults not applicable. It wrote its figures to ``runs/signoff.csv``.

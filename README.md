@@ -24,8 +24,10 @@ with 18 checks) passes all 18: setup +8.3 ps at SS, hold +3.3 ps at FF, slew, LV
 IR drop, power, macros, equivalence and gate-level simulation. The base variant's full run (A11)
 passed bench, coverage, mutants and crossings on the same RTL, and leaves `rtl` open on four
 register bits that synthesis made constants (`signoff/pending`); its timing audits (clocks, SDC,
-constrained, exceptions, levels, goals, faults) had not reported when this README was written. No
-single full sign-off run of the final database has run yet, so nothing is signed off. The project's
+constrained, exceptions, goals) pass. A11 ended SIGNOFF FAIL on the base variant's slack misses
+(which the ECO round closes) and on the fifth pass's pending rows for routing and DRC, under which
+nothing failed (the rows are removed). No single full sign-off run of the final database has run
+yet, so nothing is signed off. The project's
 own clock check misses skew at SS (86.4 ps against 80 ps). Revision B (`runs/revb_fifth.rst`) and the
 views were built on the fifth pass's database and must be built again. Not done: `make signoff` from
 a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
@@ -70,7 +72,7 @@ RTL of 0ff3930.
 | static IR drop | 3% per rail, every SRAM at 2 mW | pass (base: VDD 2.01%, 14.1 mV; VSS 1.67%, 11.7 mV) | sign-off `ir` (A12; figures A11) |
 | gate-level simulation | every bench run on both netlists | pass, 24 of 24 items | sign-off `gatesim` (A12, A11) |
 | `rtl` | sign-off's bar | base: open, 4 of 6 items: 103 of 13,972 registers undecided with differences elsewhere, 4 of 1,770 macro inputs differ; four constant fields of `u_walk_sequencer.side_state`, which synthesis made constants, have no partner (`signoff/pending`) | sign-off `rtl` (A11) |
-| clocks, SDC, constrained, exceptions, levels, goals, faults | sign-off's bars | not reported when this README was written (A11 still running) | sign-off |
+| clocks, SDC, constrained, exceptions, goals | sign-off's bars | pass (levels and faults not applicable) | sign-off (A11) |
 
 ## Known weaknesses
 
@@ -84,10 +86,10 @@ RTL of 0ff3930.
   would need the held-route round of `flow/eco.tcl`, whose route cannot see corner spacing against
   held special wires (the fifth pass's 954 corner-spacing markers, `runs/route_fifth.rst`), or that
   round with every signal net routed again (`ECO_ROUTE_SIGNALS`, written but never run).
-- The ECO round's wire comparison was seen to fail on two trials that lost wires
-  (`runs/route_sixth.rst`); its check that no instance changed but for a threshold-voltage variant
-  has not been seen to fail on a broken input. The round's swaps are judged with both corners loaded
-  in one session, and its margins (5 ps setup, 3 ps hold) are small.
+- The ECO round's checks were seen to fail on broken inputs only in scratch trials
+  (`runs/route_sixth.rst`: two that lost wires, one with a buffer resized to another footprint), not
+  in a case that `make check-cases` runs. The round's swaps are judged with both corners loaded in one
+  session, and its margins (5 ps setup, 3 ps hold) are small.
 - The global route step's repair took 43 minutes, most of it at about 30 s a move once the worst
   slack was past -12 ps on global-route parasitics.
 - The bench's older latency figure counts one cycle fewer than the documents do, so the `workload` run
