@@ -86,15 +86,15 @@ switch $case {
         puts "case: [$flop getName] (inv_ready) takes D from its own QN"
     }
     slvt {
-        # every second two-input NAND, NOR and inverter, and every buffer, swapped to SLVT
+        # every two-input NAND and NOR, every inverter and every buffer swapped to SLVT; on the
+        # sixth pass's placement, every second one of the gates with every buffer came to only
+        # 24.5%, under the limit, so the case takes them all
         set swapped 0
-        set index 0
         foreach inst [$block getInsts] {
             set name [[$inst getMaster] getName]
             if {![regexp {^((INV|NAND2|NOR2|BUF)[^_]*)_ASAP7_75t_(L|R)$} $name -> base kind]} continue
             # the scan_out port buffers are dont_touch and keep their master
             if {[$inst isDoNotTouch]} continue
-            if {$kind ne "BUF" && [incr index] % 2} continue
             set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
             if {$master ne "NULL" && [$inst swapMaster $master]} {
                 incr swapped
