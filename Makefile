@@ -220,13 +220,13 @@ REVB_RESULTS = $(WORK_HOME)/results/asap7/ptw/revb
 REVB_SDC = constraints/ptw_revb_func.sdc
 
 revb: final
-	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/eco_route.tcl flow/eco_step.tcl scripts/eco_route_loop.sh \
+	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/eco_route.tcl flow/eco_step.tcl scripts/revb_route_loop.sh \
 		flow/sdc_out.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
 		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb $(REVB_RESULTS)/5_3_revb_route_*.odb \
 		&& cp $(ECO_RESULTS)/6_final.odb $(REVB_RESULTS)/5_2_route_reva.odb \
 		&& $(strip_reference_pins) $(ECO_RESULTS)/6_final.sdc > $(REVB_RESULTS)/5_2_route_reva.sdc \
 		&& $(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=flow/revb_eco.tcl RUN_LOG_NAME_STEM=5_5_revb PTW_REVB_SDC=$(REVB_SDC) run \
-		&& $(eco_route_loop) revb revb 5_2_route_reva \
+		&& ORFS="$(ORFS)" WORK_HOME=$(WORK_HOME) sh scripts/revb_route_loop.sh revb revb 5_2_route_reva \
 		&& test -f $(REVB_RESULTS)/5_route.odb)
 
 revb-final: revb

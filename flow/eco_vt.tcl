@@ -12,12 +12,14 @@
 # (runs/route_sixth.rst), both within reach of such swaps.
 #
 # Setup: the repair's VT-swap move alone (repair_timing -sequence vt_swap), to ECO_VT_SETUP_MARGIN.
+# Clock skew: clock buffers at the earliest and latest sinks, until the spread of the sinks' arrivals
+# at SS is at most ECO_VT_SKEW_TARGET (CLOCK SKEW below).
 # Hold: for each endpoint under ECO_VT_HOLD_MARGIN, the cells of its worst path, from the endpoint
 # back to the launching register, each in turn to its next slower variant (SLVT to LVT to RVT); a
 # swap stays only if the endpoint's hold slack rises and the worst setup slack stays at or above the
 # lower of its value before the swap and ECO_VT_SETUP_MARGIN.
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {ECO_IN ECO_OUT ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN} {
+foreach name {ECO_IN ECO_OUT ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN ECO_VT_SKEW_TARGET} {
     if {![info exists ::env($name)]} {
         error "eco_vt: $name is not set"
     }
@@ -87,13 +89,27 @@ foreach net [$block getNets] {
 puts "eco_vt: [expr {[llength $detached] / 2}] wires detached for the swaps"
 global_route -start_incremental
 
-# SETUP
 set setup_margin $::env(ECO_VT_SETUP_MARGIN)
 set hold_margin $::env(ECO_VT_HOLD_MARGIN)
+
+# SETUP
+# The repair runs before any swap of this script's own: after swapMaster by the database, it stopped
+# with EST-0104 (inconsistent parasitics state).
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
 eco_vt_slack "after the setup swaps"
 
-# HOLD
+# CLOCK SKEW
+# The sixth pass's tree spread its sinks over 86.4 ps at SS (make check-clock, limit 80 ps): the
+# line buffer's leaves and its tag SRAM came earliest (291 to 297 ps from the source), predictor 1's
+# history SRAM latest (377 ps) on a leaf buffer of its own, ahead of the sequencer's and core port 0's
+# leaves (368 to 372 ps). Every clock buffer of the tree is a BUFx12f in LVT, so a leaf can be made
+# later (RVT) or earlier (SLVT) in place. In turn, the buffer nearest to the earliest sink that still has
+# a slower variant, or to the latest sink that still has a faster one, is swapped; a swap stays if the
+# spread falls and neither the worst setup nor the worst hold slack falls below the lower of its value
+# before and its margin. The arrivals are read with the SDC's derates, which stretch every clock
+# arrival by the same 5%, so the target of ECO_VT_SKEW_TARGET there is that figure over 1.05 nominal,
+# as make check-clock reads it. Sinks as make check-clock takes them: register clock pins but clock
+# gates', and every macro clock pin.
 # A master's next slower variant, or "" for RVT and for cells without variants
 proc eco_vt_slower {master} {
     if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base vt]} {
@@ -111,6 +127,140 @@ proc eco_vt_worst_setup {} {
     return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
+proc eco_vt_faster {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base vt]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL ""} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set faster [[ord::get_db] findMaster "${base}_ASAP7_75t_$next"]
+    return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+proc eco_vt_worst_hold {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+set ::skew_sinks {}
+foreach pin [all_registers -clock_pins] {
+    set gate 0
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+            set gate 1
+        }
+    }
+    if {!$gate} {
+        lappend ::skew_sinks $pin
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend ::skew_sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+# the spread of the sinks' arrivals, with the earliest and the latest sink
+proc eco_vt_spread {} {
+    set early inf
+    set late -inf
+    foreach pin $::skew_sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "eco_vt: no clock arrival at [get_full_name $pin]"
+        }
+        if {$arrival < $early} {
+            set early $arrival
+            set early_pin $pin
+        }
+        if {$arrival > $late} {
+            set late $arrival
+            set late_pin $pin
+        }
+    }
+    return [list [expr {$late - $early}] $early_pin $late_pin]
+}
+# the clock buffers from a sink up to its clock gate or port, the sink's own leaf first
+proc eco_vt_clock_chain {pin} {
+    set chain {}
+    set iterm [sta::sta_to_db_pin $pin]
+    while 1 {
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set iterm ""
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                set iterm $other
+            }
+        }
+        if {$iterm eq ""} break
+    }
+    return $chain
+}
+set skew_target $::env(ECO_VT_SKEW_TARGET)
+set skew_swaps 0
+set skew_tried [dict create]
+lassign [eco_vt_spread] spread early_pin late_pin
+puts [format "eco_vt: clock spread %.2f ps with derates, earliest %s, latest %s" $spread \
+    [get_full_name $early_pin] [get_full_name $late_pin]]
+set failures 0
+while {$spread > $skew_target && $failures < 12} {
+    set candidate ""
+    foreach {side pin} [list slower $early_pin faster $late_pin] {
+        foreach inst [eco_vt_clock_chain $pin] {
+            if {[dict exists $skew_tried "$side [$inst getName]"]} continue
+            set other [expr {$side eq "slower" ? [eco_vt_slower [$inst getMaster]] : [eco_vt_faster [$inst getMaster]]}]
+            if {$other eq ""} continue
+            set candidate [list $side $inst $other]
+            break
+        }
+        if {$candidate ne ""} break
+    }
+    if {$candidate eq ""} {
+        puts "eco_vt: no clock buffer left to swap at either end"
+        break
+    }
+    lassign $candidate side inst other
+    dict set skew_tried "$side [$inst getName]" 1
+    set master [$inst getMaster]
+    set setup_before [eco_vt_worst_setup]
+    set hold_before [eco_vt_worst_hold]
+    $inst swapMaster $other
+    lassign [eco_vt_spread] new_spread new_early new_late
+    set setup_after [eco_vt_worst_setup]
+    set hold_after [eco_vt_worst_hold]
+    set line [format "%s %s -> %s: spread %.2f -> %.2f ps, worst setup %.2f -> %.2f ps, worst hold %.2f -> %.2f ps" \
+        [$inst getName] [$master getName] [$other getName] $spread $new_spread $setup_before $setup_after \
+        $hold_before $hold_after]
+    if {$new_spread < $spread - 0.05 && $setup_after >= min($setup_before, $setup_margin)
+        && $hold_after >= min($hold_before, $hold_margin)} {
+        puts "eco_vt: $line"
+        set spread $new_spread
+        set early_pin $new_early
+        set late_pin $new_late
+        incr skew_swaps
+        set failures 0
+    } else {
+        puts "eco_vt: not kept: $line"
+        $inst swapMaster $master
+        incr failures
+    }
+}
+puts [format "eco_vt: %d clock buffer swaps, spread %.2f ps with derates (target %.2f), earliest %s, latest %s" \
+    $skew_swaps $spread $skew_target [get_full_name $early_pin] [get_full_name $late_pin]]
+eco_vt_slack "after the clock swaps"
+
+# HOLD
 proc eco_vt_hold_slack {endpoint} {
     set path [find_timing_paths -to $endpoint -path_delay min -group_path_count 1]
     if {![llength $path]} {

@@ -374,6 +374,6 @@ if {[info exists ::env(REVB_SKIP_ROUTE)] && $::env(REVB_SKIP_ROUTE)} {
 # revision A's.
 write_db $::env(RESULTS_DIR)/5_3_revb_pre_route.odb
 # The router's check and the routes of what it finds, and fill, follow in sessions of their own
-# (flow/eco_step.tcl, the Makefile's eco_route_loop), since the router reads the design only once in a
+# (flow/eco_step.tcl, scripts/revb_route_loop.sh), since the router reads the design only once in a
 # session.
 eco_detailed_route $::env(REPORTS_DIR)/5_route_drc_revb.rpt 5_3_revb_route_0
