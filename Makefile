@@ -262,18 +262,28 @@ define revision_views
 	cp doc/pins_$(1).csv $(VIEWS)/$(1)/ptw_pins.csv
 endef
 
-views: final revb-final
+.PHONY: views-reva views-revb
+views: views-reva views-revb
+views-reva: final
 	$(call revision_views,reva,$(ECO_RESULTS),constraints/ptw_func.sdc)
+views-revb: revb-final
 	$(call revision_views,revb,$(REVB_RESULTS),$(REVB_SDC))
 
 # SIGN-OFF
 # Every stage from synthesis, the views, the sign-off command and the project's own checks. Each runs
-# even when one before it failed, so that one pass lists every miss.
+# even when one before it failed, so that one pass lists every miss. The two configurations run side
+# by side, seven cores each (a full run takes about 2 h 40 min, most of it in the timing audits), each
+# into its own folder and log, which are printed when both have ended.
+SIGNOFF_JOBS = 7
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/ptw.toml || status=1; \
-	signoff run signoff/ptw_revb.toml || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS) > build/signoff/ptw.log 2>&1 & reva=$$!; \
+	signoff run signoff/ptw_revb.toml -j $(SIGNOFF_JOBS) > build/signoff/ptw_revb.log 2>&1 & revb=$$!; \
+	wait $$reva || status=1; \
+	wait $$revb || status=1; \
+	cat build/signoff/ptw.log build/signoff/ptw_revb.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-revb || status=1; \
 	$(MAKE) --no-print-directory check-touched || status=1; \

@@ -12,18 +12,11 @@ an offer.
 
 .. note::
 
-   The figures here come from the fifth pass (``runs/route_fifth.rst``, RTL e8c8031): revision A is
-   its ECO variant's final database (ECO round of 2efc770), revision B the ECO of f4847dd on that
-   database (``runs/revb_fifth.rst``). Neither is signed off: revision A misses setup by 87.6 ps at SS
-   and the clock skew limit at SS, and both miss the slew limit at a few pins (``README.md``). Both
-   final databases also fail the routing rules and the DRC deck, because revision A's ECO round lost
-   the router's patches of every net that it kept (``runs/revb_fifth.rst``): their GDS views are not
-   for use until both rounds run again. The round has since run again (207a187): it keeps the
-   patches and every clock wire and reads setup -89.7 ps at SS, but its held route did not see the
-   kept nets' patches and routed new wires against them (one short), which 1175afa and 5ca89f0
-   address; neither has produced a database yet, and no views have been written from a newer database (``runs/route_fifth.rst``). The views below are
-   written by ``make views`` from the databases of 2efc770 and f4847dd. Figures that still come from the
-   stand-in (the routed second pass) say so.
+   The figures here come from the sixth pass (``runs/route_sixth.rst``, RTL 0ff3930): revision A is
+   its ECO variant's final database, built by ``make final`` on b552965 (threshold-voltage swaps only,
+   every wire of the routed base variant kept), and revision B the ECO of ``make revb-final`` on that
+   database (``runs/revb_sixth.rst``). ``README.md`` says which of them is signed off. The views
+   below are written by ``make views`` from those two databases.
 
 Hand-off views
 --------------
@@ -72,7 +65,7 @@ M6, south and north pins M3, M5 and M7. The supply pins are the M9 straps over t
 Revision A
 ~~~~~~~~~~
 
-.. list-table:: Revision A pins by edge (fifth pass, ``doc/pins_reva.csv``)
+.. list-table:: Revision A pins by edge (sixth pass, ``doc/pins_reva.csv``)
    :header-rows: 1
 
    * - edge
@@ -84,7 +77,7 @@ Revision A
      - core ports 0 to 3, core 0 at the north end, each request above its response
      - 676
      - M2, M4, M6
-     - y = 5.0 to 156.2
+     - y = 13.7 to 156.2
    * - east
      - L2 request
      - 54
@@ -94,12 +87,12 @@ Revision A
      - L2 response
      - 521
      - M2, M4, M6
-     - y = 56.3 to 113.8
+     - y = 54.6 to 114.1
    * - south
      - invalidation
      - 73
      - M3, M5, M7
-     - x = 65.2 to 85.8
+     - x = 65.2 to 114.1
    * - south
      - ``clk``, resets, ``test_mode``, scan
      - 21
@@ -108,8 +101,8 @@ Revision A
    * - south
      - AXI4-Lite and ``csr_phase``
      - 107
-     - M3
-     - x = 166.7 to 174.3
+     - M3, M7
+     - x = 166.7 to 236.4
 
 Revision B
 ~~~~~~~~~~
@@ -161,7 +154,7 @@ the same edge of ``clk``, so the crossing between them is synchronous.
 Insertion delay counts from the ``clk`` pin to every register and macro clock pin, on extracted
 parasitics without OCV derates. The timing models carry it in their arcs.
 
-.. list-table:: Insertion delay and skew, revision A (fifth pass, ECO variant; ``make check-clock``, one corner a session)
+.. list-table:: Insertion delay and skew, revision A (sixth pass, ECO variant of b552965; ``make check-clock``, one corner a session)
    :header-rows: 1
 
    * - corner
@@ -169,19 +162,21 @@ parasitics without OCV derates. The timing models carry it in their arcs.
      - earliest sink
      - skew
    * - SS
-     - 397.1 ps (``gate_reset[9]``)
-     - 337.1 ps (line buffer ``u_tag_hi`` SRAM)
-     - 90.9 ps
+     - 377.3 ps (``u_predictor1.u_history`` SRAM)
+     - 301.5 ps (``u_line_buffer.u_leaf_registers.key[0][7]``)
+     - 75.8 ps
    * - FF
-     - 255.9 ps (``gate_reset[9]``)
-     - 197.9 ps (line buffer ``u_tag_hi`` SRAM)
-     - 70.5 ps
+     - 240.3 ps (``u_walk_sequencer.r_descriptor[19]``)
+     - 178.9 ps (line buffer ``u_tag_hi`` SRAM)
+     - 61.5 ps
 
-With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 428.0 ps at SS and
-268.4 ps at FF. The specification's limits are 420 ps of insertion and 80 ps of skew: the skew at SS
-is 10.9 ps over, and the latest sink, ``gate_reset[9]``, sits 112 um from the leaf buffer that the
-tree builder gave it. TT is not measured by ``make check-clock``; the TT timing view carries the
-insertion that STA computes at TT.
+With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 407.6 ps at SS and
+252.8 ps at FF. The specification's limits are 420 ps of insertion and 80 ps of skew, met at both
+corners. The skew at SS was 86.4 ps before the ECO round swapped seven of the line buffer's clock
+buffers from LVT to RVT (``runs/route_sixth.rst``); those swaps are part of revision A's tree. TT is
+not measured by ``make check-clock``. The timing views carry the insertion that STA computes with the
+SDC's derates and no driving cell: ``max_clock_tree_path`` 370.1 ps at SS, 284.2 ps at TT and
+239.3 ps at FF, ``min_clock_tree_path`` 273.2, 207.4 and 169.5 ps.
 
 Frozen tree
 ~~~~~~~~~~~

@@ -279,6 +279,18 @@ foreach net $held_nets {
     }
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
+# The hold repair puts a buffer in front of a register's input and resizes nothing, but it leaves a
+# dont_touch load out: on the sixth pass it stopped with RSZ-3009 (insert_buffer failed, no loads) at
+# a register input of the core response. So the registers and macros on the clock nets are released
+# for it; the clock buffers and gates stay held, and the round stops below if any of them changed.
+set sinks_released 0
+foreach inst $held_cells {
+    if {![dict exists $clock_cells [$inst getName]]} {
+        $inst setDoNotTouch 0
+        incr sinks_released
+    }
+}
+puts "revb: $sinks_released clock sinks released for the hold repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -skip_buffer_removal -verbose
 

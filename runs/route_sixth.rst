@@ -257,3 +257,48 @@ Verdict of the base variant's full run (A11): SIGNOFF FAIL, 24 passed; failed: s
 above), routing and DRC (each only on the fifth pass's pending row, under which nothing failed); open:
 ``rtl``. Its timing audits pass: exceptions 3 of 3, constrained 19 of 19, clocks 13 of 13, SDC 20 of
 20, goals 3 of 3; levels and faults not applicable. It wrote its figures to ``runs/signoff.csv``.
+
+Clock skew by threshold-voltage swaps (b552965)
+-----------------------------------------------
+
+``make check-clock`` on the ECO variant above read a spread of 86.4 ps at SS (limit 80 ps). The
+arrivals at every sink (``scripts/compare_revb.tcl``, ``STEP=arrivals``, extracted, one corner a
+session) put the line buffer's leaf registers and its ``u_tag_hi`` SRAM earliest (290.9 to 297 ps from
+the clock pin, four leaf buffers below 294.5 ps), ``u_predictor1``'s history SRAM latest on a leaf
+buffer of its own (377.3 ps), and the sequencer's ``r_descriptor`` and core port 0's leaves next
+(368 to 371.7 ps); every clock buffer of the tree is a ``BUFx12f`` in LVT. The spread without the SRAM
+was still 80.8 ps, so both ends had to move.
+
+The ECO round (``flow/eco_vt.tcl``, CLOCK SKEW) now swaps clock buffers in place after its setup
+swaps: in turn, the buffer nearest to the earliest sink that still has a slower variant, or to the
+latest that still has a faster one, kept only if the spread falls and neither worst slack falls below
+the lower of its value before and its margin. It reads the spread with the SDC's 5% late derate in
+place, against ``ECO_VT_SKEW_TARGET`` = 80 ps there (76.2 ps nominal). The first try, with the clock
+swaps ahead of the setup repair, stopped in the repair with EST-0104 (inconsistent parasitics state)
+after the database's own swaps; the repair now runs first.
+
+``make final`` on b552965 (``5_4_eco_vt.log``): one setup swap (worst setup -4.43 to +8.35 ps), then
+seven clock swaps, each a line-buffer leaf buffer or the ``u_tag_hi`` SRAM's buffer from LVT to RVT
+(``clkbuf_leaf_8``, ``_15``, ``_16``, ``_23``, ``_17``, ``_6`` of ``clk_line_buffer`` and
+``clkbuf_macro_2``), spread 90.71 to 79.63 ps with derates, both worst slacks unchanged; then the same
+seven hold swaps as before (hold -2.15 to +3.26 ps). Fifteen instances changed variant; all 98,912
+signal nets' wires as before.
+
+.. list-table:: ``make checks`` on the ECO variant of b552965 (two threads)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree at SS
+     - insertion 377.3 ps (pass), skew 75.8 ps (pass): earliest ``u_line_buffer.u_leaf_registers.key[0][7]``
+       at 331.8 ps, latest ``u_predictor1``'s SRAM at 407.6 ps, both with the driving cell
+   * - clock tree at FF
+     - insertion 240.3 ps, skew 61.5 ps (pass): earliest the ``u_tag_hi`` SRAM at 191.4 ps, latest
+       ``u_walk_sequencer.r_descriptor[19]`` at 252.8 ps
+   * - clock wires against the routed base variant
+     - pass: 975 clock nets, none differs
+   * - scan shift, outputs after reset, SLVT, utilization
+     - pass: eight chains; every control output known in all 1,232 cycles; 7.06% of 97,082; 1.599:1 at
+       50.95%
+   * - idle power
+     - pass: 13.5% of full load at SS (3.8455 of 28.5885 mW)
