@@ -220,7 +220,7 @@ REVB_RESULTS = $(WORK_HOME)/results/asap7/ptw/revb
 REVB_SDC = constraints/ptw_revb_func.sdc
 
 revb: final
-	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/eco_route.tcl flow/eco_step.tcl scripts/revb_route_loop.sh \
+	$(call stage,revb,$(STAMPS)/final flow/revb_eco.tcl flow/eco_route.tcl flow/eco_step.tcl flow/revb_step.tcl scripts/revb_route_loop.sh \
 		flow/sdc_out.tcl $(REVB_SDC) $(SDC),ECO,$(REVB_RESULTS)/5_route.odb,\
 		mkdir -p $(REVB_RESULTS) && rm -f $(REVB_RESULTS)/5_route.odb $(REVB_RESULTS)/5_3_revb_route_*.odb \
 		&& cp $(ECO_RESULTS)/6_final.odb $(REVB_RESULTS)/5_2_route_reva.odb \

@@ -113,11 +113,11 @@ which the east edge is walked from north to south, so the L2 request lies at the
 M3, M5 and M7 in turn, each on its own layer's track, evenly over the span from the west end of the
 row band that the floorplan keeps free along the north edge (x = 155.830 um) to 2 um short of the east
 corner (x = 254.392 um). A pin that would touch a supply strap of its layer moves west by whole
-tracks: 140 such steps on the fifth pass (106 on the stand-in trial, where they put 9 pins out of
+tracks: 140 such steps on the fifth and the sixth pass (106 on the stand-in trial, where they put 9 pins out of
 order with a neighbour on another layer; the order on the fifth pass is not counted). Every other pin
 stays where revision A has it.
 
-.. list-table:: Revision B pins that move (fifth pass, ``doc/pins_revb.csv``)
+.. list-table:: Revision B pins that move (sixth pass's pin move, ``doc/pins_revb.csv``)
    :header-rows: 1
 
    * - edge
@@ -137,8 +137,11 @@ stays where revision A has it.
      - x = 156.0 to 245.1
 
 ``doc/pins_reva.csv`` and ``doc/pins_revb.csv`` give each pin's name, direction, edge, layer and
-position. ``make views`` wrote both with ``scripts/pin_order.tcl`` from the fifth pass's final
-databases; they are generated files, committed with their generator.
+position. Both are generated files, written with ``scripts/pin_order.tcl``, their generator:
+``doc/pins_reva.csv`` by ``make views-reva`` from revision A's final database, and
+``doc/pins_revb.csv`` from revision B's first routed database on the sixth pass
+(``5_3_revb_route_0.odb``), since its round has not yet reached a final database
+(``runs/revb_sixth.rst``); ``make views-revb`` writes it again from the final one.
 
 Clock
 -----
@@ -186,10 +189,11 @@ and changes no clock net's pins. Its ECO holds every clock net and clock cell do
 repair and holds every net that it does not change, each clock net among them, as fixed shapes during
 its detailed route. ``make check-revb`` compares every clock cell's master, location and orientation,
 every clock net's wire geometry, and the insertion at every register and macro clock pin at SS and FF,
-each corner in a session of its own; every sink must lie within 5 ps of revision A's. On the fifth
+each corner in a session of its own; every sink must lie within 5 ps of revision A's. That check
+has not run on the sixth pass, whose revision B has no final database yet. On the fifth
 pass every clock cell and all 1,007 clock nets' wires match, and the largest change of insertion is
 -3.35 ps at SS (``u_context_table.fill_s2_root[11]``) and +2.39 ps at FF (the line buffer's
-``u_data_hi`` SRAM), over 13,579 sinks. So the insertion and skew above hold for revision B as well.
+``u_data_hi`` SRAM), over 13,579 sinks.
 
 Resets
 ------
@@ -231,7 +235,8 @@ The block's share of the drop is the specification's 3% of the supply per rail, 
 cells, with every SRAM at 2 mW while accessed. The drop in the package and in the top level's grid
 down to the bumps comes on top and must be budgeted at the top. The routed second pass read 5.17% on
 VDD and 4.85% on VSS (a miss). The fifth pass, routed on the denser grid, reads 2.02% on VDD and
-1.67% on VSS (sign-off's ``ir`` on revision A's ECO variant, at 216 and 189 feed points); revision B,
+1.67% on VSS (sign-off's ``ir`` on revision A's ECO variant, at 216 and 189 feed points), and the
+sixth pass 2.01% on VDD and 1.67% on VSS (sign-off run A11 on its routed base variant); revision B,
 whose grid is revision A's, was not run through ``ir``.
 
 Timing views
@@ -290,6 +295,8 @@ Open items
 ----------
 
 - The top level's acceptance of revision B's pins is outstanding.
-- Neither revision is signed off: setup at SS, the slew limit at a few pins and the clock skew at SS
-  are missed (``README.md``, ``signoff/pending``). The timing views carry those misses as they are.
+- Revision B's round on the sixth pass has not reached a final database, so its views, its clock
+  comparison with revision A and its sign-off run are still to come (``runs/revb_sixth.rst``).
+- ``README.md`` gives what is signed off; until a full sign-off run ends in SIGNOFF PASS, neither
+  revision is.
 - Revision A's clock-pin figures at TT are not measured by ``make check-clock``.

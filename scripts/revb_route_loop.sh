@@ -11,10 +11,10 @@
 #      router sees corner spacing, which it cannot see against held special wires; 2 follows again;
 #   3. after a sixth route, its check reports what is left;
 #   4. fill and supplies on the last route, written as 5_route.odb.
-# The obstructions cover only the global-route cells in which the nets to route have guides: with the
-# first route's nets (954 on the fifth pass) that came to 3,054,465 obstructions, more than the router
-# could carry (flow/eco_route.tcl), so the first route holds every shape as a special wire, and only
-# the later routes, of a marker's nets each, take obstructions.
+# The first route holds every shape as a special wire: obstructions in every global-route cell of its
+# nets' guides came to 3,054,465 on the fifth pass, more than the router could carry
+# (flow/eco_route.tcl). Later routes take obstructions only around their markers: with them in every
+# cell of the markers' nets' guides, the sixth pass's first such route grew to 37.6 GB and was stopped.
 # Usage: ORFS='make command of the flow' WORK_HOME=... scripts/revb_route_loop.sh VARIANT NAME INPUT
 set -eu
 variant=$1
@@ -50,8 +50,9 @@ while :; do
         echo "revb_route_loop: $count markers left after six routes"
         break
     fi
-    step RUN_LOG_NAME_STEM=5_7_${name}_route_$n ECO_STEP=reroute ECO_STEP_IN=5_3_${name}_route_$last \
-        ECO_STEP_SDC=5_route ECO_MARKERS=$markers.all ECO_HOLD_OBSTRUCTIONS=1 ECO_STEP_OUT=5_3_${name}_route_$n
+    eval "$ORFS FLOW_VARIANT=$variant RUN_SCRIPT=flow/revb_step.tcl RUN_LOG_NAME_STEM=5_7_${name}_route_$n \
+        ECO_STEP_IN=5_3_${name}_route_$last ECO_STEP_SDC=5_route ECO_MARKERS=$markers.all \
+        ECO_STEP_OUT=5_3_${name}_route_$n run"
     test -f "$results/5_3_${name}_route_$n.odb"
     last=$n
     n=$((n + 1))

@@ -10,40 +10,36 @@ flat-timing script across levels is needed.
 
 ![Cell density of revision A's sixth pass at global route](runs/route_sixth_grt_density.png)
 
-**Status: not signed off, and release 1.0 is not made.** Revision A's layout is now the sixth pass
-(`runs/route_sixth.rst`): the RTL of 0ff3930, which is the frozen RTL of the second change window
-(e8c8031) with the restart fix of the design review's rows RV9 and RV15 (the `joins` fault, which the
-fifth pass's layout still had), built from synthesis to GDS with the flow of 3b225e4. Two flow changes
-closed the timing: the global route step repairs again on global-route parasitics before the
-detailed route (`flow/pre_grt.tcl`; the design read -76.1 ps there where placement estimates had read
-+0.63 ps), and the ECO round changes only threshold-voltage variants, whose pins and metal are the
-same, so no net is routed again and every wire of the routed base variant, clock nets included,
-stays as the router laid it (`flow/eco_vt.tcl`: eight cells swapped, every wire compared). On the
-ECO variant, revision A's final database, a sign-off run of every layout check (run A12, `--only`
-with 18 checks) passes all 18: setup +8.3 ps at SS, hold +3.3 ps at FF, slew, LVS, DRC, routing,
-IR drop, power, macros, equivalence and gate-level simulation. The base variant's full run (A11)
-passed bench, coverage, mutants and crossings on the same RTL, and leaves `rtl` open on four
-register bits that synthesis made constants (`signoff/pending`); its timing audits (clocks, SDC,
-constrained, exceptions, goals) pass. A11 ended SIGNOFF FAIL on the base variant's slack misses
-(which the ECO round closes) and on the fifth pass's pending rows for routing and DRC, under which
-nothing failed (the rows are removed). No single full sign-off run of the final database has run
-yet, so nothing is signed off. The project's
-own clock check misses skew at SS (86.4 ps against 80 ps). Revision B (`runs/revb_fifth.rst`) and the
-views were built on the fifth pass's database and must be built again. Not done: `make signoff` from
-a clean checkout, `signoff run --release` on either configuration, and revision B's full sign-off
-run.
+**Status: not signed off, and release 1.0 is not made.** Revision A's layout is the sixth pass
+(`runs/route_sixth.rst`): the RTL of 0ff3930 (the frozen RTL of the second change window with the
+restart fix of the design review's rows RV9 and RV15), built from synthesis to GDS. Its final database
+is the ECO variant of b552965: the ECO round changes only threshold-voltage variants, whose pins and
+metal are the same, so every wire of the routed base variant, clock nets included, stays as the router
+laid it (`flow/eco_vt.tcl`: fifteen cells swapped, every signal wire compared). Since b552965 the round
+also swaps clock buffers in place until the sinks' spread at SS is under the limit: seven of the line
+buffer's leaf buffers from LVT to RVT took the skew from 86.4 to 75.8 ps at SS, so every own check now
+passes on that database (`make checks`). On the same database, before the clock swaps, a sign-off run
+of every layout check passed all 18 (A12); `rtl` now passes with the four register bits that synthesis
+made constants listed as replaced (`signoff/ptw.toml`, `[[retimed]]`; an `--only rtl` run on b552965),
+and the pending list is empty. A full sign-off run of the final database (A13, on 7f88b31, six cores)
+had passed every check it had finished when this README was written; its verdict is not in this
+commit and nothing is signed off until it ends in SIGNOFF PASS. Revision B (`runs/revb_sixth.rst`) is
+built up to its first held route on the sixth pass's revision A: 255 corner-spacing markers and 37
+others that revision A did not have are still to be routed again, so it has no final database, views
+or sign-off run yet. Not done: `make signoff` from a clean checkout, `signoff run --release` on either
+configuration, and revision B's sign-off run.
 
 ## Targets and results
 
-Revision A's figures are the sixth pass's (RTL 0ff3930, flow 3b225e4), on the ECO variant, which is
-revision A's final database: its sign-off run of the layout checks (`signoff run signoff/ptw.toml
---only lock,design,placement,size,structure,grid,equiv,parasitics,electrical,slack,corners,lvs,drc,routing,macros,power,ir,gatesim
--j 12` on c8a459f, run A12) and `make checks` on it. Rows marked A11 come from the routed base
-variant's full run (`signoff run signoff/ptw.toml -D variant=base -j 13 --record` on 12b2160), whose
-netlist differs from the ECO variant's only in eight cells' threshold-voltage variants; rows marked
-"base" were measured on the base variant only. Revision B has not been built on the sixth pass; its
-last figures, on the fifth pass's database, are in `runs/revb_fifth.rst`. Function figures are on the
-RTL of 0ff3930.
+Revision A's figures are the sixth pass's (RTL 0ff3930), on the ECO variant, which is revision A's
+final database. Rows marked A12 come from the sign-off run of the layout checks on the ECO variant of
+c8a459f (`signoff run signoff/ptw.toml --only lock,design,placement,size,structure,grid,equiv,parasitics,electrical,slack,corners,lvs,drc,routing,macros,power,ir,gatesim -j 12`),
+whose netlist differs from b552965's only in the seven clock buffers' threshold-voltage variants; the
+clock, idle power and other own-check rows come from `make checks` on the ECO variant of b552965.
+Rows marked A11 come from the routed base variant's full run (`signoff run signoff/ptw.toml -D
+variant=base -j 13 --record` on 12b2160), whose netlist differs from the ECO variant's only in fifteen
+cells' threshold-voltage variants. Revision B has no final database on the sixth pass
+(`runs/revb_sixth.rst`). Function figures are on the RTL of 0ff3930.
 
 | target | limit | revision A | run |
 |---|---|---|---|
@@ -51,8 +47,8 @@ RTL of 0ff3930.
 | hold | 8 ps uncertainty | pass at SS, TT and FF in both modes: worst +3.3 ps at FF (`u_predictor1`'s SRAM address pins); the base variant missed by 2.1 ps there before the round's seven swaps to slower variants | sign-off `slack` (A12; base: A11) |
 | slew, port buffers | SDC 320 ps, every digital port | pass at SS, TT and FF in both modes (repair at global route with a 15% slew margin) | sign-off `electrical` (A12, A11) |
 | hold buffers | (none) | 7,478 after the tree, 209 more at global route (7,057 and 212 on the fifth pass) | `runs/route_sixth.rst` |
-| insertion delay, skew | 420 ps, 80 ps at SS and FF | SS 377.3 ps, skew 86.4 ps (miss; earliest `u_line_buffer.u_leaf_registers.key[0][23]` at 321.2 ps, latest `u_predictor1`'s SRAM at 407.6 ps); FF 240.3 ps, 66.3 ps | `make check-clock` |
-| clock wires kept by the ECO round | every clock net | 975 of 975 clock nets unchanged; the round compares every signal net's wire (98,912) and changed none | `make check-eco-clock`, `flow/eco_vt.tcl` |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | pass: SS 377.3 ps, skew 75.8 ps (earliest `u_line_buffer.u_leaf_registers.key[0][7]`, latest `u_predictor1`'s SRAM); FF 240.3 ps, 61.5 ps; 86.4 ps at SS before the round's seven clock-buffer swaps | `make check-clock` (b552965) |
+| clock wires kept by the ECO round | every clock net | 975 of 975 clock nets unchanged; the round compares every signal net's wire (98,912) and changed none | `make check-eco-clock`, `flow/eco_vt.tcl` (b552965) |
 | lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1 (sign-off's bench); over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10, not measured again on 0ff3930) | sign-off `bench` (A11) |
 | PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10, not measured again) | the same |
 | hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | the `joins` run passes (its restart-bound and follower sections check the bound); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | sign-off `bench` (A11), `runs/hit_latency.rst` |
@@ -60,7 +56,7 @@ RTL of 0ff3930.
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
 | outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | `make check-util` |
 | SLVT share | at most 25% of cells | 7.06% of 97,082 standard cells | `make check-vt` |
-| idle standard-cell power | at most 15% of full load | 13.5% at SS (3.846 of 28.591 mW) | `make check-idle-power` |
+| idle standard-cell power | at most 15% of full load | 13.5% at SS (3.8455 of 28.5885 mW) | `make check-idle-power` (b552965) |
 | scan | eight chains, one for `clk_csr` | eight chains shift through on the ECO variant's final netlist (seven of 1,917 to 1,923 flops, one of 104 on `clk_csr`); every control output known in all 1,232 cycles after reset | `make check-scan`, `make check-x` |
 | coverage | 90% of lines and branches | pass: lines 99.88%, branches 99.71% (two uncovered) | sign-off `coverage` (A11) |
 | mutants | 85% of 30, 70% of 20 in control | pass: 30 of 30, 19 of 20 in control; the survivor, mutant 93, is argued equivalent in `runs/survivors.rst` | sign-off `mutants` (A11, and an `--only` run on 0ff3930, `runs/route_sixth.rst`) |
@@ -71,17 +67,16 @@ RTL of 0ff3930.
 | macros, power | sign-off's bars | pass | sign-off (A12, A11) |
 | static IR drop | 3% per rail, every SRAM at 2 mW | pass (base: VDD 2.01%, 14.1 mV; VSS 1.67%, 11.7 mV) | sign-off `ir` (A12; figures A11) |
 | gate-level simulation | every bench run on both netlists | pass, 24 of 24 items | sign-off `gatesim` (A12, A11) |
-| `rtl` | sign-off's bar | base: open, 4 of 6 items: 103 of 13,972 registers undecided with differences elsewhere, 4 of 1,770 macro inputs differ; four constant fields of `u_walk_sequencer.side_state`, which synthesis made constants, have no partner (`signoff/pending`) | sign-off `rtl` (A11) |
+| `rtl` | sign-off's bar | pass, 7 of 9 items, the other two only the pending rows, under which nothing failed (removed): the four constant bits of `u_walk_sequencer.side_state` are listed as replaced by synthesis, so what they feed and 127 of 43,247 compare points rest on the random runs | sign-off `rtl` (`--only rtl` on b552965; A11 on the base variant was open) |
 | clocks, SDC, constrained, exceptions, goals | sign-off's bars | pass (levels and faults not applicable) | sign-off (A11) |
 
 ## Known weaknesses
 
-- The tree leaves a skew of 86.4 ps at SS on the routed base variant (limit 80 ps): the latest sink is
-  `u_predictor1`'s SRAM on its own clock buffer (407.6 ps), the earliest the line buffer's leaf
-  registers (321.2 ps), and the register leaves alone spread over about 75 ps. The tree step now
-  moves register clock pins far from their leaf buffer (six on this pass), which took the fifth
-  pass's outlier `gate_reset[9]` away, but the leaves' own spread is not worked. The tree also clocks
-  the walk table before the sequencer, which is skew against the walk-table key loads.
+- The tree itself leaves a skew of 86.4 ps at SS (limit 80 ps): the latest sink is `u_predictor1`'s
+  SRAM on its own clock buffer, the earliest the line buffer's leaf registers, and the register
+  leaves alone spread over about 81 ps. The ECO round closes it by swapping seven clock buffers'
+  threshold voltage (75.8 ps), with 4.2 ps to spare; the tree builder's balance is not worked. The
+  tree also clocks the walk table before the sequencer, which is skew against the walk-table key loads.
 - The ECO round fixes only what threshold-voltage swaps can reach (`flow/eco_vt.tcl`). A larger miss
   would need the held-route round of `flow/eco.tcl`, whose route cannot see corner spacing against
   held special wires (the fifth pass's 954 corner-spacing markers, `runs/route_fifth.rst`), or that
@@ -115,8 +110,14 @@ RTL of 0ff3930.
 - The SDC written by the flow names the port budgets' reference pins, and OpenROAD stops with ORD-2018
   (or a crash in the arrival search) when a session sources the project's SDC over it. The route stage
   strips them from `5_route.sdc`, and the stages that time the ports source the project's SDC again.
-- Revision B and the hand-off views are still those of the fifth pass's database and must be built
-  again on the sixth pass's revision A.
+- Revision B's round on the sixth pass stopped short of a final database (`runs/revb_sixth.rst`):
+  its held route cannot see corner spacing against the held nets, and left 255 such markers and 37
+  others; routing their nets again with the held shapes as obstructions ran out of memory with them
+  in every cell of those nets' guides, and now puts them only around the markers
+  (`flow/revb_step.tcl`), which has not yet finished a run: its first try reached 90% of its first
+  pass and was stopped by the kernel at 26.5 GB. The held routes need the machine to themselves
+  (27 to 31 GB; three were stopped by the kernel beside a sign-off run of revision A). Revision B's views are
+  still those of the fifth pass; `doc/pins_revb.csv` is the sixth pass's pin move.
 - One mutant of sign-off's draw on 0ff3930 survives: mutant 93, the context-fault kind written in an
   entry's allocation or restart cycle. It is argued equivalent in `runs/survivors.rst` (so is the
   relookup-pulse mutant of earlier draws), which the mutant check's proof did not decide.
@@ -157,9 +158,9 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 | `make eco`, `final` | the scripted ECO round on the routed database, then the final report and the GDS from the split DEF, all in the flow variant `eco`, which sign-off reads. With `ECO_VT_ONLY = 1` (the configuration's choice) the round is `flow/eco_vt.tcl`: extraction in a session of its own, setup and hold repaired by threshold-voltage swaps only, every wire kept and compared. Otherwise it is `flow/eco.tcl`: repair with the dont-use list, the changed nets unwired and routed again, the other nets held as special nets (`flow/eco_route.tcl`) or, with `ECO_ROUTE_SIGNALS = 1`, every signal net routed again with the clock nets held; then the router's check and routes of what it finds, each in a session of its own (`flow/eco_step.tcl`, `scripts/eco_route_loop.sh`) |
 | `make check-eco-clock` | every clock net's pins and wire geometry after the ECO round against the routed database it started from |
 | `make check-copies` | every register copy for fan-out is a flip-flop of its own in the synthesised netlist |
-| `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again, with the same check and routes), then its final report and GDS, in the flow variant `revb` |
-| `make views` | the hand-off views of both revisions in `build/views/reva` and `build/views/revb`: GDS, LEF, Liberty for each corner written a session each, netlist, SPEF, SDC and pin order (`doc/pins_reva.csv`, `doc/pins_revb.csv`) |
-| `make signoff` | every stage from a clean checkout, the views, `signoff run`, and the project's own checks |
+| `make revb`, `revb-final` | revision B: the ECO on revision A's final database (`flow/revb_eco.tcl`: the L2 pins to the north edge, the port paths repaired with the clock tree held, only the changed nets routed again; then the router's check and routes of what it finds, corner spacing included, with obstructions around the markers (`scripts/revb_route_loop.sh`, `flow/revb_step.tcl`)), then its final report and GDS, in the flow variant `revb` |
+| `make views` (`views-reva`, `views-revb`) | the hand-off views of both revisions in `build/views/reva` and `build/views/revb`: GDS, LEF, Liberty for each corner written a session each, netlist, SPEF, SDC and pin order (`doc/pins_reva.csv`, `doc/pins_revb.csv`) |
+| `make signoff` | every stage from a clean checkout, the views, both `signoff run` configurations side by side (seven cores each, logs in `build/signoff/`), and the project's own checks |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-clock` | insertion delay and skew at every register and macro clock pin, each corner in a session |
 | `make checks` | scan shift, outputs after reset, SLVT share, utilization, idle power and the clock tree, on `CHECK_ODB` (default the final database) |
@@ -172,9 +173,10 @@ The test command is `make test`, which runs `signoff run signoff/ptw.toml --only
 CI (`.ci/run`) runs `make test`, `make place` with its checks, `signoff run --early` on the placed
 database, the floorplan and scan check, the quick own checks on the placed database and four of their
 broken inputs. The tree, routing, the ECO rounds and the full sign-off run are `make signoff`, outside
-CI. A dry run of `.ci/run` on a clean clone of 207a187, with an empty build folder, an empty HOME and
-no other environment than PATH and PDK_ROOT, gave "9 passed, 0 failed" in 60 minutes; its first
-step, `make test`, ends SIGNOFF PARTIAL, with bench, coverage and mutants open on the pending rows of
-the `joins` run.
+CI. The last CI run on record (on f5ce52d) failed one step: the SLVT case, which swapped every second
+two-input gate and every buffer to SLVT, came to only 24.5% on the sixth pass's placement, under the
+25% limit, so the check passed it; the case now swaps every such gate (34.1%, and the check fails as it
+must; `make check-script-cases CASES="slvt outline reset macro_shift"` on a970a8b). The other eight
+steps passed there. A full dry run of `.ci/run` has not been repeated since 207a187.
 
 `build/` is where every stage writes. A stage is redone when its inputs' content changes.
