@@ -450,10 +450,11 @@ with the proposed fix.
        are kept while they use it. The text and the meeting table now say so.
      - ``directed`` RW6: the TLBI's search in each of 10 cycles around the fill's write; passes
    * - RW7
-     - The hit bound is narrower than the requirement, which states 10 cycles without conditions.
+     - The block misses the requirement that every hit returns in at most 10 cycles.
      - medium, a requirement miss
-     - Recorded as a deviation in the interface notes (core ports), with its cause. No bound is given for
-       a crowded hit, and the measured figure (18 cycles over workload seeds 1 to 100) is stated.
+     - Listed as a deviation from the requirements in the interface notes (core ports), with its cause.
+       The bound holds only for a hit that meets at most one other lookup. A crowded hit has no bound,
+       and the worst figure, 22 cycles, is given there with the traffic that produces it.
      - ``workload`` latency phases
    * - RW8
      - Two definitions of the lookups that meet a request, and an exclusion (protected general steps,
@@ -465,7 +466,7 @@ with the proposed fix.
      - ``workload`` latency phase with background misses (requires the bound there, and passes)
    * - RW9
      - Two hits searched three and two cycles before a third take both its fast shapes, so its walk waits
-       for the general scheduler and is answered after 18 cycles. A request for that page from another
+       for the general scheduler, and the third hit has no bound (RW7). A request for that page from another
        core transfers 7 cycles after it, meets only that walk's lookup, joins the walk and is answered
        after 11 cycles.
      - medium
@@ -559,8 +560,8 @@ with the proposed fix.
        51%.
      - medium
      - That figure came from a trial synthesis in another work folder. The flow's synthesis of the
-       merged RTL gives 20,313.1 um2, 50.96%, 17 um2 below 51% (``doc/spec.rst``, "Frozen RTL and die
-       outline"), so no cut is needed; the margin is small.
+       merged RTL gives 20,313.1 um2, 50.96%, 17 um2 below 51% (specification, frozen RTL and die
+       outline), so no cut is needed; the margin is small.
      - ``scripts/check_util.tcl``
    * - RW20
      - The k = 1 argument says that A's normal shape leaves B's late register shape free. Both take the

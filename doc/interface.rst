@@ -176,8 +176,9 @@ Core ports
 ----------
 
 Each core port holds four request slots. ``req_ready`` is low while all four are in use and while the
-core domain is in reset. A slot is taken at the request's transfer and freed at its response's
-transfer. A core must not send an ID that is still outstanding on its port.
+core domain is in reset (specification, clocks, resets and modes). A slot is taken at the request's
+transfer and freed at its response's transfer. A core must not send an ID that is still outstanding on
+its port.
 
 Responses of one core may come back in any order, and the ID tells them apart. A port offers at most one
 response at a time, and keeps it offered, unchanged, until ``rsp_ready`` takes it.
@@ -215,11 +216,19 @@ the bound holds with an earlier response of the port waiting, and it needs ``rsp
 first response is offered. The line buffer is direct-mapped,
 so a request whose stage-1 and stage-2 leaf descriptors lie in two lines of one set never hits both.
 
-The requirements ask for a hit to return within 10 cycles without conditions. The block meets that
-only for a hit that meets at most one other lookup, because a fast walk that allocates reads the
-single-ported line buffer up to twice and two more lookups can hold every cycle that the hit could use.
-This narrowing is a deviation from the requirements, and no bound is given for a crowded hit. Measured
-figures for crowded hits are kept in the run records.
+The requirements ask for every hit to return in at most 10 cycles. The block misses that requirement,
+and we list it as a deviation. The bound of 10 cycles holds only for a hit that meets at most one other
+lookup. A crowded hit, one that meets two or more other lookups, has no bound, because a fast walk that
+allocates reads the single-ported line buffer up to twice and two more lookups can hold every cycle that
+the hit could use. The worst figure found is 22 cycles, counted as above, with ``rsp_ready`` high, no
+TLBI pending, and every page hitting the context table, both walk caches and the line buffer:
+
+- three hits on cores 0, 1 and 2 that transfer at edges t, t+2 and t+4 give 19 cycles for the third;
+- the same three and a fourth request for the third hit's page, 12 to 14 cycles after that hit's
+  transfer, give 20 to 22 cycles for the third hit. Its walk waits for the general scheduler, and the
+  fourth request restarts it on a fast shape, which discards its steps in the general pipeline;
+- three hits that transfer at edges t, t and t+1, with the fourth request one cycle after the third
+  hit, give 22 cycles.
 
 L2 port
 -------
@@ -231,6 +240,8 @@ answer every read exactly once, in any order and after any delay, and hold a res
 
 After a core reset alone, ``l2_rsp_ready`` rises with the other readies, the responses to reads issued
 before the reset are taken and discarded, and no new read is issued until all of them have been taken.
+A response taken at the last edge before the core logic enters reset is taken off the read count and
+discarded, as are the responses that arrive after the release for reads still outstanding.
 While reads are held back, ``l2_req_valid`` stays low. When both resets are asserted together the
 read count is cleared, so the environment must reset its L2 side with them and forget every read issued
 before; a response to such a read after the joint reset is a protocol error.
@@ -238,27 +249,36 @@ before; a response to such a read after the joint reset is a protocol error.
 Invalidation port
 -----------------
 
-The TLBI is seen when ``inv_valid`` is first sampled high while no TLBI is registered; its fields must be
-stable from then until its transfer. ``inv_valid`` is taken as a level, so a TLBI that stays on the pins
-through a core reset alone is seen again after the release and then accepted. ``inv_ready`` is low in that first cycle and rises once no matching translation is still
-offered on a core port, at the earliest two cycles after ``inv_valid`` was first seen. From the edge at
-which a TLBI transfers, that edge included, every translation that it matches and that leaves a core port was read from
-memory after ``inv_valid`` was first seen. A translation already offered when ``inv_valid`` rose may
-still transfer before the TLBI does. The TLBI's scope is given in the specification (invalidation).
+The TLBI is seen when ``inv_valid`` is first sampled high while no TLBI is registered; its fields must
+be stable from then until its transfer. ``inv_valid`` is taken as a level, so a TLBI that stays on the
+pins through a core reset alone is seen again after the release and then accepted. ``inv_ready`` is low
+in that first cycle and rises once no matching translation is still offered on a core port, at the
+earliest two cycles after ``inv_valid`` was first seen. From the edge at which a TLBI transfers, that
+edge included, every translation that it matches and that leaves a core port was read from memory after
+``inv_valid`` was first seen. A translation already offered when ``inv_valid`` rose may still transfer
+before the TLBI does. The TLBI's scope is given in the specification (invalidation).
 
 Two cycles is a lower bound: the block may raise ``inv_ready`` later, and holds it high for one cycle.
 A fault waiting in a request slot is compared with a TLBI as a translation of a 4 KB page with nG set,
 so that every TLBI whose scope covers its VMID, ASID and page discards it, and the request is looked up
-again.
+again. A fault already offered that the TLBI covers holds back ``inv_ready`` as an offered translation
+does.
 
 AXI4-Lite slave
 ---------------
 
-One write and one read may be in progress at a time. The write address and data may arrive in either
-order. Every register is 32 bits wide and word aligned. Address bits 1:0 are ignored, and ``wstrb``
-selects the bytes written on writable registers. A read that gets SLVERR returns zero data. A read or write of an address outside the map gets SLVERR (2'b10) and changes nothing. A write
-to a read-only register gets OKAY and changes nothing. Every other access gets OKAY.
-Bits that the map does not name read as zero, and writes to them are ignored.
+The slave takes one write and one read at a time. ``csr_awready`` and ``csr_wready`` stay low from the
+write's transfers until its response has been taken, and ``csr_arready`` stays low from the read's
+address transfer until its data has been taken. The write address and data may arrive in either order.
+Every register is 32 bits wide and word aligned. Address bits 1:0 are ignored, and ``wstrb`` selects the
+bytes written on writable registers. A read that gets SLVERR returns zero data. A read or write of an
+address outside the map gets SLVERR (2'b10) and changes nothing. A write to a read-only register gets
+OKAY and changes nothing. Every other access gets OKAY. Bits that the map does not name read as zero,
+and writes to them are ignored.
+
+A write takes effect at the ``clk_csr`` edge at which its response is raised (``csr_bvalid``), one
+``clk_csr`` cycle after the edge at which the later of its address and data transferred. The core
+domain uses the new value from the ``clk_core`` cycle that begins at that edge.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -295,7 +315,8 @@ Bits that the map does not name read as zero, and writes to them are ignored.
      - ``STATUS``
      - RO
      -
-     - bit 0 the core domain is in reset; bit 1 no walk is in flight and no request slot is in use
+     - bit 0 the core domain is in reset; bit 1 no walk-table entry is in use (a dropped walk keeps
+       its entry until its L2 read has returned) and no request slot is in use
    * - 0x100 + 4n
      - ``COUNTn``
      - RO
@@ -339,9 +360,14 @@ Bits that the map does not name read as zero, and writes to them are ignored.
    * - 12
      - requests looked up again (after a TLBI or a late fault, or with the request that they follow)
    * - 13
-     - prefetches dropped
+     - prefetch lookups dropped because they matched an in-flight walk or met the TLBI search of their
+       cycle; a prefetch walk that a TLBI drops counts none
    * - 14
      - responses handed over
+
+A counter takes all the events of one cycle together, up to four for counters 10 and 14, which count
+the handovers of the four ports. No count is carried to a later cycle or across the edge at which
+``FREEZE`` or ``CLEAR`` takes effect.
 
 Every search of a lookup counts once in counter 1, and in counter 3 or 4, whatever its outcome. A
 request that is looked up again therefore counts in counters 1, 3 and 12 at each of its later searches,
@@ -404,9 +430,9 @@ Meeting on one address or resource
        there before it is offered
    * - a TLBI against a walk that is about to write its result, in the same cycle
      - the walk is matched and dropped; nothing it read reaches a core after the TLBI transfers
-   * - a TLBI against a translation waiting in a request slot
+   * - a TLBI against a translation or a fault waiting in a request slot
      - discarded and looked up again
-   * - a TLBI against a translation already offered
+   * - a TLBI against a translation or a fault already offered
      - kept; the TLBI waits for it to transfer
    * - a TLBI against a walk whose L2 read is outstanding
      - dropped; its entry is reused only after that read's response has been discarded
@@ -461,9 +487,14 @@ Meeting on one address or resource
        valid bit in that cycle
    * - a core reset against outstanding L2 reads
      - their responses are discarded; no read is issued until all have returned
-   * - an AXI4-Lite write of ``COUNTER_CTRL.FREEZE`` at ``clk_csr`` edge F against counted events
+   * - an AXI4-Lite write that sets ``COUNTER_CTRL.FREEZE``, taking effect at ``clk_csr`` edge F (the
+       edge at which its ``csr_bvalid`` rises), against counted events
      - events in the ``clk_core`` cycle that ends at F and in every earlier one are counted, and none
        after it; the cycle counter follows the same rule
-   * - an AXI4-Lite write of ``COUNTER_CTRL.CLEAR`` at ``clk_csr`` edge W against counted events
+   * - an AXI4-Lite write that clears ``COUNTER_CTRL.FREEZE``, taking effect at ``clk_csr`` edge U
+     - counting starts again with the ``clk_core`` cycle that begins at U; the cycle counter follows
+       the same rule
+   * - an AXI4-Lite write of ``COUNTER_CTRL.CLEAR``, taking effect at ``clk_csr`` edge W (the edge at
+       which its ``csr_bvalid`` rises), against counted events
      - every event up to the ``clk_core`` cycle that ends two ``clk_core`` edges after W is discarded, and
        counting starts again in the next cycle; the cycle counter follows the same rule

@@ -402,7 +402,8 @@ L2 response handling
 
 The response register beside the pins loads only while ``l2_rsp_ready`` is high. ``l2_rsp_ready`` is
 registered and is never high in two cycles in a row, because a response captured at an edge is drained
-in the next cycle at the earliest. It is high only while reads are outstanding.
+in the next cycle at the earliest. It is high only while reads are outstanding, and in the cycle that
+ends two edges after the response that leaves none outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +421,9 @@ in the next cycle at the earliest. It is high only while reads are outstanding.
    * - a dropped walk
      - discarded; the entry is freed
 
-The count of outstanding reads goes up one cycle after each request transfer and down at each response
-taken. Only the joint reset clears it. After a core reset alone the L2 port discards responses and
-issues no read until the count is zero.
+The count of outstanding reads goes up one cycle after each request transfer and down at the edge after
+each response transfer, even when the core logic enters reset at that edge. Only the joint reset clears
+it. After a core reset alone the L2 port discards responses and issues no read until the count is zero.
 
 Context table
 -------------
@@ -581,17 +582,18 @@ leader. The core port asserts that a follower's leader is in the wait state. The
 register likewise loads whenever the register is free, and is seen only with ``rsp_valid``.
 
 While a TLBI waits for its transfer, results go to the slots first and are compared there. ``req_ready``
-counts the request in flight on the pins, so it is low exactly while four requests are outstanding.
+counts the request in flight on the pins, so outside a core reset it is low exactly while four requests
+are outstanding.
 
 Clock gates
 -----------
 
 Every enable is an OR of registers, and each also holds its gate open during the core reset. The reset
-term is a register of each gate's own (``gate_reset``), loaded from the core reset synchroniser's output.
-It was added because that output fans out to every unit, and its path to the walk table's gate enable was
-the slowest setup path of the routed second pass. A gate therefore opens in the second cycle of a core
-reset and closes one cycle after the release. A unit whose gate is closed in the first cycle keeps its
-state for that cycle and takes the reset from the second.
+term is a register for each gate (``gate_reset``), loaded from the core reset synchroniser's output.
+The gate therefore opens one cycle after that output rises, in the cycle in which the core logic enters
+reset, and closes one cycle after it falls, so every unit takes the reset at the same edges. The gates
+do not take the core reset itself, because it reaches every unit and its path to the walk table's gate
+enable would limit setup timing.
 
 .. list-table::
    :header-rows: 1

@@ -311,7 +311,6 @@ RTL should follow or show to be equivalent.
 - A matched walk's waiters go back to lookup in the search cycle, not when the entry is freed.
 - The clear of the line buffer wins over a fill in the same cycle.
 - The slot compare wins over an offer in the same cycle.
-- A fault in a request slot is not a translation. The TLBI neither discards it nor waits for it.
 - A translation that transfers at the same edge as the TLBI counts as leaving after it.
 - "Accepted before the faulting read was issued" is kept as a late flag per waiter: a waiter that
   joins while the walk's read is outstanding or returned is late. A request accepted earlier but
@@ -324,6 +323,12 @@ RTL should follow or show to be equivalent.
   joins a complete step is taken as late.
 - An L2 read returns memory as it was when the read was issued; an OS rewrite while the read is in
   flight leaves it with the old descriptor.
+
+One decision of the models differs from the design. Both models take a fault in a request slot as no
+translation, so their TLBI neither discards a waiting fault nor waits for an offered one. The
+specification compares a fault as a translation of a 4 KB page with nG set, which discards a waiting
+fault that the TLBI covers and holds back ``inv_ready`` while such a fault is offered. The models
+therefore do not check that rule.
 
 What the models leave out
 -------------------------

@@ -9,7 +9,7 @@ new walk into an in-flight one when their prefixes match, and drops walks that a
 The block is one hardened level, ``ptw``, closed flat in ASAP7 at 900 MHz and placed 24 times on the chip.
 
 The ports, registers and every rule that a testbench needs are in the interface notes
-(``doc/interface.rst``). This note gives the behaviour, the formats, the clocking and resets, the
+(*Stromboli-PTW interface*). This note gives the behaviour, the formats, the clocking and resets, the
 microarchitecture and the derivation of the main sizes.
 
 Translation
@@ -337,11 +337,13 @@ the acceptance no result goes straight into a response register. In the cycle of
 
 A translation that waits in a request slot and matches the TLBI is discarded, and the request is looked
 up again. Where the compare and an offer fall in the same cycle, the compare wins. A fault in a request
-slot is not a translation, so a TLBI neither discards it nor waits for it. A line-buffer fill in the
-cycle of the clear is dropped. A TLBI that is pending when a core reset alone begins is seen again
-after the release. A translation already offered on a port (``rsp_valid`` high) is never withdrawn. ``inv_ready``
-rises once no translation that matches the TLBI is still offered. From the edge at which the TLBI is
-accepted, no translation that it matches and that was read before it was registered leaves a core port.
+slot is compared as a translation of a 4 KB page with nG set, so a TLBI that covers its VMID, ASID and
+page discards it or waits for it as it does for a translation (interface notes, invalidation port). A
+line-buffer fill in the cycle of the clear is dropped. A TLBI that is pending when a core reset alone
+begins is seen again after the release. A translation already offered on a port (``rsp_valid`` high) is
+never withdrawn. ``inv_ready`` rises once no translation or fault that the TLBI matches is still
+offered. From the edge at which the TLBI is accepted, no translation that it matches and that was read
+before it was registered leaves a core port.
 
 The in-flight search compares the VMID alone for most operations, because a walk may already have used
 a table IPA or a block descriptor that its present key no longer shows. Request slots hold finished
@@ -394,6 +396,11 @@ translations with their page size, so they are compared exactly.
 A TLBI of any operation also clears the context-table entries of the matched VMID (every entry for
 codes 0, 6 and 7).
 
+The requests of a walk that a TLBI matches on the in-flight rule start again, so a request has no
+latency bound while TLBIs that match its walk keep coming. Since that rule compares the VMID alone for
+most operations, a TLBI of another address in the same VMID is enough. The request is answered once its
+walk runs to the end without one.
+
 Prefetch
 --------
 
@@ -421,8 +428,9 @@ Training runs on each request that a core port accepts, when the history port is
 arrives while the previous one is being written back is not used). The entry is read, and then written
 back:
 
-- valid and tag match: the new stride is VA(47:6) minus the last. If it equals the stored stride the
-  confidence rises by one, saturating at 3. Otherwise the stride is replaced and the confidence set to 0;
+- valid and tag match: the new stride is VA(47:6) minus the last, modulo 2^42, so line 0 minus the top
+  line is +1. If it equals the stored stride the confidence rises by one, saturating at 3. Otherwise the
+  stride is replaced and the confidence set to 0;
 - otherwise the entry is written with stride 0 and confidence 0;
 - a difference outside -8192 to 8191 lines is written as stride 0 with confidence 0, and so proposes
   nothing;
@@ -430,15 +438,19 @@ back:
 
 A request is used for training unless it comes two cycles after a used one (that one's write-back
 cycle), while the predictor is disabled in ``CTRL``, or during the clear after reset. Used requests act
-in order, and a proposal is offered from the third cycle after its request. A disabled predictor drops
-its held proposal, and requests already read still write back.
+in order, and a proposal is offered from the third cycle after its request. A predictor disabled by a
+``CTRL`` write makes no new proposal from the ``clk_core`` cycle in which the core domain first uses the
+new value (interface notes, AXI4-Lite slave), and drops the proposal that it holds at the end of that
+cycle, so the arbiter can still take that proposal in that one cycle. Requests already read still write
+back.
 
-A prefetch is proposed when the entry matched, the confidence after the update is at least the
-threshold (``CTRL.THRESHOLD``), the stride is not zero, and VA(47:6) plus the stride lies in another 4
-KB page. Its guest key is the request's VMID and ASID and the page of VA(47:6) plus the stride. Each
-predictor holds one proposal, which a newer one replaces. The arbiter takes a proposal only in a cycle
-with no demand request to look up. A prefetch walk returns nothing to a core. It warms the walk caches
-and the line buffer, and a demand for its page joins it.
+A prefetch is proposed when the entry matched, the confidence after the update is at least the threshold
+(``CTRL.THRESHOLD``), the stride is not zero, and VA(47:6) plus the stride, modulo 2^42, lies in another
+4 KB page. Its guest key is the request's VMID and ASID and the page of that sum, so a stride past the
+top of the address space proposes a page at the bottom. Each predictor holds one proposal, which a newer
+one replaces. The arbiter takes a proposal only in a cycle with no demand request to look up. A prefetch
+walk returns nothing to a core. It warms the walk caches and the line buffer, and a demand for its page
+joins it.
 
 After a core reset each predictor clears its history in 256 cycles and proposes nothing until it has
 finished. Demand requests are not delayed.
@@ -483,12 +495,33 @@ never moves ``clk_csr``. While both are asserted the divider holds the gate open
 see every ``clk`` edge and take their reset. The csr domain leaves reset only in a core cycle after which
 a whole 2.222 ns ``clk_csr`` cycle follows.
 
-While a domain is in reset its ready outputs are low and its valid outputs are low. Its unit clock gates
-are held open so that the synchronous reset reaches every register. Each gate takes the reset through a
-register of its own after the synchroniser, so the gates open one cycle after the synchronised reset
-rises and close one cycle after it falls. The minimum length covers the two synchroniser stages, that
-register, the longest internal pipeline (10 cycles) and a full ``clk_csr`` cycle, after the cycle in which
-the asynchronous input is first sampled: 1 + 2 + 1 + 10 + 2 = 16 cycles.
+Each domain's ready outputs go low one cycle of their clock before the logic behind them enters reset,
+and the logic leaves reset with them:
+
+- in the core domain, ``coreN_req_ready``, ``inv_ready`` and ``l2_rsp_ready`` are cleared by the
+  synchroniser's output. The core logic is in reset while both that output and a ``clk`` register of it
+  are high, so it enters reset one cycle after the output rises and leaves it when the output falls.
+  Every unit clock gate takes the reset from a register of its own after the synchroniser;
+- in the csr domain, ``csr_reset`` is one ``clk`` register after the synchroniser. The AXI4-Lite
+  readies (``csr_awready``, ``csr_wready``, ``csr_arready``) are cleared by ``csr_reset``, and every
+  other csr register is in reset while both ``csr_reset`` and a ``clk_csr`` register of it are high.
+
+Cycles and edges in this paragraph are those of the port's clock. A ready is therefore low in the cycle
+that ends at the first edge at which the logic behind it is in reset, and stays low while that logic is
+in reset. ``coreN_req_ready`` and the AXI4-Lite readies rise in the cycle that begins at the first edge
+at which that logic is out of reset, and ``inv_ready`` and ``l2_rsp_ready`` rise no earlier. No port
+accepts a transfer at an edge at which the logic behind it is in reset, and a transfer accepted at an
+edge just before the reset is cleared with the rest of the domain. Valid outputs are cleared at the
+first edge at which their logic is in reset.
+
+The unit clock gates are held open so that the synchronous reset reaches every register. A gate opens
+one cycle after the synchroniser's output rises and closes one cycle after it falls, so it is open in
+every cycle in which the core logic is in reset, and every unit takes the reset at the same edges.
+
+The minimum length covers the two synchroniser stages, the register from which the gates take the reset
+and by which the logic's entry into reset waits, the longest internal pipeline (10 cycles) and a full
+``clk_csr`` cycle, after the cycle in which the asynchronous input is first sampled: 1 + 2 + 1 + 10 + 2 =
+16 cycles.
 
 Power-up needs both resets, asserted together for at least the minimum length. The read count and the
 divider are cleared in every cycle in which both synchronised resets are asserted, so two resets that
@@ -527,7 +560,7 @@ the free-running clock. ``test_mode`` holds every gate open.
 Registers
 ---------
 
-The CSR map, the counters and the AXI4-Lite rules are in ``doc/interface.rst``. The counters run on
+The CSR map, the counters and the AXI4-Lite rules are in the interface notes. The counters run on
 ``clk_core``, are cleared by the core reset and by ``COUNTER_CTRL.CLEAR``, and stop together while
 ``COUNTER_CTRL.FREEZE`` is set, so that one window holds every figure.
 
@@ -670,6 +703,13 @@ same run gives 999 and 995, and over seeds 1 to 30 the medians move from 909 and
 995. Fourteen of the 30 seeds stay between 565 and 847 lookups, held down by line-buffer conflict
 misses, which the registers do not address. Merged with the changes named below, seed 1 gives 1000
 and 1000, the medians are 998 and 996, and fourteen seeds stay between 578 and 856.
+
+The figures of 1000 and 1000 are those of the workload run at seed 1, and they hold only for some
+traffic. Four cores of warm hits without line-buffer set conflicts, with half of the lookups joining,
+reach 1000 lookups and 1000 PTE reads per 1000 cycles on sequential pages or on a stride of 8 pages. On
+a stride of 37 pages or on random pages the same traffic reaches 960 to 973 lookups and 954 to 960 PTE
+reads, and a fifth of the hits take 17 to 85 cycles. Such traffic falls short of the required sustained
+rate of one lookup and one PTE read per cycle.
 
 .. list-table:: Size of the leaf-register change (trial synthesis at the slow corner, ``WALK_ENTRIES`` 24)
    :header-rows: 1

@@ -5,6 +5,7 @@ module clock_root (
   input  logic rst_csr_n,
   input  logic test_mode,
   output logic clk_csr,
+  output logic port_reset,
   output logic core_reset,
   output logic csr_reset,
   output logic joint_reset,
@@ -16,6 +17,7 @@ module clock_root (
   logic csr_request;
   logic divider;         // clk_csr gate enable
   logic csr_reset_q;
+  logic core_reset_q;
 
   // RESET SYNCHRONISERS
   sync_2ff u_core_sync (
@@ -30,9 +32,22 @@ module clock_root (
     .q   (csr_release)
   );
 
-  assign core_reset = ~core_release;
+  assign port_reset = ~core_release;
   assign csr_request = ~csr_release;
-  assign joint_reset = core_reset & csr_request;
+  assign joint_reset = port_reset & csr_request;
+
+  // CORE RESET
+  // The core logic enters reset one cycle after the synchroniser's output rises and leaves it when
+  // that output falls, while the ready outputs take the synchroniser's output itself. A ready is
+  // therefore already low in the cycle that ends at the first edge at which the logic behind it is
+  // in reset. The unit clock gates take the reset through registers of their own after the
+  // synchroniser, so every gate is open while the logic is in reset.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_reset_q <= port_reset;
+  end
+
+  assign core_reset = port_reset & core_reset_q;
 
   // DIVIDER
   // The divider is forced to one during a joint reset, which holds the gate open so that

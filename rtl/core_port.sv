@@ -5,6 +5,7 @@ module core_port
   input  logic clk_free,
   input  logic clk,
   input  logic reset,
+  input  logic ready_reset,     // rises a cycle ahead of reset, so req_ready is low at reset's first edge
 
   // REQUEST AND RESPONSE PINS
   input  logic req_valid,
@@ -436,7 +437,7 @@ module core_port
   end
 
   always_ff @(posedge clk_free) begin
-    if (reset)
+    if (ready_reset)
       req_ready <= 1'b0;
     else
       req_ready <= (used_next + {2'd0, req_valid & req_ready}) < 3'd4;

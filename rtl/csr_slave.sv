@@ -3,7 +3,7 @@ module csr_slave #(
   parameter int WALK_ENTRIES = 32
 ) (
   input  logic clk_csr,
-  input  logic reset,
+  input  logic reset,           // the ready outputs; the other registers enter reset a clk_csr cycle later
 
   // AXI4-LITE
   input  logic csr_awvalid,
@@ -57,6 +57,19 @@ module csr_slave #(
 
   localparam logic [31:0] ID_VALUE = {24'h505457, 8'(WALK_ENTRIES)};
 
+  // RESET
+  // The registers behind the readies enter reset one clk_csr cycle after the readies and leave it
+  // with them, so each ready is already low in the clk_csr cycle that ends at the first edge at
+  // which that logic is in reset.
+  logic reset_last;
+  logic logic_reset;
+
+  always_ff @(posedge clk_csr) begin
+    reset_last <= reset;
+  end
+
+  assign logic_reset = reset & reset_last;
+
   // WRITE ADDRESS AND DATA
   logic write_address_held;
   logic write_data_held;
@@ -68,7 +81,7 @@ module csr_slave #(
   assign write_fire = write_address_held & write_data_held;
 
   always_ff @(posedge clk_csr) begin
-    if (reset) begin
+    if (logic_reset) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
     end
@@ -112,7 +125,7 @@ module csr_slave #(
   // WRITE RESPONSE
   // One write at a time: each ready drops at its own transfer and returns once the response is taken
   always_ff @(posedge clk_csr) begin
-    if (reset) begin
+    if (logic_reset) begin
       csr_bvalid <= 1'b0;
       csr_bresp <= OKAY;
     end
@@ -137,7 +150,7 @@ module csr_slave #(
 
   // REGISTERS
   always_ff @(posedge clk_csr) begin
-    if (reset) begin
+    if (logic_reset) begin
       predictor_enable <= 4'hF;
       threshold <= 2'd2;
       context_base <= 16'd0;
@@ -168,7 +181,7 @@ module csr_slave #(
   logic [9:0] read_word;
 
   always_ff @(posedge clk_csr) begin
-    if (reset)
+    if (logic_reset)
       read_address_held <= 1'b0;
     else
       read_address_held <= csr_arvalid & csr_arready;
@@ -209,7 +222,7 @@ module csr_slave #(
 
   // READ DATA
   always_ff @(posedge clk_csr) begin
-    if (reset) begin
+    if (logic_reset) begin
       csr_rvalid <= 1'b0;
       csr_rresp <= OKAY;
     end

@@ -5,7 +5,7 @@ module event_counters (
   input  logic freeze,
   input  logic clear,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15*2-1:0] increments,   // bits 1:0 unused, counter 0 counts cycles
+  input  logic [15*3-1:0] increments,   // bits 2:0 unused, counter 0 counts cycles
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15*32-1:0] counts,
   output logic busy
@@ -13,7 +13,7 @@ module event_counters (
 
   localparam int COUNTERS = 15;
 
-  logic [1:0] pending [COUNTERS];   // increments of the previous cycle
+  logic [2:0] pending [COUNTERS];   // increments of the previous cycle, up to four
   logic [31:0] count [COUNTERS];
   logic pending_any;
 
@@ -23,12 +23,12 @@ module event_counters (
   always_ff @(posedge clk) begin
     if (reset | freeze | clear) begin
       for (int n = 0; n < COUNTERS; n++)
-        pending[n] <= 2'd0;
+        pending[n] <= 3'd0;
     end
     else begin
-      pending[0] <= 2'd1;
+      pending[0] <= 3'd1;
       for (int n = 1; n < COUNTERS; n++)
-        pending[n] <= increments[2*n +: 2];
+        pending[n] <= increments[3*n +: 3];
     end
   end
 
@@ -40,7 +40,7 @@ module event_counters (
     end
     else begin
       for (int n = 0; n < COUNTERS; n++)
-        count[n] <= count[n] + {30'd0, pending[n]};
+        count[n] <= count[n] + {29'd0, pending[n]};
     end
   end
 

@@ -5,6 +5,7 @@ module inval_port #(
   input  logic clk_free,
   input  logic clk,
   input  logic reset,
+  input  logic ready_reset,     // rises a cycle ahead of reset, so inv_ready is low at reset's first edge
 
   // PINS
   input  logic inv_valid,
@@ -82,7 +83,6 @@ module inval_port #(
       pending <= 1'b0;
       search <= 1'b0;
       searched <= 1'b0;
-      inv_ready <= 1'b0;
       taken_last <= 1'b0;
     end
     else begin
@@ -96,8 +96,15 @@ module inval_port #(
         searched <= 1'b1;
       else if (inv_ready)
         searched <= 1'b0;
-      inv_ready <= active & ~inv_ready & ~(|offered_match);
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (ready_reset)
+      inv_ready <= 1'b0;
+    else
+      inv_ready <= active & ~inv_ready & ~(|offered_match);
   end
 
   (* keep *)

@@ -3,6 +3,7 @@ module l2_port (
   input  logic clk_free,
   input  logic clk,
   input  logic reset,
+  input  logic ready_reset,     // rises a cycle ahead of reset, so l2_rsp_ready is low at reset's first edge
   input  logic joint_reset,
 
   // PINS
@@ -143,7 +144,8 @@ module l2_port (
   assign drain_now = held_valid & draining;
   assign empty_after = ~held_valid | release_now | drain_now;
 
-  // A response taken in the first cycle of a core reset is kept, so that it is counted and discarded
+  // A response taken at the last edge before a core reset is counted by response_first in the next
+  // cycle, before the reset clears it
   always_ff @(posedge clk_free) begin
     if (l2_rsp_ready)
       held_valid <= l2_rsp_valid;
@@ -154,7 +156,7 @@ module l2_port (
 
   // A response captured at this edge is drained no earlier than in the next cycle
   always_ff @(posedge clk_free) begin
-    if (reset | l2_rsp_ready)
+    if (ready_reset | l2_rsp_ready)
       l2_rsp_ready <= 1'b0;
     else
       l2_rsp_ready <= ((outstanding != 6'd0) | transfer_last) & (empty_after | release_next);

@@ -107,7 +107,8 @@ module ptw
 
   // CLOCKS AND RESETS
   logic clk_csr;
-  logic core_reset;
+  logic port_reset;     // ready outputs of the core domain
+  logic core_reset;     // core logic, from one cycle after port_reset rises until it falls
   logic csr_reset;
   logic joint_reset;
 
@@ -117,6 +118,7 @@ module ptw
     .rst_csr_n(rst_csr_n),
     .test_mode(test_mode),
     .clk_csr(clk_csr),
+    .port_reset(port_reset),
     .core_reset(core_reset),
     .csr_reset(csr_reset),
     .joint_reset(joint_reset),
@@ -372,7 +374,7 @@ module ptw
 
   // COUNTERS
   logic [15*32-1:0] counts;
-  logic [15*2-1:0] increments;
+  logic [15*3-1:0] increments;
   logic counters_busy;
 
   // UNIT CLOCK GATES
@@ -387,16 +389,16 @@ module ptw
   logic sequencer_enable;
   logic line_buffer_enable;
 
-  // Each gate takes the core reset from its own register after the synchroniser, since the
-  // synchroniser's output fans out to every unit and was the slowest enable path. A gate therefore
-  // opens in the second cycle of a reset and closes one cycle after it, which the reset's minimum
-  // length covers. The copies carry a keep attribute so that synthesis leaves them apart.
+  // Each gate takes the reset from its own register after the synchroniser, since the core reset fans
+  // out to every unit and was the slowest enable path. A gate is therefore open in every cycle in which
+  // the core logic is in reset, and in the cycle after. The copies carry a keep attribute so that
+  // synthesis leaves them apart.
   logic [11:0] gate_reset;      // core ports, predictors, walk table, sequencer, line buffer, counters
 
   for (genvar g = 0; g < 12; g++) begin : g_gate_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      gate_reset[g] <= core_reset;
+      gate_reset[g] <= port_reset;
     end
   end
 
@@ -495,6 +497,7 @@ module ptw
     .clk_free(clk),
     .clk(clk_core_port[0]),
     .reset(core_reset),
+    .ready_reset(port_reset),
     .req_valid(core0_req_valid),
     .req_ready(core0_req_ready),
     .req_vmid(core0_req_vmid),
@@ -563,6 +566,7 @@ module ptw
     .clk_free(clk),
     .clk(clk_core_port[1]),
     .reset(core_reset),
+    .ready_reset(port_reset),
     .req_valid(core1_req_valid),
     .req_ready(core1_req_ready),
     .req_vmid(core1_req_vmid),
@@ -631,6 +635,7 @@ module ptw
     .clk_free(clk),
     .clk(clk_core_port[2]),
     .reset(core_reset),
+    .ready_reset(port_reset),
     .req_valid(core2_req_valid),
     .req_ready(core2_req_ready),
     .req_vmid(core2_req_vmid),
@@ -699,6 +704,7 @@ module ptw
     .clk_free(clk),
     .clk(clk_core_port[3]),
     .reset(core_reset),
+    .ready_reset(port_reset),
     .req_valid(core3_req_valid),
     .req_ready(core3_req_ready),
     .req_vmid(core3_req_vmid),
@@ -1170,6 +1176,7 @@ module ptw
     .clk_free(clk),
     .clk(clk_line_buffer),
     .reset(core_reset),
+    .ready_reset(port_reset),
     .joint_reset(joint_reset),
     .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
@@ -1204,6 +1211,7 @@ module ptw
     .clk_free(clk),
     .clk(clk_walk_table),
     .reset(core_reset),
+    .ready_reset(port_reset),
     .inv_valid(inv_valid),
     .inv_ready(inv_ready),
     .inv_op(inv_op),
@@ -1274,48 +1282,36 @@ module ptw
   );
 
   // EVENT COUNTERS
-  // Four ports can hand over in one cycle; the count above three waits a cycle
+  // Each increment is three bits wide, so that the four ports' handovers of one cycle are counted in
+  // that cycle: no count waits for a later cycle or crosses a FREEZE or CLEAR edge.
   logic [2:0] handover_total;
   logic [2:0] fault_total;
-  logic handover_carry;
-  logic fault_carry;
 
   always_comb begin
-    handover_total = {2'd0, handover_carry};
-    fault_total = {2'd0, fault_carry};
+    handover_total = 3'd0;
+    fault_total = 3'd0;
     for (int n = 0; n < 4; n++) begin
       handover_total = handover_total + {2'd0, handover[n]};
       fault_total = fault_total + {2'd0, handover_fault[n]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      handover_carry <= 1'b0;
-      fault_carry <= 1'b0;
-    end
-    else begin
-      handover_carry <= handover_total > 3'd3;
-      fault_carry <= fault_total > 3'd3;
-    end
-  end
-
   always_comb begin
     increments = '0;
-    increments[2 * 1 +: 2] = {1'b0, event_lookup};
-    increments[2 * 2 +: 2] = {1'b0, event_line_hit} + {1'b0, event_response_read} + {1'b0, event_leaf_take};
-    increments[2 * 3 +: 2] = {1'b0, event_demand};
-    increments[2 * 4 +: 2] = {1'b0, event_prefetch};
-    increments[2 * 5 +: 2] = {1'b0, event_join};
-    increments[2 * 6 +: 2] = {1'b0, event_l2_issue};
-    increments[2 * 7 +: 2] = {1'b0, event_s1_hit} + {1'b0, event_s1_side_hit};
-    increments[2 * 8 +: 2] = {1'b0, event_s2_hit};
-    increments[2 * 9 +: 2] = {1'b0, event_line_hit} + {1'b0, event_leaf_take};
-    increments[2 * 10 +: 2] = (fault_total > 3'd3) ? 2'd3 : fault_total[1:0];
-    increments[2 * 11 +: 2] = {1'b0, event_tlbi};
-    increments[2 * 12 +: 2] = {1'b0, event_again};
-    increments[2 * 13 +: 2] = {1'b0, event_prefetch_drop};
-    increments[2 * 14 +: 2] = (handover_total > 3'd3) ? 2'd3 : handover_total[1:0];
+    increments[3 * 1 +: 3] = {2'd0, event_lookup};
+    increments[3 * 2 +: 3] = {2'd0, event_line_hit} + {2'd0, event_response_read} + {2'd0, event_leaf_take};
+    increments[3 * 3 +: 3] = {2'd0, event_demand};
+    increments[3 * 4 +: 3] = {2'd0, event_prefetch};
+    increments[3 * 5 +: 3] = {2'd0, event_join};
+    increments[3 * 6 +: 3] = {2'd0, event_l2_issue};
+    increments[3 * 7 +: 3] = {2'd0, event_s1_hit} + {2'd0, event_s1_side_hit};
+    increments[3 * 8 +: 3] = {2'd0, event_s2_hit};
+    increments[3 * 9 +: 3] = {2'd0, event_line_hit} + {2'd0, event_leaf_take};
+    increments[3 * 10 +: 3] = fault_total;
+    increments[3 * 11 +: 3] = {2'd0, event_tlbi};
+    increments[3 * 12 +: 3] = {2'd0, event_again};
+    increments[3 * 13 +: 3] = {2'd0, event_prefetch_drop};
+    increments[3 * 14 +: 3] = handover_total;
   end
 
   event_counters u_event_counters (
