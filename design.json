@@ -44,9 +44,9 @@
       "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
       "+test=tlbi_race",
       "+test=tlbi_pipeline",
-      "+test=reset",
+      "+test=reset,reset_ready",
       "+test=directed",
-      "+test=tables",
+      "+test=tables,counter_bursts",
       "+test=leaf",
       "+test=joins",
       "+test=survivors"

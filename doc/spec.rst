@@ -690,6 +690,27 @@ change adds a few gates to the restart decision, so most of the 20.1 um2 between
 synthesis's own variation, which is as large as the margin. Before placement (SS Liberty, ideal
 clocks) the registered restart arrives at 651 ps with the first change and at 548 ps with all three.
 
+Two later changes, each shown by a failing test, are merged at 80cbff7, and the seventh layout pass
+builds that RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - commits
+   * - every event counter adds up to four events in one cycle
+     - two cycles in a row with four handovers lost one count in counters 14 and 10, and a carried count
+       crossed the FREEZE and CLEAR edges (``counter_bursts`` test of the ``tables`` run)
+     - 80cbff7
+   * - every ready output goes low one cycle before the logic behind it enters reset
+     - a request presented in the cycle after the synchroniser's output rose transferred at the reset
+       edge and was dropped (``reset_ready`` test of the ``reset`` run)
+     - 80cbff7
+
+The flow's synthesis of 80cbff7 gives 20,281.6 um2 (86,727 cells), a starting utilization of 50.89% in
+the frozen core.
+
 The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
 ``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells
 (``runs/size.rst``), and that is the planned size of the block. The specification's limit of 100,000

@@ -25,6 +25,7 @@ package ptw_env;
     u64 data;
     longint response_edge;
     int latency;
+    bit dropped;    // transferred while the core reset was driven, so never answered
 
     function new(int core_in, int vmid_in, int asid_in, u64 va_in, int pc_hash_in);
       core = core_in;
@@ -43,6 +44,7 @@ package ptw_env;
       data = 0;
       response_edge = -1;
       latency = -1;
+      dropped = 0;
     endfunction
   endclass
 
@@ -88,6 +90,7 @@ package ptw_env;
     bit offer_fault;
     u64 offer_data;
     bit in_reset;
+    bit keep_over_reset;    // a request on the pins stays there through a core reset
 
     // results
     int responses;
@@ -120,6 +123,7 @@ package ptw_env;
       offer_fault = 0;
       offer_data = 0;
       in_reset = 0;
+      keep_over_reset = 0;
       responses = 0;
       faults = 0;
     endfunction
@@ -130,7 +134,6 @@ package ptw_env;
 
     // Requests lost in a core reset
     function void drop_all();
-      queue.delete();
       for (int i = 0; i < 16; i++) begin
         if (busy[i])
           outstanding[i].done = 1;
@@ -138,13 +141,16 @@ package ptw_env;
         outstanding[i] = null;
       end
       busy_count = 0;
+      offer_active = 0;
+      offered = null;
+      if (keep_over_reset)
+        return;
+      queue.delete();
       if (driving)
         current.done = 1;
       driving = 0;
       request_transfer_pending = 0;
       req_valid = 0;
-      offer_active = 0;
-      offered = null;
     endfunction
 
     function int free_id();
@@ -158,7 +164,7 @@ package ptw_env;
     function void step(bit o_req_ready, bit o_rsp_valid, bit [3:0] o_rsp_id, bit o_rsp_fault, u64 o_rsp_data);
       longint cycle;
       cycle = env.cycle;
-      if (in_reset) begin
+      if (in_reset && !keep_over_reset) begin
         req_valid = 0;
         rsp_ready = 0;
         return;
@@ -183,7 +189,14 @@ package ptw_env;
         req_pc_hash = current.pc_hash;
         req_id = current.id;
       end
-      if (driving && o_req_ready) begin
+      if (driving && o_req_ready && in_reset) begin
+        current.transfer_edge = cycle + 1;
+        current.sent = 1;
+        current.dropped = 1;
+        current.done = 1;
+        request_transfer_pending = 1;
+      end
+      else if (driving && o_req_ready) begin
         if (busy_count >= 4)
           env.fail($sformatf("core %0d req_ready high with four requests outstanding", index));
         current.transfer_edge = cycle + 1;
@@ -194,6 +207,10 @@ package ptw_env;
         outstanding[current.id] = current;
         busy_count++;
         request_transfer_pending = 1;
+      end
+      if (in_reset) begin
+        rsp_ready = 0;
+        return;
       end
 
       // RESPONSE CHANNEL
@@ -538,6 +555,7 @@ package ptw_env;
     bit data_done;
     bit committed;
     longint data_edge;   // edge at which the write data transferred
+    longint response_edge;   // edge at which bvalid or rvalid rose
 
     function new(bit write_in, int address_in, int data_in, int strobe_in);
       write = write_in;
@@ -554,6 +572,7 @@ package ptw_env;
       data_done = 0;
       committed = 0;
       data_edge = 0;
+      response_edge = 0;
     endfunction
   endclass
 
@@ -564,6 +583,7 @@ package ptw_env;
     csr_operation write_current;
     csr_operation read_current;
     bit in_reset;
+    bit keep_over_reset;    // an operation not yet begun stays on the pins through a csr reset
 
     // drives
     bit awvalid;
@@ -599,6 +619,7 @@ package ptw_env;
       write_current = null;
       read_current = null;
       in_reset = 0;
+      keep_over_reset = 0;
       awvalid = 0;
       awaddr = 0;
       wvalid = 0;
@@ -660,13 +681,40 @@ package ptw_env;
       last_rvalid = 0;
     endfunction
 
+    // At the release an operation that began before the reset is given up, since the slave may have lost
+    // it; one that never transferred stays on the pins.
+    function void release_kept();
+      if (write_current != null && (write_current.address_done || write_current.data_done || aw_pending || w_pending)) begin
+        write_current.aborted = 1;
+        write_current.done = 1;
+        write_current = null;
+        awvalid = 0;
+        wvalid = 0;
+        bready = 0;
+        aw_pending = 0;
+        w_pending = 0;
+        b_pending = 0;
+      end
+      if (read_current != null && (read_current.address_done || ar_pending)) begin
+        read_current.aborted = 1;
+        read_current.done = 1;
+        read_current = null;
+        arvalid = 0;
+        rready = 0;
+        ar_pending = 0;
+        r_pending = 0;
+      end
+      last_bvalid = 0;
+      last_rvalid = 0;
+    endfunction
+
     function void step(bit phase, bit o_awready, bit o_wready, bit o_bvalid, bit [1:0] o_bresp,
                        bit o_arready, bit o_rvalid, bit [31:0] o_rdata, bit [1:0] o_rresp);
       longint cycle;
       bit have_write;
       bit have_read;
       cycle = env.cycle;
-      if (in_reset) begin
+      if (in_reset && !keep_over_reset) begin
         abort_all();
         return;
       end

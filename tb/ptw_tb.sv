@@ -185,6 +185,9 @@ module ptw_tb;
   bit csr_drive_previous;
   bit joint_previous;
   bit [47:0] csr_outputs_previous;
+  longint csr_ready_edge;            // clk_csr edges of the csr reset, 0 until seen
+  longint csr_logic_edge;
+  longint csr_ready_release_edge;
 
   // feeds for the workload streams
   bit stream_on;
@@ -221,13 +224,21 @@ module ptw_tb;
     end
     if (env.csr_reset_drive && !csr_drive_previous) begin
       env.csr_assert_tick = n;
-      env.csr.abort_all();
+      if (!env.csr.keep_over_reset)
+        env.csr.abort_all();
       env.csr.in_reset = 1;
       env.csr_reset_values();
+      csr_ready_edge = 0;
+      csr_logic_edge = 0;
     end
     if (!env.csr_reset_drive && csr_drive_previous) begin
       env.csr_release_tick = n;
       env.csr.in_reset = 0;
+      csr_ready_release_edge = 0;
+      if (env.csr.keep_over_reset) begin
+        env.csr.release_kept();
+        env.csr_reset_values();
+      end
     end
     joint = env.core_reset_drive && env.csr_reset_drive;
     if (joint && !joint_previous)
@@ -243,23 +254,62 @@ module ptw_tb;
     env.exempt_phase = joint || n <= env.joint_last_tick + 8;
   endfunction
 
-  function automatic void port_checks(longint n);
-    bit core_low;
-    bit csr_low;
-    bit [47:0] csr_outputs;
-    core_low = (env.core_reset_drive && n >= env.core_assert_tick + 5) ||
-               (!env.core_reset_drive && n <= env.core_release_tick + 1 && env.core_release_tick >= env.core_assert_tick + 5);
-    if (core_low) begin
-      foreach (core_req_ready[i])
-        if (core_req_ready[i] || core_rsp_valid[i])
-          env.fail($sformatf("core %0d ready or valid high in the core reset", i));
-      if (l2_req_valid || l2_rsp_ready || inv_ready)
-        env.fail("L2 or TLBI ready or valid high in the core reset");
+  // The csr readies take the reset at the first clk_csr edge at least four edges after the pin is first
+  // sampled low, and the csr logic at the next clk_csr edge. After the release the readies may rise at
+  // the first clk_csr edge at least four edges on, at which the csr logic is out of reset.
+  function automatic void csr_reset_edges(longint n);
+    bit csr_edge;
+    csr_edge = env.last_phase;
+    if (env.csr_reset_drive && csr_edge && n >= env.csr_assert_tick + 4) begin
+      if (csr_ready_edge == 0)
+        csr_ready_edge = n;
+      else if (csr_logic_edge == 0)
+        csr_logic_edge = n;
     end
-    csr_low = (env.csr_reset_drive && n >= env.csr_assert_tick + 6) ||
-              (!env.csr_reset_drive && n <= env.csr_release_tick + 1 && env.csr_release_tick >= env.csr_assert_tick + 6);
-    if (csr_low && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid))
-      env.fail("AXI4-Lite ready or valid high in the csr reset");
+    if (!env.csr_reset_drive && csr_edge && n >= env.csr_release_tick + 4 && csr_ready_release_edge == 0)
+      csr_ready_release_edge = n;
+  endfunction
+
+  // Core readies are low from the edge before the core logic's first reset edge (A + 4), valids from
+  // that edge. After a release at R the logic is out of reset from R + 3, and the readies may rise there.
+  function automatic void port_checks(longint n);
+    bit core_long;
+    bit core_ready_low;
+    bit core_valid_low;
+    bit csr_long;
+    bit csr_ready_low;
+    bit csr_valid_low;
+    bit [47:0] csr_outputs;
+    core_long = env.core_release_tick >= env.core_assert_tick + 5;
+    core_ready_low = (env.core_reset_drive && n >= env.core_assert_tick + 3) ||
+                     (!env.core_reset_drive && n <= env.core_release_tick + 2 && core_long);
+    core_valid_low = (env.core_reset_drive && n >= env.core_assert_tick + 4) ||
+                     (!env.core_reset_drive && n <= env.core_release_tick + 2 && core_long);
+    if (core_ready_low) begin
+      foreach (core_req_ready[i])
+        if (core_req_ready[i])
+          env.fail($sformatf("core %0d req_ready high in the core reset", i));
+      if (l2_rsp_ready || inv_ready)
+        env.fail("l2_rsp_ready or inv_ready high in the core reset");
+    end
+    if (core_valid_low) begin
+      foreach (core_rsp_valid[i])
+        if (core_rsp_valid[i])
+          env.fail($sformatf("core %0d rsp_valid high in the core reset", i));
+      if (l2_req_valid)
+        env.fail("l2_req_valid high in the core reset");
+    end
+
+    csr_reset_edges(n);
+    csr_long = csr_logic_edge != 0;
+    csr_ready_low = (env.csr_reset_drive && csr_ready_edge != 0) ||
+                    (!env.csr_reset_drive && csr_long && csr_ready_release_edge == 0);
+    csr_valid_low = (env.csr_reset_drive && csr_logic_edge != 0) ||
+                    (!env.csr_reset_drive && csr_long && csr_ready_release_edge == 0);
+    if (csr_ready_low && (csr_awready || csr_wready || csr_arready))
+      env.fail("AXI4-Lite ready high in the csr reset");
+    if (csr_valid_low && (csr_bvalid || csr_rvalid))
+      env.fail("AXI4-Lite valid high in the csr reset");
 
     // clk_csr rises every second edge, and csr_phase marks the cycle before it
     csr_outputs = {csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rresp, csr_rdata, 7'd0};
@@ -317,6 +367,7 @@ module ptw_tb;
     if (env != null) begin
       env.cycle = edge_count;
       reset_bookkeeping(edge_count);
+      watch_pins(edge_count);
       env.inv.step(inv_ready);
       env.l2.step(l2_req_valid, l2_req_pa, l2_req_tag, l2_rsp_ready);
       foreach (env.cores[i])
@@ -5691,8 +5742,552 @@ module ptw_tb;
     leaf_same_key();
   endtask
 
+  // PIN WATCH
+
+  // At tick n the bench's drives of tick n - 1 are still on the pins, so with the outputs kept from tick
+  // n - 1 they give the transfers at edge n.
+  bit pins_watched;
+  int handovers_at [longint];
+  int faults_at [longint];
+  longint control_edges [$];      // COUNTER_CTRL writes, at the edge at which bvalid rose
+  int control_values [$];
+  longint csr_accept_edges [$];   // AW, W and AR transfers
+  string csr_accept_names [$];
+  longint csr_drop_edges [$];     // bvalid or rvalid fallen without a transfer
+  string csr_drop_names [$];
+  bit [3:0] rsp_valid_before;
+  bit [3:0] rsp_fault_before;
+  bit awready_before;
+  bit wready_before;
+  bit arready_before;
+  bit bvalid_before;
+  bit rvalid_before;
+
+  function automatic void watch_pins(longint n);
+    bit csr_edge;
+    int handed;
+    int faulted;
+    csr_edge = env.last_phase;
+    handed = 0;
+    faulted = 0;
+    foreach (core_rsp_ready[c])
+      if (rsp_valid_before[c] && core_rsp_ready[c]) begin
+        handed++;
+        if (rsp_fault_before[c])
+          faulted++;
+      end
+    if (pins_watched && handed > 0) begin
+      handovers_at[n] = handed;
+      faults_at[n] = faulted;
+    end
+
+    if (pins_watched && csr_edge) begin
+      if (csr_awvalid && awready_before) begin
+        csr_accept_edges.push_back(n);
+        csr_accept_names.push_back("write address");
+      end
+      if (csr_wvalid && wready_before) begin
+        csr_accept_edges.push_back(n);
+        csr_accept_names.push_back("write data");
+      end
+      if (csr_arvalid && arready_before) begin
+        csr_accept_edges.push_back(n);
+        csr_accept_names.push_back("read address");
+      end
+      if (bvalid_before && !csr_bready && !csr_bvalid) begin
+        csr_drop_edges.push_back(n);
+        csr_drop_names.push_back("csr_bvalid");
+      end
+      if (rvalid_before && !csr_rready && !csr_rvalid) begin
+        csr_drop_edges.push_back(n);
+        csr_drop_names.push_back("csr_rvalid");
+      end
+    end
+
+    if (csr_bvalid && !bvalid_before && env.csr.write_current != null) begin
+      env.csr.write_current.response_edge = n;
+      if (pins_watched && env.csr.write_current.address == 12'h00C && env.csr.write_current.strobe[0]) begin
+        control_edges.push_back(n);
+        control_values.push_back(env.csr.write_current.data);
+      end
+    end
+    if (csr_rvalid && !rvalid_before && env.csr.read_current != null)
+      env.csr.read_current.response_edge = n;
+
+    foreach (core_rsp_valid[c]) begin
+      rsp_valid_before[c] = core_rsp_valid[c];
+      rsp_fault_before[c] = core_rsp_fault[c];
+    end
+    awready_before = csr_awready;
+    wready_before = csr_wready;
+    arready_before = csr_arready;
+    bvalid_before = csr_bvalid;
+    rvalid_before = csr_rvalid;
+  endfunction
+
+  // Current edge, called at a rising edge
+  function automatic longint edge_now();
+    return env.cycle + 1;
+  endfunction
+
+  task automatic to_edge(longint target);
+    if (edge_now() > target)
+      env.fail($sformatf("bench schedule: edge %0d already passed", target));
+    while (edge_now() < target)
+      @(posedge clk);
+  endtask
+
+  // COUNTER BURSTS RUN
+
+  page_t burst_pages [32];    // 0 to 15 translations, 16 to 31 faults
+
+  // A COUNTER_CTRL write takes effect at the clk_csr edge at which its bvalid rises. FREEZE written there
+  // leaves the cycle that ends at that edge counted and stops the later ones. CLEAR discards every event
+  // up to two edges after it. The events come from the pins.
+  function automatic longint expected_count(int counter, longint last_edge, output bit frozen);
+    longint clear_edge;
+    longint total;
+    int next;
+    clear_edge = -1;
+    foreach (control_edges[i])
+      if (control_values[i][1])
+        clear_edge = control_edges[i];
+    total = 0;
+    frozen = 0;
+    next = 0;
+    if (clear_edge < 0) begin
+      env.fail("counter bursts: no CLEAR seen before the read");
+      return -1;
+    end
+    for (longint e = clear_edge + 3; e <= last_edge; e++) begin
+      while (next < control_edges.size() && control_edges[next] < e) begin
+        frozen = control_values[next][0];
+        next++;
+      end
+      if (frozen)
+        continue;
+      if (counter == 0)
+        total++;
+      else if (counter == 14 && handovers_at.exists(e))
+        total += handovers_at[e];
+      else if (counter == 10 && faults_at.exists(e))
+        total += faults_at[e];
+    end
+    return total;
+  endfunction
+
+  // Four answered requests on every core port, held there with rsp_ready low
+  task automatic load_ports(bit faults);
+    request loaded [$];
+    int quiet;
+    foreach (env.cores[c])
+      env.cores[c].hold = 0;
+    drain();
+    foreach (env.cores[c])
+      env.cores[c].hold = 1;
+    for (int k = 0; k < 16; k++)
+      loaded.push_back(send(k / 4, 11, 1, burst_pages[k + (faults ? 16 : 0)].va));
+    foreach (loaded[k])
+      wait_sent(loaded[k]);
+    quiet = 0;
+    for (int waited = 0; quiet < 40 && waited < 3000; waited++) begin
+      quiet = env.l2.outstanding() == 0 ? quiet + 1 : 0;
+      cycles(1);
+    end
+  endtask
+
+  // rsp_ready high on the ports of each mask for one cycle, low before and after. The handovers seen at
+  // the pins must follow the masks, or the case was not reached.
+  task automatic hand_over(bit [3:0] masks [$], string what, output longint first);
+    first = edge_now() + 1;
+    foreach (masks[i]) begin
+      foreach (env.cores[c])
+        env.cores[c].hold = !masks[i][c];
+      cycles(1);
+    end
+    foreach (env.cores[c])
+      env.cores[c].hold = 1;
+    cycles(2);
+    foreach (masks[i]) begin
+      int seen;
+      seen = handovers_at.exists(first + i) ? handovers_at[first + i] : 0;
+      if (seen != $countones(masks[i]))
+        env.fail($sformatf("%s: %0d handovers at the burst's edge %0d, %0d ports ready", what, seen, i,
+                           $countones(masks[i])));
+    end
+  endtask
+
+  // COUNT0, COUNT10 and COUNT14, read while frozen and compared with the rules. A total of -1 is not compared.
+  task automatic check_counts(string what, int handed_total, int fault_total);
+    int counters [3];
+    int numbers [3];
+    int expected [3];
+    bit frozen;
+    csr_operation operation;
+    numbers = '{0, 10, 14};
+    for (int i = 0; i < 3; i++) begin
+      operation = csr_read_start(12'h100 + 4 * numbers[i]);
+      wait_csr(operation);
+      if (operation.aborted || operation.response != 0)
+        env.fail($sformatf("%s: read of COUNT%0d got response %0d", what, numbers[i], operation.response));
+      counters[i] = operation.read_data;
+      expected[i] = int'(expected_count(numbers[i], operation.response_edge, frozen));
+      if (!frozen)
+        env.fail($sformatf("%s: counters read while running", what));
+    end
+    $display("%s: COUNT0 %0d COUNT10 %0d COUNT14 %0d, expected %0d %0d %0d", what, counters[0], counters[1],
+             counters[2], expected[0], expected[1], expected[2]);
+    for (int i = 0; i < 3; i++)
+      if (counters[i] != expected[i])
+        env.fail($sformatf("%s: COUNT%0d %0d, expected %0d", what, numbers[i], counters[i], expected[i]));
+    if (handed_total >= 0 && (expected[2] != handed_total || expected[1] != fault_total))
+      env.fail($sformatf("%s: %0d handovers and %0d faults in the window, the burst has %0d and %0d", what,
+                         expected[2], expected[1], handed_total, fault_total));
+  endtask
+
+  // One window: CLEAR, the burst, FREEZE
+  task automatic count_pattern(bit [3:0] masks [$], bit faults, string what);
+    longint first;
+    int total;
+    load_ports(faults);
+    csr_set(12'h00C, 32'h2);
+    cycles(4);
+    hand_over(masks, what, first);
+    cycles(4);
+    csr_set(12'h00C, 32'h1);
+    total = 0;
+    foreach (masks[i])
+      total += $countones(masks[i]);
+    check_counts(what, total, faults ? total : 0);
+  endtask
+
+  // Four cycles of four handovers around a COUNTER_CTRL write: kind 0 sets FREEZE, 1 clears it, 2 writes
+  // CLEAR. The write starts delay cycles before the burst.
+  task automatic burst_across(int kind, int delay, bit faults, ref int split [3]);
+    csr_operation operation;
+    longint first;
+    longint boundary;
+    string what;
+    string write_name;
+    string answer_name;
+    bit [3:0] masks [$];
+    masks = '{4'hF, 4'hF, 4'hF, 4'hF};
+    write_name = kind == 0 ? "FREEZE set" : (kind == 1 ? "FREEZE cleared" : "CLEAR");
+    answer_name = faults ? "faults" : "translations";
+    load_ports(faults);
+    csr_set(12'h00C, kind == 1 ? 32'h3 : 32'h2);
+    cycles(4);
+    operation = csr_write_start(12'h00C, kind == 0 ? 32'h1 : (kind == 1 ? 32'h0 : 32'h2));
+    cycles(delay);
+    what = $sformatf("counter bursts, %s, burst %0d cycles after the write", write_name, delay);
+    hand_over(masks, what, first);
+    wait_csr(operation);
+    cycles(4);
+    csr_set(12'h00C, 32'h1);
+    what = $sformatf("%s, %s at edge %0d, handovers at edges %0d to %0d", what, answer_name, operation.response_edge,
+                     first, first + 3);
+    check_counts(what, -1, -1);
+    boundary = kind == 2 ? operation.response_edge + 2 : operation.response_edge;
+    if (first <= boundary && boundary < first + 3)
+      split[kind]++;
+  endtask
+
+  task automatic test_counter_bursts();
+    int split [3];
+    bit [3:0] masks [$];
+    string answer_names [2];
+    answer_names = '{"translations", "faults"};
+    start_up();
+    l2_mode(2, 2, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(0);
+    csr_set(12'h004, 32'h20);
+    env.builder.new_vmid(11, 0);
+    env.builder.new_context(11, 1);
+    for (int k = 0; k < 32; k++)
+      burst_pages[k] = make_page(11, 1, 64'h0000_0091_0000_0000 + u64'(k) * 64'h8000);
+    for (int k = 16; k < 32; k++)
+      env.memory.write(burst_pages[k].leaf_address, env.memory.current(burst_pages[k].leaf_address) & ~u64'(1));
+    env.floor_version = env.memory.version;
+    pins_watched = 1;
+
+    // N CYCLES OF FOUR HANDOVERS
+    for (int faults = 0; faults < 2; faults++)
+      for (int n = 2; n <= 4; n++) begin
+        masks.delete();
+        repeat (n)
+          masks.push_back(4'hF);
+        count_pattern(masks, faults, $sformatf("counter bursts, %0d cycles of four, %s", n,
+                                               answer_names[faults]));
+      end
+
+    // OTHER PATTERNS
+    count_pattern('{4'hF}, 1, "counter bursts, 4");
+    count_pattern('{4'h7, 4'hF}, 0, "counter bursts, 3 4");
+    count_pattern('{4'hF, 4'hE}, 1, "counter bursts, 4 3");
+    count_pattern('{4'hF, 4'h0, 4'hF}, 1, "counter bursts, 4 0 4");
+    count_pattern('{4'h7, 4'hB, 4'hD}, 1, "counter bursts, 3 3 3");
+    count_pattern('{4'h3, 4'hC}, 0, "counter bursts, 2 2");
+    count_pattern('{4'h1, 4'h2, 4'h4, 4'h8}, 1, "counter bursts, 1 1 1 1");
+
+    // FREEZE AND CLEAR EDGES
+    split = '{0, 0, 0};
+    for (int kind = 0; kind < 3; kind++)
+      for (int delay = 0; delay <= 8; delay++)
+        burst_across(kind, delay, (delay + kind) % 2, split);
+    for (int kind = 0; kind < 3; kind++)
+      if (split[kind] == 0)
+        env.fail($sformatf("counter bursts: no burst straddled the edge of write kind %0d, so the case was not reached", kind));
+    foreach (env.cores[c])
+      env.cores[c].hold = 0;
+    pins_watched = 0;
+  endtask
+
+  // RESET READY RUN
+
+  page_t ready_pages [4];
+
+  // A core reset driven low from edge A to edge R, a request presented on one port from A + offset and
+  // held until it transfers, and two STATUS reads whose data are taken at the clk_csr edges A + status_step
+  // and R + release_step. STATUS bit 0 is sampled at that edge and is set when the core logic takes the
+  // reset there, which is at edges A + 4 to R + 2.
+  task automatic core_reset_trial(int offset, int status_step, int release_step, ref int reached [2]);
+    longint start;
+    longint target;
+    longint asserted;
+    longint released;
+    longint release_target;
+    longint last;
+    int step;
+    int port;
+    bit expected;
+    csr_operation near;
+    csr_operation far;
+    request r;
+    string what;
+    start = edge_now();
+    step = 10;
+    if (!(env.last_phase ^ step[0]))
+      step++;
+    target = start + step;
+    asserted = target - status_step;
+    released = asserted + 16 + ((status_step + release_step) % 2);
+    release_target = released + release_step;
+    port = offset % 4;
+    what = $sformatf("core reset, request from A+%0d, STATUS at A+%0d and R+%0d", offset, status_step, release_step);
+    env.cores[port].keep_over_reset = 1;
+    last = released > release_target - 4 ? released : release_target - 4;
+    for (longint e = start; e <= last; e++) begin
+      to_edge(e);
+      if (e == target - 4)
+        near = csr_read_start(12'h010);
+      if (e == asserted)
+        env.core_reset_drive = 1;
+      if (e == asserted + offset)
+        r = send(port, 12, 1, ready_pages[port].va);
+      if (e == released)
+        env.core_reset_drive = 0;
+      if (e == release_target - 4)
+        far = csr_read_start(12'h010);
+    end
+    wait_csr(near);
+    wait_csr(far);
+    wait_sent(r);
+    if (!r.dropped)
+      wait_request(r, 3000);
+    env.cores[port].keep_over_reset = 0;
+
+    if (near.response_edge != target || far.response_edge != release_target)
+      env.fail($sformatf("%s: STATUS data taken at A+%0d and R+%0d", what, near.response_edge - asserted,
+                         far.response_edge - released));
+    expected = target >= asserted + 4 && target <= released + 3;
+    if (near.aborted || near.response != 0 || near.read_data[0] != expected)
+      env.fail($sformatf("%s: STATUS at A+%0d shows the core logic %0s reset (read %h), which takes it at A+4",
+                         what, status_step, near.read_data[0] ? "in" : "out of", near.read_data));
+    expected = release_target <= released + 2;
+    if (far.aborted || far.response != 0 || far.read_data[0] != expected)
+      env.fail($sformatf("%s: STATUS at R+%0d shows the core logic %0s reset (read %h), which leaves it at R+3",
+                         what, release_step, far.read_data[0] ? "in" : "out of", far.read_data));
+    if (r.transfer_edge >= asserted + 4 && r.transfer_edge <= released + 2)
+      env.fail($sformatf("%s: request accepted at edge A+%0d, at which the core logic is in reset", what,
+                         r.transfer_edge - asserted));
+    if (r.transfer_edge == target && near.read_data[0])
+      env.fail($sformatf("%s: request accepted at edge A+%0d, at which STATUS shows the core logic in reset", what,
+                         r.transfer_edge - asserted));
+    if (!r.dropped && !r.done)
+      env.fail($sformatf("%s: request accepted at R+%0d not answered", what, r.transfer_edge - released));
+    if (r.transfer_edge == asserted + 3)
+      reached[0]++;
+    if (!r.dropped && r.done)
+      reached[1]++;
+    settle();
+  endtask
+
+  // An AXI4-Lite operation presented from A + offset and held, beside another started before the reset
+  // whose response waits with bready or rready low: kind 0 a write of CTRL beside a read of ID, kind 1 a
+  // read of CTRL beside a write. The waiting response is dropped at the edge at which the csr logic takes
+  // the reset, and no address or data may be accepted from that edge on while the reset lasts.
+  task automatic csr_reset_trial(int kind, int offset, bit aligned, bit joint, ref int reached [3]);
+    longint start;
+    longint asserted;
+    longint released;
+    int step;
+    int value;
+    int accepts_before;
+    int drops_before;
+    longint dropped_edge;
+    csr_operation waiting;
+    csr_operation presented;
+    string what;
+    string reset_name;
+    string operation_name;
+    string alignment_name;
+    start = edge_now();
+    step = 20;
+    if ((env.last_phase ^ step[0]) != aligned)
+      step++;
+    asserted = start + step - 4;
+    released = asserted + 16;
+    value = (offset * 7 + kind * 3 + 5) & 32'h3F;
+    reset_name = joint ? "joint" : "csr";
+    operation_name = kind == 0 ? "write" : "read";
+    alignment_name = joint ? "" : (aligned ? ", A+4 a clk_csr edge" : ", A+4 no clk_csr edge");
+    what = $sformatf("%s reset, %s from A%s%0d%s", reset_name, operation_name, offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset, alignment_name);
+    accepts_before = csr_accept_edges.size();
+    drops_before = csr_drop_edges.size();
+    env.csr.keep_over_reset = 1;
+    for (longint e = start; e <= released; e++) begin
+      to_edge(e);
+      if (e == asserted - 14)
+        waiting = kind == 0 ? csr_read_start(12'h000, 40) : csr_write_start(12'h004, value ^ 32'h15, 15, 2, 40);
+      if (e == asserted + offset)
+        presented = kind == 0 ? csr_write_start(12'h004, value, 15, (offset + 6) % 3) : csr_read_start(12'h004);
+      if (e == asserted) begin
+        env.csr_reset_drive = 1;
+        env.core_reset_drive = joint;
+      end
+      if (e == released) begin
+        env.csr_reset_drive = 0;
+        env.core_reset_drive = 0;
+      end
+    end
+    to_edge(released + 8);
+    wait_csr(presented);
+    wait_csr(waiting);
+    env.csr.keep_over_reset = 0;
+    if (csr_logic_edge == 0 || csr_ready_release_edge == 0)
+      env.fail($sformatf("%s: the csr reset's clk_csr edges were not seen", what));
+
+    dropped_edge = 0;
+    for (int i = drops_before; i < csr_drop_edges.size(); i++) begin
+      if (csr_drop_edges[i] < csr_logic_edge)
+        env.fail($sformatf("%s: %s dropped at edge A+%0d, before the csr logic's first reset edge A+%0d", what,
+                           csr_drop_names[i], csr_drop_edges[i] - asserted, csr_logic_edge - asserted));
+      if (dropped_edge == 0)
+        dropped_edge = csr_drop_edges[i];
+    end
+    if (dropped_edge == 0)
+      env.fail($sformatf("%s: the waiting response was not dropped by the reset", what));
+    for (int i = accepts_before; i < csr_accept_edges.size(); i++) begin
+      longint accepted;
+      accepted = csr_accept_edges[i];
+      if (accepted >= csr_logic_edge && accepted < csr_ready_release_edge)
+        env.fail($sformatf("%s: %s accepted at edge A+%0d, at which the csr logic is in reset", what,
+                           csr_accept_names[i], accepted - asserted));
+      if (dropped_edge != 0 && accepted >= dropped_edge && accepted < csr_ready_release_edge)
+        env.fail($sformatf("%s: %s accepted at edge A+%0d, at or after edge A+%0d at which the reset dropped a response",
+                           what, csr_accept_names[i], accepted - asserted, dropped_edge - asserted));
+      if (accepted == csr_ready_edge)
+        reached[0]++;
+    end
+
+    // An operation answered before the release was taken before the reset, and its effect may be lost
+    if (presented.aborted || presented.response_edge <= released) begin
+      reached[2]++;
+      if (!presented.aborted && presented.response != 0)
+        env.fail($sformatf("%s: response %0d before the reset", what, presented.response));
+    end
+    else begin
+      reached[1]++;
+      if (presented.response != 0)
+        env.fail($sformatf("%s: response %0d after the release", what, presented.response));
+      if (kind == 1 && presented.read_data[5:0] != 6'h2F)
+        env.fail($sformatf("%s: CTRL read %h after the release, expected the reset value 2F", what, presented.read_data));
+      if (kind == 0)
+        csr_expect(12'h004, value, 32'h3F, "CTRL written across a csr reset");
+    end
+    if (joint)
+      settle();
+    cycles(6);
+  endtask
+
+  task automatic test_reset_ready();
+    int core_reached [2];
+    int csr_reached [3];
+    start_up();
+    l2_mode(2, 2, 100, 0, 1);
+    core_mode(100, 0);
+    use_context_base(0);
+    env.builder.new_vmid(12, 0);
+    env.builder.new_context(12, 1);
+    for (int c = 0; c < 4; c++)
+      ready_pages[c] = make_page(12, 1, 64'h0000_0092_0000_0000 + u64'(c) * 64'h20_0000);
+    env.floor_version = env.memory.version;
+    pins_watched = 1;
+
+    // CORE RESET: A REQUEST FROM EACH OF THE FIRST SIX CYCLES
+    core_reached = '{0, 0};
+    for (int offset = 0; offset < 6; offset++)
+      for (int status_step = 1; status_step <= 6; status_step++)
+        core_reset_trial(offset, status_step, 1 + (offset + status_step) % 6, core_reached);
+    $display("core reset: %0d requests accepted at A+3 and cleared, %0d accepted after the release and answered",
+             core_reached[0], core_reached[1]);
+    if (core_reached[0] == 0 || core_reached[1] == 0)
+      env.fail("core reset: one of the two cases was not reached");
+
+    // CSR RESET: A WRITE OR A READ AROUND ITS FIRST EDGES
+    csr_reached = '{0, 0, 0};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -6; offset <= 6; offset++) begin
+        csr_reset_trial(kind, offset, 0, 0, csr_reached);
+        csr_reset_trial(kind, offset, 1, 0, csr_reached);
+      end
+      for (int offset = -3; offset <= 4; offset++)
+        csr_reset_trial(kind, offset, 0, 1, csr_reached);
+    end
+    $display("csr reset: %0d transfers at the readies' reset edge, %0d operations held and answered after the release, %0d taken before it",
+             csr_reached[0], csr_reached[1], csr_reached[2]);
+    if (csr_reached[0] == 0 || csr_reached[1] == 0 || csr_reached[2] == 0)
+      env.fail("csr reset: one of the three cases was not reached");
+    pins_watched = 0;
+  endtask
 
   // MAIN
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "tlbi_race": test_tlbi_race();
+      "tlbi_pipeline": test_tlbi_pipeline();
+      "tables": test_tables();
+      "reset": test_reset();
+      "directed": test_directed();
+      "merge": test_merge();
+      "csr": test_csr();
+      "leaf": test_leaf();
+      "joins": test_joins();
+      "counter_bursts": test_counter_bursts();
+      "reset_ready": test_reset_ready();
+      // the CSR run is short, so it shares a run with the survivors' cases
+      "survivors": begin
+        test_csr();
+        test_survivors();
+      end
+      default: env.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     rst_core_n = 0;
@@ -5732,6 +6327,17 @@ module ptw_tb;
     csr_drive_previous = 0;
     joint_previous = 0;
     csr_outputs_previous = 0;
+    csr_ready_edge = 0;
+    csr_logic_edge = 0;
+    csr_ready_release_edge = 0;
+    pins_watched = 0;
+    rsp_valid_before = 0;
+    rsp_fault_before = 0;
+    awready_before = 0;
+    wready_before = 0;
+    arready_before = 0;
+    bvalid_before = 0;
+    rvalid_before = 0;
     stream_on = 0;
     watch_on = 0;
     watch_peak = 0;
@@ -5751,25 +6357,16 @@ module ptw_tb;
     env = new(u64'(seed) + 64'h5EED_0000);
     $display("ptw_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "tlbi_race": test_tlbi_race();
-      "tlbi_pipeline": test_tlbi_pipeline();
-      "tables": test_tables();
-      "reset": test_reset();
-      "directed": test_directed();
-      "merge": test_merge();
-      "csr": test_csr();
-      "leaf": test_leaf();
-      "joins": test_joins();
-      // the CSR run is short, so it shares a run with the survivors' cases
-      "survivors": begin
-        test_csr();
-        test_survivors();
-      end
-      default: env.fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which run in turn
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
 
     drain();
     $display("checked %0d responses (%0d faults, %0d with more than one allowed outcome), %0d L2 reads (at most %0d outstanding), %0d TLBIs",

@@ -10,36 +10,32 @@ flat-timing script across levels is needed.
 
 ![Cell density of revision A's sixth pass at global route](runs/route_sixth_grt_density.png)
 
-**Status: not signed off, and release 1.0 is not made.** Revision A's layout is the sixth pass
-(`runs/route_sixth.rst`): the RTL of 0ff3930 (the frozen RTL of the second change window with the
-restart fix of the design review's rows RV9 and RV15), built from synthesis to GDS. Its final database
-is the ECO variant of b552965: the ECO round changes only threshold-voltage variants, whose pins and
-metal are the same, so every wire of the routed base variant, clock nets included, stays as the router
-laid it (`flow/eco_vt.tcl`: fifteen cells swapped, every signal wire compared). Since b552965 the round
-also swaps clock buffers in place until the sinks' spread at SS is under the limit: seven of the line
-buffer's leaf buffers from LVT to RVT took the skew from 86.4 to 75.8 ps at SS, so every own check now
-passes on that database (`make checks`). On the same database, before the clock swaps, a sign-off run
-of every layout check passed all 18 (A12); `rtl` now passes with the four register bits that synthesis
-made constants listed as replaced (`signoff/ptw.toml`, `[[retimed]]`; an `--only rtl` run on b552965),
-and the pending list is empty. A full sign-off run of the final database (A13, on 7f88b31, six cores)
-had passed every check it had finished when this README was written; its verdict is not in this
-commit and nothing is signed off until it ends in SIGNOFF PASS. Revision B (`runs/revb_sixth.rst`) is
-built up to its first held route on the sixth pass's revision A: 255 corner-spacing markers and 37
-others that revision A did not have are still to be routed again, so it has no final database, views
-or sign-off run yet. Not done: `make signoff` from a clean checkout, `signoff run --release` on either
-configuration, and revision B's sign-off run.
+**Status: not signed off, and release 1.0 is not made.** The RTL changed at 80cbff7: every event
+counter now adds up to four events in a cycle, and every ready output goes low one cycle before the
+logic behind it enters reset (specification, frozen RTL and die outline). Both defects have a bench
+test that fails on the earlier RTL and passes on this one (`counter_bursts` in the `tables` run,
+`reset_ready` in the `reset` run). The
+layout of this RTL, the seventh pass, was started from synthesis and had not reached its final
+database when this README was written, so no layout figure below is of the present RTL. The table's
+layout and timing figures are the sixth pass's, on the RTL of 0ff3930 (the frozen RTL of the second
+change window), whose final database is the ECO variant of b552965. On that database every own check
+passed (`make checks`) and a sign-off run of every layout check passed all 18 (A12); a full sign-off
+run (A13, on 7f88b31) left no verdict on record. Revision B (`runs/revb_sixth.rst`) was built up to its
+first held route on the sixth pass and must be built again on the seventh. Not done: the seventh
+pass's final database and sign-off run, revision B, the views, `make signoff` from a clean checkout
+and `signoff run --release` on either configuration.
 
 ## Targets and results
 
-Revision A's figures are the sixth pass's (RTL 0ff3930), on the ECO variant, which is revision A's
-final database. Rows marked A12 come from the sign-off run of the layout checks on the ECO variant of
+Layout and timing figures are the sixth pass's (RTL 0ff3930), on the ECO variant, which was revision
+A's final database on that RTL; they are to be measured again on the seventh pass. Rows marked A12 come from the sign-off run of the layout checks on the ECO variant of
 c8a459f (`signoff run signoff/ptw.toml --only lock,design,placement,size,structure,grid,equiv,parasitics,electrical,slack,corners,lvs,drc,routing,macros,power,ir,gatesim -j 12`),
 whose netlist differs from b552965's only in the seven clock buffers' threshold-voltage variants; the
 clock, idle power and other own-check rows come from `make checks` on the ECO variant of b552965.
 Rows marked A11 come from the routed base variant's full run (`signoff run signoff/ptw.toml -D
 variant=base -j 13 --record` on 12b2160), whose netlist differs from the ECO variant's only in fifteen
 cells' threshold-voltage variants. Revision B has no final database on the sixth pass
-(`runs/revb_sixth.rst`). Function figures are on the RTL of 0ff3930.
+(`runs/revb_sixth.rst`). Function figures are on the RTL of 0ff3930 unless a row names 80cbff7.
 
 | target | limit | revision A | run |
 |---|---|---|---|
@@ -49,9 +45,9 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
 | hold buffers | (none) | 7,478 after the tree, 209 more at global route (7,057 and 212 on the fifth pass) | `runs/route_sixth.rst` |
 | insertion delay, skew | 420 ps, 80 ps at SS and FF | pass: SS 377.3 ps, skew 75.8 ps (earliest `u_line_buffer.u_leaf_registers.key[0][7]`, latest `u_predictor1`'s SRAM); FF 240.3 ps, 61.5 ps; 86.4 ps at SS before the round's seven clock-buffer swaps | `make check-clock` (b552965) |
 | clock wires kept by the ECO round | every clock net | 975 of 975 clock nets unchanged; the round compares every signal net's wire (98,912) and changed none | `make check-eco-clock`, `flow/eco_vt.tcl` (b552965) |
-| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1 (sign-off's bench); over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10, not measured again on 0ff3930) | sign-off `bench` (A11) |
-| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1; over seeds 1 to 30 lowest 475, median 996 (on 793fd10, not measured again) | the same |
-| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | the `joins` run passes (its restart-bound and follower sections check the bound); up to 18 for a hit that meets two or more other lookups, which the specification leaves out of the bound (RW7) | sign-off `bench` (A11), `runs/hit_latency.rst` |
+| lookups per 1000 cycles (own counters) | at least 1000 | 1000 at seed 1 (3,004 lookups in 3,004 cycles, also on 80cbff7), which holds for warm hits without line-buffer set conflicts, half of them joining, on sequential pages or a stride of 8 pages; miss for other traffic: a stride of 37 pages or random pages gave 960 to 973, and over workload seeds 1 to 30 lowest 578, median 998 (on 793fd10, not measured again on 0ff3930) | sign-off `bench` (A11); the workload run on 80cbff7 |
+| PTE reads per 1000 cycles | at least 1000 | 1000 at seed 1 (also on 80cbff7), for the same traffic as above; miss for a stride of 37 pages or random pages (954 to 960), and over seeds 1 to 30 lowest 475, median 996 (on 793fd10, not measured again) | the same |
+| hit latency | at most 10 cycles for a request that hits both walk caches and the line buffer | miss: the bound holds only for a hit that meets at most one other lookup (the `joins` run's restart-bound and follower sections check it and pass); a crowded hit has no bound, and the worst figure found is 22 cycles (three hits on cores 0 to 2 at edges t, t+2 and t+4 and a fourth request for the third hit's page 12 to 14 cycles later, interface notes, core ports) | sign-off `bench` (A11); crowded-hit figure from a sweep outside the bench, not repeated here |
 | cells | about 50,000 (limit file plans 100,000; the specification plans about 84,000 from trial synthesis at 24 entries) | 86,990 at synthesis; 97,082 standard cells in the final database, besides 5,500 taps | `make check-vt` |
 | die area | at most 41,330 um2 | 256.392 x 161.190 um, 41,327.8 um2 | `doc/spec.rst` |
 | outline | 1.6:1 at 50% starting utilization | frozen core 254.232 x 159.030 um, 1.599:1; 50.95% | `make check-util` |
@@ -91,9 +87,11 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
   and the single-hit check of `directed` would pass an 11-cycle hit. The `leaf`, `joins` and
   `survivors` runs count as the documents do. The eight-cycle window of "meeting" another lookup is
   fitted to the traces of `runs/hit_latency.rst`, not proven.
-- The requirements bound every hit that hits both walk caches and the line buffer; the specification
-  bounds only a hit that meets at most one other lookup (row RW7), because one line-buffer port cannot
-  serve a burst of hits. Hits that met two or three lookups took 18 cycles.
+- The requirements bound every hit that hits both walk caches and the line buffer at 10 cycles, and
+  the block misses that for crowded hits: the bound holds only for a hit that meets at most one other
+  lookup (row RW7), because one line-buffer port cannot serve a burst of hits. A crowded hit has no
+  bound, and the worst figure found is 22 cycles (interface notes, core ports, with the traffic). The
+  bench has no run that produces a crowded hit, so that figure was not measured by a project run.
 - The line buffer is direct-mapped, so a page whose stage-1 and stage-2 leaf lines share a set never
   hits both and never gets the bound. Fourteen of 30 workload seeds stay between 565 and 856 lookups
   per 1000 cycles because of such conflicts (measured on 793fd10, not again on 0ff3930); sign-off's
