@@ -214,5 +214,7 @@ typical-only Liberty and are estimates.
      - 82 instances changed
      - 254.2 x 159.0
 
+The bench runs of the event-counter and reset-ready changes of 80cbff7 are in
+`rtl_reset_counters <rtl_reset_counters.rst>`_.
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.
 The trial synthesis of the register copies and the two enable fixes is in `copies_trial <copies_trial.rst>`_.

@@ -92,6 +92,10 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
   lookup (row RW7), because one line-buffer port cannot serve a burst of hits. A crowded hit has no
   bound, and the worst figure found is 22 cycles (interface notes, core ports, with the traffic). The
   bench has no run that produces a crowded hit, so that figure was not measured by a project run.
+- The workload run compares COUNT14 with the handovers in its window moved by 0 to 3 cycles, loose
+  enough that the lost counts of four-handover bursts passed it; the `counter_bursts` test checks them
+  exactly. No test checks a response or an AXI4-Lite B or R transfer completing at the first edge at
+  which the logic behind it is in reset (`runs/rtl_reset_counters.rst`).
 - The line buffer is direct-mapped, so a page whose stage-1 and stage-2 leaf lines share a set never
   hits both and never gets the bound. Fourteen of 30 workload seeds stay between 565 and 856 lookups
   per 1000 cycles because of such conflicts (measured on 793fd10, not again on 0ff3930); sign-off's
