@@ -40,13 +40,22 @@ set_input_delay {*}$shift_launch -min 0 -add_delay [get_ports -filter "direction
 set_propagated_clock [all_clocks]
 
 # Extraction in a session of its own, read for each corner (flow/eco_extract.tcl)
-set spef $::env(RESULTS_DIR)/$eco_in.spef
-exec env ODB=$::env(RESULTS_DIR)/$eco_in.odb SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+set ::spef $::env(RESULTS_DIR)/$eco_in.spef
+exec env ODB=$::env(RESULTS_DIR)/$eco_in.odb SPEF=$::spef RCX_RULES=$::env(RCX_RULES) \
     openroad -no_splash -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+
+# A swap gives the swapped cell's nets placement estimates in place of their extracted parasitics, and
+# on a long net that hid a setup miss: on the seventh pass the round read +13.13 ps after its setup
+# repair where the extraction of its result read -4.73 ps (runs/route_seventh.rst). Every judgement
+# below therefore follows a fresh read of the extraction, which the swaps leave valid since no wire
+# changes.
+proc eco_vt_extracted {} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::spef
+    }
 }
+eco_vt_extracted
 
 proc eco_vt_slack {label} {
     puts "eco_vt: $label"
@@ -93,9 +102,21 @@ set setup_margin $::env(ECO_VT_SETUP_MARGIN)
 set hold_margin $::env(ECO_VT_HOLD_MARGIN)
 
 # SETUP
+proc eco_vt_worst_setup {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
 # The repair runs before any swap of this script's own: after swapMaster by the database, it stopped
 # with EST-0104 (inconsistent parasitics state).
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
+eco_vt_extracted
+set setup_rounds 1
+while {[eco_vt_worst_setup] < $setup_margin && $setup_rounds < 4} {
+    puts [format "eco_vt: worst setup %.2f ps on the extraction after setup round %d" [eco_vt_worst_setup] $setup_rounds]
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
+    eco_vt_extracted
+    incr setup_rounds
+}
 eco_vt_slack "after the setup swaps"
 
 # CLOCK SKEW
@@ -121,10 +142,6 @@ proc eco_vt_slower {master} {
     }
     set slower [[ord::get_db] findMaster "${base}_ASAP7_75t_$next"]
     return [expr {$slower eq "NULL" ? "" : $slower}]
-}
-
-proc eco_vt_worst_setup {} {
-    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
 proc eco_vt_faster {master} {
@@ -236,6 +253,7 @@ while {$spread > $skew_target && $failures < 12} {
     set setup_before [eco_vt_worst_setup]
     set hold_before [eco_vt_worst_hold]
     $inst swapMaster $other
+    eco_vt_extracted
     lassign [eco_vt_spread] new_spread new_early new_late
     set setup_after [eco_vt_worst_setup]
     set hold_after [eco_vt_worst_hold]
@@ -253,12 +271,66 @@ while {$spread > $skew_target && $failures < 12} {
     } else {
         puts "eco_vt: not kept: $line"
         $inst swapMaster $master
+        eco_vt_extracted
         incr failures
     }
 }
 puts [format "eco_vt: %d clock buffer swaps, spread %.2f ps with derates (target %.2f), earliest %s, latest %s" \
     $skew_swaps $spread $skew_target [get_full_name $early_pin] [get_full_name $late_pin]]
 eco_vt_slack "after the clock swaps"
+
+# PORT REFERENCES FOR HOLD
+# Sign-off times each corner alone, so its input budgets at FF start from the register nearest the
+# fast corner's mean clock arrival. With both corners loaded and the test inputs free, the SDC here
+# chooses another register, 7.7 ps later at FF on the seventh pass, and the round read +5.62 ps of
+# hold at scan_in[2] where sign-off read -2.09 ps (runs/route_seventh.rst). For the hold swaps the
+# inputs therefore take the fast corner's register, and the SDC's own choice afterwards. OpenSTA keeps
+# one reference pin for a port's delays of one clock, so the maximum delays follow it meanwhile.
+proc eco_vt_fast_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set corner [lindex $::env(CORNERS) end]
+    if {![dict exists $means $corner]} {
+        error "eco_vt: no mean arrival of $clock at corner $corner"
+    }
+    set mean [dict get $means $corner]
+    set best ""
+    dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} continue
+        set off [expr {abs([dict get $corners $corner] - $mean)}]
+        if {$best eq "" || $off < $best_off} {
+            set best $pin
+            set best_off $off
+        }
+    }
+    if {$best eq ""} {
+        error "eco_vt: no register of $clock at corner $corner"
+    }
+    return [list -clock $name -reference_pin $best]
+}
+proc eco_vt_input_references {core csr} {
+    set core_inputs {}
+    set csr_inputs {}
+    foreach port [get_ports -filter "direction == input" *] {
+        set name [get_full_name $port]
+        if {$name in {clk rst_core_n rst_csr_n}} continue
+        if {[string match csr_* $name]} {
+            lappend csr_inputs $port
+        } else {
+            lappend core_inputs $port
+        }
+    }
+    set_input_delay {*}$core -min 0 -add_delay $core_inputs
+    set_input_delay {*}$csr -min 0 -add_delay $csr_inputs
+    set_input_delay {*}$core -min 0 -add_delay $csr_inputs
+}
+set sdc_core [at_mean_arrival clk_core]
+set sdc_csr [at_mean_arrival clk_csr]
+set fast_core [eco_vt_fast_reference clk_core]
+set fast_csr [eco_vt_fast_reference clk_csr]
+puts "eco_vt: input references for hold [get_full_name [lindex $fast_core 3]] and [get_full_name [lindex $fast_csr 3]],\
+    the SDC's [get_full_name [lindex $sdc_core 3]] and [get_full_name [lindex $sdc_csr 3]]"
+eco_vt_input_references $fast_core $fast_csr
+eco_vt_slack "with the fast corner's input references"
 
 # HOLD
 proc eco_vt_hold_slack {endpoint} {
@@ -313,6 +385,7 @@ foreach endpoint $endpoints {
             if {$slower eq ""} break
             set setup_before [eco_vt_worst_setup]
             $inst swapMaster $slower
+            eco_vt_extracted
             set new_slack [eco_vt_hold_slack $endpoint]
             set setup_after [eco_vt_worst_setup]
             if {$new_slack > $slack && $setup_after >= min($setup_before, $setup_margin)} {
@@ -324,13 +397,58 @@ foreach endpoint $endpoints {
                 puts [format "eco_vt: %s %s -> %s not kept: hold at %s %.2f -> %.2f ps, worst setup %.2f ps" $name \
                     [$master getName] [$slower getName] $endpoint $slack $new_slack $setup_after]
                 $inst swapMaster $master
+                eco_vt_extracted
                 break
+            }
+        }
+    }
+    # A path with no slower cell left: the capture register's clock buffers, its own leaf first, each in
+    # turn to the next faster variant, kept only if the endpoint gains, the worst setup and hold slack
+    # stay at or above the lower of their value before and the margin, and the sinks' spread stays
+    # within the larger of its value before and the skew target.
+    if {$slack < $hold_margin} {
+        set clock_pin ""
+        foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "direction == input"] {
+            if {[sta::is_clock $pin]} {
+                set clock_pin $pin
+            }
+        }
+        if {$clock_pin ne ""} {
+            foreach inst [eco_vt_clock_chain $clock_pin] {
+                if {$slack >= $hold_margin} break
+                set master [$inst getMaster]
+                set faster [eco_vt_faster $master]
+                if {$faster eq ""} continue
+                set setup_before [eco_vt_worst_setup]
+                set hold_before [eco_vt_worst_hold]
+                lassign [eco_vt_spread] spread_before
+                $inst swapMaster $faster
+                eco_vt_extracted
+                set new_slack [eco_vt_hold_slack $endpoint]
+                set setup_after [eco_vt_worst_setup]
+                set hold_after [eco_vt_worst_hold]
+                lassign [eco_vt_spread] spread_after
+                set line [format "%s %s -> %s: hold at %s %.2f -> %.2f ps, worst hold %.2f -> %.2f ps, worst setup %.2f ps, spread %.2f -> %.2f ps" \
+                    [$inst getName] [$master getName] [$faster getName] $endpoint $slack $new_slack \
+                    $hold_before $hold_after $setup_after $spread_before $spread_after]
+                if {$new_slack > $slack && $setup_after >= min($setup_before, $setup_margin)
+                    && $hold_after >= min($hold_before, $hold_margin)
+                    && $spread_after <= max($spread_before, $skew_target)} {
+                    puts "eco_vt: $line"
+                    set slack $new_slack
+                    incr hold_swaps
+                } else {
+                    puts "eco_vt: not kept: $line"
+                    $inst swapMaster $master
+                    eco_vt_extracted
+                }
             }
         }
     }
     puts [format "eco_vt: %s hold %.2f -> %.2f ps" $endpoint $start $slack]
 }
 puts "eco_vt: $hold_swaps hold swaps"
+eco_vt_input_references $sdc_core $sdc_csr
 foreach {net wire} $detached {
     if {[$net getWire] ne "NULL"} {
         error "eco_vt: [$net getName] got a wire of its own during the swaps"

@@ -214,6 +214,8 @@ typical-only Liberty and are estimates.
      - 82 instances changed
      - 254.2 x 159.0
 
+The seventh pass (RTL 80cbff7, sign-off run A14 stopped, the ECO round's corrected view) is in
+`route_seventh <route_seventh.rst>`_.
 The bench runs of the event-counter and reset-ready changes of 80cbff7 are in
 `rtl_reset_counters <rtl_reset_counters.rst>`_.
 Synthesis counts at 24, 32 and 48 entries are in `size <size.rst>`_.

@@ -8,24 +8,48 @@ core, and drops walks that a TLB invalidation hits. It is one hard block, `ptw`,
 with 18 SRAM macros, placed 24 times on the chip. The block is closed flat as one level, so no
 flat-timing script across levels is needed.
 
-![Cell density of revision A's sixth pass at global route](runs/route_sixth_grt_density.png)
+![Cell density of revision A's seventh pass at global route](runs/route_seventh_grt_density.png)
 
 **Status: not signed off, and release 1.0 is not made.** The RTL changed at 80cbff7: every event
 counter now adds up to four events in a cycle, and every ready output goes low one cycle before the
 logic behind it enters reset (specification, frozen RTL and die outline). Both defects have a bench
 test that fails on the earlier RTL and passes on this one (`counter_bursts` in the `tables` run,
-`reset_ready` in the `reset` run). The
-layout of this RTL, the seventh pass, was started from synthesis and had not reached its final
-database when this README was written, so no layout figure below is of the present RTL. The table's
-layout and timing figures are the sixth pass's, on the RTL of 0ff3930 (the frozen RTL of the second
-change window), whose final database is the ECO variant of b552965. On that database every own check
-passed (`make checks`) and a sign-off run of every layout check passed all 18 (A12); a full sign-off
-run (A13, on 7f88b31) left no verdict on record. Revision B (`runs/revb_sixth.rst`) was built up to its
-first held route on the sixth pass and must be built again on the seventh. Not done: the seventh
-pass's final database and sign-off run, revision B, the views, `make signoff` from a clean checkout
-and `signoff run --release` on either configuration.
+`reset_ready` in the `reset` run). The seventh layout pass built that RTL from synthesis to GDS
+(`runs/route_seventh.rst`). A sign-off run of its final database (A14) was stopped after an hour with
+no verdict: every check it reported passed except `slack`, which missed setup by 4.73 ps at SS on one
+endpoint and hold by 2.09 ps at FF on one input. Both misses came from the ECO round's own view, which
+the round's script now corrects (`flow/eco_vt.tcl`): on a copy of the build its result passed
+sign-off's `slack` check, 36 of 36 items, setup +7.47 ps and hold +3.23 ps. That result, the committed flow's final database of the seventh pass,
+has not yet been judged by a full sign-off run.
+Revision B (`runs/revb_sixth.rst`) was built up to its first held route on the sixth pass and must be
+built again on the seventh. Not done: the full sign-off run of the seventh pass, revision B, the
+views, `make signoff` from a clean checkout and `signoff run --release` on either configuration.
 
 ## Targets and results
+
+### Seventh pass (RTL 80cbff7)
+
+Figures of the final database built by the flow of 6bb52b6 (A14 and `make checks`), and of the same
+route after the ECO round of the present `flow/eco_vt.tcl`, built in a copy of the build folder
+(`runs/route_seventh.rst`).
+
+| target | limit | seventh pass | run |
+|---|---|---|---|
+| core clock at SS | 1.111 ns | miss by 4.73 ps on one endpoint (`u_walk_sequencer.r_descriptor[53]`); with the present ECO round +7.47 ps | sign-off `slack` (A14; `--only slack,electrical` on the copy) |
+| hold | 8 ps uncertainty | miss by 2.09 ps at FF in `func`, 1.90 ps in `shift` (`scan_in[2]`); with the present ECO round +3.23 ps, 36 of 36 items pass | sign-off `slack` (A14; `--only slack,electrical` on the copy) |
+| slew, port buffers | SDC 320 ps | pass, 13 of 13 items | sign-off `electrical` (A14, the copy) |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | pass: SS 377.8 ps, skew 75.0 ps; FF 235.5 ps, 50.6 ps | `make check-clock` (6bb52b6's flow) |
+| clock wires kept by the ECO round | every clock net | 990 of 990 unchanged | `make check-eco-clock` |
+| cells | about 50,000 (specification plans about 84,000) | 86,727 at synthesis, 96,537 standard cells in the final database | `make check-vt` |
+| outline | 1.6:1 at 50% | 1.599:1, 50.89% | `make check-util` |
+| SLVT share | at most 25% | 8.39% | `make check-vt` |
+| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.0195 of 28.6863 mW) | `make check-idle-power` |
+| scan, outputs after reset | eight chains | eight chains shift through (1,923 x 6, 1,918, 105 on `clk_csr`); every control output known in all 1,232 cycles | `make check-scan`, `check-x` |
+| lock, size, placement, structure, design, grid, crossings, LVS, parasitics, corners, equivalence | sign-off's bars | pass | sign-off (A14) |
+| bench, coverage, mutants, gatesim, rtl, power, IR, macros, routing, DRC, timing audits | sign-off's bars | not judged on the seventh pass (A14 stopped) | |
+
+### Sixth pass (RTL 0ff3930)
+
 
 Layout and timing figures are the sixth pass's (RTL 0ff3930), on the ECO variant, which was revision
 A's final database on that RTL; they are to be measured again on the seventh pass. Rows marked A12 come from the sign-off run of the layout checks on the ECO variant of
@@ -68,6 +92,11 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
 
 ## Known weaknesses
 
+- The ECO round's margins are small: on the copy of the seventh pass it ended at +7.47 ps of setup
+  and +3.23 ps of hold in sign-off's view. It fixed the one input hold miss by making three of the
+  capture register's clock buffers faster, and its hold judgement of the inputs rests on choosing the
+  fast corner's reference register as sign-off does. Neither correction of its view has run in
+  `make eco` in the project's build folder, nor in a case that `make check-cases` runs.
 - The tree itself leaves a skew of 86.4 ps at SS (limit 80 ps): the latest sink is `u_predictor1`'s
   SRAM on its own clock buffer, the earliest the line buffer's leaf registers, and the register
   leaves alone spread over about 81 ps. The ECO round closes it by swapping seven clock buffers'
