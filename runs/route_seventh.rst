@@ -103,3 +103,60 @@ The project's own checks on the same database (``make checks THREADS=2``) all pa
 chains, every control output known in all 1,232 cycles after reset, SLVT 8.39% of 96,537 cells,
 utilization 50.89% at 1.599:1, idle power 14.0% of full load at SS (4.0195 of 28.6863 mW), insertion
 377.8 ps and skew 75.0 ps at SS (50.6 ps at FF), 990 of 990 clock nets unchanged by the ECO round.
+
+Sign-off run A15
+----------------
+
+``signoff run signoff/ptw.toml -j 14 --record`` on the final database of 20f432f's flow (the ECO round
+that reads the extraction again after every swap), from 00:25 to 02:13 (1 h 48 min), with only the
+project's own checks beside it (at most 32.8 GB in use on the machine). Verdict ``SIGNOFF PASS ptw: 28
+passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, and its figures are the ptw lines of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 544 s
+   PASS  electrical   13 of 13 items passed, 541 s
+   PASS  bench        15 of 15 items passed, 2580 s
+   PASS  ir           2 of 2 items passed, 3931 s
+   PASS  coverage     3 of 3 items passed, 4088 s
+   PASS  drc          3 of 3 items passed, 4287 s
+   PASS  gatesim      24 of 24 items passed, 4306 s
+   PASS  mutants      2 of 2 items passed, 4860 s
+   PASS  rtl          7 of 7 items passed, 5070 s
+   SIGNOFF PASS ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A15
+   * - setup at SS, ``func``
+     - +7.47 ps, ``u_state_b``'s register file to ``u_walk_sequencer.r_descriptor[10]``
+   * - hold, worst of both modes and three corners
+     - +3.23 ps at FF, ``u_l2_port.l2_req_line[44]`` to ``u_l2_port.queue_line[0][32]``'s scan input;
+       +8.62 ps at SS from ``scan_in[1]``
+   * - slew and capacitance
+     - worst 307.1 ps of 320 at SS, 13.53 fF of 23.04 at FF
+   * - static IR drop
+     - VDD 2.02% (14.1 mV at ``u_line_buffer.u_tag_hi``), VSS 1.67% (11.7 mV)
+   * - coverage
+     - lines 99.88% (1,727 of 1,729), branches 99.70% (671 of 673)
+   * - mutants
+     - 28 of 30 over all modules (one proved equivalent, one set aside), 19 of 20 in control logic
+   * - power, workload at TT
+     - 95.06 mW
+   * - ``rtl``
+     - 381 of 381 outputs proved, 13,879 of 13,978 next states; 123 of 43,257 compare points rest on
+       random runs (the four constant bits of ``side_state``)
+
+Three mutants survive: 4 (a context-table entry's stale bit never cleared but by reset), 9 (the event
+counters' clock-gate enable held on) and 93 (the context-fault kind in an entry's allocation cycle,
+argued equivalent since the third pass). They are taken up in ``runs/survivors.rst``.
+
+The project's own checks on this database (``make checks THREADS=2``, beside A15) all pass: scan shift
+on eight chains (1,923 x 6, 1,918 and 105 flops), every control output known in all 1,232 cycles,
+SLVT 8.40% of 96,537 cells, utilization 50.89% at 1.599:1, idle power 14.0% at SS (4.0211 of
+28.6911 mW), insertion 377.8 ps and skew 75.0 ps at SS (235.5 ps and 50.6 ps at FF), and 990 of 990
+clock nets unchanged by the ECO round. The three clock-buffer swaps on the walk-table tree moved
+neither the earliest nor the latest sink.

@@ -10,43 +10,43 @@ flat-timing script across levels is needed.
 
 ![Cell density of revision A's seventh pass at global route](runs/route_seventh_grt_density.png)
 
-**Status: not signed off, and release 1.0 is not made.** The RTL changed at 80cbff7: every event
-counter now adds up to four events in a cycle, and every ready output goes low one cycle before the
-logic behind it enters reset (specification, frozen RTL and die outline). Both defects have a bench
-test that fails on the earlier RTL and passes on this one (`counter_bursts` in the `tables` run,
-`reset_ready` in the `reset` run). The seventh layout pass built that RTL from synthesis to GDS
-(`runs/route_seventh.rst`). A sign-off run of its final database (A14) was stopped after an hour with
-no verdict: every check it reported passed except `slack`, which missed setup by 4.73 ps at SS on one
-endpoint and hold by 2.09 ps at FF on one input. Both misses came from the ECO round's own view, which
-the round's script now corrects (`flow/eco_vt.tcl`): on a copy of the build its result passed
-sign-off's `slack` check, 36 of 36 items, setup +7.47 ps and hold +3.23 ps. That result, the committed flow's final database of the seventh pass,
-has not yet been judged by a full sign-off run.
-Revision B (`runs/revb_sixth.rst`) was built up to its first held route on the sixth pass and must be
-built again on the seventh. Not done: the full sign-off run of the seventh pass, revision B, the
-views, `make signoff` from a clean checkout and `signoff run --release` on either configuration.
+**Status: revision A is signed off; revision B is not, and release 1.0 is not made.** Sign-off run
+A15 (`signoff run signoff/ptw.toml -j 14 --record` on 20f432f) gave `SIGNOFF PASS ptw` on the seventh
+layout pass, which builds the RTL of 80cbff7: every event counter adds up to four events in a cycle, and
+every ready output goes low one cycle before the logic behind it enters reset (specification, frozen
+RTL and die outline). Both defects have a bench test that fails on the earlier RTL and passes on this
+one (`counter_bursts` in the `tables` run, `reset_ready` in the `reset` run). The pass is recorded in
+`runs/route_seventh.rst`, and A15's figures are the ptw lines of `runs/signoff.csv`. Three mutants of
+A15's draw survive (`runs/survivors.rst`). Revision B (`runs/revb_sixth.rst`) was built up to its first
+held route on the sixth pass and must be built again on the seventh. Not done: revision B's final
+database, its checks and sign-off, the views, `make signoff` from a clean checkout and `signoff run
+--release` on either configuration.
 
 ## Targets and results
 
 ### Seventh pass (RTL 80cbff7)
 
-Figures of the final database built by the flow of 6bb52b6 (A14 and `make checks`), and of the same
-route after the ECO round of the present `flow/eco_vt.tcl`, built in a copy of the build folder
-(`runs/route_seventh.rst`).
+Figures of revision A's final database built by the flow of 20f432f: sign-off run A15 on 20f432f and
+`make checks` on the same database (`runs/route_seventh.rst`).
 
 | target | limit | seventh pass | run |
 |---|---|---|---|
-| core clock at SS | 1.111 ns | miss by 4.73 ps on one endpoint (`u_walk_sequencer.r_descriptor[53]`); with the present ECO round +7.47 ps | sign-off `slack` (A14; `--only slack,electrical` on the copy) |
-| hold | 8 ps uncertainty | miss by 2.09 ps at FF in `func`, 1.90 ps in `shift` (`scan_in[2]`); with the present ECO round +3.23 ps, 36 of 36 items pass | sign-off `slack` (A14; `--only slack,electrical` on the copy) |
-| slew, port buffers | SDC 320 ps | pass, 13 of 13 items | sign-off `electrical` (A14, the copy) |
-| insertion delay, skew | 420 ps, 80 ps at SS and FF | pass: SS 377.8 ps, skew 75.0 ps; FF 235.5 ps, 50.6 ps | `make check-clock` (6bb52b6's flow) |
+| core clock at SS | 1.111 ns | pass: +7.47 ps (`u_state_b`'s register file to `u_walk_sequencer.r_descriptor[10]`) | sign-off `slack` (A15) |
+| hold | 8 ps uncertainty | pass in both modes at SS, TT and FF: worst +3.23 ps at FF (`u_l2_port.queue_line[0][32]`'s scan input) | sign-off `slack` (A15) |
+| slew, capacitance, port buffers | SDC 320 ps | pass, 13 of 13 items (worst slew 307.1 ps) | sign-off `electrical` (A15) |
+| insertion delay, skew | 420 ps, 80 ps at SS and FF | pass: SS 377.8 ps, skew 75.0 ps; FF 235.5 ps, 50.6 ps | `make check-clock` |
 | clock wires kept by the ECO round | every clock net | 990 of 990 unchanged | `make check-eco-clock` |
-| cells | about 50,000 (specification plans about 84,000) | 86,727 at synthesis, 96,537 standard cells in the final database | `make check-vt` |
+| lookups and PTE reads per 1000 cycles | at least 1000 | 1000 and 1000 at seed 1, for the traffic given in the sixth pass's rows | sign-off `bench` (A15) |
+| cells | about 50,000 (specification plans about 84,000) | 86,709 at synthesis (sign-off's count), 96,537 standard cells in the final database | sign-off (A15), `make check-vt` |
 | outline | 1.6:1 at 50% | 1.599:1, 50.89% | `make check-util` |
-| SLVT share | at most 25% | 8.39% | `make check-vt` |
-| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.0195 of 28.6863 mW) | `make check-idle-power` |
+| SLVT share | at most 25% | 8.40% | `make check-vt` |
+| idle standard-cell power | at most 15% of full load | 14.0% at SS (4.0211 of 28.6911 mW) | `make check-idle-power` |
 | scan, outputs after reset | eight chains | eight chains shift through (1,923 x 6, 1,918, 105 on `clk_csr`); every control output known in all 1,232 cycles | `make check-scan`, `check-x` |
-| lock, size, placement, structure, design, grid, crossings, LVS, parasitics, corners, equivalence | sign-off's bars | pass | sign-off (A14) |
-| bench, coverage, mutants, gatesim, rtl, power, IR, macros, routing, DRC, timing audits | sign-off's bars | not judged on the seventh pass (A14 stopped) | |
+| static IR drop | 3% per rail | pass: VDD 2.02% (14.1 mV), VSS 1.67% (11.7 mV) | sign-off `ir` (A15) |
+| coverage | 90% of lines and branches | pass: lines 99.88%, branches 99.70% | sign-off `coverage` (A15) |
+| mutants | 85% of 30, 70% of 20 in control | pass: 28 of 30 (one proved equivalent, one set aside), 19 of 20 in control; survivors 4, 9 and 93 in `runs/survivors.rst` | sign-off `mutants` (A15) |
+| gate-level simulation | every bench run on both netlists | pass, 24 of 24 items | sign-off `gatesim` (A15) |
+| lock, size, placement, structure, design, grid, crossings, LVS, parasitics, corners, equivalence, DRC, routing, macros, power, `rtl`, clocks, SDC, constrained, exceptions, goals | sign-off's bars | pass (`rtl` with 123 of 43,257 compare points on random runs, the four constant bits of `side_state`) | sign-off (A15) |
 
 ### Sixth pass (RTL 0ff3930)
 
@@ -92,16 +92,16 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
 
 ## Known weaknesses
 
-- The ECO round's margins are small: on the copy of the seventh pass it ended at +7.47 ps of setup
-  and +3.23 ps of hold in sign-off's view. It fixed the one input hold miss by making three of the
-  capture register's clock buffers faster, and its hold judgement of the inputs rests on choosing the
-  fast corner's reference register as sign-off does. Neither correction of its view has run in
-  `make eco` in the project's build folder, nor in a case that `make check-cases` runs.
-- The tree itself leaves a skew of 86.4 ps at SS (limit 80 ps): the latest sink is `u_predictor1`'s
-  SRAM on its own clock buffer, the earliest the line buffer's leaf registers, and the register
-  leaves alone spread over about 81 ps. The ECO round closes it by swapping seven clock buffers'
-  threshold voltage (75.8 ps), with 4.2 ps to spare; the tree builder's balance is not worked. The
-  tree also clocks the walk table before the sequencer, which is skew against the walk-table key loads.
+- The ECO round's margins are small: on the seventh pass it ended at +7.47 ps of setup and +3.23 ps
+  of hold in sign-off's view (A15). It fixed the one input hold miss by making three of the capture
+  register's clock buffers faster, and its hold judgement of the inputs rests on choosing the fast
+  corner's reference register as sign-off does. Neither correction of its view is exercised by a case
+  that `make check-cases` runs.
+- The tree itself leaves a sink spread of 85.5 ps at SS with derates on the seventh pass (limit 80 ps
+  of skew). The ECO round closes it by swapping nine clock buffers' threshold voltage (78.7 ps with
+  derates, 75.0 ps of skew in `make check-clock`, from `u_l2_port.queue_line[2][42]` to
+  `u_core_port2.rsp_data[33]`), with 5 ps to spare; the tree builder's balance is not worked. The tree also clocks the walk table before the
+  sequencer, which is skew against the walk-table key loads.
 - The ECO round fixes only what threshold-voltage swaps can reach (`flow/eco_vt.tcl`). A larger miss
   would need the held-route round of `flow/eco.tcl`, whose route cannot see corner spacing against
   held special wires (the fifth pass's 954 corner-spacing markers, `runs/route_fifth.rst`), or that
