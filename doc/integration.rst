@@ -12,11 +12,10 @@ an offer.
 
 .. note::
 
-   The figures here come from the sixth pass (``runs/route_sixth.rst``, RTL 0ff3930): revision A is
-   its ECO variant's final database, built by ``make final`` on b552965 (threshold-voltage swaps only,
-   every wire of the routed base variant kept), and revision B the ECO of ``make revb-final`` on that
-   database (``runs/revb_sixth.rst``). ``README.md`` says which of them is signed off. The views
-   below are written by ``make views`` from those two databases.
+   Revision A's figures here come from the seventh pass (``runs/route_seventh.rst``, RTL 80cbff7): its
+   ECO variant's final database, built by ``make final`` with the flow of 20f432f, which sign-off run A15
+   passed. Revision B's figures still come from the sixth pass (``runs/revb_sixth.rst``, RTL 0ff3930),
+   whose round did not reach a final database. ``README.md`` says which of them is signed off.
 
 Hand-off views
 --------------
@@ -65,7 +64,7 @@ M6, south and north pins M3, M5 and M7. The supply pins are the M9 straps over t
 Revision A
 ~~~~~~~~~~
 
-.. list-table:: Revision A pins by edge (sixth pass, ``doc/pins_reva.csv``)
+.. list-table:: Revision A pins by edge (seventh pass, ``doc/pins_reva.csv``)
    :header-rows: 1
 
    * - edge
@@ -77,7 +76,7 @@ Revision A
      - core ports 0 to 3, core 0 at the north end, each request above its response
      - 676
      - M2, M4, M6
-     - y = 13.7 to 156.2
+     - y = 5.0 to 156.2
    * - east
      - L2 request
      - 54
@@ -87,22 +86,28 @@ Revision A
      - L2 response
      - 521
      - M2, M4, M6
-     - y = 54.6 to 114.1
+     - y = 56.9 to 114.1
    * - south
      - invalidation
      - 73
-     - M3, M5, M7
-     - x = 65.2 to 114.1
+     - M3
+     - x = 65.2 to 72.8
    * - south
      - ``clk``, resets, ``test_mode``, scan
      - 21
      - M3, M5
-     - x = 152.7 to 164.6
+     - x = 152.7 to 154.0
    * - south
      - AXI4-Lite and ``csr_phase``
      - 107
-     - M3, M7
-     - x = 166.7 to 236.4
+     - M3
+     - x = 166.7 to 174.3
+
+The flow places the pins along their edges from the cells that they drive or load, so their positions
+follow the RTL and placement of each pass. From the sixth pass to the seventh, 1,191 of the 1,452 pins
+moved along their edges, by up to 64 um, and 323 changed layer. The edges, the order of the four core
+ports and ``clk``'s position (M3, x = 152.72 um) did not change. The top level must take the pin
+positions of the pass that it integrates.
 
 Revision B
 ~~~~~~~~~~
@@ -157,7 +162,7 @@ the same edge of ``clk``, so the crossing between them is synchronous.
 Insertion delay counts from the ``clk`` pin to every register and macro clock pin, on extracted
 parasitics without OCV derates. The timing models carry it in their arcs.
 
-.. list-table:: Insertion delay and skew, revision A (sixth pass, ECO variant of b552965; ``make check-clock``, one corner a session)
+.. list-table:: Insertion delay and skew, revision A (seventh pass, flow of 20f432f; ``make check-clock``, one corner a session)
    :header-rows: 1
 
    * - corner
@@ -165,21 +170,22 @@ parasitics without OCV derates. The timing models carry it in their arcs.
      - earliest sink
      - skew
    * - SS
-     - 377.3 ps (``u_predictor1.u_history`` SRAM)
-     - 301.5 ps (``u_line_buffer.u_leaf_registers.key[0][7]``)
-     - 75.8 ps
+     - 377.8 ps (``u_core_port2.rsp_data[33]``)
+     - 302.8 ps (``u_l2_port.queue_line[2][42]``)
+     - 75.0 ps
    * - FF
-     - 240.3 ps (``u_walk_sequencer.r_descriptor[19]``)
-     - 178.9 ps (line buffer ``u_tag_hi`` SRAM)
-     - 61.5 ps
+     - 235.5 ps (``u_core_port2.rsp_data[3]``)
+     - 185.0 ps (line buffer ``u_tag_hi`` SRAM)
+     - 50.6 ps
 
-With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 407.6 ps at SS and
-252.8 ps at FF. The specification's limits are 420 ps of insertion and 80 ps of skew, met at both
-corners. The skew at SS was 86.4 ps before the ECO round swapped seven of the line buffer's clock
-buffers from LVT to RVT (``runs/route_sixth.rst``); those swaps are part of revision A's tree. TT is
-not measured by ``make check-clock``. The timing views carry the insertion that STA computes with the
-SDC's derates and no driving cell: ``max_clock_tree_path`` 370.1 ps at SS, 284.2 ps at TT and
-239.3 ps at FF, ``min_clock_tree_path`` 273.2, 207.4 and 169.5 ps.
+With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 406.9 ps at SS and
+247.5 ps at FF. The specification's limits are 420 ps of insertion and 80 ps of skew, met at both
+corners. The tree's sinks spread over 85.5 ps at SS with derates before the ECO round swapped nine
+clock buffers' threshold voltage (78.7 ps after, ``runs/route_seventh.rst``), and the round's hold
+repair made three of the walk table's clock buffers SLVT; those swaps are part of revision A's tree. TT
+is not measured by ``make check-clock``. The timing views carry the insertion that STA computes with
+the SDC's derates and no driving cell: ``max_clock_tree_path`` 370.3 ps at SS, 281.8 ps at TT and
+234.4 ps at FF, ``min_clock_tree_path`` 273.7, 208.9 and 173.0 ps.
 
 Frozen tree
 ~~~~~~~~~~~
@@ -236,7 +242,8 @@ cells, with every SRAM at 2 mW while accessed. The drop in the package and in th
 down to the bumps comes on top and must be budgeted at the top. The routed second pass read 5.17% on
 VDD and 4.85% on VSS (a miss). The fifth pass, routed on the denser grid, reads 2.02% on VDD and
 1.67% on VSS (sign-off's ``ir`` on revision A's ECO variant, at 216 and 189 feed points), and the
-sixth pass 2.01% on VDD and 1.67% on VSS (sign-off run A11 on its routed base variant); revision B,
+sixth pass 2.01% on VDD and 1.67% on VSS (sign-off run A11 on its routed base variant), and the
+seventh pass 2.02% on VDD (14.1 mV) and 1.67% on VSS (11.7 mV, sign-off run A15); revision B,
 whose grid is revision A's, was not run through ``ir``.
 
 Timing views
@@ -297,6 +304,6 @@ Open items
 - The top level's acceptance of revision B's pins is outstanding.
 - Revision B's round on the sixth pass has not reached a final database, so its views, its clock
   comparison with revision A and its sign-off run are still to come (``runs/revb_sixth.rst``).
-- ``README.md`` gives what is signed off; until a full sign-off run ends in SIGNOFF PASS, neither
-  revision is.
+- ``README.md`` gives what is signed off. Revision A's seventh pass is (sign-off run A15); revision B
+  has no sign-off run.
 - Revision A's clock-pin figures at TT are not measured by ``make check-clock``.
