@@ -169,3 +169,152 @@ Open
   the table has no free entry beyond the leader's, and then allocates a walk of its own.
 - Mutant 93 and the relookup pulse are argued equivalent here and not proved. They count as survivors
   whenever sign-off draws them.
+
+Surviving mutants of 80cbff7
+============================
+
+Sign-off's mutant check on the RTL of 80cbff7 (run A15) caught 28 of 30 mutants in the draw over all
+modules, with mutant 29 proved equivalent and mutant 12 set aside by rule, and 19 of 20 in control
+logic, with mutant 103 proved equivalent. Three survived. Mutant 93 makes the same change to ``context_external`` as mutant 93 of e8c8031 (now at line
+1570) and is equivalent for the reason given above. Mutant 4 gets case S5 in the ``survivors`` run,
+and mutant 9 is argued equivalent below. The RTL was not changed.
+
+.. code-block:: text
+
+   4,all,survived,,"rtl/context_table.sv:291: '(tlbi_search & tlbi_clear_all) | cache_clear' stuck at 0 as the condition of 'stale[k] <= 1'b0;', in the logic of u_context_table.stale"
+   9,all,survived,,"rtl/event_counters.sv:58: bit 1 of 'pending[n]' stuck at 1, in the logic of u_event_counters.pending_any (Yosys's $memrd_v2, pin DATA, bit 1 of 3)"
+
+Mutant 4 keeps a context-table entry stale until the next core reset. The microarchitecture notes
+(context table) end the stale state when both walk caches are cleared whole, by a TLBI or by a fill
+into a stale entry. With the mutant, an entry that was stale before such a clear makes a later fill
+into it clear the walk caches again, which no rule of the specification (contexts, invalidation)
+allows. Sign-off's runs did not see that extra clear.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it checks at the ports and counters
+     - mutants
+   * - S5, stale entries after a whole clear
+     - After a core reset eight contexts fill the context table, two of them in VMID 82. A TLBI by VA
+       of VMID 82 leaves those two entries stale and the only free ones. Both walk caches are then
+       cleared whole, by a TLBI by VMID (variant 0) or by ASID (variant 1) of VMID 90, which holds no
+       context, or by a fill into the first stale entry (variant 2). Context L (VMID 81) warms one
+       region, and a page of it counts one stage-1 and one stage-2 walk-cache hit (``COUNT7`` and
+       ``COUNT8``). The next fill takes a formerly stale entry, and a third page of the region must
+       still count 1 and 1.
+     - 4, 41 (variants 0 and 1), 42 (variant 2)
+
+The figures follow from the interface notes (event counters) and the specification (nested walk). A
+walk alone whose VA region and output IPA region are both cached makes one stage-1 cache step and one
+stage-2 cache step, so it counts one hit in each. The region's pages lie in different halves of one
+leaf table, so none of them takes a register shape, which would count no stage-1 hit. L's region and
+its output IPAs are placed in walk-cache set 0x55, which no other walk of the case uses, so no fill
+can evict them. A TLBI of operation 0 would not serve for the whole clear. It invalidates L's entry
+as well, and with the TLBI term removed every entry that it invalidates stays stale, so the first
+fill after it clears the walk caches and the stale bits before L can warm its region.
+
+Method
+------
+
+Mutant 4 was written into one scratch copy of the RTL outside the repository, behind a ``+mutant=N``
+plusarg read at time zero: 4 is the condition replaced by ``1'b0``, 41 keeps only ``cache_clear`` (the
+TLBI term removed), 42 keeps only ``tlbi_search & tlbi_clear_all``, and 0 is the frozen RTL. The
+bench was built twice with sign-off's Verilator command and file list, at ``-O0`` with two make jobs,
+once against the RTL of the repository and once against the scratch copy (about two and a half
+minutes each). The scratch copy also printed the context table at each fill and whole clear. With
+``+mutant=0`` it showed entries 1 and 2 stale up to the TLBI of variants 0 and 1 and the next fill
+writing entry 1 without a clear, and in variant 2 a clear at the write of entry 1 and none at entry 2.
+Each mutant ran the ``survivors`` run, CSR cases included:
+
+.. code-block:: text
+
+   bench +verilator+seed+1 +test=survivors +period_ns=1.111 +mutant=N
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - before: sign-off on 80cbff7
+     - after: ``survivors`` run
+   * - 4
+     - the stale bits never cleared except by reset
+     - survived
+     - fails S5 in all three variants, first at the TLBI by VMID
+   * - 41
+     - the whole clear by a TLBI no longer ends the stale state
+     - not drawn
+     - fails S5 variants 0 and 1, passes variant 2
+   * - 42
+     - a fill into a stale entry no longer ends the stale state of the others
+     - not drawn
+     - fails S5 variant 2 only
+   * - 9
+     - ``pending_any`` always high
+     - survived
+     - survived, equivalent (below)
+   * - 93
+     - allocation or restart no longer writes ``context_external``
+     - survived
+     - not run, equivalent (above)
+
+Every failure is the check after the next fill. The check before it passes, so the region was warm:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 38391: S5 TLBI by VMID, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
+   BENCH FAIL at cycle 41439: S5 TLBI by ASID, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
+   BENCH FAIL at cycle 44753: S5 fill into a stale entry, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
+
+The L2 model saw the same walks read 2,140 lines on mutant 4, against 2,131 on the frozen RTL. The
+runs below used the build against the RTL of the repository. The "before" figures are sign-off's
+bench logs of 80cbff7 (``-O1`` build), the "after" ones come from the ``-O0`` build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before: cycles, result
+     - after: cycles, result, wall time
+   * - ``survivors``
+     - 35,363, pass
+     - 44,327, pass, 7.3 s
+   * - ``tables,counter_bursts``
+     - 139,841, pass
+     - 139,841, pass, 21.1 s
+   * - ``reset,reset_ready``
+     - 30,464, pass
+     - 30,464, pass, 4.2 s
+
+Equivalent mutant
+-----------------
+
+Mutant 9. ``pending_any`` feeds only ``busy``, the enable of the counters' clock gate, and that gate
+clocks nothing but the event counters. With the mutant the enable is always high. The frozen RTL
+drops it only in a cycle with ``FREEZE`` set, ``CLEAR`` and the core reset low, and every pending
+increment zero. In that cycle each pending register would load zero again and each counter would add
+zero, so the edge that the mutant lets through changes no register. The enable and the register
+inputs are both taken from that cycle's values, so no edge is shifted either. In each cycle with
+``CLEAR``, the core reset or a pending increment, and whenever ``FREEZE`` is clear, both designs have
+the enable high. The ``FREEZE`` and ``CLEAR`` edges and the reset therefore give the same counts, and
+scan shift forces the gate open in both. Idle power with the counters frozen is the only difference,
+and it is not seen at the ports. Sign-off's proof of mutant 9 wrote an empty log, so the mutant counts
+as a survivor whenever it is drawn.
+
+Not checked
+-----------
+
+- Sign-off's mutant and bench checks were not run on the new bench, and neither were the other nine
+  runs (``directed``, ``joins``, ``leaf``, three ``random`` seeds, ``tlbi_pipeline``, ``tlbi_race`` and
+  ``workload``).
+- An entry made stale by an eviction is not covered. The fill that evicts an entry writes it in the
+  next cycle unless another entry has become free, and that write clears the walk caches at once.
+- Mutant 9 is argued equivalent here and not proved.

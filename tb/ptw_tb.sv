@@ -5724,6 +5724,88 @@ module ptw_tb;
     end
   endtask
 
+  // S5: STALE CONTEXT-TABLE ENTRIES AFTER A WHOLE CLEAR
+  // After a core reset eight contexts fill the context table: L (VMID 81), two of VMID 82 and five
+  // others. A TLBI by VA of VMID 82 invalidates both of its entries without clearing the walk caches
+  // whole, so both are stale and are the only free entries. Both walk caches are then cleared whole by a
+  // TLBI by VMID (variant 0) or by ASID (variant 1) of VMID 90, which has no context, or by the fill of
+  // context (88, 1) into the first stale entry (variant 2). Neither entry is stale after that. L warms
+  // one VA region, and the next fill must not clear the walk caches again, so a page of that region
+  // walked after the fill still hits both caches.
+
+  // One walk of L in its warm region, alone, without a register shape
+  task automatic warm_probe(page_t page, string what);
+    request r;
+    int counts [15];
+    counters_clear();
+    r = send(0, page.vmid, page.asid, page.va);
+    wait_request(r);
+    counters_read(counts);
+    expect_result(r, now(page.vmid, page.asid, page.va), what);
+    if (counts[7] != 1 || counts[8] != 1)
+      env.fail($sformatf("%s: stage-1 walk-cache hits %0d and stage-2 hits %0d, expected 1 and 1", what, counts[7],
+                         counts[8]));
+  endtask
+
+  task automatic walk_alone(int core, page_t page, string what);
+    request r;
+    r = send(core, page.vmid, page.asid, page.va);
+    wait_request(r);
+    expect_result(r, now(page.vmid, page.asid, page.va), what);
+  endtask
+
+  task automatic stale_entries();
+    int vmids [8];
+    int asids [8];
+    page_t live [3];
+    string label;
+    u64 region;
+    u64 other_va;
+    vmids = '{81, 82, 82, 83, 84, 85, 86, 87};
+    asids = '{1, 1, 2, 1, 1, 1, 1, 1};
+    for (int vmid = 81; vmid <= 89; vmid++)
+      env.builder.new_vmid(vmid, 0);
+    foreach (vmids[k])
+      env.builder.new_context(vmids[k], asids[k]);
+    env.builder.new_context(88, 1);
+    env.builder.new_context(89, 1);
+
+    for (int variant = 0; variant < 3; variant++) begin
+      label = variant == 0 ? "S5 TLBI by VMID" : variant == 1 ? "S5 TLBI by ASID" : "S5 fill into a stale entry";
+      region = 64'h0000_00BC_0000_0000 + u64'(variant) * 64'h4000_0000;
+      other_va = region + 64'h2000_0000;
+      fresh_start();
+
+      // context table full
+      foreach (vmids[k])
+        walk_alone(k % 4, make_page(vmids[k], asids[k], other_va), {label, ", filling walk"});
+      settle();
+
+      // both entries of VMID 82 stale
+      tlbi(3, 82, 1, other_va >> 12);
+      wait_tlbi();
+
+      // whole clear
+      if (variant < 2) begin
+        tlbi(variant + 1, 90, 1, 0);
+        wait_tlbi();
+      end
+      else
+        walk_alone(1, make_page(88, 1, other_va), {label, ", first fill"});
+
+      // L's region in stage-1 set 0x55, its output IPAs in stage-2 set 0x55, which no other walk uses
+      env.builder.data_ipa_next[81] = (u64'(2) << 40) | (u64'(variant + 1) << 30) | (u64'(64'h55) << 21);
+      foreach (live[j])
+        live[j] = make_page(81, 1, region + 64'h0AA0_0000 + u64'(j) * 64'h8000);
+      walk_alone(0, live[0], {label, ", warming walk"});
+      warm_probe(live[1], {label, ", warm page before the next fill"});
+
+      // fill into the formerly stale entry
+      walk_alone(2, make_page(variant < 2 ? 88 : 89, 1, other_va), {label, ", next fill"});
+      warm_probe(live[2], {label, ", warm page after the next fill"});
+    end
+  endtask
+
   task automatic test_survivors();
     env.edge_limit = 250000;
     start_up();
@@ -5740,6 +5822,7 @@ module ptw_tb;
     survivor_entries();
     leaf_empty_register();
     leaf_same_key();
+    stale_entries();
   endtask
 
   // PIN WATCH

@@ -149,9 +149,13 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
   pass and was stopped by the kernel at 26.5 GB. The held routes need the machine to themselves
   (27 to 31 GB; three were stopped by the kernel beside a sign-off run of revision A). Revision B's views are
   still those of the fifth pass; `doc/pins_revb.csv` is the sixth pass's pin move.
-- One mutant of sign-off's draw on 0ff3930 survives: mutant 93, the context-fault kind written in an
-  entry's allocation or restart cycle. It is argued equivalent in `runs/survivors.rst` (so is the
-  relookup-pulse mutant of earlier draws), which the mutant check's proof did not decide.
+- Three mutants of sign-off's draw on 80cbff7 (A15) survive. Mutant 4 (a context-table entry's stale
+  bit cleared only by reset) now fails case S5 of the `survivors` run, in a scratch build outside
+  sign-off; sign-off has not yet judged the bench with S5. Mutant 9 (the event counters' clock-gate
+  enable held on) changes only clock power while the counters are frozen, and mutant 93 (the
+  context-fault kind written in an entry's allocation cycle) is the same change as in earlier draws.
+  Both are argued equivalent in `runs/survivors.rst`, which the mutant check's proof did not decide.
+  No bench run checks that the counters' clock gate closes while frozen.
 
 ## Layout of the repository
 
