@@ -190,6 +190,20 @@ into a stale entry. With the mutant, an entry that was stale before such a clear
 into it clear the walk caches again, which no rule of the specification (contexts, invalidation)
 allows. Sign-off's runs did not see that extra clear.
 
+Sign-off applies mutant 4 to the flattened netlist, where the loop over the entries is unrolled, and
+there it removes the clear of one entry only. Its mutant netlist replaces the select of the mux in
+front of ``stale[3]`` (entry 3), and the other seven entries keep both terms:
+
+.. code-block:: text
+
+   assign _09262_ = _09457_ & ~(_09424_[4]);
+   assign _05306_ = _09262_ ? 1'h0 : _05304_;
+   assign _05304_ = _03115_[3] | _09459_;
+
+The first version of S5 made entries 1 and 2 stale and no others, so it missed sign-off's form of the
+mutant, and sign-off's mutant bench with ``+signoff_mutant=4`` passed on it. A mutant can hit any
+single entry, so S5 now makes every entry index the stale one in turn.
+
 Cases
 -----
 
@@ -200,14 +214,16 @@ Cases
      - what it checks at the ports and counters
      - mutants
    * - S5, stale entries after a whole clear
-     - After a core reset eight contexts fill the context table, two of them in VMID 82. A TLBI by VA
-       of VMID 82 leaves those two entries stale and the only free ones. Both walk caches are then
-       cleared whole, by a TLBI by VMID (variant 0) or by ASID (variant 1) of VMID 90, which holds no
-       context, or by a fill into the first stale entry (variant 2). Context L (VMID 81) warms one
-       region, and a page of it counts one stage-1 and one stage-2 walk-cache hit (``COUNT7`` and
-       ``COUNT8``). The next fill takes a formerly stale entry, and a third page of the region must
-       still count 1 and 1.
-     - 4, 41 (variants 0 and 1), 42 (variant 2)
+     - After a core reset eight contexts fill the context table in entry order, with context L
+       (VMID 81, ASID 1) in entry 1. TLBI term: for each entry t from 0 to 7, a TLBI by VA of the
+       only context of its VMID leaves entry t stale and the only free one. Both walk caches are then
+       cleared whole by a TLBI by VMID (even t) or by ASID (odd t) of VMID 90, which holds no
+       context, and the next fill takes entry t. Fill term: for each t from 1 to 7, a TLBI by VA of
+       VMID 81 leaves L's entry 0 and entry t (context (81, 2)) stale. L's next walk refills L into
+       entry 0, which clears the walk caches, and the next fill takes entry t. After each whole clear
+       L warms a fresh region, and a page of it counts one stage-1 and one stage-2 walk-cache hit
+       (``COUNT7`` and ``COUNT8``). A third page walked after the next fill must still count 1 and 1.
+     - 4, 41, 42, 400 to 407, 410 to 417, 421 to 427
 
 The figures follow from the interface notes (event counters) and the specification (nested walk). A
 walk alone whose VA region and output IPA region are both cached makes one stage-1 cache step and one
@@ -224,12 +240,14 @@ Method
 Mutant 4 was written into one scratch copy of the RTL outside the repository, behind a ``+mutant=N``
 plusarg read at time zero: 4 is the condition replaced by ``1'b0``, 41 keeps only ``cache_clear`` (the
 TLBI term removed), 42 keeps only ``tlbi_search & tlbi_clear_all``, and 0 is the frozen RTL. The
-bench was built twice with sign-off's Verilator command and file list, at ``-O0`` with two make jobs,
-once against the RTL of the repository and once against the scratch copy (about two and a half
-minutes each). The scratch copy also printed the context table at each fill and whole clear. With
-``+mutant=0`` it showed entries 1 and 2 stale up to the TLBI of variants 0 and 1 and the next fill
-writing entry 1 without a clear, and in variant 2 a clear at the write of entry 1 and none at entry 2.
-Each mutant ran the ``survivors`` run, CSR cases included:
+per-entry forms change the condition of entry k alone: 400 + k removes both terms, 410 + k the TLBI
+term and 420 + k the fill term. The bench was built twice with sign-off's Verilator command and file
+list, at ``-O0`` with two make jobs, once against the RTL of the repository and once against the
+scratch copy (about three minutes each). The scratch copy also printed the context table at each fill and whole clear. With
+``+mutant=0`` it showed the eight fills into entries 0 to 7, then for each TLBI check entry t alone
+stale before the whole clear and the next fill writing entry t without a clear, and for each fill
+check entries 0 and t stale, a clear at the write of entry 0 and none at the write of entry t. Each
+mutant ran the ``survivors`` run, CSR cases included:
 
 .. code-block:: text
 
@@ -247,16 +265,32 @@ Results
      - after: ``survivors`` run
    * - 4
      - the stale bits never cleared except by reset
-     - survived
-     - fails S5 in all three variants, first at the TLBI by VMID
+     - survived (entry 3 only)
+     - fails all 15 checks of S5, first at entry 0
    * - 41
      - the whole clear by a TLBI no longer ends the stale state
      - not drawn
-     - fails S5 variants 0 and 1, passes variant 2
+     - fails the 8 TLBI checks, passes the fill checks
    * - 42
      - a fill into a stale entry no longer ends the stale state of the others
      - not drawn
-     - fails S5 variant 2 only
+     - fails the 7 fill checks, passes the TLBI checks
+   * - 400 to 407
+     - both terms removed for entry k
+     - not drawn
+     - each fails both checks of entry k (400 the TLBI check, entry 0 has no fill check)
+   * - 410 to 417
+     - TLBI term removed for entry k
+     - not drawn
+     - each fails the TLBI check of entry k alone
+   * - 420
+     - fill term removed for entry 0
+     - not drawn
+     - passes, not reached (below)
+   * - 421 to 427
+     - fill term removed for entry k
+     - not drawn
+     - each fails the fill check of entry k alone
    * - 9
      - ``pending_any`` always high
      - survived
@@ -270,12 +304,22 @@ Every failure is the check after the next fill. The check before it passes, so t
 
 .. code-block:: text
 
-   BENCH FAIL at cycle 38391: S5 TLBI by VMID, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
-   BENCH FAIL at cycle 41439: S5 TLBI by ASID, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
-   BENCH FAIL at cycle 44753: S5 fill into a stale entry, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
+   +mutant=410  BENCH FAIL at cycle 38421: S5 entry 0, TLBI by VMID, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
+   +mutant=403  BENCH FAIL at cycle 42601: S5 entry 3, TLBI by ASID, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
+   +mutant=427  BENCH FAIL at cycle 50237: S5 entry 7, fill into a stale entry, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
 
-The L2 model saw the same walks read 2,140 lines on mutant 4, against 2,131 on the frozen RTL. The
-runs below used the build against the RTL of the repository. The "before" figures are sign-off's
+Mutant 403 is the form that sign-off drew. The L2 model saw the same walks read 2,267 lines on
+mutant 4, against 2,234 on the frozen RTL.
+
+Mutant 420 cannot be caught by the fill check. When no free entry is clean, the fill takes the
+lowest free one, so a free stale entry 0 is itself the entry written. The stale bit that the mutant
+leaves on it then has no effect, because only free entries are read and an entry is made stale again
+whenever it is invalidated. Entry 0 could stay stale and free past a fill-term clear only while a walk
+still uses it (so it is not free), or when a TLBI in the same cycle cancels the write into entry 0.
+S5 builds neither case. Mutant 400 covers entry 0 through the TLBI term.
+
+S5 now takes about 14,700 cycles, against about 9,000 before: the ``survivors`` run is 50,055 cycles,
+and 35,363 without S5. The runs below used the build against the RTL of the repository. The "before" figures are sign-off's
 bench logs of 80cbff7 (``-O1`` build), the "after" ones come from the ``-O0`` build.
 
 .. list-table::
@@ -286,13 +330,13 @@ bench logs of 80cbff7 (``-O1`` build), the "after" ones come from the ``-O0`` bu
      - after: cycles, result, wall time
    * - ``survivors``
      - 35,363, pass
-     - 44,327, pass, 7.3 s
+     - 50,055, pass, 7.7 s
    * - ``tables,counter_bursts``
      - 139,841, pass
-     - 139,841, pass, 21.1 s
+     - 139,841, pass, 21.5 s
    * - ``reset,reset_ready``
      - 30,464, pass
-     - 30,464, pass, 4.2 s
+     - 30,464, pass, 4.7 s
 
 Equivalent mutant
 -----------------
@@ -312,9 +356,10 @@ as a survivor whenever it is drawn.
 Not checked
 -----------
 
-- Sign-off's mutant and bench checks were not run on the new bench, and neither were the other nine
-  runs (``directed``, ``joins``, ``leaf``, three ``random`` seeds, ``tlbi_pipeline``, ``tlbi_race`` and
-  ``workload``).
+- Sign-off's mutant and bench checks were not run on the new bench, nor was its mutant bench with
+  ``+signoff_mutant=4``, and neither were the other nine runs (``directed``, ``joins``, ``leaf``, three
+  ``random`` seeds, ``tlbi_pipeline``, ``tlbi_race`` and ``workload``).
+- Mutant 420 is not caught (above).
 - An entry made stale by an eviction is not covered. The fill that evicts an entry writes it in the
   next cycle unless another entry has become free, and that write clears the walk caches at once.
 - Mutant 9 is argued equivalent here and not proved.

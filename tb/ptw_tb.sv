@@ -5725,13 +5725,14 @@ module ptw_tb;
   endtask
 
   // S5: STALE CONTEXT-TABLE ENTRIES AFTER A WHOLE CLEAR
-  // After a core reset eight contexts fill the context table: L (VMID 81), two of VMID 82 and five
-  // others. A TLBI by VA of VMID 82 invalidates both of its entries without clearing the walk caches
-  // whole, so both are stale and are the only free entries. Both walk caches are then cleared whole by a
-  // TLBI by VMID (variant 0) or by ASID (variant 1) of VMID 90, which has no context, or by the fill of
-  // context (88, 1) into the first stale entry (variant 2). Neither entry is stale after that. L warms
-  // one VA region, and the next fill must not clear the walk caches again, so a page of that region
-  // walked after the fill still hits both caches.
+  // After a core reset eight contexts fill the context table in entry order, with L (81, 1) in entry
+  // 1. Each entry t in turn is left stale alone by a TLBI by VA of its context, both walk caches are
+  // cleared whole by a TLBI by VMID (even t) or by ASID (odd t) of VMID 90, which has no context, and
+  // the next fill takes entry t. For t = 1 to 7, a TLBI by VA of VMID 81 also leaves entries 0 and t
+  // stale together, the fill of L takes entry 0 and clears the walk caches, and the next fill takes
+  // entry t. The first of these moves L to entry 0. L warms one region after each whole clear, and the
+  // next fill must not clear the walk caches again, so a page of that region walked after the fill
+  // still hits both caches. A mutant may keep one entry alone stale, hence every entry is a target.
 
   // One walk of L in its warm region, alone, without a register shape
   task automatic warm_probe(page_t page, string what);
@@ -5754,55 +5755,74 @@ module ptw_tb;
     expect_result(r, now(page.vmid, page.asid, page.va), what);
   endtask
 
-  task automatic stale_entries();
-    int vmids [8];
-    int asids [8];
-    page_t live [3];
-    string label;
+  // L's region in stage-1 set 0x55, its output IPAs in stage-2 set 0x55, which no other walk uses. A
+  // fresh 1 GB region for each check keeps its leaf tables out of the leaf registers.
+  task automatic warm_region(int index, string label, output page_t live [3]);
     u64 region;
+    region = 64'h0000_00BC_0000_0000 + u64'(index) * 64'h4000_0000;
+    env.builder.data_ipa_next[81] = (u64'(2) << 40) | (u64'(index + 1) << 30) | (u64'(64'h55) << 21);
+    foreach (live[j])
+      live[j] = make_page(81, 1, region + 64'h0AA0_0000 + u64'(j) * 64'h8000);
+    walk_alone(0, live[0], {label, ", warming walk"});
+    warm_probe(live[1], {label, ", warm page before the next fill"});
+  endtask
+
+  // Entry t stale alone, then a whole clear by a TLBI
+  task automatic stale_after_tlbi(int t, page_t stale, page_t next);
+    string label;
+    page_t live [3];
+    label = $sformatf("S5 entry %0d, TLBI by %s", t, t % 2 == 0 ? "VMID" : "ASID");
+    tlbi(3, stale.vmid, stale.asid, stale.va >> 12);
+    wait_tlbi();
+    tlbi(t % 2 == 0 ? 1 : 2, 90, 1, 0);
+    wait_tlbi();
+    warm_region(2 * t, label, live);
+    walk_alone(2, next, {label, ", next fill"});
+    warm_probe(live[2], {label, ", warm page after the next fill"});
+  endtask
+
+  // Entries 0 (L) and t stale, the warming walk refills L into entry 0
+  task automatic stale_after_fill(int t, page_t stale, page_t next);
+    string label;
+    page_t live [3];
+    label = $sformatf("S5 entry %0d, fill into a stale entry", t);
+    tlbi(3, 81, stale.asid, stale.va >> 12);
+    wait_tlbi();
+    warm_region(2 * t - 1, label, live);
+    walk_alone(2, next, {label, ", next fill"});
+    warm_probe(live[2], {label, ", warm page after the next fill"});
+  endtask
+
+  task automatic stale_entries();
+    int order [8];
+    page_t fill_page [int];       // context (VMID, 1), by VMID
+    page_t second;                // context (81, 2)
     u64 other_va;
-    vmids = '{81, 82, 82, 83, 84, 85, 86, 87};
-    asids = '{1, 1, 2, 1, 1, 1, 1, 1};
-    for (int vmid = 81; vmid <= 89; vmid++)
+    order = '{82, 81, 83, 84, 85, 86, 87, 88};
+    other_va = 64'h0000_00BC_2000_0000;
+    for (int vmid = 81; vmid <= 88; vmid++) begin
       env.builder.new_vmid(vmid, 0);
-    foreach (vmids[k])
-      env.builder.new_context(vmids[k], asids[k]);
-    env.builder.new_context(88, 1);
-    env.builder.new_context(89, 1);
+      env.builder.new_context(vmid, 1);
+      fill_page[vmid] = make_page(vmid, 1, other_va);
+    end
+    env.builder.new_context(81, 2);
+    second = make_page(81, 2, other_va);
+    fresh_start();
 
-    for (int variant = 0; variant < 3; variant++) begin
-      label = variant == 0 ? "S5 TLBI by VMID" : variant == 1 ? "S5 TLBI by ASID" : "S5 fill into a stale entry";
-      region = 64'h0000_00BC_0000_0000 + u64'(variant) * 64'h4000_0000;
-      other_va = region + 64'h2000_0000;
-      fresh_start();
+    // context table full, L in entry 1
+    foreach (order[k])
+      walk_alone(k % 4, fill_page[order[k]], "S5 filling walk");
+    settle();
 
-      // context table full
-      foreach (vmids[k])
-        walk_alone(k % 4, make_page(vmids[k], asids[k], other_va), {label, ", filling walk"});
-      settle();
+    // entry 0, then entry 1 with L moved to entry 0
+    stale_after_tlbi(0, fill_page[82], second);
+    stale_after_fill(1, second, fill_page[82]);
+    stale_after_tlbi(1, fill_page[82], fill_page[82]);
 
-      // both entries of VMID 82 stale
-      tlbi(3, 82, 1, other_va >> 12);
-      wait_tlbi();
-
-      // whole clear
-      if (variant < 2) begin
-        tlbi(variant + 1, 90, 1, 0);
-        wait_tlbi();
-      end
-      else
-        walk_alone(1, make_page(88, 1, other_va), {label, ", first fill"});
-
-      // L's region in stage-1 set 0x55, its output IPAs in stage-2 set 0x55, which no other walk uses
-      env.builder.data_ipa_next[81] = (u64'(2) << 40) | (u64'(variant + 1) << 30) | (u64'(64'h55) << 21);
-      foreach (live[j])
-        live[j] = make_page(81, 1, region + 64'h0AA0_0000 + u64'(j) * 64'h8000);
-      walk_alone(0, live[0], {label, ", warming walk"});
-      warm_probe(live[1], {label, ", warm page before the next fill"});
-
-      // fill into the formerly stale entry
-      walk_alone(2, make_page(variant < 2 ? 88 : 89, 1, other_va), {label, ", next fill"});
-      warm_probe(live[2], {label, ", warm page after the next fill"});
+    // (81, 2) into entry t, then back out
+    for (int t = 2; t < 8; t++) begin
+      stale_after_tlbi(t, fill_page[81 + t], second);
+      stale_after_fill(t, second, fill_page[81 + t]);
     end
   endtask
 
