@@ -14,8 +14,9 @@ an offer.
 
    Revision A's figures here come from the seventh pass (``runs/route_seventh.rst``, RTL 80cbff7): its
    ECO variant's final database, built by ``make final`` with the flow of 20f432f, which sign-off run A15
-   passed. Revision B's figures still come from the sixth pass (``runs/revb_sixth.rst``, RTL 0ff3930),
-   whose round did not reach a final database. ``README.md`` says which of them is signed off.
+   passed. Revision B's figures still come from the sixth pass (``runs/revb_sixth.rst``, RTL 0ff3930).
+   Neither its round there nor the one on the seventh pass (``runs/revb_seventh.rst``) reached a final
+   database. ``README.md`` says which of them is signed off.
 
 Hand-off views
 --------------
@@ -302,8 +303,10 @@ Open items
 ----------
 
 - The top level's acceptance of revision B's pins is outstanding.
-- Revision B's round on the sixth pass has not reached a final database, so its views, its clock
-  comparison with revision A and its sign-off run are still to come (``runs/revb_sixth.rst``).
+- Revision B's round on the seventh pass has not reached a final database, so its views, its clock
+  comparison with revision A and its sign-off run are still to come (``runs/revb_seventh.rst``).
+  Its pins keep revision A's east-edge order, which the seventh pass changed, so
+  ``doc/pins_revb.csv`` (the sixth pass's pin move) no longer matches what the round places.
 - ``README.md`` gives what is signed off. Revision A's seventh pass is (sign-off run A15); revision B
   has no sign-off run.
 - Revision A's clock-pin figures at TT are not measured by ``make check-clock``.

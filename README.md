@@ -17,10 +17,12 @@ every ready output goes low one cycle before the logic behind it enters reset (s
 RTL and die outline). Both defects have a bench test that fails on the earlier RTL and passes on this
 one (`counter_bursts` in the `tables` run, `reset_ready` in the `reset` run). The pass is recorded in
 `runs/route_seventh.rst`, and A15's figures are the ptw lines of `runs/signoff.csv`. Three mutants of
-A15's draw survive (`runs/survivors.rst`). Revision B (`runs/revb_sixth.rst`) was built up to its first
-held route on the sixth pass and must be built again on the seventh. Not done: revision B's final
-database, its checks and sign-off, the views, `make signoff` from a clean checkout and `signoff run
---release` on either configuration.
+A15's draw survive (`runs/survivors.rst`). Revision B's round on the seventh pass (`runs/revb_seventh.rst`) moved the pins,
+repaired the port paths and routed the changed nets, but its routes of the router's corner-spacing
+markers did not converge, so it has no final database. Revision A's views
+(`make views-reva`) were written from the signed-off database. Not done: revision B's final database,
+its checks, views and sign-off, `make signoff` from a clean checkout and `signoff run --release` on
+either configuration.
 
 ## Targets and results
 
@@ -141,14 +143,14 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
 - The SDC written by the flow names the port budgets' reference pins, and OpenROAD stops with ORD-2018
   (or a crash in the arrival search) when a session sources the project's SDC over it. The route stage
   strips them from `5_route.sdc`, and the stages that time the ports source the project's SDC again.
-- Revision B's round on the sixth pass stopped short of a final database (`runs/revb_sixth.rst`):
-  its held route cannot see corner spacing against the held nets, and left 255 such markers and 37
-  others; routing their nets again with the held shapes as obstructions ran out of memory with them
-  in every cell of those nets' guides, and now puts them only around the markers
-  (`flow/revb_step.tcl`), which has not yet finished a run: its first try reached 90% of its first
-  pass and was stopped by the kernel at 26.5 GB. The held routes need the machine to themselves
-  (27 to 31 GB; three were stopped by the kernel beside a sign-off run of revision A). Revision B's views are
-  still those of the fifth pass; `doc/pins_revb.csv` is the sixth pass's pin move.
+- Revision B's round has no final database (`runs/revb_seventh.rst`, seventh pass). Its held route
+  cannot see corner spacing against the held nets, and left 264 new markers in the router's check,
+  234 of them corner spacing. Routing the markers' nets again with the held shapes around the markers
+  as obstructions (`flow/revb_step.tcl`) clears those markers and makes new ones further along the
+  same nets: 198, 168 and then 181 after three routes, when the run was stopped as not converging.
+  The held routes need the machine to themselves (23 to 30 GB). Revision B's views are still those of
+  the fifth pass; `doc/pins_revb.csv` is the sixth pass's pin move, and the seventh pass's revision A
+  pins changed the east-edge order that revision B keeps.
 - Three mutants of sign-off's draw on 80cbff7 (A15) survive. Mutant 4 (a context-table entry's stale
   bit cleared only by reset) now fails case S5 of the `survivors` run, in a scratch build outside
   sign-off; sign-off has not yet judged the bench with S5. Mutant 9 (the event counters' clock-gate
