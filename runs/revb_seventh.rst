@@ -78,7 +78,7 @@ that revision A did not have:
      - 0, 16 min 18 s, 23.3 GB
      - 181 (144)
 
-The count rose after the third route, so the run was stopped at 04:33, during the fourth route, and
+The count rose after the third route, so the run was stopped at 04:37, during the fourth route, and
 revision B has no final database in this build. The markers do not stay where they were: of the 198
 after the first route, only 20 lie within 1 um of one of the 264 before it. Of the markers after the
 first and second routes, 132 of 168 and 133 of 141 (those that name two nets) involve a net that the
