@@ -87,12 +87,22 @@ sees the obstructions around them, and makes new corner-spacing faults further a
 against held shapes that it sees only as special wires. Obstructions around the markers alone do not
 converge.
 
+Trial: obstructions along the guides
+------------------------------------
+
+From the third route's database and the 181 markers after it, the 230 markers' nets were routed once
+more by hand, outside the Makefile, with the held shapes in every global-route cell of those nets'
+guides as obstructions (1,258,219 obstructions in 76,935 layer cells, 1,479,655 shapes still special
+wires). The router now saw the faults: 3,951 violations after the first pass, then 328, 163, 35 and 33.
+In the sixth pass over them it reached 41.4 GB and the kernel stopped it, with a sign-off bench run
+beside it. So the router sees the corner spacing with these obstructions, but this route does not fit
+the machine with anything beside it, and it had not reached zero violations when it stopped.
+
 Open
 ----
 
-- A route of the markers' nets that sees the held shapes along the whole of those nets' guides. With
-  obstructions in every cell of the guides, the sixth pass's first such route (420 nets) grew to
-  37.6 GB; with 221 nets in the third route it would need about half as many, which this build
-  did not try.
+- A route of the markers' nets that sees the held shapes along their guides and fits the machine,
+  for example with obstructions only on the layers of the markers (M2 and M3 hold 163 of the 168
+  markers after the second route), or with fewer nets a route.
 - Then fill, the final report and the GDS (``make revb-final``), ``make check-revb``,
   ``make check-touched``, ``make views-revb`` and ``signoff run signoff/ptw_revb.toml``.

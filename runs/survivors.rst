@@ -202,7 +202,15 @@ front of ``stale[3]`` (entry 3), and the other seven entries keep both terms:
 
 The first version of S5 made entries 1 and 2 stale and no others, so it missed sign-off's form of the
 mutant, and sign-off's mutant bench with ``+signoff_mutant=4`` passed on it. A mutant can hit any
-single entry, so S5 now makes every entry index the stale one in turn.
+single entry, so S5 now makes every entry index the stale one in turn. Sign-off's own mutant netlist
+and model files of that run, built again with the present bench (Verilator at ``-O0``, the rest of
+its command unchanged), pass the ``survivors`` run with no mutant on (``+signoff_mutant=150``) and
+fail it with ``+signoff_mutant=4``, at entry 3 only:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 42601: S5 entry 3, TLBI by ASID, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
+   BENCH FAIL at cycle 43597: S5 entry 3, fill into a stale entry, warm page after the next fill: stage-1 walk-cache hits 0 and stage-2 hits 3, expected 1 and 1
 
 Cases
 -----
@@ -353,12 +361,16 @@ scan shift forces the gate open in both. Idle power with the counters frozen is 
 and it is not seen at the ports. Sign-off's proof of mutant 9 wrote an empty log, so the mutant counts
 as a survivor whenever it is drawn.
 
+Sign-off's ``bench``, ``coverage`` and ``mutants`` checks on bfa1b8a (``signoff run signoff/ptw.toml
+--only lock,design,bench,coverage,mutants -j 14``) passed with the present S5: 15 of 15 bench items,
+lines 99.88% and branches 99.70%, mutants 29 of 30 over all modules (mutant 4 caught by the
+``survivors`` run) and 19 of 20 in control logic. Mutants 9 and 93 survive, as argued above.
+
 Not checked
 -----------
 
-- Sign-off's mutant and bench checks were not run on the new bench, nor was its mutant bench with
-  ``+signoff_mutant=4``, and neither were the other nine runs (``directed``, ``joins``, ``leaf``, three
-  ``random`` seeds, ``tlbi_pipeline``, ``tlbi_race`` and ``workload``).
+- The scratch mutants above ran only the ``survivors`` run, not the other nine (``directed``,
+  ``joins``, ``leaf``, three ``random`` seeds, ``tlbi_pipeline``, ``tlbi_race`` and ``workload``).
 - Mutant 420 is not caught (above).
 - An entry made stale by an eviction is not covered. The fill that evicts an entry writes it in the
   next cycle unless another entry has become free, and that write clears the walk caches at once.

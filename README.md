@@ -16,8 +16,8 @@ layout pass, which builds the RTL of 80cbff7: every event counter adds up to fou
 every ready output goes low one cycle before the logic behind it enters reset (specification, frozen
 RTL and die outline). Both defects have a bench test that fails on the earlier RTL and passes on this
 one (`counter_bursts` in the `tables` run, `reset_ready` in the `reset` run). The pass is recorded in
-`runs/route_seventh.rst`, and A15's figures are the ptw lines of `runs/signoff.csv`. Three mutants of
-A15's draw survive (`runs/survivors.rst`). Revision B's round on the seventh pass (`runs/revb_seventh.rst`) moved the pins,
+`runs/route_seventh.rst`, and A15's figures are the ptw lines of `runs/signoff.csv`. Two mutants of
+sign-off's draw survive with the bench of bfa1b8a, both argued equivalent (`runs/survivors.rst`). Revision B's round on the seventh pass (`runs/revb_seventh.rst`) moved the pins,
 repaired the port paths and routed the changed nets, but its routes of the router's corner-spacing
 markers did not converge, so it has no final database. Revision A's views
 (`make views-reva`) were written from the signed-off database. Not done: revision B's final database,
@@ -46,7 +46,7 @@ Figures of revision A's final database built by the flow of 20f432f: sign-off ru
 | scan, outputs after reset | eight chains | eight chains shift through (1,923 x 6, 1,918, 105 on `clk_csr`); every control output known in all 1,232 cycles | `make check-scan`, `check-x` |
 | static IR drop | 3% per rail | pass: VDD 2.02% (14.1 mV), VSS 1.67% (11.7 mV) | sign-off `ir` (A15) |
 | coverage | 90% of lines and branches | pass: lines 99.88%, branches 99.70% | sign-off `coverage` (A15) |
-| mutants | 85% of 30, 70% of 20 in control | pass: 28 of 30 (one proved equivalent, one set aside), 19 of 20 in control; survivors 4, 9 and 93 in `runs/survivors.rst` | sign-off `mutants` (A15) |
+| mutants | 85% of 30, 70% of 20 in control | pass: 28 of 30 (one proved equivalent, one set aside), 19 of 20 in control; with the bench of bfa1b8a 29 of 30, survivors 9 and 93 argued equivalent in `runs/survivors.rst` | sign-off `mutants` (A15; `--only lock,design,bench,coverage,mutants` on bfa1b8a) |
 | gate-level simulation | every bench run on both netlists | pass, 24 of 24 items | sign-off `gatesim` (A15) |
 | lock, size, placement, structure, design, grid, crossings, LVS, parasitics, corners, equivalence, DRC, routing, macros, power, `rtl`, clocks, SDC, constrained, exceptions, goals | sign-off's bars | pass (`rtl` with 123 of 43,257 compare points on random runs, the four constant bits of `side_state`) | sign-off (A15) |
 
@@ -151,13 +151,14 @@ cells' threshold-voltage variants. Revision B has no final database on the sixth
   The held routes need the machine to themselves (23 to 30 GB). Revision B's views are still those of
   the fifth pass; `doc/pins_revb.csv` is the sixth pass's pin move, and the seventh pass's revision A
   pins changed the east-edge order that revision B keeps.
-- Three mutants of sign-off's draw on 80cbff7 (A15) survive. Mutant 4 (a context-table entry's stale
-  bit cleared only by reset) now fails case S5 of the `survivors` run, in a scratch build outside
-  sign-off; sign-off has not yet judged the bench with S5. Mutant 9 (the event counters' clock-gate
-  enable held on) changes only clock power while the counters are frozen, and mutant 93 (the
-  context-fault kind written in an entry's allocation cycle) is the same change as in earlier draws.
-  Both are argued equivalent in `runs/survivors.rst`, which the mutant check's proof did not decide.
-  No bench run checks that the counters' clock gate closes while frozen.
+- Three mutants of sign-off's draw on 80cbff7 survived A15. Mutant 4 (the stale-bit clear of
+  context-table entry 3) is now caught by case S5 of the `survivors` run: sign-off's `bench`,
+  `coverage` and `mutants` checks on bfa1b8a pass with 29 of 30 over all modules. Mutant 9 (the event
+  counters' clock-gate enable held on) changes only clock power while the counters are frozen, and
+  mutant 93 (the context-fault kind written in an entry's allocation cycle) is the same change as in
+  earlier draws. Both are argued equivalent in `runs/survivors.rst`, which the mutant check's proof did
+  not decide. No bench run checks that the counters' clock gate closes while frozen. `gatesim` has not
+  run with the present S5.
 
 ## Layout of the repository
 
