@@ -196,6 +196,7 @@ module walk_sequencer
   logic [ENTRIES-1:0] slow;     // allocated with its context but no fast shape, and no L2 read or wait since
   logic [5:0] host_wait_entry [ENTRIES];
   logic [ENTRIES-1:0] host_wake;
+  logic host_drop;       // a TLBI search drops a walk in this cycle
 
   // RESERVATION CALENDAR
   // Bit k stands for the cycle k ahead of this one. Every step owns the line-buffer cycle of its
@@ -1585,7 +1586,7 @@ module walk_sequencer
         // ready
         if ((park_ready & here_d) | (issue_retry & here_issue) | (context_done & wait_context[i]) |
             (w_cancel & ~w_restarted & ~drop_now[i] & (w_step.entry == 6'(i))) |
-            (retry_valid & ~retry_hit & context_done & here_issue) | host_wake[i] |
+            (retry_valid & ~retry_hit & context_done & here_issue) | host_wake[i] | (park_host & here_d & host_drop) |
             (side_compare & ~s1_side_hit & (side_compare_entry == 6'(i))) |
             (side_write & (side_entry == 6'(i))))
           ready[i] <= 1'b1;
@@ -1615,7 +1616,7 @@ module walk_sequencer
         end
 
         if (park_host & here_d)
-          wait_host[i] <= 1'b1;
+          wait_host[i] <= ~host_drop;
         else if (host_wake[i])
           wait_host[i] <= 1'b0;
       end
@@ -1643,9 +1644,16 @@ module walk_sequencer
                        ~(side_compare & (side_compare_entry == 6'(i))) & ~(side_found & (side_entry == 6'(i)));
   end
 
+  // A waiting step wakes when its holder lets the key go at the end of its stage-2 step, or at any drop,
+  // since a dropped holder never ends its step. The R-stage search left out a holder that let its key
+  // go in the R cycle. In the D cycle, where the step parks, the holder can only be dropped (its own
+  // step and end come through this D stage), so a step that parks in the cycle of a drop is made ready
+  // at once and looks up the stage-2 walk cache again.
+  assign host_drop = |drop_now;
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      host_wake[i] = wait_host[i] & ((host_clear & (host_wait_entry[i] == host_clear_entry)) | (|drop_now));
+      host_wake[i] = wait_host[i] & ((host_clear & (host_wait_entry[i] == host_clear_entry)) | host_drop);
   end
 
   always_ff @(posedge clk) begin
