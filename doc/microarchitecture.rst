@@ -192,7 +192,7 @@ Decode outcomes in the D stage:
   of the line, tagged with the entry number;
 - a faulting descriptor from an L2 response, or an L2 error, completes the walk with a fault;
 - a stage-2 cache step whose host key (VMID, IPA(47:12)) another walk holds waits until that walk's
-  stage-2 walk ends, and then looks up the stage-2 walk cache again; otherwise the step takes the host key,
+  stage-2 walk ends or the walk is dropped, and then looks up the stage-2 walk cache again; otherwise the step takes the host key,
   and keeps it until its own stage-2 walk ends.
 
 A walk that does not go on to its next step at once writes its state to the register files in the D

@@ -278,8 +278,8 @@ from the edge that ends its allocation cycle until the edge at which its result 
 request slots, or until the edge that ends the TLBI search that drops it. After every clock edge, the
 walks in flight therefore hold distinct prefixes. A lookup that matches a walk in flight joins it, and
 one that matches nothing allocates an entry in the same cycle. A stage-2 step that matches another
-entry's host key waits until that entry has finished its stage-2 step, and then looks up the stage-2
-walk cache again.
+entry's host key waits until that entry has finished its stage-2 step or has been dropped, and then
+looks up the stage-2 walk cache again.
 
 Each entry has one waiter slot for each core. A demand request joins by taking its core's slot. A
 second request from a core whose slot on that walk is taken joins as a follower of the request that
@@ -293,7 +293,10 @@ cycle. A follower that is late itself is looked up again on a fault even when it
 fault.
 Followers are not pending, so they never hold back a later request of their core at arbitration. A
 prefetch that matches a walk is dropped. A demand that joins a prefetch walk turns it into a demand
-walk. Prefetch walks may hold at most half the entries.
+walk. Prefetch walks may hold at most half the entries. A prefetch walk counts until it leaves its
+entry, so a dropped one counts until its L2 read has returned. While these walks and the prefetch
+lookups granted in the two cycles before come to half the entries, the arbiter takes no proposal, and
+the predictor keeps it.
 
 A walk that allocated with its context but found no free fast shape waits in its entry for the general
 scheduler and is slow until it issues an L2 read or waits on another walk's host key. A demand that
