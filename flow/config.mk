@@ -129,6 +129,8 @@ export ECO_VT_HOLD_MARGIN = 3
 # Clock buffers swap too until the sinks' arrivals spread over at most this much at SS, read with the
 # SDC's 5% late derate (80 ps there is 76.2 ps nominal, against make check-clock's limit of 80 ps).
 export ECO_VT_SKEW_TARGET = 80
+# Clock buffers up each side of a setup path under the margin that may swap, from the leaf.
+export ECO_VT_CLOCK_DEPTH = 2
 # Revision B's round (flow/revb_eco.tcl) repairs setup to 0 ps.
 export ECO_SETUP_MARGIN = 0
 

@@ -279,6 +279,100 @@ puts [format "eco_vt: %d clock buffer swaps, spread %.2f ps with derates (target
     $skew_swaps $spread $skew_target [get_full_name $early_pin] [get_full_name $late_pin]]
 eco_vt_slack "after the clock swaps"
 
+# SETUP BY THE CLOCK
+# On the eighth pass five endpoints stayed under zero after the setup rounds, on paths already in SLVT,
+# with the capture clock 67 ps ahead of the launch (u_walk_sequencer.d_descriptor[49] to
+# u_walk_table.waiter_valid[5][0], -4.47 ps). For each endpoint under the setup margin, worst first,
+# the capture register's clock buffers, its own leaf first, are made slower in turn, and then the launch
+# register's faster, as far as ECO_VT_CLOCK_DEPTH buffers up each chain. A swap stays only if the
+# endpoint gains, the worst setup and hold slack stay at or above the lower of their value before and
+# the margin, and the sinks' spread stays within the larger of its value before and the skew target.
+proc eco_vt_setup_path {endpoint} {
+    return [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
+}
+proc eco_vt_setup_slack {endpoint} {
+    set path [eco_vt_setup_path $endpoint]
+    if {$path eq ""} {
+        return inf
+    }
+    return [get_property $path slack]
+}
+proc eco_vt_clock_pin {pin} {
+    foreach other [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "direction == input"] {
+        if {[sta::is_clock $other]} {
+            return $other
+        }
+    }
+    return ""
+}
+set clock_depth $::env(ECO_VT_CLOCK_DEPTH)
+set setup_clock_swaps 0
+set setup_clock_tried [dict create]
+set setup_clock_done [dict create]
+while 1 {
+    set endpoint ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![dict exists $setup_clock_done $name]} {
+            set endpoint $name
+            break
+        }
+    }
+    if {$endpoint eq ""} break
+    dict set setup_clock_done $endpoint 1
+    set path [eco_vt_setup_path $endpoint]
+    set slack [get_property $path slack]
+    set start $slack
+    set capture [eco_vt_clock_pin [get_pins $endpoint]]
+    set launch ""
+    set start_pin [get_property $path startpoint]
+    if {[get_cells -quiet -of_objects $start_pin] ne ""} {
+        set launch [eco_vt_clock_pin $start_pin]
+    }
+    set candidates {}
+    foreach {side pin} [list slower $capture faster $launch] {
+        if {$pin eq ""} continue
+        foreach inst [lrange [eco_vt_clock_chain $pin] 0 [expr {$clock_depth - 1}]] {
+            lappend candidates $side $inst
+        }
+    }
+    foreach {side inst} $candidates {
+        if {$slack >= $setup_margin} break
+        if {[dict exists $setup_clock_tried "$side [$inst getName]"]} continue
+        dict set setup_clock_tried "$side [$inst getName]" 1
+        set master [$inst getMaster]
+        set other [expr {$side eq "slower" ? [eco_vt_slower $master] : [eco_vt_faster $master]}]
+        if {$other eq ""} continue
+        set setup_before [eco_vt_worst_setup]
+        set hold_before [eco_vt_worst_hold]
+        lassign [eco_vt_spread] spread_before
+        $inst swapMaster $other
+        eco_vt_extracted
+        set new_slack [eco_vt_setup_slack $endpoint]
+        set setup_after [eco_vt_worst_setup]
+        set hold_after [eco_vt_worst_hold]
+        lassign [eco_vt_spread] spread_after
+        set line [format "%s %s -> %s: setup at %s %.2f -> %.2f ps, worst setup %.2f -> %.2f ps, worst hold %.2f -> %.2f ps, spread %.2f -> %.2f ps" \
+            [$inst getName] [$master getName] [$other getName] $endpoint $slack $new_slack \
+            $setup_before $setup_after $hold_before $hold_after $spread_before $spread_after]
+        if {$new_slack > $slack && $setup_after >= min($setup_before, $setup_margin)
+            && $hold_after >= min($hold_before, $hold_margin)
+            && $spread_after <= max($spread_before, $skew_target)} {
+            puts "eco_vt: $line"
+            set slack $new_slack
+            incr setup_clock_swaps
+        } else {
+            puts "eco_vt: not kept: $line"
+            $inst swapMaster $master
+            eco_vt_extracted
+        }
+    }
+    puts [format "eco_vt: %s setup %.2f -> %.2f ps" $endpoint $start $slack]
+}
+lassign [eco_vt_spread] spread early_pin late_pin
+puts [format "eco_vt: %d clock buffer swaps for setup, spread %.2f ps with derates" $setup_clock_swaps $spread]
+eco_vt_slack "after the clock swaps for setup"
+
 # PORT REFERENCES FOR HOLD
 # Sign-off times each corner alone, so its input budgets at FF start from the register nearest the
 # fast corner's mean clock arrival. With both corners loaded and the test inputs free, the SDC here
