@@ -297,6 +297,8 @@ signoff: final
 # through every chain, no unknown control output after reset, SLVT share, utilization against the
 # outline, and idle standard-cell power against full load.
 CHECK_ODB ?= $(ECO_RESULTS)/6_final.odb
+# the extraction of CHECK_ODB for idle power, or "placement" for a database before routing
+CHECK_SPEF ?= $(ECO_RESULTS)/6_final.spef
 
 .PHONY: check-scan check-x check-vt check-util check-idle-power check-eco-clock revb-trial check-script-cases checks
 
@@ -313,7 +315,7 @@ check-util:
 	ODB=$(CHECK_ODB) SYNTH_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/check_util.tcl
 
 check-idle-power:
-	ODB=$(CHECK_ODB) tclsh scripts/idle_power.tcl
+	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) tclsh scripts/idle_power.tcl
 
 # The ECO round keeps the clock nets' wires: each must match the routed database it started from.
 check-eco-clock:

@@ -7,13 +7,19 @@ set corners {SS TT}
 set judged SS
 
 require {openroad yosys verilator timeout python3}
-if {![info exists env(ODB)]} {
-    fail "setup: ODB is not given"
+foreach variable {ODB SPEF} {
+    if {![info exists env($variable)] || $env($variable) eq ""} {
+        fail "setup: $variable is not given"
+    }
+}
+if {$env(SPEF) ne "placement" && ![file readable $env(SPEF)]} {
+    fail "setup: no extraction $env(SPEF)"
 }
 set out [expr {[info exists env(OUT)] ? $env(OUT) : "build/checks/idle_power"}]
 file delete -force $out
 file mkdir $out
 puts "INFO database $env(ODB)"
+puts "INFO parasitics $env(SPEF)"
 write_netlist $env(ODB) $out
 set models [cell_models $out]
 
@@ -79,6 +85,15 @@ foreach corner $corners {
         set file [open $log]
         set text [read $file]
         close $file
+        # every driver annotated from the extraction
+        if {$env(SPEF) ne "placement"} {
+            if {![regexp -line {^Found (\d+) unannotated drivers\.$} $text -> count]} {
+                fail "power: no count of unannotated drivers in $log"
+            }
+            if {$count} {
+                fail "power: $count drivers not annotated from $env(SPEF) (log $log)"
+            }
+        }
         set figures {}
         foreach group {Total Macro Pad} {
             if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> internal switching leakage total]} {

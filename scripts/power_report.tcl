@@ -1,4 +1,4 @@
-foreach name {ODB VCD SCOPE CORNER} {
+foreach name {ODB VCD SCOPE CORNER SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL setup: $name is not given"
         exit 1
@@ -32,12 +32,19 @@ foreach lib [concat $libraries [lmap macro $macros {file join $platform lib NLDM
 read_db $::env(ODB)
 read_sdc constraints/ptw_func.sdc
 source $platform/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    puts "INFO parasitics from $::env(SPEF)"
-} else {
+# PARASITICS
+# SPEF is the database's extraction, or "placement" for the placer's estimate on an unrouted database.
+if {$::env(SPEF) eq "placement"} {
     estimate_parasitics -placement
-    puts "INFO parasitics estimated from placement"
+    puts "parasitics placement"
+} else {
+    if {![file readable $::env(SPEF)]} {
+        puts "FAIL setup: no $::env(SPEF)"
+        exit 1
+    }
+    read_spef $::env(SPEF)
+    puts "parasitics $::env(SPEF)"
+    report_parasitic_annotation
 }
 
 # CLOCK GATES
