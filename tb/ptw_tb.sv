@@ -1677,6 +1677,209 @@ module ptw_tb;
     offer_in_registration_cycle();
   endtask
 
+  // TLBI AGAINST A HOST-KEY HOLDER WHILE ITS WAITERS PARK
+  // Contexts (6, 5), (6, 6) and (6, 7) share one stage-1 root and one stage-2 root, so their walks take
+  // the host key of one root IPA. A TLBI of VMID 7, which has no context, first empties the walk caches,
+  // the line buffer and the leaf registers. Core 0's walk A of (6, 5) then takes that key, and the L2
+  // holds its first read until 20 edges after B's transfer. Core 1's walk B of (6, 6), sent two edges
+  // after that read, and core 2's walk C of (6, 7) sent with it in the second sweep, find A holding the
+  // key and wait. A TLBI by ASID 5, which drops A alone, is raised after each edge from B's transfer to
+  // the end of A's walk, each time from a fresh start. Every request must be answered with its translation
+  // within 1000 edges of B's transfer: the waiters with their translations, and A with its new one, or with
+  // its old one only when that response transferred before the TLBI did.
+
+  // The page gets a new output address and nG, and a TLBI by its ASID is queued
+  function automatic page_t remap_for_tlbi(page_t page);
+    page = remap(page);
+    make_private(page);
+    tlbi(2, page.vmid, page.asid, 0);
+    return page;
+  endfunction
+
+  // No TLBI when offset is negative. start is B's transfer edge, finish the edge of A's offer and last the
+  // edge of the last response.
+  task automatic parked_waiter_trial(int waiters, int offset, ref page_t pages [3], input u64 fill_va,
+                                     output longint start, output longint finish, output longint last, output bit hung);
+    request list [$];
+    request fills [$];
+    longint mark;
+    longint read_edge;
+    u64 line;
+    int tag;
+    bit seen;
+    bit waiting;
+    outcome_t old_a;
+    outcome_t new_a;
+    string cores;
+    string label;
+    if (waiters == 1)
+      cores = "core 1 waiting";
+    else
+      cores = "cores 1 and 2 waiting";
+    label = $sformatf("dropped key holder, %s, TLBI after edge %0d of B", cores, offset);
+    start = -1;
+    finish = -1;
+    last = -1;
+    hung = 0;
+
+    // contexts filled, caches cleared
+    settle();
+    for (int k = 0; k < 3; k++)
+      fills.push_back(send(k, 6, 5 + k, fill_va + u64'(k) * 64'h1000));
+    wait_all(fills);
+    tlbi(1, 7, 0, 0);
+    wait_tlbi();
+    settle();
+
+    // walk A, first read held
+    old_a = now(6, 5, pages[0].va);
+    line = line_of(env.builder.stage2_slot(6, env.builder.stage1_root[env.builder.key(6, 5)], 0));
+    env.l2.hold_lines[line] = 1;
+    mark = edge_now();
+    list.push_back(send(0, 6, 5, pages[0].va));
+    wait_read(line, mark, seen, 300);
+    read_edge = first_read_after(line, mark, tag);
+    if (!seen || reads_between(mark, read_edge - 1) != 0) begin
+      env.fail($sformatf("%s: the first L2 read of A is not the stage-2 read of its root IPA", label));
+      env.l2.release_lines();
+      wait_all(list);
+      return;
+    end
+
+    // waiters two edges later
+    start = read_edge + 2;
+    to_edge(start - 1);
+    for (int w = 1; w <= waiters; w++)
+      list.push_back(send(w, 6, 5 + w, pages[w].va));
+
+    // TLBI and held read
+    if (offset >= 0 && offset < 19) begin
+      to_edge(start + offset);
+      pages[0] = remap_for_tlbi(pages[0]);
+    end
+    to_edge(start + 19);
+    env.l2.release_lines();
+    if (offset >= 19) begin
+      to_edge(start + offset);
+      pages[0] = remap_for_tlbi(pages[0]);
+    end
+
+    // every request answered in time
+    waiting = 1;
+    while (waiting && edge_now() < start + 1000) begin
+      cycles(1);
+      waiting = 0;
+      foreach (list[i])
+        if (!list[i].done)
+          waiting = 1;
+    end
+    foreach (list[i]) begin
+      if (list[i].transfer_edge != (i == 0 ? mark + 1 : start))
+        env.fail($sformatf("%s: core %0d request transferred at %0d, planned %0d", label, list[i].core,
+                           list[i].transfer_edge, i == 0 ? mark + 1 : start));
+      if (!list[i].done) begin
+        env.fail($sformatf("%s: core %0d request for va %h not answered 1000 edges after B's transfer", label,
+                           list[i].core, list[i].va));
+        hung = 1;
+      end
+      if (list[i].response_edge > last)
+        last = list[i].response_edge;
+    end
+    for (int w = 1; w <= waiters; w++)
+      expect_result(list[w], now(6, 5 + w, pages[w].va), label);
+    finish = list[0].offer_edge;
+
+    // no read while A holds the key
+    if (offset < 0 && reads_between(start, start + 20) != 0)
+      env.fail($sformatf("%s: %0d L2 reads issued while A held the host key", label, reads_between(start, start + 20)));
+    if (offset < 0)
+      $display("dropped key holder, %s: A transferred at edge %0d of B, its first read at %0d", cores,
+               list[0].transfer_edge - start, read_edge - start);
+
+    // core reset after a hang
+    if (hung) begin
+      for (int w = 0; w < 1000 && env.l2.outstanding() != 0; w++)
+        cycles(1);
+      core_reset();
+      cycles(20);
+      return;
+    end
+    if (offset < 0)
+      expect_result(list[0], old_a, label);
+    else begin
+      wait_tlbi();
+      if (last_tlbi().seen_edge != start + offset + 1)
+        env.fail($sformatf("%s: TLBI first seen at %0d, planned %0d", label, last_tlbi().seen_edge, start + offset + 1));
+      // A: the new translation, or the old one transferred before the TLBI
+      new_a = now(6, 5, pages[0].va);
+      if (list[0].fault != new_a.fault || list[0].data != new_a.data) begin
+        if (list[0].fault != old_a.fault || list[0].data != old_a.data)
+          env.fail($sformatf("%s: core 0 got %s %h, neither the old nor the new translation", label,
+                             list[0].fault ? "fault" : "translation", list[0].data));
+        else if (list[0].response_edge >= last_tlbi().transfer_edge)
+          env.fail($sformatf("%s: core 0's old translation transferred at %0d, the TLBI transferred at %0d", label,
+                             list[0].response_edge, last_tlbi().transfer_edge));
+      end
+    end
+  endtask
+
+  task automatic parked_waiter();
+    page_t pages [3];
+    longint start;
+    longint finish;
+    longint last;
+    longint span;
+    longint latest;
+    bit hung;
+    string hung_at;
+    u64 root;
+    u64 region;
+    u64 fill_va;
+    settle();
+    l2_mode(6, 6, 100, 0, 1);
+    csr_set(12'h004, 32'h20);
+    env.edge_limit += 500000;
+
+    // three ASIDs on one root pair
+    env.builder.new_vmid(6, 0);
+    env.builder.new_context(6, 5);
+    root = env.builder.stage1_root[env.builder.key(6, 5)];
+    for (int asid = 6; asid <= 7; asid++) begin
+      env.builder.stage1_root[env.builder.key(6, asid)] = root;
+      env.builder.set_context(6, asid, root, env.builder.stage2_root[6], 1, 1);
+    end
+    region = 64'h0000_0070_0000_0000;
+    foreach (pages[k])
+      pages[k] = make_page(6, 5 + k, region + u64'(k + 3) * 64'h1000);
+    make_private(pages[0]);
+
+    // The context fills ask for a VA whose level-0 descriptor is invalid. Each then ends with a fault after
+    // the root's stage-2 walk and one stage-1 read, which keeps the trials short.
+    fill_va = 64'h0000_0F80_0000_0000;
+
+    // span from a trial without TLBI
+    for (int waiters = 1; waiters <= 2; waiters++) begin
+      parked_waiter_trial(waiters, -1, pages, fill_va, start, finish, last, hung);
+      if (hung)
+        continue;
+      span = finish - start;
+      hung_at = "";
+      latest = 0;
+      for (int offset = 0; offset <= span; offset++) begin
+        parked_waiter_trial(waiters, offset, pages, fill_va, start, finish, last, hung);
+        if (hung)
+          hung_at = {hung_at, $sformatf(" %0d", offset)};
+        else if (last - start > latest)
+          latest = last - start;
+      end
+      if (hung_at == "")
+        hung_at = " none";
+      $display("dropped key holder, %0d waiting: A's walk ends %0d edges after B's transfer, TLBI after edges 0 to %0d, unanswered at%s, answered by edge %0d at the latest",
+               waiters, span, span, hung_at, latest);
+    end
+    settle();
+  endtask
+
   task automatic test_tlbi_race();
     page_t warm;
     page_t page;
@@ -2119,6 +2322,8 @@ module ptw_tb;
       expect_result(r, now(4, 3, page.va), "walk through a stage-2 block that a TLBI by IPA moved");
     end
     settle();
+
+    parked_waiter();
   endtask
 
   // RESET RUN
