@@ -85,14 +85,16 @@ foreach corner $corners {
         set file [open $log]
         set text [read $file]
         close $file
-        # every driver annotated from the extraction
+        # every driver with a load annotated from the extraction
         if {$env(SPEF) ne "placement"} {
-            if {![regexp -line {^Found (\d+) unannotated drivers\.$} $text -> count]} {
+            if {![regexp -line {^unannotated drivers (\d+), with loads (\d+), partially annotated (\d+)$} $text -> \
+                    count loaded partial]} {
                 fail "power: no count of unannotated drivers in $log"
             }
-            if {$count} {
-                fail "power: $count drivers not annotated from $env(SPEF) (log $log)"
+            if {$loaded || $partial} {
+                fail "power: $loaded drivers with loads not annotated and $partial partially annotated from $env(SPEF) (log $log)"
             }
+            puts "INFO $corner $load: $count drivers without a load have no parasitics, every other driver is annotated"
         }
         set figures {}
         foreach group {Total Macro Pad} {

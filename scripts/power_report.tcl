@@ -44,7 +44,62 @@ if {$::env(SPEF) eq "placement"} {
     }
     read_spef $::env(SPEF)
     puts "parasitics $::env(SPEF)"
-    report_parasitic_annotation
+    # A driver with no load pin on its net has no wire, so the extraction has no net for it: the CTS
+    # dummy loads' outputs, unused macro read bits and unused input ports. Every driver with a load must
+    # be annotated.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set lines [split [string trim $annotation] \n]
+    if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $lines 0] -> count]} {
+        puts "FAIL parasitics: report_parasitic_annotation gave no count of unannotated drivers"
+        exit 1
+    }
+    set names {}
+    foreach line [lrange $lines 1 end] {
+        set line [string trim $line]
+        if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} break
+        lappend names $line
+    }
+    if {![info exists partial] || [llength $names] != $count} {
+        puts "FAIL parasitics: [llength $names] names for $count unannotated drivers, or no count of partially annotated ones"
+        exit 1
+    }
+    set loaded {}
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        set port [expr {$pin eq "" ? [get_ports -quiet $name] : ""}]
+        if {$pin ne ""} {
+            set term [sta::sta_to_db_pin $pin]
+        } elseif {$port ne ""} {
+            set term [sta::sta_to_db_port $port]
+        } else {
+            puts "FAIL parasitics: unannotated driver $name not found"
+            exit 1
+        }
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            lappend loaded $name
+        }
+    }
+    puts "unannotated drivers [llength $names], with loads [llength $loaded], partially annotated $partial"
+    foreach name [lrange $loaded 0 9] {
+        puts "  with loads: $name"
+    }
+    if {[llength $loaded] || $partial} {
+        puts "FAIL parasitics: [llength $loaded] drivers with loads not annotated, $partial partially annotated from $::env(SPEF)"
+        exit 1
+    }
 }
 
 # CLOCK GATES
