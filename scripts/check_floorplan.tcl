@@ -72,7 +72,7 @@ if {$chip_area eq ""} {
     result utilization 0 "no chip area in $::env(SYNTH_STAT)"
 } else {
     set start [expr {($chip_area - $macro_liberty_area + $macro_area) / ($core_width * $core_height)}]
-    result utilization [expr {abs($start - 0.50) <= 0.01}] [format "%.1f%% at the start" [expr {100 * $start}]]
+    result utilization [expr {abs($start - 0.50) <= 0.01}] [format "%.2f%% at the start" [expr {100 * $start}]]
 }
 set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect - 1.6) <= 0.02}] [format "%.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
