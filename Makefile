@@ -357,7 +357,8 @@ revb-trial:
 	ODB=$(RESULTS)/3_place.odb OUT=build/revb $(OPENROAD) scripts/revb_trial.tcl
 
 # Each check must fail on its broken copy of the placed database, and for the expected reason.
-# CASES picks some; CI runs the quick ones.
+# CASES picks some; CI runs the quick ones. The copies are placed, not routed, so the idle power check
+# reads the placer's parasitic estimate (SPEF=placement).
 CASES ?= scan_enable reset slvt outline revb_far gates_open macro_shift
 check-script-cases:
 	@mkdir -p build/cases
@@ -374,7 +375,7 @@ check-script-cases:
 		macro_shift) command="$(OPENROAD) scripts/check_macro_access.tcl"; expect='^FAIL strap_clearance u_stage1_cache.u_way0';; \
 		*) echo "unknown case $$name"; exit 1;; \
 		esac; \
-		if ODB=build/cases/$$name.odb OUT=build/cases/$$name SYNTH_ODB=$(RESULTS)/1_synth.odb $$command \
+		if ODB=build/cases/$$name.odb OUT=build/cases/$$name SYNTH_ODB=$(RESULTS)/1_synth.odb SPEF=placement $$command \
 			> build/cases/check_$$name.log 2>&1; then \
 			echo "case $$name: the check passed a broken input"; exit 1; \
 		fi; \
