@@ -12,9 +12,9 @@ an offer.
 
 .. note::
 
-   Revision A's figures here come from the seventh pass (``runs/route_seventh.rst``, RTL 80cbff7): its
-   ECO variant's final database, built by ``make final`` with the flow of 20f432f, which sign-off run A15
-   passed. Revision B's figures still come from the sixth pass (``runs/revb_sixth.rst``, RTL 0ff3930).
+   Revision A's figures here come from the eighth pass (``runs/route_eighth.rst``, RTL 23a3ee8): its
+   ECO variant's final database, built by ``make final`` with the flow of c35913e, with the views
+   written by ``make views-reva``. Revision B's figures still come from the sixth pass (``runs/revb_sixth.rst``, RTL 0ff3930).
    Neither its round there nor the one on the seventh pass (``runs/revb_seventh.rst``) reached a final
    database. ``README.md`` says which of them is signed off.
 
@@ -65,7 +65,7 @@ M6, south and north pins M3, M5 and M7. The supply pins are the M9 straps over t
 Revision A
 ~~~~~~~~~~
 
-.. list-table:: Revision A pins by edge (seventh pass, ``doc/pins_reva.csv``)
+.. list-table:: Revision A pins by edge (eighth pass, ``doc/pins_reva.csv``)
    :header-rows: 1
 
    * - edge
@@ -87,17 +87,17 @@ Revision A
      - L2 response
      - 521
      - M2, M4, M6
-     - y = 56.9 to 114.1
+     - y = 55.4 to 112.9
    * - south
      - invalidation
      - 73
-     - M3
-     - x = 65.2 to 72.8
+     - M3, M7
+     - x = 65.2 to 95.9
    * - south
      - ``clk``, resets, ``test_mode``, scan
      - 21
      - M3, M5
-     - x = 152.7 to 154.0
+     - x = 152.7 to 164.6
    * - south
      - AXI4-Lite and ``csr_phase``
      - 107
@@ -105,8 +105,8 @@ Revision A
      - x = 166.7 to 174.3
 
 The flow places the pins along their edges from the cells that they drive or load, so their positions
-follow the RTL and placement of each pass. From the sixth pass to the seventh, 1,191 of the 1,452 pins
-moved along their edges, by up to 64 um, and 323 changed layer. The edges, the order of the four core
+follow the RTL and placement of each pass. From the seventh pass to the eighth, 1,090 of the 1,452 pins
+moved along their edges, by up to 27.7 um, and 323 changed layer. The edges, the order of the four core
 ports and ``clk``'s position (M3, x = 152.72 um) did not change. The top level must take the pin
 positions of the pass that it integrates.
 
@@ -163,7 +163,7 @@ the same edge of ``clk``, so the crossing between them is synchronous.
 Insertion delay counts from the ``clk`` pin to every register and macro clock pin, on extracted
 parasitics without OCV derates. The timing models carry it in their arcs.
 
-.. list-table:: Insertion delay and skew, revision A (seventh pass, flow of 20f432f; ``make check-clock``, one corner a session)
+.. list-table:: Insertion delay and skew, revision A (eighth pass, flow of c35913e; ``make check-clock``, one corner a session)
    :header-rows: 1
 
    * - corner
@@ -171,22 +171,23 @@ parasitics without OCV derates. The timing models carry it in their arcs.
      - earliest sink
      - skew
    * - SS
-     - 377.8 ps (``u_core_port2.rsp_data[33]``)
-     - 302.8 ps (``u_l2_port.queue_line[2][42]``)
-     - 75.0 ps
+     - 376.3 ps (``u_predictor1``'s history SRAM)
+     - 302.9 ps (``u_line_buffer.u_leaf_registers.key[1][23]``)
+     - 73.4 ps
    * - FF
-     - 235.5 ps (``u_core_port2.rsp_data[3]``)
-     - 185.0 ps (line buffer ``u_tag_hi`` SRAM)
-     - 50.6 ps
+     - 236.4 ps (``u_predictor1``'s history SRAM)
+     - 181.8 ps (``u_line_buffer.u_leaf_registers.key[1][23]``)
+     - 54.5 ps
 
-With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 406.9 ps at SS and
-247.5 ps at FF. The specification's limits are 420 ps of insertion and 80 ps of skew, met at both
-corners. The tree's sinks spread over 85.5 ps at SS with derates before the ECO round swapped nine
-clock buffers' threshold voltage (78.7 ps after, ``runs/route_seventh.rst``), and the round's hold
-repair made three of the walk table's clock buffers SLVT; those swaps are part of revision A's tree. TT
-is not measured by ``make check-clock``. The timing views carry the insertion that STA computes with
-the SDC's derates and no driving cell: ``max_clock_tree_path`` 370.3 ps at SS, 281.8 ps at TT and
-234.4 ps at FF, ``min_clock_tree_path`` 273.7, 208.9 and 173.0 ps.
+With the SDC's driving cell on ``clk`` counted in, the latest arrivals are 405.8 ps at SS and
+248.7 ps at FF. The specification's limits are 420 ps of insertion and 80 ps of skew, met at both
+corners. The tree's sinks spread over 86.1 ps at SS with derates before the ECO round made eight of
+the line buffer's leaf clock buffers slower (77.1 ps after), and the round's setup repair then made
+six of the walk table's clock buffers slower to give their registers' paths more time
+(``runs/route_eighth.rst``); those swaps are part of revision A's tree. TT is not measured by
+``make check-clock``. The timing views carry the insertion that STA computes with the SDC's derates
+and no driving cell, on the rising edge: ``max_clock_tree_path`` 369.6 ps at SS, 283.5 ps at TT and
+235.8 ps at FF, ``min_clock_tree_path`` 275.8, 209.2 and 172.0 ps.
 
 Frozen tree
 ~~~~~~~~~~~
@@ -240,12 +241,9 @@ pad, and both revisions use the same points.
 
 The block's share of the drop is the specification's 3% of the supply per rail, from the bumps to the
 cells, with every SRAM at 2 mW while accessed. The drop in the package and in the top level's grid
-down to the bumps comes on top and must be budgeted at the top. The routed second pass read 5.17% on
-VDD and 4.85% on VSS (a miss). The fifth pass, routed on the denser grid, reads 2.02% on VDD and
-1.67% on VSS (sign-off's ``ir`` on revision A's ECO variant, at 216 and 189 feed points), and the
-sixth pass 2.01% on VDD and 1.67% on VSS (sign-off run A11 on its routed base variant), and the
-seventh pass 2.02% on VDD (14.1 mV) and 1.67% on VSS (11.7 mV, sign-off run A15); revision B,
-whose grid is revision A's, was not run through ``ir``.
+down to the bumps comes on top and must be budgeted at the top. Revision A's eighth pass reads 2.01% on
+VDD (14.1 mV, at the line buffer's ``u_tag_hi`` SRAM) and 1.68% on VSS (11.7 mV), at 216 and 189 feed
+points (sign-off run A17); revision B, whose grid is revision A's, was not run through ``ir``.
 
 Timing views
 ------------
@@ -303,10 +301,11 @@ Open items
 ----------
 
 - The top level's acceptance of revision B's pins is outstanding.
-- Revision B's round on the seventh pass has not reached a final database, so its views, its clock
-  comparison with revision A and its sign-off run are still to come (``runs/revb_seventh.rst``).
-  Its pins keep revision A's east-edge order, which the seventh pass changed, so
-  ``doc/pins_revb.csv`` (the sixth pass's pin move) no longer matches what the round places.
-- ``README.md`` gives what is signed off. Revision A's seventh pass is (sign-off run A15); revision B
-  has no sign-off run.
+- Revision B's round on the seventh pass has not reached a final database, and it has not been run on
+  the eighth pass, so its views, its clock comparison with revision A and its sign-off run are still
+  to come (``runs/revb_seventh.rst``). Its pins keep revision A's east-edge order, which the seventh
+  and eighth passes changed, so ``doc/pins_revb.csv`` (the sixth pass's pin move) no longer matches
+  what the round places.
+- ``README.md`` gives what is signed off. Revision A's eighth pass is (sign-off run A17), with the
+  starting utilization listed as a miss; revision B has no sign-off run.
 - Revision A's clock-pin figures at TT are not measured by ``make check-clock``.

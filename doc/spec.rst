@@ -711,8 +711,11 @@ builds that RTL:
        edge and was dropped (``reset_ready`` test of the ``reset`` run)
      - 80cbff7
 
-The flow's synthesis of 80cbff7 gives 20,281.6 um2 (86,727 cells), a starting utilization of 50.89% in
-the frozen core.
+One more change, shown by a failing test, is merged at 23a3ee8, and the eighth layout pass builds that
+RTL: a stage-2 step that parks on a host key in the cycle in which a TLBI drops the key's holder is
+made ready at once (the parked-waiter trials of the ``tlbi_race`` run). The flow's synthesis of
+23a3ee8 gives 20,330.8 um2 (87,207 cells), a starting utilization of 51.01% in the frozen core, 0.01
+point over the band. The utilization check fails on it, and it is a listed miss of the block.
 
 The requirements' 50,000 cells is an estimate made before the design existed. Trial synthesis at
 ``WALK_ENTRIES`` of 24, the smallest size that the requirements accept, gave about 84,000 cells

@@ -213,6 +213,15 @@ typical-only Liberty and are estimates.
      - 0 after the ECO route
      - 82 instances changed
      - 254.2 x 159.0
+   * - `route_eighth <route_eighth.rst>`_, RTL 23a3ee8, flow of c35913e, ECO variant, sign-off A16 on e3cb3e9 and A17 on b4a32ea
+     - ECO round (threshold-voltage swaps, six walk-table clock buffers slower for setup, no wire changed) and final
+     - +5.42 (sign-off, extracted); -12.84 before the round
+     - 0
+     - +5.08 at FF (sign-off)
+     - 0 (global route)
+     - 0 after the detailed route's fifth pass; sign-off's routing and DRC pass
+     - 13,425 placed in the final database; 29 cells swapped by the round
+     - 254.2 x 159.0
 
 The seventh pass (RTL 80cbff7, sign-off run A14 stopped, the ECO round's corrected view) is in
 `route_seventh <route_seventh.rst>`_.
