@@ -178,6 +178,10 @@ For comparison, ``scripts/power_report.tcl`` with ``SPEF=placement`` on the same
 same two activity files at SS gave 29.1804 mW at full load and 4.1866 mW idle (standard cells, total
 less macros), 14.35%. The extraction raises both windows by 6%, and the ratio by 0.01 point.
 
+The check's broken input, ``make check-script-cases CASES=gates_open`` on 05abd96 (every unit's clock
+gate held open on a copy of the placed database, read with ``SPEF=placement``), failed as it must:
+``FAIL idle_power_SS: 71.6% of full load (16.4445 of 22.9602 mW), limit 15%``.
+
 Views
 -----
 
